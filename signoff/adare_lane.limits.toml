@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "eng_clk"
+modes = ["capture"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "eng_clk"
+modes = ["compute"]
+period_ns = 0.941
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "eng_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
