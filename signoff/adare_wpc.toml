@@ -1,0 +1,2 @@
+include = "signoff/adare_wpc.limits.toml"
+design = "design.json"
