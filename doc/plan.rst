@@ -221,9 +221,10 @@ Write path
 Edge   Place        Work
 =====  ===========  ==============================================================
 n      west edge    input flops on ``nrz_data`` and ``nrz_gate``, sequence generator
-n+1    x = 110 um   source select, gate, transition flags, table indices
-n+2    x = 215 um   table lookup (the ``PRECOMP`` registers sit here), codes masked
-n+3    east edge    output flops, ``wr_gate`` and ``wr_trans`` ANDed with ``ch_rst_n``
+n+1    x = 110 um   sequence step, source select, bit history
+n+2    x = 215 um   transition flags, table lookup (the ``PRECOMP`` registers sit here)
+n+3    east edge    gate and flag masking into the output flops, then ``wr_gate`` and
+                    ``wr_trans`` ANDed with the raw ``ch_rst_n``
 =====  ===========  ==============================================================
 
 The three register-to-register hops are each about 110 um long and carry
@@ -314,11 +315,14 @@ cross-coupled enables:
   asynchronously by ``sys_rst_n`` and by ``FORCE_SYS``, and by nothing else.
   A clear gate after ``u_gate_ch`` closes with the clear, because a clock
   stopped high holds the ICG's latch shut on an enable of 1.
+* ``FORCE_SYS`` first withdraws the ``ch_clk`` selection and clears the side
+  only 32 ``sys_clk`` cycles later. A ``ch_clk`` that is in fact still running
+  has by then been stopped by the handshake, so the forced clear never cuts a
+  pulse.
 * After the clear is released, the clear gate stays closed until two flops on
   falling ``ch_clk`` edges, cleared together with the side, show that the
   latch has been transparent with the cleared enable. A ``ch_clk`` still
-  stopped high therefore cannot reach ``eng_clk`` when the clear ends. The
-  ``ch_clk`` side's enable also waits for the clear gate to open.
+  stopped high therefore cannot reach ``eng_clk`` when the clear ends.
 * The two gated clocks are combined by two inverting stages (NAND2 into NAND2,
   the first of them on the ``ch_clk`` side being the clear gate), and the test
   muxes are built the same way. The rise and fall mismatch of one stage then
@@ -326,10 +330,10 @@ cross-coupled enables:
 * ``u_eng_test_mux`` follows the combining gate, and its output is
   ``eng_clk``.
 
-The mux's flops are clocked from the ``sys_clk`` and ``ch_clk`` trees after the
-root test muxes, so that they shift on ``scan_clk`` in test mode. In test mode
-the ``FORCE_SYS`` clear is blocked, so that shifting cannot clear the
-``ch_clk`` side. The capture's enable is qualified in the ``eng_clk`` domain by
+The mux's own flops are clocked from the port buffers, like its gates, because
+their timing against the ICGs must not depend on the trees. They do not see
+``scan_clk`` and are left off the chains, the one exception to full scan. In
+test mode ``u_eng_test_mux`` bypasses the mux. The capture's enable is qualified in the ``eng_clk`` domain by
 a synchronized copy of ``STATUS.ENG_ON_CH``.
 
 A clear acts at once. A ``sys_rst_n`` asserted while ``eng_clk`` runs from a
@@ -345,7 +349,9 @@ A flop toggled by every rising ``ch_clk`` edge is sampled into ``sys_clk`` by a
 two-flop synchronizer. A change marks ``ch_clk`` present at once. Sixteen
 ``sys_clk`` cycles without a change mark it absent and raise ``CH_CLK_LOST``.
 A channel reset, seen through its own synchronizer, holds the detector at
-absent. A ``ch_clk`` with a period above 16 ``sys_clk`` cycles (15 ns) is
+absent without raising the event. After ``sys_rst_n`` the detector starts as
+present, so that a request waiting at the end of the reset is not refused
+before the first activity can arrive. A ``ch_clk`` with a period above 16 ``sys_clk`` cycles (15 ns) is
 therefore taken as stopped.
 
 Resets
@@ -438,9 +444,9 @@ Capture to compute.
   16 ``sys_clk`` cycles, and from then on channel and engine accesses are
   refused. Firmware writes ``FORCE_SYS`` = 1, which is accepted only while
   ``ch_clk`` is absent and also sets ``ENG_SEL`` to 0 whatever the engine is
-  doing. The clear closes the clear gate, ``eng_clk`` falls if it was high, and
-  the ``sys_clk`` side starts within 3 ``sys_clk`` cycles of seeing the
-  ``ch_clk`` side off. An armed capture ends with ``CAPTURE_ABORT`` once
+  doing. 32 ``sys_clk`` cycles later the ``ch_clk`` side is cleared, the clear
+  gate closes, ``eng_clk`` falls if it was high, and the ``sys_clk`` side
+  starts within 3 ``sys_clk`` cycles of seeing the ``ch_clk`` side off. An armed capture ends with ``CAPTURE_ABORT`` once
   ``eng_clk`` runs. Firmware then writes ``FORCE_SYS`` = 0. ``sys_rst_n`` has
   the same effect on the mux.
 
