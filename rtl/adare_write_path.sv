@@ -33,6 +33,7 @@ module adare_write_path
 
   logic [WRITE_BITS-1:0] nrz_in;
   logic gate_in;
+  logic running;
 
   logic restart;
   logic [7:0] window;
@@ -101,15 +102,18 @@ module adare_write_path
     if (!rst_n) begin
       nrz_in <= '0;
       gate_in <= 1'b0;
+      running <= 1'b0;
     end else begin
       nrz_in <= nrz_data;
       gate_in <= nrz_gate;
+      running <= 1'b1;
     end
   end
 
   // stage 1: sequence and source
   // gate_bits still holds the previous cycle's gate here, which is what the
-  // restart compares against.
+  // restart compares against. The first edge after a reset finds only reset
+  // values in the input flops, so it loads position 0 and an empty history.
   assign restart = gate_in && !gate_bits;
   assign window = restart ? PATTERN_START : pattern;
 
@@ -127,8 +131,8 @@ module adare_write_path
       gate_bits <= 1'b0;
       history <= '0;
     end else begin
-      pattern <= window_next;
-      bits <= source ? nrz_in : window[WRITE_BITS-1:0];
+      pattern <= running ? window_next : PATTERN_START;
+      bits <= (source || !running) ? nrz_in : window[WRITE_BITS-1:0];
       gate_bits <= gate_in;
       history <= bits;
     end
