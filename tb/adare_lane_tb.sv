@@ -412,13 +412,24 @@ module adare_lane_tb;
     write_config(random_below(4), 1 + random_below(3), random32());
   endtask
 
+  task automatic write_weight_word(int r, int word, int kind);
+    logic [31:0] data;
+    for (int b = 0; b < 4; b++) begin
+      data[8 * b +: 8] = weight_value(kind);
+    end
+    write_config(r, word, data);
+  endtask
+
+  // the four words go in a random order, so that a write reaching another word's classes shows
   task automatic write_weights(int r, int kind);
-    for (int word = 4; word < 8; word++) begin
-      logic [31:0] data;
-      for (int b = 0; b < 4; b++) begin
-        data[8 * b +: 8] = weight_value(kind);
-      end
-      write_config(r, word, data);
+    int order [4];
+    int first;
+    first = random_below(4);
+    for (int n = 0; n < 4; n++) begin
+      order[n] = 4 + (first + ((first % 2 == 0) ? n : 4 - n)) % 4;
+    end
+    for (int n = 0; n < 4; n++) begin
+      write_weight_word(r, order[n], kind);
     end
   endtask
 
@@ -545,10 +556,11 @@ module adare_lane_tb;
       int changes;
       changes = random_below(4);
       for (int c = 0; c < changes; c++) begin
-        case (random_below(4))
+        case (random_below(5))
           0: configure(random_below(4), random_below(2) == 1, random_below(256), random_below(4));
           1: write_reserved();
           2: write_weights(random_below(4), random_below(4));
+          3: write_weight_word(random_below(4), 4 + random_below(4), random_below(4));
           default: write_config(random_below(4), 0, control_word(random_below(2) == 1, random_below(256)));
         endcase
       end
