@@ -1,0 +1,30 @@
+module fakeregfile_128x64 (
+  output reg [63:0] rdata_out,
+  input      [63:0] wdata_in,
+  input      [6:0]  raddr_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wmask_in,
+  input             wen_in,
+  input             ren_in,
+  input             wclk,
+  input             rclk
+);
+
+  reg [63:0] memory [0:127];
+
+  // a read of the word being written returns x, since the macro leaves that case undefined
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= {64{1'bx}};
+      else
+        rdata_out <= memory[raddr_in];
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
