@@ -1,0 +1,121 @@
+module adare_acc_bank (
+  input  logic        eng_clk,
+  input  logic        eng_rst_n,
+  input  logic        clear,
+  input  logic        request_valid,
+  input  logic [6:0]  request_address,
+  input  logic [3:0]  request_fields,
+  input  logic [23:0] request_samples,
+  input  logic        external_read,
+  input  logic [6:0]  external_address,
+  output logic        ram_read_enable,
+  output logic [6:0]  ram_read_address,
+  input  logic [63:0] ram_read_data,
+  output logic        ram_write_enable,
+  output logic [6:0]  ram_write_address,
+  output logic [63:0] ram_write_mask,
+  output logic [63:0] ram_write_data,
+  output logic        overflow
+);
+
+  localparam int FIELDS = adare_pkg::SAMPLES_PER_CYCLE;
+  localparam int FIELD_BITS = adare_pkg::FIELD_BITS;
+  localparam int SAMPLE_BITS = adare_pkg::SAMPLE_BITS;
+
+  logic                                  read_valid;
+  logic                                  read_forward;
+  logic [6:0]                            read_address;
+  logic [FIELDS-1:0]                     read_fields;
+  logic [FIELDS*SAMPLE_BITS-1:0]         read_samples;
+  logic                                  write_valid;
+  logic                                  write_forward;
+  logic [6:0]                            write_address;
+  logic [FIELDS-1:0]                     write_fields;
+  logic [FIELDS*SAMPLE_BITS-1:0]         write_samples;
+  logic [FIELDS*FIELD_BITS-1:0]          forward_word;
+  logic [FIELDS*FIELD_BITS-1:0]          base_word;
+  logic [FIELDS*FIELD_BITS-1:0]          merged_word;
+  logic [FIELDS-1:0]                     field_overflow;
+
+  // read stage: a request for the word that the write stage holds takes the merged word
+  // from the forwarding register, and its macro read is suppressed
+  always_ff @(posedge eng_clk) begin
+    if (!eng_rst_n) begin
+      read_valid <= 1'b0;
+      read_forward <= 1'b0;
+    end else begin
+      read_valid <= request_valid;
+      read_forward <= clear | (request_valid & read_valid & (request_address == read_address));
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    read_address <= request_address;
+    read_fields <= request_fields;
+    read_samples <= request_samples;
+  end
+
+  assign ram_read_enable = (read_valid & ~read_forward) | external_read;
+  assign ram_read_address = external_read ? external_address : read_address;
+
+  // write stage
+  always_ff @(posedge eng_clk) begin
+    if (!eng_rst_n) begin
+      write_valid <= 1'b0;
+      write_forward <= 1'b0;
+    end else begin
+      write_valid <= read_valid;
+      write_forward <= read_forward;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    write_address <= read_address;
+    write_fields <= read_fields;
+    write_samples <= read_samples;
+  end
+
+  // select and add, the path from the macro output to its write pins
+  assign base_word = write_forward ? forward_word : ram_read_data;
+
+  always_comb begin
+    for (int i = 0; i < FIELDS; i++) begin
+      logic [FIELD_BITS-1:0] base;
+      logic [FIELD_BITS-1:0] addend;
+      logic [FIELD_BITS-1:0] sum;
+      base = base_word[FIELD_BITS*i +: FIELD_BITS];
+      addend = {{(FIELD_BITS-SAMPLE_BITS){write_samples[SAMPLE_BITS*i+SAMPLE_BITS-1]}}, write_samples[SAMPLE_BITS*i +: SAMPLE_BITS]};
+      sum = base + addend;
+      merged_word[FIELD_BITS*i +: FIELD_BITS] = sum;
+      field_overflow[i] = (base[FIELD_BITS-1] == addend[FIELD_BITS-1]) & (sum[FIELD_BITS-1] != base[FIELD_BITS-1]);
+    end
+  end
+
+  assign ram_write_enable = write_valid;
+  assign ram_write_address = write_address;
+  assign ram_write_data = merged_word;
+
+  always_comb begin
+    for (int i = 0; i < FIELDS; i++) begin
+      ram_write_mask[FIELD_BITS*i +: FIELD_BITS] = {FIELD_BITS{write_fields[i]}};
+    end
+  end
+
+  // forwarding register, held at zero while clearing
+  always_ff @(posedge eng_clk) begin
+    if (clear) begin
+      forward_word <= '0;
+    end else begin
+      forward_word <= merged_word;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (!eng_rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= write_valid & (|field_overflow);
+    end
+  end
+
+endmodule
