@@ -1,0 +1,22 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT := medium
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(SYNTH) --version
+
+# layout
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_VERSION = $(PNR) -version
+
+# equivalence
+EQCHECK := eqcheck
+EQUIV_RUN := tools/equiv.sh
+EQUIV_BUDGET_S := 1200
+
+# simulation
+SIM := poppy
+
+# tool messages that the log check accepts or refuses
+LOG_RULES := tools/log_rules.txt
