@@ -1,0 +1,230 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+THREADS := 8
+PYTHON := python3
+
+include tools/tools.mk
+include flow/asap7.mk
+include flow/adare_lane.mk
+include flow/adare_wpc.mk
+
+STAMP = $(PYTHON) scripts/stamp.py
+CHECK_LOG = $(PYTHON) scripts/check_log.py $(LOG_RULES)
+SIGNOFF_RUN = signoff run -j $(THREADS)
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth-lane floorplan-lane global-place-lane place-lane report-lane equiv-lane check-lane \
+        check-lane-bad-case image-lane synth-top early early-lane early-top bench bench-lane bench-top \
+        ci clean-lane clean-top FORCE
+
+all: report-lane image-lane synth-top
+
+FORCE:
+
+# Each stage has a stamp that holds the hash of its inputs and settings. The
+# stamp is rewritten only when that hash changes, so a stage runs again when
+# the content of an input changes, not its date. A stage writes its database
+# and a DEF, and its log must pass the log check.
+.PRECIOUS: $(LANE_DIR)/stamps/report_%
+
+# lane synthesis
+LANE_SYNTH_ENV = SYNTH_TOP=$(LANE) SYNTH_NETLIST=$(LANE_DIR)/synth.v \
+  SYNTH_REPORTS=$(LANE_DIR)/reports/synth SYNTH_STAGES=$(LANE_DIR)/synth_stages \
+  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(LANE_RTL)" \
+  SYNTH_SDC=$(LANE_SDC_COMPUTE) SYNTH_SDC_DIRS=/opt/signoff \
+  SYNTH_CLOCK_GATE=$(LANE_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(LANE_CLOCK_GATE_MIN_BITS) \
+  SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+$(LANE_DIR)/stamps/synth: $(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_SYNTH_ENV)
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth
+	@echo "lane: synthesis"
+	@mkdir -p $(LANE_DIR)/logs
+	@$(LANE_SYNTH_ENV) $(SYNTH_RUN) > $(LANE_DIR)/logs/synth.log 2>&1
+	@$(CHECK_LOG) $(LANE_DIR)/logs/synth.log
+
+synth-lane: $(LANE_DIR)/synth.v
+
+# lane layout
+LANE_PNR_ENV = DESIGN=$(LANE) LIBS="$(LIBS_SS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  RC_SETTINGS=$(RC_SETTINGS) DONT_USE="$(DONT_USE)" SDC=$(LANE_SDC_COMPUTE) \
+  REPORT_DIR=$(LANE_DIR)/reports SCAN_TWINS="$(SCAN_TWINS)"
+
+LANE_FLOORPLAN_ENV = NETLIST=$(LANE_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
+  UTILIZATION=$(LANE_UTILIZATION) ASPECT=$(LANE_ASPECT) CORE_MARGIN=$(LANE_CORE_MARGIN) \
+  PIN_LAYER=$(LANE_PIN_LAYER) PIN_PITCH=$(LANE_PIN_PITCH) TAP_CELL=$(TAP_CELL) \
+  TAP_DISTANCE=$(LANE_TAP_DISTANCE) SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) \
+  CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) STRAP_PITCH=$(LANE_STRAP_PITCH)
+
+LANE_PLACE_ENV = SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP_WIDTH=$(LANE_SCAN_STRIP_WIDTH) \
+  SCAN_OUT_BUFFER=$(LANE_SCAN_OUT_BUFFER) PLACE_DENSITY=$(LANE_PLACE_DENSITY) SEED=$(LANE_SEED)
+
+LANE_COMMON := flow/common/open.tcl $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES)
+
+# lane-stage NAME,SCRIPT,INPUT,ENV
+define lane-stage
+	@echo "lane: $(1)"
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	@$(LANE_PNR_ENV) $(4) INPUT_DB=$(3) OUTPUT_DB=$(LANE_DIR)/$(1).odb \
+	  $(PNR_RUN) $(2) > $(LANE_DIR)/logs/$(1).log 2>&1
+	@$(CHECK_LOG) $(LANE_DIR)/logs/$(1).log
+endef
+
+$(LANE_DIR)/stamps/1_floorplan: $(LANE_DIR)/synth.v $(LANE_COMMON) flow/common/scan.tcl flow/adare_lane/floorplan.tcl \
+    flow/adare_lane/pdn.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_FLOORPLAN_ENV)
+
+$(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/stamps/1_floorplan
+	@echo "lane: 1_floorplan"
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	@$(LANE_PNR_ENV) $(LANE_FLOORPLAN_ENV) OUTPUT_DB=$@ \
+	  $(PNR_RUN) flow/adare_lane/floorplan.tcl > $(LANE_DIR)/logs/1_floorplan.log 2>&1
+	@$(CHECK_LOG) $(LANE_DIR)/logs/1_floorplan.log
+
+$(LANE_DIR)/stamps/2_scan: $(LANE_DIR)/1_floorplan.odb $(LANE_COMMON) flow/common/scan.tcl \
+    flow/adare_lane/scan.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
+
+$(LANE_DIR)/2_scan.odb: $(LANE_DIR)/stamps/2_scan
+	$(call lane-stage,2_scan,flow/adare_lane/scan.tcl,$(LANE_DIR)/1_floorplan.odb)
+
+$(LANE_DIR)/stamps/3_global_place: $(LANE_DIR)/2_scan.odb $(LANE_COMMON) flow/common/scan.tcl \
+    flow/adare_lane/global_place.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_PLACE_ENV)
+
+$(LANE_DIR)/3_global_place.odb: $(LANE_DIR)/stamps/3_global_place
+	$(call lane-stage,3_global_place,flow/adare_lane/global_place.tcl,$(LANE_DIR)/2_scan.odb,$(LANE_PLACE_ENV))
+
+$(LANE_DIR)/stamps/4_repair: $(LANE_DIR)/3_global_place.odb $(LANE_COMMON) flow/adare_lane/repair.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
+
+$(LANE_DIR)/4_repair.odb: $(LANE_DIR)/stamps/4_repair
+	$(call lane-stage,4_repair,flow/adare_lane/repair.tcl,$(LANE_DIR)/3_global_place.odb)
+
+$(LANE_DIR)/stamps/5_detail_place: $(LANE_DIR)/4_repair.odb $(LANE_COMMON) flow/adare_lane/detail_place.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
+
+$(LANE_DIR)/5_detail_place.odb: $(LANE_DIR)/stamps/5_detail_place
+	$(call lane-stage,5_detail_place,flow/adare_lane/detail_place.tcl,$(LANE_DIR)/4_repair.odb)
+
+floorplan-lane: $(LANE_DIR)/1_floorplan.odb
+global-place-lane: $(LANE_DIR)/3_global_place.odb
+place-lane: $(LANE_DIR)/5_detail_place.odb
+
+# lane timing in each mode at the slow corner
+LANE_MODES := compute capture shift
+
+$(LANE_DIR)/stamps/report_%: $(LANE_DIR)/5_detail_place.odb flow/common/open.tcl constraints/adare_lane_%.sdc \
+    $(LANE_SDC_SOURCES) flow/adare_lane/report.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
+
+$(LANE_DIR)/reports/summary_%.txt: $(LANE_DIR)/stamps/report_%
+	$(call lane-stage,report_$*,flow/adare_lane/report.tcl,$(LANE_DIR)/5_detail_place.odb,MODE=$* SDC=constraints/adare_lane_$*.sdc)
+
+report-lane: $(foreach mode,$(LANE_MODES),$(LANE_DIR)/reports/summary_$(mode).txt)
+	@for mode in $(LANE_MODES); do echo "$$mode:"; sed 's/^/  /' $(LANE_DIR)/reports/summary_$$mode.txt; done
+
+# the placed netlist against the RTL
+$(LANE_DIR)/stamps/equiv: $(LANE_DIR)/5_detail_place.odb $(LANE_DIR)/synth.v $(LANE_RTL) $(EQUIV_RUN) FORCE
+	@$(STAMP) $@ $(LANE_DIR)/5_detail_place.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
+
+$(LANE_DIR)/equiv/passed: $(LANE_DIR)/stamps/equiv
+	@echo "lane: equivalence"
+	@rm -f $@
+	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/5_detail_place.v \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv "$(LIBS_SS)" "$(LANE_RTL)" > $(LANE_DIR)/logs/equiv.log 2>&1 \
+	  || { tail -5 $(LANE_DIR)/logs/equiv.log; exit 1; }
+	@tail -1 $(LANE_DIR)/logs/equiv.log
+	@touch $@
+
+equiv-lane: $(LANE_DIR)/equiv/passed
+
+# floorplan and scan targets
+CHECK_FLOORPLAN = LEFS="$(TECH_LEF) $(CELL_LEFS)" PREFIX=LANE $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check-lane: $(LANE_DIR)/5_detail_place.odb
+	@DEF=$(LANE_DIR)/5_detail_place.def SETTINGS="flow/asap7.mk flow/adare_lane.mk" \
+	  $(CHECK_FLOORPLAN) > $(LANE_DIR)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "^(ok|FAIL|  )|failed" $(LANE_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|FAIL|  )|failed" $(LANE_DIR)/logs/check_floorplan.log
+
+# The check must refuse settings that let the lane route above M5.
+check-lane-bad-case: $(LANE_DIR)/5_detail_place.odb
+	@DEF=$(LANE_DIR)/5_detail_place.def SETTINGS="flow/asap7.mk tests/cases/adare_lane_layers_m7.mk" \
+	  $(CHECK_FLOORPLAN) > $(LANE_DIR)/logs/check_bad_case.log 2>&1 \
+	  && { echo "the check passed a lane routed above M5"; exit 1; } || true
+	@grep "FAIL SIGNAL_LAYERS M2-M7 reaches above M5" $(LANE_DIR)/logs/check_bad_case.log
+
+# layout picture
+image-lane: doc/images/adare_lane_placed.png
+
+doc/images/adare_lane_placed.png: $(LANE_DIR)/5_detail_place.odb scripts/save_image.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen DEF=$(LANE_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS)" IMAGE=$@ \
+	  $(OPENROAD_RUN) scripts/save_image.tcl > $(LANE_DIR)/logs/image.log 2>&1
+
+# top synthesis, with the lane as a black box and the macros from Liberty
+TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(TOP_DIR)/synth.v \
+  SYNTH_REPORTS=$(TOP_DIR)/reports/synth SYNTH_STAGES=$(TOP_DIR)/synth_stages \
+  SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(TOP_RTL)" \
+  SYNTH_BLACKBOXES="$(LANE)" SYNTH_SDC=$(TOP_SDC_COMPUTE) SYNTH_SDC_DIRS=/opt/signoff \
+  SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(TOP_CLOCK_GATE_MIN_BITS) \
+  SYNTH_DONT_TOUCH="$(TOP_DONT_TOUCH)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+$(TOP_DIR)/stamps/synth: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_SYNTH_ENV)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
+	@echo "top: synthesis"
+	@mkdir -p $(TOP_DIR)/logs
+	@$(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_DIR)/logs/synth.log 2>&1
+	@$(CHECK_LOG) $(TOP_DIR)/logs/synth.log
+
+synth-top: $(TOP_DIR)/synth.v
+
+# sign-off's early checks: the lane on its placed DEF, the top on its netlist
+early-lane: $(LANE_DIR)/5_detail_place.odb
+	$(SIGNOFF_RUN) signoff/$(LANE).toml --early $(LANE_DIR)/5_detail_place.def
+
+early-top: $(TOP_DIR)/synth.v
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(TOP_DIR)/synth.v
+
+early: early-lane early-top
+
+bench-lane:
+	$(SIGNOFF_RUN) signoff/$(LANE).toml --only lock,design,bench
+
+bench-top:
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench
+
+bench: bench-lane bench-top
+
+# continuous integration
+# Every step runs whatever the steps before it gave, and the last line
+# counts them.
+CI_STEPS := bench-lane bench-top place-lane report-lane equiv-lane early-lane check-lane \
+            check-lane-bad-case synth-top early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-lane:
+	rm -rf $(LANE_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)
