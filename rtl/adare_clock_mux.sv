@@ -11,9 +11,11 @@ module adare_clock_mux (
   output logic settled
 );
 
-  logic [4:0] force_count;
-  logic force_clear;
-  logic force_active;
+  localparam int CLEAR_DELAY = 32;
+
+  logic clear_request;
+  logic [CLEAR_DELAY-1:0] clear_delay;
+  logic ch_clear;
   logic ch_select;
   logic ch_request;
   logic sys_enable;
@@ -29,33 +31,32 @@ module adare_clock_mux (
   logic sys_stage_n;
   logic ch_stage_n;
 
-  // forced clear of the ch_clk side
-  // The clear waits 32 sys_clk cycles, so that a ch_clk that still runs (a
-  // channel in reset counts as absent) is first stopped by the handshake and
-  // the clear gate never cuts a pulse. Once started the count runs out even
-  // if the force bit falls again.
+  // clear of the ch_clk side, by sys_rst_n or the force bit
+  // The clear waits 32 sys_clk cycles, so that a ch_clk that still runs is
+  // first stopped by the handshake and the clear gate never cuts a pulse (a
+  // channel in reset counts as absent, and the memories keep their contents
+  // through sys_rst_n). Once started the delay runs out even if the request
+  // falls again. The delay fills with ones rather than counting and takes no
+  // reset, so it reaches a known state from any start within the shortest
+  // sys_rst_n.
+  assign clear_request = force_sys || !sys_rst_n;
+  assign ch_clear = clear_delay[CLEAR_DELAY-1];
+
   always_ff @(posedge sys_clk) begin
-    if (!sys_rst_n) begin
-      force_count <= '0;
-      force_clear <= 1'b0;
-    end else if (force_clear) begin
-      force_clear <= force_sys;
-    end else if (force_sys || force_count != '0) begin
-      force_count <= force_count + 5'd1;
-      force_clear <= &force_count;
+    if (ch_clear && !clear_request) begin
+      clear_delay <= '0;
+    end else if (clear_request || clear_delay[0]) begin
+      clear_delay <= {clear_delay[CLEAR_DELAY-2:0], 1'b1};
     end
   end
 
-  assign force_active = force_sys || force_count != '0 || force_clear;
-  assign ch_select = select && !force_active;
+  assign ch_select = select && !clear_request && !clear_delay[0];
 
   // sys_clk side
   // The request to the ch_clk side is held until that side has answered, so
   // that no enable is left in flight in its synchronizer when it falls.
   always_ff @(posedge sys_clk) begin
-    if (!sys_rst_n) begin
-      ch_request <= 1'b0;
-    end else if (force_clear) begin
+    if (ch_clear) begin
       ch_request <= 1'b0;
     end else if (ch_request) begin
       ch_request <= ch_select || !on_ch;
@@ -66,7 +67,7 @@ module adare_clock_mux (
 
   adare_sync u_on_sync (
     .clk(sys_clk),
-    .rst_n(sys_rst_n),
+    .rst_n(!ch_clear),
     .d(ch_on),
     .q(on_ch)
   );
@@ -75,11 +76,11 @@ module adare_clock_mux (
   assign uses_ch = ch_request || on_ch;
   assign settled = sys_enable || (ch_select && ch_request && on_ch);
 
-  // ch_clk side, cleared by sys_rst_n and the forced clear only
+  // ch_clk side, cleared only by the clear above
   // Rising-edge stages: the gate's latch holds the enable through the high
   // phase, so a change after the rising edge cuts no pulse, and the last
   // stage has a whole cycle to settle before the latch takes it.
-  assign ch_clear_n = sys_rst_n && !force_clear;
+  assign ch_clear_n = !ch_clear;
 
   always_ff @(posedge ch_clk or negedge ch_clear_n) begin
     if (!ch_clear_n) begin
