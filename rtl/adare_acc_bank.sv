@@ -24,11 +24,13 @@ module adare_acc_bank (
 
   logic                                  read_valid;
   logic                                  read_forward;
+  logic                                  read_fetch;
   logic [6:0]                            read_address;
   logic [FIELDS-1:0]                     read_fields;
   logic [FIELDS*SAMPLE_BITS-1:0]         read_samples;
   logic                                  write_valid;
   logic                                  write_forward;
+  logic                                  write_fetch;
   logic [6:0]                            write_address;
   logic [FIELDS-1:0]                     write_fields;
   logic [FIELDS*SAMPLE_BITS-1:0]         write_samples;
@@ -36,16 +38,23 @@ module adare_acc_bank (
   logic [FIELDS*FIELD_BITS-1:0]          base_word;
   logic [FIELDS*FIELD_BITS-1:0]          merged_word;
   logic [FIELDS-1:0]                     field_overflow;
+  logic [FIELDS-1:0]                     overflow_fields;
+  logic                                  request_forward;
 
-  // read stage: a request for the word that the write stage holds takes the merged word
-  // from the forwarding register, and its macro read is suppressed
+  // read stage: a request for the word that the write stage holds takes the merged word from
+  // the forwarding register, and its macro read is suppressed; a clear request uses neither
+  // source, so the word written is zero
+  assign request_forward = request_valid & read_valid & (request_address == read_address);
+
   always_ff @(posedge eng_clk) begin
     if (!eng_rst_n) begin
       read_valid <= 1'b0;
       read_forward <= 1'b0;
+      read_fetch <= 1'b0;
     end else begin
       read_valid <= request_valid;
-      read_forward <= clear | (request_valid & read_valid & (request_address == read_address));
+      read_forward <= request_forward & ~clear;
+      read_fetch <= request_valid & ~request_forward & ~clear;
     end
   end
 
@@ -55,7 +64,7 @@ module adare_acc_bank (
     read_samples <= request_samples;
   end
 
-  assign ram_read_enable = (read_valid & ~read_forward) | external_read;
+  assign ram_read_enable = read_fetch | external_read;
   assign ram_read_address = external_read ? external_address : read_address;
 
   // write stage
@@ -63,9 +72,11 @@ module adare_acc_bank (
     if (!eng_rst_n) begin
       write_valid <= 1'b0;
       write_forward <= 1'b0;
+      write_fetch <= 1'b0;
     end else begin
       write_valid <= read_valid;
       write_forward <= read_forward;
+      write_fetch <= read_fetch;
     end
   end
 
@@ -76,18 +87,27 @@ module adare_acc_bank (
   end
 
   // select and add, the path from the macro output to its write pins
-  assign base_word = write_forward ? forward_word : ram_read_data;
+  assign base_word = ({FIELDS*FIELD_BITS{write_forward}} & forward_word) | ({FIELDS*FIELD_BITS{write_fetch}} & ram_read_data);
 
+  // the sample is six bits wide, so the upper ten bits of each sum are the base, its increment or
+  // its decrement; both are formed beside the low add and picked by its carry
   always_comb begin
     for (int i = 0; i < FIELDS; i++) begin
       logic [FIELD_BITS-1:0] base;
-      logic [FIELD_BITS-1:0] addend;
+      logic [SAMPLE_BITS-1:0] sample;
+      logic [SAMPLE_BITS:0] low_sum;
+      logic [FIELD_BITS-SAMPLE_BITS-1:0] high_base;
+      logic [FIELD_BITS-SAMPLE_BITS-1:0] high_step;
       logic [FIELD_BITS-1:0] sum;
       base = base_word[FIELD_BITS*i +: FIELD_BITS];
-      addend = {{(FIELD_BITS-SAMPLE_BITS){write_samples[SAMPLE_BITS*i+SAMPLE_BITS-1]}}, write_samples[SAMPLE_BITS*i +: SAMPLE_BITS]};
-      sum = base + addend;
+      sample = write_samples[SAMPLE_BITS*i +: SAMPLE_BITS];
+      low_sum = {1'b0, base[SAMPLE_BITS-1:0]} + {1'b0, sample};
+      high_base = base[FIELD_BITS-1:SAMPLE_BITS];
+      high_step = sample[SAMPLE_BITS-1] ? high_base - 1'b1 : high_base + 1'b1;
+      sum[SAMPLE_BITS-1:0] = low_sum[SAMPLE_BITS-1:0];
+      sum[FIELD_BITS-1:SAMPLE_BITS] = (low_sum[SAMPLE_BITS] ^ sample[SAMPLE_BITS-1]) ? high_step : high_base;
       merged_word[FIELD_BITS*i +: FIELD_BITS] = sum;
-      field_overflow[i] = (base[FIELD_BITS-1] == addend[FIELD_BITS-1]) & (sum[FIELD_BITS-1] != base[FIELD_BITS-1]);
+      field_overflow[i] = (base[FIELD_BITS-1] == sample[SAMPLE_BITS-1]) & (sum[FIELD_BITS-1] != base[FIELD_BITS-1]);
     end
   end
 
@@ -101,21 +121,20 @@ module adare_acc_bank (
     end
   end
 
-  // forwarding register, held at zero while clearing
   always_ff @(posedge eng_clk) begin
-    if (clear) begin
-      forward_word <= '0;
+    forward_word <= merged_word;
+  end
+
+  // overflow flags are registered per field and combined after the register, to keep the
+  // reduction off the path from the macro output
+  always_ff @(posedge eng_clk) begin
+    if (!eng_rst_n) begin
+      overflow_fields <= '0;
     end else begin
-      forward_word <= merged_word;
+      overflow_fields <= field_overflow & {FIELDS{write_valid}};
     end
   end
 
-  always_ff @(posedge eng_clk) begin
-    if (!eng_rst_n) begin
-      overflow <= 1'b0;
-    end else begin
-      overflow <= write_valid & (|field_overflow);
-    end
-  end
+  assign overflow = |overflow_fields;
 
 endmodule

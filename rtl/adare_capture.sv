@@ -159,8 +159,8 @@ module adare_capture
       end
       if (write_periods) begin
         cap_periods <= bus_wdata[10:0];
-        window_length <= ({7'd0, bus_wdata[10:0]} << 8) - {7'd0, bus_wdata[10:0]};
       end
+      window_length <= ({7'd0, cap_periods} << 8) - {7'd0, cap_periods};
       if (write_windows) begin
         cap_windows <= bus_wdata[7:0];
       end
