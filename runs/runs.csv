@@ -1,0 +1,7 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane-synth-01,2026-12-25,1c2d6de,adare_lane,synthesis,-13,,,,,1472.1
+lane-synth-01-r3,2026-12-25,1c2d6de,adare_lane,synthesis,-12,,,,,1127.4
+lane-place-01-compute,2026-12-25,1c2d6de,adare_lane,detailed placement,17.9,0.0,-9.3,0.100,,1652.4
+lane-place-01-capture,2026-12-25,1c2d6de,adare_lane,detailed placement,103.3,0.0,-9.3,0.100,,1652.4
+lane-place-01-shift,2026-12-25,1c2d6de,adare_lane,detailed placement,2750.5,0.0,-9.3,0.100,,1652.4
+top-synth-01,2026-12-25,1c2d6de,adare_wpc,synthesis,0,,,,,4983.2
