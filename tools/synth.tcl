@@ -70,10 +70,8 @@ if {$stages_dir ne ""} {
 write_netlist $netlist
 write_register_record [file join $report_dir registers.tsv]
 
-set report [open [file join $report_dir synth_report.txt] w]
-puts $report [report_results]
-close $report
 report_results
+report_results > [file join $report_dir synth_report.txt]
 report_cell_usage > [file join $report_dir cells.txt]
 report_checks -path_count 20 -format end > [file join $report_dir checks_end.txt]
 report_checks -path_count 5 > [file join $report_dir checks.txt]
