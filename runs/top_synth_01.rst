@@ -31,7 +31,8 @@ The 11 flops with an asynchronous clear are the reset synchronizers and the
 clock mux's ``ch_clk`` side. The kit has no scan flop with a clear, so they
 stay off the chains or get a test mux at the top's scan step.
 
-A later run on the working copy of the clock mux stopped at the log check:
-a register without reset (``clear_count``) reaches a clock or asynchronous
-control, so simulation can see edges that the netlist lacks. That change
-was not committed at the time.
+A later run on an uncommitted working copy of the clock mux stopped at the
+log check: a register without reset (``clear_count``) reached a clock or
+asynchronous control, so simulation could see edges that the netlist
+lacks. The clock mux as committed in bd52d4d synthesizes without that
+warning.
