@@ -41,14 +41,17 @@ module adare_capture
 
   // input flops
   logic in_valid;
+  logic in_toggle;
   logic [SAMPLE_WORD_BITS-1:0] in_sample;
   logic [PHASE_BITS-1:0] in_phase;
 
   always_ff @(posedge ch_clk) begin
     if (!ch_rst_n) begin
       in_valid <= 1'b0;
+      in_toggle <= 1'b0;
     end else begin
       in_valid <= adc_valid;
+      in_toggle <= ~in_toggle;
     end
   end
 
@@ -168,6 +171,8 @@ module adare_capture
   end
 
   // window tracking and pattern position
+  logic toggle_previous;
+  logic in_fresh;
   logic valid_previous;
   logic window_active;
   logic accepting;
@@ -195,9 +200,12 @@ module adare_capture
   logic [1:0] drain_count;
   logic [2:0] end_kind;
 
+  // a cycle counts only if the input stage has toggled since the last edge; after a forced switch
+  // to sys_clk with ch_clk stopped, the stale input flops then add nothing before eng_on_ch falls
+  assign in_fresh = in_toggle ^ toggle_previous;
   assign accepting = armed & ~stopping;
-  assign window_start = accepting & in_valid & ~valid_previous;
-  assign window_take = window_start | (accepting & window_active & in_valid);
+  assign window_start = accepting & in_fresh & in_valid & ~valid_previous;
+  assign window_take = window_start | (accepting & in_fresh & window_active & in_valid);
   assign position_now = window_start ? cap_start : position_next;
   assign left_now = window_start ? window_length : window_left;
   assign window_complete = window_take & (left_now <= CYCLE_SAMPLES);
@@ -222,9 +230,11 @@ module adare_capture
 
   always_ff @(posedge eng_clk) begin
     if (!eng_rst_n) begin
+      toggle_previous <= 1'b0;
       valid_previous <= 1'b0;
       window_active <= 1'b0;
     end else begin
+      toggle_previous <= in_toggle;
       valid_previous <= in_valid;
       if (!accepting | end_capture | window_complete | ~in_valid) begin
         window_active <= 1'b0;
@@ -258,7 +268,7 @@ module adare_capture
 
   // capture control
   assign end_done = window_complete & last_window;
-  assign end_short = accepting & window_active & ~in_valid;
+  assign end_short = accepting & in_fresh & window_active & ~in_valid;
   assign end_abort = accepting & ((write_ctrl & abort_request) | ch_in_reset | ~eng_on_ch);
   assign end_capture = end_done | end_short | end_abort;
 
