@@ -64,7 +64,7 @@ LANE_FLOORPLAN_ENV = NETLIST=$(LANE_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
 LANE_PLACE_ENV = SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP_WIDTH=$(LANE_SCAN_STRIP_WIDTH) \
   SCAN_OUT_BUFFER=$(LANE_SCAN_OUT_BUFFER) PLACE_DENSITY=$(LANE_PLACE_DENSITY) SEED=$(LANE_SEED)
 
-LANE_COMMON := flow/common/open.tcl $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES)
+LANE_COMMON := flow/common/open.tcl flow/common/checks.tcl $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES)
 
 # lane-stage NAME,SCRIPT,INPUT,ENV
 define lane-stage
@@ -119,7 +119,7 @@ place-lane: $(LANE_DIR)/5_detail_place.odb
 # lane timing in each mode at the slow corner
 LANE_MODES := compute capture shift
 
-$(LANE_DIR)/stamps/report_%: $(LANE_DIR)/5_detail_place.odb flow/common/open.tcl constraints/adare_lane_%.sdc \
+$(LANE_DIR)/stamps/report_%: $(LANE_DIR)/5_detail_place.odb $(LANE_COMMON) constraints/adare_lane_%.sdc \
     $(LANE_SDC_SOURCES) flow/adare_lane/report.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
 
@@ -196,11 +196,15 @@ early-top: $(TOP_DIR)/synth.v
 
 early: early-lane early-top
 
+# mutants join a level's checks once its bench passes
+LANE_BENCH_CHECKS := lock,design,bench,mutants
+TOP_BENCH_CHECKS := lock,design,bench
+
 bench-lane:
-	$(SIGNOFF_RUN) signoff/$(LANE).toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/$(LANE).toml --only $(LANE_BENCH_CHECKS)
 
 bench-top:
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(TOP_BENCH_CHECKS)
 
 bench: bench-lane bench-top
 

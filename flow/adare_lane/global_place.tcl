@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/checks.tcl
 source flow/common/scan.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(SEED)
@@ -20,6 +21,9 @@ estimate_parasitics -placement
 check_setup -verbose
 report_worst_slack -max
 report_tns
+
+global_connect
+check_supplies
 
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def

@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/checks.tcl
 source flow/common/scan.tcl
 
 # OpenROAD's scan_replace fails on this kit, so the swap is done on the
@@ -9,6 +10,9 @@ set report [open $::env(REPORT_DIR)/scan_swap.txt w]
 puts $report "scan_flops $flops"
 puts $report "clock_gates $gates"
 close $report
+
+global_connect
+check_supplies
 
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
