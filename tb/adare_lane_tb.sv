@@ -76,6 +76,7 @@ module adare_lane_tb;
   logic pattern [PERIOD];
 
   int errors;
+  int edge_count;
 
   task automatic error(string message);
     errors++;
@@ -176,7 +177,6 @@ module adare_lane_tb;
 
   pass_result_t pending [$];
 
-  int edge_count;
   int check_from;
   logic pass_open;
   logic pass_defined;
@@ -191,7 +191,7 @@ module adare_lane_tb;
   logic [3:0][39:0] hold_model;
   logic hold_known;
   logic [1:0] select_previous;
-  logic [1:0] select_previous_2;
+  logic [1:0] expect_select;
 
   int passes_started;
   int passes_checked;
@@ -273,9 +273,9 @@ module adare_lane_tb;
         done_seen_count++;
       end
       if (expect_data_known) begin
-        data_checks[select_previous_2]++;
+        data_checks[expect_select]++;
         if (data_seen !== expect_data) begin
-          error($sformatf("res_data %h for select %0d, expected %h", data_seen, select_previous_2, expect_data));
+          error($sformatf("res_data %h for select %0d, expected %h", data_seen, expect_select, expect_data));
         end
       end
     end
@@ -283,7 +283,7 @@ module adare_lane_tb;
     // outputs expected after this edge
     expect_data = hold_model[select_previous];
     expect_data_known = hold_known;
-    select_previous_2 = select_previous;
+    expect_select = select_previous;
     expect_done = 1'b0;
     if (pending.size() > 0 && pending[0].due == edge_count) begin
       result = pending.pop_front();
@@ -350,11 +350,6 @@ module adare_lane_tb;
   task automatic next_cycle();
     @(negedge eng_clk);
     stimulus_cycle++;
-    if (stimulus_cycle >= WATCHDOG_CYCLES) begin
-      $display("watchdog: bench did not finish");
-      $display("BENCH FAIL");
-      $finish;
-    end
     res_sel = 2'(random32());
     bc_valid = 1'b0;
     bc_start = random32() % 2 == 0;
@@ -581,7 +576,9 @@ module adare_lane_tb;
       send_pass(0, 0, 0, 1'b0);
       schedule_reset(offset, 1 + random_below(3));
       send_pass(offset % 5 == 0 ? 5 : 0, 0, 0, offset % 2 == 0);
-      idle(reset_to - stimulus_cycle + 1 > 0 ? reset_to - stimulus_cycle + 1 : 0);
+      while (stimulus_cycle <= reset_to) begin
+        next_cycle();
+      end
       case (offset % 3)
         0: begin
           // defaults after reset: dipulse at lag 0
@@ -694,7 +691,7 @@ module adare_lane_tb;
     hold_model = '0;
     hold_known = 1'b0;
     select_previous = 2'd0;
-    select_previous_2 = 2'd0;
+    expect_select = 2'd0;
     passes_started = 0;
     passes_checked = 0;
     passes_dropped = 0;
@@ -731,6 +728,16 @@ module adare_lane_tb;
     cfg_addr = '0;
     cfg_wdata = '0;
     res_sel = '0;
+
+    fork
+      begin
+        #(WATCHDOG_CYCLES * period_ns);
+        $display("watchdog: bench did not finish");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
     idle(8);
 
     case (test_name)
