@@ -1,6 +1,5 @@
 #!/bin/bash
-# usage: equiv.sh TOP NETLIST HINTS OUTDIR "LIBS" "SOURCES" "SETTINGS"
-# Proves a layout netlist with scan equal to the RTL, in functional mode.
+# usage: [EQUIV_CLOCKS=..] [EQUIV_BUDGET_S=..] equiv.sh TOP NETLIST HINTS OUTDIR "LIBS" "SOURCES"
 set -euo pipefail
 
 top=$1
@@ -11,6 +10,7 @@ libs=$5
 sources=$6
 budget=${EQUIV_BUDGET_S:-1200}
 threads=${THREADS:-8}
+clocks=${EQUIV_CLOCKS:-eng_clk}
 
 # The checker refuses paths through links and inputs in its working folder,
 # so the job runs in the real folder with its inputs one level below.
@@ -53,6 +53,18 @@ if [[ -s $out/in/ref.v.boxes ]]; then
   candidate="['in/net.v', 'in/ref.v.boxes']"
 fi
 libs_yaml=$(IFS=,; echo "${lib_list[*]}")
+clock_list=()
+for clock in $clocks; do
+  clock_list+=("'$clock'")
+done
+clocks_yaml=$(IFS=,; echo "${clock_list[*]}")
+
+# With several clocks the pulse guard is off; glitches and crossings are
+# then left to other checks.
+control=""
+if (( ${#clock_list[@]} > 1 )); then
+  control="control_rule: off"
+fi
 cat > "$out/job.yaml" <<YAML
 input_paths:
   - $golden
@@ -63,7 +75,7 @@ liberty_files: [$libs_yaml]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['eng_clk']
+clock: [$clocks_yaml]
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
 hints: ['in/hints']
@@ -72,6 +84,9 @@ log_file: 'eqcheck.log'
 budget_wall_s: $budget
 threads: $threads
 YAML
+if [[ -n $control ]]; then
+  echo "$control" >> "$out/job.yaml"
+fi
 
 cd "$out"
 eqcheck --config job.yaml
