@@ -20,6 +20,8 @@ LANE_CORE_MARGIN := 1.08
 LANE_PIN_LAYER := M3
 LANE_PIN_PITCH := 0.216
 LANE_TAP_DISTANCE := 25
+# The lane owns M1 to M5. M1 carries the cells' pins and the rails, so
+# signals route from M2, and the clock on the wider M4 and M5.
 LANE_SIGNAL_LAYERS := M2-M5
 LANE_CLOCK_LAYERS := M4-M5
 LANE_STRAP_PITCH := 5.4
@@ -32,5 +34,7 @@ LANE_SCAN_STRIP_WIDTH := 3
 LANE_SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
 
 # placement
+# The target density sits eight points above the utilization, so that the
+# placer leaves room for repair buffers without packing the rows.
 LANE_PLACE_DENSITY := 0.68
 LANE_SEED := 1
