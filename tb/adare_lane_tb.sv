@@ -8,7 +8,7 @@ module adare_lane_tb;
   localparam int PERIOD = 255;
   localparam int CLASSES = 16;
 
-  // edges from the last word to res_done, and from res_sel to res_data
+  // edges from the last word to res_done
   localparam int DONE_DELAY = 4;
   localparam int WATCHDOG_CYCLES = 400000;
 
@@ -303,6 +303,8 @@ module adare_lane_tb;
     end
 
     // inputs sampled at this edge
+    // A reset drops the open pass and every pass whose res_done is still due,
+    // and clears the configuration.
     if (eng_rst_n !== 1'b1) begin
       if (pass_open) begin
         passes_dropped++;
