@@ -21,7 +21,8 @@ LANE_PIN_LAYER := M3
 LANE_PIN_PITCH := 0.216
 LANE_TAP_DISTANCE := 25
 # The lane owns M1 to M5. M1 carries the cells' pins and the rails, so
-# signals route from M2, and the clock on the wider M4 and M5.
+# signals route from M2, and the clock on M4 and M5, which have less
+# resistance per micron.
 LANE_SIGNAL_LAYERS := M2-M5
 LANE_CLOCK_LAYERS := M4-M5
 LANE_STRAP_PITCH := 5.4
