@@ -123,17 +123,7 @@ module adare_regs
     .q(event_sync)
   );
 
-  // channel reset
-  // Taken one cycle after its synchronizer, so that an acknowledge launched
-  // before the reset always arrives first and a completed access is never
-  // answered as refused.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ch_in_reset <= 1'b0;
-    end else begin
-      ch_in_reset <= !ch_rst_sync_n;
-    end
-  end
+  assign ch_in_reset = !ch_rst_sync_n;
 
   // ch_clk activity detector
   // Starts as present, so that a request waiting at the end of a reset is not
