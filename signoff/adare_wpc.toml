@@ -74,14 +74,14 @@ reason = "both resets are asserted asynchronously and released through a two-flo
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_ctrl.u_sys_reset_sync.rst_sync_n", "u_clock_ctrl.u_eng_mux.force_clear"]
+from = ["u_clock_ctrl.u_eng_mux.clear_delay[31]"]
 to = ["u_clock_ctrl.u_eng_mux.ch_on"]
 reason = "the last stage of the mux's ch_clk side is cleared with the two ahead of it, so its input is 0 when the clear is released and the release changes nothing; both its readers are synchronizers of their own"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_ctrl.u_sys_reset_sync.rst_sync_n", "u_clock_ctrl.u_eng_mux.force_clear"]
-reason = "the mux's ch_clk side is cleared asynchronously by the core reset and the forced clear; its stages hold zeros until the next request, and the clear gate opens only after two falling-edge stages"
+from = ["u_clock_ctrl.u_eng_mux.clear_delay[31]"]
+reason = "the mux's ch_clk side is cleared asynchronously, after a delay in the sys_clk domain, by the core reset or the force bit; its stages hold zeros until the next request, and the clear gate opens only after two falling-edge stages"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -91,6 +91,7 @@ reason = "request and acknowledge levels of the bridge's four-phase handshake"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_ctrl.u_eng_mux.ch_request", "u_clock_ctrl.u_eng_mux.ch_on"]
+gated_by = ["u_clock_ctrl.u_eng_mux.clear_delay[31]"]
 reason = "the glitch-free mux's handshake between its two sides, and its status that the engine runs from ch_clk"
 
 [[crossing]]
@@ -106,7 +107,7 @@ reason = "held by the bridge while its request or acknowledge crosses, and taken
 [[crossing]]
 scheme = "static"
 modes = ["compute"]
-from = ["u_capture.in_valid", "u_capture.in_sample", "u_capture.in_phase"]
+from = ["u_capture.in_valid", "u_capture.in_toggle", "u_capture.in_sample", "u_capture.in_phase"]
 reason = "with the engine on sys_clk a capture can't be armed, since arming waits for the synchronized status that the mux is on ch_clk, so nothing that the capture input flops reach is used"
 
 [[crossing]]
