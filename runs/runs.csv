@@ -5,3 +5,4 @@ lane-place-01-compute,2026-12-25,1c2d6de,adare_lane,detailed placement,17.9,0.0,
 lane-place-01-capture,2026-12-25,1c2d6de,adare_lane,detailed placement,103.3,0.0,-9.3,0.100,,1652.4
 lane-place-01-shift,2026-12-25,1c2d6de,adare_lane,detailed placement,2750.5,0.0,-9.3,0.100,,1652.4
 top-synth-01,2026-12-25,1c2d6de,adare_wpc,synthesis,0,,,,,4983.2
+lane-place-02-compute,2026-12-25,17da99f,adare_lane,detailed placement,17.9,0.0,-9.3,0.100,,1652.4
