@@ -22,7 +22,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
         check-lane-bad-case image-lane synth-top early early-lane early-top bench bench-lane bench-top \
         ci clean-lane clean-top FORCE
 
-all: report-lane image-lane synth-top
+all: report-lane equiv-lane check-lane image-lane synth-top
 
 FORCE:
 
