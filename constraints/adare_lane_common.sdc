@@ -7,11 +7,16 @@ set_timing_derate -late -net_delay 1.05
 # drivers and loads
 # Each input is driven by the top's last repeater of a spine net, taken as a
 # BUFx4. An output sees the first stretch of the top's wire (about 20 um at
-# 0.17 fF/um) and the next repeater's input, 4 fF in all.
+# 0.17 fF/um) and the next repeater's input, 4 fF in all. The timing views
+# are written with SKIP_PORT_DRIVERS set, because the view writer would count
+# the clock port's driver into every arc, and at each corner from a cell of
+# the slow library.
 set inputs [get_ports {eng_rst_n bc_* cfg_* res_sel* scan_en scan_in*}]
 set outputs [get_ports {res_data* res_done scan_out*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports eng_clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+if {![info exists ::env(SKIP_PORT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports eng_clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+}
 set_load 4 $outputs
 
 # boundary budgets
