@@ -22,12 +22,6 @@ module adare_acc_bank (
   localparam int FIELD_BITS = adare_pkg::FIELD_BITS;
   localparam int SAMPLE_BITS = adare_pkg::SAMPLE_BITS;
 
-  logic                                  read_valid;
-  logic                                  read_forward;
-  logic                                  read_fetch;
-  logic [6:0]                            read_address;
-  logic [FIELDS-1:0]                     read_fields;
-  logic [FIELDS*SAMPLE_BITS-1:0]         read_samples;
   logic                                  write_valid;
   logic                                  write_forward;
   logic                                  write_fetch;
@@ -40,32 +34,16 @@ module adare_acc_bank (
   logic [FIELDS-1:0]                     field_overflow;
   logic [FIELDS-1:0]                     overflow_fields;
   logic                                  request_forward;
+  logic                                  request_fetch;
 
-  // read stage: a request for the word that the write stage holds takes the merged word from
-  // the forwarding register, and its macro read is suppressed; a clear request uses neither
-  // source, so the word written is zero
-  assign request_forward = request_valid & read_valid & (request_address == read_address);
+  // a request for the word that the write stage holds takes the merged word from the forwarding
+  // register, and its macro read is suppressed; a clear request uses neither source, so the word
+  // written is zero
+  assign request_forward = request_valid & write_valid & (request_address == write_address);
+  assign request_fetch = request_valid & ~request_forward & ~clear;
 
-  always_ff @(posedge eng_clk) begin
-    if (!eng_rst_n) begin
-      read_valid <= 1'b0;
-      read_forward <= 1'b0;
-      read_fetch <= 1'b0;
-    end else begin
-      read_valid <= request_valid;
-      read_forward <= request_forward & ~clear;
-      read_fetch <= request_valid & ~request_forward & ~clear;
-    end
-  end
-
-  always_ff @(posedge eng_clk) begin
-    read_address <= request_address;
-    read_fields <= request_fields;
-    read_samples <= request_samples;
-  end
-
-  assign ram_read_enable = read_fetch | external_read;
-  assign ram_read_address = external_read ? external_address : read_address;
+  assign ram_read_enable = request_fetch | external_read;
+  assign ram_read_address = external_read ? external_address : request_address;
 
   // write stage
   always_ff @(posedge eng_clk) begin
@@ -74,16 +52,16 @@ module adare_acc_bank (
       write_forward <= 1'b0;
       write_fetch <= 1'b0;
     end else begin
-      write_valid <= read_valid;
-      write_forward <= read_forward;
-      write_fetch <= read_fetch;
+      write_valid <= request_valid;
+      write_forward <= request_forward & ~clear;
+      write_fetch <= request_fetch;
     end
   end
 
   always_ff @(posedge eng_clk) begin
-    write_address <= read_address;
-    write_fields <= read_fields;
-    write_samples <= read_samples;
+    write_address <= request_address;
+    write_fields <= request_fields;
+    write_samples <= request_samples;
   end
 
   // select and add, the path from the macro output to its write pins

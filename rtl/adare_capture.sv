@@ -272,7 +272,8 @@ module adare_capture
   assign end_abort = accepting & ((write_ctrl & abort_request) | ch_in_reset | ~eng_on_ch);
   assign end_capture = end_done | end_short | end_abort;
 
-  // an ended capture stays armed until the words already taken have been written
+  // an ended capture stays armed until the words already taken have been written and their
+  // overflow flags are out, so the ending event comes last
   always_ff @(posedge eng_clk) begin
     if (!eng_rst_n) begin
       armed <= 1'b0;
@@ -289,7 +290,7 @@ module adare_capture
       end
       if (end_capture) begin
         stopping <= 1'b1;
-        drain_count <= 2'd3;
+        drain_count <= 2'd2;
         end_kind <= {end_done, end_short & ~end_done, end_abort & ~end_done & ~end_short};
       end else if (stopping) begin
         drain_count <= drain_count - 2'd1;
