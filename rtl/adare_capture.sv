@@ -163,6 +163,7 @@ module adare_capture
       if (write_periods) begin
         cap_periods <= bus_wdata[10:0];
       end
+      // periods x 255; the shift wraps at 1,024 periods, but the difference still fits
       window_length <= ({7'd0, cap_periods} << 8) - {7'd0, cap_periods};
       if (write_windows) begin
         cap_windows <= bus_wdata[7:0];
