@@ -1,0 +1,240 @@
+source flow/common/open.tcl
+source flow/common/scan.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# blocks by master
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+set lanes [instances_of $::env(LANE_MACRO)]
+set acc_rams [instances_of $::env(ACC_MACRO)]
+set res_rams [instances_of $::env(RES_MACRO)]
+if {[llength $lanes] != 8 || [llength $acc_rams] != 8 || [llength $res_rams] != 2} {
+  error "expected 8 lanes, 8 accumulator and 2 results macros, found\
+    [llength $lanes], [llength $acc_rams] and [llength $res_rams]"
+}
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+lassign [size_of [lindex $lanes 0]] lane_w lane_h
+lassign [size_of [lindex $acc_rams 0]] acc_w acc_h
+lassign [size_of [lindex $res_rams 0]] res_w res_h
+
+# measured areas
+# Flops are counted at the area of the scan twin that replaces them, except
+# those that stay off the chains.
+set twins [twin_table $::env(SCAN_TWINS)]
+set cell_area 0.0
+set scan_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {[$master getName] ne $::env(LANE_MACRO)} {
+      set sram_area [expr {$sram_area + [master_area $master]}]
+    }
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[dict exists $twins [$master getName]] && ![string match $::env(SCAN_EXCLUDE) [$inst getName]]} {
+    set twin [$db findMaster [dict get $twins [$master getName]]]
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+set lane_area [expr {[llength $lanes] * $lane_w * $lane_h}]
+
+# outline
+# The core that the utilization target gives, at the set aspect ratio, is
+# compared with what the arrangement needs: the lane array, the two
+# accumulator columns with their bank channel and edge strip in the east,
+# and the results macros in the west. The larger wins in each direction, so
+# the outline holds the arrangement and keeps the aspect ratio where it can.
+set utilization $::env(UTILIZATION)
+set aspect $::env(ASPECT)
+set lane_gap $::env(LANE_GAP)
+set spine $::env(SPINE)
+set region_gap $::env(REGION_GAP)
+set channel $::env(BANK_CHANNEL)
+set edge_strip $::env(EDGE_STRIP)
+set macro_gap $::env(MACRO_GAP)
+set x_step $::env(X_STEP)
+set y_step $::env(Y_STEP)
+set target_area [expr {$lane_area + ($cell_area + $scan_area + $sram_area) / $utilization}]
+set target_h [expr {sqrt($target_area / $aspect)}]
+set array_w [expr {4 * $lane_w + 3 * $lane_gap}]
+set array_h [expr {2 * $lane_h + $spine}]
+set column_h [expr {4 * $acc_h + 3 * $macro_gap}]
+set east_w [expr {$region_gap + 2 * $acc_w + $channel + $edge_strip}]
+set west_w [expr {$res_w + $region_gap}]
+set needed_w [expr {$west_w + $array_w + $east_w}]
+set needed_h [expr {max($array_h, $column_h, 2 * $res_h + $spine)}]
+set core_h [round_up [expr {max($target_h, $needed_h)}] $y_step]
+set core_w [round_up [expr {max($aspect * $core_h, $needed_w)}] $x_step]
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+set die_w [expr {$core_w + 2 * $margin_x}]
+set die_h [expr {$core_h + 2 * $margin_y}]
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $margin_x $margin_y [expr {$die_w - $margin_x}] [expr {$die_h - $margin_y}]]
+source $::env(TRACKS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# lane array
+# Lane origins sit on the lane's own grid (X_STEP by Y_STEP), so that the
+# tracks and rails of a lane, mirrored or not, stay in step with the top's.
+# The array sits against the east region, since the broadcast runs from the
+# accumulators along the spine. The north row is R0 with its pins on its
+# south edge, the south row MX, so that every lane faces the spine.
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_w}]
+set core_y1 [expr {$margin_y + $core_h}]
+set east_x0 [expr {$core_x1 - $east_w}]
+set array_x0 [expr {floor(($east_x0 - $array_w) / $x_step + 1e-9) * $x_step}]
+set south_y [expr {round(($die_h / 2 - $spine / 2 - $lane_h) / $y_step) * $y_step}]
+set north_y [expr {$south_y + $lane_h + $spine}]
+set axis_y [expr {$south_y + $lane_h + $spine / 2}]
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$array_x0 + $column * ($lane_w + $lane_gap)}]
+  place_macro -macro_name [[lindex $lanes $column] getName] -location [list $x $north_y] -orientation R0
+  place_macro -macro_name [[lindex $lanes [expr {$column + 4}]] getName] -location [list $x $south_y] -orientation MX
+}
+
+# accumulator columns
+# Macros w and w+1 share a row across the bank channel, so that the two
+# words that a capture cycle may touch are banked side by side. The west
+# column is mirrored (MY) so that the pins of both columns face the channel.
+set west_column_x [expr {$east_x0 + $region_gap}]
+set east_column_x [expr {$west_column_x + $acc_w + $channel}]
+set column_y0 [expr {$axis_y - $column_h / 2}]
+for {set row 0} {$row < 4} {incr row} {
+  set y [expr {$column_y0 + $row * ($acc_h + $macro_gap)}]
+  place_macro -macro_name [[lindex $acc_rams [expr {2 * $row}]] getName] -location [list $west_column_x $y] -orientation MY
+  place_macro -macro_name [[lindex $acc_rams [expr {2 * $row + 1}]] getName] -location [list $east_column_x $y] -orientation R0
+}
+
+# results macros
+# One at each end of the west edge, pins facing east; the register block
+# takes the band between them.
+place_macro -macro_name [[lindex $res_rams 0] getName] -location [list $core_x0 $core_y0] -orientation MY
+place_macro -macro_name [[lindex $res_rams 1] getName] -location [list $core_x0 [expr {$core_y1 - $res_h}]] -orientation MY
+
+foreach inst [concat $lanes $acc_rams $res_rams] {
+  $inst setPlacementStatus FIRM
+}
+
+# report
+set top_area [expr {$core_w * $core_h - $lane_area}]
+set report [open $::env(REPORT_DIR)/floorplan.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "scan_area_um2 %.1f" $scan_area]
+puts $report [format "sram_area_um2 %.1f" $sram_area]
+puts $report [format "lane_um %.3f %.3f" $lane_w $lane_h]
+puts $report [format "lane_area_um2 %.1f" $lane_area]
+puts $report [format "target_core_area_um2 %.1f" $target_area]
+puts $report [format "target_core_um %.3f %.3f" [expr {$aspect * $target_h}] $target_h]
+puts $report [format "needed_core_um %.3f %.3f" $needed_w $needed_h]
+puts $report [format "array_um %.3f %.3f" $array_w $array_h]
+puts $report [format "accumulator_column_um %.3f" $column_h]
+puts $report [format "die_um %.3f %.3f" $die_w $die_h]
+puts $report [format "core_um %.3f %.3f" $core_w $core_h]
+puts $report [format "core_aspect %.3f" [expr {$core_w / $core_h}]]
+puts $report [format "core_area_um2 %.1f" [expr {$core_w * $core_h}]]
+puts $report [format "top_area_um2 %.1f" $top_area]
+puts $report [format "utilization %.3f" [expr {($cell_area + $scan_area + $sram_area) / $top_area}]]
+puts $report [format "spine_um %.3f" $spine]
+puts $report [format "lane_gap_um %.3f" $lane_gap]
+puts $report [format "bank_channel_um %.3f" $channel]
+foreach inst [concat $lanes $acc_rams $res_rams] {
+  lassign [$inst getLocation] x y
+  puts $report [format "macro %s %s %.3f %.3f" [$inst getName] [$inst getOrient] [um $x] [um $y]]
+}
+close $report
+
+# pins
+# Each interface takes the edge that faces its neighbour in the SoC. The
+# clocks and resets sit on the east edge at the spine's axis, beside the
+# clock controls, with the write symbols north of them and the ADC south.
+# Scan pins of a lane's chains lie under that lane's column, and those of
+# the top's own chains move to their chains' ends once they are stitched.
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+proc place_row {pins layer edge start step} {
+  global die_w die_h
+  set position $start
+  foreach pin $pins {
+    switch $edge {
+      west {set location [list 0 $position]}
+      east {set location [list $die_w $position]}
+      south {set location [list $position 0]}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+set pitch $::env(PIN_PITCH)
+set side_layer $::env(PIN_LAYER_SIDE)
+set south_layer $::env(PIN_LAYER_SOUTH)
+
+set west [concat [bus reg_addr 12] {reg_req reg_we} [bus reg_wdata 32] \
+  {reg_ack reg_err reg_irq} [bus reg_rdata 32] {nrz_gate} [bus nrz_data 4]]
+place_row $west $side_layer west [expr {$axis_y - [llength $west] * $pitch / 2}] $pitch
+
+set clocks {sys_rst_n sys_clk ch_clk ch_rst_n}
+set adc [concat [bus adc_sample 24] [bus adc_phase 4] {adc_valid}]
+set write [concat {wr_gate} [bus wr_trans 4] [bus wr_code 24]]
+set clock_y [expr {$axis_y - 1.5 * $pitch}]
+place_row $clocks $side_layer east $clock_y $pitch
+place_row [lreverse $adc] $side_layer east [expr {$clock_y - 2 * $pitch}] [expr {-$pitch}]
+place_row $write $side_layer east [expr {$clock_y + 5 * $pitch}] $pitch
+
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$array_x0 + $column * ($lane_w + $lane_gap) + $lane_w / 2}]
+  set pins {}
+  foreach chain [list [expr {2 * $column}] [expr {2 * $column + 1}] [expr {2 * $column + 8}] [expr {2 * $column + 9}]] {
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  place_row $pins $south_layer south [expr {$x - 4 * $pitch}] $pitch
+}
+set top_chains {}
+foreach chain {16 17 18 19} {
+  lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_row $top_chains $south_layer south [expr {$array_x0 - 2 - [llength $top_chains] * $pitch}] $pitch
+place_row {scan_clk test_mode scan_en} $south_layer south [expr {$east_x0 + $region_gap + $acc_w + $channel / 2 - $pitch}] $pitch
+
+# taps, and rows cut around the blocks
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $::env(HALO_X) -halo_width_y $::env(HALO_Y)
+
+# power grid
+source flow/adare_wpc/pdn.tcl
+
+# checks
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+check_setup -verbose
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def

@@ -1,0 +1,64 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/adare_wpc/scan_chains.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(SEED)
+
+# scan chains by clock tree and location
+# A clock with two chains is cut in two at the median x. Each chain's pins
+# then move along the south edge to its first and last flop.
+set roots [root_table $::env(SCAN_ROOTS)]
+set twins [twin_table $::env(SCAN_TWINS)]
+set members [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact [dict values $twins] [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set domain [clock_domain $inst $roots]
+  if {$domain eq ""} {
+    error "scan flop [$inst getName] reaches no known clock root"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend members $domain [list $inst $x $y]
+}
+set chains_of [dict create]
+foreach pair $::env(SCAN_CHAINS) {
+  lassign [split $pair :] chain clock
+  dict lappend chains_of $clock $chain
+}
+
+set report [open $::env(REPORT_DIR)/scan_chains.txt w]
+foreach clock [dict keys $chains_of] {
+  set flops [lsort -integer -index 1 [dict get $members $clock]]
+  set clock_chains [dict get $chains_of $clock]
+  set count [llength $flops]
+  set part 0
+  foreach chain $clock_chains {
+    set first [expr {$part * $count / [llength $clock_chains]}]
+    set last [expr {($part + 1) * $count / [llength $clock_chains] - 1}]
+    set order [keep_off_end [strip_order [lrange $flops $first $last] $::env(SCAN_STRIP_WIDTH)] \
+      $::env(SYNC_FIRST_STAGE)]
+    lassign [stitch_chain $order $chain $::env(SCAN_OUT_BUFFER)] head tail
+    foreach {pin inst} [list "scan_in\[$chain\]" $head "scan_out\[$chain\]" $tail] {
+      set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+      place_pin -pin_name $pin -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -force_to_die_boundary
+    }
+    puts "scan: chain $chain on $clock, [llength $order] flops, ends on [$tail getName]"
+    puts $report "chain $chain $clock [llength $order]"
+    incr part
+  }
+}
+close $report
+
+estimate_parasitics -placement
+check_setup -verbose
+report_worst_slack -max
+report_tns
+
+global_connect
+check_supplies
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+write_verilog [file rootname $::env(OUTPUT_DB)].v
