@@ -1,9 +1,11 @@
 # top layout, with the lanes as blocks from their placed views
 
 # threads
-# The top's layout runs beside the lanes' jobs on the same machine.
+# The top's layout runs beside the lanes' jobs on the same machine. The
+# setting is private to the layout's own targets, so that synthesis, whose
+# stamp holds its thread count, keeps the Makefile's.
 TOP_THREADS := 6
-$(TOP_DIR)/%: THREADS = $(TOP_THREADS)
+$(TOP_DIR)/%.odb $(TOP_DIR)/reports/%.txt: private THREADS = $(TOP_THREADS)
 
 # lane views
 # Liberty views are written one corner a session, since with several
@@ -16,10 +18,10 @@ LANE_VIEW_CORNERS := slow typical fast
 LANE_VIEW_LIBS_slow := $(LIBS_SS)
 LANE_VIEW_LIBS_typical := $(LIBS_TT)
 LANE_VIEW_LIBS_fast := $(LIBS_FF)
-$(LANE_VIEW_DIR)/%: THREADS = $(TOP_THREADS)
+$(LANE_VIEW_DIR)/%.lib: private THREADS = $(TOP_THREADS)
 
 # view-env CORNER
-lane-view-env = LIBS="$(LANE_VIEW_LIBS_$(1))" INPUT_DB=$(LANE_VIEW_SOURCE) SDC=$(LANE_SDC_COMPUTE) \
+lane-view-env = LIBS="$(LANE_VIEW_LIBS_$(1))" INPUT_DB=$(LANE_VIEW_SOURCE) SDC=$(LANE_SDC_COMPUTE) SKIP_PORT_DRIVERS=1 \
   RC_SETTINGS=$(RC_SETTINGS) CORNER=$(1) VIEW_LIB=$(LANE_VIEW_DIR)/$(LANE)_$(1).lib \
   $(if $(filter slow,$(1)),VIEW_LEF=$(LANE_LEF))
 
@@ -187,7 +189,29 @@ doc/images/adare_wpc_placed.png: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/im
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ \
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
 
-.PHONY: views-lane floorplan-top scan-top global-place-top place-top report-top image-top
+# floorplan and scan check of the placed top
+# A channel between lanes may be at most 12 um wide, and the top routes up
+# to M7.
+TOP_CHANNEL_LIMIT := 12
+TOP_ROUTING_TOP := M7
+TOP_WEST_PINS := reg_* nrz_*
+TOP_EAST_PINS := adc_* wr_* sys_clk ch_clk sys_rst_n ch_rst_n
+TOP_SOUTH_PINS := scan_* test_mode
+
+TOP_CHECK_ENV = DEF=$(TOP_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+  $(TOP_MACRO_NAMES) TOP_LAYER=$(TOP_ROUTING_TOP) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ASPECT=$(TOP_ASPECT) UTILIZATION=$(TOP_UTILIZATION) \
+  CHANNEL_LIMIT=$(TOP_CHANNEL_LIMIT) HALO_X=$(TOP_HALO_X) HALO_Y=$(TOP_HALO_Y) \
+  WEST_PINS="$(TOP_WEST_PINS)" EAST_PINS="$(TOP_EAST_PINS)" SOUTH_PINS="$(TOP_SOUTH_PINS)" \
+  SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_TWINS="$(SCAN_TWINS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
+  SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)"
+
+check-top: $(TOP_DIR)/5_detail_place.odb scripts/check_floorplan_top.tcl
+	@$(TOP_CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan_top.tcl > $(TOP_DIR)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log
+
+.PHONY: views-lane floorplan-top scan-top global-place-top place-top report-top image-top check-top
 
 views-lane: $(LANE_VIEWS)
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
@@ -198,8 +222,7 @@ report-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_$(mode).txt)
 	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_$$mode.txt; done
 image-top: doc/images/adare_wpc_placed.png
 
-views-lane floorplan-top scan-top global-place-top place-top report-top image-top \
-  doc/images/adare_wpc_placed.png: THREADS = $(TOP_THREADS)
+check-top doc/images/adare_wpc_placed.png: private THREADS = $(TOP_THREADS)
 
 # the Makefile's own first target stays the default goal
 .DEFAULT_GOAL :=

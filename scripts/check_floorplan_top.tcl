@@ -1,0 +1,434 @@
+# usage: DEF=.. LEFS=.. and the top's settings in the environment (see the
+# check-top rule), openroad -exit scripts/check_floorplan_top.tcl
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+proc pass {text} {
+  puts "ok   $text"
+}
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# routing layers
+set top_layer $::env(TOP_LAYER)
+set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+foreach name {SIGNAL_LAYERS CLOCK_LAYERS} {
+  set range $::env($name)
+  set highest [[[[ord::get_db] getTech] findLayer [lindex [split $range -] end]] getRoutingLevel]
+  if {$highest > $top_level} {
+    fail "$name $range reaches above $top_layer"
+  } else {
+    pass "$name $range"
+  }
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        incr high_wires
+      }
+    }
+  }
+}
+if {$high_wires > 0} {
+  fail "$high_wires supply shapes above $top_layer"
+} else {
+  pass "supply grid within $top_layer"
+}
+
+# blocks by master
+set lanes {}
+set acc_rams {}
+set res_rams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] \
+    $::env(LANE_MACRO) {lappend lanes $inst} \
+    $::env(ACC_MACRO) {lappend acc_rams $inst} \
+    $::env(RES_MACRO) {lappend res_rams $inst}
+}
+if {[llength $lanes] != 8 || [llength $acc_rams] != 8 || [llength $res_rams] != 2} {
+  fail "found [llength $lanes] lanes, [llength $acc_rams] accumulator and [llength $res_rams] results macros"
+}
+
+# outline and utilization
+# Utilization is the top's cells (taps and end caps left out) and SRAMs over
+# the core less the lane footprints.
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+set aspect [expr {$core_w / $core_h}]
+if {abs($aspect - $::env(ASPECT)) > 0.02 * $::env(ASPECT)} {
+  fail [format "core aspect %.3f is not within 2%% of %.2f" $aspect $::env(ASPECT)]
+} else {
+  pass [format "core %.3f x %.3f um, aspect %.3f" $core_w $core_h $aspect]
+}
+set cell_area 0.0
+set sram_area 0.0
+set lane_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[$master getName] eq $::env(LANE_MACRO)} {
+    set lane_area [expr {$lane_area + $area}]
+  } elseif {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isEndCap] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $sram_area) / ($core_w * $core_h - $lane_area)}]
+set target $::env(UTILIZATION)
+puts [format "     cells %.1f um2, SRAMs %.1f um2, core less lanes %.1f um2" \
+  $cell_area $sram_area [expr {$core_w * $core_h - $lane_area}]]
+if {$utilization < $target - 0.02 || $utilization > $target + 0.05} {
+  fail [format "utilization %.3f is not within -0.02 and +0.05 of %.2f" $utilization $target]
+} else {
+  pass [format "utilization %.3f against %.2f" $utilization $target]
+}
+if {$unplaced > 0} {
+  fail "$unplaced instances are not placed"
+} else {
+  pass "every instance placed"
+}
+
+# lanes: two rows facing the spine, channels within the limit
+set limit $::env(CHANNEL_LIMIT)
+set rows [dict create]
+foreach lane $lanes {
+  set box [$lane getBBox]
+  dict lappend rows [$box yMin] $lane
+}
+if {[dict size $rows] != 2} {
+  fail "lanes stand in [dict size $rows] rows, not 2"
+} else {
+  lassign [lsort -integer [dict keys $rows]] south_y north_y
+  set wrong {}
+  foreach {y orient} [list $south_y MX $north_y R0] {
+    foreach lane [dict get $rows $y] {
+      if {[$lane getOrient] ne $orient} {
+        lappend wrong "[$lane getName] [$lane getOrient]"
+      }
+    }
+  }
+  if {[llength $wrong] > 0} {
+    fail "lanes not facing the spine: $wrong"
+  } else {
+    pass "north row R0, south row MX"
+  }
+  set spine [um [expr {[[[lindex [dict get $rows $north_y] 0] getBBox] yMin] - [[[lindex [dict get $rows $south_y] 0] getBBox] yMax]}]]
+  if {$spine > $limit || $spine <= 0} {
+    fail [format "spine %.3f um is not within 0 and %.1f um" $spine $limit]
+  } else {
+    pass [format "spine %.3f um" $spine]
+  }
+  set widest 0.0
+  foreach y [dict keys $rows] {
+    set boxes [lsort -integer -index 0 [lmap lane [dict get $rows $y] {list [[$lane getBBox] xMin] [[$lane getBBox] xMax]}]]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+      set gap [um [expr {[lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 1]}]]
+      set widest [expr {max($widest, $gap)}]
+      if {$gap < 0} {
+        fail "lanes overlap in the row at [um $y] um"
+      }
+    }
+  }
+  if {$widest > $limit} {
+    fail [format "a gap between lanes is %.3f um, over %.1f um" $widest $limit]
+  } else {
+    pass [format "gaps between lanes at most %.3f um" $widest]
+  }
+}
+
+# SRAMs: accumulator columns facing each other, results macros facing east
+set columns [dict create]
+foreach ram $acc_rams {
+  dict lappend columns [[$ram getBBox] xMin] $ram
+}
+set wrong {}
+if {[dict size $columns] != 2} {
+  fail "accumulator macros stand in [dict size $columns] columns, not 2"
+} else {
+  lassign [lsort -integer [dict keys $columns]] west_x east_x
+  foreach {x orient} [list $west_x MY $east_x R0] {
+    foreach ram [dict get $columns $x] {
+      if {[$ram getOrient] ne $orient} {
+        lappend wrong "[$ram getName] [$ram getOrient]"
+      }
+    }
+  }
+}
+foreach ram $res_rams {
+  if {[$ram getOrient] ne "MY"} {
+    lappend wrong "[$ram getName] [$ram getOrient]"
+  }
+}
+if {[llength $wrong] > 0} {
+  fail "macros whose pins face away: $wrong"
+} else {
+  pass "accumulator columns MY and R0, results macros MY"
+}
+
+# keep-outs: no cell within the halo of a block
+set halo_x [ord::microns_to_dbu $::env(HALO_X)]
+set halo_y [ord::microns_to_dbu $::env(HALO_Y)]
+set blocks [concat $lanes $acc_rams $res_rams]
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $blocks {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x + 1 && [$box xMin] < [$keep xMax] + $halo_x - 1 &&
+        [$box yMax] > [$keep yMin] - $halo_y + 1 && [$box yMin] < [$keep yMax] + $halo_y - 1} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $intruders] > 0} {
+  fail "[llength $intruders] cells inside a block's keep-out, such as [lrange $intruders 0 2]"
+} else {
+  pass "no cell inside a block's keep-out"
+}
+
+# pins by interface
+set sides [dict create west $::env(WEST_PINS) east $::env(EAST_PINS) south $::env(SOUTH_PINS)]
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  set found none
+  if {[llength $boxes] > 0} {
+    set box [lindex $boxes 0]
+    if {[$box xMin] == [$die xMin]} {
+      set found west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set found east
+    } elseif {[$box yMin] == [$die yMin]} {
+      set found south
+    } elseif {[$box yMax] == [$die yMax]} {
+      set found north
+    }
+  }
+  if {$found ne $expected} {
+    lappend misplaced "$name ($found, not $expected)"
+  }
+  incr counted
+}
+if {[llength $misplaced] > 0} {
+  fail "[llength $misplaced] pins off their edge, such as [lrange $misplaced 0 2]"
+} else {
+  pass "all $counted signal pins on their interface's edge"
+}
+
+# the top's scan chains
+# Each chain runs from scan_in to scan_out through SI, QN and buffers, holds flops
+# of its clock tree alone, and does not end on a synchronizer's first stage.
+proc scan_loads {net} {
+  set found {}
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend stack [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+proc root_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    dict for {clock root} $::roots {
+      if {[$driver getName] eq $root} {
+        return $clock
+      }
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+set roots [dict create]
+foreach pair $::env(SCAN_ROOTS) {
+  lassign [split $pair :] clock inst
+  dict set roots $clock $inst
+}
+set scan_masters {}
+foreach pair $::env(SCAN_TWINS) {
+  lappend scan_masters [lindex [split $pair :] 1]
+}
+array set visited {}
+foreach pair $::env(SCAN_CHAINS) {
+  lassign [split $pair :] chain clock
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set strangers 0
+  set last ""
+  while {1} {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    set inst [lindex $next 0]
+    if {[info exists visited([$inst getName])]} {
+      fail "chain $chain loops at [$inst getName]"
+      break
+    }
+    set visited([$inst getName]) $chain
+    if {[root_of $inst] ne $clock} {
+      incr strangers
+    }
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set stack [list $net]
+  set ended 0
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack current]
+    foreach bterm [$current getBTerms] {
+      if {$bterm eq $out} {
+        set ended 1
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend stack [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {$length == 0 || !$ended} {
+    fail "chain $chain does not run from scan_in to scan_out ($length flops)"
+  } elseif {$strangers > 0} {
+    fail "chain $chain holds $strangers flops off the $clock tree"
+  } elseif {[string match $::env(SYNC_FIRST_STAGE) $last]} {
+    fail "chain $chain ends on a synchronizer's first stage, $last"
+  } else {
+    pass "chain $chain: $length flops on $clock, ends on $last"
+  }
+}
+set off_chain {}
+set excluded_scan {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {[string match $::env(SCAN_EXCLUDE) $name]} {
+    lappend excluded_scan $name
+  } elseif {![info exists visited($name)]} {
+    lappend off_chain $name
+  }
+}
+if {[llength $off_chain] > 0 || [llength $excluded_scan] > 0} {
+  fail "[llength $off_chain] scan flops on no chain, [llength $excluded_scan] of the kept-off flops made scan flops"
+} else {
+  pass "every scan flop on one chain, the kept-off flops plain"
+}
+
+# scan enable on every SE pin and lane, through buffers alone
+set reached 0
+set inverted 0
+set lanes_reached 0
+set stack [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $stack] > 0} {
+  set stack [lassign $stack item]
+  lassign $item net parity
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SE"} {
+      incr reached
+      incr inverted $parity
+    } elseif {$master eq $::env(LANE_MACRO) && $pin eq "scan_en"} {
+      incr lanes_reached
+      incr inverted $parity
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend stack [list [[$inst findITerm Y] getNet] $parity]
+    } elseif {[string match INV* $master]} {
+      lappend stack [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
+    }
+  }
+}
+set expected 0
+foreach inst [$block getInsts] {
+  set test [$inst findITerm SE]
+  if {$test ne "NULL" && ![string match $::env(SCAN_EXCLUDE) [$inst getName]]} {
+    incr expected
+  }
+}
+if {$reached != $expected || $lanes_reached != [llength $lanes] || $inverted > 0} {
+  fail "scan_en reaches $reached of $expected SE pins and $lanes_reached lanes, $inverted inverted"
+} else {
+  pass "scan_en reaches all $expected SE pins and every lane"
+}
+
+puts "$failures failed"
+exit [expr {$failures > 0}]
