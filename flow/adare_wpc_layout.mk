@@ -79,12 +79,13 @@ TOP_STRAP_PITCH := 5.4
 TOP_MESH_PITCH := 10.8
 
 # scan
-# The glitch-free mux's flops stay off the chains, and so do the reset
-# synchronizers, whose flops have an asynchronous clear and no scan twin.
+# The glitch-free mux's flops and clock gates stay out of scan, and so do
+# the reset synchronizers, whose flops have an asynchronous clear and no
+# scan twin.
 # Chains 16 to 19 hold the top's own flops by clock tree, and no chain ends
 # on a synchronizer's first stage.
 TOP_SCAN_EXCLUDE := u_clock_ctrl.u_eng_mux.*
-TOP_SCAN_GATES := ICGx2_*
+TOP_SCAN_GATES := ICG*
 TOP_SYNC_FIRST_STAGE := *_sync.stage*
 TOP_SCAN_ROOTS := sys_clk:u_clock_ctrl.u_sys_test_mux.u_out ch_clk:u_clock_ctrl.u_ch_test_mux.u_out \
                   eng_clk:u_clock_ctrl.u_eng_test_mux.u_out

@@ -41,9 +41,9 @@ proc clock_domain {inst roots} {
   return ""
 }
 
-# Swap each plain flop for its scan twin, as scan_swap does, but leave out
-# the flops whose names match the exclusion and put only the matching clock
-# gates on the scan enable. Every swapped flop must reach a known root.
+# Swap each plain flop for its scan twin and put the clock gates on the scan
+# enable, as scan_swap does, but leave out the flops and gates whose names
+# match the exclusion. Every swapped flop must reach a known root.
 proc scan_swap_except {twins enable_name gate_pattern exclude roots} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -85,7 +85,7 @@ proc scan_swap_except {twins enable_name gate_pattern exclude roots} {
 
   set gates 0
   foreach inst [$block getInsts] {
-    if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+    if {![string match $gate_pattern [[$inst getMaster] getName]] || [string match $exclude [$inst getName]]} {
       continue
     }
     set test [$inst findITerm SE]
