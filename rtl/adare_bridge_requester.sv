@@ -19,8 +19,9 @@ module adare_bridge_requester (
 
   logic ack_sync;
 
-  // reset to 1: after a reset no request starts before the target's
-  // acknowledge has been seen low
+  // acknowledge, reset high
+  // After a reset no request starts before the target's acknowledge has been
+  // seen low.
   adare_sync #(
     .RESET_VALUE(1'b1)
   ) u_ack_sync (

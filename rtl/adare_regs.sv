@@ -260,8 +260,8 @@ module adare_regs
   end
 
   // bridge requests
-  // A refusal for an absent clock leaves the transfer running, so that the
-  // handshake stays whole; a channel reset drops it.
+  // A refusal for an absent clock leaves the transfer running to keep the
+  // handshake whole. A channel reset drops it.
   assign ch_refuse = ch_in_reset || !ch_active;
   assign eng_refuse = mux_uses_ch && !ch_active;
   assign ch_issue = pending_ch && !issued && !ch_refuse && ch_idle;
