@@ -68,6 +68,16 @@ TOP_CORE_MARGIN_X := 1.728
 TOP_CORE_MARGIN_Y := 2.16
 TOP_HALO_X := 0.864
 TOP_HALO_Y := 1.08
+# The east edge strip holds the clock controls and the boundary flops of the
+# ADC and write-symbol ports over 38.88 um about the spine's axis, which
+# covers their pins with room for about 50% density.
+TOP_EDGE_PORTS := adc_* wr_*
+TOP_CLOCK_CELLS := u_clock_ctrl.u_*_test_mux.* u_clock_ctrl.u_eng_mux.*
+TOP_EDGE_REGION_HEIGHT := 38.88
+# The west band between the results macros holds the register block and
+# the boundary flops of the register port and the formatter.
+TOP_WEST_PORTS := reg_* nrz_*
+TOP_REGISTER_CELLS := u_regs.*
 TOP_PIN_PITCH := 0.432
 TOP_PIN_LAYER_SIDE := M4
 TOP_PIN_LAYER_SOUTH := M5
@@ -108,6 +118,8 @@ TOP_FLOORPLAN_ENV = NETLIST=$(TOP_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
   MACRO_GAP=$(TOP_MACRO_GAP) X_STEP=$(TOP_X_STEP) Y_STEP=$(TOP_Y_STEP) \
   CORE_MARGIN_X=$(TOP_CORE_MARGIN_X) CORE_MARGIN_Y=$(TOP_CORE_MARGIN_Y) \
   HALO_X=$(TOP_HALO_X) HALO_Y=$(TOP_HALO_Y) PIN_PITCH=$(TOP_PIN_PITCH) \
+  EDGE_PORTS="$(TOP_EDGE_PORTS)" CLOCK_CELLS="$(TOP_CLOCK_CELLS)" EDGE_REGION_HEIGHT=$(TOP_EDGE_REGION_HEIGHT) \
+  WEST_PORTS="$(TOP_WEST_PORTS)" REGISTER_CELLS="$(TOP_REGISTER_CELLS)" \
   PIN_LAYER_SIDE=$(TOP_PIN_LAYER_SIDE) PIN_LAYER_SOUTH=$(TOP_PIN_LAYER_SOUTH) \
   TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TOP_TAP_DISTANCE) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) STRAP_PITCH=$(TOP_STRAP_PITCH) MESH_PITCH=$(TOP_MESH_PITCH)
@@ -183,6 +195,22 @@ $(TOP_DIR)/reports/summary_%.txt: $(TOP_DIR)/stamps/report_%
 	  $(PNR_RUN) flow/adare_wpc/report.tcl > $(TOP_DIR)/logs/report_$*.log 2>&1
 	@$(CHECK_LOG) $(TOP_DIR)/logs/report_$*.log
 
+# static drop estimate of the placed top
+# The SRAMs take the plan's 2.0 and 1.5 mW. A lane takes 14.6 mW, its
+# placed netlist's power at SS with an input activity of 0.1, which the top
+# also uses for its own cells. The budget at the top is 2% of 0.63 V.
+TOP_IR_ENV = INPUT_ACTIVITY=0.1 SUPPLY_V=0.63 \
+  BLOCK_POWER_W="$(LANE):0.0146 fakeregfile_128x64:0.002 fakeram_256x64:0.0015"
+
+$(TOP_DIR)/reports/ir.txt: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/ir.tcl
+	@echo "top: static drop"
+	@$(TOP_PNR_ENV) $(TOP_IR_ENV) INPUT_DB=$(TOP_DIR)/5_detail_place.odb \
+	  $(PNR_RUN) flow/adare_wpc/ir.tcl > $(TOP_DIR)/logs/ir.log 2>&1
+	@$(CHECK_LOG) $(TOP_DIR)/logs/ir.log
+	@cat $@
+
+ir-top: $(TOP_DIR)/reports/ir.txt
+
 # layout picture
 doc/images/adare_wpc_placed.png: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/image.tcl
 	@mkdir -p doc/images
@@ -212,7 +240,7 @@ check-top: $(TOP_DIR)/5_detail_place.odb scripts/check_floorplan_top.tcl
 	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log
 
-.PHONY: views-lane floorplan-top scan-top global-place-top place-top report-top image-top check-top
+.PHONY: views-lane floorplan-top scan-top global-place-top place-top report-top image-top check-top ir-top
 
 views-lane: $(LANE_VIEWS)
 floorplan-top: $(TOP_DIR)/1_floorplan.odb

@@ -139,6 +139,89 @@ foreach inst [concat $lanes $acc_rams $res_rams] {
   $inst setPlacementStatus FIRM
 }
 
+# east edge strip
+# The clock controls, the ADC input flops and the write-symbol output flops
+# are held in the strip east of the accumulators, beside their pins, so that
+# the clock roots and the capture side start next to each other. The flops
+# are found from the ports, through at most one gate.
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+proc port_flops {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        lappend found $inst
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set next {}
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+        set wanted isInputSignal
+      } else {
+        set next {}
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+        set wanted isOutputSignal
+      }
+      foreach net $next {
+        foreach far [$net getITerms] {
+          if {[$far $wanted] && [is_flop [$far getInst]]} {
+            lappend found [$far getInst]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+proc region_cells {ports names} {
+  set cells {}
+  foreach pattern $ports {
+    lappend cells {*}[port_flops $pattern]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $names {
+      if {[string match $pattern [$inst getName]]} {
+        lappend cells $inst
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+proc make_region {name cells x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+}
+set edge_cells [region_cells $::env(EDGE_PORTS) $::env(CLOCK_CELLS)]
+set edge_h $::env(EDGE_REGION_HEIGHT)
+make_region east_edge $edge_cells [expr {$east_column_x + $acc_w + $::env(HALO_X)}] [expr {$axis_y - $edge_h / 2}] \
+  $core_x1 [expr {$axis_y + $edge_h / 2}]
+
+# west band
+# The register block and the boundary flops of the register port and the
+# formatter are held between the results macros, beside their pins.
+set west_cells [region_cells $::env(WEST_PORTS) $::env(REGISTER_CELLS)]
+make_region west_band $west_cells $core_x0 [expr {$core_y0 + $res_h + $::env(HALO_Y)}] \
+  [expr {$array_x0 - $::env(HALO_X)}] [expr {$core_y1 - $res_h - $::env(HALO_Y)}]
+
 # report
 set top_area [expr {$core_w * $core_h - $lane_area}]
 set report [open $::env(REPORT_DIR)/floorplan.txt w]
@@ -161,6 +244,8 @@ puts $report [format "utilization %.3f" [expr {($cell_area + $scan_area + $sram_
 puts $report [format "spine_um %.3f" $spine]
 puts $report [format "lane_gap_um %.3f" $lane_gap]
 puts $report [format "bank_channel_um %.3f" $channel]
+puts $report [format "east_edge_cells %d" [llength $edge_cells]]
+puts $report [format "west_band_cells %d" [llength $west_cells]]
 foreach inst [concat $lanes $acc_rams $res_rams] {
   lassign [$inst getLocation] x y
   puts $report [format "macro %s %s %.3f %.3f" [$inst getName] [$inst getOrient] [um $x] [um $y]]
@@ -173,6 +258,8 @@ close $report
 # clock controls, with the write symbols north of them and the ADC south.
 # Scan pins of a lane's chains lie under that lane's column, and those of
 # the top's own chains move to their chains' ends once they are stitched.
+# scan_en, which reaches every flop and lane, takes the middle of the edge,
+# and scan_clk and test_mode the clock controls' end.
 proc bus {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {
@@ -222,7 +309,8 @@ foreach chain {16 17 18 19} {
   lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_row $top_chains $south_layer south [expr {$array_x0 - 2 - [llength $top_chains] * $pitch}] $pitch
-place_row {scan_clk test_mode scan_en} $south_layer south [expr {$east_x0 + $region_gap + $acc_w + $channel / 2 - $pitch}] $pitch
+place_row {scan_clk test_mode} $south_layer south [expr {$east_x0 + $region_gap + $acc_w + $channel / 2 - $pitch}] $pitch
+place_row {scan_en} $south_layer south [expr {$array_x0 + $array_w / 2}] $pitch
 
 # taps, and rows cut around the blocks
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

@@ -43,7 +43,8 @@ proc clock_domain {inst roots} {
 
 # Swap each plain flop for its scan twin and put the clock gates on the scan
 # enable, as scan_swap does, but leave out the flops and gates whose names
-# match the exclusion. Every swapped flop must reach a known root.
+# match the exclusion. Every swapped flop must reach a known root, and a
+# twin takes its flop's place in a placement group.
 proc scan_swap_except {twins enable_name gate_pattern exclude roots} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -75,6 +76,9 @@ proc scan_swap_except {twins enable_name gate_pattern exclude roots} {
       [$scan findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
     [$scan findITerm SE] connect $enable
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $scan
+    }
     odb::dbInst_destroy $inst
     $scan rename $name
     dict incr swapped $domain
