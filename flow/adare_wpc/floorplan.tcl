@@ -143,46 +143,38 @@ foreach inst [concat $lanes $acc_rams $res_rams] {
 # The clock controls, the ADC input flops and the write-symbol output flops
 # are held in the strip east of the accumulators, beside their pins, so that
 # the clock roots and the capture side start next to each other. The flops
-# are found from the ports, through at most one gate.
+# are found from the ports, through at most two gates.
 proc is_flop {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
-proc port_flops {pattern} {
+proc port_flops {pattern depth} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match $pattern [$bterm getName]]} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[is_flop $inst]} {
-        lappend found $inst
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        set next {}
-        foreach pin [$inst getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            lappend next [$pin getNet]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set level 0} {$level <= $depth && [llength $nets] > 0} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$forward != [$iterm isInputSignal]} {
+            continue
           }
-        }
-        set wanted isInputSignal
-      } else {
-        set next {}
-        foreach pin [$inst getITerms] {
-          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-            lappend next [$pin getNet]
+          set inst [$iterm getInst]
+          if {[is_flop $inst]} {
+            lappend found $inst
+            continue
           }
-        }
-        set wanted isOutputSignal
-      }
-      foreach net $next {
-        foreach far [$net getITerms] {
-          if {[$far $wanted] && [is_flop [$far getInst]]} {
-            lappend found [$far getInst]
+          foreach pin [$inst getITerms] {
+            if {[expr {$forward ? [$pin isOutputSignal] : [$pin isInputSignal]}] && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
+            }
           }
         }
       }
+      set nets $next
     }
   }
   return [lsort -unique $found]
@@ -190,7 +182,7 @@ proc port_flops {pattern} {
 proc region_cells {ports names} {
   set cells {}
   foreach pattern $ports {
-    lappend cells {*}[port_flops $pattern]
+    lappend cells {*}[port_flops $pattern 2]
   }
   foreach inst [[ord::get_db_block] getInsts] {
     foreach pattern $names {
