@@ -44,6 +44,11 @@ module adare_regs
 
   localparam int IRQ_BITS = 7;
 
+  logic request_req;
+  logic request_we;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+
   logic activity_sync;
   logic activity_last;
   logic activity;
@@ -87,6 +92,23 @@ module adare_regs
   logic eng_issue;
   logic eng_idle;
   logic eng_done;
+
+  // register port inputs
+  // The port is sampled into flops before any decode, because its input
+  // budget leaves too little of the cycle for the read multiplexer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_req <= 1'b0;
+    end else begin
+      request_req <= reg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_we <= reg_we;
+    request_addr <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
 
   // synchronizers
   adare_sync u_activity_sync (
@@ -183,12 +205,12 @@ module adare_regs
 
   always_comb begin
     irq_clear = '0;
-    if (accept && local_access && reg_we && reg_addr == ADDR_IRQ_STATUS) begin
-      irq_clear = reg_wdata[IRQ_BITS-1:0];
+    if (accept && local_access && request_we && request_addr == ADDR_IRQ_STATUS) begin
+      irq_clear = request_wdata[IRQ_BITS-1:0];
     end
   end
 
-  assign irq_enable_write = accept && local_access && reg_we && reg_addr == ADDR_IRQ_ENABLE;
+  assign irq_enable_write = accept && local_access && request_we && request_addr == ADDR_IRQ_ENABLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,54 +220,54 @@ module adare_regs
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       if (irq_enable_write) begin
-        irq_enable <= reg_wdata[IRQ_BITS-1:0];
+        irq_enable <= request_wdata[IRQ_BITS-1:0];
       end
       reg_irq <= |(irq_status & irq_enable);
     end
   end
 
   // clock control
-  assign select_change = reg_wdata[0] != eng_sel;
+  assign select_change = request_wdata[0] != eng_sel;
 
   always_comb begin
-    if (reg_wdata[1]) begin
+    if (request_wdata[1]) begin
       clock_write_ok = !ch_active;
     end else begin
-      clock_write_ok = !(select_change && engine_busy) && !(reg_wdata[0] && (force_sys || !ch_active));
+      clock_write_ok = !(select_change && engine_busy) && !(request_wdata[0] && (force_sys || !ch_active));
     end
   end
 
-  assign clock_write = accept && local_access && reg_we && reg_addr == ADDR_CLOCK_CTRL && clock_write_ok;
+  assign clock_write = accept && local_access && request_we && request_addr == ADDR_CLOCK_CTRL && clock_write_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eng_sel <= 1'b0;
       force_sys <= 1'b0;
     end else if (clock_write) begin
-      eng_sel <= reg_wdata[0] && !reg_wdata[1];
-      force_sys <= reg_wdata[1];
+      eng_sel <= request_wdata[0] && !request_wdata[1];
+      force_sys <= request_wdata[1];
     end
   end
 
   // local registers
-  assign local_access = reg_addr[11:8] == 4'h0;
-  assign channel_access = reg_addr[11:8] == 4'h1;
+  assign local_access = request_addr[11:8] == 4'h0;
+  assign channel_access = request_addr[11:8] == 4'h1;
 
   always_comb begin
     local_rdata = '0;
     local_err = 1'b0;
-    case (reg_addr)
+    case (request_addr)
       ADDR_ID: begin
         local_rdata = ID_VALUE;
-        local_err = reg_we;
+        local_err = request_we;
       end
       ADDR_CLOCK_CTRL: begin
         local_rdata = {30'd0, force_sys, eng_sel};
-        local_err = reg_we && !clock_write_ok;
+        local_err = request_we && !clock_write_ok;
       end
       ADDR_STATUS: begin
         local_rdata = {27'd0, run_busy_sync, capture_busy_sync, ch_in_reset, ch_active, mux_on_ch};
-        local_err = reg_we;
+        local_err = request_we;
       end
       ADDR_IRQ_STATUS: begin
         local_rdata = {25'd0, irq_status};
@@ -272,9 +294,9 @@ module adare_regs
     .rst_n(rst_n),
     .issue(ch_issue),
     .drop(ch_in_reset),
-    .issue_we(reg_we),
-    .issue_addr(reg_addr),
-    .issue_wdata(reg_wdata),
+    .issue_we(request_we),
+    .issue_addr(request_addr),
+    .issue_wdata(request_wdata),
     .idle(ch_idle),
     .done(ch_done),
     .req(ch_req),
@@ -289,9 +311,9 @@ module adare_regs
     .rst_n(rst_n),
     .issue(eng_issue),
     .drop(1'b0),
-    .issue_we(reg_we),
-    .issue_addr(reg_addr),
-    .issue_wdata(reg_wdata),
+    .issue_we(request_we),
+    .issue_addr(request_addr),
+    .issue_wdata(request_wdata),
     .idle(eng_idle),
     .done(eng_done),
     .req(eng_req),
@@ -302,7 +324,7 @@ module adare_regs
   );
 
   // register port
-  assign accept = reg_req && !reg_ack && !pending_ch && !pending_eng;
+  assign accept = request_req && !reg_ack && !pending_ch && !pending_eng;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,7 +335,7 @@ module adare_regs
       pending_eng <= 1'b0;
       issued <= 1'b0;
     end else if (reg_ack) begin
-      if (!reg_req) begin
+      if (!request_req) begin
         reg_ack <= 1'b0;
         reg_err <= 1'b0;
         reg_rdata <= '0;
@@ -322,7 +344,7 @@ module adare_regs
       if (issued && ch_done) begin
         reg_ack <= 1'b1;
         reg_err <= ch_err;
-        reg_rdata <= (reg_we || ch_err) ? '0 : ch_rdata;
+        reg_rdata <= (request_we || ch_err) ? '0 : ch_rdata;
         pending_ch <= 1'b0;
         issued <= 1'b0;
       end else if (ch_refuse) begin
@@ -337,7 +359,7 @@ module adare_regs
       if (issued && eng_done) begin
         reg_ack <= 1'b1;
         reg_err <= eng_err;
-        reg_rdata <= (reg_we || eng_err) ? '0 : eng_rdata;
+        reg_rdata <= (request_we || eng_err) ? '0 : eng_rdata;
         pending_eng <= 1'b0;
         issued <= 1'b0;
       end else if (eng_refuse) begin
@@ -348,11 +370,11 @@ module adare_regs
       end else if (eng_issue) begin
         issued <= 1'b1;
       end
-    end else if (reg_req) begin
+    end else if (request_req) begin
       if (local_access) begin
         reg_ack <= 1'b1;
         reg_err <= local_err;
-        reg_rdata <= (reg_we || local_err) ? '0 : local_rdata;
+        reg_rdata <= (request_we || local_err) ? '0 : local_rdata;
       end else if (channel_access) begin
         pending_ch <= 1'b1;
       end else begin
