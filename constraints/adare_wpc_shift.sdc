@@ -46,6 +46,12 @@ set_output_delay {*}$outside -min 0 $outputs
 set_max_delay -ignore_clock_latency 941 -from [get_ports {sys_rst_n ch_rst_n}]
 set_false_path -hold -from [get_ports {sys_rst_n ch_rst_n}]
 
+# The channel reset also forces wr_gate and wr_trans low through a gate after
+# their output flops, a path from pin to pin. The tester's 4 ns output delay
+# is added to the bound so that this path keeps the same 941 ps inside the
+# block as in the functional modes.
+set_max_delay -ignore_clock_latency 4941 -from [get_ports ch_rst_n] -to [get_ports {wr_gate wr_trans}]
+
 # clock crossings
 # The registers on scan_clk drive the mux's select and read back its
 # status, and the mux's two sides talk to each other, so scan_clk, sys_clk
