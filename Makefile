@@ -12,6 +12,7 @@ include flow/asap7.mk
 include flow/adare_lane.mk
 include flow/adare_wpc.mk
 -include flow/adare_wpc_layout.mk
+-include flow/checks.mk
 
 STAMP = $(PYTHON) scripts/stamp.py
 CHECK_LOG = $(PYTHON) scripts/check_log.py $(LOG_RULES)
