@@ -20,3 +20,12 @@ SIM := poppy
 
 # tool messages that the log check accepts or refuses
 LOG_RULES := tools/log_rules.txt
+
+# the installed tools that the flow needs
+TOOL_COMMANDS = $(SYNTH) $(PNR) $(EQCHECK) $(SIM)
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
