@@ -73,7 +73,8 @@ module adare_clock_mux (
   );
 
   assign sys_enable = !ch_select && !ch_request && !on_ch;
-  assign uses_ch = ch_request || on_ch;
+  // a clear under way ends without ch_clk, so the mux then waits on it no longer
+  assign uses_ch = (ch_request || on_ch) && !clear_request && !clear_delay[0];
   assign settled = sys_enable || (ch_select && ch_request && on_ch);
 
   // ch_clk side, cleared only by the clear above
