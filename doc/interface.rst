@@ -310,7 +310,11 @@ only while ``ch_clk`` is absent and is otherwise refused. When accepted it
 also sets ``ENG_SEL`` to 0, whatever the engine is doing, and a capture
 that was armed ends with ``CAPTURE_ABORT`` once ``eng_clk`` runs from
 ``sys_clk``. Writing ``FORCE_SYS`` to 0 is always accepted. A refused write
-changes neither field.
+changes neither field. The forced switch waits 32 ``sys_clk`` cycles, so
+that a ``ch_clk`` that still runs is first stopped by the normal handshake,
+and ``eng_clk`` runs from ``sys_clk`` within 40 ``sys_clk`` cycles of the
+write. Engine accesses made meanwhile wait for it. The same wait follows the
+assertion of ``sys_rst_n``.
 
 After a change of ``ENG_SEL`` the mux stops the old source within 3
 cycles of that source and starts the new one within 3 cycles of the new
