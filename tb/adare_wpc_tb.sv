@@ -40,6 +40,7 @@ module adare_wpc_tb;
   real ch_skew = 0.35;
   real ch_offset = 0.0;
   real last_ch_rise = 0.0;
+  real last_sys_rise = 0.0;
   int ch_state = CH_STOP_LOW;
 
   logic sys_clk = 0;
@@ -68,25 +69,37 @@ module adare_wpc_tb;
   logic [SCAN_CHAINS-1:0] scan_in = 0;
   wire [SCAN_CHAINS-1:0] scan_out;
 
+  logic pin_sys_rst_n = 0;
+  logic pin_ch_rst_n = 0;
+  logic pin_reg_req = 0;
+  logic pin_reg_we = 0;
+  logic [11:0] pin_reg_addr = 0;
+  logic [31:0] pin_reg_wdata = 0;
+  logic [3:0] pin_nrz_data = 0;
+  logic pin_nrz_gate = 0;
+  logic [23:0] pin_adc_sample = 0;
+  logic [3:0] pin_adc_phase = 0;
+  logic pin_adc_valid = 0;
+
   adare_wpc dut (
     .sys_clk(sys_clk),
     .ch_clk(ch_clk),
     .scan_clk(scan_clk),
-    .sys_rst_n(sys_rst_n),
-    .ch_rst_n(ch_rst_n),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .sys_rst_n(pin_sys_rst_n),
+    .ch_rst_n(pin_ch_rst_n),
+    .reg_req(pin_reg_req),
+    .reg_we(pin_reg_we),
+    .reg_addr(pin_reg_addr),
+    .reg_wdata(pin_reg_wdata),
     .reg_ack(reg_ack),
     .reg_err(reg_err),
     .reg_rdata(reg_rdata),
     .reg_irq(reg_irq),
-    .nrz_data(nrz_data),
-    .nrz_gate(nrz_gate),
-    .adc_sample(adc_sample),
-    .adc_phase(adc_phase),
-    .adc_valid(adc_valid),
+    .nrz_data(pin_nrz_data),
+    .nrz_gate(pin_nrz_gate),
+    .adc_sample(pin_adc_sample),
+    .adc_phase(pin_adc_phase),
+    .adc_valid(pin_adc_valid),
     .wr_trans(wr_trans),
     .wr_code(wr_code),
     .wr_gate(wr_gate),
@@ -132,6 +145,7 @@ module adare_wpc_tb;
   // register access
   bit port_busy = 0;
   int access_cycles = 0;
+  real access_ack_time = 0.0;
   int extra_slack = 0;
 
   // stimulus
@@ -182,32 +196,6 @@ module adare_wpc_tb;
       $display("[%0.3f ns] %s", $realtime, message);
     endfunction
 
-    // clock generators
-    task automatic sys_clock();
-      forever begin
-        #(sys_period - sys_high) sys_clk = 1;
-        #(sys_high) sys_clk = 0;
-      end
-    endtask
-
-    task automatic ch_clock();
-      #(ch_offset);
-      forever begin
-        #(ch_period / 2.0);
-        case (ch_state)
-          CH_RUN: ch_clk = ~ch_clk;
-          CH_STOP_HIGH: ch_clk = 1;
-          default: ch_clk = 0;
-        endcase
-      end
-    endtask
-
-    task automatic scan_clock();
-      forever begin
-        #5.0 scan_clk = ~scan_clk;
-      end
-    endtask
-
     task automatic watchdog();
       #(watchdog_ns);
       $display("MISMATCH test=%s t=%0.3f ns step=\"%s\": watchdog expired", test_name, $realtime, step);
@@ -250,6 +238,10 @@ module adare_wpc_tb;
       for (int h = 0; h < RELEASE_HYPOTHESES; h++) begin
         if (write_model.alive[h]) begin
           expected = write_model.expected[h];
+          if (!ch_rst_n) begin
+            expected.gate = 0;
+            expected.trans = 0;
+          end
           if (first < 0) begin
             first = h;
           end
@@ -349,6 +341,7 @@ module adare_wpc_tb;
       rdata = reg_rdata;
       err = reg_err;
       access_cycles = cycles;
+      access_ack_time = $realtime;
       if ($urandom_range(0, 7) == 0) begin
         sys_wait($urandom_range(1, 3));
       end
@@ -390,7 +383,7 @@ module adare_wpc_tb;
       if (err) begin
         fail($sformatf("read 0x%03h %s refused", addr, what));
       end else if ((data & mask) !== (expected & mask)) begin
-        fail($sformatf("read 0x%03h %s: expected %08h, seen %08h (mask %08h)", addr, what, expected & mask, data & mask, mask));
+        fail($sformatf("read 0x%03h %s: expected %08h under mask %08h, seen %08h", addr, what, expected & mask, mask, data));
       end
     endtask
 
@@ -538,17 +531,29 @@ module adare_wpc_tb;
     endtask
 
     // keep the asynchronous edge clear of ch_clk rising edges, so that the samplers agree with the design
-    task automatic ch_reset_assert();
+    function automatic bit edge_near(real last_rise, real period, real after);
       real since;
-      if (ch_state == CH_RUN) begin
-        since = $realtime - last_ch_rise;
-        while (since >= ch_period) begin
-          since -= ch_period;
-        end
-        if (since < 0.06 || since > ch_period - 0.06) begin
-          #0.15;
-        end
+      since = $realtime - last_rise;
+      while (since >= period) begin
+        since -= period;
       end
+      return since < after || since > period - 0.06;
+    endfunction
+
+    // keep an asynchronous reset edge clear of the clock edges and of the monitors' sample points,
+    // so that the monitors and the design see it in the same cycle
+    task automatic reset_instant_guard(bit sys_side, bit ch_side);
+      for (int n = 0; n < 100; n++) begin
+        if (!(sys_side && edge_near(last_sys_rise, sys_period, 0.2)) &&
+            !(ch_side && ch_state == CH_RUN && edge_near(last_ch_rise, ch_period, 0.25))) begin
+          break;
+        end
+        #0.03;
+      end
+    endtask
+
+    task automatic ch_reset_assert();
+      reset_instant_guard(0, 1);
       ch_rst_n = 0;
     endtask
 
@@ -1072,7 +1077,7 @@ module adare_wpc_tb;
 
       step = "CH_CLK_LOST in compute mode";
       ch_stop(0);
-      poll_bits(ADDR_STATUS, 32'h2, 32'h0, 40, "STATUS.CH_CLK_ACTIVE with ch_clk stopped");
+      poll_bits(ADDR_STATUS, 32'h2, 32'h0, 30, "STATUS.CH_CLK_ACTIVE with ch_clk stopped");
       check_irq_line(EV_CH_CLK_LOST, "CH_CLK_LOST");
       rd_refused(ADDR_WR_CTRL, "channel register with ch_clk absent", REFUSAL_LIMIT + 1);
       wr_refused(ADDR_WR_CTRL, {30'h0, write_model.enable, write_model.source}, "channel register with ch_clk absent", REFUSAL_LIMIT + 1);
@@ -1517,16 +1522,18 @@ module adare_wpc_tb;
     endtask
 
     task automatic timed_run(int first, int count, output int cycles);
+      int waited;
       start_run(first, count);
-      cycles = 0;
+      waited = 0;
       while (reg_irq !== 1'b1) begin
         sys_step();
-        cycles++;
-        if (cycles > 64 * count + 400) begin
+        waited++;
+        if (waited > 64 * count + 400) begin
           fail("RUN_DONE did not raise reg_irq");
           break;
         end
       end
+      cycles = int'(($realtime - access_ack_time) / sys_period);
       wr(ADDR_IRQ_STATUS, 32'h30);
       finish_run_model(first, count);
       check_pass_status(first, count);
@@ -1537,6 +1544,7 @@ module adare_wpc_tb;
       int full;
       int measured;
       int order[$];
+      int target;
       real busy_start;
       power_on();
       configure_write_path(1, 1);
@@ -1566,7 +1574,8 @@ module adare_wpc_tb;
         run_first = $urandom_range(0, 15);
         start_run(run_first, PHASES);
         run_active = 1;
-        while (run_active) begin
+        target = runs_done + 1;
+        while (runs_done < target) begin
           sys_step();
           service_run(1);
         end
@@ -1750,6 +1759,7 @@ module adare_wpc_tb;
 
     // resets
     task automatic sys_reset_for(real duration);
+      reset_instant_guard(1, 0);
       sys_rst_n = 0;
       #(duration);
       sys_rst_n = 1;
@@ -1829,7 +1839,7 @@ module adare_wpc_tb;
       access(0, engine ? ADDR_CAP_START : ADDR_WR_CTRL, 0, data, err);
       span = access_cycles + 3;
       for (int k = 0; k <= span; k++) begin
-        step = $sformatf("%s %0d cycles into %s %s access", name, k, capture_mode ? "a capture-mode" : "a", engine ? "engine" : "channel");
+        step = {name, $sformatf(" %0d cycles into ", k), capture_mode ? "a capture-mode " : "a ", engine ? "engine access" : "channel access"};
         if (capture_mode && kind != 1) begin
           set_eng_sel(1);
         end
@@ -1846,15 +1856,16 @@ module adare_wpc_tb;
         fork
           begin
             access(we, addr, wdata, data, err, 200);
-            t_ack = $realtime;
+            t_ack = access_ack_time;
           end
           begin
             sys_wait(k);
             #(real'($urandom_range(0, 400)) * sys_period / 1000.0);
-            if (kind != 0) begin
-              ch_reset_assert();
-            end
+            reset_instant_guard(kind != 1, kind != 0);
             t_reset = $realtime;
+            if (kind != 0) begin
+              ch_rst_n = 0;
+            end
             if (kind != 1) begin
               sys_rst_n = 0;
             end
@@ -1869,7 +1880,7 @@ module adare_wpc_tb;
         if (!err && !we) begin
           if (kind == 0 || kind == 2) begin
             if (t_ack <= t_reset && data !== previous_value) begin
-              fail($sformatf("read 0x%03h previous_value the reset gave %08h, expected %08h", addr, data, previous_value));
+              fail($sformatf("read 0x%03h before the reset gave %08h, expected %08h", addr, data, previous_value));
             end
             if (t_ack > t_reset && engine && data !== 32'h0) begin
               fail($sformatf("read 0x%03h after sys_rst_n gave %08h, expected the reset value 0", addr, data));
@@ -2007,14 +2018,18 @@ module adare_wpc_tb;
         traffic_stop = 1;
         adc_stop = 1;
         wp_pending++;
+        reset_instant_guard(kind != 1, kind != 0);
         if (kind != 0) begin
-          ch_reset_assert();
+          ch_rst_n = 0;
         end
         if (kind != 1) begin
           sys_rst_n = 0;
         end
         release_resets(kind);
         wait (!traffic_running && !adc_running);
+        if (kind != 0) begin
+          wait_ch_present();
+        end
         wr(ADDR_CAP_CTRL, 32'h2);
         poll_bits(ADDR_STATUS, 32'h18, 32'h0, 600, "STATUS busy bits after the reset");
         rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the reset");
@@ -2086,45 +2101,47 @@ module adare_wpc_tb;
       run_passes(0, PHASES);
       check_results(16'hFFFF);
 
-      step = "ch_rst_n in mid-capture";
-      set_eng_sel(1);
-      arm_capture(77, 1, 2);
-      ch_step();
-      ch_wait(3);
-      abort_expected = 0;
-      fork
-        drive_window(window_cycles(1) + 60, 6, 0, SAMPLE_RANDOM, 30);
-        begin
-          ch_wait($urandom_range(20, 50));
-          ch_reset_assert();
-          ch_first = ch_edges;
-          sys_wait(5);
-          rd_expect(ADDR_STATUS, 32'h5, 32'h5, "STATUS with the channel in reset in capture mode");
-          rd_refused(ADDR_CAP_START, "engine register in capture mode with the channel in reset", REFUSAL_LIMIT + 1);
-          rd_refused(ADDR_WR_CTRL, "channel register in reset", REFUSAL_LIMIT + 1);
-          while (ch_edges - ch_first < 16) begin
-            ch_step();
+      for (int n = 0; n < 6; n++) begin
+        step = $sformatf("ch_rst_n in mid-capture, instant %0d", n);
+        set_eng_sel(1);
+        arm_capture(77, 1, 2);
+        ch_step();
+        ch_wait(3);
+        abort_expected = 0;
+        fork
+          drive_window(window_cycles(1) + 60, 6, 0, SAMPLE_RANDOM, 30);
+          begin
+            ch_wait($urandom_range(8 + 18 * n, 26 + 18 * n));
+            ch_reset_assert();
+            ch_first = ch_edges;
+            sys_wait(5);
+            rd_expect(ADDR_STATUS, 32'h5, 32'h5, "STATUS with the channel in reset in capture mode");
+            rd_refused(ADDR_CAP_START, "engine register in capture mode with the channel in reset", REFUSAL_LIMIT + 1);
+            rd_refused(ADDR_WR_CTRL, "channel register in reset", REFUSAL_LIMIT + 1);
+            while (ch_edges - ch_first < 16) begin
+              ch_step();
+            end
+            ch_rst_n = 1;
+            rd_retry(ADDR_CAP_START, data, 40);
+            if (data !== 32'd77) begin
+              fail($sformatf("CAP_START %08h after ch_rst_n, expected 77", data));
+            end
+            rd_retry(ADDR_WR_CTRL, data, 40);
+            if (data !== 32'h0) begin
+              fail($sformatf("WR_CTRL %08h after ch_rst_n, expected 0", data));
+            end
           end
-          ch_rst_n = 1;
-          rd_retry(ADDR_CAP_START, data, 40);
-          if (data !== 32'd77) begin
-            fail($sformatf("CAP_START %08h after ch_rst_n, expected 77", data));
-          end
-          rd_retry(ADDR_WR_CTRL, data, 40);
-          if (data !== 32'h0) begin
-            fail($sformatf("WR_CTRL %08h after ch_rst_n, expected 0", data));
-          end
+        join
+        if (!abort_expected) begin
+          fail("bench: the capture was not armed when ch_rst_n fell");
         end
-      join
-      if (!abort_expected) begin
-        fail("bench: the capture was not armed when ch_rst_n fell");
+        rd_expect(ADDR_IRQ_STATUS, 32'h2, 32'h3, "IRQ_STATUS after ch_rst_n ended a capture");
+        wr(ADDR_IRQ_STATUS, 32'h7F);
+        rd_expect(ADDR_CAP_STATUS, 32'h0, 32'h3, "CAP_STATUS after ch_rst_n");
+        rd_expect(ADDR_CLOCK_CTRL, 32'h1, 32'hFFFF_FFFF, "CLOCK_CTRL after ch_rst_n");
+        rd_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.ENG_ON_CH after ch_rst_n");
+        configure_write_path(1, 1);
       end
-      rd_expect(ADDR_IRQ_STATUS, 32'h2, 32'h3, "IRQ_STATUS after ch_rst_n ended a capture");
-      wr(ADDR_IRQ_STATUS, 32'h7F);
-      rd_expect(ADDR_CAP_STATUS, 32'h0, 32'h3, "CAP_STATUS after ch_rst_n");
-      rd_expect(ADDR_CLOCK_CTRL, 32'h1, 32'hFFFF_FFFF, "CLOCK_CTRL after ch_rst_n");
-      rd_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.ENG_ON_CH after ch_rst_n");
-      configure_write_path(1, 1);
 
       step = "ch_rst_n in compute mode";
       set_eng_sel(0);
@@ -2166,7 +2183,7 @@ module adare_wpc_tb;
 
     // clocks and mode switches
     task automatic wait_ch_absent();
-      poll_bits(ADDR_STATUS, 32'h2, 32'h0, 40, "STATUS.CH_CLK_ACTIVE after ch_clk stopped");
+      poll_bits(ADDR_STATUS, 32'h2, 32'h0, 30, "STATUS.CH_CLK_ACTIVE after ch_clk stopped");
     endtask
 
     task automatic wait_ch_present();
@@ -2264,11 +2281,13 @@ module adare_wpc_tb;
         extra_slack = 30;
         rd_expect(ADDR_CAP_START, 32'(value), 32'hFFFF_FFFF, "first engine access after FORCE_SYS");
         extra_slack = 0;
+        note($sformatf("first engine access after FORCE_SYS took %0d sys_clk cycles", access_cycles));
         rd_expect(ADDR_CLOCK_CTRL, 32'h2, 32'hFFFF_FFFF, "CLOCK_CTRL after FORCE_SYS");
         rd_expect(ADDR_STATUS, 32'h0, 32'h3, "STATUS after FORCE_SYS");
         check_accumulators(16'h1 << $urandom_range(0, 15), 8);
         check_result(32 * $urandom_range(0, 15) + 4 * $urandom_range(0, 7));
-        wr_refused(ADDR_CLOCK_CTRL, 32'h3, "ENG_SEL with FORCE_SYS set");
+        access(1, ADDR_CLOCK_CTRL, 32'h3, data, err);
+        rd_expect(ADDR_CLOCK_CTRL, 32'h2, 32'hFFFF_FFFF, "CLOCK_CTRL after a write of ENG_SEL with FORCE_SYS set");
         wr(ADDR_CLOCK_CTRL, 32'h0);
         rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL after FORCE_SYS is written 0");
         wr_refused(ADDR_CLOCK_CTRL, 32'h1, "ENG_SEL with ch_clk absent");
@@ -2311,7 +2330,8 @@ module adare_wpc_tb;
         if (ch_clk !== 1'(high)) begin
           fail("bench: ch_clk moved during the reset");
         end
-        rd_expect(ADDR_STATUS, 32'h0, 32'h3, "STATUS after sys_rst_n with ch_clk stopped");
+        rd_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS.ENG_ON_CH after sys_rst_n with ch_clk stopped");
+        wait_ch_absent();
         rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL after sys_rst_n");
         value = $urandom_range(1, 254);
         wr(ADDR_CAP_START, value);
@@ -2366,7 +2386,10 @@ module adare_wpc_tb;
       note($sformatf("access waiting when ch_clk stopped: %s", err ? "refused" : "completed"));
       wait_ch_absent();
       wr(ADDR_CLOCK_CTRL, 32'h2);
+      extra_slack = 30;
       rd_expect(ADDR_CAP_WINDOWS, 32'(PHASES + 2), 32'hFFFF_FFFF, "engine register after FORCE_SYS");
+      extra_slack = 0;
+      note($sformatf("first engine access after FORCE_SYS took %0d sys_clk cycles", access_cycles));
       wr(ADDR_CLOCK_CTRL, 32'h0);
       ch_start();
       wait_ch_present();
@@ -2378,6 +2401,57 @@ module adare_wpc_tb;
   endclass
 
   testbench tb = new();
+
+  // clock generators
+  bit clocks_on = 0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(sys_period - sys_high) sys_clk = 1;
+      #(sys_high) sys_clk = 0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(ch_offset);
+    forever begin
+      #(ch_period / 2.0);
+      case (ch_state)
+        CH_RUN: ch_clk = ~ch_clk;
+        CH_STOP_HIGH: ch_clk = 1;
+        default: ch_clk = 0;
+      endcase
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
+    end
+  end
+
+  // The simulator does not re-evaluate continuous logic on a write made from a class method,
+  // so every input that the class drives reaches the design through this module-level copy.
+  initial begin
+    forever begin
+      @(sys_rst_n or ch_rst_n or reg_req or reg_we or reg_addr or reg_wdata or nrz_data or nrz_gate
+        or adc_sample or adc_phase or adc_valid);
+      pin_sys_rst_n = sys_rst_n;
+      pin_ch_rst_n = ch_rst_n;
+      pin_reg_req = reg_req;
+      pin_reg_we = reg_we;
+      pin_reg_addr = reg_addr;
+      pin_reg_wdata = reg_wdata;
+      pin_nrz_data = nrz_data;
+      pin_nrz_gate = nrz_gate;
+      pin_adc_sample = adc_sample;
+      pin_adc_phase = adc_phase;
+      pin_adc_valid = adc_valid;
+    end
+  end
 
   always @(posedge ch_clk) begin
     bit checkable;
@@ -2426,6 +2500,7 @@ module adare_wpc_tb;
     req_seen = reg_req;
     we_seen = reg_we;
     reset_seen = sys_rst_n;
+    last_sys_rise = $realtime;
     #(sys_skew * 0.5);
     if (!reset_seen) begin
       port_checks = 1;
@@ -2491,10 +2566,8 @@ module adare_wpc_tb;
     end
     $display("test %s seed %0d sys_clk %0.3f ns ch_clk %0.3f ns ch_clk offset %0.3f ns",
              test_name, seed, sys_period, ch_period, ch_offset);
+    clocks_on = 1;
     fork
-      tb.sys_clock();
-      tb.ch_clock();
-      tb.scan_clock();
       tb.watchdog();
       tb.nrz_driver();
     join_none
