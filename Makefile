@@ -20,8 +20,9 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane report-lane equiv-lane check-lane \
-        check-lane-bad-case image-lane synth-top early early-lane early-top bench bench-lane bench-top \
-        ci clean-lane clean-top FORCE
+        check-lane-bad-case image-lane cts-lane global-route-lane route-lane report-route-lane gds-lane \
+        views-lane equiv-route-lane image-route-lane signoff-lane synth-top early early-lane early-top \
+        bench bench-lane bench-top ci clean-lane clean-top FORCE
 
 all: report-lane equiv-lane check-lane image-lane synth-top
 
@@ -169,6 +170,148 @@ doc/images/adare_lane_placed.png: $(LANE_DIR)/5_detail_place.odb scripts/save_im
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen DEF=$(LANE_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS)" IMAGE=$@ \
 	  $(OPENROAD_RUN) scripts/save_image.tcl > $(LANE_DIR)/logs/image.log 2>&1
+
+# lane clock tree, routing and hand-off
+# The tree and every stage after it time setup at the slow corner and hold
+# at the fast one in one session.
+LANE_CORNER_ENV = FAST_LIBS="$(LIBS_FF)"
+
+LANE_CTS_ENV = PORT_BUFFER=$(LANE_PORT_BUFFER) CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) \
+  CTS_BUFFERS="$(LANE_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(LANE_CTS_CLUSTER_SIZE) \
+  CTS_MAX_SKEW=$(LANE_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(LANE_CTS_WIRE_LAYER) \
+  SETUP_MARGIN=$(LANE_SETUP_MARGIN) HOLD_MARGIN=$(LANE_HOLD_MARGIN)
+
+LANE_ROUTE_ENV = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
+  ROUTE_ADJUSTMENTS="$(LANE_ROUTE_ADJUSTMENTS)" ROUTE_SETUP_LIMIT=$(LANE_ROUTE_SETUP_LIMIT) \
+  SETUP_MARGIN=$(LANE_SETUP_MARGIN) HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+  FILL_CELLS="$(LANE_FILL_CELLS)" PHYSICAL_CELLS="$(LANE_PHYSICAL_CELLS)" RC_RULES=$(RC_RULES)
+
+LANE_ROUTED_COMMON := $(LANE_COMMON) flow/common/open_corners.tcl flow/common/reports.tcl
+
+$(LANE_DIR)/stamps/6_cts: $(LANE_DIR)/5_detail_place.odb $(LANE_ROUTED_COMMON) flow/adare_lane/cts.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_CTS_ENV)
+
+$(LANE_DIR)/6_cts.odb: $(LANE_DIR)/stamps/6_cts
+	$(call lane-stage,6_cts,flow/adare_lane/cts.tcl,$(LANE_DIR)/5_detail_place.odb,$(LANE_CORNER_ENV) $(LANE_CTS_ENV))
+
+$(LANE_DIR)/stamps/7_global_route: $(LANE_DIR)/6_cts.odb $(LANE_ROUTED_COMMON) flow/adare_lane/global_route.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_ROUTE_ENV)
+
+$(LANE_DIR)/7_global_route.odb: $(LANE_DIR)/stamps/7_global_route
+	$(call lane-stage,7_global_route,flow/adare_lane/global_route.tcl,$(LANE_DIR)/6_cts.odb,$(LANE_CORNER_ENV) $(LANE_ROUTE_ENV))
+
+# Detailed routing and fill write the final database, DEF and netlist.
+$(LANE_DIR)/stamps/8_detail_route: $(LANE_DIR)/7_global_route.odb $(LANE_ROUTED_COMMON) \
+    flow/adare_lane/detail_route.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_ROUTE_ENV)
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/stamps/8_detail_route
+	@echo "lane: 8_detail_route"
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	@$(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_ROUTE_ENV) INPUT_DB=$(LANE_DIR)/7_global_route.odb OUTPUT_DB=$@ \
+	  $(PNR_RUN) flow/adare_lane/detail_route.tcl > $(LANE_DIR)/logs/8_detail_route.log 2>&1
+	@$(CHECK_LOG) $(LANE_DIR)/logs/8_detail_route.log
+
+cts-lane: $(LANE_DIR)/6_cts.odb
+global-route-lane: $(LANE_DIR)/7_global_route.odb
+route-lane: $(LANE_DIR)/final.odb
+
+# routed timing in each mode at both corners, on extracted wires
+.PRECIOUS: $(LANE_DIR)/stamps/report_final_%
+
+$(LANE_DIR)/stamps/report_final_%: $(LANE_DIR)/final.odb $(LANE_ROUTED_COMMON) constraints/adare_lane_%.sdc \
+    flow/adare_lane/final_report.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) RC_RULES=$(RC_RULES)
+
+$(LANE_DIR)/reports/summary_final_%.txt: $(LANE_DIR)/stamps/report_final_%
+	$(call lane-stage,report_final_$*,flow/adare_lane/final_report.tcl,$(LANE_DIR)/final.odb,$(LANE_CORNER_ENV) \
+	  RC_RULES=$(RC_RULES) MODE=$* SDC=constraints/adare_lane_$*.sdc)
+
+report-route-lane: $(foreach mode,$(LANE_MODES),$(LANE_DIR)/reports/summary_final_$(mode).txt)
+	@for mode in $(LANE_MODES); do echo "$$mode:"; sed 's/^/  /' $(LANE_DIR)/reports/summary_final_$$mode.txt; done
+
+# GDS
+$(LANE_DIR)/stamps/gds: $(LANE_DIR)/final.odb scripts/def_to_gds.py $(LANE_LYT) $(TECH_LEF) $(CELL_LEFS) \
+    $(LANE_CELL_GDS) FORCE
+	@$(STAMP) $@ $(LANE_DIR)/final.def $(filter-out FORCE,$^)
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/stamps/gds
+	@echo "lane: GDS"
+	@$(PYTHON) scripts/def_to_gds.py $(LANE_DIR)/final.def $(LANE_LYT) $@ \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(LANE_CELL_GDS),--gds $(gds)) \
+	  > $(LANE_DIR)/logs/gds.log 2>&1 || { tail -3 $(LANE_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(LANE_DIR)/logs/gds.log
+
+gds-lane: $(LANE_DIR)/final.gds
+
+# views for the top, from the routed lane, one corner a session
+# These rules name the same files as the top's rules for views of the
+# placed lane, and take their place.
+LANE_ROUTED_VIEW_DIR := $(LANE_DIR)/views
+LANE_ROUTED_LEF := $(LANE_ROUTED_VIEW_DIR)/$(LANE).lef
+LANE_ROUTED_VIEW_CORNERS := slow typical fast
+LANE_ROUTED_VIEW_LIBS := $(foreach corner,$(LANE_ROUTED_VIEW_CORNERS),$(LANE_ROUTED_VIEW_DIR)/$(LANE)_$(corner).lib)
+LANE_ROUTED_VIEW_STAMPS := $(foreach corner,$(LANE_ROUTED_VIEW_CORNERS),$(LANE_ROUTED_VIEW_DIR)/stamps/routed_$(corner))
+
+# routed-view-env CORNER
+routed-view-env = LIBS="$(LANE_LIBS_$(1))" INPUT_DB=$(LANE_DIR)/final.odb SDC=$(LANE_SDC_COMPUTE) \
+  SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$(1) \
+  VIEW_LIB=$(LANE_ROUTED_VIEW_DIR)/$(LANE)_$(1).lib $(if $(filter slow,$(1)),VIEW_LEF=$(LANE_ROUTED_LEF))
+
+$(LANE_ROUTED_VIEW_STAMPS): $(LANE_ROUTED_VIEW_DIR)/stamps/routed_%: $(LANE_DIR)/final.odb $(LANE_SDC_COMPUTE) \
+    $(LANE_SDC_SOURCES) flow/adare_lane/views.tcl FORCE
+	@$(STAMP) $@ $(LANE_DIR)/final.def $(filter-out FORCE,$^) -- $(call routed-view-env,$*)
+
+$(LANE_ROUTED_VIEW_LIBS): $(LANE_ROUTED_VIEW_DIR)/$(LANE)_%.lib: $(LANE_ROUTED_VIEW_DIR)/stamps/routed_%
+	@echo "lane: $* view"
+	@mkdir -p $(LANE_ROUTED_VIEW_DIR)/logs
+	@$(call routed-view-env,$*) $(PNR_RUN) flow/adare_lane/views.tcl > $(LANE_ROUTED_VIEW_DIR)/logs/$*.log 2>&1
+	@$(CHECK_LOG) $(LANE_ROUTED_VIEW_DIR)/logs/$*.log
+
+$(LANE_ROUTED_LEF): $(LANE_ROUTED_VIEW_DIR)/$(LANE)_slow.lib
+
+views-lane: $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(LANE_DIR)/final.gds
+
+# the routed netlist against the RTL
+$(LANE_DIR)/stamps/equiv_final: $(LANE_DIR)/final.odb $(LANE_DIR)/synth.v $(LANE_RTL) $(EQUIV_RUN) FORCE
+	@$(STAMP) $@ $(LANE_DIR)/final.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
+
+$(LANE_DIR)/equiv_final/passed: $(LANE_DIR)/stamps/equiv_final
+	@echo "lane: equivalence of the routed netlist"
+	@rm -f $@
+	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/final.v \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv_final "$(LIBS_SS)" "$(LANE_RTL)" > $(LANE_DIR)/logs/equiv_final.log 2>&1 \
+	  || { tail -5 $(LANE_DIR)/logs/equiv_final.log; exit 1; }
+	@tail -1 $(LANE_DIR)/logs/equiv_final.log
+	@touch $@
+
+equiv-route-lane: $(LANE_DIR)/equiv_final/passed
+
+# routed layout picture
+image-route-lane: doc/images/adare_lane.png
+
+doc/images/adare_lane.png: $(LANE_DIR)/final.odb scripts/save_image.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen DEF=$(LANE_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS)" IMAGE=$@ \
+	  $(OPENROAD_RUN) scripts/save_image.tcl > $(LANE_DIR)/logs/image_route.log 2>&1
+
+# whole sign-off of the lane
+# The verdict line is kept once the run ends in PASS or OPEN; a failed run
+# leaves its report in the sign-off folder and stops make.
+LANE_SIGNOFF_DIR := $(BUILD)/signoff/$(LANE)
+
+$(LANE_DIR)/stamps/signoff: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_DIR)/synth.v signoff/$(LANE).toml \
+    signoff/$(LANE).limits.toml $(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC_SOURCES) $(wildcard signoff/pending) FORCE
+	@$(STAMP) $@ $(LANE_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_lane*.sv)
+
+$(LANE_DIR)/signoff.txt: $(LANE_DIR)/stamps/signoff
+	@echo "lane: sign-off"
+	@rm -f $@
+	@$(SIGNOFF_RUN) signoff/$(LANE).toml --out $(LANE_SIGNOFF_DIR) > $(LANE_DIR)/logs/signoff.log 2>&1 \
+	  || { tail -3 $(LANE_DIR)/logs/signoff.log; exit 1; }
+	@tail -1 $(LANE_DIR)/logs/signoff.log | tee $@
+
+signoff-lane: $(LANE_DIR)/signoff.txt
 
 # top synthesis, with the lane as a black box and the macros from Liberty
 TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(TOP_DIR)/synth.v \

@@ -39,3 +39,47 @@ LANE_SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
 # placer leaves room for repair buffers without packing the rows.
 LANE_PLACE_DENSITY := 0.68
 LANE_SEED := 1
+
+# clock tree
+# The tree is rooted at eng_clk, in the middle of the south edge. Of the
+# 1,637 flops, 1,583 sit behind the 141 clock gates (9 to 12 each) and 54
+# are free, so the tree proper has 195 sinks. Leaf clusters of at most 12
+# sinks give 36 leaf buffers under four branch buffers and the root, and a
+# gated flop is four cells from the pin: root, branch, leaf and gate. The
+# tree builder pads the free flops' leaves to the gates' own delay, which
+# the skew limit covers. Clock wires are priced as M5, the layer of the
+# trunks, at about a third of the platform's clock wire resistance.
+LANE_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+LANE_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+LANE_CTS_CLUSTER_SIZE := 12
+LANE_CTS_MAX_SKEW := 15
+LANE_CTS_WIRE_LAYER := M5
+LANE_PORT_BUFFER := BUFx2_ASAP7_75t_L
+
+# repair after the tree
+# Setup is repaired with 10 ps in hand for routing. Hold is repaired with
+# 8 ps in hand, so that the routed lane keeps at least 5 ps at the fast
+# corner: flat timing of the top reads hold inside a block 4 to 6 ps worse
+# than the block alone.
+LANE_SETUP_MARGIN := 10
+LANE_HOLD_MARGIN := 8
+
+# routing
+# Global routing capacity is cut by half on M2, which also carries the
+# cells' pin access and the rails, by 30% on M3 and by 20% on M4 and M5.
+# Detailed routing follows only if setup misses by at most 10 ps on the
+# global routes.
+LANE_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2
+LANE_ROUTE_SETUP_LIMIT := 10
+LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+LANE_PHYSICAL_CELLS := $(TAP_CELL) $(LANE_FILL_CELLS)
+RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+LANE_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LANE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# timing views, one corner a session
+LANE_LIBS_slow := $(LIBS_SS)
+LANE_LIBS_typical := $(LIBS_TT)
+LANE_LIBS_fast := $(LIBS_FF)
