@@ -121,8 +121,6 @@ module adare_wpc_tb;
   compute_model compute = new();
   results_model results = new();
 
-  real sys_step_time = -1.0;
-
   // write path monitor
   int ch_edges = 0;
   int wp_pending = 0;
@@ -143,26 +141,27 @@ module adare_wpc_tb;
   bit access_we = 0;
 
   // register access
+  real sys_step_time = -1.0;
   bit port_busy = 0;
   int access_cycles = 0;
   real access_ack_time = 0.0;
+  int slowest[3] = '{0, 0, 0};
   int extra_slack = 0;
 
   // stimulus
   int nrz_mode = NRZ_IDLE;
   int nrz_run = 0;
 
-  // checks events 0 to 3 against the capture model and clears them
+  // capture events already accounted for
   int done_seen = 0;
   int short_seen = 0;
   int overflow_seen = 0;
 
+  // pass figures
   int pass_cycles_worst = 0;
   int pass_interval_last = 0;
-  real run_start_time = 0.0;
 
   logic [31:0] reg_last = 0;
-
   bit windows_busy = 0;
 
   // sustained workload
@@ -170,9 +169,8 @@ module adare_wpc_tb;
   int runs_done = 0;
   bit run_active = 0;
 
+  // reset sweeps and random traffic
   int cap_start_now = 0;
-  bit eng_on_ch_now = 0;
-
   bit traffic_stop = 0;
   bit traffic_running = 0;
   bit adc_stop = 0;
@@ -342,6 +340,9 @@ module adare_wpc_tb;
       err = reg_err;
       access_cycles = cycles;
       access_ack_time = $realtime;
+      if (!err && cycles > slowest[addr < 12'h100 ? 0 : (addr < 12'h200 ? 1 : 2)]) begin
+        slowest[addr < 12'h100 ? 0 : (addr < 12'h200 ? 1 : 2)] = cycles;
+      end
       if ($urandom_range(0, 7) == 0) begin
         sys_wait($urandom_range(1, 3));
       end
@@ -638,6 +639,7 @@ module adare_wpc_tb;
       poll_bits(ADDR_CAP_STATUS, 32'h1, 32'h0, limit_cycles, "CAP_STATUS.ARMED at the end of a capture");
     endtask
 
+    // checks events 0 to 3 against the capture model and clears them
     task automatic check_capture_events(bit expect_abort = 0);
       logic [31:0] data;
       logic [3:0] expected;
@@ -746,7 +748,6 @@ module adare_wpc_tb;
         end
       end
       wr(ADDR_PASS_CTRL, {19'($urandom), 5'(count), 4'(first), 3'($urandom), 1'b1});
-      run_start_time = $realtime;
     endtask
 
     function automatic void finish_run_model(int first, int count);
@@ -1016,6 +1017,7 @@ module adare_wpc_tb;
       rd_expect(ADDR_PASS_STATUS, 32'h0, 32'hFFFF_FFFF, "PASS_STATUS after a write");
       repeat (3) begin
         addr = ADDR_RESULTS + 12'($urandom_range(0, 1023));
+        rd(addr & 12'hFFE, again);
         rd(addr, data);
         wr_refused(addr, ~data, "to the results memory");
         rd(addr & 12'hFFE, again);
@@ -1607,7 +1609,11 @@ module adare_wpc_tb;
       int latency;
       int seen_at;
       int ack_at;
+      int cleared;
+      int kept;
       logic [31:0] data;
+      cleared = 0;
+      kept = 0;
       wr(ADDR_IRQ_ENABLE, 32'h30);
       wr(ADDR_IRQ_STATUS, 32'h7F);
       start_run(phase, 1);
@@ -1645,8 +1651,14 @@ module adare_wpc_tb;
         end else if (seen_at >= ack_at + 3 && data[5:4] != 2'b11) begin
           fail($sformatf("IRQ_STATUS %08h: an event after the clear (reg_irq at %0d, clear acknowledged at %0d) was lost", data, seen_at, ack_at));
         end
+        cleared += data[5:4] == 2'b00;
+        kept += data[5:4] == 2'b11;
         wr(ADDR_IRQ_STATUS, 32'h30);
         wait_run(phase, 1, 0);
+      end
+      note($sformatf("clear sweep around PASS_DONE: %0d clears took effect, %0d events came after", cleared, kept));
+      if (cleared == 0 || kept == 0) begin
+        fail("the clear sweep did not reach both sides of the event");
       end
       wr(ADDR_IRQ_ENABLE, 32'h0);
     endtask
@@ -2573,6 +2585,7 @@ module adare_wpc_tb;
     join_none
     tb.run_test(test_name);
     $display("simulated %0.1f ns, %0d write-symbol cycles checked", $realtime, wp_checked);
+    $display("slowest accepted access: local %0d, channel %0d, engine %0d sys_clk cycles", slowest[0], slowest[1], slowest[2]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
