@@ -158,7 +158,6 @@ package adare_model;
     int done_events;
     int short_events;
     int overflow_events;
-    int samples_added;
 
     function new();
       known = 0;
@@ -174,7 +173,6 @@ package adare_model;
       done_events = 0;
       short_events = 0;
       overflow_events = 0;
-      samples_added = 0;
       for (int p = 0; p < PHASES; p++) begin
         for (int k = 0; k < 256; k++) begin
           acc[p][k] = 0;
@@ -204,7 +202,6 @@ package adare_model;
         overflow_events++;
       end
       acc[phase][pos] = shortint'(sum);
-      samples_added++;
     endfunction
 
     // one ch_clk rising edge with the channel out of reset

@@ -178,6 +178,7 @@ module adare_wpc_tb;
   logic [11:0] traffic_addr = 0;
   bit traffic_we = 0;
 
+  // the tasks sit in a class so that the simulator compiles each of them once rather than at every call
   class testbench;
 
     function automatic void fail(string message);
@@ -531,7 +532,6 @@ module adare_wpc_tb;
       ch_state = CH_RUN;
     endtask
 
-    // keep the asynchronous edge clear of ch_clk rising edges, so that the samplers agree with the design
     function automatic bit edge_near(real last_rise, real period, real after);
       real since;
       since = $realtime - last_rise;
@@ -2445,8 +2445,8 @@ module adare_wpc_tb;
     end
   end
 
-  // The simulator does not re-evaluate continuous logic on a write made from a class method,
-  // so every input that the class drives reaches the design through this module-level copy.
+  // the simulator does not re-evaluate continuous logic on a write made from a class method,
+  // so every input that the class drives reaches the design through this module-level copy
   initial begin
     forever begin
       @(sys_rst_n or ch_rst_n or reg_req or reg_we or reg_addr or reg_wdata or nrz_data or nrz_gate
