@@ -42,6 +42,7 @@ module adare_capture
   // input flops
   logic in_valid;
   logic in_toggle;
+  logic in_reset;
   logic [SAMPLE_WORD_BITS-1:0] in_sample;
   logic [PHASE_BITS-1:0] in_phase;
 
@@ -53,6 +54,13 @@ module adare_capture
       in_valid <= adc_valid;
       in_toggle <= ~in_toggle;
     end
+  end
+
+  // A channel reset clears in_valid at once, while its synchronized status
+  // reaches the engine two edges later. This flag travels with in_valid, so
+  // that the end of the window is taken as an abort and not a short window.
+  always_ff @(posedge ch_clk) begin
+    in_reset <= !ch_rst_n;
   end
 
   always_ff @(posedge ch_clk) begin
@@ -269,8 +277,8 @@ module adare_capture
 
   // capture control
   assign end_done = window_complete & last_window;
-  assign end_short = accepting & in_fresh & window_active & ~in_valid;
-  assign end_abort = accepting & ((write_ctrl & abort_request) | ch_in_reset | ~eng_on_ch);
+  assign end_short = accepting & in_fresh & window_active & ~in_valid & ~in_reset;
+  assign end_abort = accepting & ((write_ctrl & abort_request) | ch_in_reset | (in_fresh & in_reset) | ~eng_on_ch);
   assign end_capture = end_done | end_short | end_abort;
 
   // an ended capture stays armed until the words already taken have been written and their

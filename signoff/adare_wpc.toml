@@ -107,7 +107,7 @@ reason = "held by the bridge while its request or acknowledge crosses, and taken
 [[crossing]]
 scheme = "static"
 modes = ["compute"]
-from = ["u_capture.in_valid", "u_capture.in_toggle", "u_capture.in_sample", "u_capture.in_phase"]
+from = ["u_capture.in_valid", "u_capture.in_toggle", "u_capture.in_reset", "u_capture.in_sample", "u_capture.in_phase"]
 reason = "with the engine on sys_clk a capture can't be armed, since arming waits for the synchronized status that the mux is on ch_clk, so nothing that the capture input flops reach is used"
 
 [[crossing]]
