@@ -65,7 +65,8 @@ LANE_FLOORPLAN_ENV = NETLIST=$(LANE_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
   CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) STRAP_PITCH=$(LANE_STRAP_PITCH)
 
 LANE_PLACE_ENV = SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP_WIDTH=$(LANE_SCAN_STRIP_WIDTH) \
-  SCAN_OUT_BUFFER=$(LANE_SCAN_OUT_BUFFER) PLACE_DENSITY=$(LANE_PLACE_DENSITY) SEED=$(LANE_SEED)
+  SCAN_OUT_BUFFER=$(LANE_SCAN_OUT_BUFFER) SCAN_OUT_GATE=$(LANE_SCAN_OUT_GATE) \
+  PLACE_DENSITY=$(LANE_PLACE_DENSITY) SEED=$(LANE_SEED)
 
 LANE_COMMON := flow/common/open.tcl flow/common/checks.tcl $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES)
 
@@ -297,17 +298,21 @@ doc/images/adare_lane.png: $(LANE_DIR)/final.odb scripts/save_image.tcl
 
 # whole sign-off of the lane
 # The verdict line is kept once the run ends in PASS or OPEN; a failed run
-# leaves its report in the sign-off folder and stops make.
+# leaves its report in the sign-off folder and stops make. With
+# LANE_SIGNOFF_FLAGS=--record the run writes its figures to runs/signoff.csv,
+# which later runs are held to.
 LANE_SIGNOFF_DIR := $(BUILD)/signoff/$(LANE)
+LANE_SIGNOFF_FLAGS ?=
 
 $(LANE_DIR)/stamps/signoff: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_DIR)/synth.v signoff/$(LANE).toml \
     signoff/$(LANE).limits.toml $(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC_SOURCES) $(wildcard signoff/pending) FORCE
-	@$(STAMP) $@ $(LANE_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_lane*.sv)
+	@$(STAMP) $@ $(LANE_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_lane*.sv) \
+	  -- $(LANE_SIGNOFF_FLAGS)
 
 $(LANE_DIR)/signoff.txt: $(LANE_DIR)/stamps/signoff
 	@echo "lane: sign-off"
 	@rm -f $@
-	@$(SIGNOFF_RUN) signoff/$(LANE).toml --out $(LANE_SIGNOFF_DIR) > $(LANE_DIR)/logs/signoff.log 2>&1 \
+	@$(SIGNOFF_RUN) signoff/$(LANE).toml --out $(LANE_SIGNOFF_DIR) $(LANE_SIGNOFF_FLAGS) > $(LANE_DIR)/logs/signoff.log 2>&1 \
 	  || { tail -3 $(LANE_DIR)/logs/signoff.log; exit 1; }
 	@tail -1 $(LANE_DIR)/logs/signoff.log | tee $@
 

@@ -29,10 +29,12 @@ LANE_STRAP_PITCH := 5.4
 
 # scan
 # Two chains of equal length, each run up and down columns about 3 um wide
-# so that it starts and ends beside its pins.
+# so that it starts and ends beside its pins. Each chain's end reaches its
+# output buffer through an AND gate with test_mode.
 LANE_SCAN_CHAINS := 2
 LANE_SCAN_STRIP_WIDTH := 3
 LANE_SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
+LANE_SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
 
 # placement
 # The target density sits eight points above the utilization, so that the

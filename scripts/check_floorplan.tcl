@@ -274,8 +274,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr length
     set net [[$inst findITerm QN] getNet]
   }
-  # the chain's last output reaches its port through buffers alone
+  # The chain's last output reaches its port through buffers alone, and
+  # through the AND gate that holds it low while test_mode is 0.
   set out [$block findBTerm "scan_out\[$chain\]"]
+  set test_mode [[$block findBTerm test_mode] getNet]
+  set gated 0
   set stack [list $net]
   while {[llength $stack] > 0} {
     set stack [lassign $stack current]
@@ -285,11 +288,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
     foreach iterm [$current getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-        lappend stack [[[$iterm getInst] findITerm Y] getNet]
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend stack [[$inst findITerm Y] getNet]
+      } elseif {[string match AND2* $master]} {
+        set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+        if {[[$inst findITerm $other] getNet] eq $test_mode} {
+          incr gated
+          lappend stack [[$inst findITerm Y] getNet]
+        }
       }
     }
+  }
+  if {$gated != 1} {
+    fail "chain $chain passes $gated gates with test_mode on its way out, not one"
   }
   if {!$ended} {
     fail "chain $chain does not end on scan_out\[$chain\]"

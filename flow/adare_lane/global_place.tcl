@@ -17,6 +17,29 @@ foreach length $lengths {
 }
 close $report
 
+# scan outputs held low outside scan test
+# Each chain reaches its output buffer through an AND gate with test_mode,
+# so that scan_out stays 0 in mission mode, as the RTL ties it, and shows
+# the chain only in scan test. The buffer stays, since buffer_ports leaves
+# out an output that the constraints hold constant.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set test_mode [[$block findBTerm test_mode] getNet]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set buffer [$block findInst scan_out_buffer_$chain]
+  set input [$buffer findITerm A]
+  set chain_end [$input getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect $gated
+  $input disconnect
+  $input connect $gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 check_setup -verbose
 report_worst_slack -max
