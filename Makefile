@@ -348,7 +348,7 @@ early: early-lane early-top
 
 # mutants join a level's checks once its bench passes
 LANE_BENCH_CHECKS := lock,design,bench,mutants
-TOP_BENCH_CHECKS := lock,design,bench
+TOP_BENCH_CHECKS := lock,design,bench,mutants
 
 bench-lane:
 	$(SIGNOFF_RUN) signoff/$(LANE).toml --only $(LANE_BENCH_CHECKS)
