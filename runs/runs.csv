@@ -12,3 +12,11 @@ top-place-01-shift,2026-12-25,e5eecc0,adare_wpc,detailed placement,-3267.8,-1620
 top-place-02-compute,2026-12-25,e9f6944,adare_wpc,detailed placement,-111.5,-1164.6,-10.7,0.091,,1886.9
 top-place-02-capture,2026-12-25,e9f6944,adare_wpc,detailed placement,-111.5,-1107.2,-10.7,0.091,,1886.9
 top-place-02-shift,2026-12-25,e9f6944,adare_wpc,detailed placement,-3165.2,-15651.9,-10.7,0.091,,1886.9
+lane-route-01-cts,2026-12-25,c12f9dc,adare_lane,clock tree,18.9,0.0,8.0,,,1706.2
+lane-route-01-global-route,2026-12-25,c12f9dc,adare_lane,global route,20.4,0.0,8.0,0,,1715.1
+lane-route-01-final,2026-12-25,c12f9dc,adare_lane,detailed route,26.6,0.0,7.5,0,0,1715.1
+lane-route-01-signoff,2026-12-25,c12f9dc,adare_lane,sign-off,31.7,0.0,7.5,0,0,1715.1
+lane-route-02-cts,2026-12-25,22b8738,adare_lane,clock tree,21.6,0.0,7.8,,,1709.0
+lane-route-02-global-route,2026-12-25,22b8738,adare_lane,global route,22.6,0.0,8.0,0,,1720.3
+lane-route-02-final,2026-12-25,22b8738,adare_lane,detailed route,28.2,0.0,7.9,0,0,1720.3
+lane-route-02-signoff,2026-12-25,22b8738,adare_lane,sign-off,34.0,0.0,7.6,0,0,1720.3
