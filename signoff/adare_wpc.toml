@@ -58,7 +58,7 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "adare_lane"
 lef = "build/adare_lane/views/adare_lane.lef"
-gds = "build/adare_lane/views/adare_lane.gds"
+gds = "build/adare_lane/final.gds"
 lib = { slow = "build/adare_lane/views/adare_lane_slow.lib", typical = "build/adare_lane/views/adare_lane_typical.lib", fast = "build/adare_lane/views/adare_lane_fast.lib" }
 
 [[inserted]]
