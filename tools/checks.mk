@@ -1,0 +1,14 @@
+# simulation of the project's own checks
+# Flop outputs of the zero-delay library carry 1 ps, and path delays are
+# off there. Runs with delays take the SDF's late values.
+CHECK_SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS)
+sim_top = --top $(1)
+sim_define = -D$(1)
+sim_incdir = +incdir+$(1)
+sim_seed = --seed $(1)
+SIM_NO_DELAYS := -nospecify
+sim_sdf = -sdf max:$(1)=$(2)
+sim_timing_report = -tchk_report $(1)
+
+# timing, parasitics and SDF of the project's own checks
+CHECK_PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS)
