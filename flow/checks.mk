@@ -1,0 +1,335 @@
+# project's own sign-off scripts, for the targets that the sign-off command
+# does not measure
+
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 3
+CHECK_OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_FIGURES = $(PYTHON) scripts/check_figures.py
+
+# inputs
+# The checks read each level's final layout, whose parasitics are extracted
+# here. CHECK_STAGE=5_detail_place takes the placed layouts instead, with
+# parasitics estimated from the placement, to try the scripts before the
+# layouts are routed, and LANE_CHECK_STAGE or TOP_CHECK_STAGE sets one level.
+CHECK_STAGE := final
+LANE_CHECK_STAGE = $(CHECK_STAGE)
+TOP_CHECK_STAGE = $(CHECK_STAGE)
+CHECK_OUT = $(CHECK_DIR)/$(if $(filter $(LANE_CHECK_STAGE),$(TOP_CHECK_STAGE)),$(TOP_CHECK_STAGE),lane_$(LANE_CHECK_STAGE)_top_$(TOP_CHECK_STAGE))
+LANE_CHECK_DEF = $(LANE_DIR)/$(LANE_CHECK_STAGE).def
+TOP_CHECK_DEF = $(TOP_DIR)/$(TOP_CHECK_STAGE).def
+LANE_VIEW = $(CHECK_DIR)/views/$(LANE)_$(LANE_CHECK_STAGE)
+TOP_VIEW = $(CHECK_DIR)/views/$(TOP)_$(TOP_CHECK_STAGE)
+LANE_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
+TOP_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_LEF)
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+extraction-for = $(if $(filter final,$(1)),EXTRACTION_RULES=$(EXTRACTION_RULES))
+LANES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
+
+# cell models
+# One library of the kit's models for all three flavours, and a copy whose
+# flops carry 1 ps for the zero-delay runs.
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+              $(PLATFORM_DIR)/verilog/stdcell/empty.v
+CELL_MODELS := $(CHECK_DIR)/cells/asap7.v
+CELL_MODELS_ZERO := $(CHECK_DIR)/cells/asap7_zero.v
+SRAM_MODELS := models/fakeregfile_128x64.v models/fakeram_256x64.v
+
+$(CELL_MODELS): scripts/cell_models.py $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/cell_models.py $@ $(KIT_MODELS)
+
+$(CELL_MODELS_ZERO): scripts/cell_models.py $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/cell_models.py --flop-delay-ps 1 $@ $(KIT_MODELS)
+
+# netlist and parasitics of each level, written from its layout
+# view-rule VIEW,DEF,STAGE,LEFS,LIBS
+define view-rule
+$(1).v $(1).spef &: $(2) scripts/layout_views.tcl
+	@echo "checks: netlist and parasitics from $(2)"
+	@mkdir -p $(dir $(1))
+	@LEFS="$(4)" LIBS="$(5)" DEF=$(2) RC_SETTINGS=$(RC_SETTINGS) $(call extraction-for,$(3)) \
+	  SPEF=$(1).spef NETLIST=$(1).v $$(CHECK_PNR_RUN) scripts/layout_views.tcl > $(1).log 2>&1 \
+	  || { tail -5 $(1).log; echo "FAIL views from $(2)"; exit 1; }
+endef
+$(eval $(call view-rule,$(LANE_VIEW),$(LANE_CHECK_DEF),$(LANE_CHECK_STAGE),$(LANE_CHECK_LEFS),$(LIBS_SS)))
+$(eval $(call view-rule,$(TOP_VIEW),$(TOP_CHECK_DEF),$(TOP_CHECK_STAGE),$(TOP_CHECK_LEFS),$(TOP_LIBS_SS)))
+
+LEVEL_VIEWS = $(LANE_VIEW).v $(LANE_VIEW).spef $(TOP_VIEW).v $(TOP_VIEW).spef
+
+# checked-run LOG,COMMAND
+# The command must end well and its log must hold a PASS line. Each is one
+# shell command, so that several can run in one recipe and all be reported.
+checked-run = { mkdir -p $(dir $(1)); if $(2) > $(1) 2>&1 && grep -q "^PASS" $(1); then \
+  grep -E "^(FAIL|PASS)" $(1) | tail -20; else grep -E "^(ok|FAIL|PASS)|ERROR|rror:" $(1) | tail -40; \
+  echo "FAIL: see $(1)"; false; fi; }
+
+# expect-failure LOG,COMMAND,LINE
+# A bad input must fail its check with the given line, not for another reason.
+expect-failure = { mkdir -p $(dir $(1)); if $(2) > $(1) 2>&1; then \
+  echo "FAIL: the check passed a bad input, see $(1)"; false; \
+  elif grep -qE "$(3)" $(1); then grep -E "$(3)" $(1) | head -5; echo "refused as expected: $(1)"; \
+  else tail -5 $(1); echo "FAIL: the bad input failed for another reason, see $(1)"; false; fi; }
+
+# 1. scan shift through every chain
+# The trace of each layout gives every chain's length and inversion (SDFH
+# has QN alone), and the simulation of its netlist must match both.
+SCAN_LANE_CHAINS := 0:- 1:-
+SCAN_TOP_CHAINS := 0:u_lane0 1:u_lane0 2:u_lane1 3:u_lane1 4:u_lane2 5:u_lane2 6:u_lane3 7:u_lane3 \
+                   8:u_lane4 9:u_lane4 10:u_lane5 11:u_lane5 12:u_lane6 13:u_lane6 14:u_lane7 15:u_lane7 \
+                   16:- 17:- 18:- 19:-
+SCAN_DIR = $(CHECK_OUT)/scan
+
+$(CHECK_OUT)/scan/$(LANE)_chains.txt: $(LANE_CHECK_DEF) scripts/trace_scan.tcl
+	@mkdir -p $(@D)
+	@DEF=$< LEFS="$(LANE_CHECK_LEFS)" CHAINS="$(SCAN_LANE_CHAINS)" OUTPUT=$@ \
+	  $(CHECK_OPENROAD_RUN) scripts/trace_scan.tcl > $(@D)/trace_$(LANE).log 2>&1 \
+	  || { grep -E "^(chain|FAIL)" $(@D)/trace_$(LANE).log; exit 1; }
+
+$(CHECK_OUT)/scan/$(TOP)_chains.txt: $(TOP_CHECK_DEF) $(CHECK_OUT)/scan/$(LANE)_chains.txt scripts/trace_scan.tcl
+	@mkdir -p $(@D)
+	@DEF=$< LEFS="$(TOP_CHECK_LEFS)" CHAINS="$(SCAN_TOP_CHAINS)" BLOCK_CHAINS=$(SCAN_DIR)/$(LANE)_chains.txt OUTPUT=$@ \
+	  $(CHECK_OPENROAD_RUN) scripts/trace_scan.tcl > $(@D)/trace_$(TOP).log 2>&1 \
+	  || { grep -E "^(chain|FAIL)" $(@D)/trace_$(TOP).log; exit 1; }
+
+scan_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SIM_NO_DELAYS) $(call sim_top,adare_scan_tb) $(call sim_seed,1)
+
+check-scan: $(CHECK_OUT)/scan/$(TOP)_chains.txt $(LEVEL_VIEWS) $(CELL_MODELS_ZERO) tb/adare_scan_tb.sv
+	@status=0; \
+	$(call checked-run,$(SCAN_DIR)/$(LANE).log,$(scan_sim) $(call sim_define,LANE_LEVEL) \
+	  $(LANE_VIEW).v tb/adare_scan_tb.sv +chains=$(SCAN_DIR)/$(LANE)_chains.txt) || status=1; \
+	$(call checked-run,$(SCAN_DIR)/$(TOP).log,$(scan_sim) $(SRAM_MODELS) \
+	  $(LANE_VIEW).v $(TOP_VIEW).v tb/adare_scan_tb.sv +chains=$(SCAN_DIR)/$(TOP)_chains.txt) || status=1; \
+	exit $$status
+
+# A lane netlist in which one flop's scan enable is tied low must break its chain.
+check-scan-bad: $(CHECK_OUT)/scan/$(LANE)_chains.txt $(LANE_VIEW).v $(CELL_MODELS_ZERO) tests/cases/scan_enable_cut.py
+	@$(PYTHON) tests/cases/scan_enable_cut.py $(LANE_VIEW).v $(SCAN_DIR)/bad_$(LANE).v
+	@$(call expect-failure,$(SCAN_DIR)/bad.log,$(scan_sim) $(call sim_define,LANE_LEVEL) \
+	  $(SCAN_DIR)/bad_$(LANE).v tb/adare_scan_tb.sv +chains=$(SCAN_DIR)/$(LANE)_chains.txt,^FAIL chain)
+
+# 2. four-state reset simulation
+# The RTL and the synthesized netlists start from X, in four cases of ch_clk.
+RESET_CASES := running high low none
+RESET_DIR = $(CHECK_DIR)/reset
+TOP_RTL_FILES = $(TOP_RTL)
+reset_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(SIM_NO_DELAYS) \
+  $(call sim_top,adare_reset_x_tb) $(call sim_seed,1)
+
+check-reset-x: $(CELL_MODELS_ZERO) $(TOP_RTL) $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v tb/adare_reset_x_tb.sv
+	@status=0; \
+	$(foreach case,$(RESET_CASES),$(call checked-run,$(RESET_DIR)/rtl_$(case).log,$(reset_sim) \
+	  $(TOP_RTL) tb/adare_reset_x_tb.sv +ch_clock=$(case)) || status=1; \
+	  $(call checked-run,$(RESET_DIR)/synth_$(case).log,$(reset_sim) \
+	  $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v tb/adare_reset_x_tb.sv +ch_clock=$(case)) || status=1;) \
+	exit $$status
+
+# The write path with WR_CTRL.ENABLE left out of the channel reset must leave wr_gate unknown.
+check-reset-x-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_reset_x_tb.sv tests/cases/write_path_variant.py
+	@$(PYTHON) tests/cases/write_path_variant.py unreset $(RESET_DIR)/bad $(TOP_RTL)
+	@$(call expect-failure,$(RESET_DIR)/bad.log,$(reset_sim) $$(cat $(RESET_DIR)/bad/files.txt) \
+	  tb/adare_reset_x_tb.sv +ch_clock=running,^FAIL .*unknown)
+
+# 3 and 4. flat timing, clock skew and insertion
+# One session for each mode and corner links both levels' netlists with
+# read_spef -path for every lane copy, and writes its figures.
+CHECK_MODES := compute capture shift
+CHECK_CORNERS := SS FF
+CHECK_LIBS_SS = $(LIBS_SS) $(MACRO_LIBS)
+CHECK_LIBS_TT = $(LIBS_TT) $(MACRO_LIBS)
+CHECK_LIBS_FF = $(LIBS_FF) $(MACRO_LIBS)
+CHECK_CLOCKS := propagated
+FLAT_DIR = $(CHECK_OUT)/flat
+
+# The mux's own flops are clocked from the port buffers, ahead of the root
+# test muxes, and belong to no tree. Insertion counts from the glitch-free
+# mux's input in the functional modes, from the port for sys_clk and
+# ch_clk, and from each test mux's scan_clk input in shift mode.
+CLOCK_GATE_CELLS := ICG*
+CLOCK_OFF_TREE := u_clock_ctrl.u_eng_mux.*
+CLOCK_REFERENCES := ENG_REFERENCE_compute=u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/CLK \
+  ENG_REFERENCE_capture=u_clock_ctrl.u_eng_mux.u_gate_ch.u_icg/CLK \
+  ENG_REFERENCE_shift=u_clock_ctrl.u_eng_test_mux.u_test/A \
+  SYS_REFERENCE_compute=sys_clk SYS_REFERENCE_capture=sys_clk \
+  SYS_REFERENCE_shift=u_clock_ctrl.u_sys_test_mux.u_test/A \
+  CH_REFERENCE_compute=ch_clk CH_REFERENCE_capture=ch_clk \
+  CH_REFERENCE_shift=u_clock_ctrl.u_ch_test_mux.u_test/A
+CAPTURE_INPUTS := u_capture.in_*
+CAPTURE_ACCUMULATORS := u_capture.*
+
+# the specification's limits
+ENG_SKEW_LIMIT := 100
+ENG_INSERTION_LIMIT := 595
+PORT_SKEW_LIMIT := 80
+PORT_INSERTION_LIMIT := 350
+CAPTURE_SKEW_LIMIT := 80
+
+flat-env = LIBS="$(CHECK_LIBS_$(1))" TOP=$(TOP) TOP_NETLIST=$(TOP_VIEW).v TOP_SPEF=$(TOP_VIEW).spef \
+  BLOCK_NETLIST=$(LANE_VIEW).v BLOCK_SPEF=$(LANE_VIEW).spef BLOCKS="$(LANES)"
+
+clock-env = CLOCKS=$(CHECK_CLOCKS) CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" OFF_TREE="$(CLOCK_OFF_TREE)" \
+  $(CLOCK_REFERENCES) CAPTURE_INPUTS="$(CAPTURE_INPUTS)" CAPTURE_ACCUMULATORS="$(CAPTURE_ACCUMULATORS)"
+
+# flat-rule MODE,CORNER
+define flat-rule
+$(FLAT_DIR)/$(1)_$(2).txt: $(LEVEL_VIEWS) constraints/$(TOP)_$(1).sdc $(TOP_SDC_SOURCES) scripts/flat_load.tcl \
+    scripts/flat_timing.tcl $(if $(filter shift,$(1)),$(FLAT_DIR)/compute_$(2).txt)
+	@echo "checks: flat timing, $(1) at $(2)"
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat-env,$(2)) $(clock-env) MODE=$(1) CORNER=$(2) SDC=constraints/$(TOP)_$(1).sdc RESULT=$$@ \
+	  SINK_LIST=$(FLAT_DIR)/sinks_$(2).txt $(if $(filter compute,$(1)),SINK_LIST_OUT=$(FLAT_DIR)/sinks_$(2).txt) \
+	  $$(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; grep -E "rror" $(FLAT_DIR)/$(1)_$(2).log | tail -5; echo "FAIL flat timing session $(1) $(2)"; exit 1; }
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat-rule,$(mode),$(corner)))))
+
+FLAT_RESULTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+
+check-flat-timing: $(FLAT_RESULTS) scripts/check_figures.py
+	@$(CHECK_FIGURES) --name "flat timing" --rule "setup_slack_ps >= 0" --rule "hold_slack_ps >= 0" \
+	  --show setup_endpoint --show hold_endpoint $(FLAT_RESULTS) | tee $(FLAT_DIR)/timing_verdict.txt
+
+check-clock-trees: $(FLAT_RESULTS) scripts/check_figures.py
+	@$(CHECK_FIGURES) --name "clock skew and insertion" \
+	  --rule "eng_skew_ps <= $(ENG_SKEW_LIMIT)" --rule "eng_insertion_ps <= $(ENG_INSERTION_LIMIT)" \
+	  --rule "sys_skew_ps <= $(PORT_SKEW_LIMIT)" --rule "sys_insertion_ps <= $(PORT_INSERTION_LIMIT)" \
+	  --rule "ch_skew_ps <= $(PORT_SKEW_LIMIT)" --rule "ch_insertion_ps <= $(PORT_INSERTION_LIMIT)" \
+	  --rule "capture_*:capture_skew_ps <= $(CAPTURE_SKEW_LIMIT)" \
+	  --show eng_latest --show sys_latest --show ch_latest $(FLAT_RESULTS) | tee $(FLAT_DIR)/clock_verdict.txt
+
+# Constraints with 800 ps more setup uncertainty on eng_clk must fail the flat timing.
+check-flat-timing-bad: $(LEVEL_VIEWS) tests/cases/adare_wpc_compute_uncertain.sdc scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)/bad
+	@$(call flat-env,SS) $(clock-env) MODE=compute CORNER=SS SDC=tests/cases/adare_wpc_compute_uncertain.sdc \
+	  RESULT=$(FLAT_DIR)/bad/compute_SS.txt SINK_LIST=$(FLAT_DIR)/bad/sinks_SS.txt \
+	  $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/compute_SS.log 2>&1
+	@$(call expect-failure,$(FLAT_DIR)/bad/verdict.txt,$(CHECK_FIGURES) --name "flat timing" \
+	  --rule "setup_slack_ps >= 0" --rule "hold_slack_ps >= 0" $(FLAT_DIR)/bad/compute_SS.txt,^FAIL flat timing)
+
+# A lane whose clock enters through eight more buffers must fail the skew limit.
+check-clock-trees-bad: $(LEVEL_VIEWS) tests/cases/lane_clock_delay.py scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)/bad
+	@$(PYTHON) tests/cases/lane_clock_delay.py $(LANE_VIEW).v $(FLAT_DIR)/bad/$(LANE).v
+	@$(call flat-env,SS) $(clock-env) BLOCK_NETLIST=$(FLAT_DIR)/bad/$(LANE).v MODE=compute CORNER=SS \
+	  SDC=constraints/$(TOP)_compute.sdc RESULT=$(FLAT_DIR)/bad/clock_SS.txt SINK_LIST=$(FLAT_DIR)/bad/sinks_SS.txt \
+	  $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/clock_SS.log 2>&1
+	@$(call expect-failure,$(FLAT_DIR)/bad/clock_verdict.txt,$(CHECK_FIGURES) --name "clock skew and insertion" \
+	  --rule "eng_skew_ps <= $(ENG_SKEW_LIMIT)" $(FLAT_DIR)/bad/clock_SS.txt,^FAIL clock skew)
+
+# 5. eng_clk mux switches at each corner's delays
+SWITCH_CORNERS := SS TT FF
+SWITCH_DIR = $(CHECK_OUT)/switch
+SWITCH_TIME_LIMIT_S := 1800
+
+$(SWITCH_DIR)/%.sdf: $(LEVEL_VIEWS) scripts/flat_load.tcl scripts/flat_sdf.tcl
+	@echo "checks: SDF at $*"
+	@mkdir -p $(@D)
+	@$(call flat-env,$*) SDF=$@ $(CHECK_PNR_RUN) scripts/flat_sdf.tcl > $(@D)/sdf_$*.log 2>&1 \
+	  || { tail -5 $(@D)/sdf_$*.log; exit 1; }
+
+# the select and force registers by their netlist names
+$(SWITCH_DIR)/switch_flops.svh: $(TOP_VIEW).v
+	@mkdir -p $(@D)
+	@select=$$(grep -oE '\\u_regs\.eng_sel\S*' $< | sort -u); force=$$(grep -oE '\\u_regs\.force_sys\S*' $< | sort -u); \
+	  test $$(echo "$$select" | wc -w) -eq 1 -a $$(echo "$$force" | wc -w) -eq 1 \
+	  || { echo "FAIL: no single select and force register in $<"; exit 1; }; \
+	  printf '`define SELECT_FLOP dut.%s \n`define FORCE_FLOP dut.%s \n' "$$select" "$$force" > $@
+
+switch_sim = timeout $(SWITCH_TIME_LIMIT_S) $(CHECK_SIM_RUN) $(CELL_MODELS) $(SRAM_MODELS) \
+  $(call sim_top,adare_switch_tb) $(call sim_incdir,$(SWITCH_DIR)) $(call sim_seed,1)
+
+check-switch: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner).sdf) $(SWITCH_DIR)/switch_flops.svh \
+    $(LEVEL_VIEWS) $(CELL_MODELS) tb/adare_switch_tb.sv
+	@status=0; \
+	$(foreach corner,$(SWITCH_CORNERS),$(call checked-run,$(CHECK_OUT)/switch_$(corner).log,$(switch_sim) \
+	  $(call sim_sdf,adare_switch_tb.dut,$(SWITCH_DIR)/$(corner).sdf) $(call sim_timing_report,$(SWITCH_DIR)/timing_$(corner).txt) \
+	  $(LANE_VIEW).v $(TOP_VIEW).v tb/adare_switch_tb.sv +seed=1) || status=1;) \
+	exit $$status
+
+# A mux whose ch_clk clock gate is a plain AND gate must show a short phase.
+check-switch-bad: $(SWITCH_DIR)/SS.sdf $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) $(CELL_MODELS) \
+    tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py
+	@$(PYTHON) tests/cases/mux_plain_gate.py $(TOP_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v
+	@$(call expect-failure,$(SWITCH_DIR)/bad.log,$(switch_sim) $(call sim_sdf,adare_switch_tb.dut,$(SWITCH_DIR)/SS.sdf) \
+	  $(LANE_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v tb/adare_switch_tb.sv,FAIL switch: shortest phase)
+
+# 6. SLVT share over both levels, every lane copy counted
+SLVT_LIMIT_PCT := 28
+
+check-slvt: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py
+	@$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) --top $(TOP) \
+	  $(LANE_VIEW).v $(TOP_VIEW).v | tee $(CHECK_OUT)/slvt.txt
+
+# A lane with every other cell made SLVT must fail the limit.
+check-slvt-bad: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py tests/cases/lane_slvt.py
+	@$(PYTHON) tests/cases/lane_slvt.py $(LANE_VIEW).v $(CHECK_OUT)/bad_slvt_$(LANE).v
+	@$(call expect-failure,$(CHECK_OUT)/bad_slvt.txt,$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
+	  --top $(TOP) $(CHECK_OUT)/bad_slvt_$(LANE).v $(TOP_VIEW).v,^FAIL SLVT)
+
+# 7. utilization and channels between lanes, as the floorplan checks measure them
+UTILIZATION_DIR = $(CHECK_OUT)/utilization
+
+utilization-logs = \
+	@mkdir -p $(UTILIZATION_DIR); \
+	DEF=$(1) LEFS="$(LANE_CHECK_LEFS)" SETTINGS="flow/asap7.mk flow/adare_lane.mk" PREFIX=LANE \
+	  $(CHECK_OPENROAD_RUN) scripts/check_floorplan.tcl > $(UTILIZATION_DIR)/$(3)lane.log 2>&1 || true; \
+	$(TOP_CHECK_ENV) DEF=$(2) $(CHECK_OPENROAD_RUN) scripts/check_floorplan_top.tcl \
+	  > $(UTILIZATION_DIR)/$(3)top.log 2>&1 || true
+
+check-utilization: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.py
+	$(call utilization-logs,$(LANE_CHECK_DEF),$(TOP_CHECK_DEF),)
+	@$(PYTHON) scripts/check_utilization.py $(UTILIZATION_DIR)/lane.log $(UTILIZATION_DIR)/top.log
+
+# A top whose last lane of the south row is moved 12 um east must fail the channel limit.
+check-utilization-bad: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.py tests/cases/lane_moved.py
+	@mkdir -p $(UTILIZATION_DIR)
+	@$(PYTHON) tests/cases/lane_moved.py $(TOP_CHECK_DEF) $(UTILIZATION_DIR)/bad_$(TOP).def
+	$(call utilization-logs,$(LANE_CHECK_DEF),$(UTILIZATION_DIR)/bad_$(TOP).def,bad_)
+	@$(call expect-failure,$(UTILIZATION_DIR)/bad_verdict.txt,$(PYTHON) scripts/check_utilization.py \
+	  $(UTILIZATION_DIR)/bad_lane.log $(UTILIZATION_DIR)/bad_top.log,^FAIL .*(gap|channel))
+
+# 8. NRZ to write-symbol latency, on the RTL and on the final netlist
+LATENCY_DIR = $(CHECK_DIR)/latency
+latency_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(SIM_NO_DELAYS) \
+  $(call sim_top,adare_latency_tb) $(call sim_seed,1)
+
+check-latency: $(CELL_MODELS_ZERO) $(TOP_RTL) $(LANE_VIEW).v $(TOP_VIEW).v tb/adare_latency_tb.sv
+	@status=0; \
+	$(call checked-run,$(LATENCY_DIR)/rtl.log,$(latency_sim) $(TOP_RTL) tb/adare_latency_tb.sv) || status=1; \
+	$(call checked-run,$(CHECK_OUT)/latency.log,$(latency_sim) $(LANE_VIEW).v $(TOP_VIEW).v \
+	  tb/adare_latency_tb.sv) || status=1; \
+	exit $$status
+
+# A write path with one more input register must fail the fixed latency.
+check-latency-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_latency_tb.sv tests/cases/write_path_variant.py
+	@$(PYTHON) tests/cases/write_path_variant.py late $(LATENCY_DIR)/bad $(TOP_RTL)
+	@$(call expect-failure,$(LATENCY_DIR)/bad.log,$(latency_sim) $$(cat $(LATENCY_DIR)/bad/files.txt) \
+	  tb/adare_latency_tb.sv,^FAIL latency)
+
+# all checks, and every bad input refused
+OWN_CHECKS := check-scan check-reset-x check-flat-timing check-clock-trees check-switch check-slvt \
+              check-utilization check-latency
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-checks-bad:
+	@passed=0; failed=0; \
+	for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
