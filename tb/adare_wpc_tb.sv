@@ -160,6 +160,7 @@ module adare_wpc_tb;
   // pass figures
   int pass_cycles_worst = 0;
   int pass_interval_last = 0;
+  logic [31:0] pass_ctrl_fields = 0;
 
   logic [31:0] reg_last = 0;
   bit windows_busy = 0;
@@ -748,6 +749,7 @@ module adare_wpc_tb;
         end
       end
       wr(ADDR_PASS_CTRL, {19'($urandom), 5'(count), 4'(first), 3'($urandom), 1'b1});
+      pass_ctrl_fields = {19'h0, 5'(count), 4'(first), 4'h0};
     endtask
 
     function automatic void finish_run_model(int first, int count);
@@ -788,7 +790,7 @@ module adare_wpc_tb;
       poll_bits(ADDR_PASS_STATUS, 32'h1, 32'h0, 64 * count + 79 + 40 + 200, "PASS_STATUS.BUSY at the end of a run");
       finish_run_model(first, count);
       check_pass_status(first, count);
-      rd_expect(ADDR_PASS_CTRL, 32'h0, 32'h1, "PASS_CTRL.START after the run");
+      rd_expect(ADDR_PASS_CTRL, pass_ctrl_fields, 32'hFFFF_FFFF, "PASS_CTRL after the run");
       rd_expect(ADDR_STATUS, 32'h0, 32'h10, "STATUS.RUN_BUSY after the run");
       if (check_events) begin
         rd(ADDR_IRQ_STATUS, data);
@@ -1003,6 +1005,7 @@ module adare_wpc_tb;
       end
       wr(ADDR_PASS_CTRL, {19'($urandom), 5'($urandom), 4'($urandom), 3'($urandom), 1'b0});
       rd_expect(ADDR_PASS_STATUS, 32'h0, 32'h1, "PASS_STATUS.BUSY after a write without START");
+      rd_expect(ADDR_PASS_CTRL, 32'h0, 32'hFFFF_FFFF, "PASS_CTRL after refused STARTs and a write without START");
       rd_expect(ADDR_STATUS, 32'h0, 32'h18, "STATUS busy bits");
       wr_refused(ADDR_CLOCK_CTRL, 32'h2, "FORCE_SYS with ch_clk running");
       wr_refused(ADDR_CLOCK_CTRL, 32'h3, "FORCE_SYS and ENG_SEL with ch_clk running");
@@ -1063,9 +1066,11 @@ module adare_wpc_tb;
       step = "PASS_DONE and RUN_DONE in compute mode";
       start_run(11, 2);
       rd_expect(ADDR_STATUS, 32'h10, 32'h10, "STATUS.RUN_BUSY during a run");
-      rd_expect(ADDR_PASS_CTRL, 32'h1, 32'h1, "PASS_CTRL.START during a run");
+      rd_expect(ADDR_PASS_CTRL, pass_ctrl_fields | 32'h1, 32'hFFFF_FFFF, "PASS_CTRL during a run");
       wr_refused(ADDR_PASS_CTRL, {19'h0, 5'd1, 4'd0, 4'h1}, "START during a run");
       wait_run(11, 2, 0);
+      wr(ADDR_PASS_CTRL, {19'($urandom), 5'($urandom), 4'($urandom), 3'($urandom), 1'b0});
+      rd_expect(ADDR_PASS_CTRL, pass_ctrl_fields, 32'hFFFF_FFFF, "PASS_CTRL after a write without START");
       check_irq_line(EV_PASS_DONE, "PASS_DONE");
       check_irq_line(EV_RUN_DONE, "RUN_DONE");
 
@@ -2498,6 +2503,7 @@ module adare_wpc_tb;
   end
 
   always @(negedge sys_rst_n) begin
+    pass_ctrl_fields = 0;
     capture.lose();
     capture.start = 0;
     capture.periods = 1;
