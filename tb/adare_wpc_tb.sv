@@ -762,6 +762,13 @@ module adare_wpc_tb;
       end
     endfunction
 
+    // the field only ever holds the 64-cycle spacing of back-to-back passes, or 0 before any is measured
+    function automatic void check_interval_field(logic [31:0] status, string what);
+      if (status[23:16] != 0 && status[23:16] != 64) begin
+        fail($sformatf("PASS_STATUS.PASS_INTERVAL %0d %s, expected 0 or 64", status[23:16], what));
+      end
+    endfunction
+
     task automatic check_pass_status(int first, int count);
       logic [31:0] data;
       rd(ADDR_PASS_STATUS, data);
@@ -782,6 +789,8 @@ module adare_wpc_tb;
         if (data[23:16] != 64) begin
           fail($sformatf("PASS_STATUS.PASS_INTERVAL %0d, expected 64", data[23:16]));
         end
+      end else begin
+        check_interval_field(data, "after a one-pass run");
       end
     endtask
 
@@ -1065,6 +1074,8 @@ module adare_wpc_tb;
 
       step = "PASS_DONE and RUN_DONE in compute mode";
       start_run(11, 2);
+      rd(ADDR_PASS_STATUS, value);
+      check_interval_field(value, "in the first pass of a run");
       rd_expect(ADDR_STATUS, 32'h10, 32'h10, "STATUS.RUN_BUSY during a run");
       rd_expect(ADDR_PASS_CTRL, pass_ctrl_fields | 32'h1, 32'hFFFF_FFFF, "PASS_CTRL during a run");
       wr_refused(ADDR_PASS_CTRL, {19'h0, 5'd1, 4'd0, 4'h1}, "START during a run");
