@@ -282,7 +282,7 @@ check-utilization: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.
 	$(call utilization-logs,$(LANE_CHECK_DEF),$(TOP_CHECK_DEF),)
 	@$(PYTHON) scripts/check_utilization.py $(UTILIZATION_DIR)/lane.log $(UTILIZATION_DIR)/top.log
 
-# A top whose last lane of the south row is moved 12 um east must fail the channel limit.
+# A top whose last lane of the south row is moved 13 um east must fail the channel limit.
 check-utilization-bad: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.py tests/cases/lane_moved.py
 	@mkdir -p $(UTILIZATION_DIR)
 	@$(PYTHON) tests/cases/lane_moved.py $(TOP_CHECK_DEF) $(UTILIZATION_DIR)/bad_$(TOP).def

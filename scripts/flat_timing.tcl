@@ -1,0 +1,163 @@
+# usage: the settings of flat_load.tcl, MODE=.. SDC=.. CORNER=.. CLOCKS=propagated|ideal RESULT=..
+#        and those of the clock check (see the flat-timing rules), openroad -exit scripts/flat_timing.tcl
+#
+# The session writes its figures to RESULT, one "name value" a line, and
+# fails only where it cannot measure.
+
+source scripts/flat_load.tcl
+
+# constraints
+# The SDC places port budgets at the mean clock arrival once the tree is
+# built. Its set_load lines come after the first reading of the parasitics,
+# so they are read again.
+set ::env(SIGNOFF_MODE) $::env(MODE)
+set ::env(SIGNOFF_CORNER) $::env(CORNER)
+set propagated [expr {$::env(CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+read_sdc $::env(SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
+
+set result [open $::env(RESULT) w]
+proc figure {name value} {
+  global result
+  puts $result "$name $value"
+  puts "$name $value"
+}
+
+# drivers without parasitics, for the record (unloaded outputs and tie
+# cells among them)
+with_output_to_variable annotation {report_parasitic_annotation}
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  figure unannotated_drivers $unannotated
+}
+
+# setup and hold
+foreach {kind delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    figure ${kind}_slack_ps none
+    continue
+  }
+  set path [lindex $paths 0]
+  figure ${kind}_slack_ps [format %.1f [get_property $path slack]]
+  figure ${kind}_endpoint [get_full_name [get_property $path endpoint]]
+  figure ${kind}_startpoint [get_full_name [get_property $path startpoint]]
+}
+
+# clock sinks by tree
+# A sink is a register or macro clock pin. Clock gates are no sinks. In the
+# functional modes each tree carries its own clock, and the sinks are found
+# by the clock that reaches them. In shift mode every tree carries scan_clk,
+# so the sinks of each tree are taken from the compute mode's list.
+set sinks [dict create]
+set trees [dict create eng_clk eng sys_clk sys ch_clk ch]
+if {$::env(MODE) eq "shift"} {
+  set file [open $::env(SINK_LIST)]
+  set listed [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set listed [lindex $line 1] [lindex $line 0]
+    }
+  }
+  close $file
+}
+set others 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match $::env(CLOCK_GATE_CELLS) $cell]} {
+    continue
+  }
+  set tree ""
+  if {$::env(MODE) eq "shift"} {
+    if {[dict exists $listed $name]} {
+      set tree [dict get $listed $name]
+    }
+  } else {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 1 && [dict exists $trees $clocks]} {
+      set tree [dict get $trees $clocks]
+    }
+  }
+  set excluded 0
+  foreach pattern $::env(OFF_TREE) {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$tree eq "" || $excluded} {
+    incr others
+    continue
+  }
+  dict lappend sinks $tree $pin
+}
+if {[info exists ::env(SINK_LIST_OUT)]} {
+  set file [open $::env(SINK_LIST_OUT) w]
+  dict for {tree pins} $sinks {
+    foreach pin $pins {
+      puts $file "$tree [get_full_name $pin]"
+    }
+  }
+  close $file
+}
+figure off_tree_sinks $others
+
+# skew and insertion
+# Both are taken from the late rising arrival at every sink, so that the
+# derate scales every branch alike. Insertion counts from the reference pin
+# of the tree in this mode: the port or the glitch-free mux's input, or in
+# shift mode the test mux's scan_clk input.
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+foreach tree {eng sys ch} {
+  if {![dict exists $sinks $tree]} {
+    figure ${tree}_sinks 0
+    continue
+  }
+  set pins [dict get $sinks $tree]
+  set reference [get_pins -quiet $::env([string toupper $tree]_REFERENCE_$::env(MODE))]
+  if {$reference eq ""} {
+    set reference [get_ports -quiet $::env([string toupper $tree]_REFERENCE_$::env(MODE))]
+  }
+  if {$reference eq ""} {
+    error "no reference pin $::env([string toupper $tree]_REFERENCE_$::env(MODE)) for the $tree tree"
+  }
+  set start [arrival $reference]
+  set times [lsort -real -index 0 [lmap pin $pins {list [arrival $pin] [get_full_name $pin]}]]
+  figure ${tree}_sinks [llength $times]
+  figure ${tree}_skew_ps [format %.1f [expr {[lindex $times end 0] - [lindex $times 0 0]}]]
+  figure ${tree}_insertion_ps [format %.1f [expr {[lindex $times end 0] - $start}]]
+  figure ${tree}_earliest [lindex $times 0 1]
+  figure ${tree}_latest [lindex $times end 1]
+}
+
+# capture input stage against the capture's eng_clk side
+if {$::env(MODE) eq "capture"} {
+  set inputs {}
+  set accumulators {}
+  foreach pin [dict get $sinks ch] {
+    if {[string match $::env(CAPTURE_INPUTS) [get_full_name $pin]]} {
+      lappend inputs [arrival $pin]
+    }
+  }
+  foreach pin [dict get $sinks eng] {
+    if {[string match $::env(CAPTURE_ACCUMULATORS) [get_full_name $pin]]} {
+      lappend accumulators [arrival $pin]
+    }
+  }
+  if {[llength $inputs] == 0 || [llength $accumulators] == 0} {
+    error "capture groups: [llength $inputs] input flops, [llength $accumulators] accumulator sinks"
+  }
+  set inputs [lsort -real $inputs]
+  set accumulators [lsort -real $accumulators]
+  set skew [expr {max([lindex $accumulators end] - [lindex $inputs 0], [lindex $inputs end] - [lindex $accumulators 0])}]
+  figure capture_inputs [llength $inputs]
+  figure capture_accumulators [llength $accumulators]
+  figure capture_skew_ps [format %.1f $skew]
+}
+
+close $result
