@@ -199,7 +199,7 @@ check-clock-trees: $(FLAT_RESULTS) scripts/check_figures.py
 	  --rule "capture_*:capture_skew_ps <= $(CAPTURE_SKEW_LIMIT)" \
 	  --show eng_latest --show sys_latest --show ch_latest $(FLAT_RESULTS) | tee $(FLAT_DIR)/clock_verdict.txt
 
-# Constraints with 800 ps more setup uncertainty on eng_clk must fail the flat timing.
+# Constraints with 830 ps of setup uncertainty on eng_clk must fail the flat timing.
 check-flat-timing-bad: $(LEVEL_VIEWS) tests/cases/adare_wpc_compute_uncertain.sdc scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)/bad
 	@$(call flat-env,SS) $(clock-env) MODE=compute CORNER=SS SDC=tests/cases/adare_wpc_compute_uncertain.sdc \
