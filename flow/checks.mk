@@ -306,7 +306,7 @@ check-latency: $(CELL_MODELS_ZERO) $(TOP_RTL) $(LANE_VIEW).v $(TOP_VIEW).v tb/ad
 check-latency-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_latency_tb.sv tests/cases/write_path_variant.py
 	@$(PYTHON) tests/cases/write_path_variant.py late $(LATENCY_DIR)/bad $(TOP_RTL)
 	@$(call expect-failure,$(LATENCY_DIR)/bad.log,$(latency_sim) $$(cat $(LATENCY_DIR)/bad/files.txt) \
-	  tb/adare_latency_tb.sv,^FAIL latency)
+	  tb/adare_latency_tb.sv,FAIL latency: write symbols from edge n\+4)
 
 # all checks, and every bad input refused
 OWN_CHECKS := check-scan check-reset-x check-flat-timing check-clock-trees check-switch check-slvt \
