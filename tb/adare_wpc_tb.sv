@@ -614,9 +614,10 @@ module adare_wpc_tb;
     task automatic clear_accumulators();
       logic [31:0] data;
       wr(ADDR_CAP_CTRL, 32'h4);
+      wr_refused(ADDR_CAP_CTRL, 32'h1, "ARM while clearing");
       rd(ADDR_CAP_STATUS, data);
       if (!data[1]) begin
-        fail($sformatf("CAP_STATUS %08h right after CLEAR, expected CLEARING set", data));
+        fail($sformatf("CAP_STATUS %08h right after CLEAR and a refused ARM, expected CLEARING set", data));
       end
       rd_expect(ADDR_STATUS, 32'h8, 32'h8, "CAPTURE_BUSY while clearing");
       rd_refused(ADDR_ACC + 12'($urandom_range(0, 2047)), "accumulator while clearing");
