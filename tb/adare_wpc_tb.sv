@@ -782,6 +782,9 @@ module adare_wpc_tb;
       if (data[15:8] < 64) begin
         fail($sformatf("PASS_STATUS.PASS_CYCLES %0d is shorter than the 64 words of a pass", data[15:8]));
       end
+      if (data[15:8] > 79) begin
+        fail($sformatf("PASS_STATUS.PASS_CYCLES %0d, above the 79 cycles in which the sums must reach the hold registers", data[15:8]));
+      end
       if (data[15:8] > pass_cycles_worst) begin
         pass_cycles_worst = data[15:8];
       end
