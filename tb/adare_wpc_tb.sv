@@ -2133,6 +2133,17 @@ module adare_wpc_tb;
       run_passes(0, PHASES);
       check_results(16'hFFFF);
 
+      // only MODE and LAG are written, so every sum is 0 while the weights keep their reset value
+      step = "weights after sys_rst_n";
+      for (int r = 0; r < PASS_REGRESSORS; r++) begin
+        compute.mode[r] = 1;
+        compute.lag[r] = $urandom_range(0, 255);
+        wr(ADDR_LANE_CFG + 12'(8 * r), {16'($urandom), 8'(compute.lag[r]), 7'($urandom), 1'b1});
+      end
+      first = $urandom_range(0, 15);
+      run_passes(first, 4);
+      check_results(16'h000F << first | 16'h000F >> (PHASES - first));
+
       for (int n = 0; n < 6; n++) begin
         step = $sformatf("ch_rst_n in mid-capture, instant %0d", n);
         set_eng_sel(1);
