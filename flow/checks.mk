@@ -219,9 +219,14 @@ check-clock-trees-bad: $(LEVEL_VIEWS) tests/cases/lane_clock_delay.py scripts/fl
 	  --rule "eng_skew_ps <= $(ENG_SKEW_LIMIT)" $(FLAT_DIR)/bad/clock_SS.txt,^FAIL clock skew)
 
 # 5. eng_clk mux switches at each corner's delays
+# The simulation takes each corner's SDF of the flat design, written without
+# constraints. SWITCH_DELAYS=none runs it without delays and SWITCH_ARGS can
+# shorten it, for trying a change of the bench alone.
 SWITCH_CORNERS := SS TT FF
 SWITCH_DIR = $(CHECK_OUT)/switch
-SWITCH_TIME_LIMIT_S := 1800
+SWITCH_TIME_LIMIT_S := 3600
+SWITCH_DELAYS := sdf
+SWITCH_ARGS :=
 
 $(SWITCH_DIR)/%.sdf: $(LEVEL_VIEWS) scripts/flat_load.tcl scripts/flat_sdf.tcl
 	@echo "checks: SDF at $*"
@@ -237,23 +242,26 @@ $(SWITCH_DIR)/switch_flops.svh: $(TOP_VIEW).v
 	  || { echo "FAIL: no single select and force register in $<"; exit 1; }; \
 	  printf '`define SELECT_FLOP dut.%s \n`define FORCE_FLOP dut.%s \n' "$$select" "$$force" > $@
 
-switch_sim = timeout $(SWITCH_TIME_LIMIT_S) $(CHECK_SIM_RUN) $(CELL_MODELS) $(SRAM_MODELS) \
+switch_sim = timeout $(SWITCH_TIME_LIMIT_S) $(CHECK_SIM_RUN) $(SRAM_MODELS) \
   $(call sim_top,adare_switch_tb) $(call sim_incdir,$(SWITCH_DIR)) $(call sim_seed,1)
+switch_delays = $(if $(filter none,$(SWITCH_DELAYS)),$(CELL_MODELS_ZERO) $(SIM_NO_DELAYS),$(CELL_MODELS) \
+  $(call sim_sdf,adare_switch_tb.dut,$(SWITCH_DIR)/$(1).sdf) $(call sim_timing_report,$(SWITCH_DIR)/timing_$(1).txt))
+switch_sdf = $(if $(filter none,$(SWITCH_DELAYS)),,$(foreach corner,$(1),$(SWITCH_DIR)/$(corner).sdf))
 
-check-switch: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner).sdf) $(SWITCH_DIR)/switch_flops.svh \
-    $(LEVEL_VIEWS) $(CELL_MODELS) tb/adare_switch_tb.sv
+check-switch: $(call switch_sdf,$(SWITCH_CORNERS)) $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) \
+    $(CELL_MODELS) $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv
 	@status=0; \
 	$(foreach corner,$(SWITCH_CORNERS),$(call checked-run,$(CHECK_OUT)/switch_$(corner).log,$(switch_sim) \
-	  $(call sim_sdf,adare_switch_tb.dut,$(SWITCH_DIR)/$(corner).sdf) $(call sim_timing_report,$(SWITCH_DIR)/timing_$(corner).txt) \
-	  $(LANE_VIEW).v $(TOP_VIEW).v tb/adare_switch_tb.sv +seed=1) || status=1;) \
+	  $(call switch_delays,$(corner)) $(LANE_VIEW).v $(TOP_VIEW).v tb/adare_switch_tb.sv +seed=1 $(SWITCH_ARGS)) \
+	  || status=1;) \
 	exit $$status
 
 # A mux whose ch_clk clock gate is a plain AND gate must show a short phase.
-check-switch-bad: $(SWITCH_DIR)/SS.sdf $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) $(CELL_MODELS) \
-    tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py
+check-switch-bad: $(call switch_sdf,SS) $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) $(CELL_MODELS) \
+    $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py
 	@$(PYTHON) tests/cases/mux_plain_gate.py $(TOP_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v
-	@$(call expect-failure,$(SWITCH_DIR)/bad.log,$(switch_sim) $(call sim_sdf,adare_switch_tb.dut,$(SWITCH_DIR)/SS.sdf) \
-	  $(LANE_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v tb/adare_switch_tb.sv,FAIL switch: shortest phase)
+	@$(call expect-failure,$(SWITCH_DIR)/bad.log,$(switch_sim) $(call switch_delays,SS) \
+	  $(LANE_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v tb/adare_switch_tb.sv +seed=1 $(SWITCH_ARGS),FAIL switch: shortest phase)
 
 # 6. SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28

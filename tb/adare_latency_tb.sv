@@ -141,7 +141,7 @@ module adare_latency_tb;
   initial begin
     int matching [MAX_LAG + 1];
     int compared;
-    int found = 0;
+    automatic int found = 0;
 
     #1ps;
     sys_rst_n = 1'b0;
