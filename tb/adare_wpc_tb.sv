@@ -685,6 +685,7 @@ module adare_wpc_tb;
     // compute helpers
     task automatic configure_regressor(int r, bit mode, int lag, byte weights[CLASSES]);
       logic [11:0] base;
+      int words[4] = '{4, 5, 6, 7};
       base = ADDR_LANE_CFG + 12'(8 * r);
       wr(base, {16'($urandom), 8'(lag), 7'($urandom), mode});
       if ($urandom_range(0, 3) == 0) begin
@@ -695,8 +696,10 @@ module adare_wpc_tb;
       for (int c = 0; c < CLASSES; c++) begin
         compute.weight[r][c] = weights[c];
       end
-      for (int k = 4; k < 8; k++) begin
-        wr(base + 12'(k), compute.weight_word(r, k));
+      // a write that reaches another word's classes shows only if that word is not written after it
+      words.shuffle();
+      foreach (words[n]) begin
+        wr(base + 12'(words[n]), compute.weight_word(r, words[n]));
       end
     endtask
 
