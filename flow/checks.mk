@@ -156,8 +156,9 @@ CLOCK_REFERENCES := ENG_REFERENCE_compute=u_clock_ctrl.u_eng_mux.u_gate_sys.u_ic
   SYS_REFERENCE_shift=u_clock_ctrl.u_sys_test_mux.u_test/A \
   CH_REFERENCE_compute=ch_clk CH_REFERENCE_capture=ch_clk \
   CH_REFERENCE_shift=u_clock_ctrl.u_ch_test_mux.u_test/A
+# The capture's input flops are held to its banks and accumulator macros.
 CAPTURE_INPUTS := u_capture.in_*
-CAPTURE_ACCUMULATORS := u_capture.*
+CAPTURE_ACCUMULATORS := u_capture.g_bank* u_capture.u_acc_ram*
 
 # the specification's limits
 ENG_SKEW_LIMIT := 100

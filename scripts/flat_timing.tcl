@@ -139,13 +139,21 @@ foreach tree {eng sys ch} {
 if {$::env(MODE) eq "capture"} {
   set inputs {}
   set accumulators {}
+  proc matches_any {name patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
   foreach pin [dict get $sinks ch] {
-    if {[string match $::env(CAPTURE_INPUTS) [get_full_name $pin]]} {
+    if {[matches_any [get_full_name $pin] $::env(CAPTURE_INPUTS)]} {
       lappend inputs [arrival $pin]
     }
   }
   foreach pin [dict get $sinks eng] {
-    if {[string match $::env(CAPTURE_ACCUMULATORS) [get_full_name $pin]]} {
+    if {[matches_any [get_full_name $pin] $::env(CAPTURE_ACCUMULATORS)]} {
       lappend accumulators [arrival $pin]
     }
   }
@@ -156,7 +164,9 @@ if {$::env(MODE) eq "capture"} {
   set accumulators [lsort -real $accumulators]
   set skew [expr {max([lindex $accumulators end] - [lindex $inputs 0], [lindex $inputs end] - [lindex $accumulators 0])}]
   figure capture_inputs [llength $inputs]
+  figure capture_inputs_arrival_ps [format "%.1f to %.1f" [lindex $inputs 0] [lindex $inputs end]]
   figure capture_accumulators [llength $accumulators]
+  figure capture_accumulators_arrival_ps [format "%.1f to %.1f" [lindex $accumulators 0] [lindex $accumulators end]]
   figure capture_skew_ps [format %.1f $skew]
 }
 

@@ -212,9 +212,11 @@ module adare_switch_tb;
   // 50 switches, fewer with +switches=N while a bench change is tried
   int switches = 50;
 
+  // forced onto the select register's D input, so it lives with the module
+  bit select = 1'b0;
+
   initial begin
     automatic int verified = 0;
-    automatic bit select = 1'b0;
     realtime phase;
     bit phase_bins [PHASE_BINS];
 
