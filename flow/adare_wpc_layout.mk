@@ -1,43 +1,20 @@
-# top layout, with the lanes as blocks from their placed views
+# top layout, with the lanes as blocks from their routed views
 
 # threads
-# The top's layout runs beside the lanes' jobs on the same machine. The
-# setting is private to the layout's own targets, so that synthesis, whose
-# stamp holds its thread count, keeps the Makefile's.
+# The top's synthesis and layout run beside the lanes' jobs on the same
+# machine. The setting is private to the top's own targets, so that the
+# lane's synthesis, whose stamp holds its thread count, keeps the
+# Makefile's.
 TOP_THREADS := 6
 $(TOP_DIR)/%.odb $(TOP_DIR)/reports/%.txt: private THREADS = $(TOP_THREADS)
+$(TOP_DIR)/stamps/synth $(TOP_DIR)/synth.v: private THREADS = $(TOP_THREADS)
 
 # lane views
-# Liberty views are written one corner a session, since with several
-# corners loaded the fast view takes the slow clock-to-output. The abstract
-# comes with the slow view.
+# The lane's own rules write its abstract and one Liberty view a corner
+# from the routed lane; the top reads them by these names.
 LANE_VIEW_DIR := $(LANE_DIR)/views
-LANE_VIEW_SOURCE := $(LANE_DIR)/5_detail_place.odb
 LANE_LEF := $(LANE_VIEW_DIR)/$(LANE).lef
 LANE_VIEW_CORNERS := slow typical fast
-LANE_VIEW_LIBS_slow := $(LIBS_SS)
-LANE_VIEW_LIBS_typical := $(LIBS_TT)
-LANE_VIEW_LIBS_fast := $(LIBS_FF)
-$(LANE_VIEW_DIR)/%.lib: private THREADS = $(TOP_THREADS)
-
-# view-env CORNER
-lane-view-env = LIBS="$(LANE_VIEW_LIBS_$(1))" INPUT_DB=$(LANE_VIEW_SOURCE) SDC=$(LANE_SDC_COMPUTE) SKIP_PORT_DRIVERS=1 \
-  RC_SETTINGS=$(RC_SETTINGS) CORNER=$(1) VIEW_LIB=$(LANE_VIEW_DIR)/$(LANE)_$(1).lib \
-  $(if $(filter slow,$(1)),VIEW_LEF=$(LANE_LEF))
-
-.PRECIOUS: $(LANE_VIEW_DIR)/stamps/% $(LANE_VIEW_DIR)/$(LANE)_%.lib
-
-$(LANE_VIEW_DIR)/stamps/%: $(LANE_VIEW_SOURCE) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) flow/adare_lane/views.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call lane-view-env,$*)
-
-$(LANE_VIEW_DIR)/$(LANE)_%.lib: $(LANE_VIEW_DIR)/stamps/%
-	@echo "lane: $* view"
-	@mkdir -p $(LANE_VIEW_DIR)/logs
-	@$(call lane-view-env,$*) $(PNR_RUN) flow/adare_lane/views.tcl > $(LANE_VIEW_DIR)/logs/$*.log 2>&1
-	@$(CHECK_LOG) $(LANE_VIEW_DIR)/logs/$*.log
-
-$(LANE_LEF): $(LANE_VIEW_DIR)/$(LANE)_slow.lib
-
 LANE_VIEWS := $(LANE_LEF) $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEW_DIR)/$(LANE)_$(corner).lib)
 
 # macros and lanes by master
@@ -49,35 +26,57 @@ TOP_MACRO_NAMES := LANE_MACRO=$(LANE) ACC_MACRO=fakeregfile_128x64 RES_MACRO=fak
 # The core is sized for the top's cells, scan twins and SRAMs at the
 # plan's utilization outside the lanes, at an aspect ratio of 2.2, and grows
 # where the macro arrangement needs more. Lane origins step by 1.728 um in x
-# and 2.16 um in y, the lane's own grid. The spine and the gaps between
-# lanes are whole steps of that grid: 8.64 um (the limit for a channel
-# between lanes is 12 um) and 1.728 um. The bank channel between the
-# accumulator columns holds the eight capture banks, and the edge strip the
-# ADC input and write-symbol output flops.
+# and 2.16 um in y, the lane's own grid. The lanes of a row abut, since the
+# halos leave no rows in a gap of one grid step and the top crosses the
+# lanes on M6 and M7 anyway. The spine is 8.64 um (the limit for a channel
+# between lanes is 12 um).
 TOP_UTILIZATION := 0.52
 TOP_ASPECT := 2.2
-TOP_LANE_GAP := 1.728
+TOP_LANE_GAP := 0
 TOP_SPINE := 8.64
-TOP_REGION_GAP := 1.728
-TOP_BANK_CHANNEL := 8.64
-TOP_EDGE_STRIP := 3.456
-TOP_MACRO_GAP := 2.16
+TOP_REGION_GAP := 0.864
+
+# accumulator macros
+# Columns from west to east, each an orientation and its macros from south
+# to north ("-" for an empty slot), with the space east of each. Four
+# macros in a column stand taller than a 2.2:1 core at the utilization
+# target, so they stand in columns of three, three and two. The first two
+# face each other across the bank channel of macros 0 to 5 (MY and R0), and
+# the third faces west across a channel of its own behind the second
+# column. Its middle slot on the spine's axis takes the clock controls and
+# the ADC and write-symbol flops beside their pins. The rows are 9.6 um
+# apart, streets that take the routes between the spine, the channels and
+# the east edge off M6 over the macros.
+TOP_ACC_COLUMNS := MY:0,2,4 R0:1,3,5 R0:6,-,7
+TOP_ACC_SPACES := 8.64 4.32 0.864
+TOP_MACRO_GAP := 9.6
+
+# The router reaches a macro's M4 pins from the channel cleanly only where
+# no M3 or M5 track crosses them, which holds for MY columns at multiples
+# of 0.144 um and for R0 columns 0.118 um past them.
+TOP_ACC_X_GRID := 0.144
+TOP_ACC_X_OFFSETS := R0 0.118 MY 0
 TOP_X_STEP := 1.728
 TOP_Y_STEP := 2.16
+
+# The core's own sides need only whole pairs of rows and a common step of
+# the sites and the M3 and M5 tracks.
+TOP_CORE_STEP_X := 0.432
+TOP_CORE_STEP_Y := 0.54
 TOP_CORE_MARGIN_X := 1.728
 TOP_CORE_MARGIN_Y := 2.16
 TOP_HALO_X := 0.864
 TOP_HALO_Y := 1.08
 # The east edge strip holds the clock controls and the boundary flops of the
-# ADC and write-symbol ports over 38.88 um about the spine's axis, which
-# covers their pins with room for about 50% density.
+# ADC and write-symbol ports over 35.64 um about the spine's axis, which
+# covers their pins and fits the empty slot of the last column.
 TOP_EDGE_PORTS := adc_* wr_*
 TOP_CLOCK_CELLS := u_clock_ctrl.u_*_test_mux.* u_clock_ctrl.u_eng_mux.*
-TOP_EDGE_REGION_HEIGHT := 38.88
+TOP_EDGE_REGION_HEIGHT := 35.64
 # The west band between the results macros holds the register block and
 # the boundary flops of the register port and the formatter.
 TOP_WEST_PORTS := reg_* nrz_*
-TOP_REGISTER_CELLS := u_regs.*
+TOP_REGISTER_CELLS := u_regs.* u_clock_ctrl.u_sys_reset_sync.*
 TOP_PIN_PITCH := 0.432
 TOP_PIN_LAYER_SIDE := M4
 TOP_PIN_LAYER_SOUTH := M5
@@ -86,6 +85,10 @@ TOP_TAP_DISTANCE := 25
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 TOP_STRAP_PITCH := 5.4
+# M6 straps: width, spacing and offset of each pair, and the least share of
+# a strap over an accumulator macro whose edge cuts it
+TOP_M6_STRAP := 0.288 0.096 0.513
+TOP_STRAP_OVERLAP := 0.144
 TOP_MESH_PITCH := 10.8
 
 # scan
@@ -114,15 +117,18 @@ TOP_PNR_ENV = DESIGN=$(TOP) LIBS="$(TOP_LIBS_SS)" TECH_LEF=$(TECH_LEF) CELL_LEFS
 
 TOP_FLOORPLAN_ENV = NETLIST=$(TOP_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
   UTILIZATION=$(TOP_UTILIZATION) ASPECT=$(TOP_ASPECT) LANE_GAP=$(TOP_LANE_GAP) SPINE=$(TOP_SPINE) \
-  REGION_GAP=$(TOP_REGION_GAP) BANK_CHANNEL=$(TOP_BANK_CHANNEL) EDGE_STRIP=$(TOP_EDGE_STRIP) \
+  REGION_GAP=$(TOP_REGION_GAP) ACC_COLUMNS="$(TOP_ACC_COLUMNS)" ACC_SPACES="$(TOP_ACC_SPACES)" \
+  ACC_X_GRID=$(TOP_ACC_X_GRID) ACC_X_OFFSETS="$(TOP_ACC_X_OFFSETS)" \
   MACRO_GAP=$(TOP_MACRO_GAP) X_STEP=$(TOP_X_STEP) Y_STEP=$(TOP_Y_STEP) \
+  CORE_STEP_X=$(TOP_CORE_STEP_X) CORE_STEP_Y=$(TOP_CORE_STEP_Y) \
   CORE_MARGIN_X=$(TOP_CORE_MARGIN_X) CORE_MARGIN_Y=$(TOP_CORE_MARGIN_Y) \
   HALO_X=$(TOP_HALO_X) HALO_Y=$(TOP_HALO_Y) PIN_PITCH=$(TOP_PIN_PITCH) \
   EDGE_PORTS="$(TOP_EDGE_PORTS)" CLOCK_CELLS="$(TOP_CLOCK_CELLS)" EDGE_REGION_HEIGHT=$(TOP_EDGE_REGION_HEIGHT) \
   WEST_PORTS="$(TOP_WEST_PORTS)" REGISTER_CELLS="$(TOP_REGISTER_CELLS)" \
   PIN_LAYER_SIDE=$(TOP_PIN_LAYER_SIDE) PIN_LAYER_SOUTH=$(TOP_PIN_LAYER_SOUTH) \
   TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TOP_TAP_DISTANCE) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
-  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) STRAP_PITCH=$(TOP_STRAP_PITCH) MESH_PITCH=$(TOP_MESH_PITCH)
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) STRAP_PITCH=$(TOP_STRAP_PITCH) MESH_PITCH=$(TOP_MESH_PITCH) \
+  M6_STRAP="$(TOP_M6_STRAP)" STRAP_OVERLAP=$(TOP_STRAP_OVERLAP)
 
 TOP_SCAN_ENV = SCAN_GATES="$(TOP_SCAN_GATES)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)" \
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
@@ -179,8 +185,187 @@ $(TOP_DIR)/stamps/5_detail_place: $(TOP_DIR)/4_repair.odb $(TOP_COMMON) flow/ada
 $(TOP_DIR)/5_detail_place.odb: $(TOP_DIR)/stamps/5_detail_place
 	$(call top-stage,5_detail_place,flow/adare_wpc/detail_place.tcl,$(TOP_DIR)/4_repair.odb)
 
-# top timing in each mode at the slow corner
 TOP_MODES := compute capture shift
+
+# clock trees
+# Both corners in every mode: the trees differ between compute and capture,
+# and in shift mode every tree carries scan_clk against one budget at the
+# ports. Each SRAM's Liberty serves both corners.
+TOP_FAST_LIBS := $(LIBS_FF) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_fast.lib
+TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=constraints/adare_wpc_MODE.sdc
+
+# The port buffers, the roots, the eng_clk mux output and its trunk and
+# taps are inverter pairs, so that the rise and fall mismatch of one stage
+# cancels in the next. The eng_clk trunk runs along the spine's axis from
+# the mux to the middle of the lane array, with a repeater pair where a run
+# is longer than the step, and the middle pair drives one pair for each
+# lane column, which drives the clock pins of its two lanes. The
+# accumulator side hangs on an early branch at the mux, two pairs deep,
+# which puts it about 70 ps ahead of the lanes' registers at SS and within
+# the capture-mode limit of the ADC input flops. The rest of the top hangs
+# on a tap beside the middle pair. Below the taps the tree builder's trees
+# reach the registers, 32 at most on a leaf.
+TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
+TOP_CTS_TRUNK_STEP := 140
+TOP_CTS_ACC_PAIRS := 2
+TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
+  u_broadcast.fetch_* u_broadcast.data_*
+TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_CLUSTER_SIZE := 32
+TOP_CTS_MAX_SKEW := 20
+TOP_CTS_WIRE_LAYER := M5
+TOP_CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
+# The results macros sit at the west corners, away from their registers,
+# so their buffer hangs one level higher than a leaf's.
+TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 1 fakeram_256x64 2
+
+# repair after the tree
+# Setup is repaired with 40 ps in hand after the tree, since the global
+# routes cost the long crossings of the spine up to 50 ps against the
+# placement's estimate, and the hold cells that the capture mode needs on
+# paths that the compute mode bounds could otherwise take that margin.
+# Global routing repairs with 10 ps in hand.
+TOP_CTS_SETUP_MARGIN := 40
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 5
+TOP_HOLD_BUFFER_PERCENT := 60
+
+TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) \
+  CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
+  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
+  CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \
+  CTS_SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
+
+TOP_ROUTED_COMMON := $(TOP_COMMON) flow/adare_wpc/open_scenes.tcl flow/common/reports.tcl
+
+$(TOP_DIR)/stamps/6_cts: $(TOP_DIR)/5_detail_place.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/cts.tcl \
+    flow/adare_wpc/clock_cells.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_CTS_ENV)
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
+	$(call top-stage,6_cts,flow/adare_wpc/cts.tcl,$(TOP_DIR)/5_detail_place.odb,$(TOP_SCENE_ENV) $(TOP_CTS_ENV))
+
+# routing
+# Global routing capacity is cut by a third on M2, which also carries the
+# cells' pin access and the rails, and by a fifth on M3 and M4; M5 to M7,
+# over the lanes, keep most of theirs. Detailed routing follows only if
+# setup misses by at most 45 ps on the global routes, which read the long
+# crossings of the spine slower than the extracted routes do.
+TOP_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+TOP_ROUTE_SETUP_LIMIT := 45
+TOP_ROUTED_SETUP_MARGIN := 15
+TOP_ROUTED_HOLD_MARGIN := 3
+TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+TOP_PHYSICAL_CELLS := $(TAP_CELL) $(TOP_FILL_CELLS)
+
+TOP_ROUTE_ENV = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+  ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+  FILL_CELLS="$(TOP_FILL_CELLS)" PHYSICAL_CELLS="$(TOP_PHYSICAL_CELLS)" RC_RULES=$(RC_RULES)
+
+$(TOP_DIR)/stamps/7_global_route: $(TOP_DIR)/6_cts.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/global_route.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV)
+
+$(TOP_DIR)/7_global_route.odb: $(TOP_DIR)/stamps/7_global_route
+	$(call top-stage,7_global_route,flow/adare_wpc/global_route.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_SCENE_ENV) $(TOP_ROUTE_ENV))
+
+# Detailed routing and fill write the final database, DEF and netlist.
+$(TOP_DIR)/stamps/8_detail_route: $(TOP_DIR)/7_global_route.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/detail_route.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/8_detail_route
+	@echo "top: 8_detail_route"
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@$(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) INPUT_DB=$(TOP_DIR)/7_global_route.odb OUTPUT_DB=$@ \
+	  $(PNR_RUN) flow/adare_wpc/detail_route.tcl > $(TOP_DIR)/logs/8_detail_route.log 2>&1
+	@$(CHECK_LOG) $(TOP_DIR)/logs/8_detail_route.log
+
+# routed timing in each mode at both corners, on extracted wires
+.PRECIOUS: $(TOP_DIR)/stamps/report_final_%
+
+$(TOP_DIR)/stamps/report_final_%: $(TOP_DIR)/final.odb $(TOP_ROUTED_COMMON) constraints/adare_wpc_%.sdc \
+    flow/adare_wpc/final_report.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) RC_RULES=$(RC_RULES)
+
+$(TOP_DIR)/reports/summary_final_%.txt: $(TOP_DIR)/stamps/report_final_%
+	$(call top-stage,report_final_$*,flow/adare_wpc/final_report.tcl,$(TOP_DIR)/final.odb,$(TOP_SCENE_ENV) \
+	  RC_RULES=$(RC_RULES) MODES=$*)
+
+report-route-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_final_$(mode).txt)
+	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_final_$$mode.txt; done
+
+# GDS
+# The lane comes from its own GDS. The SRAMs are black boxes, with no
+# layout of their own.
+TOP_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+TOP_LANE_GDS := $(LANE_DIR)/final.gds
+TOP_BLACK_BOXES := fakeregfile_128x64 fakeram_256x64
+TOP_GDS_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
+
+$(TOP_DIR)/stamps/gds: $(TOP_DIR)/final.odb flow/adare_wpc/merge_gds.py $(TOP_LYT) $(TECH_LEF) $(CELL_LEFS) \
+    $(TOP_MACRO_LEFS) $(TOP_CELL_GDS) $(TOP_LANE_GDS) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) -- $(TOP_BLACK_BOXES)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
+	@echo "top: GDS"
+	@$(TOP_GDS_PYTHON) flow/adare_wpc/merge_gds.py $(TOP_DIR)/final.def $(TOP_LYT) $@ \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(LANE)=$(TOP_LANE_GDS) \
+	  $(foreach box,$(TOP_BLACK_BOXES),--black-box $(box)) > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -3 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
+
+# whole sign-off of the top
+# The lane's sign-off comes first; a whole run of the top takes up to
+# 30 GB, so it runs with four jobs.
+TOP_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+TOP_SIGNOFF_JOBS := 4
+
+$(TOP_DIR)/stamps/signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v signoff/$(TOP).toml \
+    signoff/$(TOP).limits.toml $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
+    $(wildcard signoff/pending) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_wpc*.sv)
+
+$(TOP_DIR)/signoff.txt: $(TOP_DIR)/stamps/signoff
+	@echo "top: sign-off"
+	@rm -f $@
+	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml --out $(TOP_SIGNOFF_DIR) > $(TOP_DIR)/logs/signoff.log 2>&1 \
+	  || { tail -3 $(TOP_DIR)/logs/signoff.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/signoff.log | tee $@
+
+# clock arrival by tree and group, in each mode at each corner, one corner
+# a session as sign-off reads it
+# The routed database is extracted; CLOCK_STAGE=6_cts reads the tree's
+# database on placement estimates.
+TOP_CLOCK_STAGE := final
+TOP_CLOCK_DB = $(TOP_DIR)/$(TOP_CLOCK_STAGE).odb
+TOP_CLOCK_RC = $(if $(filter final,$(TOP_CLOCK_STAGE)),RC_RULES=$(RC_RULES))
+TOP_CORNERS := slow fast
+TOP_CORNER_LIBS_slow := $(TOP_LIBS_SS)
+TOP_CORNER_LIBS_fast := $(TOP_FAST_LIBS)
+TOP_CLOCK_POINTS := u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/CLK u_clock_ctrl.u_eng_mux.u_gate_ch.u_icg/CLK \
+  u_clock_ctrl.u_eng_mux.u_combine/Y u_clock_ctrl.u_eng_test_mux.u_out/Y eng_clk_mux_b/Y
+
+# clock-report MODE,CORNER
+define clock-report
+$(TOP_DIR)/reports/clocks_$(1)_$(2).txt: $(TOP_CLOCK_DB) flow/adare_wpc/clock_report.tcl flow/adare_wpc/clock_cells.tcl \
+    constraints/adare_wpc_$(1).sdc
+	@mkdir -p $(TOP_DIR)/logs
+	@$(TOP_PNR_ENV) LIBS="$(TOP_CORNER_LIBS_$(2))" SDC=constraints/adare_wpc_$(1).sdc INPUT_DB=$(TOP_CLOCK_DB) \
+	  MODE=$(1) CORNER=$(2) LANE_LIB=$(LANE_VIEW_DIR)/$(LANE)_$(2).lib CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" \
+	  CLOCK_POINTS="$(TOP_CLOCK_POINTS)" $(TOP_CLOCK_RC) \
+	  CLOCK_REPORT=$$@ $(PNR_RUN) flow/adare_wpc/clock_report.tcl > $(TOP_DIR)/logs/clocks_$(1)_$(2).log 2>&1
+	@$(CHECK_LOG) $(TOP_DIR)/logs/clocks_$(1)_$(2).log
+endef
+$(foreach mode,compute capture shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call clock-report,$(mode),$(corner)))))
+
+clock-report-top: $(foreach mode,compute capture shift,$(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/reports/clocks_$(mode)_$(corner).txt))
+	@for file in $^; do sed 's/^/  /' $$file; done
+
+# top timing in each mode at the slow corner
 
 .PRECIOUS: $(TOP_DIR)/stamps/report_%
 
@@ -222,6 +407,7 @@ doc/images/adare_wpc_placed.png: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/im
 # A channel between lanes may be at most 12 um wide, and the top routes up
 # to M7.
 TOP_CHANNEL_LIMIT := 12
+TOP_MIN_BANK_CHANNEL := 4
 TOP_ROUTING_TOP := M7
 TOP_WEST_PINS := reg_* nrz_*
 TOP_EAST_PINS := adc_* wr_* sys_clk ch_clk sys_rst_n ch_rst_n
@@ -230,7 +416,8 @@ TOP_SOUTH_PINS := scan_* test_mode
 TOP_CHECK_ENV = DEF=$(TOP_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
   $(TOP_MACRO_NAMES) TOP_LAYER=$(TOP_ROUTING_TOP) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ASPECT=$(TOP_ASPECT) UTILIZATION=$(TOP_UTILIZATION) \
-  CHANNEL_LIMIT=$(TOP_CHANNEL_LIMIT) HALO_X=$(TOP_HALO_X) HALO_Y=$(TOP_HALO_Y) \
+  CHANNEL_LIMIT=$(TOP_CHANNEL_LIMIT) MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) \
+  ACC_COLUMNS="$(TOP_ACC_COLUMNS)" HALO_X=$(TOP_HALO_X) HALO_Y=$(TOP_HALO_Y) \
   WEST_PINS="$(TOP_WEST_PINS)" EAST_PINS="$(TOP_EAST_PINS)" SOUTH_PINS="$(TOP_SOUTH_PINS)" \
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_TWINS="$(SCAN_TWINS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
   SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)"
@@ -240,13 +427,18 @@ check-top: $(TOP_DIR)/5_detail_place.odb scripts/check_floorplan_top.tcl
 	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log
 
-.PHONY: views-lane floorplan-top scan-top global-place-top place-top report-top image-top check-top ir-top
+.PHONY: floorplan-top scan-top global-place-top place-top report-top image-top check-top ir-top cts-top \
+        clock-report-top global-route-top route-top report-route-top gds-top signoff-top
 
-views-lane: $(LANE_VIEWS)
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 scan-top: $(TOP_DIR)/2_scan.odb
 global-place-top: $(TOP_DIR)/3_global_place.odb
 place-top: $(TOP_DIR)/5_detail_place.odb
+cts-top: $(TOP_DIR)/6_cts.odb
+global-route-top: $(TOP_DIR)/7_global_route.odb
+route-top: $(TOP_DIR)/final.odb
+gds-top: $(TOP_DIR)/final.gds
+signoff-top: $(TOP_DIR)/signoff.txt
 report-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_$(mode).txt)
 	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_$$mode.txt; done
 image-top: doc/images/adare_wpc_placed.png

@@ -160,22 +160,60 @@ if {[dict size $rows] != 2} {
   }
 }
 
-# SRAMs: accumulator columns facing each other, results macros facing east
-set columns [dict create]
-foreach ram $acc_rams {
-  dict lappend columns [[$ram getBBox] xMin] $ram
+# SRAMs: the accumulator columns as set, each macro's pins facing a bank
+# channel, results macros facing east
+# A macro's pin edge (west for R0, east for MY) must look on free core of
+# at least the channel width, as far as the next block or the core's edge.
+set expected [dict create]
+set column_index 0
+foreach column $::env(ACC_COLUMNS) {
+  lassign [split $column :] orient slots
+  foreach slot [split $slots ,] {
+    if {$slot ne "-"} {
+      dict set expected $slot [list $column_index $orient]
+    }
+  }
+  incr column_index
 }
 set wrong {}
-if {[dict size $columns] != 2} {
-  fail "accumulator macros stand in [dict size $columns] columns, not 2"
-} else {
-  lassign [lsort -integer [dict keys $columns]] west_x east_x
-  foreach {x orient} [list $west_x MY $east_x R0] {
-    foreach ram [dict get $columns $x] {
-      if {[$ram getOrient] ne $orient} {
-        lappend wrong "[$ram getName] [$ram getOrient]"
-      }
+set narrow {}
+set column_x [dict create]
+set all_blocks [concat $lanes $acc_rams $res_rams]
+set min_channel [ord::microns_to_dbu $::env(MIN_BANK_CHANNEL)]
+foreach ram $acc_rams {
+  if {![regexp {u_acc_ram(\d+)} [$ram getName] -> index] || ![dict exists $expected $index]} {
+    lappend wrong "[$ram getName] is in no column"
+    continue
+  }
+  lassign [dict get $expected $index] column orient
+  dict lappend column_x $column [[$ram getBBox] xMin]
+  if {[$ram getOrient] ne $orient} {
+    lappend wrong "[$ram getName] [$ram getOrient], not $orient"
+  }
+  set box [$ram getBBox]
+  if {[$ram getOrient] eq "MY"} {
+    set free [expr {[$core xMax] - [$box xMax]}]
+  } else {
+    set free [expr {[$box xMin] - [$core xMin]}]
+  }
+  foreach other $all_blocks {
+    set other_box [$other getBBox]
+    if {$other eq $ram || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
     }
+    if {[$ram getOrient] eq "MY" && [$other_box xMin] >= [$box xMax]} {
+      set free [expr {min($free, [$other_box xMin] - [$box xMax])}]
+    } elseif {[$ram getOrient] ne "MY" && [$other_box xMax] <= [$box xMin]} {
+      set free [expr {min($free, [$box xMin] - [$other_box xMax])}]
+    }
+  }
+  if {$free < $min_channel} {
+    lappend narrow [format "%s %.3f um" [$ram getName] [um $free]]
+  }
+}
+dict for {column xs} $column_x {
+  if {[llength [lsort -unique $xs]] != 1} {
+    lappend wrong "column $column is not straight"
   }
 }
 foreach ram $res_rams {
@@ -184,9 +222,14 @@ foreach ram $res_rams {
   }
 }
 if {[llength $wrong] > 0} {
-  fail "macros whose pins face away: $wrong"
+  fail "macros off their column or facing away: $wrong"
 } else {
-  pass "accumulator columns MY and R0, results macros MY"
+  pass "accumulator columns $::env(ACC_COLUMNS), results macros MY"
+}
+if {[llength $narrow] > 0} {
+  fail "accumulator pins facing less than $::env(MIN_BANK_CHANNEL) um: $narrow"
+} else {
+  pass "every accumulator macro's pins face a channel of $::env(MIN_BANK_CHANNEL) um or more"
 }
 
 # keep-outs: no cell within the halo of a block

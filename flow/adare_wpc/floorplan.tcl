@@ -58,19 +58,44 @@ foreach inst [$block getInsts] {
 }
 set lane_area [expr {[llength $lanes] * $lane_w * $lane_h}]
 
+# accumulator arrangement
+# Each column is an orientation and the macros of its slots from south to
+# north ("-" leaves a slot empty). Each column is followed by the space east
+# of it: a bank channel where pins face it, the halos where two backs meet.
+set columns {}
+set placed_rams {}
+foreach column $::env(ACC_COLUMNS) {
+  lassign [split $column :] orient slots
+  lappend columns [list $orient [split $slots ,]]
+  foreach slot [split $slots ,] {
+    if {$slot ne "-"} {
+      lappend placed_rams $slot
+    }
+  }
+}
+set spaces $::env(ACC_SPACES)
+if {[llength $spaces] != [llength $columns]} {
+  error "ACC_SPACES needs one space for each of the [llength $columns] columns"
+}
+set every_ram {}
+for {set index 0} {$index < [llength $acc_rams]} {incr index} {
+  lappend every_ram $index
+}
+if {[lsort -integer $placed_rams] ne $every_ram} {
+  error "ACC_COLUMNS must name each accumulator macro once, not $placed_rams"
+}
+set slots_high [tcl::mathfunc::max {*}[lmap column $columns {llength [lindex $column 1]}]]
+
 # outline
 # The core that the utilization target gives, at the set aspect ratio, is
-# compared with what the arrangement needs: the lane array, the two
-# accumulator columns with their bank channel and edge strip in the east,
-# and the results macros in the west. The larger wins in each direction, so
-# the outline holds the arrangement and keeps the aspect ratio where it can.
+# compared with what the arrangement needs: the lane array, the accumulator
+# columns with their channels in the east, and the results macros in the
+# west. The outline takes the larger of the two, held to the aspect ratio.
 set utilization $::env(UTILIZATION)
 set aspect $::env(ASPECT)
 set lane_gap $::env(LANE_GAP)
 set spine $::env(SPINE)
 set region_gap $::env(REGION_GAP)
-set channel $::env(BANK_CHANNEL)
-set edge_strip $::env(EDGE_STRIP)
 set macro_gap $::env(MACRO_GAP)
 set x_step $::env(X_STEP)
 set y_step $::env(Y_STEP)
@@ -78,13 +103,13 @@ set target_area [expr {$lane_area + ($cell_area + $scan_area + $sram_area) / $ut
 set target_h [expr {sqrt($target_area / $aspect)}]
 set array_w [expr {4 * $lane_w + 3 * $lane_gap}]
 set array_h [expr {2 * $lane_h + $spine}]
-set column_h [expr {4 * $acc_h + 3 * $macro_gap}]
-set east_w [expr {$region_gap + 2 * $acc_w + $channel + $edge_strip}]
+set column_h [expr {$slots_high * $acc_h + ($slots_high - 1) * $macro_gap}]
+set east_w [expr {$region_gap + [llength $columns] * $acc_w + [tcl::mathop::+ {*}$spaces]}]
 set west_w [expr {$res_w + $region_gap}]
 set needed_w [expr {$west_w + $array_w + $east_w}]
 set needed_h [expr {max($array_h, $column_h, 2 * $res_h + $spine)}]
-set core_h [round_up [expr {max($target_h, $needed_h)}] $y_step]
-set core_w [round_up [expr {max($aspect * $core_h, $needed_w)}] $x_step]
+set core_h [round_up [expr {max($target_h, $needed_h, $needed_w / $aspect)}] $::env(CORE_STEP_Y)]
+set core_w [round_up [expr {max($aspect * $core_h, $needed_w)}] $::env(CORE_STEP_X)]
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_w [expr {$core_w + 2 * $margin_x}]
@@ -105,8 +130,8 @@ set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_w}]
 set core_y1 [expr {$margin_y + $core_h}]
-set east_x0 [expr {$core_x1 - $east_w}]
-set array_x0 [expr {floor(($east_x0 - $array_w) / $x_step + 1e-9) * $x_step}]
+set array_x0 [expr {floor(($core_x1 - $east_w - $array_w) / $x_step + 1e-9) * $x_step}]
+set east_x0 [expr {$array_x0 + $array_w}]
 set south_y [expr {round(($die_h / 2 - $spine / 2 - $lane_h) / $y_step) * $y_step}]
 set north_y [expr {$south_y + $lane_h + $spine}]
 set axis_y [expr {$south_y + $lane_h + $spine / 2}]
@@ -117,17 +142,73 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # accumulator columns
-# Macros w and w+1 share a row across the bank channel, so that the two
-# words that a capture cycle may touch are banked side by side. The west
-# column is mirrored (MY) so that the pins of both columns face the channel.
-set west_column_x [expr {$east_x0 + $region_gap}]
-set east_column_x [expr {$west_column_x + $acc_w + $channel}]
-set column_y0 [expr {$axis_y - $column_h / 2}]
-for {set row 0} {$row < 4} {incr row} {
-  set y [expr {$column_y0 + $row * ($acc_h + $macro_gap)}]
-  place_macro -macro_name [[lindex $acc_rams [expr {2 * $row}]] getName] -location [list $west_column_x $y] -orientation MY
-  place_macro -macro_name [[lindex $acc_rams [expr {2 * $row + 1}]] getName] -location [list $east_column_x $y] -orientation R0
+# The slots stand about the spine's axis. The SRAM grid's M5 straps end at
+# a macro's edge, and where that edge cuts an M6 strap with too little of
+# it over the macro for a via, pdngen drops the via (PDN-0195). The columns
+# move by whole M4 tracks, so that the pins stay on the tracks, to the
+# nearest place where every edge clears the straps or takes enough of one.
+lassign $::env(M6_STRAP) strap_width strap_spacing strap_offset
+set strap_pitch $::env(STRAP_PITCH)
+set strap_overlap $::env(STRAP_OVERLAP)
+proc edge_fits {y side} {
+  global core_y0 strap_pitch strap_width strap_spacing strap_offset strap_overlap
+  set phase [expr {fmod($y - $core_y0, $strap_pitch)}]
+  foreach centre [list $strap_offset [expr {$strap_offset + $strap_width + $strap_spacing}]] {
+    set low [expr {fmod($centre - $strap_width / 2, $strap_pitch)}]
+    set high [expr {$low + $strap_width}]
+    foreach at [list $phase [expr {$phase + $strap_pitch}]] {
+      if {$at > $low && $at < $high} {
+        set over [expr {$side eq "bottom" ? $high - $at : $at - $low}]
+        if {$over < $strap_overlap} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
 }
+set track 0.048
+set centred_y0 [expr {round(($axis_y - $column_h / 2) / $track) * $track}]
+set column_y0 ""
+for {set step 0} {$step <= 2 * round($strap_pitch / $track)} {incr step} {
+  set candidate [expr {$centred_y0 + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $track}]
+  if {$candidate < $core_y0 || $candidate + $column_h > $core_y1} {
+    continue
+  }
+  set fits 1
+  for {set row 0} {$row < $slots_high} {incr row} {
+    set bottom [expr {$candidate + $row * ($acc_h + $macro_gap)}]
+    if {![edge_fits $bottom bottom] || ![edge_fits [expr {$bottom + $acc_h}] top]} {
+      set fits 0
+    }
+  }
+  if {$fits} {
+    set column_y0 $candidate
+    break
+  }
+}
+if {$column_y0 eq ""} {
+  error "no shift of the accumulator columns keeps their edges clear of the M6 straps"
+}
+set x [expr {$east_x0 + $region_gap}]
+set column_report {}
+foreach column $columns space $spaces {
+  lassign $column orient slots
+  set offset [dict get $::env(ACC_X_OFFSETS) $orient]
+  set x [expr {[round_up [expr {$x - $offset}] $::env(ACC_X_GRID)] + $offset}]
+  for {set row 0} {$row < [llength $slots]} {incr row} {
+    set slot [lindex $slots $row]
+    if {$slot eq "-"} {
+      continue
+    }
+    set y [expr {$column_y0 + $row * ($acc_h + $macro_gap)}]
+    place_macro -macro_name [[lindex $acc_rams $slot] getName] -location [list $x $y] -orientation $orient
+  }
+  lappend column_report [list $orient $x $space]
+  set x [expr {$x + $acc_w + $space}]
+}
+set last_space_x [expr {$x - [lindex $spaces end]}]
+set last_space [expr {$core_x1 - $last_space_x}]
 
 # results macros
 # One at each end of the west edge, pins facing east; the register block
@@ -202,10 +283,20 @@ proc make_region {name cells x0 y0 x1 y1} {
     $group addInst $inst
   }
 }
+# The strip starts east of every accumulator macro beside it, so that it
+# takes an empty slot of the last column where there is one.
 set edge_cells [region_cells $::env(EDGE_PORTS) $::env(CLOCK_CELLS)]
 set edge_h $::env(EDGE_REGION_HEIGHT)
-make_region east_edge $edge_cells [expr {$east_column_x + $acc_w + $::env(HALO_X)}] [expr {$axis_y - $edge_h / 2}] \
-  $core_x1 [expr {$axis_y + $edge_h / 2}]
+set edge_y0 [expr {$axis_y - $edge_h / 2}]
+set edge_y1 [expr {$axis_y + $edge_h / 2}]
+set edge_x0 [expr {$east_x0 + $region_gap}]
+foreach ram $acc_rams {
+  set box [$ram getBBox]
+  if {[um [$box yMax]] > $edge_y0 && [um [$box yMin]] < $edge_y1} {
+    set edge_x0 [expr {max($edge_x0, [um [$box xMax]] + $::env(HALO_X))}]
+  }
+}
+make_region east_edge $edge_cells $edge_x0 $edge_y0 $core_x1 $edge_y1
 
 # west band
 # The register block and the boundary flops of the register port and the
@@ -235,7 +326,11 @@ puts $report [format "top_area_um2 %.1f" $top_area]
 puts $report [format "utilization %.3f" [expr {($cell_area + $scan_area + $sram_area) / $top_area}]]
 puts $report [format "spine_um %.3f" $spine]
 puts $report [format "lane_gap_um %.3f" $lane_gap]
-puts $report [format "bank_channel_um %.3f" $channel]
+foreach item $column_report {
+  puts $report [format "accumulator_column %s x %.3f space_east_um %.3f" {*}$item]
+}
+puts $report [format "accumulator_rows_y0_um %.3f pitch_um %.3f" $column_y0 [expr {$acc_h + $macro_gap}]]
+puts $report [format "east_edge_um %.3f %.3f %.3f %.3f" $edge_x0 $edge_y0 $core_x1 $edge_y1]
 puts $report [format "east_edge_cells %d" [llength $edge_cells]]
 puts $report [format "west_band_cells %d" [llength $west_cells]]
 foreach inst [concat $lanes $acc_rams $res_rams] {
@@ -301,7 +396,7 @@ foreach chain {16 17 18 19} {
   lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_row $top_chains $south_layer south [expr {$array_x0 - 2 - [llength $top_chains] * $pitch}] $pitch
-place_row {scan_clk test_mode} $south_layer south [expr {$east_x0 + $region_gap + $acc_w + $channel / 2 - $pitch}] $pitch
+place_row {scan_clk test_mode} $south_layer south [expr {$last_space_x + $last_space / 2 - $pitch}] $pitch
 place_row {scan_en} $south_layer south [expr {$array_x0 + $array_w / 2}] $pitch
 
 # taps, and rows cut around the blocks

@@ -11,7 +11,9 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) -offset 0.513
+lassign $::env(M6_STRAP) strap_width strap_spacing strap_offset
+add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing -pitch $::env(STRAP_PITCH) \
+  -offset $strap_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $::env(MESH_PITCH) -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,0 +1,206 @@
+source flow/adare_wpc/open_scenes.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/adare_wpc/clock_cells.tcl
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set ::pair_cells $::env(CTS_PAIR)
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own, clocked
+# well before the registers that talk to them. Their clock pins leave the
+# tree now and join their own registers' tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $::env(ACC_MACRO) $::env(RES_MACRO)]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+
+# spine geometry
+# The trunks run on the spine's axis. The lanes of a column share the x of
+# their clock pins, and the middle of the array lies between the outer
+# columns.
+set lanes [instances_of $::env(LANE_MACRO)]
+set columns [dict create]
+foreach lane $lanes {
+  lassign [pin_location_of $lane eng_clk] x y
+  dict lappend columns [format %.3f $x] $lane
+}
+set column_xs [lsort -real [dict keys $columns]]
+set axis_y [spine_axis $lanes]
+set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2}]
+
+# port buffers
+# The glitch-free mux and the root test muxes take sys_clk and ch_clk from
+# an inverter pair beside each pin.
+foreach port {sys_clk ch_clk} {
+  set net [[$block findBTerm $port] getNet]
+  lassign [pin_location $port] x y
+  set loads [net_loads $net]
+  move_loads $loads [add_pair ${port}_port $net [expr {$x - 2.0}] $y]
+}
+
+# sys_clk
+# The register block sits at the west end of the spine, far from its clock
+# pin: an inverter pair after the root test mux, a trunk of pairs along the
+# axis and one tap beside the registers, whose tree is the tree builder's.
+set tap_nets {}
+set root [[[$block findInst u_clock_ctrl.u_sys_test_mux.u_out] findITerm Y] getNet]
+lassign [inst_location u_clock_ctrl.u_sys_test_mux.u_out] x y
+set loads [net_loads $root]
+set trunk [add_pair sys_clk_root $root $x [expr {$y + 0.54}]]
+set sinks_x [mean_x $loads]
+set trunk [add_trunk sys_clk_trunk $trunk $x $sinks_x $axis_y $::env(CTS_TRUNK_STEP)]
+set sys_tap [add_pair sys_clk_tap $trunk $sinks_x $axis_y]
+move_loads $loads $sys_tap
+lappend tap_nets $sys_tap
+
+# ch_clk
+# Its registers run the length of the spine, from the ADC flops at the east
+# edge to the formatter's at the west: an inverter pair after the root test
+# mux, and the tree builder's tree below it over all of them.
+set root [[[$block findInst u_clock_ctrl.u_ch_test_mux.u_out] findITerm Y] getNet]
+lassign [inst_location u_clock_ctrl.u_ch_test_mux.u_out] x y
+set loads [net_loads $root]
+set ch_tap [add_pair ch_clk_root $root $x [expr {$y + 0.54}]]
+move_loads $loads $ch_tap
+lappend tap_nets $ch_tap
+
+# eng_clk: mux output, early branch and trunk
+# The accumulator side (capture, its macros, the broadcast's read launch)
+# hangs on a branch next to the mux, with pairs of its own to delay it.
+# The trunk runs from the mux to the middle of the array, whose pair drives
+# one pair at each lane column for the column's two lane clock pins, so
+# that every lane pin sees the same stages. The rest of the top hangs on a
+# tap beside the middle pair, and the tree builder's tree below it spans
+# the spine.
+set eng_root [[[$block findInst u_clock_ctrl.u_eng_test_mux.u_out] findITerm Y] getNet]
+lassign [inst_location u_clock_ctrl.u_eng_test_mux.u_out] mux_x mux_y
+set eng_loads [net_loads $eng_root]
+set eng_out [add_pair eng_clk_mux $eng_root $mux_x [expr {$mux_y + 0.54}]]
+set acc_tap $eng_out
+for {set stage 0} {$stage < $::env(CTS_ACC_PAIRS)} {incr stage} {
+  set acc_tap [add_pair eng_clk_acc_$stage $acc_tap [expr {$mux_x - 2.4 * ($stage + 1)}] [expr {$mux_y - 1.08}]]
+}
+set trunk [add_trunk eng_clk_trunk $eng_out $mux_x $centre_x $axis_y $::env(CTS_TRUNK_STEP)]
+set centre [add_pair eng_clk_centre $trunk $centre_x $axis_y]
+foreach x $column_xs {
+  set index [lsearch -exact $column_xs $x]
+  set lane_net [add_pair eng_clk_lanes_$index $centre $x $axis_y]
+  foreach lane [dict get $columns $x] {
+    set pin [$lane findITerm eng_clk]
+    $pin disconnect
+    $pin connect $lane_net
+  }
+}
+set rest_tap [add_pair eng_clk_rest $trunk [expr {$centre_x + 2.4}] [expr {$axis_y - 1.08}]]
+
+# eng_clk sinks
+# A clock gate goes with the registers behind it.
+set acc_loads {}
+set rest_loads {}
+set lane_master [[ord::get_db] findMaster $::env(LANE_MACRO)]
+foreach iterm $eng_loads {
+  set inst [$iterm getInst]
+  if {[$inst getMaster] eq $lane_master} {
+    continue
+  }
+  if {[matches_any [sink_owner $inst] $::env(CTS_ACC_SINKS)]} {
+    lappend acc_loads $iterm
+  } else {
+    lappend rest_loads $iterm
+  }
+}
+move_loads $acc_loads $acc_tap
+move_loads $rest_loads $rest_tap
+lappend tap_nets $acc_tap $rest_tap
+
+set_dont_touch [hand_cells]
+global_connect
+detailed_placement
+puts "cts: [llength [hand_cells]] inverters placed by hand, [llength $acc_loads] sinks on the accumulator side"
+
+# trees below the taps
+# The trees behind the clock gates are built first, so that the taps'
+# trees see the delay behind each gate and balance it against the free
+# registers.
+set gated {}
+foreach net $tap_nets {
+  lappend gated {*}[gated_nets $net]
+}
+estimate_parasitics -placement
+foreach nets [list $gated $tap_nets] report {gated taps} {
+  clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+  report_cts -out_file $::env(REPORT_DIR)/cts_$report.txt
+}
+
+# SRAM clock pins back on their registers' tree
+# Each macro's clock pins take 25 fF apiece, too much for a leaf of
+# registers, so they get a buffer of their own beside them. It hangs on the
+# net that drives the leaf whose registers of the macro's own unit lie
+# nearest, so that it stands level with that leaf's buffer, or a level
+# higher where its wire to the macro is long.
+set macro_pins [dict create]
+foreach iterm $macro_clocks {
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $macro_pins {
+  set inst [$block findInst $name]
+  set point [pin_location_of $inst [[[lindex $iterms 0] getMTerm] getName]]
+  set leaf [nearest_leaf $point [macro_owner $name]]
+  if {$leaf eq ""} {
+    error "no leaf net of [macro_owner $name] registers for $name"
+  }
+  set driver $leaf
+  for {set level 0} {$level < [dict get $::env(CTS_MACRO_LEVELS) [[$inst getMaster] getName]]} {incr level} {
+    set driver [leaf_parent $driver]
+  }
+  set buffer_net [add_buffer ${name}_clock $driver {*}$point $::env(CTS_MACRO_BUFFER)]
+  foreach iterm $iterms {
+    $iterm connect $buffer_net
+  }
+}
+global_connect
+detailed_placement
+
+check_placement -verbose
+
+# constraints again
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# repair at both corners
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+check_setup -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_summary $::env(REPORT_DIR)/summary_cts.txt
+
+global_connect
+check_supplies
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+write_verilog [file rootname $::env(OUTPUT_DB)].v

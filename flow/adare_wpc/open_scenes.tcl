@@ -1,0 +1,60 @@
+# The slow corner times setup and the fast corner hold, in each mode that
+# the flow repairs. The first mode takes the scenes slow and fast, the
+# others MODE_slow and MODE_fast. A stage behind the tree sets
+# ::clock_tree_built before it reads the constraints, so that the port
+# budgets count from the tree's mean arrival.
+define_corners slow fast
+foreach lib $::env(LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INPUT_DB)
+
+# scan_en takes a delay from each clock with -add_delay, which a second
+# reading would add to instead of replacing, so those go first.
+# In the functional modes the flow leaves scan_en free for the shift paths'
+# sake, and its own paths to the scan enables then carry a delay from each
+# clock to the registers of every other, a window that no wire meets once
+# the trees differ. Sign-off holds scan_en constant in every mode, so the
+# flow keeps only the hold checks to registers of the delay's own clock,
+# which give the scan enable's tree its minimum delay.
+proc read_mode_constraints {} {
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    set path [string map [list MODE $mode] $::env(SDC_PATTERN)]
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[info exists ::constraints_read] && [string first {-add_delay [get_ports scan_en]} $text] >= 0} {
+      foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [get_ports scan_en]
+      }
+    }
+    read_sdc -mode $mode $path
+    set_mode $mode
+    set_false_path -setup -from [get_ports scan_en]
+    foreach launch [all_clocks] {
+      foreach capture [all_clocks] {
+        if {$launch ne $capture} {
+          set_false_path -from $launch -through [get_ports scan_en] -to $capture
+        }
+      }
+    }
+  }
+  set_mode [lindex $::env(MODES) 0]
+  set ::constraints_read 1
+}
+
+# The scenes stand before the constraints are read, since behind the tree
+# the port budgets look up the registers' arrival in each of them.
+set_mode [lindex $::env(MODES) 0]
+foreach mode [lrange $::env(MODES) 1 end] {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(LIBS)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+}
+read_mode_constraints
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE)
