@@ -53,6 +53,7 @@ $(1).v $(1).spef &: $(2) scripts/layout_views.tcl
 	@LEFS="$(4)" LIBS="$(5)" DEF=$(2) RC_SETTINGS=$(RC_SETTINGS) $(call extraction-for,$(3)) \
 	  SPEF=$(1).spef NETLIST=$(1).v $$(CHECK_PNR_RUN) scripts/layout_views.tcl > $(1).log 2>&1 \
 	  || { tail -5 $(1).log; echo "FAIL views from $(2)"; exit 1; }
+	@sha256sum $(2) | cut -c1-16 | tee $(1).source
 endef
 $(eval $(call view-rule,$(LANE_VIEW),$(LANE_CHECK_DEF),$(LANE_CHECK_STAGE),$(LANE_CHECK_LEFS),$(LIBS_SS)))
 $(eval $(call view-rule,$(TOP_VIEW),$(TOP_CHECK_DEF),$(TOP_CHECK_STAGE),$(TOP_CHECK_LEFS),$(TOP_LIBS_SS)))
