@@ -20,3 +20,6 @@ lane-route-02-cts,2026-12-25,22b8738,adare_lane,clock tree,21.6,0.0,7.8,,,1709.0
 lane-route-02-global-route,2026-12-25,22b8738,adare_lane,global route,22.6,0.0,8.0,0,,1720.3
 lane-route-02-final,2026-12-25,22b8738,adare_lane,detailed route,28.2,0.0,7.9,0,0,1720.3
 lane-route-02-signoff,2026-12-25,22b8738,adare_lane,sign-off,34.0,0.0,7.6,0,0,1720.3
+own-checks-01-compute,2026-12-25,91562c7,adare_wpc flat,flat timing of the final layouts,-72.5,,0.6,,,
+own-checks-01-capture,2026-12-25,91562c7,adare_wpc flat,flat timing of the final layouts,-62.3,,0.6,,,
+own-checks-01-shift,2026-12-25,91562c7,adare_wpc flat,flat timing of the final layouts,85.5,,3.4,,,
