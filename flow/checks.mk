@@ -119,7 +119,10 @@ TOP_RTL_FILES = $(TOP_RTL)
 reset_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(SIM_NO_DELAYS) \
   $(call sim_top,adare_reset_x_tb) $(call sim_seed,1)
 
-check-reset-x: $(CELL_MODELS_ZERO) $(TOP_RTL) $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v tb/adare_reset_x_tb.sv
+# The synthesized netlists are read as they stand, and not rebuilt from here.
+check-reset-x: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_reset_x_tb.sv
+	@for netlist in $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v; do \
+	  test -f $$netlist || { echo "FAIL reset X: no netlist $$netlist"; exit 1; }; done
 	@status=0; \
 	$(foreach case,$(RESET_CASES),$(call checked-run,$(RESET_DIR)/rtl_$(case).log,$(reset_sim) \
 	  $(TOP_RTL) tb/adare_reset_x_tb.sv +ch_clock=$(case)) || status=1; \
