@@ -6,7 +6,9 @@ routed lane and top of flow commit 482d6e8, with the scripts of commit
 91562c7. Each level's netlist and parasitics were written from its final
 DEF (lane ``e32eff068b96d98d``, top ``421330ce620918bb``, the first 16
 hex digits of their SHA-256), extracted with the platform's rules, and the
-same SPEF served every lane copy through ``read_spef -path``. The top's
+same SPEF served every lane copy through ``read_spef -path``. Apart from
+fillers, taps and decaps, these netlists hold the same cells under the same
+names as the flow's ``final.v`` of each level. The top's
 final DEF was rewritten twice during the run with the same content: the
 flat timing run again on the last one gave the same figures to the last
 digit. The reset check ran on the RTL and on both synthesized netlists.

@@ -1,4 +1,4 @@
-# usage: DEF=.. LEFS=.. CHAINS=.. OUTPUT=.. [BLOCK=.. BLOCK_CHAINS=..] openroad -exit scripts/trace_scan.tcl
+# usage: DEF=.. LEFS=.. CHAINS=.. OUTPUT=.. [BLOCK_CHAINS=..] openroad -exit scripts/trace_scan.tcl
 #
 # CHAINS lists chain:block pairs, where block is the instance whose two
 # chains the top chain must run through, or "-" for a chain of the level's
