@@ -139,8 +139,9 @@ check-reset-x-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_reset_x_tb.sv tests/c
 # 3 and 4. flat timing, clock skew and insertion
 # One session for each mode and corner links both levels' netlists with
 # read_spef -path for every lane copy, and writes its figures.
+# Setup and hold are held at SS and FF, the clock trees at every corner.
 CHECK_MODES := compute capture shift
-CHECK_CORNERS := SS FF
+CHECK_CORNERS := SS TT FF
 CHECK_LIBS_SS = $(LIBS_SS) $(MACRO_LIBS)
 CHECK_LIBS_TT = $(LIBS_TT) $(MACRO_LIBS)
 CHECK_LIBS_FF = $(LIBS_FF) $(MACRO_LIBS)
@@ -193,7 +194,8 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call fl
 FLAT_RESULTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
 
 check-flat-timing: $(FLAT_RESULTS) scripts/check_figures.py
-	@$(CHECK_FIGURES) --name "flat timing" --rule "setup_slack_ps >= 0" --rule "hold_slack_ps >= 0" \
+	@$(CHECK_FIGURES) --name "flat timing" --rule "*_SS:setup_slack_ps >= 0" --rule "*_SS:hold_slack_ps >= 0" \
+	  --rule "*_FF:setup_slack_ps >= 0" --rule "*_FF:hold_slack_ps >= 0" \
 	  --show setup_endpoint --show hold_endpoint $(FLAT_RESULTS) | tee $(FLAT_DIR)/timing_verdict.txt
 
 check-clock-trees: $(FLAT_RESULTS) scripts/check_figures.py

@@ -38,7 +38,7 @@ Results
      - 0 ps
      - fail
    * - ``eng_clk`` skew, every sink of top and lanes
-     - 94.8 ps (SS), 77.6 ps (FF)
+     - 94.8 ps (SS), 82.1 ps (TT), 77.6 ps (FF)
      - 100 ps
      - pass
    * - ``eng_clk`` insertion from the mux input
@@ -54,7 +54,7 @@ Results
      - 350 ps
      - fail
    * - capture input flops against the capture banks
-     - 220.8 ps (SS), 109.9 ps (FF)
+     - 220.8 ps (SS), 150.3 ps (TT), 109.9 ps (FF)
      - 80 ps
      - fail
    * - mux switches (``check-switch``)
@@ -197,9 +197,9 @@ flops are clocked from the port buffers ahead of the root test muxes and
 belong to no tree. Insertion counts from the glitch-free mux's input for
 ``eng_clk``, from the port for ``sys_clk`` and ``ch_clk``, and in shift mode
 from each test mux's ``scan_clk`` input. Shift mode takes its sinks from the
-compute mode's list, since every tree carries ``scan_clk`` there. Flat timing
-ran at SS and FF only, and its SRAM delays rest on their typical-only views,
-so they are estimates.
+compute mode's list, since every tree carries ``scan_clk`` there. Setup and
+hold are judged at SS and FF, and the clock figures at SS, TT and FF. The
+SRAM delays rest on their typical-only views, so they are estimates.
 
 In the reset case with ``ch_clk`` not started, ``wr_code`` is held to its
 rule only once ``ch_clk`` has run in the channel reset, since a channel that
