@@ -346,9 +346,9 @@ early-top: $(TOP_DIR)/synth.v
 
 early: early-lane early-top
 
-# mutants join a level's checks once its bench passes
-LANE_BENCH_CHECKS := lock,design,bench,mutants
-TOP_BENCH_CHECKS := lock,design,bench,mutants
+# mutants join a level's checks once its bench passes, coverage at RTL freeze
+LANE_BENCH_CHECKS := lock,design,bench,coverage,mutants
+TOP_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench-lane:
 	$(SIGNOFF_RUN) signoff/$(LANE).toml --only $(LANE_BENCH_CHECKS)
