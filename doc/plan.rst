@@ -12,8 +12,9 @@ placed eight times (``u_lane0`` to ``u_lane7``).
 Everything visible at the ports and registers is specified in *Adare-WPC
 interface*. This manual describes the structure behind it, its timing budgets,
 clocking, floorplan and power grid, and how it is verified and signed off.
-Figures marked as estimates rest on cell counts and on the typical-only SRAM
-models, and are replaced by measured figures as the runs produce them.
+Sizes, the outline and the lane's timing are measured, and each figure names
+the run that gave it (``runs/``). Figures still marked as estimates rest on the
+typical-only SRAM models or wait for a run.
 
 Operation
 ---------
@@ -36,11 +37,10 @@ all, spread over revolutions.
 
 Compute runs while ``eng_clk`` runs from ``sys_clk``. A run makes one pass for
 each phase requested. A pass reads the 64 accumulator words of one phase, one a
-cycle, and broadcasts them to the eight lanes. Each lane holds ``REGRESSORS``
-regressors (``adare_pkg``, 4 in this plan, 3 accepted if the first synthesis
-puts a lane well above 22,000 cells), so a pass serves ``8 * REGRESSORS``
-regressors. A regressor weights each averaged sample by the pattern class at
-its lag, multiplies, and accumulates the products of the pass in 40 bits.
+cycle, and broadcasts them to the eight lanes. Each lane holds four regressors
+(``REGRESSORS`` in ``adare_pkg``), so a pass serves 32 regressors. A regressor
+weights each averaged sample by the pattern class at its lag, multiplies, and
+accumulates the products of the pass in 40 bits.
 
 At the end of a pass the sums move into hold registers in the lanes, and the
 results unit writes them into two single-port macros while the next pass runs.
@@ -137,14 +137,15 @@ Capture
 =====  ===========  ===========================================================
 Stage  Clock        Work
 =====  ===========  ===========================================================
-C0     ``ch_clk``   input flops on ``adc_sample``, ``adc_phase``, ``adc_valid``
+C0     ``ch_clk``   input flops on ``adc_sample``, ``adc_phase``, ``adc_valid``,
+                    and a flag that marks the cycle of a channel reset
 C1     ``eng_clk``  window tracking, pattern position, samples owed to the window
-C2     ``eng_clk``  word, field mask and aligned samples, in the bank's read stage
-C3     ``eng_clk``  macro read (the macro registers the read address)
-C4     ``eng_clk``  select, 16-bit add, masked write, forwarding register
+C2     ``eng_clk``  word, field mask and aligned samples, the word address going
+                    straight to the macro, which registers it as its read address
+C3     ``eng_clk``  select, 16-bit add, masked write, forwarding register
 =====  ===========  ===========================================================
 
-The critical path is C4, from the macro's read clock through the add to its
+The critical path is C3, from the macro's read clock through the add to its
 write pins. A word read in one cycle is written at the next edge. When the next
 cycle touches the same word, its macro read is suppressed and the whole merged
 word comes from the forwarding register, so the macro's read-during-write
@@ -161,12 +162,16 @@ setup uncertainty                                          30
 total, against a 941 ps period                             625
 =========================================================  ==============
 
-The 316 ps left over covers the derate on the logic and the spread of the bank
-flops' clock around the macro's clock pin. The path from C0 to C1 crosses from
-``ch_clk`` to ``eng_clk``. In capture mode both come from the ``ch_clk`` port
-and the path is synchronous, with the skew limit derived under Clock trees. In
-compute mode the capture is idle, so the path is a crossing with a static
-enable, and the constraints give it a bounded delay.
+The estimate leaves 316 ps for the derate on the logic and the spread of the
+bank flops' clock around the macro's clock pin. Placed, the path met by 0.1 ps
+with ideal clocks (top-place-01): 240 ps of macro read, then the forwarding
+select, an eight-stage ripple carry and the final XOR, 621 ps of logic in all.
+
+The path from C0 to C1 crosses from ``ch_clk`` to ``eng_clk``. In capture mode
+both come from the ``ch_clk`` port and the path is synchronous, with the skew
+limit derived under Clock trees. In compute mode the capture is idle, so the
+path is a crossing with a static enable, and the constraints give it a bounded
+delay.
 
 Broadcast and lane
 ~~~~~~~~~~~~~~~~~~
@@ -179,9 +184,9 @@ cannot cross the array in one 941 ps cycle.
 Edge   Register                                        Distance to the next (estimate)
 =====  ==============================================  ================================
 t      read request in ``adare_broadcast``             next to the macros
-t+1    read address, inside macro w mod 8              up to 70 um
-t+2    macro output register, after the word select    128 um
-t+3    spine register (``lane_bc_*``)                  80 to 128 um
+t+1    read address, inside macro w mod 8              up to 80 um
+t+2    macro output register, after the word select    about 100 um
+t+3    spine register (``lane_bc_*``)                  up to about 100 um
 t+4    lane input register
 t+5    weight select and sample registers
 t+6    four 8 x 16 product registers
@@ -189,19 +194,21 @@ t+7    40-bit accumulator (sum of four products)
 t+8    hold registers and ``res_done``
 =====  ==============================================  ================================
 
-The hop from the macros' output register (x = 309 um) to the spine register
-and on to the farthest lane's pin (x = 54 um) is shortest when the spine
-register sits halfway, near x = 181 um, which gives hops of 128 um and keeps
-22 um of the 150 um allowance. The lane keeps 30% of the period between its pins
-and its boundary registers, and leaves 70% (659 ps at 941 ps) to the top for
-the hop from the spine register.
+Coordinates are from the core's south-west corner (Floorplan). The hop from the
+macros' output register, in the bank channel near x = 245 um, to the spine
+register and on to the farthest lane's pins, near x = 44 um, is shortest when
+the spine register sits halfway, near x = 145 um. That gives hops of about
+100 um and keeps about 50 um of the 150 um allowance. The lane keeps 30% of the
+period between its pins and its boundary registers, and leaves 70% (659 ps at
+941 ps) to the top for the hop from the spine register.
 
 The regressor spends three register stages because about 775 ps of logic fits a
 cycle at the slow corner, while an 8 x 16 multiply takes about 770 ps and the
 four-product sum and 40-bit accumulate about 500 ps more. The weight select is
 registered a cycle ahead of the multiply, the products are registered, and the
 sum and accumulate take the next stage. The multiply stage has the least
-margin in the lane, and the lane's placed timing at the slow corner decides it.
+margin in the lane. In compute mode at SS it has +17.9 ps placed
+(lane-place-01) and +34.0 ps at sign-off (lane-route-02).
 
 Results
 ~~~~~~~
@@ -209,10 +216,10 @@ Results
 When a lane reports ``res_done``, the results unit steps ``res_sel`` through the
 regressors. Each select is held for nine cycles, in eight of which one lane's
 sum is written into the macro of the pass's phase. The ninth is left free for
-firmware. The 32 sums of a pass are written within 40 cycles, well inside the 64 cycles before
-the next pass loads the hold registers. The return from a lane's output
-register to the results unit is a single hop of up to 245 um (lane 3's column
-to the west region) with the whole cycle available.
+firmware. The 32 sums of a pass are written within 40 cycles, well inside the
+64 cycles before the next pass loads the hold registers. The return from a
+lane's output register to the results unit is a single hop of up to 215 um
+(lane 3's column to the west band) with the whole cycle available.
 
 Write path
 ~~~~~~~~~~
@@ -221,34 +228,38 @@ Write path
 Edge   Place        Work
 =====  ===========  ==============================================================
 n      west edge    input flops on ``nrz_data`` and ``nrz_gate``, sequence generator
-n+1    x = 110 um   sequence step, source select, bit history
-n+2    x = 215 um   transition flags, table lookup (the ``PRECOMP`` registers sit here)
+n+1    spine        sequence step, source select, bit history
+n+2    spine        transition flags, table lookup (the ``PRECOMP`` registers sit here)
 n+3    east edge    gate and flag masking into the output flops, then ``wr_gate`` and
                     ``wr_trans`` ANDed with the raw ``ch_rst_n``
 =====  ===========  ==============================================================
 
-The three register-to-register hops are each about 110 um long and carry
-little logic, in a 1176 ps cycle. Their routes run in the spine. Bits sampled
-at edge n leave the pins from edge n+3, four cycles after the formatter
-launched them.
+The three register-to-register hops share the 272 um between the west and east
+pins, about 90 um each, and carry little logic in a 1176 ps cycle. Their routes
+run in the spine. Bits sampled at edge n leave the pins from edge n+3, four
+cycles after the formatter launched them.
 
 Register port and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port is registered next to its west pins. Local registers answer
-within 4 ``sys_clk`` cycles. Accesses to the ``ch_clk`` and ``eng_clk``
-domains cross a four-phase request and acknowledge bridge with two-flop
-synchronizers and held data. The target side drives a local bus (one for each
-domain) that the units answer with a one-cycle acknowledge. Completion and
-error events travel back as toggles through ``adare_sync`` and set the sticky
-status bits whose masked OR is ``reg_irq``.
+The register port is sampled into flops next to its west pins before any
+decode, because its input budget leaves too little of the cycle for the read
+multiplexer. Local registers answer within 4 ``sys_clk`` cycles. Accesses to
+the ``ch_clk`` and ``eng_clk`` domains cross a four-phase request and
+acknowledge bridge with two-flop synchronizers and held data. The target side
+drives a local bus (one for each domain) that the units answer with a one-cycle
+acknowledge. Completion and error events travel back as toggles through
+``adare_sync`` and set the sticky status bits whose masked OR is ``reg_irq``.
 
 The bridge refuses a channel access while ``ch_clk`` is absent or the channel
 is in reset, and an engine access while ``ch_clk`` is absent and the mux is on
 ``ch_clk``. An access that is already waiting when the condition arises is
-refused too. A request that has already crossed into the stopped domain cannot
-be withdrawn, which is why a refused write may still take effect when the
-clock returns (*Adare-WPC interface*, Resets and clocks).
+refused too. An engine access made while the mux's ``ch_clk`` side is being
+cleared (after ``FORCE_SYS`` or ``sys_rst_n``) waits for the switch instead,
+since the clear ends with ``eng_clk`` on ``sys_clk``. A request that has
+already crossed into the stopped domain cannot be withdrawn, which is why a
+refused write may still take effect when the clock returns (*Adare-WPC
+interface*, Resets and clocks).
 
 Pass timing
 ~~~~~~~~~~~
@@ -260,7 +271,8 @@ start, which is under 64 + 16 and meets the limit of 79. Passes follow each
 other with no gap, every 64 cycles. The workload run prints ``FIGURE
 pass_cycles N``, the largest number of ``eng_clk`` cycles from a pass's start
 to the last of its sums reaching the hold registers, and ``FIGURE
-pass_interval N``, the cycles between the starts of back-to-back passes.
+pass_interval N``, the cycles between the starts of back-to-back passes. The
+run measures 71 and 64.
 
 Clocks and modes
 ----------------
@@ -312,13 +324,16 @@ cross-coupled enables:
   switch stops the old source within 3 of its cycles and starts the new one
   within 3 of its cycles after that.
 * The ``ch_clk`` side (its enable and synchronizer flops) is cleared
-  asynchronously by ``sys_rst_n`` and by ``FORCE_SYS``, and by nothing else.
-  A clear gate after ``u_gate_ch`` closes with the clear, because a clock
-  stopped high holds the ICG's latch shut on an enable of 1.
-* ``FORCE_SYS`` first withdraws the ``ch_clk`` selection and clears the side
-  only 32 ``sys_clk`` cycles later. A ``ch_clk`` that is in fact still running
-  has by then been stopped by the handshake, so the forced clear never cuts a
-  pulse.
+  asynchronously, and only by a clear that ``sys_rst_n`` or ``FORCE_SYS``
+  requests. A clear gate after ``u_gate_ch`` closes with the clear, because a
+  clock stopped high holds the ICG's latch shut on an enable of 1.
+* A clear request first withdraws the ``ch_clk`` selection, and the side is
+  cleared only 32 ``sys_clk`` cycles later, at the end of a chain of flops
+  that fills with ones. A ``ch_clk`` that is in fact still running has by then
+  been stopped by the handshake, so the clear never cuts a pulse. Once
+  started, the delay runs to its end even if the request falls again. The
+  chain has no reset and reaches a known state within the shortest
+  ``sys_rst_n``.
 * After the clear is released, the clear gate stays closed until two flops on
   falling ``ch_clk`` edges, cleared together with the side, show that the
   latch has been transparent with the cleared enable. A ``ch_clk`` still
@@ -333,14 +348,16 @@ cross-coupled enables:
 The mux's own flops are clocked from the port buffers, like its gates, because
 their timing against the ICGs must not depend on the trees. They do not see
 ``scan_clk`` and are left off the chains, the one exception to full scan. In
-test mode ``u_eng_test_mux`` bypasses the mux. The capture's enable is qualified in the ``eng_clk`` domain by
-a synchronized copy of ``STATUS.ENG_ON_CH``.
+test mode ``u_eng_test_mux`` bypasses the mux. The capture's enable is
+qualified in the ``eng_clk`` domain by a synchronized copy of
+``STATUS.ENG_ON_CH``.
 
-A clear acts at once. A ``sys_rst_n`` asserted while ``eng_clk`` runs from a
-running ``ch_clk`` can therefore shorten the ``eng_clk`` high phase that is in
-progress. The capture or run then in progress is discarded by the reset
-anyway, but the macro write of that cycle can land on any word of its macro.
-*Adare-WPC integration*, Resets, gives the rule that avoids this.
+Because the clear waits, a ``sys_rst_n`` asserted while ``eng_clk`` runs from a
+running ``ch_clk`` moves ``eng_clk`` to ``sys_clk`` by the handshake, with no
+short phase, and the memories keep their contents. With ``ch_clk`` stopped,
+``eng_clk`` runs from ``sys_clk`` within 40 ``sys_clk`` cycles of the
+assertion or of the ``FORCE_SYS`` write (*Adare-WPC interface*, Local
+registers).
 
 Activity detector
 ~~~~~~~~~~~~~~~~~
@@ -351,8 +368,8 @@ two-flop synchronizer. A change marks ``ch_clk`` present at once. Sixteen
 A channel reset, seen through its own synchronizer, holds the detector at
 absent without raising the event. After ``sys_rst_n`` the detector starts as
 present, so that a request waiting at the end of the reset is not refused
-before the first activity can arrive. A ``ch_clk`` with a period above 16 ``sys_clk`` cycles (15 ns) is
-therefore taken as stopped.
+before the first activity can arrive. A ``ch_clk`` with a period above 16
+``sys_clk`` cycles (15 ns) is therefore taken as stopped.
 
 Resets
 ------
@@ -391,19 +408,24 @@ must clear, counted one after another, which overstates them.
 ======  ==========================================================================
 Cycles  Step
 ======  ==========================================================================
-4       ``CLOCK_CTRL`` is reset and the mux starts ``sys_clk``, the ``ch_clk`` side
-        being cleared at once
+8       the mux hands ``eng_clk`` back to ``sys_clk`` by its handshake: the
+        request falls (1), the ``ch_clk`` side stops within 3 ``ch_clk`` cycles
+        (4) and ``sys_clk`` starts within 3
 4       the ``eng_clk`` reset synchronizer reaches every ``eng_clk`` flop, through
         the lanes' boundary register
 12      the bridge's ``ch_clk`` side finishes an access in flight (4 ``ch_clk``
         cycles), sees the request fall and lowers its acknowledge (3), and the
         ``sys_clk`` side sees that (3), with a ``ch_clk`` cycle of 1.25
         ``sys_clk`` cycles at 850 MHz
-20      sum
+24      sum
 ======  ==========================================================================
 
-The event toggles of the ``eng_clk`` domain settle within the same 20 cycles.
-The specification's 32 cycles leave 12 cycles of margin.
+The event toggles of the ``eng_clk`` domain settle within the same 24 cycles.
+The specification's 32 cycles leave 8 cycles of margin. With ``ch_clk``
+stopped, the switch waits for the clear, 32 cycles after the assertion, and
+can come after a reset of the minimum length has ended. The clear still runs
+to its end, and the ``eng_clk`` reset synchronizer, asserted at once, holds
+every ``eng_clk`` flop in reset until the second edge of the returned clock.
 
 ``ch_rst_n``, in cycles of a running ``ch_clk``:
 
@@ -446,9 +468,10 @@ Capture to compute.
   ``ch_clk`` is absent and also sets ``ENG_SEL`` to 0 whatever the engine is
   doing. 32 ``sys_clk`` cycles later the ``ch_clk`` side is cleared, the clear
   gate closes, ``eng_clk`` falls if it was high, and the ``sys_clk`` side
-  starts within 3 ``sys_clk`` cycles of seeing the ``ch_clk`` side off. An armed capture ends with ``CAPTURE_ABORT`` once
-  ``eng_clk`` runs. Firmware then writes ``FORCE_SYS`` = 0. ``sys_rst_n`` has
-  the same effect on the mux.
+  starts within 3 ``sys_clk`` cycles of seeing the ``ch_clk`` side off. Engine
+  accesses made after the write wait for the switch. An armed capture ends
+  with ``CAPTURE_ABORT`` once ``eng_clk`` runs. Firmware then writes
+  ``FORCE_SYS`` = 0. ``sys_rst_n`` has the same effect on the mux.
 
 ``ch_clk`` stops in compute mode.
   ``eng_clk`` is unaffected. Channel accesses are refused and ``CH_CLK_LOST``
@@ -485,68 +508,116 @@ the write path's middle stages.
 Core area
 ~~~~~~~~~
 
-All figures are estimates. The outline will be set from the measured areas at
-RTL freeze, when it joins the specification's limits.
+Lane utilization is standard-cell area over the lane's core, every flop being
+counted at the area of its scan twin. Top utilization is the top's
+standard-cell area, scan twins counted, plus SRAM area, over the top's core
+less the eight lane footprints. The lane is sized first, at 60%, and the top's
+outline follows at 52% outside the lanes and an aspect ratio of 2.2:1.
 
-=====================================================  =======================  ==========
-Item                                                   Arithmetic               um2
-=====================================================  =======================  ==========
-accumulator macros                                     8 x 8.36 x 33.6          2,247
-results macros                                         2 x 16.72 x 42.0         1,404
-lane cells, 22,000 at about 0.1275 um2                 22,000 x 0.1275          2,805
-lane footprint at 60%                                  2,805 / 0.60             4,675
-eight lanes                                            8 x 4,675                37,400
-top cells, 10,000 at about 0.16 um2                    10,000 x 0.16            1,600
-top area outside the lanes at 52%                      (1,600 + 3,651) / 0.52   10,100
-core                                                   37,400 + 10,100          47,500
-=====================================================  =======================  ==========
+==============================  ============================================  =============
+Lane                            Figure                                        Run
+==============================  ============================================  =============
+cells, ``REGRESSORS`` = 4       10,030 cells, 1,472.1 um2                     lane-synth-01
+cells, ``REGRESSORS`` = 3       7,707 cells, 1,127.4 um2                      lane-synth-01
+scan twins                      119.3 um2 more                                lane-place-01
+core at 60%                     (1,472.1 + 119.3) / 0.60 = 2,652 um2, on      lane-place-01
+                                whole rows and sites 51.408 x 51.840 um
+die                             53.568 x 54.000 um, margins of 1.08 um        lane-place-01
+==============================  ============================================  =============
 
-The mean cell areas are estimates for a flop- and adder-heavy ASAP7 netlist,
-larger at the top, where flops make up more of the cells. Lane utilization is
-standard-cell area over the lane's core. Top utilization is top standard-cell
-area plus SRAM area, over the top's core less the eight lane footprints. A
-2.2:1 core of 47,500 um2 is 146.9 um high (47,500 / 2.2 = 21,590, whose root
-is 146.9) and 323.2 um wide.
+``REGRESSORS`` stays at 4, the top of its accepted range. Neither value comes
+near the 22,000 cells estimated for a lane, and no function is added to reach
+a size. Scan, buffers and the clock tree take the lane's cell area to
+1,720.3 um2 when routed (65.2%, lane-route-02).
+
+The top's own cells number 9,909 at top-synth-01 and 8,587 at top-place-01,
+after the accumulator banks lost their read-stage registers.
+
+=================================  ============================================  ================
+Top                                Arithmetic                                    Value
+=================================  ============================================  ================
+top cells and scan twins           1,248.0 + 145.4 (top-place-01)                1,393.4 um2
+SRAMs                              8 x 8.36 x 33.6 + 2 x 16.72 x 42.0            3,651.6 um2
+eight lane footprints              8 x 53.568 x 54.000                           23,141.4 um2
+core at 52%                        23,141.4 + (1,393.4 + 3,651.6) / 0.52         32,843 um2
+its height at 2.2:1                root of 32,843 / 2.2                          122.2 um
+accumulator column, three high     3 x 33.6 + 2 x 9.6                            120.0 um
+width of the arrangement           17.584 + 214.272 + 39.768                     271.624 um
+core height                        271.624 / 2.2 = 123.47, on a 0.54 um step     123.660 um
+core width                         2.2 x 123.660, on a 0.432 um step             272.160 um
+die                                core and margins of 1.728 um (x), 2.16 um     275.616 x
+                                   (y)                                           127.980 um
+utilization, floorplan             5,045.0 / (33,655.3 - 23,141.4)               48.0%
+=================================  ============================================  ================
+
+The width is the west region (a 16.72 um results macro and a 0.864 um gap),
+four lanes, and the east region (a 0.864 um gap, three macro columns of
+8.36 um, the channels of 8.64 and 4.32 um behind the first two, and 0.864 um
+to the core's edge). It asks for a core slightly taller than the area target,
+so the outline follows the arrangement and the floorplan starts at 48%.
+Placement adds buffers and sizing, and the top measures 51.8% placed and 57.2%
+routed, with the clock trees and hold buffers (own-checks-01, on the layout of
+commit 482d6e8). Two columns of four accumulator macros would stand 4 x 33.6 +
+3 x 2.16 = 140.9 um, and a 2.2:1 core of that height leaves 23% outside the
+lanes (top-place-01).
 
 Regions
 ~~~~~~~
 
-Coordinates are from the core's south-west corner, at the estimates.
+Coordinates are from the core's south-west corner, as built.
 
 ==========  ===================  ===========================================================
 Region      Extent (um)          Contents
 ==========  ===================  ===========================================================
-West        x 0 to 20            results macros at the north and south ends, pins facing
-                                 east (MY), and between them, around the spine's axis, the
-                                 register block, bridge, results logic and NRZ input flops
-Lane array  x 20 to 295.2        two rows of four lanes of 67.3 x 69.45 um, 2 um apart
-                                 within a row
-Spine       y 69.45 to 77.45     broadcast spine register (near x = 181), configuration,
-                                 results return, write-path stages
-East        x 295.2 to 323.2     accumulator macros in two columns of four with their pins
-                                 facing each other (west column MY, east column R0), the
-                                 capture banks and the broadcast's output register between
-                                 them, ADC input and write-symbol output flops along the
-                                 east edge, clock roots and the ``eng_clk`` mux
+West        x 0 to 16.72         results macros at the south and north ends, pins facing
+                                 east (MY), and between them, at y 43.08 to 80.58, the west
+                                 band with the register block and the register-port and
+                                 NRZ input flops
+Lane array  x 17.28 to 231.55    two rows of four lanes, abutting within a row, the south
+                                 row (MX) at y 4.32 to 58.32 and the north row (R0) at
+                                 y 66.96 to 120.96
+Spine       y 58.32 to 66.96     broadcast spine register, configuration, results return,
+                                 write-path stages
+East        x 232.42 to 272.16   accumulator macros in three columns, the capture banks and
+                                 the broadcast's output register in the bank channel, and
+                                 the east edge strip
 ==========  ===================  ===========================================================
 
-The lane height is (146.9 - 8) / 2 = 69.45 um, and its width 4,675 / 69.45 =
-67.3 um. Four lanes and three 2 um gaps take 275.2 um, which leaves 48 um for
-the end regions. The east region takes 28 um: two macro columns of 8.36 um,
-8.6 um of bank channel between them, and about 2.7 um for the edge flops and
-the gap to the array. Its columns are 4 x 33.6 = 134.4 um high, which leaves
-12.5 um for the gaps between macros. The west region takes 20 um: a 16.72 um
-macro and 3.3 um between its pins and the first lane for the registers that
-face it. The two results macros use 84 um of its height, leaving a band of
-about 60 um for the register block and its neighbours.
+======  =========  ===========  ===============  =========================================
+Column  x (um)     Orientation  Macros, S to N   Pins face
+======  =========  ===========  ===============  =========================================
+1       232.42     MY           0, 2, 4          east, across the bank channel
+2       249.53     R0           1, 3, 5          west, across the bank channel
+3       262.34     R0           6, none, 7       west, across the channel behind column 2
+======  =========  ===========  ===============  =========================================
 
-The north row is placed R0 with its pins on its south edge, and the south row
-MX, so that every lane's pins face the spine. The spine is about 8 um wide,
-within the specification's limit of 12 um for a channel between lanes. It
-holds a few hundred flops and the repeaters of its long nets. Its east-west
-routes use M2, M4 and M6 inside the channel (about 500 tracks in 8 um), and
-the long ones may also run on M6 over the lanes. Each lane's ``eng_clk`` pin
-is at the middle of its spine edge.
+The macro rows start at y 2.64, 45.84 and 89.04. The 9.6 um streets between
+them take the routes between the spine, the channels and the east edge, which
+would otherwise cross the macros on M6. The middle slot of column 3, on the
+spine's axis (y = 62.64), holds the east edge strip (x 258.75 to 272.16,
+y 44.82 to 80.46): the clock controls and the ADC and write-symbol boundary
+flops, beside their pins.
+
+==========================================  ==========
+Channel                                     Width (um)
+==========================================  ==========
+spine, between the lane rows                8.64
+between lanes in a row                      0
+lane array to the first macro column        0.864
+bank channel, columns 1 and 2               8.64
+behind column 2, facing column 3            4.32
+streets between macro rows                  9.6
+==========================================  ==========
+
+The columns are moved onto the M4 track grid, which widens the two macro
+channels to 8.75 and 4.46 um as placed. Lane origins lie on the lane's own
+grid of 1.728 by 2.16 um. The lanes of a row abut, because a gap of one grid
+step would hold no rows inside the blocks' halos, and the top crosses the
+lanes on M6 and M7. The north row is placed R0 with its pins on its south
+edge, and the south row MX, so that every lane's pins face the spine. The
+spine is within the specification's limit of 12 um for a channel between
+lanes and holds a few hundred flops and the repeaters of its long nets. Each
+lane's ``eng_clk`` pin is at the middle of its spine edge.
 
 Power grid
 ----------
@@ -563,6 +634,10 @@ The macros are counted at 2.0 mW per two-port and 1.5 mW per single-port
 macro, 8 x 2.0 + 2 x 1.5 = 19 mW in all. The 16 mW of the accumulator macros
 is concentrated in the east region. Cell power comes from the workload run in
 compute mode.
+
+The routed lane draws 6.84 mW in the workload run at TT, and its static drop
+is 0.22% on VDD and 0.20% on VSS (lane-route-02). The top's static estimate at
+placement is 1.19% on VDD and 0.82% on VSS (top-place-02).
 
 Clock trees
 -----------
@@ -581,8 +656,8 @@ accumulator side, from ``ch_clk``
 =====================================  ===========  ===================================
 
 The accumulator side is the capture banks, the accumulator macros and the
-broadcast's launch. The ``eng_clk`` skew is taken over every ``eng_clk`` flop and macro clock pin
-of the top and the eight lanes together.
+broadcast's launch. The ``eng_clk`` skew is taken over every ``eng_clk`` flop
+and macro clock pin of the top and the eight lanes together.
 
 Capture-mode skew
 ~~~~~~~~~~~~~~~~~
@@ -590,11 +665,11 @@ Capture-mode skew
 In capture mode the input flops and the accumulator side share the ``ch_clk``
 port buffer and part ways after it. The input flops' insertion cannot exceed
 350 ps and is planned at 330 ps. The accumulator side must then land within
-80 ps of them, between 250 and 410 ps from the port. It is taken from an early branch
-next to the mux and planned at 30 + 310 = 340 ps, 10 ps after the input flops.
-The remaining 70 ps cover the 5% derate on the two uncommon branches of about
-300 ps each (about 30 ps), and the spread within each group of sinks, which
-sit within about 15 um of each other in the east region.
+80 ps of them, between 250 and 410 ps from the port. It is taken from an early
+branch next to the mux and planned at 30 + 310 = 340 ps, 10 ps after the input
+flops. The remaining 70 ps cover the 5% derate on the two uncommon branches of
+about 300 ps each (about 30 ps), and the spread within each group of sinks,
+which sit within about 15 um of each other in the east region.
 
 ``eng_clk`` skew and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,7 +709,59 @@ margin                                                 4 ps
 total                                                  20 ps
 =====================================================  ==========================
 
-The switch simulation measures the loss with the delays of each corner.
+The switch simulation measures the loss with the delays of each corner. On the
+routed top the shortest ``eng_clk`` phase seen at the lanes' clock pins and
+leaf flops over 50 switches is 465, 459 and 456 ps at SS, TT and FF
+(own-checks-01).
+
+As built
+~~~~~~~~
+
+The lane's tree runs from its ``eng_clk`` pin through a ``BUFx12f`` root and
+branch buffers to leaf buffers of at most 12 sinks, so that a gated flop is
+four cells from the pin (root, branch, leaf, clock gate). At SS the tree
+builder reported 142.0 to 150.5 ps of insertion and 8.5 ps of skew of its own,
+and sign-off measured a mean arrival of 132.4 ps at the registers and 9.0 ps
+of skew between registers joined by a path (lane-route-02).
+
+At the top, each tree is built from CKINVDC inverter pairs down to its taps,
+and the tree builder adds buffer trees of at most 32 sinks below the taps,
+those behind clock gates first.
+
+* ``sys_clk`` and ``ch_clk`` enter through a pair beside each pin, which
+  feeds the glitch-free mux and the root test mux.
+* A pair follows each root test mux. The ``sys_clk`` tree continues in a
+  trunk of pairs along the spine's axis to one tap beside the register
+  block, and the ``ch_clk`` tree hangs below its pair.
+* A pair follows the ``eng_clk`` test mux. An early branch of two more pairs
+  next to the mux takes the accumulator side. A trunk of pairs, at most
+  140 um apart, runs along the axis to the middle of the lane array, where a
+  pair drives one pair for each lane column and its two lane clock pins. The
+  rest of the top hangs on a tap beside the middle pair.
+* The clock pins of each SRAM take a buffer of their own, hung on the tree of
+  the registers that work with the macro.
+
+The routed top of commit 482d6e8 measured as follows over the flat design
+with the lanes' parasitics (own-checks-01). Arrivals are late arrivals with
+the constraints' 5% derate.
+
+=======================================  ==========  ============  =======  =======
+Figure                                   Limit (ps)  SS (ps)       TT (ps)  FF (ps)
+=======================================  ==========  ============  =======  =======
+``eng_clk`` skew over every sink         100         94.8          82.1     77.6
+``eng_clk`` insertion, compute mode      595         465.1
+``eng_clk`` insertion, capture mode      595         585.1
+``sys_clk`` insertion, skew              350, 80     354.3, 9.9
+``ch_clk`` insertion, skew               350, 80     368.3, 36.5
+capture-mode skew                        80          220.8         150.3    109.9
+=======================================  ==========  ============  =======  =======
+
+At SS the capture input flops see ``ch_clk`` 343 to 349 ps after the port and
+the accumulator side 540 to 564 ps after it, against the 340 ps planned for
+that side, which therefore hangs too deep in the ``eng_clk`` tree. Without the
+derate the ``ch_clk`` and ``sys_clk`` insertion would be about 351 and 337 ps.
+The capture-mode skew and the insertion of both trees at SS miss their limits
+and are open (*Adare-WPC design review*, R6).
 
 Scan
 ----
@@ -655,17 +782,20 @@ Chain       Tree               Flops
 
 The top's chain ports are ``scan_in[19:0]`` and ``scan_out[19:0]`` on the south
 edge. The lanes' ``scan_in`` and ``scan_out`` pins are wired to chains 2k and
-2k+1 in the RTL, where the outputs are tied to 0 until placement stitches them,
-and so are ``scan_out[19:16]``. Chain lengths come from scan insertion and are
-recorded in runs/. The SRAM macros are not on the chains.
+2k+1. In the RTL every ``scan_out`` is tied to 0 until placement stitches the
+chains. Each lane chain then reaches its output buffer through an AND gate
+with ``test_mode``, so ``scan_out[15:0]`` stay 0 outside scan test as in the
+RTL. The top's own chains end on a buffer, and ``scan_out[19:16]`` follow
+their last flops. Chain lengths come from scan insertion and are recorded in
+runs/. The SRAM macros are not on the chains.
 
 Verification
 ------------
 
-The specification and a reference model (``tb/adare_model.sv``) come before
-the RTL. The top-level testbench is self-checking against the model and is
-written from this manual and *Adare-WPC interface* by someone other than the
-RTL's authors. Its runs together take under 40 seconds in the simulator.
+The specification and a reference model (``tb/adare_model.sv``) come before the
+RTL. The top-level testbench is self-checking against the model and is written
+from this manual and *Adare-WPC interface*, not from the RTL. Its runs together
+take under 40 seconds in the simulator.
 
 =====================  ===========================================================
 Run                    Covers
@@ -733,10 +863,21 @@ level, which are locked. The lane is run first, then the top. ``make
 signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and the scripts above. The design is signed off when one such run
 gives SIGNOFF PASS at every level and every script passes. Until then each miss
-stands in ``signoff/pending`` with its figure.
+stands in ``signoff/pending`` with its figure. The lane alone has passed a
+sign-off run (lane-route-02).
 
-CI runs the command's lock, design and bench checks, the flow through global
-placement of the lane, an equivalence proof of that netlist against the RTL,
-and the command's early checks on every level. The flow fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply.
+CI runs the command's lock, design, bench, coverage and mutant checks on both
+levels, the lane's flow through detailed placement, an equivalence proof of
+that netlist against the RTL, the command's early checks on every level, and
+the floorplan and scan check. The flow fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at this revision. The outline is fixed with it, as the
+utilization targets give it under Floorplan: the lane's die is 53.568 x
+54.000 um with a core of 51.408 x 51.840 um, and the top's die is 275.616 x
+127.980 um with a core of 272.160 x 123.660 um. After freeze an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+message gives that reason.
