@@ -3,10 +3,22 @@ Adare-WPC design review
 
 Rows R1 to R16 are the findings of the design review of the plan. Rows S1 to S4
 come from a second review of the clock-control and register-access rules that
-the first fixes introduced. Each row gives the failing case, its severity, the
-fix now in *Adare-WPC plan* and *Adare-WPC interface*, and the testbench run or
-flow run that covers it. The status says how far the fix has reached. A test
-counts as passed only once its run is recorded in runs/.
+the first fixes introduced. Rows F1 to F4 are failures that the layout and
+testbench runs found. Each row gives the failing case, its severity, the fix
+now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
+run or flow run that covers it. The status says how far the fix has reached.
+A test counts as passed only once a sign-off log or a run record shows it.
+
+The statuses rest on these runs of the current RTL and testbench:
+
+* The sign-off command's bench check passed 13 of 13 items, every one of the
+  top testbench's eight runs among them, and its gate simulation passed 16 of
+  16 items, the eight runs on the synthesized and on the routed netlist, each
+  from four starts. The lane's gate simulation passed 16 of 16 items as well.
+* Coverage passed 3 of 3 items and mutants 2 of 2 (*Top mutants, first
+  runs*).
+* The lane passed a whole sign-off run (*Lane routing 02*, SIGNOFF PASS).
+* The project's own scripts ran on the routed lane and top (*Own checks 01*).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +40,7 @@ counts as passed only once its run is recorded in runs/.
        ignores the rest, and a window that closes early ends the capture with
        ``SHORT_WINDOW``.
      - ``+test=capture``
-     - fixed in specification, test planned
+     - fixed in specification and RTL, test passed
    * - R2
      - A pass covers 256 slots while the sequence repeats every 255, so a
        free-running generator slips a position each pass, and slot 255 holds
@@ -37,7 +49,7 @@ counts as passed only once its run is recorded in runs/.
      - Generators reload at every pass start. Position 255 is cleared, never
        written by a capture, and broadcast with its field-valid flag low.
      - ``+test=compute``, all 16 phases back to back from a random memory start
-     - fixed in specification and lane RTL, test planned
+     - fixed in specification and lane RTL, test passed
    * - R3
      - A start-to-results-memory figure averaged over 16 passes stays under 80
        even with 200 cycles of fill, so it can hide a slow pipeline.
@@ -46,7 +58,9 @@ counts as passed only once its run is recorded in runs/.
        (at most 79), and ``pass_interval`` the spacing of back-to-back passes
        (64).
      - ``+test=workload``, judged by the sign-off goal
-     - fixed in specification, run planned
+     - fixed in specification and RTL, run passed with ``pass_cycles`` 71
+       and ``pass_interval`` 64; the goal check waits for a whole sign-off run
+       of the top
    * - R4
      - The bridge moves data only on a firmware request, so pass and capture
        events cannot reach ``reg_irq``.
@@ -54,7 +68,7 @@ counts as passed only once its run is recorded in runs/.
      - Events cross as toggles through synchronizers into sticky status bits,
        and ``reg_irq`` is their masked OR.
      - ``+test=regs``, each event in both modes and its clear
-     - fixed in specification and RTL, test planned
+     - fixed in specification and RTL, test passed
    * - R5
      - A firmware accumulator read granted on the edge where a bank writes the
        same word depends on the macro's collision behaviour.
@@ -62,7 +76,7 @@ counts as passed only once its run is recorded in runs/.
      - Accumulator reads are refused with ``reg_err`` while a capture is armed
        or clearing.
      - ``+test=collide``
-     - fixed in specification, test planned
+     - fixed in specification and RTL, test passed
    * - R6
      - With every ``eng_clk`` sink at the lanes' latency behind the ``ch_clk``
        root test mux, the accumulators sit 155 to 175 ps after input flops
@@ -71,9 +85,12 @@ counts as passed only once its run is recorded in runs/.
      - The mux takes ``ch_clk`` from its port buffer (about 30 ps), the
        accumulator side hangs on an early branch at about 310 ps, and the rest
        lands within 100 ps at about 380 ps, with a lane tree of about 150 ps.
-     - skew and insertion script on the routed, flat-timed design, capture and
-       compute mode, every corner
-     - fixed in specification, run planned for the next milestone
+     - ``check-clock-trees`` on the routed, flat-timed design, capture and
+       compute mode, SS, TT and FF
+     - open: capture-mode skew 220.8 ps at SS, 150.3 ps at TT and 109.9 ps
+       at FF against 80 ps, with the accumulator side 540 to 564 ps after the
+       port; ``ch_clk`` insertion 368.3 ps at SS against 350 ps; ``eng_clk``
+       skew 94.8 ps passes (*Own checks 01*)
    * - R7
      - At FF each clock buffer falls about 2 ps slower than it rises, so eight
        buffers and the muxes cut the low phase of ``sys_clk`` from 470 to about
@@ -81,17 +98,21 @@ counts as passed only once its run is recorded in runs/.
      - serious
      - Roots, mux output and the top's ``eng_clk`` trunk are CKINVDC inverter
        pairs, and each lane's tree keeps to four levels.
-     - switch simulation with each corner's delays, at every lane's clock pin
-       and leaf flops
-     - fixed in specification, run planned for the next milestone
+     - ``check-switch``, 50 switches with each corner's delays, at every lane's
+       clock pin and leaf flops
+     - fixed in specification and RTL, run passed: shortest ``eng_clk``
+       phase 465, 459 and 456 ps at SS, TT and FF against 450 ps (*Own checks
+       01*)
    * - R8
      - Multiply and accumulate in one cycle need about 770 + 500 ps of logic,
        where about 775 ps fit a 941 ps cycle at SS.
      - minor
      - Three stages: weight select registered a cycle ahead, product
        registers, then sum and accumulate.
-     - placed timing of the lane at the slow corner in compute mode, in runs/
-     - fixed in specification and lane RTL, run planned
+     - placed and routed timing of the lane at the slow corner in compute mode
+     - fixed in specification and lane RTL, run passed: the multiply stage
+       meets by 17.9 ps placed (lane-place-01, lane-place-02) and by 34.0 ps at
+       sign-off (lane-route-02)
    * - R9
      - With synchronous resets only, the ``wr_gate`` flop sees no edge while the
        synthesizer is stopped, so the head keeps writing, and before
@@ -101,7 +122,9 @@ counts as passed only once its run is recorded in runs/.
        asynchronously asserted channel reset.
      - ``+test=resets`` with ``ch_clk`` stopped high, low and not started,
        and the four-state reset simulation
-     - fixed in specification and RTL, test planned
+     - fixed in specification and RTL, test passed; the four-state reset
+       simulation passed on the RTL and both synthesized netlists in all four
+       cases (*Own checks 01*)
    * - R10
      - If ``ch_clk`` stops in capture mode, engine accesses never complete, and
        ``sys_rst_n`` cannot move the mux because its ``ch_clk`` side has only a
@@ -113,7 +136,8 @@ counts as passed only once its run is recorded in runs/.
        the mux alone.
      - ``+test=clocks``, ``ch_clk`` stopped high and low, recovery by
        ``FORCE_SYS`` and by ``sys_rst_n``, an access in the first cycle after
-     - fixed in specification and RTL, test planned
+       each
+     - fixed in specification and RTL, test passed
    * - R11
      - A switch to ``sys_clk`` mid-capture samples the ``ch_clk`` input flops
        on 941 ps edges, and a switch to ``ch_clk`` mid-pass stalls the lanes
@@ -123,7 +147,7 @@ counts as passed only once its run is recorded in runs/.
        and the capture enable waits for a synchronized mux-on-``ch_clk``
        status.
      - ``+test=clocks``, a switch attempted in each busy state
-     - fixed in specification and register-block RTL, test planned
+     - fixed in specification and register-block RTL, test passed
    * - R12
      - Case analysis on both gate enables, with ``scan_en`` held at 1 in the
        flow, leaves the ``eng_clk`` and gated registers untimed in repair, so
@@ -133,14 +157,16 @@ counts as passed only once its run is recorded in runs/.
        ``scan_en`` free and sets only ``test_mode``.
      - CI's flow run, which fails on an unconstrained endpoint, and the early
        sign-off run in every mode
-     - fixed in specification and lane constraints, runs planned
+     - fixed in specification and constraints, runs passed: the early runs
+       of both levels pass the sdc, constrained and exceptions checks, and the
+       lane's whole sign-off passes them in every mode (lane-route-02)
    * - R13
      - The case of R6, found again with the root test mux at about 40 ps and a
        5% derate on about 440 ps adding 22 ps.
      - serious
      - As R6.
      - as R6, at both corners
-     - fixed in specification, run planned for the next milestone
+     - open, as R6: the capture-mode skew misses at SS, TT and FF
    * - R14
      - 1,024 x -32 is exactly the 16-bit minimum, so one extra partial period
        wraps a full-scale negative position without a flag.
@@ -149,7 +175,7 @@ counts as passed only once its run is recorded in runs/.
        sticky ``OVERFLOW`` bit.
      - ``+test=capture``, 1,024 periods of full-scale negative samples and an
        attempt at 1,025
-     - fixed in specification, test planned
+     - fixed in specification and RTL, test passed
    * - R15
      - OR2x4 and AO22x2 fall 8 and 5 ps slower than they rise at SS, so the
        combining gate and two test muxes take about 17 ps of the 20 ps
@@ -157,8 +183,9 @@ counts as passed only once its run is recorded in runs/.
      - minor
      - The combining gate and test muxes are pairs of inverting stages
        (NAND2 into NAND2), and the loss is budgeted per stage at SS and FF.
-     - switch simulation at each corner
-     - fixed in specification and RTL, run planned for the next milestone
+     - ``check-switch`` at each corner
+     - fixed in specification and RTL, run passed: 456 ps at FF, the worst
+       corner, against 450 ps (*Own checks 01*)
    * - R16
      - A 40-bit sum read as two words can change between the reads, and the
        outcome of a firmware access that meets an engine write is not stated.
@@ -166,7 +193,7 @@ counts as passed only once its run is recorded in runs/.
      - Reading the low word latches the high word, a sticky-bit set wins over
        a clear, and *Adare-WPC interface* states the outcome of each meeting.
      - ``+test=collide``, sums read while the next run overwrites them
-     - fixed in specification, test planned
+     - fixed in specification and RTL, test passed
    * - S1
      - With ``ch_clk`` stopped high, ``sys_rst_n`` clears the enable but the
        ICG's latch stays shut on 1, so ``eng_clk`` sticks high once the
@@ -176,7 +203,7 @@ counts as passed only once its run is recorded in runs/.
        ``ch_clk`` edges, cleared with it, show that the latch has taken the
        cleared enable.
      - ``+test=clocks``
-     - fixed in specification and RTL, test planned
+     - fixed in specification and RTL, test passed
    * - S2
      - With ``ch_clk`` absent a channel register access never completes, while
        engine accesses are refused even when ``eng_clk`` runs from
@@ -186,7 +213,7 @@ counts as passed only once its run is recorded in runs/.
        one already waiting. Engine accesses are refused only while the mux is
        on ``ch_clk``.
      - ``+test=clocks``
-     - fixed in specification and RTL, test planned
+     - fixed in specification and RTL, test passed
    * - S3
      - If ``ch_clk`` stops during a capture, firmware cannot return the engine
        to ``sys_clk``, because a select write is refused while the capture is
@@ -196,7 +223,7 @@ counts as passed only once its run is recorded in runs/.
        doing, is accepted only while ``ch_clk`` is absent, and the capture
        ends with ``CAPTURE_ABORT`` once ``eng_clk`` runs.
      - ``+test=clocks``
-     - fixed in specification and RTL, test planned
+     - fixed in specification and RTL, test passed
    * - S4
      - During a pass, a firmware accumulator read competes with the broadcast
        for the macro's read port.
@@ -204,4 +231,53 @@ counts as passed only once its run is recorded in runs/.
      - The broadcast has priority, and the firmware read waits for a cycle in
        which its macro is free.
      - ``+test=collide``
-     - fixed in specification, test planned
+     - fixed in specification and RTL, test passed
+   * - F1
+     - With the measured lane of 53.568 x 54.000 um, four accumulator macros in a
+       column stand 140.9 um, taller than the 122.2 um of a 2.2:1 core at 52%.
+       The core grew to 142.56 um and the utilization outside the lanes came to
+       23.3% at the floorplan and 25.2% placed (top-place-01), so 52% could not
+       be reached at 2.2:1.
+     - serious
+     - Accumulator macros in columns of three, three and two with 9.6 um
+       streets between their rows, lanes abutting in their rows, and the outline
+       set by the arrangement's width at 2.2:1, a core of 272.160 x 123.660 um
+       (commit 482d6e8).
+     - utilization check of the placed and the routed top (``make check-top``,
+       ``check-utilization``)
+     - fixed in flow: 51.8% placed; open after routing at 57.2%, above the
+       check's window of 50 to 57% (*Own checks 01*); the placement of this
+       floorplan has no run record yet
+   * - F2
+     - A channel reset in mid-window cleared the input valid flop at once, while
+       its synchronized status reached the engine two edges later, so the
+       window looked closed early and the capture ended with ``SHORT_WINDOW``
+       instead of ``CAPTURE_ABORT`` (``+test=resets``, three reset instants).
+     - minor
+     - A flag registered with the input flops marks the cycle of the reset, and
+       the capture ends with ``CAPTURE_ABORT`` (commit afcc576).
+     - ``+test=resets``, a channel reset at six instants of a capture
+     - fixed in RTL, test passed
+   * - F3
+     - An engine access made while a forced clear was under way was refused,
+       although *Adare-WPC interface* lets it wait for the switch
+       (``+test=clocks``, the first engine read after ``FORCE_SYS``).
+     - minor
+     - The mux stops counting as on ``ch_clk`` once a clear is requested, so
+       the access waits for the switch (commit 298c658). The interface states
+       the 32-cycle wait after ``FORCE_SYS`` and after ``sys_rst_n`` is asserted.
+     - ``+test=clocks``, recovery by ``FORCE_SYS`` with ``ch_clk`` stopped high
+       and low
+     - fixed in specification and RTL, test passed
+   * - F4
+     - The register port's read decode and multiplexer took 461 ps behind the
+       520 ps input budget, and ``reg_addr`` to ``reg_rdata`` missed setup by
+       111.5 ps at SS (top-place-02).
+     - serious
+     - The register port is sampled into flops before the decode, and local
+       accesses take one more cycle, within the four that the interface allows
+       (commit cac99ce).
+     - placed timing of the top, ``sys_clk`` at SS
+     - fixed in RTL; the worst path of the routed top's flat timing is now a
+       scan input into lane 3 (-72.5 ps, *Own checks 01*), and the top's own
+       placed timing has no run record yet
