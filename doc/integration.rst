@@ -51,11 +51,13 @@ power-up ``ch_rst_n`` is held low until ``ch_clk`` has run for 16 cycles, so
 that the write gate stays off while the synthesizer starts. A register request
 that is high when ``sys_rst_n`` ends is taken in the first cycle after it.
 
-The glitch-free mux is cleared at once by ``sys_rst_n``, which can shorten an
-``eng_clk`` phase if ``eng_clk`` runs from a running ``ch_clk``. To keep the
-contents of the results and accumulator memories across a core reset, the SoC
-asserts ``sys_rst_n`` only while ``STATUS.ENG_ON_CH`` is 0 or ``ch_clk`` is
-stopped.
+After ``sys_rst_n`` is asserted, as after a ``FORCE_SYS`` write, ``eng_clk``
+leaves ``ch_clk`` only after a wait of 32 ``sys_clk`` cycles (*Adare-WPC
+interface*, Local registers). A ``ch_clk`` that still runs is first stopped by
+the mux's handshake, so no ``eng_clk`` phase is cut and the memories keep their
+contents through a core reset, whatever the clock selection. With ``ch_clk``
+stopped, ``eng_clk`` runs from ``sys_clk`` within 40 ``sys_clk`` cycles of the
+assertion, which can be after a reset of the minimum length has ended.
 
 Port timing
 -----------
@@ -116,10 +118,13 @@ Scan and test
 1 while shifting. Outside scan test both are held at 0. There are 20 chains,
 shifted on ``scan_clk`` at up to 100 MHz, each within one clock tree (*Adare-WPC
 plan*, Scan). The tester holds ``sys_rst_n`` and ``ch_rst_n`` high during test.
-The SRAM macros are not on the chains, and the block contains no memory
-self-test. After test, ``test_mode`` returns to 0 and both resets are applied
-for their minimum lengths. The functional state and the memory contents are
-then undefined.
+Each lane's chains reach their outputs through a gate with ``test_mode``, so
+``scan_out[15:0]`` are 0 outside scan test. ``scan_out[19:16]``, the top's own
+chains, follow their last flops and toggle in operation, so the SoC must not
+rely on their value outside scan test. The SRAM macros are not on the chains,
+and the block contains no memory self-test. After test, ``test_mode`` returns
+to 0 and both resets are applied for their minimum lengths. The functional
+state and the memory contents are then undefined.
 
 Firmware sequences
 ------------------
@@ -167,8 +172,10 @@ Read results
 
 Recover from a stopped ``ch_clk``
   On ``CH_CLK_LOST``, read ``STATUS``. If ``ENG_ON_CH`` is 1, write
-  ``CLOCK_CTRL`` = 0x2, poll ``STATUS`` until ``ENG_ON_CH`` is 0, and write
-  ``CLOCK_CTRL`` = 0x0. An armed capture ends with ``CAPTURE_ABORT``. A
-  ``sys_rst_n`` has the same effect on the clock. When ``CH_CLK_ACTIVE`` is 1
-  again, write ``WR_CTRL`` and ``PRECOMP`` again, because a channel write that
-  was refused while the clock was absent may have taken effect on its return.
+  ``CLOCK_CTRL`` = 0x2, poll ``STATUS`` until ``ENG_ON_CH`` is 0 (within 40
+  ``sys_clk`` cycles of the write), and write ``CLOCK_CTRL`` = 0x0. Engine
+  accesses made meanwhile wait for the switch. An armed capture ends with
+  ``CAPTURE_ABORT``. A ``sys_rst_n`` has the same effect on the clock. When
+  ``CH_CLK_ACTIVE`` is 1 again, write ``WR_CTRL`` and ``PRECOMP`` again,
+  because a channel write that was refused while the clock was absent may have
+  taken effect on its return.
