@@ -110,10 +110,12 @@ TOP_SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
 TOP_PLACE_DENSITY := 0.60
 TOP_SEED := 1
 
+TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
+
 TOP_PNR_ENV = DESIGN=$(TOP) LIBS="$(TOP_LIBS_SS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   EXTRA_LEFS="$(TOP_MACRO_LEFS)" RC_SETTINGS=$(RC_SETTINGS) DONT_USE="$(DONT_USE)" \
   SDC=$(TOP_SDC_COMPUTE) REPORT_DIR=$(TOP_DIR)/reports SCAN_TWINS="$(SCAN_TWINS)" \
-  SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" $(TOP_MACRO_NAMES)
+  SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" PORT_BUFFER=$(TOP_PORT_BUFFER) $(TOP_MACRO_NAMES)
 
 TOP_FLOORPLAN_ENV = NETLIST=$(TOP_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
   UTILIZATION=$(TOP_UTILIZATION) ASPECT=$(TOP_ASPECT) LANE_GAP=$(TOP_LANE_GAP) SPINE=$(TOP_SPINE) \
@@ -255,7 +257,7 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
 TOP_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_SETUP_LIMIT := 45
 TOP_ROUTED_SETUP_MARGIN := 15
-TOP_ROUTED_HOLD_MARGIN := 3
+TOP_ROUTED_HOLD_MARGIN := 8
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_PHYSICAL_CELLS := $(TAP_CELL) $(TOP_FILL_CELLS)
 
@@ -321,18 +323,22 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
 # whole sign-off of the top
 # The lane's sign-off comes first; a whole run of the top takes up to
 # 30 GB, so it runs with four jobs.
+# With TOP_SIGNOFF_FLAGS=--record the run writes its figures to
+# runs/signoff.csv, which later runs are held to.
 TOP_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 TOP_SIGNOFF_JOBS := 4
+TOP_SIGNOFF_FLAGS ?=
 
 $(TOP_DIR)/stamps/signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v signoff/$(TOP).toml \
     signoff/$(TOP).limits.toml $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
     $(wildcard signoff/pending) FORCE
-	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_wpc*.sv)
+	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_wpc*.sv) -- $(TOP_SIGNOFF_FLAGS)
 
 $(TOP_DIR)/signoff.txt: $(TOP_DIR)/stamps/signoff
 	@echo "top: sign-off"
 	@rm -f $@
-	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml --out $(TOP_SIGNOFF_DIR) > $(TOP_DIR)/logs/signoff.log 2>&1 \
+	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml --out $(TOP_SIGNOFF_DIR) $(TOP_SIGNOFF_FLAGS) \
+	  > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	  || { tail -3 $(TOP_DIR)/logs/signoff.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/signoff.log | tee $@
 

@@ -147,6 +147,52 @@ proc sink_owner {inst} {
   return [$inst getName]
 }
 
+# Whether a register's scan input comes from a port, or its output reaches
+# one, through buffers alone.
+proc on_port_path {inst} {
+  set input [$inst findITerm SI]
+  set output [$inst findITerm QN]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  set net [$input getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set nets [list [$output getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        return 1
+      }
+      foreach iterm [net_loads $net] {
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|AND2)} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {

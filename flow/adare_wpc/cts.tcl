@@ -105,7 +105,9 @@ foreach x $column_xs {
 set rest_tap [add_pair eng_clk_rest $trunk [expr {$centre_x + 2.4}] [expr {$axis_y - 1.08}]]
 
 # eng_clk sinks
-# A clock gate goes with the registers behind it.
+# A clock gate goes with the registers behind it. The registers at the ends
+# of the top's eng_clk scan chains join the accumulator side too, so that
+# the registers on port paths stand within a few ps of each other.
 set acc_loads {}
 set rest_loads {}
 set lane_master [[ord::get_db] findMaster $::env(LANE_MACRO)]
@@ -114,7 +116,7 @@ foreach iterm $eng_loads {
   if {[$inst getMaster] eq $lane_master} {
     continue
   }
-  if {[matches_any [sink_owner $inst] $::env(CTS_ACC_SINKS)]} {
+  if {[matches_any [sink_owner $inst] $::env(CTS_ACC_SINKS)] || [on_port_path $inst]} {
     lappend acc_loads $iterm
   } else {
     lappend rest_loads $iterm

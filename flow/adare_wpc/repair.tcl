@@ -1,6 +1,24 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 
+# port buffers
+# Every input and output that switches gets a buffer of its own beside its
+# pin, which the repairs that follow keep.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch $port_buffers
+puts "repair: [llength $port_buffers] port buffers"
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 report_net -connections scan_en > $::env(REPORT_DIR)/scan_en_net.txt
