@@ -1,5 +1,4 @@
-# project's own sign-off scripts, for the targets that the sign-off command
-# does not measure
+# own sign-off scripts
 
 include tools/checks.mk
 
@@ -74,7 +73,7 @@ expect-failure = { mkdir -p $(dir $(1)); if $(2) > $(1) 2>&1; then \
   elif grep -qE "$(3)" $(1); then grep -E "$(3)" $(1) | head -5; echo "refused as expected: $(1)"; \
   else tail -5 $(1); echo "FAIL: the bad input failed for another reason, see $(1)"; false; fi; }
 
-# 1. scan shift through every chain
+# scan shift through every chain
 # The trace of each layout gives every chain's length and inversion (SDFH
 # has QN alone), and the simulation of its netlist must match both.
 SCAN_LANE_CHAINS := 0:- 1:-
@@ -111,7 +110,7 @@ check-scan-bad: $(CHECK_OUT)/scan/$(LANE)_chains.txt $(LANE_VIEW).v $(CELL_MODEL
 	@$(call expect-failure,$(SCAN_DIR)/bad.log,$(scan_sim) $(call sim_define,LANE_LEVEL) \
 	  $(SCAN_DIR)/bad_$(LANE).v tb/adare_scan_tb.sv +chains=$(SCAN_DIR)/$(LANE)_chains.txt,^FAIL chain)
 
-# 2. four-state reset simulation
+# four-state reset simulation
 # The RTL and the synthesized netlists start from X, in four cases of ch_clk.
 RESET_CASES := running high low none
 RESET_DIR = $(CHECK_DIR)/reset
@@ -136,7 +135,7 @@ check-reset-x-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_reset_x_tb.sv tests/c
 	@$(call expect-failure,$(RESET_DIR)/bad.log,$(reset_sim) $$(cat $(RESET_DIR)/bad/files.txt) \
 	  tb/adare_reset_x_tb.sv +ch_clock=running,^FAIL .*unknown)
 
-# 3 and 4. flat timing, clock skew and insertion
+# flat timing, clock skew and insertion
 # One session for each mode and corner links both levels' netlists with
 # read_spef -path for every lane copy, and writes its figures.
 # Setup and hold are held at SS and FF, the clock trees at every corner.
@@ -225,7 +224,7 @@ check-clock-trees-bad: $(LEVEL_VIEWS) tests/cases/lane_clock_delay.py scripts/fl
 	@$(call expect-failure,$(FLAT_DIR)/bad/clock_verdict.txt,$(CHECK_FIGURES) --name "clock skew and insertion" \
 	  --rule "eng_skew_ps <= $(ENG_SKEW_LIMIT)" $(FLAT_DIR)/bad/clock_SS.txt,^FAIL clock skew)
 
-# 5. eng_clk mux switches at each corner's delays
+# eng_clk mux switches at each corner's delays
 # The simulation takes each corner's SDF of the flat design, written without
 # constraints. SWITCH_DELAYS=none runs it without delays and SWITCH_ARGS can
 # shorten it, for trying a change of the bench alone.
@@ -270,7 +269,7 @@ check-switch-bad: $(call switch_sdf,SS) $(SWITCH_DIR)/switch_flops.svh $(LEVEL_V
 	@$(call expect-failure,$(SWITCH_DIR)/bad.log,$(switch_sim) $(call switch_delays,SS) \
 	  $(LANE_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v tb/adare_switch_tb.sv +seed=1 $(SWITCH_ARGS),FAIL switch: shortest phase)
 
-# 6. SLVT share over both levels, every lane copy counted
+# SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
 
 check-slvt: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py
@@ -283,7 +282,7 @@ check-slvt-bad: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py tests/cases/l
 	@$(call expect-failure,$(CHECK_OUT)/bad_slvt.txt,$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
 	  --top $(TOP) $(CHECK_OUT)/bad_slvt_$(LANE).v $(TOP_VIEW).v,^FAIL SLVT)
 
-# 7. utilization and channels between lanes, as the floorplan checks measure them
+# utilization and channels between lanes, as the floorplan checks measure them
 UTILIZATION_DIR = $(CHECK_OUT)/utilization
 
 utilization-logs = \
@@ -305,7 +304,7 @@ check-utilization-bad: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilizat
 	@$(call expect-failure,$(UTILIZATION_DIR)/bad_verdict.txt,$(PYTHON) scripts/check_utilization.py \
 	  $(UTILIZATION_DIR)/bad_lane.log $(UTILIZATION_DIR)/bad_top.log,^FAIL .*(gap|channel))
 
-# 8. NRZ to write-symbol latency, on the RTL and on the final netlist
+# NRZ to write-symbol latency, on the RTL and on the final netlist
 LATENCY_DIR = $(CHECK_DIR)/latency
 latency_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(SIM_NO_DELAYS) \
   $(call sim_top,adare_latency_tb) $(call sim_seed,1)

@@ -4,7 +4,7 @@ Own checks 01: the project's sign-off scripts on the final layouts
 The first run of ``make own-checks`` and ``make own-checks-bad`` on the
 routed lane and top of flow commit 482d6e8, with the scripts of commit
 91562c7. Each level's netlist and parasitics were written from its final
-DEF (lane ``e32eff068b96d98d``, top ``421330ce620918bb``, the first 16
+DEF (lane ``421330ce620918bb``, top ``e32eff068b96d98d``, the first 16
 hex digits of their SHA-256), extracted with the platform's rules, and the
 same SPEF served every lane copy through ``read_spef -path``. Apart from
 fillers, taps and decaps, these netlists hold the same cells under the same
