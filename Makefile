@@ -24,7 +24,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
         views-lane equiv-route-lane image-route-lane signoff-lane synth-top early early-lane early-top \
         bench bench-lane bench-top ci clean-lane clean-top FORCE
 
-all: report-lane equiv-lane check-lane image-lane synth-top
+all: report-lane equiv-lane check-lane image-lane handoff
 
 FORCE:
 
@@ -382,3 +382,23 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# hand-off views of both levels
+# The kit has one set of extraction rules, so each level has one SPEF.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff signoff
+handoff: $(LANE_DIR)/final.gds $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(TOP_DIR)/final.gds $(LEVEL_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)
+	cp $(LANE_DIR)/final.gds $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(HANDOFF_DIR)/$(LANE)/
+	cp $(LANE_VIEW).v $(HANDOFF_DIR)/$(LANE)/$(LANE).v
+	cp $(LANE_VIEW).spef $(HANDOFF_DIR)/$(LANE)/$(LANE).spef
+	cp constraints/adare_lane_*.sdc $(HANDOFF_DIR)/$(LANE)/
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(TOP_VIEW).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	cp $(TOP_VIEW).spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
+	cp constraints/adare_wpc_*.sdc $(HANDOFF_DIR)/$(TOP)/
+
+# whole sign-off from a clean checkout: both levels to GDS, the sign-off
+# command on each, then the project's own scripts
+signoff: signoff-lane signoff-top own-checks
