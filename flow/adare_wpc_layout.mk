@@ -402,12 +402,18 @@ $(TOP_DIR)/reports/ir.txt: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/ir.tcl
 
 ir-top: $(TOP_DIR)/reports/ir.txt
 
-# layout picture
+# layout pictures
 doc/images/adare_wpc_placed.png: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/image.tcl
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/5_detail_place.def \
-	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1600 \
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
+
+doc/images/adare_wpc.png: $(TOP_DIR)/final.odb flow/adare_wpc/image.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1000 SHOW_ROUTES=1 \
+	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image_route.log 2>&1
 
 # floorplan and scan check of the placed top
 # A channel between lanes may be at most 12 um wide, and the top routes up
@@ -434,7 +440,7 @@ check-top: $(TOP_DIR)/5_detail_place.odb scripts/check_floorplan_top.tcl
 	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log
 
 .PHONY: floorplan-top scan-top global-place-top place-top report-top image-top check-top ir-top cts-top \
-        clock-report-top global-route-top route-top report-route-top gds-top signoff-top
+        clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 scan-top: $(TOP_DIR)/2_scan.odb
@@ -448,8 +454,9 @@ signoff-top: $(TOP_DIR)/signoff.txt
 report-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_$(mode).txt)
 	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_$$mode.txt; done
 image-top: doc/images/adare_wpc_placed.png
+image-route-top: doc/images/adare_wpc.png
 
-check-top doc/images/adare_wpc_placed.png: private THREADS = $(TOP_THREADS)
+check-top doc/images/adare_wpc_placed.png doc/images/adare_wpc.png: private THREADS = $(TOP_THREADS)
 
 # the Makefile's own first target stays the default goal
 .DEFAULT_GOAL :=

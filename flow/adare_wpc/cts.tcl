@@ -41,8 +41,10 @@ set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2}]
 
 # port buffers
 # The glitch-free mux and the root test muxes take sys_clk and ch_clk from
-# an inverter pair beside each pin.
-foreach port {sys_clk ch_clk} {
+# an inverter pair beside each pin, and the test muxes scan_clk alike,
+# which the port buffers of the placement leave out since it is held
+# constant outside scan test.
+foreach port {sys_clk ch_clk scan_clk} {
   set net [[$block findBTerm $port] getNet]
   lassign [pin_location $port] x y
   set loads [net_loads $net]

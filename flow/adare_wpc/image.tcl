@@ -3,19 +3,13 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# blocks and cells, without the grid
-save_image -width 1600 \
-  -display_option {Layers/M1 false} \
-  -display_option {Layers/M2 false} \
-  -display_option {Layers/M3 false} \
-  -display_option {Layers/M4 false} \
-  -display_option {Layers/M5 false} \
-  -display_option {Layers/M6 false} \
-  -display_option {Layers/M7 false} \
-  -display_option {Layers/V1 false} \
-  -display_option {Layers/V2 false} \
-  -display_option {Layers/V3 false} \
-  -display_option {Layers/V4 false} \
-  -display_option {Layers/V5 false} \
-  -display_option {Layers/V6 false} \
-  $::env(IMAGE)
+# The placed picture shows blocks and cells alone, the routed one the
+# signal routes too; neither shows the grid.
+set options {}
+if {![info exists ::env(SHOW_ROUTES)]} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
