@@ -23,3 +23,14 @@ lane-route-02-signoff,2026-12-25,22b8738,adare_lane,sign-off,34.0,0.0,7.6,0,0,17
 own-checks-01-compute,2026-12-25,91562c7,adare_wpc flat,flat timing of the final layouts,-72.5,,0.6,,,
 own-checks-01-capture,2026-12-25,91562c7,adare_wpc flat,flat timing of the final layouts,-62.3,,0.6,,,
 own-checks-01-shift,2026-12-25,91562c7,adare_wpc flat,flat timing of the final layouts,85.5,,3.4,,,
+top-place-03-a0,2026-12-25,482d6e8,adare_wpc,detailed placement,15.8,0.0,-10.9,23,0,1887.0
+top-place-03-a1,2026-12-25,482d6e8,adare_wpc,detailed placement,64.2,0.0,-11.0,39,0,1925.7
+top-place-03-a2,2026-12-25,482d6e8,adare_wpc,detailed placement,40.1,0.0,-10.9,5,0,1874.0
+top-place-03-a3,2026-12-25,482d6e8,adare_wpc,detailed placement,-7.2,-7.2,-10.7,21,0,1827.0
+top-place-03-a4,2026-12-25,482d6e8,adare_wpc,detailed placement,-57.6,-14538.6,-10.9,15,0,1839.7
+top-place-03-a5,2026-12-25,482d6e8,adare_wpc,detailed placement,51.3,0.0,-11.0,16,0,1797.2
+top-route-01-cts,2026-12-25,a5cb927,adare_wpc,clock tree,6.7,0.0,5.9,,,2284.3
+top-route-01-global-route,2026-12-25,a5cb927,adare_wpc,global route,16.1,0.0,5.1,42,,2376.7
+top-route-01-final,2026-12-25,a5cb927,adare_wpc,detailed route,14.4,0.0,8.4,42,0,2401.9
+top-signoff-01-run1,2026-12-25,482d6e8,adare_wpc,sign-off,22.6,,-0.8,,0,2358.6
+top-signoff-01-run3,2026-12-25,a5cb927,adare_wpc,sign-off,16.7,0.0,7.7,,0,2401.8

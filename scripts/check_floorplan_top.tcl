@@ -345,7 +345,7 @@ proc root_of {inst} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set iterm [$driver findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set iterm [$driver findITerm A]
     } else {
       return ""
