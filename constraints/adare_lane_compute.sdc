@@ -6,8 +6,14 @@ set_clock_uncertainty -setup 30 [get_clocks eng_clk]
 set_clock_uncertainty -hold 10 [get_clocks eng_clk]
 
 # test controls
-# test_mode is held at 0 outside scan test
-set_case_analysis 0 [get_ports test_mode]
+# test_mode is held at 0 outside scan test. The timing views are written with
+# it at 1, because the scan outputs reach their pins through a gate with
+# test_mode, and a view written with it at 0 has no arc to them.
+if {[info exists ::env(LANE_VIEWS)]} {
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # scan_en is held at 0 outside scan test. The flow leaves it free so that
 # the shift paths get hold repair there.
