@@ -34,3 +34,6 @@ top-route-01-global-route,2026-12-25,a5cb927,adare_wpc,global route,16.1,0.0,5.1
 top-route-01-final,2026-12-25,a5cb927,adare_wpc,detailed route,14.4,0.0,8.4,42,0,2401.9
 top-signoff-01-run1,2026-12-25,482d6e8,adare_wpc,sign-off,22.6,,-0.8,,0,2358.6
 top-signoff-01-run3,2026-12-25,a5cb927,adare_wpc,sign-off,16.7,0.0,7.7,,0,2401.8
+own-checks-02-compute,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,-64.7,,7.9,,,
+own-checks-02-capture,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,-47.7,,7.9,,,
+own-checks-02-shift,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,31.2,,5.0,,,
