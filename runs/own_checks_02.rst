@@ -2,7 +2,7 @@ Own checks 02: the top with port buffers and the chain ends on the accumulator s
 ====================================================================================
 
 The same scripts as *Own checks 01* (commit 5263f03) on the same lane and
-on the top as the flow rebuilt it after commit e879458, with a buffer of its
+on the top of run top-route-01 (commit a5cb927), with a buffer of its
 own at every switching port, the end registers of the ``eng_clk`` chains on
 the accumulator side, and more hold in hand after routed repair. The top's
 final DEF, written at 20:57, has the digest ``5d315c38fe657340`` and the
@@ -65,7 +65,9 @@ passed as in run 01.
 The worst setup path at SS now starts at ``scan_in[18]`` and ends on the
 ``SI`` of ``u_eng_target.bus_wdata[10]``, at the top, for the same reason
 as before: the port budget counts from the mean ``eng_clk`` arrival over
-the lanes' registers too. The ``eng_clk`` skew has grown past its limit:
+the lanes' registers too. The top's own sign-off of the same layout
+(top-signoff-01-run3) found +16.7 ps of setup with the lanes as timing
+views. The ``eng_clk`` skew has grown past its limit:
 lane 4's latest flop (``g_regressor[2]...pattern_state[1]``) lands 110.7 ps
 after the earliest sink at SS, and 94.8 ps at TT. ``ch_clk`` misses its
 insertion limit by 1.7 ps at SS with the constraints' 5% derate, and would
