@@ -79,3 +79,6 @@ At SS the simulator's timing checks reported 1,575 violations, 1,340 of them
 before the first switch: the resets and the bench raising ``scan_en``,
 whose port now has a buffer of its own. The other 235 are of the same kinds
 as in run 01.
+
+``make own-checks-bad`` on the same layouts refused all eight bad inputs of
+run 01, each with its expected line.
