@@ -390,7 +390,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 .PHONY: handoff signoff
 handoff: $(LANE_DIR)/final.gds $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(TOP_DIR)/final.gds $(LEVEL_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)
-	cp $(LANE_DIR)/final.gds $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(HANDOFF_DIR)/$(LANE)/
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/$(LANE)/$(LANE).gds
+	cp $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(HANDOFF_DIR)/$(LANE)/
 	cp $(LANE_VIEW).v $(HANDOFF_DIR)/$(LANE)/$(LANE).v
 	cp $(LANE_VIEW).spef $(HANDOFF_DIR)/$(LANE)/$(LANE).spef
 	cp constraints/adare_lane_*.sdc $(HANDOFF_DIR)/$(LANE)/
