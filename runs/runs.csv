@@ -37,3 +37,4 @@ top-signoff-01-run3,2026-12-25,a5cb927,adare_wpc,sign-off,16.7,0.0,7.7,,0,2401.8
 own-checks-02-compute,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,-64.7,,7.9,,,
 own-checks-02-capture,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,-47.7,,7.9,,,
 own-checks-02-shift,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,31.2,,5.0,,,
+top-signoff-02,2026-12-25,9ab81e2,adare_wpc,sign-off,16.7,0.0,7.7,0,0,2401.8

@@ -26,5 +26,5 @@ adare_wpc,period_ns,0.941
 adare_wpc,power_mw,132.747
 adare_wpc,setup_slack_ns,0.016702
 adare_wpc,synth_cells,8582
-adare_wpc,timed_endpoints,19338
+adare_wpc,timed_endpoints,19386
 adare_wpc,wire_length_um,244941
