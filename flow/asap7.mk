@@ -8,10 +8,10 @@ CELL_LEFS := $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
              $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
 # liberty by corner
-# LVT carries the logic. RVT views are read for the cells that the RTL and
-# the flow name in that flavour (the clock gates ICGx*_ASAP7_75t_R, the NAND2
-# stages of the clock muxes, and BUFx4_ASAP7_75t_R, which drives the ports in
-# the constraints), and DONT_USE keeps every other RVT cell out.
+# LVT carries the logic. RVT views are read for the cells that the flow
+# names in that flavour (the clock gates that synthesis infers, ICGx2_ASAP7_75t_R,
+# and BUFx4_ASAP7_75t_R, which drives the ports in the constraints), and
+# DONT_USE keeps every other RVT cell out.
 kit_libs = $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
            $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
            $(KIT_LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \

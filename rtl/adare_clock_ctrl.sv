@@ -25,7 +25,6 @@ module adare_clock_ctrl (
   output logic eng_ch_in_reset
 );
 
-  logic eng_mux_clk;
   logic ch_on;
   logic eng_ch_rst_n;
 
@@ -48,21 +47,16 @@ module adare_clock_ctrl (
   adare_clock_mux u_eng_mux (
     .sys_clk(sys_clk),
     .ch_clk(ch_clk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
     .sys_rst_n(sys_rst_sync_n),
     .select(eng_sel),
     .force_sys(force_sys),
-    .clk_out(eng_mux_clk),
+    .clk_out(eng_clk),
     .ch_on(ch_on),
     .on_ch(mux_on_ch),
     .uses_ch(mux_uses_ch),
     .settled(mux_settled)
-  );
-
-  adare_clock_test_mux u_eng_test_mux (
-    .functional_clk(eng_mux_clk),
-    .test_clk(scan_clk),
-    .test_mode(test_mode),
-    .clk_out(eng_clk)
   );
 
   // reset synchronizers

@@ -1,6 +1,8 @@
 module adare_clock_mux (
   input  logic sys_clk,
   input  logic ch_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
   input  logic sys_rst_n,
   input  logic select,
   input  logic force_sys,
@@ -28,8 +30,11 @@ module adare_clock_mux (
 
   logic sys_gated;
   logic ch_gated;
+  logic functional;
+  logic ch_pass;
   logic sys_stage_n;
   logic ch_stage_n;
+  logic test_stage_n;
 
   // clear of the ch_clk side, by sys_rst_n or the force bit
   // The clear waits 32 sys_clk cycles, so that a ch_clk that still runs is
@@ -125,21 +130,35 @@ module adare_clock_mux (
   );
 
   // combining gate, two inverting stages on each path
-  NAND2x1_ASAP7_75t_R u_sys_stage (
+  // scan_clk joins here rather than through a test mux behind the gate, which
+  // keeps two stages out of the engine clock's path. In scan test both
+  // functional stages are held high, so the output follows scan_clk alone
+  // whatever the mux's own registers do.
+  assign functional = !test_mode;
+  assign ch_pass = gate_open && functional;
+
+  NAND2x2_ASAP7_75t_L u_sys_stage (
     .A(sys_gated),
-    .B(1'b1),
+    .B(functional),
     .Y(sys_stage_n)
   );
 
-  NAND2x1_ASAP7_75t_R u_clear_gate (
+  NAND2x2_ASAP7_75t_L u_clear_gate (
     .A(ch_gated),
-    .B(gate_open),
+    .B(ch_pass),
     .Y(ch_stage_n)
   );
 
-  NAND2x1_ASAP7_75t_R u_combine (
+  NAND2x2_ASAP7_75t_L u_test_stage (
+    .A(scan_clk),
+    .B(test_mode),
+    .Y(test_stage_n)
+  );
+
+  NAND3x2_ASAP7_75t_L u_combine (
     .A(sys_stage_n),
     .B(ch_stage_n),
+    .C(test_stage_n),
     .Y(clk_out)
   );
 

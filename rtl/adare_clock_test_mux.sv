@@ -12,19 +12,19 @@ module adare_clock_test_mux (
   assign functional_select = ~test_mode;
 
   // each clock passes two inverting stages, so their rise and fall mismatch cancels
-  NAND2x1_ASAP7_75t_R u_functional (
+  NAND2x2_ASAP7_75t_L u_functional (
     .A(functional_clk),
     .B(functional_select),
     .Y(functional_n)
   );
 
-  NAND2x1_ASAP7_75t_R u_test (
+  NAND2x2_ASAP7_75t_L u_test (
     .A(test_clk),
     .B(test_mode),
     .Y(test_n)
   );
 
-  NAND2x2_ASAP7_75t_R u_out (
+  NAND2x2_ASAP7_75t_L u_out (
     .A(functional_n),
     .B(test_n),
     .Y(clk_out)
