@@ -5,7 +5,12 @@ create_clock -name sys_clk -period 941 [get_ports sys_clk]
 create_clock -name ch_clk -period 1176 [get_ports ch_clk]
 
 # engine clock, from ch_clk at the glitch-free mux
-create_generated_clock -name eng_clk -source [get_ports ch_clk] -divide_by 1 \
+# The clock passes the mux through its clock gate and the A inputs of the
+# clear and combining gates. The other inputs of those gates are enables
+# from the mux's own registers, which change only while the mux switches,
+# so the clock's latency is traced through gates alone (-combinational) and
+# not through those registers' clock-to-output.
+create_generated_clock -name eng_clk -source [get_ports ch_clk] -combinational \
   [get_pins u_clock_ctrl.u_eng_mux.u_combine/Y]
 
 set_clock_uncertainty -setup 30 [get_clocks {sys_clk eng_clk}]
