@@ -101,10 +101,13 @@ TOP_SCAN_EXCLUDE := u_clock_ctrl.u_eng_mux.*
 TOP_SCAN_GATES := ICG*
 TOP_SYNC_FIRST_STAGE := *_sync.stage*
 TOP_SCAN_ROOTS := sys_clk:u_clock_ctrl.u_sys_test_mux.u_out ch_clk:u_clock_ctrl.u_ch_test_mux.u_out \
-                  eng_clk:u_clock_ctrl.u_eng_test_mux.u_out
+                  eng_clk:u_clock_ctrl.u_eng_mux.u_combine
 TOP_SCAN_CHAINS := 16:sys_clk 17:ch_clk 18:eng_clk 19:eng_clk
 TOP_SCAN_STRIP_WIDTH := 12
 TOP_SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
+# Each of the top's own chains reaches its output buffer through an AND
+# gate with test_mode, as the lanes' do.
+TOP_SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
 
 # placement
 TOP_PLACE_DENSITY := 0.60
@@ -135,7 +138,7 @@ TOP_FLOORPLAN_ENV = NETLIST=$(TOP_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
 TOP_SCAN_ENV = SCAN_GATES="$(TOP_SCAN_GATES)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)" \
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
   SCAN_STRIP_WIDTH=$(TOP_SCAN_STRIP_WIDTH) SCAN_OUT_BUFFER=$(TOP_SCAN_OUT_BUFFER) \
-  PIN_LAYER_SOUTH=$(TOP_PIN_LAYER_SOUTH)
+  SCAN_OUT_GATE=$(TOP_SCAN_OUT_GATE) PIN_LAYER_SOUTH=$(TOP_PIN_LAYER_SOUTH)
 
 TOP_PLACE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY) SEED=$(TOP_SEED)
 
@@ -353,7 +356,7 @@ TOP_CORNERS := slow fast
 TOP_CORNER_LIBS_slow := $(TOP_LIBS_SS)
 TOP_CORNER_LIBS_fast := $(TOP_FAST_LIBS)
 TOP_CLOCK_POINTS := u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/CLK u_clock_ctrl.u_eng_mux.u_gate_ch.u_icg/CLK \
-  u_clock_ctrl.u_eng_mux.u_combine/Y u_clock_ctrl.u_eng_test_mux.u_out/Y eng_clk_mux_b/Y
+  u_clock_ctrl.u_eng_mux.u_combine/Y eng_clk_mux_b/Y
 
 # clock-report MODE,CORNER
 define clock-report

@@ -155,7 +155,7 @@ CLOCK_GATE_CELLS := ICG*
 CLOCK_OFF_TREE := u_clock_ctrl.u_eng_mux.*
 CLOCK_REFERENCES := ENG_REFERENCE_compute=u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/CLK \
   ENG_REFERENCE_capture=u_clock_ctrl.u_eng_mux.u_gate_ch.u_icg/CLK \
-  ENG_REFERENCE_shift=u_clock_ctrl.u_eng_test_mux.u_test/A \
+  ENG_REFERENCE_shift=u_clock_ctrl.u_eng_mux.u_test_stage/A \
   SYS_REFERENCE_compute=sys_clk SYS_REFERENCE_capture=sys_clk \
   SYS_REFERENCE_shift=u_clock_ctrl.u_sys_test_mux.u_test/A \
   CH_REFERENCE_compute=ch_clk CH_REFERENCE_capture=ch_clk \

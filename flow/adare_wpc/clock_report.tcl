@@ -11,9 +11,6 @@ source flow/adare_wpc/clock_cells.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# The clear gate's second input is data from the mux's own registers; its
-# arrival must not pass for the clock's.
-set_disable_timing -from B -to Y [get_cells u_clock_ctrl.u_eng_mux.u_clear_gate]
 proc parasitics {} {
   if {[info exists ::env(RC_RULES)]} {
     extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)

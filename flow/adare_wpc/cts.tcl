@@ -85,8 +85,8 @@ lappend tap_nets $ch_tap
 # that every lane pin sees the same stages. The rest of the top hangs on a
 # tap beside the middle pair, and the tree builder's tree below it spans
 # the spine.
-set eng_root [[[$block findInst u_clock_ctrl.u_eng_test_mux.u_out] findITerm Y] getNet]
-lassign [inst_location u_clock_ctrl.u_eng_test_mux.u_out] mux_x mux_y
+set eng_root [[[$block findInst u_clock_ctrl.u_eng_mux.u_combine] findITerm Y] getNet]
+lassign [inst_location u_clock_ctrl.u_eng_mux.u_combine] mux_x mux_y
 set eng_loads [net_loads $eng_root]
 set eng_out [add_pair eng_clk_mux $eng_root $mux_x [expr {$mux_y + 0.54}]]
 set acc_tap $eng_out

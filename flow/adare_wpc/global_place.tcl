@@ -51,6 +51,30 @@ foreach clock [dict keys $chains_of] {
 }
 close $report
 
+# scan outputs held low outside scan test
+# As in the lanes, each of the top's own chains reaches its output buffer
+# through an AND gate with test_mode, so that every scan_out is 0 in
+# operation and shows its chain only in scan test.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set test_mode [[$block findBTerm test_mode] getNet]
+foreach pair $::env(SCAN_CHAINS) {
+  set chain [lindex [split $pair :] 0]
+  set buffer [$block findInst scan_out_buffer_$chain]
+  set input [$buffer findITerm A]
+  set chain_end [$input getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect $gated
+  $input disconnect
+  $input connect $gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
 estimate_parasitics -placement
 check_setup -verbose
 report_worst_slack -max
