@@ -16,4 +16,5 @@ TOP_DONT_TOUCH := u_clock_ctrl.*.u_icg \
                   u_clock_ctrl.u_eng_mux.u_sys_stage \
                   u_clock_ctrl.u_eng_mux.u_clear_gate \
                   u_clock_ctrl.u_eng_mux.u_combine \
+                  u_clock_ctrl.u_eng_mux.u_test_stage \
                   u_clock_ctrl.*_test_mux.u_*

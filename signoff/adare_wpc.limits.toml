@@ -67,3 +67,7 @@ output_ns = [0.0, 0.520]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 79
+
+[[goal]]
+figure = "die_area_um2"
+max = 35274
