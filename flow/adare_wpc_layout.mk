@@ -355,8 +355,10 @@ TOP_CLOCK_RC = $(if $(filter final,$(TOP_CLOCK_STAGE)),RC_RULES=$(RC_RULES))
 TOP_CORNERS := slow fast
 TOP_CORNER_LIBS_slow := $(TOP_LIBS_SS)
 TOP_CORNER_LIBS_fast := $(TOP_FAST_LIBS)
-TOP_CLOCK_POINTS := u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/CLK u_clock_ctrl.u_eng_mux.u_gate_ch.u_icg/CLK \
-  u_clock_ctrl.u_eng_mux.u_combine/Y eng_clk_mux_b/Y
+TOP_CLOCK_POINTS := sys_clk_port_b/Y ch_clk_port_b/Y u_clock_ctrl.u_eng_mux.u_gate_*.u_icg/CLK \
+  u_clock_ctrl.u_eng_mux.u_gate_*.u_icg/GCLK u_clock_ctrl.u_eng_mux.u_combine/Y eng_clk_mux_b/Y eng_clk_acc_*_b/Y \
+  eng_clk_trunk_*_b/Y eng_clk_centre_b/Y eng_clk_lanes_*_b/Y eng_clk_rest_b/Y \
+  u_clock_ctrl.u_*_test_mux.u_out/Y sys_clk_root_b/Y ch_clk_root_b/Y
 
 # clock-report MODE,CORNER
 define clock-report
@@ -365,7 +367,8 @@ $(TOP_DIR)/reports/clocks_$(1)_$(2).txt: $(TOP_CLOCK_DB) flow/adare_wpc/clock_re
 	@mkdir -p $(TOP_DIR)/logs
 	@$(TOP_PNR_ENV) LIBS="$(TOP_CORNER_LIBS_$(2))" SDC=constraints/adare_wpc_$(1).sdc INPUT_DB=$(TOP_CLOCK_DB) \
 	  MODE=$(1) CORNER=$(2) LANE_LIB=$(LANE_VIEW_DIR)/$(LANE)_$(2).lib CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" \
-	  CLOCK_POINTS="$(TOP_CLOCK_POINTS)" $(TOP_CLOCK_RC) \
+	  CLOCK_POINTS="$(TOP_CLOCK_POINTS)" $(TOP_CLOCK_RC) OFF_TREE="$$(CLOCK_OFF_TREE)" $$(CLOCK_REFERENCES) \
+	  CAPTURE_INPUTS="$$(CAPTURE_INPUTS)" CAPTURE_ACCUMULATORS="$$(CAPTURE_ACCUMULATORS)" \
 	  CLOCK_REPORT=$$@ $(PNR_RUN) flow/adare_wpc/clock_report.tcl > $(TOP_DIR)/logs/clocks_$(1)_$(2).log 2>&1
 	@$(CHECK_LOG) $(TOP_DIR)/logs/clocks_$(1)_$(2).log
 endef

@@ -1,85 +1,35 @@
 source flow/common/open.tcl
 source flow/adare_wpc/clock_cells.tcl
 
-# Arrival of the clock at every register and macro clock pin of one mode,
-# at one corner, from the clock's source pin, by group. A lane's registers
-# are its pin's arrival plus the lane's own insertion, which its timing view
-# gives as its clock tree path. The groups are the trees of the plan's clock
-# table: sys_clk and ch_clk at the top (the glitch-free mux's own
-# registers, on the port buffers, apart), and eng_clk as the accumulator
-# side, the lanes and the rest of the top.
+# Arrival of the clock at every register and macro clock pin of one mode, at
+# one corner, measured as the own clock check measures it on the flat
+# layout: the late rising arrival with the constraints' derates, counted
+# from the tree's source port. A lane's registers stand at its pin's
+# arrival plus the lane's own insertion, which its timing view gives as its
+# clock tree paths, so the lanes are read as a range from the view's early
+# path to its late one. The groups are the plan's segments and targets.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-
-proc parasitics {} {
-  if {[info exists ::env(RC_RULES)]} {
-    extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
-  } else {
-    estimate_parasitics -placement
-  }
+if {[info exists ::env(RC_RULES)]} {
+  extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+} else {
+  estimate_parasitics -placement
 }
-parasitics
 
-proc sink_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    foreach iterm [$inst getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {[$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {([$master isBlock] && $name in {clk rclk wclk eng_clk}) ||
-          (![$master isBlock] && $name eq "CLK" && ![is_clock_gate $inst])} {
-        lappend pins [list $inst $name]
-      }
+proc late {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
     }
   }
-  return $pins
+  return 0
 }
 
-proc pin_arrivals {pin} {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  return [list $early $late]
-}
-
-set groups [dict create]
-set lane_master $::env(LANE_MACRO)
-foreach item [sink_pins] {
-  lassign $item inst pin_name
-  set pin [get_pins -quiet "[$inst getName]/$pin_name"]
-  if {$pin eq ""} {
-    continue
-  }
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0} {
-    continue
-  }
-  set clock [get_name [lindex $clocks 0]]
-  set name [$inst getName]
-  if {[$inst getMaster] eq [[ord::get_db] findMaster $lane_master]} {
-    set group "$clock lanes"
-  } elseif {[string match u_clock_ctrl.u_eng_mux.* $name]} {
-    set group "$clock glitch-free mux"
-  } elseif {$clock eq "ch_clk" && [string match u_capture.in_* $name]} {
-    set group "$clock capture input"
-  } elseif {$clock eq "eng_clk" && [matches_any $name $::env(CTS_ACC_SINKS)]} {
-    set group "$clock accumulator side"
-  } elseif {$clock eq "eng_clk"} {
-    set group "$clock rest of the top"
-  } else {
-    set group "$clock tree"
-  }
-  lassign [pin_arrivals $pin] early late
-  if {$early eq "" || $late eq "" || $early eq "INF" || $late eq "-INF"} {
-    continue
-  }
-  dict lappend groups $group [list $early $late $pin]
-}
-
-# the lanes' own insertion, from the clock tree paths of their view at the
-# slew that their clock pins see
+# the lane's own insertion at the slew that its clock pin sees
 proc tree_path {text kind slew} {
   set start [string first {pin("eng_clk")} $text]
   set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
@@ -104,47 +54,116 @@ proc tree_path {text kind slew} {
 set file [open $::env(LANE_LIB)]
 set lane_text [read $file]
 close $file
-set lane_slew [get_property [get_pins [[lindex [instances_of $lane_master] 0] getName]/eng_clk] slew_max_rise]
-set lane_early [tree_path $lane_text min $lane_slew]
-set lane_late [tree_path $lane_text max $lane_slew]
 
-# nominal arrivals, without the derates
-set derated_points {}
-foreach pin $::env(CLOCK_POINTS) {
-  lappend derated_points [pin_arrivals [get_pins $pin]]
+# sinks by group
+# The glitch-free mux's own flops run on the port clocks and belong to no
+# tree; clock gates are no sinks.
+set groups [dict create]
+set lane_master [[ord::get_db] findMaster $::env(LANE_MACRO)]
+set lane_tree {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[is_clock_gate $inst] || [matches_any $name $::env(OFF_TREE)]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {!(([$master isBlock] && $pin_name in {clk rclk wclk eng_clk}) || (![$master isBlock] && $pin_name eq "CLK"))} {
+      continue
+    }
+    set pin [get_pins -quiet "$name/$pin_name"]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set arrival [late $pin]
+    if {$arrival eq "" || $arrival eq "-INF"} {
+      continue
+    }
+    if {$master eq $lane_master} {
+      set slew [get_property $pin slew_max_rise]
+      set early [expr {$arrival + [tree_path $lane_text min $slew]}]
+      set latest [expr {$arrival + [tree_path $lane_text max $slew]}]
+      dict lappend groups "$clocks lane pins" [list $arrival $name]
+      dict lappend groups "$clocks lane registers" [list $early "$name earliest"] [list $latest "$name latest"]
+      continue
+    }
+    if {$clocks eq "ch_clk" && [matches_any $name $::env(CAPTURE_INPUTS)]} {
+      set group "ch_clk capture input"
+    } elseif {$clocks eq "eng_clk" && [matches_any $name $::env(CAPTURE_ACCUMULATORS)]} {
+      set group "eng_clk capture accumulators"
+    } elseif {$clocks eq "eng_clk" && [matches_any $name $::env(CTS_ACC_SINKS)]} {
+      set group "eng_clk other accumulator side"
+    } elseif {$clocks eq "eng_clk"} {
+      set group "eng_clk rest of the top"
+    } else {
+      set group "$clocks tree"
+    }
+    dict lappend groups $group [list $arrival $name]
+  }
 }
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-parasitics
 
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "mode $::env(MODE) corner $::env(CORNER)"
-puts $report "nominal arrivals from the clock's source port in ps, then the earliest early and latest late with derates"
-foreach pin $::env(CLOCK_POINTS) derated $derated_points {
-  puts $report [format "point %-44s nominal %7.1f derated %7.1f %7.1f" $pin \
-    [get_property [get_pins $pin] arrival_max_rise] {*}$derated]
-}
-puts $report [format "lane_insertion %.1f %.1f" $lane_early $lane_late]
-foreach group [lsort [dict keys $groups]] {
-  set nominal {}
-  set early_values {}
-  set late_values {}
-  foreach item [dict get $groups $group] {
-    lassign $item early late pin
-    set value [get_property $pin arrival_max_rise]
-    if {[string match "* lanes" $group]} {
-      set early [expr {$early + $lane_early}]
-      set late [expr {$late + $lane_late}]
-      set value [expr {$value + ($lane_early + $lane_late) / 2}]
+puts $report "late rising arrival in ps from the clock's source port, with the constraints' derates"
+
+# segment ends
+foreach pattern $::env(CLOCK_POINTS) {
+  foreach pin [get_pins -quiet $pattern] {
+    set arrival [late $pin]
+    if {$arrival ne "" && $arrival ne "-INF"} {
+      puts $report [format "point %-44s %7.1f" [get_full_name $pin] $arrival]
     }
-    lappend nominal $value
-    lappend early_values $early
-    lappend late_values $late
   }
-  set count [llength $nominal]
-  puts $report [format "group %-28s sinks %5d nominal %6.1f %6.1f mean %6.1f derated %6.1f %6.1f" \
-    "\"$group\"" $count [tcl::mathfunc::min {*}$nominal] [tcl::mathfunc::max {*}$nominal] \
-    [expr {[tcl::mathop::+ {*}$nominal] / $count}] [tcl::mathfunc::min {*}$early_values] \
-    [tcl::mathfunc::max {*}$late_values]]
+}
+
+set extremes [dict create]
+foreach group [lsort [dict keys $groups]] {
+  set items [lsort -real -index 0 [dict get $groups $group]]
+  dict set extremes $group [list [lindex $items 0 0] [lindex $items end 0]]
+  puts $report [format "group %-34s sinks %5d %7.1f %7.1f  latest %s" "\"$group\"" [llength $items] \
+    [lindex $items 0 0] [lindex $items end 0] [lindex $items end 1]]
+}
+
+# targets
+proc range_of {extremes names} {
+  set low ""
+  set high ""
+  foreach name $names {
+    if {![dict exists $extremes $name]} {
+      continue
+    }
+    lassign [dict get $extremes $name] first last
+    if {$low eq "" || $first < $low} {
+      set low $first
+    }
+    if {$high eq "" || $last > $high} {
+      set high $last
+    }
+  }
+  return [list $low $high]
+}
+set reference [get_pins $::env(ENG_REFERENCE_$::env(MODE))]
+foreach tree {eng_clk sys_clk ch_clk} {
+  set names [lsearch -all -inline [dict keys $extremes] "$tree *"]
+  set names [lsearch -all -inline -not $names "* lane pins"]
+  lassign [range_of $extremes $names] low high
+  if {$low eq ""} {
+    continue
+  }
+  set start [expr {$tree eq "eng_clk" ? [late $reference] : 0.0}]
+  puts $report [format "target %s skew %.1f insertion %.1f" $tree [expr {$high - $low}] [expr {$high - $start}]]
+}
+if {$::env(MODE) eq "capture"} {
+  lassign [range_of $extremes {"ch_clk capture input"}] input_low input_high
+  lassign [range_of $extremes {"eng_clk capture accumulators"}] acc_low acc_high
+  puts $report [format "target capture skew %.1f" [expr {max($acc_high - $input_low, $input_high - $acc_low)}]]
 }
 close $report
