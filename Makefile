@@ -383,22 +383,9 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# hand-off views of both levels
-# The kit has one set of extraction rules, so each level has one SPEF.
-HANDOFF_DIR := $(BUILD)/handoff
+include flow/handoff.mk
 
-.PHONY: handoff signoff
-handoff: $(LANE_DIR)/final.gds $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(TOP_DIR)/final.gds $(LEVEL_VIEWS)
-	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)
-	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/$(LANE)/$(LANE).gds
-	cp $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(HANDOFF_DIR)/$(LANE)/
-	cp $(LANE_VIEW).v $(HANDOFF_DIR)/$(LANE)/$(LANE).v
-	cp $(LANE_VIEW).spef $(HANDOFF_DIR)/$(LANE)/$(LANE).spef
-	cp constraints/adare_lane_*.sdc $(HANDOFF_DIR)/$(LANE)/
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
-	cp $(TOP_VIEW).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
-	cp $(TOP_VIEW).spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
-	cp constraints/adare_wpc_*.sdc $(HANDOFF_DIR)/$(TOP)/
+.PHONY: signoff
 
 # whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command on each, then the project's own scripts

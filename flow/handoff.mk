@@ -1,0 +1,212 @@
+# hand-off views and files of both levels
+
+HANDOFF_CORNERS := slow typical fast
+
+# top views, one corner a session
+# With several corners loaded the fast view would get the slow clock-to-output,
+# so each corner has a session of its own, as the lane's views do.
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_LEF := $(TOP_VIEW_DIR)/$(TOP).lef
+TOP_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib)
+TOP_VIEW_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/stamps/$(corner))
+TOP_VIEW_LIBS_slow := $(LIBS_SS) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_slow.lib
+TOP_VIEW_LIBS_typical := $(LIBS_TT) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_typical.lib
+TOP_VIEW_LIBS_fast := $(LIBS_FF) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_fast.lib
+
+# The compute mode is read as sign-off reads it, with scan_en held at 0. The
+# flow leaves scan_en free with an input delay from each of the three clocks,
+# and the crossings' bounds then time it against the other clocks' registers,
+# which it misses by some 900 ps.
+# top-view-env CORNER
+top-view-env = LIBS="$(TOP_VIEW_LIBS_$(1))" INPUT_DB=$(TOP_DIR)/final.odb SDC=$(TOP_SDC_COMPUTE) \
+  SIGNOFF_MODE=compute SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$(1) \
+  VIEW_LIB=$(TOP_VIEW_DIR)/$(TOP)_$(1).lib $(if $(filter slow,$(1)),VIEW_LEF=$(TOP_VIEW_LEF))
+
+$(TOP_VIEW_STAMPS): $(TOP_VIEW_DIR)/stamps/%: $(TOP_DIR)/final.odb $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) \
+    $(LANE_VIEW_DIR)/$(LANE)_%.lib flow/adare_wpc/views.tcl FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) -- $(call top-view-env,$*)
+
+$(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_VIEW_DIR)/stamps/%
+	@echo "top: $* view"
+	@mkdir -p $(TOP_VIEW_DIR)/logs
+	@$(call top-view-env,$*) $(PNR_RUN) flow/adare_wpc/views.tcl > $(TOP_VIEW_DIR)/logs/$*.log 2>&1
+	@$(CHECK_LOG) $(TOP_VIEW_DIR)/logs/$*.log
+
+$(TOP_VIEW_LEF): $(TOP_VIEW_DIR)/$(TOP)_slow.lib
+
+views-top: $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
+
+# parasitics of each level at each corner, with its final netlist
+# The kit has one set of extraction rules, but a few extracted values differ
+# slightly with the Liberty that is loaded, so every corner has a SPEF of its
+# own. The netlists of the three sessions must be the same.
+PARASITICS_DIR := $(BUILD)/parasitics
+
+# parasitics-rule LEVEL,LEFS,LIBS,CORNER
+define parasitics-rule
+$(PARASITICS_DIR)/stamps/$(1)_$(4): $(BUILD)/$(1)/final.odb $(filter $(BUILD)/%,$(2) $(3)) scripts/layout_views.tcl FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/final.def $$(filter-out FORCE,$$^) -- $(2) $(3) $(RC_RULES)
+
+$(PARASITICS_DIR)/$(1)_$(4).spef $(PARASITICS_DIR)/$(1)_$(4).v &: $(PARASITICS_DIR)/stamps/$(1)_$(4)
+	@echo "$(1): parasitics at the $(4) corner"
+	@mkdir -p $(PARASITICS_DIR)/logs
+	@LEFS="$(2)" LIBS="$(3)" DEF=$(BUILD)/$(1)/final.def RC_SETTINGS=$(RC_SETTINGS) EXTRACTION_RULES=$(RC_RULES) \
+	  SPEF=$(PARASITICS_DIR)/$(1)_$(4).spef NETLIST=$(PARASITICS_DIR)/$(1)_$(4).v \
+	  $$(PNR_RUN) scripts/layout_views.tcl > $(PARASITICS_DIR)/logs/$(1)_$(4).log 2>&1
+	@$$(CHECK_LOG) $(PARASITICS_DIR)/logs/$(1)_$(4).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call parasitics-rule,$(LANE),$(LANE_CHECK_LEFS),$(LANE_LIBS_$(corner)),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call parasitics-rule,$(TOP),$(TOP_CHECK_LEFS),$(TOP_VIEW_LIBS_$(corner)),$(corner))))
+
+# switch simulations of the routed top, from the own checks
+.PRECIOUS: $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log)
+
+$(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log) &: $(LEVEL_VIEWS) tb/adare_switch_tb.sv
+	@$(MAKE) --no-print-directory check-switch
+
+# hand-off folder
+# Each copy is SOURCE:NAME, with NAME under the folder. The databases and GDS
+# come first, so that make builds them before it judges the own checks'
+# netlists, which follow their DEF by date. The folder is written anew on
+# every run, so that no file of an earlier build stays in it.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_COPIES := \
+  $(LANE_DIR)/final.odb:$(LANE)/$(LANE).odb \
+  $(LANE_DIR)/final.gds:$(LANE)/$(LANE).gds \
+  $(TOP_DIR)/final.odb:$(TOP)/$(TOP).odb \
+  $(TOP_DIR)/final.gds:$(TOP)/$(TOP).gds \
+  $(LANE_ROUTED_LEF):$(LANE)/$(LANE).lef \
+  $(foreach lib,$(LANE_ROUTED_VIEW_LIBS),$(lib):$(LANE)/$(notdir $(lib))) \
+  $(TOP_VIEW_LEF):$(TOP)/$(TOP).lef \
+  $(foreach lib,$(TOP_VIEW_LIBS),$(lib):$(TOP)/$(notdir $(lib))) \
+  $(foreach level,$(LANE) $(TOP),$(PARASITICS_DIR)/$(level)_slow.v:$(level)/$(level).v) \
+  $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(PARASITICS_DIR)/$(level)_$(corner).spef:$(level)/$(level)_$(corner).spef)) \
+  $(foreach name,$(LANE_MODES) common,constraints/$(LANE)_$(name).sdc:$(LANE)/$(LANE)_$(name).sdc) \
+  $(foreach name,$(TOP_MODES) common,constraints/$(TOP)_$(name).sdc:$(TOP)/$(TOP)_$(name).sdc) \
+  $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log:$(TOP)/switch_$(corner).log)
+
+handoff-source = $(firstword $(subst :, ,$(1)))
+handoff-name = $(lastword $(subst :, ,$(1)))
+HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call handoff-name,$(copy))) README.txt
+
+define handoff-readme
+Adare-WPC hand-off
+==================
+
+adare_wpc is the top of the design, in ASAP7. It holds ten SRAM macros
+(fakeregfile_128x64 and fakeram_256x64) and eight placed copies of one
+hardened partition, adare_lane. Each level has a folder of its own, and
+MANIFEST.txt gives the size and SHA-256 of every file and the commit that
+they were built from.
+
+Files
+-----
+
+Each folder holds these files, NAME being the level's name.
+
+  File                        Content
+  --------------------------  -------------------------------------------
+  NAME.odb                    routed database
+  NAME.gds                    layout
+  NAME.lef                    abstract
+  NAME_slow.lib               timing view at SS
+  NAME_typical.lib            timing view at TT
+  NAME_fast.lib               timing view at FF
+  NAME.v                      final netlist, tap and fill cells included
+  NAME_slow.spef              parasitics at SS
+  NAME_typical.spef           parasitics at TT
+  NAME_fast.spef              parasitics at FF
+  NAME_compute.sdc            constraints of the compute mode
+  NAME_capture.sdc            constraints of the capture mode
+  NAME_shift.sdc              constraints of scan shift
+  NAME_common.sdc             constraints that every mode sources
+  switch_SS.log (top only)    eng_clk mux switches at SS
+  switch_TT.log (top only)    eng_clk mux switches at TT
+  switch_FF.log (top only)    eng_clk mux switches at FF
+
+Layout
+------
+
+The top's GDS contains the lanes' layout, which adare_lane.gds also gives
+alone. The SRAM cells in it are empty and keep the macros' names, so that the
+SRAMs' own layout can be put in by name.
+
+Timing views
+------------
+
+Each Liberty view is written in a session that loads its own corner alone,
+on wires extracted from the routed layout. The constraints of the compute
+mode are read without their port driving cells, so that no arc carries a
+driver's delay. The lane's views are written with test_mode at 1, so that its
+scan outputs keep their arcs, and with scan_en free. The top's views are
+written as sign-off reads the compute mode, with test_mode, scan_en and
+scan_clk held at 0, so those three ports have no arcs there. The top reads
+the lane's view of the same corner for every lane. The views hold the flow's
+on-chip-variation derates of 5% on cells and wires, and the top's also 10% on
+the SRAMs.
+
+Path exceptions with -to or -through, which bound the clock crossings, cannot
+be carried into a Liberty view, so a view can be tighter than the
+constraints there.
+
+The SRAMs have a typical Liberty view only, which the top reads at every
+corner. The figures of adare_wpc_slow.lib, adare_wpc_typical.lib and
+adare_wpc_fast.lib are therefore estimates wherever an SRAM takes part, and
+so are the SRAMs' delays in the switch simulations at SS and FF.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules. Each corner is extracted in a
+session of its own with that corner's Liberty loaded, and a few values differ
+slightly between the three SPEF files. The netlist is the same at every
+corner, which make checks before it writes this folder.
+
+Switch simulations
+------------------
+
+The switch logs come from the project's own check of the glitch-free mux
+that drives eng_clk, simulated on the final netlists of both levels with the
+delays of each corner.
+
+Constraints
+-----------
+
+The constraint files are those that sign-off reads. They are read from the
+repository's root, since each mode's file sources
+constraints/NAME_common.sdc, which in turn sources the port-budget procedures
+of sign-off. Sign-off sets SIGNOFF_MODE, which holds scan_en constant by case
+analysis in every mode.
+endef
+
+.PHONY: handoff handoff-bad views-top
+
+HANDOFF_NETLISTS := $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),$(PARASITICS_DIR)/$(level)_$(corner).v))
+
+handoff: private export HANDOFF_README = $(handoff-readme)
+handoff: $(foreach copy,$(HANDOFF_COPIES),$(call handoff-source,$(copy))) $(HANDOFF_NETLISTS) scripts/manifest.py
+	@for level in $(LANE) $(TOP); do for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do \
+	  cmp -s $(PARASITICS_DIR)/$${level}_slow.v $(PARASITICS_DIR)/$${level}_$$corner.v \
+	  || { echo "FAIL hand-off: the $$level netlist at the $$corner corner differs from the slow one"; exit 1; }; \
+	done; done
+	@echo "hand-off: $(HANDOFF_DIR)"
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)
+	@$(foreach copy,$(HANDOFF_COPIES),cp $(call handoff-source,$(copy)) $(HANDOFF_DIR)/$(call handoff-name,$(copy));)
+	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_DIR)/README.txt
+	@$(PYTHON) scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# A hand-off folder without the lane's abstract must fail the manifest.
+HANDOFF_BAD_DIR := $(BUILD)/handoff_bad
+HANDOFF_BAD_MISSING := $(LANE)/$(LANE).lef
+
+handoff-bad: scripts/manifest.py
+	@rm -rf $(HANDOFF_BAD_DIR)
+	@mkdir -p $(HANDOFF_BAD_DIR)/handoff/$(LANE) $(HANDOFF_BAD_DIR)/handoff/$(TOP)
+	@for name in $(filter-out $(HANDOFF_BAD_MISSING),$(HANDOFF_FILES)); do \
+	  echo "stand-in" > $(HANDOFF_BAD_DIR)/handoff/$$name; done
+	@$(call expect-failure,$(HANDOFF_BAD_DIR)/manifest.log,$(PYTHON) scripts/manifest.py \
+	  $(HANDOFF_BAD_DIR)/handoff $(HANDOFF_FILES),^FAIL manifest: missing $(HANDOFF_BAD_MISSING))
