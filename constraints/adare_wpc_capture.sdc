@@ -5,11 +5,12 @@ create_clock -name sys_clk -period 941 [get_ports sys_clk]
 create_clock -name ch_clk -period 1176 [get_ports ch_clk]
 
 # engine clock, from ch_clk at the glitch-free mux
-# The clock passes the mux through its clock gate and the A inputs of the
-# clear and combining gates. The other inputs of those gates are enables
-# from the mux's own registers, which change only while the mux switches,
-# so the clock's latency is traced through gates alone (-combinational) and
-# not through those registers' clock-to-output.
+# The clock passes the mux through its clock gate, the A input of the clear
+# gate and the B input of the combining NAND3, whose output is eng_clk. The
+# other inputs on that path come from test_mode and from the mux's own
+# registers, which change only while the mux switches, so the clock's
+# latency is traced through gates alone (-combinational) and not through
+# those registers' clock-to-output.
 create_generated_clock -name eng_clk -source [get_ports ch_clk] -combinational \
   [get_pins u_clock_ctrl.u_eng_mux.u_combine/Y]
 
@@ -18,10 +19,12 @@ set_clock_uncertainty -setup 35 [get_clocks ch_clk]
 set_clock_uncertainty -hold 10 [get_clocks {sys_clk ch_clk eng_clk}]
 
 # test controls
-# test_mode is 0 outside scan test, so the test muxes pass the functional clocks
+# test_mode is 0 outside scan test, so the root test muxes and the mux's
+# combining gate pass the functional clocks
 set_case_analysis 0 [get_ports test_mode]
 
-# the tester holds scan_clk low outside scan test
+# scan_clk is held low outside scan test, where test_mode already closes
+# every gate that it meets
 set_case_analysis 0 [get_ports scan_clk]
 
 # scan_en is 0 outside scan test. The flow leaves it free so that the shift
@@ -33,7 +36,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # clock selection
 # The engine runs from ch_clk in this mode, so the mux's sys_clk gate is shut.
 # The ch_clk gate's enable stays free, because the timer passes no rising
-# edge through a clock gate whose enable is held at 1.
+# edge through a clock gate whose enable is held at 1. The switch between
+# the modes is left to the switch simulation.
 set_case_analysis 0 [get_pins u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/ENA]
 
 source constraints/adare_wpc_common.sdc
@@ -58,7 +62,9 @@ set_output_delay {*}$outside -min 0 [get_ports {wr_trans wr_code wr_gate}]
 # scan chains
 # Outside shift each chain's ports follow the clock of its flops (chain 16
 # sys_clk, 17 ch_clk, the lanes' and 18 and 19 eng_clk), with 40% of that
-# period outside. scan_en, free in the flow, reaches every domain.
+# period outside. scan_out[19:16] leave through an AND gate with test_mode,
+# so they are 0 here and their output delays time nothing. scan_en, free in
+# the flow, reaches every domain.
 set chains(sys_clk) {16}
 set chains(ch_clk) {17}
 set chains(eng_clk) {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19}
@@ -78,18 +84,21 @@ foreach {clock period} {sys_clk 941 ch_clk 1176 eng_clk 1176} {
 # asynchronous resets
 # Both resets are asserted without a clock and released through
 # synchronizers. The bound of one sys_clk period (941 ps) brings an
-# assertion to every synchronizer, to the mux's ch_clk side and to the
-# write-symbol gates within one cycle of the faster clock. A release has no
-# hold relation to any clock.
+# assertion to every reset synchronizer and to the write-symbol gates within
+# one cycle of the faster clock. Neither edge has a hold relation to any
+# clock: an assertion lasts many cycles, and a release is taken by the
+# synchronizers' two stages.
 set_max_delay -ignore_clock_latency 941 -from [get_ports {sys_rst_n ch_rst_n}]
 set_false_path -hold -from [get_ports {sys_rst_n ch_rst_n}]
 
 # clock crossings
 # sys_clk and ch_clk are unrelated, and eng_clk runs from ch_clk here, so
 # every path between sys_clk and the other two crosses. Each ends in a
-# synchronizer, or in data that a handshake holds until its request has
-# passed two stages of the receiving clock. One period of the faster clock
-# (941 ps) keeps such data ahead of its request.
+# synchronizer, in data that a handshake holds until its request has passed
+# two stages of the receiving clock, or in the clear of the mux's ch_clk
+# side, whose stages hold zeros when it is released. One period of the
+# faster clock (941 ps) keeps such data ahead of its request. Each crossing
+# is listed for sign-off's crossing check, which fails on any other.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks sys_clk] -to [get_clocks {ch_clk eng_clk}]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks {ch_clk eng_clk}] -to [get_clocks sys_clk]
 

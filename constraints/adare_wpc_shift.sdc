@@ -1,11 +1,14 @@
 set_cmd_units -time ps -capacitance fF
 
-# scan clock, carried by every tree through the test muxes
+# scan clock, carried by every tree
+# scan_clk reaches the sys_clk and ch_clk trees through the root test muxes,
+# and eng_clk through the third input of the glitch-free mux's combining
+# gate, whose two functional inputs test_mode holds high.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # port clocks at the glitch-free mux
-# The mux takes sys_clk and ch_clk ahead of the test muxes and keeps running
-# in scan test, so its own registers stay timed on the port clocks.
+# The mux takes sys_clk and ch_clk ahead of the root test muxes and keeps
+# running in scan test, so its own registers stay timed on the port clocks.
 create_clock -name sys_clk -period 941 [get_ports sys_clk]
 create_clock -name ch_clk -period 1176 [get_ports ch_clk]
 
@@ -40,23 +43,24 @@ set_output_delay {*}$outside -min 0 $outputs
 # asynchronous resets
 # Both resets are asserted without a clock and released through
 # synchronizers. The bound of one sys_clk period (941 ps) brings an
-# assertion to every synchronizer, to the mux's ch_clk side and to the
-# write-symbol gates within one cycle of the fastest clock. A release has no
-# hold relation to any clock.
+# assertion to every reset synchronizer and to the write-symbol gates within
+# one cycle of the fastest clock. Neither edge has a hold relation to any
+# clock: an assertion lasts many cycles, and a release is taken by the
+# synchronizers' two stages.
 set_max_delay -ignore_clock_latency 941 -from [get_ports {sys_rst_n ch_rst_n}]
 set_false_path -hold -from [get_ports {sys_rst_n ch_rst_n}]
 
 # The channel reset also forces wr_gate and wr_trans low through a gate after
 # their output flops, a path from pin to pin. The tester's 4 ns output delay
-# is added to the bound so that this path keeps the same 941 ps inside the
-# block as in the functional modes.
+# is added to the bound, which leaves this path 941 ps inside the block.
 set_max_delay -ignore_clock_latency 4941 -from [get_ports ch_rst_n] -to [get_ports {wr_gate wr_trans}]
 
 # clock crossings
-# The registers on scan_clk drive the mux's select and read back its
-# status, and the mux's two sides talk to each other, so scan_clk, sys_clk
-# and ch_clk all cross here. Each crossing ends in a synchronizer, bounded
-# by one period of the fastest clock (941 ps) as in the functional modes.
+# In scan test the register block runs on scan_clk and drives the mux's
+# select and force registers on sys_clk, and the mux's two sides still talk
+# to each other. test_mode keeps the mux off eng_clk and nothing it sends
+# back is used before the resets that end scan test, so one period of the
+# fastest clock (941 ps) bounds these paths as in the functional modes.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks scan_clk] -to [get_clocks {sys_clk ch_clk}]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks {sys_clk ch_clk}] -to [get_clocks scan_clk]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks sys_clk] -to [get_clocks ch_clk]

@@ -1,62 +1,308 @@
 Adare-WPC integration
 =====================
 
-Adare-WPC is delivered as a hard block with its GDS, LEF, Liberty timing
-model, netlist, parasitics and constraints. Its ports and registers are
-specified in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. This
-manual lists what the SoC must provide around it.
+Adare-WPC is a hard block of the read-channel SoC, built in ASAP7 as the top
+level ``adare_wpc``. The top contains ten SRAM macros (eight
+``fakeregfile_128x64`` and two ``fakeram_256x64``) and eight placed copies of
+one hardened partition, ``adare_lane``. Its ports and registers are specified
+in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
+275.616 x 127.980 um (top-place-03), fixed at RTL freeze (*Adare-WPC plan*,
+RTL freeze), and the block routes on M1 to M7.
+
+Every measured figure below names the run that gave it. The layout is being rebuilt
+after the clock-control change of commit 7d2784b, which joins ``scan_clk`` to
+``eng_clk`` at the glitch-free mux's combining gate, and the scan-output gates
+of commit 11d70fd. Figures marked top-signoff-02, own-checks-02 or
+lane-route-02 come from the layout before that change (top of commit a5cb927,
+lane of commit 22b8738) and stand until the runs of the new layout replace
+them.
+
+Views
+-----
+
+``make handoff`` builds whatever is missing and writes ``build/handoff/``
+anew, with a folder for each level (``adare_wpc/`` and ``adare_lane/``), a
+``README.txt`` and a ``MANIFEST.txt``. The manifest gives the size and
+SHA-256 of every file and the commit that the folder was built from, and
+lists any tracked file that differed from that commit. A missing or empty
+file stops the target before the manifest is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``NAME`` is the level)
+     - Content
+     - Written by
+   * - ``NAME.odb``
+     - routed database
+     - ``make route-lane``, ``make route-top``
+   * - ``NAME.gds``
+     - layout. The top's GDS contains the lane's layout. Its SRAM cells are
+       empty and keep the macros' names, so that the SRAMs' own layout can be
+       put in by name.
+     - ``make gds-lane``, ``make gds-top``
+   * - ``NAME.lef``
+     - abstract, with pins, obstructions and supply straps
+     - ``make views-lane``, ``make views-top``
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing views at SS, TT and FF, each written in a session that loads its
+       own corner alone
+     - ``make views-lane``, ``make views-top``
+   * - ``NAME.v``, ``NAME.spef``
+     - final netlist with tap and fill cells, and its parasitics, both written
+       from the final DEF. The kit has one set of extraction rules, so each
+       level has one SPEF for every corner.
+     - the own checks' view rule, run by ``make handoff``
+   * - ``NAME_compute.sdc``, ``NAME_capture.sdc``, ``NAME_shift.sdc``,
+       ``NAME_common.sdc``
+     - constraints of each mode, and those that every mode sources
+     - copied from the repository
+   * - ``switch_SS.log``, ``switch_TT.log``, ``switch_FF.log`` (top only)
+     - ``eng_clk`` mux switches of the routed top with each corner's delays
+     - ``make check-switch``
+
+The timing views are written from the compute-mode constraints, on wires
+extracted from the routed layout, and without the port driving cells
+(``SKIP_PORT_DRIVERS``), so that no arc carries a driver's delay. The lane's
+views hold ``test_mode`` at 1 (``LANE_VIEWS``), so that its scan outputs keep
+their arcs at the top. The top's views read the compute constraints as
+sign-off reads them (``SIGNOFF_MODE``, ``scan_en`` at 0) and so model the
+functional ports. These keep their clocks and budgets in capture mode, so
+the views serve both functional modes. Scan test is timed from the shift
+constraints on the netlist and parasitics. Every view holds the 5% on-chip
+variation derate of cells and wires.
+
+The SRAMs have a typical Liberty view only, which every corner reads with a
+10% derate. The top's slow, typical and fast views, the top's sign-off timing
+and the SRAMs' delays in the switch simulations at SS and FF are therefore
+estimates wherever an SRAM takes part. The lane contains no SRAM, so its views
+are not affected.
+
+The constraint files are read from the repository's root. Each mode's file
+sources ``constraints/NAME_common.sdc``, which sources the port-budget
+procedures that the sign-off command installs (``at_mean_arrival``). A reader
+without them cannot load the files as they stand. ``SIGNOFF_MODE`` holds
+``scan_en`` constant in every mode, as sign-off does.
+
+Pins
+----
+
+Each interface takes the edge that faces its neighbour in the SoC. Side pins
+are on M4 and south pins on M5, at a pitch of 0.432 um. There are no pins on
+the north edge. Coordinates are from the die's south-west corner, as placed in
+the final DEF (top-signoff-02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order of position
+     - Position (um)
+   * - West
+     - M4
+     - ``reg_addr[0..11]``, ``reg_req``, ``reg_we``, ``reg_wdata[0..31]``,
+       ``reg_ack``, ``reg_err``, ``reg_irq``, ``reg_rdata[0..31]``,
+       ``nrz_gate``, ``nrz_data[0..3]``, from south to north (86 pins)
+     - y 46.236 to 82.956 (top-signoff-02)
+   * - East
+     - M4
+     - ``adc_sample[0..23]``, ``adc_phase[0..3]``, ``adc_valid`` from south to
+       north
+     - y 51.180 to 63.276 (top-signoff-02)
+   * - East
+     - M4
+     - ``sys_rst_n``, ``sys_clk``, ``ch_clk``, ``ch_rst_n``, on the spine's
+       axis beside the clock controls
+     - y 64.140, 64.572, 65.004, 65.436 (top-signoff-02)
+   * - East
+     - M4
+     - ``wr_gate``, ``wr_trans[0..3]``, ``wr_code[0..23]`` from south to
+       north
+     - y 66.300 to 78.396 (top-signoff-02)
+   * - South
+     - M5
+     - ``scan_in[k]`` and ``scan_out[k]`` of lane chains 2c, 2c+1, 2c+8 and
+       2c+9, under lane column c (c = 0 to 3, from the west)
+     - eight pins about the column's middle (top-signoff-02)
+   * - South
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 16 to 19, at their chains'
+       first and last flops
+     - set by placement (top-signoff-02)
+   * - South
+     - M5
+     - ``scan_en`` at the middle of the lane array, ``scan_clk`` and
+       ``test_mode`` at the east end
+     - x 126.156, 272.748, 273.180 (top-signoff-02)
+
+The lane's 160 signal pins are on M3 along the edge that faces the spine,
+with ``eng_clk`` at its middle. Its supply pins are its M5 straps.
 
 Clocks
 ------
 
-============  ==============================  ==================================================
-Clock         Source                          Requirement
-============  ==============================  ==================================================
-``sys_clk``   core PLL, 1.0625 GHz (941 ps)   runs whenever ``sys_rst_n`` is low and while the
-                                              block is in use
-``ch_clk``    channel synthesizer, up to      runs while ``eng_clk`` is selected on it or is
-              850 MHz (1176 ps)               being switched to or from it, and during
-                                              ``ch_rst_n``
-``scan_clk``  tester, 100 MHz                 scan test only
-============  ==============================  ==================================================
-
 ``sys_clk`` and ``ch_clk`` are asynchronous to each other. Their jitter is
-covered by the setup uncertainty of 30 ps on ``sys_clk`` and 35 ps on
-``ch_clk``. The switch simulation assumes a 50% duty cycle at the clock pins,
-and any duty-cycle error of the SoC's clocks counts against the minimum
-``eng_clk`` phase of 450 ps.
+covered by the setup uncertainty, and the hold uncertainty of every clock is
+10 ps.
 
-Firmware selects ``sys_clk`` before the channel synthesizer is retuned or
-stopped. A ``ch_clk`` that stops while it is selected halts the engine until
-firmware recovers it (see Firmware sequences). A ``ch_clk`` whose period
-exceeds 16 ``sys_clk`` periods (15 ns) is taken as stopped.
+============  ==============================  ==========  ===========  ============================================
+Clock         Source                          Period      Setup        Requirement
+                                                          uncertainty
+============  ==============================  ==========  ===========  ============================================
+``sys_clk``   core PLL, 1.0625 GHz            941 ps      30 ps        runs whenever ``sys_rst_n`` is low and while
+                                                                       the block is in use
+``ch_clk``    channel synthesizer, up to      1176 ps     35 ps        runs while ``eng_clk`` is on it or is being
+              850 MHz                                                  switched to or from it, and during
+                                                                       ``ch_rst_n``
+``scan_clk``  tester, 100 MHz                 10 ns       30 ps        scan test only, held at 0 otherwise
+``eng_clk``   glitch-free mux output          its source  30 ps        internal
+============  ==============================  ==========  ===========  ============================================
+
+Each mode is timed with its own constraints.
+
+=======  ==========================  =============================  ===================================================
+Mode     ``test_mode``, ``scan_en``  ``eng_clk``                    Clocks timed
+=======  ==========================  =============================  ===================================================
+compute  0, 0                        ``sys_clk`` through the mux    ``sys_clk``, ``ch_clk``, ``eng_clk`` at 941 ps
+capture  0, 0                        ``ch_clk`` through the mux     ``sys_clk``, ``ch_clk``, ``eng_clk`` at 1176 ps
+shift    1, 1                        ``scan_clk``                   ``scan_clk`` on every tree, ``sys_clk`` and
+                                                                    ``ch_clk`` at the mux's own registers
+=======  ==========================  =============================  ===================================================
+
+The block's clock arrival at the port registers is in its timing views. It
+is planned at about 300 ps for ``sys_clk`` and 330 ps for ``ch_clk``, with a
+limit of 350 ps (*Adare-WPC plan*, Clock trees). The trees measured as
+follows over the flat design at SS, with the constraints' 5% derate on late
+arrivals. ``eng_clk`` insertion counts from the mux's input, the other trees
+from their port, and shift mode from each tree's ``scan_clk`` input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Tree
+     - Insertion (ps)
+     - Skew (ps)
+     - Limit (ps)
+   * - compute, capture
+     - ``sys_clk``
+     - 337.3 (own-checks-02)
+     - 8.9 (own-checks-02)
+     - 350, 80
+   * - compute, capture
+     - ``ch_clk``
+     - 351.7 (own-checks-02)
+     - 23.1 (own-checks-02)
+     - 350, 80
+   * - compute
+     - ``eng_clk``, top and lanes
+     - 462.6 (own-checks-02)
+     - 110.7 (own-checks-02)
+     - 595, 100
+   * - capture
+     - ``eng_clk``, top and lanes
+     - 576.1 (own-checks-02)
+     - 110.7 (own-checks-02)
+     - 595, 100
+   * - capture
+     - ADC input flops against the accumulator side
+     - 331.8 to 337.0 against 513.8 to 545.7 (own-checks-02)
+     - 213.9 (own-checks-02)
+     - 80
+   * - shift
+     - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
+     - 276.4, 301.0, 379.5 (own-checks-02)
+     -
+     -
+
+The capture-mode figures of own-checks-02 were taken with the earlier
+``eng_clk`` definition, which traced its latency through the mux's enable
+registers. The constraints now trace it through the gates alone.
+
+Glitch-free mux
+~~~~~~~~~~~~~~~
+
+``eng_clk`` comes from ``u_clock_ctrl.u_eng_mux``, which takes ``sys_clk``
+and ``ch_clk`` from their port buffers. Each source passes a clock gate and
+a NAND2 stage into the combining NAND3 (``u_combine``), whose output is the
+root of ``eng_clk``. The third input of ``u_combine`` is
+``NAND(scan_clk, test_mode)``. The select is ``CLOCK_CTRL.ENG_SEL`` (*Adare-WPC
+interface*, Local registers), and firmware can change it only while no
+capture is armed or clearing and no run is in progress.
+
+A switch from ``sys_clk`` to ``ch_clk`` runs as follows:
+
+1. ``ENG_SEL`` rises at a ``sys_clk`` edge. The ``sys_clk`` enable falls at
+   once, and the clock gate stops ``sys_clk`` at its next rising edge.
+2. The request to the ``ch_clk`` side rises at the next ``sys_clk`` edge and
+   passes two ``ch_clk`` stages into the ``ch_clk`` enable. Its clock gate
+   passes ``ch_clk`` from the following rising edge.
+3. The ``ch_clk`` side's status returns through two ``sys_clk`` stages, and
+   ``STATUS.ENG_ON_CH`` rises.
+
+A switch back to ``sys_clk`` is the mirror image. The request falls, the
+``ch_clk`` enable falls two ``ch_clk`` edges later and stops ``ch_clk``, and
+once the ``sys_clk`` side sees the ``ch_clk`` side off it starts ``sys_clk``.
+Each clock gate's latch changes only while its clock is low, so no phase of
+``eng_clk`` is shortened. The mux stops the old source within 3 of its cycles
+and starts the new one within 3 of its cycles after that, and ``eng_clk``
+pauses in between. Engine accesses made during a switch wait for it.
+
+``FORCE_SYS`` (accepted only while ``ch_clk`` is absent) and ``sys_rst_n``
+force the mux to ``sys_clk``:
+
+1. The ``ch_clk`` selection is withdrawn at once. A ``ch_clk`` that still runs
+   is stopped by the handshake above.
+2. 32 ``sys_clk`` cycles later the ``ch_clk`` side is cleared asynchronously,
+   and the clear gate after its clock gate closes, so ``eng_clk`` falls if
+   ``ch_clk`` stopped high.
+3. The ``sys_clk`` side starts ``sys_clk`` within 3 cycles. ``eng_clk`` runs
+   from ``sys_clk`` within 40 ``sys_clk`` cycles of the write or of the
+   assertion.
+4. After the clear ends, the clear gate opens only after two falling
+   ``ch_clk`` edges, so a ``ch_clk`` still stopped high cannot reach
+   ``eng_clk``.
+
+In scan test ``test_mode`` holds both NAND2 stages high, so ``eng_clk``
+follows ``scan_clk`` alone, whatever the mux's own registers do. A change of
+``test_mode`` has no protection against short phases.
+
+No ASAP7 buffer has matched rise and fall delays, so each buffer stage
+shortens one phase. No ``eng_clk`` phase may be shorter than 450 ps at any
+lane (*Adare-WPC plan*, Duty cycle). The switch simulation assumes a 50% duty cycle at the
+clock pins, and a duty-cycle error of the SoC's clocks counts against the
+margin. The shortest phase over 50 switches at the lanes' clock pins and leaf
+flops was 465 ps at SS, 458 ps at TT and 454 ps at FF (own-checks-02).
 
 Resets
 ------
 
-=============  ===============================  ======================================
-Reset          Minimum length                   Notes
-=============  ===============================  ======================================
-``sys_rst_n``  32 cycles of a running           may be asserted with ``ch_clk``
-               ``sys_clk``                      stopped, returns ``eng_clk`` to
-                                                ``sys_clk``
-``ch_rst_n``   16 cycles of a running           ``wr_gate`` and ``wr_trans`` are low
-               ``ch_clk``                       from the moment it falls, with or
-                                                without ``ch_clk``
-=============  ===============================  ======================================
+=============  ===============================  ===============================================
+Reset          Minimum length                   Clears
+=============  ===============================  ===============================================
+``sys_rst_n``  32 cycles of a running           the register port and ``sys_clk`` domain, every
+               ``sys_clk``                      ``eng_clk`` flop, the mux's ``ch_clk`` side, so
+                                                ``eng_clk`` returns to ``sys_clk``
+``ch_rst_n``   16 cycles of a running           the write path, the capture input flops, the
+               ``ch_clk``                       register bridge's ``ch_clk`` side
+=============  ===============================  ===============================================
 
 Both resets are asserted asynchronously and may be released at any time,
-because they are synchronized inside. They need no order between them. At
-power-up ``ch_rst_n`` is held low until ``ch_clk`` has run for 16 cycles, so
-that the write gate stays off while the synthesizer starts. A register request
-that is high when ``sys_rst_n`` ends is taken in the first cycle after it.
+because each is released through a two-flop synchronizer in each domain that
+it resets. The memories keep their contents through both. ``wr_gate`` and
+``wr_trans`` fall as soon as ``ch_rst_n`` falls, through a gate after their
+output flops, with or without ``ch_clk``.
 
-After ``sys_rst_n`` is asserted, as after a ``FORCE_SYS`` write, ``eng_clk``
-leaves ``ch_clk`` only after a wait of 32 ``sys_clk`` cycles (*Adare-WPC
-interface*, Local registers). A ``ch_clk`` that still runs is first stopped by
-the mux's handshake, so no ``eng_clk`` phase is cut and the memories keep their
-contents through a core reset, whatever the clock selection. With ``ch_clk``
-stopped, ``eng_clk`` runs from ``sys_clk`` within 40 ``sys_clk`` cycles of the
+The resets need no order between them. At power-up ``sys_rst_n`` is held low
+for its minimum length with ``sys_clk`` running, and ``ch_rst_n`` is held low
+until ``ch_clk`` has run for 16 cycles, so that the write gate stays off while
+the synthesizer starts. A register request that is high when ``sys_rst_n``
+ends is taken in the first cycle after it.
+
+A ``sys_rst_n`` asserted while ``eng_clk`` runs from ``ch_clk`` moves the mux
+as a ``FORCE_SYS`` write does (Glitch-free mux). With ``ch_clk`` stopped,
+``eng_clk`` returns to ``sys_clk`` 32 to 40 ``sys_clk`` cycles after the
 assertion, which can be after a reset of the minimum length has ended.
 
 Port timing
@@ -66,65 +312,304 @@ Budgets are the SoC's share of the cycle, counted from the mean clock arrival
 at the block's port registers, and their minimum is 0. An input arrives no
 later than its budget after that arrival and no earlier than the arrival. An
 output settles at its pin no later than its budget before the next arrival,
-which leaves the budget to the SoC, and changes no earlier than the arrival.
-The Liberty model gives the clock arrival at the port registers, planned at
-about 300 ps for ``sys_clk`` and 330 ps for ``ch_clk`` and at most 350 ps.
+and changes no earlier than the arrival. The constraints drive every input,
+clocks included, through a ``BUFx4_ASAP7_75t_R`` and load every output with
+4 fF.
 
-=================================================  ===========  =========  ======
-Ports                                              Clock        Direction  Budget
-=================================================  ===========  =========  ======
-``reg_req``, ``reg_we``, ``reg_addr``,             ``sys_clk``  in         520 ps
-``reg_wdata``
-``reg_ack``, ``reg_err``, ``reg_rdata``,           ``sys_clk``  out        520 ps
-``reg_irq``
-``nrz_data``, ``nrz_gate``                         ``ch_clk``   in         650 ps
-``adc_sample``, ``adc_phase``, ``adc_valid``       ``ch_clk``   in         470 ps
-``wr_trans``, ``wr_code``, ``wr_gate``             ``ch_clk``   out        590 ps
-=================================================  ===========  =========  ======
+.. list-table::
+   :header-rows: 1
 
-NRZ bits sampled at edge n appear on the write-symbol pins from edge n+3, four
-``ch_clk`` cycles after the formatter launched them, with ``nrz_gate`` delayed
-alike into ``wr_gate``. This latency is fixed and does not depend on the data,
-the gate or the register settings.
+   * - Ports
+     - Clock
+     - Direction
+     - Budget
+     - Modes
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``sys_clk``
+     - in
+     - 520 ps
+     - compute, capture
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata``, ``reg_irq``
+     - ``sys_clk``
+     - out
+     - 520 ps
+     - compute, capture
+   * - ``nrz_data``, ``nrz_gate``
+     - ``ch_clk``
+     - in
+     - 650 ps
+     - compute, capture
+   * - ``adc_sample``, ``adc_phase``, ``adc_valid``
+     - ``ch_clk``
+     - in
+     - 470 ps
+     - compute, capture
+   * - ``wr_trans``, ``wr_code``, ``wr_gate``
+     - ``ch_clk``
+     - out
+     - 590 ps
+     - compute, capture
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``sys_clk``
+     - in, out
+     - 376.4 ps (40%)
+     - compute, capture
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``ch_clk``
+     - in, out
+     - 470.4 ps (40%)
+     - compute, capture
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 15, 18 and 19
+     - ``eng_clk``
+     - in, out
+     - 376.4 ps in compute, 470.4 ps in capture (40%)
+     - compute, capture
+   * - ``scan_en``
+     - every clock of the mode
+     - in
+     - 40% of each period
+     - compute, capture
+   * - every port but the clocks, resets and ``test_mode``
+     - ``scan_clk``
+     - in, out
+     - 4,000 ps (40%)
+     - shift
 
-Pin sides
----------
+``scan_out[19:16]`` are 0 outside scan test, so their budgets in compute and
+capture time nothing. ``sys_rst_n`` and ``ch_rst_n`` have no clock and no
+budget, and the constraints bound their assertion instead (Timing
+exceptions).
 
-=====  ============================================================================
-Side   Ports
-=====  ============================================================================
-West   register port (``reg_*``), formatter (``nrz_data``, ``nrz_gate``)
-East   ADC (``adc_*``), write symbols (``wr_*``), ``sys_clk``, ``ch_clk``,
-       ``sys_rst_n``, ``ch_rst_n``
-South  ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``,
-       ``scan_out[19:0]``
-=====  ============================================================================
+NRZ bits sampled at edge n appear on the write-symbol pins from edge n+3,
+four ``ch_clk`` cycles after the formatter launched them, with ``nrz_gate``
+delayed alike into ``wr_gate``. This latency is fixed and does not depend on
+the data, the gate or the register settings.
 
-Power
------
+Inside the block, each lane keeps 30% of its period between its pins and its
+boundary registers and leaves 70% to the top (659 ps at 941 ps, 823 ps at
+1176 ps and 7,000 ps in shift), counted from the mean clock arrival at the
+lane's port registers.
 
-The block has one supply, ``VDD`` and ``VSS``. Its grid is an M6 and M7 mesh,
-and the SoC connects to the M7 straps from above. The static drop inside the
-block is at most 3% of the supply on each rail, counted from those straps and
-shared as 2% at the top level and 1% inside each lane. The drop in the SoC's
-grid up to the straps is outside this share. The memories are counted at
-19 mW (eight two-port macros at 2.0 mW and two single-port macros at 1.5 mW).
-The cell power is reported by sign-off for the compute-mode workload.
+Timing exceptions
+-----------------
+
+No constraint of either level has a multicycle path or a false path inside
+one clock. The exceptions of each mode are listed below, with what the SoC
+must hold for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 34 30
+
+   * - Level, mode
+     - Exception
+     - Reason
+     - SoC's side
+   * - top, compute and capture
+     - ``eng_clk`` generated at ``u_clock_ctrl.u_eng_mux.u_combine/Y``,
+       ``-combinational``, from ``sys_clk`` (compute) or ``ch_clk``
+       (capture)
+     - The mux's output is the root of ``eng_clk``. Its latency is traced
+       through the clock gate and NAND stages alone, because their other
+       inputs come from ``test_mode`` and from mux registers that change only
+       during a switch.
+     - The selected source is steady. Firmware writes ``CLOCK_CTRL`` only
+       while capture and runs are idle (other writes are refused) and waits
+       for ``STATUS.ENG_ON_CH``. The switch itself is checked by the switch
+       simulation, not by the constraints.
+   * - top, compute
+     - case analysis 0 on ``u_clock_ctrl.u_eng_mux.u_gate_ch.u_icg/ENA``
+     - ``eng_clk`` runs from ``sys_clk``, so the ``ch_clk`` clock gate is
+       shut. The ``sys_clk`` gate is left free, because the timer passes no
+       rising edge through a gate whose enable is held at 1.
+     - ``STATUS.ENG_ON_CH`` is 0 and no switch is under way.
+   * - top, capture
+     - case analysis 0 on ``u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/ENA``
+     - ``eng_clk`` runs from ``ch_clk``, so the ``sys_clk`` clock gate is
+       shut. The ``ch_clk`` gate is left free, for the same reason.
+     - ``STATUS.ENG_ON_CH`` is 1 and no switch is under way.
+   * - top, compute and capture
+     - case analysis 0 on ``test_mode``
+     - ``test_mode`` is 0 outside scan test, and the root test muxes and the
+       combining gate then pass the functional clocks.
+     - ``test_mode`` is held at 0 from power-up for as long as the block is
+       in operation.
+   * - top, compute and capture
+     - case analysis 0 on ``scan_clk``
+     - ``scan_clk`` is held low outside scan test, and ``test_mode`` closes
+       every gate that it meets.
+     - ``scan_clk`` is held at 0 while ``test_mode`` is 0.
+   * - top and lane, compute and capture, sign-off only
+     - case analysis 0 on ``scan_en``
+     - ``scan_en`` is 0 outside scan test. The flow leaves it free, so that
+       the shift paths get hold repair.
+     - ``scan_en`` is held at 0 while ``test_mode`` is 0.
+   * - top, every mode
+     - maximum delay of 941 ps from ``sys_rst_n`` and ``ch_rst_n``, clock
+       latency ignored, and no hold check from them
+     - Both resets are asserted without a clock. The bound brings an
+       assertion to every reset synchronizer and to the write-symbol gates
+       within one ``sys_clk`` period. An assertion lasts many cycles and a
+       release is taken by two synchronizer stages, so neither has a hold
+       relation to any clock.
+     - Each reset is held for its minimum length (Resets). In scan test both
+       are held high.
+   * - top, shift
+     - maximum delay of 4,941 ps from ``ch_rst_n`` to ``wr_gate`` and
+       ``wr_trans``
+     - The channel reset reaches these pins through a gate after their
+       output flops. The tester's 4 ns output delay is added to the bound,
+       which leaves the path 941 ps inside the block.
+     - ``ch_rst_n`` is held high in scan test.
+   * - top, compute
+     - maximum delay of 941 ps between ``ch_clk`` and ``sys_clk`` or
+       ``eng_clk`` both ways, clock latency ignored, and no hold check
+       between them
+     - The clocks are unrelated. Every such path ends in a synchronizer, in
+       data that a handshake holds until its request has passed two stages,
+       in the clear of the mux's ``ch_clk`` side, or in the capture input
+       flops' paths to the accumulators, which no capture uses while
+       ``eng_clk`` runs from ``sys_clk`` (``ARM`` is refused, testbench run
+       ``+test=regs``). Each is listed for sign-off's crossing check, which
+       fails on any other.
+     - Nothing. ``adc_*`` may toggle in compute mode.
+   * - top, capture
+     - maximum delay of 941 ps between ``sys_clk`` and ``ch_clk`` or
+       ``eng_clk`` both ways, clock latency ignored, and no hold check
+       between them
+     - As in compute mode, without the capture input flops, which share
+       ``ch_clk`` with ``eng_clk`` here.
+     - Nothing.
+   * - top, shift
+     - case analysis 1 on ``test_mode``, and 1 on ``scan_en`` in sign-off
+       only
+     - Every tree carries ``scan_clk``. The flow leaves ``scan_en`` free, so
+       that the shift paths get hold repair and because the timer passes no
+       rising edge through a clock gate whose test enable is held at 1.
+     - ``test_mode`` is 1 for the whole of scan test, and ``scan_en`` is 1
+       while shifting.
+   * - top, shift
+     - maximum delay of 941 ps between ``scan_clk``, ``sys_clk`` and
+       ``ch_clk`` both ways, clock latency ignored, and no hold check
+       between them
+     - The register block runs on ``scan_clk`` and drives the mux's select
+       registers on ``sys_clk``, and the mux's two sides still talk to each
+       other. ``test_mode`` keeps the mux off ``eng_clk``, and nothing it
+       returns is used before the resets that end scan test.
+     - ``sys_clk`` and ``ch_clk`` may run or stand in scan test. Both resets
+       are applied afterwards with the clocks running.
+   * - lane, compute and capture
+     - case analysis 0 on ``test_mode``
+     - ``test_mode`` is 0 outside scan test.
+     - As the top's ``test_mode``, which reaches every lane.
+   * - lane, compute, views only
+     - case analysis 1 on ``test_mode`` (``LANE_VIEWS``)
+     - The scan outputs reach their pins through a gate with ``test_mode``,
+       and a view written with it at 0 has no arc to them.
+     - Nothing.
+   * - lane, shift
+     - case analysis 1 on ``test_mode``, and 1 on ``scan_en`` in sign-off
+       only
+     - As at the top.
+     - As the top's ``test_mode`` and ``scan_en``.
+
+The flow times the same files with ``scan_en`` free. The top's flow sessions
+also drop setup checks from ``scan_en`` and hold checks through it between
+different clocks, which the handed-off constraints do not contain. Sign-off
+holds ``scan_en`` constant in every mode instead.
 
 Scan and test
 -------------
 
-``test_mode`` is static, 0 in operation and 1 in scan test, and ``scan_en`` is
-1 while shifting. Outside scan test both are held at 0. There are 20 chains,
-shifted on ``scan_clk`` at up to 100 MHz, each within one clock tree (*Adare-WPC
-plan*, Scan). The tester holds ``sys_rst_n`` and ``ch_rst_n`` high during test.
-Each lane's chains reach their outputs through a gate with ``test_mode``, so
-``scan_out[15:0]`` are 0 outside scan test. ``scan_out[19:16]``, the top's own
-chains, follow their last flops and toggle in operation, so the SoC must not
-rely on their value outside scan test. The SRAM macros are not on the chains,
-and the block contains no memory self-test. After test, ``test_mode`` returns
-to 0 and both resets are applied for their minimum lengths. The functional
-state and the memory contents are then undefined.
+There are 20 chains, shifted on ``scan_clk`` at up to 100 MHz, each within one
+clock tree, so no lockup latch is needed. ``test_mode`` is static. It switches
+the ``sys_clk`` and ``ch_clk`` trees to ``scan_clk`` in the root test muxes,
+holds the glitch-free mux's functional stages high so that ``eng_clk``
+follows ``scan_clk``, and opens the AND gate with which every chain reaches
+its ``scan_out``. ``scan_en`` selects the scan input of every scan flop and
+the test enable of every clock gate except the mux's own, so that gated flops
+shift too. Outside scan test both are held at 0, ``scan_out[19:0]`` are 0,
+and ``scan_in`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 2k (k = 0 to 7)
+     - lane k's ``eng_clk``
+     - 818 (own-checks-02)
+     - same polarity (own-checks-02)
+   * - 2k+1
+     - lane k's ``eng_clk``
+     - 819 (own-checks-02)
+     - inverted (own-checks-02)
+   * - 16
+     - ``sys_clk``: register block, bridge ``sys_clk`` side, detector
+     - 206 (own-checks-02)
+     - same polarity (own-checks-02)
+   * - 17
+     - ``ch_clk``: write path, capture input flops, bridge ``ch_clk`` side
+     - 301 (own-checks-02)
+     - inverted (own-checks-02)
+   * - 18
+     - top ``eng_clk``: capture, broadcast, results, bridge ``eng_clk`` side
+     - 767 (own-checks-02)
+     - inverted (own-checks-02)
+   * - 19
+     - top ``eng_clk``
+     - 768 (own-checks-02)
+     - same polarity (own-checks-02)
+
+Every chain was flushed in 883 shift cycles on the final netlists
+(own-checks-02). The glitch-free mux's own flops, the reset synchronizers and
+the SRAM macros are not on the chains, and the block contains no memory
+self-test.
+
+The tester raises ``test_mode`` with ``sys_rst_n`` and ``ch_rst_n`` held
+high, and keeps both resets high during test. After test, ``test_mode``
+returns to 0 and both resets are applied for their minimum lengths with the
+clocks running. The functional state and the memory contents are then
+undefined.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, in one domain. Its supply pins
+are the top's vertical M7 straps, 0.544 um wide in ``VDD`` and ``VSS`` pairs
+0.128 um apart, every 10.8 um over the whole core height, and the SoC
+connects to them from above. Below them an M6 mesh joins the top's rails
+through M5 straps, each lane's M5 straps (the lane's supply pins, over its M1
+and M2 rails), and M5 straps over each SRAM that cross the macro's M4 supply
+pins.
+
+The static drop inside the block is at most 3% of the supply on each rail,
+counted from the M7 straps, and is shared as 2% at the top and 1% inside a
+lane, because the two add. The drop in the SoC's grid up to the straps is
+outside this share. Sign-off counts the macros at the specification's
+figures, 2.0 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
+``fakeram_256x64``, 19 mW for the ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - static drop, top
+     - 2%
+     - 1.18% (8.3 mV) (top-signoff-02)
+   * - static drop in a lane, ``VDD`` and ``VSS``
+     - 1%
+     - 0.22% and 0.20% (lane-route-02)
+   * - power of the compute-mode workload, top
+     -
+     - 132.7 mW (top-signoff-02)
+   * - power of the workload, one lane at TT
+     -
+     - 6.84 mW (lane-route-02)
 
 Firmware sequences
 ------------------
@@ -179,3 +664,70 @@ Recover from a stopped ``ch_clk``
   ``CH_CLK_ACTIVE`` is 1 again, write ``WR_CTRL`` and ``PRECOMP`` again,
   because a channel write that was refused while the clock was absent may have
   taken effect on its return.
+
+Checks on the final layouts
+---------------------------
+
+The design is not signed off. The last final layouts (lane of commit
+22b8738, top of commit a5cb927) were judged as follows. Since then the new
+RTL has passed the testbench's eight runs and the default mutant draw, and no
+layout, sign-off or own check has run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - sign-off command, lane
+     - SIGNOFF PASS, 27 checks passed, setup +34.0 ps at SS, hold +7.6 ps at
+       FF
+     - lane-route-02
+   * - sign-off command, top
+     - SIGNOFF PASS, 29 checks passed, setup +16.7 ps at SS (compute), hold
+       +7.7 ps at FF
+     - top-signoff-02
+   * - equivalence of the routed lane with its RTL, ``scan_en`` at 0
+     - passed by proof
+     - lane-route-02
+   * - scan shift of the final netlists, all 20 chains
+     - pass
+     - own-checks-02
+   * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
+       running, stopped high, stopped low and not started
+     - pass
+     - own-checks-02
+   * - flat timing of both levels, every mode at SS and FF
+     - fail, setup -64.7 ps (compute, SS) from ``scan_in[18]``, hold +5.0 ps
+     - own-checks-02
+   * - clock skew and insertion on the flat design
+     - fail, capture-mode skew 213.9 ps at SS, ``eng_clk`` skew 110.7 ps,
+       ``ch_clk`` insertion 351.7 ps
+     - own-checks-02
+   * - mux switches with each corner's delays
+     - pass, shortest phase 465, 458 and 454 ps at SS, TT and FF
+     - own-checks-02
+   * - SLVT share
+     - 0.00%, limit 28%
+     - own-checks-02
+   * - top utilization
+     - fail, 0.576 routed against 0.52
+     - own-checks-02
+   * - NRZ to write-symbol latency, RTL and final netlist
+     - pass, four cycles in all 398 cycles
+     - own-checks-02
+
+Each miss stands in the project's pending list with its figure and cause.
+These were not run, or not judged, on the final layouts:
+
+* Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
+  (top-signoff-02).
+* No test patterns were generated for the chains, so their fault coverage is
+  not known.
+* The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
+  macros' interiors.
+* The kit's DRC deck reported 9,995 markers in the lane in nine rules that
+  stock blocks also break, which sign-off does not judge (lane-route-02).
+* Crosstalk, electromigration and dynamic drop were not analysed.
+* The four-state reset simulation ran on the synthesized netlists, not on the
+  final ones.
