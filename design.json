@@ -46,7 +46,8 @@
       "+test=workload",
       "+test=resets",
       "+test=clocks",
-      "+test=collide"
+      "+test=collide",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,12 +36,14 @@ module adare_wpc_tb;
   real sys_period = 0.941;
   real sys_high = 0.470;
   real ch_period = 1.176;
+  real scan_period = 10.0;
   real sys_skew = 0.28;
   real ch_skew = 0.35;
   real ch_offset = 0.0;
   real last_ch_rise = 0.0;
   real last_sys_rise = 0.0;
   int ch_state = CH_STOP_LOW;
+  bit sys_stopped = 0;
 
   logic sys_clk = 0;
   logic ch_clk = 0;
@@ -80,6 +82,11 @@ module adare_wpc_tb;
   logic [23:0] pin_adc_sample = 0;
   logic [3:0] pin_adc_phase = 0;
   logic pin_adc_valid = 0;
+  logic pin_test_mode = 0;
+  logic pin_scan_en = 0;
+
+  // in scan test every tree carries scan_clk, the register port's included
+  wire port_clk = pin_test_mode ? scan_clk : sys_clk;
 
   adare_wpc dut (
     .sys_clk(sys_clk),
@@ -103,8 +110,8 @@ module adare_wpc_tb;
     .wr_trans(wr_trans),
     .wr_code(wr_code),
     .wr_gate(wr_gate),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
+    .test_mode(pin_test_mode),
+    .scan_en(pin_scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -204,7 +211,7 @@ module adare_wpc_tb;
     endtask
 
     task automatic sys_step();
-      @(posedge sys_clk);
+      @(posedge port_clk);
       #(sys_skew);
       sys_step_time = $realtime;
     endtask
@@ -223,7 +230,7 @@ module adare_wpc_tb;
     endtask
 
     function automatic int sys_cycles_since(real t0);
-      return int'(($realtime - t0) / sys_period);
+      return int'(($realtime - t0) / (pin_test_mode ? scan_period : sys_period));
     endfunction
 
     function automatic void check_write_symbols();
@@ -911,6 +918,7 @@ module adare_wpc_tb;
         "resets": return 200000.0;
         "clocks": return 150000.0;
         "collide": return 150000.0;
+        "scan": return 150000.0;
         default: return 10000.0;
       endcase
     endfunction
@@ -925,6 +933,7 @@ module adare_wpc_tb;
         "resets": test_resets();
         "clocks": test_clocks();
         "collide": test_collide();
+        "scan": test_scan();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -1415,6 +1424,55 @@ module adare_wpc_tb;
         end
       end
       check_accumulators(16'h1 << phase);
+
+      // CAPTURE_DONE says that the last window has been accumulated, so the
+      // OVERFLOW of its last additions is set by then. At a quarter of the outer
+      // zone's rate an engine cycle is long enough for a read to tell them apart.
+      step = "overflow in the last cycle of a capture, ch_clk at a quarter rate";
+      ch_period = 4 * 1.176;
+      extra_slack = 100;
+      start = $urandom_range(0, 254);
+      arm_capture(start, 1, 1);
+      wr(ADDR_IRQ_ENABLE, 32'h1 << EV_CAPTURE_DONE);
+      ch_step();
+      ch_wait(3);
+      fork
+        begin
+          for (int c = 0; c < window_cycles(1); c++) begin
+            adc_valid = 1;
+            adc_phase = 4'(phase);
+            adc_sample = c == window_cycles(1) - 1 ? {4{6'h3F}} : 24'h0;
+            ch_step();
+          end
+          adc_valid = 0;
+          adc_sample = 24'($urandom);
+          ch_wait(2);
+        end
+        begin
+          int waited;
+          logic [31:0] status;
+          waited = 0;
+          while (reg_irq !== 1'b1 && waited < 4000) begin
+            sys_step();
+            waited++;
+          end
+          if (reg_irq !== 1'b1) begin
+            fail("CAPTURE_DONE did not raise reg_irq");
+          end else begin
+            rd(ADDR_IRQ_STATUS, status);
+            if (!status[EV_CAPTURE_DONE] || !status[EV_OVERFLOW]) begin
+              fail($sformatf("IRQ_STATUS %08h as reg_irq rose for CAPTURE_DONE, expected OVERFLOW of the last additions set too", status));
+            end
+          end
+        end
+      join
+      wr(ADDR_IRQ_ENABLE, 32'h0);
+      wait_capture_idle();
+      check_windows(1);
+      check_capture_events();
+      ch_period = 1.176;
+      extra_slack = 0;
+      check_accumulators(16'h1 << phase, 4);
 
       step = "overflow";
       arm_capture($urandom_range(0, 254), 1, 1);
@@ -2444,6 +2502,134 @@ module adare_wpc_tb;
       check_results(16'hFFFF);
     endtask
 
+    // scan test, capture cycles only: scan_en stays 0
+    task automatic test_scan();
+      logic [31:0] value;
+      int first;
+      int waited;
+      power_on();
+      configure_write_path(1, 1);
+      nrz_mode = NRZ_RANDOM;
+      wr(ADDR_CAP_START, 32'($urandom_range(1, 254)));
+
+      step = "into scan test";
+      // the write symbols follow scan_clk until the resets that end the test
+      wp_pending++;
+      ch_wait(WRITE_LATENCY + 1);
+      sys_step();
+      test_mode = 1;
+      sys_wait(3);
+      // The functional clocks stop high, so that a tree which still passed one
+      // of them would stand still.
+      sys_stopped = 1;
+      ch_stop(1);
+      if (sys_clk !== 1'b1 || ch_clk !== 1'b1) begin
+        fail("bench: the functional clocks did not stop high");
+      end
+      sys_step();
+      #(scan_period / 4.0);
+      sys_rst_n = 0;
+      ch_rst_n = 0;
+      sys_wait(40);
+      ch_rst_n = 1;
+      sys_wait(4);
+      sys_rst_n = 1;
+      sys_wait(20);
+
+      step = "local registers on scan_clk";
+      rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in scan test");
+      rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL in scan test");
+      rd_expect(ADDR_STATUS, 32'h2, 32'h1F, "STATUS in scan test, with the ch_clk tree on scan_clk");
+      repeat (3) begin
+        value = $urandom;
+        wr(ADDR_IRQ_ENABLE, value);
+        rd_expect(ADDR_IRQ_ENABLE, value & 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE in scan test");
+      end
+      wr(ADDR_IRQ_ENABLE, 32'h0);
+      rd_expect(ADDR_IRQ_STATUS, 32'h0, 32'h7F, "IRQ_STATUS in scan test");
+
+      step = "channel registers on scan_clk";
+      rd_expect(ADDR_WR_CTRL, 32'h0, 32'hFFFF_FFFF, "WR_CTRL after the channel reset in scan test");
+      for (int j = 0; j < 16; j += 5) begin
+        value = $urandom;
+        wr(ADDR_PRECOMP + 12'(j), value);
+        rd_expect(ADDR_PRECOMP + 12'(j), value & 32'h3F, 32'hFFFF_FFFF, $sformatf("PRECOMP[%0d] in scan test", j));
+      end
+      wr(ADDR_WR_CTRL, 32'h3);
+      rd_expect(ADDR_WR_CTRL, 32'h3, 32'hFFFF_FFFF, "WR_CTRL in scan test");
+
+      step = "engine registers on scan_clk";
+      rd_expect(ADDR_CAP_START, 32'h0, 32'hFFFF_FFFF, "CAP_START after the reset in scan test");
+      rd_expect(ADDR_CAP_STATUS, 32'h0, 32'hFFFF_FFFF, "CAP_STATUS in scan test");
+      rd_expect(ADDR_PASS_STATUS, 32'h0, 32'hFFFF_FFFF, "PASS_STATUS in scan test");
+      value = $urandom_range(1, 254);
+      wr(ADDR_CAP_START, value);
+      rd_expect(ADDR_CAP_START, value, 32'hFFFF_FFFF, "CAP_START in scan test");
+      value = $urandom_range(2, 1024);
+      wr(ADDR_CAP_PERIODS, value);
+      rd_expect(ADDR_CAP_PERIODS, value, 32'hFFFF_FFFF, "CAP_PERIODS in scan test");
+      wr_refused(ADDR_CAP_CTRL, 32'h1, "ARM with eng_clk on scan_clk");
+      rd_expect(ADDR_STATUS, 32'h2, 32'h1F, "STATUS in scan test after engine accesses");
+
+      step = "a run on scan_clk";
+      wr(ADDR_IRQ_STATUS, 32'h7F);
+      wr(ADDR_IRQ_ENABLE, 32'h1 << EV_RUN_DONE);
+      first = $urandom_range(0, 15);
+      start_run(first, 2);
+      waited = 0;
+      while (reg_irq !== 1'b1 && waited < 2 * 64 + 400) begin
+        sys_step();
+        waited++;
+      end
+      if (reg_irq !== 1'b1) begin
+        fail("RUN_DONE did not raise reg_irq in scan test");
+      end
+      wait_run(first, 2);
+      sys_wait(2);
+      if (reg_irq !== 1'b0) begin
+        fail("reg_irq still high after RUN_DONE was cleared in scan test");
+      end
+      wr(ADDR_IRQ_ENABLE, 32'h0);
+
+      // the memories' contents are undefined after scan test
+      step = "out of scan test";
+      capture.known = 0;
+      for (int i = 0; i < 512; i++) begin
+        results.forget(i);
+      end
+      sys_step();
+      #(scan_period / 4.0);
+      sys_rst_n = 0;
+      ch_rst_n = 0;
+      sys_wait(2);
+      test_mode = 0;
+      sys_stopped = 0;
+      ch_start();
+      sys_wait(40);
+      ch_reset_release(20);
+      sys_wait(12);
+      sys_rst_n = 1;
+      sys_wait(4);
+      wp_pending--;
+
+      step = "function after scan test";
+      rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after scan test");
+      rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL after scan test");
+      rd_expect(ADDR_STATUS, 32'h2, 32'h1F, "STATUS after scan test");
+      rd_retry(ADDR_WR_CTRL, value, 40);
+      if (value !== 32'h0) begin
+        fail($sformatf("WR_CTRL %08h after scan test, expected 0", value));
+      end
+      configure_write_path(0, 1);
+      ch_wait(300);
+      fill_accumulators(1);
+      set_eng_sel(0);
+      configure_random(0);
+      first = $urandom_range(0, 15);
+      run_passes(first, 2);
+      check_results(16'h3 << first | 16'h3 >> (PHASES - first));
+    endtask
+
   endclass
 
   testbench tb = new();
@@ -2455,7 +2641,10 @@ module adare_wpc_tb;
     wait (clocks_on);
     forever begin
       #(sys_period - sys_high) sys_clk = 1;
-      #(sys_high) sys_clk = 0;
+      #(sys_high);
+      if (!sys_stopped) begin
+        sys_clk = 0;
+      end
     end
   end
 
@@ -2475,7 +2664,7 @@ module adare_wpc_tb;
   initial begin
     wait (clocks_on);
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      #(scan_period / 2.0) scan_clk = ~scan_clk;
     end
   end
 
@@ -2484,7 +2673,7 @@ module adare_wpc_tb;
   initial begin
     forever begin
       @(sys_rst_n or ch_rst_n or reg_req or reg_we or reg_addr or reg_wdata or nrz_data or nrz_gate
-        or adc_sample or adc_phase or adc_valid);
+        or adc_sample or adc_phase or adc_valid or test_mode or scan_en);
       pin_sys_rst_n = sys_rst_n;
       pin_ch_rst_n = ch_rst_n;
       pin_reg_req = reg_req;
@@ -2496,6 +2685,8 @@ module adare_wpc_tb;
       pin_adc_sample = adc_sample;
       pin_adc_phase = adc_phase;
       pin_adc_valid = adc_valid;
+      pin_test_mode = test_mode;
+      pin_scan_en = scan_en;
     end
   end
 
@@ -2540,7 +2731,7 @@ module adare_wpc_tb;
     compute = new();
   end
 
-  always @(posedge sys_clk) begin
+  always @(posedge port_clk) begin
     bit req_seen;
     bit we_seen;
     bit reset_seen;
