@@ -197,7 +197,9 @@ TOP_MODES := compute capture shift
 # and in shift mode every tree carries scan_clk against one budget at the
 # ports. Each SRAM's Liberty serves both corners.
 TOP_FAST_LIBS := $(LIBS_FF) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_fast.lib
-TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=constraints/adare_wpc_MODE.sdc
+TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=constraints/adare_wpc_MODE.sdc \
+  HOLD_CELLS="$(TOP_HOLD_CELLS)"
 
 # The port buffers, the roots, the eng_clk mux output and its trunk and
 # taps are inverter pairs, so that the rise and fall mismatch of one stage
@@ -212,7 +214,7 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # reach the registers, 32 at most on a leaf.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
-TOP_CTS_ACC_PAIRS := 2
+TOP_CTS_ACC_PAIRS := 4
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
   u_broadcast.fetch_* u_broadcast.data_*
 TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -370,7 +372,7 @@ $(TOP_DIR)/reports/clocks_$(1)_$(2).txt: $(TOP_CLOCK_DB) flow/adare_wpc/clock_re
 	  CLOCK_POINTS="$(TOP_CLOCK_POINTS)" $(TOP_CLOCK_RC) OFF_TREE="$$(CLOCK_OFF_TREE)" $$(CLOCK_REFERENCES) \
 	  CAPTURE_INPUTS="$$(CAPTURE_INPUTS)" CAPTURE_ACCUMULATORS="$$(CAPTURE_ACCUMULATORS)" \
 	  CLOCK_REPORT=$$@ $(PNR_RUN) flow/adare_wpc/clock_report.tcl > $(TOP_DIR)/logs/clocks_$(1)_$(2).log 2>&1
-	@$(CHECK_LOG) $(TOP_DIR)/logs/clocks_$(1)_$(2).log
+	@$$(CHECK_LOG) $(TOP_DIR)/logs/clocks_$(1)_$(2).log
 endef
 $(foreach mode,compute capture shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call clock-report,$(mode),$(corner)))))
 

@@ -104,7 +104,6 @@ foreach x $column_xs {
     $pin connect $lane_net
   }
 }
-set rest_tap [add_pair eng_clk_rest $trunk [expr {$centre_x + 2.4}] [expr {$axis_y - 1.08}]]
 
 # eng_clk sinks
 # A clock gate goes with the registers behind it. The registers at the ends
@@ -125,8 +124,12 @@ foreach iterm $eng_loads {
   }
 }
 move_loads $acc_loads $acc_tap
-move_loads $rest_loads $rest_tap
-lappend tap_nets $acc_tap $rest_tap
+lappend tap_nets $acc_tap
+if {[llength $rest_loads] > 0} {
+  set rest_tap [add_pair eng_clk_rest $trunk [expr {$centre_x + 2.4}] [expr {$axis_y - 1.08}]]
+  move_loads $rest_loads $rest_tap
+  lappend tap_nets $rest_tap
+}
 
 set_dont_touch [hand_cells]
 global_connect
@@ -189,6 +192,8 @@ report_worst_slack -min
 
 # repair at both corners
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -format end \
+  > $::env(REPORT_DIR)/cts_hold_before_repair.txt
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 optimize_mirroring

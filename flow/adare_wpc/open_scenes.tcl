@@ -58,3 +58,6 @@ foreach mode [lrange $::env(MODES) 1 end] {
 read_mode_constraints
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
+# The kit's hold buffers give twice a BUFx2's delay for its area, so hold
+# repair may take them, though the fractional sizes are barred otherwise.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
