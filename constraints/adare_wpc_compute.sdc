@@ -64,7 +64,10 @@ set_output_delay {*}$outside -min 0 [get_ports {wr_trans wr_code wr_gate}]
 # sys_clk, 17 ch_clk, the lanes' and 18 and 19 eng_clk), with 40% of that
 # period outside. scan_out[19:16] leave through an AND gate with test_mode,
 # so they are 0 here and their output delays time nothing. scan_en, free in
-# the flow, reaches every domain.
+# the flow, reaches every domain. As for every port, the budgets count from
+# the mean arrival over this level's own registers, with the lanes behind
+# their timing views, so a flat run takes these constraints as the top
+# resolves them rather than from the lanes' registers too.
 set chains(sys_clk) {16}
 set chains(ch_clk) {17}
 set chains(eng_clk) {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19}

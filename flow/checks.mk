@@ -177,13 +177,32 @@ flat-env = LIBS="$(CHECK_LIBS_$(1))" TOP=$(TOP) TOP_NETLIST=$(TOP_VIEW).v TOP_SP
 clock-env = CLOCKS=$(CHECK_CLOCKS) CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" OFF_TREE="$(CLOCK_OFF_TREE)" \
   $(CLOCK_REFERENCES) CAPTURE_INPUTS="$(CAPTURE_INPUTS)" CAPTURE_ACCUMULATORS="$(CAPTURE_ACCUMULATORS)"
 
+# constraints as the top resolves them
+# The port budgets count from the mean clock arrival over the top's own
+# registers, with the lanes as timing views, as the top's sign-off reads
+# them. The flat run takes that resolution, written out for each mode and
+# corner, so that every port keeps the top's reference pin and the lanes'
+# registers don't move it.
+FLAT_LANE_LIB_SS = $(LANE_VIEW_DIR)/$(LANE)_slow.lib
+FLAT_LANE_LIB_TT = $(LANE_VIEW_DIR)/$(LANE)_typical.lib
+FLAT_LANE_LIB_FF = $(LANE_VIEW_DIR)/$(LANE)_fast.lib
+TOP_CHECK_DB = $(TOP_DIR)/$(TOP_CHECK_STAGE).odb
+
 # flat-rule MODE,CORNER
 define flat-rule
-$(FLAT_DIR)/$(1)_$(2).txt: $(LEVEL_VIEWS) constraints/$(TOP)_$(1).sdc $(TOP_SDC_SOURCES) scripts/flat_load.tcl \
+$(FLAT_DIR)/constraints_$(1)_$(2).sdc: $(TOP_CHECK_DB) $(TOP_VIEW).spef $(FLAT_LANE_LIB_$(2)) constraints/$(TOP)_$(1).sdc \
+    $(TOP_SDC_SOURCES) scripts/flat_constraints.tcl
+	@mkdir -p $(FLAT_DIR)
+	@LIBS="$(CHECK_LIBS_$(2)) $(FLAT_LANE_LIB_$(2))" TOP_DB=$(TOP_CHECK_DB) TOP_SPEF=$(TOP_VIEW).spef MODE=$(1) CORNER=$(2) \
+	  SDC=constraints/$(TOP)_$(1).sdc OUTPUT=$$@ $$(CHECK_PNR_RUN) scripts/flat_constraints.tcl \
+	  > $(FLAT_DIR)/constraints_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; grep -E "rror" $(FLAT_DIR)/constraints_$(1)_$(2).log | tail -5; echo "FAIL flat constraints $(1) $(2)"; exit 1; }
+
+$(FLAT_DIR)/$(1)_$(2).txt: $(LEVEL_VIEWS) $(FLAT_DIR)/constraints_$(1)_$(2).sdc scripts/flat_load.tcl \
     scripts/flat_timing.tcl $(if $(filter shift,$(1)),$(FLAT_DIR)/compute_$(2).txt)
 	@echo "checks: flat timing, $(1) at $(2)"
 	@mkdir -p $(FLAT_DIR)
-	@$(call flat-env,$(2)) $(clock-env) MODE=$(1) CORNER=$(2) SDC=constraints/$(TOP)_$(1).sdc RESULT=$$@ \
+	@$(call flat-env,$(2)) $(clock-env) MODE=$(1) CORNER=$(2) SDC=$(FLAT_DIR)/constraints_$(1)_$(2).sdc RESULT=$$@ \
 	  SINK_LIST=$(FLAT_DIR)/sinks_$(2).txt $(if $(filter compute,$(1)),SINK_LIST_OUT=$(FLAT_DIR)/sinks_$(2).txt) \
 	  $$(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; grep -E "rror" $(FLAT_DIR)/$(1)_$(2).log | tail -5; echo "FAIL flat timing session $(1) $(2)"; exit 1; }
