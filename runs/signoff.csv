@@ -15,16 +15,16 @@ adare_lane,wire_length_um,49243.8
 adare_wpc,bench_pass_cycles,71
 adare_wpc,bench_pass_interval,64
 adare_wpc,bench_pass_interval_port,64
-adare_wpc,cell_area_um2,2401.84
+adare_wpc,cell_area_um2,2253.57
 adare_wpc,core_area_um2,33655.3
 adare_wpc,die_area_um2,35273.3
 adare_wpc,excepted_endpoints,797
 adare_wpc,exceptions,33
-adare_wpc,hold_slack_ns,0.007713
+adare_wpc,hold_slack_ns,0.008065
 adare_wpc,max_delays_ns,5.882
 adare_wpc,period_ns,0.941
-adare_wpc,power_mw,132.747
-adare_wpc,setup_slack_ns,0.016702
-adare_wpc,synth_cells,8582
-adare_wpc,timed_endpoints,19386
-adare_wpc,wire_length_um,244941
+adare_wpc,power_mw,132.627
+adare_wpc,setup_slack_ns,0.071591
+adare_wpc,synth_cells,8578
+adare_wpc,timed_endpoints,19377
+adare_wpc,wire_length_um,251902
