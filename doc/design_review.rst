@@ -82,15 +82,18 @@ The statuses rest on these runs of the current RTL and testbench:
        root test mux, the accumulators sit 155 to 175 ps after input flops
        limited to 350 ps, against the 80 ps capture skew limit.
      - serious
-     - The mux takes ``ch_clk`` from its port buffer (about 30 ps), the
-       accumulator side hangs on an early branch at about 310 ps, and the rest
-       lands within 100 ps at about 380 ps, with a lane tree of about 150 ps.
+     - The mux takes ``ch_clk`` from its port buffer, ``scan_clk`` joins at
+       the mux's combining gate so that no test mux follows the mux, the
+       accumulator side hangs on an early branch of four pairs, and the
+       lanes and the rest of the top land within 100 ps of it (the latency
+       budget in *Adare-WPC plan*, Clock trees). ``eng_clk`` is a
+       combinational generated clock, so its latency runs through gates only.
      - ``check-clock-trees`` on the routed, flat-timed design, capture and
        compute mode, SS, TT and FF
-     - open: capture-mode skew 220.8 ps at SS, 150.3 ps at TT and 109.9 ps
-       at FF against 80 ps, with the accumulator side 540 to 564 ps after the
-       port; ``ch_clk`` insertion 368.3 ps at SS against 350 ps; ``eng_clk``
-       skew 94.8 ps passes (*Own checks 01*)
+     - fixed in RTL, constraints and flow, run passed: capture-mode skew
+       61.4, 46.1 and 39.5 ps at SS, TT and FF; ``ch_clk`` insertion 333.6 ps
+       and ``eng_clk`` skew 79.6 ps at SS (top-route-02, *Clock structure
+       01*)
    * - R7
      - At FF each clock buffer falls about 2 ps slower than it rises, so eight
        buffers and the muxes cut the low phase of ``sys_clk`` from 470 to about
@@ -101,8 +104,8 @@ The statuses rest on these runs of the current RTL and testbench:
      - ``check-switch``, 50 switches with each corner's delays, at every lane's
        clock pin and leaf flops
      - fixed in specification and RTL, run passed: shortest ``eng_clk``
-       phase 465, 459 and 456 ps at SS, TT and FF against 450 ps (*Own checks
-       01*)
+       phase 464, 462 and 458 ps at SS, TT and FF against 450 ps
+       (top-route-02, *Own checks 03*)
    * - R8
      - Multiply and accumulate in one cycle need about 770 + 500 ps of logic,
        where about 775 ps fit a 941 ps cycle at SS.
@@ -158,15 +161,16 @@ The statuses rest on these runs of the current RTL and testbench:
      - CI's flow run, which fails on an unconstrained endpoint, and the early
        sign-off run in every mode
      - fixed in specification and constraints, runs passed: the early runs
-       of both levels pass the sdc, constrained and exceptions checks, and the
-       lane's whole sign-off passes them in every mode (lane-route-02)
+       of both levels pass the sdc, constrained and exceptions checks, and
+       each level's whole sign-off passes them in every mode (lane-route-02,
+       top-route-02)
    * - R13
      - The case of R6, found again with the root test mux at about 40 ps and a
        5% derate on about 440 ps adding 22 ps.
      - serious
      - As R6.
      - as R6, at both corners
-     - open, as R6: the capture-mode skew misses at SS, TT and FF
+     - fixed as R6, run passed at SS, TT and FF (top-route-02)
    * - R14
      - 1,024 x -32 is exactly the 16-bit minimum, so one extra partial period
        wraps a full-scale negative position without a flag.
@@ -181,11 +185,12 @@ The statuses rest on these runs of the current RTL and testbench:
        combining gate and two test muxes take about 17 ps of the 20 ps
        allowance.
      - minor
-     - The combining gate and test muxes are pairs of inverting stages
-       (NAND2 into NAND2), and the loss is budgeted per stage at SS and FF.
+     - The combining gate and the root test muxes are pairs of inverting
+       stages (NAND2 into a NAND3 or NAND2), and the loss is budgeted per stage
+       at SS and FF. The engine clock no longer passes a test mux.
      - ``check-switch`` at each corner
-     - fixed in specification and RTL, run passed: 456 ps at FF, the worst
-       corner, against 450 ps (*Own checks 01*)
+     - fixed in specification and RTL, run passed: 458 ps at FF, the worst
+       corner, against 450 ps (top-route-02, *Own checks 03*)
    * - R16
      - A 40-bit sum read as two words can change between the reads, and the
        outcome of a firmware access that meets an engine write is not stated.

@@ -338,17 +338,20 @@ cross-coupled enables:
   falling ``ch_clk`` edges, cleared together with the side, show that the
   latch has been transparent with the cleared enable. A ``ch_clk`` still
   stopped high therefore cannot reach ``eng_clk`` when the clear ends.
-* The two gated clocks are combined by two inverting stages (NAND2 into NAND2,
-  the first of them on the ``ch_clk`` side being the clear gate), and the test
-  muxes are built the same way. The rise and fall mismatch of one stage then
-  cancels in the next, as in the inverter pairs of the trees.
-* ``u_eng_test_mux`` follows the combining gate, and its output is
-  ``eng_clk``.
+* The two gated clocks are combined by two inverting stages (a NAND2 on each
+  side, the one on the ``ch_clk`` side being the clear gate, into the NAND3
+  ``u_combine``), and the root test muxes are built the same way. The rise and
+  fall mismatch of one stage then cancels in the next, as in the inverter
+  pairs of the trees.
+* The third input of ``u_combine`` is ``scan_clk`` through a NAND2 with
+  ``test_mode``. In scan test both functional stages are held high, so
+  ``eng_clk``, the output of ``u_combine``, follows ``scan_clk`` whatever the
+  mux's own registers do.
 
 The mux's own flops are clocked from the port buffers, like its gates, because
 their timing against the ICGs must not depend on the trees. They do not see
 ``scan_clk`` and are left off the chains, the one exception to full scan. In
-test mode ``u_eng_test_mux`` bypasses the mux. The capture's enable is
+test mode the combining gate passes ``scan_clk`` alone. The capture's enable is
 qualified in the ``eng_clk`` domain by a synchronized copy of
 ``STATUS.ENG_ON_CH``.
 
@@ -526,8 +529,13 @@ die                             53.568 x 54.000 um, margins of 1.08 um        la
 ==============================  ============================================  =============
 
 ``REGRESSORS`` stays at 4, the top of its accepted range. Neither value comes
-near the 22,000 cells estimated for a lane, and no function is added to reach
-a size. Scan, buffers and the clock tree take the lane's cell area to
+near the 22,000 cells first estimated for a lane, and no function is added to
+reach a size, so the lane's planned size is corrected to about 10,000 cells
+from lane-synth-01. The top is planned at about 10,000 of its own cells. The
+cell limit of each level is a synthesis ceiling at twice its planned size,
+20,000 cells for both, because synthesis settings alone move a count by half.
+The frozen outlines are goals on the die area: at most 2,893 um2 for the lane
+(53.568 x 54.000 um) and 35,274 um2 for the top (275.616 x 127.980 um). Scan, buffers and the clock tree take the lane's cell area to
 1,720.3 um2 when routed (65.2%, lane-route-02).
 
 The top's own cells number 9,909 at top-synth-01 and 8,587 at top-place-01,
@@ -555,9 +563,18 @@ four lanes, and the east region (a 0.864 um gap, three macro columns of
 8.36 um, the channels of 8.64 and 4.32 um behind the first two, and 0.864 um
 to the core's edge). It asks for a core slightly taller than the area target,
 so the outline follows the arrangement and the floorplan starts at 48%.
-Placement adds buffers and sizing, and the top measures 51.8% placed and 57.2%
-routed, with the clock trees and hold buffers (own-checks-01, on the layout of
-commit 482d6e8). Two columns of four accumulator macros would stand 4 x 33.6 +
+Placement adds buffers and sizing, and the top measures 52.3% placed, 55.3%
+on the clock-tree database and 56.2% routed, with the clock trees and
+3,261 hold buffers (top-route-02).
+
+The utilization targets are sizing targets: they set each core, and they are
+judged on the placed database, before the clock trees, hold repair and the
+repairs of routing add cells that the specification's estimates don't
+count. The own floorplan check therefore holds the routed layout within
+2 points below and 5 points above each target. The 5 points cover the trees
+and hold repair (3.9 points at the top, 2.6 in the lane, top-route-02 and
+lane-route-02), and the 2 points below keep a core from being drawn larger
+than its target asks. Two columns of four accumulator macros would stand 4 x 33.6 +
 3 x 2.16 = 140.9 um, and a 2.2:1 core of that height leaves 23% outside the
 lanes (top-place-01).
 
@@ -642,49 +659,68 @@ placement is 1.19% on VDD and 0.82% on VSS (top-place-02).
 Clock trees
 -----------
 
-=====================================  ===========  ===================================
-Tree                                   Target (SS)  Limit
-=====================================  ===========  ===================================
-``eng_clk``, mux input to the          310 ps       skew 100 ps over every ``eng_clk``
-accumulator side                                    sink
-``eng_clk``, mux input to the lanes    380 ps       insertion 595 ps from either mux
-and the rest of the top                             input
-``ch_clk`` at the top, port to sinks   330 ps       insertion 350 ps, skew 80 ps
-``sys_clk`` at the top, port to sinks  300 ps       insertion 350 ps, skew 80 ps
-capture input flops against the        10 ps apart  skew 80 ps
+==========================================  ===================================
+Tree                                        Limit
+==========================================  ===================================
+``eng_clk``, from either mux input          skew 100 ps over every ``eng_clk``
+                                            sink of the top and the lanes,
+                                            insertion 595 ps
+``ch_clk`` at the top, port to sinks        insertion 350 ps, skew 80 ps
+``sys_clk`` at the top, port to sinks       insertion 350 ps, skew 80 ps
+capture input flops against the             skew 80 ps
 accumulator side, from ``ch_clk``
-=====================================  ===========  ===================================
+==========================================  ===================================
 
 The accumulator side is the capture banks, the accumulator macros and the
-broadcast's launch. The ``eng_clk`` skew is taken over every ``eng_clk`` flop
-and macro clock pin of the top and the eight lanes together.
+broadcast's read launch. Every figure is a late rising arrival with the
+constraints' 5% derate, taken at SS from the tree's source port, as the own
+clock check takes it on the flat layout. The flow's clock report
+(``make clock-report-top``) measures the same way on the top with the lanes'
+timing views, where a lane's registers stand at its pin's arrival plus the
+view's early and late clock tree paths.
 
-Capture-mode skew
-~~~~~~~~~~~~~~~~~
+Latency budget
+~~~~~~~~~~~~~~
 
-In capture mode the input flops and the accumulator side share the ``ch_clk``
-port buffer and part ways after it. The input flops' insertion cannot exceed
-350 ps and is planned at 330 ps. The accumulator side must then land within
-80 ps of them, between 250 and 410 ps from the port. It is taken from an early
-branch next to the mux and planned at 30 + 310 = 340 ps, 10 ps after the input
-flops. The remaining 70 ps cover the 5% derate on the two uncommon branches of
-about 300 ps each (about 30 ps), and the spread within each group of sinks,
-which sit within about 15 um of each other in the east region.
+The limits bind the whole tree. The ADC input flops are ``ch_clk`` sinks and
+can't land later than 350 ps, and the accumulator side must stand within
+80 ps of them, so no later than about 410 ps if the input flops land at
+330 ps. Every other ``eng_clk`` sink, the lanes' registers included, must then
+land within 100 ps of the accumulator side's earliest sink. The plan puts
+the accumulator side at about 360 ps, 30 ps after the input flops, and the
+lanes and the rest of the top at about 420 ps, which leaves about 40 ps of
+each limit for the spread within the groups. In capture mode ``eng_clk`` reaches the accumulator side and the lanes
+through the same mux cells, so only the early branch against the trunk, the
+lane tree and the rest tap sets the ``eng_clk`` skew, and only the mux cells,
+the output pair and the early branch against the root test mux and the
+``ch_clk`` tree set the capture skew.
 
-``eng_clk`` skew and insertion
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+=========================================  ========  ===========  ===========
+Segment, capture mode, SS                  Plan      Tree stage   Routed
+=========================================  ========  ===========  ===========
+``ch_clk`` port pair                       45        50.0         43.4
+mux cells: clock gate, clear gate and      75        84.9         75.6
+combining gate (``u_combine/Y``)
+mux output pair                            35        38.0         33.7
+early branch, four pairs                   95        102.2        96.3
+accumulator side's tree, to its sinks      110       107.9-133.4  102.4-130.2
+capture input flops, root test mux, pair   330       349.8-357.4  317.8-331.7
+and tree
+trunk, mux output pair to the lane pins    130       135.7-144.7  122.7-133.4
+lane tree (the lane's timing view)         130       111.0-131.8  110.8-131.7
+rest of the top, rest tap and its tree     265       249.1-288.4  232.4-278.2
+=========================================  ========  ===========  ===========
 
-The accumulator side is the earliest group of ``eng_clk`` sinks, at 310 ps
-from the mux input, so every other sink must land by about 410 ps. Planning
-the lanes and the rest of the top at 380 ps keeps 30 ps of the 100 ps for the
-spread of each group. The 380 ps are spent as about 120 ps in the glitch-free
-and test muxes, 110 ps in the trunk from the mux along the spine to the
-farthest lane's clock pin (about 255 um), and 150 ps in a lane's own tree of
-three or four levels. The insertion of 380 ps leaves 215 ps to the
-specification's 595 ps. The accumulator side is delayed to match the input
-flops rather than the lanes, because the capture skew limit is the tighter one.
-Paths from the accumulator side to later sinks gain 70 ps of setup and need
-that much more hold margin, and the reverse paths lose 70 ps of setup.
+The tree stage reads the trees on placement estimates, and its long wires
+come out about 8% slower than extracted. The capture skew reads 58.7 ps at
+the tree stage and 61.4 ps routed, and the ``eng_clk`` skew 78.3 and 79.5 ps
+(top-route-02 tree and final databases).
+
+``scan_clk`` joins ``eng_clk`` at the mux's combining gate, a NAND3 whose
+third input is ``scan_clk`` gated by ``test_mode``, so the engine clock passes
+no test mux behind the mux. The root test muxes of ``sys_clk`` and ``ch_clk``
+remain. The mux cells, its clock gates and the root test muxes are LVT at x2,
+about 25 ps faster than the RVT x1 cells that they replaced.
 
 Duty cycle
 ~~~~~~~~~~
@@ -696,23 +732,21 @@ at any lane, against the 470 ps half period of ``sys_clk``, which allows 20 ps
 of loss from the pins to the lane flops. Eight buffers and the muxes would take
 more than that. The roots, the mux output and the top's ``eng_clk`` trunk and
 taps are therefore built from inverter pairs (CKINVDC), whose mismatch cancels,
-the mux's combining gate and test muxes are inverting pairs, and each lane's
-tree keeps to four levels.
+the mux's combining gate and the root test muxes are inverting pairs, and each
+lane's tree keeps to four levels.
 
 =====================================================  ==========================
 Stage                                                  Loss allowed at FF (estimate)
 =====================================================  ==========================
 lane tree, four buffer levels at 2 ps                  8 ps
 top inverter pairs (roots, mux output, trunk, taps)    4 ps
-ICG, combining gate and test muxes                     4 ps
+ICG and combining gate                                 4 ps
 margin                                                 4 ps
 total                                                  20 ps
 =====================================================  ==========================
 
-The switch simulation measures the loss with the delays of each corner. On the
-routed top the shortest ``eng_clk`` phase seen at the lanes' clock pins and
-leaf flops over 50 switches is 465, 459 and 456 ps at SS, TT and FF
-(own-checks-01).
+The switch simulation measures the loss with the delays of each corner, at
+the lanes' clock pins and leaf flops over 50 switches (see *As built*).
 
 As built
 ~~~~~~~~
@@ -733,7 +767,7 @@ those behind clock gates first.
 * A pair follows each root test mux. The ``sys_clk`` tree continues in a
   trunk of pairs along the spine's axis to one tap beside the register
   block, and the ``ch_clk`` tree hangs below its pair.
-* A pair follows the ``eng_clk`` test mux. An early branch of two more pairs
+* A pair follows the mux's combining gate. An early branch of four more pairs
   next to the mux takes the accumulator side. A trunk of pairs, at most
   140 um apart, runs along the axis to the middle of the lane array, where a
   pair drives one pair for each lane column and its two lane clock pins. The
@@ -741,27 +775,21 @@ those behind clock gates first.
 * The clock pins of each SRAM take a buffer of their own, hung on the tree of
   the registers that work with the macro.
 
-The routed top of commit 482d6e8 measured as follows over the flat design
-with the lanes' parasitics (own-checks-01). Arrivals are late arrivals with
-the constraints' 5% derate.
+The routed top measured as follows over the flat design with the lanes'
+parasitics (top-route-02, own clock check).
 
-=======================================  ==========  ============  =======  =======
-Figure                                   Limit (ps)  SS (ps)       TT (ps)  FF (ps)
-=======================================  ==========  ============  =======  =======
-``eng_clk`` skew over every sink         100         94.8          82.1     77.6
-``eng_clk`` insertion, compute mode      595         465.1
-``eng_clk`` insertion, capture mode      595         585.1
-``sys_clk`` insertion, skew              350, 80     354.3, 9.9
-``ch_clk`` insertion, skew               350, 80     368.3, 36.5
-capture-mode skew                        80          220.8         150.3    109.9
-=======================================  ==========  ============  =======  =======
-
-At SS the capture input flops see ``ch_clk`` 343 to 349 ps after the port and
-the accumulator side 540 to 564 ps after it, against the 340 ps planned for
-that side, which therefore hangs too deep in the ``eng_clk`` tree. Without the
-derate the ``ch_clk`` and ``sys_clk`` insertion would be about 351 and 337 ps.
-The capture-mode skew and the insertion of both trees at SS miss their limits
-and are open (*Adare-WPC design review*, R6).
+=======================================  ==========  =======  =======  =======
+Figure                                   Limit (ps)  SS (ps)  TT (ps)  FF (ps)
+=======================================  ==========  =======  =======  =======
+``eng_clk`` skew over every sink         100         79.6     61.1     55.7
+``eng_clk`` insertion, compute mode      595         380.6    285.9    236.3
+``eng_clk`` insertion, capture mode      595         381.2    286.5    237.1
+``sys_clk`` insertion, skew              350, 80     317.8,   246.4    208.2
+                                                     8.1
+``ch_clk`` insertion, skew               350, 80     333.6,   245.9    198.9
+                                                     27.6
+capture-mode skew                        80          61.4     46.1     39.5
+=======================================  ==========  =======  =======  =======
 
 Scan
 ----
@@ -785,8 +813,8 @@ edge. The lanes' ``scan_in`` and ``scan_out`` pins are wired to chains 2k and
 2k+1. In the RTL every ``scan_out`` is tied to 0 until placement stitches the
 chains. Each lane chain then reaches its output buffer through an AND gate
 with ``test_mode``, so ``scan_out[15:0]`` stay 0 outside scan test as in the
-RTL. The top's own chains end on a buffer, and ``scan_out[19:16]`` follow
-their last flops. Chain lengths come from scan insertion and are recorded in
+RTL. The top's own chains reach their output buffers through the same gate,
+so every ``scan_out`` is 0 outside scan test. Chain lengths come from scan insertion and are recorded in
 runs/. The SRAM macros are not on the chains.
 
 Verification
@@ -837,7 +865,8 @@ scan shift simulation           a pattern through each of the 20 chains of the
 four-state reset simulation     no control output unknown after each reset, from
                                 an unknown start
 flat timing                     every level's final netlist and parasitics linked
-                                and timed together, in every mode and corner
+                                and timed together, in every mode and corner,
+                                with the port budgets as the top resolves them
 skew and insertion              the limits of the clock-tree table at every corner,
                                 on the flat design
 switch simulation               50 source switches at random phase, gate level with
@@ -881,3 +910,12 @@ utilization targets give it under Floorplan: the lane's die is 53.568 x
 127.980 um with a core of 272.160 x 123.660 um. After freeze an RTL change
 needs a reason from a report, a review or a failing test, and its commit
 message gives that reason.
+
+One RTL change has followed the freeze. The capture-mode skew report put the
+engine test mux, two NAND2 stages behind the glitch-free mux, on the
+``eng_clk`` path alone, where the lanes then landed 169 ps after the ADC input
+flops and no place for the accumulator side met both clock limits. So
+``scan_clk`` now joins ``eng_clk`` at the mux's combining gate, the engine test
+mux is gone, and the mux and root test mux cells are LVT x2 (commit 7d2784b,
+*Clock structure 01*). The ports, the registers and the behaviour outside
+scan test are unchanged.

@@ -114,4 +114,4 @@ reason = "with the engine on sys_clk a capture can't be armed, since arming wait
 scheme = "other"
 modes = ["shift"]
 from = ["u_regs.eng_sel", "u_regs.force_sys", "u_clock_ctrl.u_sys_reset_sync.rst_sync_n", "u_clock_ctrl.u_eng_mux.*"]
-reason = "in scan shift the registers that drive and watch the glitch-free mux run on scan_clk while the mux runs on the port clocks; its output is deselected by the test mux and nothing it sends back is used until the reset that ends scan test"
+reason = "in scan shift the registers that drive and watch the glitch-free mux run on scan_clk while the mux runs on the port clocks; test_mode shuts its output out of eng_clk at the combining gate, and nothing it sends back is used until the reset that ends scan test"
