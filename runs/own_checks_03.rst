@@ -37,3 +37,7 @@ latency was four ``ch_clk`` cycles in every one of 398 cycles.
 The own checks 02 figures were taken with the old ``eng_clk`` definition,
 whose late latency ran through a mux register (*Clock structure 01*), so
 its capture skew and ``eng_clk`` insertion are not comparable line by line.
+
+``make own-checks-bad`` on the same layouts refused all eight bad inputs, each
+with its expected line (8 passed, 0 failed). The top's own sign-off of the
+same layout passed 29 checks (top-signoff-03).
