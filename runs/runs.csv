@@ -38,7 +38,7 @@ own-checks-02-compute,2026-12-25,5263f03,adare_wpc flat,flat timing of the final
 own-checks-02-capture,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,-47.7,,7.9,,,
 own-checks-02-shift,2026-12-25,5263f03,adare_wpc flat,flat timing of the final layouts,31.2,,5.0,,,
 top-signoff-02,2026-12-25,9ab81e2,adare_wpc,sign-off,16.7,0.0,7.7,0,0,2401.8
-top-route-02-cts,2026-12-25,fe9995a,adare_wpc,clock tree,39.7,0.0,5.4,,,
+top-route-02-cts,2026-12-25,fe9995a,adare_wpc,clock tree,9.7,0.0,5.3,,,
 top-route-02-grt,2026-12-25,fe9995a,adare_wpc,global route,65.5,0.0,8.2,29,,
 top-route-02,2026-12-25,fe9995a,adare_wpc,detailed route,70.9,0.0,8.6,0,0,2253.6
 own-checks-03-compute,2026-12-25,159b2ea,adare_wpc flat,flat timing of the final layouts,29.0,,7.9,,,
