@@ -6,16 +6,16 @@ level ``adare_wpc``. The top contains ten SRAM macros (eight
 ``fakeregfile_128x64`` and two ``fakeram_256x64``) and eight placed copies of
 one hardened partition, ``adare_lane``. Its ports and registers are specified
 in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
-275.616 x 127.980 um (top-place-03), fixed at RTL freeze (*Adare-WPC plan*,
+275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. The layout is being rebuilt
-after the clock-control change of commit 7d2784b, which joins ``scan_clk`` to
-``eng_clk`` at the glitch-free mux's combining gate, and the scan-output gates
-of commit 11d70fd. Figures marked top-signoff-02, own-checks-02 or
-lane-route-02 come from the layout before that change (top of commit a5cb927,
-lane of commit 22b8738) and stand until the runs of the new layout replace
-them.
+Every measured figure below names the run that gave it. The top's layout is
+that of top-route-02, which contains the clock-control change of commit
+7d2784b, joining ``scan_clk`` to ``eng_clk`` at the glitch-free mux's
+combining gate, and the scan-output gates of commit 11d70fd. Its sign-off run
+is top-signoff-03, and the project's own scripts ran on it and on the lane as
+own-checks-03. The lane's layout is that of lane-route-02 (commit 22b8738),
+unchanged, and its sign-off was run again on it with the top's.
 
 Views
 -----
@@ -24,8 +24,9 @@ Views
 anew, with a folder for each level (``adare_wpc/`` and ``adare_lane/``), a
 ``README.txt`` and a ``MANIFEST.txt``. The manifest gives the size and
 SHA-256 of every file and the commit that the folder was built from, and
-lists any tracked file that differed from that commit. A missing or empty
-file stops the target before the manifest is written.
+lists every file of the checkout that differed from that commit or was not
+in it. A missing or empty file stops the target before the manifest is
+written.
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +49,14 @@ file stops the target before the manifest is written.
      - timing views at SS, TT and FF, each written in a session that loads its
        own corner alone
      - ``make views-lane``, ``make views-top``
-   * - ``NAME.v``, ``NAME.spef``
-     - final netlist with tap and fill cells, and its parasitics, both written
-       from the final DEF. The kit has one set of extraction rules, so each
-       level has one SPEF for every corner.
-     - the own checks' view rule, run by ``make handoff``
+   * - ``NAME.v``, ``NAME_slow.spef``, ``NAME_typical.spef``,
+       ``NAME_fast.spef``
+     - final netlist with tap and fill cells, and its parasitics at SS, TT
+       and FF, all written from the final DEF. The kit has one set of
+       extraction rules, but each corner is extracted in a session with its
+       own Liberty loaded, so a few values differ between the three files.
+       The netlist is the same at every corner, which ``make handoff`` checks.
+     - ``make handoff``
    * - ``NAME_compute.sdc``, ``NAME_capture.sdc``, ``NAME_shift.sdc``,
        ``NAME_common.sdc``
      - constraints of each mode, and those that every mode sources
@@ -90,7 +94,7 @@ Pins
 Each interface takes the edge that faces its neighbour in the SoC. Side pins
 are on M4 and south pins on M5, at a pitch of 0.432 um. There are no pins on
 the north edge. Coordinates are from the die's south-west corner, as placed in
-the final DEF (top-signoff-02).
+the final DEF (top-route-02).
 
 .. list-table::
    :header-rows: 1
@@ -104,37 +108,37 @@ the final DEF (top-signoff-02).
      - ``reg_addr[0..11]``, ``reg_req``, ``reg_we``, ``reg_wdata[0..31]``,
        ``reg_ack``, ``reg_err``, ``reg_irq``, ``reg_rdata[0..31]``,
        ``nrz_gate``, ``nrz_data[0..3]``, from south to north (86 pins)
-     - y 46.236 to 82.956 (top-signoff-02)
+     - y 46.236 to 82.956 (top-route-02)
    * - East
      - M4
      - ``adc_sample[0..23]``, ``adc_phase[0..3]``, ``adc_valid`` from south to
        north
-     - y 51.180 to 63.276 (top-signoff-02)
+     - y 51.180 to 63.276 (top-route-02)
    * - East
      - M4
      - ``sys_rst_n``, ``sys_clk``, ``ch_clk``, ``ch_rst_n``, on the spine's
        axis beside the clock controls
-     - y 64.140, 64.572, 65.004, 65.436 (top-signoff-02)
+     - y 64.140, 64.572, 65.004, 65.436 (top-route-02)
    * - East
      - M4
      - ``wr_gate``, ``wr_trans[0..3]``, ``wr_code[0..23]`` from south to
        north
-     - y 66.300 to 78.396 (top-signoff-02)
+     - y 66.300 to 78.396 (top-route-02)
    * - South
      - M5
      - ``scan_in[k]`` and ``scan_out[k]`` of lane chains 2c, 2c+1, 2c+8 and
        2c+9, under lane column c (c = 0 to 3, from the west)
-     - eight pins about the column's middle (top-signoff-02)
+     - eight pins about the column's middle (top-route-02)
    * - South
      - M5
      - ``scan_in`` and ``scan_out`` of chains 16 to 19, at their chains'
        first and last flops
-     - set by placement (top-signoff-02)
+     - set by placement (top-route-02)
    * - South
      - M5
      - ``scan_en`` at the middle of the lane array, ``scan_clk`` and
        ``test_mode`` at the east end
-     - x 126.156, 272.748, 273.180 (top-signoff-02)
+     - x 126.156, 272.748, 273.180 (top-route-02)
 
 The lane's 160 signal pins are on M3 along the edge that faces the spine,
 with ``eng_clk`` at its middle. Its supply pins are its M5 straps.
@@ -170,10 +174,11 @@ shift    1, 1                        ``scan_clk``                   ``scan_clk``
                                                                     ``ch_clk`` at the mux's own registers
 =======  ==========================  =============================  ===================================================
 
-The block's clock arrival at the port registers is in its timing views. It
-is planned at about 300 ps for ``sys_clk`` and 330 ps for ``ch_clk``, with a
-limit of 350 ps (*Adare-WPC plan*, Clock trees). The trees measured as
-follows over the flat design at SS, with the constraints' 5% derate on late
+The block's clock arrival at the port registers is in its timing views. The
+insertion of the ``sys_clk`` and ``ch_clk`` trees is limited to 350 ps, and
+the plan puts the ADC input flops at about 330 ps and the accumulator side
+about 30 ps after them (*Adare-WPC plan*, Latency budget). The trees measured
+as follows over the flat design at SS, with the constraints' 5% derate on late
 arrivals. ``eng_clk`` insertion counts from the mux's input, the other trees
 from their port, and shift mode from each tree's ``scan_clk`` input.
 
@@ -187,38 +192,34 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 337.3 (own-checks-02)
-     - 8.9 (own-checks-02)
+     - 317.8 (own-checks-03)
+     - 8.1 (own-checks-03)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 351.7 (own-checks-02)
-     - 23.1 (own-checks-02)
+     - 333.6 (own-checks-03)
+     - 27.6 (own-checks-03)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 462.6 (own-checks-02)
-     - 110.7 (own-checks-02)
+     - 380.6 (own-checks-03)
+     - 79.6 (own-checks-03)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 576.1 (own-checks-02)
-     - 110.7 (own-checks-02)
+     - 381.2 (own-checks-03)
+     - 79.5 (own-checks-03)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
-     - 331.8 to 337.0 against 513.8 to 545.7 (own-checks-02)
-     - 213.9 (own-checks-02)
+     - 317.8 to 331.7 against 353.5 to 379.2 (own-checks-03)
+     - 61.4 (own-checks-03)
      - 80
    * - shift
      - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 276.4, 301.0, 379.5 (own-checks-02)
+     - 259.1, 282.0, 359.1 (own-checks-03)
      -
      -
-
-The capture-mode figures of own-checks-02 were taken with the earlier
-``eng_clk`` definition, which traced its latency through the mux's enable
-registers. The constraints now trace it through the gates alone.
 
 Glitch-free mux
 ~~~~~~~~~~~~~~~
@@ -273,7 +274,7 @@ shortens one phase. No ``eng_clk`` phase may be shorter than 450 ps at any
 lane (*Adare-WPC plan*, Duty cycle). The switch simulation assumes a 50% duty cycle at the
 clock pins, and a duty-cycle error of the SoC's clocks counts against the
 margin. The shortest phase over 50 switches at the lanes' clock pins and leaf
-flops was 465 ps at SS, 458 ps at TT and 454 ps at FF (own-checks-02).
+flops was 464 ps at SS, 462 ps at TT and 458 ps at FF (own-checks-03).
 
 Resets
 ------
@@ -540,31 +541,31 @@ and ``scan_in`` is ignored.
      - ``scan_out`` against ``scan_in``
    * - 2k (k = 0 to 7)
      - lane k's ``eng_clk``
-     - 818 (own-checks-02)
-     - same polarity (own-checks-02)
+     - 818 (own-checks-03)
+     - same polarity (own-checks-03)
    * - 2k+1
      - lane k's ``eng_clk``
-     - 819 (own-checks-02)
-     - inverted (own-checks-02)
+     - 819 (own-checks-03)
+     - inverted (own-checks-03)
    * - 16
      - ``sys_clk``: register block, bridge ``sys_clk`` side, detector
-     - 206 (own-checks-02)
-     - same polarity (own-checks-02)
+     - 206 (own-checks-03)
+     - same polarity (own-checks-03)
    * - 17
      - ``ch_clk``: write path, capture input flops, bridge ``ch_clk`` side
-     - 301 (own-checks-02)
-     - inverted (own-checks-02)
+     - 301 (own-checks-03)
+     - inverted (own-checks-03)
    * - 18
      - top ``eng_clk``: capture, broadcast, results, bridge ``eng_clk`` side
-     - 767 (own-checks-02)
-     - inverted (own-checks-02)
+     - 767 (own-checks-03)
+     - inverted (own-checks-03)
    * - 19
      - top ``eng_clk``
-     - 768 (own-checks-02)
-     - same polarity (own-checks-02)
+     - 768 (own-checks-03)
+     - same polarity (own-checks-03)
 
 Every chain was flushed in 883 shift cycles on the final netlists
-(own-checks-02). The glitch-free mux's own flops, the reset synchronizers and
+(own-checks-03). The glitch-free mux's own flops, the reset synchronizers and
 the SRAM macros are not on the chains, and the block contains no memory
 self-test.
 
@@ -588,9 +589,11 @@ pins.
 The static drop inside the block is at most 3% of the supply on each rail,
 counted from the M7 straps, and is shared as 2% at the top and 1% inside a
 lane, because the two add. The drop in the SoC's grid up to the straps is
-outside this share. Sign-off counts the macros at the specification's
-figures, 2.0 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
-``fakeram_256x64``, 19 mW for the ten.
+outside this share. Sign-off adds the specification's figures for the SRAMs,
+2.0 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
+``fakeram_256x64`` (19 mW for the ten), to the 52.3 mW that their Liberty
+views give in the workload, and counts each lane at the power of its own
+workload run (top-signoff-03).
 
 .. list-table::
    :header-rows: 1
@@ -600,13 +603,13 @@ figures, 2.0 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
      - Measured
    * - static drop, top
      - 2%
-     - 1.18% (8.3 mV) (top-signoff-02)
+     - 1.00% (7.0 mV) (top-signoff-03)
    * - static drop in a lane, ``VDD`` and ``VSS``
      - 1%
      - 0.22% and 0.20% (lane-route-02)
-   * - power of the compute-mode workload, top
+   * - power of the compute-mode workload, top at TT
      -
-     - 132.7 mW (top-signoff-02)
+     - 132.6 mW, of which 126.0 mW in the lanes and SRAMs (top-signoff-03)
    * - power of the workload, one lane at TT
      -
      - 6.84 mW (lane-route-02)
@@ -668,10 +671,9 @@ Recover from a stopped ``ch_clk``
 Checks on the final layouts
 ---------------------------
 
-The design is not signed off. The last final layouts (lane of commit
-22b8738, top of commit a5cb927) were judged as follows. Since then the new
-RTL has passed the testbench's eight runs and the default mutant draw, and no
-layout, sign-off or own check has run on it.
+The final layouts (lane of lane-route-02, top of top-route-02) were judged
+as follows. Both levels pass the sign-off command, and all eight of the
+project's own scripts pass on these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -680,54 +682,64 @@ layout, sign-off or own check has run on it.
      - Result
      - Run
    * - sign-off command, lane
-     - SIGNOFF PASS, 27 checks passed, setup +34.0 ps at SS, hold +7.6 ps at
-       FF
+     - SIGNOFF PASS, 28 checks passed, setup +34.0 ps at SS, hold +7.6 ps at
+       FF, DRC 0
      - lane-route-02
    * - sign-off command, top
-     - SIGNOFF PASS, 29 checks passed, setup +16.7 ps at SS (compute), hold
-       +7.7 ps at FF
-     - top-signoff-02
+     - SIGNOFF PASS, 29 checks passed, setup +71.6 ps at SS (compute), hold
+       +8.1 ps at FF, DRC 0
+     - top-signoff-03
    * - equivalence of the routed lane with its RTL, ``scan_en`` at 0
      - passed by proof
      - lane-route-02
    * - scan shift of the final netlists, all 20 chains
      - pass
-     - own-checks-02
+     - own-checks-03
    * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
        running, stopped high, stopped low and not started
      - pass
-     - own-checks-02
+     - own-checks-03
    * - flat timing of both levels, every mode at SS and FF
-     - fail, setup -64.7 ps (compute, SS) from ``scan_in[18]``, hold +5.0 ps
-     - own-checks-02
+     - pass, setup +29.0 ps (compute, SS) inside lane 4, hold +7.9 ps (FF)
+     - own-checks-03
    * - clock skew and insertion on the flat design
-     - fail, capture-mode skew 213.9 ps at SS, ``eng_clk`` skew 110.7 ps,
-       ``ch_clk`` insertion 351.7 ps
-     - own-checks-02
+     - pass, capture-mode skew 61.4 ps at SS, ``eng_clk`` skew 79.6 ps,
+       ``ch_clk`` insertion 333.6 ps
+     - own-checks-03
    * - mux switches with each corner's delays
-     - pass, shortest phase 465, 458 and 454 ps at SS, TT and FF
-     - own-checks-02
+     - pass, shortest phase 464, 462 and 458 ps at SS, TT and FF
+     - own-checks-03
    * - SLVT share
-     - 0.00%, limit 28%
-     - own-checks-02
-   * - top utilization
-     - fail, 0.576 routed against 0.52
-     - own-checks-02
+     - 0.00% of 108,543 cells, limit 28%
+     - own-checks-03
+   * - utilization, routed, and channels between lanes
+     - pass, lane 0.646 (window 0.58 to 0.65), top 0.562 (window 0.50 to
+       0.57), spine 8.64 um, lanes abutting within a row
+     - own-checks-03
    * - NRZ to write-symbol latency, RTL and final netlist
      - pass, four cycles in all 398 cycles
-     - own-checks-02
+     - own-checks-03
 
-Each miss stands in the project's pending list with its figure and cause.
 These were not run, or not judged, on the final layouts:
 
 * Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
-  (top-signoff-02).
+  (lane-route-02, top-signoff-03).
 * No test patterns were generated for the chains, so their fault coverage is
   not known.
 * The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
   macros' interiors.
+* ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
+  the cells' pins and extracted no devices (lane-route-02, top-signoff-03).
 * The kit's DRC deck reported 9,995 markers in the lane in nine rules that
-  stock blocks also break, which sign-off does not judge (lane-route-02).
+  stock blocks also break (lane-route-02), and 36,310 at the top in 15 such
+  rules (top-signoff-03). Sign-off does not judge these. At the top the deck
+  ran on 73 of the die's 364 windows.
+* Sign-off's crossing check accepted three listed crossings on their written
+  reasons without verifying them, and did not search shift mode
+  (top-signoff-03).
+* The simulator's timing checks in the switch simulations only report. They
+  reported 3,455 violations on 3,121 instances at SS, 102 at TT and 89 at FF,
+  which were not analysed (own-checks-03).
 * Crosstalk, electromigration and dynamic drop were not analysed.
 * The four-state reset simulation ran on the synthesized netlists, not on the
   final ones.

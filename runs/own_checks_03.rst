@@ -41,3 +41,12 @@ its capture skew and ``eng_clk`` insertion are not comparable line by line.
 ``make own-checks-bad`` on the same layouts refused all eight bad inputs, each
 with its expected line (8 passed, 0 failed). The top's own sign-off of the
 same layout passed 29 checks (top-signoff-03).
+
+The switch simulations report the cell models' timing-check violations
+without judging them: 3,455 at SS, against 1,575 in own checks 02. Of the
+2,384 that the SS listing keeps, 1,978 fall in the first 20 ns (resets and
+start-up) and 36 after the first switch, on synchronizer first stages and
+the register port's read data. At TT and FF 88 and 89 fall after the first
+switch, most of them setup checks of the capture's stage registers, which
+take the ``ch_clk`` input flops, and of the bridge's ``eng_clk`` side. Whether
+each of these lies in a phase where the path is a crossing was not traced.
