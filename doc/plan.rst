@@ -833,7 +833,9 @@ Run                    Covers
 ``+test=write_path``   sequence and NRZ sources, table lookup, gate, latency
 ``+test=capture``      windows of different lengths at several phases, start
                        positions, a window that closes early, 1,024 periods of
-                       full-scale negative samples, a refused 1,025
+                       full-scale negative samples, a refused 1,025, and
+                       ``OVERFLOW`` of the last additions set when
+                       ``CAPTURE_DONE`` rises, at a quarter of the outer rate
 ``+test=compute``      back-to-back passes over all 16 phases from a random memory
                        start, dipulse and derivative weights, position 255
 ``+test=workload``     sustained captures and runs, ``pass_cycles`` and
@@ -849,6 +851,10 @@ Run                    Covers
 ``+test=collide``      results and accumulator reads during a run, accumulator
                        reads during a capture, torn 40-bit reads, status clears
                        against events
+``+test=scan``         every domain on ``scan_clk`` with ``test_mode`` at 1 and
+                       ``sys_clk`` and ``ch_clk`` stopped, register accesses and
+                       a run, then the way out of scan test and a capture and
+                       run against the model
 =====================  ===========================================================
 
 The lane has its own bench (``tb/adare_lane_tb.sv``). The sign-off command runs
