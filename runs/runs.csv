@@ -45,3 +45,6 @@ own-checks-03-compute,2026-12-25,159b2ea,adare_wpc flat,flat timing of the final
 own-checks-03-capture,2026-12-25,159b2ea,adare_wpc flat,flat timing of the final layouts,86.2,,7.9,,,
 own-checks-03-shift,2026-12-25,159b2ea,adare_wpc flat,flat timing of the final layouts,105.5,,7.9,,,
 top-signoff-03,2026-12-25,159b2ea,adare_wpc,sign-off,71.6,0.0,8.1,0,0,2253.6
+release-1.0-lane,2026-12-26,dff4d34,adare_lane,sign-off,34.0,0.0,7.6,0,0,1720.3
+release-1.0-top,2026-12-26,dff4d34,adare_wpc,sign-off,71.6,0.0,8.1,0,0,2253.6
+release-1.0-flat,2026-12-26,dff4d34,adare_wpc flat,flat timing of the final layouts,29.0,,7.9,,,
