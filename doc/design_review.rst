@@ -11,14 +11,15 @@ A test counts as passed only once a sign-off log or a run record shows it.
 
 The statuses rest on these runs of the current RTL and testbench:
 
-* The sign-off command's bench check passed 13 of 13 items, every one of the
-  top testbench's eight runs among them, and its gate simulation passed 16 of
-  16 items, the eight runs on the synthesized and on the routed netlist, each
-  from four starts. The lane's gate simulation passed 16 of 16 items as well.
-* Coverage passed 3 of 3 items and mutants 2 of 2 (*Top mutants, first
-  runs*).
-* The lane passed a whole sign-off run (*Lane routing 02*, SIGNOFF PASS).
-* The project's own scripts ran on the routed lane and top (*Own checks 01*).
+* The sign-off command's bench check passed every item, the top testbench's
+  nine runs among them, and its gate simulation passed every item, the runs
+  on the synthesized and on the routed netlist, each from four starts
+  (release-1.0). The lane's gate simulation passed every item as well.
+* Coverage passed 3 of 3 items and mutants 2 of 2, and the review draws
+  catch 29, 29 and 27 of 30 (*Top mutants 02*).
+* Both levels passed a whole sign-off run (release-1.0).
+* The project's own scripts ran on the routed lane and top and all passed
+  (*Own checks 03*, release-1.0).
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,10 @@ that of top-route-02, which contains the clock-control change of commit
 combining gate, and the scan-output gates of commit 11d70fd. Its sign-off run
 is top-signoff-03, and the project's own scripts ran on it and on the lane as
 own-checks-03. The lane's layout is that of lane-route-02 (commit 22b8738),
-unchanged, and its sign-off was run again on it with the top's.
+unchanged, and its sign-off was run again on it with the top's. Release 1.0
+(release-1.0) rebuilt both layouts byte for byte from a clean checkout of
+commit dff4d34, and sign-off and the own scripts passed on them again, so
+every figure below holds for the released views.
 
 Views
 -----

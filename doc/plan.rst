@@ -897,9 +897,9 @@ The sign-off command is configured in ``signoff/adare_lane.toml`` and
 level, which are locked. The lane is run first, then the top. ``make
 signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and the scripts above. The design is signed off when one such run
-gives SIGNOFF PASS at every level and every script passes. Until then each miss
-stands in ``signoff/pending`` with its figure. The lane alone has passed a
-sign-off run (lane-route-02).
+gives SIGNOFF PASS at every level and every script passes, and a miss stands
+in ``signoff/pending`` with its figure until then. Release 1.0 is such a run
+(release-1.0, commit dff4d34), and ``signoff/pending`` is empty.
 
 CI runs the command's lock, design, bench, coverage and mutant checks on both
 levels, the lane's flow through detailed placement, an equivalence proof of
