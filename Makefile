@@ -384,6 +384,7 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 include flow/handoff.mk
+include flow/trace.mk
 
 .PHONY: signoff
 
