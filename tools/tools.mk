@@ -9,6 +9,8 @@ SYNTH_VERSION = $(SYNTH) --version
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 PNR_VERSION = $(PNR) -version
+# settings and commands of the layout tool's own, which every stage sources
+PNR_HOOKS := tools/layout_hooks.tcl
 
 # equivalence
 EQCHECK := eqcheck
