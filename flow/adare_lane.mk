@@ -25,6 +25,9 @@ LANE_TAP_DISTANCE := 25
 # resistance per micron.
 LANE_SIGNAL_LAYERS := M2-M5
 LANE_CLOCK_LAYERS := M4-M5
+# Nets over 20 um took M4 and M5 for over half their length in the routed
+# lane of release 1.0, so estimates price signal wires on them.
+LANE_SIGNAL_WIRE_LAYERS := M4 M5
 LANE_STRAP_PITCH := 5.4
 
 # scan
@@ -59,12 +62,16 @@ LANE_CTS_WIRE_LAYER := M5
 LANE_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 # repair after the tree
-# Setup is repaired with 10 ps in hand for routing. Hold is repaired with
-# 8 ps in hand, so that the routed lane keeps at least 5 ps at the fast
+# The tree stage on placement estimates only mends setup where it fails.
+# Global routing repairs setup with 10 ps in hand for detailed routing, after
+# which the lane gets no more repair. Hold is repaired with 8 ps in hand at
+# both stages, so that the routed lane keeps at least 5 ps at the fast
 # corner: flat timing of the top reads hold inside a block 4 to 6 ps worse
-# than the block alone.
+# than the block alone. Hold repair may take the kit's hold buffers.
+LANE_CTS_SETUP_MARGIN := 0
 LANE_SETUP_MARGIN := 10
 LANE_HOLD_MARGIN := 8
+LANE_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
 # Global routing capacity is cut by half on M2, which also carries the

@@ -84,6 +84,9 @@ TOP_TAP_DISTANCE := 25
 # The top routes up to M7 and crosses the lanes on M6 and M7.
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
+# Nets over 50 um took M6 and M7 for 73% to 98% of their length in the
+# routed top of release 1.0, so estimates price signal wires on them.
+TOP_SIGNAL_WIRE_LAYERS := M6 M7
 TOP_STRAP_PITCH := 5.4
 # M6 straps: width, spacing and offset of each pair, and the least share of
 # a strap over an accumulator macro whose edge cuts it
@@ -116,9 +119,10 @@ TOP_SEED := 1
 TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 TOP_PNR_ENV = DESIGN=$(TOP) LIBS="$(TOP_LIBS_SS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-  EXTRA_LEFS="$(TOP_MACRO_LEFS)" RC_SETTINGS=$(RC_SETTINGS) DONT_USE="$(DONT_USE)" \
+  EXTRA_LEFS="$(TOP_MACRO_LEFS)" RC_SETTINGS=$(RC_SETTINGS) SIGNAL_WIRE_LAYERS="$(TOP_SIGNAL_WIRE_LAYERS)" \
+  DONT_USE="$(DONT_USE)" \
   SDC=$(TOP_SDC_COMPUTE) REPORT_DIR=$(TOP_DIR)/reports SCAN_TWINS="$(SCAN_TWINS)" \
-  SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" PORT_BUFFER=$(TOP_PORT_BUFFER) $(TOP_MACRO_NAMES)
+  SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" PORT_BUFFER=$(TOP_PORT_BUFFER) $(TOP_MACRO_NAMES) LAYOUT_HOOKS=$(PNR_HOOKS)
 
 TOP_FLOORPLAN_ENV = NETLIST=$(TOP_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
   UTILIZATION=$(TOP_UTILIZATION) ASPECT=$(TOP_ASPECT) LANE_GAP=$(TOP_LANE_GAP) SPINE=$(TOP_SPINE) \
@@ -142,7 +146,7 @@ TOP_SCAN_ENV = SCAN_GATES="$(TOP_SCAN_GATES)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST
 
 TOP_PLACE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY) SEED=$(TOP_SEED)
 
-TOP_COMMON := flow/common/open.tcl flow/common/checks.tcl flow/common/scan.tcl flow/adare_wpc/scan_chains.tcl \
+TOP_COMMON := flow/common/open.tcl flow/common/checks.tcl $(PNR_HOOKS) flow/common/scan.tcl flow/adare_wpc/scan_chains.tcl \
   $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) $(LANE_VIEWS)
 
 # top-stage NAME,SCRIPT,INPUT,ENV
@@ -207,14 +211,16 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # the mux to the middle of the lane array, with a repeater pair where a run
 # is longer than the step, and the middle pair drives one pair for each
 # lane column, which drives the clock pins of its two lanes. The
-# accumulator side hangs on an early branch at the mux, two pairs deep,
-# which puts it about 70 ps ahead of the lanes' registers at SS and within
-# the capture-mode limit of the ADC input flops. The rest of the top hangs
+# accumulator side hangs on an early branch at the mux, three pairs deep,
+# which puts it between the ADC input flops, on the ch_clk tree, and the
+# latest eng_clk registers, the rest of the top and the lanes'. With four
+# pairs it stood 90 ps after the ADC input flops at SS, against the
+# capture-mode limit of 80 ps (Area recovery 01). The rest of the top hangs
 # on a tap beside the middle pair. Below the taps the tree builder's trees
 # reach the registers, 32 at most on a leaf.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
-TOP_CTS_ACC_PAIRS := 4
+TOP_CTS_ACC_PAIRS := 3
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
   u_broadcast.fetch_* u_broadcast.data_*
 TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -227,21 +233,22 @@ TOP_CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 1 fakeram_256x64 2
 
 # repair after the tree
-# Setup is repaired with 40 ps in hand after the tree, since the global
-# routes cost the long crossings of the spine up to 50 ps against the
-# placement's estimate, and the hold cells that the capture mode needs on
-# paths that the compute mode bounds could otherwise take that margin.
-# Global routing repairs with 10 ps in hand.
-TOP_CTS_SETUP_MARGIN := 40
-TOP_SETUP_MARGIN := 10
-TOP_HOLD_MARGIN := 5
+# Setup and hold are repaired to small margins at each stage, and each
+# stage's parasitics judge its own repair: the tree stage on placement
+# estimates only mends what fails, global routing keeps 5 ps of setup and
+# 2 ps of hold in hand against detailed routing, and the routed repair 5 ps
+# and 3 ps against sign-off's extraction.
+TOP_CTS_SETUP_MARGIN := 0
+TOP_CTS_HOLD_MARGIN := 0
+TOP_SETUP_MARGIN := 5
+TOP_HOLD_MARGIN := 2
 TOP_HOLD_BUFFER_PERCENT := 60
 
 TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) \
   CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \
-  CTS_SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  CTS_SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) \
   HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
 
 TOP_ROUTED_COMMON := $(TOP_COMMON) flow/adare_wpc/open_scenes.tcl flow/common/reports.tcl
@@ -261,8 +268,8 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
 # crossings of the spine slower than the extracted routes do.
 TOP_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_SETUP_LIMIT := 45
-TOP_ROUTED_SETUP_MARGIN := 15
-TOP_ROUTED_HOLD_MARGIN := 8
+TOP_ROUTED_SETUP_MARGIN := 5
+TOP_ROUTED_HOLD_MARGIN := 3
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_PHYSICAL_CELLS := $(TAP_CELL) $(TOP_FILL_CELLS)
 

@@ -25,8 +25,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

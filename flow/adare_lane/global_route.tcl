@@ -20,7 +20,7 @@ write_summary $::env(REPORT_DIR)/summary_global_route_before_repair.txt
 # repair on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repaired.rpt

@@ -194,7 +194,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -format end \
   > $::env(REPORT_DIR)/cts_hold_before_repair.txt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold $::env(CTS_HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -8,9 +8,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 
 # repair on the extracted routes, at both corners in both modes
+# Most of this repair is hold, which may take the kit's hold buffers.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RC_RULES)] -more_rounds
+repair_on_routes $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RC_RULES)
 
 # fill
 # Filler cells go into the gaps of every row after routing. They carry only

@@ -3,7 +3,10 @@ source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/adare_wpc/scan_chains.tcl
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(SEED)
+# The placer weights nets by timing but keeps no buffers of its own, which
+# it would size against placement wires. Repair after placement buffers
+# what is still needed.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(SEED)
 
 # scan chains by clock tree and location
 # A clock with two chains is cut in two at the median x. Each chain's pins

@@ -21,7 +21,7 @@ write_summary $::env(REPORT_DIR)/summary_global_route_before_repair.txt
 # repair on the global routes, at both corners in both modes
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repaired.rpt

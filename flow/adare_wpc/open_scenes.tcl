@@ -57,7 +57,23 @@ foreach mode [lrange $::env(MODES) 1 end] {
 }
 read_mode_constraints
 source $::env(RC_SETTINGS)
+# Long nets take the upper layers, which have less resistance per micron
+# than the kit's average signal wire, so estimates take the layers that
+# each level names.
+if {[info exists ::env(SIGNAL_WIRE_LAYERS)]} {
+  set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
+}
 set_dont_use $::env(DONT_USE)
-# The kit's hold buffers give twice a BUFx2's delay for its area, so hold
-# repair may take them, though the fractional sizes are barred otherwise.
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# the layout tool's own settings
+source $::env(LAYOUT_HOOKS)
+
+# hold repair
+# The kit's hold buffers give twice a BUFx2's delay for their area, so hold
+# repair may take them. They stay barred otherwise, since setup repair would
+# use them as slow buffers.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+}
