@@ -430,9 +430,11 @@ doc/images/adare_wpc.png: $(TOP_DIR)/final.odb flow/adare_wpc/image.tcl
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1000 SHOW_ROUTES=1 \
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image_route.log 2>&1
 
-# floorplan and scan check of the placed top
-# A channel between lanes may be at most 12 um wide, and the top routes up
-# to M7.
+# floorplan and scan check of the top
+# It reads the routed top, since the utilization window holds the routed
+# layout. The placed top stands below the window's lower edge, because the
+# floorplan starts at 48% and placement adds few cells. A channel between
+# lanes may be at most 12 um wide, and the top routes up to M7.
 TOP_CHANNEL_LIMIT := 12
 TOP_MIN_BANK_CHANNEL := 4
 TOP_ROUTING_TOP := M7
@@ -440,7 +442,7 @@ TOP_WEST_PINS := reg_* nrz_*
 TOP_EAST_PINS := adc_* wr_* sys_clk ch_clk sys_rst_n ch_rst_n
 TOP_SOUTH_PINS := scan_* test_mode
 
-TOP_CHECK_ENV = DEF=$(TOP_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+TOP_CHECK_ENV = DEF=$(TOP_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
   $(TOP_MACRO_NAMES) TOP_LAYER=$(TOP_ROUTING_TOP) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ASPECT=$(TOP_ASPECT) UTILIZATION=$(TOP_UTILIZATION) \
   CHANNEL_LIMIT=$(TOP_CHANNEL_LIMIT) MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) \
@@ -449,7 +451,7 @@ TOP_CHECK_ENV = DEF=$(TOP_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS)
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_TWINS="$(SCAN_TWINS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
   SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)"
 
-check-top: $(TOP_DIR)/5_detail_place.odb scripts/check_floorplan_top.tcl
+check-top: $(TOP_DIR)/final.odb scripts/check_floorplan_top.tcl
 	@$(TOP_CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan_top.tcl > $(TOP_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log

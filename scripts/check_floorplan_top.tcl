@@ -306,6 +306,34 @@ if {[llength $misplaced] > 0} {
 # the top's scan chains
 # Each chain runs from scan_in to scan_out through SI, QN and buffers, holds flops
 # of its clock tree alone, and does not end on a synchronizer's first stage.
+# buffers, hold buffers and inverters, which repair may put into a chain
+proc is_repeater {master} {
+  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
+}
+
+# test_mode and its copies behind buffers and pairs of inverters, which
+# synthesis and repair put on it
+set test_mode_nets [dict create]
+set stack [list [list [[$block findBTerm test_mode] getNet] 0]]
+while {[llength $stack] > 0} {
+  set stack [lassign $stack item]
+  lassign $item current parity
+  if {$parity == 0} {
+    dict set test_mode_nets $current 1
+  }
+  foreach iterm [$current getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lappend stack [list [[[$iterm getInst] findITerm Y] getNet] $parity]
+    } elseif {[string match INV* $master]} {
+      lappend stack [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$parity}]]
+    }
+  }
+}
+
 proc scan_loads {net} {
   set found {}
   set stack [list $net]
@@ -318,7 +346,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[is_repeater [[$inst getMaster] getName]]} {
         lappend stack [[$inst findITerm Y] getNet]
       }
     }
@@ -387,7 +415,11 @@ foreach pair $::env(SCAN_CHAINS) {
     incr length
     set net [[$inst findITerm QN] getNet]
   }
+  # The chain's last output reaches its port through buffers, hold buffers
+  # and inverters, which repair may put in, and through the AND gate that
+  # holds it low while test_mode is 0.
   set out [$block findBTerm "scan_out\[$chain\]"]
+  set gated 0
   set stack [list $net]
   set ended 0
   while {[llength $stack] > 0} {
@@ -398,13 +430,26 @@ foreach pair $::env(SCAN_CHAINS) {
       }
     }
     foreach iterm [$current getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend stack [[[$iterm getInst] findITerm Y] getNet]
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[is_repeater $master]} {
+        lappend stack [[$inst findITerm Y] getNet]
+      } elseif {[string match AND2* $master]} {
+        set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+        if {[dict exists $test_mode_nets [[$inst findITerm $other] getNet]]} {
+          incr gated
+          lappend stack [[$inst findITerm Y] getNet]
+        }
       }
     }
   }
   if {$length == 0 || !$ended} {
     fail "chain $chain does not run from scan_in to scan_out ($length flops)"
+  } elseif {$gated != 1} {
+    fail "chain $chain passes $gated gates with test_mode on its way out, not one"
   } elseif {$strangers > 0} {
     fail "chain $chain holds $strangers flops off the $clock tree"
   } elseif {[string match $::env(SYNC_FIRST_STAGE) $last]} {
