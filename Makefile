@@ -386,9 +386,11 @@ clean-top:
 
 include flow/handoff.mk
 include flow/trace.mk
+include flow/power.mk
 
 .PHONY: signoff
 
 # whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command on each, then the project's own scripts
-signoff: signoff-lane signoff-top own-checks
+# command on each, the project's own scripts, and the routed top's drop
+# with the SRAMs at the plan's power
+signoff: signoff-lane signoff-top own-checks ir-routed-top
