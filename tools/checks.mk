@@ -12,3 +12,8 @@ sim_timing_report = -tchk_report $(1)
 
 # timing, parasitics and SDF of the project's own checks
 CHECK_PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+# the simulator's timing-check report: its columns, and the log's summary
+# line with the counts of violations and instances
+SIM_TIMING_COLUMNS := t instance cell check t_ref t_event limit short_by
+SIM_TIMING_SUMMARY := ^\[tchk\] timing checks .*: ([0-9]+) violation\(s\) on ([0-9]+) instance\(s\)
