@@ -273,20 +273,62 @@ switch_delays = $(if $(filter none,$(SWITCH_DELAYS)),$(CELL_MODELS_ZERO) $(SIM_N
   $(call sim_sdf,adare_switch_tb.dut,$(SWITCH_DIR)/$(1).sdf) $(call sim_timing_report,$(SWITCH_DIR)/timing_$(1).txt))
 switch_sdf = $(if $(filter none,$(SWITCH_DELAYS)),,$(foreach corner,$(1),$(SWITCH_DIR)/$(corner).sdf))
 
+# timing checks of the switch runs
+# Each violation is classed by time, check and pin, and only the first
+# stages of the designed synchronizers may see asynchronous data. The bench
+# prints its select edges, not its start: its first sys_clk period ends at
+# 1.412 ns, and it raises scan_en at 89.396 ns (95 periods after 1 ps),
+# which the scan_en tree takes to every SE pin within 1 ns at SS.
+SWITCH_SYNC_STAGES := u_clock_ctrl.u_eng_mux.ch_request_sync$$* u_clock_ctrl.u_eng_mux.u_on_sync.stage$$* \
+  u_clock_ctrl.u_eng_on_ch_sync.stage$$* u_clock_ctrl.u_eng_ch_reset_sync.stage$$* \
+  u_clock_ctrl.u_sys_reset_sync.stage$$* u_clock_ctrl.u_ch_reset_sync.stage$$* u_clock_ctrl.u_eng_reset_sync.stage$$* \
+  u_regs.u_activity_sync.stage$$* u_regs.u_ch_reset_sync.stage$$* u_regs.u_busy_sync.stage* u_regs.u_event_sync.stage* \
+  u_regs.u_ch_requester.u_ack_sync.stage$$* u_regs.u_eng_requester.u_ack_sync.stage$$* \
+  u_ch_target.u_req_sync.stage$$* u_eng_target.u_req_sync.stage$$*
+# A switch stops the old source within 3 of its cycles and starts the new
+# one within 3 of its own, under 7.5 ns with the handshake's sys_clk edges.
+SWITCH_WINDOW_NS := 10
+SWITCH_POWER_UP_NS := 1.412
+SWITCH_SCAN_ENABLE_NS := 89.396
+SWITCH_SCAN_ENABLE_SPREAD_NS := 1
+SWITCH_TIMING_INPUTS = scripts/switch_timing.py $(SWITCH_DIR)/switch_flops.svh $(TOP_VIEW).v $(LANE_VIEW).v
+
+# switch-timing CORNER,REPORT,LOG
+switch-timing = $(PYTHON) scripts/switch_timing.py --corner $(1) --report $(2) --log $(3) --sdf $(SWITCH_DIR)/$(1).sdf \
+  --columns "$(SIM_TIMING_COLUMNS)" --summary '$(SIM_TIMING_SUMMARY)' \
+  --netlist $(TOP_VIEW).v --block-netlist $(LANE_VIEW).v --blocks "$(LANES)" --forced $(SWITCH_DIR)/switch_flops.svh \
+  --sync '$(SWITCH_SYNC_STAGES)' --window-ns $(SWITCH_WINDOW_NS) --power-up-ns $(SWITCH_POWER_UP_NS) \
+  --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
+  --flat $(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(1).txt)
+switch_flat = $(if $(filter none,$(SWITCH_DELAYS)),,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(1),$(FLAT_DIR)/$(mode)_$(corner).txt)))
+
+# Without delays the cells check no timing, so the classes cannot be judged.
+switch_classes = $(if $(filter none,$(SWITCH_DELAYS)),{ echo "FAIL switch timing: no timing checks without delays"; false; }, \
+  $(call checked-run,$(SWITCH_DIR)/classes_$(1).txt,$(call switch-timing,$(1),$(SWITCH_DIR)/timing_$(1).txt,$(CHECK_OUT)/switch_$(1).log)))
+
 check-switch: $(call switch_sdf,$(SWITCH_CORNERS)) $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) \
-    $(CELL_MODELS) $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv
+    $(CELL_MODELS) $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv $(SWITCH_TIMING_INPUTS) $(call switch_flat,$(SWITCH_CORNERS))
 	@status=0; \
 	$(foreach corner,$(SWITCH_CORNERS),$(call checked-run,$(CHECK_OUT)/switch_$(corner).log,$(switch_sim) \
 	  $(call switch_delays,$(corner)) $(LANE_VIEW).v $(TOP_VIEW).v tb/adare_switch_tb.sv +seed=1 $(SWITCH_ARGS)) \
-	  || status=1;) \
+	  || status=1; $(call switch_classes,$(corner)) || status=1;) \
 	exit $$status
 
 # A mux whose ch_clk clock gate is a plain AND gate must show a short phase.
 check-switch-bad: $(call switch_sdf,SS) $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) $(CELL_MODELS) \
-    $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py
+    $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py check-switch-timing-bad
 	@$(PYTHON) tests/cases/mux_plain_gate.py $(TOP_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v
 	@$(call expect-failure,$(SWITCH_DIR)/bad.log,$(switch_sim) $(call switch_delays,SS) \
 	  $(LANE_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v tb/adare_switch_tb.sv +seed=1 $(SWITCH_ARGS),FAIL switch: shortest phase)
+
+# The SS report of check-switch with one high pulse 5 ps short at a lane
+# flop's clock pin must fail the classes.
+check-switch-timing-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,SS) tests/cases/switch_clock_pulse.py
+	@mkdir -p $(SWITCH_DIR)/bad
+	@$(PYTHON) tests/cases/switch_clock_pulse.py $(SWITCH_DIR)/timing_SS.txt $(CHECK_OUT)/switch_SS.log \
+	  $(SWITCH_DIR)/bad/timing_SS.txt $(SWITCH_DIR)/bad/switch_SS.log '$(SIM_TIMING_SUMMARY)'
+	@$(call expect-failure,$(SWITCH_DIR)/bad/classes_SS.txt,$(call switch-timing,SS,$(SWITCH_DIR)/bad/timing_SS.txt,\
+	  $(SWITCH_DIR)/bad/switch_SS.log),^FAIL switch timing: 1 violations in 1 classes)
 
 # SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
@@ -365,4 +407,4 @@ own-checks-bad:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad

@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import fnmatch
+import math
+import re
+import sys
+
+FIELDS = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
+DATA_CHECKS = {"$setup", "$hold", "$setuphold", "$recovery", "$removal", "$recrem", "$nochange"}
+CLOCK_CHECKS = {"$width", "$period", "$skew", "$timeskew", "$fullskew"}
+SDF_KINDS = {"$setup": "SETUP", "$hold": "HOLD", "$recovery": "RECOVERY", "$removal": "REMOVAL", "$width": "WIDTH",
+             "$period": "PERIOD"}
+
+switch_line = re.compile(r"^switch\s+(\d+) at ([\d.]+) ns to (ch_clk|sys_clk)\s*,")
+sdf_check = re.compile(r"^\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH|PERIOD)\s+(?:\(COND\s+\S+\s+)?\((?:posedge|negedge)\s+(\w+)")
+sdf_value = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)\s*\)*\s*$")
+netlist_cell = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+netlist_pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+define_line = re.compile(r"^`define\s+\w+\s+\S*?\.\\?(\S+)")
+
+Row = collections.namedtuple("Row", "line t instance cell check t_ref t_event limit short_by")
+
+
+def fail(message):
+    print(f"FAIL switch timing: {message}")
+    sys.exit(1)
+
+
+# The report's header must name the same columns as the simulator's
+# settings, and every one that the classes need.
+def read_report(path, scope, columns):
+    missing = set(FIELDS) - set(columns)
+    if missing:
+        fail(f"the report's columns lack {sorted(missing)}")
+    rows = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"no report ({error})")
+    with handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != columns:
+            fail(f"{path}:1: unexpected header {header}")
+        for number, text in enumerate(handle, start=2):
+            fields = text.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(columns):
+                    raise ValueError(f"{len(fields)} fields")
+                named = dict(zip(columns, fields))
+                t, instance, cell, check, t_ref, t_event, limit, short_by = (named[name] for name in FIELDS)
+                if not instance.startswith(scope):
+                    raise ValueError(f"instance outside {scope}")
+                if check not in DATA_CHECKS | CLOCK_CHECKS:
+                    raise ValueError(f"unknown check {check}")
+                if not cell:
+                    raise ValueError("no cell")
+                rows.append(Row(number, int(t), instance[len(scope):], cell, check, int(t_ref), int(t_event),
+                                int(limit), int(short_by)))
+            except ValueError as error:
+                fail(f"{path}:{number}: cannot read line ({error}): {text.rstrip()}")
+    return rows
+
+
+def read_log(path, summary_line):
+    switches = []
+    summary = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"no simulation log ({error})")
+    with handle:
+        for text in handle:
+            match = switch_line.match(text)
+            if match:
+                if int(match.group(1)) != len(switches):
+                    fail(f"{path}: switch {match.group(1)} out of order")
+                switches.append((float(match.group(2)) * 1000.0, match.group(3)))
+            match = summary_line.match(text)
+            if match:
+                summary = (int(match.group(1)), int(match.group(2)))
+    if not switches:
+        fail(f"{path}: no switch lines")
+    if summary is None:
+        fail(f"{path}: no timing-check summary")
+    return switches, summary
+
+
+# data pins whose SDF limit, rounded as the simulator reports it, equals the reported limit
+def read_sdf_pins(path, instances, corner_value):
+    column = {"min": 0, "typ": 1, "max": 2}[corner_value]
+    checks = collections.defaultdict(list)
+    current = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"no SDF ({error})")
+    with handle:
+        for text in handle:
+            stripped = text.strip()
+            if stripped.startswith("(INSTANCE"):
+                name = stripped[len("(INSTANCE"):].rstrip(")").strip().replace("\\", "")
+                current = name if name in instances else None
+                continue
+            if current is None:
+                continue
+            match = sdf_check.match(stripped)
+            if not match:
+                continue
+            value = sdf_value.search(stripped)
+            if not value or not value.group(column + 1):
+                fail(f"{path}: cannot read the limit of {current}: {stripped}")
+            limit = math.floor(float(value.group(column + 1)) + 0.5)
+            checks[current].append((match.group(1), match.group(2), limit))
+    return checks
+
+
+# instance -> (cell, {pin: net}, nets driven from the scan_en port through buffers)
+def read_netlists(top_path, block_path, blocks, instances):
+    found = {}
+    scan_nets = {}
+    for level, path in (("top", top_path), ("block", block_path)):
+        try:
+            handle = open(path)
+        except OSError as error:
+            fail(f"no netlist ({error})")
+        with handle:
+            text = handle.read()
+        buffers = {}
+        for statement in text.split(";"):
+            match = netlist_cell.match(statement)
+            if not match:
+                continue
+            cell, name = match.group(1), match.group(2).lstrip("\\")
+            pins = {pin: net.strip() for pin, net in netlist_pin.findall(statement)}
+            if cell.startswith(("BUF", "HB")) and "A" in pins and "Y" in pins:
+                buffers[pins["A"]] = buffers.get(pins["A"], []) + [pins["Y"]]
+            found[(level, name)] = (cell, pins)
+        reached = {"scan_en"}
+        pending = ["scan_en"]
+        while pending:
+            for net in buffers.get(pending.pop(), []):
+                if net not in reached:
+                    reached.add(net)
+                    pending.append(net)
+        scan_nets[level] = reached
+    netlist = {}
+    for instance in instances:
+        head, _, rest = instance.partition(".")
+        key = ("block", rest) if head in blocks and rest else ("top", instance)
+        if key not in found:
+            fail(f"{instance} is not in the netlists")
+        netlist[instance] = found[key] + (scan_nets[key[0]],)
+    names = {name for _, name in found}
+    return netlist, names
+
+
+def read_forced(path):
+    names = set()
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"no list of forced registers ({error})")
+    with handle:
+        for text in handle:
+            match = define_line.match(text)
+            if match:
+                names.add(match.group(1))
+    if not names:
+        fail(f"{path}: no registers")
+    return names
+
+
+# worst setup and hold slack of each flat timing run at the corner
+def read_flat(paths):
+    met = True
+    for path in paths:
+        figures = {}
+        try:
+            with open(path) as handle:
+                for text in handle:
+                    words = text.split(None, 1)
+                    if len(words) == 2:
+                        figures[words[0]] = words[1].strip()
+        except OSError as error:
+            fail(f"no flat timing ({error})")
+        for name in ("setup_slack_ps", "hold_slack_ps"):
+            try:
+                slack = float(figures[name])
+            except (KeyError, ValueError):
+                fail(f"{path}: no {name}")
+            print(f"flat timing {path.rsplit('/', 1)[-1]}: {name} {slack:g}")
+            met = met and slack >= 0
+    return met
+
+
+def window_of(row, switches, window_ps):
+    if row.t < switches[0][0]:
+        return "start-up"
+    for start, _ in switches:
+        if start <= row.t < start + window_ps:
+            return "switch"
+    return "elsewhere"
+
+
+def group_of(instance, sync_patterns):
+    if any(fnmatch.fnmatchcase(instance, pattern) for pattern in sync_patterns):
+        return "synchronizer " + re.sub(r"\[\d+\]", "[]", instance.split("$")[0])
+    parts = instance.split(".")
+    if parts[0].startswith("clockgate$"):
+        return "top clock gates"
+    if len(parts) > 1 and parts[1].startswith("clockgate$"):
+        return parts[0] + " clock gates"
+    return parts[0] + ("." + parts[1].split("$")[0] if len(parts) > 2 else "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--sdf-value", choices=["min", "typ", "max"], default="max")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--block-netlist", required=True)
+    parser.add_argument("--blocks", required=True)
+    parser.add_argument("--forced", required=True)
+    parser.add_argument("--sync", required=True)
+    parser.add_argument("--columns", required=True)
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--scope", default="adare_switch_tb.dut.")
+    parser.add_argument("--window-ns", type=float, required=True)
+    parser.add_argument("--power-up-ns", type=float, required=True)
+    parser.add_argument("--scan-enable-ns", type=float, required=True)
+    parser.add_argument("--scan-enable-spread-ns", type=float, required=True)
+    parser.add_argument("--flat", nargs="+", required=True)
+    args = parser.parse_args()
+
+    rows = read_report(args.report, args.scope, args.columns.split())
+    switches, (reported, reported_instances) = read_log(args.log, re.compile(args.summary))
+    instances = {row.instance for row in rows}
+    if reported != len(rows) or reported_instances != len(instances):
+        fail(f"the log counts {reported} violations on {reported_instances} instances, "
+             f"the report lists {len(rows)} on {len(instances)}")
+    power_up = args.power_up_ns * 1000.0
+    scan_step = args.scan_enable_ns * 1000.0
+    scan_settled = scan_step + args.scan_enable_spread_ns * 1000.0
+    if not power_up < scan_step < scan_settled < switches[0][0]:
+        fail("power-up, scan-enable step and first switch are out of order")
+
+    static_met = read_flat(args.flat)
+
+    sync_patterns = args.sync.split()
+    forced = read_forced(args.forced)
+    blocks = set(args.blocks.split())
+    sdf_pins = read_sdf_pins(args.sdf, instances, args.sdf_value)
+    netlist, all_names = read_netlists(args.netlist, args.block_netlist, blocks, instances)
+
+    # every synchronizer pattern must name a flop of the netlists
+    for pattern in sync_patterns:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in all_names):
+            fail(f"synchronizer pattern {pattern} matches no instance")
+
+    classes = collections.Counter()
+    forbidden = collections.Counter()
+    examples = {}
+    for row in rows:
+        window = window_of(row, switches, args.window_ns * 1000.0)
+        group = group_of(row.instance, sync_patterns)
+        cell, pins, scan_nets = netlist[row.instance]
+        if cell != row.cell:
+            fail(f"line {row.line}: {row.instance} is {cell} in the netlist, not {row.cell}")
+
+        kind = SDF_KINDS.get(row.check)
+        candidates = {pin for check, pin, limit in sdf_pins.get(row.instance, []) if check == kind and limit == row.limit}
+        scan_enable = "SE" if "SE" in pins else None
+        # Each chain keeps to one clock tree, so SI is a timed path, and the
+        # flat timing of the corner meets setup and hold on every SI pin.
+        if static_met:
+            candidates.discard("SI")
+        # scan_en moves only at time zero and at the bench's step
+        in_step = scan_step <= row.t_event < scan_settled
+        if not in_step and row.t_event >= power_up:
+            candidates.discard(scan_enable)
+        pin = "|".join(sorted(candidates)) or "?"
+
+        held_by_scan = pins.get(scan_enable) in scan_nets and row.instance not in forced
+        selected_out = {"D"} if row.cell.startswith("SDF") else {"ENA"} if row.cell.startswith("ICG") else set()
+
+        if row.check in CLOCK_CHECKS:
+            verdict = "clock pulse"
+        elif row.t_ref < power_up:
+            verdict = "power-up"
+        elif group.startswith("synchronizer"):
+            verdict = "synchronizer"
+        elif in_step and scan_enable in candidates:
+            verdict = "scan_en step"
+        elif row.t_event >= scan_settled and held_by_scan and candidates and candidates <= selected_out:
+            verdict = "deselected"
+        else:
+            verdict = "forbidden"
+
+        key = (window, row.check, pin, group, verdict)
+        classes[key] += 1
+        examples.setdefault(key, row)
+        if verdict in ("forbidden", "clock pulse"):
+            forbidden[key] += 1
+
+    windows = ["start-up", "switch", "elsewhere"]
+    print(f"switch timing at {args.corner}: {len(rows)} violations on {len(instances)} instances, "
+          f"{len(switches)} switches, window {args.window_ns:g} ns from each select edge")
+    print(f"{'window':<10} {'check':<7} {'pin':<7} {'verdict':<13} {'count':>5}  group, first line")
+    for key in sorted(classes, key=lambda key: (windows.index(key[0]), key[3], key[1], key[2], key[4])):
+        row = examples[key]
+        print(f"{key[0]:<10} {key[1]:<7} {key[2]:<7} {key[4]:<13} {classes[key]:>5}  {key[3]}, line {row.line} "
+              f"at {row.t} ps")
+    verdicts = collections.Counter()
+    for key, count in classes.items():
+        verdicts[(key[0], key[4])] += count
+    for window in windows:
+        counts = ", ".join(f"{verdict} {count}" for (where, verdict), count in sorted(verdicts.items()) if where == window)
+        print(f"{window}: {counts or 'none'}")
+
+    if forbidden:
+        print(f"FAIL switch timing: {sum(forbidden.values())} violations in {len(forbidden)} classes are not allowed "
+              f"at {args.corner}")
+        sys.exit(1)
+    print(f"PASS switch timing: {len(rows)} violations at {args.corner}, every one allowed")
+
+
+if __name__ == "__main__":
+    main()
