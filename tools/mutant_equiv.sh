@@ -50,6 +50,28 @@ case $mutant in
     sources="rtl/adare_pkg.sv rtl/adare_broadcast.sv"
     clocks="eng_clk" reset="eng_rst_n: 0"
     ;;
+  default-28)
+    # Sign-off's mutant ORs the reset term of access_pending alone with 1, so the
+    # flag takes its running value in reset. The other registers of that block
+    # keep their reset. Every macro runs from its model.
+    mutation=(rtl/adare_capture.sv 472 "access_pending <= 1'b0;"
+              "access_pending <= (access_pending & ~firmware_go) | (access_start & select_accumulators & ~accumulator_refused);")
+    top=adare_capture
+    sources="rtl/adare_pkg.sv rtl/adare_acc_bank.sv rtl/adare_acc_ram.sv rtl/adare_capture.sv"
+    clocks="eng_clk ch_clk" reset="eng_rst_n: 0, ch_rst_n: 0" reset_cycles=2
+    golden_x=dont_care
+    ;;
+  default-28-engine)
+    # as default-28, with the engine's reset synchronizer and bus bridge around
+    # the unit (scripts/capture_engine.sv)
+    mutation=(rtl/adare_capture.sv 472 "access_pending <= 1'b0;"
+              "access_pending <= (access_pending & ~firmware_go) | (access_start & select_accumulators & ~accumulator_refused);")
+    top=capture_engine
+    sources="rtl/adare_pkg.sv rtl/adare_sync.sv rtl/adare_reset_sync.sv rtl/adare_bridge_target.sv
+      rtl/adare_acc_bank.sv rtl/adare_acc_ram.sv rtl/adare_capture.sv scripts/capture_engine.sv"
+    clocks="eng_clk ch_clk" reset="sys_rst_n: 0, ch_rst_n: 0" reset_cycles=2
+    golden_x=dont_care
+    ;;
   default-104)
     # The bank's read enable feeds only its macro's read enable, so the
     # mutant is that pin held at 1. Macro 6 runs from its model, the other
