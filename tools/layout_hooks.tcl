@@ -10,6 +10,12 @@ set_signoff_parts -noise_cures 0
 # routing takes instead.
 set ::hold_repair_options {-hold_missed_only}
 
+# design repair
+# Without this the tool's design repair leaves the nets of ports under case
+# analysis with all their loads, whatever their slew, and test_mode reaches
+# every lane.
+set ::repair_design_options {-case_ports}
+
 # repair on extracted routes
 proc repair_on_routes {setup_margin hold_margin rc_rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
