@@ -211,16 +211,19 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # the mux to the middle of the lane array, with a repeater pair where a run
 # is longer than the step, and the middle pair drives one pair for each
 # lane column, which drives the clock pins of its two lanes. The
-# accumulator side hangs on an early branch at the mux, three pairs deep,
-# which puts it between the ADC input flops, on the ch_clk tree, and the
-# latest eng_clk registers, the rest of the top and the lanes'. With four
-# pairs it stood 90 ps after the ADC input flops at SS, against the
-# capture-mode limit of 80 ps (Area recovery 01). The rest of the top hangs
-# on a tap beside the middle pair. Below the taps the tree builder's trees
-# reach the registers, 32 at most on a leaf.
+# accumulator side hangs on an early branch at the mux, four pairs deep,
+# ahead of the rest of the top and the lanes' registers. The ch_clk tree
+# hangs two pairs below its root test mux, which brings the ADC input flops
+# within the capture-mode limit of the accumulator side. With one pair they
+# stood 90 ps before the accumulators at SS, and taking a pair off the
+# accumulator side instead pushed the eng_clk skew over its limit (Area
+# recovery 01). The rest of the top hangs on a tap beside the middle pair.
+# Below the taps the tree builder's trees reach the registers, 32 at most on
+# a leaf.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
-TOP_CTS_ACC_PAIRS := 3
+TOP_CTS_ACC_PAIRS := 4
+TOP_CTS_CH_PAIRS := 2
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
   u_broadcast.fetch_* u_broadcast.data_*
 TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -244,7 +247,7 @@ TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 2
 TOP_HOLD_BUFFER_PERCENT := 60
 
-TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) \
+TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) CTS_CH_PAIRS=$(TOP_CTS_CH_PAIRS) \
   CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \

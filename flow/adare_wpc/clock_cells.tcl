@@ -223,8 +223,34 @@ proc macro_owner {name} {
   return [lindex [split $name .] 0]
 }
 
+# Whether a clock net lies behind a clock gate, up through the tree's
+# buffers and inverters.
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[is_clock_gate $driver]} {
+      return 1
+    }
+    if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock net [$net getName] lies more than 64 stages below its root"
+}
+
 # The ungated net of the built tree, driven by a buffer or an inverter,
-# whose registers of the given prefix lie nearest to a point.
+# whose registers of the given prefix lie nearest to a point. A leaf of a
+# clock gate's own tree is driven by a buffer too, so the gate is looked
+# for up the tree.
 proc nearest_leaf {point prefix} {
   lassign $point px py
   set best ""
@@ -239,7 +265,8 @@ proc nearest_leaf {point prefix} {
         lappend owned [$iterm getInst]
       }
     }
-    if {$driver eq "" || [llength $owned] == 0 || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || [llength $owned] == 0 || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]
+        || [behind_gate $net]} {
       continue
     }
     foreach inst $owned {

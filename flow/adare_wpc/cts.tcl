@@ -68,12 +68,15 @@ lappend tap_nets $sys_tap
 
 # ch_clk
 # Its registers run the length of the spine, from the ADC flops at the east
-# edge to the formatter's at the west: an inverter pair after the root test
-# mux, and the tree builder's tree below it over all of them.
+# edge to the formatter's at the west: inverter pairs after the root test
+# mux, and the tree builder's tree below them over all of them.
 set root [[[$block findInst u_clock_ctrl.u_ch_test_mux.u_out] findITerm Y] getNet]
 lassign [inst_location u_clock_ctrl.u_ch_test_mux.u_out] x y
 set loads [net_loads $root]
 set ch_tap [add_pair ch_clk_root $root $x [expr {$y + 0.54}]]
+for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
+  set ch_tap [add_pair ch_clk_root_$stage $ch_tap $x [expr {$y + 0.54 * ($stage + 1)}]]
+}
 move_loads $loads $ch_tap
 lappend tap_nets $ch_tap
 

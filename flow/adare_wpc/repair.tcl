@@ -20,7 +20,7 @@ puts "repair: [llength $port_buffers] port buffers"
 detailed_placement
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$::repair_design_options
 report_net -connections scan_en > $::env(REPORT_DIR)/scan_en_net.txt
 
 # setup only; hold waits for the clock tree
