@@ -231,9 +231,12 @@ TOP_CTS_CLUSTER_SIZE := 32
 TOP_CTS_MAX_SKEW := 20
 TOP_CTS_WIRE_LAYER := M5
 TOP_CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
-# The results macros sit at the west corners, away from their registers,
-# so their buffer hangs one level higher than a leaf's.
-TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 1 fakeram_256x64 2
+# Each SRAM's buffer hangs two levels above the leaf of its nearest
+# registers. The results macros sit at the west corners, away from their
+# registers, and an accumulator macro one level up saw its clock about 40 ps
+# after the bank registers that write it, which took 520 hold cells on its
+# write pins (Area recovery 01).
+TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 2
 
 # repair after the tree
 # Setup and hold are repaired to small margins at each stage, and each
