@@ -48,3 +48,11 @@ top-signoff-03,2026-12-25,159b2ea,adare_wpc,sign-off,71.6,0.0,8.1,0,0,2253.6
 release-1.0-lane,2026-12-26,dff4d34,adare_lane,sign-off,34.0,0.0,7.6,0,0,1720.3
 release-1.0-top,2026-12-26,dff4d34,adare_wpc,sign-off,71.6,0.0,8.1,0,0,2253.6
 release-1.0-flat,2026-12-26,dff4d34,adare_wpc flat,flat timing of the final layouts,29.0,,7.9,,,
+area-recovery-01-c,2026-12-26,uncommitted,adare_wpc,detailed route,27.6,0.0,8.2,,,
+area-recovery-01-d,2026-12-26,uncommitted,adare_wpc,detailed route,32.3,0.0,3.2,,,
+area-recovery-01-e,2026-12-26,uncommitted,adare_wpc,detailed route,75.7,0.0,3.2,,,
+area-recovery-01-f,2026-12-26,uncommitted,adare_wpc,detailed route,19.9,0.0,3.1,,,
+area-recovery-01-f-lane,2026-12-26,uncommitted,adare_lane,sign-off,48.0,0.0,6.8,0,0,1697.5
+area-recovery-01-g,2026-12-26,uncommitted,adare_wpc,detailed route,18.8,0.0,3.0,,,
+area-recovery-01-h,2026-12-26,uncommitted,adare_wpc,detailed route,21.3,0.0,3.1,,,
+area-recovery-01-i,2026-12-26,d1250a1,adare_wpc,detailed route,91.4,0.0,3.1,,,
