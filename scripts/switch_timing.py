@@ -115,7 +115,8 @@ def read_sdf_pins(path, instances, corner_value):
     return checks
 
 
-# instance -> (cell, {pin: net}, nets driven from the scan_en port through buffers)
+# instance -> (cell, {pin: net}, nets driven from the scan_en port through
+# buffers and pairs of inverters)
 def read_netlists(top_path, block_path, blocks, instances):
     found = {}
     scan_nets = {}
@@ -133,17 +134,20 @@ def read_netlists(top_path, block_path, blocks, instances):
                 continue
             cell, name = match.group(1), match.group(2).lstrip("\\")
             pins = {pin: net.strip() for pin, net in netlist_pin.findall(statement)}
-            if cell.startswith(("BUF", "HB")) and "A" in pins and "Y" in pins:
-                buffers[pins["A"]] = buffers.get(pins["A"], []) + [pins["Y"]]
+            if cell.startswith(("BUF", "HB", "INV")) and "A" in pins and "Y" in pins:
+                inverts = 1 if cell.startswith("INV") else 0
+                buffers[pins["A"]] = buffers.get(pins["A"], []) + [(pins["Y"], inverts)]
             found[(level, name)] = (cell, pins)
-        reached = {"scan_en"}
-        pending = ["scan_en"]
+        reached = {("scan_en", 0)}
+        pending = [("scan_en", 0)]
         while pending:
-            for net in buffers.get(pending.pop(), []):
-                if net not in reached:
-                    reached.add(net)
-                    pending.append(net)
-        scan_nets[level] = reached
+            net, parity = pending.pop()
+            for load, inverts in buffers.get(net, []):
+                item = (load, parity ^ inverts)
+                if item not in reached:
+                    reached.add(item)
+                    pending.append(item)
+        scan_nets[level] = {net for net, parity in reached if parity == 0}
     netlist = {}
     for instance in instances:
         head, _, rest = instance.partition(".")
@@ -297,6 +301,10 @@ def main():
             verdict = "scan_en step"
         elif row.t_event >= scan_settled and held_by_scan and candidates and candidates <= selected_out:
             verdict = "deselected"
+        # The bench forces D of its select and force registers, so a check on
+        # that pin times the bench's stimulus, not the design's paths.
+        elif row.instance in forced and candidates and candidates <= {"D"}:
+            verdict = "bench force"
         else:
             verdict = "forbidden"
 

@@ -30,14 +30,25 @@ if {[info exists ::env(BLOCK_CHAINS)]} {
 }
 
 # nets that carry test_mode, which is 1 in shift
+# Synthesis and repair may put inverters on it, so a net behind an even
+# number of them carries test_mode too.
 set test_nets [dict create]
-set stack [list [[$block findBTerm test_mode] getNet]]
+set stack [list [list [[$block findBTerm test_mode] getNet] 0]]
 while {[llength $stack] > 0} {
-  set stack [lassign $stack net]
-  dict set test_nets [$net getName] 1
+  set stack [lassign $stack item]
+  lassign $item net parity
+  if {$parity == 0} {
+    dict set test_nets [$net getName] 1
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend stack [[[$iterm getInst] findITerm Y] getNet]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend stack [list [[[$iterm getInst] findITerm Y] getNet] $parity]
+    } elseif {[string match INV* $master]} {
+      lappend stack [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$parity}]]
     }
   }
 }
