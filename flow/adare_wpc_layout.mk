@@ -107,6 +107,10 @@ TOP_SCAN_ROOTS := sys_clk:u_clock_ctrl.u_sys_test_mux.u_out ch_clk:u_clock_ctrl.
                   eng_clk:u_clock_ctrl.u_eng_mux.u_combine
 TOP_SCAN_CHAINS := 16:sys_clk 17:ch_clk 18:eng_clk 19:eng_clk
 TOP_SCAN_STRIP_WIDTH := 12
+# The top's own scan pins stay where release 1.0 placed them, beside the
+# ends of its chains then, since the hand-off fixes every pin.
+TOP_SCAN_PINS := scan_in[16] 7.980 scan_out[16] 14.076 scan_in[17] 38.268 scan_out[17] 268.284 \
+  scan_in[18] 34.860 scan_out[18] 239.292 scan_in[19] 244.428 scan_out[19] 248.748
 TOP_SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
 # Each of the top's own chains reaches its output buffer through an AND
 # gate with test_mode, as the lanes' do.
@@ -141,7 +145,7 @@ TOP_FLOORPLAN_ENV = NETLIST=$(TOP_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
 
 TOP_SCAN_ENV = SCAN_GATES="$(TOP_SCAN_GATES)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)" \
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
-  SCAN_STRIP_WIDTH=$(TOP_SCAN_STRIP_WIDTH) SCAN_OUT_BUFFER=$(TOP_SCAN_OUT_BUFFER) \
+  SCAN_STRIP_WIDTH=$(TOP_SCAN_STRIP_WIDTH) SCAN_OUT_BUFFER=$(TOP_SCAN_OUT_BUFFER) SCAN_PINS="$(TOP_SCAN_PINS)" \
   SCAN_OUT_GATE=$(TOP_SCAN_OUT_GATE) PIN_LAYER_SOUTH=$(TOP_PIN_LAYER_SOUTH)
 
 TOP_PLACE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY) SEED=$(TOP_SEED)

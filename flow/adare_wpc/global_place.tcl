@@ -10,7 +10,8 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PL
 
 # scan chains by clock tree and location
 # A clock with two chains is cut in two at the median x. Each chain's pins
-# then move along the south edge to its first and last flop.
+# sit on the south edge at the places that SCAN_PINS gives, which the
+# hand-off fixes.
 set roots [root_table $::env(SCAN_ROOTS)]
 set twins [twin_table $::env(SCAN_TWINS)]
 set members [dict create]
@@ -43,9 +44,12 @@ foreach clock [dict keys $chains_of] {
     set order [keep_off_end [strip_order [lrange $flops $first $last] $::env(SCAN_STRIP_WIDTH)] \
       $::env(SYNC_FIRST_STAGE)]
     lassign [stitch_chain $order $chain $::env(SCAN_OUT_BUFFER)] head tail
-    foreach {pin inst} [list "scan_in\[$chain\]" $head "scan_out\[$chain\]" $tail] {
-      set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
-      place_pin -pin_name $pin -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -force_to_die_boundary
+    foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      if {![dict exists $::env(SCAN_PINS) $pin]} {
+        error "SCAN_PINS gives no place for $pin"
+      }
+      place_pin -pin_name $pin -layer $::env(PIN_LAYER_SOUTH) -location [list [dict get $::env(SCAN_PINS) $pin] 0] \
+        -force_to_die_boundary
     }
     puts "scan: chain $chain on $clock, [llength $order] flops, ends on [$tail getName]"
     puts $report "chain $chain $clock [llength $order]"
