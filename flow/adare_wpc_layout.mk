@@ -247,8 +247,9 @@ TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 2
 # stage's parasitics judge its own repair: the tree stage on placement
 # estimates only mends what fails, global routing keeps 5 ps of setup and
 # 2 ps of hold in hand against detailed routing, and the routed repair 5 ps
-# and 5 ps against sign-off. Sign-off read the worst hold 2.5 ps below the
-# routed repair's own figure, on a scan path into the channel bridge.
+# of setup and 10 ps of hold against sign-off, which read hold up to 8.8 ps
+# below the repair's own figure on paths whose capture clock runs the
+# sys_clk trunk, whose long wires it reads slower.
 TOP_CTS_SETUP_MARGIN := 0
 TOP_CTS_HOLD_MARGIN := 0
 TOP_SETUP_MARGIN := 5
@@ -280,7 +281,7 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
 TOP_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_SETUP_LIMIT := 45
 TOP_ROUTED_SETUP_MARGIN := 5
-TOP_ROUTED_HOLD_MARGIN := 5
+TOP_ROUTED_HOLD_MARGIN := 10
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_PHYSICAL_CELLS := $(TAP_CELL) $(TOP_FILL_CELLS)
 
