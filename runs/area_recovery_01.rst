@@ -4,12 +4,12 @@ Area recovery 01: repair cells at their causes
 The routed top of release 1.0 held 4,703 setup rebuffers (409.5 um2) and
 3,261 hold cells (226.8 um2) against 8,578 synthesized cells, with +71.6 ps of
 setup slack, and the lane 699 rebuffers and 489 hold cells (*Repair trace
-01*). Nine runs (area-recovery-01-a to -i) took the flow's settings one
+01*). Eleven runs (area-recovery-01-a to -k) took the flow's settings one
 cause at a time, each on top of the one before unless the table says
 otherwise, and were judged at global routing or on the routed database with
-the repair trace (``make trace-repairs``) and the flow's clock report. The
-last, run i, is the flow of commit d1250a1, which release 1.1 builds from a
-clean checkout.
+the repair trace (``make trace-repairs``) and the flow's clock report. Run
+k is the flow of commit e4075cb, from which release 1.1 was built on a
+clean checkout (release-1.1).
 
 Causes
 ------
@@ -133,6 +133,21 @@ as the own check does.
      - 1,104
      - +91.4, +3.1
      - capture skew 60.9, ``eng_clk`` skew 84.6, ``ch_clk`` insertion 333.2 ps
+   * - j
+     - i, routed repair keeps 5 ps of hold, the top's scan pins at their
+       release-1.0 places
+     - routed
+     - 85
+     - 1,012
+     - +58.8, +5.2
+     - capture skew 73.8, ``eng_clk`` skew 84.5, ``ch_clk`` insertion 335.2 ps
+   * - k
+     - j, routed repair keeps 10 ps of hold
+     - routed
+     - 85
+     - 1,233
+     - +58.8, +10.1
+     - as j
 
 Runs c, d and g show how far the clock figures move with placement alone.
 The trees have the same settings in c and d, but the lane's views changed
@@ -156,6 +171,20 @@ repair leaves the nets of ports under case analysis unbuffered, and it had
 been buffered by the placer before. Run h passed sign-off's equivalence, RTL,
 electrical and gate-level checks (``--only``, 4 of 4).
 
+A first clean build of run i's flow passed sign-off at both levels, with the
+top's hold at +0.6 ps, 2.5 ps below the routed repair's own figure, on a scan
+path into the channel bridge. Its own scan and switch checks failed on
+inverter pairs that repair had put on ``test_mode`` and ``scan_en``, which the
+scripts now follow, and the top's own scan pins had moved with the ends of
+its chains. Run j keeps 5 ps of hold in the routed repair and the scan pins
+at their release-1.0 places. Its clean build failed sign-off's hold at
+-3.0 ps in shift mode at FF, a bridge crossing from ``u_ch_target`` into
+``u_regs`` that the ``sys_clk`` trunk captures. Sign-off read the trunk's two
+long stages 3 to 4 ps slower each than the flow's extraction, 8.8 ps in all
+on that clock path. Run k keeps 10 ps of hold in the routed repair, and
+sign-off's slack run then read +1.4 ps, on the register port's inputs, whose
+reference is the ``sys_clk`` tree's mean arrival.
+
 Fixes
 -----
 
@@ -168,61 +197,63 @@ beside the setting:
   every mode.
 * The kit's hold buffers serve hold repair alone.
 * The tree stage repairs setup and hold only where they fail. Global routing
-  keeps 5 ps of setup and 2 ps of hold in hand, the routed repair 5 ps and
-  3 ps (the lane keeps its 10 and 8 ps, since it has no routed repair).
+  keeps 5 ps of setup and 2 ps of hold in hand, the routed repair 5 ps of
+  setup and 10 ps of hold (the lane keeps its 10 and 8 ps, since it has no
+  routed repair).
 * Crosstalk buffering is off, and hold repair pads no end that meets its
   margin (``tools/layout_hooks.tcl``).
 * The top's design repair buffers ``test_mode`` for slew.
 * Both kinds of SRAM hang their clock buffer two levels above an ungated
   leaf of their registers.
 * The ``ch_clk`` tree hangs two inverter pairs below its root test mux.
+* The top's own scan pins stay where release 1.0 placed them.
 
 Before and after
 ----------------
 
-Top, routed, by kind of repair cell (*Repair trace 01* and run i):
+Top, routed, by kind of repair cell (*Repair trace 01* and run k):
 
 =======================================  ==============  ==============
-Kind                                     release-1.0     run i
+Kind                                     release-1.0     run k
 =======================================  ==============  ==============
-setup rebuffers                          4,703, 409.5    401, 29.4
+setup rebuffers                          4,703, 409.5    85, 6.0 um2
+                                         um2
+hold cells                               3,261, 226.8    1,233, 99.5
                                          um2             um2
-hold cells                               3,261, 226.8    1,104, 94.2
-                                         um2             um2
-setup and hold together                  7,964, 636.3    1,505, 123.6
+setup and hold together                  7,964, 636.3    1,318, 105.5
                                          um2             um2
 rebuffers that are hold buffers          764             0
-design repair (slew, load, length)       309, 29.1 um2   394, 36.5 um2
+design repair (slew, load, length)       309, 29.1 um2   395, 37.5 um2
 port buffers                             165, 12.0 um2   183, 13.3 um2
-logic rebuilt by setup repair            445, 46.4 um2   40, 3.9 um2
+logic rebuilt by setup repair            445, 46.4 um2   46, 4.3 um2
 =======================================  ==============  ==============
 
 Top hold cells by endpoint group at FF (a cell that feeds several pins
 counts as a share of each):
 
 ==========================================  ===========  =====
-Group                                       release-1.0  run i
+Group                                       release-1.0  run k
 ==========================================  ===========  =====
-SRAM write pins, directly and through       1,226.7      88.0
+SRAM write pins, directly and through       1,226.7      173.0
 the banks' logic
-``u_regs`` (D), from the register port      264.0        153.0
-``u_eng_target`` (D), from ``sys_clk``      123.0        110.0
+``u_regs`` (D), from the register port      264.0        120.0
+``u_eng_target`` (D), from ``sys_clk``      123.0        112.0
 ``u_capture.stage_*`` (D), from ``ch_clk``  58.0         56.0
-``u_broadcast.lane_*`` (D)                  225.0        156.5
-``u_broadcast.lane_*`` (SI)                 135.0        120.5
-``u_capture.g_bank`` (SI)                   171.0        16.0
-``u_capture.in_*`` (D), from the ADC port   129.0        59.0
-``u_results`` (SI)                          89.2         22.0
-lane input pins                             63.1         32.0
-output ports                                73.0         37.0
-all others                                  704.0        254.0
-total                                       3,261.0      1,104.0
+``u_broadcast.lane_*`` (D)                  225.0        143.5
+``u_broadcast.lane_*`` (SI)                 135.0        117.5
+``u_capture.g_bank`` (SI)                   171.0        71.0
+``u_capture.in_*`` (D), from the ADC port   129.0        67.0
+``u_results`` (SI)                          89.2         29.0
+lane input pins                             63.1         47.0
+output ports                                73.0         44.0
+all others                                  704.0        253.0
+total                                       3,261.0      1,233.0
 ==========================================  ===========  =====
 
 Lane, routed, by kind:
 
 =======================================  ==============  ==============
-Kind                                     release-1.0     run d to i
+Kind                                     release-1.0     runs d to k
 =======================================  ==============  ==============
 setup rebuffers                          699, 60.1 um2   248, 16.4 um2
 hold cells                               489, 41.8 um2   221, 17.8 um2
@@ -239,10 +270,10 @@ input delay at FF, which the constraints set from the mean arrival at those
 registers. The rest are scan paths within one branch of its tree.
 
 ================================  ===========  ======
-Utilization                       release-1.0  run i
+Utilization                       release-1.0  run k
 ================================  ===========  ======
 top, placed                       52.3%        48.8%
-top, routed                       56.2%        51.3%
+top, routed                       56.2%        50.7%
 lane, placed                      62.0%        60.0%
 lane, routed                      64.6%        63.7%
 ================================  ===========  ======
@@ -258,11 +289,17 @@ Not done
   behind a clock gate and the results unit at the west end. A branch of its
   own for the broadcast's lane registers and the bridge was not tried.
 * The scan chains still run by location through both ``eng_clk`` branches.
-  Ordering them by branch was not tried, since the SI groups came to 159
-  cells in run i.
-* The clock figures move by up to 42 ps with placement alone (runs c and d),
-  and the margins of run i are 16.8 ps on ``ch_clk`` insertion, 19.1 ps on
-  capture skew and 15.4 ps on ``eng_clk`` skew.
+  Ordering them by branch was not tried, since the three SI groups above came
+  to 217.5 cells in run k.
+* The clock figures move by up to 42 ps with placement alone (runs c and d,
+  and 12.9 ps of capture skew between runs i and j). The margins of run k
+  are 14.8 ps on ``ch_clk`` insertion, 6.2 ps on capture skew and 15.5 ps on
+  ``eng_clk`` skew. The accumulator side spreads over 45 ps below its tap,
+  which sets the capture skew.
 * Runs a and b were judged on the global-route and routed databases by cell
-  count and were not timed to the end. Runs c to i were not run through
-  sign-off, except f (failed as above), h (``--only``) and i (release 1.1).
+  count and were not timed to the end. Runs c to k were not run through
+  sign-off, except f (failed as above), h and k (``--only``), and clean
+  builds of i, j (both as above) and k (release-1.1).
+* The flow's extraction reads the ``sys_clk`` trunk faster than sign-off's,
+  so the routed repair keeps 10 ps of hold where 1 to 3 ps would do on the
+  other trees. The cause of the difference was not found.

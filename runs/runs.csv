@@ -56,3 +56,7 @@ area-recovery-01-f-lane,2026-12-26,uncommitted,adare_lane,sign-off,48.0,0.0,6.8,
 area-recovery-01-g,2026-12-26,uncommitted,adare_wpc,detailed route,18.8,0.0,3.0,,,
 area-recovery-01-h,2026-12-26,uncommitted,adare_wpc,detailed route,21.3,0.0,3.1,,,
 area-recovery-01-i,2026-12-26,d1250a1,adare_wpc,detailed route,91.4,0.0,3.1,,,
+area-recovery-01-i-signoff,2026-12-26,d1250a1,adare_wpc,sign-off,96.0,0.0,0.6,0,0,1700.8
+area-recovery-01-j,2026-12-26,5312088,adare_wpc,detailed route,58.8,0.0,5.2,,,
+area-recovery-01-j-signoff,2026-12-26,5312088,adare_wpc,sign-off,67.8,0.0,-3.0,0,0,1668.4
+area-recovery-01-k,2026-12-26,e4075cb,adare_wpc,detailed route,58.8,0.0,10.1,,,
