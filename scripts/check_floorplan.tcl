@@ -239,14 +239,53 @@ if {$plain_flops > 0} {
   pass "[llength $scan_flops] flops, all scan flops"
 }
 
+# buffers, hold buffers and inverters, which repair may put into a chain
+proc is_repeater {master} {
+  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
+}
+
+# the pins of a net, and of the nets behind its repeaters
 proc loads {net pin} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq $pin} {
-      lappend found [$iterm getInst]
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq $pin} {
+        lappend found $inst
+      } elseif {[is_repeater [[$inst getMaster] getName]]} {
+        lappend stack [[$inst findITerm Y] getNet]
+      }
     }
   }
   return $found
+}
+
+# test_mode and its copies behind buffers and pairs of inverters, which
+# synthesis and repair put on it
+set test_mode_nets [dict create]
+set stack [list [list [[$block findBTerm test_mode] getNet] 0]]
+while {[llength $stack] > 0} {
+  set stack [lassign $stack item]
+  lassign $item current parity
+  if {$parity == 0} {
+    dict set test_mode_nets $current 1
+  }
+  foreach iterm [$current getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lappend stack [list [[[$iterm getInst] findITerm Y] getNet] $parity]
+    } elseif {[string match INV* $master]} {
+      lappend stack [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$parity}]]
+    }
+  }
 }
 array set visited {}
 set chains [setting SCAN_CHAINS]
@@ -274,10 +313,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr length
     set net [[$inst findITerm QN] getNet]
   }
-  # The chain's last output reaches its port through buffers alone, and
-  # through the AND gate that holds it low while test_mode is 0.
+  # The chain's last output reaches its port through buffers, hold buffers
+  # and inverters, which repair may put in, and through the AND gate that
+  # holds it low while test_mode is 0.
   set out [$block findBTerm "scan_out\[$chain\]"]
-  set test_mode [[$block findBTerm test_mode] getNet]
   set gated 0
   set stack [list $net]
   while {[llength $stack] > 0} {
@@ -293,11 +332,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         continue
       }
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[is_repeater $master]} {
         lappend stack [[$inst findITerm Y] getNet]
       } elseif {[string match AND2* $master]} {
         set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
-        if {[[$inst findITerm $other] getNet] eq $test_mode} {
+        if {[dict exists $test_mode_nets [[$inst findITerm $other] getNet]]} {
           incr gated
           lappend stack [[$inst findITerm Y] getNet]
         }
