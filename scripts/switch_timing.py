@@ -86,7 +86,7 @@ def read_log(path, summary_line):
     return switches, summary
 
 
-# data pins whose SDF limit, rounded as the simulator reports it, equals the reported limit
+# data pins whose SDF limit, rounded to the picosecond, lies within 1 ps of the reported limit
 def read_sdf_pins(path, instances, corner_value):
     column = {"min": 0, "typ": 1, "max": 2}[corner_value]
     checks = collections.defaultdict(list)
@@ -276,7 +276,10 @@ def main():
             fail(f"line {row.line}: {row.instance} is {cell} in the netlist, not {row.cell}")
 
         kind = SDF_KINDS.get(row.check)
-        candidates = {pin for check, pin, limit in sdf_pins.get(row.instance, []) if check == kind and limit == row.limit}
+        # The simulator rounds a limit to the picosecond in its own way, up
+        # to 1 ps away from the SDF's value rounded to the nearest.
+        candidates = {pin for check, pin, limit in sdf_pins.get(row.instance, [])
+                      if check == kind and abs(limit - row.limit) <= 1}
         scan_enable = "SE" if "SE" in pins else None
         # Each chain keeps to one clock tree, so SI is a timed path, and the
         # flat timing of the corner meets setup and hold on every SI pin.
