@@ -60,3 +60,6 @@ area-recovery-01-i-signoff,2026-12-26,d1250a1,adare_wpc,sign-off,96.0,0.0,0.6,0,
 area-recovery-01-j,2026-12-26,5312088,adare_wpc,detailed route,58.8,0.0,5.2,,,
 area-recovery-01-j-signoff,2026-12-26,5312088,adare_wpc,sign-off,67.8,0.0,-3.0,0,0,1668.4
 area-recovery-01-k,2026-12-26,e4075cb,adare_wpc,detailed route,58.8,0.0,10.1,,,
+release-1.1-lane,2026-12-26,68d0a4c,adare_lane,sign-off,48.0,0.0,6.8,0,0,1697.5
+release-1.1-top,2026-12-26,68d0a4c,adare_wpc,sign-off,67.8,0.0,1.4,0,0,1681.7
+release-1.1-flat,2026-12-26,68d0a4c,adare_wpc flat,flat timing of the final layouts,42.3,,0.2,,,
