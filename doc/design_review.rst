@@ -14,12 +14,13 @@ The statuses rest on these runs of the current RTL and testbench:
 * The sign-off command's bench check passed every item, the top testbench's
   nine runs among them, and its gate simulation passed every item, the runs
   on the synthesized and on the routed netlist, each from four starts
-  (release-1.0). The lane's gate simulation passed every item as well.
+  (release-1.1). The lane's gate simulation passed every item as well.
 * Coverage passed 3 of 3 items and mutants 2 of 2, and the review draws
-  catch 29, 29 and 27 of 30 (*Top mutants 02*).
-* Both levels passed a whole sign-off run (release-1.0).
+  catch 29, 29 and 27 of 30 (*Top mutants 02*). The default draw's one
+  survivor was proved unobservable (*Top mutants 03*).
+* Both levels passed a whole sign-off run (release-1.1).
 * The project's own scripts ran on the routed lane and top and all passed
-  (*Own checks 03*, release-1.0).
+  (release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +93,9 @@ The statuses rest on these runs of the current RTL and testbench:
      - ``check-clock-trees`` on the routed, flat-timed design, capture and
        compute mode, SS, TT and FF
      - fixed in RTL, constraints and flow, run passed: capture-mode skew
-       61.4, 46.1 and 39.5 ps at SS, TT and FF; ``ch_clk`` insertion 333.6 ps
-       and ``eng_clk`` skew 79.6 ps at SS (top-route-02, *Clock structure
-       01*)
+       73.8, 47.9 and 37.1 ps at SS, TT and FF; ``ch_clk`` insertion 335.2 ps and
+       ``eng_clk`` skew 83.8 ps at SS (release-1.1, *Clock structure 01*,
+       *Area recovery 01*)
    * - R7
      - At FF each clock buffer falls about 2 ps slower than it rises, so eight
        buffers and the muxes cut the low phase of ``sys_clk`` from 470 to about
@@ -105,8 +106,7 @@ The statuses rest on these runs of the current RTL and testbench:
      - ``check-switch``, 50 switches with each corner's delays, at every lane's
        clock pin and leaf flops
      - fixed in specification and RTL, run passed: shortest ``eng_clk``
-       phase 464, 462 and 458 ps at SS, TT and FF against 450 ps
-       (top-route-02, *Own checks 03*)
+       phase 465, 465 and 463 ps at SS, TT and FF against 450 ps (release-1.1)
    * - R8
      - Multiply and accumulate in one cycle need about 770 + 500 ps of logic,
        where about 775 ps fit a 941 ps cycle at SS.
@@ -115,8 +115,8 @@ The statuses rest on these runs of the current RTL and testbench:
        registers, then sum and accumulate.
      - placed and routed timing of the lane at the slow corner in compute mode
      - fixed in specification and lane RTL, run passed: the multiply stage
-       meets by 17.9 ps placed (lane-place-01, lane-place-02) and by 34.0 ps at
-       sign-off (lane-route-02)
+       meets by 17.9 ps placed (lane-place-01, lane-place-02) and by 48.0 ps at
+       sign-off (release-1.1)
    * - R9
      - With synchronous resets only, the ``wr_gate`` flop sees no edge while the
        synthesizer is stopped, so the head keeps writing, and before
@@ -158,20 +158,20 @@ The statuses rest on these runs of the current RTL and testbench:
        hold on the shift paths is never fixed.
      - serious
      - Case analysis 0 on the deselected gate's enable only. The flow leaves
-       ``scan_en`` free and sets only ``test_mode``.
+       ``scan_en`` free for hold and sets only ``test_mode``, and no stage of
+       the flow repairs setup from ``scan_en``, which sign-off holds constant.
      - CI's flow run, which fails on an unconstrained endpoint, and the early
        sign-off run in every mode
      - fixed in specification and constraints, runs passed: the early runs
        of both levels pass the sdc, constrained and exceptions checks, and
-       each level's whole sign-off passes them in every mode (lane-route-02,
-       top-route-02)
+       each level's whole sign-off passes them in every mode (release-1.1)
    * - R13
      - The case of R6, found again with the root test mux at about 40 ps and a
        5% derate on about 440 ps adding 22 ps.
      - serious
      - As R6.
      - as R6, at both corners
-     - fixed as R6, run passed at SS, TT and FF (top-route-02)
+     - fixed as R6, run passed at SS, TT and FF (release-1.1)
    * - R14
      - 1,024 x -32 is exactly the 16-bit minimum, so one extra partial period
        wraps a full-scale negative position without a flag.
@@ -190,8 +190,9 @@ The statuses rest on these runs of the current RTL and testbench:
        stages (NAND2 into a NAND3 or NAND2), and the loss is budgeted per stage
        at SS and FF. The engine clock no longer passes a test mux.
      - ``check-switch`` at each corner
-     - fixed in specification and RTL, run passed: 458 ps at FF, the worst
-       corner, against 450 ps (top-route-02, *Own checks 03*)
+     - fixed in specification and RTL, run passed: 463 ps at FF, the
+       worst corner, against
+       450 ps (release-1.1)
    * - R16
      - A 40-bit sum read as two words can change between the reads, and the
        outcome of a firmware access that meets an engine write is not stated.
@@ -249,11 +250,11 @@ The statuses rest on these runs of the current RTL and testbench:
        streets between their rows, lanes abutting in their rows, and the outline
        set by the arrangement's width at 2.2:1, a core of 272.160 x 123.660 um
        (commit 482d6e8).
-     - utilization check of the placed and the routed top (``make check-top``,
+     - utilization check of the routed top (``make check-top``,
        ``check-utilization``)
-     - fixed in flow: 51.8% placed; open after routing at 57.2%, above the
-       check's window of 50 to 57% (*Own checks 01*); the placement of this
-       floorplan has no run record yet
+     - fixed in flow, run passed: 48.8% placed and 50.7% routed, within the
+       check's window of 50 to 57% for the routed layout (release-1.1,
+       *Area recovery 01*)
    * - F2
      - A channel reset in mid-window cleared the input valid flop at once, while
        its synchronized status reached the engine two edges later, so the

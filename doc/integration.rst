@@ -9,16 +9,11 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. The top's layout is
-that of top-route-02, which contains the clock-control change of commit
-7d2784b, joining ``scan_clk`` to ``eng_clk`` at the glitch-free mux's
-combining gate, and the scan-output gates of commit 11d70fd. Its sign-off run
-is top-signoff-03, and the project's own scripts ran on it and on the lane as
-own-checks-03. The lane's layout is that of lane-route-02 (commit 22b8738),
-unchanged, and its sign-off was run again on it with the top's. Release 1.0
-(release-1.0) rebuilt both layouts byte for byte from a clean checkout of
-commit dff4d34, and sign-off and the own scripts passed on them again, so
-every figure below holds for the released views.
+Every measured figure below names the run that gave it. Release 1.1
+(release-1.1) built both layouts from a clean checkout of commit 68d0a4c,
+and sign-off and the project's own scripts passed on them. Its RTL,
+constraints, outlines and pins are those of release 1.0, and its layouts
+carry about a sixth of 1.0's repair cells (*Area recovery 01*).
 
 Views
 -----
@@ -97,7 +92,8 @@ Pins
 Each interface takes the edge that faces its neighbour in the SoC. Side pins
 are on M4 and south pins on M5, at a pitch of 0.432 um. There are no pins on
 the north edge. Coordinates are from the die's south-west corner, as placed in
-the final DEF (top-route-02).
+the final DEF. Every pin stands where release 1.0 put it (top-route-02,
+release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +130,9 @@ the final DEF (top-route-02).
      - eight pins about the column's middle (top-route-02)
    * - South
      - M5
-     - ``scan_in`` and ``scan_out`` of chains 16 to 19, at their chains'
-       first and last flops
-     - set by placement (top-route-02)
+     - ``scan_in`` and ``scan_out`` of chains 16 to 19, fixed by the flow
+     - ``scan_in`` 7.980, 38.268, 34.860, 244.428 and ``scan_out`` 14.076,
+       268.284, 239.292, 248.748 for chains 16 to 19 (top-route-02)
    * - South
      - M5
      - ``scan_en`` at the middle of the lane array, ``scan_clk`` and
@@ -195,32 +191,32 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 317.8 (own-checks-03)
-     - 8.1 (own-checks-03)
+     - 321.7 (release-1.1)
+     - 5.8 (release-1.1)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 333.6 (own-checks-03)
-     - 27.6 (own-checks-03)
+     - 335.2 (release-1.1)
+     - 20.5 (release-1.1)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 380.6 (own-checks-03)
-     - 79.6 (own-checks-03)
+     - 382.4 (release-1.1)
+     - 83.8 (release-1.1)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 381.2 (own-checks-03)
-     - 79.5 (own-checks-03)
+     - 385.6 (release-1.1)
+     - 83.8 (release-1.1)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
-     - 317.8 to 331.7 against 353.5 to 379.2 (own-checks-03)
-     - 61.4 (own-checks-03)
+     - 321.9 to 329.0 against 350.2 to 395.7 (release-1.1)
+     - 73.8 (release-1.1)
      - 80
    * - shift
      - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 259.1, 282.0, 359.1 (own-checks-03)
+     - 264.8, 284.5, 364.2 (release-1.1)
      -
      -
 
@@ -277,7 +273,7 @@ shortens one phase. No ``eng_clk`` phase may be shorter than 450 ps at any
 lane (*Adare-WPC plan*, Duty cycle). The switch simulation assumes a 50% duty cycle at the
 clock pins, and a duty-cycle error of the SoC's clocks counts against the
 margin. The shortest phase over 50 switches at the lanes' clock pins and leaf
-flops was 464 ps at SS, 462 ps at TT and 458 ps at FF (own-checks-03).
+flops was 465 ps at SS, 465 ps at TT and 463 ps at FF (release-1.1).
 
 Resets
 ------
@@ -544,31 +540,31 @@ and ``scan_in`` is ignored.
      - ``scan_out`` against ``scan_in``
    * - 2k (k = 0 to 7)
      - lane k's ``eng_clk``
-     - 818 (own-checks-03)
-     - same polarity (own-checks-03)
+     - 818 (release-1.1)
+     - same polarity (release-1.1)
    * - 2k+1
      - lane k's ``eng_clk``
-     - 819 (own-checks-03)
-     - inverted (own-checks-03)
+     - 819 (release-1.1)
+     - inverted (release-1.1)
    * - 16
      - ``sys_clk``: register block, bridge ``sys_clk`` side, detector
-     - 206 (own-checks-03)
-     - same polarity (own-checks-03)
+     - 206 (release-1.1)
+     - same polarity (release-1.1)
    * - 17
      - ``ch_clk``: write path, capture input flops, bridge ``ch_clk`` side
-     - 301 (own-checks-03)
-     - inverted (own-checks-03)
+     - 301 (release-1.1)
+     - inverted (release-1.1)
    * - 18
      - top ``eng_clk``: capture, broadcast, results, bridge ``eng_clk`` side
-     - 767 (own-checks-03)
-     - inverted (own-checks-03)
+     - 767 (release-1.1)
+     - inverted (release-1.1)
    * - 19
      - top ``eng_clk``
-     - 768 (own-checks-03)
-     - same polarity (own-checks-03)
+     - 768 (release-1.1)
+     - same polarity (release-1.1)
 
 Every chain was flushed in 883 shift cycles on the final netlists
-(own-checks-03). The glitch-free mux's own flops, the reset synchronizers and
+(release-1.1). The glitch-free mux's own flops, the reset synchronizers and
 the SRAM macros are not on the chains, and the block contains no memory
 self-test.
 
@@ -592,11 +588,22 @@ pins.
 The static drop inside the block is at most 3% of the supply on each rail,
 counted from the M7 straps, and is shared as 2% at the top and 1% inside a
 lane, because the two add. The drop in the SoC's grid up to the straps is
-outside this share. Sign-off adds the specification's figures for the SRAMs,
-2.0 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
-``fakeram_256x64`` (19 mW for the ten), to the 52.3 mW that their Liberty
-views give in the workload, and counts each lane at the power of its own
-workload run (top-signoff-03).
+outside this share.
+
+The power below is that of the compute-mode workload at TT, and it counts
+the SRAMs high. Sign-off charges each SRAM what its Liberty view gives in the
+workload, 5.80 mW for a ``fakeregfile_128x64`` and 2.96 mW for a
+``fakeram_256x64``, nearly all of it clock-pin energy on every ``eng_clk``
+cycle, and then adds the specification's 2.0 and 1.5 mW, so that the ten
+SRAMs count 71.3 mW where the specification allows 19 mW (*Power 01*). Each
+lane counts at the power of its own workload run. The signed-off static drop
+is computed at these powers. With the specification's SRAM figures alone,
+the project's estimate of the drop on the routed top (``make
+ir-routed-top``) reads 1.09% on ``VDD`` and 1.11% on ``VSS``, at the ``ch_clk`` root pair in
+the east edge strip, against 1.22% and 1.24% from the same estimate at
+sign-off's powers (release-1.1). On release 1.0's layout that estimate
+read 23% higher than sign-off on the same powers (*Power 01*), and it is not
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -604,18 +611,19 @@ workload run (top-signoff-03).
    * - Figure
      - Limit
      - Measured
-   * - static drop, top
+   * - static drop, top, signed off
      - 2%
-     - 1.00% (7.0 mV) (top-signoff-03)
+     - 1.03% (7.2 mV) on ``VDD``, 1.00% (7.0 mV) on ``VSS`` (release-1.1)
    * - static drop in a lane, ``VDD`` and ``VSS``
      - 1%
-     - 0.22% and 0.20% (lane-route-02)
-   * - power of the compute-mode workload, top at TT
+     - 0.25% (1.8 mV) (release-1.1)
+   * - power of the compute-mode workload, top at TT, signed off
      -
-     - 132.6 mW, of which 126.0 mW in the lanes and SRAMs (top-signoff-03)
+     - 132.5 mW, of which 71.3 mW in the SRAMs and 55.2 mW in the lanes
+       (release-1.1)
    * - power of the workload, one lane at TT
      -
-     - 6.84 mW (lane-route-02)
+     - 6.90 mW (release-1.1)
 
 Firmware sequences
 ------------------
@@ -674,9 +682,9 @@ Recover from a stopped ``ch_clk``
 Checks on the final layouts
 ---------------------------
 
-The final layouts (lane of lane-route-02, top of top-route-02) were judged
-as follows. Both levels pass the sign-off command, and all eight of the
-project's own scripts pass on these layouts.
+The final layouts of release 1.1 were judged as follows. Both levels pass
+the sign-off command, and all eight of the project's own scripts pass on
+these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -685,64 +693,66 @@ project's own scripts pass on these layouts.
      - Result
      - Run
    * - sign-off command, lane
-     - SIGNOFF PASS, 28 checks passed, setup +34.0 ps at SS, hold +7.6 ps at
-       FF, DRC 0
-     - lane-route-02
+     - SIGNOFF PASS, setup +48.0 ps at SS, hold +6.8 ps at FF, DRC 0
+     - release-1.1
    * - sign-off command, top
-     - SIGNOFF PASS, 29 checks passed, setup +71.6 ps at SS (compute), hold
-       +8.1 ps at FF, DRC 0
-     - top-signoff-03
+     - SIGNOFF PASS, setup +67.8 ps at SS (compute), hold +1.4 ps at FF, DRC 0
+     - release-1.1
    * - equivalence of the routed lane with its RTL, ``scan_en`` at 0
      - passed by proof
-     - lane-route-02
+     - release-1.1
    * - scan shift of the final netlists, all 20 chains
      - pass
-     - own-checks-03
+     - release-1.1
    * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
        running, stopped high, stopped low and not started
      - pass
-     - own-checks-03
+     - release-1.1
    * - flat timing of both levels, every mode at SS and FF
-     - pass, setup +29.0 ps (compute, SS) inside lane 4, hold +7.9 ps (FF)
-     - own-checks-03
+     - pass, setup +42.3 ps (compute, SS), hold +0.2 ps (shift, FF, at
+       ``wr_code[2]``)
+     - release-1.1
    * - clock skew and insertion on the flat design
-     - pass, capture-mode skew 61.4 ps at SS, ``eng_clk`` skew 79.6 ps,
-       ``ch_clk`` insertion 333.6 ps
-     - own-checks-03
+     - pass, capture-mode skew 73.8 ps at SS, ``eng_clk`` skew 83.8 ps,
+       ``ch_clk`` insertion 335.2 ps
+     - release-1.1
    * - mux switches with each corner's delays
-     - pass, shortest phase 464, 462 and 458 ps at SS, TT and FF
-     - own-checks-03
+     - pass, shortest phase 465, 465 and 463 ps at SS, TT and FF, and 2,415,
+       2,164 and 579 timing-check violations, each in an allowed class
+     - release-1.1
    * - SLVT share
-     - 0.00% of 108,543 cells, limit 28%
-     - own-checks-03
+     - 0.00% of 99,567 cells, limit 28%
+     - release-1.1
    * - utilization, routed, and channels between lanes
-     - pass, lane 0.646 (window 0.58 to 0.65), top 0.562 (window 0.50 to
+     - pass, lane 0.637 (window 0.58 to 0.65), top 0.507 (window 0.50 to
        0.57), spine 8.64 um, lanes abutting within a row
-     - own-checks-03
+     - release-1.1
    * - NRZ to write-symbol latency, RTL and final netlist
      - pass, four cycles in all 398 cycles
-     - own-checks-03
+     - release-1.1
 
 These were not run, or not judged, on the final layouts:
 
 * Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
-  (lane-route-02, top-signoff-03).
+  (release-1.1).
 * No test patterns were generated for the chains, so their fault coverage is
   not known.
 * The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
   macros' interiors.
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
-  the cells' pins and extracted no devices (lane-route-02, top-signoff-03).
-* The kit's DRC deck reported 9,995 markers in the lane in nine rules that
-  stock blocks also break (lane-route-02), and 36,310 at the top in 15 such
-  rules (top-signoff-03). Sign-off does not judge these. At the top the deck
-  ran on 73 of the die's 364 windows.
+  the cells' pins and extracted no devices (release-1.1).
+* The kit's DRC deck reported 10,027 markers in the lane in nine rules that
+  stock blocks also break, and 36,730 at the top in 15 such rules
+  (release-1.1). Sign-off does not judge these. At the top the deck ran on
+  73 of the die's 364 windows.
 * Sign-off's crossing check accepted three listed crossings on their written
   reasons without verifying them, and did not search shift mode
-  (top-signoff-03).
-* The simulator's timing checks in the switch simulations only report. They
-  reported 3,455 violations on 3,121 instances at SS, 102 at TT and 89 at FF,
-  which were not analysed (own-checks-03).
+  (release-1.1).
+* The switch check allows timing-check violations at start-up, at the
+  bench's ``scan_en`` step, on D of scan flops whose scan enable is set, on
+  D of the two registers that the bench forces, and at the first stages of
+  the synchronizers (*Switch checks 01*). The bench shifts throughout, so
+  functional crossings are not simulated with delays.
 * Crosstalk, electromigration and dynamic drop were not analysed.
 * The four-state reset simulation ran on the synthesized netlists, not on the
   final ones.

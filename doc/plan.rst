@@ -208,7 +208,7 @@ four-product sum and 40-bit accumulate about 500 ps more. The weight select is
 registered a cycle ahead of the multiply, the products are registered, and the
 sum and accumulate take the next stage. The multiply stage has the least
 margin in the lane. In compute mode at SS it has +17.9 ps placed
-(lane-place-01) and +34.0 ps at sign-off (lane-route-02).
+(lane-place-01) and +48.0 ps at sign-off (release-1.1).
 
 Results
 ~~~~~~~
@@ -374,6 +374,34 @@ present, so that a request waiting at the end of the reset is not refused
 before the first activity can arrive. A ``ch_clk`` with a period above 16
 ``sys_clk`` cycles (15 ns) is therefore taken as stopped.
 
+Synchronizers
+~~~~~~~~~~~~~
+
+Every signal that crosses between clocks enters its new domain through one
+of these two-flop synchronizers or through held data that one of them
+qualifies. Only their first stages may sample a changing input, and the
+switch simulation allows timing-check violations there alone.
+
+================================================  ===========  ==========================================
+First stage                                       Into         Carries
+================================================  ===========  ==========================================
+``u_clock_ctrl.u_eng_mux.ch_request_sync``        ``ch_clk``   the mux's request for the ``ch_clk`` side
+``u_clock_ctrl.u_eng_mux.u_on_sync.stage``        ``sys_clk``  the ``ch_clk`` side's gate state
+``u_clock_ctrl.u_eng_on_ch_sync.stage``           ``eng_clk``  ``STATUS.ENG_ON_CH``
+``u_clock_ctrl.u_sys_reset_sync.stage``           ``sys_clk``  release of ``sys_rst_n``
+``u_clock_ctrl.u_ch_reset_sync.stage``            ``ch_clk``   release of ``ch_rst_n``
+``u_clock_ctrl.u_eng_reset_sync.stage``           ``eng_clk``  release of ``sys_rst_n``
+``u_clock_ctrl.u_eng_ch_reset_sync.stage``        ``eng_clk``  the channel reset
+``u_regs.u_activity_sync.stage``                  ``sys_clk``  the activity detector's toggle
+``u_regs.u_ch_reset_sync.stage``                  ``sys_clk``  the channel reset
+``u_regs.u_busy_sync.stage``                      ``sys_clk``  busy flags of the engine and channel
+``u_regs.u_event_sync.stage``                     ``sys_clk``  completion and error toggles
+``u_regs.u_ch_requester.u_ack_sync.stage``        ``sys_clk``  the channel bridge's acknowledge
+``u_regs.u_eng_requester.u_ack_sync.stage``       ``sys_clk``  the engine bridge's acknowledge
+``u_ch_target.u_req_sync.stage``                  ``ch_clk``   the channel bridge's request
+``u_eng_target.u_req_sync.stage``                 ``eng_clk``  the engine bridge's request
+================================================  ===========  ==========================================
+
 Resets
 ------
 
@@ -535,8 +563,9 @@ from lane-synth-01. The top is planned at about 10,000 of its own cells. The
 cell limit of each level is a synthesis ceiling at twice its planned size,
 20,000 cells for both, because synthesis settings alone move a count by half.
 The frozen outlines are goals on the die area: at most 2,893 um2 for the lane
-(53.568 x 54.000 um) and 35,274 um2 for the top (275.616 x 127.980 um). Scan, buffers and the clock tree take the lane's cell area to
-1,720.3 um2 when routed (65.2%, lane-route-02).
+(53.568 x 54.000 um) and 35,274 um2 for the top (275.616 x 127.980 um). Scan,
+buffers and the clock tree take the lane's cell area to 1,697.5 um2 when
+routed (release-1.1).
 
 The top's own cells number 9,909 at top-synth-01 and 8,587 at top-place-01,
 after the accumulator banks lost their read-stage registers.
@@ -563,20 +592,39 @@ four lanes, and the east region (a 0.864 um gap, three macro columns of
 8.36 um, the channels of 8.64 and 4.32 um behind the first two, and 0.864 um
 to the core's edge). It asks for a core slightly taller than the area target,
 so the outline follows the arrangement and the floorplan starts at 48%.
-Placement adds buffers and sizing, and the top measures 52.3% placed, 55.3%
-on the clock-tree database and 56.2% routed, with the clock trees and
-3,261 hold buffers (top-route-02).
+Placement adds the scan twins, the port buffers and the design repair's
+buffers, and the top measures 48.8% placed, 50.3% on the clock-tree database
+and 50.7% routed, with the clock trees, 85 setup rebuffers and 1,233 hold
+cells (release-1.1). The lane measures 60.0% placed and 63.7% routed.
 
-The utilization targets are sizing targets: they set each core, and they are
-judged on the placed database, before the clock trees, hold repair and the
-repairs of routing add cells that the specification's estimates don't
-count. The own floorplan check therefore holds the routed layout within
-2 points below and 5 points above each target. The 5 points cover the trees
-and hold repair (3.9 points at the top, 2.6 in the lane, top-route-02 and
-lane-route-02), and the 2 points below keep a core from being drawn larger
-than its target asks. Two columns of four accumulator macros would stand 4 x 33.6 +
+The utilization targets are sizing targets: they set each core, and the
+placed database must not exceed them, before the clock trees, hold repair
+and the repairs of routing add cells that the specification's estimates
+don't count. The own floorplan check holds the routed layout within 2
+points below and 5 points above each target. The 5 points cover the trees
+and repairs (1.9 points at the top and 3.7 in the lane, release-1.1), and
+the 2 points below keep a core from being drawn larger than its target
+asks. The top's placed database stands below that window, because its
+floorplan starts at 48%, so the check reads the routed top. Two columns of four accumulator macros would stand 4 x 33.6 +
 3 x 2.16 = 140.9 um, and a 2.2:1 core of that height leaves 23% outside the
 lanes (top-place-01).
+
+Repair
+~~~~~~
+
+Each stage of the flow repairs timing on its own parasitics and keeps a
+small margin. The tree stage mends only what fails on placement estimates.
+Global routing keeps 5 ps of setup and 2 ps of hold in hand at the top, and
+10 and 8 ps in the lane, which gets no later repair. The top's repair on the
+extracted routes keeps 5 ps of setup and 10 ps of hold, because sign-off
+reads the ``sys_clk`` trunk's long wires up to 9 ps slower than the flow's
+extraction. Estimates price signal wires on M6 and M7
+at the top and on M4 and M5 in the lane, the layers that the long nets take,
+and global placement keeps no buffers of its own. No stage repairs setup
+from ``scan_en``, which sign-off holds constant, and the kit's hold buffers
+serve hold repair alone. The top's setup rebuffers and hold cells went from
+7,964 in release 1.0 to 1,318, and the lane's from 1,188 to 469 (*Area
+recovery 01*).
 
 Regions
 ~~~~~~~
@@ -652,9 +700,24 @@ macro, 8 x 2.0 + 2 x 1.5 = 19 mW in all. The 16 mW of the accumulator macros
 is concentrated in the east region. Cell power comes from the workload run in
 compute mode.
 
-The routed lane draws 6.84 mW in the workload run at TT, and its static drop
-is 0.22% on VDD and 0.20% on VSS (lane-route-02). The top's static estimate at
-placement is 1.19% on VDD and 0.82% on VSS (top-place-02).
+Sign-off counts the SRAMs at more than these 19 mW. Its power run gives each
+SRAM the power of its Liberty view in the workload, nearly all of it 1.345 pJ
+for every edge on a clock pin, which the SRAM clocks see on every ``eng_clk``
+cycle whether the macro is accessed or not, and then adds the figures above.
+The ten macros come to 52.3 mW before the addition and 71.3 mW after it
+(*Power 01*). The lanes count at the power of the lane's own workload run,
+because their timing views carry no power.
+
+The routed lane draws 6.90 mW in the workload run at TT, and its static drop
+is 0.25% (release-1.1). The top draws 132.5 mW, of which 71.3 mW in the SRAMs
+and 55.2 mW in the lanes, and sign-off's static drop of 1.03% on VDD and
+1.00% on VSS is computed at these powers. That is the signed-off figure.
+With the SRAMs at the 19 mW above alone, the project's estimate on the
+routed top (``make ir-routed-top``) reads 1.09% on VDD and 1.11% on VSS, at
+the ``ch_clk`` root pair, against 1.22% and 1.24% from the same estimate at
+sign-off's powers (release-1.1). The estimate reads about a fifth higher
+than sign-off on the same powers, so its figures are compared with each
+other.
 
 Clock trees
 -----------
@@ -696,25 +759,27 @@ the output pair and the early branch against the root test mux and the
 ``ch_clk`` tree set the capture skew.
 
 =========================================  ========  ===========  ===========
-Segment, capture mode, SS                  Plan      Tree stage   Routed
+Segment, capture mode, SS                  Plan      Release 1.0  Release 1.1
 =========================================  ========  ===========  ===========
-``ch_clk`` port pair                       45        50.0         43.4
-mux cells: clock gate, clear gate and      75        84.9         75.6
+``ch_clk`` port pair                       45        43.4         43.8
+mux cells: clock gate, clear gate and      75        75.6         75.6
 combining gate (``u_combine/Y``)
-mux output pair                            35        38.0         33.7
-early branch, four pairs                   95        102.2        96.3
-accumulator side's tree, to its sinks      110       107.9-133.4  102.4-130.2
-capture input flops, root test mux, pair   330       349.8-357.4  317.8-331.7
-and tree
-trunk, mux output pair to the lane pins    130       135.7-144.7  122.7-133.4
-lane tree (the lane's timing view)         130       111.0-131.8  110.8-131.7
-rest of the top, rest tap and its tree     265       249.1-288.4  232.4-278.2
+mux output pair                            35        33.7         35.1
+early branch, four pairs                   95        96.3         92.5
+accumulator side's tree, to its sinks      110       102.4-130.2  103.2-151.6
+capture input flops, root test mux,        330       317.8-331.7  321.9-329.0
+pairs and tree
+trunk, mux output pair to the lane pins    130       122.7-133.4  119.5-129.6
+lane tree (the lane's timing view)         130       110.8-131.7  107.2-128.4
+rest of the top, rest tap and its tree     265       232.4-278.2  232.2-280.1
 =========================================  ========  ===========  ===========
 
-The tree stage reads the trees on placement estimates, and its long wires
-come out about 8% slower than extracted. The capture skew reads 58.7 ps at
-the tree stage and 61.4 ps routed, and the ``eng_clk`` skew 78.3 and 79.5 ps
-(top-route-02 tree and final databases).
+Release 1.1 hangs the ``ch_clk`` tree two pairs below its root test mux, one
+more than 1.0, because its placement had put the ADC input flops 90 ps
+before the accumulator side (*Area recovery 01*). The capture skew reads
+73.8 ps and the ``eng_clk`` skew 83.8 ps on the routed release-1.1 layout,
+against 61.4 and 79.6 ps in release 1.0. The accumulator side's tree
+spreads over 48 ps, and its latest registers set the capture skew.
 
 ``scan_clk`` joins ``eng_clk`` at the mux's combining gate, a NAND3 whose
 third input is ``scan_clk`` gated by ``test_mode``, so the engine clock passes
@@ -753,10 +818,9 @@ As built
 
 The lane's tree runs from its ``eng_clk`` pin through a ``BUFx12f`` root and
 branch buffers to leaf buffers of at most 12 sinks, so that a gated flop is
-four cells from the pin (root, branch, leaf, clock gate). At SS the tree
-builder reported 142.0 to 150.5 ps of insertion and 8.5 ps of skew of its own,
-and sign-off measured a mean arrival of 132.4 ps at the registers and 9.0 ps
-of skew between registers joined by a path (lane-route-02).
+four cells from the pin (root, branch, leaf, clock gate). At SS sign-off
+measured a mean arrival of 128.7 ps at the registers and 10.8 ps of skew
+between registers joined by a path (release-1.1).
 
 At the top, each tree is built from CKINVDC inverter pairs down to its taps,
 and the tree builder adds buffer trees of at most 32 sinks below the taps,
@@ -766,29 +830,30 @@ those behind clock gates first.
   feeds the glitch-free mux and the root test mux.
 * A pair follows each root test mux. The ``sys_clk`` tree continues in a
   trunk of pairs along the spine's axis to one tap beside the register
-  block, and the ``ch_clk`` tree hangs below its pair.
+  block, and the ``ch_clk`` tree hangs below a second pair.
 * A pair follows the mux's combining gate. An early branch of four more pairs
   next to the mux takes the accumulator side. A trunk of pairs, at most
   140 um apart, runs along the axis to the middle of the lane array, where a
   pair drives one pair for each lane column and its two lane clock pins. The
   rest of the top hangs on a tap beside the middle pair.
-* The clock pins of each SRAM take a buffer of their own, hung on the tree of
-  the registers that work with the macro.
+* The clock pins of each SRAM take a buffer of their own, hung two levels
+  above the nearest leaf of the registers that work with the macro, on a
+  branch that no clock gate drives.
 
 The routed top measured as follows over the flat design with the lanes'
-parasitics (top-route-02, own clock check).
+parasitics (release-1.1, own clock check).
 
 =======================================  ==========  =======  =======  =======
 Figure                                   Limit (ps)  SS (ps)  TT (ps)  FF (ps)
 =======================================  ==========  =======  =======  =======
-``eng_clk`` skew over every sink         100         79.6     61.1     55.7
-``eng_clk`` insertion, compute mode      595         380.6    285.9    236.3
-``eng_clk`` insertion, capture mode      595         381.2    286.5    237.1
-``sys_clk`` insertion, skew              350, 80     317.8,   246.4    208.2
-                                                     8.1
-``ch_clk`` insertion, skew               350, 80     333.6,   245.9    198.9
-                                                     27.6
-capture-mode skew                        80          61.4     46.1     39.5
+``eng_clk`` skew over every sink         100         83.8     65.5     57.5
+``eng_clk`` insertion, compute mode      595         382.4    288.0    237.6
+``eng_clk`` insertion, capture mode      595         385.6    290.6    239.7
+``sys_clk`` insertion, skew              350, 80     321.7,   249.1,   211.3,
+                                                     5.8      7.6      10.1
+``ch_clk`` insertion, skew               350, 80     335.2,   253.7,   208.7,
+                                                     20.5     20.0     19.3
+capture-mode skew                        80          73.8     47.9     37.1
 =======================================  ==========  =======  =======  =======
 
 Scan
@@ -877,7 +942,13 @@ skew and insertion              the limits of the clock-tree table at every corn
                                 on the flat design
 switch simulation               50 source switches at random phase, gate level with
                                 the delays of each corner, shortest ``eng_clk``
-                                phase at every lane's clock pin and leaf flops
+                                phase at every lane's clock pin and leaf flops,
+                                and every timing-check violation of the cell
+                                models classed by time, check and pin, with only
+                                the allowed classes passing (first stages of the
+                                synchronizers above, the bench's start-up and
+                                ``scan_en`` step, and D pins that a set scan
+                                enable or the bench's force deselects)
 SLVT share                      against the specification's limit of 28% of cells
 utilization and channel width   60% in the lanes, 52% at the top, channels of at
                                 most 12 um, the outline
@@ -898,8 +969,9 @@ level, which are locked. The lane is run first, then the top. ``make
 signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and the scripts above. The design is signed off when one such run
 gives SIGNOFF PASS at every level and every script passes, and a miss stands
-in ``signoff/pending`` with its figure until then. Release 1.0 is such a run
-(release-1.0, commit dff4d34), and ``signoff/pending`` is empty.
+in ``signoff/pending`` with its figure until then. Release 1.0 (release-1.0,
+commit dff4d34) and release 1.1 (release-1.1, commit e4075cb) are such
+runs, and ``signoff/pending`` is empty.
 
 CI runs the command's lock, design, bench, coverage and mutant checks on both
 levels, the lane's flow through detailed placement, an equivalence proof of
