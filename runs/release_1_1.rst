@@ -84,6 +84,21 @@ top cell area at sign-off       2,253.6 um2                   1,681.7 um2
 synthesized cells               lane 10,030, top 8,578        lane 10,030, top 8,578        20,000 each
 ==============================  ============================  ============================  ===================
 
+The switch check's classes on the release-1.1 layouts, by window (start-up,
+within 10 ns of a select edge, elsewhere):
+
+======  ==========================================  ==============================  ================================
+Corner  Start-up                                    Around a switch                 Elsewhere
+======  ==========================================  ==============================  ================================
+SS      power-up 2,137, ``scan_en`` step 212,       deselected 10, synchronizer 12  deselected 11, synchronizer 10,
+        deselected 17                                                               bench force 6
+TT      power-up 1,581, ``scan_en`` step 493,       deselected 26, synchronizer 1   deselected 61
+        deselected 2
+FF      power-up 452, ``scan_en`` step 52           deselected 20                   deselected 55
+======  ==========================================  ==============================  ================================
+
+No violation fell outside these classes, and none was a pulse-width check.
+
 Power at TT, by level and class, in mW (sign-off's power runs of the
 workload in compute mode):
 
