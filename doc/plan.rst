@@ -684,6 +684,65 @@ spine is within the specification's limit of 12 um for a channel between
 lanes and holds a few hundred flops and the repeaters of its long nets. Each
 lane's ``eng_clk`` pin is at the middle of its spine edge.
 
+Spare cells
+-----------
+
+Both levels carry spare gates and flops, so that a late fix can be made in
+metal alone. Spares are added after global placement, in groups spread
+over each level's logic, and are placed and legalized with the rest. Each
+group has a tie cell of its own (``TIELOx1``) that holds every spare input
+low, and every spare output is left open. The gates and the tie net are
+kept from repair by ``dont_touch``. The flops stay free, because the clock
+tree builder must take them as sinks.
+
+========  ==================  ==============  ==================================
+Kind      Cell (LVT)          Area (um2)      Per group
+========  ==================  ==============  ==================================
+inv       ``INVx2``           0.058           lane 2, top 1
+buf       ``BUFx2``           0.073           lane 1, top in turn
+nand2     ``NAND2x1``         0.087           lane 2, top 1
+nor2      ``NOR2x1``          0.087           lane 2, top in turn
+aoi21     ``AOI21x1``         0.117           lane 1, top in turn
+oai21     ``OAI21x1``         0.117           lane 1, top in turn
+xnor2     ``XNOR2x1``         0.175           lane 1, top in turn
+ao22      ``AO22x1``          0.131           lane 1, top in turn
+dff       ``SDFHx1``          0.365           lane 2, top 1 where a clock is near
+tie       ``TIELOx1``         0.044           1
+========  ==================  ==============  ==================================
+
+The kit has no multiplexer cell, so a 2-to-1 select is an ``AO22`` with a
+spare inverter on the select. At the top each group takes one of the six
+kinds marked "in turn", in the order of the table, so that neighbouring
+groups differ.
+
+The lane's nine groups stand on an even three-by-three grid over the core,
+at most 12.2 um from any place in it. The top's groups are chosen region by
+region (west, spine, east, and the north and south edge strips beside the
+lane rows), each at the point that covers most of the region's cells still
+more than 15 um from a group, until none is. The planning run on the
+release-1.1 global placement gave 117 spares in the lane, 1.17% of its
+10,030 synthesized cells, and 42 groups with 163 spares at the top, 1.9% of
+its 8,578. The top's count follows its placement. The built figures, and
+the spares' share of each level's utilization, are in *Spare cells 01*.
+
+A spare is named ``spare_<group>_<kind>_<n>``, its group's tie cell
+``spare_<group>_tielo`` and the tie net ``spare_<group>_lo``. Groups are
+``g0`` to ``g8`` in the lane and ``west<n>``, ``spine<n>``, ``east<n>``,
+``north<n>`` and ``south<n>`` at the top.
+
+Spare flops sit on an ungated net of their clock, so that using one touches
+no tree. In the lane both flops of a group are on ``eng_clk``. At the top a
+group's flop goes on the clock whose ungated sinks come nearest, if one lies
+within 15 um: the output of the ``sys_clk`` or ``ch_clk`` test mux, or of
+the ``eng_clk`` combining gate. A group with no clock that near has no
+flop. The flops are scan flops with their scan enable and scan input tied
+low, and they are on no chain. A spare flop that a fix uses joins a chain in
+metal alone: its scan input is moved onto a chain flop's output, its scan
+enable onto the local ``scan_en`` net, and the next flop's scan input onto
+its output. Its output is ``QN``, as on every chain flop, so the chain's
+polarity rule is unchanged, and the scan check and the test patterns must
+then follow the new order.
+
 Power grid
 ----------
 
