@@ -71,6 +71,11 @@ LANE_PLACE_ENV = SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP_WIDTH=$(LANE_SCAN_ST
 
 LANE_COMMON := flow/common/open.tcl flow/common/checks.tcl $(PNR_HOOKS) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES)
 
+LANE_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT=$(LANE_SPARE_LAYOUT) SPARE_RADIUS=$(LANE_SPARE_RADIUS) \
+  SPARE_KINDS="$(LANE_SPARE_KINDS)" SPARE_ROTATION="$(LANE_SPARE_ROTATION)" SPARE_FLOPS=$(LANE_SPARE_FLOPS) \
+  SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(TIE_LOW) SPARE_CLOCKS="$(LANE_SPARE_CLOCKS)" \
+  SPARE_CLOCK_REACH=$(LANE_SPARE_CLOCK_REACH) SPARE_REGION=g SPARE_LANE_MACRO=$(LANE)
+
 # lane-stage NAME,SCRIPT,INPUT,ENV
 define lane-stage
 	@echo "lane: $(1)"
@@ -105,11 +110,12 @@ $(LANE_DIR)/stamps/3_global_place: $(LANE_DIR)/2_scan.odb $(LANE_COMMON) flow/co
 $(LANE_DIR)/3_global_place.odb: $(LANE_DIR)/stamps/3_global_place
 	$(call lane-stage,3_global_place,flow/adare_lane/global_place.tcl,$(LANE_DIR)/2_scan.odb,$(LANE_PLACE_ENV))
 
-$(LANE_DIR)/stamps/4_repair: $(LANE_DIR)/3_global_place.odb $(LANE_COMMON) flow/adare_lane/repair.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
+$(LANE_DIR)/stamps/4_repair: $(LANE_DIR)/3_global_place.odb $(LANE_COMMON) flow/adare_lane/repair.tcl \
+    flow/common/spares.tcl scripts/spare_groups.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_SPARE_ENV)
 
 $(LANE_DIR)/4_repair.odb: $(LANE_DIR)/stamps/4_repair
-	$(call lane-stage,4_repair,flow/adare_lane/repair.tcl,$(LANE_DIR)/3_global_place.odb)
+	$(call lane-stage,4_repair,flow/adare_lane/repair.tcl,$(LANE_DIR)/3_global_place.odb,$(LANE_SPARE_ENV))
 
 $(LANE_DIR)/stamps/5_detail_place: $(LANE_DIR)/4_repair.odb $(LANE_COMMON) flow/adare_lane/detail_place.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)

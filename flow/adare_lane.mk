@@ -45,6 +45,22 @@ LANE_SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
 LANE_PLACE_DENSITY := 0.68
 LANE_SEED := 1
 
+# spare cells
+# Nine groups on an even three-by-three grid, so that each lies within
+# 12.2 um of every place in the core. Each holds two inverters, a buffer,
+# two NAND2, two NOR2, an AOI21, an OAI21, an XNOR2, an AO22 (the kit's
+# 2-to-1 select, with a spare inverter on the select) and two scan flops on
+# eng_clk, all tied low by the group's own tie cell.
+LANE_SPARE_LAYOUT := grid
+LANE_SPARE_RADIUS := 14
+LANE_SPARE_KINDS := inv:INVx2_ASAP7_75t_L:2 buf:BUFx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:2 \
+  nor2:NOR2x1_ASAP7_75t_L:2 aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 \
+  xnor2:XNOR2x1_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1
+LANE_SPARE_ROTATION :=
+LANE_SPARE_FLOPS := 2
+LANE_SPARE_CLOCKS := eng_clk:eng_clk
+LANE_SPARE_CLOCK_REACH := 60
+
 # clock tree
 # The tree is rooted at eng_clk, in the middle of the south edge. Of the
 # 1,637 flops, 1,583 sit behind the 141 clock gates (9 to 12 each) and 54

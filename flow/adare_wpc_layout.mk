@@ -122,6 +122,23 @@ TOP_SEED := 1
 
 TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
+# spare cells
+# Groups sit where they cover most of the top's own cells still uncovered,
+# region by region, until every cell lies within 15 um of one. Each holds
+# an inverter, a NAND2 and, in turn, one of a NOR2, AOI21, OAI21, XNOR2,
+# AO22 or buffer, tied low by its own tie cell, and a scan flop on the
+# clock whose ungated sinks come nearest, where one lies within 15 um.
+TOP_SPARE_RADIUS := 15
+TOP_SPARE_KINDS := inv:INVx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:1
+TOP_SPARE_ROTATION := nor2:NOR2x1_ASAP7_75t_L:1 aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 \
+  xnor2:XNOR2x1_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1
+TOP_SPARE_FLOPS := 1
+TOP_SPARE_CLOCK_REACH := 15
+TOP_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT= SPARE_RADIUS=$(TOP_SPARE_RADIUS) \
+  SPARE_KINDS="$(TOP_SPARE_KINDS)" SPARE_ROTATION="$(TOP_SPARE_ROTATION)" SPARE_FLOPS=$(TOP_SPARE_FLOPS) \
+  SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
+  SPARE_CLOCK_REACH=$(TOP_SPARE_CLOCK_REACH) SPARE_REGION=top SPARE_LANE_MACRO=$(LANE)
+
 TOP_PNR_ENV = DESIGN=$(TOP) LIBS="$(TOP_LIBS_SS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   EXTRA_LEFS="$(TOP_MACRO_LEFS)" RC_SETTINGS=$(RC_SETTINGS) SIGNAL_WIRE_LAYERS="$(TOP_SIGNAL_WIRE_LAYERS)" \
   DONT_USE="$(DONT_USE)" \
@@ -186,11 +203,12 @@ $(TOP_DIR)/stamps/3_global_place: $(TOP_DIR)/2_scan.odb $(TOP_COMMON) flow/adare
 $(TOP_DIR)/3_global_place.odb: $(TOP_DIR)/stamps/3_global_place
 	$(call top-stage,3_global_place,flow/adare_wpc/global_place.tcl,$(TOP_DIR)/2_scan.odb,$(TOP_PLACE_ENV))
 
-$(TOP_DIR)/stamps/4_repair: $(TOP_DIR)/3_global_place.odb $(TOP_COMMON) flow/adare_wpc/repair.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV)
+$(TOP_DIR)/stamps/4_repair: $(TOP_DIR)/3_global_place.odb $(TOP_COMMON) flow/adare_wpc/repair.tcl \
+    flow/common/spares.tcl scripts/spare_groups.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SPARE_ENV)
 
 $(TOP_DIR)/4_repair.odb: $(TOP_DIR)/stamps/4_repair
-	$(call top-stage,4_repair,flow/adare_wpc/repair.tcl,$(TOP_DIR)/3_global_place.odb)
+	$(call top-stage,4_repair,flow/adare_wpc/repair.tcl,$(TOP_DIR)/3_global_place.odb,$(TOP_SPARE_ENV))
 
 $(TOP_DIR)/stamps/5_detail_place: $(TOP_DIR)/4_repair.odb $(TOP_COMMON) flow/adare_wpc/detail_place.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV)

@@ -33,6 +33,7 @@ SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TIE_LOW := TIELOx1_ASAP7_75t_L
 TIE_HIGH := TIEHIx1_ASAP7_75t_L
+SPARE_FLOP := SDFHx1_ASAP7_75t_L
 
 # cells kept out of synthesis and repair
 # The fractional and xp sizes are barred as in the kit's own flow. DFFHQx4 and
