@@ -20,9 +20,9 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane report-lane equiv-lane check-lane \
-        check-lane-bad-case image-lane cts-lane global-route-lane route-lane report-route-lane gds-lane \
-        views-lane equiv-route-lane image-route-lane signoff-lane synth-top early early-lane early-top \
-        bench bench-lane bench-top ci clean-lane clean-top FORCE
+        check-lane-bad-case check-lane-spares-bad image-lane cts-lane global-route-lane route-lane \
+        report-route-lane gds-lane views-lane equiv-route-lane image-route-lane signoff-lane synth-top early \
+        early-lane early-top bench bench-lane bench-top ci clean-lane clean-top FORCE
 
 all: report-lane equiv-lane check-lane image-lane handoff
 
@@ -74,7 +74,7 @@ LANE_COMMON := flow/common/open.tcl flow/common/checks.tcl $(PNR_HOOKS) $(LANE_S
 LANE_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT=$(LANE_SPARE_LAYOUT) SPARE_RADIUS=$(LANE_SPARE_RADIUS) \
   SPARE_KINDS="$(LANE_SPARE_KINDS)" SPARE_ROTATION="$(LANE_SPARE_ROTATION)" SPARE_FLOPS=$(LANE_SPARE_FLOPS) \
   SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(TIE_LOW) SPARE_CLOCKS="$(LANE_SPARE_CLOCKS)" \
-  SPARE_CLOCK_REACH=$(LANE_SPARE_CLOCK_REACH) SPARE_REGION=g SPARE_LANE_MACRO=$(LANE)
+  SPARE_CLOCK_REACH=$(LANE_SPARE_CLOCK_REACH) SPARE_CLOCK_SINKS=$(LANE_SPARE_CLOCK_SINKS) SPARE_REGION=g SPARE_LANE_MACRO=$(LANE)
 
 # lane-stage NAME,SCRIPT,INPUT,ENV
 define lane-stage
@@ -156,7 +156,8 @@ $(LANE_DIR)/equiv/passed: $(LANE_DIR)/stamps/equiv
 equiv-lane: $(LANE_DIR)/equiv/passed
 
 # floorplan and scan targets
-CHECK_FLOORPLAN = LEFS="$(TECH_LEF) $(CELL_LEFS)" PREFIX=LANE $(OPENROAD_RUN) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = LEFS="$(TECH_LEF) $(CELL_LEFS)" PREFIX=LANE SPARE_COVERED=$(LANE_DIR)/reports/spare_covered.txt \
+  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 check-lane: $(LANE_DIR)/5_detail_place.odb
 	@DEF=$(LANE_DIR)/5_detail_place.def SETTINGS="flow/asap7.mk flow/adare_lane.mk" \
@@ -170,6 +171,29 @@ check-lane-bad-case: $(LANE_DIR)/5_detail_place.odb
 	  $(CHECK_FLOORPLAN) > $(LANE_DIR)/logs/check_bad_case.log 2>&1 \
 	  && { echo "the check passed a lane routed above M5"; exit 1; } || true
 	@grep "FAIL SIGNAL_LAYERS M2-M7 reaches above M5" $(LANE_DIR)/logs/check_bad_case.log
+
+# expect-lines LOG,PHRASES
+# A bad layout must fail every spare item of the check, each of the quoted
+# phrases on a FAIL line of its log.
+expect-lines = { for phrase in $(2); do grep -qE "^FAIL .*$$phrase" $(1) \
+  || { echo "FAIL: no FAIL line with \"$$phrase\" in $(1)"; exit 1; }; done; \
+  grep -E "^FAIL" $(1); echo "refused as expected: $(1)"; }
+SPARE_MISUSE_LINES := "runs through spare" "and 1 of spares" "spare inputs off" "spare outputs drive" "spare reach"
+
+# A copy of the placed lane in which a NAND2, an inverter and the flop of
+# g8 are used as a fix in metal would use them, the flop at the head of
+# chain 0, and group g4 stands on g0.
+LANE_SPARE_MISUSE := USED=g8 MOVED=g4 ONTO=g0 CHAIN=0
+
+check-lane-spares-bad: $(LANE_DIR)/5_detail_place.odb tests/cases/spare_misuse.tcl
+	@mkdir -p $(LANE_DIR)/bad
+	@DEF=$(LANE_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS)" OUTPUT=$(LANE_DIR)/bad/spare_misuse.def \
+	  $(LANE_SPARE_MISUSE) $(OPENROAD_RUN) tests/cases/spare_misuse.tcl > $(LANE_DIR)/logs/spare_misuse.log 2>&1 \
+	  || { tail -3 $(LANE_DIR)/logs/spare_misuse.log; exit 1; }
+	@DEF=$(LANE_DIR)/bad/spare_misuse.def SETTINGS="flow/asap7.mk flow/adare_lane.mk" \
+	  $(CHECK_FLOORPLAN) > $(LANE_DIR)/logs/check_spares_bad.log 2>&1 \
+	  && { echo "the check passed a lane with used spares"; exit 1; } || true
+	@$(call expect-lines,$(LANE_DIR)/logs/check_spares_bad.log,$(SPARE_MISUSE_LINES))
 
 # layout picture
 image-lane: doc/images/adare_lane_placed.png
@@ -369,7 +393,7 @@ bench: bench-lane bench-top
 # Every step runs whatever the steps before it gave, and the last line
 # counts them.
 CI_STEPS := bench-lane bench-top place-lane report-lane equiv-lane early-lane check-lane \
-            check-lane-bad-case synth-top early-top
+            check-lane-bad-case check-lane-spares-bad synth-top early-top
 
 ci:
 	@passed=0; failed=0; \

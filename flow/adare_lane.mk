@@ -59,7 +59,14 @@ LANE_SPARE_KINDS := inv:INVx2_ASAP7_75t_L:2 buf:BUFx2_ASAP7_75t_L:1 nand2:NAND2x
 LANE_SPARE_ROTATION :=
 LANE_SPARE_FLOPS := 2
 LANE_SPARE_CLOCKS := eng_clk:eng_clk
+LANE_SPARE_CLOCK_SINKS := 4
 LANE_SPARE_CLOCK_REACH := 60
+# The floorplan check knows the spares by name and holds every cell placed
+# when the groups were chosen within 15 um of a group, with 1 um for the
+# moves of legalization.
+LANE_SPARE_PATTERN := spare_*
+LANE_SPARE_REACH := 15
+LANE_SPARE_SLACK := 1
 
 # clock tree
 # The tree is rooted at eng_clk, in the middle of the south edge. Of the

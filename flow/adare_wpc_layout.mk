@@ -127,17 +127,24 @@ TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 # region by region, until every cell lies within 15 um of one. Each holds
 # an inverter, a NAND2 and, in turn, one of a NOR2, AOI21, OAI21, XNOR2,
 # AO22 or buffer, tied low by its own tie cell, and a scan flop on the
-# clock whose ungated sinks come nearest, where one lies within 15 um.
+# clock whose ungated sinks come nearest, where four lie within 15 um.
 TOP_SPARE_RADIUS := 15
 TOP_SPARE_KINDS := inv:INVx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:1
 TOP_SPARE_ROTATION := nor2:NOR2x1_ASAP7_75t_L:1 aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 \
   xnor2:XNOR2x1_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1
 TOP_SPARE_FLOPS := 1
+TOP_SPARE_CLOCK_SINKS := 4
 TOP_SPARE_CLOCK_REACH := 15
 TOP_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT= SPARE_RADIUS=$(TOP_SPARE_RADIUS) \
   SPARE_KINDS="$(TOP_SPARE_KINDS)" SPARE_ROTATION="$(TOP_SPARE_ROTATION)" SPARE_FLOPS=$(TOP_SPARE_FLOPS) \
   SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
-  SPARE_CLOCK_REACH=$(TOP_SPARE_CLOCK_REACH) SPARE_REGION=top SPARE_LANE_MACRO=$(LANE)
+  SPARE_CLOCK_REACH=$(TOP_SPARE_CLOCK_REACH) SPARE_CLOCK_SINKS=$(TOP_SPARE_CLOCK_SINKS) SPARE_REGION=top SPARE_LANE_MACRO=$(LANE)
+# The floorplan check knows the spares by name and holds every cell placed
+# when the groups were chosen within 15 um of a group, with 1 um for the
+# moves of legalization.
+TOP_SPARE_PATTERN := spare_*
+TOP_SPARE_REACH := 15
+TOP_SPARE_SLACK := 1
 
 TOP_PNR_ENV = DESIGN=$(TOP) LIBS="$(TOP_LIBS_SS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   EXTRA_LEFS="$(TOP_MACRO_LEFS)" RC_SETTINGS=$(RC_SETTINGS) SIGNAL_WIRE_LAYERS="$(TOP_SIGNAL_WIRE_LAYERS)" \
@@ -279,7 +286,7 @@ TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CT
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \
   CTS_SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) \
-  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
+  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) SPARE_PATTERN="$(TOP_SPARE_PATTERN)"
 
 TOP_ROUTED_COMMON := $(TOP_COMMON) flow/adare_wpc/open_scenes.tcl flow/common/reports.tcl
 
@@ -479,15 +486,32 @@ TOP_CHECK_ENV = DEF=$(TOP_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MA
   ACC_COLUMNS="$(TOP_ACC_COLUMNS)" HALO_X=$(TOP_HALO_X) HALO_Y=$(TOP_HALO_Y) \
   WEST_PINS="$(TOP_WEST_PINS)" EAST_PINS="$(TOP_EAST_PINS)" SOUTH_PINS="$(TOP_SOUTH_PINS)" \
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_TWINS="$(SCAN_TWINS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
-  SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)"
+  SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)" \
+  SPARE_PATTERN="$(TOP_SPARE_PATTERN)" TIE_LOW=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
+  SPARE_REACH=$(TOP_SPARE_REACH) SPARE_SLACK=$(TOP_SPARE_SLACK) SPARE_COVERED=$(TOP_DIR)/reports/spare_covered.txt
 
 check-top: $(TOP_DIR)/final.odb scripts/check_floorplan_top.tcl
 	@$(TOP_CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan_top.tcl > $(TOP_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log
 
-.PHONY: floorplan-top scan-top global-place-top place-top report-top image-top check-top ir-top cts-top \
-        clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top
+# A copy of the routed top in which a NAND2, an inverter and the flop of
+# west3 are used as a fix in metal would use them, the flop at the head of
+# chain 16, and group spine4 stands on spine3. The spine's reach must fail
+# with the rest.
+TOP_SPARE_MISUSE := USED=west3 MOVED=spine4 ONTO=spine3 CHAIN=16
+
+check-top-spares-bad: $(TOP_DIR)/final.odb tests/cases/spare_misuse.tcl
+	@mkdir -p $(TOP_DIR)/bad
+	@DEF=$(TOP_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUTPUT=$(TOP_DIR)/bad/spare_misuse.def \
+	  $(TOP_SPARE_MISUSE) $(OPENROAD_RUN) tests/cases/spare_misuse.tcl > $(TOP_DIR)/logs/spare_misuse.log 2>&1 \
+	  || { tail -3 $(TOP_DIR)/logs/spare_misuse.log; exit 1; }
+	@$(TOP_CHECK_ENV) DEF=$(TOP_DIR)/bad/spare_misuse.def $(OPENROAD_RUN) scripts/check_floorplan_top.tcl \
+	  > $(TOP_DIR)/logs/check_spares_bad.log 2>&1 && { echo "the check passed a top with used spares"; exit 1; } || true
+	@$(call expect-lines,$(TOP_DIR)/logs/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine")
+
+.PHONY: floorplan-top scan-top global-place-top place-top report-top image-top check-top check-top-spares-bad \
+        ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 scan-top: $(TOP_DIR)/2_scan.odb
@@ -503,7 +527,7 @@ report-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_$(mode).txt)
 image-top: doc/images/adare_wpc_placed.png
 image-route-top: doc/images/adare_wpc.png
 
-check-top doc/images/adare_wpc_placed.png doc/images/adare_wpc.png: private THREADS = $(TOP_THREADS)
+check-top check-top-spares-bad doc/images/adare_wpc_placed.png doc/images/adare_wpc.png: private THREADS = $(TOP_THREADS)
 
 # the Makefile's own first target stays the default goal
 .DEFAULT_GOAL :=

@@ -83,23 +83,45 @@ proc root_sinks {roots} {
   return $sinks
 }
 
-# The clocks whose sinks come within reach of a point, nearest first.
-proc near_clocks {x y sinks reach} {
+# The clocks with enough sinks within reach of a point, nearest first. A
+# lone sink, such as a port flop at an edge, would draw a branch of the
+# tree out to the group.
+proc near_clocks {x y sinks reach least} {
   set found {}
   dict for {clock entry} $sinks {
     set best 1e9
+    set count 0
     foreach {sx sy} [lindex $entry 1] {
-      set best [expr {min($best, hypot($sx - $x, $sy - $y))}]
+      set distance [expr {hypot($sx - $x, $sy - $y)}]
+      set best [expr {min($best, $distance)}]
+      if {$distance <= $reach} {
+        incr count
+      }
     }
-    lappend found [list $clock $best]
-  }
-  set near {}
-  foreach item [lsort -real -index 1 $found] {
-    if {[lindex $item 1] <= $reach} {
-      lappend near [lindex $item 0]
+    if {$count >= $least} {
+      lappend found [list $clock $best]
     }
   }
-  return $near
+  return [lmap item [lsort -real -index 1 $found] {lindex $item 0}]
+}
+
+# Cells in a placement region's box must belong to its group, or
+# legalization moves them out.
+proc join_region {inst x y} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [ord::dbu_to_microns [$box xMin]] && $x <= [ord::dbu_to_microns [$box xMax]] &&
+          $y >= [ord::dbu_to_microns [$box yMin]] && $y <= [ord::dbu_to_microns [$box yMax]]} {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} {
+          error "spares: region [$region getName] has no group of its name"
+        }
+        $group addInst $inst
+        return
+      }
+    }
+  }
 }
 
 # Cells of a group start side by side in short rows about its centre, and
@@ -119,6 +141,7 @@ proc add_spare {name master_name x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
+  join_region $inst $x $y
   return $inst
 }
 
@@ -143,6 +166,7 @@ proc add_spares {} {
   set cells_file $::env(REPORT_DIR)/spare_cells.txt
   set groups_file $::env(REPORT_DIR)/spare_groups.txt
   set out [open $cells_file w]
+  set names [open $::env(REPORT_DIR)/spare_covered.txt w]
   set logic 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -153,9 +177,11 @@ proc add_spares {} {
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     puts $out "$x $y [spare_region $x $y $lanes]"
+    puts $names [$inst getName]
     incr logic
   }
   close $out
+  close $names
   exec $::env(PYTHON) scripts/spare_groups.py $cells_file $::env(SPARE_RADIUS) $groups_file \
     {*}$::env(SPARE_LAYOUT) >@ stdout
 
@@ -193,7 +219,7 @@ proc add_spares {} {
     }
 
     # flops on the clocks near the group
-    set clocks [lrange [near_clocks $x $y $sinks $::env(SPARE_CLOCK_REACH)] 0 [expr {$::env(SPARE_FLOPS) - 1}]]
+    set clocks [lrange [near_clocks $x $y $sinks $::env(SPARE_CLOCK_REACH) $::env(SPARE_CLOCK_SINKS)] 0 [expr {$::env(SPARE_FLOPS) - 1}]]
     set index 0
     while {[llength $clocks] > 0 && $index < $::env(SPARE_FLOPS)} {
       set clock [lindex $clocks [expr {$index % [llength $clocks]}]]
