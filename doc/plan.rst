@@ -725,6 +725,12 @@ release-1.1 global placement gave 117 spares in the lane, 1.17% of its
 its 8,578. The top's count follows its placement. The built figures, and
 the spares' share of each level's utilization, are in *Spare cells 01*.
 
+The floorplan checks hold every cell that stood when the groups were
+chosen (the flow lists them) within 15 um of the mean position of a
+group's cells, with 1 um more for the moves of legalization. Cells that the
+clock trees and the repairs add later are measured and reported, not
+judged, since they follow the logic that the groups already reach.
+
 A spare is named ``spare_<group>_<kind>_<n>``, its group's tie cell
 ``spare_<group>_tielo`` and the tie net ``spare_<group>_lo``. Groups are
 ``g0`` to ``g8`` in the lane and ``west<n>``, ``spine<n>``, ``east<n>``,
@@ -1017,7 +1023,12 @@ NRZ latency                     four ``ch_clk`` cycles from ``nrz_data`` to the
 
 A further script in CI holds the placed design and the flow's settings to the
 floorplan and scan targets: utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers.
+orientation, chains, routing layers and spare cells. Spares are known by
+their names. They count in utilization and in the cell counts, which are
+also given without them, and they are held to their tie-off, their open
+outputs, their clocks and their reach, not to the chains or ``scan_en``.
+The skew and insertion limits of the own clock check and the SLVT share
+hold the design's own cells, and the spares are reported beside them.
 
 Sign-off
 --------

@@ -163,6 +163,10 @@ CLOCK_REFERENCES := ENG_REFERENCE_compute=u_clock_ctrl.u_eng_mux.u_gate_sys.u_ic
 # The capture's input flops are held to its banks and accumulator macros.
 CAPTURE_INPUTS := u_capture.in_*
 CAPTURE_ACCUMULATORS := u_capture.g_bank* u_capture.u_acc_ram*
+# Spare flops are sinks of their trees but stand apart from the limits,
+# which hold the design's own registers. Each tree's spares and the skew
+# that they would bring once used are reported beside the verdict.
+SPARE_PATTERNS = $(LANE_SPARE_PATTERN) $(TOP_SPARE_PATTERN)
 
 # the specification's limits
 ENG_SKEW_LIMIT := 100
@@ -175,7 +179,8 @@ flat-env = LIBS="$(CHECK_LIBS_$(1))" TOP=$(TOP) TOP_NETLIST=$(TOP_VIEW).v TOP_SP
   BLOCK_NETLIST=$(LANE_VIEW).v BLOCK_SPEF=$(LANE_VIEW).spef BLOCKS="$(LANES)"
 
 clock-env = CLOCKS=$(CHECK_CLOCKS) CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" OFF_TREE="$(CLOCK_OFF_TREE)" \
-  $(CLOCK_REFERENCES) CAPTURE_INPUTS="$(CAPTURE_INPUTS)" CAPTURE_ACCUMULATORS="$(CAPTURE_ACCUMULATORS)"
+  $(CLOCK_REFERENCES) CAPTURE_INPUTS="$(CAPTURE_INPUTS)" CAPTURE_ACCUMULATORS="$(CAPTURE_ACCUMULATORS)" \
+  SPARE_PATTERNS="$(SPARE_PATTERNS)"
 
 # constraints as the top resolves them
 # The port budgets count from the mean clock arrival over the top's own
@@ -222,7 +227,8 @@ check-clock-trees: $(FLAT_RESULTS) scripts/check_figures.py
 	  --rule "sys_skew_ps <= $(PORT_SKEW_LIMIT)" --rule "sys_insertion_ps <= $(PORT_INSERTION_LIMIT)" \
 	  --rule "ch_skew_ps <= $(PORT_SKEW_LIMIT)" --rule "ch_insertion_ps <= $(PORT_INSERTION_LIMIT)" \
 	  --rule "capture_*:capture_skew_ps <= $(CAPTURE_SKEW_LIMIT)" \
-	  --show eng_latest --show sys_latest --show ch_latest $(FLAT_RESULTS) | tee $(FLAT_DIR)/clock_verdict.txt
+	  --show eng_latest --show sys_latest --show ch_latest --note "*_spare_sinks" --note "*_skew_with_spares_ps" \
+	  $(FLAT_RESULTS) | tee $(FLAT_DIR)/clock_verdict.txt
 
 # Constraints with 830 ps of setup uncertainty on eng_clk must fail the flat timing.
 check-flat-timing-bad: $(LEVEL_VIEWS) tests/cases/adare_wpc_compute_uncertain.sdc scripts/flat_timing.tcl
@@ -333,15 +339,25 @@ check-switch-timing-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,SS) tests/ca
 # SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
 
+SLVT_SPARES = $(foreach pattern,$(SPARE_PATTERNS),--spare-pattern '$(pattern)')
+
 check-slvt: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py
-	@$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) --top $(TOP) \
+	@$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) --top $(TOP) $(SLVT_SPARES) \
 	  $(LANE_VIEW).v $(TOP_VIEW).v | tee $(CHECK_OUT)/slvt.txt
 
 # A lane with every other cell made SLVT must fail the limit.
-check-slvt-bad: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py tests/cases/lane_slvt.py
+check-slvt-bad: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py tests/cases/lane_slvt.py check-slvt-spares-bad
 	@$(PYTHON) tests/cases/lane_slvt.py $(LANE_VIEW).v $(CHECK_OUT)/bad_slvt_$(LANE).v
 	@$(call expect-failure,$(CHECK_OUT)/bad_slvt.txt,$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
-	  --top $(TOP) $(CHECK_OUT)/bad_slvt_$(LANE).v $(TOP_VIEW).v,^FAIL SLVT)
+	  --top $(TOP) $(SLVT_SPARES) $(CHECK_OUT)/bad_slvt_$(LANE).v $(TOP_VIEW).v,^FAIL SLVT)
+
+# Netlists with design cells made SLVT up to the limit over every cell,
+# spares included, must fail the limit over the design's cells.
+check-slvt-spares-bad: $(LANE_VIEW).v $(TOP_VIEW).v scripts/slvt_share.py tests/cases/slvt_at_limit.py
+	@$(PYTHON) tests/cases/slvt_at_limit.py $(SLVT_LIMIT_PCT) '$(SPARE_PATTERNS)' $(TOP) $(LANE_VIEW).v $(TOP_VIEW).v \
+	  $(CHECK_OUT)/bad_slvt_spares_$(LANE).v $(CHECK_OUT)/bad_slvt_spares_$(TOP).v
+	@$(call expect-failure,$(CHECK_OUT)/bad_slvt_spares.txt,$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
+	  --top $(TOP) $(SLVT_SPARES) $(CHECK_OUT)/bad_slvt_spares_$(LANE).v $(CHECK_OUT)/bad_slvt_spares_$(TOP).v,^FAIL SLVT)
 
 # utilization and channels between lanes, as the floorplan checks measure them
 UTILIZATION_DIR = $(CHECK_OUT)/utilization
@@ -358,12 +374,21 @@ check-utilization: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.
 	@$(PYTHON) scripts/check_utilization.py $(UTILIZATION_DIR)/lane.log $(UTILIZATION_DIR)/top.log
 
 # A top whose last lane of the south row is moved 13 um east must fail the channel limit.
-check-utilization-bad: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.py tests/cases/lane_moved.py
+check-utilization-bad: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.py tests/cases/lane_moved.py \
+    check-utilization-spares-bad
 	@mkdir -p $(UTILIZATION_DIR)
 	@$(PYTHON) tests/cases/lane_moved.py $(TOP_CHECK_DEF) $(UTILIZATION_DIR)/bad_$(TOP).def
 	$(call utilization-logs,$(LANE_CHECK_DEF),$(UTILIZATION_DIR)/bad_$(TOP).def,bad_)
 	@$(call expect-failure,$(UTILIZATION_DIR)/bad_verdict.txt,$(PYTHON) scripts/check_utilization.py \
 	  $(UTILIZATION_DIR)/bad_lane.log $(UTILIZATION_DIR)/bad_top.log,^FAIL .*(gap|channel))
+
+# A lane log that lacks the utilization without spares must fail, as a
+# floorplan check that does not know the spares would write it.
+check-utilization-spares-bad: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) scripts/check_utilization.py
+	$(call utilization-logs,$(LANE_CHECK_DEF),$(TOP_CHECK_DEF),spares_bad_)
+	@sed -i '/utilization without spares/d' $(UTILIZATION_DIR)/spares_bad_lane.log
+	@$(call expect-failure,$(UTILIZATION_DIR)/spares_bad_verdict.txt,$(PYTHON) scripts/check_utilization.py \
+	  $(UTILIZATION_DIR)/spares_bad_lane.log $(UTILIZATION_DIR)/spares_bad_top.log,^FAIL lane utilization without spares)
 
 # NRZ to write-symbol latency, on the RTL and on the final netlist
 LATENCY_DIR = $(CHECK_DIR)/latency
@@ -407,4 +432,5 @@ own-checks-bad:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
+        check-slvt-spares-bad check-utilization-spares-bad

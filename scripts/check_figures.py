@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--rule", action="append", required=True)
     # a figure shown beside every rule on a figure of the same first word
     parser.add_argument("--show", action="append", default=[])
+    # figures printed for each file and not judged, by name pattern
+    parser.add_argument("--note", action="append", default=[])
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -52,6 +54,16 @@ def main():
             failures += 1
             continue
         figures = read_figures(path)
+        notes = []
+        for pattern in args.note:
+            found = [name for name in figures if fnmatch.fnmatch(name, pattern)]
+            if not found:
+                print(f"FAIL {label}: no figure {pattern} in {path}")
+                items += 1
+                failures += 1
+            notes += [f"{name} {figures[name]}" for name in found if f"{name} {figures[name]}" not in notes]
+        if notes:
+            print(f"     {label}: {', '.join(notes)}")
         for rule in rules:
             if rule["files"] and not fnmatch.fnmatch(label, rule["files"]):
                 continue

@@ -47,6 +47,10 @@ proc um {value} {
 proc layer_number {name} {
   return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
 }
+set spare_pattern [setting SPARE_PATTERN]
+proc is_spare {inst} {
+  return [string match $::spare_pattern [$inst getName]]
+}
 
 # routing layers
 set top_layer M5
@@ -109,6 +113,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
+set spare_area 0.0
+set cells 0
 set macros 0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -123,17 +129,24 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap] || [$master isFiller]} {
     continue
   }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set utilization [expr {$cell_area / $core_area}]
 set target [setting UTILIZATION]
-puts [format "     die %.3f x %.3f um, core %.1f um2, cells %.1f um2" \
-  [um [$die dx]] [um [$die dy]] $core_area $cell_area]
+puts [format "     die %.3f x %.3f um, core %.1f um2, cells %.1f um2 with %.1f um2 of spares" \
+  [um [$die dx]] [um [$die dy]] $core_area $cell_area $spare_area]
 if {$utilization < $target - 0.02 || $utilization > $target + 0.05} {
   fail [format "utilization %.3f is not within -0.02 and +0.05 of %.2f" $utilization $target]
 } else {
   pass [format "utilization %.3f against %.2f" $utilization $target]
 }
+puts [format "     utilization without spares %.3f, spares %.3f" \
+  [expr {($cell_area - $spare_area) / $core_area}] [expr {$spare_area / $core_area}]]
 if {$unplaced > 0} {
   fail "$unplaced instances are not placed"
 } else {
@@ -223,11 +236,15 @@ foreach pair [setting SCAN_TWINS] {
   lappend scan_masters $scan
   lappend plain_masters $plain
 }
+# Spare flops are scan flops on no chain, and are counted apart.
 set scan_flops {}
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master in $scan_masters} {
+  if {$master in $scan_masters && [is_spare $inst]} {
+    incr spare_flops
+  } elseif {$master in $scan_masters} {
     lappend scan_flops [$inst getName]
   } elseif {$master in $plain_masters || [string match DFF* $master]} {
     incr plain_flops
@@ -236,7 +253,7 @@ foreach inst [$block getInsts] {
 if {$plain_flops > 0} {
   fail "$plain_flops flops without scan"
 } else {
-  pass "[llength $scan_flops] flops, all scan flops"
+  pass "[llength $scan_flops] flops, all scan flops, and $spare_flops spare flops"
 }
 
 # buffers, hold buffers and inverters, which repair may put into a chain
@@ -309,6 +326,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       fail "chain $chain loops at [$inst getName]"
       break
     }
+    if {[is_spare $inst]} {
+      fail "chain $chain runs through spare [$inst getName]"
+    }
     set visited([$inst getName]) $chain
     incr length
     set net [[$inst findITerm QN] getNet]
@@ -363,6 +383,7 @@ if {$stitched != [llength $scan_flops]} {
 # scan enable on every scan flop and clock gate, through buffers alone
 set enabled 0
 set inverted 0
+set spares_enabled 0
 set stack [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $stack] > 0} {
   set stack [lassign $stack item]
@@ -374,7 +395,9 @@ while {[llength $stack] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SE"} {
+    if {$pin eq "SE" && [is_spare $inst]} {
+      incr spares_enabled
+    } elseif {$pin eq "SE"} {
       incr enabled
       if {$parity} {
         incr inverted
@@ -388,15 +411,21 @@ while {[llength $stack] > 0} {
 }
 set expected 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] ne "NULL"} {
+  if {[$inst findITerm SE] ne "NULL" && ![is_spare $inst]} {
     incr expected
   }
 }
-if {$enabled != $expected || $inverted > 0} {
-  fail "scan_en reaches $enabled of $expected SE pins, $inverted of them inverted"
+if {$enabled != $expected || $inverted > 0 || $spares_enabled > 0} {
+  fail "scan_en reaches $enabled of $expected SE pins, $inverted of them inverted, and $spares_enabled of spares"
 } else {
-  pass "scan_en reaches all $expected SE pins"
+  pass "scan_en reaches all $expected SE pins and no spare"
 }
+
+# spare cells
+source scripts/check_spares.tcl
+check_spares [dict create pattern $spare_pattern tie_master [setting TIE_LOW] clocks [setting SPARE_CLOCKS] \
+  reach [setting SPARE_REACH] slack [setting SPARE_SLACK] lane_macro "" covered $::env(SPARE_COVERED) \
+  cells $cells cell_area $cell_area spare_area $spare_area]
 
 puts "$failures failed"
 exit [expr {$failures > 0}]

@@ -13,6 +13,9 @@ proc pass {text} {
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
+proc is_spare {inst} {
+  return [string match $::env(SPARE_PATTERN) [$inst getName]]
+}
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -80,6 +83,8 @@ if {abs($aspect - $::env(ASPECT)) > 0.02 * $::env(ASPECT)} {
   pass [format "core %.3f x %.3f um, aspect %.3f" $core_w $core_h $aspect]
 }
 set cell_area 0.0
+set spare_area 0.0
+set cells 0
 set sram_area 0.0
 set lane_area 0.0
 set unplaced 0
@@ -95,17 +100,24 @@ foreach inst [$block getInsts] {
     set sram_area [expr {$sram_area + $area}]
   } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isEndCap] && ![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
-set utilization [expr {($cell_area + $sram_area) / ($core_w * $core_h - $lane_area)}]
+set free_area [expr {$core_w * $core_h - $lane_area}]
+set utilization [expr {($cell_area + $sram_area) / $free_area}]
 set target $::env(UTILIZATION)
-puts [format "     cells %.1f um2, SRAMs %.1f um2, core less lanes %.1f um2" \
-  $cell_area $sram_area [expr {$core_w * $core_h - $lane_area}]]
+puts [format "     cells %.1f um2 with %.1f um2 of spares, SRAMs %.1f um2, core less lanes %.1f um2" \
+  $cell_area $spare_area $sram_area $free_area]
 if {$utilization < $target - 0.02 || $utilization > $target + 0.05} {
   fail [format "utilization %.3f is not within -0.02 and +0.05 of %.2f" $utilization $target]
 } else {
   pass [format "utilization %.3f against %.2f" $utilization $target]
 }
+puts [format "     utilization without spares %.3f, spares %.3f" \
+  [expr {($cell_area - $spare_area + $sram_area) / $free_area}] [expr {$spare_area / $free_area}]]
 if {$unplaced > 0} {
   fail "$unplaced instances are not placed"
 } else {
@@ -407,6 +419,9 @@ foreach pair $::env(SCAN_CHAINS) {
       fail "chain $chain loops at [$inst getName]"
       break
     }
+    if {[is_spare $inst]} {
+      fail "chain $chain runs through spare [$inst getName]"
+    }
     set visited([$inst getName]) $chain
     if {[root_of $inst] ne $clock} {
       incr strangers
@@ -458,11 +473,17 @@ foreach pair $::env(SCAN_CHAINS) {
     pass "chain $chain: $length flops on $clock, ends on $last"
   }
 }
+# Spare flops are scan flops on no chain, and are counted apart.
 set off_chain {}
 set excluded_scan {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spare_flops
     continue
   }
   if {[string match $::env(SCAN_EXCLUDE) $name]} {
@@ -474,13 +495,14 @@ foreach inst [$block getInsts] {
 if {[llength $off_chain] > 0 || [llength $excluded_scan] > 0} {
   fail "[llength $off_chain] scan flops on no chain, [llength $excluded_scan] of the kept-off flops made scan flops"
 } else {
-  pass "every scan flop on one chain, the kept-off flops plain"
+  pass "every scan flop on one chain, the kept-off flops plain, and $spare_flops spare flops apart"
 }
 
 # scan enable on every SE pin and lane, through buffers alone
 set reached 0
 set inverted 0
 set lanes_reached 0
+set spares_reached 0
 set stack [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $stack] > 0} {
   set stack [lassign $stack item]
@@ -492,7 +514,9 @@ while {[llength $stack] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SE"} {
+    if {$pin eq "SE" && [is_spare $inst]} {
+      incr spares_reached
+    } elseif {$pin eq "SE"} {
       incr reached
       incr inverted $parity
     } elseif {$master eq $::env(LANE_MACRO) && $pin eq "scan_en"} {
@@ -508,15 +532,22 @@ while {[llength $stack] > 0} {
 set expected 0
 foreach inst [$block getInsts] {
   set test [$inst findITerm SE]
-  if {$test ne "NULL" && ![string match $::env(SCAN_EXCLUDE) [$inst getName]]} {
+  if {$test ne "NULL" && ![string match $::env(SCAN_EXCLUDE) [$inst getName]] && ![is_spare $inst]} {
     incr expected
   }
 }
-if {$reached != $expected || $lanes_reached != [llength $lanes] || $inverted > 0} {
-  fail "scan_en reaches $reached of $expected SE pins and $lanes_reached lanes, $inverted inverted"
+if {$reached != $expected || $lanes_reached != [llength $lanes] || $inverted > 0 || $spares_reached > 0} {
+  fail "scan_en reaches $reached of $expected SE pins and $lanes_reached lanes, $inverted inverted,\
+    and $spares_reached of spares"
 } else {
-  pass "scan_en reaches all $expected SE pins and every lane"
+  pass "scan_en reaches all $expected SE pins, every lane and no spare"
 }
+
+# spare cells
+source scripts/check_spares.tcl
+check_spares [dict create pattern $::env(SPARE_PATTERN) tie_master $::env(TIE_LOW) clocks $::env(SPARE_CLOCKS) \
+  reach $::env(SPARE_REACH) slack $::env(SPARE_SLACK) lane_macro $::env(LANE_MACRO) \
+  covered $::env(SPARE_COVERED) cells $cells cell_area $cell_area spare_area $spare_area]
 
 puts "$failures failed"
 exit [expr {$failures > 0}]

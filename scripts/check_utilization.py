@@ -4,13 +4,16 @@ import sys
 
 # Reads the utilization and lane-channel lines of the lane's and the top's
 # floorplan checks, which measure them by the plan's definitions, and fails
-# on a miss, a missing line or a check that did not run to its end.
+# on a miss, a missing line or a check that did not run to its end. The
+# utilization is judged with the spares, as the cells stand, and is shown
+# without them too.
 ITEMS = {
     "lane": [("lane utilization", r"utilization ([\d.]+)")],
     "top": [("top utilization", r"utilization ([\d.]+)"),
             ("spine between the lane rows", r"spine (-?[\d.]+) um"),
             ("widest gap between lanes", r"gaps? between lanes (?:is|at most) (-?[\d.]+) um")],
 }
+WITHOUT_SPARES = re.compile(r"^\s+utilization without spares ([\d.]+), spares ([\d.]+)$")
 
 
 def main():
@@ -39,6 +42,13 @@ def main():
             held = line.startswith("ok")
             print(f"{'ok  ' if held else 'FAIL'} {name} {figure}: {line[5:]}")
             failures += 0 if held else 1
+            if name.endswith("utilization"):
+                spares = [WITHOUT_SPARES.match(line) for line in lines if WITHOUT_SPARES.match(line)]
+                if len(spares) != 1:
+                    print(f"FAIL {name} without spares: {len(spares)} lines in {path}")
+                    failures += 1
+                else:
+                    print(f"     {name} without spares {spares[0].group(1)}, spares {spares[0].group(2)}")
     if failures:
         print(f"FAIL utilization and channels: {failures} items")
         return 1

@@ -51,8 +51,11 @@ foreach {kind delay} {setup max hold min} {
 # A sink is a register or macro clock pin. Clock gates are no sinks. In the
 # functional modes each tree carries its own clock, and the sinks are found
 # by the clock that reaches them. In shift mode every tree carries scan_clk,
-# so the sinks of each tree are taken from the compute mode's list.
+# so the sinks of each tree are taken from the compute mode's list. Spare
+# flops, known by the name of their cell, are kept apart, since the limits
+# hold the design's own registers.
 set sinks [dict create]
+set spare_sinks [dict create]
 set trees [dict create eng_clk eng sys_clk sys ch_clk ch]
 if {$::env(MODE) eq "shift"} {
   set file [open $::env(SINK_LIST)]
@@ -92,13 +95,25 @@ foreach pin [all_registers -clock_pins] {
     incr others
     continue
   }
-  dict lappend sinks $tree $pin
+  set spare 0
+  foreach pattern $::env(SPARE_PATTERNS) {
+    if {[string match $pattern [get_name [get_cells -of_objects $pin]]]} {
+      set spare 1
+    }
+  }
+  if {$spare} {
+    dict lappend spare_sinks $tree $pin
+  } else {
+    dict lappend sinks $tree $pin
+  }
 }
 if {[info exists ::env(SINK_LIST_OUT)]} {
   set file [open $::env(SINK_LIST_OUT) w]
-  dict for {tree pins} $sinks {
-    foreach pin $pins {
-      puts $file "$tree [get_full_name $pin]"
+  foreach found [list $sinks $spare_sinks] {
+    dict for {tree pins} $found {
+      foreach pin $pins {
+        puts $file "$tree [get_full_name $pin]"
+      }
     }
   }
   close $file
@@ -133,6 +148,22 @@ foreach tree {eng sys ch} {
   figure ${tree}_insertion_ps [format %.1f [expr {[lindex $times end 0] - $start}]]
   figure ${tree}_earliest [lindex $times 0 1]
   figure ${tree}_latest [lindex $times end 1]
+
+  # spare flops on the tree, and the skew that they would bring once used
+  set spares {}
+  if {[dict exists $spare_sinks $tree]} {
+    set spares [lsort -real [lmap pin [dict get $spare_sinks $tree] {arrival $pin}]]
+  }
+  figure ${tree}_spare_sinks [llength $spares]
+  if {[llength $spares] > 0} {
+    figure ${tree}_spare_insertion_ps [format "%.1f to %.1f" [expr {[lindex $spares 0] - $start}] \
+      [expr {[lindex $spares end] - $start}]]
+    figure ${tree}_skew_with_spares_ps [format %.1f [expr {max([lindex $times end 0], [lindex $spares end]) -
+      min([lindex $times 0 0], [lindex $spares 0])}]]
+  } else {
+    figure ${tree}_spare_insertion_ps none
+    figure ${tree}_skew_with_spares_ps [format %.1f [expr {[lindex $times end 0] - [lindex $times 0 0]}]]
+  }
 }
 
 # capture input stage against the capture's eng_clk side
