@@ -16,6 +16,14 @@ set ::hold_repair_options {-hold_missed_only}
 # every lane.
 set ::repair_design_options {-case_ports}
 
+# extraction for the timer
+# The tool's extraction hands the timer its parasitics at once with
+# -for_timing. Without it they reach timing only through write_spef and
+# read_spef.
+proc extract_routes {rc_rules} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+}
+
 # repair on extracted routes
 proc repair_on_routes {setup_margin hold_margin rc_rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
