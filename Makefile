@@ -19,6 +19,17 @@ CHECK_LOG = $(PYTHON) scripts/check_log.py $(LOG_RULES)
 SIGNOFF_RUN = signoff run -j $(THREADS)
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# parasitics of a routed DEF as sign-off extracts them
+# The router's own extraction can't be brought to agree with sign-off's
+# (Correlation 01), so routed timing reads these.
+# extract-spef NAME,DEF,SPEF,EXTRA_LEFS,LOG
+define extract-spef
+	@echo "$(1): parasitics of $(notdir $(2))"
+	@DESIGN=$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" EXTRA_LEFS="$(4)" DEF=$(2) RC_RULES=$(RC_RULES) \
+	  CUT_RESISTANCES="$(CUT_RESISTANCES)" SPEF=$(3) $(OPENROAD_RUN) flow/common/extract_spef.tcl > $(5) 2>&1
+	@$(CHECK_LOG) $(5)
+endef
+
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane report-lane equiv-lane check-lane \
         check-lane-bad-case check-lane-spares-bad image-lane cts-lane global-route-lane route-lane \
         report-route-lane gds-lane views-lane equiv-route-lane image-route-lane signoff-lane synth-top early \
@@ -248,16 +259,23 @@ cts-lane: $(LANE_DIR)/6_cts.odb
 global-route-lane: $(LANE_DIR)/7_global_route.odb
 route-lane: $(LANE_DIR)/final.odb
 
-# routed timing in each mode at both corners, on extracted wires
+# routed timing in each mode at both corners, on the parasitics that
+# sign-off extracts
+$(LANE_DIR)/stamps/final_spef: $(LANE_DIR)/final.odb flow/common/extract_spef.tcl FORCE
+	@$(STAMP) $@ $(LANE_DIR)/final.def $(filter-out FORCE,$^) -- $(RC_RULES) $(CUT_RESISTANCES)
+
+$(LANE_DIR)/final.spef: $(LANE_DIR)/stamps/final_spef
+	$(call extract-spef,$(LANE),$(LANE_DIR)/final.def,$@,,$(LANE_DIR)/logs/final_spef.log)
+
 .PRECIOUS: $(LANE_DIR)/stamps/report_final_%
 
-$(LANE_DIR)/stamps/report_final_%: $(LANE_DIR)/final.odb $(LANE_ROUTED_COMMON) constraints/adare_lane_%.sdc \
-    flow/adare_lane/final_report.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) RC_RULES=$(RC_RULES)
+$(LANE_DIR)/stamps/report_final_%: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef $(LANE_ROUTED_COMMON) \
+    constraints/adare_lane_%.sdc flow/adare_lane/final_report.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV)
 
 $(LANE_DIR)/reports/summary_final_%.txt: $(LANE_DIR)/stamps/report_final_%
 	$(call lane-stage,report_final_$*,flow/adare_lane/final_report.tcl,$(LANE_DIR)/final.odb,$(LANE_CORNER_ENV) \
-	  RC_RULES=$(RC_RULES) MODE=$* SDC=constraints/adare_lane_$*.sdc)
+	  SPEF=$(LANE_DIR)/final.spef MODE=$* SDC=constraints/adare_lane_$*.sdc)
 
 report-route-lane: $(foreach mode,$(LANE_MODES),$(LANE_DIR)/reports/summary_final_$(mode).txt)
 	@for mode in $(LANE_MODES); do echo "$$mode:"; sed 's/^/  /' $(LANE_DIR)/reports/summary_final_$$mode.txt; done
@@ -288,10 +306,11 @@ LANE_ROUTED_VIEW_STAMPS := $(foreach corner,$(LANE_ROUTED_VIEW_CORNERS),$(LANE_R
 # routed-view-env CORNER
 routed-view-env = LIBS="$(LANE_LIBS_$(1))" INPUT_DB=$(LANE_DIR)/final.odb SDC=$(LANE_SDC_COMPUTE) \
   SKIP_PORT_DRIVERS=1 LANE_VIEWS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$(1) \
+  LAYOUT_HOOKS=$(PNR_HOOKS) \
   VIEW_LIB=$(LANE_ROUTED_VIEW_DIR)/$(LANE)_$(1).lib $(if $(filter slow,$(1)),VIEW_LEF=$(LANE_ROUTED_LEF))
 
 $(LANE_ROUTED_VIEW_STAMPS): $(LANE_ROUTED_VIEW_DIR)/stamps/routed_%: $(LANE_DIR)/final.odb $(LANE_SDC_COMPUTE) \
-    $(LANE_SDC_SOURCES) flow/adare_lane/views.tcl FORCE
+    $(LANE_SDC_SOURCES) flow/adare_lane/views.tcl $(PNR_HOOKS) FORCE
 	@$(STAMP) $@ $(LANE_DIR)/final.def $(filter-out FORCE,$^) -- $(call routed-view-env,$*)
 
 $(LANE_ROUTED_VIEW_LIBS): $(LANE_ROUTED_VIEW_DIR)/$(LANE)_%.lib: $(LANE_ROUTED_VIEW_DIR)/stamps/routed_%

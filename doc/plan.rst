@@ -616,9 +616,14 @@ Each stage of the flow repairs timing on its own parasitics and keeps a
 small margin. The tree stage mends only what fails on placement estimates.
 Global routing keeps 5 ps of setup and 2 ps of hold in hand at the top, and
 10 and 8 ps in the lane, which gets no later repair. The top's repair on the
-extracted routes keeps 5 ps of setup and 10 ps of hold, because sign-off
-reads the ``sys_clk`` trunk's long wires up to 9 ps slower than the flow's
-extraction. Estimates price signal wires on M6 and M7
+extracted routes keeps 5 ps of setup and 5 ps of hold. It runs on the
+router's own extraction, and its hold is then judged and repaired again on
+the routes extracted as sign-off extracts them, because the router's
+extraction reads the ``sys_clk`` trunk's long wires about 3 ps a stage
+faster. On those parasitics the flow still reads an end's hold at FF up to
+4.8 ps better than sign-off, whose timer slows the clock test muxes' late
+edges by the slew of their constant side inputs (*Correlation 01*), and the
+5 ps cover that. Estimates price signal wires on M6 and M7
 at the top and on M4 and M5 in the lane, the layers that the long nets take,
 and global placement keeps no buffers of its own. No stage repairs setup
 from ``scan_en``, which sign-off holds constant, and the kit's hold buffers

@@ -6,7 +6,7 @@
 # lane's synthesis, whose stamp holds its thread count, keeps the
 # Makefile's.
 TOP_THREADS := 6
-$(TOP_DIR)/%.odb $(TOP_DIR)/reports/%.txt: private THREADS = $(TOP_THREADS)
+$(TOP_DIR)/%.odb $(TOP_DIR)/%.spef $(TOP_DIR)/reports/%.txt: private THREADS = $(TOP_THREADS)
 $(TOP_DIR)/stamps/synth $(TOP_DIR)/synth.v: private THREADS = $(TOP_THREADS)
 
 # lane views
@@ -272,9 +272,11 @@ TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 2
 # stage's parasitics judge its own repair: the tree stage on placement
 # estimates only mends what fails, global routing keeps 5 ps of setup and
 # 2 ps of hold in hand against detailed routing, and the routed repair 5 ps
-# of setup and 10 ps of hold against sign-off, which read hold up to 8.8 ps
-# below the repair's own figure on paths whose capture clock runs the
-# sys_clk trunk, whose long wires it reads slower.
+# of setup and 5 ps of hold against sign-off. The routed repair's hold is
+# judged twice, on the router's own extraction and then on the parasitics
+# that sign-off extracts. On those the flow still reads an end's hold at FF
+# up to 4.8 ps better than sign-off, whose timer slows the clock test muxes'
+# late edges by the slew of their constant side inputs (Correlation 01).
 TOP_CTS_SETUP_MARGIN := 0
 TOP_CTS_HOLD_MARGIN := 0
 TOP_SETUP_MARGIN := 5
@@ -306,7 +308,7 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
 TOP_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_SETUP_LIMIT := 45
 TOP_ROUTED_SETUP_MARGIN := 5
-TOP_ROUTED_HOLD_MARGIN := 10
+TOP_ROUTED_HOLD_MARGIN := 5
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_PHYSICAL_CELLS := $(TAP_CELL) $(TOP_FILL_CELLS)
 
@@ -322,27 +324,47 @@ $(TOP_DIR)/stamps/7_global_route: $(TOP_DIR)/6_cts.odb $(TOP_ROUTED_COMMON) flow
 $(TOP_DIR)/7_global_route.odb: $(TOP_DIR)/stamps/7_global_route
 	$(call top-stage,7_global_route,flow/adare_wpc/global_route.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_SCENE_ENV) $(TOP_ROUTE_ENV))
 
-# Detailed routing and fill write the final database, DEF and netlist.
+# Detailed routing and the repair on the router's own extraction write the
+# routed database and DEF without fill.
 $(TOP_DIR)/stamps/8_detail_route: $(TOP_DIR)/7_global_route.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/detail_route.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/8_detail_route
-	@echo "top: 8_detail_route"
+$(TOP_DIR)/8_detail_route.odb: $(TOP_DIR)/stamps/8_detail_route
+	$(call top-stage,8_detail_route,flow/adare_wpc/detail_route.tcl,$(TOP_DIR)/7_global_route.odb,$(TOP_SCENE_ENV) \
+	  $(TOP_ROUTE_ENV))
+
+# parasitics as sign-off extracts them, of the routed and of the final top
+TOP_SPEF_LEFS := $(TOP_MACRO_LEFS)
+
+$(TOP_DIR)/stamps/%_spef: $(TOP_DIR)/%.odb flow/common/extract_spef.tcl $(TOP_SPEF_LEFS) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/$*.def $(filter-out FORCE,$^) -- $(RC_RULES) $(CUT_RESISTANCES)
+
+$(TOP_DIR)/%.spef: $(TOP_DIR)/stamps/%_spef
+	$(call extract-spef,$(TOP),$(TOP_DIR)/$*.def,$@,$(TOP_SPEF_LEFS),$(TOP_DIR)/logs/$*_spef.log)
+
+# Hold is repaired again on those parasitics and fill goes in; this stage
+# writes the final database, DEF and netlist.
+$(TOP_DIR)/stamps/9_finish: $(TOP_DIR)/8_detail_route.odb $(TOP_DIR)/8_detail_route.spef $(TOP_ROUTED_COMMON) \
+    flow/adare_wpc/finish.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/9_finish
+	@echo "top: 9_finish"
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@$(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) INPUT_DB=$(TOP_DIR)/7_global_route.odb OUTPUT_DB=$@ \
-	  $(PNR_RUN) flow/adare_wpc/detail_route.tcl > $(TOP_DIR)/logs/8_detail_route.log 2>&1
-	@$(CHECK_LOG) $(TOP_DIR)/logs/8_detail_route.log
+	@$(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) INPUT_DB=$(TOP_DIR)/8_detail_route.odb \
+	  SPEF=$(TOP_DIR)/8_detail_route.spef OUTPUT_DB=$@ $(PNR_RUN) flow/adare_wpc/finish.tcl > $(TOP_DIR)/logs/9_finish.log 2>&1
+	@$(CHECK_LOG) $(TOP_DIR)/logs/9_finish.log
 
-# routed timing in each mode at both corners, on extracted wires
-.PRECIOUS: $(TOP_DIR)/stamps/report_final_%
+# routed timing in each mode at both corners
+.PRECIOUS: $(TOP_DIR)/stamps/report_final_% $(TOP_DIR)/stamps/%_spef $(TOP_DIR)/%.spef
 
-$(TOP_DIR)/stamps/report_final_%: $(TOP_DIR)/final.odb $(TOP_ROUTED_COMMON) constraints/adare_wpc_%.sdc \
-    flow/adare_wpc/final_report.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) RC_RULES=$(RC_RULES)
+$(TOP_DIR)/stamps/report_final_%: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_ROUTED_COMMON) \
+    constraints/adare_wpc_%.sdc flow/adare_wpc/final_report.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV)
 
 $(TOP_DIR)/reports/summary_final_%.txt: $(TOP_DIR)/stamps/report_final_%
 	$(call top-stage,report_final_$*,flow/adare_wpc/final_report.tcl,$(TOP_DIR)/final.odb,$(TOP_SCENE_ENV) \
-	  RC_RULES=$(RC_RULES) MODES=$*)
+	  SPEF=$(TOP_DIR)/final.spef MODES=$*)
 
 report-route-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_final_$(mode).txt)
 	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_final_$$mode.txt; done
@@ -393,11 +415,12 @@ $(TOP_DIR)/signoff.txt: $(TOP_DIR)/stamps/signoff
 
 # clock arrival by tree and group, in each mode at each corner, one corner
 # a session as sign-off reads it
-# The routed database is extracted; CLOCK_STAGE=6_cts reads the tree's
-# database on placement estimates.
+# The final database is read with the parasitics that sign-off extracts;
+# CLOCK_STAGE=6_cts reads the tree's database on placement estimates.
 TOP_CLOCK_STAGE := final
 TOP_CLOCK_DB = $(TOP_DIR)/$(TOP_CLOCK_STAGE).odb
-TOP_CLOCK_RC = $(if $(filter final,$(TOP_CLOCK_STAGE)),RC_RULES=$(RC_RULES))
+TOP_CLOCK_SPEF = $(if $(filter final,$(TOP_CLOCK_STAGE)),$(TOP_DIR)/final.spef)
+TOP_CLOCK_RC = $(if $(TOP_CLOCK_SPEF),SPEF=$(TOP_CLOCK_SPEF))
 TOP_CORNERS := slow fast
 TOP_CORNER_LIBS_slow := $(TOP_LIBS_SS)
 TOP_CORNER_LIBS_fast := $(TOP_FAST_LIBS)
@@ -408,8 +431,8 @@ TOP_CLOCK_POINTS := sys_clk_port_b/Y ch_clk_port_b/Y u_clock_ctrl.u_eng_mux.u_ga
 
 # clock-report MODE,CORNER
 define clock-report
-$(TOP_DIR)/reports/clocks_$(1)_$(2).txt: $(TOP_CLOCK_DB) flow/adare_wpc/clock_report.tcl flow/adare_wpc/clock_cells.tcl \
-    constraints/adare_wpc_$(1).sdc
+$(TOP_DIR)/reports/clocks_$(1)_$(2).txt: $(TOP_CLOCK_DB) $(TOP_CLOCK_SPEF) flow/adare_wpc/clock_report.tcl \
+    flow/adare_wpc/clock_cells.tcl constraints/adare_wpc_$(1).sdc
 	@mkdir -p $(TOP_DIR)/logs
 	@$(TOP_PNR_ENV) LIBS="$(TOP_CORNER_LIBS_$(2))" SDC=constraints/adare_wpc_$(1).sdc INPUT_DB=$(TOP_CLOCK_DB) \
 	  MODE=$(1) CORNER=$(2) LANE_LIB=$(LANE_VIEW_DIR)/$(LANE)_$(2).lib CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" \

@@ -28,6 +28,8 @@ MACRO_LEFS := $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(KIT_LEF_DIR)/fakeram_256x6
 MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
 
 RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+# the kit's via resistances of setRC.tcl, in ohms a cut, for the extractor
+CUT_RESISTANCES := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_L

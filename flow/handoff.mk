@@ -20,10 +20,11 @@ TOP_VIEW_LIBS_fast := $(LIBS_FF) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_fast.lib
 # top-view-env CORNER
 top-view-env = LIBS="$(TOP_VIEW_LIBS_$(1))" INPUT_DB=$(TOP_DIR)/final.odb SDC=$(TOP_SDC_COMPUTE) \
   SIGNOFF_MODE=compute SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$(1) \
+  LAYOUT_HOOKS=$(PNR_HOOKS) \
   VIEW_LIB=$(TOP_VIEW_DIR)/$(TOP)_$(1).lib $(if $(filter slow,$(1)),VIEW_LEF=$(TOP_VIEW_LEF))
 
 $(TOP_VIEW_STAMPS): $(TOP_VIEW_DIR)/stamps/%: $(TOP_DIR)/final.odb $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) \
-    $(LANE_VIEW_DIR)/$(LANE)_%.lib flow/adare_wpc/views.tcl FORCE
+    $(LANE_VIEW_DIR)/$(LANE)_%.lib flow/adare_wpc/views.tcl $(PNR_HOOKS) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) -- $(call top-view-env,$*)
 
 $(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_VIEW_DIR)/stamps/%

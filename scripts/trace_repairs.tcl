@@ -86,7 +86,7 @@ switch $::env(TRACE_PARASITICS) {
     estimate_parasitics -global_routing
   }
   extracted {
-    extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+    extract_routes $::env(RC_RULES)
   }
   default {
     error "unknown parasitics $::env(TRACE_PARASITICS)"

@@ -28,7 +28,7 @@ write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) [file rootname $::env(OUTPUT_DB)].v
 
-extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+extract_routes $::env(RC_RULES)
 check_setup -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max

@@ -2,6 +2,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+source $::env(LAYOUT_HOOKS)
 
 # The view writer counts the clock port's driving cell into every arc, which
 # makes hold at the top look better than it is, so the lane's constraints
@@ -20,7 +21,7 @@ read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+  extract_routes $::env(RC_RULES)
 } else {
   estimate_parasitics -placement
 }

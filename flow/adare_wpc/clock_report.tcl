@@ -10,8 +10,8 @@ source flow/adare_wpc/clock_cells.tcl
 # path to its late one. The groups are the plan's segments and targets.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-if {[info exists ::env(RC_RULES)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }

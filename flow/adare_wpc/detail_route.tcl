@@ -8,34 +8,21 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 
 # repair on the extracted routes, at both corners in both modes
-# Most of this repair is hold, which may take the kit's hold buffers.
+# Most of this repair is hold, which may take the kit's hold buffers. The
+# constraints are read again on the extracted routes, so that the port
+# budgets count from the registers that sign-off takes. The finishing
+# stage judges hold again on parasitics extracted as sign-off extracts them.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+extract_routes $::env(RC_RULES)
+read_mode_constraints
 repair_on_routes $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RC_RULES)
-
-# fill
-# Filler cells go into the gaps of every row after routing. They carry only
-# the rails, which the router has already met. The RVT clock cells need
-# fillers of their own implant beside them.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_supplies
-check_placement -verbose
-
-# The router's checker runs again with the fill in.
-set markers [detailed_route -check_only -output_drc $::env(REPORT_DIR)/final_drc.rpt]
-set opens [check_wiring]
-if {$opens > 0} {
-  error "$opens wiring faults after routing"
-}
 
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) [file rootname $::env(OUTPUT_DB)].v
 
-extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+extract_routes $::env(RC_RULES)
 check_setup -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max

@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source flow/adare_wpc/open_scenes.tcl
 source flow/common/reports.tcl
 
-extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+read_routed_parasitics $::env(SPEF)
 set mode $::env(MODES)
 set report $::env(REPORT_DIR)/timing_final_$mode.txt
 

@@ -47,6 +47,20 @@ proc read_mode_constraints {} {
   set ::constraints_read 1
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which is looked up when the constraints are read. On a routed layout they
+# are read again once the parasitics are in, as sign-off reads them.
+# Chosen on the wires as they stood at read_db, the register port's
+# reference clocked 8.6 ps later than sign-off's at FF in release 1.1.
+# read_spef -corner slow would reach only the first mode's scenes, so the
+# file is read for every scene by name.
+proc read_routed_parasitics {spef} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+  read_mode_constraints
+}
+
 # The scenes stand before the constraints are read, since behind the tree
 # the port budgets look up the registers' arrival in each of them.
 set_mode [lindex $::env(MODES) 0]

@@ -2,6 +2,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+source $::env(LAYOUT_HOOKS)
 
 # The view writer counts each input's driving cell into its arcs, so the
 # constraints are read without their port drivers.
@@ -14,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+extract_routes $::env(RC_RULES)
 check_setup -verbose
 report_worst_slack -max
 report_worst_slack -min

@@ -31,6 +31,16 @@ set_dont_use $::env(DONT_USE)
 # the layout tool's own settings
 source $::env(LAYOUT_HOOKS)
 
+# On a routed layout the constraints are read again once the parasitics
+# are in, so that the port budgets count from the register that sign-off
+# takes as nearest the mean clock arrival.
+proc read_routed_parasitics {spef} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+  read_sdc $::env(SDC)
+}
+
 # hold repair
 # The kit's hold buffers give twice a BUFx2's delay for their area, so hold
 # repair may take them. They stay barred otherwise, since setup repair would

@@ -1,0 +1,48 @@
+set ::clock_tree_built 1
+source flow/adare_wpc/open_scenes.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+# parasitics as sign-off extracts them
+# The router's own extraction reads the long wires of the clock trunks up to
+# 3.3 ps a stage faster than sign-off's extractor does, which puts the
+# coupling of each long wire at its far end. Hold is therefore judged again
+# on the routes extracted as sign-off extracts them.
+read_routed_parasitics $::env(SPEF)
+report_worst_slack -max
+report_worst_slack -min
+write_summary $::env(REPORT_DIR)/summary_finish_before_repair.txt
+
+# slew and hold repair on these parasitics
+# Routing can lengthen a net held by case analysis, such as test_mode's
+# branch to four lanes, past the slew that the estimates left it. The
+# routed timing reports read the result on an extraction of the final DEF.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+global_route -start_incremental
+repair_design {*}$::repair_design_options
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_hold $::env(ROUTED_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/finish_drc.rpt -verbose 1
+
+# fill
+# Filler cells go into the gaps of every row after routing. They carry only
+# the rails, which the router has already met. The RVT clock cells need
+# fillers of their own implant beside them.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supplies
+check_placement -verbose
+
+# The router's checker runs again with the fill in.
+set markers [detailed_route -check_only -output_drc $::env(REPORT_DIR)/final_drc.rpt]
+set opens [check_wiring]
+if {$opens > 0} {
+  error "$opens wiring faults after routing"
+}
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) [file rootname $::env(OUTPUT_DB)].v
