@@ -7,8 +7,8 @@ proc root_table {pairs} {
   return $roots
 }
 
-# Follow a flop's clock pin back through buffers, inverters and clock gates
-# to one of the roots, and return that root's clock, or "" if none is met.
+# Follow a flop's clock pin back through buffers, inverters, the clock
+# trees' inverter pairs and clock gates to one of the roots, and return that root's clock, or "" if none is met.
 proc clock_domain {inst roots} {
   set iterm [$inst findITerm CLK]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -32,7 +32,7 @@ proc clock_domain {inst roots} {
     set master [[$source getMaster] getName]
     if {[string match ICG* $master]} {
       set iterm [$source findITerm CLK]
-    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set iterm [$source findITerm A]
     } else {
       return ""
