@@ -121,12 +121,11 @@ $(LANE_DIR)/stamps/3_global_place: $(LANE_DIR)/2_scan.odb $(LANE_COMMON) flow/co
 $(LANE_DIR)/3_global_place.odb: $(LANE_DIR)/stamps/3_global_place
 	$(call lane-stage,3_global_place,flow/adare_lane/global_place.tcl,$(LANE_DIR)/2_scan.odb,$(LANE_PLACE_ENV))
 
-$(LANE_DIR)/stamps/4_repair: $(LANE_DIR)/3_global_place.odb $(LANE_COMMON) flow/adare_lane/repair.tcl \
-    flow/common/spares.tcl scripts/spare_groups.py FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_SPARE_ENV)
+$(LANE_DIR)/stamps/4_repair: $(LANE_DIR)/3_global_place.odb $(LANE_COMMON) flow/adare_lane/repair.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
 
 $(LANE_DIR)/4_repair.odb: $(LANE_DIR)/stamps/4_repair
-	$(call lane-stage,4_repair,flow/adare_lane/repair.tcl,$(LANE_DIR)/3_global_place.odb,$(LANE_SPARE_ENV))
+	$(call lane-stage,4_repair,flow/adare_lane/repair.tcl,$(LANE_DIR)/3_global_place.odb)
 
 $(LANE_DIR)/stamps/5_detail_place: $(LANE_DIR)/4_repair.odb $(LANE_COMMON) flow/adare_lane/detail_place.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV)
@@ -166,19 +165,19 @@ $(LANE_DIR)/equiv/passed: $(LANE_DIR)/stamps/equiv
 
 equiv-lane: $(LANE_DIR)/equiv/passed
 
-# floorplan and scan targets
+# floorplan and scan targets, on the lane with its clock tree and spares
 CHECK_FLOORPLAN = LEFS="$(TECH_LEF) $(CELL_LEFS)" PREFIX=LANE SPARE_COVERED=$(LANE_DIR)/reports/spare_covered.txt \
   $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-check-lane: $(LANE_DIR)/5_detail_place.odb
-	@DEF=$(LANE_DIR)/5_detail_place.def SETTINGS="flow/asap7.mk flow/adare_lane.mk" \
+check-lane: $(LANE_DIR)/6_cts.odb
+	@DEF=$(LANE_DIR)/6_cts.def SETTINGS="flow/asap7.mk flow/adare_lane.mk" \
 	  $(CHECK_FLOORPLAN) > $(LANE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E "^(ok|FAIL|  )|failed" $(LANE_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|FAIL|  )|failed" $(LANE_DIR)/logs/check_floorplan.log
 
 # The check must refuse settings that let the lane route above M5.
-check-lane-bad-case: $(LANE_DIR)/5_detail_place.odb
-	@DEF=$(LANE_DIR)/5_detail_place.def SETTINGS="flow/asap7.mk tests/cases/adare_lane_layers_m7.mk" \
+check-lane-bad-case: $(LANE_DIR)/6_cts.odb
+	@DEF=$(LANE_DIR)/6_cts.def SETTINGS="flow/asap7.mk tests/cases/adare_lane_layers_m7.mk" \
 	  $(CHECK_FLOORPLAN) > $(LANE_DIR)/logs/check_bad_case.log 2>&1 \
 	  && { echo "the check passed a lane routed above M5"; exit 1; } || true
 	@grep "FAIL SIGNAL_LAYERS M2-M7 reaches above M5" $(LANE_DIR)/logs/check_bad_case.log
@@ -196,9 +195,9 @@ SPARE_MISUSE_LINES := "runs through spare" "and 1 of spares" "spare inputs off" 
 # chain 0, and group g4 stands on g0.
 LANE_SPARE_MISUSE := USED=g8 MOVED=g4 ONTO=g0 CHAIN=0
 
-check-lane-spares-bad: $(LANE_DIR)/5_detail_place.odb tests/cases/spare_misuse.tcl
+check-lane-spares-bad: $(LANE_DIR)/6_cts.odb tests/cases/spare_misuse.tcl
 	@mkdir -p $(LANE_DIR)/bad
-	@DEF=$(LANE_DIR)/5_detail_place.def LEFS="$(TECH_LEF) $(CELL_LEFS)" OUTPUT=$(LANE_DIR)/bad/spare_misuse.def \
+	@DEF=$(LANE_DIR)/6_cts.def LEFS="$(TECH_LEF) $(CELL_LEFS)" OUTPUT=$(LANE_DIR)/bad/spare_misuse.def \
 	  $(LANE_SPARE_MISUSE) $(OPENROAD_RUN) tests/cases/spare_misuse.tcl > $(LANE_DIR)/logs/spare_misuse.log 2>&1 \
 	  || { tail -3 $(LANE_DIR)/logs/spare_misuse.log; exit 1; }
 	@DEF=$(LANE_DIR)/bad/spare_misuse.def SETTINGS="flow/asap7.mk flow/adare_lane.mk" \
@@ -231,11 +230,13 @@ LANE_ROUTE_ENV = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_L
 
 LANE_ROUTED_COMMON := $(LANE_COMMON) flow/common/open_corners.tcl flow/common/reports.tcl
 
-$(LANE_DIR)/stamps/6_cts: $(LANE_DIR)/5_detail_place.odb $(LANE_ROUTED_COMMON) flow/adare_lane/cts.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_CTS_ENV)
+$(LANE_DIR)/stamps/6_cts: $(LANE_DIR)/5_detail_place.odb $(LANE_ROUTED_COMMON) flow/adare_lane/cts.tcl \
+    flow/common/spares.tcl scripts/spare_groups.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_CTS_ENV) $(LANE_SPARE_ENV)
 
 $(LANE_DIR)/6_cts.odb: $(LANE_DIR)/stamps/6_cts
-	$(call lane-stage,6_cts,flow/adare_lane/cts.tcl,$(LANE_DIR)/5_detail_place.odb,$(LANE_CORNER_ENV) $(LANE_CTS_ENV))
+	$(call lane-stage,6_cts,flow/adare_lane/cts.tcl,$(LANE_DIR)/5_detail_place.odb,$(LANE_CORNER_ENV) $(LANE_CTS_ENV) \
+	  $(LANE_SPARE_ENV))
 
 $(LANE_DIR)/stamps/7_global_route: $(LANE_DIR)/6_cts.odb $(LANE_ROUTED_COMMON) flow/adare_lane/global_route.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_ROUTE_ENV)

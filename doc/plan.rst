@@ -693,12 +693,17 @@ Spare cells
 -----------
 
 Both levels carry spare gates and flops, so that a late fix can be made in
-metal alone. Spares are added after global placement, in groups spread
-over each level's logic, and are placed and legalized with the rest. Each
-group has a tie cell of its own (``TIELOx1``) that holds every spare input
-low, and every spare output is left open. The gates and the tie net are
-kept from repair by ``dont_touch``. The flops stay free, because the clock
-tree builder must take them as sinks.
+metal alone. Spares are added once the clock trees are built and their
+hold repair is done, in groups spread over each level's cells, and are
+legalized into free sites while every other cell keeps its place. The
+design's placement and trees are therefore those that it would have
+without spares. A first build that added the spares after global placement
+pushed a ``ch_clk`` root inverter 22 um out of the bank channel and gave
+the ``sys_clk`` tap's tree a second level, which cost about 25 ps of
+insertion on both clocks. Each group has a tie cell of its own
+(``TIELOx1``) that holds every spare input low, and every spare output is
+left open. The spares and the tie nets are kept from later repair by
+``dont_touch``.
 
 ========  ==================  ==============  ==================================
 Kind      Cell (LVT)          Area (um2)      Per group
@@ -724,7 +729,8 @@ The lane's nine groups stand on an even three-by-three grid over the core,
 at most 12.2 um from any place in it. The top's groups are chosen region by
 region (west, spine, east, and the north and south edge strips beside the
 lane rows), each at the point that covers most of the region's cells still
-more than 15 um from a group, until none is. The planning run on the
+more than 14 um from a group, until none is, which leaves 1 um for the
+spares' legalization in the packed bank channel. The planning run on the
 release-1.1 global placement gave 117 spares in the lane, 1.17% of its
 10,030 synthesized cells, and 42 groups with 163 spares at the top, 1.9% of
 its 8,578. The top's count follows its placement. The built figures, and
@@ -733,20 +739,20 @@ the spares' share of each level's utilization, are in *Spare cells 01*.
 The floorplan checks hold every cell that stood when the groups were
 chosen (the flow lists them) within 15 um of the mean position of a
 group's cells, with 1 um more for the moves of legalization. Cells that the
-clock trees and the repairs add later are measured and reported, not
-judged, since they follow the logic that the groups already reach.
+routed repairs add later are measured and reported, not judged, since they
+follow the logic that the groups already reach.
 
 A spare is named ``spare_<group>_<kind>_<n>``, its group's tie cell
 ``spare_<group>_tielo`` and the tie net ``spare_<group>_lo``. Groups are
 ``g0`` to ``g8`` in the lane and ``west<n>``, ``spine<n>``, ``east<n>``,
 ``north<n>`` and ``south<n>`` at the top.
 
-Spare flops sit on an ungated net of their clock, so that using one touches
-no tree. In the lane both flops of a group are on ``eng_clk``. At the top a
-group's flop goes on the clock whose ungated sinks come nearest, if one lies
-within 15 um: the output of the ``sys_clk`` or ``ch_clk`` test mux, or of
-the ``eng_clk`` combining gate. A group with no clock that near has no
-flop. The flops are scan flops with their scan enable and scan input tied
+Spare flops hang on the nearest ungated leaf of their clock, so that using
+one touches no tree. A group takes a flop on the clock with at least four
+registers on its ungated leaves within reach of it, the nearest such clock
+first. In the lane both flops of a group are on ``eng_clk``. At the top a
+group has one flop, on ``sys_clk``, ``ch_clk`` or ``eng_clk``, if four such
+registers lie within 15 um, and none otherwise. The flops are scan flops with their scan enable and scan input tied
 low, and they are on no chain. A spare flop that a fix uses joins a chain in
 metal alone: its scan input is moved onto a chain flop's output, its scan
 enable onto the local ``scan_en`` net, and the next flop's scan input onto

@@ -123,12 +123,14 @@ TOP_SEED := 1
 TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 # spare cells
-# Groups sit where they cover most of the top's own cells still uncovered,
-# region by region, until every cell lies within 15 um of one. Each holds
-# an inverter, a NAND2 and, in turn, one of a NOR2, AOI21, OAI21, XNOR2,
-# AO22 or buffer, tied low by its own tie cell, and a scan flop on the
-# clock whose ungated sinks come nearest, where four lie within 15 um.
-TOP_SPARE_RADIUS := 15
+# Once the clock trees are built, groups go where they cover most of the
+# top's cells still uncovered, region by region, until every cell lies
+# within 14 um of one, which leaves 1 um for legalization in the packed
+# bank channel. Each holds an inverter, a NAND2 and, in turn, one of a
+# NOR2, AOI21, OAI21, XNOR2, AO22 or buffer, tied low by its own tie cell,
+# and a scan flop on the nearest ungated leaf of the clock with four
+# registers within 15 um.
+TOP_SPARE_RADIUS := 14
 TOP_SPARE_KINDS := inv:INVx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:1
 TOP_SPARE_ROTATION := nor2:NOR2x1_ASAP7_75t_L:1 aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 \
   xnor2:XNOR2x1_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1
@@ -210,12 +212,11 @@ $(TOP_DIR)/stamps/3_global_place: $(TOP_DIR)/2_scan.odb $(TOP_COMMON) flow/adare
 $(TOP_DIR)/3_global_place.odb: $(TOP_DIR)/stamps/3_global_place
 	$(call top-stage,3_global_place,flow/adare_wpc/global_place.tcl,$(TOP_DIR)/2_scan.odb,$(TOP_PLACE_ENV))
 
-$(TOP_DIR)/stamps/4_repair: $(TOP_DIR)/3_global_place.odb $(TOP_COMMON) flow/adare_wpc/repair.tcl \
-    flow/common/spares.tcl scripts/spare_groups.py FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SPARE_ENV)
+$(TOP_DIR)/stamps/4_repair: $(TOP_DIR)/3_global_place.odb $(TOP_COMMON) flow/adare_wpc/repair.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV)
 
 $(TOP_DIR)/4_repair.odb: $(TOP_DIR)/stamps/4_repair
-	$(call top-stage,4_repair,flow/adare_wpc/repair.tcl,$(TOP_DIR)/3_global_place.odb,$(TOP_SPARE_ENV))
+	$(call top-stage,4_repair,flow/adare_wpc/repair.tcl,$(TOP_DIR)/3_global_place.odb)
 
 $(TOP_DIR)/stamps/5_detail_place: $(TOP_DIR)/4_repair.odb $(TOP_COMMON) flow/adare_wpc/detail_place.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV)
@@ -288,16 +289,17 @@ TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CT
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \
   CTS_SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) \
-  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) SPARE_PATTERN="$(TOP_SPARE_PATTERN)"
+  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
 
 TOP_ROUTED_COMMON := $(TOP_COMMON) flow/adare_wpc/open_scenes.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/stamps/6_cts: $(TOP_DIR)/5_detail_place.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/cts.tcl \
-    flow/adare_wpc/clock_cells.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_CTS_ENV)
+    flow/adare_wpc/clock_cells.tcl flow/common/spares.tcl scripts/spare_groups.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_CTS_ENV) $(TOP_SPARE_ENV)
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
-	$(call top-stage,6_cts,flow/adare_wpc/cts.tcl,$(TOP_DIR)/5_detail_place.odb,$(TOP_SCENE_ENV) $(TOP_CTS_ENV))
+	$(call top-stage,6_cts,flow/adare_wpc/cts.tcl,$(TOP_DIR)/5_detail_place.odb,$(TOP_SCENE_ENV) $(TOP_CTS_ENV) \
+	  $(TOP_SPARE_ENV))
 
 # routing
 # Global routing capacity is cut by a third on M2, which also carries the

@@ -40,6 +40,9 @@ report_tns
 write_summary $::env(REPORT_DIR)/summary_cts.txt
 write_clock_report $::env(REPORT_DIR)/clock_cts.txt eng_clk
 
+source flow/common/spares.tcl
+add_spares
+
 global_connect
 check_supplies
 

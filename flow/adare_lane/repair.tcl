@@ -1,8 +1,5 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
-source flow/common/spares.tcl
-
-add_spares
 
 estimate_parasitics -placement
 repair_design

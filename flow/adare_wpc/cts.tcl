@@ -2,7 +2,6 @@ source flow/adare_wpc/open_scenes.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/adare_wpc/clock_cells.tcl
-source flow/adare_wpc/scan_chains.tcl
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -25,25 +24,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
-
-# spare flops
-# They leave the tree too, each with its clock, and hang on the nearest
-# ungated leaf of that clock once the tree is built, so that the tree is
-# the one the design alone would get.
-set roots [root_table $::env(SCAN_ROOTS)]
-set spare_clocks {}
-foreach inst [$block getInsts] {
-  if {![string match $::env(SPARE_PATTERN) [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
-    continue
-  }
-  set clock [clock_domain $inst $roots]
-  if {$clock eq ""} {
-    error "spare flop [$inst getName] reaches no known clock root"
-  }
-  lappend spare_clocks [list $inst $clock]
-  [$inst findITerm CLK] disconnect
-}
-puts "cts: [llength $spare_clocks] spare flops taken off the tree"
 
 # spine geometry
 # The trunks run on the spine's axis. The lanes of a column share the x of
@@ -201,50 +181,6 @@ dict for {name iterms} $macro_pins {
   }
 }
 
-# The leaves are the ungated nets driven by a buffer or an inverter that
-# clock registers of the design.
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match $::env(SPARE_PATTERN) [[$iterm getInst] getName]]
-              && ![is_clock_gate [$iterm getInst]]} {
-      lappend sinks [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [llength $sinks] == 0 || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]
-      || [behind_gate $net]} {
-    continue
-  }
-  set clock [clock_domain [lindex $sinks 0] $roots]
-  foreach inst $sinks {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net $clock [um $x] [um $y]]
-  }
-}
-foreach pair $spare_clocks {
-  lassign $pair inst clock
-  lassign [$inst getLocation] px py
-  set px [um $px]
-  set py [um $py]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_clock x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$leaf_clock eq $clock && ($best eq "" || $distance < $best_distance)} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated leaf of $clock for [$inst getName]"
-  }
-  [$inst findITerm CLK] connect $best
-}
-puts "cts: [llength $spare_clocks] spare flops hung on leaves"
 global_connect
 detailed_placement
 
@@ -274,6 +210,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_summary $::env(REPORT_DIR)/summary_cts.txt
+
+source flow/common/spares.tcl
+add_spares
 
 global_connect
 check_supplies

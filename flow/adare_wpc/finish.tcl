@@ -13,15 +13,22 @@ report_worst_slack -max
 report_worst_slack -min
 write_summary $::env(REPORT_DIR)/summary_finish_before_repair.txt
 
-# slew and hold repair on these parasitics
-# Routing can lengthen a net held by case analysis, such as test_mode's
-# branch to four lanes, past the slew that the estimates left it. The
-# routed timing reports read the result on an extraction of the final DEF.
+# hold and slew repair on these parasitics
+# The timer gives a net held by case analysis no slew, where sign-off gives
+# it its driver's, so test_mode's case analysis is lifted for the slew
+# repair, which comes last since the timing is not read again. The routed
+# timing reports read the result on an extraction of the final DEF.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
+repair_hold $::env(ROUTED_HOLD_MARGIN)
+foreach mode $::env(MODES) {
+  set_mode $mode
+  unset_case_analysis [get_ports test_mode]
+}
+set_mode [lindex $::env(MODES) 0]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design {*}$::repair_design_options
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_hold $::env(ROUTED_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

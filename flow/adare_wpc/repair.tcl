@@ -17,9 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_dont_touch $port_buffers
 puts "repair: [llength $port_buffers] port buffers"
-
-source flow/common/spares.tcl
-add_spares
 detailed_placement
 
 estimate_parasitics -placement

@@ -1,8 +1,9 @@
 # spare cells
-# Groups of spare gates and flops, for fixes in metal alone. Every input is
-# tied low through the group's own tie cell and every output is left open.
-# Flops hang on an ungated clock net of the domain whose registers are
-# nearest, so that the clock tree takes them as sinks.
+# Groups of spare gates and flops, for fixes in metal alone, added once the
+# clock tree is built so that neither the design's placement nor its tree
+# changes. Every input is tied low through the group's own tie cell and
+# every output is left open. Flops hang on the nearest ungated leaf of the
+# clock whose registers lie near the group.
 
 # The region of a point: one name for a level without lanes, else its side
 # of the lanes or the spine between their rows.
@@ -46,63 +47,115 @@ proc lane_box {} {
   return [dict create box $box]
 }
 
-# The ungated sinks of each clock root, as {clock {x y ...}}.
-proc root_sinks {roots} {
-  set block [ord::get_db_block]
-  set sinks [dict create]
-  foreach pair $roots {
-    lassign [split $pair :] clock source
-    set term [$block findBTerm $source]
-    if {$term ne "NULL"} {
-      set net [$term getNet]
-    } else {
-      set inst [$block findInst $source]
-      if {$inst eq "NULL"} {
-        error "spares: clock root $source is neither a port nor an instance"
-      }
-      set net ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
+# The clock that reaches a net through buffers, inverters and clock gates
+# from one of the roots, or "".
+proc net_clock {net roots} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[dict exists $roots [$bterm getName]]} {
+        return [dict get $roots [$bterm getName]]
       }
     }
-    if {$net eq "" || $net eq "NULL"} {
-      error "spares: clock root $source drives no net"
-    }
-    set points {}
+    set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        continue
+        set driver [$iterm getInst]
       }
-      lassign [[$iterm getInst] getLocation] x y
-      lappend points [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
     }
-    dict set sinks $clock [list $net $points]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[dict exists $roots [$driver getName]]} {
+      return [dict get $roots [$driver getName]]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
   }
-  return $sinks
+  return ""
 }
 
-# The clocks with enough sinks within reach of a point, nearest first. A
-# lone sink, such as a port flop at an edge, would draw a branch of the
-# tree out to the group.
-proc near_clocks {x y sinks reach least} {
-  set found {}
-  dict for {clock entry} $sinks {
-    set best 1e9
-    set count 0
-    foreach {sx sy} [lindex $entry 1] {
-      set distance [expr {hypot($sx - $x, $sy - $y)}]
-      set best [expr {min($best, $distance)}]
-      if {$distance <= $reach} {
-        incr count
+proc behind_clock_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    if {$count >= $least} {
-      lappend found [list $clock $best]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The leaves of the built trees: ungated nets driven by a buffer or an
+# inverter that clock registers, as {net clock x y} for each register.
+proc clock_leaves {roots} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]
+        || [behind_clock_gate $net]} {
+      continue
+    }
+    set clock [net_clock $net $roots]
+    if {$clock eq ""} {
+      continue
+    }
+    foreach inst $sinks {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $net $clock [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
   }
-  return [lmap item [lsort -real -index 1 $found] {lindex $item 0}]
+  return $leaves
+}
+
+# The clocks with enough registers on their leaves within reach of a point,
+# nearest first, each with its nearest leaf. A lone register, such as a
+# port flop at an edge, would draw a wire of the tree out to the group.
+proc near_clocks {x y leaves reach least} {
+  set best [dict create]
+  set counts [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net clock sx sy
+    set distance [expr {hypot($sx - $x, $sy - $y)}]
+    if {$distance <= $reach} {
+      dict incr counts $clock
+    }
+    if {![dict exists $best $clock] || $distance < [lindex [dict get $best $clock] 1]} {
+      dict set best $clock [list $net $distance]
+    }
+  }
+  set found {}
+  dict for {clock entry} $best {
+    if {[dict exists $counts $clock] && [dict get $counts $clock] >= $least} {
+      lappend found [list $clock {*}$entry]
+    }
+  }
+  return [lmap item [lsort -real -index 2 $found] {lrange $item 0 1}]
 }
 
 # Cells in a placement region's box must belong to its group, or
@@ -185,8 +238,22 @@ proc add_spares {} {
   exec $::env(PYTHON) scripts/spare_groups.py $cells_file $::env(SPARE_RADIUS) $groups_file \
     {*}$::env(SPARE_LAYOUT) >@ stdout
 
+  # The design's cells keep their places while the spares are legalized.
+  set held [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      dict set held $inst [$inst getLocation]
+    }
+  }
+
   # kinds in every group, and one of the rotating kinds in turn
-  set sinks [root_sinks $::env(SPARE_CLOCKS)]
+  set roots [dict create]
+  foreach pair $::env(SPARE_CLOCKS) {
+    lassign [split $pair :] clock source
+    dict set roots $source $clock
+  }
+  set leaves [clock_leaves $roots]
   set counts [dict create]
   set turn 0
   set report [open $::env(REPORT_DIR)/spares.txt w]
@@ -219,13 +286,14 @@ proc add_spares {} {
     }
 
     # flops on the clocks near the group
-    set clocks [lrange [near_clocks $x $y $sinks $::env(SPARE_CLOCK_REACH) $::env(SPARE_CLOCK_SINKS)] 0 [expr {$::env(SPARE_FLOPS) - 1}]]
+    set clocks [lrange [near_clocks $x $y $leaves $::env(SPARE_CLOCK_REACH) $::env(SPARE_CLOCK_SINKS)] 0 \
+      [expr {$::env(SPARE_FLOPS) - 1}]]
     set index 0
     while {[llength $clocks] > 0 && $index < $::env(SPARE_FLOPS)} {
-      set clock [lindex $clocks [expr {$index % [llength $clocks]}]]
+      lassign [lindex $clocks [expr {$index % [llength $clocks]}]] clock leaf
       set inst [add_spare spare_${group}_dff_$index $::env(SPARE_FLOP) $x $y]
       tie_inputs $inst $tie_net
-      [$inst findITerm CLK] connect [lindex [dict get $sinks $clock] 0]
+      [$inst findITerm CLK] connect $leaf
       dict incr counts dff
       puts $report "[$inst getName] dff $::env(SPARE_FLOP) $region $x $y $clock"
       incr index
@@ -235,6 +303,17 @@ proc add_spares {} {
   }
   close $handle
   close $report
+  detailed_placement
+  set moved 0
+  dict for {inst location} $held {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+    $inst setPlacementStatus PLACED
+  }
+  if {$moved > 0} {
+    error "spares: legalizing the spares moved $moved cells of the design"
+  }
   set total [tcl::mathop::+ {*}[dict values $counts]]
   puts "spares: $total spare cells beside $logic placed cells ($counts)"
 }
