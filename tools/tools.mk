@@ -11,6 +11,8 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 PNR_VERSION = $(PNR) -version
 # settings and commands of the layout tool's own, which every stage sources
 PNR_HOOKS := tools/layout_hooks.tcl
+# the ECO stage's own, kept apart so that the base's stages keep their stamps
+ECO_HOOKS := tools/eco_hooks.tcl
 
 # equivalence
 EQCHECK := eqcheck
