@@ -437,6 +437,7 @@ clean-top:
 include flow/handoff.mk
 include flow/trace.mk
 include flow/power.mk
+include flow/eco.mk
 
 .PHONY: signoff
 

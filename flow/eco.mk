@@ -1,0 +1,261 @@
+# metal-only ECOs of the top on a routed base
+# An ECO is a folder eco/NAME with either netlist.toml, edits of the base's
+# synthesized netlist that keep its function, or rtl.patch, a patch of the
+# RTL and benches that make applies to a copy and synthesizes. The base is
+# the routed top that make builds from the frozen design, or another copy
+# of it named by ECO_BASE (a folder laid out as build/). Make reads the base
+# as it stands and never rebuilds it here.
+ECO ?=
+ECO_SOURCE := eco/$(ECO)
+ECO_BASE ?= $(abspath $(BUILD))
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
+ECO_BASE_TOP_DIR := $(ECO_BASE)/$(TOP)
+ECO_BASE_LANE_DIR := $(ECO_BASE)/$(LANE)
+ECO_LANE_VIEW_DIR := $(ECO_BASE_LANE_DIR)/views
+ECO_EDITS := $(wildcard $(ECO_SOURCE)/netlist.toml)
+ECO_RTL_PATCH := $(wildcard $(ECO_SOURCE)/rtl.patch)
+
+$(ECO_DIR)/%: private THREADS = $(TOP_THREADS)
+
+.PHONY: eco-name eco-netlist-top eco-patch-top eco-layout-top eco-top eco-views-top eco-report-top \
+        signoff-eco-top eco-bad
+
+eco-name:
+	@test -n "$(ECO)" || { echo "FAIL eco: name the ECO, as in make eco-top ECO=rehearsal"; exit 1; }
+	@test -n "$(ECO_EDITS)$(ECO_RTL_PATCH)" || { echo "FAIL eco: $(ECO_SOURCE) has no netlist.toml or rtl.patch"; exit 1; }
+	@test -z "$(and $(ECO_EDITS),$(ECO_RTL_PATCH))" || { echo "FAIL eco: $(ECO_SOURCE) has both kinds of change"; exit 1; }
+	@test -f $(ECO_BASE_TOP_DIR)/final.odb || { echo "FAIL eco: no routed base in $(ECO_BASE)"; exit 1; }
+
+# libraries and abstracts, with the base's own lane views
+ECO_LANE_LEF := $(ECO_LANE_VIEW_DIR)/$(LANE).lef
+ECO_LEFS := $(CELL_LEFS) $(MACRO_LEFS) $(ECO_LANE_LEF)
+ECO_LIBS_slow := $(LIBS_SS) $(MACRO_LIBS) $(ECO_LANE_VIEW_DIR)/$(LANE)_slow.lib
+ECO_LIBS_typical := $(LIBS_TT) $(MACRO_LIBS) $(ECO_LANE_VIEW_DIR)/$(LANE)_typical.lib
+ECO_LIBS_fast := $(LIBS_FF) $(MACRO_LIBS) $(ECO_LANE_VIEW_DIR)/$(LANE)_fast.lib
+
+# changed netlist
+# Netlist edits keep the function, so sign-off compares the ECO's layout
+# with the base's own synthesis. An RTL patch is synthesized as the top is,
+# and sign-off then takes that netlist and the patched design description.
+ECO_CHANGED := $(ECO_TOP_DIR)/changed.v
+ECO_SRC_DIR := $(ECO_DIR)/src
+
+ifneq ($(ECO_EDITS),)
+ECO_SIGNOFF_SYNTH := $(ECO_BASE_TOP_DIR)/synth.v
+ECO_SIGNOFF_DESIGN := $(TOP_DESIGN)
+ECO_MATCH :=
+
+$(ECO_CHANGED): $(ECO_EDITS) $(ECO_BASE_TOP_DIR)/synth.v scripts/eco_edit.py scripts/netlist.py | eco-name
+	@echo "eco $(ECO): changed netlist from $(ECO_EDITS)"
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	@$(PYTHON) scripts/eco_edit.py $(ECO_EDITS) $(ECO_BASE_TOP_DIR)/synth.v $@ --top $(TOP) \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) > $(ECO_TOP_DIR)/logs/edit.log 2>&1 \
+	  || { rm -f $@; cat $(ECO_TOP_DIR)/logs/edit.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/edit.log
+else
+ECO_SIGNOFF_SYNTH := $(ECO_CHANGED)
+ECO_SIGNOFF_DESIGN := $(ECO_SRC_DIR)/design.json
+# A resynthesized netlist keeps little of the base's structure: after a
+# one-line change of the register block, 850 of 4,482 endpoints had other
+# cones, in every module. Endpoints and nets that agree with the base on
+# every random pattern are then taken as equal, and sign-off's equivalence
+# check proves it.
+ECO_MATCH := --match-by-simulation
+
+# The design description is copied with its RTL and bench paths moved into
+# the copy, so that the patch can change any of them.
+$(ECO_SRC_DIR)/design.json: $(ECO_RTL_PATCH) $(TOP_DESIGN) $(TOP_RTL) $(wildcard tb/*) | eco-name
+	@echo "eco $(ECO): RTL with $(ECO_RTL_PATCH)"
+	@rm -rf $(ECO_SRC_DIR)
+	@mkdir -p $(ECO_SRC_DIR)
+	@cp -r rtl tb $(ECO_SRC_DIR)/
+	@patch -p1 -d $(ECO_SRC_DIR) < $(ECO_RTL_PATCH) > $(ECO_DIR)/patch_rtl.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch_rtl.log; exit 1; }
+	@sed -E 's#"(rtl|tb)/#"$(ECO_SRC_DIR)/\1/#g' $(TOP_DESIGN) > $@
+
+# Synthesis takes only the logic cells that spares have, so that a changed
+# cone can go onto spares as it stands.
+ECO_SYNTH_ENV = $(TOP_SYNTH_ENV) SYNTH_NETLIST=$(ECO_CHANGED) SYNTH_REPORTS=$(ECO_TOP_DIR)/reports/synth \
+  SYNTH_STAGES=$(ECO_TOP_DIR)/synth_stages \
+  SYNTH_SOURCES="$$($(PYTHON) scripts/design_files.py $(ECO_SRC_DIR)/design.json)" \
+  SYNTH_DONT_USE="$(DONT_USE) $$($(PYTHON) scripts/eco_cells.py $(filter %_L_1x_220121a.lef,$(CELL_LEFS)))"
+
+$(ECO_CHANGED): $(ECO_SRC_DIR)/design.json $(SYNTH_SCRIPT) $(TOP_SDC_SOURCES) scripts/eco_cells.py
+	@echo "eco $(ECO): synthesis of the changed RTL"
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	@$(ECO_SYNTH_ENV) $(SYNTH_RUN) > $(ECO_TOP_DIR)/logs/synth.log 2>&1
+	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/synth.log
+endif
+
+eco-netlist-top: $(ECO_CHANGED)
+
+# patch
+# Registers, macro inputs and output ports are compared by cone. The scan
+# chains exist only in the layout, so their ports and the lanes' scan inputs
+# are left out. A gate goes on a spare at most ECO_SPARE_REACH um from the
+# centroid of what it connects.
+ECO_SKIP := scan_out* */scan_in*
+ECO_SPARE_REACH := 50
+ECO_PATCH := $(ECO_TOP_DIR)/patch.tsv
+ECO_PATCH_ARGS = --top $(TOP) --base $(ECO_BASE_TOP_DIR)/final.v --base-synth $(ECO_BASE_TOP_DIR)/synth.v \
+  --def $(ECO_BASE_TOP_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+  $(foreach lib,$(LIBS_SS),--liberty $(lib)) $(foreach pattern,$(ECO_SKIP),--skip '$(pattern)') \
+  --reach $(ECO_SPARE_REACH) $(ECO_MATCH)
+
+$(ECO_TOP_DIR)/stamps/patch: $(ECO_CHANGED) $(ECO_BASE_TOP_DIR)/final.v $(ECO_BASE_TOP_DIR)/synth.v \
+    $(ECO_BASE_TOP_DIR)/final.def scripts/eco_patch.py scripts/netlist.py FORCE | eco-name
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PATCH_ARGS)
+
+$(ECO_PATCH): $(ECO_TOP_DIR)/stamps/patch
+	@echo "eco $(ECO): patch"
+	@$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --changed $(ECO_CHANGED) --out $(ECO_TOP_DIR) \
+	  > $(ECO_TOP_DIR)/logs/patch.log 2>&1 || { cat $(ECO_TOP_DIR)/logs/patch.log; exit 1; }
+	@cat $(ECO_TOP_DIR)/logs/patch.log
+
+eco-patch-top: $(ECO_PATCH)
+
+# layout
+# The base's routed database takes the patch, and only the touched nets are
+# routed again, with the base's layers and capacities. Where detailed
+# routing stops on a pin of a net that the patch did not touch, that net
+# goes into ECO_RIP_NETS and the step is run again.
+ECO_RIP_NETS ?=
+ECO_PNR_ENV = $(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) \
+  LIBS="$(ECO_LIBS_slow)" FAST_LIBS="$(ECO_LIBS_fast)" EXTRA_LEFS="$(MACRO_LEFS) $(ECO_LANE_LEF)" \
+  REPORT_DIR=$(ECO_TOP_DIR)/reports
+
+$(ECO_TOP_DIR)/stamps/layout: $(ECO_PATCH) $(ECO_BASE_TOP_DIR)/final.odb flow/eco.tcl flow/adare_wpc/open_scenes.tcl \
+    flow/common/checks.tcl $(PNR_HOOKS) $(ECO_HOOKS) $(TOP_SDC_SOURCES) FORCE | eco-name
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PNR_ENV) RIP_NETS="$(ECO_RIP_NETS)"
+
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/stamps/layout
+	@echo "eco $(ECO): layout"
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	@$(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
+	  OUTPUT_DB=$@ PATCH=$(ECO_PATCH) RIP_NETS="$(ECO_RIP_NETS)" ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/eco.tcl > $(ECO_TOP_DIR)/logs/layout.log 2>&1 \
+	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/layout.log; exit 1; }
+	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/layout.log
+
+eco-layout-top: $(ECO_TOP_DIR)/final.odb
+
+# GDS, with the base's lane
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb flow/adare_wpc/merge_gds.py $(ECO_BASE_LANE_DIR)/final.gds
+	@echo "eco $(ECO): GDS"
+	@$(TOP_GDS_PYTHON) flow/adare_wpc/merge_gds.py $(ECO_TOP_DIR)/final.def $(TOP_LYT) $@ \
+	  $(foreach lef,$(TECH_LEF) $(ECO_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(LANE)=$(ECO_BASE_LANE_DIR)/final.gds \
+	  $(foreach box,$(TOP_BLACK_BOXES),--black-box $(box)) > $(ECO_TOP_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -3 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/gds.log
+
+# routed timing in each mode, of the ECO and of its base, by the flow's own report
+# eco-timing-rule NAME,DB,DIR
+define eco-timing-rule
+$(3)/summary_final_%.txt: $(2) flow/adare_wpc/final_report.tcl constraints/adare_wpc_%.sdc
+	@mkdir -p $(3) $(ECO_TOP_DIR)/logs
+	@$$(ECO_PNR_ENV) REPORT_DIR=$(3) RC_RULES=$(RC_RULES) MODES=$$* INPUT_DB=$(2) \
+	  $$(PNR_RUN) flow/adare_wpc/final_report.tcl > $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log 2>&1 \
+	  || { tail -5 $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log; exit 1; }
+	@$$(CHECK_LOG) $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log
+endef
+$(eval $(call eco-timing-rule,eco,$(ECO_TOP_DIR)/final.odb,$(ECO_TOP_DIR)/reports))
+$(eval $(call eco-timing-rule,base,$(ECO_BASE_TOP_DIR)/final.odb,$(ECO_DIR)/base_reports))
+
+# slack at the changed endpoints, in the base and after the ECO
+# eco-endpoint-rule NAME,DB,REPORT
+define eco-endpoint-rule
+$(3): $(2) $(ECO_PATCH) flow/eco_endpoints.tcl flow/adare_wpc/open_scenes.tcl
+	@mkdir -p $$(dir $(3)) $(ECO_TOP_DIR)/logs
+	@$$(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl RC_RULES=$(RC_RULES) INPUT_DB=$(2) \
+	  ENDPOINTS=$(ECO_TOP_DIR)/endpoints.txt ENDPOINT_REPORT=$(3) \
+	  $$(PNR_RUN) flow/eco_endpoints.tcl > $(ECO_TOP_DIR)/logs/$(1)_endpoints.log 2>&1 \
+	  || { rm -f $(3); tail -5 $(ECO_TOP_DIR)/logs/$(1)_endpoints.log; exit 1; }
+	@$$(CHECK_LOG) $(ECO_TOP_DIR)/logs/$(1)_endpoints.log
+endef
+$(eval $(call eco-endpoint-rule,base,$(ECO_BASE_TOP_DIR)/final.odb,$(ECO_DIR)/base_reports/endpoints.txt))
+$(eval $(call eco-endpoint-rule,eco,$(ECO_TOP_DIR)/final.odb,$(ECO_TOP_DIR)/reports/endpoints.txt))
+
+# hand-off views: abstract and Liberty at each corner, and parasitics with
+# the final netlist at each corner, as the base's own
+ECO_VIEW_DIR := $(ECO_TOP_DIR)/views
+ECO_PARASITICS_DIR := $(ECO_TOP_DIR)/parasitics
+ECO_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
+ECO_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PARASITICS_DIR)/$(TOP)_$(corner).spef)
+
+$(ECO_VIEW_LIBS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_TOP_DIR)/final.odb flow/adare_wpc/views.tcl $(TOP_SDC_SOURCES)
+	@echo "eco $(ECO): $* view"
+	@mkdir -p $(ECO_VIEW_DIR) $(ECO_TOP_DIR)/logs
+	@LIBS="$(ECO_LIBS_$*)" INPUT_DB=$(ECO_TOP_DIR)/final.odb SDC=$(TOP_SDC_COMPUTE) SIGNOFF_MODE=compute \
+	  SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$* VIEW_LIB=$@ \
+	  $(if $(filter slow,$*),VIEW_LEF=$(ECO_VIEW_DIR)/$(TOP).lef) \
+	  $(PNR_RUN) flow/adare_wpc/views.tcl > $(ECO_TOP_DIR)/logs/view_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/view_$*.log; exit 1; }
+	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/view_$*.log
+
+$(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_slow.lib
+
+$(ECO_SPEFS): $(ECO_PARASITICS_DIR)/$(TOP)_%.spef: $(ECO_TOP_DIR)/final.odb scripts/layout_views.tcl
+	@echo "eco $(ECO): parasitics at the $* corner"
+	@mkdir -p $(ECO_PARASITICS_DIR) $(ECO_TOP_DIR)/logs
+	@LEFS="$(TECH_LEF) $(ECO_LEFS)" LIBS="$(ECO_LIBS_$*)" DEF=$(ECO_TOP_DIR)/final.def RC_SETTINGS=$(RC_SETTINGS) \
+	  EXTRACTION_RULES=$(RC_RULES) SPEF=$@ NETLIST=$(ECO_PARASITICS_DIR)/$(TOP)_$*.v \
+	  $(PNR_RUN) scripts/layout_views.tcl > $(ECO_TOP_DIR)/logs/parasitics_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/parasitics_$*.log; exit 1; }
+	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/parasitics_$*.log
+
+eco-views-top: $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_LIBS) $(ECO_SPEFS)
+
+# report
+ECO_REPORT := $(ECO_TOP_DIR)/eco_report.txt
+ECO_TIMING_ARGS = $(foreach mode,$(TOP_MODES),--timing \
+  $(mode):$(ECO_DIR)/base_reports/summary_final_$(mode).txt:$(ECO_TOP_DIR)/reports/summary_final_$(mode).txt)
+
+$(ECO_REPORT): $(ECO_TOP_DIR)/final.odb $(ECO_BASE_TOP_DIR)/final.def scripts/eco_report.py \
+    $(foreach mode,$(TOP_MODES),$(ECO_DIR)/base_reports/summary_final_$(mode).txt $(ECO_TOP_DIR)/reports/summary_final_$(mode).txt) \
+    $(ECO_DIR)/base_reports/endpoints.txt $(ECO_TOP_DIR)/reports/endpoints.txt
+	@$(PYTHON) scripts/eco_report.py --top $(TOP) --title "ECO $(ECO) of $(TOP)" \
+	  --base-def $(ECO_BASE_TOP_DIR)/final.def --eco-def $(ECO_TOP_DIR)/final.def \
+	  --eco-netlist $(ECO_TOP_DIR)/final.v --tech-lef $(TECH_LEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --touched $(ECO_TOP_DIR)/reports/eco_touched_nets.txt $(ECO_TIMING_ARGS) \
+	  --endpoints $(ECO_DIR)/base_reports/endpoints.txt $(ECO_TOP_DIR)/reports/endpoints.txt $@
+
+eco-report-top: $(ECO_REPORT)
+	@cat $<
+
+eco-top: $(ECO_REPORT) $(ECO_TOP_DIR)/final.gds eco-views-top
+	@echo "eco $(ECO): $(ECO_TOP_DIR)"
+
+# sign-off of the ECO, in a folder of its own
+# The configuration takes the ECO's name and base as variables, and the
+# reference netlist and design description that the kind of change gives.
+# Each ECO has a row of its own in runs/signoff.csv, which
+# ECO_SIGNOFF_FLAGS=--record writes.
+ECO_SIGNOFF_DIR ?= $(ECO_DIR)/signoff
+ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_VARS = -D eco=$(ECO) -D base=$(ECO_BASE) -D synth=$(ECO_SIGNOFF_SYNTH) -D design=$(ECO_SIGNOFF_DESIGN)
+
+$(ECO_TOP_DIR)/signoff.txt: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.odb signoff/$(TOP)_eco.toml \
+    signoff/$(TOP).limits.toml | eco-name
+	@echo "eco $(ECO): sign-off"
+	@rm -f $@
+	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_DIR) $(ECO_SIGNOFF_FLAGS) \
+	  > $(ECO_TOP_DIR)/logs/signoff.log 2>&1 || { tail -3 $(ECO_TOP_DIR)/logs/signoff.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/signoff.log | tee $@
+
+signoff-eco-top: $(ECO_TOP_DIR)/signoff.txt
+
+# The patch builder must refuse a change that needs a function no spare
+# has (an OR3 in front of a register), and its simulation must refuse a
+# patch whose endpoint skips a gate of the ECO's own patch.
+ECO_BAD_DIR := $(BUILD)/eco/bad
+
+eco-bad: $(ECO_PATCH) tests/cases/eco_no_spare.toml tests/cases/eco_wrong_patch.py
+	@mkdir -p $(ECO_BAD_DIR)
+	@$(PYTHON) scripts/eco_edit.py tests/cases/eco_no_spare.toml $(ECO_BASE_TOP_DIR)/synth.v \
+	  $(ECO_BAD_DIR)/changed.v --top $(TOP) $(foreach lef,$(ECO_LEFS),--lef $(lef)) > $(ECO_BAD_DIR)/edit.log 2>&1
+	@$(call expect-failure,$(ECO_BAD_DIR)/no_spare.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
+	  --changed $(ECO_BAD_DIR)/changed.v --out $(ECO_BAD_DIR)/no_spare,^FAIL eco: no spare kind has the function OR3)
+	@$(PYTHON) tests/cases/eco_wrong_patch.py $(ECO_PATCH) $(ECO_BAD_DIR)/wrong_patch.tsv
+	@$(call expect-failure,$(ECO_BAD_DIR)/wrong_patch.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
+	  --changed $(ECO_CHANGED) --out $(ECO_BAD_DIR)/wrong_patch --verify $(ECO_BAD_DIR)/wrong_patch.tsv,^FAIL eco: the patched base differs)
