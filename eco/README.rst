@@ -5,7 +5,7 @@ A late change to Adare-WPC is made as a metal-only ECO on the routed top.
 The frozen design's RTL, constraints and scripts stay as they are, so that
 make still rebuilds its database, and the ECO is a script on that database.
 The gates that the change needs are taken from spare cells that the flow
-places after global placement, and only metal and vias are changed.
+places once the clock trees are built, and only metal and vias are changed.
 
 Each ECO is a folder ``eco/NAME`` that holds one of two kinds of change.
 
@@ -31,8 +31,8 @@ an inserted cell takes the net before it.
 Spare cells
 -----------
 
-Spares stand in groups, each named by its region and index (``g00`` to
-``g22`` in a lane, ``westN``, ``spineN``, ``eastN``, ``northN`` and
+Spares stand in groups, each named by its region and index (``g0`` to
+``g8`` in a lane, ``westN``, ``spineN``, ``eastN``, ``northN`` and
 ``southN`` at the top). An instance is named ``spare_GROUP_KIND_N``.
 
 .. list-table::
@@ -150,7 +150,7 @@ Where detailed routing stops on a pin of a net that the patch did not
 touch, that net is named in ``ECO_RIP_NETS`` and the step is run again.
 Fill is placed again, though no gap has opened, and the supplies are
 connected. The router's checker and the wiring check must then find
-nothing (``count_route_faults`` in ``tools/layout_hooks.tcl``). The GDS is
+nothing (``count_route_faults`` in ``tools/eco_hooks.tcl``). The GDS is
 merged with the base's lane, and the views are written as the hand-off's
 are.
 

@@ -131,6 +131,9 @@ TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 # and a scan flop on the nearest ungated leaf of the clock with four
 # registers within 15 um.
 TOP_SPARE_RADIUS := 14
+# No group stands on a block or within 1 um of a macro, where halos and
+# the narrow gaps beside the macros leave no room for its cells.
+TOP_SPARE_BLOCK_MARGIN := 1.0
 TOP_SPARE_KINDS := inv:INVx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:1
 TOP_SPARE_ROTATION := nor2:NOR2x1_ASAP7_75t_L:1 aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 \
   xnor2:XNOR2x1_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1
@@ -140,7 +143,8 @@ TOP_SPARE_CLOCK_REACH := 15
 TOP_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT= SPARE_RADIUS=$(TOP_SPARE_RADIUS) \
   SPARE_KINDS="$(TOP_SPARE_KINDS)" SPARE_ROTATION="$(TOP_SPARE_ROTATION)" SPARE_FLOPS=$(TOP_SPARE_FLOPS) \
   SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
-  SPARE_CLOCK_REACH=$(TOP_SPARE_CLOCK_REACH) SPARE_CLOCK_SINKS=$(TOP_SPARE_CLOCK_SINKS) SPARE_REGION=top SPARE_LANE_MACRO=$(LANE)
+  SPARE_CLOCK_REACH=$(TOP_SPARE_CLOCK_REACH) SPARE_CLOCK_SINKS=$(TOP_SPARE_CLOCK_SINKS) \
+  SPARE_BLOCK_MARGIN=$(TOP_SPARE_BLOCK_MARGIN) SPARE_REGION=top SPARE_LANE_MACRO=$(LANE)
 # The floorplan check knows the spares by name and holds every cell placed
 # when the groups were chosen within 15 um of a group, with 1 um for the
 # moves of legalization.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Place spare-cell groups so that every logic cell lies within a radius of one.
 
-usage: spare_groups.py CELLS RADIUS GROUPS [grid]
+usage: spare_groups.py CELLS RADIUS GROUPS [grid] [--blocks BLOCKS]
 
 CELLS has one line per logic cell, "x y region" in microns. GROUPS gets one
 line per group, "name x y region cells", where cells counts the logic cells
@@ -9,6 +9,8 @@ that the group covers first. Groups are chosen region by region, each time
 at the 1 um grid point that covers most of the cells still uncovered. With
 "grid", a region takes the coarsest even grid over its cells whose centres
 reach every cell instead, which suits a level filled evenly with logic.
+BLOCKS lists the boxes of macros and blocks, "x0 y0 x1 y1" a line, where no
+group may stand, since its cells would be legalized far from the point.
 """
 import math
 import sys
@@ -31,7 +33,26 @@ def read_cells(path):
     return cells
 
 
-def cover(points, radius):
+def read_blocks(path):
+    blocks = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                x0, y0, x1, y1 = (float(word) for word in words)
+            except ValueError:
+                raise SystemExit(f"spare_groups: {path}:{number}: expected 'x0 y0 x1 y1', got {line.strip()!r}")
+            blocks.append((x0, y0, x1, y1))
+    return blocks
+
+
+def blocked(x, y, blocks):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in blocks)
+
+
+def cover(points, radius, blocks=()):
     # cells are binned on a 1 um grid, and candidates are the occupied bins
     bins = {}
     for x, y in points:
@@ -51,7 +72,8 @@ def cover(points, radius):
 
     xs = [key[0] for key in bins]
     ys = [key[1] for key in bins]
-    candidates = [(x, y) for x in range(min(xs), max(xs) + 1) for y in range(min(ys), max(ys) + 1)]
+    candidates = [(x, y) for x in range(min(xs), max(xs) + 1) for y in range(min(ys), max(ys) + 1)
+                  if not blocked(x + 0.5, y + 0.5, blocks)]
     counts = {key: covered(key) for key in candidates}
     centres = []
     while bins:
@@ -112,6 +134,14 @@ def grid(points, radius):
 
 
 def main(argv):
+    blocks = []
+    if "--blocks" in argv:
+        at = argv.index("--blocks")
+        if at + 1 >= len(argv):
+            print(__doc__.strip(), file=sys.stderr)
+            return 2
+        blocks = read_blocks(argv[at + 1])
+        argv = argv[:at] + argv[at + 2:]
     if len(argv) not in (4, 5) or (len(argv) == 5 and argv[4] != "grid"):
         print(__doc__.strip(), file=sys.stderr)
         return 2
@@ -124,7 +154,7 @@ def main(argv):
             if len(argv) == 5:
                 centres = grid(cells[region], radius)
             else:
-                centres = cover(cells[region], radius)
+                centres = cover(cells[region], radius, blocks)
             centres.sort(key=lambda item: (item[0][0], item[0][1]))
             for index, ((x, y), count) in enumerate(centres):
                 out.write(f"{region}{index} {x:.3f} {y:.3f} {region} {count}\n")

@@ -235,8 +235,23 @@ proc add_spares {} {
   }
   close $out
   close $names
+  # Blocks hold no group, nor does a margin round each macro, which its
+  # halo and the narrow gaps beside it take. The lanes take none, since the
+  # edge strips beside them are narrower than the margin.
+  set blocks_file $::env(REPORT_DIR)/spare_blocks.txt
+  set out [open $blocks_file w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set margin [expr {[[$inst getMaster] getName] eq $::env(SPARE_LANE_MACRO) ? 0 : $::env(SPARE_BLOCK_MARGIN)}]
+      set box [$inst getBBox]
+      puts $out [format "%.3f %.3f %.3f %.3f" [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] \
+        [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] \
+        [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
+    }
+  }
+  close $out
   exec $::env(PYTHON) scripts/spare_groups.py $cells_file $::env(SPARE_RADIUS) $groups_file \
-    {*}$::env(SPARE_LAYOUT) >@ stdout
+    {*}$::env(SPARE_LAYOUT) --blocks $blocks_file >@ stdout
 
   # The design's cells keep their places while the spares are legalized.
   set held [dict create]
