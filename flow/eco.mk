@@ -149,18 +149,26 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb flow/adare_wpc/merge_gds.py $
 	  || { rm -f $@; tail -3 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(ECO_TOP_DIR)/logs/gds.log
 
+# parasitics as sign-off extracts them, of the ECO and of its base
+$(ECO_TOP_DIR)/final.spef: $(ECO_TOP_DIR)/final.odb flow/common/extract_spef.tcl
+	$(call extract-spef,$(TOP),$(ECO_TOP_DIR)/final.def,$@,$(MACRO_LEFS) $(ECO_LANE_LEF),$(ECO_TOP_DIR)/logs/final_spef.log)
+
+$(ECO_DIR)/base.spef: $(ECO_BASE_TOP_DIR)/final.odb flow/common/extract_spef.tcl | eco-name
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	$(call extract-spef,$(TOP),$(ECO_BASE_TOP_DIR)/final.def,$@,$(MACRO_LEFS) $(ECO_LANE_LEF),$(ECO_TOP_DIR)/logs/base_spef.log)
+
 # routed timing in each mode, of the ECO and of its base, by the flow's own report
-# eco-timing-rule NAME,DB,DIR
+# eco-timing-rule NAME,DB,DIR,SPEF
 define eco-timing-rule
-$(3)/summary_final_%.txt: $(2) flow/adare_wpc/final_report.tcl constraints/adare_wpc_%.sdc
+$(3)/summary_final_%.txt: $(2) $(4) flow/adare_wpc/final_report.tcl constraints/adare_wpc_%.sdc
 	@mkdir -p $(3) $(ECO_TOP_DIR)/logs
-	@$$(ECO_PNR_ENV) REPORT_DIR=$(3) RC_RULES=$(RC_RULES) MODES=$$* INPUT_DB=$(2) \
+	@$$(ECO_PNR_ENV) REPORT_DIR=$(3) SPEF=$(4) MODES=$$* INPUT_DB=$(2) \
 	  $$(PNR_RUN) flow/adare_wpc/final_report.tcl > $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log 2>&1 \
 	  || { tail -5 $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log; exit 1; }
 	@$$(CHECK_LOG) $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log
 endef
-$(eval $(call eco-timing-rule,eco,$(ECO_TOP_DIR)/final.odb,$(ECO_TOP_DIR)/reports))
-$(eval $(call eco-timing-rule,base,$(ECO_BASE_TOP_DIR)/final.odb,$(ECO_DIR)/base_reports))
+$(eval $(call eco-timing-rule,eco,$(ECO_TOP_DIR)/final.odb,$(ECO_TOP_DIR)/reports,$(ECO_TOP_DIR)/final.spef))
+$(eval $(call eco-timing-rule,base,$(ECO_BASE_TOP_DIR)/final.odb,$(ECO_DIR)/base_reports,$(ECO_DIR)/base.spef))
 
 # slack at the changed endpoints, in the base and after the ECO
 # eco-endpoint-rule NAME,DB,REPORT
@@ -183,11 +191,11 @@ ECO_PARASITICS_DIR := $(ECO_TOP_DIR)/parasitics
 ECO_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
 ECO_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PARASITICS_DIR)/$(TOP)_$(corner).spef)
 
-$(ECO_VIEW_LIBS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_TOP_DIR)/final.odb flow/adare_wpc/views.tcl $(TOP_SDC_SOURCES)
+$(ECO_VIEW_LIBS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_TOP_DIR)/final.odb flow/adare_wpc/views.tcl $(PNR_HOOKS) $(TOP_SDC_SOURCES)
 	@echo "eco $(ECO): $* view"
 	@mkdir -p $(ECO_VIEW_DIR) $(ECO_TOP_DIR)/logs
 	@LIBS="$(ECO_LIBS_$*)" INPUT_DB=$(ECO_TOP_DIR)/final.odb SDC=$(TOP_SDC_COMPUTE) SIGNOFF_MODE=compute \
-	  SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$* VIEW_LIB=$@ \
+	  SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$* VIEW_LIB=$@ LAYOUT_HOOKS=$(PNR_HOOKS) \
 	  $(if $(filter slow,$*),VIEW_LEF=$(ECO_VIEW_DIR)/$(TOP).lef) \
 	  $(PNR_RUN) flow/adare_wpc/views.tcl > $(ECO_TOP_DIR)/logs/view_$*.log 2>&1 \
 	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/view_$*.log; exit 1; }
