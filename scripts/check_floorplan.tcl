@@ -257,8 +257,10 @@ if {$plain_flops > 0} {
 }
 
 # buffers, hold buffers and inverters, which repair may put into a chain
+# Repair may take the kit's clock inverters for a data net too.
 proc is_repeater {master} {
-  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
+  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]
+                || [string match CKINV* $master]}]
 }
 
 # the pins of a net, and of the nets behind its repeaters

@@ -319,8 +319,10 @@ if {[llength $misplaced] > 0} {
 # Each chain runs from scan_in to scan_out through SI, QN and buffers, holds flops
 # of its clock tree alone, and does not end on a synchronizer's first stage.
 # buffers, hold buffers and inverters, which repair may put into a chain
+# Repair may take the kit's clock inverters for a data net too.
 proc is_repeater {master} {
-  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
+  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]
+                || [string match CKINV* $master]}]
 }
 
 # test_mode and its copies behind buffers and pairs of inverters, which
