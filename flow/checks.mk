@@ -365,6 +365,7 @@ UTILIZATION_DIR = $(CHECK_OUT)/utilization
 utilization-logs = \
 	@mkdir -p $(UTILIZATION_DIR); \
 	DEF=$(1) LEFS="$(LANE_CHECK_LEFS)" SETTINGS="flow/asap7.mk flow/adare_lane.mk" PREFIX=LANE \
+	  SPARE_COVERED=$(LANE_DIR)/reports/spare_covered.txt \
 	  $(CHECK_OPENROAD_RUN) scripts/check_floorplan.tcl > $(UTILIZATION_DIR)/$(3)lane.log 2>&1 || true; \
 	$(TOP_CHECK_ENV) DEF=$(2) $(CHECK_OPENROAD_RUN) scripts/check_floorplan_top.tcl \
 	  > $(UTILIZATION_DIR)/$(3)top.log 2>&1 || true

@@ -73,12 +73,32 @@ lappend tap_nets $sys_tap
 set root [[[$block findInst u_clock_ctrl.u_ch_test_mux.u_out] findITerm Y] getNet]
 lassign [inst_location u_clock_ctrl.u_ch_test_mux.u_out] x y
 set loads [net_loads $root]
-set ch_tap [add_pair ch_clk_root $root $x [expr {$y + 0.54}]]
+set ch_out [add_pair ch_clk_root $root $x [expr {$y + 0.54}]]
+set ch_tap $ch_out
 for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
   set ch_tap [add_pair ch_clk_root_$stage $ch_tap $x [expr {$y + 0.54 * ($stage + 1)}]]
 }
-move_loads $loads $ch_tap
+
+# The capture input flops stay on the pairs beside the mux, whose delay
+# sets them against the accumulator side. The rest of ch_clk runs the spine
+# to the formatter at the west end, and hangs on a pair of its own on the
+# spine's axis at the mean x of its registers, so that the tree below it
+# reaches both ends.
+set early_loads {}
+set spine_loads {}
+foreach iterm $loads {
+  if {[matches_any [sink_owner [$iterm getInst]] $::env(CTS_CH_EARLY_SINKS)]} {
+    lappend early_loads $iterm
+  } else {
+    lappend spine_loads $iterm
+  }
+}
+move_loads $early_loads $ch_tap
 lappend tap_nets $ch_tap
+set spine_tap [add_pair ch_clk_spine $ch_out [mean_x $spine_loads] $axis_y]
+move_loads $spine_loads $spine_tap
+lappend tap_nets $spine_tap
+puts "cts: [llength $early_loads] ch_clk sinks beside the mux, [llength $spine_loads] on the spine"
 
 # eng_clk: mux output, early branch and trunk
 # The accumulator side (capture, its macros, the broadcast's read launch)
