@@ -232,7 +232,7 @@ LANE_ROUTE_ENV = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_L
 LANE_ROUTED_COMMON := $(LANE_COMMON) flow/common/open_corners.tcl flow/common/reports.tcl
 
 $(LANE_DIR)/stamps/6_cts: $(LANE_DIR)/5_detail_place.odb $(LANE_ROUTED_COMMON) flow/adare_lane/cts.tcl \
-    flow/common/spares.tcl scripts/spare_groups.py FORCE
+    flow/common/regions.tcl flow/common/spares.tcl scripts/spare_groups.py FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_CTS_ENV) $(LANE_SPARE_ENV)
 
 $(LANE_DIR)/6_cts.odb: $(LANE_DIR)/stamps/6_cts

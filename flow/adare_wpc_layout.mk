@@ -246,12 +246,22 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # is longer than the step, and the middle pair drives one pair for each
 # lane column, which drives the clock pins of its two lanes. The
 # accumulator side hangs on an early branch at the mux, four pairs deep,
-# ahead of the rest of the top and the lanes' registers. The ch_clk tree
-# hangs two pairs below its root test mux, which brings the ADC input flops
-# within the capture-mode limit of the accumulator side. With one pair they
-# stood 90 ps before the accumulators at SS, and taking a pair off the
-# accumulator side instead pushed the eng_clk skew over its limit (Area
-# recovery 01). The rest of the top hangs on a tap beside the middle pair.
+# ahead of the rest of the top and the lanes' registers. The rest of the top
+# hangs on a tap beside the middle pair.
+# ch_clk is split below its root test mux. The capture input flops hang six
+# pairs below it, which brings them within the capture-mode limit of the
+# accumulator side; the rest of ch_clk runs the spine from the east edge
+# strip to the formatter at the west end, and hangs on one pair on the
+# spine's axis at the mean x of its registers. With the whole tree two
+# pairs below the mux, as in release 1.1, its latest registers stood in the
+# north strip about 190 um from the root pairs, and insertion reached
+# 366.5 ps at SS in a build with spares (Spare cells 01).
+# The sys_clk root pair joins the east edge strip's region, beside its test
+# mux. Left out of the region's group, legalization put its two inverters
+# 12 um west and 12 um south of the mux, 25 um apart, and sys_clk insertion
+# stood 22 ps higher at SS (Spare cells 01). The ch_clk root pairs stay out
+# of the region: their spread adds the delay that sets the capture input
+# flops against the accumulator side, and the pair count was set with it.
 # Below the taps the tree builder's trees reach the registers, 32 at most on
 # a leaf.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
@@ -259,6 +269,7 @@ TOP_CTS_TRUNK_STEP := 140
 TOP_CTS_ACC_PAIRS := 4
 TOP_CTS_CH_PAIRS := 6
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
+TOP_CTS_REGION_PAIRS := sys_clk_root
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
   u_broadcast.fetch_* u_broadcast.data_*
 TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -278,7 +289,7 @@ TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 2
 # stage's parasitics judge its own repair: the tree stage on placement
 # estimates only mends what fails, global routing keeps 5 ps of setup and
 # 2 ps of hold in hand against detailed routing, and the routed repair 5 ps
-# of setup and 5 ps of hold against sign-off. The routed repair's hold is
+# of setup and 8 ps of hold against sign-off (below). The routed repair's hold is
 # judged twice, on the router's own extraction and then on the parasitics
 # that sign-off extracts. On those the flow still reads an end's hold at FF
 # up to 4.8 ps better than sign-off, whose timer slows the clock test muxes'
@@ -290,7 +301,7 @@ TOP_HOLD_MARGIN := 2
 TOP_HOLD_BUFFER_PERCENT := 60
 
 TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) CTS_CH_PAIRS=$(TOP_CTS_CH_PAIRS) \
-  CTS_CH_EARLY_SINKS="$(TOP_CTS_CH_EARLY_SINKS)" \
+  CTS_CH_EARLY_SINKS="$(TOP_CTS_CH_EARLY_SINKS)" CTS_REGION_PAIRS="$(TOP_CTS_REGION_PAIRS)" \
   CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \
@@ -300,7 +311,7 @@ TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CT
 TOP_ROUTED_COMMON := $(TOP_COMMON) flow/adare_wpc/open_scenes.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/stamps/6_cts: $(TOP_DIR)/5_detail_place.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/cts.tcl \
-    flow/adare_wpc/clock_cells.tcl flow/common/spares.tcl scripts/spare_groups.py FORCE
+    flow/adare_wpc/clock_cells.tcl flow/common/regions.tcl flow/common/spares.tcl scripts/spare_groups.py FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_CTS_ENV) $(TOP_SPARE_ENV)
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
@@ -313,10 +324,14 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/6_cts
 # over the lanes, keep most of theirs. Detailed routing follows only if
 # setup misses by at most 45 ps on the global routes, which read the long
 # crossings of the spine slower than the extracted routes do.
+# The routed repair keeps 8 ps of hold: the 4.8 ps by which the flow, on the
+# parasitics that sign-off extracts, still reads an end's hold at FF better
+# than sign-off (Correlation 01), and the 3 ps that the release aims to
+# keep at sign-off. With 5 ps, sign-off read +2.4 ps (Spare cells 01).
 TOP_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 TOP_ROUTE_SETUP_LIMIT := 45
 TOP_ROUTED_SETUP_MARGIN := 5
-TOP_ROUTED_HOLD_MARGIN := 5
+TOP_ROUTED_HOLD_MARGIN := 8
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_PHYSICAL_CELLS := $(TAP_CELL) $(TOP_FILL_CELLS)
 
@@ -440,7 +455,7 @@ TOP_CLOCK_POINTS := sys_clk_port_b/Y ch_clk_port_b/Y u_clock_ctrl.u_eng_mux.u_ga
 # clock-report MODE,CORNER
 define clock-report
 $(TOP_DIR)/reports/clocks_$(1)_$(2).txt: $(TOP_CLOCK_DB) $(TOP_CLOCK_SPEF) flow/adare_wpc/clock_report.tcl \
-    flow/adare_wpc/clock_cells.tcl constraints/adare_wpc_$(1).sdc
+    flow/adare_wpc/clock_cells.tcl flow/common/regions.tcl constraints/adare_wpc_$(1).sdc
 	@mkdir -p $(TOP_DIR)/logs
 	@$(TOP_PNR_ENV) LIBS="$(TOP_CORNER_LIBS_$(2))" SDC=constraints/adare_wpc_$(1).sdc INPUT_DB=$(TOP_CLOCK_DB) \
 	  MODE=$(1) CORNER=$(2) LANE_LIB=$(LANE_VIEW_DIR)/$(LANE)_$(2).lib CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" \

@@ -1,3 +1,7 @@
+# hand-built clock cells and what the clock-tree stage asks of the layout
+
+source flow/common/regions.tcl
+
 set ::hand_cells {}
 
 proc um {value} {
@@ -62,6 +66,9 @@ proc add_pair {name input x y} {
     [$inst findITerm Y] connect $out
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
+    if {[matches_any $name $::env(CTS_REGION_PAIRS)]} {
+      join_region $inst $x $y
+    }
     set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
     lappend ::hand_cells [$inst getName]
   }

@@ -5,6 +5,8 @@
 # every output is left open. Flops hang on the nearest ungated leaf of the
 # clock whose registers lie near the group.
 
+source flow/common/regions.tcl
+
 # The region of a point: one name for a level without lanes, else its side
 # of the lanes or the spine between their rows.
 proc spare_region {x y lanes} {
@@ -156,25 +158,6 @@ proc near_clocks {x y leaves reach least} {
     }
   }
   return [lmap item [lsort -real -index 2 $found] {lrange $item 0 1}]
-}
-
-# Cells in a placement region's box must belong to its group, or
-# legalization moves them out.
-proc join_region {inst x y} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [ord::dbu_to_microns [$box xMin]] && $x <= [ord::dbu_to_microns [$box xMax]] &&
-          $y >= [ord::dbu_to_microns [$box yMin]] && $y <= [ord::dbu_to_microns [$box yMax]]} {
-        set group [$block findGroup [$region getName]]
-        if {$group eq "NULL"} {
-          error "spares: region [$region getName] has no group of its name"
-        }
-        $group addInst $inst
-        return
-      }
-    }
-  }
 }
 
 # Cells of a group start side by side in short rows about its centre, and
