@@ -214,15 +214,20 @@ proc signal_terms {inst direction} {
 }
 
 # repair cells: instances added after the base stage that are neither
-# physical cells nor part of a clock tree
+# physical cells, nor part of a clock tree, nor spare cells and their ties
 set repairs [dict create]
 set clock_cells 0
+set spare_cells 0
 set physical {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT \
   ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[dict get $first_stage $name] eq $base_stage || [$master getType] in $physical} {
+    continue
+  }
+  if {[string match spare_* $name]} {
+    incr spare_cells
     continue
   }
   set outputs [signal_terms $inst OUTPUT]
@@ -241,7 +246,7 @@ foreach inst [$block getInsts] {
   set passes [expr {$kind in $buffer_kinds && [llength [signal_terms $inst INPUT]] == 1 && [llength $outputs] == 1}]
   dict set repairs $name [list $inst $kind $passes]
 }
-puts "trace: [dict size $repairs] repair cells, $clock_cells clock tree cells left out"
+puts "trace: [dict size $repairs] repair cells, $clock_cells clock tree cells and $spare_cells spare cells left out"
 
 proc passes {inst} {
   global repairs
@@ -308,8 +313,10 @@ proc fanout_of {net} {
   return $result
 }
 
-# original driver of a repair cell, back through cells that pass the chain
+# original driver of a repair cell, back through cells that pass the chain:
+# the output that drives the chain's net, or a cell's connected output
 proc chain_driver {inst} {
+  set driver ""
   while {[passes $inst]} {
     set net [[lindex [signal_terms $inst INPUT] 0] getNet]
     if {$net eq "NULL"} {
@@ -324,7 +331,15 @@ proc chain_driver {inst} {
     }
     set inst [$driver getInst]
   }
-  return [lindex [signal_terms $inst OUTPUT] 0]
+  if {$driver ne ""} {
+    return $driver
+  }
+  foreach term [signal_terms $inst OUTPUT] {
+    if {[$term getNet] ne "NULL"} {
+      return $term
+    }
+  }
+  return NULL
 }
 
 # cells and their chains
