@@ -1,30 +1,46 @@
 name,figure,value
 adare_lane,bench_pass_cycles,67
-adare_lane,cell_area_um2,1697.51
+adare_lane,cell_area_um2,1716.24
 adare_lane,core_area_um2,2664.99
 adare_lane,die_area_um2,2892.67
 adare_lane,excepted_endpoints,0
 adare_lane,exceptions,6
-adare_lane,hold_slack_ns,0.006779
+adare_lane,hold_slack_ns,0.00688
 adare_lane,period_ns,0.941
-adare_lane,power_mw,6.90276
-adare_lane,setup_slack_ns,0.04798
+adare_lane,power_mw,6.93811
+adare_lane,setup_slack_ns,0.044867
 adare_lane,synth_cells,10030
 adare_lane,timed_endpoints,10370
-adare_lane,wire_length_um,50590.2
+adare_lane,wire_length_um,50590.4
 adare_wpc,bench_pass_cycles,71
 adare_wpc,bench_pass_interval,64
 adare_wpc,bench_pass_interval_port,64
-adare_wpc,cell_area_um2,1681.74
+adare_wpc,cell_area_um2,1707.76
 adare_wpc,core_area_um2,33655.3
 adare_wpc,die_area_um2,35273.3
 adare_wpc,excepted_endpoints,797
 adare_wpc,exceptions,33
-adare_wpc,hold_slack_ns,0.001416
+adare_wpc,hold_slack_ns,0.004927
 adare_wpc,max_delays_ns,5.882
 adare_wpc,period_ns,0.941
-adare_wpc,power_mw,132.503
-adare_wpc,setup_slack_ns,0.067759
+adare_wpc,power_mw,132.967
+adare_wpc,setup_slack_ns,0.088443
 adare_wpc,synth_cells,8578
 adare_wpc,timed_endpoints,19377
-adare_wpc,wire_length_um,213581
+adare_wpc,wire_length_um,207380
+adare_wpc_eco-rehearsal,bench_pass_cycles,71
+adare_wpc_eco-rehearsal,bench_pass_interval,64
+adare_wpc_eco-rehearsal,bench_pass_interval_port,64
+adare_wpc_eco-rehearsal,cell_area_um2,1707.76
+adare_wpc_eco-rehearsal,core_area_um2,33655.3
+adare_wpc_eco-rehearsal,die_area_um2,35273.3
+adare_wpc_eco-rehearsal,excepted_endpoints,797
+adare_wpc_eco-rehearsal,exceptions,33
+adare_wpc_eco-rehearsal,hold_slack_ns,0.004927
+adare_wpc_eco-rehearsal,max_delays_ns,5.882
+adare_wpc_eco-rehearsal,period_ns,0.941
+adare_wpc_eco-rehearsal,power_mw,132.967
+adare_wpc_eco-rehearsal,setup_slack_ns,0.088443
+adare_wpc_eco-rehearsal,synth_cells,8578
+adare_wpc_eco-rehearsal,timed_endpoints,19377
+adare_wpc_eco-rehearsal,wire_length_um,207406
