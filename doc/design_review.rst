@@ -14,13 +14,13 @@ The statuses rest on these runs of the current RTL and testbench:
 * The sign-off command's bench check passed every item, the top testbench's
   nine runs among them, and its gate simulation passed every item, the runs
   on the synthesized and on the routed netlist, each from four starts
-  (release-1.1). The lane's gate simulation passed every item as well.
+  (release-1.2). The lane's gate simulation passed every item as well.
 * Coverage passed 3 of 3 items and mutants 2 of 2, and the review draws
   catch 29, 29 and 27 of 30 (*Top mutants 02*). The default draw's one
   survivor was proved unobservable (*Top mutants 03*).
-* Both levels passed a whole sign-off run (release-1.1).
+* Both levels passed a whole sign-off run (release-1.2).
 * The project's own scripts ran on the routed lane and top and all passed
-  (release-1.1).
+  (release-1.2).
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +93,9 @@ The statuses rest on these runs of the current RTL and testbench:
      - ``check-clock-trees`` on the routed, flat-timed design, capture and
        compute mode, SS, TT and FF
      - fixed in RTL, constraints and flow, run passed: capture-mode skew
-       73.8, 47.9 and 37.1 ps at SS, TT and FF; ``ch_clk`` insertion 335.2 ps and
-       ``eng_clk`` skew 83.8 ps at SS (release-1.1, *Clock structure 01*,
-       *Area recovery 01*)
+       78.1, 56.8 and 46.7 ps at SS, TT and FF; ``ch_clk`` insertion 337.0 ps and
+       ``eng_clk`` skew 71.2 ps at SS (release-1.2, *Clock structure 01*,
+       *Area recovery 01*, *Spare cells 01*)
    * - R7
      - At FF each clock buffer falls about 2 ps slower than it rises, so eight
        buffers and the muxes cut the low phase of ``sys_clk`` from 470 to about
@@ -106,7 +106,7 @@ The statuses rest on these runs of the current RTL and testbench:
      - ``check-switch``, 50 switches with each corner's delays, at every lane's
        clock pin and leaf flops
      - fixed in specification and RTL, run passed: shortest ``eng_clk``
-       phase 465, 465 and 463 ps at SS, TT and FF against 450 ps (release-1.1)
+       phase 467, 462 and 461 ps at SS, TT and FF against 450 ps (release-1.2)
    * - R8
      - Multiply and accumulate in one cycle need about 770 + 500 ps of logic,
        where about 775 ps fit a 941 ps cycle at SS.
@@ -115,8 +115,8 @@ The statuses rest on these runs of the current RTL and testbench:
        registers, then sum and accumulate.
      - placed and routed timing of the lane at the slow corner in compute mode
      - fixed in specification and lane RTL, run passed: the multiply stage
-       meets by 17.9 ps placed (lane-place-01, lane-place-02) and by 48.0 ps at
-       sign-off (release-1.1)
+       meets by 17.9 ps placed (lane-place-01, lane-place-02) and by 44.9 ps at
+       sign-off (release-1.2)
    * - R9
      - With synchronous resets only, the ``wr_gate`` flop sees no edge while the
        synthesizer is stopped, so the head keeps writing, and before
@@ -164,14 +164,14 @@ The statuses rest on these runs of the current RTL and testbench:
        sign-off run in every mode
      - fixed in specification and constraints, runs passed: the early runs
        of both levels pass the sdc, constrained and exceptions checks, and
-       each level's whole sign-off passes them in every mode (release-1.1)
+       each level's whole sign-off passes them in every mode (release-1.2)
    * - R13
      - The case of R6, found again with the root test mux at about 40 ps and a
        5% derate on about 440 ps adding 22 ps.
      - serious
      - As R6.
      - as R6, at both corners
-     - fixed as R6, run passed at SS, TT and FF (release-1.1)
+     - fixed as R6, run passed at SS, TT and FF (release-1.2)
    * - R14
      - 1,024 x -32 is exactly the 16-bit minimum, so one extra partial period
        wraps a full-scale negative position without a flag.
@@ -190,9 +190,9 @@ The statuses rest on these runs of the current RTL and testbench:
        stages (NAND2 into a NAND3 or NAND2), and the loss is budgeted per stage
        at SS and FF. The engine clock no longer passes a test mux.
      - ``check-switch`` at each corner
-     - fixed in specification and RTL, run passed: 463 ps at FF, the
+     - fixed in specification and RTL, run passed: 461 ps at FF, the
        worst corner, against
-       450 ps (release-1.1)
+       450 ps (release-1.2)
    * - R16
      - A 40-bit sum read as two words can change between the reads, and the
        outcome of a firmware access that meets an engine write is not stated.
@@ -252,9 +252,9 @@ The statuses rest on these runs of the current RTL and testbench:
        (commit 482d6e8).
      - utilization check of the routed top (``make check-top``,
        ``check-utilization``)
-     - fixed in flow, run passed: 48.8% placed and 50.7% routed, within the
-       check's window of 50 to 57% for the routed layout (release-1.1,
-       *Area recovery 01*)
+     - fixed in flow, run passed: 48.8% placed and 51.0% routed with the
+       spares (50.8% without), within the check's window of 50 to 57% for
+       the routed layout (release-1.2, *Area recovery 01*)
    * - F2
      - A channel reset in mid-window cleared the input valid flop at once, while
        its synchronized status reached the engine two edges later, so the

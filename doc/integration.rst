@@ -9,11 +9,11 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. Release 1.1
-(release-1.1) built both layouts from a clean checkout of commit 68d0a4c,
+Every measured figure below names the run that gave it. Release 1.2
+(release-1.2) built both layouts from a clean checkout of commit 70c6c86,
 and sign-off and the project's own scripts passed on them. Its RTL,
-constraints, outlines and pins are those of release 1.0, and its layouts
-carry about a sixth of 1.0's repair cells (*Area recovery 01*).
+constraints, outlines and pins are those of releases 1.0 and 1.1, and both
+levels carry spare cells for a fix in metal alone (ECO, below).
 
 Views
 -----
@@ -93,7 +93,7 @@ Each interface takes the edge that faces its neighbour in the SoC. Side pins
 are on M4 and south pins on M5, at a pitch of 0.432 um. There are no pins on
 the north edge. Coordinates are from the die's south-west corner, as placed in
 the final DEF. Every pin stands where release 1.0 put it (top-route-02,
-release-1.1).
+release-1.2).
 
 .. list-table::
    :header-rows: 1
@@ -191,32 +191,33 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 321.7 (release-1.1)
-     - 5.8 (release-1.1)
+     - 336.0 (release-1.2)
+     - 6.6 (release-1.2)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 335.2 (release-1.1)
-     - 20.5 (release-1.1)
+     - 337.0 (release-1.2)
+     - 34.0 (release-1.2)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 382.4 (release-1.1)
-     - 83.8 (release-1.1)
+     - 394.3 (release-1.2)
+     - 71.2 (release-1.2)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 385.6 (release-1.1)
-     - 83.8 (release-1.1)
+     - 396.5 (release-1.2)
+     - 71.2 (release-1.2)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
-     - 321.9 to 329.0 against 350.2 to 395.7 (release-1.1)
-     - 73.8 (release-1.1)
+     - 331.5 to 335.7 against 372.8 to 416.3 (release-1.2, the flow's clock
+       report)
+     - 78.1 (release-1.2)
      - 80
    * - shift
      - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 264.8, 284.5, 364.2 (release-1.1)
+     - 279.2, 286.1, 375.1 (release-1.2)
      -
      -
 
@@ -273,7 +274,7 @@ shortens one phase. No ``eng_clk`` phase may be shorter than 450 ps at any
 lane (*Adare-WPC plan*, Duty cycle). The switch simulation assumes a 50% duty cycle at the
 clock pins, and a duty-cycle error of the SoC's clocks counts against the
 margin. The shortest phase over 50 switches at the lanes' clock pins and leaf
-flops was 465 ps at SS, 465 ps at TT and 463 ps at FF (release-1.1).
+flops was 467 ps at SS, 462 ps at TT and 461 ps at FF (release-1.2).
 
 Resets
 ------
@@ -540,33 +541,33 @@ and ``scan_in`` is ignored.
      - ``scan_out`` against ``scan_in``
    * - 2k (k = 0 to 7)
      - lane k's ``eng_clk``
-     - 818 (release-1.1)
-     - same polarity (release-1.1)
+     - 818 (release-1.2)
+     - same polarity (release-1.2)
    * - 2k+1
      - lane k's ``eng_clk``
-     - 819 (release-1.1)
-     - inverted (release-1.1)
+     - 819 (release-1.2)
+     - inverted (release-1.2)
    * - 16
      - ``sys_clk``: register block, bridge ``sys_clk`` side, detector
-     - 206 (release-1.1)
-     - same polarity (release-1.1)
+     - 206 (release-1.2)
+     - same polarity (release-1.2)
    * - 17
      - ``ch_clk``: write path, capture input flops, bridge ``ch_clk`` side
-     - 301 (release-1.1)
-     - inverted (release-1.1)
+     - 301 (release-1.2)
+     - inverted (release-1.2)
    * - 18
      - top ``eng_clk``: capture, broadcast, results, bridge ``eng_clk`` side
-     - 767 (release-1.1)
-     - inverted (release-1.1)
+     - 767 (release-1.2)
+     - inverted (release-1.2)
    * - 19
      - top ``eng_clk``
-     - 768 (release-1.1)
-     - same polarity (release-1.1)
+     - 768 (release-1.2)
+     - same polarity (release-1.2)
 
 Every chain was flushed in 883 shift cycles on the final netlists
-(release-1.1). The glitch-free mux's own flops, the reset synchronizers and
-the SRAM macros are not on the chains, and the block contains no memory
-self-test.
+(release-1.2). The glitch-free mux's own flops, the reset synchronizers,
+the spare flops and the SRAM macros are not on the chains, and the block
+contains no memory self-test.
 
 The tester raises ``test_mode`` with ``sys_rst_n`` and ``ch_rst_n`` held
 high, and keeps both resets high during test. After test, ``test_mode``
@@ -599,9 +600,9 @@ SRAMs count 71.3 mW where the specification allows 19 mW (*Power 01*). Each
 lane counts at the power of its own workload run. The signed-off static drop
 is computed at these powers. With the specification's SRAM figures alone,
 the project's estimate of the drop on the routed top (``make
-ir-routed-top``) reads 1.09% on ``VDD`` and 1.11% on ``VSS``, at the ``ch_clk`` root pair in
-the east edge strip, against 1.22% and 1.24% from the same estimate at
-sign-off's powers (release-1.1). On release 1.0's layout that estimate
+ir-routed-top``) reads 1.00% on ``VDD`` and 1.01% on ``VSS``, at a leaf
+buffer of the accumulator side's tree (release-1.2); the same estimate at
+sign-off's powers was not run on release 1.2. On release 1.0's layout that estimate
 read 23% higher than sign-off on the same powers (*Power 01*), and it is not
 signed off.
 
@@ -613,17 +614,16 @@ signed off.
      - Measured
    * - static drop, top, signed off
      - 2%
-     - 1.03% (7.2 mV) on ``VDD``, 1.00% (7.0 mV) on ``VSS`` (release-1.1)
+     - 0.99% (6.9 mV) on ``VDD``, 1.00% (7.0 mV) on ``VSS`` (release-1.2)
    * - static drop in a lane, ``VDD`` and ``VSS``
      - 1%
-     - 0.25% (1.8 mV) (release-1.1)
+     - 0.25% (1.8 mV) (release-1.2)
    * - power of the compute-mode workload, top at TT, signed off
      -
-     - 132.5 mW, of which 71.3 mW in the SRAMs and 55.2 mW in the lanes
-       (release-1.1)
+     - 133.0 mW, of which 55.5 mW in the lanes (release-1.2)
    * - power of the workload, one lane at TT
      -
-     - 6.90 mW (release-1.1)
+     - 6.94 mW (release-1.2)
 
 Firmware sequences
 ------------------
@@ -679,6 +679,123 @@ Recover from a stopped ``ch_clk``
   because a channel write that was refused while the clock was absent may have
   taken effect on its return.
 
+ECO
+---
+
+Both levels carry spare cells for a late fix in metal alone (*Adare-WPC
+plan*, Spare cells). Every spare input is tied low by its group's own tie
+cell, every spare output is open, and each spare flop hangs on an ungated
+leaf of its clock. The spares of release 1.2 by kind and region are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and region
+     - Groups
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - aoi21
+     - oai21
+     - xnor2
+     - ao22
+     - dff
+   * - Lane
+     - g0 to g8
+     - 18
+     - 9
+     - 18
+     - 18
+     - 9
+     - 9
+     - 9
+     - 9
+     - 18 (eng_clk)
+   * - Top, west
+     - west0 to west2
+     - 3
+     - 0
+     - 3
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 3 (sys_clk)
+   * - Top, spine
+     - spine0 to spine9
+     - 10
+     - 2
+     - 10
+     - 2
+     - 2
+     - 1
+     - 1
+     - 2
+     - 9 (eng_clk 6, ch_clk 3)
+   * - Top, east
+     - east0 to east14
+     - 15
+     - 2
+     - 15
+     - 3
+     - 3
+     - 3
+     - 2
+     - 2
+     - 15 (eng_clk 14, ch_clk 1)
+   * - Top, north strip
+     - north0 to north3
+     - 4
+     - 1
+     - 4
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - none
+   * - Top, south strip
+     - south0 to south8
+     - 9
+     - 1
+     - 9
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3 (eng_clk)
+
+Every group also has its tie cell. The lane carries 117 spares and the top
+153, 1.17% and 1.78% of their synthesized cells (release-1.2).
+
+A fix is made by ``make eco-top ECO=NAME`` on the routed top, from a folder
+``eco/NAME`` that holds either netlist edits that keep the function or a
+patch of the RTL (``eco/README.rst``). The stage finds the endpoints whose
+fan-in cones changed, matched by register name, puts each new gate onto a
+free spare of the same function, nearest first, and reconnects the spares
+and the changed endpoints. It adds, removes and moves no cell, so every
+base layer, fill cell and pin stays. The nets that gain or lose a pin, and
+any that the router moves to make room, are routed again. Fill is placed
+again, the GDS is merged with the base's lane, and the views are written as
+the hand-off's are. ``build/eco/NAME/adare_wpc/eco_report.txt`` lists the
+spares used, the spares left by kind and region, the nets routed again and
+the metal and via layers they changed on.
+
+``make signoff-eco-top ECO=NAME`` signs the ECO off with
+``signoff/adare_wpc_eco.toml``: the top's limits and settings, the base's
+final DEF as the start of ``[frozen]`` with the base layers, pins and
+outline kept, and as the reference netlist the base's synthesis for an
+edit that keeps the function, or the netlist synthesized from the patched
+RTL. A touched net loses all its wires and is routed from its pins, so an
+ECO can change any metal and via layer from M1 to M7, and the masks of
+every changed layer must be made again. The rehearsal on the release-1.2
+base, a spare inverter pair in front of one register, rerouted 5 nets and
+changed M1 to M6 and the vias between them (*ECO rehearsal 01*). A fix in
+the lane is not supported by the stage.
+
 Checks on the final layouts
 ---------------------------
 
@@ -693,61 +810,62 @@ these layouts.
      - Result
      - Run
    * - sign-off command, lane
-     - SIGNOFF PASS, setup +48.0 ps at SS, hold +6.8 ps at FF, DRC 0
-     - release-1.1
+     - SIGNOFF PASS, setup +44.9 ps at SS, hold +6.9 ps at FF, DRC 0
+     - release-1.2
    * - sign-off command, top
-     - SIGNOFF PASS, setup +67.8 ps at SS (compute), hold +1.4 ps at FF, DRC 0
-     - release-1.1
+     - SIGNOFF PASS, setup +88.4 ps at SS (compute), hold +4.9 ps at FF, DRC 0
+     - release-1.2
    * - equivalence of the routed lane with its RTL, ``scan_en`` at 0
      - passed by proof
-     - release-1.1
+     - release-1.2
    * - scan shift of the final netlists, all 20 chains
      - pass
-     - release-1.1
+     - release-1.2
    * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
        running, stopped high, stopped low and not started
      - pass
-     - release-1.1
+     - release-1.2
    * - flat timing of both levels, every mode at SS and FF
-     - pass, setup +42.3 ps (compute, SS), hold +0.2 ps (shift, FF, at
-       ``wr_code[2]``)
-     - release-1.1
+     - pass, setup +39.1 ps (compute, SS), hold +6.9 ps (FF, at a scan
+       input of ``u_lane7``)
+     - release-1.2
    * - clock skew and insertion on the flat design
-     - pass, capture-mode skew 73.8 ps at SS, ``eng_clk`` skew 83.8 ps,
-       ``ch_clk`` insertion 335.2 ps
-     - release-1.1
+     - pass, capture-mode skew 78.1 ps at SS, ``eng_clk`` skew 71.2 ps,
+       ``ch_clk`` insertion 337.0 ps, ``sys_clk`` insertion 336.0 ps
+     - release-1.2
    * - mux switches with each corner's delays
-     - pass, shortest phase 465, 465 and 463 ps at SS, TT and FF, and 2,415,
-       2,164 and 579 timing-check violations, each in an allowed class
-     - release-1.1
+     - pass, shortest phase 467, 462 and 461 ps at SS, TT and FF, and 3,162,
+       1,049 and 105 timing-check violations, each in an allowed class
+     - release-1.2
    * - SLVT share
-     - 0.00% of 99,567 cells, limit 28%
-     - release-1.1
+     - 0.00% of 99,626 design cells, 1,202 spare cells apart, limit 28%
+     - release-1.2
    * - utilization, routed, and channels between lanes
-     - pass, lane 0.637 (window 0.58 to 0.65), top 0.507 (window 0.50 to
-       0.57), spine 8.64 um, lanes abutting within a row
-     - release-1.1
+     - pass, lane 0.644 with spares and 0.638 without (window 0.58 to
+       0.65), top 0.510 and 0.508 (window 0.50 to 0.57), spine 8.64 um,
+       lanes abutting within a row
+     - release-1.2
    * - NRZ to write-symbol latency, RTL and final netlist
      - pass, four cycles in all 398 cycles
-     - release-1.1
+     - release-1.2
 
 These were not run, or not judged, on the final layouts:
 
 * Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
-  (release-1.1).
+  (release-1.2).
 * No test patterns were generated for the chains, so their fault coverage is
   not known.
 * The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
   macros' interiors.
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
-  the cells' pins and extracted no devices (release-1.1).
-* The kit's DRC deck reported 10,027 markers in the lane in nine rules that
-  stock blocks also break, and 36,730 at the top in 15 such rules
-  (release-1.1). Sign-off does not judge these. At the top the deck ran on
+  the cells' pins and extracted no devices (release-1.2).
+* The kit's DRC deck reported 10,074 markers in the lane in ten rules that
+  stock blocks also break, and 36,016 at the top in 15 such rules
+  (release-1.2). Sign-off does not judge these. At the top the deck ran on
   73 of the die's 364 windows.
 * Sign-off's crossing check accepted three listed crossings on their written
   reasons without verifying them, and did not search shift mode
-  (release-1.1).
+  (release-1.2).
 * The switch check allows timing-check violations at start-up, at the
   bench's ``scan_en`` step, on D of scan flops whose scan enable is set, on
   D of the two registers that the bench forces, and at the first stages of

@@ -208,7 +208,7 @@ four-product sum and 40-bit accumulate about 500 ps more. The weight select is
 registered a cycle ahead of the multiply, the products are registered, and the
 sum and accumulate take the next stage. The multiply stage has the least
 margin in the lane. In compute mode at SS it has +17.9 ps placed
-(lane-place-01) and +48.0 ps at sign-off (release-1.1).
+(lane-place-01) and +44.9 ps at sign-off (release-1.2).
 
 Results
 ~~~~~~~
@@ -564,8 +564,8 @@ cell limit of each level is a synthesis ceiling at twice its planned size,
 20,000 cells for both, because synthesis settings alone move a count by half.
 The frozen outlines are goals on the die area: at most 2,893 um2 for the lane
 (53.568 x 54.000 um) and 35,274 um2 for the top (275.616 x 127.980 um). Scan,
-buffers and the clock tree take the lane's cell area to 1,697.5 um2 when
-routed (release-1.1).
+buffers, the clock tree and the spares take the lane's cell area to
+1,716.2 um2 when routed, 16.7 um2 of it spares (release-1.2).
 
 The top's own cells number 9,909 at top-synth-01 and 8,587 at top-place-01,
 after the accumulator banks lost their read-stage registers.
@@ -593,16 +593,20 @@ four lanes, and the east region (a 0.864 um gap, three macro columns of
 to the core's edge). It asks for a core slightly taller than the area target,
 so the outline follows the arrangement and the floorplan starts at 48%.
 Placement adds the scan twins, the port buffers and the design repair's
-buffers, and the top measures 48.8% placed, 50.3% on the clock-tree database
-and 50.7% routed, with the clock trees, 85 setup rebuffers and 1,233 hold
-cells (release-1.1). The lane measures 60.0% placed and 63.7% routed.
+buffers, and the top measures 48.8% placed. The clock-tree stage adds the
+trees, the tree stage's repairs and the spare cells, and the top measures
+50.6% there (50.4% without the spares) and 51.0% routed (50.8% without),
+with 230 setup rebuffers and 1,215 hold cells (release-1.2). The lane
+measures 60.0% placed, 64.3% on the clock-tree database (63.7% without
+spares) and 64.4% routed (63.8% without).
 
 The utilization targets are sizing targets: they set each core, and the
 placed database must not exceed them, before the clock trees, hold repair
 and the repairs of routing add cells that the specification's estimates
 don't count. The own floorplan check holds the routed layout within 2
 points below and 5 points above each target. The 5 points cover the trees
-and repairs (1.9 points at the top and 3.7 in the lane, release-1.1), and
+and repairs (2.2 points at the top and 4.4 in the lane, the spares'
+0.2 and 0.6 points included, release-1.2), and
 the 2 points below keep a core from being drawn larger than its target
 asks. The top's placed database stands below that window, because its
 floorplan starts at 48%, so the check reads the routed top. Two columns of four accumulator macros would stand 4 x 33.6 +
@@ -616,14 +620,16 @@ Each stage of the flow repairs timing on its own parasitics and keeps a
 small margin. The tree stage mends only what fails on placement estimates.
 Global routing keeps 5 ps of setup and 2 ps of hold in hand at the top, and
 10 and 8 ps in the lane, which gets no later repair. The top's repair on the
-extracted routes keeps 5 ps of setup and 5 ps of hold. It runs on the
+extracted routes keeps 5 ps of setup and 8 ps of hold. It runs on the
 router's own extraction, and its hold is then judged and repaired again on
 the routes extracted as sign-off extracts them, because the router's
 extraction reads the ``sys_clk`` trunk's long wires about 3 ps a stage
 faster. On those parasitics the flow still reads an end's hold at FF up to
 4.8 ps better than sign-off, whose timer slows the clock test muxes' late
-edges by the slew of their constant side inputs (*Correlation 01*), and the
-5 ps cover that. Estimates price signal wires on M6 and M7
+edges by the slew of their constant side inputs (*Correlation 01*). The
+8 ps are those 4.8 ps and the 3 ps of hold that the design aims to keep at
+sign-off; with 5 ps, sign-off read +2.4 ps (*Spare cells 01*). Estimates
+price signal wires on M6 and M7
 at the top and on M4 and M5 in the lane, the layers that the long nets take,
 and global placement keeps no buffers of its own. No stage repairs setup
 from ``scan_en``, which sign-off holds constant, and the kit's hold buffers
@@ -784,16 +790,17 @@ The ten macros come to 52.3 mW before the addition and 71.3 mW after it
 (*Power 01*). The lanes count at the power of the lane's own workload run,
 because their timing views carry no power.
 
-The routed lane draws 6.90 mW in the workload run at TT, and its static drop
-is 0.25% (release-1.1). The top draws 132.5 mW, of which 71.3 mW in the SRAMs
-and 55.2 mW in the lanes, and sign-off's static drop of 1.03% on VDD and
-1.00% on VSS is computed at these powers. That is the signed-off figure.
-With the SRAMs at the 19 mW above alone, the project's estimate on the
-routed top (``make ir-routed-top``) reads 1.09% on VDD and 1.11% on VSS, at
-the ``ch_clk`` root pair, against 1.22% and 1.24% from the same estimate at
-sign-off's powers (release-1.1). The estimate reads about a fifth higher
-than sign-off on the same powers, so its figures are compared with each
-other.
+The routed lane draws 6.94 mW in the workload run at TT, and its static drop
+is 0.25% (release-1.2). The top draws 133.0 mW, of which 55.5 mW in the
+lanes and the rest mostly in the SRAMs, and sign-off's static drop of 0.99%
+on VDD and 1.00% on VSS is computed at these powers. That is the
+signed-off figure. With the SRAMs at the 19 mW above alone, the project's
+estimate on the routed top (``make ir-routed-top``) reads 1.00% on VDD and
+1.01% on VSS, at a leaf buffer of the accumulator side's tree (release-1.2).
+In release 1.1 the same estimate read 1.09% and 1.11% at the plan's powers
+and 1.22% and 1.24% at sign-off's; the estimate at sign-off's powers was
+not run on release 1.2. The estimate reads about a fifth higher than
+sign-off on the same powers, so its figures are compared with each other.
 
 Clock trees
 -----------
@@ -834,21 +841,25 @@ lane tree and the rest tap sets the ``eng_clk`` skew, and only the mux cells,
 the output pair and the early branch against the root test mux and the
 ``ch_clk`` tree set the capture skew.
 
-=========================================  ========  ===========  ===========
-Segment, capture mode, SS                  Plan      Release 1.0  Release 1.1
-=========================================  ========  ===========  ===========
-``ch_clk`` port pair                       45        43.4         43.8
-mux cells: clock gate, clear gate and      75        75.6         75.6
+=========================================  ========  ===========  ===========  ===========
+Segment, capture mode, SS                  Plan      Release 1.0  Release 1.1  Release 1.2
+=========================================  ========  ===========  ===========  ===========
+``ch_clk`` port pair                       45        43.4         43.8         42.9
+mux cells: clock gate, clear gate and      75        75.6         75.6         75.2
 combining gate (``u_combine/Y``)
-mux output pair                            35        33.7         35.1
-early branch, four pairs                   95        96.3         92.5
-accumulator side's tree, to its sinks      110       102.4-130.2  103.2-151.6
-capture input flops, root test mux,        330       317.8-331.7  321.9-329.0
+mux output pair                            35        33.7         35.1         41.4
+early branch, four pairs                   95        96.3         92.5         108.5
+accumulator side's tree, to its sinks      110       102.4-130.2  103.2-151.6  104.8-148.3
+capture input flops, root test mux,        330       317.8-331.7  321.9-329.0  331.5-335.7
 pairs and tree
-trunk, mux output pair to the lane pins    130       122.7-133.4  119.5-129.6
-lane tree (the lane's timing view)         130       110.8-131.7  107.2-128.4
-rest of the top, rest tap and its tree     265       232.4-278.2  232.2-280.1
-=========================================  ========  ===========  ===========
+trunk, mux output pair to the lane pins    130       122.7-133.4  119.5-129.6  138.3-149.8
+lane tree (the lane's timing view)         130       110.8-131.7  107.2-128.4  107.7-134.0
+rest of the top, rest tap and its tree     265       232.4-278.2  232.2-280.1  223.3-260.2
+=========================================  ========  ===========  ===========  ===========
+
+The release-1.2 column is the flow's clock report on the routed
+release-1.2 top (``make clock-report-top``, capture mode at SS, with the
+points of each segment added to ``TOP_CLOCK_POINTS`` on the command line).
 
 Release 1.1 hangs the ``ch_clk`` tree two pairs below its root test mux, one
 more than 1.0, because its placement had put the ADC input flops 90 ps
@@ -856,6 +867,15 @@ before the accumulator side (*Area recovery 01*). The capture skew reads
 73.8 ps and the ``eng_clk`` skew 83.8 ps on the routed release-1.1 layout,
 against 61.4 and 79.6 ps in release 1.0. The accumulator side's tree
 spreads over 48 ps, and its latest registers set the capture skew.
+
+Release 1.2 places the spares after the trees, but the lanes' spares
+changed the lanes' timing views and with them the top's placement, and the
+latest ``ch_clk`` registers stood about 190 um from the root pairs, at
+366.5 ps. The capture input flops now hang six pairs below the root test
+mux and the rest of ``ch_clk`` on a pair at the spine's middle, and the
+``sys_clk`` root pair keeps beside its mux (*Spare cells 01*, which lists
+the builds tried). The capture skew reads 78.1 ps and the ``eng_clk`` skew
+71.2 ps on the routed release-1.2 layout.
 
 ``scan_clk`` joins ``eng_clk`` at the mux's combining gate, a NAND3 whose
 third input is ``scan_clk`` gated by ``test_mode``, so the engine clock passes
@@ -895,8 +915,9 @@ As built
 The lane's tree runs from its ``eng_clk`` pin through a ``BUFx12f`` root and
 branch buffers to leaf buffers of at most 12 sinks, so that a gated flop is
 four cells from the pin (root, branch, leaf, clock gate). At SS sign-off
-measured a mean arrival of 128.7 ps at the registers and 10.8 ps of skew
-between registers joined by a path (release-1.1).
+measured a mean arrival of 129.4 ps at the registers and 15.4 ps of skew
+between registers joined by a path (release-1.2; 128.7 and 10.8 ps in
+release 1.1, without spares).
 
 At the top, each tree is built from CKINVDC inverter pairs down to its taps,
 and the tree builder adds buffer trees of at most 32 sinks below the taps,
@@ -904,9 +925,15 @@ those behind clock gates first.
 
 * ``sys_clk`` and ``ch_clk`` enter through a pair beside each pin, which
   feeds the glitch-free mux and the root test mux.
-* A pair follows each root test mux. The ``sys_clk`` tree continues in a
-  trunk of pairs along the spine's axis to one tap beside the register
-  block, and the ``ch_clk`` tree hangs below a second pair.
+* A pair follows each root test mux. The ``sys_clk`` root pair belongs to
+  the east edge strip's placement region, so that legalization keeps it
+  beside its mux, and the ``sys_clk`` tree continues in a trunk of pairs
+  along the spine's axis to one tap beside the register block.
+* Below the ``ch_clk`` root test mux, six pairs in series take the capture
+  input flops (``u_capture.in_*``), and the rest of ``ch_clk``, which runs
+  the spine from the east edge strip to the formatter at the west end,
+  hangs on one pair on the spine's axis at the mean x of its registers,
+  driven by the first pair.
 * A pair follows the mux's combining gate. An early branch of four more pairs
   next to the mux takes the accumulator side. A trunk of pairs, at most
   140 um apart, runs along the axis to the middle of the lane array, where a
@@ -917,19 +944,19 @@ those behind clock gates first.
   branch that no clock gate drives.
 
 The routed top measured as follows over the flat design with the lanes'
-parasitics (release-1.1, own clock check).
+parasitics (release-1.2, own clock check).
 
 =======================================  ==========  =======  =======  =======
 Figure                                   Limit (ps)  SS (ps)  TT (ps)  FF (ps)
 =======================================  ==========  =======  =======  =======
-``eng_clk`` skew over every sink         100         83.8     65.5     57.5
-``eng_clk`` insertion, compute mode      595         382.4    288.0    237.6
-``eng_clk`` insertion, capture mode      595         385.6    290.6    239.7
-``sys_clk`` insertion, skew              350, 80     321.7,   249.1,   211.3,
-                                                     5.8      7.6      10.1
-``ch_clk`` insertion, skew               350, 80     335.2,   253.7,   208.7,
-                                                     20.5     20.0     19.3
-capture-mode skew                        80          73.8     47.9     37.1
+``eng_clk`` skew over every sink         100         71.2     61.7     56.8
+``eng_clk`` insertion, compute mode      595         394.3    302.4    252.3
+``eng_clk`` insertion, capture mode      595         396.5    304.3    254.0
+``sys_clk`` insertion, skew              350, 80     336.0,   256.2,   215.0,
+                                                     6.6      4.1      5.9
+``ch_clk`` insertion, skew               350, 80     337.0,   254.8,   210.4,
+                                                     34.0     24.6     19.5
+capture-mode skew                        80          78.1     56.8     46.7
 =======================================  ==========  =======  =======  =======
 
 Scan
@@ -1051,8 +1078,9 @@ signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and the scripts above. The design is signed off when one such run
 gives SIGNOFF PASS at every level and every script passes, and a miss stands
 in ``signoff/pending`` with its figure until then. Release 1.0 (release-1.0,
-commit dff4d34) and release 1.1 (release-1.1, commit e4075cb) are such
-runs, and ``signoff/pending`` is empty.
+commit dff4d34), release 1.1 (release-1.1, commit 68d0a4c) and release 1.2
+(release-1.2, commit 70c6c86) are such runs, and ``signoff/pending`` is
+empty.
 
 CI runs the command's lock, design, bench, coverage and mutant checks on both
 levels, the lane's flow through detailed placement, an equivalence proof of

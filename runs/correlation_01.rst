@@ -7,8 +7,8 @@ than sign-off on paths that the ``sys_clk`` trunk captures, so it kept
 This record compares the flow's routed timing with sign-off's on the same
 layout, the release-1.1 top and lane (final DEFs ``66bfbf1ed5b0b015...`` and
 ``c49196ee7a2fbbdd...``), names the causes, and gives the flow change and
-one rebuild of the top with it (correlation-01-new). The flow change is
-uncommitted on commit 0962760.
+one rebuild of the top with it (correlation-01-new). The change was made on
+commit 0962760 and committed as 37c6f3f.
 
 Method
 ------

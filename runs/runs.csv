@@ -63,3 +63,10 @@ area-recovery-01-k,2026-12-26,e4075cb,adare_wpc,detailed route,58.8,0.0,10.1,,,
 release-1.1-lane,2026-12-26,68d0a4c,adare_lane,sign-off,48.0,0.0,6.8,0,0,1697.5
 release-1.1-top,2026-12-26,68d0a4c,adare_wpc,sign-off,67.8,0.0,1.4,0,0,1681.7
 release-1.1-flat,2026-12-26,68d0a4c,adare_wpc flat,flat timing of the final layouts,42.3,,0.2,,,
+correlation-01-new,2026-12-26,uncommitted,adare_wpc,sign-off (timing),67.8,0.0,3.1,,,
+spare-cells-01-c,2026-12-26,58384f4,adare_wpc,sign-off (timing),86.2,0.0,2.4,,,
+spare-cells-01-r,2026-12-26,uncommitted,adare_wpc,sign-off (timing),88.5,0.0,2.4,,,
+release-1.2-lane,2026-12-26,70c6c86,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
+release-1.2-top,2026-12-26,70c6c86,adare_wpc,sign-off,88.4,0.0,4.9,0,0,1707.8
+release-1.2-flat,2026-12-26,70c6c86,adare_wpc flat,flat timing of the final layouts,39.1,,6.9,,,
+eco-rehearsal-01,2026-12-26,ad9b86b,adare_wpc,ECO sign-off,88.4,0.0,4.9,0,0,1707.8
