@@ -66,7 +66,7 @@ Timing
 ------
 
 Compute mode with the flow's constraints, in which ``scan_en`` is free.
-The flow's columns are laypnr's estimates and extraction, the last column
+The flow's columns are the layout tool's estimates and extraction, the last column
 sign-off's extraction with ``scan_en`` held at 0.
 
 .. list-table::
