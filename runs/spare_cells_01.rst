@@ -96,8 +96,8 @@ j     five accumulator-side pairs, d                    --          --          
 k     h, with buffers at most 60 um apart               --          --          --        ``sys_clk`` tap tree 110
                                                                                           to 124 ps, ``eng_clk`` 175
                                                                                           to 214 ps; worse, stopped
-l     c and h with the tree builder told not to         as c, h     as c, h     as c, h   the same layouts, byte for
-      delay a tree for another's hold                                                     byte
+l     c and h with the tree builder told not to         as c, h     as c, h     as c, h   every figure of the own
+      delay a tree for another's hold                                                     clock check as in c and h
 m     h, each tap's tree built in a call of its own     338.5       343.2       77.6      all own items pass;
                                                                                           sign-off: port skew
                                                                                           49.1 ps, fails
