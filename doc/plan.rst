@@ -766,6 +766,47 @@ its output. Its output is ``QN``, as on every chain flop, so the chain's
 polarity rule is unchanged, and the scan check and the test patterns must
 then follow the new order.
 
+
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the interrupt ``ENG_SWITCHED`` (``IRQ_STATUS`` and
+``IRQ_ENABLE`` bit 7) and the ID revision 2 (*Adare-WPC interface*) to the
+routed release-1.2 top, on spares and by metal alone. The register block
+already decodes the addresses and write strobes that the new bits need, and
+the read data, status and interrupt registers already exist, so the change
+is three new flops and the gates in front of them and of four existing
+registers. Drawn by hand on the base netlist, with its inverted flop outputs
+and its inverted reset and write data used where they exist, it takes the
+cells below.
+
+========================  ==========================================  ======================
+Logic                     Next state                                  Cells
+========================  ==========================================  ======================
+``on_ch_last``            ``ENG_ON_CH``, from the synchronizer's      1 dff, 1 inv
+                          inverted output
+event                     ``ENG_ON_CH`` xor ``on_ch_last``            1 xnor2
+``irq_status[7]``         reset, or event, or the bit kept unless     1 dff, 1 inv, 1 oai21,
+                          written 1                                   1 aoi21
+``irq_enable[7]``         a select on the write strobe, since the     1 dff, 2 inv, 1 nor2,
+                          spare flop sits on an ungated leaf          1 ao22
+``reg_irq``               old next state or bits 7 both set           1 nor2, 1 aoi21, 1 inv
+``reg_rdata[7]``          old next state or either new bit read       3 nor2, 1 nand2, 1 inv
+``reg_rdata[0]``          old next state unless ``ID`` is read        1 nand2, 1 inv
+``reg_rdata[1]``          old next state or ``ID`` read               1 nand2, 1 inv
+total                                                                 3 dff, 21 gates
+========================  ==========================================  ======================
+
+The three ``sys_clk`` spare flops of the top are all in the west groups, so
+the change uses every one of them, and a later fix that needs a ``sys_clk``
+flop must take a flop of another clock or wait for a new base. The west
+groups carry 9 spare gates. The rest come from ``spine0``, ``spine1``,
+``south0`` and ``south1``, 20 to 60 um from the register block, and a
+``nor2`` only from ``spine2`` (67 um), so a drawn ``nor2`` is taken as an
+``aoi21``, an ``oai21`` or inverters and a ``nand2`` where that is nearer.
+Each new flop joins the chain in front of the nearest chain flop on its own
+clock leaf. The ECO stage builds the patch from the RTL and may take other
+gates than these, and it is held to at most twice this count, 48 cells.
 Power grid
 ----------
 

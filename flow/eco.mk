@@ -97,11 +97,13 @@ eco-netlist-top: $(ECO_CHANGED)
 # centroid of what it connects.
 ECO_SKIP := scan_out* */scan_in*
 ECO_SPARE_REACH := 50
+ECO_PATCH_FLAGS :=
+-include $(ECO_SOURCE)/settings.mk
 ECO_PATCH := $(ECO_TOP_DIR)/patch.tsv
 ECO_PATCH_ARGS = --top $(TOP) --base $(ECO_BASE_TOP_DIR)/final.v --base-synth $(ECO_BASE_TOP_DIR)/synth.v \
   --def $(ECO_BASE_TOP_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
   $(foreach lib,$(LIBS_SS),--liberty $(lib)) $(foreach pattern,$(ECO_SKIP),--skip '$(pattern)') \
-  --reach $(ECO_SPARE_REACH) $(ECO_MATCH)
+  --reach $(ECO_SPARE_REACH) $(ECO_MATCH) $(ECO_PATCH_FLAGS)
 
 $(ECO_TOP_DIR)/stamps/patch: $(ECO_CHANGED) $(ECO_BASE_TOP_DIR)/final.v $(ECO_BASE_TOP_DIR)/synth.v \
     $(ECO_BASE_TOP_DIR)/final.def scripts/eco_patch.py scripts/netlist.py FORCE | eco-name

@@ -8,6 +8,7 @@ usage: eco_patch.py --top TOP --base FINAL.v [--base-synth SYNTH.v] --changed CH
 import argparse
 import collections
 import fnmatch
+import itertools
 import math
 import pathlib
 import random
@@ -17,6 +18,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import netlist  # noqa: E402
+import eco_logic  # noqa: E402
+import eco_rectify  # noqa: E402
 
 
 class PatchError(Exception):
@@ -427,6 +430,14 @@ class Patch:
         self.changed_points = changed_points
         return result
 
+    def copies(self, net):
+        """Base nets that carry the same function as net, through buffers or inverter pairs."""
+        value = self.base_hash.hash(net)
+        moving = getattr(self, "moving", set())
+        nets = [other for other in self.base_index.get(value, [])
+                if other == net or (self.base.driver.get(other, ("",))[0] == "pin" and other not in moving)]
+        return sorted(set(nets) | {net})
+
     def realize(self, net):
         """A base net or a patch gate that gives the function of a changed-netlist net."""
         value = self.changed_hash.hash(net)
@@ -651,10 +662,12 @@ def map_gates(patch, spares, places, reach, base):
 
     def anchors(gate):
         points = []
+        copies = []
         for source in gate.inputs.values():
-            if source[0] == "base":
-                points.append(places.driver(source[1][0]) if len(source[1]) == 1 else
-                              centroid([places.driver(net) for net in source[1]]))
+            if source[0] == "base" and len(source[1]) > 1:
+                copies.append(source[1])
+            elif source[0] == "base":
+                points.append(places.driver(source[1][0]))
             elif source[0] == "gate" and patch.gates[source[1]].spare:
                 points.append(spares[patch.gates[source[1]].spare]["centre"])
         for kind, value in loads[gate.number]:
@@ -662,9 +675,17 @@ def map_gates(patch, spares, places, reach, base):
                 points.append(places.endpoint(value))
             elif patch.gates[value].spare:
                 points.append(spares[patch.gates[value].spare]["centre"])
+        # a net with buffered copies counts where its copy is nearest to the rest
+        for nets in copies:
+            drivers = [places.driver(net) for net in nets]
+            if points:
+                middle = centroid(points)
+                points.append(min(drivers, key=lambda point: distance(point, middle)))
+            else:
+                points.append(centroid(drivers))
         return points
 
-    waiting = sorted(patch.gates)
+    waiting = sorted(number for number, gate in patch.gates.items() if not hasattr(gate, "driver_of"))
     while waiting:
         ranked = sorted(waiting, key=lambda number: (-len(anchors(patch.gates[number])), number))
         gate = patch.gates[ranked[0]]
@@ -684,7 +705,8 @@ def map_gates(patch, spares, places, reach, base):
             raise PatchError(f"no free spare of function {gate.function} is left for {gate.source}")
         best = min(candidates, key=lambda name: (distance(spares[name]["centre"], target), name))
         gap = distance(spares[best]["centre"], target)
-        if gap > reach:
+        # flops are few and tied to their clock, so they take the nearest on it wherever it is
+        if gap > reach and gate.function != "DFF":
             raise PatchError(f"no free spare of function {gate.function} within {reach:g} um of "
                              f"({target[0]:.1f}, {target[1]:.1f}) for {gate.source}; the nearest, {best}, "
                              f"is {gap:.1f} um away")
@@ -698,6 +720,12 @@ def map_gates(patch, spares, places, reach, base):
         gate.gap = gap
         taken.add(best)
         waiting.remove(gate.number)
+    for gate in patch.gates.values():
+        if hasattr(gate, "driver_of"):
+            flop = patch.gates[gate.driver_of].spare
+            gate.spare = patch.drivers[flop]
+            gate.pinned = True
+            gate.gap = distance(spares[gate.spare]["centre"], spares[flop]["centre"])
 
 
 def fits_clock(patch, gate, spare, base):
@@ -857,6 +885,583 @@ def verify(arguments, patch, functions, seeds):
                          f"such as {', '.join(failed[:5])}")
     print(f"PASS eco patch check: {len(compare_points)} endpoints agree in simulation")
 
+WEAK_SPAN = 50.0
+STRONG_SPAN = 100.0
+SPARE_COSTS = {"INV": 1.0, "NAND2": 1.2, "AO22": 2.5, "OAI21": 2.5, "XNOR2": 2.5, "AOI21": 4.0, "NOR2": 4.0}
+
+
+def patch_span(patch, spares, places):
+    """Half-perimeters of the patch's nets, from the spares and the base pins they join."""
+    points = collections.defaultdict(list)
+    for gate in patch.gates.values():
+        centre = spares[gate.spare]["centre"]
+        points[("gate", gate.number)].append(centre)
+        for source in gate.inputs.values():
+            if source[0] == "gate":
+                points[source].append(centre)
+            elif source[0] == "base":
+                points[("base", tuple(source[1]))].append(centre)
+    for key, (name, pin, old, source) in patch.endpoint_moves.items():
+        if source[0] == "gate":
+            points[source].append(places.instance(name))
+    total = 0.0
+    for key, found in points.items():
+        if key[0] == "base":
+            drivers = [places.driver(net) for net in key[1]]
+            middle = centroid(found)
+            found = found + [min(drivers, key=lambda point: distance(point, middle))]
+        xs = [point[0] for point in found]
+        ys = [point[1] for point in found]
+        span = max(xs) - min(xs) + max(ys) - min(ys)
+        # a spare flop's output is weak, and a long net from it breaks the slew limit
+        weak = key[0] == "gate" and patch.gates[key[1]].function == "DFF"
+        limit = WEAK_SPAN if weak else STRONG_SPAN
+        total += span + 4 * max(0.0, span - limit)
+    return total
+
+
+def improve_places(patch, spares, places):
+    """Moves and swaps of patch cells between spares of their kind while the spans shrink."""
+    by_function = collections.defaultdict(list)
+    for name, spare in sorted(spares.items()):
+        if spare["free"]:
+            by_function[spare["function"]].append(name)
+    holder = {gate.spare: gate for gate in patch.gates.values()}
+    fits = {}
+    score = patch_span(patch, spares, places)
+    improved = True
+    while improved:
+        improved = False
+        for gate in sorted(patch.gates.values(), key=lambda gate: gate.number):
+            if getattr(gate, "pinned", False):
+                continue
+            for candidate in by_function[gate.function]:
+                if candidate == gate.spare:
+                    continue
+                other = holder.get(candidate)
+                if other is not None and getattr(other, "pinned", False):
+                    continue
+                if gate.function == "DFF":
+                    pairs = [(gate, candidate)] + ([(other, gate.spare)] if other else [])
+                    if not all(fits.setdefault((item.number, spare), fits_clock(patch, item, spare, patch.base))
+                               for item, spare in pairs):
+                        continue
+                old = gate.spare
+                gate.spare = candidate
+                if other:
+                    other.spare = old
+                trial = patch_span(patch, spares, places)
+                if trial < score - 0.01:
+                    score = trial
+                    holder.pop(old, None)
+                    holder[candidate] = gate
+                    if other:
+                        holder[old] = other
+                    improved = True
+                else:
+                    gate.spare = old
+                    if other:
+                        other.spare = candidate
+    for gate in patch.gates.values():
+        points = []
+        for source in gate.inputs.values():
+            if source[0] == "gate":
+                points.append(spares[patch.gates[source[1]].spare]["centre"])
+            elif source[0] == "base":
+                points.append(places.nearest(source[1], spares[gate.spare]["centre"]) and
+                              min((places.driver(net) for net in source[1]),
+                                  key=lambda point: distance(point, spares[gate.spare]["centre"])))
+        gate.gap = distance(spares[gate.spare]["centre"], centroid(points)) if points else 0.0
+    return score
+
+
+def drive_far_loads(patch, spares, places):
+    """An inverter pair beside each new flop drives those of its loads that lie far from it."""
+    taken = {gate.spare for gate in patch.gates.values()}
+    added = 0
+    for flop in sorted([gate for gate in patch.gates.values() if gate.function == "DFF"], key=lambda gate: gate.number):
+        home = spares[flop.spare]["centre"]
+        far = []
+        for gate in patch.gates.values():
+            for pin, source in gate.inputs.items():
+                if source == ("gate", flop.number) and distance(spares[gate.spare]["centre"], home) > WEAK_SPAN / 2:
+                    far.append((gate, pin))
+        for key, (name, pin, old, source) in patch.endpoint_moves.items():
+            if source == ("gate", flop.number) and distance(places.instance(name), home) > WEAK_SPAN / 2:
+                raise PatchError(f"{key} reads new flop {flop.source} from {name}, far from it")
+        if not far:
+            continue
+        reserved = [name for name in patch.reserved.get(flop.spare, []) if name not in taken]
+        free = reserved + sorted((name for name, spare in spares.items()
+                                  if spare["free"] and spare["function"] == "INV" and name not in taken
+                                  and name not in reserved),
+                                 key=lambda name: (distance(spares[name]["centre"], home), name))
+        if len(free) < 2:
+            raise PatchError(f"no two free inverters left to drive the far loads of {flop.source}")
+        source = ("gate", flop.number)
+        for index, spare in enumerate(free[:2]):
+            gate = Gate(len(patch.gates), f"{flop.source}#drive{index}", "INV", eco_logic.SPARE_GATES["INV"][0], "Y")
+            gate.inputs = {"A": source}
+            gate.spare = spare
+            gate.pinned = True
+            gate.gap = distance(spares[spare]["centre"], home)
+            taken.add(spare)
+            patch.gates[gate.number] = gate
+            source = ("gate", gate.number)
+            added += 1
+        for gate, pin in far:
+            gate.inputs[pin] = source
+    return added
+
+
+def build_rectified(patch, designs, costs, work):
+    """Patch gates for every target from its table, mapped onto the spare kinds in costs."""
+    patch.gates = {}
+    patch.endpoint_moves = {}
+    registers = {}
+    for key, (target, support, ones, dont_cares) in designs.items():
+        if target.register:
+            gate = Gate(len(patch.gates), target.register, "DFF", patch.changed.master(target.register), "QN")
+            gate.clock = target.clock
+            patch.gates[gate.number] = gate
+            registers[target.register] = gate.number
+    leaf_register = {}
+    drive = {}
+    for register in registers:
+        leaf_register[patch.rectifier.leaves.name(("register", register, "QN"))] = register
+        gate = Gate(len(patch.gates), f"{register}#drive", "INV", eco_logic.SPARE_GATES["INV"][0], "Y")
+        gate.inputs = {"A": ("gate", registers[register])}
+        gate.driver_of = registers[register]
+        patch.gates[gate.number] = gate
+        drive[register] = gate.number
+    shared = {}
+    patch.tables = {}
+    for key, (target, support, ones, dont_cares) in sorted(designs.items()):
+        # a new flop's output enters through its inverter, so its column of the table is flipped
+        flip = sum(1 << index for index, item in enumerate(support) if item[0] == "new")
+        ones = [minterm ^ flip for minterm in ones]
+        dont_cares = [minterm ^ flip for minterm in dont_cares]
+        inputs = [f"s{index}" for index in range(len(support))]
+        gates, output = eco_logic.map_function(inputs, ones, dont_cares, costs, work)
+        eco_logic.check_mapping(gates, output, inputs, set(ones), set(dont_cares))
+        decomposed = xor_split(inputs, ones, dont_cares, costs, work)
+        if decomposed is not None and len(decomposed[0]) < len(gates):
+            gates, output = decomposed
+        structure = cone_structure(patch, target, support)
+        if structure is not None:
+            try:
+                other = eco_logic.map_function(inputs, ones, dont_cares, costs, work, structure=structure)
+                eco_logic.check_mapping(*other, inputs, set(ones), set(dont_cares))
+                if len(other[0]) < len(gates):
+                    gates, output = other
+            except eco_logic.LogicError:
+                pass
+        local = []
+
+        def source(value):
+            if isinstance(value, int):
+                return ("gate", local[value])
+            if isinstance(value, tuple):
+                return ("const", str(value[1]))
+            kind, item = support[int(value[1:])]
+            if kind == "base":
+                return ("base", patch.copies(item))
+            return ("gate", drive[leaf_register[item]])
+
+        for kind, pins in gates:
+            inputs_of = {pin: source(value) for pin, value in pins.items()}
+            signature = (kind, tuple(sorted((pin, repr(value)) for pin, value in inputs_of.items())))
+            if signature in shared:
+                local.append(shared[signature])
+                continue
+            gate = Gate(len(patch.gates), f"{key}#{len(local)}", kind, eco_logic.SPARE_GATES[kind][0], "Y")
+            gate.inputs = inputs_of
+            patch.gates[gate.number] = gate
+            shared[signature] = gate.number
+            local.append(gate.number)
+        result = source(output)
+        if result[0] == "const":
+            raise PatchError(f"{key} becomes the constant {result[1]}, which the patch does not tie")
+        pairs = patch.delay_pairs.get(key, 0)
+        for index in range(2 * pairs):
+            gate = Gate(len(patch.gates), f"{key}#delay{index}", "INV", eco_logic.SPARE_GATES["INV"][0], "Y")
+            gate.inputs = {"A": result}
+            patch.gates[gate.number] = gate
+            result = ("gate", gate.number)
+        patch.tables[key] = (support, ones, dont_cares, len(gates) + 2 * pairs)
+        if target.register:
+            patch.gates[registers[target.register]].inputs["D"] = result
+        elif ("base", target.old) in support and "/" in key:
+            name, pin = key.rsplit("/", 1)
+            patch.endpoint_moves[key] = (name, pin, target.old, result)
+        else:
+            name, pin, old = reconnection_point(patch.base, key)
+            if name is None:
+                raise PatchError(f"output port {key} has no buffer in front of it to take the new net")
+            patch.endpoint_moves[key] = (name, pin, old, result)
+
+
+def xor_split(inputs, ones, dont_cares, costs, work):
+    """Mapping through an XNOR of two inputs, where the function sees them only through it."""
+    if "XNOR2" not in costs or len(inputs) < 2:
+        return None
+    width = len(inputs)
+    ones, dont_cares = set(ones), set(dont_cares)
+
+    def value(minterm):
+        return None if minterm in dont_cares else minterm in ones
+
+    best = None
+    for first, second in itertools.combinations(range(width), 2):
+        flip = (1 << first) | (1 << second)
+        if any(value(m) is not None and value(m ^ flip) is not None and value(m) != value(m ^ flip)
+               for m in range(1 << width)):
+            continue
+        # the reduced function takes the XNOR in the place of the first input and drops the second
+        rest = [index for index in range(width) if index != second]
+        reduced_ones, reduced_cares = set(), set()
+        for m in range(1 << width):
+            known = value(m)
+            if known is None:
+                continue
+            equal = (m >> first & 1) == (m >> second & 1)
+            reduced = 0
+            for position, index in enumerate(rest):
+                bit = int(equal) if index == first else m >> index & 1
+                reduced |= bit << position
+            reduced_cares.add(reduced)
+            if known:
+                reduced_ones.add(reduced)
+        reduced_inputs = [f"r{position}" for position in range(len(rest))]
+        reduced_dont = [m for m in range(1 << len(rest)) if m not in reduced_cares]
+        gates, output = eco_logic.map_function(reduced_inputs, sorted(reduced_ones), reduced_dont, costs, work)
+        eco_logic.check_mapping(gates, output, reduced_inputs, reduced_ones, set(reduced_dont))
+
+        def shift(source):
+            if isinstance(source, int):
+                return source + 1
+            if isinstance(source, str) and source.startswith("r"):
+                index = rest[int(source[1:])]
+                return 0 if index == first else inputs[index]
+            return source
+
+        mapped = [("XNOR2", {"A": inputs[first], "B": inputs[second]})]
+        mapped += [(kind, {pin: shift(source) for pin, source in pins.items()}) for kind, pins in gates]
+        result = (mapped, shift(output))
+        eco_logic.check_mapping(*result, inputs, ones, dont_cares)
+        if best is None or len(result[0]) < len(best[0]):
+            best = result
+    return best
+
+
+def cone_structure(patch, target, support):
+    """The changed netlist's own gates from the target down to its inputs, as BLIF, where they end there."""
+    changed = patch.changed
+    rectifier = patch.rectifier
+    by_hash = {}
+    for index, (kind, item) in enumerate(support):
+        if kind == "base":
+            by_hash.setdefault(patch.base_hash.hash(item), f"i{index}")
+        else:
+            by_hash[("new", item)] = f"i{index}"
+    names = {}
+    gates = []
+
+    def visit(net):
+        if net in names:
+            return names[net]
+        key = rectifier.changed_encoder.leaf(net)
+        if key is not None and key[0] == "register" and ("new", rectifier.leaves.name(key)) in by_hash:
+            names[net] = by_hash[("new", rectifier.leaves.name(key))]
+            return names[net]
+        value = patch.changed_hash.hash(net)
+        if value in by_hash:
+            names[net] = by_hash[value]
+            return names[net]
+        if key is not None:
+            raise eco_logic.LogicError(f"leaf {net} is not an input")
+        driver = changed.driver[net]
+        if driver[0] == "assign":
+            names[net] = visit(driver[1])
+            return names[net]
+        _, name, pin = driver
+        pins = {inner_pin: visit(inner) for inner_pin, inner in changed.inputs[name].items()}
+        output = f"n{len(gates)}"
+        gates.append((output, rectifier.changed_encoder.function(changed.master(name), pin), pins))
+        names[net] = output
+        return output
+
+    try:
+        data = visit(target.net)
+        if target.enable is None:
+            top = data
+        else:
+            enable = visit(target.enable)
+            state = by_hash.get(("new", rectifier.leaves.name(("register", target.register, target.state))))
+            if state is None:
+                return None
+            node = ("or", [("and", [("var", "E"), ("var", "D")]), ("and", [("not", ("var", "E")), ("not", ("var", "Q"))])])
+            gates.append(("n_mux", node, {"E": enable, "D": data, "Q": state}))
+            top = "n_mux"
+    except (eco_logic.LogicError, KeyError, RecursionError):
+        return None
+    gates.append(("f", ("var", "A"), {"A": top}))
+    return eco_logic.blif_of_cone(gates, None)
+
+
+def scan_rows(patch, spares, places):
+    """Each spare flop joins the chain in front of the nearest chain flop of its clock, on its own leaf if one is."""
+    base = patch.base
+    rows = []
+    taken = set()
+    flops = [gate for gate in patch.gates.values() if gate.function == "DFF"]
+    chain = []
+    for name, kind in base.kind.items():
+        inputs = base.inputs.get(name, {})
+        if kind != "register" or SPARE_NAME.match(name) or "SI" not in inputs or "SE" not in inputs:
+            continue
+        if tied_low(base, inputs["SI"]):
+            continue
+        chain.append(name)
+    for gate in sorted(flops, key=lambda gate: gate.number):
+        spare = gate.spare
+        clock = base.inputs[spare]["CLK"]
+        root = clock_root(base, clock)[:2]
+        centre = spares[spare]["centre"]
+        best = None
+        for name in chain:
+            if name in taken or clock_root(base, base.inputs[name]["CLK"])[:2] != root:
+                continue
+            rank = (base.inputs[name]["CLK"] != clock, distance(places.instance(name), centre), name)
+            if best is None or rank < best:
+                best = rank
+        if best is None:
+            raise PatchError(f"no chain flop on the clock of {spare} to put it in front of")
+        follower = best[2]
+        taken.add(follower)
+        gate.chain = (follower, base.inputs[follower]["SI"], best[1])
+        rows.append(("connect", spare, "SI", base.inputs[follower]["SI"]))
+        rows.append(("connect", spare, "SE", base.inputs[follower]["SE"]))
+        rows.append(("connect", follower, "SI", gate.net))
+    return rows
+
+
+def verify_formal(patch, rectifier, functions, designs, register_names, work):
+    """Proof that the patched base computes every target of the changed netlist."""
+    leaves = rectifier.leaves
+
+    def leaf_key(key):
+        if key[0] == "register" and key[1] in register_names:
+            return ("register", register_names[key[1]], key[2])
+        return key
+
+    patched = eco_logic.Encoder(patch.base, functions, leaves, "p", leaf_key)
+    questions = []
+    keys = []
+    spare_of = {register: spare for spare, register in register_names.items()}
+    for key, (target, _, _, _) in sorted(designs.items()):
+        if target.register:
+            net = patch.base.inputs[spare_of[target.register]]["D"]
+        elif "/" in key:
+            name, pin = key.rsplit("/", 1)
+            net = patch.base.inputs[name][pin]
+        else:
+            net = key
+        questions.append(f"(xor {patched.term(net)} {target.smt(rectifier.changed_encoder)})")
+        keys.append(key)
+    definitions = {}
+    for name in patched.closure([token for question in questions for token in re.findall(r"\bp\d+\b", question)]):
+        definitions[name] = patched.definitions[name]
+    changed = rectifier.changed_encoder
+    for name in changed.closure([token for question in questions for token in re.findall(r"\bc\d+\b", question)]):
+        definitions[name] = changed.definitions[name]
+    answers = rectifier.solver.run(definitions, questions)
+    failed = [key for key, (answer, _) in zip(keys, answers) if answer != "unsat"]
+    return failed, len(keys)
+
+
+def rectify_main(arguments, patch, comparison, functions, seeds, units, components, pins, masters, out):
+    work = arguments.work or str(out)
+    patch.delay_pairs = {}
+    for item in arguments.delay:
+        key, _, count = item.rpartition("=")
+        if not key or not count.isdigit():
+            raise PatchError(f"--delay takes ENDPOINT=PAIRS, not '{item}'")
+        patch.delay_pairs[key] = int(count)
+    rectifier = eco_rectify.Rectifier(patch, functions, 60, work, print)
+    patch.rectifier = rectifier
+
+    # changed endpoints, by simulation and proof
+    witnessed, questions = [], []
+    for key in comparison["changed"]:
+        base_net, changed_net = patch.base_points[key], patch.changed_points[key]
+        if patch.base_simulator.value(base_net) != patch.changed_simulator.value(changed_net):
+            witnessed.append(key)
+        else:
+            questions.append((key, base_net, changed_net))
+    verdicts = rectifier.prove_equal(questions)
+    undecided = sorted(key for key, verdict in verdicts.items() if verdict is None)
+    if undecided:
+        raise PatchError(f"{len(undecided)} endpoints could be neither proved equal nor shown to differ, "
+                         f"such as {', '.join(undecided[:3])}")
+    comparison["proved"] = sorted(key for key, verdict in verdicts.items() if verdict)
+    comparison["changed"] = sorted(witnessed + [key for key, verdict in verdicts.items() if verdict is False])
+    print(f"endpoints: {len(comparison['proved'])} of {len(questions)} proved equal, "
+          f"{len(comparison['changed'])} changed ({len(witnessed)} by simulation)")
+
+    # a support and a table for each target
+    targets = rectifier.targets(comparison, None)
+    delays = {}
+    for pattern, count in patch.delay_pairs.items():
+        matched = [target.key for target in targets if fnmatch.fnmatchcase(target.key, pattern)]
+        if len(matched) != 1:
+            raise PatchError(f"--delay {pattern} matches {len(matched)} targets of the patch, not one")
+        delays[matched[0]] = count
+    patch.delay_pairs = delays
+    new_registers = sorted({target.register for target in targets if target.register})
+    designs = {}
+    for target in targets:
+        support = rectifier.rectify(target, new_registers)
+        ones, dont_cares = rectifier.table(target, support)
+        designs[target.key] = (target, support, ones, dont_cares)
+        print(f"target {target.key}: {len(support)} inputs, {len(ones)} ones, {len(dont_cares)} don't-cares")
+
+    # the buffers between a changed endpoint and where its new net may enter carry the new function
+    patch.moving = set()
+    for key, (target, support, _, _) in designs.items():
+        if target.old is None or ("base", target.old) in support:
+            continue
+        net = patch.base_points[key]
+        while net != target.entry:
+            patch.moving.add(net)
+            driver = patch.base.driver[net]
+            net = next(iter(patch.base.inputs[driver[1]].values()))
+
+    places = Places(patch.base, units, components, pins, masters)
+    spares = spare_cells(patch.base, units, components, masters)
+    # The kinds that few groups carry are offered to the mapper in every
+    # combination, and the mapping whose spares lie nearest wins, each cell
+    # counting as 10 um more, so that a short patch is not bought with far spares.
+    # Each new flop drives the patch through an inverter beside it, because a
+    # spare flop's own output is weak and the patch's loads can lie far away.
+    # The inverter nearest each spare flop of the patch's clocks is held for it.
+    patch.drivers = {}
+    taken = set()
+    clocks = {clock_root(patch.changed, target.clock)[:2] for target in targets if target.register}
+    for name, spare in sorted(spares.items()):
+        if spare["kind"] != "dff" or not spare["free"]:
+            continue
+        if clock_root(patch.base, patch.base.inputs[name]["CLK"])[:2] not in clocks:
+            continue
+        home = spare["centre"]
+        nearest = min((other for other, item in spares.items()
+                       if item["free"] and item["function"] == "INV" and other not in taken),
+                      key=lambda other: (distance(spares[other]["centre"], home), other))
+        patch.drivers[name] = nearest
+        taken.add(nearest)
+    for name in taken:
+        spares[name]["free"] = False
+    scarce = [kind for kind in SPARE_COSTS if kind not in ("INV", "NAND2")]
+    best = None
+    for size in range(len(scarce) + 1):
+        for left_out in itertools.combinations(scarce, size):
+            costs = {kind: cost for kind, cost in SPARE_COSTS.items() if kind not in left_out}
+            build_rectified(patch, designs, costs, work)
+            try:
+                map_gates(patch, spares, places, arguments.reach, patch.base)
+            except PatchError as error:
+                if "no free spare" in str(error):
+                    continue
+                raise
+            score = improve_places(patch, spares, places) + 10 * len(patch.gates)
+            if best is None or score < best[0]:
+                best = (score, costs)
+    if best is None:
+        raise PatchError(f"no mapping of the patch finds free spares within {arguments.reach:g} um")
+    costs = best[1]
+    build_rectified(patch, designs, costs, work)
+    map_gates(patch, spares, places, arguments.reach, patch.base)
+    improve_places(patch, spares, places)
+    print(f"mapped with {', '.join(sorted(costs))}: {len(patch.gates)} cells, "
+          f"{patch_span(patch, spares, places):.0f} um of net half-perimeters")
+    rows = connections(patch, places, spares)
+    rows += scan_rows(patch, spares, places)
+
+    register_names = {gate.spare: gate.source for gate in patch.gates.values() if gate.function == "DFF"}
+    base = patch.base
+    apply_rows(base, rows)
+    failed, proved = verify_formal(patch, rectifier, functions, designs, register_names, work)
+    base_points = endpoints(base, arguments.skip)
+    compare_points = {key: (base_points[key], net) for key, net in patch.changed_points.items() if key in base_points}
+    for spare, register in register_names.items():
+        compare_points[f"{register}/D"] = (base.inputs[spare]["D"], None)
+    simulated = {key: value for key, value in compare_points.items() if value[1] is not None}
+    simulation_failed = check_by_simulation(base, patch.changed, functions, seeds, simulated, register_names)
+    write_rectified_summary(out / "patch.txt", comparison, patch, spares, designs, failed, proved,
+                            simulation_failed, len(simulated), costs)
+    if failed or simulation_failed:
+        raise PatchError(f"the patched base differs from the changed netlist: {len(failed)} targets by proof, "
+                         f"{len(simulation_failed)} endpoints in simulation (see {out / 'patch.txt'})")
+    with open(out / "patch.tsv", "w") as file:
+        for row in rows:
+            file.write("\t".join(row) + "\n")
+    # every path that the patch makes ends at one of these pins
+    points = set(patch.endpoint_moves)
+    for gate in patch.gates.values():
+        if gate.function == "DFF":
+            points.update({f"{gate.spare}/D", f"{gate.spare}/SI", f"{gate.chain[0]}/SI"})
+    (out / "endpoints.txt").write_text("".join(f"{key}\n" for key in sorted(points)))
+    print(f"PASS eco patch: {len(designs)} targets, {len(patch.gates)} cells on spares "
+          f"({sum(1 for gate in patch.gates.values() if gate.function == 'DFF')} flops), "
+          f"{proved} targets proved, {len(simulated)} endpoints agree in simulation")
+
+
+def write_rectified_summary(path, comparison, patch, spares, designs, failed, proved, simulation_failed,
+                            simulated, costs):
+    lines = ["endpoints"]
+    for label, key in (("same cone as the base", "same"), ("same cone as the base synthesis", "restructured"),
+                       ("proved equal", "proved"), ("changed", "changed"), ("only in the changed netlist", "new"),
+                       ("only in the base", "removed")):
+        lines.append(f"  {label:34s} {len(comparison.get(key, []))}")
+    lines.append("")
+    lines.append("targets (endpoint, inputs, gates mapped)")
+    for key, (support, ones, dont_cares, count) in sorted(patch.tables.items()):
+        names = ", ".join(item[1] if item[0] == "base" else f"new {item[1]}" for item in support)
+        lines.append(f"  {key}  {count} gates  inputs: {names}")
+    lines.append("")
+    lines.append(f"spare kinds offered to the mapper: {' '.join(sorted(costs))}")
+    lines.append("")
+    lines.append("patch cells (target, function, spare, centre um, um from the centroid, output net)")
+    for gate in sorted(patch.gates.values(), key=lambda gate: gate.number):
+        x, y = spares[gate.spare]["centre"]
+        lines.append(f"  {gate.source}  {gate.function}  {gate.spare}  ({x:.3f}, {y:.3f})  {gate.gap:.1f}  {gate.net}")
+    lines.append("")
+    lines.append("scan chain joins (spare flop, next chain flop, its old scan input net, um apart)")
+    for gate in sorted(patch.gates.values(), key=lambda gate: gate.number):
+        if gate.function == "DFF":
+            follower, old, gap = gate.chain
+            lines.append(f"  {gate.spare}  {follower}  {old}  {gap:.1f}")
+    lines.append("")
+    lines.append("changed endpoints (endpoint, reconnected pin, old net, new net)")
+    for key, (name, pin, old, _) in sorted(patch.endpoint_moves.items()):
+        lines.append(f"  {key}  {name}/{pin}  {old}")
+    lines.append("")
+    used = {gate.spare for gate in patch.gates.values()}
+    lines.append("free spares by kind, before and after")
+    for kind in SPARE_KINDS:
+        before = sum(1 for spare in spares.values() if spare["kind"] == kind and spare["free"])
+        after = before - sum(1 for name in used if spares[name]["kind"] == kind)
+        lines.append(f"  {kind:6s} {before:4d} {after:4d}")
+    lines.append("")
+    lines.append(f"proof: {proved - len(failed)} of {proved} targets of the patched base equal the changed netlist"
+                 + (f"; differing: {', '.join(failed)}" if failed else ""))
+    if simulation_failed:
+        lines.append(f"simulation: {len(simulation_failed)} of {simulated} endpoints differ, "
+                     f"such as {', '.join(simulation_failed[:5])}")
+    else:
+        lines.append(f"simulation: all {simulated} endpoints agree on {Simulator.WIDTH} random patterns")
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -873,6 +1478,11 @@ def main():
     parser.add_argument("--verify", help="check this patch file by simulation instead of building one")
     parser.add_argument("--match-by-simulation", action="store_true",
                         help="take endpoints and nets that agree on every random pattern as equal")
+    parser.add_argument("--rectify", action="store_true",
+                        help="prove changed endpoints and rebuild each one from base nets on spare kinds")
+    parser.add_argument("--work", default=None, help="folder for the solver's files")
+    parser.add_argument("--delay", action="append", default=[],
+                        help="PATTERN=PAIRS: spare inverter pairs in front of the one target that PATTERN matches, for hold")
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
     out = pathlib.Path(arguments.out)
@@ -903,6 +1513,11 @@ def main():
           f"{len(comparison['new'])} new, {len(comparison['removed'])} removed")
     if arguments.verify:
         verify(arguments, patch, functions, seeds)
+        return
+    if arguments.rectify and arguments.match_by_simulation:
+        raise PatchError("--rectify proves what it matches, and takes no matches by simulation")
+    if arguments.rectify:
+        rectify_main(arguments, patch, comparison, functions, seeds, units, components, pins, masters, out)
         return
     plan(patch, comparison)
     new_registers = {key.rsplit("/", 1)[0] for key in comparison["new"] if "/" in key}
@@ -942,6 +1557,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (PatchError, netlist.NetlistError) as error:
+    except (PatchError, netlist.NetlistError, eco_logic.LogicError) as error:
         print(f"FAIL eco: {error}")
         sys.exit(1)
