@@ -635,12 +635,25 @@ did not hold.
 Select ``ch_clk``
   Read ``STATUS`` and continue when ``CH_CLK_ACTIVE`` is 1 and
   ``CAPTURE_BUSY`` and ``RUN_BUSY`` are 0. Write ``CLOCK_CTRL`` = 0x1 and poll
-  ``STATUS`` until ``ENG_ON_CH`` is 1.
+  ``STATUS`` until ``ENG_ON_CH`` is 1, or wait for ``ENG_SWITCHED`` as
+  below.
 
 Select ``sys_clk``
   With ``CAPTURE_BUSY`` and ``RUN_BUSY`` at 0, write ``CLOCK_CTRL`` = 0x0 and
-  poll ``STATUS`` until ``ENG_ON_CH`` is 0. This comes before any retuning of
-  the channel synthesizer.
+  poll ``STATUS`` until ``ENG_ON_CH`` is 0, or wait for ``ENG_SWITCHED``.
+  This comes before any retuning of the channel synthesizer.
+
+Wait for a switch by interrupt
+  From release 1.3 (``ID`` = 0xADA30002) the three sequences that poll
+  ``ENG_ON_CH`` (Select ``ch_clk``, Select ``sys_clk`` and Recover from a
+  stopped ``ch_clk``) can wait for ``ENG_SWITCHED`` (``IRQ_STATUS`` bit 7)
+  instead. Write ``IRQ_STATUS`` = 0x80 before the write to ``CLOCK_CTRL``,
+  so that an earlier switch is not taken for this one, and set bit 7 of
+  ``IRQ_ENABLE``. After the ``CLOCK_CTRL`` write, wait for ``reg_irq`` or
+  poll ``IRQ_STATUS`` until bit 7 is 1, then write ``IRQ_STATUS`` = 0x80.
+  A write to ``CLOCK_CTRL`` that leaves ``ENG_ON_CH`` as it was (0x0 with
+  the engine already on ``sys_clk``) sets no bit, so firmware waits only
+  after a write that changes the source.
 
 Clear
   With no capture armed and no run in progress, write ``CAP_CTRL`` = 0x4 and
@@ -671,10 +684,11 @@ Read results
 
 Recover from a stopped ``ch_clk``
   On ``CH_CLK_LOST``, read ``STATUS``. If ``ENG_ON_CH`` is 1, write
-  ``CLOCK_CTRL`` = 0x2, poll ``STATUS`` until ``ENG_ON_CH`` is 0 (within 40
-  ``sys_clk`` cycles of the write), and write ``CLOCK_CTRL`` = 0x0. Engine
-  accesses made meanwhile wait for the switch. An armed capture ends with
-  ``CAPTURE_ABORT``. A ``sys_rst_n`` has the same effect on the clock. When
+  ``CLOCK_CTRL`` = 0x2, poll ``STATUS`` until ``ENG_ON_CH`` is 0 or wait for
+  ``ENG_SWITCHED`` (within 40 ``sys_clk`` cycles of the write), and write
+  ``CLOCK_CTRL`` = 0x0. Engine accesses made meanwhile wait for the switch.
+  An armed capture ends with ``CAPTURE_ABORT``. A ``sys_rst_n`` has the same
+  effect on the clock. When
   ``CH_CLK_ACTIVE`` is 1 again, write ``WR_CTRL`` and ``PRECOMP`` again,
   because a channel write that was refused while the clock was absent may have
   taken effect on its return.

@@ -217,7 +217,7 @@ ignored on a write.
    * - 0x000
      - ``ID``
      - read-only
-     - 0xADA30001
+     - 0xADA30002
    * - 0x001
      - ``CLOCK_CTRL``
      - read-write
@@ -285,6 +285,21 @@ ignored on a write.
 
 Local registers
 ~~~~~~~~~~~~~~~
+
+``ID``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 15:0
+     - ``REVISION``
+     - 1 in releases 1.0 to 1.2, 2 from release 1.3
+   * - 31:16
+     - ``DEVICE``
+     - 0xADA3
 
 ``CLOCK_CTRL``
 
@@ -380,10 +395,22 @@ reset, so a channel in reset also counts as absent.
    * - 6
      - ``CH_CLK_LOST``
      - ``ch_clk`` became absent
+   * - 7
+     - ``ENG_SWITCHED``
+     - ``STATUS.ENG_ON_CH`` changed, in either direction
 
 Each status bit is sticky and is cleared by writing 1 to it. An event in
 the same cycle as a clear of its bit leaves the bit set. ``reg_irq`` is
 the OR of the status bits whose enable bit is 1, and is registered.
+
+``ENG_SWITCHED`` is set by every switch of the mux that changes
+``STATUS.ENG_ON_CH``, to ``ch_clk`` or back to ``sys_clk``, and by the
+forced switch of ``FORCE_SYS`` or of ``sys_rst_n`` as well. ``IRQ_STATUS``
+is held at 0 during the reset, so a change of ``ENG_ON_CH`` in that time
+sets nothing. Note that the switch back to ``sys_clk`` that ``sys_rst_n``
+starts can complete after a reset of the minimum length has ended, up to
+40 ``sys_clk`` cycles after the assertion (*Adare-WPC integration*,
+Resets), and it then sets the bit once.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
