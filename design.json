@@ -47,7 +47,8 @@
       "+test=resets",
       "+test=clocks",
       "+test=collide",
-      "+test=scan"
+      "+test=scan",
+      "+test=switched"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,6 +5,12 @@ package adare_model;
   localparam int RELEASE_HYPOTHESES = 8;
   localparam int WRITE_LATENCY = 3;
 
+  // identity and interrupts of release 1.3
+  localparam logic [31:0] ID_EXPECTED = 32'hADA3_0002;
+  localparam int IRQ_EVENTS = 8;
+  localparam logic [31:0] IRQ_MASK = 32'hFF;
+  localparam int IRQ_ENG_SWITCHED = 7;
+
   function automatic bit pattern_bit(int position);
     int index;
     index = position % PATTERN_LENGTH;
@@ -30,6 +36,48 @@ package adare_model;
     bit source;
     bit checkable;
   } write_symbol_t;
+
+  // sticky interrupt bits and the masked line
+  class interrupt_model;
+    bit [IRQ_EVENTS-1:0] status;
+    bit [IRQ_EVENTS-1:0] enable;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      status = '0;
+      enable = '0;
+    endfunction
+
+    function void raise(int event_bit);
+      status[event_bit] = 1;
+    endfunction
+
+    function void clear(bit [31:0] data);
+      status &= ~data[IRQ_EVENTS-1:0];
+    endfunction
+
+    function void write_enable(bit [31:0] data);
+      enable = data[IRQ_EVENTS-1:0];
+    endfunction
+
+    // STATUS.ENG_ON_CH seen before and after a step
+    function void engine_source(bit on_ch_before, bit on_ch_after);
+      if (on_ch_before != on_ch_after) begin
+        raise(IRQ_ENG_SWITCHED);
+      end
+    endfunction
+
+    function bit line();
+      return |(status & enable);
+    endfunction
+
+    function bit [31:0] status_word();
+      return 32'(status);
+    endfunction
+  endclass
 
   // write path, one copy of the state for each possible release edge of the channel reset
   class write_path_model;

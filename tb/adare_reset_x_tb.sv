@@ -165,7 +165,7 @@ module adare_reset_x_tb;
 
   task automatic accesses(string when);
     access(1'b0, 12'h000, 32'h0, {when, " ID read"});
-    access(1'b1, 12'h004, 32'h7f, {when, " IRQ_ENABLE write"});
+    access(1'b1, 12'h004, 32'hff, {when, " IRQ_ENABLE write"});
     access(1'b0, 12'h002, 32'h0, {when, " STATUS read"});
     access(1'b0, 12'h100, 32'h0, {when, " WR_CTRL read"});
     access(1'b0, 12'h204, 32'h0, {when, " CAP_STATUS read"});

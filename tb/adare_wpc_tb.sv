@@ -25,6 +25,7 @@ module adare_wpc_tb;
   localparam int EV_PASS_DONE = 4;
   localparam int EV_RUN_DONE = 5;
   localparam int EV_CH_CLK_LOST = 6;
+  localparam int EV_ENG_SWITCHED = IRQ_ENG_SWITCHED;
 
   localparam int LOCAL_LIMIT = 5;
   localparam int CHANNEL_LIMIT = 26;
@@ -127,6 +128,7 @@ module adare_wpc_tb;
   capture_model capture = new();
   compute_model compute = new();
   results_model results = new();
+  interrupt_model interrupts = new();
 
   // write path monitor
   int ch_edges = 0;
@@ -919,6 +921,7 @@ module adare_wpc_tb;
         "clocks": return 150000.0;
         "collide": return 150000.0;
         "scan": return 150000.0;
+        "switched": return 100000.0;
         default: return 10000.0;
       endcase
     endfunction
@@ -934,6 +937,7 @@ module adare_wpc_tb;
         "clocks": test_clocks();
         "collide": test_collide();
         "scan": test_scan();
+        "switched": test_switched();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -956,7 +960,7 @@ module adare_wpc_tb;
       power_on();
 
       step = "reset values";
-      rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      rd_expect(ADDR_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID");
       rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL");
       rd_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS");
       rd_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
@@ -978,7 +982,7 @@ module adare_wpc_tb;
       repeat (4) begin
         value = $urandom;
         wr(ADDR_IRQ_ENABLE, value);
-        rd_expect(ADDR_IRQ_ENABLE, value & 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE");
+        rd_expect(ADDR_IRQ_ENABLE, value & IRQ_MASK, 32'hFFFF_FFFF, "IRQ_ENABLE");
       end
       wr(ADDR_IRQ_ENABLE, 32'h0);
       wr(ADDR_CLOCK_CTRL, 32'hFFFF_FFFC);
@@ -1041,7 +1045,7 @@ module adare_wpc_tb;
       foreach (read_only[i]) begin
         wr_refused(read_only[i], 32'($urandom), "to a read-only register");
       end
-      rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      rd_expect(ADDR_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID after a write");
       rd_expect(ADDR_PASS_STATUS, 32'h0, 32'hFFFF_FFFF, "PASS_STATUS after a write");
       repeat (3) begin
         addr = ADDR_RESULTS + 12'($urandom_range(0, 1023));
@@ -1992,7 +1996,7 @@ module adare_wpc_tb;
           cap_start_now = wdata;
         end
         sys_wait(10);
-        rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the reset");
+        rd_expect(ADDR_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID after the reset");
         rd_expect(ADDR_CAP_START, 32'(cap_start_now), 32'hFFFF_FFFF, "CAP_START after the reset");
         if (kind != 0) begin
           rd_retry(ADDR_WR_CTRL, data, 40);
@@ -2060,7 +2064,7 @@ module adare_wpc_tb;
         traffic_addr = addr;
         traffic_we = we;
         access(we, addr, wdata, data, err, 400);
-        if (!we && addr == ADDR_ID && !err && data !== ID_VALUE) begin
+        if (!we && addr == ADDR_ID && !err && data !== ID_EXPECTED) begin
           fail($sformatf("ID read %08h during traffic", data));
         end
         traffic_we = 0;
@@ -2125,7 +2129,7 @@ module adare_wpc_tb;
         end
         wr(ADDR_CAP_CTRL, 32'h2);
         poll_bits(ADDR_STATUS, 32'h18, 32'h0, 600, "STATUS busy bits after the reset");
-        rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the reset");
+        rd_expect(ADDR_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID after the reset");
         if (kind != 1) begin
           rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL after sys_rst_n");
           rd_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS.ENG_ON_CH after sys_rst_n");
@@ -2537,13 +2541,13 @@ module adare_wpc_tb;
       sys_wait(20);
 
       step = "local registers on scan_clk";
-      rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in scan test");
+      rd_expect(ADDR_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID in scan test");
       rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL in scan test");
       rd_expect(ADDR_STATUS, 32'h2, 32'h1F, "STATUS in scan test, with the ch_clk tree on scan_clk");
       repeat (3) begin
         value = $urandom;
         wr(ADDR_IRQ_ENABLE, value);
-        rd_expect(ADDR_IRQ_ENABLE, value & 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE in scan test");
+        rd_expect(ADDR_IRQ_ENABLE, value & IRQ_MASK, 32'hFFFF_FFFF, "IRQ_ENABLE in scan test");
       end
       wr(ADDR_IRQ_ENABLE, 32'h0);
       rd_expect(ADDR_IRQ_STATUS, 32'h0, 32'h7F, "IRQ_STATUS in scan test");
@@ -2613,7 +2617,7 @@ module adare_wpc_tb;
       wp_pending--;
 
       step = "function after scan test";
-      rd_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after scan test");
+      rd_expect(ADDR_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID after scan test");
       rd_expect(ADDR_CLOCK_CTRL, 32'h0, 32'hFFFF_FFFF, "CLOCK_CTRL after scan test");
       rd_expect(ADDR_STATUS, 32'h2, 32'h1F, "STATUS after scan test");
       rd_retry(ADDR_WR_CTRL, value, 40);
@@ -2628,6 +2632,289 @@ module adare_wpc_tb;
       first = $urandom_range(0, 15);
       run_passes(first, 2);
       check_results(16'h3 << first | 16'h3 >> (PHASES - first));
+    endtask
+
+    // ENG_SWITCHED
+    task automatic expect_interrupts(string what);
+      logic [31:0] data;
+      rd(ADDR_IRQ_STATUS, data);
+      if (data !== interrupts.status_word()) begin
+        fail($sformatf("IRQ_STATUS %08h %s, expected %08h", data, what, interrupts.status_word()));
+        interrupts.status = data[IRQ_EVENTS-1:0];
+      end
+    endtask
+
+    task automatic clear_interrupts(logic [31:0] data);
+      wr(ADDR_IRQ_STATUS, data);
+      interrupts.clear(data);
+    endtask
+
+    task automatic enable_interrupts(logic [31:0] data);
+      wr(ADDR_IRQ_ENABLE, data);
+      interrupts.write_enable(data);
+    endtask
+
+    // reg_irq is registered from the status, so it is judged two cycles after an access
+    task automatic expect_irq_line(string what);
+      sys_wait(2);
+      if (reg_irq !== interrupts.line()) begin
+        fail($sformatf("reg_irq %0b %s, expected %0b (IRQ_ENABLE %02h)", reg_irq, what, interrupts.line(), interrupts.enable));
+      end
+    endtask
+
+    // a CLOCK_CTRL write, with reg_irq watched until ENG_ON_CH has moved and for a while after
+    task automatic switch_watched(logic [31:0] clock_ctrl, bit on_ch_after, int limit_cycles, string what,
+                                  output int irq_cycles);
+      logic [31:0] data;
+      bit on_ch_before;
+      bit line_before;
+      rd(ADDR_STATUS, data);
+      on_ch_before = data[0];
+      line_before = interrupts.line();
+      wr(ADDR_CLOCK_CTRL, clock_ctrl);
+      irq_cycles = -1;
+      for (int c = 1; c <= limit_cycles + 20; c++) begin
+        sys_step();
+        if (irq_cycles < 0 && reg_irq === 1'b1 && !line_before) begin
+          irq_cycles = c;
+        end
+      end
+      poll_bits(ADDR_STATUS, 32'h1, {31'h0, on_ch_after}, 20, $sformatf("STATUS.ENG_ON_CH after %s", what));
+      interrupts.engine_source(on_ch_before, on_ch_after);
+      if (interrupts.line() && !line_before && irq_cycles < 0) begin
+        fail($sformatf("reg_irq did not rise within %0d sys_clk cycles of %s", limit_cycles + 20, what));
+      end
+      if (!interrupts.line() && irq_cycles >= 0) begin
+        fail($sformatf("reg_irq rose %0d cycles after %s with ENG_SWITCHED masked (IRQ_ENABLE %02h)", irq_cycles, what, interrupts.enable));
+      end
+      expect_interrupts($sformatf("after %s", what));
+      expect_irq_line($sformatf("after %s", what));
+    endtask
+
+    // clears issued around the cycle in which a switch to ch_clk sets ENG_SWITCHED
+    // The bit is set at the edge before the one at which reg_irq rises, and
+    // the clear acts at the edge at which reg_ack rises, so the two are in the
+    // same cycle when reg_irq rises one edge after reg_ack.
+    task automatic switch_clear_sweep(int early, int late);
+      int latency;
+      int seen_at;
+      int ack_at;
+      int cleared;
+      int kept;
+      int same_cycle;
+      logic [31:0] data;
+      cleared = 0;
+      kept = 0;
+      same_cycle = 0;
+      enable_interrupts(32'h1 << EV_ENG_SWITCHED);
+      clear_interrupts(IRQ_MASK);
+      switch_watched(32'h1, 1, 60, "the switch to ch_clk that measures the latency", latency);
+      clear_interrupts(IRQ_MASK);
+      // the switch's latency moves by a cycle with the phase of ch_clk, so the
+      // sweep is repeated until a clear has met the switch in its own cycle
+      for (int pass = 0; pass < 4 && !(cleared > 0 && kept > 0 && same_cycle > 0); pass++) begin
+        for (int d = latency > early ? latency - early : 0; d <= latency + late; d++) begin
+          switch_watched(32'h0, 0, 60, "a switch to sys_clk in the clear sweep", seen_at);
+          clear_interrupts(IRQ_MASK);
+          wr(ADDR_CLOCK_CTRL, 32'h1);
+          seen_at = -1;
+          ack_at = -1;
+          fork
+            begin
+              for (int c = 1; c <= latency + late + 40; c++) begin
+                sys_step();
+                if (seen_at < 0 && reg_irq === 1'b1) begin
+                  seen_at = c;
+                end
+              end
+            end
+            begin
+              sys_wait(d);
+              wr(ADDR_IRQ_STATUS, 32'h1 << EV_ENG_SWITCHED);
+              ack_at = d + access_cycles;
+            end
+          join
+          poll_bits(ADDR_STATUS, 32'h1, 32'h1, 20, "STATUS.ENG_ON_CH in the clear sweep");
+          rd(ADDR_IRQ_STATUS, data);
+          if (seen_at < 0) begin
+            fail($sformatf("ENG_SWITCHED lost: reg_irq never rose with a clear issued %0d cycles after the CLOCK_CTRL write", d));
+          end else if (seen_at <= ack_at && data[EV_ENG_SWITCHED]) begin
+            fail($sformatf("IRQ_STATUS %08h: a clear after the switch (reg_irq at %0d, clear at %0d) left ENG_SWITCHED set", data, seen_at, ack_at));
+          end else if (seen_at > ack_at && !data[EV_ENG_SWITCHED]) begin
+            fail($sformatf("IRQ_STATUS %08h: a switch in or after the cycle of the clear (reg_irq at %0d, clear at %0d) was lost", data, seen_at, ack_at));
+          end
+          same_cycle += seen_at == ack_at + 1;
+          cleared += !data[EV_ENG_SWITCHED];
+          kept += data[EV_ENG_SWITCHED];
+          interrupts.status = data[IRQ_EVENTS-1:0];
+          clear_interrupts(IRQ_MASK);
+        end
+      end
+      note($sformatf("clear sweep around ENG_SWITCHED: %0d clears took effect, %0d switches came after, %0d in the cycle of the clear, latency %0d cycles",
+                     cleared, kept, same_cycle, latency));
+      if (cleared == 0 || kept == 0 || same_cycle == 0) begin
+        fail("the clear sweep did not reach both sides of the switch and its own cycle");
+      end
+      enable_interrupts(32'h0);
+    endtask
+
+    // sys_rst_n of the given length asserted at a random point of a sys_clk cycle
+    task automatic sys_reset_cycles(int cycles);
+      sys_step();
+      #(real'($urandom_range(0, 400)) * sys_period / 1000.0);
+      sys_reset_for(cycles * sys_period);
+      interrupts.reset();
+      sys_wait(4);
+    endtask
+
+    task automatic test_switched();
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] patterns[6];
+      int cycles;
+      power_on();
+      configure_write_path(1, 1);
+      nrz_mode = NRZ_RANDOM;
+
+      step = "reset values and read-back";
+      rd_expect(ADDR_ID, ID_EXPECTED, 32'hFFFF_FFFF, "ID of release 1.3");
+      expect_interrupts("after power-on");
+      rd_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after power-on");
+      patterns = '{32'hFFFF_FFFF, 32'h0000_0080, 32'h0000_007F, 32'hFFFF_FF7F, $urandom, $urandom | 32'h80};
+      foreach (patterns[i]) begin
+        wr(ADDR_IRQ_ENABLE, patterns[i]);
+        rd_expect(ADDR_IRQ_ENABLE, patterns[i] & IRQ_MASK, 32'hFFFF_FFFF, "IRQ_ENABLE read-back");
+      end
+      enable_interrupts(32'h0);
+
+      step = "switch to ch_clk, ENG_SWITCHED masked";
+      enable_interrupts(IRQ_MASK & ~(32'h1 << EV_ENG_SWITCHED));
+      switch_watched(32'h1, 1, 60, "a switch to ch_clk", cycles);
+
+      step = "ENG_SWITCHED is sticky";
+      sys_wait(50);
+      expect_interrupts("50 cycles after the switch");
+      clear_interrupts(32'h0);
+      expect_interrupts("after a write of 0");
+      clear_interrupts(IRQ_MASK & ~(32'h1 << EV_ENG_SWITCHED));
+      expect_interrupts("after a write of 1 to the other bits");
+      value = $urandom & ~(32'h1 << EV_ENG_SWITCHED);
+      clear_interrupts(value);
+      expect_interrupts($sformatf("after a write of %08h", value));
+      wr(ADDR_CLOCK_CTRL, 32'h1);
+      sys_wait(20);
+      expect_interrupts("after a CLOCK_CTRL write that changed nothing");
+      enable_interrupts(32'h1 << EV_ENG_SWITCHED);
+      expect_irq_line("with ENG_SWITCHED pending and enabled");
+      enable_interrupts(IRQ_MASK & ~(32'h1 << EV_ENG_SWITCHED));
+      expect_irq_line("with ENG_SWITCHED pending and masked");
+      enable_interrupts(32'h1 << EV_ENG_SWITCHED);
+      expect_irq_line("with ENG_SWITCHED enabled again");
+      clear_interrupts(32'h1 << EV_ENG_SWITCHED);
+      expect_interrupts("after a write of 1 to ENG_SWITCHED");
+      expect_irq_line("after ENG_SWITCHED was cleared");
+
+      step = "switch back to sys_clk, ENG_SWITCHED enabled";
+      switch_watched(32'h0, 0, 60, "a switch to sys_clk", cycles);
+      note($sformatf("reg_irq rose %0d sys_clk cycles after the switch to sys_clk was written", cycles));
+      clear_interrupts(32'h1 << EV_ENG_SWITCHED);
+      expect_irq_line("after the switch to sys_clk was cleared");
+      wr(ADDR_CLOCK_CTRL, 32'h0);
+      sys_wait(40);
+      expect_interrupts("after a CLOCK_CTRL write of 0 on sys_clk");
+      wr_refused(ADDR_CLOCK_CTRL, 32'h2, "FORCE_SYS with ch_clk running");
+      sys_wait(40);
+      expect_interrupts("after a refused FORCE_SYS");
+
+      step = "switch to ch_clk, ENG_SWITCHED enabled";
+      switch_watched(32'h1, 1, 60, "a switch to ch_clk", cycles);
+      note($sformatf("reg_irq rose %0d sys_clk cycles after the switch to ch_clk was written", cycles));
+      clear_interrupts(IRQ_MASK);
+      enable_interrupts(32'h0);
+
+      for (int high = 1; high >= 0; high--) begin
+        step = $sformatf("forced switch with ch_clk stopped %s", high ? "high" : "low");
+        if (!high) begin
+          switch_watched(32'h1, 1, 60, "a switch to ch_clk", cycles);
+          clear_interrupts(IRQ_MASK);
+        end
+        ch_stop(high);
+        wait_ch_absent();
+        interrupts.raise(EV_CH_CLK_LOST);
+        expect_interrupts("after ch_clk stopped");
+        clear_interrupts(32'h1 << EV_CH_CLK_LOST);
+        // the firmware sequence by interrupt
+        clear_interrupts(32'h1 << EV_ENG_SWITCHED);
+        enable_interrupts(32'h1 << EV_ENG_SWITCHED);
+        switch_watched(32'h2, 0, 40, "FORCE_SYS", cycles);
+        note($sformatf("reg_irq rose %0d sys_clk cycles after FORCE_SYS was written", cycles));
+        if (cycles > 40 + 4) begin
+          fail($sformatf("ENG_SWITCHED raised reg_irq %0d cycles after FORCE_SYS, beyond the 40 cycles of the switch", cycles));
+        end
+        clear_interrupts(32'h1 << EV_ENG_SWITCHED);
+        wr(ADDR_CLOCK_CTRL, 32'h0);
+        sys_wait(40);
+        expect_interrupts("after FORCE_SYS was written 0");
+        expect_irq_line("after FORCE_SYS was written 0");
+        enable_interrupts(32'h0);
+        ch_start();
+        wait_ch_present();
+      end
+
+      step = "clear in the cycle of ENG_SWITCHED";
+      switch_clear_sweep(10, 4);
+
+      step = "sys_rst_n of 48 cycles on ch_clk";
+      switch_watched(32'h0, 0, 60, "a switch to sys_clk", cycles);
+      switch_watched(32'h1, 1, 60, "a switch to ch_clk", cycles);
+      enable_interrupts(32'h1 << EV_ENG_SWITCHED);
+      expect_irq_line("before sys_rst_n");
+      sys_reset_cycles(48);
+      rd_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS.ENG_ON_CH after sys_rst_n");
+      rd_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after sys_rst_n");
+      expect_interrupts("after a sys_rst_n that ended after the switch to sys_clk");
+      expect_irq_line("after sys_rst_n");
+      sys_wait(40);
+      expect_interrupts("40 cycles after sys_rst_n");
+
+      for (int high = 1; high >= 0; high--) begin
+        step = $sformatf("sys_rst_n of 32 cycles on ch_clk stopped %s", high ? "high" : "low");
+        switch_watched(32'h1, 1, 60, "a switch to ch_clk", cycles);
+        clear_interrupts(IRQ_MASK);
+        ch_stop(high);
+        wait_ch_absent();
+        sys_reset_cycles(32);
+        poll_bits(ADDR_STATUS, 32'h1, 32'h0, 40, "STATUS.ENG_ON_CH after sys_rst_n with ch_clk stopped");
+        // the detector starts as present after the reset
+        wait_ch_absent();
+        interrupts.raise(EV_CH_CLK_LOST);
+        // the switch may end on either side of the reset's end, and counts once if after it
+        rd(ADDR_IRQ_STATUS, data);
+        note($sformatf("IRQ_STATUS %08h after a sys_rst_n of 32 cycles with ch_clk stopped %s", data, high ? "high" : "low"));
+        if (data[EV_ENG_SWITCHED]) begin
+          interrupts.raise(EV_ENG_SWITCHED);
+        end
+        expect_interrupts("after sys_rst_n with ch_clk stopped");
+        clear_interrupts(IRQ_MASK);
+        sys_wait(60);
+        expect_interrupts("60 cycles after sys_rst_n with ch_clk stopped");
+        ch_start();
+        wait_ch_present();
+      end
+
+      step = "sys_rst_n of 32 cycles on sys_clk";
+      sys_reset_cycles(32);
+      sys_wait(40);
+      expect_interrupts("after sys_rst_n on sys_clk");
+
+      step = "switches after sys_rst_n";
+      enable_interrupts(32'h1 << EV_ENG_SWITCHED);
+      switch_watched(32'h1, 1, 60, "a switch to ch_clk after sys_rst_n", cycles);
+      clear_interrupts(32'h1 << EV_ENG_SWITCHED);
+      switch_watched(32'h0, 0, 60, "a switch to sys_clk after sys_rst_n", cycles);
+      clear_interrupts(32'h1 << EV_ENG_SWITCHED);
+      expect_irq_line("at the end");
+      enable_interrupts(32'h0);
     endtask
 
   endclass
