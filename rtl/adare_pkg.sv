@@ -57,7 +57,7 @@ package adare_pkg;
   parameter logic [11:0] ADDR_RESULTS = 12'h400;
   parameter logic [11:0] ADDR_ACC = 12'h800;
 
-  parameter logic [31:0] ID_VALUE = 32'hADA3_0001;
+  parameter logic [31:0] ID_VALUE = 32'hADA3_0002;
 
   // maximal-length sequence, b[n+8] = b[n] ^ b[n+2] ^ b[n+3] ^ b[n+4], b[0..7] = 1
   function automatic logic [PATTERN_LENGTH-1:0] pattern_bits();

@@ -42,7 +42,7 @@ module adare_regs
   input  logic [31:0] eng_rdata
 );
 
-  localparam int IRQ_BITS = 7;
+  localparam int IRQ_BITS = 8;
 
   logic request_req;
   logic request_we;
@@ -66,6 +66,7 @@ module adare_regs
 
   logic [5:0] event_sync;
   logic [5:0] event_last;
+  logic on_ch_last;
   logic [IRQ_BITS-1:0] irq_set;
   logic [IRQ_BITS-1:0] irq_clear;
   logic [IRQ_BITS-1:0] irq_status;
@@ -201,7 +202,12 @@ module adare_regs
     end
   end
 
-  assign irq_set = {ch_lost, event_sync ^ event_last};
+  // no reset, so that it follows the mux through sys_rst_n and a switch ending after the reset counts once
+  always_ff @(posedge clk) begin
+    on_ch_last <= mux_on_ch;
+  end
+
+  assign irq_set = {mux_on_ch ^ on_ch_last, ch_lost, event_sync ^ event_last};
 
   always_comb begin
     irq_clear = '0;
@@ -270,10 +276,10 @@ module adare_regs
         local_err = request_we;
       end
       ADDR_IRQ_STATUS: begin
-        local_rdata = {25'd0, irq_status};
+        local_rdata = {24'd0, irq_status};
       end
       ADDR_IRQ_ENABLE: begin
-        local_rdata = {25'd0, irq_enable};
+        local_rdata = {24'd0, irq_enable};
       end
       default: begin
         local_err = 1'b1;
