@@ -4,7 +4,7 @@ Adare-WPC design review
 Rows R1 to R16 are the findings of the design review of the plan. Rows S1 to S4
 come from a second review of the clock-control and register-access rules that
 the first fixes introduced. Rows F1 to F4 are failures that the layout and
-testbench runs found. Each row gives the failing case, its severity, the fix
+testbench runs found. Row C1 is a change of function made for release 1.3. Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
 A test counts as passed only once a sign-off log or a run record shows it.
@@ -288,3 +288,17 @@ The statuses rest on these runs of the current RTL and testbench:
      - fixed in RTL; the worst path of the routed top's flat timing is now a
        scan input into lane 3 (-72.5 ps, *Own checks 01*), and the top's own
        placed timing has no run record yet
+   * - C1
+     - Firmware learns that a switch of ``eng_clk`` has completed only by
+       polling ``STATUS.ENG_ON_CH``, and an interrupt added for it must be
+       visible to firmware in ``ID``.
+     - minor
+     - ``ENG_SWITCHED`` (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7) is set by
+       every change of ``ENG_ON_CH``, forced switches included, and follows
+       the rules of the other events. ``ID`` reads 0xADA30002.
+     - ``+test=switched``, switches both ways, ``FORCE_SYS`` with ``ch_clk``
+       stopped high and low, ``sys_rst_n`` on ``ch_clk``, a clear swept
+       through the cycle of the switch; read-backs in ``+test=regs`` and
+       ``+test=scan``
+     - added in specification and RTL, test passed (*Bench 02*); the layouts
+       and sign-off of release 1.3 are not built

@@ -125,3 +125,123 @@ faults of the testbench: the clear sweep counted a negative wait as
 cycles, and the 32-cycle reset steps did not expect ``CH_CLK_LOST`` from
 the activity detector, which starts as present after the reset. Both were
 fixed before the run above.
+
+Run on the release-1.3 RTL
+--------------------------
+
+The RTL change is that of *Adare-WPC interface* alone: ``ID_VALUE`` is
+0xADA30002, the register block has eight interrupt bits, and
+``irq_set[7]`` is ``mux_on_ch ^ on_ch_last``, where ``on_ch_last`` follows
+the mux's status every ``sys_clk`` cycle and has no reset, so that it
+tracks the mux through ``sys_rst_n``. The sign-off command's lock, design,
+bench, coverage and mutant checks then passed on commit f4d6e86
+(bench-02)::
+
+    PASS  bench        15 of 15 items passed, 51 s
+    PASS  coverage     3 of 3 items passed, 53 s
+    PASS  mutants      2 of 2 items passed, 369 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2 RTL and testbench, commit d12b792 (bench-02-base)
+     - Release 1.2 RTL, new testbench (bench-02-r12)
+     - Release 1.3 RTL, new testbench (bench-02)
+   * - bench
+     - 14 of 14 items, nine runs
+     - 11 of 15, regs, resets, scan and switched fail
+     - 15 of 15, ten runs
+   * - coverage, lines and branches
+     - 99.764% (847 of 849), 99.712% (346 of 347)
+     - not run
+     - 99.765% (849 of 851), 99.712% (346 of 347)
+   * - mutants, all modules and control logic
+     - 29 of 30, 18 of 20
+     - not run
+     - 29 of 30, 19 of 20
+   * - ``pass_cycles``, ``pass_interval``
+     - 71, 64
+     - 71, 64
+     - 71, 64
+
+The one line and branch left uncovered is the same in both
+(``start_hold`` counting down, ``adare_regs.sv`` line 191), and the new
+lines are covered. ``+test=switched`` simulated 3.98 us in 0.04 s of wall
+time. In it ``reg_irq`` rose 2 to 3 cycles after a ``CLOCK_CTRL`` write
+that switches was acknowledged, and 30 to 33 cycles after ``FORCE_SYS``;
+the clear sweep met the switch in its own cycle once, and the bit stayed
+set.
+
+After a ``sys_rst_n`` of 32 cycles with ``ch_clk`` stopped, ``IRQ_STATUS``
+read 0x40 (``CH_CLK_LOST`` alone) in both cases. Read from the RTL,
+``ENG_ON_CH`` falls one ``sys_clk`` edge after the mux's clear, 33 edges
+after the assertion, while the register block leaves reset through its
+synchronizer two edges after the release, so with a reset of the minimum
+length the switch ends inside the reset and sets nothing. The case of the interface in which the bit is
+set after the reset therefore needs a reset shorter than its minimum, and
+the bench does not reach it. For the same reason a variant of
+``on_ch_last`` reset to 0 behaves the same in every run (below).
+
+Mutants of the new logic
+------------------------
+
+Neither the default draw (bench-02) nor ``--seed 2`` (bench-02-seed2, 29
+of 30 and 19 of 20 caught, on the same commit) drew a mutant of the new
+lines. The draws' only mutants in
+``adare_regs.sv`` were elsewhere in the block, all caught except survivor
+96 of ``--seed 2`` (``!eng_err`` stuck at 0 in ``engine_start``, an
+existing line). Thirteen mutants of the new logic, of the kinds the
+sign-off command draws, were therefore written one at a time into a copy
+of the RTL outside the repository and run through the ten runs of the
+bench with the simulator, stopping at the first failing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+   * - ``irq_set[7]`` stuck at 0, and stuck at 1
+     - caught by ``+test=switched`` (no bit after a switch; bit set after
+       power-on)
+   * - ``on_ch_last`` stuck at 0, and stuck at 1
+     - caught by ``+test=switched`` (bit set again after its clear; bit
+       set after power-on)
+   * - ``mux_on_ch`` inverted in the XOR, ``on_ch_last`` inverted in it
+     - caught by ``+test=switched`` (bit set after power-on)
+   * - ``IRQ_STATUS`` read bit 7 stuck at 0
+     - caught by ``+test=switched``
+   * - ``IRQ_ENABLE`` read bit 7 stuck at 0
+     - caught by ``+test=switched`` (0xFF read as 0x7F)
+   * - ``reg_irq`` without bit 7
+     - caught by ``+test=switched``
+   * - clear of bit 7 stuck at 0, and stuck at 1
+     - caught by ``+test=switched`` (a write of 0x80 left the bit; a write
+       of 0 cleared it)
+   * - clear winning over an event in the same cycle
+     - caught by ``+test=switched``, in the clear sweep
+   * - ``on_ch_last`` reset to 0 (not a drawn kind, the alternative design)
+     - not caught by any of the ten runs, as explained above
+
+Other testbenches and files
+---------------------------
+
+``tb/adare_reset_x_tb.sv`` was run by the simulator on the RTL in its four
+cases (``ch_clk`` running, stopped high, stopped low and not started) and
+passed each, with ``ID`` read as 0xADA30002 and no control output unknown.
+Its runs on the synthesized netlists were not made, since no synthesized
+top or lane of release 1.3 exists in this build. ``tb/adare_latency_tb.sv``
+reads neither ``ID`` nor an interrupt register, and its RTL run passed
+(four cycles in all 398). ``tb/adare_switch_tb.sv`` and
+``tb/adare_scan_tb.sv`` tie the register port off and were not run, and
+neither was the lane testbench, whose RTL did not change.
+
+No other file in ``tb/``, ``tests/``, ``scripts/`` or ``flow/`` expects
+0xADA30001 or a 7-bit interrupt mask. ``eco/rehearsal`` and
+``tests/cases/eco_no_spare.toml`` name ``u_regs.irq_enable[3]``, which
+stays.
+
+Not run here: gate simulation, synthesis, the layouts and sign-off of
+release 1.3. The register block gains three flops (``irq_status[7]``,
+``irq_enable[7]``, ``on_ch_last``), so scan chain 16 and the top's cell
+count will differ from the figures of release 1.2.
