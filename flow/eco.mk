@@ -103,15 +103,15 @@ ECO_PATCH := $(ECO_TOP_DIR)/patch.tsv
 ECO_PATCH_ARGS = --top $(TOP) --base $(ECO_BASE_TOP_DIR)/final.v --base-synth $(ECO_BASE_TOP_DIR)/synth.v \
   --def $(ECO_BASE_TOP_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
   $(foreach lib,$(LIBS_SS),--liberty $(lib)) $(foreach pattern,$(ECO_SKIP),--skip '$(pattern)') \
-  --reach $(ECO_SPARE_REACH) $(ECO_MATCH) $(ECO_PATCH_FLAGS)
+  --reach $(ECO_SPARE_REACH) $(ECO_MATCH)
 
 $(ECO_TOP_DIR)/stamps/patch: $(ECO_CHANGED) $(ECO_BASE_TOP_DIR)/final.v $(ECO_BASE_TOP_DIR)/synth.v \
     $(ECO_BASE_TOP_DIR)/final.def scripts/eco_patch.py scripts/netlist.py FORCE | eco-name
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PATCH_ARGS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PATCH_ARGS) $(ECO_PATCH_FLAGS)
 
 $(ECO_PATCH): $(ECO_TOP_DIR)/stamps/patch
 	@echo "eco $(ECO): patch"
-	@$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --changed $(ECO_CHANGED) --out $(ECO_TOP_DIR) \
+	@$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) $(ECO_PATCH_FLAGS) --changed $(ECO_CHANGED) --out $(ECO_TOP_DIR) \
 	  > $(ECO_TOP_DIR)/logs/patch.log 2>&1 || { cat $(ECO_TOP_DIR)/logs/patch.log; exit 1; }
 	@cat $(ECO_TOP_DIR)/logs/patch.log
 
@@ -267,5 +267,7 @@ eco-bad: $(ECO_PATCH) tests/cases/eco_no_spare.toml tests/cases/eco_wrong_patch.
 	@$(call expect-failure,$(ECO_BAD_DIR)/no_spare.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
 	  --changed $(ECO_BAD_DIR)/changed.v --out $(ECO_BAD_DIR)/no_spare,^FAIL eco: no spare kind has the function OR3)
 	@$(PYTHON) tests/cases/eco_wrong_patch.py $(ECO_PATCH) $(ECO_BAD_DIR)/wrong_patch.tsv
+	@cp $(ECO_TOP_DIR)/registers.tsv $(ECO_BAD_DIR)/registers.tsv 2>/dev/null || true
 	@$(call expect-failure,$(ECO_BAD_DIR)/wrong_patch.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
-	  --changed $(ECO_CHANGED) --out $(ECO_BAD_DIR)/wrong_patch --verify $(ECO_BAD_DIR)/wrong_patch.tsv,^FAIL eco: the patched base differs)
+	  $(filter --rectify,$(ECO_PATCH_FLAGS)) --changed $(ECO_CHANGED) --out $(ECO_BAD_DIR)/wrong_patch \
+	  --verify $(ECO_BAD_DIR)/wrong_patch.tsv,^FAIL eco: the patched base differs)

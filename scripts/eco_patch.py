@@ -1280,8 +1280,8 @@ def verify_formal(patch, rectifier, functions, designs, register_names, work):
     return failed, len(keys)
 
 
-def rectify_main(arguments, patch, comparison, functions, seeds, units, components, pins, masters, out):
-    work = arguments.work or str(out)
+def prepare_targets(arguments, patch, comparison, functions, work):
+    """Changed endpoints by proof, and a support and table for every target."""
     patch.delay_pairs = {}
     for item in arguments.delay:
         key, _, count = item.rpartition("=")
@@ -1325,6 +1325,32 @@ def rectify_main(arguments, patch, comparison, functions, seeds, units, componen
         ones, dont_cares = rectifier.table(target, support)
         designs[target.key] = (target, support, ones, dont_cares)
         print(f"target {target.key}: {len(support)} inputs, {len(ones)} ones, {len(dont_cares)} don't-cares")
+    return rectifier, targets, designs
+
+
+def verify_rectified(arguments, patch, comparison, functions, seeds):
+    """Proof and simulation of a given patch file against the changed netlist."""
+    work = arguments.work or str(pathlib.Path(arguments.verify).parent)
+    rectifier, targets, designs = prepare_targets(arguments, patch, comparison, functions, work)
+    registers = pathlib.Path(arguments.registers or pathlib.Path(arguments.verify).with_name("registers.tsv"))
+    if not registers.exists():
+        raise PatchError(f"{registers} is missing: it names the spare flop of each new register")
+    register_names = dict(line.split("\t") for line in registers.read_text().splitlines() if line)
+    rows = read_rows(arguments.verify)
+    for row in rows:
+        if row[0] == "connect" and row[1] not in patch.base.inputs:
+            raise PatchError(f"{arguments.verify}: no instance {row[1]} in the base")
+    apply_rows(patch.base, rows)
+    failed, proved = verify_formal(patch, rectifier, functions, designs, register_names, work)
+    if failed:
+        raise PatchError(f"the patched base differs from the changed netlist by proof at {len(failed)} of "
+                         f"{proved} targets, such as {', '.join(failed[:3])}")
+    print(f"PASS eco patch check: {proved} targets proved")
+
+
+def rectify_main(arguments, patch, comparison, functions, seeds, units, components, pins, masters, out):
+    work = arguments.work or str(out)
+    rectifier, targets, designs = prepare_targets(arguments, patch, comparison, functions, work)
 
     # the buffers between a changed endpoint and where its new net may enter carry the new function
     patch.moving = set()
@@ -1405,6 +1431,7 @@ def rectify_main(arguments, patch, comparison, functions, seeds, units, componen
     with open(out / "patch.tsv", "w") as file:
         for row in rows:
             file.write("\t".join(row) + "\n")
+    (out / "registers.tsv").write_text("".join(f"{spare}\t{register}\n" for spare, register in sorted(register_names.items())))
     # every path that the patch makes ends at one of these pins
     points = set(patch.endpoint_moves)
     for gate in patch.gates.values():
@@ -1481,6 +1508,7 @@ def main():
     parser.add_argument("--rectify", action="store_true",
                         help="prove changed endpoints and rebuild each one from base nets on spare kinds")
     parser.add_argument("--work", default=None, help="folder for the solver's files")
+    parser.add_argument("--registers", help="spare flop and new register of each row, for --verify with --rectify")
     parser.add_argument("--delay", action="append", default=[],
                         help="PATTERN=PAIRS: spare inverter pairs in front of the one target that PATTERN matches, for hold")
     arguments = parser.parse_args()
@@ -1511,6 +1539,9 @@ def main():
     print(f"endpoints: {len(comparison['same'])} same, {len(comparison['restructured'])} as synthesized, "
           f"{len(comparison['simulated'])} equal in simulation, {len(comparison['changed'])} changed, "
           f"{len(comparison['new'])} new, {len(comparison['removed'])} removed")
+    if arguments.verify and arguments.rectify:
+        verify_rectified(arguments, patch, comparison, functions, seeds)
+        return
     if arguments.verify:
         verify(arguments, patch, functions, seeds)
         return
