@@ -48,12 +48,12 @@ FORCE:
 # lane synthesis
 LANE_SYNTH_ENV = SYNTH_TOP=$(LANE) SYNTH_NETLIST=$(LANE_DIR)/synth.v \
   SYNTH_REPORTS=$(LANE_DIR)/reports/synth SYNTH_STAGES=$(LANE_DIR)/synth_stages \
-  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(LANE_RTL)" \
+  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(BASE_LANE_RTL)" \
   SYNTH_SDC=$(LANE_SDC_COMPUTE) SYNTH_SDC_DIRS=/opt/signoff \
   SYNTH_CLOCK_GATE=$(LANE_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(LANE_CLOCK_GATE_MIN_BITS) \
   SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(LANE_DIR)/stamps/synth: $(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+$(LANE_DIR)/stamps/synth: $(BASE_LANE_DESIGN) $(BASE_LANE_RTL) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_SYNTH_ENV)
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth
@@ -152,14 +152,14 @@ report-lane: $(foreach mode,$(LANE_MODES),$(LANE_DIR)/reports/summary_$(mode).tx
 	@for mode in $(LANE_MODES); do echo "$$mode:"; sed 's/^/  /' $(LANE_DIR)/reports/summary_$$mode.txt; done
 
 # the placed netlist against the RTL
-$(LANE_DIR)/stamps/equiv: $(LANE_DIR)/5_detail_place.odb $(LANE_DIR)/synth.v $(LANE_RTL) $(EQUIV_RUN) FORCE
+$(LANE_DIR)/stamps/equiv: $(LANE_DIR)/5_detail_place.odb $(LANE_DIR)/synth.v $(BASE_LANE_RTL) $(EQUIV_RUN) FORCE
 	@$(STAMP) $@ $(LANE_DIR)/5_detail_place.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
 
 $(LANE_DIR)/equiv/passed: $(LANE_DIR)/stamps/equiv
 	@echo "lane: equivalence"
 	@rm -f $@
 	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/5_detail_place.v \
-	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv "$(LIBS_SS)" "$(LANE_RTL)" > $(LANE_DIR)/logs/equiv.log 2>&1 \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv "$(LIBS_SS)" "$(BASE_LANE_RTL)" > $(LANE_DIR)/logs/equiv.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/equiv.log; exit 1; }
 	@tail -1 $(LANE_DIR)/logs/equiv.log
 	@touch $@
@@ -326,14 +326,14 @@ $(LANE_ROUTED_LEF): $(LANE_ROUTED_VIEW_DIR)/$(LANE)_slow.lib
 views-lane: $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(LANE_DIR)/final.gds
 
 # the routed netlist against the RTL
-$(LANE_DIR)/stamps/equiv_final: $(LANE_DIR)/final.odb $(LANE_DIR)/synth.v $(LANE_RTL) $(EQUIV_RUN) FORCE
+$(LANE_DIR)/stamps/equiv_final: $(LANE_DIR)/final.odb $(LANE_DIR)/synth.v $(BASE_LANE_RTL) $(EQUIV_RUN) FORCE
 	@$(STAMP) $@ $(LANE_DIR)/final.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
 
 $(LANE_DIR)/equiv_final/passed: $(LANE_DIR)/stamps/equiv_final
 	@echo "lane: equivalence of the routed netlist"
 	@rm -f $@
 	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/final.v \
-	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv_final "$(LIBS_SS)" "$(LANE_RTL)" > $(LANE_DIR)/logs/equiv_final.log 2>&1 \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv_final "$(LIBS_SS)" "$(BASE_LANE_RTL)" > $(LANE_DIR)/logs/equiv_final.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/equiv_final.log; exit 1; }
 	@tail -1 $(LANE_DIR)/logs/equiv_final.log
 	@touch $@
@@ -373,12 +373,12 @@ signoff-lane: $(LANE_DIR)/signoff.txt
 # top synthesis, with the lane as a black box and the macros from Liberty
 TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(TOP_DIR)/synth.v \
   SYNTH_REPORTS=$(TOP_DIR)/reports/synth SYNTH_STAGES=$(TOP_DIR)/synth_stages \
-  SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(TOP_RTL)" \
+  SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(BASE_TOP_RTL)" \
   SYNTH_BLACKBOXES="$(LANE)" SYNTH_SDC=$(TOP_SDC_COMPUTE) SYNTH_SDC_DIRS=/opt/signoff \
   SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(TOP_CLOCK_GATE_MIN_BITS) \
   SYNTH_DONT_TOUCH="$(TOP_DONT_TOUCH)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(TOP_DIR)/stamps/synth: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+$(TOP_DIR)/stamps/synth: $(BASE_TOP_DESIGN) $(BASE_TOP_RTL) $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_SYNTH_ENV)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
@@ -439,6 +439,7 @@ include flow/handoff.mk
 include flow/trace.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/base.mk
 
 .PHONY: signoff
 

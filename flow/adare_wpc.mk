@@ -6,6 +6,8 @@ TOP_DIR := $(BUILD)/$(TOP)
 # layout gives Liberty views. The SRAMs come from their Liberty.
 TOP_DESIGN := design.json
 TOP_RTL := $(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN))
+BASE_TOP_DESIGN := base/design.json
+BASE_TOP_RTL := $(shell $(PYTHON) scripts/design_files.py $(BASE_TOP_DESIGN))
 TOP_SDC_COMPUTE := constraints/adare_wpc_compute.sdc
 TOP_SDC_SOURCES := $(wildcard constraints/adare_wpc_*.sdc)
 TOP_CLOCK_GATE := ICGx2_ASAP7_75t_R
