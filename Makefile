@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/asap7.mk
 include flow/adare_lane.mk
 include flow/adare_wpc.mk
+include flow/release.mk
 -include flow/adare_wpc_layout.mk
 -include flow/checks.mk
 
@@ -32,7 +33,7 @@ endef
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane report-lane equiv-lane check-lane \
         check-lane-bad-case check-lane-spares-bad image-lane cts-lane global-route-lane route-lane \
-        report-route-lane gds-lane views-lane equiv-route-lane image-route-lane signoff-lane synth-top early \
+        report-route-lane gds-lane views-lane equiv-route-lane image-route-lane signoff-lane synth-top synth-base-top early \
         early-lane early-top bench bench-lane bench-top ci clean-lane clean-top FORCE
 
 all: report-lane equiv-lane check-lane image-lane handoff
@@ -387,14 +388,18 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	@$(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_DIR)/logs/synth.log 2>&1
 	@$(CHECK_LOG) $(TOP_DIR)/logs/synth.log
 
-synth-top: $(TOP_DIR)/synth.v
+synth-base-top: $(TOP_DIR)/synth.v
+
+# The release's own synthesis of the top, from rtl/ for a change of the RTL,
+# is what its early checks judge against design.json.
+synth-top: $(RELEASE_SYNTH)
 
 # sign-off's early checks: the lane on its placed DEF, the top on its netlist
 early-lane: $(LANE_DIR)/5_detail_place.odb
 	$(SIGNOFF_RUN) signoff/$(LANE).toml --early $(LANE_DIR)/5_detail_place.def
 
-early-top: $(TOP_DIR)/synth.v
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(TOP_DIR)/synth.v
+early-top: $(RELEASE_SYNTH)
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(RELEASE_SYNTH)
 
 early: early-lane early-top
 

@@ -2,12 +2,13 @@ ECOs
 ====
 
 A late change to Adare-WPC is made as a metal-only ECO on the routed top.
-The frozen design's RTL, constraints and scripts stay as they are, so that
-make still rebuilds its database, and the ECO is a script on that database.
+The frozen design's RTL (``base/``), constraints and scripts stay as they
+are, so that make still rebuilds its database, and the ECO is a script on
+that database.
 The gates that the change needs are taken from spare cells that the flow
 places once the clock trees are built, and only metal and vias are changed.
 
-Each ECO is a folder ``eco/NAME`` that holds one of two kinds of change.
+Each ECO is a folder ``eco/NAME`` that holds one of three kinds of change.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,14 @@ Each ECO is a folder ``eco/NAME`` that holds one of two kinds of change.
    * - ``rtl.patch``
      - a patch of ``rtl/`` and ``tb/``, applied to a copy and synthesized
      - the netlist synthesized from the patched copy
+   * - ``rtl.toml``
+     - the repository's own RTL: ``design`` names the design description
+       (``design.json``), which is synthesized with the top's own settings
+       into ``changed.v``, and ``reason`` says why
+     - ``changed.v``, with that design description
 
+``eco/eng_switched`` is release 1.3's ECO, the ``ENG_SWITCHED`` interrupt
+and ID revision 2 of ``rtl/``, and ``RELEASE_ECO`` names it.
 ``eco/rehearsal`` is a netlist edit: an inverter pair in front of the D
 input of ``u_regs.irq_enable[3]``, which changes no function. Each
 ``[[insert]]`` of a ``netlist.toml`` names one input pin as
@@ -69,7 +77,7 @@ Running an ECO
 --------------
 
 ``make eco-top ECO=NAME`` builds the ECO of the top in
-``build/eco/NAME/adare_wpc``, and ``make signoff-eco-top ECO=NAME`` signs it
+``build/eco/NAME/adare_wpc`` (``ECO`` defaults to ``RELEASE_ECO``), and ``make signoff-eco-top ECO=NAME`` signs it
 off in ``build/eco/NAME/signoff``. The base is the routed top in ``build/``
 unless ``ECO_BASE`` names another folder laid out as ``build/``, as in
 ``ECO_BASE=/var/cache/adare/base12``. Make reads the base as it stands and

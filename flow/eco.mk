@@ -1,11 +1,13 @@
 # metal-only ECOs of the top on a routed base
-# An ECO is a folder eco/NAME with either netlist.toml, edits of the base's
-# synthesized netlist that keep its function, or rtl.patch, a patch of the
-# RTL and benches that make applies to a copy and synthesizes. The base is
-# the routed top that make builds from the frozen design, or another copy
-# of it named by ECO_BASE (a folder laid out as build/). Make reads the base
-# as it stands and never rebuilds it here.
-ECO ?=
+# An ECO is a folder eco/NAME with one of three kinds of change:
+# netlist.toml, edits of the base's synthesized netlist that keep its
+# function; rtl.patch, a patch of the RTL and benches that make applies to a
+# copy and synthesizes; or rtl.toml, which names the repository's own design
+# description, whose RTL is synthesized as the top is. The base is the
+# routed top that make builds from base/, or another copy of it named by
+# ECO_BASE (a folder laid out as build/). Make reads the base as it stands
+# and never rebuilds it here. ECO defaults to the release's.
+ECO ?= $(RELEASE_ECO)
 ECO_SOURCE := eco/$(ECO)
 ECO_BASE ?= $(abspath $(BUILD))
 ECO_DIR := $(BUILD)/eco/$(ECO)
@@ -15,6 +17,7 @@ ECO_BASE_LANE_DIR := $(ECO_BASE)/$(LANE)
 ECO_LANE_VIEW_DIR := $(ECO_BASE_LANE_DIR)/views
 ECO_EDITS := $(wildcard $(ECO_SOURCE)/netlist.toml)
 ECO_RTL_PATCH := $(wildcard $(ECO_SOURCE)/rtl.patch)
+ECO_RTL_DESIGN := $(wildcard $(ECO_SOURCE)/rtl.toml)
 
 $(ECO_DIR)/%: private THREADS = $(TOP_THREADS)
 
@@ -23,8 +26,10 @@ $(ECO_DIR)/%: private THREADS = $(TOP_THREADS)
 
 eco-name:
 	@test -n "$(ECO)" || { echo "FAIL eco: name the ECO, as in make eco-top ECO=rehearsal"; exit 1; }
-	@test -n "$(ECO_EDITS)$(ECO_RTL_PATCH)" || { echo "FAIL eco: $(ECO_SOURCE) has no netlist.toml or rtl.patch"; exit 1; }
-	@test -z "$(and $(ECO_EDITS),$(ECO_RTL_PATCH))" || { echo "FAIL eco: $(ECO_SOURCE) has both kinds of change"; exit 1; }
+	@test -n "$(ECO_EDITS)$(ECO_RTL_PATCH)$(ECO_RTL_DESIGN)" \
+	  || { echo "FAIL eco: $(ECO_SOURCE) has no netlist.toml, rtl.patch or rtl.toml"; exit 1; }
+	@test $(words $(ECO_EDITS) $(ECO_RTL_PATCH) $(ECO_RTL_DESIGN)) -eq 1 \
+	  || { echo "FAIL eco: $(ECO_SOURCE) has more than one kind of change"; exit 1; }
 	@test -f $(ECO_BASE_TOP_DIR)/final.odb || { echo "FAIL eco: no routed base in $(ECO_BASE)"; exit 1; }
 
 # libraries and abstracts, with the base's own lane views
@@ -41,7 +46,36 @@ ECO_LIBS_fast := $(LIBS_FF) $(MACRO_LIBS) $(ECO_LANE_VIEW_DIR)/$(LANE)_fast.lib
 ECO_CHANGED := $(ECO_TOP_DIR)/changed.v
 ECO_SRC_DIR := $(ECO_DIR)/src
 
-ifneq ($(ECO_EDITS),)
+# The repository's own RTL is synthesized for every ECO folder that names
+# it, so that the synthesis needs no routed base and CI can judge it.
+# eco-rtl-synthesis NAME
+define eco-rtl-synthesis
+ECO_DESIGN_$(1) := $$(shell $$(PYTHON) scripts/eco_design.py eco/$(1)/rtl.toml)
+ECO_SYNTH_ENV_$(1) = $$(TOP_SYNTH_ENV) SYNTH_NETLIST=$$(BUILD)/eco/$(1)/$$(TOP)/changed.v \
+  SYNTH_REPORTS=$$(BUILD)/eco/$(1)/$$(TOP)/reports/synth SYNTH_STAGES=$$(BUILD)/eco/$(1)/$$(TOP)/synth_stages \
+  SYNTH_SOURCES="$$(shell $$(PYTHON) scripts/design_files.py $$(ECO_DESIGN_$(1)))"
+
+$$(BUILD)/eco/$(1)/$$(TOP)/stamps/synth $$(BUILD)/eco/$(1)/$$(TOP)/changed.v: private THREADS = $$(TOP_THREADS)
+
+$$(BUILD)/eco/$(1)/$$(TOP)/stamps/synth: eco/$(1)/rtl.toml scripts/eco_design.py $$(ECO_DESIGN_$(1)) \
+    $$(shell $$(PYTHON) scripts/design_files.py $$(ECO_DESIGN_$(1))) $$(TOP_SDC_COMPUTE) $$(TOP_SDC_SOURCES) \
+    $$(SYNTH_SCRIPT) FORCE
+	@test -n "$$(ECO_DESIGN_$(1))" || { echo "FAIL eco $(1): eco/$(1)/rtl.toml names no design description"; exit 1; }
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(ECO_SYNTH_ENV_$(1))
+
+$$(BUILD)/eco/$(1)/$$(TOP)/changed.v: $$(BUILD)/eco/$(1)/$$(TOP)/stamps/synth
+	@echo "eco $(1): synthesis of $$(ECO_DESIGN_$(1))"
+	@mkdir -p $$(BUILD)/eco/$(1)/$$(TOP)/logs
+	@$$(ECO_SYNTH_ENV_$(1)) $$(SYNTH_RUN) > $$(BUILD)/eco/$(1)/$$(TOP)/logs/synth.log 2>&1
+	@$$(CHECK_LOG) $$(BUILD)/eco/$(1)/$$(TOP)/logs/synth.log
+endef
+$(foreach name,$(patsubst eco/%/rtl.toml,%,$(wildcard eco/*/rtl.toml)),$(eval $(call eco-rtl-synthesis,$(name))))
+
+ifneq ($(ECO_RTL_DESIGN),)
+ECO_SIGNOFF_SYNTH := $(ECO_CHANGED)
+ECO_SIGNOFF_DESIGN := $(ECO_DESIGN_$(ECO))
+ECO_MATCH :=
+else ifneq ($(ECO_EDITS),)
 ECO_SIGNOFF_SYNTH := $(ECO_BASE_TOP_DIR)/synth.v
 ECO_SIGNOFF_DESIGN := $(TOP_DESIGN)
 ECO_MATCH :=
