@@ -414,9 +414,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
 	  || { tail -3 $(TOP_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/gds.log
 
-# whole sign-off of the top
-# The lane's sign-off comes first; a whole run of the top takes up to
-# 30 GB, so it runs with four jobs.
+# whole sign-off of the base top
+# The base is judged against its own design description, base/design.json,
+# and the release's top is signed off as an ECO. The lane's sign-off comes
+# first. A whole run of the top takes up to 30 GB, so it runs with four jobs.
 # With TOP_SIGNOFF_FLAGS=--record the run writes its figures to
 # runs/signoff.csv, which later runs are held to.
 TOP_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
@@ -424,14 +425,14 @@ TOP_SIGNOFF_JOBS := 4
 TOP_SIGNOFF_FLAGS ?=
 
 $(TOP_DIR)/stamps/signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v signoff/$(TOP).toml \
-    signoff/$(TOP).limits.toml $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
+    signoff/$(TOP).limits.toml $(BASE_TOP_DESIGN) $(BASE_TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
     $(wildcard signoff/pending) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_wpc*.sv) -- $(TOP_SIGNOFF_FLAGS)
 
 $(TOP_DIR)/signoff.txt: $(TOP_DIR)/stamps/signoff
-	@echo "top: sign-off"
+	@echo "top: sign-off of the base"
 	@rm -f $@
-	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml --out $(TOP_SIGNOFF_DIR) $(TOP_SIGNOFF_FLAGS) \
+	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml -D design=$(BASE_TOP_DESIGN) --out $(TOP_SIGNOFF_DIR) $(TOP_SIGNOFF_FLAGS) \
 	  > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	  || { tail -3 $(TOP_DIR)/logs/signoff.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/signoff.log | tee $@

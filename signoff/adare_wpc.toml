@@ -1,4 +1,7 @@
 include = "signoff/adare_wpc.limits.toml"
+design = "$design"
+
+[vars]
 design = "design.json"
 
 [files]
