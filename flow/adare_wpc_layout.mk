@@ -515,8 +515,9 @@ doc/images/adare_wpc.png: $(TOP_DIR)/final.odb flow/adare_wpc/image.tcl
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image_route.log 2>&1
 
 # floorplan and scan check of the top
-# It reads the routed top, since the utilization window holds the routed
-# layout. The placed top stands below the window's lower edge, because the
+# It reads the release's routed top, the ECO's layout where the release
+# has one, with the spares that its patch takes. The utilization window
+# holds the routed layout. The placed top stands below the window's lower edge, because the
 # floorplan starts at 48% and placement adds few cells. A channel between
 # lanes may be at most 12 um wide, and the top routes up to M7.
 TOP_CHANNEL_LIMIT := 12
@@ -526,7 +527,7 @@ TOP_WEST_PINS := reg_* nrz_*
 TOP_EAST_PINS := adc_* wr_* sys_clk ch_clk sys_rst_n ch_rst_n
 TOP_SOUTH_PINS := scan_* test_mode
 
-TOP_CHECK_ENV = DEF=$(TOP_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+TOP_CHECK_ENV = DEF=$(RELEASE_TOP_DIR)/final.def SPARES_USED=$(RELEASE_PATCH) LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
   $(TOP_MACRO_NAMES) TOP_LAYER=$(TOP_ROUTING_TOP) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ASPECT=$(TOP_ASPECT) UTILIZATION=$(TOP_UTILIZATION) \
   CHANNEL_LIMIT=$(TOP_CHANNEL_LIMIT) MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) \
@@ -537,25 +538,31 @@ TOP_CHECK_ENV = DEF=$(TOP_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MA
   SPARE_PATTERN="$(TOP_SPARE_PATTERN)" TIE_LOW=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
   SPARE_REACH=$(TOP_SPARE_REACH) SPARE_SLACK=$(TOP_SPARE_SLACK) SPARE_COVERED=$(TOP_DIR)/reports/spare_covered.txt
 
-check-top: $(TOP_DIR)/final.odb scripts/check_floorplan_top.tcl
-	@$(TOP_CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan_top.tcl > $(TOP_DIR)/logs/check_floorplan.log 2>&1 \
-	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log; exit 1; }
-	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan.log
+check-top: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) scripts/check_floorplan_top.tcl scripts/check_spares.tcl
+	@mkdir -p $(RELEASE_TOP_DIR)/logs
+	@$(TOP_CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan_top.tcl > $(RELEASE_TOP_DIR)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "^(ok|FAIL|  )|failed" $(RELEASE_TOP_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|FAIL|  )|failed" $(RELEASE_TOP_DIR)/logs/check_floorplan.log
 
 # A copy of the routed top in which a NAND2, an inverter and the flop of
-# west3 are used as a fix in metal would use them, the flop at the head of
+# west0 are used as a fix in metal would use them, the flop at the head of
 # chain 16, and group spine4 stands on spine3. The spine's reach must fail
-# with the rest.
-TOP_SPARE_MISUSE := USED=west3 MOVED=spine4 ONTO=spine3 CHAIN=16
+# with the rest. The misused group must be one that the release's patch
+# leaves free, since the check allows the spares that the patch names.
+TOP_SPARE_MISUSE := USED=west0 MOVED=spine4 ONTO=spine3 CHAIN=16
+TOP_SPARE_MISUSE_GROUP := $(patsubst USED=%,%,$(filter USED=%,$(TOP_SPARE_MISUSE)))
+TOP_BAD_DIR = $(RELEASE_TOP_DIR)/bad
 
-check-top-spares-bad: $(TOP_DIR)/final.odb tests/cases/spare_misuse.tcl
-	@mkdir -p $(TOP_DIR)/bad
-	@DEF=$(TOP_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUTPUT=$(TOP_DIR)/bad/spare_misuse.def \
-	  $(TOP_SPARE_MISUSE) $(OPENROAD_RUN) tests/cases/spare_misuse.tcl > $(TOP_DIR)/logs/spare_misuse.log 2>&1 \
-	  || { tail -3 $(TOP_DIR)/logs/spare_misuse.log; exit 1; }
-	@$(TOP_CHECK_ENV) DEF=$(TOP_DIR)/bad/spare_misuse.def $(OPENROAD_RUN) scripts/check_floorplan_top.tcl \
-	  > $(TOP_DIR)/logs/check_spares_bad.log 2>&1 && { echo "the check passed a top with used spares"; exit 1; } || true
-	@$(call expect-lines,$(TOP_DIR)/logs/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine")
+check-top-spares-bad: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) tests/cases/spare_misuse.tcl check-top-spare-flop
+	@mkdir -p $(TOP_BAD_DIR)
+	@! grep -qP "^connect\tspare_$(TOP_SPARE_MISUSE_GROUP)_" $(or $(RELEASE_PATCH),/dev/null) \
+	  || { echo "FAIL: the release's patch uses spares of $(TOP_SPARE_MISUSE_GROUP), so the case would judge them"; exit 1; }
+	@DEF=$(RELEASE_TOP_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUTPUT=$(TOP_BAD_DIR)/spare_misuse.def \
+	  $(TOP_SPARE_MISUSE) $(OPENROAD_RUN) tests/cases/spare_misuse.tcl > $(TOP_BAD_DIR)/spare_misuse.log 2>&1 \
+	  || { tail -3 $(TOP_BAD_DIR)/spare_misuse.log; exit 1; }
+	@$(TOP_CHECK_ENV) DEF=$(TOP_BAD_DIR)/spare_misuse.def $(OPENROAD_RUN) scripts/check_floorplan_top.tcl \
+	  > $(TOP_BAD_DIR)/check_spares_bad.log 2>&1 && { echo "the check passed a top with used spares"; exit 1; } || true
+	@$(call expect-lines,$(TOP_BAD_DIR)/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine")
 
 .PHONY: floorplan-top scan-top global-place-top place-top report-top image-top check-top check-top-spares-bad \
         ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top

@@ -9,17 +9,21 @@ CHECK_FIGURES = $(PYTHON) scripts/check_figures.py
 
 # inputs
 # The checks read each level's final layout, whose parasitics are extracted
-# here. CHECK_STAGE=5_detail_place takes the placed layouts instead, with
-# parasitics estimated from the placement, to try the scripts before the
-# layouts are routed, and LANE_CHECK_STAGE or TOP_CHECK_STAGE sets one level.
+# here: the lane's, and the release's top, which is the ECO's layout where
+# the release names one (RELEASE_ECO). CHECK_STAGE=5_detail_place takes the
+# base's placed layouts instead, with parasitics estimated from the
+# placement, to try the scripts before the layouts are routed, and
+# LANE_CHECK_STAGE or TOP_CHECK_STAGE sets one level.
 CHECK_STAGE := final
 LANE_CHECK_STAGE = $(CHECK_STAGE)
 TOP_CHECK_STAGE = $(CHECK_STAGE)
-CHECK_OUT = $(CHECK_DIR)/$(if $(filter $(LANE_CHECK_STAGE),$(TOP_CHECK_STAGE)),$(TOP_CHECK_STAGE),lane_$(LANE_CHECK_STAGE)_top_$(TOP_CHECK_STAGE))
+TOP_CHECK_DIR = $(if $(filter final,$(TOP_CHECK_STAGE)),$(RELEASE_TOP_DIR),$(TOP_DIR))
+TOP_CHECK_NAME = $(TOP_CHECK_STAGE)$(if $(and $(RELEASE_ECO),$(filter final,$(TOP_CHECK_STAGE))),_eco_$(RELEASE_ECO))
+CHECK_OUT = $(CHECK_DIR)/$(if $(filter $(LANE_CHECK_STAGE),$(TOP_CHECK_STAGE)),$(TOP_CHECK_NAME),lane_$(LANE_CHECK_STAGE)_top_$(TOP_CHECK_NAME))
 LANE_CHECK_DEF = $(LANE_DIR)/$(LANE_CHECK_STAGE).def
-TOP_CHECK_DEF = $(TOP_DIR)/$(TOP_CHECK_STAGE).def
+TOP_CHECK_DEF = $(TOP_CHECK_DIR)/$(TOP_CHECK_STAGE).def
 LANE_VIEW = $(CHECK_DIR)/views/$(LANE)_$(LANE_CHECK_STAGE)
-TOP_VIEW = $(CHECK_DIR)/views/$(TOP)_$(TOP_CHECK_STAGE)
+TOP_VIEW = $(CHECK_DIR)/views/$(TOP)_$(TOP_CHECK_NAME)
 LANE_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
 TOP_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_LEF)
 EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -74,25 +78,30 @@ expect-failure = { mkdir -p $(dir $(1)); if $(2) > $(1) 2>&1; then \
   else tail -5 $(1); echo "FAIL: the bad input failed for another reason, see $(1)"; false; fi; }
 
 # scan shift through every chain
-# The trace of each layout gives every chain's length and inversion (SDFH
-# has QN alone), and the simulation of its netlist must match both.
+# The trace of each layout gives every chain's flops in shift order, its
+# length and inversion (SDFH has QN alone), and the simulation of its
+# netlist must match both. The chain numbers and the lane that each runs
+# through are the plan's, and everything else is read from the layout, so
+# a spare flop that an ECO joins to a chain is traced and shifted too.
 SCAN_LANE_CHAINS := 0:- 1:-
 SCAN_TOP_CHAINS := 0:u_lane0 1:u_lane0 2:u_lane1 3:u_lane1 4:u_lane2 5:u_lane2 6:u_lane3 7:u_lane3 \
                    8:u_lane4 9:u_lane4 10:u_lane5 11:u_lane5 12:u_lane6 13:u_lane6 14:u_lane7 15:u_lane7 \
                    16:- 17:- 18:- 19:-
 SCAN_DIR = $(CHECK_OUT)/scan
 
-$(CHECK_OUT)/scan/$(LANE)_chains.txt: $(LANE_CHECK_DEF) scripts/trace_scan.tcl
-	@mkdir -p $(@D)
-	@DEF=$< LEFS="$(LANE_CHECK_LEFS)" CHAINS="$(SCAN_LANE_CHAINS)" OUTPUT=$@ \
-	  $(CHECK_OPENROAD_RUN) scripts/trace_scan.tcl > $(@D)/trace_$(LANE).log 2>&1 \
-	  || { grep -E "^(chain|FAIL)" $(@D)/trace_$(LANE).log; exit 1; }
+$(CHECK_OUT)/scan/$(LANE)_chains.txt $(CHECK_OUT)/scan/$(LANE)_order.txt &: $(LANE_CHECK_DEF) scripts/trace_scan.tcl
+	@mkdir -p $(SCAN_DIR)
+	@DEF=$< LEFS="$(LANE_CHECK_LEFS)" CHAINS="$(SCAN_LANE_CHAINS)" OUTPUT=$(SCAN_DIR)/$(LANE)_chains.txt \
+	  ORDER=$(SCAN_DIR)/$(LANE)_order.txt $(CHECK_OPENROAD_RUN) scripts/trace_scan.tcl > $(SCAN_DIR)/trace_$(LANE).log 2>&1 \
+	  || { grep -E "^(chain|FAIL)" $(SCAN_DIR)/trace_$(LANE).log; exit 1; }
 
-$(CHECK_OUT)/scan/$(TOP)_chains.txt: $(TOP_CHECK_DEF) $(CHECK_OUT)/scan/$(LANE)_chains.txt scripts/trace_scan.tcl
-	@mkdir -p $(@D)
-	@DEF=$< LEFS="$(TOP_CHECK_LEFS)" CHAINS="$(SCAN_TOP_CHAINS)" BLOCK_CHAINS=$(SCAN_DIR)/$(LANE)_chains.txt OUTPUT=$@ \
-	  $(CHECK_OPENROAD_RUN) scripts/trace_scan.tcl > $(@D)/trace_$(TOP).log 2>&1 \
-	  || { grep -E "^(chain|FAIL)" $(@D)/trace_$(TOP).log; exit 1; }
+$(CHECK_OUT)/scan/$(TOP)_chains.txt $(CHECK_OUT)/scan/$(TOP)_order.txt &: $(TOP_CHECK_DEF) \
+    $(CHECK_OUT)/scan/$(LANE)_chains.txt scripts/trace_scan.tcl
+	@mkdir -p $(SCAN_DIR)
+	@DEF=$< LEFS="$(TOP_CHECK_LEFS)" CHAINS="$(SCAN_TOP_CHAINS)" BLOCK_CHAINS=$(SCAN_DIR)/$(LANE)_chains.txt \
+	  OUTPUT=$(SCAN_DIR)/$(TOP)_chains.txt ORDER=$(SCAN_DIR)/$(TOP)_order.txt \
+	  $(CHECK_OPENROAD_RUN) scripts/trace_scan.tcl > $(SCAN_DIR)/trace_$(TOP).log 2>&1 \
+	  || { grep -E "^(chain|FAIL)" $(SCAN_DIR)/trace_$(TOP).log; exit 1; }
 
 scan_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SIM_NO_DELAYS) $(call sim_top,adare_scan_tb) $(call sim_seed,1)
 
@@ -104,29 +113,77 @@ check-scan: $(CHECK_OUT)/scan/$(TOP)_chains.txt $(LEVEL_VIEWS) $(CELL_MODELS_ZER
 	  $(LANE_VIEW).v $(TOP_VIEW).v tb/adare_scan_tb.sv +chains=$(SCAN_DIR)/$(TOP)_chains.txt) || status=1; \
 	exit $$status
 
+# A copy of the top in which a spare flop joins chain 19 behind its first
+# flop, as an ECO joins a flop that it uses, must trace one flop longer with
+# the spare second, and shift through it.
+SCAN_SPARE_FLOP := spare_east3_dff_0
+SCAN_SPARE_CHAIN := 19
+SCAN_SPARE_DIR = $(SCAN_DIR)/spare_flop
+
+check-scan-spare-flop: $(CHECK_OUT)/scan/$(TOP)_chains.txt $(TOP_CHECK_DEF) $(LANE_VIEW).v $(CELL_MODELS_ZERO) \
+    tests/cases/spare_flop_chain.tcl tb/adare_scan_tb.sv
+	@mkdir -p $(SCAN_SPARE_DIR)
+	@DEF=$(TOP_CHECK_DEF) LEFS="$(TOP_CHECK_LEFS)" OUTPUT=$(SCAN_SPARE_DIR)/$(TOP).def FLOP=$(SCAN_SPARE_FLOP) \
+	  CHAIN=$(SCAN_SPARE_CHAIN) $(CHECK_OPENROAD_RUN) tests/cases/spare_flop_chain.tcl > $(SCAN_SPARE_DIR)/join.log 2>&1 \
+	  || { tail -3 $(SCAN_SPARE_DIR)/join.log; exit 1; }
+	@grep "^spare_flop_chain:" $(SCAN_SPARE_DIR)/join.log
+	@LEFS="$(TOP_CHECK_LEFS)" LIBS="$(TOP_LIBS_SS)" DEF=$(SCAN_SPARE_DIR)/$(TOP).def RC_SETTINGS=$(RC_SETTINGS) \
+	  SPEF=$(SCAN_SPARE_DIR)/$(TOP).spef NETLIST=$(SCAN_SPARE_DIR)/$(TOP).v $(CHECK_PNR_RUN) scripts/layout_views.tcl \
+	  > $(SCAN_SPARE_DIR)/views.log 2>&1 || { tail -5 $(SCAN_SPARE_DIR)/views.log; exit 1; }
+	@DEF=$(SCAN_SPARE_DIR)/$(TOP).def LEFS="$(TOP_CHECK_LEFS)" CHAINS="$(SCAN_TOP_CHAINS)" \
+	  BLOCK_CHAINS=$(SCAN_DIR)/$(LANE)_chains.txt OUTPUT=$(SCAN_SPARE_DIR)/$(TOP)_chains.txt \
+	  ORDER=$(SCAN_SPARE_DIR)/$(TOP)_order.txt $(CHECK_OPENROAD_RUN) scripts/trace_scan.tcl \
+	  > $(SCAN_SPARE_DIR)/trace.log 2>&1 || { grep -E "^(chain|FAIL)" $(SCAN_SPARE_DIR)/trace.log; exit 1; }
+	@before=$$(awk '$$1 == $(SCAN_SPARE_CHAIN) { print $$2 }' $(SCAN_DIR)/$(TOP)_chains.txt); \
+	  after=$$(awk '$$1 == $(SCAN_SPARE_CHAIN) { print $$2 }' $(SCAN_SPARE_DIR)/$(TOP)_chains.txt); \
+	  test -n "$$before" -a "$$after" = "$$((before + 1))" \
+	  || { echo "FAIL scan: chain $(SCAN_SPARE_CHAIN) traced $$after flops with the spare, $$before without"; exit 1; }; \
+	  grep -qx "$(SCAN_SPARE_CHAIN) 2 2 $(SCAN_SPARE_FLOP)" $(SCAN_SPARE_DIR)/$(TOP)_order.txt \
+	  || { echo "FAIL scan: $(SCAN_SPARE_FLOP) is not second on chain $(SCAN_SPARE_CHAIN)"; exit 1; }; \
+	  echo "scan: chain $(SCAN_SPARE_CHAIN) traced $$after flops with $(SCAN_SPARE_FLOP) second, $$before without"
+	@$(call checked-run,$(SCAN_SPARE_DIR)/$(TOP).log,$(scan_sim) $(SRAM_MODELS) \
+	  $(LANE_VIEW).v $(SCAN_SPARE_DIR)/$(TOP).v tb/adare_scan_tb.sv +chains=$(SCAN_SPARE_DIR)/$(TOP)_chains.txt)
+
+# The top's floorplan check must take that copy's chain and scan enable
+# once a patch names the spare flop, and refuse them with the release's
+# patch alone.
+check-top-spare-flop: check-scan-spare-flop $(RELEASE_PATCH) scripts/check_floorplan_top.tcl scripts/check_spares.tcl
+	@{ $(if $(RELEASE_PATCH),cat $(RELEASE_PATCH);) \
+	  printf 'connect\t%s\tSI\t-\nconnect\t%s\tSE\tscan_en\n' $(SCAN_SPARE_FLOP) $(SCAN_SPARE_FLOP); } \
+	  > $(SCAN_SPARE_DIR)/patch.tsv
+	@$(TOP_CHECK_ENV) DEF=$(SCAN_SPARE_DIR)/$(TOP).def SPARES_USED=$(SCAN_SPARE_DIR)/patch.tsv \
+	  $(OPENROAD_RUN) scripts/check_floorplan_top.tcl > $(SCAN_SPARE_DIR)/check_floorplan.log 2>&1 \
+	  || { grep -E "^FAIL|failed" $(SCAN_SPARE_DIR)/check_floorplan.log; echo "FAIL: the check refused a spare flop that the patch names"; exit 1; }
+	@grep -E "^ok   chain $(SCAN_SPARE_CHAIN):|taken by the ECO" $(SCAN_SPARE_DIR)/check_floorplan.log
+	@$(call expect-failure,$(SCAN_SPARE_DIR)/check_floorplan_unlisted.log,$(TOP_CHECK_ENV) DEF=$(SCAN_SPARE_DIR)/$(TOP).def \
+	  $(OPENROAD_RUN) scripts/check_floorplan_top.tcl,^FAIL chain $(SCAN_SPARE_CHAIN) runs through spare $(SCAN_SPARE_FLOP))
+
 # A lane netlist in which one flop's scan enable is tied low must break its chain.
-check-scan-bad: $(CHECK_OUT)/scan/$(LANE)_chains.txt $(LANE_VIEW).v $(CELL_MODELS_ZERO) tests/cases/scan_enable_cut.py
+check-scan-bad: $(CHECK_OUT)/scan/$(LANE)_chains.txt $(LANE_VIEW).v $(CELL_MODELS_ZERO) tests/cases/scan_enable_cut.py \
+    check-scan-spare-flop
 	@$(PYTHON) tests/cases/scan_enable_cut.py $(LANE_VIEW).v $(SCAN_DIR)/bad_$(LANE).v
 	@$(call expect-failure,$(SCAN_DIR)/bad.log,$(scan_sim) $(call sim_define,LANE_LEVEL) \
 	  $(SCAN_DIR)/bad_$(LANE).v tb/adare_scan_tb.sv +chains=$(SCAN_DIR)/$(LANE)_chains.txt,^FAIL chain)
 
 # four-state reset simulation
 # The RTL and the synthesized netlists start from X, in four cases of ch_clk.
+# The top's netlist is the release's synthesis, which is the base's for an
+# ECO that keeps the function.
 RESET_CASES := running high low none
-RESET_DIR = $(CHECK_DIR)/reset
+RESET_DIR = $(CHECK_DIR)/reset$(if $(RELEASE_ECO),_eco_$(RELEASE_ECO))
 TOP_RTL_FILES = $(TOP_RTL)
 reset_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(SIM_NO_DELAYS) \
   $(call sim_top,adare_reset_x_tb) $(call sim_seed,1)
 
 # The synthesized netlists are read as they stand, and not rebuilt from here.
 check-reset-x: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_reset_x_tb.sv
-	@for netlist in $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v; do \
+	@for netlist in $(LANE_DIR)/synth.v $(RELEASE_SYNTH); do \
 	  test -f $$netlist || { echo "FAIL reset X: no netlist $$netlist"; exit 1; }; done
 	@status=0; \
 	$(foreach case,$(RESET_CASES),$(call checked-run,$(RESET_DIR)/rtl_$(case).log,$(reset_sim) \
 	  $(TOP_RTL) tb/adare_reset_x_tb.sv +ch_clock=$(case)) || status=1; \
 	  $(call checked-run,$(RESET_DIR)/synth_$(case).log,$(reset_sim) \
-	  $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v tb/adare_reset_x_tb.sv +ch_clock=$(case)) || status=1;) \
+	  $(LANE_DIR)/synth.v $(RELEASE_SYNTH) tb/adare_reset_x_tb.sv +ch_clock=$(case)) || status=1;) \
 	exit $$status
 
 # The write path with WR_CTRL.ENABLE left out of the channel reset must leave wr_gate unknown.
@@ -191,7 +248,7 @@ clock-env = CLOCKS=$(CHECK_CLOCKS) CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" OFF_TR
 FLAT_LANE_LIB_SS = $(LANE_VIEW_DIR)/$(LANE)_slow.lib
 FLAT_LANE_LIB_TT = $(LANE_VIEW_DIR)/$(LANE)_typical.lib
 FLAT_LANE_LIB_FF = $(LANE_VIEW_DIR)/$(LANE)_fast.lib
-TOP_CHECK_DB = $(TOP_DIR)/$(TOP_CHECK_STAGE).odb
+TOP_CHECK_DB = $(TOP_CHECK_DIR)/$(TOP_CHECK_STAGE).odb
 
 # flat-rule MODE,CORNER
 define flat-rule
@@ -433,5 +490,5 @@ own-checks-bad:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad check-scan-spare-flop check-top-spare-flop \
         check-slvt-spares-bad check-utilization-spares-bad

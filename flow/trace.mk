@@ -16,6 +16,9 @@ TRACE_top_NAME := $(TOP)
 TRACE_lane_NAME := $(LANE)
 TRACE_top_DB_DIR ?= $(TOP_DIR)
 TRACE_lane_DB_DIR ?= $(LANE_DIR)
+# The top's final database is the release's, the ECO's layout where there
+# is one, which adds no cell to the base's stages before it.
+TRACE_top_DB_final ?= $(RELEASE_TOP_DIR)/final.odb
 TRACE_top_ENV = $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) \
   CLOCK_BRANCHES="eng_clk_acc_* eng_clk_rest_? eng_clk_lanes_* \
   sys_clk_tap_? ch_clk_root_? eng_clk_mux_? *_clk_port_?"
@@ -47,7 +50,7 @@ TRACE_TREE_7_global_route := 1
 TRACE_TREE_final := 1
 TRACE_BEFORE_STAGES := 4_repair 6_cts 7_global_route final
 
-trace-db = $(TRACE_$(1)_DB_DIR)/$(2).odb
+trace-db = $(or $(TRACE_$(1)_DB_$(2)),$(TRACE_$(1)_DB_DIR)/$(2).odb)
 trace-out = $(TRACE_DIR)/$(TRACE_$(1)_NAME)
 
 .PHONY: trace-repairs trace-check-inputs trace-sessions

@@ -22,6 +22,35 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
+
+# spares that an ECO's patch takes
+# Each connect row of the patch names an instance. A spare named there may
+# sit on a chain and on scan_en, and its pins may leave the tie net.
+set used_spares [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file readable $::env(SPARES_USED)]} {
+    fail "the ECO's patch $::env(SPARES_USED) is missing"
+  } else {
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] "\n"] {
+      set fields [split $line "\t"]
+      if {[lindex $fields 0] ne "connect" || ![string match $::env(SPARE_PATTERN) [lindex $fields 1]]} {
+        continue
+      }
+      set name [lindex $fields 1]
+      if {[$block findInst $name] eq "NULL"} {
+        fail "the ECO's patch names spare $name, which the layout lacks"
+      } else {
+        dict set used_spares $name 1
+      }
+    }
+    close $handle
+    puts "     [dict size $used_spares] spares used by the ECO's patch"
+  }
+}
+proc is_free_spare {inst} {
+  return [expr {[is_spare $inst] && ![dict exists $::used_spares [$inst getName]]}]
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -421,7 +450,7 @@ foreach pair $::env(SCAN_CHAINS) {
       fail "chain $chain loops at [$inst getName]"
       break
     }
-    if {[is_spare $inst]} {
+    if {[is_free_spare $inst]} {
       fail "chain $chain runs through spare [$inst getName]"
     }
     set visited([$inst getName]) $chain
@@ -475,7 +504,8 @@ foreach pair $::env(SCAN_CHAINS) {
     pass "chain $chain: $length flops on $clock, ends on $last"
   }
 }
-# Spare flops are scan flops on no chain, and are counted apart.
+# Free spare flops are scan flops on no chain, and are counted apart. A
+# spare flop that the ECO uses must be on a chain.
 set off_chain {}
 set excluded_scan {}
 set spare_flops 0
@@ -484,7 +514,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
     continue
   }
-  if {[is_spare $inst]} {
+  if {[is_free_spare $inst]} {
     incr spare_flops
     continue
   }
@@ -516,7 +546,7 @@ while {[llength $stack] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SE" && [is_spare $inst]} {
+    if {$pin eq "SE" && [is_free_spare $inst]} {
       incr spares_reached
     } elseif {$pin eq "SE"} {
       incr reached
@@ -534,7 +564,7 @@ while {[llength $stack] > 0} {
 set expected 0
 foreach inst [$block getInsts] {
   set test [$inst findITerm SE]
-  if {$test ne "NULL" && ![string match $::env(SCAN_EXCLUDE) [$inst getName]] && ![is_spare $inst]} {
+  if {$test ne "NULL" && ![string match $::env(SCAN_EXCLUDE) [$inst getName]] && ![is_free_spare $inst]} {
     incr expected
   }
 }
@@ -542,14 +572,14 @@ if {$reached != $expected || $lanes_reached != [llength $lanes] || $inverted > 0
   fail "scan_en reaches $reached of $expected SE pins and $lanes_reached lanes, $inverted inverted,\
     and $spares_reached of spares"
 } else {
-  pass "scan_en reaches all $expected SE pins, every lane and no spare"
+  pass "scan_en reaches all $expected SE pins, every lane and no free spare"
 }
 
 # spare cells
 source scripts/check_spares.tcl
 check_spares [dict create pattern $::env(SPARE_PATTERN) tie_master $::env(TIE_LOW) clocks $::env(SPARE_CLOCKS) \
   reach $::env(SPARE_REACH) slack $::env(SPARE_SLACK) lane_macro $::env(LANE_MACRO) \
-  covered $::env(SPARE_COVERED) cells $cells cell_area $cell_area spare_area $spare_area]
+  covered $::env(SPARE_COVERED) cells $cells cell_area $cell_area spare_area $spare_area used $used_spares]
 
 puts "$failures failed"
 exit [expr {$failures > 0}]

@@ -84,8 +84,8 @@ proc region_of {x y lane_box} {
 # groups), tie_master, clocks (clock:source pairs, a source being a port or
 # a root cell), reach and slack (um), lane_macro (empty in the lane),
 # covered (the flow's list of the cells placed when the groups were
-# chosen), and the
-# utilization's cells, cell_area and spare_area.
+# chosen), the utilization's cells, cell_area and spare_area, and
+# optionally used, a dict of the spares that an ECO's patch takes.
 proc check_spares {options} {
   set block [ord::get_db_block]
   set pattern [dict get $options pattern]
@@ -139,7 +139,9 @@ proc check_spares {options} {
   # tie-off and open outputs
   # Every input but a flop's clock sits on the group's tie net, which a tie
   # cell drives and only the group's own spares load. A spare that a fix
-  # has used belongs to an ECO, not to the base layout.
+  # has used belongs to an ECO, and only those that its patch names may
+  # leave the tie net.
+  set used [expr {[dict exists $options used] ? [dict get $options used] : {}}]
   set off_tie {}
   set driving {}
   set flops {}
@@ -150,6 +152,9 @@ proc check_spares {options} {
       set kind [lindex [spare_name $name] 1]
       if {[$inst findITerm CLK] ne "NULL"} {
         lappend flops $inst
+      }
+      if {[dict exists $used $name]} {
+        continue
       }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -182,15 +187,19 @@ proc check_spares {options} {
       }
     }
   }
+  set free [expr {[dict size $used] > 0 ? "free " : ""}]
   if {[llength $off_tie] > 0} {
     fail "[llength $off_tie] spare inputs off their group's tie net or its $tie_master, such as [lindex $off_tie 0]"
   } else {
-    pass "every spare input on its group's tie net, driven by $tie_master"
+    pass "every ${free}spare input on its group's tie net, driven by $tie_master"
   }
   if {[llength $driving] > 0} {
     fail "[llength $driving] spare outputs drive loads, such as [lindex $driving 0]"
   } else {
-    pass "every spare output open, every tie net on its own group's spares alone"
+    pass "every ${free}spare output open, every tie net on its own group's spares alone"
+  }
+  if {[dict size $used] > 0} {
+    puts "     [dict size $used] spares taken by the ECO's patch: [join [lsort [dict keys $used]] {, }]"
   }
 
   # flops on an ungated clock

@@ -1,9 +1,10 @@
-# usage: DEF=.. LEFS=.. CHAINS=.. OUTPUT=.. [BLOCK_CHAINS=..] openroad -exit scripts/trace_scan.tcl
+# usage: DEF=.. LEFS=.. CHAINS=.. OUTPUT=.. [BLOCK_CHAINS=..] [ORDER=..] openroad -exit scripts/trace_scan.tcl
 #
 # CHAINS lists chain:block pairs, where block is the instance whose two
 # chains the top chain must run through, or "-" for a chain of the level's
 # own flops. BLOCK_CHAINS is the block's own trace, read for the length and
-# inversion inside each copy.
+# inversion inside each copy. ORDER gets every chain's flops in shift order,
+# as the layout connects them.
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -110,6 +111,10 @@ proc scan_loads {net} {
 }
 
 set output [open $::env(OUTPUT) w]
+set order [expr {[info exists ::env(ORDER)] ? [open $::env(ORDER) w] : ""}]
+if {$order ne ""} {
+  puts $order "# chain, first and last position from scan_in, flop or block/chain"
+}
 array set visited {}
 foreach pair $::env(CHAINS) {
   lassign [split $pair :] chain expected_block
@@ -122,6 +127,7 @@ foreach pair $::env(CHAINS) {
   set length 0
   set parity 0
   set blocks {}
+  set rows {}
   set ended 0
   while {$net ne "NULL"} {
     set loads [scan_loads $net]
@@ -147,6 +153,7 @@ foreach pair $::env(CHAINS) {
     set inst [$block findInst $name]
     if {$kind eq "flop"} {
       incr length
+      lappend rows "$chain $length $length $name"
       set parity [expr {!$parity}]
       set net [[$inst findITerm QN] getNet]
       continue
@@ -159,6 +166,7 @@ foreach pair $::env(CHAINS) {
       break
     }
     lassign [dict get $inside $index] block_length block_parity
+    lappend rows "$chain [expr {$length + 1}] [expr {$length + $block_length}] $name/$index"
     incr length $block_length
     set parity [expr {$parity ^ $block_parity}]
     lappend blocks $name/$index
@@ -188,10 +196,16 @@ foreach pair $::env(CHAINS) {
     continue
   }
   puts $output "$chain $length $parity"
+  if {$order ne ""} {
+    puts $order [join $rows "\n"]
+  }
   puts [format "chain %2d: %5d flops, %s, %s" $chain $length \
     [expr {$parity ? "inverting" : "not inverting"}] [expr {[llength $blocks] ? "through $blocks" : "own flops"}]]
 }
 close $output
+if {$order ne ""} {
+  close $order
+}
 
 puts "$failures failed"
 exit [expr {$failures > 0}]
