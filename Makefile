@@ -446,9 +446,22 @@ include flow/power.mk
 include flow/eco.mk
 include flow/base.mk
 
-.PHONY: signoff
+.PHONY: signoff release-base
+
+# the release's base: both levels to GDS, with the lane's views, held to
+# release 1.2's sources and final DEFs
+release-base: gds-lane views-lane gds-top
+	@$(MAKE) --no-print-directory check-base
 
 # whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command on each, the project's own scripts, and the routed top's drop
-# with the SRAMs at the plan's power
-signoff: signoff-lane signoff-top own-checks ir-routed-top
+# command on the lane and on the release's top, the project's own scripts
+# on the release's layouts, and the routed top's drop with the SRAMs at the
+# plan's power. An ECO release signs off the ECO's top, and the rest runs in
+# a make of its own once the base stands, since the ECO's rules read the
+# base as it stands.
+ifneq ($(RELEASE_ECO),)
+signoff: signoff-lane release-base
+	@$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff-eco-top own-checks check-top ir-routed-top
+else
+signoff: signoff-lane signoff-top own-checks check-top ir-routed-top
+endif

@@ -61,6 +61,26 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call parasitics-rule,$(TOP),$(TOP_CHECK_LEFS),$(TOP_VIEW_LIBS_$(corner)),$(corner))))
 
+# the release's top
+# An ECO release hands off the ECO's layout, whose stage writes views and
+# parasitics with the same names into its own folder; the lane is the
+# base's. Without an ECO the top is the base's.
+ifneq ($(RELEASE_ECO),)
+HANDOFF_TOP_LEF = $(RELEASE_TOP_DIR)/views/$(TOP).lef
+HANDOFF_TOP_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_TOP_DIR)/views/$(TOP)_$(corner).lib)
+HANDOFF_TOP_PARASITICS = $(RELEASE_TOP_DIR)/parasitics
+else
+HANDOFF_TOP_LEF = $(TOP_VIEW_LEF)
+HANDOFF_TOP_LIBS = $(TOP_VIEW_LIBS)
+HANDOFF_TOP_PARASITICS = $(PARASITICS_DIR)
+endif
+HANDOFF_PARASITICS_$(LANE) = $(PARASITICS_DIR)
+HANDOFF_PARASITICS_$(TOP) = $(HANDOFF_TOP_PARASITICS)
+
+# The manifest of an ECO release names its base and the GDS layers that
+# differ from the base's, as the comparison of the two GDS gives them.
+RELEASE_GDS_XOR = $(RELEASE_TOP_DIR)/gds_xor.txt
+
 # switch simulations of the routed top, from the own checks
 .PRECIOUS: $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log)
 
@@ -76,17 +96,18 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_COPIES := \
   $(LANE_DIR)/final.odb:$(LANE)/$(LANE).odb \
   $(LANE_DIR)/final.gds:$(LANE)/$(LANE).gds \
-  $(TOP_DIR)/final.odb:$(TOP)/$(TOP).odb \
-  $(TOP_DIR)/final.gds:$(TOP)/$(TOP).gds \
+  $(RELEASE_TOP_DIR)/final.odb:$(TOP)/$(TOP).odb \
+  $(RELEASE_TOP_DIR)/final.gds:$(TOP)/$(TOP).gds \
   $(LANE_ROUTED_LEF):$(LANE)/$(LANE).lef \
   $(foreach lib,$(LANE_ROUTED_VIEW_LIBS),$(lib):$(LANE)/$(notdir $(lib))) \
-  $(TOP_VIEW_LEF):$(TOP)/$(TOP).lef \
-  $(foreach lib,$(TOP_VIEW_LIBS),$(lib):$(TOP)/$(notdir $(lib))) \
-  $(foreach level,$(LANE) $(TOP),$(PARASITICS_DIR)/$(level)_slow.v:$(level)/$(level).v) \
+  $(HANDOFF_TOP_LEF):$(TOP)/$(TOP).lef \
+  $(foreach lib,$(HANDOFF_TOP_LIBS),$(lib):$(TOP)/$(notdir $(lib))) \
+  $(foreach level,$(LANE) $(TOP),$(HANDOFF_PARASITICS_$(level))/$(level)_slow.v:$(level)/$(level).v) \
   $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(PARASITICS_DIR)/$(level)_$(corner).spef:$(level)/$(level)_$(corner).spef)) \
+    $(HANDOFF_PARASITICS_$(level))/$(level)_$(corner).spef:$(level)/$(level)_$(corner).spef)) \
   $(foreach name,$(LANE_MODES) common,constraints/$(LANE)_$(name).sdc:$(LANE)/$(LANE)_$(name).sdc) \
   $(foreach name,$(TOP_MODES) common,constraints/$(TOP)_$(name).sdc:$(TOP)/$(TOP)_$(name).sdc) \
+  $(foreach level,$(LANE) $(TOP),$(CHECK_OUT)/scan/$(level)_order.txt:$(level)/$(level)_scan_chains.txt) \
   $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log:$(TOP)/switch_$(corner).log)
 
 handoff-source = $(firstword $(subst :, ,$(1)))
@@ -124,9 +145,20 @@ Each folder holds these files, NAME being the level's name.
   NAME_capture.sdc            constraints of the capture mode
   NAME_shift.sdc              constraints of scan shift
   NAME_common.sdc             constraints that every mode sources
+  NAME_scan_chains.txt        scan chains in shift order, traced from the
+                              final layout
   switch_SS.log (top only)    eng_clk mux switches at SS
   switch_TT.log (top only)    eng_clk mux switches at TT
   switch_FF.log (top only)    eng_clk mux switches at FF
+
+Release
+-------
+
+A release that changes the function in metal alone hands off the routed
+top of an earlier release with an ECO on its spare cells. MANIFEST.txt then
+names that base, its commit and the SHA-256 of its final DEFs, and the GDS
+layers in which the top differs from the base's. Every top file here is
+written from the ECO's layout, and the lane is the base's.
 
 Layout
 ------
@@ -166,6 +198,15 @@ session of its own with that corner's Liberty loaded, and a few values differ
 slightly between the three SPEF files. The netlist is the same at every
 corner, which make checks before it writes this folder.
 
+Scan chains
+-----------
+
+Each NAME_scan_chains.txt lists every chain of its level from scan_in to
+scan_out: the chain, the first and last shift position, and the flop, or at
+the top the lane and the lane's chain that fill those positions. The lists
+are traced from the final layout, so a spare flop that an ECO joins to a
+chain is in them.
+
 Switch simulations
 ------------------
 
@@ -183,22 +224,56 @@ of sign-off. Sign-off sets SIGNOFF_MODE, which holds scan_en constant by case
 analysis in every mode.
 endef
 
-.PHONY: handoff handoff-bad views-top
+.PHONY: handoff handoff-folder handoff-bad handoff-layers-bad views-top
 
-HANDOFF_NETLISTS := $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),$(PARASITICS_DIR)/$(level)_$(corner).v))
+HANDOFF_NETLISTS := $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_PARASITICS_$(level))/$(level)_$(corner).v))
 
-handoff: private export HANDOFF_README = $(handoff-readme)
-handoff: $(foreach copy,$(HANDOFF_COPIES),$(call handoff-source,$(copy))) $(HANDOFF_NETLISTS) scripts/manifest.py
-	@for level in $(LANE) $(TOP); do for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do \
-	  cmp -s $(PARASITICS_DIR)/$${level}_slow.v $(PARASITICS_DIR)/$${level}_$$corner.v \
-	  || { echo "FAIL hand-off: the $$level netlist at the $$corner corner differs from the slow one"; exit 1; }; \
+# An ECO release builds and checks its base first, and the rest in a make of
+# its own, since the ECO's rules read the base as it stands.
+ifneq ($(RELEASE_ECO),)
+handoff: release-base
+	@$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) handoff-folder
+else
+handoff: handoff-folder
+endif
+
+# The notes are shell words, and $$layers is set in the recipe.
+ifneq ($(RELEASE_ECO),)
+HANDOFF_RELEASE_INPUTS = check-base $(RELEASE_GDS_XOR) scripts/gds_layers.py
+HANDOFF_NOTES = --note "base: release $(BASE_RELEASE), commit $(BASE_COMMIT)" \
+  $(foreach level,$(TOP) $(LANE),--note "base $(level) final DEF SHA-256 $$(sha256sum $(BUILD)/$(level)/final.def | cut -c1-64)") \
+  --note "ECO $(RELEASE_ECO): GDS layers changed against release $(BASE_RELEASE): $$layers"
+endif
+
+handoff-folder: private export HANDOFF_README = $(handoff-readme)
+handoff-folder: $(foreach copy,$(HANDOFF_COPIES),$(call handoff-source,$(copy))) $(HANDOFF_NETLISTS) \
+    scripts/manifest.py $(HANDOFF_RELEASE_INPUTS)
+	@for stem in $(foreach level,$(LANE) $(TOP),$(HANDOFF_PARASITICS_$(level))/$(level)); do \
+	  for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do \
+	  cmp -s $${stem}_slow.v $${stem}_$$corner.v \
+	  || { echo "FAIL hand-off: the netlist $${stem}_$$corner.v differs from the slow one"; exit 1; }; \
 	done; done
-	@echo "hand-off: $(HANDOFF_DIR)"
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)
-	@$(foreach copy,$(HANDOFF_COPIES),cp $(call handoff-source,$(copy)) $(HANDOFF_DIR)/$(call handoff-name,$(copy));)
-	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_DIR)/README.txt
-	@$(PYTHON) scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES)
+	@$(if $(RELEASE_ECO),layers=$$($(PYTHON) scripts/gds_layers.py $(RELEASE_GDS_XOR)) || exit 1;) \
+	  echo "hand-off: $(HANDOFF_DIR)"; \
+	  rm -rf $(HANDOFF_DIR); \
+	  mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP); \
+	  $(foreach copy,$(HANDOFF_COPIES),cp $(call handoff-source,$(copy)) $(HANDOFF_DIR)/$(call handoff-name,$(copy));) \
+	  printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_DIR)/README.txt; \
+	  $(PYTHON) scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES) $(HANDOFF_NOTES)
+
+# A GDS comparison without its summary line, and one that names no layer,
+# must stop the hand-off of an ECO release.
+handoff-layers-bad: scripts/gds_layers.py
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@printf 'layer M2 differs\n' > $(HANDOFF_BAD_DIR)/gds_xor_no_summary.txt
+	@printf 'differing layers:\n' > $(HANDOFF_BAD_DIR)/gds_xor_empty.txt
+	@$(call expect-failure,$(HANDOFF_BAD_DIR)/layers_no_summary.log,$(PYTHON) scripts/gds_layers.py \
+	  $(HANDOFF_BAD_DIR)/gds_xor_no_summary.txt,^FAIL gds layers: .* has 0 .differing layers:. lines)
+	@$(call expect-failure,$(HANDOFF_BAD_DIR)/layers_empty.log,$(PYTHON) scripts/gds_layers.py \
+	  $(HANDOFF_BAD_DIR)/gds_xor_empty.txt,^FAIL gds layers: .* names no layer)
+	@$(call expect-failure,$(HANDOFF_BAD_DIR)/layers_missing.log,$(PYTHON) scripts/gds_layers.py \
+	  $(HANDOFF_BAD_DIR)/gds_xor_missing.txt,^FAIL gds layers: no GDS comparison)
 
 # A hand-off folder without the lane's abstract must fail the manifest.
 HANDOFF_BAD_DIR := $(BUILD)/handoff_bad

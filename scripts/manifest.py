@@ -2,10 +2,11 @@
 """Write MANIFEST.txt of a hand-off folder: every file's size and SHA-256,
 and the commit that the folder was built from.
 
-usage: manifest.py FOLDER EXPECTED ...
+usage: manifest.py FOLDER EXPECTED ... [--note LINE ...]
 
 EXPECTED names each file that the folder must hold, relative to it. A missing
-or empty one fails the run, and no manifest is written.
+or empty one fails the run, and no manifest is written. Each --note LINE is
+written below the commit, as the base and the layers of an ECO release.
 """
 import hashlib
 import pathlib
@@ -31,6 +32,14 @@ def sha256(path):
 
 
 def main(argv):
+    notes = []
+    while "--note" in argv:
+        index = argv.index("--note")
+        if index + 1 >= len(argv) or not argv[index + 1].strip():
+            print("FAIL manifest: --note without a line", file=sys.stderr)
+            return 2
+        notes.append(argv[index + 1])
+        del argv[index:index + 2]
     if len(argv) < 3:
         print(__doc__.strip(), file=sys.stderr)
         return 2
@@ -59,7 +68,7 @@ def main(argv):
         changed.append(f"{state}: {line[3:]}")
 
     files = sorted(path for path in folder.rglob("*") if path.is_file() and path != manifest)
-    lines = [f"commit {commit}", *changed, ""]
+    lines = [f"commit {commit}", *notes, *changed, ""]
     total = 0
     for path in files:
         size = path.stat().st_size
