@@ -26,6 +26,22 @@ lists every file of the checkout that differed from that commit or was not
 in it. A missing or empty file stops the target before the manifest is
 written.
 
+A release that changes the function in metal alone is handed off from its
+ECO's layout. ``RELEASE_ECO`` in ``flow/release.mk`` names the ECO
+(``eng_switched`` for release 1.3), and its base is the routed release-1.2
+top, which make builds from ``base/``. ``make handoff`` then builds both
+levels of the base and holds them to release 1.2 (``make check-base``),
+builds the ECO with ``make eco-top``, and takes every top file from
+``build/eco/NAME/adare_wpc``, where the ECO stage writes its database, GDS,
+views and parasitics under the names that the base's own rules use. The
+lane's files are the base's, since an ECO changes the top alone. The
+manifest of such a release names the base (release, commit and the
+SHA-256 of both final DEFs) and the GDS layers in which the top differs
+from the base's, read from the summary line ``differing layers: ...`` of
+``gds_xor.txt`` in the ECO's folder. A missing file or summary line stops
+the hand-off (``make handoff-layers-bad``). With ``RELEASE_ECO`` empty the
+top is the base's, as in release 1.2.
+
 .. list-table::
    :header-rows: 1
 
@@ -34,19 +50,19 @@ written.
      - Written by
    * - ``NAME.odb``
      - routed database
-     - ``make route-lane``, ``make route-top``
+     - ``make route-lane``, ``make eco-top`` (top)
    * - ``NAME.gds``
      - layout. The top's GDS contains the lane's layout. Its SRAM cells are
        empty and keep the macros' names, so that the SRAMs' own layout can be
        put in by name.
-     - ``make gds-lane``, ``make gds-top``
+     - ``make gds-lane``, ``make eco-top``
    * - ``NAME.lef``
      - abstract, with pins, obstructions and supply straps
-     - ``make views-lane``, ``make views-top``
+     - ``make views-lane``, ``make eco-views-top``
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - timing views at SS, TT and FF, each written in a session that loads its
        own corner alone
-     - ``make views-lane``, ``make views-top``
+     - ``make views-lane``, ``make eco-views-top``
    * - ``NAME.v``, ``NAME_slow.spef``, ``NAME_typical.spef``,
        ``NAME_fast.spef``
      - final netlist with tap and fill cells, and its parasitics at SS, TT
@@ -54,14 +70,27 @@ written.
        extraction rules, but each corner is extracted in a session with its
        own Liberty loaded, so a few values differ between the three files.
        The netlist is the same at every corner, which ``make handoff`` checks.
-     - ``make handoff``
+     - ``make handoff`` (lane), ``make eco-views-top`` (top)
    * - ``NAME_compute.sdc``, ``NAME_capture.sdc``, ``NAME_shift.sdc``,
        ``NAME_common.sdc``
      - constraints of each mode, and those that every mode sources
      - copied from the repository
+   * - ``NAME_scan_chains.txt``
+     - every chain in shift order: chain, first and last position from
+       ``scan_in``, and the flop, or at the top the lane and its chain that
+       fill those positions
+     - ``make check-scan``, traced from the final layout
    * - ``switch_SS.log``, ``switch_TT.log``, ``switch_FF.log`` (top only)
      - ``eng_clk`` mux switches of the routed top with each corner's delays
      - ``make check-switch``
+
+The scan chain lists and the switch logs come from the project's own
+checks, which read the release's top, so they too describe the ECO's
+layout. A spare flop that an ECO uses joins a chain in metal (its SI on a
+chain flop's output, SE on ``scan_en``, the next flop's SI on its QN), and
+the chain's list then holds it and is one flop longer. Test patterns must be
+generated from these lists, not from the chain lengths of an earlier
+release.
 
 The timing views are written from the compute-mode constraints, on wires
 extracted from the routed layout, and without the port driving cells

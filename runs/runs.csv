@@ -70,3 +70,5 @@ release-1.2-lane,2026-12-26,70c6c86,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
 release-1.2-top,2026-12-26,70c6c86,adare_wpc,sign-off,88.4,0.0,4.9,0,0,1707.8
 release-1.2-flat,2026-12-26,70c6c86,adare_wpc flat,flat timing of the final layouts,39.1,,6.9,,,
 eco-rehearsal-01,2026-12-26,ad9b86b,adare_wpc,ECO sign-off,88.4,0.0,4.9,0,0,1707.8
+base-rebuild-01,2026-12-26,ca6fb1d,adare_wpc and adare_lane,rebuild of the base from base/ with rtl/ changed,,,,,,
+base-rebuild-01-eco,2026-12-26,a02484e,adare_wpc flat,flat timing of the rehearsal ECO on the rebuilt base,39.1,,6.9,,,
