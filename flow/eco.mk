@@ -116,26 +116,53 @@ $(ECO_PATCH): $(ECO_TOP_DIR)/stamps/patch
 eco-patch-top: $(ECO_PATCH)
 
 # layout
-# The base's routed database takes the patch, and only the touched nets are
-# routed again, with the base's layers and capacities. Where detailed
-# routing stops on a pin of a net that the patch did not touch, that net
-# goes into ECO_RIP_NETS and the step is run again.
-ECO_RIP_NETS ?=
+# The touched nets keep the wires that still join the pins they keep, and a
+# scratch session routes only their new branches, with every other net held
+# as it stands. The branches take the lowest top layer of ECO_BRANCH_TOPS
+# that routes clean, one session for each try, and the log of the try that
+# passed is checked. The base's routed database then takes the patch and
+# the touched nets' wiring, and the other nets must keep every wire.
+ECO_BRANCH_BOTTOM := M2
+ECO_BRANCH_TOPS := M3 M4 M5 M6 M7
+ECO_WIRING_DIR := $(ECO_TOP_DIR)/wiring
+ECO_WIRE_ARGS = --def $(ECO_BASE_TOP_DIR)/final.def $(foreach lef,$(TECH_LEF) $(ECO_LEFS),--lef $(lef))
 ECO_PNR_ENV = $(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) \
   LIBS="$(ECO_LIBS_slow)" FAST_LIBS="$(ECO_LIBS_fast)" EXTRA_LEFS="$(MACRO_LEFS) $(ECO_LANE_LEF)" \
   REPORT_DIR=$(ECO_TOP_DIR)/reports
 
-$(ECO_TOP_DIR)/stamps/layout: $(ECO_PATCH) $(ECO_BASE_TOP_DIR)/final.odb flow/eco.tcl flow/adare_wpc/open_scenes.tcl \
+$(ECO_TOP_DIR)/stamps/layout: $(ECO_PATCH) $(ECO_BASE_TOP_DIR)/final.odb $(ECO_BASE_TOP_DIR)/final.def \
+    flow/eco.tcl flow/eco_route.tcl flow/eco_wiring.tcl scripts/eco_wires.py flow/adare_wpc/open_scenes.tcl \
     flow/common/checks.tcl $(PNR_HOOKS) $(ECO_HOOKS) $(TOP_SDC_SOURCES) FORCE | eco-name
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PNR_ENV) RIP_NETS="$(ECO_RIP_NETS)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PNR_ENV) $(ECO_BRANCH_BOTTOM) $(ECO_BRANCH_TOPS)
 
 $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/stamps/layout
 	@echo "eco $(ECO): layout"
-	@mkdir -p $(ECO_TOP_DIR)/reports
+	@mkdir -p $(ECO_TOP_DIR)/reports $(ECO_WIRING_DIR)
+	@$(PYTHON) scripts/eco_wires.py prune $(ECO_WIRE_ARGS) --patch $(ECO_PATCH) $(ECO_WIRING_DIR)/kept.txt \
+	  > $(ECO_TOP_DIR)/logs/wires_prune.log 2>&1 || { rm -f $@; cat $(ECO_TOP_DIR)/logs/wires_prune.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/wires_prune.log
+	@rm -f $(ECO_WIRING_DIR)/routed.def $(ECO_TOP_DIR)/logs/branches_*.log
+	@for top in $(ECO_BRANCH_TOPS); do \
+	  $(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
+	    PATCH=$(ECO_PATCH) ECO_HOOKS=$(ECO_HOOKS) BRANCH_LAYERS=$(ECO_BRANCH_BOTTOM)-$$top \
+	    KEPT_WIRING=$(ECO_WIRING_DIR)/kept.txt ROUTED_DEF=$(ECO_WIRING_DIR)/routed.def \
+	    $(PNR_RUN) flow/eco_route.tcl > $(ECO_TOP_DIR)/logs/branches_$$top.log 2>&1 \
+	    && { echo "eco $(ECO): new branches routed on $(ECO_BRANCH_BOTTOM) to $$top"; \
+	         cp $(ECO_TOP_DIR)/logs/branches_$$top.log $(ECO_TOP_DIR)/logs/branches.log; break; }; \
+	  echo "eco $(ECO): new branches on $(ECO_BRANCH_BOTTOM) to $$top: $$(tail -1 $(ECO_TOP_DIR)/logs/branches_$$top.log)"; \
+	done
+	@test -f $(ECO_WIRING_DIR)/routed.def || { rm -f $@; echo "FAIL eco: the new branches do not route"; exit 1; }
+	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/branches.log
+	@$(PYTHON) scripts/eco_wires.py extract --def $(ECO_WIRING_DIR)/routed.def --kept $(ECO_WIRING_DIR)/kept.txt \
+	  $(ECO_WIRING_DIR)/routed.txt || { rm -f $@; exit 1; }
 	@$(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
-	  OUTPUT_DB=$@ PATCH=$(ECO_PATCH) RIP_NETS="$(ECO_RIP_NETS)" ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/eco.tcl > $(ECO_TOP_DIR)/logs/layout.log 2>&1 \
+	  OUTPUT_DB=$@ PATCH=$(ECO_PATCH) ROUTED_WIRING=$(ECO_WIRING_DIR)/routed.txt ECO_HOOKS=$(ECO_HOOKS) \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_TOP_DIR)/logs/layout.log 2>&1 \
 	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/layout.log; exit 1; }
 	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/layout.log
+	@$(PYTHON) scripts/eco_wires.py check $(ECO_WIRE_ARGS) --kept $(ECO_WIRING_DIR)/kept.txt $(ECO_TOP_DIR)/final.def \
+	  > $(ECO_TOP_DIR)/logs/wires_check.log 2>&1 || { rm -f $@; cat $(ECO_TOP_DIR)/logs/wires_check.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/wires_check.log
 
 eco-layout-top: $(ECO_TOP_DIR)/final.odb
 
