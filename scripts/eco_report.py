@@ -5,8 +5,10 @@ usage: eco_report.py --top TOP --base-def BASE.def --eco-def ECO.def
                      --eco-netlist ECO.v --tech-lef TECH.lef --lef LEF...
                      --touched NETS.txt [--timing MODE:BEFORE:AFTER...] OUT.txt
 
-The wires of every net are compared layer by layer between the two DEFs;
-a via counts on its cut layer and on both metals that it joins.
+A layer counts as changed where the metal or cuts drawn on it differ
+between the two DEFs, the pins of the nets aside, since a via or wire end
+inside a cell's pin leaves the layout as it was. That is what an XOR of the
+two layouts shows on each layer.
 """
 import argparse
 import collections
@@ -17,6 +19,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import eco_patch  # noqa: E402
+import eco_wires  # noqa: E402
 import netlist  # noqa: E402
 
 
@@ -24,105 +27,55 @@ class ReportError(Exception):
     pass
 
 
-NET_KEYWORDS = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP",
-                "FIXEDBUMP", "FREQUENCY", "SHIELDNET", "XTALK"}
-WIRE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
-ROUTE_WORDS = re.compile(r"^(\(|\)|\*|-?\d+|RECT|TAPER|TAPERRULE|STYLE|MASK|VIRTUAL|[A-Za-z0-9_]+)$")
-
-
-def read_tech_vias(path):
-    vias = {}
-    current = None
-    with open(path) as file:
-        for line in file:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "VIA":
-                current = words[1]
-                vias[current] = []
-            elif current and words[:1] == ["LAYER"]:
-                vias[current].append(words[1].rstrip(";"))
-            elif current and words[:1] == ["END"]:
-                current = None
-    return vias
-
-
-def read_def_wires(path, vias):
-    """Wire elements of every net, by layer."""
-    with open(path) as file:
-        text = file.read()
-    vias = dict(vias)
-    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
-    if section:
-        for statement in section.group(1).split(";"):
-            words = statement.split()
-            if not words:
-                continue
-            if words[0] != "-":
-                raise ReportError(f"{path}: cannot read via '{statement.strip()[:60]}'")
-            if "LAYERS" in words:
-                at = words.index("LAYERS")
-                vias[words[1]] = words[at + 1:at + 4]
-            else:
-                vias[words[1]] = sorted({words[index + 1] for index, word in enumerate(words) if word == "RECT"})
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
-    if not section:
-        raise ReportError(f"{path}: no NETS section")
-    nets = {}
-    for statement in section.group(1).split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        if words[0] != "-":
-            raise ReportError(f"{path}: cannot read net '{statement.strip()[:60]}'")
-        name = words[1]
-        layers = collections.defaultdict(set)
-        index = 2
-        while index < len(words) and words[index] != "+":
-            index += 1
-        wiring = False
-        expect_keyword = False
-        element = []
-        for word in words[index:] + ["+"]:
-            if word in ("+", "NEW"):
-                if element:
-                    add_element(element, layers, vias, path, name)
-                element = []
-                if word == "NEW" and not wiring:
-                    raise ReportError(f"{path}: NEW outside wiring in net {name}")
-                expect_keyword = word == "+"
-                continue
-            if expect_keyword:
-                expect_keyword = False
-                if word in WIRE_KEYWORDS:
-                    wiring = True
-                    continue
-                if word in NET_KEYWORDS:
-                    wiring = False
-                    continue
-                raise ReportError(f"{path}: unknown net keyword + {word} in net {name}")
-            if wiring:
-                element.append(word)
-        nets[name] = layers
-    return nets
-
-
-def add_element(element, layers, vias, path, net):
-    if not ROUTE_WORDS.match(element[0]):
-        raise ReportError(f"{path}: cannot read wire '{' '.join(element)}' of net {net}")
-    for word in element:
-        if not ROUTE_WORDS.match(word):
-            raise ReportError(f"{path}: cannot read '{word}' in a wire of net {net}")
-    text = " ".join(element)
-    layers[element[0]].add(text)
-    for word in element[1:]:
-        if word in vias:
-            for layer in vias[word]:
-                layers[layer].add(text)
-
-
 def layer_order(layer):
     match = re.match(r"([A-Za-z]+)(\d+)$", layer)
     return (int(match.group(2)), match.group(1) == "V") if match else (99, False)
+
+
+def net_shapes(geometry, net):
+    shapes = collections.defaultdict(list)
+    for element in net["elements"]:
+        for layer, rect in geometry.element_shapes(element, net["rule"], net["name"]):
+            shapes[layer].append(rect)
+    return shapes
+
+
+def covered(rects, x, y):
+    return any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in rects)
+
+
+def differs(candidates, before, after, pins):
+    """Whether the union of BEFORE and of AFTER differ anywhere inside a
+    candidate rectangle outside the pins. Each candidate is cut at the edges
+    of the rectangles that reach into it, and each piece is judged at its
+    centre, in doubled units."""
+    for rect in candidates:
+        near = [other for other in before + after + pins if eco_wires.touches(rect, other)]
+        xs = sorted({rect[0], rect[2]} | {edge for other in near for edge in (other[0], other[2])
+                                           if rect[0] < edge < rect[2]})
+        ys = sorted({rect[1], rect[3]} | {edge for other in near for edge in (other[1], other[3])
+                                           if rect[1] < edge < rect[3]})
+        doubled = [tuple(2 * value for value in other) for other in near]
+        old = [item for item, other in zip(doubled, near) if other in before]
+        new = [item for item, other in zip(doubled, near) if other in after]
+        own = [item for item, other in zip(doubled, near) if other in pins]
+        for x1, x2 in zip(xs, xs[1:]):
+            for y1, y2 in zip(ys, ys[1:]):
+                x, y = x1 + x2, y1 + y2
+                if covered(own, x, y):
+                    continue
+                if covered(old, x, y) != covered(new, x, y):
+                    return True
+    return False
+
+
+def changed_layers(before, after, removed, added, pins):
+    layers = set()
+    for layer in set(removed) | set(added):
+        candidates = removed.get(layer, []) + added.get(layer, [])
+        if differs(candidates, before.get(layer, []), after.get(layer, []), pins.get(layer, [])):
+            layers.add(layer)
+    return sorted(layers, key=layer_order)
 
 
 def read_summary(path):
@@ -168,9 +121,11 @@ def main():
                               arguments.eco_netlist)
     units, components, _ = netlist.read_def_placement(arguments.eco_def)
     spares = eco_patch.spare_cells(design, units, components, masters)
-    vias = read_tech_vias(arguments.tech_lef)
-    base_wires = read_def_wires(arguments.base_def, vias)
-    eco_wires = read_def_wires(arguments.eco_def, vias)
+    lefs = eco_wires.read_lefs([arguments.tech_lef] + arguments.lef)
+    base = eco_wires.Def(arguments.base_def)
+    eco = eco_wires.Def(arguments.eco_def)
+    base_geometry = eco_wires.Geometry(base, *lefs)
+    eco_geometry = eco_wires.Geometry(eco, *lefs)
     touched = set(pathlib.Path(arguments.touched).read_text().split())
 
     lines = [arguments.title, "=" * len(arguments.title), ""]
@@ -178,11 +133,11 @@ def main():
     lines.append(f"ECO DEF   {arguments.eco_def}")
     lines.append("")
 
-    used = sorted(name for name, spare in spares.items() if not spare["free"])
-    lines.append(f"Spares used ({len(used)})")
+    spares_used = sorted(name for name, spare in spares.items() if not spare["free"])
+    lines.append(f"Spares used ({len(spares_used)})")
     lines.append("")
     lines.append(f"  {'spare':28s} {'kind':6s} {'location (um)':20s} drives")
-    for name in used:
+    for name in spares_used:
         spare = spares[name]
         output = design.outputs[name]
         driven = ", ".join(sorted(output.values())) or "(nothing)"
@@ -200,34 +155,62 @@ def main():
         lines.append("  " + f"{kind:6s}" + "".join(f"{count:8d}" for count in counts) + f"{sum(counts):8d}")
     lines.append("")
 
+    empty = {"name": "", "pins": [], "rule": None, "elements": []}
     changed = {}
-    for net in sorted(set(base_wires) | set(eco_wires)):
-        before = base_wires.get(net, {})
-        after = eco_wires.get(net, {})
-        layers = sorted((layer for layer in set(before) | set(after)
-                         if before.get(layer, set()) != after.get(layer, set())), key=layer_order)
-        if layers or (net in base_wires) != (net in eco_wires):
-            changed[net] = layers
+    pooled = {"before": collections.defaultdict(list), "after": collections.defaultdict(list),
+              "removed": collections.defaultdict(list), "added": collections.defaultdict(list),
+              "pins": collections.defaultdict(list)}
+    for name in sorted(set(base.nets) | set(eco.nets)):
+        old = base.nets.get(name, dict(empty, name=name))
+        new = eco.nets.get(name, dict(empty, name=name))
+        removed = collections.Counter(old["elements"]) - collections.Counter(new["elements"])
+        added = collections.Counter(new["elements"]) - collections.Counter(old["elements"])
+        if not removed and not added and (name in base.nets) == (name in eco.nets):
+            continue
+        shapes = {"before": net_shapes(base_geometry, old), "after": net_shapes(eco_geometry, new),
+                  "removed": net_shapes(base_geometry, dict(old, elements=list(removed.elements()))),
+                  "added": net_shapes(eco_geometry, dict(new, elements=list(added.elements()))),
+                  "pins": collections.defaultdict(list)}
+        for pin in set(old["pins"]) | set(new["pins"]):
+            geometry = eco_geometry if pin in new["pins"] else base_geometry
+            for layer, rect in geometry.pin_shapes(*pin):
+                shapes["pins"][layer].append(rect)
+        for key, value in shapes.items():
+            for layer, rects in value.items():
+                pooled[key][layer].extend(rects)
+        layers = changed_layers(shapes["before"], shapes["after"], shapes["removed"], shapes["added"],
+                                shapes["pins"])
+        changed[name] = (layers, sum(removed.values()), sum(added.values()))
     moved = sorted(set(changed) - touched)
     lines.append(f"Nets rerouted ({len(changed)}: {len(set(changed) & touched)} touched by the patch, "
                  f"{len(moved)} moved by the router)")
     lines.append("")
-    for net, layers in changed.items():
-        origin = "patch" if net in touched else "router"
-        state = "new" if net not in base_wires else "removed" if net not in eco_wires else ""
-        lines.append(f"  {net:40s} {origin:7s} {' '.join(layers)} {state}".rstrip())
+    lines.append(f"  {'net':40s} {'origin':7s} {'wires':>7s} {'':>7s}  layers changed")
+    for name, (layers, removed, added) in changed.items():
+        origin = "patch" if name in touched else "router"
+        state = "new" if name not in base.nets else "removed" if name not in eco.nets else ""
+        lines.append(f"  {name:40s} {origin:7s} {-removed:7d} {f'+{added}':>7s}  "
+                     f"{' '.join(layers) or 'none'} {state}".rstrip())
     unrouted = sorted(touched - set(changed))
     if unrouted:
         lines.append("")
         lines.append(f"  touched nets whose wires came back unchanged: {' '.join(unrouted)}")
     lines.append("")
 
-    all_layers = sorted({layer for layers in changed.values() for layer in layers}, key=layer_order)
-    lines.append("Layers touched")
+    all_layers = changed_layers(pooled["before"], pooled["after"], pooled["removed"], pooled["added"],
+                                pooled["pins"])
+    drawn = set()
+    for layout in (base, eco):
+        for net in layout.nets.values():
+            for element in net["elements"]:
+                words = element.split()
+                drawn.add(words[0])
+                for word in words[1:]:
+                    drawn.update(layer for layer, _ in lefs[1].get(word, []))
+    lines.append("Layers changed")
     lines.append("")
-    lines.append("  " + (" ".join(all_layers) if all_layers else "none"))
-    untouched = sorted({layer for layers in list(base_wires.values()) + list(eco_wires.values())
-                        for layer in layers} - set(all_layers), key=layer_order)
+    lines.append(f"  changed: {' '.join(all_layers) if all_layers else 'none'}")
+    untouched = sorted(drawn - set(all_layers), key=layer_order)
     lines.append(f"  unchanged: {' '.join(untouched)}")
     lines.append("")
 
@@ -260,12 +243,13 @@ def main():
         lines.append("")
 
     pathlib.Path(arguments.out).write_text("\n".join(lines))
-    print(f"eco report: {len(used)} spares used, {len(changed)} nets rerouted, layers {' '.join(all_layers)}")
+    print(f"eco report: {len(spares_used)} spares used, {len(changed)} nets rerouted, layers {' '.join(all_layers)}")
 
 
 if __name__ == "__main__":
     try:
         main()
-    except (ReportError, eco_patch.PatchError, netlist.NetlistError, OSError, KeyError, ValueError) as error:
+    except (ReportError, eco_patch.PatchError, eco_wires.WireError, netlist.NetlistError, OSError, KeyError,
+            ValueError) as error:
         print(f"FAIL eco report: {error}")
         sys.exit(1)
