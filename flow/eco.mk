@@ -258,8 +258,36 @@ $(ECO_REPORT): $(ECO_TOP_DIR)/final.odb $(ECO_BASE_TOP_DIR)/final.def scripts/ec
 eco-report-top: $(ECO_REPORT)
 	@cat $<
 
-eco-top: $(ECO_REPORT) $(ECO_TOP_DIR)/final.gds eco-views-top
+# GDS XOR against the base
+# Every GDS layer that differs from the base's is named, and the metal and
+# via layers among them must be those that the report gives.
+ECO_XOR := $(ECO_TOP_DIR)/gds_xor.txt
+
+.PHONY: eco-xor-top eco-xor-bad
+
+$(ECO_XOR): $(ECO_TOP_DIR)/final.gds $(ECO_BASE_TOP_DIR)/final.gds $(ECO_REPORT) $(TOP_LYT) scripts/gds_xor.py
+	@echo "eco $(ECO): GDS XOR against the base"
+	@$(TOP_GDS_PYTHON) scripts/gds_xor.py $(ECO_BASE_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds $(TOP_LYT) \
+	  $(ECO_REPORT) $@ --threads $(THREADS) > $(ECO_TOP_DIR)/logs/gds_xor.log 2>&1 \
+	  || { rm -f $@; cat $(ECO_TOP_DIR)/logs/gds_xor.log; exit 1; }
+	@cat $(ECO_TOP_DIR)/logs/gds_xor.log
+
+eco-xor-top: $(ECO_XOR)
+
+eco-top: $(ECO_REPORT) $(ECO_TOP_DIR)/final.gds $(ECO_XOR) eco-views-top
 	@echo "eco $(ECO): $(ECO_TOP_DIR)"
+
+# The XOR must refuse the ECO's GDS with one box more, outside the die, on a
+# metal that the report leaves unchanged.
+ECO_XOR_BAD_DIR := $(BUILD)/eco/bad/xor
+
+eco-xor-bad: $(ECO_TOP_DIR)/final.gds $(ECO_REPORT) scripts/gds_xor.py tests/cases/gds_extra_shape.py
+	@mkdir -p $(ECO_XOR_BAD_DIR)
+	@$(TOP_GDS_PYTHON) tests/cases/gds_extra_shape.py $(ECO_TOP_DIR)/final.gds $(TOP_LYT) $(ECO_REPORT) \
+	  $(ECO_XOR_BAD_DIR)/extra_shape.gds
+	@$(call expect-failure,$(ECO_XOR_BAD_DIR)/extra_shape.log,$(TOP_GDS_PYTHON) scripts/gds_xor.py \
+	  $(ECO_BASE_TOP_DIR)/final.gds $(ECO_XOR_BAD_DIR)/extra_shape.gds $(TOP_LYT) $(ECO_REPORT) \
+	  $(ECO_XOR_BAD_DIR)/gds_xor.txt --threads $(THREADS),^FAIL gds xor: M[0-9]+ differ but the report names none)
 
 # sign-off of the ECO, in a folder of its own
 # The configuration takes the ECO's name and base as variables, and the
