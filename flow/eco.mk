@@ -125,7 +125,8 @@ eco-patch-top: $(ECO_PATCH)
 ECO_BRANCH_BOTTOM := M2
 ECO_BRANCH_TOPS := M3 M4 M5 M6 M7
 ECO_WIRING_DIR := $(ECO_TOP_DIR)/wiring
-ECO_WIRE_ARGS = --def $(ECO_BASE_TOP_DIR)/final.def $(foreach lef,$(TECH_LEF) $(ECO_LEFS),--lef $(lef))
+ECO_WIRE_LEFS = $(foreach lef,$(TECH_LEF) $(ECO_LEFS),--lef $(lef))
+ECO_WIRE_ARGS = --def $(ECO_BASE_TOP_DIR)/final.def $(ECO_WIRE_LEFS)
 ECO_PNR_ENV = $(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) \
   LIBS="$(ECO_LIBS_slow)" FAST_LIBS="$(ECO_LIBS_fast)" EXTRA_LEFS="$(MACRO_LEFS) $(ECO_LANE_LEF)" \
   REPORT_DIR=$(ECO_TOP_DIR)/reports
@@ -153,7 +154,7 @@ $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/stamps/layout
 	done
 	@test -f $(ECO_WIRING_DIR)/routed.def || { rm -f $@; echo "FAIL eco: the new branches do not route"; exit 1; }
 	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/branches.log
-	@$(PYTHON) scripts/eco_wires.py extract --def $(ECO_WIRING_DIR)/routed.def --kept $(ECO_WIRING_DIR)/kept.txt \
+	@$(PYTHON) scripts/eco_wires.py extract --def $(ECO_WIRING_DIR)/routed.def $(ECO_WIRE_LEFS) --kept $(ECO_WIRING_DIR)/kept.txt \
 	  $(ECO_WIRING_DIR)/routed.txt || { rm -f $@; exit 1; }
 	@$(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
 	  OUTPUT_DB=$@ PATCH=$(ECO_PATCH) ROUTED_WIRING=$(ECO_WIRING_DIR)/routed.txt ECO_HOOKS=$(ECO_HOOKS) \
@@ -277,12 +278,18 @@ eco-xor-top: $(ECO_XOR)
 eco-top: $(ECO_REPORT) $(ECO_TOP_DIR)/final.gds $(ECO_XOR) eco-views-top
 	@echo "eco $(ECO): $(ECO_TOP_DIR)"
 
-# The XOR must refuse the ECO's GDS with one box more, outside the die, on a
-# metal that the report leaves unchanged.
+# The wiring check must refuse the ECO's DEF with one wire of an untouched
+# net taken off, and the XOR the ECO's GDS with one box more, outside the
+# die, on a metal that the report leaves unchanged.
 ECO_XOR_BAD_DIR := $(BUILD)/eco/bad/xor
 
-eco-xor-bad: $(ECO_TOP_DIR)/final.gds $(ECO_REPORT) scripts/gds_xor.py tests/cases/gds_extra_shape.py
+eco-xor-bad: $(ECO_TOP_DIR)/final.gds $(ECO_REPORT) scripts/gds_xor.py tests/cases/gds_extra_shape.py \
+    scripts/eco_wires.py tests/cases/eco_moved_wire.py
 	@mkdir -p $(ECO_XOR_BAD_DIR)
+	@$(PYTHON) tests/cases/eco_moved_wire.py $(ECO_TOP_DIR)/final.def $(ECO_WIRING_DIR)/kept.txt \
+	  $(ECO_XOR_BAD_DIR)/moved_wire.def
+	@$(call expect-failure,$(ECO_XOR_BAD_DIR)/moved_wire.log,$(PYTHON) scripts/eco_wires.py check $(ECO_WIRE_ARGS) \
+	  --kept $(ECO_WIRING_DIR)/kept.txt $(ECO_XOR_BAD_DIR)/moved_wire.def,^FAIL eco wires: 1 nets break the hold)
 	@$(TOP_GDS_PYTHON) tests/cases/gds_extra_shape.py $(ECO_TOP_DIR)/final.gds $(TOP_LYT) $(ECO_REPORT) \
 	  $(ECO_XOR_BAD_DIR)/extra_shape.gds
 	@$(call expect-failure,$(ECO_XOR_BAD_DIR)/extra_shape.log,$(TOP_GDS_PYTHON) scripts/gds_xor.py \

@@ -8,10 +8,11 @@ source $::env(ECO_HOOKS)
 # The scratch session held every other net, so their wires stay as the
 # base has them.
 set touched [apply_patch $::env(PATCH)]
-set loaded [lsort [load_wiring $::env(ROUTED_WIRING)]]
-if {$loaded ne $touched} {
-  error "the routed wiring names [llength $loaded] nets, the patch touches [llength $touched]"
+set wiring [read_wiring $::env(ROUTED_WIRING)]
+if {[lsort [dict keys $wiring]] ne $touched} {
+  error "the routed wiring names [dict size $wiring] nets, the patch touches [llength $touched]"
 }
+load_wiring $wiring
 set file [open $::env(REPORT_DIR)/eco_touched_nets.txt w]
 puts $file [join $touched \n]
 close $file

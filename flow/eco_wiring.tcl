@@ -56,26 +56,42 @@ proc apply_patch {path} {
 # wiring of the touched nets
 # Each "wire" line is one element of a DEF route: a layer, TAPER where the
 # net's rule is set aside, points, and a via or a RECT at the last point.
+# "route" marks a net that gains pins, and "detach" a kept pin that the
+# scratch route leaves out, since the kept wiring already reaches it.
 proc read_wiring {path} {
-  set wiring [dict create]
+  set elements [dict create]
+  set routed {}
+  set detached [dict create]
   set file [open $path]
   foreach line [split [read $file] \n] {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
       net {
         set name [lindex $words 1]
-        dict set wiring $name {}
+        dict set elements $name {}
+        dict set detached $name {}
       }
       wire {
-        dict lappend wiring $name [lrange $words 1 end]
+        dict lappend elements $name [lrange $words 1 end]
       }
-      note - end - "" {}
+      route {
+        lappend routed $name
+      }
+      detach {
+        dict lappend detached $name [lrange $words 1 2]
+      }
+      note - anchor - end - "" {}
       default {
         error "wiring: cannot read '$line' in $path"
       }
     }
   }
   close $file
+  set wiring [dict create]
+  dict for {name list} $elements {
+    dict set wiring $name [dict create elements $list route [expr {[lsearch -exact $routed $name] >= 0}] \
+      detach [dict get $detached $name]]
+  }
   return $wiring
 }
 
@@ -151,17 +167,15 @@ proc replace_wires {net elements} {
   odb::delete_dbWireEncoder $encoder
 }
 
-proc load_wiring {path} {
+proc load_wiring {wiring} {
   set block [ord::get_db_block]
-  set wiring [read_wiring $path]
-  dict for {name elements} $wiring {
+  dict for {name orders} $wiring {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "wiring: no net $name"
     }
-    replace_wires $net $elements
+    replace_wires $net [dict get $orders elements]
   }
-  return [dict keys $wiring]
 }
 
 # held nets
@@ -170,6 +184,72 @@ proc load_wiring {path} {
 # obstructions, so every net but the routed ones is made special here,
 # with each wire and via of its routing as a special wire. The session
 # that does this writes nothing back to the base.
+# Shapes on a pin of LEFT_OUT, with their vias, are not held: the scratch
+# route takes those pins off the net, and the net's own metal on them would
+# stand there as faults that no route can mend.
+proc on_pins {shape pins} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+  } else {
+    set layers [list [$shape getTechLayer]]
+  }
+  foreach {layer box} $pins {
+    if {[lsearch -exact $layers $layer] >= 0 && [$shape xMin] <= [$box xMax] && [$box xMin] <= [$shape xMax]
+        && [$shape yMin] <= [$box yMax] && [$box yMin] <= [$shape yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_wire {net {left_out {}}} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set pins {}
+  foreach iterm $left_out {
+    set transform [[$iterm getInst] getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend pins [$box getTechLayer] $rect
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::dbShape]
+  set shapes 0
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[on_pins $shape $pins]} {
+      continue
+    }
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      set x [expr {[$shape xMin] - [$box xMin]}]
+      set y [expr {[$shape yMin] - [$box yMin]}]
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr shapes
+  }
+  odb::delete_dbWireShapeItr $iterator
+  odb::dbWire_destroy $wire
+  return $shapes
+}
+
 proc hold_nets {routed} {
   set block [ord::get_db_block]
   set held 0
@@ -178,33 +258,9 @@ proc hold_nets {routed} {
     if {[$net isSpecial] || [lsearch -exact $routed [$net getName]] >= 0} {
       continue
     }
-    set wire [$net getWire]
     $net setSpecial
     incr held
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::new_dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set box [$via getBBox]
-        set x [expr {[$shape xMin] - [$box xMin]}]
-        set y [expr {[$shape yMin] - [$box yMin]}]
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr shapes
-    }
-    odb::delete_dbWireShapeItr $iterator
-    odb::dbWire_destroy $wire
+    incr shapes [hold_wire $net]
   }
   puts "held nets: $held, with $shapes shapes"
 }

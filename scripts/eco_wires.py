@@ -2,7 +2,7 @@
 """Wiring of the nets that a metal-only ECO touches: prune, extract, check.
 
 usage: eco_wires.py prune --def BASE.def --lef LEF... --patch patch.tsv OUT.txt
-       eco_wires.py extract --def ROUTED.def --kept KEPT.txt OUT.txt
+       eco_wires.py extract --def ROUTED.def --lef LEF... --kept KEPT.txt OUT.txt
        eco_wires.py check --def BASE.def --lef LEF... --patch patch.tsv --kept KEPT.txt ECO.def
 """
 import argparse
@@ -512,11 +512,28 @@ def prune_net(geometry, net, before, after):
     return kept, len(elements) - len(kept), kept_pins, lost_pins, joined
 
 
+# lines of a wiring file that the scratch route acts on
+ORDERS = ("route", "anchor", "detach")
+
+
+def anchor_pin(geometry, kept_pins, gained):
+    """The kept pin nearest the new ones, which their branch is routed to."""
+    def centre(pin):
+        shapes = geometry.pin_shapes(*pin)
+        return (sum(rect[0] + rect[2] for _, rect in shapes) / (2 * len(shapes)),
+                sum(rect[1] + rect[3] for _, rect in shapes) / (2 * len(shapes)))
+
+    targets = [centre(pin) for pin in gained]
+    x = sum(point[0] for point in targets) / len(targets)
+    y = sum(point[1] for point in targets) / len(targets)
+    return min(kept_pins, key=lambda pin: (abs(centre(pin)[0] - x) + abs(centre(pin)[1] - y), pin))
+
+
 def write_wiring(path, nets):
     lines = []
     for name, elements, notes in nets:
         lines.append(f"net {name}")
-        lines.extend(f"note {note}" for note in notes)
+        lines.extend(note if note.split()[0] in ORDERS else f"note {note}" for note in notes)
         lines.extend(f"wire {element}" for element in elements)
         lines.append("end")
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
@@ -534,7 +551,7 @@ def read_wiring(path):
             nets[name].append(rest)
         elif keyword == "end":
             name = None
-        elif keyword != "note":
+        elif keyword != "note" and keyword not in ORDERS:
             raise WireError(f"{path}: cannot read '{line}'")
     return nets
 
@@ -559,7 +576,14 @@ def prune(arguments):
         notes += [f"moved {pin_name(pin)}" for pin in lost_pins]
         notes += [f"new {pin_name(pin)}" for pin in gained]
         notes.append(f"wires {len(kept)} kept, {dropped} dropped")
-        nets.append((name, kept, notes))
+        orders = []
+        if gained:
+            orders.append("route")
+        if gained and kept:
+            anchor = anchor_pin(geometry, kept_pins, gained)
+            orders.append(f"anchor {pin_name(anchor)}")
+            orders += [f"detach {pin[0]} {pin[1]}" for pin in kept_pins if pin != anchor]
+        nets.append((name, kept, notes + orders))
         total_kept += len(kept)
         total_dropped += dropped
         print(f"{name}: {notes[0]}, {notes[-1]}")
@@ -569,12 +593,18 @@ def prune(arguments):
 
 def extract(arguments):
     layout = Def(arguments.def_path)
-    names = list(read_wiring(arguments.kept))
-    missing = [name for name in names if name not in layout.nets]
+    kept = read_wiring(arguments.kept)
+    missing = [name for name in kept if name not in layout.nets]
     if missing:
         raise WireError(f"{arguments.def_path} has no net {missing[0]}")
-    write_wiring(arguments.out, [(name, layout.nets[name]["elements"], []) for name in names])
-    print(f"eco wires: {sum(len(layout.nets[name]['elements']) for name in names)} wires of {len(names)} nets")
+    nets = []
+    added = 0
+    for name, elements in kept.items():
+        branches = collections.Counter(layout.nets[name]["elements"]) - collections.Counter(elements)
+        added += sum(branches.values())
+        nets.append((name, elements + list(branches.elements()), []))
+    write_wiring(arguments.out, nets)
+    print(f"eco wires: {sum(len(item[1]) for item in nets)} wires of {len(nets)} nets, {added} of them new")
 
 
 def check(arguments):
@@ -591,11 +621,21 @@ def check(arguments):
                 faults.append(f"{name} lost {sum(missing.values())} kept wires, such as '{next(iter(missing))}'")
         elif collections.Counter(before) != collections.Counter(after):
             faults.append(f"{name} was not touched and its wires changed")
+    # the touched nets must join all their pins by metal
+    geometry = Geometry(eco, *read_lefs(arguments.lef))
+    for name in sorted(kept):
+        net = eco.nets.get(name)
+        if net is None:
+            faults.append(f"{name} is missing")
+        elif len(net["pins"]) > 1:
+            parts = prune_net(geometry, net, net["pins"], net["pins"])[4]
+            if parts != 1:
+                faults.append(f"{name} falls into {parts} parts")
     for fault in faults[:20]:
         print(f"  {fault}")
     if faults:
         raise WireError(f"{len(faults)} nets break the hold on wiring")
-    print(f"PASS eco wires: {len(kept)} touched nets keep their kept wires, "
+    print(f"PASS eco wires: {len(kept)} touched nets keep their kept wires and join their pins, "
           f"the other {len(eco.nets) - len(kept)} nets keep all theirs")
 
 
@@ -603,14 +643,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("command", choices=["prune", "extract", "check"])
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--patch")
     parser.add_argument("--kept")
     parser.add_argument("out")
     arguments = parser.parse_args()
     if arguments.command == "prune":
-        if not arguments.patch or not arguments.lef:
-            parser.error("prune needs --patch and --lef")
+        if not arguments.patch:
+            parser.error("prune needs --patch")
         prune(arguments)
     elif not arguments.kept:
         parser.error(f"{arguments.command} needs --kept")
