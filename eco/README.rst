@@ -92,12 +92,16 @@ never rebuilds it from these targets.
    * - ``eco-views-top``
      - ``views/`` (abstract, Liberty at SS, TT and FF) and ``parasitics/``
        (SPEF and netlist at each corner)
+   * - ``eco-xor-top``
+     - ``gds_xor.txt``, the XOR of the ECO's GDS with the base's
    * - ``eco-top``
      - all of the above and ``final.gds``
    * - ``signoff-eco-top``
      - ``signoff.txt``, with the verdict line
    * - ``eco-bad``
      - two inputs that the patch builder must refuse
+   * - ``eco-xor-bad``
+     - a DEF and a GDS that the wiring check and the XOR must refuse
 
 Patch
 -----
@@ -138,27 +142,89 @@ pattern match nothing.
 Layout
 ------
 
-``flow/eco.tcl`` reads the base's database with both corners and every
-mode, as the top's routing stages do. Inside an incremental global route it
-moves the spares' pins from the tie net to the patch nets and the changed
-endpoints to the patch outputs, leaving the old logic in place. Spares and
-their tie nets are dont_touch in the base, which is lifted for each
-reconnection and then set again. Every net
-that gains or loses a pin loses its wires and is routed anew by the global
-and detailed router, which may also move other nets' wires to make room.
-Where detailed routing stops on a pin of a net that the patch did not
-touch, that net is named in ``ECO_RIP_NETS`` and the step is run again.
-Fill is placed again, though no gap has opened, and the supplies are
-connected. The router's checker and the wiring check must then find
-nothing (``count_route_faults`` in ``tools/eco_hooks.tcl``). The GDS is
-merged with the base's lane, and the views are written as the hand-off's
-are.
+Only metal and vias change, and only on the nets that the patch touches.
+A touched net keeps the wires that still join the pins it keeps, and only
+the branches to moved pins are taken out. A net that gains pins (a patch
+net, or a base net that gains a spare input) gets new branches from the new
+pins alone. Every other net keeps its wires exactly.
+
+The stage runs in four steps, each in ``eco-layout-top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Result in ``wiring/``
+   * - prune
+     - ``scripts/eco_wires.py prune``
+     - ``kept.txt``, the wires that each touched net keeps
+   * - route the new branches
+     - ``flow/eco_route.tcl``
+     - ``routed.def``, from a scratch session
+   * - extract
+     - ``scripts/eco_wires.py extract``
+     - ``routed.txt``, the kept wires with the new branches
+   * - reconnect and check
+     - ``flow/eco.tcl``, then ``scripts/eco_wires.py check``
+     - ``final.odb``, ``final.def`` and ``final.v``
+
+The pruning reads the base's DEF and the LEF shapes of every pin. Wires,
+vias and patches that touch on a layer are joined, and so are wires and
+the pins they touch. The branch to each moved pin is taken off from the pin
+back towards the rest of the net, one wire at a time, for as long as the
+kept pins stay joined without it. A net whose kept pins fall apart once the
+moved pins are off, or whose kept wire still lies on a moved pin, stops the
+step. A net that keeps a single pin keeps no wire.
+
+The scratch session reads the base's database with both corners and every
+mode, takes the patch and the kept wires, and makes every net that gains
+no pin special, with its wires and vias as special wires, so that the
+router cannot move them. The router also moves a routed net's own kept
+wires, so a net that gains pins holds its kept wires the same way, and
+only its new pins and the kept pin nearest them stay on it for the route.
+The new branches therefore end on that kept pin. The branches take the
+lowest signal layers that route clean: M2 to M3 first, then up to M4, M5,
+M6 and M7 (``ECO_BRANCH_TOPS``), one session for each try, and a try
+passes where the router's check adds no marker and the wiring check finds
+no open.
+
+The base's database then takes the patch and the extracted wiring. Spares
+and their tie nets are dont_touch in the base, which is lifted for each
+reconnection and then set again. Fill is placed again, though no gap has
+opened, and the supplies are connected. The router's check and the wiring
+check (``count_route_faults`` in ``tools/eco_hooks.tcl``) must find
+nothing. ``scripts/eco_wires.py check`` then compares the final DEF with
+the base's: every touched net must hold all its kept wires and join all its
+pins by metal, and every other net must have the same wires. The result is
+the same from run to run at a given thread count. The GDS is merged with
+the base's lane, and the views are written as the hand-off's are.
+
+Report and XOR
+--------------
 
 ``eco_report.txt`` lists the spares used with their place and output net,
 the free spares by kind and region, every net whose wires differ from the
-base's DEF with the layers it changed on (a via counts on its cut layer and
-both metals), the layers touched, and the slack at the changed endpoints and
-the worst slack in each mode before and after.
+base's DEF with the wires removed and added and the layers changed, the
+layers changed in total and those unchanged, and the slack at the changed
+endpoints and the worst slack in each mode before and after. A layer counts
+as changed where the metal or cuts drawn on it differ, the pins of the nets
+aside. A via that lands inside a cell's M1 pin, for example, changes V1 and
+M2 but leaves M1 as it was, which is what an XOR of the layouts shows.
+
+``eco-xor-top`` XORs the ECO's GDS with the base's on every layer and
+datatype of either and names the kit's layer for each, from the layer map
+of the technology file that the merge uses. ``gds_xor.txt`` gives the
+polygons and area of each XOR, and ends with one line of the layers that
+differ::
+
+   differing layers: V1 M2 V2 M3 V3 M4 V4 M5
+
+The step fails unless the metal and via layers that differ are exactly the
+report's changed layers, and no other layer differs. ``eco-top`` builds it.
+``eco-xor-bad`` shows the two checks refuse bad inputs: the wiring check a
+DEF in which an untouched net has lost a wire, and the XOR a GDS with one
+more box on a metal that the report leaves unchanged.
 
 Sign-off
 --------
