@@ -152,26 +152,54 @@ $(ECO_PATCH): $(ECO_TOP_DIR)/stamps/patch
 eco-patch-top: $(ECO_PATCH)
 
 # layout
-# The base's routed database takes the patch, and only the touched nets are
-# routed again, with the base's layers and capacities. Where detailed
-# routing stops on a pin of a net that the patch did not touch, that net
-# goes into ECO_RIP_NETS and the step is run again.
-ECO_RIP_NETS ?=
+# The touched nets keep the wires that still join the pins they keep, and a
+# scratch session routes only their new branches, with every other net held
+# as it stands. The branches take the lowest top layer of ECO_BRANCH_TOPS
+# that routes clean, one session for each try, and the log of the try that
+# passed is checked. The base's routed database then takes the patch and
+# the touched nets' wiring, and the other nets must keep every wire.
+ECO_BRANCH_BOTTOM := M2
+ECO_BRANCH_TOPS := M3 M4 M5 M6 M7
+ECO_WIRING_DIR := $(ECO_TOP_DIR)/wiring
+ECO_WIRE_LEFS = $(foreach lef,$(TECH_LEF) $(ECO_LEFS),--lef $(lef))
+ECO_WIRE_ARGS = --def $(ECO_BASE_TOP_DIR)/final.def $(ECO_WIRE_LEFS)
 ECO_PNR_ENV = $(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) \
   LIBS="$(ECO_LIBS_slow)" FAST_LIBS="$(ECO_LIBS_fast)" EXTRA_LEFS="$(MACRO_LEFS) $(ECO_LANE_LEF)" \
   REPORT_DIR=$(ECO_TOP_DIR)/reports
 
-$(ECO_TOP_DIR)/stamps/layout: $(ECO_PATCH) $(ECO_BASE_TOP_DIR)/final.odb flow/eco.tcl flow/adare_wpc/open_scenes.tcl \
+$(ECO_TOP_DIR)/stamps/layout: $(ECO_PATCH) $(ECO_BASE_TOP_DIR)/final.odb $(ECO_BASE_TOP_DIR)/final.def \
+    flow/eco.tcl flow/eco_route.tcl flow/eco_wiring.tcl scripts/eco_wires.py flow/adare_wpc/open_scenes.tcl \
     flow/common/checks.tcl $(PNR_HOOKS) $(ECO_HOOKS) $(TOP_SDC_SOURCES) FORCE | eco-name
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PNR_ENV) RIP_NETS="$(ECO_RIP_NETS)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PNR_ENV) $(ECO_BRANCH_BOTTOM) $(ECO_BRANCH_TOPS)
 
 $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/stamps/layout
 	@echo "eco $(ECO): layout"
-	@mkdir -p $(ECO_TOP_DIR)/reports
+	@mkdir -p $(ECO_TOP_DIR)/reports $(ECO_WIRING_DIR)
+	@$(PYTHON) scripts/eco_wires.py prune $(ECO_WIRE_ARGS) --patch $(ECO_PATCH) $(ECO_WIRING_DIR)/kept.txt \
+	  > $(ECO_TOP_DIR)/logs/wires_prune.log 2>&1 || { rm -f $@; cat $(ECO_TOP_DIR)/logs/wires_prune.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/wires_prune.log
+	@rm -f $(ECO_WIRING_DIR)/routed.def $(ECO_TOP_DIR)/logs/branches_*.log
+	@for top in $(ECO_BRANCH_TOPS); do \
+	  $(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
+	    PATCH=$(ECO_PATCH) ECO_HOOKS=$(ECO_HOOKS) BRANCH_LAYERS=$(ECO_BRANCH_BOTTOM)-$$top \
+	    KEPT_WIRING=$(ECO_WIRING_DIR)/kept.txt ROUTED_DEF=$(ECO_WIRING_DIR)/routed.def \
+	    $(PNR_RUN) flow/eco_route.tcl > $(ECO_TOP_DIR)/logs/branches_$$top.log 2>&1 \
+	    && { echo "eco $(ECO): new branches routed on $(ECO_BRANCH_BOTTOM) to $$top"; \
+	         cp $(ECO_TOP_DIR)/logs/branches_$$top.log $(ECO_TOP_DIR)/logs/branches.log; break; }; \
+	  echo "eco $(ECO): new branches on $(ECO_BRANCH_BOTTOM) to $$top: $$(tail -1 $(ECO_TOP_DIR)/logs/branches_$$top.log)"; \
+	done
+	@test -f $(ECO_WIRING_DIR)/routed.def || { rm -f $@; echo "FAIL eco: the new branches do not route"; exit 1; }
+	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/branches.log
+	@$(PYTHON) scripts/eco_wires.py extract --def $(ECO_WIRING_DIR)/routed.def $(ECO_WIRE_LEFS) --kept $(ECO_WIRING_DIR)/kept.txt \
+	  $(ECO_WIRING_DIR)/routed.txt || { rm -f $@; exit 1; }
 	@$(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
-	  OUTPUT_DB=$@ PATCH=$(ECO_PATCH) RIP_NETS="$(ECO_RIP_NETS)" ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/eco.tcl > $(ECO_TOP_DIR)/logs/layout.log 2>&1 \
+	  OUTPUT_DB=$@ PATCH=$(ECO_PATCH) ROUTED_WIRING=$(ECO_WIRING_DIR)/routed.txt ECO_HOOKS=$(ECO_HOOKS) \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_TOP_DIR)/logs/layout.log 2>&1 \
 	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/layout.log; exit 1; }
 	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/layout.log
+	@$(PYTHON) scripts/eco_wires.py check $(ECO_WIRE_ARGS) --kept $(ECO_WIRING_DIR)/kept.txt $(ECO_TOP_DIR)/final.def \
+	  > $(ECO_TOP_DIR)/logs/wires_check.log 2>&1 || { rm -f $@; cat $(ECO_TOP_DIR)/logs/wires_check.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/wires_check.log
 
 eco-layout-top: $(ECO_TOP_DIR)/final.odb
 
@@ -267,8 +295,42 @@ $(ECO_REPORT): $(ECO_TOP_DIR)/final.odb $(ECO_BASE_TOP_DIR)/final.def scripts/ec
 eco-report-top: $(ECO_REPORT)
 	@cat $<
 
-eco-top: $(ECO_REPORT) $(ECO_TOP_DIR)/final.gds eco-views-top
+# GDS XOR against the base
+# Every GDS layer that differs from the base's is named, and the metal and
+# via layers among them must be those that the report gives.
+ECO_XOR := $(ECO_TOP_DIR)/gds_xor.txt
+
+.PHONY: eco-xor-top eco-xor-bad
+
+$(ECO_XOR): $(ECO_TOP_DIR)/final.gds $(ECO_BASE_TOP_DIR)/final.gds $(ECO_REPORT) $(TOP_LYT) scripts/gds_xor.py
+	@echo "eco $(ECO): GDS XOR against the base"
+	@$(TOP_GDS_PYTHON) scripts/gds_xor.py $(ECO_BASE_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds $(TOP_LYT) \
+	  $(ECO_REPORT) $@ --threads $(THREADS) > $(ECO_TOP_DIR)/logs/gds_xor.log 2>&1 \
+	  || { rm -f $@; cat $(ECO_TOP_DIR)/logs/gds_xor.log; exit 1; }
+	@cat $(ECO_TOP_DIR)/logs/gds_xor.log
+
+eco-xor-top: $(ECO_XOR)
+
+eco-top: $(ECO_REPORT) $(ECO_TOP_DIR)/final.gds $(ECO_XOR) eco-views-top
 	@echo "eco $(ECO): $(ECO_TOP_DIR)"
+
+# The wiring check must refuse the ECO's DEF with one wire of an untouched
+# net taken off, and the XOR the ECO's GDS with one box more, outside the
+# die, on a metal that the report leaves unchanged.
+ECO_XOR_BAD_DIR := $(BUILD)/eco/bad/xor
+
+eco-xor-bad: $(ECO_TOP_DIR)/final.gds $(ECO_REPORT) scripts/gds_xor.py tests/cases/gds_extra_shape.py \
+    scripts/eco_wires.py tests/cases/eco_moved_wire.py
+	@mkdir -p $(ECO_XOR_BAD_DIR)
+	@$(PYTHON) tests/cases/eco_moved_wire.py $(ECO_TOP_DIR)/final.def $(ECO_WIRING_DIR)/kept.txt \
+	  $(ECO_XOR_BAD_DIR)/moved_wire.def
+	@$(call expect-failure,$(ECO_XOR_BAD_DIR)/moved_wire.log,$(PYTHON) scripts/eco_wires.py check $(ECO_WIRE_ARGS) \
+	  --kept $(ECO_WIRING_DIR)/kept.txt $(ECO_XOR_BAD_DIR)/moved_wire.def,^FAIL eco wires: 1 nets break the hold)
+	@$(TOP_GDS_PYTHON) tests/cases/gds_extra_shape.py $(ECO_TOP_DIR)/final.gds $(TOP_LYT) $(ECO_REPORT) \
+	  $(ECO_XOR_BAD_DIR)/extra_shape.gds
+	@$(call expect-failure,$(ECO_XOR_BAD_DIR)/extra_shape.log,$(TOP_GDS_PYTHON) scripts/gds_xor.py \
+	  $(ECO_BASE_TOP_DIR)/final.gds $(ECO_XOR_BAD_DIR)/extra_shape.gds $(TOP_LYT) $(ECO_REPORT) \
+	  $(ECO_XOR_BAD_DIR)/gds_xor.txt --threads $(THREADS),^FAIL gds xor: M[0-9]+ differ but the report names none)
 
 # sign-off of the ECO, in a folder of its own
 # The configuration takes the ECO's name and base as variables, and the
