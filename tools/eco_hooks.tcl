@@ -26,12 +26,21 @@ proc count_route_faults {report} {
 
 # Markers that stood before a route, such as those of the scratch route's
 # held wires on the kept pins that it takes off their net, are not counted.
-proc count_new_route_faults {report before} {
+proc count_new_route_faults {report before {named ""}} {
   set added 0
+  set nets {}
   foreach marker [route_markers $report] {
     if {[lsearch -exact $before $marker] < 0} {
       incr added
+      lappend nets [regexp -all -inline {net:\S+} $marker]
     }
+  }
+  if {$named ne ""} {
+    set file [open $named w]
+    foreach line $nets {
+      puts $file [string map {net: ""} [join $line " "]]
+    }
+    close $file
   }
   return [expr {$added + [check_wiring]}]
 }

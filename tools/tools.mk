@@ -24,6 +24,7 @@ SIM := poppy
 
 # tool messages that the log check accepts or refuses
 LOG_RULES := tools/log_rules.txt
+ECO_BRANCH_LOG_RULES := tools/eco_branch_log_rules.txt
 
 # the installed tools that the flow needs
 TOOL_COMMANDS = $(SYNTH) $(PNR) $(EQCHECK) $(SIM)
