@@ -160,6 +160,11 @@ eco-patch-top: $(ECO_PATCH)
 # the touched nets' wiring, and the other nets must keep every wire.
 ECO_BRANCH_BOTTOM := M2
 ECO_BRANCH_TOPS := M3 M4 M5 M6 M7
+# A branch that cannot end clean on its anchor pin, among the held wires of
+# its neighbours, is routed again to the next kept pin of its net, up to
+# twice for each top layer.
+ECO_ANCHOR_ROUNDS := 1 2 3
+ECO_TOP_REPORTS = $(ECO_TOP_DIR)/reports
 ECO_WIRING_DIR := $(ECO_TOP_DIR)/wiring
 ECO_WIRE_LEFS = $(foreach lef,$(TECH_LEF) $(ECO_LEFS),--lef $(lef))
 ECO_WIRE_ARGS = --def $(ECO_BASE_TOP_DIR)/final.def $(ECO_WIRE_LEFS)
@@ -170,26 +175,34 @@ ECO_PNR_ENV = $(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) \
 $(ECO_TOP_DIR)/stamps/layout: $(ECO_PATCH) $(ECO_BASE_TOP_DIR)/final.odb $(ECO_BASE_TOP_DIR)/final.def \
     flow/eco.tcl flow/eco_route.tcl flow/eco_wiring.tcl scripts/eco_wires.py flow/adare_wpc/open_scenes.tcl \
     flow/common/checks.tcl $(PNR_HOOKS) $(ECO_HOOKS) $(TOP_SDC_SOURCES) FORCE | eco-name
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PNR_ENV) $(ECO_BRANCH_BOTTOM) $(ECO_BRANCH_TOPS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(ECO_PNR_ENV) $(ECO_BRANCH_BOTTOM) $(ECO_BRANCH_TOPS) $(ECO_ANCHOR_ROUNDS)
 
 $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/stamps/layout
 	@echo "eco $(ECO): layout"
 	@mkdir -p $(ECO_TOP_DIR)/reports $(ECO_WIRING_DIR)
-	@$(PYTHON) scripts/eco_wires.py prune $(ECO_WIRE_ARGS) --patch $(ECO_PATCH) $(ECO_WIRING_DIR)/kept.txt \
-	  > $(ECO_TOP_DIR)/logs/wires_prune.log 2>&1 || { rm -f $@; cat $(ECO_TOP_DIR)/logs/wires_prune.log; exit 1; }
-	@tail -1 $(ECO_TOP_DIR)/logs/wires_prune.log
-	@rm -f $(ECO_WIRING_DIR)/routed.def $(ECO_TOP_DIR)/logs/branches_*.log
+	@rm -f $(ECO_WIRING_DIR)/routed.def $(ECO_WIRING_DIR)/ranks.txt $(ECO_TOP_DIR)/logs/branches_*.log
 	@for top in $(ECO_BRANCH_TOPS); do \
-	  $(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
-	    PATCH=$(ECO_PATCH) ECO_HOOKS=$(ECO_HOOKS) BRANCH_LAYERS=$(ECO_BRANCH_BOTTOM)-$$top \
-	    KEPT_WIRING=$(ECO_WIRING_DIR)/kept.txt ROUTED_DEF=$(ECO_WIRING_DIR)/routed.def \
-	    $(PNR_RUN) flow/eco_route.tcl > $(ECO_TOP_DIR)/logs/branches_$$top.log 2>&1 \
-	    && { echo "eco $(ECO): new branches routed on $(ECO_BRANCH_BOTTOM) to $$top"; \
-	         cp $(ECO_TOP_DIR)/logs/branches_$$top.log $(ECO_TOP_DIR)/logs/branches.log; break; }; \
-	  echo "eco $(ECO): new branches on $(ECO_BRANCH_BOTTOM) to $$top: $$(tail -1 $(ECO_TOP_DIR)/logs/branches_$$top.log)"; \
+	  for round in $(ECO_ANCHOR_ROUNDS); do \
+	    $(PYTHON) scripts/eco_wires.py prune $(ECO_WIRE_ARGS) --patch $(ECO_PATCH) --ranks $(ECO_WIRING_DIR)/ranks.txt \
+	      $(ECO_WIRING_DIR)/kept.txt > $(ECO_TOP_DIR)/logs/wires_prune.log 2>&1 \
+	      || { cat $(ECO_TOP_DIR)/logs/wires_prune.log; exit 1; }; \
+	    rm -f $(ECO_TOP_REPORTS)/eco_branch_faults.txt; \
+	    $(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \
+	      PATCH=$(ECO_PATCH) ECO_HOOKS=$(ECO_HOOKS) BRANCH_LAYERS=$(ECO_BRANCH_BOTTOM)-$$top \
+	      KEPT_WIRING=$(ECO_WIRING_DIR)/kept.txt ROUTED_DEF=$(ECO_WIRING_DIR)/routed.def \
+	      $(PNR_RUN) flow/eco_route.tcl > $(ECO_TOP_DIR)/logs/branches_$$top.$$round.log 2>&1 \
+	      && { echo "eco $(ECO): new branches routed on $(ECO_BRANCH_BOTTOM) to $$top, anchor round $$round"; \
+	           cp $(ECO_TOP_DIR)/logs/branches_$$top.$$round.log $(ECO_TOP_DIR)/logs/branches.log; break 2; }; \
+	    echo "eco $(ECO): new branches on $(ECO_BRANCH_BOTTOM) to $$top, anchor round $$round: $$(tail -1 $(ECO_TOP_DIR)/logs/branches_$$top.$$round.log)"; \
+	    test -s $(ECO_TOP_REPORTS)/eco_branch_faults.txt || break; \
+	    $(PYTHON) scripts/eco_wires.py bump --faults $(ECO_TOP_REPORTS)/eco_branch_faults.txt --kept $(ECO_WIRING_DIR)/kept.txt \
+	      --ranks $(ECO_WIRING_DIR)/ranks.txt $(ECO_WIRING_DIR)/ranks.txt || break; \
+	  done; \
+	  rm -f $(ECO_WIRING_DIR)/ranks.txt $(ECO_TOP_REPORTS)/eco_branch_faults.txt; \
 	done
+	@tail -1 $(ECO_TOP_DIR)/logs/wires_prune.log
 	@test -f $(ECO_WIRING_DIR)/routed.def || { rm -f $@; echo "FAIL eco: the new branches do not route"; exit 1; }
-	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/branches.log
+	@$(PYTHON) scripts/check_log.py $(ECO_BRANCH_LOG_RULES) $(LOG_RULES) $(ECO_TOP_DIR)/logs/branches.log
 	@$(PYTHON) scripts/eco_wires.py extract --def $(ECO_WIRING_DIR)/routed.def $(ECO_WIRE_LEFS) --kept $(ECO_WIRING_DIR)/kept.txt \
 	  $(ECO_WIRING_DIR)/routed.txt || { rm -f $@; exit 1; }
 	@$(ECO_PNR_ENV) OPEN_SCRIPT=flow/adare_wpc/open_scenes.tcl INPUT_DB=$(ECO_BASE_TOP_DIR)/final.odb \

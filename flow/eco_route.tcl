@@ -54,9 +54,11 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
 set before [route_markers $::env(REPORT_DIR)/eco_branch_before.rpt]
 set_routing_layers -signal $::env(BRANCH_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -congestion_report_file $::env(REPORT_DIR)/eco_branch_congestion.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/eco_branch_drc.rpt -verbose 1
+lassign [split $::env(BRANCH_LAYERS) -] bottom top
+detailed_route -output_drc $::env(REPORT_DIR)/eco_branch_drc.rpt -verbose 1 \
+  -bottom_routing_layer $bottom -top_routing_layer $top
 
-set faults [count_new_route_faults $::env(REPORT_DIR)/eco_branch_check.rpt $before]
+set faults [count_new_route_faults $::env(REPORT_DIR)/eco_branch_check.rpt $before $::env(REPORT_DIR)/eco_branch_faults.txt]
 if {$faults > 0} {
   error "$faults routing faults on the new branches within $::env(BRANCH_LAYERS)"
 }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Fail a flow step on any message of its log that the rules do not accept.
 
-usage: check_log.py RULES LOG
+usage: check_log.py RULES [RULES...] LOG
 
 Tagged messages ([INFO GPL-0019], Note: [SEQ-011], Warning: [SDC-002]) pass
 when their severity is informational and fail when it is a warning or an
@@ -47,13 +47,14 @@ def judge(line, rules):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) < 3:
         print(__doc__.strip(), file=sys.stderr)
         return 2
-    rules = read_rules(argv[1])
+    rules = [rule for path in argv[1:-1] for rule in read_rules(path)]
+    log_path = argv[-1]
     refused = []
     messages = 0
-    with open(argv[2], errors="replace") as log:
+    with open(log_path, errors="replace") as log:
         for number, line in enumerate(log, 1):
             line = line.rstrip("\n")
             tagged = TAGGED.search(line)
@@ -68,8 +69,8 @@ def main(argv):
                 if judge(line, rules) != "allow":
                     refused.append((number, line))
     for number, line in refused:
-        print(f"{argv[2]}:{number}: {line}")
-    print(f"log check: {messages} messages, {len(refused)} refused in {argv[2]}")
+        print(f"{log_path}:{number}: {line}")
+    print(f"log check: {messages} messages, {len(refused)} refused in {log_path}")
     return 1 if refused else 0
 
 

@@ -321,6 +321,40 @@ class Geometry:
             shapes.append((layer, segment_rect(point, point, width, width // 2)))
         return shapes
 
+    def element_points(self, element):
+        """Centre lines and via points of one element of a DEF route, by layer, as the router joins them."""
+        words = element.split()
+        layer = words[0]
+        items = []
+        point = None
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word == "(":
+                close = words.index(")", index)
+                values = words[index + 1:close]
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                items.append((layer, point if point is not None else (x, y), (x, y)))
+                point = (x, y)
+                index = close + 1
+            elif word == "RECT":
+                items.append((layer, point, point))
+                index += 7
+            elif word in ("TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL"):
+                index += 2 if word in ("TAPERRULE", "STYLE", "MASK") else 1
+            else:
+                via = self.via_shapes(word) or []
+                metals = list(dict.fromkeys(item for item, _ in via
+                                            if self.layers.get(item, {}).get("type") == "ROUTING"))
+                for metal in metals:
+                    items.append((metal, point, point))
+                others = [item for item in metals if item != layer]
+                if others:
+                    layer = others[0]
+                index += 1
+        return items
+
     def pin_shapes(self, instance, pin):
         if instance == "PIN":
             return self.layout.ports.get(pin, [])
@@ -393,6 +427,46 @@ def connection_graph(shapes_of):
                 if other != owner:
                     graph[owner].add(other)
                     graph[other].add(owner)
+    return graph
+
+
+def on_segment(point, start, end):
+    return (min(start[0], end[0]) <= point[0] <= max(start[0], end[0])
+            and min(start[1], end[1]) <= point[1] <= max(start[1], end[1])
+            and (start[0] == end[0] or start[1] == end[1]))
+
+
+def point_graph(points_of, shapes_of):
+    """Owners joined as the router joins them: elements where one's end or via point lies on the
+    other's centre line on a layer, and a pin with the elements whose shapes touch it."""
+    graph = {owner: set() for owner in shapes_of}
+    elements = [owner for owner in points_of]
+    for first_index, first in enumerate(elements):
+        for second in elements[first_index + 1:]:
+            joined = False
+            for layer, start, end in points_of[first]:
+                for other_layer, other_start, other_end in points_of[second]:
+                    if layer != other_layer:
+                        continue
+                    if (on_segment(start, other_start, other_end) or on_segment(end, other_start, other_end)
+                            or on_segment(other_start, start, end) or on_segment(other_end, start, end)):
+                        joined = True
+                        break
+                if joined:
+                    break
+            if joined:
+                graph[first].add(second)
+                graph[second].add(first)
+    pins = [owner for owner in shapes_of if owner[0] == "pin"]
+    grid = Grid()
+    for owner in pins:
+        for layer, rect in shapes_of[owner]:
+            grid.add(layer, rect, owner)
+    for owner in elements:
+        for layer, rect in shapes_of[owner]:
+            for other in grid.owners(layer, rect):
+                graph[owner].add(other)
+                graph[other].add(owner)
     return graph
 
 
@@ -479,11 +553,16 @@ def prune_net(geometry, net, before, after):
     for pin in kept_pins:
         shapes_of[("pin", pin)] = geometry.pin_shapes(*pin)
     graph = connection_graph(shapes_of)
+    # Whether the kept pins stay joined is judged as the router joins wires,
+    # at centre lines and via points, since wires that only overlap are
+    # opens to its check.
+    points_of = {("element", index): geometry.element_points(element) for index, element in enumerate(elements)}
+    strict = point_graph(points_of, shapes_of)
     terminals = {("pin", pin) for pin in kept_pins}
 
     def parts(removed):
-        rest = [vertex for vertex in graph if vertex not in removed]
-        return sum(1 for component in components_of(graph, rest) if component & terminals)
+        rest = [vertex for vertex in strict if vertex not in removed]
+        return sum(1 for component in components_of(strict, rest) if component & terminals)
 
     lost_grid = Grid()
     for pin in lost_pins:
@@ -516,8 +595,8 @@ def prune_net(geometry, net, before, after):
 ORDERS = ("route", "anchor", "detach")
 
 
-def anchor_pin(geometry, kept_pins, gained):
-    """The kept pin nearest the new ones, which their branch is routed to."""
+def anchor_pin(geometry, kept_pins, gained, rank=0):
+    """The kept pin nearest the new ones, or the next ones by rank, which their branch is routed to."""
     def centre(pin):
         shapes = geometry.pin_shapes(*pin)
         return (sum(rect[0] + rect[2] for _, rect in shapes) / (2 * len(shapes)),
@@ -526,7 +605,33 @@ def anchor_pin(geometry, kept_pins, gained):
     targets = [centre(pin) for pin in gained]
     x = sum(point[0] for point in targets) / len(targets)
     y = sum(point[1] for point in targets) / len(targets)
-    return min(kept_pins, key=lambda pin: (abs(centre(pin)[0] - x) + abs(centre(pin)[1] - y), pin))
+    ordered = sorted(kept_pins, key=lambda pin: (abs(centre(pin)[0] - x) + abs(centre(pin)[1] - y), pin))
+    return ordered[min(rank, len(ordered) - 1)]
+
+
+def read_ranks(path):
+    ranks = {}
+    if path and pathlib.Path(path).exists():
+        for line in pathlib.Path(path).read_text().splitlines():
+            if line.strip():
+                name, rank = line.split()
+                ranks[name] = int(rank)
+    return ranks
+
+
+def bump(arguments):
+    """Each touched net that a new routing fault names takes its next anchor pin."""
+    ranks = read_ranks(arguments.ranks)
+    touched = set(read_wiring(arguments.kept))
+    named = set()
+    for line in pathlib.Path(arguments.faults).read_text().splitlines():
+        named.update(name for name in line.split() if name in touched)
+    if not named:
+        raise WireError(f"{arguments.faults} names no touched net, so no anchor can change")
+    for name in named:
+        ranks[name] = ranks.get(name, 0) + 1
+    pathlib.Path(arguments.out).write_text("".join(f"{name} {rank}\n" for name, rank in sorted(ranks.items())))
+    print(f"eco wires: next anchor for {', '.join(sorted(named))}")
 
 
 def write_wiring(path, nets):
@@ -565,6 +670,7 @@ def prune(arguments):
     geometry = Geometry(layout, *read_lefs(arguments.lef))
     created, moves = read_patch(arguments.patch)
     before, after = patched_pins(layout, created, moves)
+    ranks = read_ranks(arguments.ranks)
     nets = []
     total_kept = total_dropped = 0
     for name in sorted(before):
@@ -580,7 +686,7 @@ def prune(arguments):
         if gained:
             orders.append("route")
         if gained and kept:
-            anchor = anchor_pin(geometry, kept_pins, gained)
+            anchor = anchor_pin(geometry, kept_pins, gained, ranks.get(name, 0))
             orders.append(f"anchor {pin_name(anchor)}")
             orders += [f"detach {pin[0]} {pin[1]}" for pin in kept_pins if pin != anchor]
         nets.append((name, kept, notes + orders))
@@ -641,13 +747,22 @@ def check(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("command", choices=["prune", "extract", "check"])
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("command", choices=["prune", "extract", "check", "bump"])
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--lef", action="append")
+    parser.add_argument("--ranks", help="anchor rank of a net, one 'NET RANK' a line")
+    parser.add_argument("--faults", help="nets of new routing faults, for bump")
     parser.add_argument("--patch")
     parser.add_argument("--kept")
     parser.add_argument("out")
     arguments = parser.parse_args()
+    if arguments.command == "bump":
+        if not (arguments.faults and arguments.kept):
+            parser.error("bump needs --faults and --kept")
+        bump(arguments)
+        return
+    if not (arguments.def_path and arguments.lef):
+        parser.error(f"{arguments.command} needs --def and --lef")
     if arguments.command == "prune":
         if not arguments.patch:
             parser.error("prune needs --patch")
