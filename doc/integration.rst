@@ -815,29 +815,113 @@ Every group also has its tie cell. The lane carries 117 spares and the top
 153, 1.17% and 1.78% of their synthesized cells (release-1.2).
 
 A fix is made by ``make eco-top ECO=NAME`` on the routed top, from a folder
-``eco/NAME`` that holds either netlist edits that keep the function or a
-patch of the RTL (``eco/README.rst``). The stage finds the endpoints whose
-fan-in cones changed, matched by register name, puts each new gate onto a
-free spare of the same function, nearest first, and reconnects the spares
-and the changed endpoints. It adds, removes and moves no cell, so every
-base layer, fill cell and pin stays. The nets that gain or lose a pin, and
-any that the router moves to make room, are routed again. Fill is placed
-again, the GDS is merged with the base's lane, and the views are written as
-the hand-off's are. ``build/eco/NAME/adare_wpc/eco_report.txt`` lists the
-spares used, the spares left by kind and region, the nets routed again and
-the metal and via layers they changed on.
+``eco/NAME`` (``eco/README.rst``) that holds netlist edits that keep the
+function, a patch of the RTL, or, for a release, ``rtl.toml``, which takes
+the repository's own RTL. The stage proves every register input and output
+whose cone differs from the base's equal to it or finds it changed, builds
+each changed cone and each new register's next state from base nets on
+spare kinds, and maps the gates onto free spares, nearest first. Each new
+flop drives its loads through a spare inverter beside it and joins the
+scan chain in front of the nearest chain flop on its clock leaf. The
+patched base is proved equal to the changed netlist at every changed
+input. No cell is added, removed, moved or resized, so every base layer,
+fill cell and pin stays.
+
+A touched net keeps the wires that still join the pins it keeps. The
+branches to the pins it lost are taken out, and its new pins are routed to
+one of its kept pins in a session that holds every other net as it stands,
+on M2 and M3 first and on higher layers only where those do not route
+clean. The GDS is merged with the base's lane, compared layer by layer
+with the base's GDS, and the views are written as the hand-off's are.
+``build/eco/NAME/adare_wpc/eco_report.txt`` lists the spares used and left,
+each touched net with the wires it lost and gained and the layers it
+changed, and the slack of every path that the patch made, and
+``gds_xor.txt`` names every GDS layer that differs.
 
 ``make signoff-eco-top ECO=NAME`` signs the ECO off with
 ``signoff/adare_wpc_eco.toml``: the top's limits and settings, the base's
 final DEF as the start of ``[frozen]`` with the base layers, pins and
 outline kept, and as the reference netlist the base's synthesis for an
-edit that keeps the function, or the netlist synthesized from the patched
-RTL. A touched net loses all its wires and is routed from its pins, so an
-ECO can change any metal and via layer from M1 to M7, and the masks of
-every changed layer must be made again. The rehearsal on the release-1.2
-base, a spare inverter pair in front of one register, rerouted 5 nets and
-changed M1 to M6 and the vias between them (*ECO rehearsal 01*). A fix in
-the lane is not supported by the stage.
+edit that keeps the function, or the netlist synthesized from the changed
+RTL. A fix in the lane is not supported by the stage.
+
+Release 1.3 (``eco/eng_switched``) takes 32 spares, 3 flops and 29 gates,
+of which 3 inverters drive the new flops' loads and 4 give the path from
+the mux status synchronizer to ``on_ch_last`` its hold (*ECO switched 01*).
+The spares left after it are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - aoi21
+     - oai21
+     - xnor2
+     - ao22
+     - dff
+   * - West
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - none
+   * - Spine
+     - 1
+     - 2
+     - 6
+     - 2
+     - 2
+     - 1
+     - 0
+     - 1
+     - 9 (eng_clk 6, ch_clk 3)
+   * - East
+     - 15
+     - 2
+     - 15
+     - 3
+     - 3
+     - 3
+     - 2
+     - 2
+     - 15 (eng_clk 14, ch_clk 1)
+   * - North strip
+     - 2
+     - 1
+     - 2
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - none
+   * - South strip
+     - 9
+     - 1
+     - 9
+     - 1
+     - 2
+     - 1
+     - 2
+     - 1
+     - 3 (eng_clk)
+
+The top has no ``sys_clk`` spare flop left, and the west groups beside the
+register port have one gate left. A later fix in the register block that
+needs no new ``sys_clk`` state can still take gates from the south strip
+and the east, 60 um and more away, at the cost of long wires like those of
+release 1.3. A fix that needs a ``sys_clk`` flop cannot be made in metal
+on this base: it needs a new base with spares, or a flop of another clock
+with a synchronizer, which is a change of design. The ``eng_clk`` and
+``ch_clk`` logic of the spine and the east keeps most of its spares.
 
 Checks on the final layouts
 ---------------------------

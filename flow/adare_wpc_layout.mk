@@ -514,6 +514,21 @@ doc/images/adare_wpc.png: $(TOP_DIR)/final.odb flow/adare_wpc/image.tcl
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1000 SHOW_ROUTES=1 \
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image_route.log 2>&1
 
+# the release's routed top, whole and over the register block's half
+doc/images/adare_wpc_release.png: $(RELEASE_TOP_DIR)/final.odb flow/adare_wpc/image.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_TOP_DIR)/final.def \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1000 SHOW_ROUTES=1 \
+	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(RELEASE_TOP_DIR)/logs/image_release.log 2>&1
+
+doc/images/adare_wpc_release_west.png: $(RELEASE_TOP_DIR)/final.odb flow/adare_wpc/image.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_TOP_DIR)/final.def AREA="0 0 140 128" \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1400 SHOW_ROUTES=1 \
+	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(RELEASE_TOP_DIR)/logs/image_release_west.log 2>&1
+
+image-release: doc/images/adare_wpc_release.png doc/images/adare_wpc_release_west.png
+
 # floorplan and scan check of the top
 # It reads the release's routed top, the ECO's layout where the release
 # has one, with the spares that its patch takes. The utilization window
@@ -564,7 +579,7 @@ check-top-spares-bad: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) tests/cases/
 	  > $(TOP_BAD_DIR)/check_spares_bad.log 2>&1 && { echo "the check passed a top with used spares"; exit 1; } || true
 	@$(call expect-lines,$(TOP_BAD_DIR)/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine")
 
-.PHONY: floorplan-top scan-top global-place-top place-top report-top image-top check-top check-top-spares-bad \
+.PHONY: floorplan-top scan-top global-place-top place-top report-top image-top image-release check-top check-top-spares-bad \
         ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb

@@ -12,4 +12,7 @@ if {![info exists ::env(SHOW_ROUTES)]} {
   }
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+if {[info exists ::env(AREA)]} {
+  lappend options -area $::env(AREA)
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
