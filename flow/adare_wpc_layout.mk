@@ -514,20 +514,23 @@ doc/images/adare_wpc.png: $(TOP_DIR)/final.odb flow/adare_wpc/image.tcl
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1000 SHOW_ROUTES=1 \
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image_route.log 2>&1
 
-# the release's routed top, whole and over the register block's half
+# the release's routed top, and its register block's half with the
+# routes of the ECO's touched nets alone
 doc/images/adare_wpc_release.png: $(RELEASE_TOP_DIR)/final.odb flow/adare_wpc/image.tcl
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_TOP_DIR)/final.def \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1000 SHOW_ROUTES=1 \
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(RELEASE_TOP_DIR)/logs/image_release.log 2>&1
 
-doc/images/adare_wpc_release_west.png: $(RELEASE_TOP_DIR)/final.odb flow/adare_wpc/image.tcl
+doc/images/adare_wpc_release_patch.png: $(RELEASE_TOP_DIR)/final.odb flow/adare_wpc/image.tcl scripts/def_routes_of.py
 	@mkdir -p doc/images
-	@QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_TOP_DIR)/final.def AREA="0 0 140 128" \
+	@$(PYTHON) scripts/def_routes_of.py $(RELEASE_TOP_DIR)/final.def $(RELEASE_TOP_DIR)/reports/eco_touched_nets.txt \
+	  $(RELEASE_TOP_DIR)/patch_routes.def
+	@QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_TOP_DIR)/patch_routes.def AREA="0 0 140 128" \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1400 SHOW_ROUTES=1 \
-	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(RELEASE_TOP_DIR)/logs/image_release_west.log 2>&1
+	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(RELEASE_TOP_DIR)/logs/image_release_patch.log 2>&1
 
-image-release: doc/images/adare_wpc_release.png doc/images/adare_wpc_release_west.png
+image-release: doc/images/adare_wpc_release.png doc/images/adare_wpc_release_patch.png
 
 # floorplan and scan check of the top
 # It reads the release's routed top, the ECO's layout where the release
