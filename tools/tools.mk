@@ -27,7 +27,7 @@ LOG_RULES := tools/log_rules.txt
 ECO_BRANCH_LOG_RULES := tools/eco_branch_log_rules.txt
 
 # the installed tools that the flow needs
-TOOL_COMMANDS = $(SYNTH) $(PNR) $(EQCHECK) $(SIM)
+TOOL_COMMANDS = $(SYNTH) $(PNR) $(EQCHECK) $(SIM) z3 yosys-abc
 
 .PHONY: check-tools
 check-tools:
