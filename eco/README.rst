@@ -147,6 +147,50 @@ Random patterns prove nothing, so these are listed in ``patch.txt`` and left
 to sign-off's equivalence check. Values that are 0 or 1 on almost every
 pattern match nothing.
 
+Patch by proof
+~~~~~~~~~~~~~~
+
+A release ECO of the repository's RTL (``rtl.toml``) is built with
+``--rectify``, which ``eco/NAME/settings.mk`` sets with the stage's other
+settings for that ECO. The changed RTL is synthesized as the top is, with
+every cell kind, and the builder proves rather than samples:
+
+1. Every endpoint whose cone differs from both base netlists by hash is
+   simulated, and where the values agree it is proved equal to the base's by
+   the SMT solver z3, over the register outputs and ports matched by name.
+   An endpoint that the solver cannot decide fails the step. The rest are
+   the changed endpoints, and each new register is a target too. A new
+   register behind a clock gate is taken with the gate's enable as a select
+   on its own output, since a spare flop sits on an ungated leaf.
+2. For each target the builder looks for a small set of base nets, at most
+   eight, of which its next state is a function: the endpoint's old net
+   first (after its hold buffers, so that they stay on the old paths), then
+   base nets equal by hash to nets of the changed cone, then the nets of the
+   base cones of the endpoint and of its sibling bits. Candidates are chosen
+   by how they split the target's values on random patterns, and the solver
+   checks that the set decides the target, adding the two patterns of any
+   counterexample until it does. The target's table over the set, with
+   unreachable values as don't-cares, comes from the solver too.
+3. Each table is mapped onto the spare kinds by ABC, directly and through
+   an XNOR of two inputs where the table allows one, and the smaller
+   mapping is kept. Kinds that few groups carry are offered in every
+   combination, and the combination whose spares lie nearest wins, each
+   cell counting as 10 um. Gates are put on the nearest free spares and then
+   moved or swapped while the nets' half-perimeters shrink, with a penalty
+   on nets longer than 50 um from a spare flop and 100 um from a gate.
+4. Each new flop drives the patch through the inverter beside it, which is
+   held for it, because a spare flop's output is weak. ``--delay
+   PATTERN=PAIRS`` adds spare inverter pairs in front of one target for
+   hold.
+5. Each new flop joins the scan chain in front of the chain flop nearest to
+   it on its own clock leaf: its scan input takes that flop's old scan
+   input net, its scan enable that flop's scan enable net, and that flop's
+   scan input its output.
+6. The patched base is proved equal to the changed netlist at every target,
+   and simulated against it at every endpoint; either failing fails the
+   step. ``registers.tsv`` names the spare flop of each new register, so
+   that ``--verify`` can prove a given patch file again.
+
 Layout
 ------
 
