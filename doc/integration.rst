@@ -9,11 +9,12 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. Release 1.2
-(release-1.2) built both layouts from a clean checkout of commit 70c6c86,
-and sign-off and the project's own scripts passed on them. Its RTL,
-constraints, outlines and pins are those of releases 1.0 and 1.1, and both
-levels carry spare cells for a fix in metal alone (ECO, below).
+Every measured figure below names the run that gave it. Release 1.3
+(release-1.3) is release 1.2's routed layouts, rebuilt from their own RTL
+in ``base/``, with the register block's change of release 1.3 made on the
+top's spare cells in metal alone (ECO, below). Sign-off and the project's
+own scripts passed on the lane and on the ECO's top. The constraints,
+outlines and pins are those of releases 1.0 to 1.2.
 
 Views
 -----
@@ -122,7 +123,7 @@ Each interface takes the edge that faces its neighbour in the SoC. Side pins
 are on M4 and south pins on M5, at a pitch of 0.432 um. There are no pins on
 the north edge. Coordinates are from the die's south-west corner, as placed in
 the final DEF. Every pin stands where release 1.0 put it (top-route-02,
-release-1.2).
+release-1.3).
 
 .. list-table::
    :header-rows: 1
@@ -220,33 +221,33 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 336.0 (release-1.2)
-     - 6.6 (release-1.2)
+     - 337.1 (release-1.3)
+     - 7.3 (release-1.3)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 337.0 (release-1.2)
-     - 34.0 (release-1.2)
+     - 337.0 (release-1.3)
+     - 33.9 (release-1.3)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 394.3 (release-1.2)
-     - 71.2 (release-1.2)
+     - 394.4 (release-1.3)
+     - 71.2 (release-1.3)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 396.5 (release-1.2)
-     - 71.2 (release-1.2)
+     - 396.6 (release-1.3)
+     - 71.2 (release-1.3)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
      - 331.5 to 335.7 against 372.8 to 416.3 (release-1.2, the flow's clock
-       report)
-     - 78.1 (release-1.2)
+       report, whose trees release 1.3 keeps)
+     - 78.1 (release-1.3)
      - 80
    * - shift
      - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 279.2, 286.1, 375.1 (release-1.2)
+     - 280.3, 286.1, 375.1 (release-1.3)
      -
      -
 
@@ -303,7 +304,7 @@ shortens one phase. No ``eng_clk`` phase may be shorter than 450 ps at any
 lane (*Adare-WPC plan*, Duty cycle). The switch simulation assumes a 50% duty cycle at the
 clock pins, and a duty-cycle error of the SoC's clocks counts against the
 margin. The shortest phase over 50 switches at the lanes' clock pins and leaf
-flops was 467 ps at SS, 462 ps at TT and 461 ps at FF (release-1.2).
+flops was 467 ps at SS, 462 ps at TT and 461 ps at FF (release-1.3).
 
 Resets
 ------
@@ -570,33 +571,37 @@ and ``scan_in`` is ignored.
      - ``scan_out`` against ``scan_in``
    * - 2k (k = 0 to 7)
      - lane k's ``eng_clk``
-     - 818 (release-1.2)
-     - same polarity (release-1.2)
+     - 818 (release-1.3)
+     - same polarity (release-1.3)
    * - 2k+1
      - lane k's ``eng_clk``
-     - 819 (release-1.2)
-     - inverted (release-1.2)
+     - 819 (release-1.3)
+     - inverted (release-1.3)
    * - 16
      - ``sys_clk``: register block, bridge ``sys_clk`` side, detector
-     - 206 (release-1.2)
-     - same polarity (release-1.2)
+     - 209, of them 3 spare flops that release 1.3 joined (release-1.3)
+     - inverted (release-1.3)
    * - 17
      - ``ch_clk``: write path, capture input flops, bridge ``ch_clk`` side
-     - 301 (release-1.2)
-     - inverted (release-1.2)
+     - 301 (release-1.3)
+     - inverted (release-1.3)
    * - 18
      - top ``eng_clk``: capture, broadcast, results, bridge ``eng_clk`` side
-     - 767 (release-1.2)
-     - inverted (release-1.2)
+     - 767 (release-1.3)
+     - inverted (release-1.3)
    * - 19
      - top ``eng_clk``
-     - 768 (release-1.2)
-     - same polarity (release-1.2)
+     - 768 (release-1.3)
+     - same polarity (release-1.3)
 
 Every chain was flushed in 883 shift cycles on the final netlists
-(release-1.2). The glitch-free mux's own flops, the reset synchronizers,
-the spare flops and the SRAM macros are not on the chains, and the block
-contains no memory self-test.
+(release-1.3). The glitch-free mux's own flops, the reset synchronizers,
+the free spare flops and the SRAM macros are not on the chains, and the
+block contains no memory self-test. Each spare flop that an ECO uses joins
+the chain of its clock in metal alone, which lengthens that chain by one
+and flips its polarity, since every scan flop drives the chain from ``QN``.
+The order of every chain is traced from the final netlist into the
+hand-off (``NAME_scan_chains.txt``).
 
 The tester raises ``test_mode`` with ``sys_rst_n`` and ``ch_rst_n`` held
 high, and keeps both resets high during test. After test, ``test_mode``
@@ -630,8 +635,8 @@ lane counts at the power of its own workload run. The signed-off static drop
 is computed at these powers. With the specification's SRAM figures alone,
 the project's estimate of the drop on the routed top (``make
 ir-routed-top``) reads 1.00% on ``VDD`` and 1.01% on ``VSS``, at a leaf
-buffer of the accumulator side's tree (release-1.2); the same estimate at
-sign-off's powers was not run on release 1.2. On release 1.0's layout that estimate
+buffer of the accumulator side's tree (release-1.3); the same estimate at
+sign-off's powers was not run on release 1.3. On release 1.0's layout that estimate
 read 23% higher than sign-off on the same powers (*Power 01*), and it is not
 signed off.
 
@@ -643,16 +648,16 @@ signed off.
      - Measured
    * - static drop, top, signed off
      - 2%
-     - 0.99% (6.9 mV) on ``VDD``, 1.00% (7.0 mV) on ``VSS`` (release-1.2)
+     - 0.99% (6.9 mV) on ``VDD``, 1.00% (7.0 mV) on ``VSS`` (release-1.3)
    * - static drop in a lane, ``VDD`` and ``VSS``
      - 1%
-     - 0.25% (1.8 mV) (release-1.2)
+     - 0.25% (1.8 mV) (release-1.3)
    * - power of the compute-mode workload, top at TT, signed off
      -
-     - 133.0 mW, of which 55.5 mW in the lanes (release-1.2)
+     - 133.0 mW, of which 55.5 mW in the lanes (release-1.3)
    * - power of the workload, one lane at TT
      -
-     - 6.94 mW (release-1.2)
+     - 6.94 mW (release-1.3)
 
 Firmware sequences
 ------------------
@@ -926,9 +931,9 @@ with a synchronizer, which is a change of design. The ``eng_clk`` and
 Checks on the final layouts
 ---------------------------
 
-The final layouts of release 1.1 were judged as follows. Both levels pass
-the sign-off command, and all eight of the project's own scripts pass on
-these layouts.
+The final layouts of release 1.3, the lane of release 1.2 and the ECO's
+top, were judged as follows. Both levels pass the sign-off command, and all
+eight of the project's own scripts pass on these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -938,61 +943,62 @@ these layouts.
      - Run
    * - sign-off command, lane
      - SIGNOFF PASS, setup +44.9 ps at SS, hold +6.9 ps at FF, DRC 0
-     - release-1.2
-   * - sign-off command, top
-     - SIGNOFF PASS, setup +88.4 ps at SS (compute), hold +4.9 ps at FF, DRC 0
-     - release-1.2
-   * - equivalence of the routed lane with its RTL, ``scan_en`` at 0
-     - passed by proof
-     - release-1.2
+     - release-1.3
+   * - sign-off command, top (the ECO's layout, ``[frozen]`` on the base)
+     - SIGNOFF PASS, setup +40.9 ps at SS (compute), hold +4.9 ps at FF,
+       DRC 0, no cell added, removed, resized or moved, 68 nets routed again
+     - release-1.3
+   * - equivalence of both levels with the RTL, ``scan_en`` at 0
+     - passed by proof in sign-off, the top's against release 1.3's RTL
+     - release-1.3
    * - scan shift of the final netlists, all 20 chains
-     - pass
-     - release-1.2
+     - pass, with the three spare flops that release 1.3 joined to chain 16
+     - release-1.3
    * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
        running, stopped high, stopped low and not started
      - pass
-     - release-1.2
+     - release-1.3
    * - flat timing of both levels, every mode at SS and FF
-     - pass, setup +39.1 ps (compute, SS), hold +6.9 ps (FF, at a scan
-       input of ``u_lane7``)
-     - release-1.2
+     - pass, setup +13.6 ps (compute, SS, at ``reg_rdata[24]`` through the
+       ``ID`` read select), hold +6.9 ps (compute, FF)
+     - release-1.3
    * - clock skew and insertion on the flat design
      - pass, capture-mode skew 78.1 ps at SS, ``eng_clk`` skew 71.2 ps,
-       ``ch_clk`` insertion 337.0 ps, ``sys_clk`` insertion 336.0 ps
-     - release-1.2
+       ``ch_clk`` insertion 337.0 ps, ``sys_clk`` insertion 337.1 ps
+     - release-1.3
    * - mux switches with each corner's delays
-     - pass, shortest phase 467, 462 and 461 ps at SS, TT and FF, and 3,162,
-       1,049 and 105 timing-check violations, each in an allowed class
-     - release-1.2
+     - pass, shortest phase 467, 462 and 461 ps at SS, TT and FF, and 3,231,
+       1,057 and 105 timing-check violations, each in an allowed class
+     - release-1.3
    * - SLVT share
      - 0.00% of 99,626 design cells, 1,202 spare cells apart, limit 28%
-     - release-1.2
+     - release-1.3
    * - utilization, routed, and channels between lanes
      - pass, lane 0.644 with spares and 0.638 without (window 0.58 to
        0.65), top 0.510 and 0.508 (window 0.50 to 0.57), spine 8.64 um,
        lanes abutting within a row
-     - release-1.2
+     - release-1.3
    * - NRZ to write-symbol latency, RTL and final netlist
      - pass, four cycles in all 398 cycles
-     - release-1.2
+     - release-1.3
 
 These were not run, or not judged, on the final layouts:
 
 * Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
-  (release-1.2).
+  (release-1.3).
 * No test patterns were generated for the chains, so their fault coverage is
   not known.
 * The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
   macros' interiors.
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
-  the cells' pins and extracted no devices (release-1.2).
+  the cells' pins and extracted no devices (release-1.3).
 * The kit's DRC deck reported 10,074 markers in the lane in ten rules that
-  stock blocks also break, and 36,016 at the top in 15 such rules
-  (release-1.2). Sign-off does not judge these. At the top the deck ran on
+  stock blocks also break, and 35,981 at the top in 15 such rules
+  (release-1.3). Sign-off does not judge these. At the top the deck ran on
   73 of the die's 364 windows.
 * Sign-off's crossing check accepted three listed crossings on their written
   reasons without verifying them, and did not search shift mode
-  (release-1.2).
+  (release-1.3).
 * The switch check allows timing-check violations at start-up, at the
   bench's ``scan_en`` step, on D of scan flops whose scan enable is set, on
   D of the two registers that the bench forces, and at the first stages of
