@@ -149,6 +149,31 @@ gained the long branch to ``north0`` and slowed every read data bit. Every
 path that the patch made keeps at least 177.7 ps of setup at SS and 12.5 ps
 of hold at FF (``eco_report.txt``).
 
+Own checks
+----------
+
+All eight of the project's own scripts passed on the ECO's layout, with
+the three joined flops on chain 16 (209 flops, now inverting):
+
+.. code-block:: text
+
+   PASS scan shift: 20 chains flushed over 883 cycles
+   PASS flat timing: 12 items; worst hold_slack_ps 6.9 (compute_FF), setup_slack_ps 13.6 (compute_SS)
+   PASS clock skew and insertion: 57 items; worst capture_skew_ps 78.1 (capture_SS), ch_insertion_ps 337 (compute_SS), ch_skew_ps 33.9 (compute_SS), eng_insertion_ps 396.6 (capture_SS), eng_skew_ps 71.2 (compute_SS), sys_insertion_ps 337.1 (compute_SS), sys_skew_ps 7.3 (compute_SS)
+   PASS switch: 50 switches, shortest eng_clk phase 467.0 ps in the lanes (limit 450 ps)
+   PASS SLVT share 0.00% of 99626 design cells over every copy, 1202 spare cells apart (limit 28%)
+   PASS latency: write symbols from edge n+3 in every one of 398 cycles, four ch_clk cycles after launch
+   ok   utilization 0.510 against 0.52
+   ok   chain 16: 209 flops on sys_clk, ends on u_regs.request_addr\[9\]$_DFF_P_
+
+The reset simulations passed in all eight cases, the switch simulation at
+TT and FF read 462 and 461 ps, and the floorplan and spare check passed
+with the 32 spares of the patch allowed. Flat timing reads the worst setup
+path 27 ps tighter than the top's own timing does: it is the same path from
+the reset synchronizer through the ``ID`` read select to
+``reg_rdata[24]``, and the two were not reconciled. The drop estimate read
+1.00% on ``VDD`` and 1.01% on ``VSS``.
+
 Sign-off
 --------
 
