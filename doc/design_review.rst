@@ -12,15 +12,17 @@ A test counts as passed only once a sign-off log or a run record shows it.
 The statuses rest on these runs of the current RTL and testbench:
 
 * The sign-off command's bench check passed every item, the top testbench's
-  nine runs among them, and its gate simulation passed every item, the runs
+  ten runs among them, and its gate simulation passed every item, the runs
   on the synthesized and on the routed netlist, each from four starts
-  (release-1.2). The lane's gate simulation passed every item as well.
+  (release-1.3, the ECO's layout). The lane's gate simulation passed every
+  item as well.
 * Coverage passed 3 of 3 items and mutants 2 of 2, and the review draws
   catch 29, 29 and 27 of 30 (*Top mutants 02*). The default draw's one
   survivor was proved unobservable (*Top mutants 03*).
-* Both levels passed a whole sign-off run (release-1.2).
-* The project's own scripts ran on the routed lane and top and all passed
-  (release-1.2).
+* Both levels passed a whole sign-off run, the top as release 1.3's ECO on
+  the rebuilt release-1.2 base (release-1.3).
+* The project's own scripts ran on the routed lane and the ECO's top and
+  all passed (release-1.3).
 
 .. list-table::
    :header-rows: 1
@@ -300,5 +302,8 @@ The statuses rest on these runs of the current RTL and testbench:
        stopped high and low, ``sys_rst_n`` on ``ch_clk``, a clear swept
        through the cycle of the switch; read-backs in ``+test=regs`` and
        ``+test=scan``
-     - added in specification and RTL, test passed (*Bench 02*); the layouts
-       and sign-off of release 1.3 are not built
+     - added in specification and RTL, test passed (*Bench 02*); made on
+       the release-1.2 top in metal alone, with equivalence to the new RTL
+       proved by the ECO stage and by sign-off, and the bench run on the
+       ECO's routed netlist in sign-off's gate simulation (*ECO switched 01*,
+       release-1.3)

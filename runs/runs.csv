@@ -72,3 +72,7 @@ release-1.2-flat,2026-12-26,70c6c86,adare_wpc flat,flat timing of the final layo
 eco-rehearsal-01,2026-12-26,ad9b86b,adare_wpc,ECO sign-off,88.4,0.0,4.9,0,0,1707.8
 base-rebuild-01,2026-12-26,ca6fb1d,adare_wpc and adare_lane,rebuild of the base from base/ with rtl/ changed,,,,,,
 base-rebuild-01-eco,2026-12-26,a02484e,adare_wpc flat,flat timing of the rehearsal ECO on the rebuilt base,39.1,,6.9,,,
+bench-02,2026-12-26,524d363,adare_wpc,bench of release 1.3's RTL,,,,,,
+eco-route-01,2026-12-26,4a3612d,adare_wpc,ECO rehearsal with partial rerouting,,,,,0,
+eco-switched-01,2026-12-26,8545ede,adare_wpc,release 1.3's ECO sign-off,40.9,0.0,4.9,0,0,1707.8
+eco-switched-01-flat,2026-12-26,8545ede,adare_wpc flat,flat timing of release 1.3's ECO,13.6,,6.9,,,
