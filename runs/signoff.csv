@@ -28,6 +28,22 @@ adare_wpc,setup_slack_ns,0.088443
 adare_wpc,synth_cells,8578
 adare_wpc,timed_endpoints,19377
 adare_wpc,wire_length_um,207380
+adare_wpc_eco-eng_switched,bench_pass_cycles,71
+adare_wpc_eco-eng_switched,bench_pass_interval,64
+adare_wpc_eco-eng_switched,bench_pass_interval_port,64
+adare_wpc_eco-eng_switched,cell_area_um2,1707.76
+adare_wpc_eco-eng_switched,core_area_um2,33655.3
+adare_wpc_eco-eng_switched,die_area_um2,35273.3
+adare_wpc_eco-eng_switched,excepted_endpoints,801
+adare_wpc_eco-eng_switched,exceptions,33
+adare_wpc_eco-eng_switched,hold_slack_ns,0.004872
+adare_wpc_eco-eng_switched,max_delays_ns,5.882
+adare_wpc_eco-eng_switched,period_ns,0.941
+adare_wpc_eco-eng_switched,power_mw,132.977
+adare_wpc_eco-eng_switched,setup_slack_ns,0.040904
+adare_wpc_eco-eng_switched,synth_cells,8773
+adare_wpc_eco-eng_switched,timed_endpoints,19395
+adare_wpc_eco-eng_switched,wire_length_um,209405
 adare_wpc_eco-rehearsal,bench_pass_cycles,71
 adare_wpc_eco-rehearsal,bench_pass_interval,64
 adare_wpc_eco-rehearsal,bench_pass_interval_port,64
