@@ -280,13 +280,15 @@ $(ECO_VIEW_LIBS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_TOP_DIR)/final.odb flow/ad
 
 $(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_slow.lib
 
-$(ECO_SPEFS): $(ECO_PARASITICS_DIR)/$(TOP)_%.spef: $(ECO_TOP_DIR)/final.odb scripts/layout_views.tcl
+# The netlist of each corner comes with its SPEF, so the hand-off can ask
+# for either.
+$(ECO_PARASITICS_DIR)/$(TOP)_%.spef $(ECO_PARASITICS_DIR)/$(TOP)_%.v: $(ECO_TOP_DIR)/final.odb scripts/layout_views.tcl
 	@echo "eco $(ECO): parasitics at the $* corner"
 	@mkdir -p $(ECO_PARASITICS_DIR) $(ECO_TOP_DIR)/logs
 	@LEFS="$(TECH_LEF) $(ECO_LEFS)" LIBS="$(ECO_LIBS_$*)" DEF=$(ECO_TOP_DIR)/final.def RC_SETTINGS=$(RC_SETTINGS) \
-	  EXTRACTION_RULES=$(RC_RULES) SPEF=$@ NETLIST=$(ECO_PARASITICS_DIR)/$(TOP)_$*.v \
+	  EXTRACTION_RULES=$(RC_RULES) SPEF=$(ECO_PARASITICS_DIR)/$(TOP)_$*.spef NETLIST=$(ECO_PARASITICS_DIR)/$(TOP)_$*.v \
 	  $(PNR_RUN) scripts/layout_views.tcl > $(ECO_TOP_DIR)/logs/parasitics_$*.log 2>&1 \
-	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/parasitics_$*.log; exit 1; }
+	  || { rm -f $(ECO_PARASITICS_DIR)/$(TOP)_$*.spef; tail -5 $(ECO_TOP_DIR)/logs/parasitics_$*.log; exit 1; }
 	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/parasitics_$*.log
 
 eco-views-top: $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_LIBS) $(ECO_SPEFS)
