@@ -76,3 +76,6 @@ bench-02,2026-12-26,524d363,adare_wpc,bench of release 1.3's RTL,,,,,,
 eco-route-01,2026-12-26,4a3612d,adare_wpc,ECO rehearsal with partial rerouting,,,,,0,
 eco-switched-01,2026-12-26,8545ede,adare_wpc,release 1.3's ECO sign-off,40.9,0.0,4.9,0,0,1707.8
 eco-switched-01-flat,2026-12-26,8545ede,adare_wpc flat,flat timing of release 1.3's ECO,13.6,,6.9,,,
+release-1.3-lane,2026-12-26,229437b,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
+release-1.3-top,2026-12-26,229437b,adare_wpc,sign-off of the ECO's top,40.9,0.0,4.9,0,0,1707.8
+release-1.3-flat,2026-12-26,229437b,adare_wpc flat,flat timing of the final layouts,13.6,,6.9,,,
