@@ -30,3 +30,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 2893
+
+[[goal]]
+figure = "power_mw"
+max = 7.0

@@ -71,3 +71,7 @@ max = 79
 [[goal]]
 figure = "die_area_um2"
 max = 35274
+
+[[goal]]
+figure = "power_mw"
+max = 100
