@@ -11,6 +11,7 @@
     "rtl/adare_bridge_requester.sv",
     "rtl/adare_bridge_target.sv",
     "rtl/adare_bridge_events.sv",
+    "rtl/adare_revision_tie.sv",
     "rtl/adare_regs.sv",
     "rtl/adare_write_path.sv",
     "rtl/adare_acc_ram.sv",

@@ -5,6 +5,7 @@ module adare_capture
   input  logic ch_rst_n,
   input  logic eng_clk,
   input  logic eng_rst_n,
+  input  logic test_enable,
 
   input  logic [SAMPLES_PER_CYCLE*SAMPLE_BITS-1:0] adc_sample,
   input  logic [PHASE_BITS-1:0] adc_phase,
@@ -534,6 +535,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram0 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[0]),
     .read_address(ram_read_address[0]),
     .read_data(ram_read_data[0]),
@@ -545,6 +547,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram1 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[1]),
     .read_address(ram_read_address[1]),
     .read_data(ram_read_data[1]),
@@ -556,6 +559,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram2 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[2]),
     .read_address(ram_read_address[2]),
     .read_data(ram_read_data[2]),
@@ -567,6 +571,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram3 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[3]),
     .read_address(ram_read_address[3]),
     .read_data(ram_read_data[3]),
@@ -578,6 +583,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram4 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[4]),
     .read_address(ram_read_address[4]),
     .read_data(ram_read_data[4]),
@@ -589,6 +595,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram5 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[5]),
     .read_address(ram_read_address[5]),
     .read_data(ram_read_data[5]),
@@ -600,6 +607,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram6 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[6]),
     .read_address(ram_read_address[6]),
     .read_data(ram_read_data[6]),
@@ -611,6 +619,7 @@ module adare_capture
 
   adare_acc_ram u_acc_ram7 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .read_enable(ram_read_enable[7]),
     .read_address(ram_read_address[7]),
     .read_data(ram_read_data[7]),

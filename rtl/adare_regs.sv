@@ -80,6 +80,7 @@ module adare_regs
   logic issued;
   logic local_err;
   logic [31:0] local_rdata;
+  logic [15:0] revision;
   logic select_change;
   logic clock_write_ok;
   logic clock_write;
@@ -255,6 +256,13 @@ module adare_regs
     end
   end
 
+  // revision bits from kept tie cells
+  adare_revision_tie #(
+    .VALUE(ID_VALUE[15:0])
+  ) u_revision (
+    .value(revision)
+  );
+
   // local registers
   assign local_access = request_addr[11:8] == 4'h0;
   assign channel_access = request_addr[11:8] == 4'h1;
@@ -264,7 +272,7 @@ module adare_regs
     local_err = 1'b0;
     case (request_addr)
       ADDR_ID: begin
-        local_rdata = ID_VALUE;
+        local_rdata = {ID_VALUE[31:16], revision};
         local_err = request_we;
       end
       ADDR_CLOCK_CTRL: begin

@@ -3,6 +3,7 @@ module adare_results
 (
   input  logic eng_clk,
   input  logic eng_rst_n,
+  input  logic test_enable,
 
   input  logic bus_req,
   input  logic bus_we,
@@ -181,6 +182,7 @@ module adare_results
 
   adare_res_ram u_res_ram0 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .enable(ram_enable[0]),
     .write_enable(engine_write[0]),
     .address(ram_address[0]),
@@ -190,6 +192,7 @@ module adare_results
 
   adare_res_ram u_res_ram1 (
     .clk(eng_clk),
+    .test_enable(test_enable),
     .enable(ram_enable[1]),
     .write_enable(engine_write[1]),
     .address(ram_address[1]),

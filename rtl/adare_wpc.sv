@@ -263,6 +263,7 @@ module adare_wpc
     .ch_rst_n(ch_rst_sync_n),
     .eng_clk(eng_clk),
     .eng_rst_n(eng_rst_n),
+    .test_enable(scan_en),
     .adc_sample(adc_sample),
     .adc_phase(adc_phase),
     .adc_valid(adc_valid),
@@ -320,6 +321,7 @@ module adare_wpc
   adare_results u_results (
     .eng_clk(eng_clk),
     .eng_rst_n(eng_rst_n),
+    .test_enable(scan_en),
     .bus_req(eng_bus_req && res_select),
     .bus_we(eng_bus_we),
     .bus_addr(eng_bus_addr),
