@@ -33,7 +33,7 @@ endef
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane report-lane equiv-lane check-lane \
         check-lane-bad-case check-lane-spares-bad image-lane cts-lane global-route-lane route-lane \
-        report-route-lane gds-lane views-lane equiv-route-lane image-route-lane signoff-lane synth-top synth-base-top early \
+        report-route-lane gds-lane views-lane equiv-route-lane image-route-lane signoff-lane synth-top early \
         early-lane early-top bench bench-lane bench-top ci clean-lane clean-top FORCE
 
 all: report-lane equiv-lane check-lane image-lane handoff
@@ -49,12 +49,12 @@ FORCE:
 # lane synthesis
 LANE_SYNTH_ENV = SYNTH_TOP=$(LANE) SYNTH_NETLIST=$(LANE_DIR)/synth.v \
   SYNTH_REPORTS=$(LANE_DIR)/reports/synth SYNTH_STAGES=$(LANE_DIR)/synth_stages \
-  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(BASE_LANE_RTL)" \
+  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(LANE_RTL)" \
   SYNTH_SDC=$(LANE_SDC_COMPUTE) SYNTH_SDC_DIRS=/opt/signoff \
   SYNTH_CLOCK_GATE=$(LANE_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(LANE_CLOCK_GATE_MIN_BITS) \
   SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(LANE_DIR)/stamps/synth: $(BASE_LANE_DESIGN) $(BASE_LANE_RTL) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+$(LANE_DIR)/stamps/synth: $(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_SYNTH_ENV)
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth
@@ -153,14 +153,14 @@ report-lane: $(foreach mode,$(LANE_MODES),$(LANE_DIR)/reports/summary_$(mode).tx
 	@for mode in $(LANE_MODES); do echo "$$mode:"; sed 's/^/  /' $(LANE_DIR)/reports/summary_$$mode.txt; done
 
 # the placed netlist against the RTL
-$(LANE_DIR)/stamps/equiv: $(LANE_DIR)/5_detail_place.odb $(LANE_DIR)/synth.v $(BASE_LANE_RTL) $(EQUIV_RUN) FORCE
+$(LANE_DIR)/stamps/equiv: $(LANE_DIR)/5_detail_place.odb $(LANE_DIR)/synth.v $(LANE_RTL) $(EQUIV_RUN) FORCE
 	@$(STAMP) $@ $(LANE_DIR)/5_detail_place.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
 
 $(LANE_DIR)/equiv/passed: $(LANE_DIR)/stamps/equiv
 	@echo "lane: equivalence"
 	@rm -f $@
 	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/5_detail_place.v \
-	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv "$(LIBS_SS)" "$(BASE_LANE_RTL)" > $(LANE_DIR)/logs/equiv.log 2>&1 \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv "$(LIBS_SS)" "$(LANE_RTL)" > $(LANE_DIR)/logs/equiv.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/equiv.log; exit 1; }
 	@tail -1 $(LANE_DIR)/logs/equiv.log
 	@touch $@
@@ -327,14 +327,14 @@ $(LANE_ROUTED_LEF): $(LANE_ROUTED_VIEW_DIR)/$(LANE)_slow.lib
 views-lane: $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(LANE_DIR)/final.gds
 
 # the routed netlist against the RTL
-$(LANE_DIR)/stamps/equiv_final: $(LANE_DIR)/final.odb $(LANE_DIR)/synth.v $(BASE_LANE_RTL) $(EQUIV_RUN) FORCE
+$(LANE_DIR)/stamps/equiv_final: $(LANE_DIR)/final.odb $(LANE_DIR)/synth.v $(LANE_RTL) $(EQUIV_RUN) FORCE
 	@$(STAMP) $@ $(LANE_DIR)/final.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
 
 $(LANE_DIR)/equiv_final/passed: $(LANE_DIR)/stamps/equiv_final
 	@echo "lane: equivalence of the routed netlist"
 	@rm -f $@
 	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/final.v \
-	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv_final "$(LIBS_SS)" "$(BASE_LANE_RTL)" > $(LANE_DIR)/logs/equiv_final.log 2>&1 \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv_final "$(LIBS_SS)" "$(LANE_RTL)" > $(LANE_DIR)/logs/equiv_final.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/equiv_final.log; exit 1; }
 	@tail -1 $(LANE_DIR)/logs/equiv_final.log
 	@touch $@
@@ -374,12 +374,12 @@ signoff-lane: $(LANE_DIR)/signoff.txt
 # top synthesis, with the lane as a black box and the macros from Liberty
 TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(TOP_DIR)/synth.v \
   SYNTH_REPORTS=$(TOP_DIR)/reports/synth SYNTH_STAGES=$(TOP_DIR)/synth_stages \
-  SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(BASE_TOP_RTL)" \
+  SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(TOP_RTL)" \
   SYNTH_BLACKBOXES="$(LANE)" SYNTH_SDC=$(TOP_SDC_COMPUTE) SYNTH_SDC_DIRS=/opt/signoff \
   SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(TOP_CLOCK_GATE_MIN_BITS) \
   SYNTH_DONT_TOUCH="$(TOP_DONT_TOUCH)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(TOP_DIR)/stamps/synth: $(BASE_TOP_DESIGN) $(BASE_TOP_RTL) $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+$(TOP_DIR)/stamps/synth: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_SYNTH_ENV)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
@@ -388,10 +388,6 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	@$(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_DIR)/logs/synth.log 2>&1
 	@$(CHECK_LOG) $(TOP_DIR)/logs/synth.log
 
-synth-base-top: $(TOP_DIR)/synth.v
-
-# The release's own synthesis of the top, from rtl/ for a change of the RTL,
-# is what its early checks judge against design.json.
 synth-top: $(RELEASE_SYNTH)
 
 # sign-off's early checks: the lane on its placed DEF, the top on its netlist
@@ -444,14 +440,11 @@ include flow/handoff.mk
 include flow/trace.mk
 include flow/power.mk
 include flow/eco.mk
-include flow/base.mk
 
 .PHONY: signoff release-base
 
-# the release's base: both levels to GDS, with the lane's views, held to
-# release 1.2's sources and final DEFs
+# the release's base: both levels to GDS, with the lane's views
 release-base: gds-lane views-lane gds-top
-	@$(MAKE) --no-print-directory check-base
 
 # whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command on the lane and on the release's top, the project's own scripts

@@ -2,14 +2,8 @@ LANE := adare_lane
 LANE_DIR := $(BUILD)/$(LANE)
 
 # synthesis
-# Sign-off, the benches and the own simulations judge the design
-# description that names rtl/. The layout is built from release 1.2's RTL,
-# which base/ keeps, so that a change of rtl/ for a metal-only release
-# leaves the base layout as it was.
 LANE_DESIGN := designs/adare_lane.json
 LANE_RTL := $(shell $(PYTHON) scripts/design_files.py $(LANE_DESIGN))
-BASE_LANE_DESIGN := base/adare_lane.json
-BASE_LANE_RTL := $(shell $(PYTHON) scripts/design_files.py $(BASE_LANE_DESIGN))
 LANE_SDC_COMPUTE := constraints/adare_lane_compute.sdc
 LANE_SDC_SOURCES := $(wildcard constraints/adare_lane_*.sdc)
 LANE_CLOCK_GATE := ICGx2_ASAP7_75t_R

@@ -276,12 +276,12 @@ TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 TOP_CTS_CLUSTER_SIZE := 32
 TOP_CTS_MAX_SKEW := 20
 TOP_CTS_WIRE_LAYER := M5
-TOP_CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
-# Each SRAM's buffer hangs two levels above the leaf of its nearest
-# registers. The results macros sit at the west corners, away from their
+# Each SRAM port's clock gate is sized up to drive its 25 fF pin, and hangs
+# two levels above the leaf of its nearest registers. The results macros sit at the west corners, away from their
 # registers, and an accumulator macro one level up saw its clock about 40 ps
 # after the bank registers that write it, which took 520 hold cells on its
 # write pins (Area recovery 01).
+TOP_CTS_MACRO_GATE := ICGx4_ASAP7_75t_L
 TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 2
 
 # repair after the tree
@@ -303,7 +303,7 @@ TOP_HOLD_BUFFER_PERCENT := 60
 TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) CTS_CH_PAIRS=$(TOP_CTS_CH_PAIRS) \
   CTS_CH_EARLY_SINKS="$(TOP_CTS_CH_EARLY_SINKS)" CTS_REGION_PAIRS="$(TOP_CTS_REGION_PAIRS)" \
   CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
-  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
+  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_GATE=$(TOP_CTS_MACRO_GATE) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \
   CTS_SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) \
   HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
@@ -414,10 +414,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
 	  || { tail -3 $(TOP_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/gds.log
 
-# whole sign-off of the base top
-# The base is judged against its own design description, base/design.json,
-# and the release's top is signed off as an ECO. The lane's sign-off comes
-# first. A whole run of the top takes up to 30 GB, so it runs with four jobs.
+# whole sign-off of the top
+# The lane's sign-off comes first. A whole run of the top takes up to 30 GB, so it runs with four jobs.
 # With TOP_SIGNOFF_FLAGS=--record the run writes its figures to
 # runs/signoff.csv, which later runs are held to.
 TOP_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
@@ -425,14 +423,14 @@ TOP_SIGNOFF_JOBS := 4
 TOP_SIGNOFF_FLAGS ?=
 
 $(TOP_DIR)/stamps/signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v signoff/$(TOP).toml \
-    signoff/$(TOP).limits.toml $(BASE_TOP_DESIGN) $(BASE_TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
+    signoff/$(TOP).limits.toml $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
     $(wildcard signoff/pending) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_wpc*.sv) -- $(TOP_SIGNOFF_FLAGS)
 
 $(TOP_DIR)/signoff.txt: $(TOP_DIR)/stamps/signoff
-	@echo "top: sign-off of the base"
+	@echo "top: sign-off"
 	@rm -f $@
-	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml -D design=$(BASE_TOP_DESIGN) --out $(TOP_SIGNOFF_DIR) $(TOP_SIGNOFF_FLAGS) \
+	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml -D design=$(TOP_DESIGN) --out $(TOP_SIGNOFF_DIR) $(TOP_SIGNOFF_FLAGS) \
 	  > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	  || { tail -3 $(TOP_DIR)/logs/signoff.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/signoff.log | tee $@

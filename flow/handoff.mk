@@ -240,10 +240,9 @@ endif
 
 # The notes are shell words, and $$layers is set in the recipe.
 ifneq ($(RELEASE_ECO),)
-HANDOFF_RELEASE_INPUTS = check-base $(RELEASE_GDS_XOR) scripts/gds_layers.py
-HANDOFF_NOTES = --note "base: release $(BASE_RELEASE), commit $(BASE_COMMIT)" \
-  $(foreach level,$(TOP) $(LANE),--note "base $(level) final DEF SHA-256 $$(sha256sum $(BUILD)/$(level)/final.def | cut -c1-64)") \
-  --note "ECO $(RELEASE_ECO): GDS layers changed against release $(BASE_RELEASE): $$layers"
+HANDOFF_RELEASE_INPUTS = $(RELEASE_GDS_XOR) scripts/gds_layers.py
+HANDOFF_NOTES = $(foreach level,$(TOP) $(LANE),--note "base $(level) final DEF SHA-256 $$(sha256sum $(BUILD)/$(level)/final.def | cut -c1-64)") \
+  --note "ECO $(RELEASE_ECO): GDS layers changed against the base: $$layers"
 endif
 
 handoff-folder: private export HANDOFF_README = $(handoff-readme)

@@ -2,7 +2,7 @@
 # A release made in metal alone is the routed base with the ECO named here.
 # The own checks, the drop estimate, the repair trace and the hand-off read
 # that ECO's layout, and the base's when RELEASE_ECO is empty.
-RELEASE_ECO := eng_switched
+RELEASE_ECO :=
 RELEASE_ECO_SOURCE = eco/$(RELEASE_ECO)
 RELEASE_TOP_DIR = $(if $(RELEASE_ECO),$(BUILD)/eco/$(RELEASE_ECO)/$(TOP),$(TOP_DIR))
 
@@ -14,7 +14,3 @@ RELEASE_SYNTH = $(if $(RELEASE_KEEPS_FUNCTION),$(TOP_DIR)/synth.v,$(RELEASE_TOP_
 # spares that the release's patch takes, which the spare checks allow
 RELEASE_PATCH = $(if $(RELEASE_ECO),$(RELEASE_TOP_DIR)/patch.tsv)
 RELEASE_SIGNOFF_DIR = $(if $(RELEASE_ECO),$(BUILD)/eco/$(RELEASE_ECO)/signoff,$(BUILD)/signoff/$(TOP))
-
-# the base that the release patches
-BASE_RELEASE := 1.2
-BASE_COMMIT := d12b792

@@ -7,23 +7,33 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set ::pair_cells $::env(CTS_PAIR)
 
-# SRAM clock pins
+# SRAM clock gates
 # The tree builder would put the macros on a tree of their own, clocked
-# well before the registers that talk to them. Their clock pins leave the
-# tree now and join their own registers' tree once it is built.
-set macro_clocks {}
+# well before the registers that talk to them. The clock gate of each macro
+# port leaves the tree now and joins its registers' tree once it is built.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $::env(ACC_MACRO) $::env(RES_MACRO)]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend macro_clocks $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    lappend macro_gates [list $gate $iterm]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+puts "cts: [llength $macro_gates] SRAM clock gates taken off the tree"
 
 # spine geometry
 # The trunks run on the spine's axis. The lanes of a column share the x of
@@ -174,19 +184,17 @@ foreach nets [list $gated $tap_nets] report {gated taps} {
   report_cts -out_file $::env(REPORT_DIR)/cts_$report.txt
 }
 
-# SRAM clock pins back on their registers' tree
-# Each macro's clock pins take 25 fF apiece, too much for a leaf of
-# registers, so they get a buffer of their own beside them. It hangs on the
-# net that drives the leaf whose registers of the macro's own unit lie
-# nearest, so that it stands level with that leaf's buffer, or a level
-# higher where its wire to the macro is long.
-set macro_pins [dict create]
-foreach iterm $macro_clocks {
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $macro_pins {
-  set inst [$block findInst $name]
-  set point [pin_location_of $inst [[[lindex $iterms 0] getMTerm] getName]]
+# SRAM clock gates back on their registers' tree
+# Each gate stands beside its macro's clock pin, which takes 25 fF, and
+# drives that pin alone. It hangs on the net that drives the leaf whose
+# registers of the macro's own unit lie nearest, so that it stands level
+# with that leaf's buffer, or a level higher where its wire to the macro is
+# long.
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set point [pin_location_of $inst [[$iterm getMTerm] getName]]
   set leaf [nearest_leaf $point [macro_owner $name]]
   if {$leaf eq ""} {
     error "no leaf net of [macro_owner $name] registers for $name"
@@ -195,10 +203,11 @@ dict for {name iterms} $macro_pins {
   for {set level 0} {$level < [dict get $::env(CTS_MACRO_LEVELS) [[$inst getMaster] getName]]} {incr level} {
     set driver [leaf_parent $driver]
   }
-  set buffer_net [add_buffer ${name}_clock $driver {*}$point $::env(CTS_MACRO_BUFFER)]
-  foreach iterm $iterms {
-    $iterm connect $buffer_net
-  }
+  [$gate findITerm CLK] connect $driver
+  $gate swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+  lassign $point x y
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $gate setPlacementStatus PLACED
 }
 
 global_connect
