@@ -126,28 +126,45 @@ TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 # Once the clock trees are built, groups go where they cover most of the
 # top's cells still uncovered, region by region, until every cell lies
 # within 14 um of one, which leaves 1 um for legalization in the packed
-# bank channel. Each holds an inverter, a NAND2 and, in turn, one of a
-# NOR2, AOI21, OAI21, XNOR2, AO22 or buffer, tied low by its own tie cell,
-# and a scan flop on the nearest ungated leaf of the clock with four
+# bank channel. Each holds an inverter and a NAND2, tied low by its own tie
+# cell, and a scan flop on the nearest ungated leaf of the clock with four
 # registers within 15 um.
 TOP_SPARE_RADIUS := 14
 # No group stands on a block or within 1 um of a macro, where halos and
 # the narrow gaps beside the macros leave no room for its cells.
 TOP_SPARE_BLOCK_MARGIN := 1.0
 TOP_SPARE_KINDS := inv:INVx2_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:1
-TOP_SPARE_ROTATION := nor2:NOR2x1_ASAP7_75t_L:1 aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 \
-  xnor2:XNOR2x1_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1
+TOP_SPARE_ROTATION :=
 TOP_SPARE_FLOPS := 1
 TOP_SPARE_CLOCK_SINKS := 4
 TOP_SPARE_CLOCK_REACH := 15
+# The register block gets six groups of its own, one a cluster of its
+# cells, with ten gates and a sys_clk flop each: twice release 1.3's change
+# (3 sys_clk flops and 29 gates) within 30 um of the block. The covering
+# groups then carry an inverter and a NAND2 alone, which keeps the spares
+# near 2% of the top's cells.
+TOP_SPARE_FOCUS_CELLS := u_regs.*
+TOP_SPARE_FOCUS_GROUPS := 6
+TOP_SPARE_FOCUS_KINDS := inv:INVx2_ASAP7_75t_L:2 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:1 \
+  aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:1 \
+  ao22:AO22x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1
+TOP_SPARE_FOCUS_CLOCK := sys_clk
+TOP_SPARE_FOCUS_FLOPS := 1
 TOP_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT= SPARE_RADIUS=$(TOP_SPARE_RADIUS) \
   SPARE_KINDS="$(TOP_SPARE_KINDS)" SPARE_ROTATION="$(TOP_SPARE_ROTATION)" SPARE_FLOPS=$(TOP_SPARE_FLOPS) \
   SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
   SPARE_CLOCK_REACH=$(TOP_SPARE_CLOCK_REACH) SPARE_CLOCK_SINKS=$(TOP_SPARE_CLOCK_SINKS) \
-  SPARE_BLOCK_MARGIN=$(TOP_SPARE_BLOCK_MARGIN) SPARE_REGION=top SPARE_LANE_MACRO=$(LANE)
+  SPARE_BLOCK_MARGIN=$(TOP_SPARE_BLOCK_MARGIN) SPARE_REGION=top SPARE_LANE_MACRO=$(LANE) \
+  SPARE_FOCUS_CELLS="$(TOP_SPARE_FOCUS_CELLS)" SPARE_FOCUS_GROUPS=$(TOP_SPARE_FOCUS_GROUPS) \
+  SPARE_FOCUS_KINDS="$(TOP_SPARE_FOCUS_KINDS)" SPARE_FOCUS_CLOCK=$(TOP_SPARE_FOCUS_CLOCK) \
+  SPARE_FOCUS_FLOPS=$(TOP_SPARE_FOCUS_FLOPS)
 # The floorplan check knows the spares by name and holds every cell placed
 # when the groups were chosen within 15 um of a group, with 1 um for the
-# moves of legalization.
+# moves of legalization, and finds 58 free gates and 6 free sys_clk flops
+# within 30 um of the register block's cells.
+TOP_SPARE_FOCUS_RADIUS := 30
+TOP_SPARE_FOCUS_GATES := 58
+TOP_SPARE_FOCUS_NEEDED := 6
 TOP_SPARE_PATTERN := spare_*
 TOP_SPARE_REACH := 15
 TOP_SPARE_SLACK := 1
@@ -552,7 +569,10 @@ TOP_CHECK_ENV = DEF=$(RELEASE_TOP_DIR)/final.def SPARES_USED=$(RELEASE_PATCH) LE
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_TWINS="$(SCAN_TWINS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
   SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)" \
   SPARE_PATTERN="$(TOP_SPARE_PATTERN)" TIE_LOW=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
-  SPARE_REACH=$(TOP_SPARE_REACH) SPARE_SLACK=$(TOP_SPARE_SLACK) SPARE_COVERED=$(TOP_DIR)/reports/spare_covered.txt
+  SPARE_REACH=$(TOP_SPARE_REACH) SPARE_SLACK=$(TOP_SPARE_SLACK) SPARE_COVERED=$(TOP_DIR)/reports/spare_covered.txt \
+  SPARE_FOCUS_CELLS="$(TOP_SPARE_FOCUS_CELLS)" SPARE_FOCUS_RADIUS=$(TOP_SPARE_FOCUS_RADIUS) \
+  SPARE_FOCUS_GATES=$(TOP_SPARE_FOCUS_GATES) SPARE_FOCUS_FLOPS=$(TOP_SPARE_FOCUS_NEEDED) \
+  SPARE_FOCUS_CLOCK=$(TOP_SPARE_FOCUS_CLOCK)
 
 check-top: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) scripts/check_floorplan_top.tcl scripts/check_spares.tcl
 	@mkdir -p $(RELEASE_TOP_DIR)/logs
@@ -562,10 +582,11 @@ check-top: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) scripts/check_floorplan
 
 # A copy of the routed top in which a NAND2, an inverter and the flop of
 # west0 are used as a fix in metal would use them, the flop at the head of
-# chain 16, and group spine4 stands on spine3. The spine's reach must fail
-# with the rest. The misused group must be one that the release's patch
+# chain 16, group spine4 stands on spine3 and the register block's groups
+# stand 60 um east. The spine's reach and the block's spares must fail with
+# the rest. The misused group must be one that the release's patch
 # leaves free, since the check allows the spares that the patch names.
-TOP_SPARE_MISUSE := USED=west0 MOVED=spine4 ONTO=spine3 CHAIN=16
+TOP_SPARE_MISUSE := USED=west0 MOVED=spine4 ONTO=spine3 CHAIN=16 FAR=focus*
 TOP_SPARE_MISUSE_GROUP := $(patsubst USED=%,%,$(filter USED=%,$(TOP_SPARE_MISUSE)))
 TOP_BAD_DIR = $(RELEASE_TOP_DIR)/bad
 
@@ -578,7 +599,8 @@ check-top-spares-bad: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) tests/cases/
 	  || { tail -3 $(TOP_BAD_DIR)/spare_misuse.log; exit 1; }
 	@$(TOP_CHECK_ENV) DEF=$(TOP_BAD_DIR)/spare_misuse.def $(OPENROAD_RUN) scripts/check_floorplan_top.tcl \
 	  > $(TOP_BAD_DIR)/check_spares_bad.log 2>&1 && { echo "the check passed a top with used spares"; exit 1; } || true
-	@$(call expect-lines,$(TOP_BAD_DIR)/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine")
+	@$(call expect-lines,$(TOP_BAD_DIR)/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine" \
+	  "free sys_clk spare flops within 30 um of u_regs")
 
 .PHONY: floorplan-top scan-top global-place-top place-top report-top image-top image-release check-top check-top-spares-bad \
         ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top

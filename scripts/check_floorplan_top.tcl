@@ -579,7 +579,9 @@ if {$reached != $expected || $lanes_reached != [llength $lanes] || $inverted > 0
 source scripts/check_spares.tcl
 check_spares [dict create pattern $::env(SPARE_PATTERN) tie_master $::env(TIE_LOW) clocks $::env(SPARE_CLOCKS) \
   reach $::env(SPARE_REACH) slack $::env(SPARE_SLACK) lane_macro $::env(LANE_MACRO) \
-  covered $::env(SPARE_COVERED) cells $cells cell_area $cell_area spare_area $spare_area used $used_spares]
+  covered $::env(SPARE_COVERED) cells $cells cell_area $cell_area spare_area $spare_area used $used_spares \
+  focus_cells $::env(SPARE_FOCUS_CELLS) focus_radius $::env(SPARE_FOCUS_RADIUS) \
+  focus_gates $::env(SPARE_FOCUS_GATES) focus_flops $::env(SPARE_FOCUS_FLOPS) focus_clock $::env(SPARE_FOCUS_CLOCK)]
 
 puts "$failures failed"
 exit [expr {$failures > 0}]

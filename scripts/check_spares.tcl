@@ -85,7 +85,9 @@ proc region_of {x y lane_box} {
 # a root cell), reach and slack (um), lane_macro (empty in the lane),
 # covered (the flow's list of the cells placed when the groups were
 # chosen), the utilization's cells, cell_area and spare_area, and
-# optionally used, a dict of the spares that an ECO's patch takes.
+# optionally used, a dict of the spares that an ECO's patch takes, and
+# focus_cells, focus_radius, focus_gates, focus_flops and focus_clock, the
+# free spares that one block must find near its cells.
 proc check_spares {options} {
   set block [ord::get_db_block]
   set pattern [dict get $options pattern]
@@ -225,6 +227,55 @@ proc check_spares {options} {
   } else {
     set by_clock [join [lmap {clock number} $clocked {string cat "$clock $number"}] ", "]
     pass "[llength $flops] spare flops on ungated clocks ($by_clock)"
+  }
+
+  # spares beside one block
+  # A fix of the block must find enough free gates, and flops of its clock,
+  # within the radius of its nearest own cell.
+  if {[dict exists $options focus_cells]} {
+    set focus_points {}
+    foreach inst [$block getInsts] {
+      if {[string match [dict get $options focus_cells] [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend focus_points [centre_of $inst]
+      }
+    }
+    if {[llength $focus_points] == 0} {
+      fail "no cell matches [dict get $options focus_cells]"
+    } else {
+      set radius [dict get $options focus_radius]
+      set near_gates 0
+      set near_flops 0
+      dict for {prefix members} $groups {
+        foreach inst $members {
+          set name [$inst getName]
+          set kind [lindex [spare_name $name] 1]
+          if {$kind eq "tie" || [dict exists $used $name]} {
+            continue
+          }
+          lassign [centre_of $inst] x y
+          set nearest 1e9
+          foreach point $focus_points {
+            lassign $point fx fy
+            set nearest [expr {min($nearest, hypot($fx - $x, $fy - $y))}]
+          }
+          if {$nearest > $radius} {
+            continue
+          }
+          if {[$inst findITerm CLK] eq "NULL"} {
+            incr near_gates
+          } elseif {[spare_clock [$inst findITerm CLK] $roots] eq [dict get $options focus_clock]} {
+            incr near_flops
+          }
+        }
+      }
+      set wanted "[dict get $options focus_gates] gates and [dict get $options focus_flops] [dict get $options focus_clock] flops"
+      set found "$near_gates free spare gates and $near_flops free [dict get $options focus_clock] spare flops"
+      if {$near_gates < [dict get $options focus_gates] || $near_flops < [dict get $options focus_flops]} {
+        fail "$found within $radius um of [dict get $options focus_cells], against $wanted"
+      } else {
+        pass "$found within $radius um of [dict get $options focus_cells], at least $wanted"
+      }
+    }
   }
 
   # reach of the groups

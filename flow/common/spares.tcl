@@ -181,6 +181,51 @@ proc add_spare {name master_name x y} {
   return $inst
 }
 
+# Centres of k clusters of points, by a few rounds of k-means from slices
+# of the points sorted by x.
+proc focus_centres {points count} {
+  set sorted [lsort -real -index 0 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set slice [lrange $sorted [expr {$k * [llength $sorted] / $count}] [expr {($k + 1) * [llength $sorted] / $count - 1}]]
+    lappend centres [point_mean $slice]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point px py
+      set best 0
+      set best_distance inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {hypot($px - $cx, $py - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      if {[llength [lindex $members $k]] > 0} {
+        lset centres $k [point_mean [lindex $members $k]]
+      }
+    }
+  }
+  return $centres
+}
+
+proc point_mean {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
 proc tie_inputs {inst net} {
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -300,6 +345,63 @@ proc add_spares {} {
     set_dont_touch [get_nets [$tie_net getName]]
   }
   close $handle
+
+  # groups among the cells of one block
+  # A fix of the register block needs its kinds and its clock's flops close
+  # by, more than the covering groups give, so the block's cells are split
+  # into a few clusters and each gets a group of its own at its centre.
+  if {[info exists ::env(SPARE_FOCUS_CELLS)] && $::env(SPARE_FOCUS_CELLS) ne ""} {
+    set points {}
+    foreach inst [$block getInsts] {
+      if {![string match $::env(SPARE_FOCUS_CELLS) [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    if {[llength $points] < $::env(SPARE_FOCUS_GROUPS)} {
+      error "spares: only [llength $points] cells match $::env(SPARE_FOCUS_CELLS)"
+    }
+    set focus_leaves [lsearch -all -inline -index 1 -exact $leaves $::env(SPARE_FOCUS_CLOCK)]
+    if {[llength $focus_leaves] == 0} {
+      error "spares: no ungated leaf of $::env(SPARE_FOCUS_CLOCK)"
+    }
+    set focus 0
+    foreach centre [focus_centres $points $::env(SPARE_FOCUS_GROUPS)] {
+      lassign $centre x y
+      set group focus$focus
+      incr focus
+      set ::spare_slot 0
+      set tie_net [odb::dbNet_create $block spare_${group}_lo]
+      set tie [add_spare spare_${group}_tielo $::env(SPARE_TIE) $x $y]
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      set fixed [list $tie]
+      foreach kind $::env(SPARE_FOCUS_KINDS) {
+        lassign [split $kind :] kind_name master count
+        for {set index 0} {$index < $count} {incr index} {
+          set inst [add_spare spare_${group}_${kind_name}_$index $master $x $y]
+          tie_inputs $inst $tie_net
+          lappend fixed $inst
+          dict incr counts $kind_name
+          puts $report "[$inst getName] $kind_name $master focus $x $y"
+        }
+      }
+      set leaf [lindex [near_clocks $x $y $focus_leaves 1e9 1] 0 1]
+      for {set index 0} {$index < $::env(SPARE_FOCUS_FLOPS)} {incr index} {
+        set inst [add_spare spare_${group}_dff_$index $::env(SPARE_FLOP) $x $y]
+        tie_inputs $inst $tie_net
+        [$inst findITerm CLK] connect $leaf
+        dict incr counts dff
+        puts $report "[$inst getName] dff $::env(SPARE_FLOP) focus $x $y $::env(SPARE_FOCUS_CLOCK)"
+      }
+      set_dont_touch [get_cells [lmap inst $fixed {$inst getName}]]
+      set_dont_touch [get_nets [$tie_net getName]]
+    }
+  }
   close $report
   detailed_placement
   set moved 0

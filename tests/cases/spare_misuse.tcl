@@ -1,11 +1,12 @@
-# usage: DEF=.. LEFS=.. OUTPUT=.. USED=group MOVED=group ONTO=group CHAIN=n
+# usage: DEF=.. LEFS=.. OUTPUT=.. USED=group MOVED=group ONTO=group CHAIN=n [FAR=pattern]
 #        openroad -exit tests/cases/spare_misuse.tcl
 #
 # Writes a copy of a layout in which three spares of group USED are taken
 # as a fix in metal would take them, and every cell of group MOVED stands
 # on group ONTO. Its NAND2 gets a design net on an input, its inverter
 # drives a design cell's input, and its flop joins chain CHAIN ahead of the
-# chain's first flop, with its scan enable on scan_en.
+# chain's first flop, with its scan enable on scan_en. Every group whose
+# name matches FAR is moved 60 um east.
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -80,6 +81,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# groups moved away
+set far 0
+if {[info exists ::env(FAR)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_$::env(FAR)_* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + [ord::microns_to_dbu 60]}] $y
+      incr far
+    }
+  }
+}
+
 write_def $::env(OUTPUT)
 puts "spare_misuse: spare_$::env(USED) nand2, inverter and flop used ([[$load getInst] getName]/A,\
-  [[$first getInst] getName]/SI), spare_$::env(MOVED) moved onto spare_$::env(ONTO)"
+  [[$first getInst] getName]/SI), spare_$::env(MOVED) moved onto spare_$::env(ONTO), $far cells moved 60 um east"
