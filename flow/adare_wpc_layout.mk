@@ -293,12 +293,12 @@ TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 TOP_CTS_CLUSTER_SIZE := 32
 TOP_CTS_MAX_SKEW := 20
 TOP_CTS_WIRE_LAYER := M5
-# Each SRAM port's clock gate is sized up to drive its 25 fF pin, and hangs
-# two levels above the leaf of its nearest registers. The results macros sit at the west corners, away from their
+TOP_CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
+# Each SRAM port's clock gate and its buffer hang two levels above the leaf
+# of its nearest registers. The results macros sit at the west corners, away from their
 # registers, and an accumulator macro one level up saw its clock about 40 ps
 # after the bank registers that write it, which took 520 hold cells on its
 # write pins (Area recovery 01).
-TOP_CTS_MACRO_GATE := ICGx4_ASAP7_75t_L
 TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 2
 
 # repair after the tree
@@ -320,7 +320,7 @@ TOP_HOLD_BUFFER_PERCENT := 60
 TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) CTS_CH_PAIRS=$(TOP_CTS_CH_PAIRS) \
   CTS_CH_EARLY_SINKS="$(TOP_CTS_CH_EARLY_SINKS)" CTS_REGION_PAIRS="$(TOP_CTS_REGION_PAIRS)" \
   CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
-  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_GATE=$(TOP_CTS_MACRO_GATE) \
+  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \
   CTS_SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) \
   HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)

@@ -185,8 +185,9 @@ foreach nets [list $gated $tap_nets] report {gated taps} {
 }
 
 # SRAM clock gates back on their registers' tree
-# Each gate stands beside its macro's clock pin, which takes 25 fF, and
-# drives that pin alone. It hangs on the net that drives the leaf whose
+# Each gate stands beside its macro's clock pin, which takes 25 fF, too
+# much for the gate, so a buffer of its own drives the pin. The gate hangs
+# on the net that drives the leaf whose
 # registers of the macro's own unit lie nearest, so that it stands level
 # with that leaf's buffer, or a level higher where its wire to the macro is
 # long.
@@ -204,10 +205,12 @@ foreach entry $macro_gates {
     set driver [leaf_parent $driver]
   }
   [$gate findITerm CLK] connect $driver
-  $gate swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
   lassign $point x y
   $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $gate setPlacementStatus PLACED
+  set buffer_net [add_buffer [$gate getName]_clock [[$gate findITerm GCLK] getNet] $x $y $::env(CTS_MACRO_BUFFER)]
+  $iterm disconnect
+  $iterm connect $buffer_net
 }
 
 global_connect
