@@ -711,36 +711,42 @@ insertion on both clocks. Each group has a tie cell of its own
 left open. The spares and the tie nets are kept from later repair by
 ``dont_touch``.
 
-========  ==================  ==============  ==================================
+========  ==================  ==============  ======================================
 Kind      Cell (LVT)          Area (um2)      Per group
-========  ==================  ==============  ==================================
-inv       ``INVx2``           0.058           lane 2, top 1
-buf       ``BUFx2``           0.073           lane 1, top in turn
-nand2     ``NAND2x1``         0.087           lane 2, top 1
-nor2      ``NOR2x1``          0.087           lane 2, top in turn
-aoi21     ``AOI21x1``         0.117           lane 1, top in turn
-oai21     ``OAI21x1``         0.117           lane 1, top in turn
-xnor2     ``XNOR2x1``         0.175           lane 1, top in turn
-ao22      ``AO22x1``          0.131           lane 1, top in turn
-dff       ``SDFHx1``          0.365           lane 2, top 1 where a clock is near
+========  ==================  ==============  ======================================
+inv       ``INVx2``           0.058           lane 2, top 1, register block 2
+buf       ``BUFx2``           0.073           lane 1, register block 1
+nand2     ``NAND2x1``         0.087           lane 2, top 1, register block 2
+nor2      ``NOR2x1``          0.087           lane 2, register block 1
+aoi21     ``AOI21x1``         0.117           lane 1, register block 1
+oai21     ``OAI21x1``         0.117           lane 1, register block 1
+xnor2     ``XNOR2x1``         0.175           lane 1, register block 1
+ao22      ``AO22x1``          0.131           lane 1, register block 1
+dff       ``SDFHx1``          0.365           lane 2, top 1 where a clock is near,
+                                              register block 1 on ``sys_clk``
 tie       ``TIELOx1``         0.044           1
-========  ==================  ==============  ==================================
+========  ==================  ==============  ======================================
 
 The kit has no multiplexer cell, so a 2-to-1 select is an ``AO22`` with a
-spare inverter on the select. At the top each group takes one of the six
-kinds marked "in turn", in the order of the table, so that neighbouring
-groups differ.
+spare inverter on the select.
 
 The lane's nine groups stand on an even three-by-three grid over the core,
-at most 12.2 um from any place in it. The top's groups are chosen region by
-region (west, spine, east, and the north and south edge strips beside the
-lane rows), each at the point that covers most of the region's cells still
-more than 14 um from a group, until none is, which leaves 1 um for the
-spares' legalization in the packed bank channel. The planning run on the
-release-1.1 global placement gave 117 spares in the lane, 1.17% of its
-10,030 synthesized cells, and 42 groups with 163 spares at the top, 1.9% of
-its 8,578. The top's count follows its placement. The built figures, and
-the spares' share of each level's utilization, are in *Spare cells 01*.
+at most 12.2 um from any place in it. The top's covering groups are chosen
+region by region (west, spine, east, and the north and south edge strips
+beside the lane rows), each at the point that covers most of the region's
+cells still more than 14 um from a group, until none is, which leaves 1 um
+for the spares' legalization in the packed bank channel.
+
+The register block has six groups of its own. Release 1.3's change of the
+block, made on the release-1.2 top, took 3 ``sys_clk`` flops and 29 gates,
+and the nearest of them lay up to 185 um away, because the west groups had
+only 9 gates and 3 ``sys_clk`` flops between them. A change twice that size
+must find 6 ``sys_clk`` flops and 58 gates within 30 um of the block's
+cells. The block's placed cells (``u_regs``) are split into six clusters,
+and each cluster's centre takes a group of ten gates and one ``sys_clk``
+flop, 60 gates and 6 flops in all. The covering groups then hold an
+inverter and a NAND2 each, which keeps the top's spares near 2% of its
+cells. The figures of the built layouts are in *Power 02* and the README.
 
 The floorplan checks hold every cell that stood when the groups were
 chosen (the flow lists them) within 15 um of the mean position of a
@@ -751,7 +757,9 @@ follow the logic that the groups already reach.
 A spare is named ``spare_<group>_<kind>_<n>``, its group's tie cell
 ``spare_<group>_tielo`` and the tie net ``spare_<group>_lo``. Groups are
 ``g0`` to ``g8`` in the lane and ``west<n>``, ``spine<n>``, ``east<n>``,
-``north<n>`` and ``south<n>`` at the top.
+``north<n>``, ``south<n>`` and, beside the register block, ``focus<n>`` at
+the top. The floorplan check also finds the 58 free gates and 6 free
+``sys_clk`` flops within 30 um of the register block's cells.
 
 Spare flops hang on the nearest ungated leaf of their clock, so that using
 one touches no tree. A group takes a flop on the clock with at least four
@@ -767,46 +775,19 @@ polarity rule is unchanged, and the scan check and the test patterns must
 then follow the new order.
 
 
-Release 1.3 change
-~~~~~~~~~~~~~~~~~~
+Revision ties
+~~~~~~~~~~~~~
 
-Release 1.3 adds the interrupt ``ENG_SWITCHED`` (``IRQ_STATUS`` and
-``IRQ_ENABLE`` bit 7) and the ID revision 2 (*Adare-WPC interface*) to the
-routed release-1.2 top, on spares and by metal alone. The register block
-already decodes the addresses and write strobes that the new bits need, and
-the read data, status and interrupt registers already exist, so the change
-is three new flops and the gates in front of them and of four existing
-registers. Drawn by hand on the base netlist, with its inverted flop outputs
-and its inverted reset and write data used where they exist, it takes the
-cells below.
+``ID`` bits 15:0, the revision (*Adare-WPC interface*), come from one tie
+cell a bit (``u_regs.u_revision.g_bit[<i>].g_tie.u_tie``, ``TIEHIx1`` for a
+1 and ``TIELOx1`` for a 0), which synthesis keeps as instantiated, so the
+read multiplexer takes each bit from its own net. The cells are part of the
+register block and stand among its cells. A new revision is a change of
+metal alone: each bit that changes has its loads moved onto the net of a
+revision tie of the new value, and its old tie cell stays with its output
+open. Revision 2 has ties of both values, so every later revision can be
+made so. The ECO stage does this on the routed top (*ECO revision 01*).
 
-========================  ==========================================  ======================
-Logic                     Next state                                  Cells
-========================  ==========================================  ======================
-``on_ch_last``            ``ENG_ON_CH``, from the synchronizer's      1 dff, 1 inv
-                          inverted output
-event                     ``ENG_ON_CH`` xor ``on_ch_last``            1 xnor2
-``irq_status[7]``         reset, or event, or the bit kept unless     1 dff, 1 inv, 1 oai21,
-                          written 1                                   1 aoi21
-``irq_enable[7]``         a select on the write strobe, since the     1 dff, 2 inv, 1 nor2,
-                          spare flop sits on an ungated leaf          1 ao22
-``reg_irq``               old next state or bits 7 both set           1 nor2, 1 aoi21, 1 inv
-``reg_rdata[7]``          old next state or either new bit read       3 nor2, 1 nand2, 1 inv
-``reg_rdata[0]``          old next state unless ``ID`` is read        1 nand2, 1 inv
-``reg_rdata[1]``          old next state or ``ID`` read               1 nand2, 1 inv
-total                                                                 3 dff, 21 gates
-========================  ==========================================  ======================
-
-The three ``sys_clk`` spare flops of the top are all in the west groups, so
-the change uses every one of them, and a later fix that needs a ``sys_clk``
-flop must take a flop of another clock or wait for a new base. The west
-groups carry 9 spare gates. The rest come from ``spine0``, ``spine1``,
-``south0`` and ``south1``, 20 to 60 um from the register block, and a
-``nor2`` only from ``spine2`` (67 um), so a drawn ``nor2`` is taken as an
-``aoi21``, an ``oai21`` or inverters and a ``nand2`` where that is nearer.
-Each new flop joins the chain in front of the nearest chain flop on its own
-clock leaf. The ECO stage builds the patch from the RTL and may take other
-gates than these, and it is held to at most twice this count, 48 cells.
 Power grid
 ----------
 

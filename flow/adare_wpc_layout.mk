@@ -262,12 +262,17 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # the mux to the middle of the lane array, with a repeater pair where a run
 # is longer than the step, and the middle pair drives one pair for each
 # lane column, which drives the clock pins of its two lanes. The
-# accumulator side hangs on an early branch at the mux, four pairs deep,
+# accumulator side hangs on an early branch at the mux, three pairs deep,
 # ahead of the rest of the top and the lanes' registers. The rest of the top
 # hangs on a tap beside the middle pair.
-# ch_clk is split below its root test mux. The capture input flops hang six
-# pairs below it, which brings them within the capture-mode limit of the
-# accumulator side; the rest of ch_clk runs the spine from the east edge
+# ch_clk is split below its root test mux. The capture input flops hang
+# eight pairs below it, stacked beside the mux in the edge strip's region,
+# so that their delay is the cells' and not legalization's. In capture mode
+# the accumulator side sees the same ch_clk root through the mux cells, the
+# mux pair, its own three pairs and a tree over about 1,000 sinks, whose
+# arrivals spread by about 35 ps at SS; the input flops stand just after
+# its earliest sinks, and below the latest of ch_clk's spine, which the
+# insertion limit holds. The rest of ch_clk runs the spine from the east edge
 # strip to the formatter at the west end, and hangs on one pair on the
 # spine's axis at the mean x of its registers. With the whole tree two
 # pairs below the mux, as in release 1.1, its latest registers stood in the
@@ -276,17 +281,18 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # The sys_clk root pair joins the east edge strip's region, beside its test
 # mux. Left out of the region's group, legalization put its two inverters
 # 12 um west and 12 um south of the mux, 25 um apart, and sys_clk insertion
-# stood 22 ps higher at SS (Spare cells 01). The ch_clk root pairs stay out
-# of the region: their spread adds the delay that sets the capture input
-# flops against the accumulator side, and the pair count was set with it.
+# stood 22 ps higher at SS (Spare cells 01). Left out of it, the ch_clk
+# root pairs took their delay from where legalization spread them: the
+# capture skew read 78.1 ps in release 1.3 and 102.7 ps in the first build
+# of release 2.0 with the same pair counts.
 # Below the taps the tree builder's trees reach the registers, 32 at most on
 # a leaf.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
-TOP_CTS_ACC_PAIRS := 4
-TOP_CTS_CH_PAIRS := 6
+TOP_CTS_ACC_PAIRS := 3
+TOP_CTS_CH_PAIRS := 8
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
-TOP_CTS_REGION_PAIRS := sys_clk_root
+TOP_CTS_REGION_PAIRS := sys_clk_root ch_clk_root*
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
   u_broadcast.fetch_* u_broadcast.data_*
 TOP_CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

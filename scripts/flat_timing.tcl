@@ -191,6 +191,17 @@ if {$::env(MODE) eq "capture"} {
   if {[llength $inputs] == 0 || [llength $accumulators] == 0} {
     error "capture groups: [llength $inputs] input flops, [llength $accumulators] accumulator sinks"
   }
+  if {[info exists ::env(CAPTURE_ARRIVALS_OUT)]} {
+    set file [open $::env(CAPTURE_ARRIVALS_OUT) w]
+    foreach tree {ch eng} patterns [list $::env(CAPTURE_INPUTS) $::env(CAPTURE_ACCUMULATORS)] {
+      foreach pin [dict get $sinks $tree] {
+        if {[matches_any [get_full_name $pin] $patterns]} {
+          puts $file "$tree [format %.1f [arrival $pin]] [get_full_name $pin]"
+        }
+      }
+    }
+    close $file
+  }
   set inputs [lsort -real $inputs]
   set accumulators [lsort -real $accumulators]
   set skew [expr {max([lindex $accumulators end] - [lindex $inputs 0], [lindex $inputs end] - [lindex $accumulators 0])}]
