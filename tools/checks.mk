@@ -17,3 +17,9 @@ CHECK_PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # line with the counts of violations and instances
 SIM_TIMING_COLUMNS := t instance cell check t_ref t_event limit short_by
 SIM_TIMING_SUMMARY := ^\[tchk\] timing checks .*: ([0-9]+) violation\(s\) on ([0-9]+) instance\(s\)
+
+# the top bench in the simulator's Verilator form, built as sign-off builds
+# it, and its program
+BENCH_BUILD_RUN = $(SIM) verilate --binary --timing -Wno-fatal -j $(CHECK_THREADS)
+bench_build_dir = --Mdir $(1)
+bench_program = $(1)/V$(2)
