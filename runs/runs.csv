@@ -79,3 +79,7 @@ eco-switched-01-flat,2026-12-26,8545ede,adare_wpc flat,flat timing of release 1.
 release-1.3-lane,2026-12-26,229437b,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
 release-1.3-top,2026-12-26,229437b,adare_wpc,sign-off of the ECO's top,40.9,0.0,4.9,0,0,1707.8
 release-1.3-flat,2026-12-26,229437b,adare_wpc flat,flat timing of the final layouts,13.6,,6.9,,,
+sram-clocks-01-rtl,2026-12-26,4511a26,adare_wpc,SRAM clock check of the RTL in the workload,,,,,,
+sram-clocks-01-final,2026-12-26,4511a26,adare_wpc,SRAM clock check of the final netlists of unsigned layouts,,,,,,
+sram-clocks-01-synth,2026-12-26,4511a26,adare_wpc,SRAM clock check of the synthesized netlists,,,,,,
+sram-clocks-01-bad,2026-12-26,4511a26,adare_wpc,SRAM clock check of the RTL with u_acc_ram3's read gate always enabled,,,,,,
