@@ -90,6 +90,8 @@ def main():
         else:
             pin.cycles = int(match.group(3))
 
+    if not expected:
+        faults.append("no SRAM pins to judge")
     if bench_fail or not bench_pass:
         faults.append("the bench did not end with BENCH PASS")
     for key in expected:
