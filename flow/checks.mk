@@ -266,6 +266,7 @@ $(FLAT_DIR)/$(1)_$(2).txt: $(LEVEL_VIEWS) $(FLAT_DIR)/constraints_$(1)_$(2).sdc 
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat-env,$(2)) $(clock-env) MODE=$(1) CORNER=$(2) SDC=$(FLAT_DIR)/constraints_$(1)_$(2).sdc RESULT=$$@ \
 	  SINK_LIST=$(FLAT_DIR)/sinks_$(2).txt $(if $(filter compute,$(1)),SINK_LIST_OUT=$(FLAT_DIR)/sinks_$(2).txt) \
+	  $(if $(filter capture,$(1)),CAPTURE_ARRIVALS_OUT=$(FLAT_DIR)/capture_arrivals_$(2).txt) \
 	  $$(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; grep -E "rror" $(FLAT_DIR)/$(1)_$(2).log | tail -5; echo "FAIL flat timing session $(1) $(2)"; exit 1; }
 endef
