@@ -31,3 +31,55 @@ ir-routed-top: $(TOP_IR_ROUTED_DB) $(TOP_POWER_TABLE) $(LANE_SIGNOFF_REPORT) flo
 	  || { tail -3 $(TOP_IR_ROUTED_DIR)/ir.log; exit 1; }
 	@$(CHECK_LOG) $(TOP_IR_ROUTED_DIR)/ir.log
 	@cat $(TOP_IR_ROUTED_DIR)/ir.txt
+
+# power by instance class and cause
+# Each table reads one level's sign-off power run with its routed netlist,
+# and must add up to sign-off's power_mw. The top's lanes count at the
+# lane's own sign-off figure, as sign-off counts them. The enable given for
+# an SRAM clock pin is the share of the workload in which a gated clock
+# would pass.
+POWER_BREAKDOWN_DIR = $(BUILD)/power_breakdown
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py
+POWER_BREAKDOWN_REPAIRS := rebuffer split clone hold load_slew max_length max_cap input output remap
+POWER_BREAKDOWN_CELLS := $(foreach prefix,$(POWER_BREAKDOWN_REPAIRS),--repair-prefix $(prefix)) --spare-prefix spare_
+LANE_SIGNOFF_DIR = $(BUILD)/signoff/$(LANE)
+LANE_POWER_TABLE = $(LANE_SIGNOFF_DIR)/power/instances.tsv
+
+POWER_BREAKDOWN_TOP = --top $(TOP) --netlist $(RELEASE_TOP_DIR)/final.v --power $(TOP_POWER_TABLE) \
+  --activity $(RELEASE_SIGNOFF_DIR)/activity/activity.tcl --report $(RELEASE_SIGNOFF_DIR)/report.json \
+  --limits signoff/$(TOP).limits.toml --block $(LANE)=$(LANE_SIGNOFF_REPORT) \
+  --liberty $(LIBS_TT) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_typical.lib \
+  --clock eng_clk=u_clock_ctrl.u_eng_mux.u_combine/Y --clock sys_clk=sys_clk --clock ch_clk=ch_clk \
+  --clock scan_clk=scan_clk \
+  --sram-enable fakeregfile_128x64/rclk=ren_in --sram-enable fakeregfile_128x64/wclk=wen_in \
+  --sram-enable fakeram_256x64/clk=ce_in $(POWER_BREAKDOWN_CELLS)
+
+POWER_BREAKDOWN_LANE = --top $(LANE) --netlist $(LANE_DIR)/final.v --power $(LANE_POWER_TABLE) \
+  --activity $(LANE_SIGNOFF_DIR)/activity/activity.tcl --report $(LANE_SIGNOFF_REPORT) \
+  --liberty $(LIBS_TT) --clock eng_clk=eng_clk $(POWER_BREAKDOWN_CELLS)
+
+.PHONY: power-breakdown-top power-breakdown-lane power-breakdown-bad
+
+power-breakdown-top: scripts/power_breakdown.py scripts/netlist.py
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	@$(POWER_BREAKDOWN) $(POWER_BREAKDOWN_TOP) --output $(POWER_BREAKDOWN_DIR)/$(TOP).tsv \
+	  | tee $(POWER_BREAKDOWN_DIR)/$(TOP).txt
+
+power-breakdown-lane: scripts/power_breakdown.py scripts/netlist.py
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	@$(POWER_BREAKDOWN) $(POWER_BREAKDOWN_LANE) --output $(POWER_BREAKDOWN_DIR)/$(LANE).tsv \
+	  | tee $(POWER_BREAKDOWN_DIR)/$(LANE).txt
+
+# The lane's table without its last 100 rows, and cut inside a row, must fail.
+POWER_BREAKDOWN_BAD_DIR = $(BUILD)/power_breakdown_bad
+power-breakdown-bad-run = $(POWER_BREAKDOWN) $(subst $(LANE_POWER_TABLE),$(1),$(POWER_BREAKDOWN_LANE)) \
+  --output $(POWER_BREAKDOWN_BAD_DIR)/table.tsv
+
+power-breakdown-bad: scripts/power_breakdown.py scripts/netlist.py
+	@mkdir -p $(POWER_BREAKDOWN_BAD_DIR)
+	@head -n -100 $(LANE_POWER_TABLE) > $(POWER_BREAKDOWN_BAD_DIR)/short.tsv
+	@head -c 2000000 $(LANE_POWER_TABLE) > $(POWER_BREAKDOWN_BAD_DIR)/cut.tsv
+	@$(call expect-failure,$(POWER_BREAKDOWN_BAD_DIR)/short.log,$(call power-breakdown-bad-run,\
+	  $(POWER_BREAKDOWN_BAD_DIR)/short.tsv),^FAIL power breakdown: 100 netlist instances have no row)
+	@$(call expect-failure,$(POWER_BREAKDOWN_BAD_DIR)/cut.log,$(call power-breakdown-bad-run,\
+	  $(POWER_BREAKDOWN_BAD_DIR)/cut.tsv),^FAIL power breakdown: .*cut.tsv:[0-9]+: [0-9] fields where 6)
