@@ -723,8 +723,8 @@ class Breakdown:
         return {group for kind, group in others if kind == "block"}
 
 
-def mw(value):
-    return f"{value * 1e3:.4f}"
+def mw(value, places=4):
+    return f"{value * 1e3:.{places}f}"
 
 
 def mean(values):
@@ -752,11 +752,12 @@ def write_table(path, design, breakdown, total_w, inputs):
         for key, row in sorted(breakdown.rows.items(), key=order):
             total = row["internal"] + row["switching"] + row["leakage"] + row["added"]
             cells = f"{row['cells']:.3f}".rstrip("0").rstrip(".")
-            handle.write("\t".join(list(key) + [cells, mw(row["internal"]), mw(row["switching"]), mw(row["leakage"]),
-                                                mw(row["added"]), mw(total), mean(row["clocked"]),
+            handle.write("\t".join(list(key) + [cells, mw(row["internal"], 6), mw(row["switching"], 6),
+                                                mw(row["leakage"], 6), mw(row["added"], 6), mw(total, 6),
+                                                mean(row["clocked"]),
                                                 mean(row["toggles"]), mean(row["gated"]),
                                                 mean(row["enable"])]) + "\n")
-        handle.write(f"# total {mw(total_w)} mW, sign-off power_mw {design.signoff_mw:.4f} mW\n")
+        handle.write(f"# total {mw(total_w, 6)} mW, sign-off power_mw {design.signoff_mw:.6f} mW\n")
 
 
 def summary(design, breakdown, total_w, groups_shown):
