@@ -433,6 +433,21 @@ class Design:
     def spare(self, name):
         return bool(self.spare_prefixes) and name.startswith(self.spare_prefixes)
 
+    def spare_in_use(self, name):
+        """A spare is in use once an input other than its clock comes from anything but a tie cell."""
+        instance = self.instances[name]
+        cell = self.master(instance)
+        for pin in cell.inputs():
+            if cell.pins[pin]["clock"]:
+                continue
+            for net in instance.pins.get(pin, []):
+                driver = self.driver.get(net)
+                if net.startswith("1'b") or (driver and driver[0] != "port" and
+                                             not self.master(self.instances[driver[0]]).inputs()):
+                    continue
+                return True
+        return False
+
     def endpoint(self, name):
         """The unit and group that an endpoint's power and the cells serving it go to."""
         if self.spare(name):
@@ -592,7 +607,8 @@ class Breakdown:
                 self.sram(name, instance, cell, internal, switching, leakage)
             elif design.spare(name):
                 group = "flops" if kind == "register" else "gates"
-                self.add(("spare", self.clock_of_register(name, cell), "spares", "spares", group),
+                cause = "used" if design.spare_in_use(name) else "unused"
+                self.add(("spare", self.clock_of_register(name, cell), "spares", group, cause),
                          1, internal, switching, leakage)
             elif name in design.clock_cells:
                 self.clock_cell(name, kind, design.clock_cells[name], internal, switching, leakage, clock_memo)
