@@ -79,3 +79,5 @@ eco-switched-01-flat,2026-12-26,8545ede,adare_wpc flat,flat timing of release 1.
 release-1.3-lane,2026-12-26,229437b,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
 release-1.3-top,2026-12-26,229437b,adare_wpc,sign-off of the ECO's top,40.9,0.0,4.9,0,0,1707.8
 release-1.3-flat,2026-12-26,229437b,adare_wpc flat,flat timing of the final layouts,13.6,,6.9,,,
+power-02-top,2026-12-26,d3abf3a,adare_wpc,power breakdown of release 1.3's sign-off,,,,,,
+power-02-lane,2026-12-26,d3abf3a,adare_lane,power breakdown of release 1.3's sign-off,,,,,,
