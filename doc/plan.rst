@@ -843,6 +843,225 @@ and 1.22% and 1.24% at sign-off's; the estimate at sign-off's powers was
 not run on release 1.2. The estimate reads about a fifth higher than
 sign-off on the same powers, so its figures are compared with each other.
 
+Power
+-----
+
+Power is signed off in the compute-mode workload at TT, where the
+specification allows 100 mW for the top and 7.0 mW for the lane. Release
+1.3 draws 133.0 mW and 6.94 mW (release-1.3). The figures below split those
+readings by instance class and cause (*Power 02*), and every planned cut is
+estimated from them.
+
+=================================================  =================
+Top, release 1.3                                   mW
+=================================================  =================
+SRAM clock pins, 18 at 2.83 mW                     50.93
+SRAM other pins, read data nets, leakage           1.38
+SRAM ``power.macro_mw``                            19.00
+lanes, 8 at the lane's 6.94 mW                     55.50
+clock tree ``eng_clk``                             1.88
+clock trees ``ch_clk``, ``sys_clk``, ``scan_clk``  0.41, 0.26, 0.002
+clock gates                                        0.13
+registers                                          2.42
+logic and repair cells                             1.02
+spares                                             0.04
+total                                              132.98
+=================================================  =================
+
+Each SRAM clock pin costs 1.345 pJ for every edge of ``eng_clk``, whether
+the port is accessed or not. The access share is the share of the workload
+in which the port's enable is high.
+
+=============================  =====  =======  =============  ====================
+SRAM port                      Pins   mW       Access share,  Accesses a cycle,
+                                               workload       passes back to back
+=============================  =====  =======  =============  ====================
+accumulator read, ``rclk``     8      22.64    10.2%          1 in 8
+accumulator write, ``wclk``    8      22.64    1.1%           0
+results, ``clk``               2      5.66     20.4%          1 in 4 on average
+=============================  =====  =======  =============  ====================
+
+In compute mode the broadcast reads one accumulator macro of eight in
+every cycle of a pass, and the capture writes none. Each pass writes its
+32 sums into the results macro of its phase within 64 cycles. The
+workload's 785 passes read each accumulator macro on 9.7% of the cycles
+and write each results macro on 19.4%, and the capture's read-modify-write,
+its clears and firmware make up the rest of the access shares.
+
+The top's own cells take 6.16 mW. The clock column holds the unit's clock
+gates and its share of the trees below them, split by pin capacitance.
+
+====================  =========  =========  =====  =====
+Top unit              Registers  Logic and  Clock  Total
+                                 repair
+====================  =========  =========  =====  =====
+``u_capture``         1.49       0.19       1.27   2.95
+``u_broadcast``       0.27       0.41       0.38   1.06
+``u_write_path``      0.19       0.19       0.25   0.63
+``u_regs``            0.22       0.05       0.25   0.52
+``u_results``         0.14       0.17       0.21   0.51
+rest, and spares      0.14       0.01       0.33   0.48
+====================  =========  =========  =====  =====
+
+``u_capture``'s clock includes the accumulator macros' own clock buffers
+(0.26 mW). Its bank registers (``forward_word``, ``write_samples``,
+``write_address``, ``write_fields`` and ``overflow_fields``, 824 flops) take
+1.09 mW and 0.51 mW of tree, clocked on every cycle with no gate although
+they change in under 1% of them. The broadcast's 0.41 mW of logic and
+repair is mostly the repeaters of the lane bus.
+
+The lane's registers take 2.10 mW, its logic and repair 3.91 mW and its
+clock 0.93 mW (0.48 mW of tree and 0.45 mW of gates). The regressor groups
+are summed over the four regressors.
+
+================================  =====  =========  =========  =====  =====
+Lane group                        Flops  Registers  Logic and  Clock  Total
+                                                    repair
+================================  =====  =========  =========  =====  =====
+``product``                       384    0.94       2.59       0.27   3.80
+``accumulator``                   160    0.29       0.52       0.13   0.93
+``weight``                        128    0.31       0.46       0.12   0.89
+``samples``                       64     0.16       0.08       0.06   0.31
+``bc_data_q``                     64     0.14       0.05       0.04   0.23
+``res_data_q``                    40     0.08       0.10       0.03   0.20
+weight table, start state, mode   548    0.00       0.02       0.16   0.18
+``pattern_state``                 32     0.07       0.05       0.03   0.15
+``hold``                          160    0.03       0.02       0.05   0.11
+other and spares                  75     0.07       0.03       0.05   0.14
+================================  =====  =========  =========  =====  =====
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM port's clock is to run only in cycles with an access to that
+port. An ICG (``adare_clock_gate``, ICGx2) beside the macro takes
+``scan_en`` as its test enable. An accumulator macro gets one gate on
+``rclk``, enabled by its read enable (broadcast read, firmware read and the
+capture's read), and one on ``wclk``, enabled by its write enable (the
+capture's write and clear). A results macro gets one gate on ``clk``,
+enabled by its chip enable (a pass's write or a firmware read).
+
+==============================  =============  ==================
+Saving                          Workload (mW)  Passes back to
+                                               back (mW)
+==============================  =============  ==================
+accumulator ``rclk``, 8         20.33          19.81
+accumulator ``wclk``, 8         22.39          22.64
+results ``clk``, 2              4.51           4.24
+ten macro clock buffers         0.30           0.30
+18 gates' own clock pins        -0.01          -0.01
+total                           47.5           47.0
+==============================  =============  ==================
+
+The top would then read about 85.5 mW. The 19 mW of ``power.macro_mw`` is
+added whatever the clocks do. The cost is as follows, against the slacks
+and clock arrivals of release-1.3.
+
+* Each gate hangs where the flow now hangs the macro's own clock buffer
+  (``flow/adare_wpc/cts.tcl``), so its clock pin sits one cell above the
+  macro's, and the enable is checked about 60 ps earlier at SS, against
+  the ICG's setup of about 55 ps where the macro asks 50 ps. The worst read enable (``u_acc_ram2``,
+  from ``u_capture.clearing``, compute at SS) would fall from +88.4 ps to
+  about +23 ps, the write enables from +615 ps and the results enables
+  from +446 ps by as much. Hold at the enables gains about the same.
+* The macro's clock pin takes the ICG's delay in place of the buffer's. An
+  ICGx2 driving one clock pin takes about 87 ps at SS and 41 ps at FF in
+  its Liberty, against the 57 ps and 38 to 52 ps that the BUFx12f driving
+  both pins takes now. Paths launched by a macro lose about 30 ps at SS
+  (worst now +122.9 ps), and hold into the macros at FF (worst now +7.7 ps)
+  moves by a few ps. The macro clock pins are the earliest ``eng_clk``
+  sinks (374.5 ps in capture mode at SS), so the later pin stays inside
+  the accumulator side's spread, whose latest sink (410.6 ps) sets the
+  capture skew, and narrows the ``eng_clk`` skew rather than widening it.
+* Area grows by 2.4 um2, 18 ICGx2 cells (5.0 um2) in place of 10 BUFx12f
+  cells (2.6 um2). An accumulator macro's two clock pins get separate nets,
+  the tree gains 18 gates of its own, and the ``scan_en`` tree 18 loads.
+* The change is made in ``adare_acc_ram`` and ``adare_res_ram`` and needs a
+  new layout, since no spare kind is an ICG.
+
+Lane candidates
+~~~~~~~~~~~~~~~
+
+The lane's gated groups (``product``, ``accumulator``, ``weight``,
+``samples``, ``bc_data_q``, ``pattern_state``) are clocked in the lane
+run's pass cycles alone (99.7%), so operands and accumulators outside a
+pass already stand still. The candidates below act on what toggles with no use.
+Sign-off counts each lane at its own bench, whose passes follow each other
+with no gap and whose ``res_sel`` changes on three cycles in four, so only
+the lane-run column moves the signed-off figure. Slacks are those of
+release-1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - Candidate
+     - Lane run (mW)
+     - Top's workload (mW)
+     - Cost
+   * - weight table, start state and mode behind one gate opened by a
+       configuration write, ahead of their 52 gates and 7 leaves
+     - 0.12
+     - 0.12
+     - one more gate level on 548 flops, whose paths have +757 ps at SS,
+       and the scan hold between them (+8.2 ps at FF) to keep
+   * - ``res_data_q`` loaded only when ``res_sel_q`` changes or the hold
+       registers load
+     - 0.02
+     - 0.07
+     - a gate on 40 flops, whose inputs have +549 ps at SS
+   * - lane clock stopped outside a pass and its result reads
+     - 0
+     - 0.24
+     - one gate delay on every lane register, which are the latest
+       ``eng_clk`` sinks (71.2 ps of the 100 ps skew), so the top's trunk
+       is to be rebalanced
+   * - spare flops on a stopped clock
+     - 0.04
+     - 0.04
+     - using a spare flop then changes the tree
+
+Together the candidates would take about 0.18 mW from each lane's
+signed-off figure, which would read about 6.76 mW, and 1.4 mW from the
+top's. The lane's tree, gates and
+ungated flops take 1.05 mW, and the lanes are outside a pass for 23% of
+the top's workload.
+
+Top candidates
+~~~~~~~~~~~~~~
+
+Each saving, here as in the lane, is the clock-pin power of the flops that
+the cut would stop, with the leaves and gates that serve them alone
+(*Power 02*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Candidate
+     - mW
+     - Cost
+   * - the capture banks' registers gated by their bank's requests and
+       writes, at their leaves or above their 44 leaves
+     - 1.1 to 1.5
+     - the bank registers are the latest accumulator-side sinks and set the
+       capture skew (78.1 ps of 80 ps), so the early branch is to be
+       rebalanced
+   * - load enables on 18 other groups of 8 to 32 flops that hold their
+       value (348 flops), such as ``cap_rdata``, ``bc_rdata_reg``,
+       ``res_rdata`` and the requesters' write data
+     - 0.5
+     - an enable in the RTL for each group
+   * - ``precomp`` behind one gate opened by a table write, ahead of its 16
+       gates and 27 leaves
+     - 0.09
+     - one more gate level on 96 ``ch_clk`` flops
+   * - spare flops on a stopped clock
+     - 0.06
+     - using a spare flop then changes the tree
+
+With every cut the top would read about 82 mW.
+
 Clock trees
 -----------
 
