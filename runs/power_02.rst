@@ -68,10 +68,12 @@ Both tables add up to sign-off's figures, and nothing is unattributed.
    PASS power breakdown: 6.9381 mW against sign-off's 6.9381 mW (+0.0000%), table written to build/power_breakdown/adare_lane.tsv
 
 The classes agree with sign-off's own split. The lane's registers and
-spare flops (2.100 mW), logic and repair (3.907 mW) and clock cells
+spare flops (2.099 mW), logic and repair (3.907 mW) and clock cells
 (0.931 mW) are sign-off's ``sequential_power_mw``, ``combinational_power_mw``
-and ``clock_power_mw`` to 1 uW. At the top the same sums (2.462, 1.016 and
-2.684 mW) are within 4 uW of sign-off's 2.458, 1.017 and 2.682 mW.
+and ``clock_power_mw`` to 1 uW. At the top the registers and spare flops
+give sign-off's 2.458 mW, and 2 uW that sign-off counts as logic falls in
+the clock tree here (logic 1.015 against 1.017 mW, clock 2.684 against
+2.682 mW).
 
 =====================================  ========  ======
 Top, by class                          mW        Cells
@@ -137,7 +139,7 @@ start state, mode
 ``hold``            160    0.031    0.022      0.053  0.106
 other               57     0.041    0.028      0.028  0.098
 spares              18     0.024    0.000      0.017  0.042
-total               1,655  2.100    3.907      0.931  6.938
+total               1,655  2.099    3.907      0.931  6.938
 ==================  =====  =======  =========  =====  =====
 
 The regressor groups are summed over the four regressors. The groups
