@@ -85,7 +85,7 @@ def read_activity(path):
     return activity
 
 
-# Liberty: what each cell is, its pins, and the energy of pins with no related pin
+# liberty cells, their pins, and the energy of pins with no related pin
 class Cell:
     def __init__(self, name, capacitance_scale, energy_scale, default_capacitance):
         self.name = name
@@ -337,14 +337,12 @@ class Design:
         self.driver = {}
         self.sinks = defaultdict(list)
         self.ports_in = set()
-        self.ports_out = set()
         for bit, direction in self.module.port_bits():
             if direction == "input":
                 self.driver[bit] = ("port", bit)
                 self.ports_in.add(bit)
             else:
                 self.sinks[bit].append(("port", bit))
-                self.ports_out.add(bit)
         self.instances = {}
         for instance in self.module.instances.values():
             name = plain(instance.name)
@@ -458,7 +456,7 @@ class Design:
         group = register_group(name)
         return (hierarchy_unit(group, self.top), group)
 
-    # clock loads below a net, by unit and kind of sink, weighted by pin capacitance
+    # clock loads below a net by unit, group and kind of sink, weighted by pin capacitance
     def clock_load(self, net, memo):
         if net in memo:
             if memo[net] is None:
@@ -505,8 +503,8 @@ class Design:
         memo[net] = result
         return result
 
-    # the first registers and macros that a logic cell's output reaches, as (unit, group)
-    # Blocks and ports are kept apart, since a cell that reaches only those goes by its drivers.
+    # first registers and macros that a logic cell's output reaches, as (unit, group)
+    # blocks and ports are kept apart, since a cell that reaches only those goes by its drivers
     def forward(self, net, memo, clock_memo):
         if net in memo:
             if memo[net] is None:
