@@ -83,3 +83,5 @@ sram-clocks-01-rtl,2026-12-26,4511a26,adare_wpc,SRAM clock check of the RTL in t
 sram-clocks-01-final,2026-12-26,4511a26,adare_wpc,SRAM clock check of the final netlists of unsigned layouts,,,,,,
 sram-clocks-01-synth,2026-12-26,4511a26,adare_wpc,SRAM clock check of the synthesized netlists,,,,,,
 sram-clocks-01-bad,2026-12-26,4511a26,adare_wpc,SRAM clock check of the RTL with u_acc_ram3's read gate always enabled,,,,,,
+power-02-top,2026-12-26,d3abf3a,adare_wpc,power breakdown of release 1.3's sign-off,,,,,,
+power-02-lane,2026-12-26,d3abf3a,adare_lane,power breakdown of release 1.3's sign-off,,,,,,
