@@ -262,17 +262,19 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # the mux to the middle of the lane array, with a repeater pair where a run
 # is longer than the step, and the middle pair drives one pair for each
 # lane column, which drives the clock pins of its two lanes. The
-# accumulator side hangs on an early branch at the mux, three pairs deep,
+# accumulator side hangs on an early branch at the mux, two pairs deep,
 # ahead of the rest of the top and the lanes' registers. The rest of the top
 # hangs on a tap beside the middle pair.
-# ch_clk is split below its root test mux. The capture input flops hang
-# eight pairs below it, stacked beside the mux in the edge strip's region,
-# so that their delay is the cells' and not legalization's. In capture mode
-# the accumulator side sees the same ch_clk root through the mux cells, the
-# mux pair, its own three pairs and a tree over about 1,000 sinks, whose
-# arrivals spread by about 35 ps at SS; the input flops stand just after
-# its earliest sinks, and below the latest of ch_clk's spine, which the
-# insertion limit holds. The rest of ch_clk runs the spine from the east edge
+# ch_clk is split below its root test mux. The 31 capture input flops hang
+# directly on the last of eleven pairs below it, stacked beside the mux in the
+# edge strip's region, so that their arrival is the cells' delay and not
+# legalization's or a tree builder's. In capture mode the accumulator side
+# sees the same ch_clk root through the mux cells, the mux pair, its own
+# two pairs and a tree over about 1,000 sinks, whose arrivals spread by
+# about 25 ps at SS. The input flops stand ahead of its earliest sinks and
+# below the latest of ch_clk's spine, which the insertion limit holds. With
+# the input flops on a tree of their own, one more pair moved them by 38 ps
+# in one build and the accumulator side by 17 ps between two builds. The rest of ch_clk runs the spine from the east edge
 # strip to the formatter at the west end, and hangs on one pair on the
 # spine's axis at the mean x of its registers. With the whole tree two
 # pairs below the mux, as in release 1.1, its latest registers stood in the
@@ -289,8 +291,8 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # a leaf.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
-TOP_CTS_ACC_PAIRS := 3
-TOP_CTS_CH_PAIRS := 8
+TOP_CTS_ACC_PAIRS := 2
+TOP_CTS_CH_PAIRS := 11
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
 TOP_CTS_REGION_PAIRS := sys_clk_root ch_clk_root*
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
