@@ -914,9 +914,11 @@ other and spares                  75     0.07       0.03       0.05   0.14
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
-Each SRAM port's clock is to run only in cycles with an access to that
-port. An ICG (``adare_clock_gate``, ICGx2) beside the macro takes
-``scan_en`` as its test enable. An accumulator macro gets one gate on
+Each SRAM port's clock runs only in cycles with an access to that port.
+An ICG (``adare_clock_gate``, ICGx2) beside the macro takes ``scan_en`` as
+its test enable and drives the macro's clock pin through a ``BUFx12f`` of
+its own, since the gate alone took 80 ps and gave an 82 ps slew into the
+25 fF pin in the first layout. An accumulator macro gets one gate on
 ``rclk``, enabled by its read enable (broadcast read, firmware read and the
 capture's read), and one on ``wclk``, enabled by its write enable (the
 capture's write and clear). A results macro gets one gate on ``clk``,
@@ -945,17 +947,12 @@ and clock arrivals of release-1.3.
   from ``u_capture.clearing``, compute at SS) would fall from +88.4 ps to
   about +23 ps, the write enables from +615 ps and the results enables
   from +446 ps by as much. Hold at the enables gains about the same.
-* The macro's clock pin takes the ICG's delay in place of the buffer's. An
-  ICGx2 driving one clock pin takes about 87 ps at SS and 41 ps at FF in
-  its Liberty, against the 57 ps and 38 to 52 ps that the BUFx12f driving
-  both pins takes now. Paths launched by a macro lose about 30 ps at SS
-  (worst now +122.9 ps), and hold into the macros at FF (worst now +7.7 ps)
-  moves by a few ps. The macro clock pins are the earliest ``eng_clk``
-  sinks (374.5 ps in capture mode at SS), so the later pin stays inside
-  the accumulator side's spread, whose latest sink (410.6 ps) sets the
-  capture skew, and narrows the ``eng_clk`` skew rather than widening it.
-* Area grows by 2.4 um2, 18 ICGx2 cells (5.0 um2) in place of 10 BUFx12f
-  cells (2.6 um2). An accumulator macro's two clock pins get separate nets,
+* The macro's clock pin takes the ICG's delay on top of the buffer's,
+  about 30 ps at SS, so paths launched by a macro lose that much and
+  paths into it gain it. The gate and its buffer hang two levels above the
+  nearest leaf of the macro's own registers, as the buffer did.
+* Area grows by 5.0 um2 of 18 ICGx2 cells, and the ten BUFx12f cells
+  become 18, one a port. An accumulator macro's two clock pins get separate nets,
   the tree gains 18 gates of its own, and the ``scan_en`` tree 18 loads.
 * The change is made in ``adare_acc_ram`` and ``adare_res_ram`` and needs a
   new layout, since no spare kind is an ICG.
