@@ -9,11 +9,11 @@ CHECK_FIGURES = $(PYTHON) scripts/check_figures.py
 
 # inputs
 # The checks read each level's final layout, whose parasitics are extracted
-# here: the lane's, and the release's top, which is the ECO's layout where
-# the release names one (RELEASE_ECO). CHECK_STAGE=5_detail_place takes the
-# base's placed layouts instead, with parasitics estimated from the
-# placement, to try the scripts before the layouts are routed, and
-# LANE_CHECK_STAGE or TOP_CHECK_STAGE sets one level.
+# here as sign-off extracts them: the lane's, and the release's top, which is
+# the ECO's layout where the release names one (RELEASE_ECO).
+# CHECK_STAGE=5_detail_place takes the base's placed layouts instead, with
+# parasitics estimated from the placement, to try the scripts before the
+# layouts are routed, and LANE_CHECK_STAGE or TOP_CHECK_STAGE sets one level.
 CHECK_STAGE := final
 LANE_CHECK_STAGE = $(CHECK_STAGE)
 TOP_CHECK_STAGE = $(CHECK_STAGE)
@@ -26,8 +26,7 @@ LANE_VIEW = $(CHECK_DIR)/views/$(LANE)_$(LANE_CHECK_STAGE)
 TOP_VIEW = $(CHECK_DIR)/views/$(TOP)_$(TOP_CHECK_NAME)
 LANE_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
 TOP_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_LEF)
-EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-extraction-for = $(if $(filter final,$(1)),EXTRACTION_RULES=$(EXTRACTION_RULES))
+TOP_CHECK_EXTRA_LEFS = $(MACRO_LEFS) $(LANE_LEF)
 LANES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 
 # cell models
@@ -48,18 +47,23 @@ $(CELL_MODELS_ZERO): scripts/cell_models.py $(KIT_MODELS)
 	@$(PYTHON) scripts/cell_models.py --flop-delay-ps 1 $@ $(KIT_MODELS)
 
 # netlist and parasitics of each level, written from its layout
-# view-rule VIEW,DEF,STAGE,LEFS,LIBS
+# A routed layout's parasitics come from the extraction that the levels'
+# routed timing reads (the extract-spef rule). The router's own extraction
+# had put the top's worst setup path 27 ps tighter than the top's own timing
+# (Flat timing 02).
+# view-rule VIEW,DEF,STAGE,LEFS,LIBS,EXTRA_LEFS
 define view-rule
-$(1).v $(1).spef &: $(2) scripts/layout_views.tcl
+$(1).v $(1).spef &: $(2) scripts/layout_views.tcl flow/common/extract_spef.tcl
 	@echo "checks: netlist and parasitics from $(2)"
 	@mkdir -p $(dir $(1))
-	@LEFS="$(4)" LIBS="$(5)" DEF=$(2) RC_SETTINGS=$(RC_SETTINGS) $(call extraction-for,$(3)) \
-	  SPEF=$(1).spef NETLIST=$(1).v $$(CHECK_PNR_RUN) scripts/layout_views.tcl > $(1).log 2>&1 \
+	@LEFS="$(4)" LIBS="$(5)" DEF=$(2) RC_SETTINGS=$(RC_SETTINGS) $(if $(filter final,$(3)),,SPEF=$(1).spef) \
+	  NETLIST=$(1).v $$(CHECK_PNR_RUN) scripts/layout_views.tcl > $(1).log 2>&1 \
 	  || { tail -5 $(1).log; echo "FAIL views from $(2)"; exit 1; }
+	$(if $(filter final,$(3)),$$(call extract-spef,$(notdir $(1)),$(2),$(1).spef,$(6),$(1)_spef.log))
 	@sha256sum $(2) | cut -c1-16 | tee $(1).source
 endef
-$(eval $(call view-rule,$(LANE_VIEW),$(LANE_CHECK_DEF),$(LANE_CHECK_STAGE),$(LANE_CHECK_LEFS),$(LIBS_SS)))
-$(eval $(call view-rule,$(TOP_VIEW),$(TOP_CHECK_DEF),$(TOP_CHECK_STAGE),$(TOP_CHECK_LEFS),$(TOP_LIBS_SS)))
+$(eval $(call view-rule,$(LANE_VIEW),$(LANE_CHECK_DEF),$(LANE_CHECK_STAGE),$(LANE_CHECK_LEFS),$(LIBS_SS),))
+$(eval $(call view-rule,$(TOP_VIEW),$(TOP_CHECK_DEF),$(TOP_CHECK_STAGE),$(TOP_CHECK_LEFS),$(TOP_LIBS_SS),$(TOP_CHECK_EXTRA_LEFS)))
 
 LEVEL_VIEWS = $(LANE_VIEW).v $(LANE_VIEW).spef $(TOP_VIEW).v $(TOP_VIEW).spef
 
