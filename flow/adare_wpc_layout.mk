@@ -379,6 +379,21 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/9_finish
 	@$(CHECK_LOG) $(TOP_DIR)/logs/9_finish.log
 
 # routed timing in each mode at both corners
+# Each corner is timed in a session of its own, as sign-off times it, and
+# the two summaries are joined into one.
+# final-timing ENV,DB,SPEF,REPORT_DIR,MODE,LOG_DIR,NAME
+define final-timing
+	@mkdir -p $(4) $(6)
+	@for corner in slow fast; do \
+	  log=$(6)/$(7)_$(5)_$$corner.log; \
+	  $(1) REPORT_DIR=$(4) SPEF=$(3) MODES=$(5) CORNER=$$corner INPUT_DB=$(2) \
+	    $(PNR_RUN) flow/adare_wpc/final_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  $(CHECK_LOG) $$log || exit 1; \
+	done
+	@{ grep -v '^cell_area_um2' $(4)/summary_final_$(5)_slow.txt; grep -v '^period_ps' $(4)/summary_final_$(5)_fast.txt; } \
+	  > $(4)/summary_final_$(5).txt
+endef
+
 .PRECIOUS: $(TOP_DIR)/stamps/report_final_% $(TOP_DIR)/stamps/%_spef $(TOP_DIR)/%.spef
 
 $(TOP_DIR)/stamps/report_final_%: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_ROUTED_COMMON) \
@@ -386,8 +401,8 @@ $(TOP_DIR)/stamps/report_final_%: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(T
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV)
 
 $(TOP_DIR)/reports/summary_final_%.txt: $(TOP_DIR)/stamps/report_final_%
-	$(call top-stage,report_final_$*,flow/adare_wpc/final_report.tcl,$(TOP_DIR)/final.odb,$(TOP_SCENE_ENV) \
-	  SPEF=$(TOP_DIR)/final.spef MODES=$*)
+	@echo "top: report_final_$*"
+	$(call final-timing,$(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV),$(TOP_DIR)/final.odb,$(TOP_DIR)/final.spef,$(TOP_DIR)/reports,$*,$(TOP_DIR)/logs,report_final)
 
 report-route-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_final_$(mode).txt)
 	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_final_$$mode.txt; done

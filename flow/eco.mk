@@ -238,11 +238,7 @@ $(ECO_DIR)/base.spef: $(ECO_BASE_TOP_DIR)/final.odb flow/common/extract_spef.tcl
 # eco-timing-rule NAME,DB,DIR,SPEF
 define eco-timing-rule
 $(3)/summary_final_%.txt: $(2) $(4) flow/adare_wpc/final_report.tcl constraints/adare_wpc_%.sdc
-	@mkdir -p $(3) $(ECO_TOP_DIR)/logs
-	@$$(ECO_PNR_ENV) REPORT_DIR=$(3) SPEF=$(4) MODES=$$* INPUT_DB=$(2) \
-	  $$(PNR_RUN) flow/adare_wpc/final_report.tcl > $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log 2>&1 \
-	  || { tail -5 $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log; exit 1; }
-	@$$(CHECK_LOG) $(ECO_TOP_DIR)/logs/$(1)_timing_$$*.log
+	$$(call final-timing,$$(ECO_PNR_ENV),$(2),$(4),$(3),$$*,$(ECO_TOP_DIR)/logs,$(1)_timing)
 endef
 $(eval $(call eco-timing-rule,eco,$(ECO_TOP_DIR)/final.odb,$(ECO_TOP_DIR)/reports,$(ECO_TOP_DIR)/final.spef))
 $(eval $(call eco-timing-rule,base,$(ECO_BASE_TOP_DIR)/final.odb,$(ECO_DIR)/base_reports,$(ECO_DIR)/base.spef))
