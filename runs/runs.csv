@@ -79,3 +79,6 @@ eco-switched-01-flat,2026-12-26,8545ede,adare_wpc flat,flat timing of release 1.
 release-1.3-lane,2026-12-26,229437b,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
 release-1.3-top,2026-12-26,229437b,adare_wpc,sign-off of the ECO's top,40.9,0.0,4.9,0,0,1707.8
 release-1.3-flat,2026-12-26,229437b,adare_wpc flat,flat timing of the final layouts,13.6,,6.9,,,
+flat-timing-02-before,2026-12-26,8915c44,adare_wpc flat,flat timing of release 1.3's layouts on the router's extraction,13.6,,6.9,,,
+flat-timing-02,2026-12-26,64c56a0,adare_wpc flat,flat timing of release 1.3's layouts on sign-off's extraction,40.9,,6.9,,,
+flat-timing-02-flow,2026-12-26,5bd7439,adare_wpc,final timing of release 1.3's ECO with one corner a session,40.9,0.0,7.1,,,
