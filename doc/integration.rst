@@ -71,6 +71,9 @@ top is the base's, as in release 1.2.
        extraction rules, but each corner is extracted in a session with its
        own Liberty loaded, so a few values differ between the three files.
        The netlist is the same at every corner, which ``make handoff`` checks.
+       These files come from the router's own extraction, which holds 5.2%
+       more capacitance on the top and 10.7% more on the lane than the
+       extraction that sign-off reads (*Flat timing 02*).
      - ``make handoff`` (lane), ``make eco-views-top`` (top)
    * - ``NAME_compute.sdc``, ``NAME_capture.sdc``, ``NAME_shift.sdc``,
        ``NAME_common.sdc``
@@ -221,33 +224,33 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 337.1 (release-1.3)
-     - 7.3 (release-1.3)
+     - 343.8 (flat-timing-02)
+     - 5.6 (flat-timing-02)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 337.0 (release-1.3)
-     - 33.9 (release-1.3)
+     - 336.8 (flat-timing-02)
+     - 33.9 (flat-timing-02)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 394.4 (release-1.3)
-     - 71.2 (release-1.3)
+     - 397.3 (flat-timing-02)
+     - 75.4 (flat-timing-02)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 396.6 (release-1.3)
-     - 71.2 (release-1.3)
+     - 399.6 (flat-timing-02)
+     - 75.4 (flat-timing-02)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
      - 331.5 to 335.7 against 372.8 to 416.3 (release-1.2, the flow's clock
        report, whose trees release 1.3 keeps)
-     - 78.1 (release-1.3)
+     - 77.4 (flat-timing-02)
      - 80
    * - shift
      - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 280.3, 286.1, 375.1 (release-1.3)
+     - 285.8, 286.3, 378.3 (flat-timing-02)
      -
      -
 
@@ -959,17 +962,17 @@ eight of the project's own scripts pass on these layouts.
      - pass
      - release-1.3
    * - flat timing of both levels, every mode at SS and FF
-     - pass, setup +13.6 ps (compute, SS, at ``reg_rdata[24]`` through the
+     - pass, setup +40.9 ps (compute, SS, at ``reg_rdata[24]`` through the
        ``ID`` read select), hold +6.9 ps (compute, FF)
-     - release-1.3
+     - flat-timing-02
    * - clock skew and insertion on the flat design
-     - pass, capture-mode skew 78.1 ps at SS, ``eng_clk`` skew 71.2 ps,
-       ``ch_clk`` insertion 337.0 ps, ``sys_clk`` insertion 337.1 ps
-     - release-1.3
+     - pass, capture-mode skew 77.4 ps at SS, ``eng_clk`` skew 75.4 ps,
+       ``ch_clk`` insertion 336.8 ps, ``sys_clk`` insertion 343.8 ps
+     - flat-timing-02
    * - mux switches with each corner's delays
-     - pass, shortest phase 467, 462 and 461 ps at SS, TT and FF, and 3,231,
-       1,057 and 105 timing-check violations, each in an allowed class
-     - release-1.3
+     - pass, shortest phase 466, 462 and 461 ps at SS, TT and FF, and 2,586,
+       1,216 and 88 timing-check violations, each in an allowed class
+     - flat-timing-02
    * - SLVT share
      - 0.00% of 99,626 design cells, 1,202 spare cells apart, limit 28%
      - release-1.3
@@ -1004,6 +1007,10 @@ These were not run, or not judged, on the final layouts:
   D of the two registers that the bench forces, and at the first stages of
   the synchronizers (*Switch checks 01*). The bench shifts throughout, so
   functional crossings are not simulated with delays.
+* The clock figures are the own check's, in the router's timer. OpenROAD,
+  which sign-off runs, reads the latest ``sys_clk`` sink at 350.2 ps at SS
+  on sign-off's inputs, against 343.8 ps and the 350 ps limit, because it
+  reads the root test mux's late edge later (*Flat timing 02*).
 * Crosstalk, electromigration and dynamic drop were not analysed.
 * The four-state reset simulation ran on the synthesized netlists, not on the
   final ones.

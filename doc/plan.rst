@@ -628,7 +628,12 @@ faster. On those parasitics the flow still reads an end's hold at FF up to
 4.8 ps better than sign-off, whose timer slows the clock test muxes' late
 edges by the slew of their constant side inputs (*Correlation 01*). The
 8 ps are those 4.8 ps and the 3 ps of hold that the design aims to keep at
-sign-off; with 5 ps, sign-off read +2.4 ps (*Spare cells 01*). Estimates
+sign-off; with 5 ps, sign-off read +2.4 ps (*Spare cells 01*). The repair
+loads both corners in one session, whose port budgets count from other
+reference registers than sign-off's. On release 1.3's layout a session
+opened as the repair opens it read the register-port inputs 7.6 ps better
+than sign-off, so such an end that the repair leaves at 8 ps keeps 0.4 ps
+at sign-off (*Flat timing 02*). Estimates
 price signal wires on M6 and M7
 at the top and on M4 and M5 in the lane, the layers that the long nets take,
 and global placement keeps no buffers of its own. No stage repairs setup
