@@ -235,6 +235,7 @@ Not checked
   at FF within 0.1 ps of sign-off, and capture-mode setup 7.5 ps tighter.
 * The lane's views are still written on the router's extraction of the
   lane. Writing them on sign-off's would change the top's inputs and its
-  base. The scan shift, reset, latency, SLVT and utilization checks read no
-  parasitics and were not run again. The hand-off SPEF files still come
+  base. The netlists that the check writes are byte for byte those of
+  before, and the scan shift, reset, latency, SLVT and utilization checks
+  read no parasitics, so they were not run again. The hand-off SPEF files still come
   from the router's extraction.
