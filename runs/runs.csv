@@ -85,3 +85,6 @@ sram-clocks-01-synth,2026-12-26,4511a26,adare_wpc,SRAM clock check of the synthe
 sram-clocks-01-bad,2026-12-26,4511a26,adare_wpc,SRAM clock check of the RTL with u_acc_ram3's read gate always enabled,,,,,,
 power-02-top,2026-12-26,d3abf3a,adare_wpc,power breakdown of release 1.3's sign-off,,,,,,
 power-02-lane,2026-12-26,d3abf3a,adare_lane,power breakdown of release 1.3's sign-off,,,,,,
+flat-timing-02-before,2026-12-26,8915c44,adare_wpc flat,flat timing of release 1.3's layouts on the router's extraction,13.6,,6.9,,,
+flat-timing-02,2026-12-26,64c56a0,adare_wpc flat,flat timing of release 1.3's layouts on sign-off's extraction,40.9,,6.9,,,
+flat-timing-02-flow,2026-12-26,5bd7439,adare_wpc,final timing of release 1.3's ECO with one corner a session,40.9,0.0,7.1,,,
