@@ -94,8 +94,9 @@ ECO_SIGNOFF_DESIGN := $(ECO_SRC_DIR)/design.json
 # one-line change of the register block, 850 of 4,482 endpoints had other
 # cones, in every module. Endpoints and nets that agree with the base on
 # every random pattern are then taken as equal, and sign-off's equivalence
-# check proves it.
-ECO_MATCH := --match-by-simulation
+# check proves it. A patch whose settings.mk sets ECO_SYNTHESIS := top is
+# synthesized as the top is and matched by structure and proof instead.
+ECO_MATCH = $(if $(filter top,$(ECO_SYNTHESIS)),,--match-by-simulation)
 
 # The design description is copied with its RTL and bench paths moved into
 # the copy, so that the patch can change any of them.
@@ -109,13 +110,17 @@ $(ECO_SRC_DIR)/design.json: $(ECO_RTL_PATCH) $(TOP_DESIGN) $(TOP_RTL) $(wildcard
 	@sed -E 's#"(rtl|tb)/#"$(ECO_SRC_DIR)/\1/#g' $(TOP_DESIGN) > $@
 
 # Synthesis takes only the logic cells that spares have, so that a changed
-# cone can go onto spares as it stands.
+# cone can go onto spares as it stands. A change that keeps every cell but
+# a tie's master, such as a revision, is synthesized with the top's own
+# cells, so that its netlist keeps the base's structure.
+ECO_SPARE_DONT_USE = $$($(PYTHON) scripts/eco_cells.py $(filter %_L_1x_220121a.lef,$(CELL_LEFS)))
 ECO_SYNTH_ENV = $(TOP_SYNTH_ENV) SYNTH_NETLIST=$(ECO_CHANGED) SYNTH_REPORTS=$(ECO_TOP_DIR)/reports/synth \
   SYNTH_STAGES=$(ECO_TOP_DIR)/synth_stages \
   SYNTH_SOURCES="$$($(PYTHON) scripts/design_files.py $(ECO_SRC_DIR)/design.json)" \
-  SYNTH_DONT_USE="$(DONT_USE) $$($(PYTHON) scripts/eco_cells.py $(filter %_L_1x_220121a.lef,$(CELL_LEFS)))"
+  SYNTH_DONT_USE="$(DONT_USE) $(if $(filter top,$(ECO_SYNTHESIS)),,$(ECO_SPARE_DONT_USE))"
 
-$(ECO_CHANGED): $(ECO_SRC_DIR)/design.json $(SYNTH_SCRIPT) $(TOP_SDC_SOURCES) scripts/eco_cells.py
+$(ECO_CHANGED): $(ECO_SRC_DIR)/design.json $(SYNTH_SCRIPT) $(TOP_SDC_SOURCES) scripts/eco_cells.py \
+    $(wildcard $(ECO_SOURCE)/settings.mk)
 	@echo "eco $(ECO): synthesis of the changed RTL"
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	@$(ECO_SYNTH_ENV) $(SYNTH_RUN) > $(ECO_TOP_DIR)/logs/synth.log 2>&1
@@ -132,12 +137,16 @@ eco-netlist-top: $(ECO_CHANGED)
 ECO_SKIP := scan_out* */scan_in*
 ECO_SPARE_REACH := 50
 ECO_PATCH_FLAGS :=
+ECO_SYNTHESIS := spares
+# A tie cell whose master flips between high and low in the changed netlist
+# hands its loads to the nearest tie of the new value among these.
+ECO_TIE_POOL := u_regs.u_revision.*
 -include $(ECO_SOURCE)/settings.mk
 ECO_PATCH := $(ECO_TOP_DIR)/patch.tsv
 ECO_PATCH_ARGS = --top $(TOP) --base $(ECO_BASE_TOP_DIR)/final.v --base-synth $(ECO_BASE_TOP_DIR)/synth.v \
   --def $(ECO_BASE_TOP_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
   $(foreach lib,$(LIBS_SS),--liberty $(lib)) $(foreach pattern,$(ECO_SKIP),--skip '$(pattern)') \
-  --reach $(ECO_SPARE_REACH) $(ECO_MATCH)
+  --reach $(ECO_SPARE_REACH) --tie-pool '$(ECO_TIE_POOL)' $(ECO_MATCH)
 
 $(ECO_TOP_DIR)/stamps/patch: $(ECO_CHANGED) $(ECO_BASE_TOP_DIR)/final.v $(ECO_BASE_TOP_DIR)/synth.v \
     $(ECO_BASE_TOP_DIR)/final.def scripts/eco_patch.py scripts/netlist.py FORCE | eco-name
@@ -382,3 +391,20 @@ eco-bad: $(ECO_PATCH) tests/cases/eco_no_spare.toml tests/cases/eco_wrong_patch.
 	@$(call expect-failure,$(ECO_BAD_DIR)/wrong_patch.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
 	  $(filter --rectify,$(ECO_PATCH_FLAGS)) --changed $(ECO_CHANGED) --out $(ECO_BAD_DIR)/wrong_patch \
 	  --verify $(ECO_BAD_DIR)/wrong_patch.tsv,^FAIL eco: the patched base differs)
+
+# The patch builder's proof must refuse the ECO's tie moves redirected onto
+# a revision tie of the old value, and the builder must stop where the base
+# has no revision tie of the new value left, here in a copy of its netlist
+# with every revision tie turned low.
+ECO_TIE_BAD_DIR := $(BUILD)/eco/bad/tie
+
+.PHONY: eco-tie-bad
+
+eco-tie-bad: $(ECO_PATCH) tests/cases/eco_wrong_tie.py tests/cases/eco_ties_low.py
+	@mkdir -p $(ECO_TIE_BAD_DIR)
+	@$(PYTHON) tests/cases/eco_wrong_tie.py $(ECO_PATCH) $(ECO_BASE_TOP_DIR)/final.v $(ECO_TIE_BAD_DIR)/wrong_tie.tsv
+	@$(call expect-failure,$(ECO_TIE_BAD_DIR)/wrong_tie.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
+	  --changed $(ECO_CHANGED) --out $(ECO_TIE_BAD_DIR)/wrong_tie --verify $(ECO_TIE_BAD_DIR)/wrong_tie.tsv,^FAIL eco: the patched base differs from the changed netlist by proof)
+	@$(PYTHON) tests/cases/eco_ties_low.py $(ECO_BASE_TOP_DIR)/final.v $(ECO_TIE_BAD_DIR)/ties_low.v
+	@$(call expect-failure,$(ECO_TIE_BAD_DIR)/ties_low.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
+	  --base $(ECO_TIE_BAD_DIR)/ties_low.v --changed $(ECO_CHANGED) --out $(ECO_TIE_BAD_DIR)/ties_low,^FAIL eco: .* the base has no TIEHI cell among)

@@ -3,7 +3,8 @@
 
 usage: eco_patch.py --top TOP --base FINAL.v [--base-synth SYNTH.v] --changed CHANGED.v
                     --def BASE.def --lef LEF... --liberty LIB... --out DIR
-                    [--skip PATTERN...] [--reach UM] [--match-by-simulation] [--verify PATCH.tsv]
+                    [--skip PATTERN...] [--reach UM] [--tie-pool PATTERN] [--match-by-simulation]
+                    [--rectify] [--verify PATCH.tsv]
 """
 import argparse
 import collections
@@ -816,14 +817,17 @@ def write_summary(path, comparison, patch, spares, rows, failed, compared):
     lines = []
     counts = {key: len(value) for key, value in comparison.items()}
     lines.append("endpoints")
-    lines.append(f"  compared                         {sum(counts[key] for key in ('same', 'restructured', 'simulated', 'changed'))}")
+    lines.append(f"  compared                         {sum(counts.get(key, 0) for key in ('same', 'restructured', 'simulated', 'ties', 'changed'))}")
     lines.append(f"  same cone as the base            {counts['same']}")
     lines.append(f"  same cone as the base synthesis  {counts['restructured']}")
     lines.append(f"  equal in simulation alone        {counts['simulated']}")
+    if "ties" in counts:
+        lines.append(f"  proved equal after tie moves     {counts['ties']}")
     lines.append(f"  changed                          {counts['changed']}")
     lines.append(f"  only in the changed netlist      {counts['new']}")
     lines.append(f"  only in the base                 {counts['removed']}")
     lines.append("")
+    lines.extend(tie_summary(patch))
     lines.append("changed endpoints (endpoint, reconnected pin, old net, new net)")
     new_nets = {(row[1], row[2]): row[3] for row in rows if row[0] == "connect"}
     for key, (name, pin, old, _) in sorted(patch.endpoint_moves.items()):
@@ -859,6 +863,170 @@ def write_summary(path, comparison, patch, spares, rows, failed, compared):
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
+class TieMove:
+    """A tie cell that flips between high and low, and the tie whose net takes its loads."""
+
+    def __init__(self, name, old, new, net, pins, source, target, gap):
+        self.name = name
+        self.old = old
+        self.new = new
+        self.net = net
+        self.pins = pins
+        self.source = source
+        self.target = target
+        self.gap = gap
+
+    def rows(self):
+        return [("connect", instance, pin, self.target) for instance, pin in self.pins]
+
+
+TIES = ("TIEHI", "TIELO")
+
+
+def flipped_ties(base, changed):
+    """Base tie cells that keep their name in the changed netlist with the other value."""
+    return sorted(name for name, function in base.function.items()
+                  if function in TIES and changed.function.get(name) in TIES and changed.function[name] != function)
+
+
+def tie_loads(base, synth, name):
+    """The output net and load pins of a base tie cell.
+
+    Layout repair hands some loads of a tie to copies of it, which the base
+    synthesis lacks, so a load of the synthesized tie that now reads such a
+    copy moves with the rest.
+    """
+    net = next(iter(base.outputs[name].values()), None)
+    pins = set()
+    for load in base.loads.get(net, []) if net else []:
+        if load[0] != "pin":
+            raise PatchError(f"tie {name} drives {load[0]} {load[1]}, which only a cell pin can leave")
+        pins.add(load[1:])
+    if synth is not None and name in synth.outputs:
+        for synth_net in synth.outputs[name].values():
+            for load in synth.loads.get(synth_net, []):
+                if load[0] != "pin":
+                    raise PatchError(f"tie {name} drives {load[0]} {load[1]} in the base synthesis")
+                instance, pin = load[1:]
+                now = base.inputs.get(instance, {}).get(pin)
+                driver = base.driver.get(now) if now else None
+                if driver is None or driver[0] != "pin" or base.kind[driver[1]] != "tie":
+                    raise PatchError(f"{instance}/{pin}, a load of {name} in the base synthesis, reads no tie "
+                                     f"in the routed base")
+                if driver[1] == name or (driver[1] not in synth.kind and base.function[driver[1]] == base.function[name]):
+                    pins.add((instance, pin))
+    return net, sorted(pins)
+
+
+def tie_moves(base, synth, changed, flips, pool, places):
+    """Loads of each flipped tie onto the net of the nearest pool tie of its new value."""
+    if flips and not pool:
+        raise PatchError(f"{flips[0]} turns from {base.function[flips[0]]} to {changed.function[flips[0]]}, "
+                         f"and no --tie-pool names the ties that may take its loads")
+    moves = []
+    for name in flips:
+        old, new = base.function[name], changed.function[name]
+        net, pins = tie_loads(base, synth, name)
+        candidates = sorted(other for other, function in base.function.items()
+                            if function == new and fnmatch.fnmatchcase(other, pool) and base.outputs[other])
+        if not candidates:
+            raise PatchError(f"{name} turns from {old} to {new}, and the base has no {new} cell among {pool} "
+                             f"whose net could take its loads")
+        if not pins:
+            moves.append(TieMove(name, old, new, net, [], None, None, 0.0))
+            continue
+        middle = centroid([places.instance(instance) for instance, _ in pins])
+        source = min(candidates, key=lambda other: (distance(places.instance(other), middle), other))
+        target = next(iter(base.outputs[source].values()))
+        moves.append(TieMove(name, old, new, net, pins, source, target, distance(places.instance(source), middle)))
+    return moves
+
+
+def fanout_endpoints(design, pins, skip):
+    """Endpoints that a set of input pins reaches through gates."""
+    keys = set(endpoints(design, skip))
+    reached = set()
+    seen = set()
+    stack = []
+
+    def visit(kind, name, pin=None):
+        if kind == "port":
+            if name in keys:
+                reached.add(name)
+        elif kind == "assign":
+            stack.append(name)
+        elif design.kind[name] in ("register", "macro"):
+            if f"{name}/{pin}" in keys:
+                reached.add(f"{name}/{pin}")
+        else:
+            stack.extend(design.outputs[name].values())
+
+    for instance, pin in pins:
+        visit("pin", instance, pin)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load in design.loads.get(net, []):
+            visit(*load)
+    return reached
+
+
+def tie_targets(base, changed, flips, rows, skip):
+    """Endpoints that the flipped ties reach in the changed netlist or their moved pins in the base."""
+    moved = [(row[1], row[2]) for row in rows if row[0] == "connect"]
+    reached = fanout_endpoints(base, moved, skip)
+    for name in flips:
+        for net in changed.outputs[name].values():
+            reached |= fanout_endpoints(changed, [load[1:] for load in changed.loads.get(net, []) if load[0] == "pin"],
+                                        skip)
+    return sorted(reached & set(endpoints(base, skip)) & set(endpoints(changed, skip)))
+
+
+def prove_targets(patch, functions, keys, skip, work):
+    """Endpoints at which the patched base differs from the changed netlist by proof, and those left undecided."""
+    base_points = endpoints(patch.base, skip)
+    changed_points = endpoints(patch.changed, skip)
+    rectifier = eco_rectify.Rectifier(patch, functions, 60, work, print)
+    verdicts = rectifier.prove_equal([(key, base_points[key], changed_points[key]) for key in keys])
+    differ = sorted(key for key, verdict in verdicts.items() if verdict is False)
+    undecided = sorted(key for key, verdict in verdicts.items() if verdict is None)
+    return differ, undecided
+
+
+def check_tie_proof(patch, functions, skip, work):
+    """The proof at the tie targets, which must find every one equal."""
+    keys = patch.tie_targets
+    differ, undecided = prove_targets(patch, functions, keys, skip, work)
+    if undecided:
+        raise PatchError(f"the proof at {len(undecided)} of {len(keys)} endpoints that the tie moves reach was "
+                         f"undecided, such as {', '.join(undecided[:3])}")
+    if differ:
+        raise PatchError(f"the patched base differs from the changed netlist by proof at {len(differ)} of "
+                         f"{len(keys)} endpoints that the tie moves reach, such as {', '.join(differ[:3])}")
+    print(f"tie moves: the patched base equals the changed netlist by proof at all {len(keys)} endpoints they reach")
+
+
+def tie_summary(patch):
+    if not patch.tie_moves:
+        return []
+    lines = ["tie moves (tie, base master, changed master, old net, tie whose net takes the loads, "
+             "its net, um from the loads)"]
+    for move in patch.tie_moves:
+        if move.source is None:
+            lines.append(f"  {move.name}  {move.old}  {move.new}  {move.net}  no loads")
+            continue
+        lines.append(f"  {move.name}  {move.old}  {move.new}  {move.net}  {move.source}  {move.target}  {move.gap:.1f}")
+        for instance, pin in move.pins:
+            lines.append(f"    {instance}/{pin}")
+    lines.append("")
+    lines.append(f"endpoints that the tie moves reach, proved equal ({len(patch.tie_targets)})")
+    lines.extend(f"  {key}" for key in patch.tie_targets)
+    lines.append("")
+    return lines
+
+
 def read_rows(path):
     rows = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
@@ -869,14 +1037,17 @@ def read_rows(path):
     return rows
 
 
-def verify(arguments, patch, functions, seeds):
-    """Simulate a given patch file on the base against the changed netlist."""
+def verify(arguments, patch, functions, seeds, flips):
+    """Simulate a given patch file on the base against the changed netlist, and prove it where ties flip."""
     rows = read_rows(arguments.verify)
     base = patch.base
     for row in rows:
         if row[0] == "connect" and row[1] not in base.inputs:
             raise PatchError(f"{arguments.verify}: no instance {row[1]} in the base")
     apply_rows(base, rows)
+    if flips:
+        patch.tie_targets = tie_targets(base, patch.changed, flips, rows, arguments.skip)
+        check_tie_proof(patch, functions, arguments.skip, arguments.work or str(pathlib.Path(arguments.verify).parent))
     base_points = endpoints(base, arguments.skip)
     compare_points = {key: (base_points[key], net) for key, net in patch.changed_points.items() if key in base_points}
     failed = check_by_simulation(base, patch.changed, functions, seeds, compare_points, {})
@@ -1328,7 +1499,7 @@ def prepare_targets(arguments, patch, comparison, functions, work):
     return rectifier, targets, designs
 
 
-def verify_rectified(arguments, patch, comparison, functions, seeds):
+def verify_rectified(arguments, patch, comparison, functions, seeds, flips):
     """Proof and simulation of a given patch file against the changed netlist."""
     work = arguments.work or str(pathlib.Path(arguments.verify).parent)
     rectifier, targets, designs = prepare_targets(arguments, patch, comparison, functions, work)
@@ -1345,6 +1516,9 @@ def verify_rectified(arguments, patch, comparison, functions, seeds):
     if failed:
         raise PatchError(f"the patched base differs from the changed netlist by proof at {len(failed)} of "
                          f"{proved} targets, such as {', '.join(failed[:3])}")
+    if flips:
+        patch.tie_targets = tie_targets(patch.base, patch.changed, flips, rows, arguments.skip)
+        check_tie_proof(patch, functions, arguments.skip, work)
     print(f"PASS eco patch check: {proved} targets proved")
 
 
@@ -1428,19 +1602,22 @@ def rectify_main(arguments, patch, comparison, functions, seeds, units, componen
     if failed or simulation_failed:
         raise PatchError(f"the patched base differs from the changed netlist: {len(failed)} targets by proof, "
                          f"{len(simulation_failed)} endpoints in simulation (see {out / 'patch.txt'})")
+    if patch.tie_targets:
+        check_tie_proof(patch, functions, arguments.skip, work)
     with open(out / "patch.tsv", "w") as file:
-        for row in rows:
+        for row in patch.tie_rows + rows:
             file.write("\t".join(row) + "\n")
     (out / "registers.tsv").write_text("".join(f"{spare}\t{register}\n" for spare, register in sorted(register_names.items())))
     # every path that the patch makes ends at one of these pins
-    points = set(patch.endpoint_moves)
+    points = set(patch.endpoint_moves) | set(patch.tie_targets)
     for gate in patch.gates.values():
         if gate.function == "DFF":
             points.update({f"{gate.spare}/D", f"{gate.spare}/SI", f"{gate.chain[0]}/SI"})
     (out / "endpoints.txt").write_text("".join(f"{key}\n" for key in sorted(points)))
     print(f"PASS eco patch: {len(designs)} targets, {len(patch.gates)} cells on spares "
           f"({sum(1 for gate in patch.gates.values() if gate.function == 'DFF')} flops), "
-          f"{proved} targets proved, {len(simulated)} endpoints agree in simulation")
+          f"{len(patch.tie_rows)} pins moved between ties, {proved} targets and "
+          f"{len(patch.tie_targets)} endpoints of the tie moves proved, {len(simulated)} endpoints agree in simulation")
 
 
 def write_rectified_summary(path, comparison, patch, spares, designs, failed, proved, simulation_failed,
@@ -1451,6 +1628,7 @@ def write_rectified_summary(path, comparison, patch, spares, designs, failed, pr
                        ("only in the base", "removed")):
         lines.append(f"  {label:34s} {len(comparison.get(key, []))}")
     lines.append("")
+    lines.extend(tie_summary(patch))
     lines.append("targets (endpoint, inputs, gates mapped)")
     for key, (support, ones, dont_cares, count) in sorted(patch.tables.items()):
         names = ", ".join(item[1] if item[0] == "base" else f"new {item[1]}" for item in support)
@@ -1501,6 +1679,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--skip", action="append", default=[], help="endpoints left out, as glob patterns")
     parser.add_argument("--reach", type=float, default=50.0, help="microns from a gate's centroid to its spare")
+    parser.add_argument("--tie-pool", help="ties, as a glob pattern, whose nets may take the loads of a tie that flips")
     parser.add_argument("--out", required=True)
     parser.add_argument("--verify", help="check this patch file by simulation instead of building one")
     parser.add_argument("--match-by-simulation", action="store_true",
@@ -1528,9 +1707,25 @@ def main():
         synth = Design(netlist.read_netlist(arguments.base_synth, arguments.top), masters, arguments.base_synth)
     units, components, pins = netlist.read_def_placement(arguments.def_path)
 
+    # A tie that flips between high and low hands its loads to a tie of the
+    # new value before the cones are compared, so that a revision change is
+    # made by metal alone.
+    flips = flipped_ties(base, changed)
+    moves = []
+    if flips and not arguments.verify:
+        moves = tie_moves(base, synth, changed, flips, arguments.tie_pool, Places(base, units, components, pins, masters))
+        apply_rows(base, [row for move in moves for row in move.rows()])
+        for move in moves:
+            print(f"tie {move.name}: {move.old} to {move.new}, {len(move.pins)} loads from {move.net} onto "
+                  f"{move.target} of {move.source}" if move.source else f"tie {move.name}: {move.old} to {move.new}, no loads")
+
     table = {}
     seeds = {}
     patch = Patch(base, synth, changed, table)
+    patch.tie_moves = moves
+    patch.tie_rows = [row for move in moves for row in move.rows()]
+    patch.tie_targets = tie_targets(base, changed, flips, patch.tie_rows, arguments.skip) if moves else []
+    work = arguments.work or str(out)
     patch.base_simulator = Simulator(base, functions, seeds)
     patch.changed_simulator = Simulator(changed, functions, seeds)
     patch.by_simulation = arguments.match_by_simulation
@@ -1540,16 +1735,26 @@ def main():
           f"{len(comparison['simulated'])} equal in simulation, {len(comparison['changed'])} changed, "
           f"{len(comparison['new'])} new, {len(comparison['removed'])} removed")
     if arguments.verify and arguments.rectify:
-        verify_rectified(arguments, patch, comparison, functions, seeds)
+        verify_rectified(arguments, patch, comparison, functions, seeds, flips)
         return
     if arguments.verify:
-        verify(arguments, patch, functions, seeds)
+        verify(arguments, patch, functions, seeds, flips)
         return
     if arguments.rectify and arguments.match_by_simulation:
         raise PatchError("--rectify proves what it matches, and takes no matches by simulation")
     if arguments.rectify:
         rectify_main(arguments, patch, comparison, functions, seeds, units, components, pins, masters, out)
         return
+
+    # endpoints that the tie moves reach and that the proof finds equal need no gates
+    if patch.tie_targets:
+        differ, undecided = prove_targets(patch, functions, patch.tie_targets, arguments.skip, work)
+        if undecided:
+            raise PatchError(f"the proof at {len(undecided)} endpoints that the tie moves reach was undecided, "
+                             f"such as {', '.join(undecided[:3])}")
+        comparison["ties"] = [key for key in patch.tie_targets if key not in differ]
+        comparison["changed"] = [key for key in comparison["changed"] if key not in comparison["ties"]]
+        print(f"tie moves: {len(comparison['ties'])} of {len(patch.tie_targets)} endpoints they reach proved equal")
     plan(patch, comparison)
     new_registers = {key.rsplit("/", 1)[0] for key in comparison["new"] if "/" in key}
     realized = {gate.source for gate in patch.gates.values() if gate.function == "DFF"}
@@ -1565,6 +1770,8 @@ def main():
 
     register_names = {gate.spare: gate.source for gate in patch.gates.values() if gate.function == "DFF"}
     apply_rows(base, rows)
+    if patch.tie_targets:
+        check_tie_proof(patch, functions, arguments.skip, work)
     base_points = endpoints(base, arguments.skip)
     compare_points = {key: (base_points[key], net) for key, net in patch.changed_points.items() if key in base_points}
     for spare, register in register_names.items():
@@ -1578,11 +1785,12 @@ def main():
         raise PatchError(f"the patched base differs from the changed netlist at {len(failed)} endpoints, "
                          f"such as {', '.join(failed[:5])} (see {out / 'patch.txt'})")
     with open(out / "patch.tsv", "w") as file:
-        for row in rows:
+        for row in patch.tie_rows + rows:
             file.write("\t".join(row) + "\n")
-    (out / "endpoints.txt").write_text("".join(f"{key}\n" for key in sorted(patch.endpoint_moves)))
+    points = set(patch.endpoint_moves) | set(patch.tie_targets)
+    (out / "endpoints.txt").write_text("".join(f"{key}\n" for key in sorted(points)))
     print(f"PASS eco patch: {len(patch.endpoint_moves)} endpoints reconnected, {len(patch.gates)} gates on spares, "
-          f"{len(compare_points)} endpoints agree in simulation")
+          f"{len(patch.tie_rows)} pins moved between ties, {len(compare_points)} endpoints agree in simulation")
 
 
 if __name__ == "__main__":
