@@ -50,13 +50,23 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 # Only the touched nets are left to route, so the signal layers bound their
-# new branches alone.
-set before [route_markers $::env(REPORT_DIR)/eco_branch_before.rpt]
-set_routing_layers -signal $::env(BRANCH_LAYERS) -clock $::env(CLOCK_LAYERS)
-global_route -congestion_report_file $::env(REPORT_DIR)/eco_branch_congestion.rpt
+# new branches alone. A pin that the router finds no access to among the
+# held wires stops it before it routes, and every routed net is then named
+# as a fault, so that the next round takes each to its next kept pin.
 lassign [split $::env(BRANCH_LAYERS) -] bottom top
-detailed_route -output_drc $::env(REPORT_DIR)/eco_branch_drc.rpt -verbose 1 \
-  -bottom_routing_layer $bottom -top_routing_layer $top
+set stopped [catch {
+  set before [route_markers $::env(REPORT_DIR)/eco_branch_before.rpt]
+  set_routing_layers -signal $::env(BRANCH_LAYERS) -clock $::env(CLOCK_LAYERS)
+  global_route -congestion_report_file $::env(REPORT_DIR)/eco_branch_congestion.rpt
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_branch_drc.rpt -verbose 1 \
+    -bottom_routing_layer $bottom -top_routing_layer $top
+} message]
+if {$stopped} {
+  set file [open $::env(REPORT_DIR)/eco_branch_faults.txt w]
+  puts $file [join $routed " "]
+  close $file
+  error "the route of the new branches stopped: $message"
+}
 
 set faults [count_new_route_faults $::env(REPORT_DIR)/eco_branch_check.rpt $before $::env(REPORT_DIR)/eco_branch_faults.txt]
 if {$faults > 0} {
