@@ -28,8 +28,10 @@ Each ECO is a folder ``eco/NAME`` that holds one of three kinds of change.
        into ``changed.v``, and ``reason`` says why
      - ``changed.v``, with that design description
 
-``eco/eng_switched`` is release 1.3's ECO, the ``ENG_SWITCHED`` interrupt
-and ID revision 2 of ``rtl/``, and ``RELEASE_ECO`` names it.
+``eco/revision3`` is a rehearsal on the new base of release 2.0, which is
+laid out anew from ``rtl/``. Its patch sets ID revision 3 (0xADA30003) in
+a scratch copy of the RTL that is never released, and the change is made
+by tie moves alone (see Revision ties). ``RELEASE_ECO`` names no ECO.
 ``eco/rehearsal`` is a netlist edit: an inverter pair in front of the D
 input of ``u_regs.irq_enable[3]``, which changes no function. Each
 ``[[insert]]`` of a ``netlist.toml`` names one input pin as
@@ -108,6 +110,8 @@ never rebuilds it from these targets.
      - ``signoff.txt``, with the verdict line
    * - ``eco-bad``
      - two inputs that the patch builder must refuse
+   * - ``eco-tie-bad``
+     - two inputs that the tie moves must refuse
    * - ``eco-xor-bad``
      - a DEF and a GDS that the wiring check and the XOR must refuse
 
@@ -146,6 +150,39 @@ that agree with the base on every pattern as equal (``--match-by-simulation``).
 Random patterns prove nothing, so these are listed in ``patch.txt`` and left
 to sign-off's equivalence check. Values that are 0 or 1 on almost every
 pattern match nothing.
+
+An RTL patch whose ``settings.mk`` sets ``ECO_SYNTHESIS := top`` is
+synthesized with the top's own cells and settings instead, and is matched
+by structure, with ``--rectify`` to prove the cones that synthesis maps
+anew. This suits a change that keeps every cell but a tie's master.
+
+Revision ties
+~~~~~~~~~~~~~
+
+ID bits 15:0, the revision, come from one kept tie cell a bit,
+``u_regs.u_revision.g_bit[i].g_tie.u_tie``, a ``TIEHIx1_ASAP7_75t_L`` for a
+1 and a ``TIELOx1_ASAP7_75t_L`` for a 0. The generate block has one name
+for either value, so a new revision keeps each instance's name and changes
+only the master of the bits that flip.
+
+Before the cones are compared, the builder looks for every tie of the base
+whose name stays in the changed netlist and whose master turns between
+high and low (either flavour). The loads of that tie move onto the net of
+the tie of the new value among ``ECO_TIE_POOL`` (``u_regs.u_revision.*``)
+that lies nearest to them, and the old tie stays where it is with no load
+on its net. No cell is added, removed, resized or moved. Repair hands some
+loads of a tie to copies of it that the synthesis lacks, so a load of the
+synthesized tie that now reads such a copy moves with the others. Where
+the pool has no tie of the new value, the step stops.
+
+Every endpoint that a moved pin reaches in the base, or a flipped tie in
+the changed netlist, is then proved equal to the changed netlist's by z3,
+and the endpoints proved equal need no spares. The proof is made again on
+the finished patch, whose ``patch.txt`` lists the moves and these
+endpoints, and ``--verify`` proves a given patch file the same way.
+``eco-tie-bad`` shows that the proof refuses the moves of the ECO redirected
+onto a revision tie of the old value, and that the step stops on a copy of
+the base's netlist with every revision tie turned low.
 
 Patch by proof
 ~~~~~~~~~~~~~~
@@ -235,10 +272,12 @@ no pin special, with its wires and vias as special wires, so that the
 router cannot move them. The router also moves a routed net's own kept
 wires, so a net that gains pins holds its kept wires the same way, and
 only its new pins and the kept pin nearest them stay on it for the route.
-The new branches therefore end on that kept pin. The branches take the
-lowest signal layers that route clean: M2 to M3 first, then up to M4, M5,
-M6 and M7 (``ECO_BRANCH_TOPS``), one session for each try, and a try
-passes where the router's check adds no marker and the wiring check finds
+The new branches therefore end on that kept pin. Where the router finds
+no access to that pin among the held wires, or the route leaves new
+markers, the net is routed again to its next kept pin, up to three rounds
+for each top layer. The branches take the lowest signal layers that route
+clean: M2 to M3 first, then up to M4, M5, M6 and M7 (``ECO_BRANCH_TOPS``),
+one session for each try, and a try passes where the router's check adds no marker and the wiring check finds
 no open.
 
 The base's database then takes the patch and the extracted wiring. Spares
