@@ -277,8 +277,8 @@ no access to that pin among the held wires, or the route leaves new
 markers, the net is routed again to its next kept pin, up to three rounds
 for each top layer. The branches take the lowest signal layers that route
 clean: M2 to M3 first, then up to M4, M5, M6 and M7 (``ECO_BRANCH_TOPS``),
-one session for each try, and a try passes where the router's check adds no marker and the wiring check finds
-no open.
+one session for each try, and a try passes where the router's check adds
+no marker and the wiring check finds no open.
 
 The base's database then takes the patch and the extracted wiring. Spares
 and their tie nets are dont_touch in the base, which is lifted for each
