@@ -109,9 +109,11 @@ never rebuilds it from these targets.
    * - ``signoff-eco-top``
      - ``signoff.txt``, with the verdict line
    * - ``eco-bad``
-     - two inputs that the patch builder must refuse
+     - two inputs that the patch builder must refuse, for a patch that
+       takes spares
    * - ``eco-tie-bad``
-     - two inputs that the tie moves must refuse
+     - two inputs that the tie moves must refuse, for a patch that moves
+       ties
    * - ``eco-xor-bad``
      - a DEF and a GDS that the wiring check and the XOR must refuse
 
