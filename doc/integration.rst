@@ -850,6 +850,19 @@ outline kept, and as the reference netlist the base's synthesis for an
 edit that keeps the function, or the netlist synthesized from the changed
 RTL. A fix in the lane is not supported by the stage.
 
+The revision in ID bits 15:0 comes from one kept tie cell a bit,
+``u_regs.u_revision.g_bit[i].g_tie.u_tie``, a ``TIEHIx1_ASAP7_75t_L`` for
+a 1 and a ``TIELOx1_ASAP7_75t_L`` for a 0, placed with the register
+block in the ``west_band`` region. A new revision is an ``rtl.patch`` of
+``ID_VALUE`` in ``rtl/adare_pkg.sv``, with ``ECO_SYNTHESIS := top`` and
+``ECO_PATCH_FLAGS := --rectify`` in its ``settings.mk`` (as in
+``eco/revision3``), and is built with ``make eco-top ECO=NAME``. The loads
+of each bit that flips move onto the net of the nearest revision tie of
+the new value, and the endpoints that they reach are proved equal, so the
+change takes no spare and only metal and vias change. A base with revision
+2 holds ties of both values, so any revision can be reached from it. *ECO
+revision 01* rehearsed revision 3 on the new base with two pins moved.
+
 Release 1.3 (``eco/eng_switched``) takes 32 spares, 3 flops and 29 gates,
 of which 3 inverters drive the new flops' loads and 4 give the path from
 the mux status synchronizer to ``on_ch_last`` its hold (*ECO switched 01*).

@@ -79,3 +79,4 @@ eco-switched-01-flat,2026-12-26,8545ede,adare_wpc flat,flat timing of release 1.
 release-1.3-lane,2026-12-26,229437b,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
 release-1.3-top,2026-12-26,229437b,adare_wpc,sign-off of the ECO's top,40.9,0.0,4.9,0,0,1707.8
 release-1.3-flat,2026-12-26,229437b,adare_wpc flat,flat timing of the final layouts,13.6,,6.9,,,
+eco-revision-01,2026-12-26,677af48,adare_wpc,revision rehearsal ECO with frozen equiv and drc sign-off,12.9,0.0,8.0,,0,
