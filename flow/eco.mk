@@ -112,7 +112,7 @@ $(ECO_SRC_DIR)/design.json: $(ECO_RTL_PATCH) $(TOP_DESIGN) $(TOP_RTL) $(wildcard
 # Synthesis takes only the logic cells that spares have, so that a changed
 # cone can go onto spares as it stands. A change that keeps every cell but
 # a tie's master, such as a revision, is synthesized with the top's own
-# cells, so that its netlist keeps the base's structure.
+# cells, so that most of its cones keep the base's structure.
 ECO_SPARE_DONT_USE = $$($(PYTHON) scripts/eco_cells.py $(filter %_L_1x_220121a.lef,$(CELL_LEFS)))
 ECO_SYNTH_ENV = $(TOP_SYNTH_ENV) SYNTH_NETLIST=$(ECO_CHANGED) SYNTH_REPORTS=$(ECO_TOP_DIR)/reports/synth \
   SYNTH_STAGES=$(ECO_TOP_DIR)/synth_stages \

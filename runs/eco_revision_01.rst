@@ -26,9 +26,10 @@ Patch
 -----
 
 The patched RTL was synthesized as the top is (``ECO_SYNTHESIS := top``),
-to 8,668 cells against the base synthesis's 8,666. Synthesis mapped the
-read mux around the ID bits anew, so 909 endpoints differ from both base
-netlists by structure, and the solver proved all 909 equal:
+to 8,668 cells against the base synthesis's 8,666. Synthesis maps the
+whole top anew, and 909 endpoints differ from both base netlists by
+structure, 652 of them in ``u_capture``, 99 in ``u_regs`` and the rest in
+other modules. The solver proved all 909 equal:
 
 .. code-block:: text
 
