@@ -88,3 +88,4 @@ power-02-lane,2026-12-26,d3abf3a,adare_lane,power breakdown of release 1.3's sig
 flat-timing-02-before,2026-12-26,8915c44,adare_wpc flat,flat timing of release 1.3's layouts on the router's extraction,13.6,,6.9,,,
 flat-timing-02,2026-12-26,64c56a0,adare_wpc flat,flat timing of release 1.3's layouts on sign-off's extraction,40.9,,6.9,,,
 flat-timing-02-flow,2026-12-26,5bd7439,adare_wpc,final timing of release 1.3's ECO with one corner a session,40.9,0.0,7.1,,,
+eco-revision-01,2026-12-26,677af48,adare_wpc,revision rehearsal ECO with frozen equiv and drc sign-off,12.9,0.0,8.0,,0,
