@@ -415,7 +415,8 @@ bench: bench-lane bench-top
 # Every step runs whatever the steps before it gave, and the last line
 # counts them.
 CI_STEPS := bench-lane bench-top place-lane report-lane equiv-lane early-lane check-lane \
-            check-lane-bad-case check-lane-spares-bad synth-top early-top
+            check-lane-bad-case check-lane-spares-bad synth-top early-top check-sram-clocks-rtl \
+            check-sram-clocks-bad
 
 ci:
 	@passed=0; failed=0; \

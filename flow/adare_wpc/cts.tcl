@@ -93,8 +93,8 @@ for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
 # with no tree below it, so that their arrival is the pairs' delay alone and
 # sets them against the accumulator side. The rest of ch_clk runs the spine
 # to the formatter at the west end, and hangs on a pair of its own on the
-# spine's axis at the mean x of its registers, so that the tree below it
-# reaches both ends.
+# spine's axis at the mean x of its registers, reached by repeater pairs
+# along the axis, so that the tree below it reaches both ends.
 set early_loads {}
 set spine_loads {}
 foreach iterm $loads {
@@ -105,7 +105,9 @@ foreach iterm $loads {
   }
 }
 move_loads $early_loads $ch_tap
-set spine_tap [add_pair ch_clk_spine $ch_out [mean_x $spine_loads] $axis_y]
+set spine_x [mean_x $spine_loads]
+set spine_trunk [add_trunk ch_clk_spine_trunk $ch_out $x $spine_x $axis_y $::env(CTS_CH_SPINE_STEP)]
+set spine_tap [add_pair ch_clk_spine $spine_trunk $spine_x $axis_y]
 move_loads $spine_loads $spine_tap
 lappend tap_nets $spine_tap
 puts "cts: [llength $early_loads] ch_clk sinks beside the mux, [llength $spine_loads] on the spine"
