@@ -49,12 +49,12 @@ FORCE:
 # lane synthesis
 LANE_SYNTH_ENV = SYNTH_TOP=$(LANE) SYNTH_NETLIST=$(LANE_DIR)/synth.v \
   SYNTH_REPORTS=$(LANE_DIR)/reports/synth SYNTH_STAGES=$(LANE_DIR)/synth_stages \
-  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(BASE_LANE_RTL)" \
+  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(LANE_LAYOUT_RTL)" \
   SYNTH_SDC=$(LANE_SDC_COMPUTE) SYNTH_SDC_DIRS=/opt/signoff \
   SYNTH_CLOCK_GATE=$(LANE_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(LANE_CLOCK_GATE_MIN_BITS) \
   SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(LANE_DIR)/stamps/synth: $(BASE_LANE_DESIGN) $(BASE_LANE_RTL) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
+$(LANE_DIR)/stamps/synth: $(LANE_LAYOUT_DESIGN) $(LANE_LAYOUT_RTL) $(LANE_SDC_COMPUTE) $(LANE_SDC_SOURCES) $(SYNTH_SCRIPT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LANE_SYNTH_ENV)
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/stamps/synth
@@ -153,14 +153,14 @@ report-lane: $(foreach mode,$(LANE_MODES),$(LANE_DIR)/reports/summary_$(mode).tx
 	@for mode in $(LANE_MODES); do echo "$$mode:"; sed 's/^/  /' $(LANE_DIR)/reports/summary_$$mode.txt; done
 
 # the placed netlist against the RTL
-$(LANE_DIR)/stamps/equiv: $(LANE_DIR)/5_detail_place.odb $(LANE_DIR)/synth.v $(BASE_LANE_RTL) $(EQUIV_RUN) FORCE
+$(LANE_DIR)/stamps/equiv: $(LANE_DIR)/5_detail_place.odb $(LANE_DIR)/synth.v $(LANE_LAYOUT_RTL) $(EQUIV_RUN) FORCE
 	@$(STAMP) $@ $(LANE_DIR)/5_detail_place.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
 
 $(LANE_DIR)/equiv/passed: $(LANE_DIR)/stamps/equiv
 	@echo "lane: equivalence"
 	@rm -f $@
 	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/5_detail_place.v \
-	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv "$(LIBS_SS)" "$(BASE_LANE_RTL)" > $(LANE_DIR)/logs/equiv.log 2>&1 \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv "$(LIBS_SS)" "$(LANE_LAYOUT_RTL)" > $(LANE_DIR)/logs/equiv.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/equiv.log; exit 1; }
 	@tail -1 $(LANE_DIR)/logs/equiv.log
 	@touch $@
@@ -327,14 +327,14 @@ $(LANE_ROUTED_LEF): $(LANE_ROUTED_VIEW_DIR)/$(LANE)_slow.lib
 views-lane: $(LANE_ROUTED_LEF) $(LANE_ROUTED_VIEW_LIBS) $(LANE_DIR)/final.gds
 
 # the routed netlist against the RTL
-$(LANE_DIR)/stamps/equiv_final: $(LANE_DIR)/final.odb $(LANE_DIR)/synth.v $(BASE_LANE_RTL) $(EQUIV_RUN) FORCE
+$(LANE_DIR)/stamps/equiv_final: $(LANE_DIR)/final.odb $(LANE_DIR)/synth.v $(LANE_LAYOUT_RTL) $(EQUIV_RUN) FORCE
 	@$(STAMP) $@ $(LANE_DIR)/final.v $(filter-out FORCE,$^) -- $(LIBS_SS) $(EQUIV_BUDGET_S)
 
 $(LANE_DIR)/equiv_final/passed: $(LANE_DIR)/stamps/equiv_final
 	@echo "lane: equivalence of the routed netlist"
 	@rm -f $@
 	@EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) $(LANE) $(LANE_DIR)/final.v \
-	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv_final "$(LIBS_SS)" "$(BASE_LANE_RTL)" > $(LANE_DIR)/logs/equiv_final.log 2>&1 \
+	  $(LANE_DIR)/synth_stages $(LANE_DIR)/equiv_final "$(LIBS_SS)" "$(LANE_LAYOUT_RTL)" > $(LANE_DIR)/logs/equiv_final.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/equiv_final.log; exit 1; }
 	@tail -1 $(LANE_DIR)/logs/equiv_final.log
 	@touch $@

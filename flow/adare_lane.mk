@@ -10,6 +10,15 @@ LANE_DESIGN := designs/adare_lane.json
 LANE_RTL := $(shell $(PYTHON) scripts/design_files.py $(LANE_DESIGN))
 BASE_LANE_DESIGN := base/adare_lane.json
 BASE_LANE_RTL := $(shell $(PYTHON) scripts/design_files.py $(BASE_LANE_DESIGN))
+# LANE_SOURCE=rtl builds the layout from rtl/ instead, for a change that
+# only a new layout of the lane can carry, such as a power cut. The base
+# check then fails on the lane's final DEF.
+LANE_SOURCE := base
+ifeq ($(filter base rtl,$(LANE_SOURCE)),)
+$(error LANE_SOURCE is $(LANE_SOURCE), not base or rtl)
+endif
+LANE_LAYOUT_DESIGN := $(if $(filter rtl,$(LANE_SOURCE)),$(LANE_DESIGN),$(BASE_LANE_DESIGN))
+LANE_LAYOUT_RTL := $(if $(filter rtl,$(LANE_SOURCE)),$(LANE_RTL),$(BASE_LANE_RTL))
 LANE_SDC_COMPUTE := constraints/adare_lane_compute.sdc
 LANE_SDC_SOURCES := $(wildcard constraints/adare_lane_*.sdc)
 LANE_CLOCK_GATE := ICGx2_ASAP7_75t_R
