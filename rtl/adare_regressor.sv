@@ -25,6 +25,9 @@ module adare_regressor
   // generator window for lag 0, pattern bits 252 to 259
   localparam logic [7:0] LAG_ZERO_START = {PATTERN[4:0], PATTERN[PATTERN_LENGTH-1:PATTERN_LENGTH-3]};
 
+  // low part of the accumulator, as wide as a sum of products
+  localparam int LOW_BITS = PRODUCT_BITS + 2;
+
   logic mode;
   logic [7:0] start_state;
   logic [CLASSES-1:0][WEIGHT_BITS-1:0] weight_table;
@@ -39,6 +42,9 @@ module adare_regressor
   logic signed [PRODUCT_BITS+1:0] product_sum;
   logic [SUM_BITS-1:0] accumulator;
   logic [SUM_BITS-1:0] accumulator_base;
+  logic signed [LOW_BITS+1:0] low_sum;
+  logic signed [1:0] high_step;
+  logic [SUM_BITS-LOW_BITS-1:0] high_sum;
 
   // configuration
   always_ff @(posedge eng_clk) begin
@@ -120,9 +126,19 @@ module adare_regressor
 
   assign accumulator_base = sum_clear ? '0 : accumulator;
 
+  // The high part of the sum moves only by the low part's carry or borrow,
+  // so it is loaded only then and at the first word of a pass. Its bits copy
+  // the sign of the running sum, which seldom changes.
+  assign low_sum = $signed({2'b00, accumulator_base[LOW_BITS-1:0]}) + (LOW_BITS+2)'(product_sum);
+  assign high_step = low_sum[LOW_BITS+1:LOW_BITS];
+  assign high_sum = accumulator_base[SUM_BITS-1:LOW_BITS] + (SUM_BITS-LOW_BITS)'(high_step);
+
   always_ff @(posedge eng_clk) begin
     if (sum_enable) begin
-      accumulator <= accumulator_base + SUM_BITS'(product_sum);
+      accumulator[LOW_BITS-1:0] <= low_sum[LOW_BITS-1:0];
+      if (sum_clear || low_sum[LOW_BITS]) begin
+        accumulator[SUM_BITS-1:LOW_BITS] <= high_sum;
+      end
     end
   end
 
