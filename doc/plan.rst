@@ -210,6 +210,12 @@ sum and accumulate take the next stage. The multiply stage has the least
 margin in the lane. In compute mode at SS it has +17.9 ps placed
 (lane-place-01) and +44.9 ps at sign-off (release-1.2).
 
+The accumulator's low 26 bits are as wide as a sum of four products and load
+with every word. The 14 bits above them only take the low part's carry or
+borrow, so they load only when there is one and at the first word of a pass.
+Their bits copy the sign of the running sum, and their clock gate opens in
+about 8% of the workload's words (*Lane power 01*).
+
 Results
 ~~~~~~~
 
