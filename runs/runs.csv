@@ -79,3 +79,12 @@ eco-switched-01-flat,2026-12-26,8545ede,adare_wpc flat,flat timing of release 1.
 release-1.3-lane,2026-12-26,229437b,adare_lane,sign-off,44.9,0.0,6.9,0,0,1716.2
 release-1.3-top,2026-12-26,229437b,adare_wpc,sign-off of the ECO's top,40.9,0.0,4.9,0,0,1707.8
 release-1.3-flat,2026-12-26,229437b,adare_wpc flat,flat timing of the final layouts,13.6,,6.9,,,
+lane-power-01-base,2026-12-26,8915c44,adare_lane,sign-off (power and timing),44.9,0.0,6.9,,,1716.2
+lane-power-01-base-s2,2026-12-26,dc2a50a,adare_lane,sign-off (power),,,,,,1717.0
+lane-power-01-a,2026-12-26,caa70e1,adare_lane,sign-off (power and timing),32.7,0.0,6.1,,,1695.0
+lane-power-01-a-s2,2026-12-26,caa70e1,adare_lane,sign-off (power),,,,,,1705.5
+lane-power-01-ab,2026-12-26,uncommitted,adare_lane,sign-off (power and timing),31.8,0.0,7.3,,,1692.8
+lane-power-01-ab-s2,2026-12-26,uncommitted,adare_lane,sign-off (power),,,,,,1712.2
+lane-power-01-ac,2026-12-26,uncommitted,adare_lane,sign-off (power and timing),35.1,0.0,7.1,,,1696.5
+lane-power-01-ac-s2,2026-12-26,uncommitted,adare_lane,sign-off (power),,,,,,1694.2
+lane-power-01-a-signoff,2026-12-26,caa70e1,adare_lane,sign-off (record failed),32.7,0.0,6.1,0,0,1695.0
