@@ -106,8 +106,8 @@ The eleven single-bit control flops that no gate covers (the stage flags,
 ``pass_active``, ``bc_valid_q``, ``reset_n`` and ``res_done_q``) and the
 flags that load with ``bc_data_q`` take 0.025 mW together. A clock gate
 over a few of them, with the comparators that its enable needs, costs about
-what it saves. The 18 spare flops are clocked for later
-fixes in metal and were left as they are.
+what it saves. The 18 spare flops are clocked for later fixes in metal and
+were left as they are.
 
 Cuts
 ----
@@ -212,10 +212,10 @@ multiply stage. The flow's own routed setup slack at SS read +39.1 and
 +29.3 ps for release 1.3 at seeds 1 and 2, and +27.5 and +35.8 ps for A, so
 the 12 ps lost at seed 1 follows the placement rather than the cut. The
 high part's eight clock-gate enables, the new late paths, have +130 ps at
-SS on sign-off's extraction (read with OpenSTA in openroad). Synthesis gives 9,985 cells and 1,469.0 um2
-against 10,030 and 1,472.1, the floorplan keeps the 53.568 x 54.000 um
-outline and the pins, and utilization at the floorplan is 59.6% against
-59.7%.
+SS on sign-off's extraction (read with OpenSTA in openroad). Synthesis
+gives 9,985 cells and 1,469.0 um2 against 10,030 and 1,472.1, the floorplan
+keeps the 53.568 x 54.000 um outline and the pins, and utilization at the
+floorplan is 59.6% against 59.7%.
 
 The first build from ``rtl/`` stopped at fill. The tree stage's repair left
 one clock gate of the high part as synthesis's RVT cell, and the lane's fill
@@ -256,8 +256,9 @@ because they judge function, which the mutant keeps. Only the power figure
 shows it. The lane without the cut read 6.938 mW at seed 1 and 7.016 mW at
 seed 2, so the 7.0 mW goal fails on one of the two layouts and passes on the
 other. The record check allows 2% of power (0.14 mW), more than the cut
-saves. No check catches its removal reliably. The mutants of B and C would
-be unobservable in the same way, and both cuts were taken out.
+saved at seed 1. No check catches its removal reliably. The same holds for
+the mutants that would tie B's and C's enables high, by the arguments above,
+and both cuts were taken out.
 
 Not checked
 -----------
