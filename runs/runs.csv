@@ -89,3 +89,12 @@ flat-timing-02-before,2026-12-26,8915c44,adare_wpc flat,flat timing of release 1
 flat-timing-02,2026-12-26,64c56a0,adare_wpc flat,flat timing of release 1.3's layouts on sign-off's extraction,40.9,,6.9,,,
 flat-timing-02-flow,2026-12-26,5bd7439,adare_wpc,final timing of release 1.3's ECO with one corner a session,40.9,0.0,7.1,,,
 eco-revision-01,2026-12-26,677af48,adare_wpc,revision rehearsal ECO with frozen equiv and drc sign-off,12.9,0.0,8.0,,0,
+lane-power-01-base,2026-12-26,8915c44,adare_lane,sign-off (power and timing),44.9,0.0,6.9,,,1716.2
+lane-power-01-base-s2,2026-12-26,dc2a50a,adare_lane,sign-off (power),,,,,,1717.0
+lane-power-01-a,2026-12-26,caa70e1,adare_lane,sign-off (power and timing),32.7,0.0,6.1,,,1695.0
+lane-power-01-a-s2,2026-12-26,caa70e1,adare_lane,sign-off (power),,,,,,1705.5
+lane-power-01-ab,2026-12-26,uncommitted,adare_lane,sign-off (power and timing),31.8,0.0,7.3,,,1692.8
+lane-power-01-ab-s2,2026-12-26,uncommitted,adare_lane,sign-off (power),,,,,,1712.2
+lane-power-01-ac,2026-12-26,uncommitted,adare_lane,sign-off (power and timing),35.1,0.0,7.1,,,1696.5
+lane-power-01-ac-s2,2026-12-26,uncommitted,adare_lane,sign-off (power),,,,,,1694.2
+lane-power-01-a-signoff,2026-12-26,caa70e1,adare_lane,sign-off (record failed),32.7,0.0,6.1,0,0,1695.0
