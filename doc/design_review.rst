@@ -4,7 +4,9 @@ Adare-WPC design review
 Rows R1 to R16 are the findings of the design review of the plan. Rows S1 to S4
 come from a second review of the clock-control and register-access rules that
 the first fixes introduced. Rows F1 to F4 are failures that the layout and
-testbench runs found. Row C1 is a change of function made for release 1.3. Each row gives the failing case, its severity, the fix
+testbench runs found. Row C1 is a change of function made for release 1.3.
+Rows P1 to P5 are release 2.0's power cuts and the layout changes that came
+with the new base, with the checks that cover them. Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
 A test counts as passed only once a sign-off log or a run record shows it.
@@ -307,3 +309,57 @@ The statuses rest on these runs of the current RTL and testbench:
        proved by the ECO stage and by sign-off, and the bench run on the
        ECO's routed netlist in sign-off's gate simulation (*ECO switched 01*,
        release-1.3)
+   * - P1
+     - Every SRAM clock pin takes ``eng_clk`` ungated, and Liberty charges
+       1.345 pJ for each edge, so the ten macros draw 50.9 mW of clock-pin
+       power in compute mode, where the broadcast reads one accumulator
+       macro of eight in a cycle and the capture writes none (*Power 02*).
+     - serious
+     - Each SRAM port's clock passes a clock gate enabled by that port's
+       access, with ``scan_en`` as its test enable, beside the macro and
+       driving its pin through a buffer of its own (*Adare-WPC plan*,
+       SRAM clock gates).
+     - sign-off's power run (release-2.0); the SRAM clock check, which
+       fails on a copy with one gate's enable tied high (*SRAM clocks 01*);
+       the bench, equivalence and the clock-gating checks of sign-off's
+       slack check in every mode
+     - fixed in RTL and layout, power signed off
+   * - P2
+     - A gate that stays enabled changes only power: the bench and the
+       equivalence check pass it, since a macro ignores an edge without its
+       enable.
+     - minor
+     - The SRAM clock check counts each pin's edges against its port's
+       accesses over the workload, on the RTL in CI and on the final
+       netlists in the own checks.
+     - ``make check-sram-clocks``, ``check-sram-clocks-bad``
+     - check in place; the same mutant of the lane's accumulator cut is
+       caught by no check (*Lane power 01*)
+   * - P3
+     - The accumulator's upper 14 bits load with every word although they
+       change only on the low part's carry or borrow, about 7% of words.
+     - minor
+     - They load only on the carry or borrow and at a pass's first word
+       (*Lane power 01*).
+     - the lane bench, coverage and mutants; equivalence of old against
+       new regressor; the lane's sign-off power run
+     - fixed in RTL, 0.09 to 0.20 mW a lane at two placements
+   * - P4
+     - Release 1.3's change of the register block used every ``sys_clk``
+       spare flop and took gates up to 185 um away, so a later change of
+       the block could not be made in metal on that base.
+     - serious
+     - Six spare groups of ten gates and a ``sys_clk`` flop stand among the
+       register block's cells (*Adare-WPC plan*, Spare cells).
+     - the floorplan and spare check, which fails on a copy with those
+       groups moved 60 um away (``make check-top-spares-bad``)
+     - fixed in layout, check passed (release-2.0)
+   * - P5
+     - The ``ID`` revision came from constants that synthesis folds into the
+       read multiplexer, so a revision change needed new gates.
+     - minor
+     - One kept tie cell a bit, and the ECO stage moves a changed bit's
+       loads onto a tie of the new value (*Adare-WPC plan*, Revision ties).
+     - the revision rehearsal on the new base, with ``[frozen]``, equiv and
+       drc passing (*ECO revision 01*); ``make eco-tie-bad``
+     - fixed in RTL, rehearsed

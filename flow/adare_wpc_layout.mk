@@ -262,7 +262,7 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # the mux to the middle of the lane array, with a repeater pair where a run
 # is longer than the step, and the middle pair drives one pair for each
 # lane column, which drives the clock pins of its two lanes. The
-# accumulator side hangs on an early branch at the mux, one pair deep,
+# accumulator side hangs on an early branch at the mux, three pairs deep,
 # ahead of the rest of the top and the lanes' registers. The rest of the top
 # hangs on a tap beside the middle pair.
 # ch_clk is split below its root test mux. The 31 capture input flops hang
@@ -270,8 +270,8 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # edge strip's region, so that their arrival is the cells' delay and not
 # legalization's or a tree builder's. In capture mode the accumulator side
 # sees the same ch_clk root through the mux cells, the mux pair, its own
-# pair and a tree over about 1,100 sinks, 190 to 215 ps deep at SS, whose
-# latency moved by up to 30 ps between builds. The input flops stand ahead of its earliest sinks and
+# three pairs and a tree over about 1,100 sinks, about 130 to 150 ps deep
+# at SS. The input flops stand ahead of its earliest sinks and
 # below the latest of ch_clk's spine, which the insertion limit holds. With
 # the input flops on a tree of their own, one more pair moved them by 38 ps
 # in one build and the accumulator side by 17 ps between two builds. The rest of ch_clk runs the spine from the east edge
@@ -291,12 +291,9 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # a leaf.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
-TOP_CTS_ACC_PAIRS := 1
+TOP_CTS_ACC_PAIRS := 3
 TOP_CTS_CH_PAIRS := 11
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
-# The spine's pair is about 150 um from the root pair, and a bare wire to
-# it took about 80 ps at SS, so repeater pairs stand at most 60 um apart.
-TOP_CTS_CH_SPINE_STEP := 60
 TOP_CTS_REGION_PAIRS := sys_clk_root ch_clk_root*
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
   u_broadcast.fetch_* u_broadcast.data_*
@@ -329,7 +326,7 @@ TOP_HOLD_MARGIN := 2
 TOP_HOLD_BUFFER_PERCENT := 60
 
 TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) CTS_CH_PAIRS=$(TOP_CTS_CH_PAIRS) \
-  CTS_CH_EARLY_SINKS="$(TOP_CTS_CH_EARLY_SINKS)" CTS_CH_SPINE_STEP=$(TOP_CTS_CH_SPINE_STEP) CTS_REGION_PAIRS="$(TOP_CTS_REGION_PAIRS)" \
+  CTS_CH_EARLY_SINKS="$(TOP_CTS_CH_EARLY_SINKS)" CTS_REGION_PAIRS="$(TOP_CTS_REGION_PAIRS)" \
   CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
   CTS_MACRO_LEVELS="$(TOP_CTS_MACRO_LEVELS)" \

@@ -404,3 +404,16 @@ eco-tie-bad: $(ECO_PATCH) tests/cases/eco_wrong_tie.py tests/cases/eco_ties_low.
 	@$(PYTHON) tests/cases/eco_ties_low.py $(ECO_BASE_TOP_DIR)/final.v $(ECO_TIE_BAD_DIR)/ties_low.v
 	@$(call expect-failure,$(ECO_TIE_BAD_DIR)/ties_low.log,$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) \
 	  --base $(ECO_TIE_BAD_DIR)/ties_low.v --changed $(ECO_CHANGED) --out $(ECO_TIE_BAD_DIR)/ties_low,^FAIL eco: .* the base has no TIEHI cell among)
+
+# revision rehearsal on the built base
+# The scratch revision is made on the routed top as a release would make
+# it, and its frozen, equivalence and DRC checks are signed off; the rest of
+# sign-off is left out, since the bench expects the released revision.
+REHEARSAL_ECO := revision3
+
+.PHONY: rehearse-revision
+
+rehearse-revision:
+	@$(MAKE) --no-print-directory ECO=$(REHEARSAL_ECO) eco-top eco-tie-bad
+	@$(MAKE) --no-print-directory ECO=$(REHEARSAL_ECO) ECO_SIGNOFF_FLAGS="--only frozen,equiv,drc" \
+	  ECO_SIGNOFF_DIR=$(BUILD)/eco/$(REHEARSAL_ECO)/signoff_frozen_equiv_drc signoff-eco-top

@@ -93,8 +93,8 @@ for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
 # with no tree below it, so that their arrival is the pairs' delay alone and
 # sets them against the accumulator side. The rest of ch_clk runs the spine
 # to the formatter at the west end, and hangs on a pair of its own on the
-# spine's axis at the mean x of its registers, reached by repeater pairs
-# along the axis, so that the tree below it reaches both ends.
+# spine's axis at the mean x of its registers, so that the tree below it
+# reaches both ends.
 set early_loads {}
 set spine_loads {}
 foreach iterm $loads {
@@ -105,9 +105,7 @@ foreach iterm $loads {
   }
 }
 move_loads $early_loads $ch_tap
-set spine_x [mean_x $spine_loads]
-set spine_trunk [add_trunk ch_clk_spine_trunk $ch_out $x $spine_x $axis_y $::env(CTS_CH_SPINE_STEP)]
-set spine_tap [add_pair ch_clk_spine $spine_trunk $spine_x $axis_y]
+set spine_tap [add_pair ch_clk_spine $ch_out [mean_x $spine_loads] $axis_y]
 move_loads $spine_loads $spine_tap
 lappend tap_nets $spine_tap
 puts "cts: [llength $early_loads] ch_clk sinks beside the mux, [llength $spine_loads] on the spine"
@@ -174,7 +172,9 @@ puts "cts: [llength [hand_cells]] inverters placed by hand, [llength $acc_loads]
 # trees below the taps
 # The trees behind the clock gates are built first, so that the taps'
 # trees see the delay behind each gate and balance it against the free
-# registers.
+# registers. No tree may wait for a later one to spare hold cells: the
+# accumulator side's tree did so in some builds, up to 65 ps later than in
+# others, and the pairs above the taps set the trees against each other.
 set gated {}
 foreach net $tap_nets {
   lappend gated {*}[gated_nets $net]
@@ -182,7 +182,7 @@ foreach net $tap_nets {
 estimate_parasitics -placement
 foreach nets [list $gated $tap_nets] report {gated taps} {
   clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -no_tree_balance
   report_cts -out_file $::env(REPORT_DIR)/cts_$report.txt
 }
 
