@@ -725,9 +725,9 @@ left open. The spares and the tie nets are kept from later repair by
 ========  ==================  ==============  ======================================
 Kind      Cell (LVT)          Area (um2)      Per group
 ========  ==================  ==============  ======================================
-inv       ``INVx2``           0.058           lane 2, top 1, register block 2
-buf       ``BUFx2``           0.073           lane 1, register block 1
-nand2     ``NAND2x1``         0.087           lane 2, top 1, register block 2
+inv       ``INVx2``           0.058           lane 2, top 1, register block 4
+buf       ``BUFx2``           0.073           lane 1
+nand2     ``NAND2x1``         0.087           lane 2, top 1, register block 3
 nor2      ``NOR2x1``          0.087           lane 2, register block 1
 aoi21     ``AOI21x1``         0.117           lane 1, register block 1
 oai21     ``OAI21x1``         0.117           lane 1, register block 1
@@ -749,15 +749,17 @@ cells still more than 14 um from a group, until none is, which leaves 1 um
 for the spares' legalization in the packed bank channel.
 
 The register block has six groups of its own. Release 1.3's change of the
-block, made on the release-1.2 top, took 3 ``sys_clk`` flops and 29 gates,
-and the nearest of them lay up to 185 um away, because the west groups had
-only 9 gates and 3 ``sys_clk`` flops between them. A change twice that size
-must find 6 ``sys_clk`` flops and 58 gates within 30 um of the block's
-cells. The block's placed cells (``u_regs``) are split into six clusters,
-and each cluster's centre takes a group of ten gates and one ``sys_clk``
-flop, 60 gates and 6 flops in all. The covering groups then hold an
-inverter and a NAND2 each, which keeps the top's spares near 2% of its
-cells. The figures of the built layouts are in *Power 02* and the README.
+block, made on the release-1.2 top, took 3 ``sys_clk`` flops and 29 gates
+(14 inverters, 9 NAND2, 3 XNOR2, 2 OAI21 and an AO22), and the nearest of
+them lay up to 185 um away, because the west groups had only 9 gates and 3
+``sys_clk`` flops between them. A change twice that size must find, free
+and within 30 um of the block's cells, 6 ``sys_clk`` flops, 28 inverters,
+18 NAND2, 6 XNOR2, 4 OAI21 and 2 AO22. The block's placed cells
+(``u_regs``) are split into six clusters, and each cluster's centre takes a
+group of twelve gates and one ``sys_clk`` flop, 72 gates and 6 flops in
+all, and the covering groups nearby add their inverters and NAND2. The
+covering groups hold an inverter and a NAND2 each, which keeps the top's
+spares near 2% of its cells. The figures of the built layouts are in *Power 02* and the README.
 
 The floorplan checks hold every cell that stood when the groups were
 chosen (the flow lists them) within 15 um of the mean position of a
@@ -769,8 +771,8 @@ A spare is named ``spare_<group>_<kind>_<n>``, its group's tie cell
 ``spare_<group>_tielo`` and the tie net ``spare_<group>_lo``. Groups are
 ``g0`` to ``g8`` in the lane and ``west<n>``, ``spine<n>``, ``east<n>``,
 ``north<n>``, ``south<n>`` and, beside the register block, ``focus<n>`` at
-the top. The floorplan check also finds the 58 free gates and 6 free
-``sys_clk`` flops within 30 um of the register block's cells.
+the top. The floorplan check also finds those free spares, kind by kind,
+within 30 um of the register block's cells.
 
 Spare flops hang on the nearest ungated leaf of their clock, so that using
 one touches no tree. A group takes a flop on the clock with at least four
@@ -838,8 +840,9 @@ sign-off on the same powers, so its figures are compared with each other.
 Power
 -----
 
-Power is signed off in the compute-mode workload at TT, where the
-specification allows 100 mW for the top and 7.0 mW for the lane. Release
+Power is signed off in the compute-mode workload at TT, against the
+specification's power goals of at most 100 mW for the top and 7.0 mW for
+the lane. Release
 1.3 draws 133.0 mW and 6.94 mW (release-1.3). The figures below split those
 readings by instance class and cause (*Power 02*), and every planned cut is
 estimated from them.
@@ -1188,9 +1191,10 @@ those behind clock gates first.
   140 um apart, runs along the axis to the middle of the lane array, where a
   pair drives one pair for each lane column and its two lane clock pins. The
   rest of the top hangs on a tap beside the middle pair.
-* The clock pins of each SRAM take a buffer of their own, hung two levels
-  above the nearest leaf of the registers that work with the macro, on a
-  branch that no clock gate drives.
+* Each SRAM port's clock gate and the buffer that drives the macro's pin
+  stand beside the pin, and the gate hangs two levels above the nearest
+  leaf of the registers that work with the macro, on a branch that no
+  other clock gate drives.
 
 The routed top measured as follows over the flat design with the lanes'
 parasitics (release-1.2, own clock check).
@@ -1347,11 +1351,14 @@ utilization targets give it under Floorplan: the lane's die is 53.568 x
 needs a reason from a report, a review or a failing test, and its commit
 message gives that reason.
 
-One RTL change has followed the freeze. The capture-mode skew report put the
+Two RTL changes of release 1.x have followed the freeze, and release 2.0
+changes the RTL for power (see Power). The first release-1.x change came
+from the capture-mode skew report, which put the
 engine test mux, two NAND2 stages behind the glitch-free mux, on the
 ``eng_clk`` path alone, where the lanes then landed 169 ps after the ADC input
 flops and no place for the accumulator side met both clock limits. So
 ``scan_clk`` now joins ``eng_clk`` at the mux's combining gate, the engine test
 mux is gone, and the mux and root test mux cells are LVT x2 (commit 7d2784b,
 *Clock structure 01*). The ports, the registers and the behaviour outside
-scan test are unchanged.
+scan test are unchanged. The second is release 1.3's interrupt
+``ENG_SWITCHED`` and ``ID`` revision 2 (*Adare-WPC interface*).

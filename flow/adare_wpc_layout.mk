@@ -139,15 +139,17 @@ TOP_SPARE_FLOPS := 1
 TOP_SPARE_CLOCK_SINKS := 4
 TOP_SPARE_CLOCK_REACH := 15
 # The register block gets six groups of its own, one a cluster of its
-# cells, with ten gates and a sys_clk flop each: twice release 1.3's change
-# (3 sys_clk flops and 29 gates) within 30 um of the block. The covering
-# groups then carry an inverter and a NAND2 alone, which keeps the spares
-# near 2% of the top's cells.
+# cells, with twelve gates and a sys_clk flop each. Twice release 1.3's
+# change of the block (3 sys_clk flops, 14 inverters, 9 NAND2, 3 XNOR2,
+# 2 OAI21 and an AO22) is then within 30 um of it, kind by kind, with the
+# inverters and NAND2 of the covering groups nearby. The covering groups
+# carry an inverter and a NAND2 alone, which keeps the spares near 2% of
+# the top's cells.
 TOP_SPARE_FOCUS_CELLS := u_regs.*
 TOP_SPARE_FOCUS_GROUPS := 6
-TOP_SPARE_FOCUS_KINDS := inv:INVx2_ASAP7_75t_L:2 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:1 \
+TOP_SPARE_FOCUS_KINDS := inv:INVx2_ASAP7_75t_L:4 nand2:NAND2x1_ASAP7_75t_L:3 nor2:NOR2x1_ASAP7_75t_L:1 \
   aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:1 \
-  ao22:AO22x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1
+  ao22:AO22x1_ASAP7_75t_L:1
 TOP_SPARE_FOCUS_CLOCK := sys_clk
 TOP_SPARE_FOCUS_FLOPS := 1
 TOP_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT= SPARE_RADIUS=$(TOP_SPARE_RADIUS) \
@@ -160,10 +162,10 @@ TOP_SPARE_ENV = PYTHON=$(PYTHON) SPARE_LAYOUT= SPARE_RADIUS=$(TOP_SPARE_RADIUS) 
   SPARE_FOCUS_FLOPS=$(TOP_SPARE_FOCUS_FLOPS)
 # The floorplan check knows the spares by name and holds every cell placed
 # when the groups were chosen within 15 um of a group, with 1 um for the
-# moves of legalization, and finds 58 free gates and 6 free sys_clk flops
-# within 30 um of the register block's cells.
+# moves of legalization, and finds twice release 1.3's change of the
+# register block, free and kind by kind, within 30 um of the block's cells.
 TOP_SPARE_FOCUS_RADIUS := 30
-TOP_SPARE_FOCUS_GATES := 58
+TOP_SPARE_FOCUS_GATES := inv:28 nand2:18 xnor2:6 oai21:4 ao22:2
 TOP_SPARE_FOCUS_NEEDED := 6
 TOP_SPARE_PATTERN := spare_*
 TOP_SPARE_REACH := 15
@@ -263,18 +265,21 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # is longer than the step, and the middle pair drives one pair for each
 # lane column, which drives the clock pins of its two lanes. The
 # accumulator side hangs on an early branch at the mux, three pairs deep,
-# ahead of the rest of the top and the lanes' registers. The rest of the top
-# hangs on a tap beside the middle pair.
+# ahead of the rest of the top and the lanes' registers. The rest of the
+# top hangs on a tap beside the middle pair.
 # ch_clk is split below its root test mux. The 31 capture input flops hang
-# directly on the last of eleven pairs below it, stacked beside the mux in the
+# directly on the last of ten pairs below it, stacked beside the mux in the
 # edge strip's region, so that their arrival is the cells' delay and not
 # legalization's or a tree builder's. In capture mode the accumulator side
 # sees the same ch_clk root through the mux cells, the mux pair, its own
 # three pairs and a tree over about 1,100 sinks, about 130 to 150 ps deep
-# at SS. The input flops stand ahead of its earliest sinks and
-# below the latest of ch_clk's spine, which the insertion limit holds. With
-# the input flops on a tree of their own, one more pair moved them by 38 ps
-# in one build and the accumulator side by 17 ps between two builds. The rest of ch_clk runs the spine from the east edge
+# at SS. The input flops stand ahead of its earliest sinks and below the
+# latest of ch_clk's spine, which the insertion limit holds; the last pair
+# drives them over the east edge strip, where they spread by about 19 ps.
+# With the input flops on a tree of their own, one more pair moved them by
+# 38 ps in one build. A buffer after the accumulator side's pairs, tried
+# as a finer step of delay, drew a deeper tree below it and moved that side
+# 58 ps. The rest of ch_clk runs the spine from the east edge
 # strip to the formatter at the west end, and hangs on one pair on the
 # spine's axis at the mean x of its registers. With the whole tree two
 # pairs below the mux, as in release 1.1, its latest registers stood in the
@@ -292,7 +297,8 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
 TOP_CTS_ACC_PAIRS := 3
-TOP_CTS_CH_PAIRS := 11
+TOP_CTS_ACC_BUFFER :=
+TOP_CTS_CH_PAIRS := 10
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
 TOP_CTS_REGION_PAIRS := sys_clk_root ch_clk_root*
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
@@ -325,7 +331,7 @@ TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 2
 TOP_HOLD_BUFFER_PERCENT := 60
 
-TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) CTS_CH_PAIRS=$(TOP_CTS_CH_PAIRS) \
+TOP_CTS_ENV = CTS_PAIR="$(TOP_CTS_PAIR)" CTS_TRUNK_STEP=$(TOP_CTS_TRUNK_STEP) CTS_ACC_PAIRS=$(TOP_CTS_ACC_PAIRS) CTS_ACC_BUFFER=$(TOP_CTS_ACC_BUFFER) CTS_CH_PAIRS=$(TOP_CTS_CH_PAIRS) \
   CTS_CH_EARLY_SINKS="$(TOP_CTS_CH_EARLY_SINKS)" CTS_REGION_PAIRS="$(TOP_CTS_REGION_PAIRS)" \
   CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) CTS_MACRO_BUFFER=$(TOP_CTS_MACRO_BUFFER) \
@@ -594,7 +600,7 @@ TOP_CHECK_ENV = DEF=$(RELEASE_TOP_DIR)/final.def SPARES_USED=$(RELEASE_PATCH) LE
   SPARE_PATTERN="$(TOP_SPARE_PATTERN)" TIE_LOW=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
   SPARE_REACH=$(TOP_SPARE_REACH) SPARE_SLACK=$(TOP_SPARE_SLACK) SPARE_COVERED=$(TOP_DIR)/reports/spare_covered.txt \
   SPARE_FOCUS_CELLS="$(TOP_SPARE_FOCUS_CELLS)" SPARE_FOCUS_RADIUS=$(TOP_SPARE_FOCUS_RADIUS) \
-  SPARE_FOCUS_GATES=$(TOP_SPARE_FOCUS_GATES) SPARE_FOCUS_FLOPS=$(TOP_SPARE_FOCUS_NEEDED) \
+  SPARE_FOCUS_GATES="$(TOP_SPARE_FOCUS_GATES)" SPARE_FOCUS_FLOPS=$(TOP_SPARE_FOCUS_NEEDED) \
   SPARE_FOCUS_CLOCK=$(TOP_SPARE_FOCUS_CLOCK)
 
 check-top: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) scripts/check_floorplan_top.tcl scripts/check_spares.tcl
@@ -623,7 +629,7 @@ check-top-spares-bad: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) tests/cases/
 	@$(TOP_CHECK_ENV) DEF=$(TOP_BAD_DIR)/spare_misuse.def $(OPENROAD_RUN) scripts/check_floorplan_top.tcl \
 	  > $(TOP_BAD_DIR)/check_spares_bad.log 2>&1 && { echo "the check passed a top with used spares"; exit 1; } || true
 	@$(call expect-lines,$(TOP_BAD_DIR)/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine" \
-	  "free sys_clk spare flops within 30 um of u_regs")
+	  "free spares within 30 um of u_regs.* fall short")
 
 .PHONY: floorplan-top scan-top global-place-top place-top report-top image-top image-release check-top check-top-spares-bad \
         ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top

@@ -407,13 +407,15 @@ eco-tie-bad: $(ECO_PATCH) tests/cases/eco_wrong_tie.py tests/cases/eco_ties_low.
 
 # revision rehearsal on the built base
 # The scratch revision is made on the routed top as a release would make
-# it, and its frozen, equivalence and DRC checks are signed off; the rest of
-# sign-off is left out, since the bench expects the released revision.
+# it, and its frozen, equivalence, DRC and slack checks are signed off; the
+# rest of sign-off is left out, since the bench expects the released
+# revision. Slack is judged because the moved bit makes a read-select arc
+# live that the base's constant left untimed.
 REHEARSAL_ECO := revision3
 
 .PHONY: rehearse-revision
 
 rehearse-revision:
 	@$(MAKE) --no-print-directory ECO=$(REHEARSAL_ECO) eco-top eco-tie-bad
-	@$(MAKE) --no-print-directory ECO=$(REHEARSAL_ECO) ECO_SIGNOFF_FLAGS="--only frozen,equiv,drc" \
-	  ECO_SIGNOFF_DIR=$(BUILD)/eco/$(REHEARSAL_ECO)/signoff_frozen_equiv_drc signoff-eco-top
+	@$(MAKE) --no-print-directory ECO=$(REHEARSAL_ECO) ECO_SIGNOFF_FLAGS="--only frozen,equiv,drc,slack" \
+	  ECO_SIGNOFF_DIR=$(BUILD)/eco/$(REHEARSAL_ECO)/signoff_rehearsal signoff-eco-top

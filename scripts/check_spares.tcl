@@ -86,8 +86,8 @@ proc region_of {x y lane_box} {
 # covered (the flow's list of the cells placed when the groups were
 # chosen), the utilization's cells, cell_area and spare_area, and
 # optionally used, a dict of the spares that an ECO's patch takes, and
-# focus_cells, focus_radius, focus_gates, focus_flops and focus_clock, the
-# free spares that one block must find near its cells.
+# focus_cells, focus_radius, focus_gates (kind:count pairs), focus_flops
+# and focus_clock, the free spares that one block must find near its cells.
 proc check_spares {options} {
   set block [ord::get_db_block]
   set pattern [dict get $options pattern]
@@ -243,7 +243,7 @@ proc check_spares {options} {
       fail "no cell matches [dict get $options focus_cells]"
     } else {
       set radius [dict get $options focus_radius]
-      set near_gates 0
+      set near [dict create]
       set near_flops 0
       dict for {prefix members} $groups {
         foreach inst $members {
@@ -262,18 +262,31 @@ proc check_spares {options} {
             continue
           }
           if {[$inst findITerm CLK] eq "NULL"} {
-            incr near_gates
+            dict incr near $kind
           } elseif {[spare_clock [$inst findITerm CLK] $roots] eq [dict get $options focus_clock]} {
             incr near_flops
           }
         }
       }
-      set wanted "[dict get $options focus_gates] gates and [dict get $options focus_flops] [dict get $options focus_clock] flops"
-      set found "$near_gates free spare gates and $near_flops free [dict get $options focus_clock] spare flops"
-      if {$near_gates < [dict get $options focus_gates] || $near_flops < [dict get $options focus_flops]} {
-        fail "$found within $radius um of [dict get $options focus_cells], against $wanted"
+      set short {}
+      set found {}
+      foreach need [dict get $options focus_gates] {
+        lassign [split $need :] kind count
+        set have [expr {[dict exists $near $kind] ? [dict get $near $kind] : 0}]
+        lappend found "$kind $have"
+        if {$have < $count} {
+          lappend short "$kind $have of $count"
+        }
+      }
+      set clock [dict get $options focus_clock]
+      if {$near_flops < [dict get $options focus_flops]} {
+        lappend short "$clock flops $near_flops of [dict get $options focus_flops]"
+      }
+      set where "within $radius um of [dict get $options focus_cells]"
+      if {[llength $short] > 0} {
+        fail "free spares $where fall short: [join $short {, }]"
       } else {
-        pass "$found within $radius um of [dict get $options focus_cells], at least $wanted"
+        pass "free spares $where: [join $found {, }], $near_flops $clock flops"
       }
     }
   }

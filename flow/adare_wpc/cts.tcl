@@ -83,18 +83,6 @@ lappend tap_nets $sys_tap
 set root [[[$block findInst u_clock_ctrl.u_ch_test_mux.u_out] findITerm Y] getNet]
 lassign [inst_location u_clock_ctrl.u_ch_test_mux.u_out] x y
 set loads [net_loads $root]
-set ch_out [add_pair ch_clk_root $root $x [expr {$y + 0.54}]]
-set ch_tap $ch_out
-for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
-  set ch_tap [add_pair ch_clk_root_$stage $ch_tap $x [expr {$y + 0.54 * ($stage + 1)}]]
-}
-
-# The capture input flops hang on the last of the pairs beside the mux,
-# with no tree below it, so that their arrival is the pairs' delay alone and
-# sets them against the accumulator side. The rest of ch_clk runs the spine
-# to the formatter at the west end, and hangs on a pair of its own on the
-# spine's axis at the mean x of its registers, so that the tree below it
-# reaches both ends.
 set early_loads {}
 set spine_loads {}
 foreach iterm $loads {
@@ -103,6 +91,18 @@ foreach iterm $loads {
   } else {
     lappend spine_loads $iterm
   }
+}
+
+# The capture input flops hang on the last of a chain of pairs stacked
+# beside the mux, with no tree below it, so that their arrival is the
+# pairs' delay alone and sets them against the accumulator side. The rest of ch_clk runs the spine
+# to the formatter at the west end, and hangs on a pair of its own on the
+# spine's axis at the mean x of its registers, so that the tree below it
+# reaches both ends.
+set ch_out [add_pair ch_clk_root $root $x [expr {$y + 0.54}]]
+set ch_tap $ch_out
+for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
+  set ch_tap [add_pair ch_clk_root_$stage $ch_tap $x [expr {$y + 0.54 * ($stage + 1)}]]
 }
 move_loads $early_loads $ch_tap
 set spine_tap [add_pair ch_clk_spine $ch_out [mean_x $spine_loads] $axis_y]
@@ -125,6 +125,12 @@ set eng_out [add_pair eng_clk_mux $eng_root $mux_x [expr {$mux_y + 0.54}]]
 set acc_tap $eng_out
 for {set stage 0} {$stage < $::env(CTS_ACC_PAIRS)} {incr stage} {
   set acc_tap [add_pair eng_clk_acc_$stage $acc_tap [expr {$mux_x - 2.4 * ($stage + 1)}] [expr {$mux_y - 1.08}]]
+}
+# a buffer after the pairs, a finer step of delay than a pair
+if {$::env(CTS_ACC_BUFFER) ne ""} {
+  set acc_tap [add_buffer eng_clk_acc_delay $acc_tap [expr {$mux_x - 2.4 * ($::env(CTS_ACC_PAIRS) + 1)}] \
+    [expr {$mux_y - 1.08}] $::env(CTS_ACC_BUFFER)]
+  lappend ::hand_cells eng_clk_acc_delay_buffer
 }
 set trunk [add_trunk eng_clk_trunk $eng_out $mux_x $centre_x $axis_y $::env(CTS_TRUNK_STEP)]
 set centre [add_pair eng_clk_centre $trunk $centre_x $axis_y]
