@@ -6,7 +6,8 @@ come from a second review of the clock-control and register-access rules that
 the first fixes introduced. Rows F1 to F4 are failures that the layout and
 testbench runs found. Row C1 is a change of function made for release 1.3.
 Rows P1 to P5 are release 2.0's power cuts and the layout changes that came
-with the new base, with the checks that cover them. Each row gives the failing case, its severity, the fix
+with the new base, with the checks that cover them, and rows V1 to V10 the
+findings of the review of release 2.0's plan. Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
 A test counts as passed only once a sign-off log or a run record shows it.
@@ -363,3 +364,92 @@ The statuses rest on these runs of the current RTL and testbench:
      - the revision rehearsal on the new base, with ``[frozen]``, equiv and
        drc passing (*ECO revision 01*); ``make eco-tie-bad``
      - fixed in RTL, rehearsed
+   * - V1
+     - Summed from the segment table, the release-1.2 accumulator side lands
+       at up to 416.3 ps and the capture skew at 84.8 ps, against the 78.1 ps
+       measured.
+     - minor
+     - None needed: the sum takes each segment's latest sink, which no
+       single sink follows, so it bounds the skew from above. The figure is
+       the own clock check's, taken sink by sink on the flat layout.
+     - the own clock check (release-2.0)
+     - no change
+   * - V2
+     - The SRAM gates put the accumulator macros' clock pins about 30 ps
+       later, inside the capture skew's accumulator group, with 1.9 ps of
+       release 1.3's margin left.
+     - serious
+     - The macros stay in the group. The capture input flops hang directly
+       on a stacked chain of pairs, and the accumulator side on three pairs
+       and no tree wait, so that the structure sets the offsets.
+     - the own clock check, capture skew «CAPSS» ps at SS (release-2.0)
+     - fixed in layout, check passed
+   * - V3
+     - A macro's ``rclk`` and ``wclk`` now have separate gates, so the
+       read-modify-write path from a macro's read clock to its own write
+       pins sees two clock branches and their derate, and hold into the
+       macro pins moves with the gate delay.
+     - serious
+     - Kept: one gate a port saves about 2.5 mW more than one a macro. The
+       paths are timed and repaired as any other.
+     - sign-off's slack check, worst setup «SETUPPATH» (release-2.0)
+     - measured, slack met
+   * - V4
+     - With ``scan_en`` held at 1 in shift mode, a timer that passes no edge
+       through a gate whose enable is held at 1 leaves the gated registers
+       and the SRAM pins untimed.
+     - serious
+     - None in the design: sign-off times registers behind such gates, and
+       the flow leaves ``scan_en`` free. The scan capture cycle
+       (``test_mode`` 1, ``scan_en`` 0) is not one of the three modes and is
+       not timed, as in every release.
+     - sign-off's slack check in shift mode (release-2.0)
+     - no change; scan capture untimed, listed
+   * - V5
+     - A lane clock stopped outside a pass would lose configuration writes
+       and the lane's synchronous reset.
+     - serious
+     - The candidate was not built (*Lane power 01*).
+     - none
+     - not adopted
+   * - V6
+     - Candidate enables that leave out the synchronous reset leave flops
+       uncleared, and a ``res_data_q`` enable on the select's change itself
+       would capture the old select's sum.
+     - minor
+     - Only the accumulator's upper part was adopted, which has no reset and
+       loads at every pass's first word. The ``res_data_q`` enable was
+       measured and taken out.
+     - the lane bench and mutants (*Lane power 01*)
+     - no change to the adopted cut
+   * - V7
+     - The register block's spares were counted in all, not by kind, so a
+       change with many selects or inverters could still run short.
+     - minor
+     - The groups hold twelve gates of seven kinds, and the floorplan check
+       wants twice release 1.3's change kind by kind.
+     - the floorplan and spare check and its refused copy (release-2.0)
+     - fixed in layout, check passed
+   * - V8
+     - Layout repair can copy a revision tie, and a moved bit makes live a
+       read-select arc that the base's constant left untimed.
+     - minor
+     - The patch builder moves the pins of repair's copies too, and the
+       revision rehearsal signs off slack as well as frozen, equivalence and
+       DRC.
+     - ``make rehearse-revision`` (*ECO revision 01*)
+     - fixed in the ECO stage, rehearsed
+   * - V9
+     - The plan cited the power figures as the specification's limits
+       without saying that they are goals.
+     - minor
+     - The plan names them as the specification's power goals.
+     - none
+     - fixed in the plan
+   * - V10
+     - Three statements of the plan still described the SRAM clocks as
+       ungated and the RTL as changed once since the freeze.
+     - minor
+     - Updated.
+     - none
+     - fixed in the plan

@@ -1181,13 +1181,14 @@ those behind clock gates first.
   the east edge strip's placement region, so that legalization keeps it
   beside its mux, and the ``sys_clk`` tree continues in a trunk of pairs
   along the spine's axis to one tap beside the register block.
-* Below the ``ch_clk`` root test mux, six pairs in series take the capture
-  input flops (``u_capture.in_*``), and the rest of ``ch_clk``, which runs
-  the spine from the east edge strip to the formatter at the west end,
-  hangs on one pair on the spine's axis at the mean x of its registers,
-  driven by the first pair.
-* A pair follows the mux's combining gate. An early branch of four more pairs
-  next to the mux takes the accumulator side. A trunk of pairs, at most
+* Below the ``ch_clk`` root test mux, ten pairs in series, stacked beside
+  the mux in the east edge strip's placement region, drive the 31 capture
+  input flops (``u_capture.in_*``) directly, with no tree builder's tree
+  below them. The rest of ``ch_clk``, which runs the spine from the east
+  edge strip to the formatter at the west end, hangs on one pair on the
+  spine's axis at the mean x of its registers, driven by the first pair.
+* A pair follows the mux's combining gate. An early branch of three more
+  pairs next to the mux takes the accumulator side. A trunk of pairs, at most
   140 um apart, runs along the axis to the middle of the lane array, where a
   pair drives one pair for each lane column and its two lane clock pins. The
   rest of the top hangs on a tap beside the middle pair.
@@ -1195,6 +1196,20 @@ those behind clock gates first.
   stand beside the pin, and the gate hangs two levels above the nearest
   leaf of the registers that work with the macro, on a branch that no
   other clock gate drives.
+
+Release 2.0 built this structure because the capture skew had followed
+placement. With the input flops on a tree below six pairs that stood
+outside the region, legalization's spread of the pairs set their delay:
+the skew read 78.1 ps in release 1.3 and 102.7 ps in the first build of
+release 2.0. Stacked in the region and driving the flops directly, the
+pairs give their cells' delay alone. The tree builder could also delay a
+whole tap tree to spare hold cells on another, which moved the
+accumulator side by up to 65 ps from one build to the next, so no tap tree
+may now wait for another (``-no_tree_balance``). The pair counts then set
+the three groups against each other: the input flops below the latest
+``ch_clk`` sinks of the spine and the insertion limit, the accumulator side
+within 75 ps of the input flops and within 100 ps of the lanes' latest
+registers.
 
 The routed top measured as follows over the flat design with the lanes'
 parasitics (release-1.2, own clock check).

@@ -268,18 +268,17 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # ahead of the rest of the top and the lanes' registers. The rest of the
 # top hangs on a tap beside the middle pair.
 # ch_clk is split below its root test mux. The 31 capture input flops hang
-# directly on the last of ten pairs below it, stacked beside the mux in the
-# edge strip's region, so that their arrival is the cells' delay and not
-# legalization's or a tree builder's. In capture mode the accumulator side
-# sees the same ch_clk root through the mux cells, the mux pair, its own
-# three pairs and a tree over about 1,100 sinks, about 130 to 150 ps deep
-# at SS. The input flops stand ahead of its earliest sinks and below the
-# latest of ch_clk's spine, which the insertion limit holds; the last pair
-# drives them over the east edge strip, where they spread by about 19 ps.
-# With the input flops on a tree of their own, one more pair moved them by
-# 38 ps in one build. A buffer after the accumulator side's pairs, tried
-# as a finer step of delay, drew a deeper tree below it and moved that side
-# 58 ps. The rest of ch_clk runs the spine from the east edge
+# on nine pairs below it, stacked beside the mux in the edge strip's
+# region, so that the chain's delay is its cells' and not legalization's,
+# and on a tree of their own below the last pair. In capture mode the
+# accumulator side sees the same ch_clk root through the mux cells, the mux
+# pair, its own three pairs and a tree over about 1,100 sinks, about 130 to
+# 150 ps deep at SS. The input flops stand ahead of its earliest sinks and
+# below the latest of ch_clk's spine, which the insertion limit holds.
+# Driven straight from the last pair, the flops along the east edge saw an
+# 82 ps clock slew at TT, over sign-off's 60 ps. A buffer after the
+# accumulator side's pairs, tried as a finer step of delay, drew a deeper
+# tree below it and moved that side 58 ps. The rest of ch_clk runs the spine from the east edge
 # strip to the formatter at the west end, and hangs on one pair on the
 # spine's axis at the mean x of its registers. With the whole tree two
 # pairs below the mux, as in release 1.1, its latest registers stood in the
@@ -298,7 +297,7 @@ TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
 TOP_CTS_ACC_PAIRS := 3
 TOP_CTS_ACC_BUFFER :=
-TOP_CTS_CH_PAIRS := 10
+TOP_CTS_CH_PAIRS := 9
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
 TOP_CTS_REGION_PAIRS := sys_clk_root ch_clk_root*
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \

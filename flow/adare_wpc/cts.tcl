@@ -93,9 +93,9 @@ foreach iterm $loads {
   }
 }
 
-# The capture input flops hang on the last of a chain of pairs stacked
-# beside the mux, with no tree below it, so that their arrival is the
-# pairs' delay alone and sets them against the accumulator side. The rest of ch_clk runs the spine
+# The capture input flops hang on a chain of pairs stacked beside the mux,
+# whose delay sets them against the accumulator side, and a tree of their
+# own below it keeps their clock's slew sharp along the east edge. The rest of ch_clk runs the spine
 # to the formatter at the west end, and hangs on a pair of its own on the
 # spine's axis at the mean x of its registers, so that the tree below it
 # reaches both ends.
@@ -105,6 +105,7 @@ for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
   set ch_tap [add_pair ch_clk_root_$stage $ch_tap $x [expr {$y + 0.54 * ($stage + 1)}]]
 }
 move_loads $early_loads $ch_tap
+lappend tap_nets $ch_tap
 set spine_tap [add_pair ch_clk_spine $ch_out [mean_x $spine_loads] $axis_y]
 move_loads $spine_loads $spine_tap
 lappend tap_nets $spine_tap
