@@ -9,12 +9,13 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. Release 1.3
-(release-1.3) is release 1.2's routed layouts, rebuilt from their own RTL
-in ``base/``, with the register block's change of release 1.3 made on the
-top's spare cells in metal alone (ECO, below). Sign-off and the project's
-own scripts passed on the lane and on the ECO's top. The constraints,
-outlines and pins are those of releases 1.0 to 1.2.
+Every measured figure below names the run that gave it. Release 2.0
+(release-2.0) lays both levels out anew from the RTL of release 1.3's
+function, with the SRAM clocks gated by access and the lane's accumulator
+cut for power (Power, below), spares for the register block and revision
+ties (ECO, below). Sign-off and the project's own scripts passed on both
+levels. The constraints, outlines and pins are those of releases 1.0 to
+1.3.
 
 Views
 -----
@@ -28,20 +29,17 @@ in it. A missing or empty file stops the target before the manifest is
 written.
 
 A release that changes the function in metal alone is handed off from its
-ECO's layout. ``RELEASE_ECO`` in ``flow/release.mk`` names the ECO
-(``eng_switched`` for release 1.3), and its base is the routed release-1.2
-top, which make builds from ``base/``. ``make handoff`` then builds both
-levels of the base and holds them to release 1.2 (``make check-base``),
-builds the ECO with ``make eco-top``, and takes every top file from
-``build/eco/NAME/adare_wpc``, where the ECO stage writes its database, GDS,
-views and parasitics under the names that the base's own rules use. The
-lane's files are the base's, since an ECO changes the top alone. The
-manifest of such a release names the base (release, commit and the
-SHA-256 of both final DEFs) and the GDS layers in which the top differs
-from the base's, read from the summary line ``differing layers: ...`` of
-``gds_xor.txt`` in the ECO's folder. A missing file or summary line stops
-the hand-off (``make handoff-layers-bad``). With ``RELEASE_ECO`` empty the
-top is the base's, as in release 1.2.
+ECO's layout. ``RELEASE_ECO`` in ``flow/release.mk`` names the ECO, empty
+for release 2.0, and its base is the routed top that make builds. ``make
+handoff`` then builds the ECO with ``make eco-top`` and takes every top
+file from ``build/eco/NAME/adare_wpc``, where the ECO stage writes its
+database, GDS, views and parasitics under the names that the base's own
+rules use. The lane's files are the base's, since an ECO changes the top
+alone. The manifest of such a release names the SHA-256 of both base final
+DEFs and the GDS layers in which the top differs from the base's, read from
+the summary line ``differing layers: ...`` of ``gds_xor.txt`` in the ECO's
+folder. A missing file or summary line stops the hand-off (``make
+handoff-layers-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -628,39 +626,61 @@ counted from the M7 straps, and is shared as 2% at the top and 1% inside a
 lane, because the two add. The drop in the SoC's grid up to the straps is
 outside this share.
 
-The power below is that of the compute-mode workload at TT, and it counts
-the SRAMs high. Sign-off charges each SRAM what its Liberty view gives in the
-workload, 5.80 mW for a ``fakeregfile_128x64`` and 2.96 mW for a
-``fakeram_256x64``, nearly all of it clock-pin energy on every ``eng_clk``
-cycle, and then adds the specification's 2.0 and 1.5 mW, so that the ten
-SRAMs count 71.3 mW where the specification allows 19 mW (*Power 01*). Each
-lane counts at the power of its own workload run. The signed-off static drop
-is computed at these powers. With the specification's SRAM figures alone,
-the project's estimate of the drop on the routed top (``make
-ir-routed-top``) reads 1.00% on ``VDD`` and 1.01% on ``VSS``, at a leaf
-buffer of the accumulator side's tree (release-1.3); the same estimate at
-sign-off's powers was not run on release 1.3. On release 1.0's layout that estimate
-read 23% higher than sign-off on the same powers (*Power 01*), and it is not
-signed off.
+The power below is that of the compute-mode workload at TT, which sign-off
+signs off against the specification's goals of at most 100 mW for the top
+and 7.0 mW for a lane. Each SRAM port's clock runs only in cycles with an
+access to that port: a clock gate (``ICGx2``) beside the macro, enabled by
+the port's read enable, write enable or chip enable and with ``scan_en`` as
+its test enable, drives the macro's clock pin through a ``BUFx12f`` of its
+own. In scan shift every gate is open. The gates are
+``u_capture.u_acc_ram<n>.u_read_gate`` and ``u_write_gate`` on an
+accumulator macro's ``rclk`` and ``wclk``, and ``u_results.u_res_ram<n>.u_gate``
+on a results macro's ``clk``. Their clock pins are ``eng_clk`` sinks of the
+trees and count in the skew and insertion figures. In the workload the
+accumulator read clocks run on about 10% of the cycles, the write clocks on
+1% and the results clocks on 20% (*SRAM clocks 01*).
+
+Sign-off charges each SRAM what its Liberty view gives in the workload and
+then adds the specification's 2.0 and 1.5 mW for a two-port and a
+single-port macro. Each lane counts at the power of its own workload run.
+The signed-off static drop is computed at these powers. With the
+specification's SRAM figures alone, the project's estimate of the drop on
+the routed top (``make ir-routed-top``) reads «IREST» (release-2.0). On
+release 1.0's layout that estimate read 23% higher than sign-off on the same
+powers (*Power 01*), and it is not signed off. Capture-mode power was not
+run, since sign-off's workload is the compute-mode one.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured
+     - Release 1.3
+     - Release 2.0
+   * - power of the compute-mode workload, top at TT, signed off
+     - 100 mW (goal)
+     - 133.0 mW
+     - «TOPPOWER»
+   * - of which the ten SRAMs, with the specification's 19 mW
+     -
+     - 71.3 mW
+     - «SRAMPOWER»
+   * - of which the eight lanes
+     -
+     - 55.5 mW
+     - «LANESPOWER»
+   * - power of the workload, one lane at TT, signed off
+     - 7.0 mW (goal)
+     - 6.94 mW
+     - «LANEPOWER»
    * - static drop, top, signed off
      - 2%
-     - 0.99% (6.9 mV) on ``VDD``, 1.00% (7.0 mV) on ``VSS`` (release-1.3)
+     - 0.99% on ``VDD``, 1.00% on ``VSS``
+     - «TOPIR»
    * - static drop in a lane, ``VDD`` and ``VSS``
      - 1%
-     - 0.25% (1.8 mV) (release-1.3)
-   * - power of the compute-mode workload, top at TT, signed off
-     -
-     - 133.0 mW, of which 55.5 mW in the lanes (release-1.3)
-   * - power of the workload, one lane at TT
-     -
-     - 6.94 mW (release-1.3)
+     - 0.25%
+     - «LANEIR»
 
 Firmware sequences
 ------------------
@@ -736,7 +756,10 @@ ECO
 Both levels carry spare cells for a late fix in metal alone (*Adare-WPC
 plan*, Spare cells). Every spare input is tied low by its group's own tie
 cell, every spare output is open, and each spare flop hangs on an ungated
-leaf of its clock. The spares of release 1.2 by kind and region are:
+leaf of its clock. The register block has six groups of its own among its
+cells, each with twelve gates and a ``sys_clk`` flop, so that a change of
+the block twice the size of release 1.3's finds its cells within 30 um.
+The spares of release 2.0 by kind and region are:
 
 .. list-table::
    :header-rows: 1
@@ -763,64 +786,80 @@ leaf of its clock. The spares of release 1.2 by kind and region are:
      - 9
      - 9
      - 18 (eng_clk)
+   * - Top, register block
+     - focus0 to focus5
+     - 24
+     - 0
+     - 18
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6 (sys_clk)
    * - Top, west
-     - west0 to west2
-     - 3
+     - west0, west1
+     - 2
      - 0
-     - 3
+     - 2
      - 0
      - 0
-     - 1
-     - 1
-     - 1
-     - 3 (sys_clk)
+     - 0
+     - 0
+     - 0
+     - 2 (sys_clk)
    * - Top, spine
-     - spine0 to spine9
-     - 10
-     - 2
-     - 10
-     - 2
-     - 2
-     - 1
-     - 1
-     - 2
-     - 9 (eng_clk 6, ch_clk 3)
+     - spine0 to spine12
+     - 13
+     - 0
+     - 13
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 13 (eng_clk 11, ch_clk 2)
    * - Top, east
-     - east0 to east14
-     - 15
-     - 2
-     - 15
-     - 3
-     - 3
-     - 3
-     - 2
-     - 2
-     - 15 (eng_clk 14, ch_clk 1)
+     - east0 to east12
+     - 13
+     - 0
+     - 13
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 13 (eng_clk 12, ch_clk 1)
    * - Top, north strip
-     - north0 to north3
-     - 4
-     - 1
-     - 4
-     - 1
+     - north0 to north2
+     - 3
+     - 0
+     - 3
      - 0
      - 0
-     - 1
-     - 1
+     - 0
+     - 0
+     - 0
      - none
    * - Top, south strip
-     - south0 to south8
-     - 9
-     - 1
-     - 9
-     - 1
-     - 2
-     - 2
-     - 2
-     - 1
-     - 3 (eng_clk)
+     - south0 to south7
+     - 8
+     - 0
+     - 8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1 (eng_clk)
 
-Every group also has its tie cell. The lane carries 117 spares and the top
-153, 1.17% and 1.78% of their synthesized cells (release-1.2).
+Every group also has its tie cell. The lane carries 117 spares, 1.17% of its
+9,985 synthesized cells, and the top 185, 2.13% of its 8,666. Within 30 um
+of the register block's cells the top has 28 inverters, 22 NAND2, 6 XNOR2,
+6 OAI21, 6 AO22 and 8 ``sys_clk`` flops free, against the 28, 18, 6, 4, 2
+and 6 that twice release 1.3's change of the block took, and its
+``ch_clk`` and ``eng_clk`` flops stand among those domains' logic in the
+spine and the east (release-2.0, floorplan and spare check).
 
 A fix is made by ``make eco-top ECO=NAME`` on the routed top, from a folder
 ``eco/NAME`` (``eco/README.rst``) that holds netlist edits that keep the
@@ -865,84 +904,6 @@ the new value, and the endpoints that they reach are proved equal, so the
 change takes no spare and only metal and vias change. A base with revision
 2 holds ties of both values, so any revision can be reached from it. *ECO
 revision 01* rehearsed revision 3 on the new base with two pins moved.
-
-Release 1.3 (``eco/eng_switched``) takes 32 spares, 3 flops and 29 gates,
-of which 3 inverters drive the new flops' loads and 4 give the path from
-the mux status synchronizer to ``on_ch_last`` its hold (*ECO switched 01*).
-The spares left after it are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - inv
-     - buf
-     - nand2
-     - nor2
-     - aoi21
-     - oai21
-     - xnor2
-     - ao22
-     - dff
-   * - West
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-     - 1
-     - none
-   * - Spine
-     - 1
-     - 2
-     - 6
-     - 2
-     - 2
-     - 1
-     - 0
-     - 1
-     - 9 (eng_clk 6, ch_clk 3)
-   * - East
-     - 15
-     - 2
-     - 15
-     - 3
-     - 3
-     - 3
-     - 2
-     - 2
-     - 15 (eng_clk 14, ch_clk 1)
-   * - North strip
-     - 2
-     - 1
-     - 2
-     - 1
-     - 0
-     - 0
-     - 0
-     - 1
-     - none
-   * - South strip
-     - 9
-     - 1
-     - 9
-     - 1
-     - 2
-     - 1
-     - 2
-     - 1
-     - 3 (eng_clk)
-
-The top has no ``sys_clk`` spare flop left, and the west groups beside the
-register port have one gate left. A later fix in the register block that
-needs no new ``sys_clk`` state can still take gates from the south strip
-and the east, 60 um and more away, at the cost of long wires like those of
-release 1.3. A fix that needs a ``sys_clk`` flop cannot be made in metal
-on this base: it needs a new base with spares, or a flop of another clock
-with a synchronizer, which is a change of design. The ``eng_clk`` and
-``ch_clk`` logic of the spine and the east keeps most of its spares.
 
 Checks on the final layouts
 ---------------------------

@@ -268,7 +268,7 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # ahead of the rest of the top and the lanes' registers. The rest of the
 # top hangs on a tap beside the middle pair.
 # ch_clk is split below its root test mux. The 31 capture input flops hang
-# on nine pairs below it, stacked beside the mux in the edge strip's
+# on eight pairs below it, stacked beside the mux in the edge strip's
 # region, so that the chain's delay is its cells' and not legalization's,
 # and on a tree of their own below the last pair. In capture mode the
 # accumulator side sees the same ch_clk root through the mux cells, the mux
@@ -297,7 +297,7 @@ TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
 TOP_CTS_ACC_PAIRS := 3
 TOP_CTS_ACC_BUFFER :=
-TOP_CTS_CH_PAIRS := 9
+TOP_CTS_CH_PAIRS := 8
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
 TOP_CTS_REGION_PAIRS := sys_clk_root ch_clk_root*
 TOP_CTS_ACC_SINKS := u_capture.* u_broadcast.bc_read* u_broadcast.bc_word* u_broadcast.bc_phase* \
