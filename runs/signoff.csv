@@ -1,33 +1,33 @@
 name,figure,value
 adare_lane,bench_pass_cycles,67
-adare_lane,cell_area_um2,1716.24
+adare_lane,cell_area_um2,1695.03
 adare_lane,core_area_um2,2664.99
 adare_lane,die_area_um2,2892.67
 adare_lane,excepted_endpoints,0
 adare_lane,exceptions,6
-adare_lane,hold_slack_ns,0.00688
+adare_lane,hold_slack_ns,0.006068
 adare_lane,period_ns,0.941
-adare_lane,power_mw,6.93811
-adare_lane,setup_slack_ns,0.044867
-adare_lane,synth_cells,10030
-adare_lane,timed_endpoints,10370
-adare_lane,wire_length_um,50590.4
+adare_lane,power_mw,6.84415
+adare_lane,setup_slack_ns,0.032686
+adare_lane,synth_cells,9985
+adare_lane,timed_endpoints,10379
+adare_lane,wire_length_um,49204.5
 adare_wpc,bench_pass_cycles,71
 adare_wpc,bench_pass_interval,64
 adare_wpc,bench_pass_interval_port,64
-adare_wpc,cell_area_um2,1707.76
+adare_wpc,cell_area_um2,1738.29
 adare_wpc,core_area_um2,33655.3
 adare_wpc,die_area_um2,35273.3
-adare_wpc,excepted_endpoints,797
+adare_wpc,excepted_endpoints,801
 adare_wpc,exceptions,33
-adare_wpc,hold_slack_ns,0.004927
+adare_wpc,hold_slack_ns,0.005903
 adare_wpc,max_delays_ns,5.882
 adare_wpc,period_ns,0.941
-adare_wpc,power_mw,132.967
-adare_wpc,setup_slack_ns,0.088443
-adare_wpc,synth_cells,8578
-adare_wpc,timed_endpoints,19377
-adare_wpc,wire_length_um,207380
+adare_wpc,power_mw,84.6018
+adare_wpc,setup_slack_ns,0.028367
+adare_wpc,synth_cells,8648
+adare_wpc,timed_endpoints,19449
+adare_wpc,wire_length_um,206229
 adare_wpc_eco-eng_switched,bench_pass_cycles,71
 adare_wpc_eco-eng_switched,bench_pass_interval,64
 adare_wpc_eco-eng_switched,bench_pass_interval_port,64
