@@ -17,15 +17,15 @@ The statuses rest on these runs of the current RTL and testbench:
 * The sign-off command's bench check passed every item, the top testbench's
   ten runs among them, and its gate simulation passed every item, the runs
   on the synthesized and on the routed netlist, each from four starts
-  (release-1.3, the ECO's layout). The lane's gate simulation passed every
-  item as well.
-* Coverage passed 3 of 3 items and mutants 2 of 2, and the review draws
-  catch 29, 29 and 27 of 30 (*Top mutants 02*). The default draw's one
-  survivor was proved unobservable (*Top mutants 03*).
-* Both levels passed a whole sign-off run, the top as release 1.3's ECO on
-  the rebuilt release-1.2 base (release-1.3).
-* The project's own scripts ran on the routed lane and the ECO's top and
-  all passed (release-1.3).
+  (release-2.0). The lane's gate simulation passed every item as well.
+* Coverage passed 3 of 3 items and mutants 2 of 2 at both levels
+  (release-2.0). The review draws of release 1.x catch 29, 29 and 27 of 30
+  (*Top mutants 02*), and the default draw's one survivor was proved
+  unobservable (*Top mutants 03*).
+* Both levels passed a whole sign-off run with the power goals
+  (release-2.0).
+* The project's own scripts ran on both routed levels and all passed
+  (release-2.0).
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ The statuses rest on these runs of the current RTL and testbench:
      - The macros stay in the group. The capture input flops hang directly
        on a stacked chain of pairs, and the accumulator side on three pairs
        and no tree wait, so that the structure sets the offsets.
-     - the own clock check, capture skew «CAPSS» ps at SS (release-2.0)
+     - the own clock check, capture skew 50.1 ps at SS (release-2.0)
      - fixed in layout, check passed
    * - V3
      - A macro's ``rclk`` and ``wclk`` now have separate gates, so the
@@ -392,7 +392,7 @@ The statuses rest on these runs of the current RTL and testbench:
      - serious
      - Kept: one gate a port saves about 2.5 mW more than one a macro. The
        paths are timed and repaired as any other.
-     - sign-off's slack check, worst setup «SETUPPATH» (release-2.0)
+     - sign-off's slack check, worst setup +28.4 ps at SS on exactly that path, from ``u_acc_ram2``'s read clock to its own write pins (release-2.0)
      - measured, slack met
    * - V4
      - With ``scan_en`` held at 1 in shift mode, a timer that passes no edge

@@ -641,14 +641,15 @@ accumulator read clocks run on about 10% of the cycles, the write clocks on
 1% and the results clocks on 20% (*SRAM clocks 01*).
 
 Sign-off charges each SRAM what its Liberty view gives in the workload and
-then adds the specification's 2.0 and 1.5 mW for a two-port and a
-single-port macro. Each lane counts at the power of its own workload run.
-The signed-off static drop is computed at these powers. With the
-specification's SRAM figures alone, the project's estimate of the drop on
-the routed top (``make ir-routed-top``) reads «IREST» (release-2.0). On
-release 1.0's layout that estimate read 23% higher than sign-off on the same
-powers (*Power 01*), and it is not signed off. Capture-mode power was not
-run, since sign-off's workload is the compute-mode one.
+then adds the specification's 2.0 and 1.5 mW for a two-port and a single-
+port macro. Each lane counts at the power of its own workload run. The
+signed-off static drop is computed at these powers. With the specification's
+SRAM figures alone, the project's estimate of the drop on the routed top
+(``make ir-routed-top``) reads 0.84% on ``VDD`` and 1.04% on ``VSS``
+(release-2.0). On release 1.0's layout that estimate read 23% higher than
+sign-off on the same powers (*Power 01*), and it is not signed off.
+Capture-mode power was not run, since sign-off's workload is the
+compute-mode one.
 
 .. list-table::
    :header-rows: 1
@@ -660,27 +661,27 @@ run, since sign-off's workload is the compute-mode one.
    * - power of the compute-mode workload, top at TT, signed off
      - 100 mW (goal)
      - 133.0 mW
-     - «TOPPOWER»
+     - 84.6 mW
    * - of which the ten SRAMs, with the specification's 19 mW
      -
      - 71.3 mW
-     - «SRAMPOWER»
+     - 24.0 mW
    * - of which the eight lanes
      -
      - 55.5 mW
-     - «LANESPOWER»
+     - 54.8 mW
    * - power of the workload, one lane at TT, signed off
      - 7.0 mW (goal)
      - 6.94 mW
-     - «LANEPOWER»
+     - 6.84 mW
    * - static drop, top, signed off
      - 2%
      - 0.99% on ``VDD``, 1.00% on ``VSS``
-     - «TOPIR»
+     - 0.97% (6.8 mV), the worse of ``VDD`` and ``VSS``
    * - static drop in a lane, ``VDD`` and ``VSS``
      - 1%
      - 0.25%
-     - «LANEIR»
+     - 0.24% (1.7 mV)
 
 Firmware sequences
 ------------------
@@ -854,7 +855,7 @@ The spares of release 2.0 by kind and region are:
      - 1 (eng_clk)
 
 Every group also has its tie cell. The lane carries 117 spares, 1.17% of its
-9,985 synthesized cells, and the top 185, 2.13% of its 8,666. Within 30 um
+9,985 synthesized cells, and the top 185, 2.14% of its 8,648. Within 30 um
 of the register block's cells the top has 28 inverters, 22 NAND2, 6 XNOR2,
 6 OAI21, 6 AO22 and 8 ``sys_clk`` flops free, against the 28, 18, 6, 4, 2
 and 6 that twice release 1.3's change of the block took, and its
@@ -908,9 +909,9 @@ revision 01* rehearsed revision 3 on the new base with two pins moved.
 Checks on the final layouts
 ---------------------------
 
-The final layouts of release 1.3, the lane of release 1.2 and the ECO's
-top, were judged as follows. Both levels pass the sign-off command, and all
-eight of the project's own scripts pass on these layouts.
+The final layouts of release 2.0 were judged as follows. Both levels pass
+the sign-off command, and all nine of the project's own scripts pass on
+these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -919,72 +920,77 @@ eight of the project's own scripts pass on these layouts.
      - Result
      - Run
    * - sign-off command, lane
-     - SIGNOFF PASS, setup +44.9 ps at SS, hold +6.9 ps at FF, DRC 0
-     - release-1.3
-   * - sign-off command, top (the ECO's layout, ``[frozen]`` on the base)
-     - SIGNOFF PASS, setup +40.9 ps at SS (compute), hold +4.9 ps at FF,
-       DRC 0, no cell added, removed, resized or moved, 68 nets routed again
-     - release-1.3
+     - SIGNOFF PASS, setup +32.7 ps at SS, hold +6.1 ps at FF, DRC 0,
+       power 6.84 mW
+     - release-2.0
+   * - sign-off command, top
+     - SIGNOFF PASS, setup +28.4 ps at SS (compute), hold +5.9 ps at FF,
+       DRC 0, power 84.6 mW
+     - release-2.0
    * - equivalence of both levels with the RTL, ``scan_en`` at 0
-     - passed by proof in sign-off, the top's against release 1.3's RTL
-     - release-1.3
+     - passed by proof in sign-off
+     - release-2.0
    * - scan shift of the final netlists, all 20 chains
-     - pass, with the three spare flops that release 1.3 joined to chain 16
-     - release-1.3
+     - pass
+     - release-2.0
    * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
        running, stopped high, stopped low and not started
      - pass
-     - release-1.3
+     - release-2.0
    * - flat timing of both levels, every mode at SS and FF
-     - pass, setup +40.9 ps (compute, SS, at ``reg_rdata[24]`` through the
-       ``ID`` read select), hold +6.9 ps (compute, FF)
-     - flat-timing-02
+     - pass, setup +28.4 ps (compute, SS, on ``u_acc_ram2``'s read to
+       write), hold +6.0 ps (compute, FF)
+     - release-2.0
    * - clock skew and insertion on the flat design
-     - pass, capture-mode skew 77.4 ps at SS, ``eng_clk`` skew 75.4 ps,
-       ``ch_clk`` insertion 336.8 ps, ``sys_clk`` insertion 343.8 ps
-     - flat-timing-02
+     - pass, capture-mode skew 50.1 ps at SS, ``eng_clk`` skew 93.4 ps,
+       ``ch_clk`` insertion 339.3 ps, ``sys_clk`` insertion 326.1 ps
+     - release-2.0
    * - mux switches with each corner's delays
-     - pass, shortest phase 466, 462 and 461 ps at SS, TT and FF, and 2,586,
-       1,216 and 88 timing-check violations, each in an allowed class
-     - flat-timing-02
+     - pass, shortest phase 463, 463 and 459 ps at SS, TT and FF, and
+       5,652, 222 and 144 timing-check violations, each in an allowed class
+     - release-2.0
    * - SLVT share
-     - 0.00% of 99,626 design cells, 1,202 spare cells apart, limit 28%
-     - release-1.3
+     - 0.00% of 98,462 design cells, 1,238 spare cells apart, limit 28%
+     - release-2.0
    * - utilization, routed, and channels between lanes
-     - pass, lane 0.644 with spares and 0.638 without (window 0.58 to
-       0.65), top 0.510 and 0.508 (window 0.50 to 0.57), spine 8.64 um,
-       lanes abutting within a row
-     - release-1.3
+     - pass, lane 0.636 with spares and 0.630 without, top 0.513 and
+       0.510, spine 8.64 um, lanes abutting within a row
+     - release-2.0
    * - NRZ to write-symbol latency, RTL and final netlist
      - pass, four cycles in all 398 cycles
-     - release-1.3
+     - release-2.0
+   * - SRAM clock edges against accesses, RTL and final netlists
+     - pass, no edge without an access and no access without an edge on
+       any of the 18 pins
+     - release-2.0
 
 These were not run, or not judged, on the final layouts:
 
 * Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
-  (release-1.3).
+  (release-2.0).
 * No test patterns were generated for the chains, so their fault coverage is
   not known.
 * The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
   macros' interiors.
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
-  the cells' pins and extracted no devices (release-1.3).
-* The kit's DRC deck reported 10,074 markers in the lane in ten rules that
-  stock blocks also break, and 35,981 at the top in 15 such rules
-  (release-1.3). Sign-off does not judge these. At the top the deck ran on
+  the cells' pins and extracted no devices (release-2.0).
+* The kit's DRC deck reported 10,079 markers in the lane in ten rules that
+  stock blocks also break, and 37,031 at the top in 15 such rules
+  (release-2.0). Sign-off does not judge these. At the top the deck ran on
   73 of the die's 364 windows.
 * Sign-off's crossing check accepted three listed crossings on their written
   reasons without verifying them, and did not search shift mode
-  (release-1.3).
+  (release-2.0).
 * The switch check allows timing-check violations at start-up, at the
   bench's ``scan_en`` step, on D of scan flops whose scan enable is set, on
   D of the two registers that the bench forces, and at the first stages of
   the synchronizers (*Switch checks 01*). The bench shifts throughout, so
   functional crossings are not simulated with delays.
-* The clock figures are the own check's, in the router's timer. OpenROAD,
-  which sign-off runs, reads the latest ``sys_clk`` sink at 350.2 ps at SS
-  on sign-off's inputs, against 343.8 ps and the 350 ps limit, because it
-  reads the root test mux's late edge later (*Flat timing 02*).
+* The clock figures are the own check's, in the router's timer. On release
+  1.3's layout OpenROAD, which sign-off runs, read the latest ``sys_clk``
+  sink 6.4 ps later than the own check, because it reads the root test
+  mux's late edge later (*Flat timing 02*); on release 2.0 that would put
+  ``sys_clk`` insertion near 333 ps, and it was not measured so.
 * Crosstalk, electromigration and dynamic drop were not analysed.
 * The four-state reset simulation ran on the synthesized netlists, not on the
   final ones.

@@ -759,7 +759,8 @@ and within 30 um of the block's cells, 6 ``sys_clk`` flops, 28 inverters,
 group of twelve gates and one ``sys_clk`` flop, 72 gates and 6 flops in
 all, and the covering groups nearby add their inverters and NAND2. The
 covering groups hold an inverter and a NAND2 each, which keeps the top's
-spares near 2% of its cells. The figures of the built layouts are in *Power 02* and the README.
+spares near 2% of its cells. The figures of the built layouts are in *Adare-WPC integration notes*,
+ECO.
 
 The floorplan checks hold every cell that stood when the groups were
 chosen (the flow lists them) within 15 um of the mean position of a
@@ -819,23 +820,21 @@ compute mode.
 
 Sign-off counts the SRAMs at more than these 19 mW. Its power run gives each
 SRAM the power of its Liberty view in the workload, nearly all of it 1.345 pJ
-for every edge on a clock pin, which the SRAM clocks see on every ``eng_clk``
-cycle whether the macro is accessed or not, and then adds the figures above.
-The ten macros come to 52.3 mW before the addition and 71.3 mW after it
-(*Power 01*). The lanes count at the power of the lane's own workload run,
-because their timing views carry no power.
+for every edge on a clock pin, and then adds the figures above. Before
+release 2.0 the SRAM clocks saw every ``eng_clk`` edge whether the macro
+was accessed or not, and the ten macros came to 71.3 mW (*Power 01*). With
+their clocks gated by access they come to 24.0 mW (release-2.0). The
+lanes count at the power of the lane's own workload run, because their
+timing views carry no power.
 
-The routed lane draws 6.94 mW in the workload run at TT, and its static drop
-is 0.25% (release-1.2). The top draws 133.0 mW, of which 55.5 mW in the
-lanes and the rest mostly in the SRAMs, and sign-off's static drop of 0.99%
-on VDD and 1.00% on VSS is computed at these powers. That is the
-signed-off figure. With the SRAMs at the 19 mW above alone, the project's
-estimate on the routed top (``make ir-routed-top``) reads 1.00% on VDD and
-1.01% on VSS, at a leaf buffer of the accumulator side's tree (release-1.2).
-In release 1.1 the same estimate read 1.09% and 1.11% at the plan's powers
-and 1.22% and 1.24% at sign-off's; the estimate at sign-off's powers was
-not run on release 1.2. The estimate reads about a fifth higher than
-sign-off on the same powers, so its figures are compared with each other.
+The routed lane draws 6.84 mW in the workload run at TT, and its static drop
+is 0.24% (release-2.0). The top draws 84.6 mW, of which 54.8 mW in the
+lanes, and sign-off's static drop of 0.97% is computed at these powers. That
+is the signed-off figure. With the SRAMs at the 19 mW above alone, the
+project's estimate on the routed top (``make ir-routed-top``) reads 0.84% on
+``VDD`` and 1.04% on ``VSS`` (release-2.0). The estimate read about a fifth
+higher than sign-off on the same powers in release 1.0, so its figures are
+compared with each other.
 
 Power
 -----
@@ -1054,6 +1053,32 @@ the cut would stop, with the leaves and gates that serve them alone
 
 With every cut the top would read about 82 mW.
 
+Cuts taken
+~~~~~~~~~~
+
+Release 2.0 takes the SRAM clock gates and, of the lane candidates tried,
+the accumulator's upper part, which loads only on the low part's carry or
+borrow and at a pass's first word (*Lane power 01*). The ``res_data_q``
+enable and a ``bc_data_q`` load on accepted words alone were built and
+measured, saved nothing measurable in the lane's own run, and were taken
+out. The stopped lane clock was not built: it would lose configuration
+writes and the lane's synchronous reset. The top's candidates were not
+built, because the bank registers are the accumulator side's own sinks,
+whose gating would add a gate delay inside the capture skew's group, and
+the rest would save under 1% of the top's figure.
+
+==========================================  ===========  ===========  ===========
+Sign-off power, compute workload at TT      Release 1.3  Release 2.0  Saving
+==========================================  ===========  ===========  ===========
+ten SRAMs, with ``power.macro_mw``          71.31 mW     24.04 mW     47.27 mW
+one lane                                    6.938 mW     6.844 mW     0.094 mW
+top's own cells                             6.16 mW      5.81 mW      0.35 mW
+top                                         132.98 mW    84.60 mW     48.38 mW
+==========================================  ===========  ===========  ===========
+
+The figures are sign-off's (release-1.3, release-2.0), split as *Power 02*
+splits them.
+
 Clock trees
 -----------
 
@@ -1212,20 +1237,24 @@ within 75 ps of the input flops and within 100 ps of the lanes' latest
 registers.
 
 The routed top measured as follows over the flat design with the lanes'
-parasitics (release-1.2, own clock check).
+parasitics (release-2.0, own clock check).
 
 =======================================  ==========  =======  =======  =======
 Figure                                   Limit (ps)  SS (ps)  TT (ps)  FF (ps)
 =======================================  ==========  =======  =======  =======
-``eng_clk`` skew over every sink         100         71.2     61.7     56.8
-``eng_clk`` insertion, compute mode      595         394.3    302.4    252.3
-``eng_clk`` insertion, capture mode      595         396.5    304.3    254.0
-``sys_clk`` insertion, skew              350, 80     336.0,   256.2,   215.0,
-                                                     6.6      4.1      5.9
-``ch_clk`` insertion, skew               350, 80     337.0,   254.8,   210.4,
-                                                     34.0     24.6     19.5
-capture-mode skew                        80          78.1     56.8     46.7
+``eng_clk`` skew over every sink         100         93.4     73.1     67.4
+``eng_clk`` insertion, compute mode      595         390.9    297.7    246.2
+``eng_clk`` insertion, capture mode      595         392.8    299.2    247.4
+``sys_clk`` insertion, skew              350, 80     326.1,   256.1,   219.2,
+                                                     13.3     13.7     15.3
+``ch_clk`` insertion, skew               350, 80     339.3,   256.7,   217.6,
+                                                     27.5     19.9     22.2
+capture-mode skew                        80          50.1     30.6     24.0
 =======================================  ==========  =======  =======  =======
+
+The ``eng_clk`` skew is set by the lanes' latest registers against the
+earliest of the rest of the top, and the ``ch_clk`` insertion by the
+capture input flops.
 
 Scan
 ----

@@ -2,7 +2,7 @@ ECOs
 ====
 
 A late change to Adare-WPC is made as a metal-only ECO on the routed top.
-The frozen design's RTL (``base/``), constraints and scripts stay as they
+The frozen design's RTL, constraints and scripts stay as they
 are, so that make still rebuilds its database, and the ECO is a script on
 that database.
 The gates that the change needs are taken from spare cells that the flow

@@ -4,7 +4,7 @@
 # function; rtl.patch, a patch of the RTL and benches that make applies to a
 # copy and synthesizes; or rtl.toml, which names the repository's own design
 # description, whose RTL is synthesized as the top is. The base is the
-# routed top that make builds from base/, or another copy of it named by
+# routed top that make builds, or another copy of it named by
 # ECO_BASE (a folder laid out as build/). Make reads the base as it stands
 # and never rebuilds it here. ECO defaults to the release's.
 ECO ?= $(RELEASE_ECO)

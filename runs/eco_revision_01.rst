@@ -228,6 +228,40 @@ Run times
    * - sign-off of ``frozen``, ``equiv`` and ``drc``
      - 10 min 33 s
 
+On the release base
+-------------------
+
+``make rehearse-revision`` ran the same ECO on release 2.0's routed top
+(release-2.0, the clean build of commit b77ee88, from commit 7b13c55), and
+signed off slack as well, because the moved bit makes live a read-select
+arc that the base's constant left untimed. The builder chose the same move:
+
+.. code-block:: text
+
+   connect  _15653_  B2  _09207_
+   connect  _15653_  B3  _09207_
+
+=============  ===========================================  ==================
+Net            Change                                       Layers
+=============  ===========================================  ==================
+``_09197_``    bit 0's tie, loses ``_15653_/B2``, 11 wires  V1 M2 V2 M3 V3 M4
+``net4006``    repair's copy, loses ``_15653_/B3``, 3 wires V1 M2
+``_09207_``    bit 1's tie, gains both pins, 30 wires       V1 M2 V2 M3
+=============  ===========================================  ==================
+
+.. code-block:: text
+
+   PASS gds xor: 40 layers compared, 6 differ, as the report gives: V1 M2 V2 M3 V3 M4
+   PASS  frozen       3 of 3 items passed, 53 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  slack        69 of 69 items passed, 136 s
+   PASS  drc          3 of 3 items passed, 611 s
+
+On this base bit 0's tie net stayed below M5, so M1 and V4 to M7 are
+unchanged, and the changed endpoint ``u_regs.reg_rdata[0]/D`` keeps its
+slack to 0.1 ps in every scene (setup +623.1 ps at SS, hold +14.0 ps in
+shift at FF). The worst slacks of the top are unchanged.
+
 Not run
 -------
 

@@ -1,5 +1,5 @@
-Power 02: where release 1.3's power goes
-========================================
+Power 02: where release 1.3's power goes, and release 2.0's
+===========================================================
 
 Release 1.3's sign-off (release-1.3, commit 229437b) reads 132.977 mW for
 the top and 6.938 mW for the lane, both for the compute-mode workload at
@@ -186,6 +186,68 @@ A report whose ``power_mw`` was raised by 0.2% failed with ``differs from
 sign-off's 133.2430 mW by -0.200% (at most 0.1%)``, and a missing table with
 ``no file``.
 
+Release 2.0 against release 1.3
+-------------------------------
+
+Release 2.0's sign-off (release-2.0, the clean build of commit b77ee88)
+reads 84.602 mW for the top and 6.844 mW for the lane. The same script
+split its output with ``make power-breakdown-top`` and ``make
+power-breakdown-lane`` in that build's folder, and the tables are
+``runs/power_02_release20_top.tsv`` and ``runs/power_02_release20_lane.tsv``.
+Both add up to sign-off's figures with nothing unattributed.
+
+=====================================  ===========  ===========  ========
+Top, by class, mW                      Release 1.3  Release 2.0  Change
+=====================================  ===========  ===========  ========
+SRAM clock pins, accumulator ``rclk``  22.637       2.302        -20.335
+SRAM clock pins, accumulator ``wclk``  22.637       0.196        -22.441
+SRAM clock pins, results ``clk``       5.659        1.165        -4.494
+SRAM other pins, read data, leakage    1.382        1.379        -0.003
+SRAM ``power.macro_mw``                19.000       19.000       0
+lanes, at the lane's sign-off          55.505       54.753       -0.752
+clock trees                            2.555        2.182        -0.373
+clock gates                            0.131        0.145        +0.014
+registers                              2.419        2.398        -0.021
+logic and repair                       1.015        1.035        +0.020
+spares and their tie cells             0.039        0.046        +0.007
+total                                  132.977      84.602       -48.375
+=====================================  ===========  ===========  ========
+
+The SRAM clock gates save 47.27 mW on the pins. The trees lose the ten
+macro buffers of release 1.3 and take the 18 buffers behind the gates,
+0.37 mW less in all, and the gates themselves add 0.01 mW. The lane's cut
+saves 0.094 mW a lane, 0.75 mW for the eight (*Lane power 01*). The top's
+registers, logic and spares move by a few hundredths of a mW with the new
+placement.
+
+The SRAM clock check counted, on the workload of the routed release-2.0
+netlists, every rising edge of each SRAM clock pin against its port's
+accesses (*SRAM clocks 01*). Every edge fell in a cycle with an access and
+every access had its edge:
+
+==============================  =====  =======  ========  =====  ============  ============
+Pin                             Pins   Cycles   Accesses  Edges  Edges         Accesses
+                                                a pin     a pin  without       without edge
+                                                                 access
+==============================  =====  =======  ========  =====  ============  ============
+accumulator ``rclk``            8      64,832   6,596 to  same   0             0
+                                                6,614
+accumulator ``wclk``            8      64,832   705       705    0             0
+results ``clk``                 2      64,832   13,313    same   0             0
+                                                and
+                                                13,344
+==============================  =====  =======  ========  =====  ============  ============
+
+The accumulator read clocks ran on 10.2% of the ``eng_clk`` cycles, the
+write clocks on 1.1% and the results clocks on 20.5 to 20.6%, where every
+pin of release 1.3 saw every cycle.
+
+Lane, by class, mW: registers and spare flops 2.099 and 2.030, logic and
+repair 3.907 and 3.822, clock tree 0.477 and 0.547, clock gates 0.455 and
+0.445 (release 1.3 and release 2.0). The accumulator group fell
+from 0.933 to 0.853 mW and the product group from 3.800 to 3.740 mW; the
+clock tree rose with the lane's new placement.
+
 Not checked
 -----------
 
@@ -200,3 +262,5 @@ Not checked
 - The activity comes from a simulation without cell delays, so glitch power
   is left out, and the SRAM energies are those of the kit's typical-only
   views.
+- Release 2.0's capture-mode power was not run: sign-off's workload is the
+  compute-mode one.

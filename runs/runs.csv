@@ -98,3 +98,7 @@ lane-power-01-ab-s2,2026-12-26,uncommitted,adare_lane,sign-off (power),,,,,,1712
 lane-power-01-ac,2026-12-26,uncommitted,adare_lane,sign-off (power and timing),35.1,0.0,7.1,,,1696.5
 lane-power-01-ac-s2,2026-12-26,uncommitted,adare_lane,sign-off (power),,,,,,1694.2
 lane-power-01-a-signoff,2026-12-26,caa70e1,adare_lane,sign-off (record failed),32.7,0.0,6.1,0,0,1695.0
+release-2.0-lane,2026-12-26,b77ee88,adare_lane,sign-off,32.7,0.0,6.1,0,0,1695.0
+release-2.0-top,2026-12-26,b77ee88,adare_wpc,sign-off,28.4,0.0,5.9,0,0,1738.3
+release-2.0-flat,2026-12-26,b77ee88,adare_wpc flat,flat timing of the final layouts,28.4,,6.0,,,
+release-2.0-revision,2026-12-26,b77ee88,adare_wpc,revision 3 rehearsal on the release's top,,,,,,

@@ -138,6 +138,15 @@ Run times
      - 3 min 58 s
      - build 15 s, run 3 min 41 s
 
+On the release layouts
+----------------------
+
+``make own-checks`` ran the check on release 2.0's routed netlists
+(release-2.0, the clean build of commit b77ee88). The RTL gave the table
+above, and the final netlists gave 64,832 cycles, 705 accesses on each
+write port, 6,596 to 6,614 on the read ports and 13,313 and 13,344 on the
+results macros, each with its edge and no edge without an access.
+
 Not checked
 -----------
 
