@@ -241,7 +241,7 @@ n+3    east edge    gate and flag masking into the output flops, then ``wr_gate`
 =====  ===========  ==============================================================
 
 The three register-to-register hops share the 272 um between the west and east
-pins, about 90 um each, and carry little logic in a 1176 ps cycle. Their routes
+pins, about 90 um each, and carry little logic in a 941 ps cycle. Their routes
 run in the spine. Bits sampled at edge n leave the pins from edge n+3, four
 cycles after the formatter launched them.
 
@@ -288,21 +288,23 @@ Clock    Source                                             Period   Setup / hol
                                                                      uncertainty
 ======== ================================================== ======== ================
 sys_clk  SoC core PLL                                       941 ps   30 / 10 ps
-ch_clk   channel synthesizer, asynchronous to sys_clk       1176 ps  35 / 10 ps
+ch_clk   channel synthesizer, asynchronous to sys_clk       941 ps   35 / 10 ps
 eng_clk  glitch-free mux output (generated clock)           source   30 / 10 ps
 scan_clk tester                                             10 ns    30 / 10 ps
 ======== ================================================== ======== ================
 
-``ch_clk`` runs at up to 850 MHz at the outer zone, and every ``ch_clk`` path is
-timed at that rate.
+``ch_clk`` runs at up to 1.0625 GHz, the engine's own rate, and every ``ch_clk``
+path is timed at that rate (see *Speed grade*). A zone with a slower word clock
+is served by the same layout.
 
-=======  ==========================  ============  ======================================
-Mode     ``test_mode``, ``scan_en``  ``eng_clk``   Case analysis
-=======  ==========================  ============  ======================================
-compute  0, 0                        ``sys_clk``   ``test_mode`` 0, ``u_gate_ch`` enable 0
-capture  0, 0                        ``ch_clk``    ``test_mode`` 0, ``u_gate_sys`` enable 0
-shift    1, 1                        ``scan_clk``  ``test_mode`` 1
-=======  ==========================  ============  ======================================
+============  ==========================  ============  ======================================
+Mode          ``test_mode``, ``scan_en``  ``eng_clk``   Case analysis
+============  ==========================  ============  ======================================
+compute       0, 0                        ``sys_clk``   ``test_mode`` 0, ``u_gate_ch`` enable 0
+capture       0, 0                        ``ch_clk``    ``test_mode`` 0, ``u_gate_sys`` enable 0
+shift         1, 1                        ``scan_clk``  ``test_mode`` 1
+scan_capture  1, 0                        ``scan_clk``  ``test_mode`` 1, ``scan_en`` 0
+============  ==========================  ============  ======================================
 
 Power is taken in compute mode. In capture mode the lanes are idle and
 clock-gated, and in shift mode every tree carries ``scan_clk``.
@@ -311,7 +313,9 @@ Case analysis holds only the deselected gate's enable at 0. The selected gate's
 enable is left free, because the timer passes no rising edge through a clock
 gate whose enable is held at 1. For the same reason the flow leaves ``scan_en``
 free and sets only ``test_mode``, so that hold on the shift paths is repaired.
-Sign-off of the shift mode holds ``scan_en`` at 1.
+Sign-off of the shift mode holds ``scan_en`` at 1, and of the scan capture
+mode (``scan_capture``) at 0. The flow's shift mode, with ``scan_en`` free,
+times the paths of both.
 
 Glitch-free mux
 ~~~~~~~~~~~~~~~
@@ -450,15 +454,16 @@ Cycles  Step
         (4) and ``sys_clk`` starts within 3
 4       the ``eng_clk`` reset synchronizer reaches every ``eng_clk`` flop, through
         the lanes' boundary register
-12      the bridge's ``ch_clk`` side finishes an access in flight (4 ``ch_clk``
+10      the bridge's ``ch_clk`` side finishes an access in flight (4 ``ch_clk``
         cycles), sees the request fall and lowers its acknowledge (3), and the
-        ``sys_clk`` side sees that (3), with a ``ch_clk`` cycle of 1.25
-        ``sys_clk`` cycles at 850 MHz
-24      sum
+        ``sys_clk`` side sees that (3), with a ``ch_clk`` cycle of one
+        ``sys_clk`` cycle at 1.0625 GHz
+22      sum
 ======  ==========================================================================
 
 The event toggles of the ``eng_clk`` domain settle within the same 24 cycles.
-The specification's 32 cycles leave 8 cycles of margin. With ``ch_clk``
+The specification's 32 cycles leave 10 cycles of margin. In a slower zone the
+bridge's term grows with the ``ch_clk`` period, to 12 cycles at 850 MHz. With ``ch_clk``
 stopped, the switch waits for the clear, 32 cycles after the assertion, and
 can come after a reset of the minimum length has ended. The clear still runs
 to its end, and the ``eng_clk`` reset synchronizer, asserted at once, holds
@@ -471,15 +476,18 @@ Cycles  Step
 ======  ==========================================================================
 2       the channel reset synchronizer and its fan-out
 4       the write-path pipeline, four stages
-7       the bridge's ``ch_clk`` side, where the ``sys_clk`` side sees
+8       the bridge's ``ch_clk`` side, where the ``sys_clk`` side sees
         ``CH_IN_RESET`` (4 ``sys_clk`` cycles), refuses and withdraws a waiting
         request (2), and the channel side's request synchronizer takes the low
-        request (2 ``ch_clk`` cycles)
-13      sum
+        request (2 ``ch_clk`` cycles), with a ``ch_clk`` cycle of one
+        ``sys_clk`` cycle
+14      sum
 ======  ==========================================================================
 
-The specification's 16 cycles leave 3 cycles of margin. A slower ``ch_clk``
-only shortens the ``sys_clk`` terms when counted in ``ch_clk`` cycles.
+The specification's 16 cycles leave 2 cycles of margin at 1.0625 GHz. A
+``ch_clk`` slightly faster than ``sys_clk`` (930 ps) adds at most one cycle to
+the ``sys_clk`` terms, and a slower one only shortens them when counted in
+``ch_clk`` cycles.
 ``wr_gate`` and ``wr_trans`` need no clock edge at all, because the raw reset
 gates them after their output flops.
 
@@ -531,6 +539,165 @@ Into and out of scan shift.
   test, ``test_mode`` returns to 0 and both resets are applied for their
   minimum lengths with the clocks running. The memories' contents are then
   undefined.
+
+Speed grade
+-----------
+
+Release 3.0 times ``ch_clk`` and the capture mode's ``eng_clk`` at 941 ps
+(1.0625 GHz), the engine's own period, in capture and compute at the top
+and in every functional mode of the lane. One layout then serves every zone
+whose word clock runs at up to that rate. The port budgets (470, 590, 650 and
+520 ps, minimum 0, from the mean arrival), the uncertainties and every other
+target are those of release 2.0. The testbench stays that of release 2.0 and
+runs ``ch_clk`` at 1176 ps, a slower zone; benches of their own repeat the
+checks that depend on the period at 941 ps and at 930 ps (below).
+
+Budget at 941 ps
+~~~~~~~~~~~~~~~~
+
+The release 2.0 layout was timed against the 941 ps constraints before any
+change (run speed-grade-01-base, sign-off's extraction, worst path of each
+class at SS). The first column is the same layout against release 2.0's
+constraints. Hold does not depend on the period and is unchanged. The
+write-symbol outputs' first figure is the 941 ps figure plus 235 ps, since
+the same flop-to-pin path binds and its slack moves with the period.
+
+=============================================  ========  =========  ========  =============================================
+Path class, capture mode                       2.0 (ps)  941 (ps)   Aim (ps)  Fix
+=============================================  ========  =========  ========  =============================================
+NRZ inputs to ``nrz_in`` and ``gate_in``       +185.5    -49.5      +100      own clock branch, hold delay to the need
+ADC inputs to the capture input flops          +343.4    +108.4     +108      none
+write path, register to register               +547.9    +312.9     +313      none
+write-symbol outputs                           +352.3    +117.3     +117      none
+``ch_rst_n`` to ``wr_gate`` and ``wr_trans``   +178.1    +178.1     +178      none (a 941 ps bound in both)
+capture input flops to the accumulator side    +334.1    +99.1      +99       none
+read-modify-write of the accumulator macros    +263.4    +28.4      +28       none (compute mode's figure in 2.0)
+mux clear gate, falling-edge launch            +430.1    +312.6     +312      none
+mux and its synchronizers, ``sys_clk`` side    +184.9    +184.9     +185      none
+bridge, channel side                           +479.0    +244.0     +244      none
+activity detector toggle                       +790.4    +775.1     +775      none
+``eng_clk`` to the lanes and the broadcast     +316.8    +153.5     +153      none
+=============================================  ========  =========  ========  =============================================
+
+In compute mode ``ch_clk`` moves from 1176 to 941 ps as well, so the NRZ
+inputs (-49.5 ps), the write path and the bridge's channel side read the
+same figures there. The read-modify-write binds at +28.4 ps in both modes,
+as it did in compute mode in release 2.0. Only the NRZ inputs fall short.
+
+NRZ input window
+~~~~~~~~~~~~~~~~
+
+The formatter's bits arrive 650 ps after the mean ``ch_clk`` arrival at the
+registers and are taken by five flops beside the west pins. With :math:`d`
+the path from the pin to the flop, :math:`c` the flop's clock and :math:`r`
+the reference register's (the one nearest the mean), setup at SS and hold at
+FF are
+
+.. math::
+
+   s_{setup} = 941 - 35 - t_{su} - 650 - d_{max} + (c_{early} - r_{late})
+
+   s_{hold} = d_{min} - t_h - 10 - (c_{late} - r_{early})
+
+The release 2.0 layout reads, in ps:
+
+=======  ======  ======  ======  =======  ======================  ===========
+Corner   d       t       c       r        c - r                   Slack
+=======  ======  ======  ======  =======  ======================  ===========
+SS max   221.1   17.5    261.4   328.3    -66.9                   -49.5
+FF min   96.4    5.2     214.5   164.3    +50.2                   +31.1
+=======  ======  ======  ======  =======  ======================  ===========
+
+The flops hang on a leaf of the spine's tree 100 um west of the spine's tap,
+behind three long wires. Wire delay hardly changes between corners while
+cell delay halves, so their clock lands 35 ps before the mean at SS and
+30 ps after it at FF. The late clock at FF called for three hold cells
+(62 ps at FF, 148 ps at SS) that left 31 ps of hold margin and cost the
+setup window its last 50 ps.
+
+Release 3.0 gives the five flops a clock branch of their own: a trunk of
+inverter pairs along the spine's axis from the ``ch_clk`` root pair, and a
+stack of pairs beside the flops in the west band's region
+(``TOP_CTS_NRZ_PAIRS``), all cell delay like the rest of the tree. The branch
+is sized so that the flops' clock lands just before the mean at both corners.
+With :math:`c - r` near the 5% derates' spread (-31 ps at SS, +17 ps at FF),
+the pin path alone (34 ps at FF) meets hold and the SS setup slack is about
++100 ps. Hold repair then adds what the routed layout still needs, and
+nothing is gained by the budget or its reference, which stay as they are.
+
+The mux at equal periods
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 941 ps both halves of a ``ch_clk`` period are 470.5 ps, so the ``ch_clk``
+side now has the 20 ps allowance of *Duty cycle* that only the ``sys_clk``
+side used before. The two sides are built alike: an inverter pair at the
+pin, an ICG, a NAND2 (on the ``ch_clk`` side the clear gate) and the shared
+NAND3, so each side's rise and fall mismatch cancels over its pairs of
+inverting stages as on the ``sys_clk`` side, which lost 7.5 to 11.5 ps in
+release 2.0's switch simulation. The switch simulation runs at 941 ps and at 930 ps
+as well as at the locked bench's 1176 ps, at SS, TT and FF.
+
+Units that depend on the clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sys_clk`` and ``ch_clk`` are asynchronous, so ``ch_clk`` may now run
+slightly faster than ``sys_clk``. Each unit below was checked against that
+case. The grade bench reruns the whole self-checking top-level bench with
+``ch_clk`` at 941 and at 930 ps (``make check-grade``), and the switch and
+latency checks have grade runs of their own.
+
+=================================  ==============================================  ======================================
+Unit                               Dependence on the ratio                         Test at 941 and 930 ps
+=================================  ==============================================  ======================================
+activity detector                  a toggle at half the ``ch_clk`` rate sampled    grade bench, clock loss and return
+                                   by ``sys_clk``; at 930 ps it misses one         steps
+                                   change in about 85 samples, and only 16
+                                   samples without a change read absent
+event toggles                      each event flips a toggle in ``eng_clk``;       grade bench, event steps
+                                   two of one kind within one ``sys_clk`` cycle
+                                   would cancel, but each comes at most once a
+                                   capture or pass
+busy and reset-state levels        levels held for many cycles                     grade bench
+register bridge                    four-phase handshake, each phase waits for the  grade bench, every access step
+                                   other side's synchronized answer
+glitch-free mux                    each side waits for the other's synchronized    switch simulation, 50 switches
+                                   state; the 32-cycle clear delay exceeds the
+                                   ``ch_clk`` side's stop (3 cycles) at any
+                                   period below 10 ``sys_clk`` cycles
+capture inputs to the accumulator  ``ch_clk`` and capture-mode ``eng_clk`` share   sign-off timing, capture skew
+side                               the source, timed as one clock
+reset minimum lengths              the bridge's terms count cycles of both         grade bench, reset steps
+                                   clocks (see *Minimum lengths*)
+NRZ to write-symbol latency        four ``ch_clk`` edges, independent of           grade latency check on the RTL and
+                                   ``sys_clk``                                     the final netlist
+=================================  ==============================================  ======================================
+
+Values that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every constraint that took ``ch_clk``'s period moves with it: the clock's
+``create_clock`` in the compute, capture and shift modes, the capture-mode
+scan budgets of chains 17 to 19 and the lanes' chains (40% of 941 ps), the
+lane's capture-mode period and boundary budget (70% of 941 ps), and
+``ch_clk``'s shift-mode entry in the sign-off configuration. The crossing and
+reset bounds were one ``sys_clk`` period and now equal one period of either
+clock at its fastest, so they stay at 941 ps.
+
+Scan capture
+~~~~~~~~~~~~
+
+In the capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0) every
+tree carries ``scan_clk``, so paths between the ``sys_clk``, ``ch_clk`` and
+``eng_clk`` registers become paths of one clock whose branches differ by tens
+of ps. Sign-off times this as a fourth mode, ``scan_capture``, with
+``scan_clk`` at 10 ns and the tester's 40% budgets on every port, setup at SS
+and hold at SS and FF. The release 2.0 layout already met it (+13.5 ps hold
+at SS, +5.9 ps at FF, run speed-grade-01-base), because the flow's shift
+mode leaves ``scan_en`` free and so repairs hold on these paths too. The only
+paths left out are those into and out of the glitch-free mux's own
+registers, which run on the port clocks rather than ``scan_clk`` and keep
+their bound of 941 ps. The patterns cannot launch or capture through them,
+and the pattern constraints in *Adare-WPC integration notes* say so.
 
 Floorplan
 ---------

@@ -11,13 +11,7 @@ top_supply_layer = "M5"
 
 [[timing.clock]]
 name = "eng_clk"
-modes = ["capture"]
-period_ns = 1.176
-uncertainty_ns = [0.010, 0.030]
-
-[[timing.clock]]
-name = "eng_clk"
-modes = ["compute"]
+modes = ["capture", "compute"]
 period_ns = 0.941
 uncertainty_ns = [0.010, 0.030]
 

@@ -22,18 +22,12 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.clock]]
 name = "ch_clk"
 modes = ["capture", "compute"]
-period_ns = 1.176
+period_ns = 0.941
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]
 name = "eng_clk"
-modes = ["capture"]
-period_ns = 1.176
-uncertainty_ns = [0.010, 0.030]
-
-[[timing.clock]]
-name = "eng_clk"
-modes = ["compute"]
+modes = ["capture", "compute"]
 period_ns = 0.941
 uncertainty_ns = [0.010, 0.030]
 
