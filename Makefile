@@ -141,6 +141,9 @@ place-lane: $(LANE_DIR)/5_detail_place.odb
 
 # lane timing in each mode at the slow corner
 LANE_MODES := compute capture shift
+# sign-off's modes; the flow's shift mode, with scan_en free, times the scan
+# capture cycle too
+LANE_SIGNOFF_MODES := $(LANE_MODES) scan_capture
 
 $(LANE_DIR)/stamps/report_%: $(LANE_DIR)/5_detail_place.odb $(LANE_COMMON) constraints/adare_lane_%.sdc \
     $(LANE_SDC_SOURCES) flow/adare_lane/report.tcl FORCE

@@ -1,6 +1,6 @@
 set_cmd_units -time ps -capacitance fF
 
-set eng_period 1176
+set eng_period 941
 create_clock -name eng_clk -period $eng_period [get_ports eng_clk]
 set_clock_uncertainty -setup 30 [get_clocks eng_clk]
 set_clock_uncertainty -hold 10 [get_clocks eng_clk]

@@ -23,7 +23,7 @@ set_load 4 $outputs
 # Every port is registered next to its pin, and the top's spine registers
 # that face a lane lie up to 150 um away. The lane keeps 30% of the period
 # from pin to flop and from flop to pin, and leaves 70% to the top (659 ps
-# at 941 ps, 823 ps at 1176 ps), counted from the mean clock arrival at the
+# at 941 ps in capture and compute), counted from the mean clock arrival at the
 # lane's port registers. The top must therefore deliver every lane input
 # within 0.7 T of that arrival and no earlier than it, and capture every
 # lane output with 0.7 T left before its own setup.

@@ -2,7 +2,7 @@ set_cmd_units -time ps -capacitance fF
 
 # port clocks
 create_clock -name sys_clk -period 941 [get_ports sys_clk]
-create_clock -name ch_clk -period 1176 [get_ports ch_clk]
+create_clock -name ch_clk -period 941 [get_ports ch_clk]
 
 # engine clock, from ch_clk at the glitch-free mux
 # The clock passes the mux through its clock gate, the A input of the clear
@@ -71,7 +71,7 @@ set_output_delay {*}$outside -min 0 [get_ports {wr_trans wr_code wr_gate}]
 set chains(sys_clk) {16}
 set chains(ch_clk) {17}
 set chains(eng_clk) {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19}
-foreach {clock period} {sys_clk 941 ch_clk 1176 eng_clk 1176} {
+foreach {clock period} {sys_clk 941 ch_clk 941 eng_clk 941} {
   set outside [at_mean_arrival $clock]
   set budget [expr {0.4 * $period}]
   set inputs [get_ports [lmap chain $chains($clock) {format {scan_in[%d]} $chain}]]
@@ -86,11 +86,11 @@ foreach {clock period} {sys_clk 941 ch_clk 1176 eng_clk 1176} {
 
 # asynchronous resets
 # Both resets are asserted without a clock and released through
-# synchronizers. The bound of one sys_clk period (941 ps) brings an
-# assertion to every reset synchronizer and to the write-symbol gates within
-# one cycle of the faster clock. Neither edge has a hold relation to any
-# clock: an assertion lasts many cycles, and a release is taken by the
-# synchronizers' two stages.
+# synchronizers. The bound of 941 ps brings an assertion to every reset
+# synchronizer and to the write-symbol gates within one cycle of either port
+# clock at its fastest. Neither edge has a hold relation to any clock: an
+# assertion lasts many cycles, and a release is taken by the synchronizers'
+# two stages.
 set_max_delay -ignore_clock_latency 941 -from [get_ports {sys_rst_n ch_rst_n}]
 set_false_path -hold -from [get_ports {sys_rst_n ch_rst_n}]
 
@@ -99,9 +99,9 @@ set_false_path -hold -from [get_ports {sys_rst_n ch_rst_n}]
 # every path between sys_clk and the other two crosses. Each ends in a
 # synchronizer, in data that a handshake holds until its request has passed
 # two stages of the receiving clock, or in the clear of the mux's ch_clk
-# side, whose stages hold zeros when it is released. One period of the
-# faster clock (941 ps) keeps such data ahead of its request. Each crossing
-# is listed for sign-off's crossing check, which fails on any other.
+# side, whose stages hold zeros when it is released. One period of either
+# clock at its fastest (941 ps) keeps such data ahead of its request. Each
+# crossing is listed for sign-off's crossing check, which fails on any other.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks sys_clk] -to [get_clocks {ch_clk eng_clk}]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks {ch_clk eng_clk}] -to [get_clocks sys_clk]
 

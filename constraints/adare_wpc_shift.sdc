@@ -10,7 +10,7 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # The mux takes sys_clk and ch_clk ahead of the root test muxes and keeps
 # running in scan test, so its own registers stay timed on the port clocks.
 create_clock -name sys_clk -period 941 [get_ports sys_clk]
-create_clock -name ch_clk -period 1176 [get_ports ch_clk]
+create_clock -name ch_clk -period 941 [get_ports ch_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks {scan_clk sys_clk}]
 set_clock_uncertainty -setup 35 [get_clocks ch_clk]
@@ -20,11 +20,17 @@ set_clock_uncertainty -hold 10 [get_clocks {scan_clk sys_clk ch_clk}]
 # test_mode is 1 in scan test, so every tree carries scan_clk
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en is 1 while shifting. The flow leaves it free so that the shift
-# paths get hold repair there, and a clock gate whose test enable is held at
-# 1 passes no rising edge in its timer.
+# scan_en is 1 while shifting and 0 in the capture cycle between two loads,
+# which the mode scan_capture times from this same file. The flow leaves it
+# free, so that one mode there times and repairs both the shift paths and the
+# capture cycle's, and a clock gate whose test enable is held at 1 passes no
+# rising edge in its timer.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 1 [get_ports scan_en]
+  if {$::env(SIGNOFF_MODE) eq "scan_capture"} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    set_case_analysis 1 [get_ports scan_en]
+  }
 }
 
 source constraints/adare_wpc_common.sdc

@@ -248,6 +248,9 @@ $(TOP_DIR)/5_detail_place.odb: $(TOP_DIR)/stamps/5_detail_place
 	$(call top-stage,5_detail_place,flow/adare_wpc/detail_place.tcl,$(TOP_DIR)/4_repair.odb)
 
 TOP_MODES := compute capture shift
+# Sign-off also times the scan capture cycle, which the flow's shift mode,
+# with scan_en free, repairs along with the shift paths.
+TOP_SIGNOFF_MODES := $(TOP_MODES) scan_capture
 
 # clock trees
 # Both corners in every mode: the trees differ between compute and capture,
@@ -434,8 +437,8 @@ $(TOP_DIR)/reports/summary_final_%.txt: $(TOP_DIR)/stamps/report_final_%
 	@echo "top: report_final_$*"
 	$(call final-timing,$(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(TOP_SCENE_ENV),$(TOP_DIR)/final.odb,$(TOP_DIR)/final.spef,$(TOP_DIR)/reports,$*,$(TOP_DIR)/logs,report_final)
 
-report-route-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_final_$(mode).txt)
-	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_final_$$mode.txt; done
+report-route-top: $(foreach mode,$(TOP_SIGNOFF_MODES),$(TOP_DIR)/reports/summary_final_$(mode).txt)
+	@for mode in $(TOP_SIGNOFF_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_final_$$mode.txt; done
 
 # GDS
 # The lane comes from its own GDS. The SRAMs are black boxes, with no

@@ -200,7 +200,7 @@ check-reset-x-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_reset_x_tb.sv tests/c
 # One session for each mode and corner links both levels' netlists with
 # read_spef -path for every lane copy, and writes its figures.
 # Setup and hold are held at SS and FF, the clock trees at every corner.
-CHECK_MODES := compute capture shift
+CHECK_MODES := $(TOP_SIGNOFF_MODES)
 CHECK_CORNERS := SS TT FF
 CHECK_LIBS_SS = $(LIBS_SS) $(MACRO_LIBS)
 CHECK_LIBS_TT = $(LIBS_TT) $(MACRO_LIBS)

@@ -105,8 +105,8 @@ HANDOFF_COPIES := \
   $(foreach level,$(LANE) $(TOP),$(HANDOFF_PARASITICS_$(level))/$(level)_slow.v:$(level)/$(level).v) \
   $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
     $(HANDOFF_PARASITICS_$(level))/$(level)_$(corner).spef:$(level)/$(level)_$(corner).spef)) \
-  $(foreach name,$(LANE_MODES) common,constraints/$(LANE)_$(name).sdc:$(LANE)/$(LANE)_$(name).sdc) \
-  $(foreach name,$(TOP_MODES) common,constraints/$(TOP)_$(name).sdc:$(TOP)/$(TOP)_$(name).sdc) \
+  $(foreach name,$(LANE_SIGNOFF_MODES) common,constraints/$(LANE)_$(name).sdc:$(LANE)/$(LANE)_$(name).sdc) \
+  $(foreach name,$(TOP_SIGNOFF_MODES) common,constraints/$(TOP)_$(name).sdc:$(TOP)/$(TOP)_$(name).sdc) \
   $(foreach level,$(LANE) $(TOP),$(CHECK_OUT)/scan/$(level)_order.txt:$(level)/$(level)_scan_chains.txt) \
   $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log:$(TOP)/switch_$(corner).log)
 
@@ -144,6 +144,7 @@ Each folder holds these files, NAME being the level's name.
   NAME_compute.sdc            constraints of the compute mode
   NAME_capture.sdc            constraints of the capture mode
   NAME_shift.sdc              constraints of scan shift
+  NAME_scan_capture.sdc       constraints of the scan capture cycle
   NAME_common.sdc             constraints that every mode sources
   NAME_scan_chains.txt        scan chains in shift order, traced from the
                               final layout

@@ -6,6 +6,12 @@ synth = "build/adare_lane/synth.v"
 def = "build/adare_lane/final.def"
 gds = "build/adare_lane/final.gds"
 
+[[timing.clock]]
+name = "eng_clk"
+modes = ["scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 70]
@@ -24,6 +30,10 @@ sdc = ["constraints/adare_lane_capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/adare_lane_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/adare_lane_scan_capture.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

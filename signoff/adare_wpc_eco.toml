@@ -19,15 +19,21 @@ keep = ["base_layers", "pins", "outline"]
 reason = "an ECO on spare cells changes only metal and vias, and every cell, fill cell and pin of the base stays where it was"
 
 [[timing.clock]]
+name = "scan_clk"
+modes = ["scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
 name = "sys_clk"
-modes = ["shift"]
+modes = ["shift", "scan_capture"]
 period_ns = 0.941
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
 name = "ch_clk"
-modes = ["shift"]
-period_ns = 1.176
+modes = ["shift", "scan_capture"]
+period_ns = 0.941
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.port]]
@@ -43,7 +49,7 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "scan_capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
@@ -58,6 +64,10 @@ sdc = ["constraints/adare_wpc_capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/adare_wpc_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/adare_wpc_scan_capture.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -124,6 +134,6 @@ reason = "with the engine on sys_clk a capture can't be armed, since arming wait
 
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "scan_capture"]
 from = ["u_regs.eng_sel", "u_regs.force_sys", "u_clock_ctrl.u_sys_reset_sync.rst_sync_n", "u_clock_ctrl.u_eng_mux.*"]
-reason = "in scan shift the registers that drive and watch the glitch-free mux run on scan_clk while the mux runs on the port clocks; test_mode shuts its output out of eng_clk at the combining gate, and nothing it sends back is used until the reset that ends scan test"
+reason = "in scan test the registers that drive and watch the glitch-free mux run on scan_clk while the mux runs on the port clocks; test_mode shuts its output out of eng_clk at the combining gate, and nothing it sends back is used until the reset that ends scan test"
