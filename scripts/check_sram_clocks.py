@@ -52,10 +52,14 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--prefix", default="adare_wpc_tb.dut.")
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--idle-pins", default="")
+    parser.add_argument("--workload", default="workload")
     parser.add_argument("--table")
     args = parser.parse_args()
 
     expected = args.pins.split()
+    idle = args.idle_pins.split()
+    tag = f"sram clocks ({args.workload})"
     pins = {}
     bench_pass = False
     bench_fail = False
@@ -63,7 +67,7 @@ def main():
     try:
         lines = open(args.log, errors="replace").read().splitlines()
     except OSError as error:
-        print(f"FAIL sram clocks: cannot read {args.log}: {error}")
+        print(f"FAIL {tag}: cannot read {args.log}: {error}")
         return 1
 
     for line in lines:
@@ -94,6 +98,9 @@ def main():
         faults.append("no SRAM pins to judge")
     if bench_fail or not bench_pass:
         faults.append("the bench did not end with BENCH PASS")
+    for key in idle:
+        if key not in expected:
+            faults.append(f"{key}: may idle but is not an expected SRAM pin")
     for key in expected:
         if key not in pins:
             faults.append(f"{key}: no record")
@@ -114,7 +121,8 @@ def main():
         if pin.covered != pin.cycles + 1:
             faults.append(f"{key}: runs cover {pin.covered} cycles of {pin.cycles + 1}")
         faults.extend(f"{key}: {fault}" for fault in pin.faults)
-        if pin.cycles == 0 or pin.accesses == 0:
+        # a pin that this workload leaves idle must then have no edge either
+        if pin.cycles == 0 or (pin.accesses == 0 and key not in idle):
             faults.append(f"{key}: {pin.cycles} cycles and {pin.accesses} accesses, nothing to judge")
         if pin.edges_without_access:
             faults.append(f"{key}: {pin.edges_without_access} edges without access, the first in cycle {pin.first_stray}")
@@ -136,9 +144,11 @@ def main():
 
     if faults:
         for fault in faults:
-            print(f"FAIL sram clocks: {fault}")
+            print(f"FAIL {tag}: {fault}")
         return 1
-    print(f"PASS sram clocks: {len(rows)} pins, every clock edge in a cycle with an access and every access with its edge")
+    idle_count = sum(1 for row in rows if row[3] == 0)
+    idle_note = f", {idle_count} of them idle" if idle_count else ""
+    print(f"PASS {tag}: {len(rows)} pins{idle_note}, every clock edge in a cycle with an access and every access with its edge")
     return 0
 
 
