@@ -472,35 +472,56 @@ check-latency-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_latency_tb.sv tests/c
 	  tb/adare_latency_tb.sv,FAIL latency: write symbols from edge n\+4)
 
 # SRAM clocks against accesses
-# The workload runs as sign-off's bench and power run take it, in two
-# states, with a monitor bound to every SRAM macro. It records each clock
-# pin's rising edges and its port's enable in every eng_clk cycle, and the
-# script wants an access for every edge and an edge for every access.
+# The bench runs in two states, as sign-off builds it, with a monitor bound
+# to every SRAM macro. It records each clock pin's rising edges and its
+# port's enable in every eng_clk cycle, and the script wants an access for
+# every edge and an edge for every access. The compute workload is the one
+# that sign-off's bench and power run take. The capture test holds the
+# sustained captures, a window of 1,024 periods among them, in which every
+# accumulator macro's write clock and its read-modify-write read clock run.
+# Only its closing pass reaches the results macros, which may stay idle
+# there but must then see no edge.
 SRAM_CLOCK_DIR = $(CHECK_DIR)/sram_clocks
 SRAM_CLOCK_PINS := $(foreach index,0 1 2 3 4 5 6 7,u_capture.u_acc_ram$(index).u_macro/rclk \
                    u_capture.u_acc_ram$(index).u_macro/wclk) \
                    u_results.u_res_ram0.u_macro/clk u_results.u_res_ram1.u_macro/clk
 SRAM_CLOCK_BENCH := rtl/adare_pkg.sv tb/adare_model.sv tb/adare_wpc_tb.sv scripts/sram_clock_monitor.sv
 SRAM_CLOCK_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(TOP_DESIGN)"))["clocks"][0]["period_ns"])')
-SRAM_CLOCK_ARGS = +test=workload +period_ns=$(SRAM_CLOCK_PERIOD_NS)
 SRAM_CLOCK_TIME_LIMIT_S := 1800
 SRAM_CLOCK_INPUTS = $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(SRAM_CLOCK_BENCH) scripts/check_sram_clocks.py
 
-# sram-clock-run FOLDER,FILES,DEFINES
+# workloads and the bench test of each
+SRAM_CLOCK_WORKLOADS := compute capture
+SRAM_CLOCK_TEST_compute := workload
+SRAM_CLOCK_TEST_capture := capture
+SRAM_CLOCK_IDLE_compute :=
+SRAM_CLOCK_IDLE_capture := u_results.u_res_ram0.u_macro/clk u_results.u_res_ram1.u_macro/clk
+
+# sram-clock-workload FOLDER,WORKLOAD
 # The record is judged even when the program ends badly, whose exit code
-# then fails the run as well. The whole run is one shell command.
+# then fails the run as well.
+sram-clock-workload = { mkdir -p $(1)/$(2); rm -f $(1)/$(2)/table.txt; \
+  echo "sram clocks: $(2) workload, +test=$(SRAM_CLOCK_TEST_$(2))"; \
+  run=0; timeout $(SRAM_CLOCK_TIME_LIMIT_S) $(call bench_program,$(1)/build,adare_wpc_tb) \
+    +test=$(SRAM_CLOCK_TEST_$(2)) +period_ns=$(SRAM_CLOCK_PERIOD_NS) > $(1)/$(2)/bench.log 2>&1 || run=$$?; \
+  verdict=0; $(call checked-run,$(1)/$(2)/verdict.txt,$(PYTHON) scripts/check_sram_clocks.py --workload $(2) \
+    --pins "$(SRAM_CLOCK_PINS)" --idle-pins "$(SRAM_CLOCK_IDLE_$(2))" --table $(1)/$(2)/table.txt \
+    $(1)/$(2)/bench.log) || verdict=1; \
+  test ! -f $(1)/$(2)/table.txt || cat $(1)/$(2)/table.txt; \
+  test $$run -eq 0 || echo "FAIL sram clocks ($(2)): the bench exited with $$run, see $(1)/$(2)/bench.log"; \
+  test $$verdict -eq 0 -a $$run -eq 0; }
+
+# sram-clock-run FOLDER,FILES,DEFINES
+# One build runs every workload, and a failed workload does not stop the
+# next. The whole run is one shell command.
 sram-clock-run = { mkdir -p $(1); \
   if ! $(BENCH_BUILD_RUN) $(call bench_build_dir,$(1)/build) $(call sim_top,adare_wpc_tb) $(3) \
       $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(2) $(SRAM_CLOCK_BENCH) > $(1)/build.log 2>&1; then \
     tail -5 $(1)/build.log; echo "FAIL sram clocks: the bench did not build, see $(1)/build.log"; false; \
   else \
-    run=0; timeout $(SRAM_CLOCK_TIME_LIMIT_S) $(call bench_program,$(1)/build,adare_wpc_tb) $(SRAM_CLOCK_ARGS) \
-      > $(1)/workload.log 2>&1 || run=$$?; \
-    verdict=0; $(call checked-run,$(1)/verdict.txt,$(PYTHON) scripts/check_sram_clocks.py --pins "$(SRAM_CLOCK_PINS)" \
-      --table $(1)/table.txt $(1)/workload.log) || verdict=1; \
-    test ! -f $(1)/table.txt || cat $(1)/table.txt; \
-    test $$run -eq 0 || echo "FAIL sram clocks: the workload exited with $$run, see $(1)/workload.log"; \
-    test $$verdict -eq 0 -a $$run -eq 0; \
+    workloads=0; \
+    $(foreach workload,$(SRAM_CLOCK_WORKLOADS),$(call sram-clock-workload,$(1),$(workload)) || workloads=1;) \
+    test $$workloads -eq 0; \
   fi; }
 
 check-sram-clocks-rtl: $(SRAM_CLOCK_INPUTS) $(TOP_RTL)
@@ -529,7 +550,7 @@ check-sram-clocks-bad: $(SRAM_CLOCK_INPUTS) $(TOP_RTL) tests/cases/sram_gate_alw
 	@$(PYTHON) tests/cases/sram_gate_always_on.py $(SRAM_CLOCK_BAD_INSTANCE) $(SRAM_CLOCK_BAD_GATE) \
 	  $(SRAM_CLOCK_BAD_DIR)/rtl $(TOP_RTL)
 	@$(call expect-failure,$(SRAM_CLOCK_BAD_DIR)/check.log,$(call sram-clock-run,$(SRAM_CLOCK_BAD_DIR),\
-	  $$(cat $(SRAM_CLOCK_BAD_DIR)/rtl/files.txt)),^FAIL sram clocks: u_capture.$(SRAM_CLOCK_BAD_INSTANCE).u_macro/$(SRAM_CLOCK_BAD_PIN): [0-9]+ edges without access)
+	  $$(cat $(SRAM_CLOCK_BAD_DIR)/rtl/files.txt)),^FAIL sram clocks \(compute\): u_capture.$(SRAM_CLOCK_BAD_INSTANCE).u_macro/$(SRAM_CLOCK_BAD_PIN): [0-9]+ edges without access)
 
 # all checks, and every bad input refused
 OWN_CHECKS := check-scan check-reset-x check-flat-timing check-clock-trees check-switch check-slvt \
