@@ -552,6 +552,21 @@ check-sram-clocks-bad: $(SRAM_CLOCK_INPUTS) $(TOP_RTL) tests/cases/sram_gate_alw
 	@$(call expect-failure,$(SRAM_CLOCK_BAD_DIR)/check.log,$(call sram-clock-run,$(SRAM_CLOCK_BAD_DIR),\
 	  $$(cat $(SRAM_CLOCK_BAD_DIR)/rtl/files.txt)),^FAIL sram clocks \(compute\): u_capture.$(SRAM_CLOCK_BAD_INSTANCE).u_macro/$(SRAM_CLOCK_BAD_PIN): [0-9]+ edges without access)
 
+# An accumulator macro whose write clock gate its bank's overflow flag opens
+# as well. The flag is set in the cycle after an overflowing write, which the
+# capture test has and the compute workload never has, so the compute run
+# must pass this copy and the capture run refuse it.
+SRAM_CLOCK_CAPTURE_BAD_INSTANCE := u_acc_ram5
+SRAM_CLOCK_CAPTURE_BAD_DIR = $(SRAM_CLOCK_DIR)/capture_bad
+
+check-sram-clocks-capture-bad: $(SRAM_CLOCK_INPUTS) $(TOP_RTL) tests/cases/sram_gate_on_overflow.py
+	@$(PYTHON) tests/cases/sram_gate_on_overflow.py $(SRAM_CLOCK_CAPTURE_BAD_INSTANCE) \
+	  $(SRAM_CLOCK_CAPTURE_BAD_DIR)/rtl $(TOP_RTL)
+	@$(call expect-failure,$(SRAM_CLOCK_CAPTURE_BAD_DIR)/check.log,$(call sram-clock-run,$(SRAM_CLOCK_CAPTURE_BAD_DIR),\
+	  $$(cat $(SRAM_CLOCK_CAPTURE_BAD_DIR)/rtl/files.txt)),^FAIL sram clocks \(capture\): u_capture.$(SRAM_CLOCK_CAPTURE_BAD_INSTANCE).u_macro/wclk: [0-9]+ edges without access)
+	@grep -q "^PASS sram clocks (compute)" $(SRAM_CLOCK_CAPTURE_BAD_DIR)/check.log \
+	  || { echo "FAIL: the compute workload did not pass the copy, see $(SRAM_CLOCK_CAPTURE_BAD_DIR)/check.log"; false; }
+
 # all checks, and every bad input refused
 OWN_CHECKS := check-scan check-reset-x check-flat-timing check-clock-trees check-switch check-slvt \
               check-utilization check-latency check-sram-clocks
@@ -577,4 +592,5 @@ own-checks-bad:
 	test $$failed -eq 0
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad check-scan-spare-flop check-top-spare-flop \
-        check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth
+        check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth \
+        check-sram-clocks-capture-bad
