@@ -102,3 +102,8 @@ release-2.0-lane,2026-12-26,b77ee88,adare_lane,sign-off,32.7,0.0,6.1,0,0,1695.0
 release-2.0-top,2026-12-26,b77ee88,adare_wpc,sign-off,28.4,0.0,5.9,0,0,1738.3
 release-2.0-flat,2026-12-26,b77ee88,adare_wpc flat,flat timing of the final layouts,28.4,,6.0,,,
 release-2.0-revision,2026-12-26,b77ee88,adare_wpc,revision 3 rehearsal on the release's top,,,,,,
+sram-clocks-02-rtl,2026-12-27,7e53394,adare_wpc,SRAM clock check of the RTL in the compute workload and the capture test,,,,,,
+sram-clocks-02-final,2026-12-27,7e53394,adare_wpc,SRAM clock check of release 2.0's final netlists in the compute workload and the capture test,,,,,,
+sram-clocks-02-bad,2026-12-27,7e53394,adare_wpc,SRAM clock check of the RTL with u_acc_ram3's read gate always enabled,,,,,,
+sram-clocks-02-capture-bad,2026-12-27,7e53394,adare_wpc,SRAM clock check of the RTL with u_acc_ram5's write gate also enabled by its bank's overflow flag,,,,,,
+sram-clocks-02-write-on,2026-12-27,7e53394,adare_wpc,SRAM clock check of the RTL with u_acc_ram5's write gate always enabled,,,,,,
