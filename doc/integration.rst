@@ -638,7 +638,9 @@ accumulator macro's ``rclk`` and ``wclk``, and ``u_results.u_res_ram<n>.u_gate``
 on a results macro's ``clk``. Their clock pins are ``eng_clk`` sinks of the
 trees and count in the skew and insertion figures. In the workload the
 accumulator read clocks run on about 10% of the cycles, the write clocks on
-1% and the results clocks on 20% (*SRAM clocks 01*).
+1% and the results clocks on 20% (*SRAM clocks 01*). In the capture test
+the write clocks run on 14.3 to 14.6% of the cycles and the read clocks on
+8.5% (*SRAM clocks 02*).
 
 Sign-off charges each SRAM what its Liberty view gives in the workload and
 then adds the specification's 2.0 and 1.5 mW for a two-port and a single-
@@ -961,7 +963,8 @@ these layouts.
      - release-2.0
    * - SRAM clock edges against accesses, RTL and final netlists
      - pass, no edge without an access and no access without an edge on
-       any of the 18 pins
+       any of the 18 pins, in the compute workload and in the capture test
+       (*SRAM clocks 02*)
      - release-2.0
 
 These were not run, or not judged, on the final layouts:
