@@ -419,7 +419,7 @@ bench: bench-lane bench-top
 # counts them.
 CI_STEPS := bench-lane bench-top place-lane report-lane equiv-lane early-lane check-lane \
             check-lane-bad-case check-lane-spares-bad synth-top early-top check-sram-clocks-rtl \
-            check-sram-clocks-bad
+            check-sram-clocks-bad check-sram-clocks-capture-bad
 
 ci:
 	@passed=0; failed=0; \
