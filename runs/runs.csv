@@ -102,3 +102,7 @@ release-2.0-lane,2026-12-26,b77ee88,adare_lane,sign-off,32.7,0.0,6.1,0,0,1695.0
 release-2.0-top,2026-12-26,b77ee88,adare_wpc,sign-off,28.4,0.0,5.9,0,0,1738.3
 release-2.0-flat,2026-12-26,b77ee88,adare_wpc flat,flat timing of the final layouts,28.4,,6.0,,,
 release-2.0-revision,2026-12-26,b77ee88,adare_wpc,revision 3 rehearsal on the release's top,,,,,,
+correlation-02-signoff,2026-12-27,5594fce,adare_wpc,sign-off slack and clock groups on release 2.0's top,28.4,0.0,5.9,,,
+correlation-02-flow,2026-12-27,5594fce,adare_wpc,final timing of release 2.0's top by hand at SS and FF and in TT sessions,28.4,0.0,8.0,,,
+correlation-02-openroad,2026-12-27,5594fce,adare_wpc,OpenROAD on sign-off's inputs of release 2.0's top at SS and TT and FF,28.4,,5.9,,,
+correlation-02-941,2026-12-27,5594fce,adare_wpc,capture-mode final timing at SS with ch_clk and eng_clk at 941 ps in a scratch SDC (OpenROAD -49.5 ps),-41.8,-194.3,13.6,,,
