@@ -107,3 +107,7 @@ sram-clocks-02-final,2026-12-27,7e53394,adare_wpc,SRAM clock check of release 2.
 sram-clocks-02-bad,2026-12-27,7e53394,adare_wpc,SRAM clock check of the RTL with u_acc_ram3's read gate always enabled,,,,,,
 sram-clocks-02-capture-bad,2026-12-27,7e53394,adare_wpc,SRAM clock check of the RTL with u_acc_ram5's write gate also enabled by its bank's overflow flag,,,,,,
 sram-clocks-02-write-on,2026-12-27,7e53394,adare_wpc,SRAM clock check of the RTL with u_acc_ram5's write gate always enabled,,,,,,
+correlation-02-signoff,2026-12-27,5594fce,adare_wpc,sign-off slack and clock groups on release 2.0's top,28.4,0.0,5.9,,,
+correlation-02-flow,2026-12-27,5594fce,adare_wpc,final timing of release 2.0's top by hand at SS and FF and in TT sessions,28.4,0.0,8.0,,,
+correlation-02-openroad,2026-12-27,5594fce,adare_wpc,OpenROAD on sign-off's inputs of release 2.0's top at SS and TT and FF,28.4,,5.9,,,
+correlation-02-941,2026-12-27,5594fce,adare_wpc,capture-mode final timing at SS with ch_clk and eng_clk at 941 ps in a scratch SDC (OpenROAD -49.5 ps),-41.8,-194.3,13.6,,,
