@@ -629,11 +629,15 @@ module adare_capture
     .write_data(ram_write_data[7])
   );
 
+  // overflow event, at most every other cycle
+  // Each pulse flips a toggle that sys_clk samples. With eng_clk as fast as
+  // sys_clk, two flips in consecutive cycles could fall between two samples
+  // and cancel, so a burst of overflows pulses every second cycle.
   always_ff @(posedge eng_clk) begin
     if (!eng_rst_n) begin
       ev_overflow <= 1'b0;
     end else begin
-      ev_overflow <= |bank_overflow;
+      ev_overflow <= |bank_overflow & ~ev_overflow;
     end
   end
 
