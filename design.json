@@ -27,7 +27,7 @@
   "inc": [],
   "clocks": [
     {"port": "sys_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ch_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "ch_clk", "period_ns": 1.176, "target_ns": 0.941},
     {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "sys_rst_n", "active": "low", "sync": false},

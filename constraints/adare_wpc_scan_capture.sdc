@@ -4,5 +4,5 @@
 # eng_clk registers, asynchronous in function, are paths of one clock and
 # are timed as such, setup and hold. The clocks, the tester's port timing and
 # the crossings to the glitch-free mux's own registers, which run on the port
-# clocks, are those of scan shift; that file holds scan_en at 0 in this mode.
+# clocks, are those of scan shift, and that file leaves scan_en free here.
 source constraints/adare_wpc_shift.sdc

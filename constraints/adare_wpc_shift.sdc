@@ -20,17 +20,16 @@ set_clock_uncertainty -hold 10 [get_clocks {scan_clk sys_clk ch_clk}]
 # test_mode is 1 in scan test, so every tree carries scan_clk
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en is 1 while shifting and 0 in the capture cycle between two loads,
-# which the mode scan_capture times from this same file. The flow leaves it
-# free, so that one mode there times and repairs both the shift paths and the
-# capture cycle's, and a clock gate whose test enable is held at 1 passes no
-# rising edge in its timer.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  if {$::env(SIGNOFF_MODE) eq "scan_capture"} {
-    set_case_analysis 0 [get_ports scan_en]
-  } else {
-    set_case_analysis 1 [get_ports scan_en]
-  }
+# scan_en is 1 while shifting. Around the capture cycle between two loads,
+# which the mode scan_capture times from this same file, it falls after the
+# last shift edge and rises after the capture pulse within the tester's
+# budget, so it stays free there: the capture cycle's paths and scan_en's own
+# paths to every scan enable and clock-gate test enable are timed together.
+# The flow leaves it free too, so that one mode there times and repairs all
+# of them, and a clock gate whose test enable is held at 1 passes no rising
+# edge in its timer.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne "scan_capture"} {
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 source constraints/adare_wpc_common.sdc
