@@ -302,8 +302,30 @@ make_region east_edge $edge_cells $edge_x0 $edge_y0 $core_x1 $edge_y1
 # The register block and the boundary flops of the register port and the
 # formatter are held between the results macros, beside their pins.
 set west_cells [region_cells $::env(WEST_PORTS) $::env(REGISTER_CELLS)]
+set nrz_cells {}
+if {[llength $::env(NRZ_SPINE_X)] == 2} {
+  set nrz_cells [region_cells {} $::env(NRZ_CELLS)]
+  set kept {}
+  foreach inst $west_cells {
+    if {$inst ni $nrz_cells} {
+      lappend kept $inst
+    }
+  }
+  set west_cells $kept
+}
 make_region west_band $west_cells $core_x0 [expr {$core_y0 + $res_h + $::env(HALO_Y)}] \
   [expr {$array_x0 - $::env(HALO_X)}] [expr {$core_y1 - $res_h - $::env(HALO_Y)}]
+
+# formatter input flops
+# They stand on the spine, away from their west pins, so that the wire from
+# the pins gives the NRZ inputs the hold delay that the fast corner needs.
+# A wire's delay is the same at every corner, where a hold cell's is more
+# than twice as long at SS as at FF and would take that from the setup
+# window, which is only 650 ps wide after the input budget.
+if {[llength $nrz_cells] > 0} {
+  lassign $::env(NRZ_SPINE_X) nrz_x0 nrz_x1
+  make_region nrz_spine $nrz_cells $nrz_x0 [expr {$axis_y - $spine / 2}] $nrz_x1 [expr {$axis_y + $spine / 2}]
+}
 
 # report
 set top_area [expr {$core_w * $core_h - $lane_area}]
@@ -333,6 +355,7 @@ puts $report [format "accumulator_rows_y0_um %.3f pitch_um %.3f" $column_y0 [exp
 puts $report [format "east_edge_um %.3f %.3f %.3f %.3f" $edge_x0 $edge_y0 $core_x1 $edge_y1]
 puts $report [format "east_edge_cells %d" [llength $edge_cells]]
 puts $report [format "west_band_cells %d" [llength $west_cells]]
+puts $report [format "nrz_spine_cells %d" [llength $nrz_cells]]
 foreach inst [concat $lanes $acc_rams $res_rams] {
   lassign [$inst getLocation] x y
   puts $report [format "macro %s %s %.3f %.3f" [$inst getName] [$inst getOrient] [um $x] [um $y]]
