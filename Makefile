@@ -14,6 +14,7 @@ include flow/adare_wpc.mk
 include flow/release.mk
 -include flow/adare_wpc_layout.mk
 -include flow/checks.mk
+include flow/grade.mk
 
 STAMP = $(PYTHON) scripts/stamp.py
 CHECK_LOG = $(PYTHON) scripts/check_log.py $(LOG_RULES)
