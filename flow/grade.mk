@@ -90,9 +90,82 @@ check-grade-latency-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) $(GRADE_LATENCY_BENCH) t
 	@$(call expect-failure,$(GRADE_DIR)/latency/bad.log,$(grade_latency_sim) $$(cat $(GRADE_DIR)/latency/bad/files.txt) \
 	  $(GRADE_LATENCY_BENCH) $(call grade_period,941),FAIL latency: write symbols from edge n\+4)
 
+# the top bench at the new periods
+# The locked bench runs unchanged, built as sign-off builds it, with the
+# period companion bound into it. Each run is judged as sign-off judges a
+# bench run, and must also carry the companion's PASS line. 1176 ps runs
+# beside the new periods, to show the companion changes nothing there.
+GRADE_BENCH_FILES := tb/adare_model.sv tb/adare_wpc_tb.sv tb/adare_grade_clock.sv
+GRADE_BENCH_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(arguments.split("=", 1)[1] \
+  for arguments in json.load(open("$(TOP_DESIGN)"))["bench"]["plusargs"]))')
+GRADE_SYS_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(TOP_DESIGN)"))["clocks"][0]["period_ns"])')
+GRADE_BENCH_PERIODS := 1176 $(GRADE_PERIODS)
+# "name" runs without +seed, as sign-off does, so the bench seeds from the test's name
+GRADE_BENCH_SEEDS := name 1 2 3
+GRADE_BENCH_TIME_LIMIT_S := 1800
+GRADE_BENCH_DIR = $(GRADE_DIR)/bench
+
+# grade-bench-build FOLDER,FILES
+grade-bench-build = { mkdir -p $(1); $(BENCH_BUILD_RUN) $(call bench_build_dir,$(1)/build) $(call sim_top,adare_wpc_tb) \
+  $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(2) > $(1)/build.log 2>&1 \
+  || { tail -5 $(1)/build.log; echo "FAIL bench: no build, see $(1)/build.log"; false; }; }
+
+# grade-bench-run FOLDER,PLUSARGS
+grade-bench-run = $(PYTHON) scripts/bench_verdict.py --time-limit-s $(GRADE_BENCH_TIME_LIMIT_S) --companion -- \
+  $(call bench_program,$(1)/build,adare_wpc_tb) $(2) +period_ns=$(GRADE_SYS_PERIOD_NS)
+
+$(call bench_program,$(GRADE_BENCH_DIR)/rtl/build,adare_wpc_tb): $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) \
+    $(GRADE_BENCH_FILES)
+	@$(call grade-bench-build,$(GRADE_BENCH_DIR)/rtl,$(TOP_RTL) $(GRADE_BENCH_FILES))
+
+check-grade-bench: $(call bench_program,$(GRADE_BENCH_DIR)/rtl/build,adare_wpc_tb) scripts/bench_verdict.py
+	@status=0; results=$(GRADE_BENCH_DIR)/rtl/results.txt; : > $$results; \
+	for period in $(GRADE_BENCH_PERIODS); do for seed in $(GRADE_BENCH_SEEDS); do for test in $(GRADE_BENCH_TESTS); do \
+	  log=$(GRADE_BENCH_DIR)/rtl/$${period}_$${test}_$${seed}.log; \
+	  seed_arg=$$(test $$seed = name || echo +seed=$$seed); \
+	  if $(call grade-bench-run,$(GRADE_BENCH_DIR)/rtl,+test=$$test $$seed_arg $(call grade_period,$$period)) \
+	      > $$log 2>&1; then verdict=pass; else verdict=FAIL; status=1; tail -1 $$log; fi; \
+	  echo "$$period $$seed $$test $$verdict" >> $$results; \
+	done; done; done; \
+	awk '{ key = $$1 " ps, seed " $$2; runs[key]++; if ($$4 == "pass") passed[key]++; else failed[key] = failed[key] " " $$3 } \
+	  END { for (key in runs) printf "%-20s %2d of %2d passed%s\n", key, passed[key], runs[key], \
+	  failed[key] ? ", failed:" failed[key] : "" }' $$results | sort -n | tee $(GRADE_BENCH_DIR)/rtl/table.txt; \
+	exit $$status
+
+# the workload on the final netlists, as the SRAM clock check runs it
+$(call bench_program,$(GRADE_NETLIST_DIR)/bench/build,adare_wpc_tb): $(CELL_MODELS_ZERO) $(SRAM_MODELS) \
+    $(LANE_VIEW).v $(TOP_VIEW).v $(GRADE_BENCH_FILES)
+	@$(call grade-bench-build,$(GRADE_NETLIST_DIR)/bench,$(LANE_VIEW).v $(TOP_VIEW).v rtl/adare_pkg.sv $(GRADE_BENCH_FILES))
+
+check-grade-bench-netlist: $(call bench_program,$(GRADE_NETLIST_DIR)/bench/build,adare_wpc_tb) scripts/bench_verdict.py
+	@status=0; \
+	$(foreach period,$(GRADE_PERIODS),$(call checked-run,$(GRADE_NETLIST_DIR)/bench/workload_$(period).log,\
+	  $(call grade-bench-run,$(GRADE_NETLIST_DIR)/bench,+test=workload $(call grade_period,$(period)))) || status=1;) \
+	exit $$status
+
+# An activity detector that samples ch_clk itself passes at 1176 ps and must
+# fail the bench at 941 ps. A bench whose ch_clk generator no longer follows
+# ch_period must fail the companion.
+check-grade-bench-bad: $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) $(GRADE_BENCH_FILES) scripts/bench_verdict.py \
+    tests/cases/grade_variants.py tests/cases/bench_fixed_ch_period.py
+	@$(PYTHON) tests/cases/grade_variants.py activity_level $(GRADE_BENCH_DIR)/bad_design/rtl $(TOP_RTL)
+	@$(call grade-bench-build,$(GRADE_BENCH_DIR)/bad_design,$$(cat $(GRADE_BENCH_DIR)/bad_design/rtl/files.txt) \
+	  $(GRADE_BENCH_FILES))
+	@mkdir -p $(GRADE_BENCH_DIR)/bad_bench
+	@$(PYTHON) tests/cases/bench_fixed_ch_period.py tb/adare_wpc_tb.sv $(GRADE_BENCH_DIR)/bad_bench/adare_wpc_tb.sv
+	@$(call grade-bench-build,$(GRADE_BENCH_DIR)/bad_bench,$(TOP_RTL) tb/adare_model.sv \
+	  $(GRADE_BENCH_DIR)/bad_bench/adare_wpc_tb.sv tb/adare_grade_clock.sv)
+	@status=0; \
+	$(call expect-failure,$(GRADE_BENCH_DIR)/bad_design/regs_941.log,$(call grade-bench-run,\
+	  $(GRADE_BENCH_DIR)/bad_design,+test=regs $(call grade_period,941)),^MISMATCH) || status=1; \
+	$(call expect-failure,$(GRADE_BENCH_DIR)/bad_bench/regs_941.log,$(call grade-bench-run,\
+	  $(GRADE_BENCH_DIR)/bad_bench,+test=regs $(call grade_period,941)),^FAIL grade clock: ch_clk did not run at 941 ps) \
+	  || status=1; \
+	exit $$status
+
 # all of them, and every bad input refused
-GRADE_CHECKS := check-grade-latency check-grade-switch
-GRADE_CHECKS_BAD := check-grade-latency-bad check-grade-switch-bad
+GRADE_CHECKS := check-grade-latency check-grade-bench check-grade-bench-netlist check-grade-switch
+GRADE_CHECKS_BAD := check-grade-latency-bad check-grade-bench-bad check-grade-switch-bad
 
 grade-checks grade-checks-bad:
 	@passed=0; failed=0; \
