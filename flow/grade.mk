@@ -163,9 +163,30 @@ check-grade-bench-bad: $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) $(GRADE_BEN
 	  || status=1; \
 	exit $$status
 
+# directed crossing checks on the RTL
+GRADE_CROSSINGS_BENCH := tb/adare_grade_crossings_tb.sv
+GRADE_CROSSINGS_SEEDS := 1 2 3 4
+grade_crossings_sim = $(CHECK_SIM_RUN) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(SIM_NO_DELAYS) \
+  $(call sim_top,adare_grade_crossings_tb)
+
+check-grade-crossings: $(CELL_MODELS_ZERO) $(TOP_RTL) $(GRADE_CROSSINGS_BENCH)
+	@status=0; \
+	$(foreach period,$(GRADE_BENCH_PERIODS),$(foreach seed,$(GRADE_CROSSINGS_SEEDS),\
+	  $(call checked-run,$(GRADE_DIR)/crossings/$(period)_$(seed).log,$(grade_crossings_sim) $(call sim_seed,$(seed)) \
+	    $(TOP_RTL) $(GRADE_CROSSINGS_BENCH) +seed=$(seed) $(call grade_period,$(period))) || status=1;)) \
+	exit $$status
+
+# A mux that clears its ch_clk side 2 cycles after sys_rst_n, before the
+# handshake has stopped it, must fail at 941 ps.
+check-grade-crossings-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) $(GRADE_CROSSINGS_BENCH) tests/cases/grade_variants.py
+	@$(PYTHON) tests/cases/grade_variants.py clear_delay $(GRADE_DIR)/crossings/bad $(TOP_RTL)
+	@$(call expect-failure,$(GRADE_DIR)/crossings/bad.log,$(grade_crossings_sim) $(call sim_seed,1) \
+	  $$(cat $(GRADE_DIR)/crossings/bad/files.txt) $(GRADE_CROSSINGS_BENCH) +seed=1 $(call grade_period,941),\
+	  ^FAIL mux: a clear met the ch_clk side enabled)
+
 # all of them, and every bad input refused
-GRADE_CHECKS := check-grade-latency check-grade-bench check-grade-bench-netlist check-grade-switch
-GRADE_CHECKS_BAD := check-grade-latency-bad check-grade-bench-bad check-grade-switch-bad
+GRADE_CHECKS := check-grade-latency check-grade-crossings check-grade-bench check-grade-bench-netlist check-grade-switch
+GRADE_CHECKS_BAD := check-grade-latency-bad check-grade-crossings-bad check-grade-bench-bad check-grade-switch-bad
 
 grade-checks grade-checks-bad:
 	@passed=0; failed=0; \
