@@ -23,3 +23,6 @@ SIM_TIMING_SUMMARY := ^\[tchk\] timing checks .*: ([0-9]+) violation\(s\) on ([0
 BENCH_BUILD_RUN = $(SIM) verilate --binary --timing -Wno-fatal -j $(CHECK_THREADS)
 bench_build_dir = --Mdir $(1)
 bench_program = $(1)/V$(2)
+
+# how the simulator's programs begin a line that reports an error
+SIM_ERROR_PREFIXES := %Error %Fatal
