@@ -111,7 +111,8 @@ grade-bench-build = { mkdir -p $(1); $(BENCH_BUILD_RUN) $(call bench_build_dir,$
   || { tail -5 $(1)/build.log; echo "FAIL bench: no build, see $(1)/build.log"; false; }; }
 
 # grade-bench-run FOLDER,PLUSARGS
-grade-bench-run = $(PYTHON) scripts/bench_verdict.py --time-limit-s $(GRADE_BENCH_TIME_LIMIT_S) --companion -- \
+grade-bench-run = $(PYTHON) scripts/bench_verdict.py --time-limit-s $(GRADE_BENCH_TIME_LIMIT_S) --companion \
+  $(foreach prefix,$(SIM_ERROR_PREFIXES),--error-prefix '$(prefix)') -- \
   $(call bench_program,$(1)/build,adare_wpc_tb) $(2) +period_ns=$(GRADE_SYS_PERIOD_NS)
 
 $(call bench_program,$(GRADE_BENCH_DIR)/rtl/build,adare_wpc_tb): $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) \

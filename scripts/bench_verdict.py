@@ -1,22 +1,23 @@
 #!/usr/bin/env python3
 """Run one top-bench program and judge its output as sign-off judges a bench
-run: exit code 0, a BENCH PASS line, and no BENCH FAIL, mismatch or error.
-With --companion, the period companion's PASS line is wanted as well, and
-its FAIL line fails the run."""
+run: exit code 0, a BENCH PASS line, and no BENCH FAIL, mismatch, failure
+or line that starts as the simulator's errors do (--error-prefix). With
+--companion, the period companion's PASS line is wanted as well."""
 import argparse
 import subprocess
 import sys
 
-FAILING = ("BENCH FAIL", "MISMATCH", "%Error", "FAIL", "ERROR")
+FAILING = ("BENCH FAIL", "MISMATCH", "FAIL")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--time-limit-s", type=int, required=True)
 parser.add_argument("--companion", action="store_true")
+parser.add_argument("--error-prefix", action="append", default=[])
 parser.add_argument("command", nargs=argparse.REMAINDER)
 args = parser.parse_args()
 command = args.command[1:] if args.command[:1] == ["--"] else args.command
 if not command:
-    sys.exit("usage: bench_verdict.py --time-limit-s N [--companion] -- PROGRAM PLUSARGS")
+    sys.exit("usage: bench_verdict.py --time-limit-s N [--companion] [--error-prefix TEXT] -- PROGRAM PLUSARGS")
 
 try:
     run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -33,7 +34,7 @@ except OSError as error:
 
 sys.stdout.write(output)
 lines = output.splitlines()
-failing = [line for line in lines if line.startswith(FAILING)]
+failing = [line for line in lines if line.startswith(FAILING + tuple(args.error_prefix))]
 reasons = []
 if code is None:
     reasons.append(f"no end within {args.time_limit_s} s")
