@@ -182,8 +182,8 @@ check-grade-crossings: $(CELL_MODELS_ZERO) $(TOP_RTL) $(GRADE_CROSSINGS_BENCH)
 check-grade-crossings-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) $(GRADE_CROSSINGS_BENCH) tests/cases/grade_variants.py
 	@$(PYTHON) tests/cases/grade_variants.py clear_delay $(GRADE_DIR)/crossings/bad $(TOP_RTL)
 	@$(call expect-failure,$(GRADE_DIR)/crossings/bad.log,$(grade_crossings_sim) $(call sim_seed,1) \
-	  $$(cat $(GRADE_DIR)/crossings/bad/files.txt) $(GRADE_CROSSINGS_BENCH) +seed=1 $(call grade_period,941),\
-	  ^FAIL mux: a clear met the ch_clk side enabled)
+	  $$(cat $(GRADE_DIR)/crossings/bad/files.txt) $(GRADE_CROSSINGS_BENCH) +seed=1 \
+	  $(call grade_period,941),^FAIL mux: a clear met the ch_clk side enabled)
 
 # all of them, and every bad input refused
 GRADE_CHECKS := check-grade-latency check-grade-crossings check-grade-bench check-grade-bench-netlist check-grade-switch
