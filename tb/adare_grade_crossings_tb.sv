@@ -1,16 +1,11 @@
 `timescale 1ns/1ps
 
 // Directed checks of the clock-domain crossings on the RTL, with ch_clk at
-// the period of +ch_period_ps=N. The locked top bench, rerun at that period
-// through adare_grade_clock, reaches these units in normal use. This bench
-// adds the cases that only matter once ch_clk is as fast as sys_clk:
-// two events of one kind in consecutive eng_clk cycles from ch_clk, the
-// activity detector over every phase of the two clocks and across short and
-// long stops, mux switches and sys_rst_n on a running ch_clk with the
-// eng_clk phases watched, channel resets of the minimum 16 cycles with a
-// channel access waiting, and select writes refused right after CLEAR or
-// ARM. Before most cases one ch_clk low phase is stretched by up to a period,
-// so that at equal periods the two clocks still meet at every phase.
+// the period of +ch_period_ps=N, for the cases that the locked top bench,
+// rerun at that period through adare_grade_clock, does not reach once
+// ch_clk is as fast as sys_clk. Before most cases one ch_clk low phase is
+// stretched by up to a period, so that at equal periods the two clocks
+// still meet at every phase.
 module adare_grade_crossings_tb;
 
   import adare_pkg::*;
