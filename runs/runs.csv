@@ -102,3 +102,8 @@ release-2.0-lane,2026-12-26,b77ee88,adare_lane,sign-off,32.7,0.0,6.1,0,0,1695.0
 release-2.0-top,2026-12-26,b77ee88,adare_wpc,sign-off,28.4,0.0,5.9,0,0,1738.3
 release-2.0-flat,2026-12-26,b77ee88,adare_wpc flat,flat timing of the final layouts,28.4,,6.0,,,
 release-2.0-revision,2026-12-26,b77ee88,adare_wpc,revision 3 rehearsal on the release's top,,,,,,
+speed-grade-01-switch,2026-12-27,628d429,adare_wpc flat,switch simulation of the final layouts at 941 and 930 ps,,,,,,
+speed-grade-01-latency,2026-12-27,628d429,adare_wpc,NRZ latency of the RTL and the final netlist at 941 and 930 ps,,,,,,
+speed-grade-01-bench,2026-12-27,628d429,adare_wpc,top bench of the RTL at 1176 and 941 and 930 ps,,,,,,
+speed-grade-01-netlist,2026-12-27,628d429,adare_wpc,top bench workload on the final netlists at 941 and 930 ps,,,,,,
+speed-grade-01-crossings,2026-12-27,628d429,adare_wpc,directed crossing checks of the RTL at 1176 and 941 and 930 ps,,,,,,
