@@ -111,3 +111,8 @@ correlation-02-signoff,2026-12-27,5594fce,adare_wpc,sign-off slack and clock gro
 correlation-02-flow,2026-12-27,5594fce,adare_wpc,final timing of release 2.0's top by hand at SS and FF and in TT sessions,28.4,0.0,8.0,,,
 correlation-02-openroad,2026-12-27,5594fce,adare_wpc,OpenROAD on sign-off's inputs of release 2.0's top at SS and TT and FF,28.4,,5.9,,,
 correlation-02-941,2026-12-27,5594fce,adare_wpc,capture-mode final timing at SS with ch_clk and eng_clk at 941 ps in a scratch SDC (OpenROAD -49.5 ps),-41.8,-194.3,13.6,,,
+speed-grade-01-switch,2026-12-27,628d429,adare_wpc flat,switch simulation of the final layouts at 941 and 930 ps,,,,,,
+speed-grade-01-latency,2026-12-27,628d429,adare_wpc,NRZ latency of the RTL and the final netlist at 941 and 930 ps,,,,,,
+speed-grade-01-bench,2026-12-27,628d429,adare_wpc,top bench of the RTL at 1176 and 941 and 930 ps,,,,,,
+speed-grade-01-netlist,2026-12-27,628d429,adare_wpc,top bench workload on the final netlists at 941 and 930 ps,,,,,,
+speed-grade-01-crossings,2026-12-27,628d429,adare_wpc,directed crossing checks of the RTL at 1176 and 941 and 930 ps,,,,,,
