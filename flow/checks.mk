@@ -569,7 +569,7 @@ check-sram-clocks-capture-bad: $(SRAM_CLOCK_INPUTS) $(TOP_RTL) tests/cases/sram_
 
 # all checks, and every bad input refused
 OWN_CHECKS := check-scan check-reset-x check-flat-timing check-clock-trees check-switch check-slvt \
-              check-utilization check-latency check-sram-clocks
+              check-utilization check-latency check-sram-clocks grade-checks
 
 own-checks:
 	@passed=0; failed=0; \

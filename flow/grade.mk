@@ -4,6 +4,9 @@
 # the two clocks are asynchronous and ch_clk may be the faster of the two.
 # Every bench takes the period as +ch_period_ps.
 GRADE_PERIODS := 941 930
+# The gate-level switch runs at the timed period alone: 930 ps lies outside
+# what the layout is timed for, and its run is kept as a record only.
+GRADE_SWITCH_PERIODS := 941
 GRADE_DIR = $(CHECK_DIR)/grade
 GRADE_NETLIST_DIR = $(CHECK_OUT)/grade
 grade_period = +ch_period_ps=$(1)
@@ -35,13 +38,13 @@ grade-switch-run = $(call checked-run,$(GRADE_SWITCH_DIR)/switch_$(1)_$(2).log,$
   $(call grade_switch_delays,$(1),$(GRADE_SWITCH_DIR)/timing_$(1)_$(2).txt) $(LANE_VIEW).v $(TOP_VIEW).v \
   $(GRADE_SWITCH_BENCH) +seed=1 $(call grade_period,$(2)) $(SWITCH_ARGS))
 
-GRADE_SWITCH_LOGS = $(foreach corner,$(SWITCH_CORNERS),$(foreach period,$(GRADE_PERIODS),\
+GRADE_SWITCH_LOGS = $(foreach corner,$(SWITCH_CORNERS),$(foreach period,$(GRADE_SWITCH_PERIODS),\
   $(corner):$(period):$(GRADE_SWITCH_DIR)/switch_$(corner)_$(period).log))
 
 check-grade-switch: $(GRADE_SWITCH_INPUTS) $(SWITCH_TIMING_INPUTS) $(call switch_flat,$(SWITCH_CORNERS)) \
     scripts/switch_phases.py
 	@status=0; \
-	$(foreach corner,$(SWITCH_CORNERS),$(foreach period,$(GRADE_PERIODS),\
+	$(foreach corner,$(SWITCH_CORNERS),$(foreach period,$(GRADE_SWITCH_PERIODS),\
 	  $(call grade-switch-run,$(corner),$(period)) || status=1; \
 	  $(call checked-run,$(GRADE_SWITCH_DIR)/classes_$(corner)_$(period).txt,$(call grade-switch-timing,$(corner),\
 	    $(GRADE_SWITCH_DIR)/timing_$(corner)_$(period).txt,$(GRADE_SWITCH_DIR)/switch_$(corner)_$(period).log)) \
@@ -185,9 +188,18 @@ check-grade-crossings-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) $(GRADE_CROSSINGS_BENC
 	  $$(cat $(GRADE_DIR)/crossings/bad/files.txt) $(GRADE_CROSSINGS_BENCH) +seed=1 \
 	  $(call grade_period,941),^FAIL mux: a clear met the ch_clk side enabled)
 
+# The capture's OVERFLOW event pulsing in every overflowing cycle must lose a
+# pair of overflows at 930 ps.
+check-grade-overflow-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) $(GRADE_CROSSINGS_BENCH) tests/cases/grade_variants.py
+	@$(PYTHON) tests/cases/grade_variants.py overflow_pulse $(GRADE_DIR)/crossings/bad_overflow $(TOP_RTL)
+	@$(call expect-failure,$(GRADE_DIR)/crossings/bad_overflow.log,$(grade_crossings_sim) $(call sim_seed,1) \
+	  $$(cat $(GRADE_DIR)/crossings/bad_overflow/files.txt) $(GRADE_CROSSINGS_BENCH) +seed=1 \
+	  $(call grade_period,930),of [0-9]+ pairs lost)
+
 # all of them, and every bad input refused
 GRADE_CHECKS := check-grade-latency check-grade-crossings check-grade-bench check-grade-bench-netlist check-grade-switch
-GRADE_CHECKS_BAD := check-grade-latency-bad check-grade-crossings-bad check-grade-bench-bad check-grade-switch-bad
+GRADE_CHECKS_BAD := check-grade-latency-bad check-grade-crossings-bad check-grade-overflow-bad check-grade-bench-bad \
+  check-grade-switch-bad
 
 grade-checks grade-checks-bad:
 	@passed=0; failed=0; \

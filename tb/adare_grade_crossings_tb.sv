@@ -322,8 +322,9 @@ module adare_grade_crossings_tb;
     write(ADDR_IRQ_STATUS, 32'hFF);
   endtask
 
-  // Two events of one kind in consecutive eng_clk cycles toggle there and
-  // back. Their sticky bit must still be set, as it is for a single event.
+  // Overflows in consecutive eng_clk cycles, forced at the capture's bank
+  // flags, must set the sticky bit as a single one does. Pulses one cycle
+  // apart would toggle there and back between two sys_clk samples.
   task automatic check_events(int length, int trials);
     logic [31:0] data;
     realtime first_edge;
@@ -331,18 +332,18 @@ module adare_grade_crossings_tb;
     int lost = 0;
     realtime lost_least = 1us;
     realtime lost_most = 0;
-    part = length == 1 ? "single events" : "event pairs";
+    part = length == 1 ? "single overflows" : "overflow pairs";
     for (int trial = 0; trial < trials; trial++) begin
       slip();
       repeat ($urandom_range(2, 12)) @(posedge dut.u_events.clk);
       #(LAUNCH);
-      force dut.u_events.event_pulse = 6'(1 << EVENT_OVERFLOW);
+      force dut.u_capture.bank_overflow = 1;
       @(posedge dut.u_events.clk);
       first_edge = $realtime;
       offset = first_edge - last_sys_rise;
       repeat (length - 1) @(posedge dut.u_events.clk);
       #(LAUNCH);
-      release dut.u_events.event_pulse;
+      release dut.u_capture.bank_overflow;
       repeat (6) @(posedge sys_clk);
       read(ADDR_IRQ_STATUS, data);
       if (!data[EVENT_OVERFLOW]) begin

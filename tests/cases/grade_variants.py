@@ -5,6 +5,8 @@
 #                   its toggle, which works only while ch_clk is slower
 #   clear_delay     the mux clears its ch_clk side 2 sys_clk cycles after the
 #                   request in place of 32, before the handshake has stopped it
+#   overflow_pulse  the capture's OVERFLOW event pulses in every overflowing
+#                   cycle, as before release 3.0
 import os
 import sys
 
@@ -21,6 +23,9 @@ EDITS = {
     "clear_delay": ("adare_clock_mux.sv", [(
         "  localparam int CLEAR_DELAY = 32;\n",
         "  localparam int CLEAR_DELAY = 2;\n")]),
+    "overflow_pulse": ("adare_capture.sv", [(
+        "      ev_overflow <= |bank_overflow & ~ev_overflow;\n",
+        "      ev_overflow <= |bank_overflow;\n")]),
 }
 
 variant, folder, files = sys.argv[1], sys.argv[2], sys.argv[3:]
