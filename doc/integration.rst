@@ -186,8 +186,8 @@ Clock         Source                          Period      Setup        Requireme
 ============  ==============================  ==========  ===========  ============================================
 ``sys_clk``   core PLL, 1.0625 GHz            941 ps      30 ps        runs whenever ``sys_rst_n`` is low and while
                                                                        the block is in use
-``ch_clk``    channel synthesizer, up to      1176 ps     35 ps        runs while ``eng_clk`` is on it or is being
-              850 MHz                                                  switched to or from it, and during
+``ch_clk``    channel synthesizer, up to      941 ps      35 ps        runs while ``eng_clk`` is on it or is being
+              1.0625 GHz                                               switched to or from it, and during
                                                                        ``ch_rst_n``
 ``scan_clk``  tester, 100 MHz                 10 ns       30 ps        scan test only, held at 0 otherwise
 ``eng_clk``   glitch-free mux output          its source  30 ps        internal
@@ -195,14 +195,20 @@ Clock         Source                          Period      Setup        Requireme
 
 Each mode is timed with its own constraints.
 
-=======  ==========================  =============================  ===================================================
-Mode     ``test_mode``, ``scan_en``  ``eng_clk``                    Clocks timed
-=======  ==========================  =============================  ===================================================
-compute  0, 0                        ``sys_clk`` through the mux    ``sys_clk``, ``ch_clk``, ``eng_clk`` at 941 ps
-capture  0, 0                        ``ch_clk`` through the mux     ``sys_clk``, ``ch_clk``, ``eng_clk`` at 1176 ps
-shift    1, 1                        ``scan_clk``                   ``scan_clk`` on every tree, ``sys_clk`` and
-                                                                    ``ch_clk`` at the mux's own registers
-=======  ==========================  =============================  ===================================================
+============  ==========================  =============================  ===================================================
+Mode          ``test_mode``, ``scan_en``  ``eng_clk``                    Clocks timed
+============  ==========================  =============================  ===================================================
+compute       0, 0                        ``sys_clk`` through the mux    ``sys_clk``, ``ch_clk``, ``eng_clk`` at 941 ps
+capture       0, 0                        ``ch_clk`` through the mux     ``sys_clk``, ``ch_clk``, ``eng_clk`` at 941 ps
+shift         1, 1                        ``scan_clk``                   ``scan_clk`` on every tree, ``sys_clk`` and
+                                                                         ``ch_clk`` at the mux's own registers
+scan_capture  1, free                     ``scan_clk``                   as in shift
+============  ==========================  =============================  ===================================================
+
+Every ``ch_clk`` path is timed at 941 ps, so the block serves every zone
+whose word clock runs at up to 1.0625 GHz, the engine's own rate, and any
+slower zone with the same layout and views (*Adare-WPC plan*, Speed grade).
+The port budgets do not depend on the zone.
 
 The block's clock arrival at the port registers is in its timing views. The
 insertion of the ``sys_clk`` and ``ch_clk`` trees is limited to 350 ps, and
@@ -520,7 +526,15 @@ must hold for each.
        rising edge through a clock gate whose test enable is held at 1.
      - ``test_mode`` is 1 for the whole of scan test, and ``scan_en`` is 1
        while shifting.
-   * - top, shift
+   * - top and lane, scan_capture
+     - the shift mode's constraints, with ``scan_en`` free in sign-off too
+     - The capture cycle between two loads. Every register takes its
+       functional input on ``scan_clk``, so paths between the functional
+       clock domains are timed as paths of one clock, setup and hold, and
+       ``scan_en``'s own paths with them.
+     - ``scan_en`` falls and rises within the tester's budget around the
+       capture pulse (Scan and test).
+   * - top, shift and scan_capture
      - maximum delay of 941 ps between ``scan_clk``, ``sys_clk`` and
        ``ch_clk`` both ways, clock latency ignored, and no hold check
        between them
@@ -603,6 +617,32 @@ the chain of its clock in metal alone, which lengthens that chain by one
 and flips its polarity, since every scan flop drives the chain from ``QN``.
 The order of every chain is traced from the final netlist into the
 hand-off (``NAME_scan_chains.txt``).
+
+The capture cycle between two loads is timed as the mode ``scan_capture``:
+``test_mode`` 1 and one ``scan_clk`` pulse with ``scan_en`` at 0, on which
+every register of the three functional trees takes its functional input.
+``scan_en`` is left free in this mode, so that its fall before the pulse and
+its rise after it are timed as well. Paths
+between the ``sys_clk``, ``ch_clk`` and ``eng_clk`` registers, asynchronous in
+function, are then paths of one clock and meet setup and hold like any
+other. The patterns must keep to these constraints:
+
+* ``scan_en`` falls after the last shift edge and rises after the capture
+  pulse, no sooner than the mean clock arrival of the edge before and 4 ns
+  ahead of the next, the budget of every tester input.
+* Every other input changes no sooner than the mean clock arrival of the
+  capture pulse and settles 4 ns before the next edge, the budget that
+  scan_capture times (40% of the period either side).
+* The glitch-free mux's own registers run on ``sys_clk`` and ``ch_clk``,
+  which may run or stand during scan test, and are not on the chains. The
+  patterns take their outputs as unknown and mask every register that they
+  reach in the capture cycle (in the register block, the engine bridge's
+  requester, the status, interrupt and read-data registers, and the
+  acknowledge). The register block's select and force bits reach the mux
+  alone, so nothing that they launch is observed. These paths are the only
+  ones that scan_capture leaves out of its setup and hold checks, and they
+  keep their bound of 941 ps.
+* ``sys_rst_n`` and ``ch_rst_n`` stay high, as in shift.
 
 The tester raises ``test_mode`` with ``sys_rst_n`` and ``ch_rst_n`` held
 high, and keeps both resets high during test. After test, ``test_mode``

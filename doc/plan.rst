@@ -303,7 +303,7 @@ Mode          ``test_mode``, ``scan_en``  ``eng_clk``   Case analysis
 compute       0, 0                        ``sys_clk``   ``test_mode`` 0, ``u_gate_ch`` enable 0
 capture       0, 0                        ``ch_clk``    ``test_mode`` 0, ``u_gate_sys`` enable 0
 shift         1, 1                        ``scan_clk``  ``test_mode`` 1
-scan_capture  1, 0                        ``scan_clk``  ``test_mode`` 1, ``scan_en`` 0
+scan_capture  1, free                     ``scan_clk``  ``test_mode`` 1
 ============  ==========================  ============  ======================================
 
 Power is taken in compute mode. In capture mode the lanes are idle and
@@ -313,9 +313,10 @@ Case analysis holds only the deselected gate's enable at 0. The selected gate's
 enable is left free, because the timer passes no rising edge through a clock
 gate whose enable is held at 1. For the same reason the flow leaves ``scan_en``
 free and sets only ``test_mode``, so that hold on the shift paths is repaired.
-Sign-off of the shift mode holds ``scan_en`` at 1, and of the scan capture
-mode (``scan_capture``) at 0. The flow's shift mode, with ``scan_en`` free,
-times the paths of both.
+Sign-off of the shift mode holds ``scan_en`` at 1. The scan capture mode
+(``scan_capture``) leaves it free, as the flow's shift mode does, because
+``scan_en`` falls before the capture pulse and rises after it: the capture
+cycle's paths and ``scan_en``'s own paths are timed together.
 
 Glitch-free mux
 ~~~~~~~~~~~~~~~
@@ -449,21 +450,26 @@ must clear, counted one after another, which overstates them.
 ======  ==========================================================================
 Cycles  Step
 ======  ==========================================================================
+7       a switch to ``ch_clk`` already under way finishes first, since the
+        request is held until the ``ch_clk`` side has answered: its enable
+        passes the synchronizer (4) and the answer returns (3)
 8       the mux hands ``eng_clk`` back to ``sys_clk`` by its handshake: the
         request falls (1), the ``ch_clk`` side stops within 3 ``ch_clk`` cycles
         (4) and ``sys_clk`` starts within 3
 4       the ``eng_clk`` reset synchronizer reaches every ``eng_clk`` flop, through
         the lanes' boundary register
-10      the bridge's ``ch_clk`` side finishes an access in flight (4 ``ch_clk``
-        cycles), sees the request fall and lowers its acknowledge (3), and the
-        ``sys_clk`` side sees that (3), with a ``ch_clk`` cycle of one
-        ``sys_clk`` cycle at 1.0625 GHz
-22      sum
+19      longest chain
 ======  ==========================================================================
 
-The event toggles of the ``eng_clk`` domain settle within the same 24 cycles.
-The specification's 32 cycles leave 10 cycles of margin. In a slower zone the
-bridge's term grows with the ``ch_clk`` period, to 12 cycles at 850 MHz. With ``ch_clk``
+In parallel, the bridge's ``ch_clk`` side finishes an access in flight (4
+``ch_clk`` cycles), sees the request fall and lowers its acknowledge (3), and
+the ``sys_clk`` side sees that (3): 10 cycles with a ``ch_clk`` cycle of one
+``sys_clk`` cycle, 12 at 850 MHz. The event toggles of the ``eng_clk`` domain
+settle within the mux's chain. Counted one after another, as release 2.0
+did, the steps take 29 cycles at 1.0625 GHz and 33 at 850 MHz, but the
+bridge does not wait for the mux, so the longest chain of 19 cycles is what
+the reset must cover. The specification's 32 cycles leave 13 cycles of
+margin on it. With ``ch_clk``
 stopped, the switch waits for the clear, 32 cycles after the assertion, and
 can come after a reset of the minimum length has ended. The clear still runs
 to its end, and the ``eng_clk`` reset synchronizer, asserted at once, holds
@@ -565,7 +571,7 @@ the same flop-to-pin path binds and its slack moves with the period.
 =============================================  ========  =========  ========  =============================================
 Path class, capture mode                       2.0 (ps)  941 (ps)   Aim (ps)  Fix
 =============================================  ========  =========  ========  =============================================
-NRZ inputs to ``nrz_in`` and ``gate_in``       +185.5    -49.5      +100      own clock branch, hold delay to the need
+NRZ inputs to ``nrz_in`` and ``gate_in``       +185.5    -49.5      +30       flops on the spine, hold delay in wire
 ADC inputs to the capture input flops          +343.4    +108.4     +108      none
 write path, register to register               +547.9    +312.9     +313      none
 write-symbol outputs                           +352.3    +117.3     +117      none
@@ -608,22 +614,36 @@ SS max   221.1   17.5    261.4   328.3    -66.9                   -49.5
 FF min   96.4    5.2     214.5   164.3    +50.2                   +31.1
 =======  ======  ======  ======  =======  ======================  ===========
 
-The flops hang on a leaf of the spine's tree 100 um west of the spine's tap,
+The flops hung on a leaf of the spine's tree 100 um west of the spine's tap,
 behind three long wires. Wire delay hardly changes between corners while
-cell delay halves, so their clock lands 35 ps before the mean at SS and
+cell delay halves, so their clock landed 35 ps before the mean at SS and
 30 ps after it at FF. The late clock at FF called for three hold cells
 (62 ps at FF, 148 ps at SS) that left 31 ps of hold margin and cost the
 setup window its last 50 ps.
 
-Release 3.0 gives the five flops a clock branch of their own: a trunk of
-inverter pairs along the spine's axis from the ``ch_clk`` root pair, and a
-stack of pairs beside the flops in the west band's region
-(``TOP_CTS_NRZ_PAIRS``), all cell delay like the rest of the tree. The branch
-is sized so that the flops' clock lands just before the mean at both corners.
-With :math:`c - r` near the 5% derates' spread (-31 ps at SS, +17 ps at FF),
-the pin path alone (34 ps at FF) meets hold and the SS setup slack is about
-+100 ps. Hold repair then adds what the routed layout still needs, and
-nothing is gained by the budget or its reference, which stay as they are.
+The window is narrow whatever the clock does. The reference's clock is
+taken late at SS and early at FF, the flop's early at SS and late at FF, and
+no reconvergence credit is given against a reference pin, so the two
+differ by about 70 ps at SS even on the same branch. A ps of clock delay
+added to the flops gains a ps of setup at SS and loses 0.8 to 0.9 ps of hold
+at FF, and a hold cell gives a ps of hold at FF for 2.1 to 2.4 ps of setup at
+SS. Sign-off's port-skew check also holds every ``ch_clk`` port register
+within 47 ps (5%) of their mean arrival, which bounds how early the flops may
+be clocked. Own clock branches for the five flops (trunks of pairs from the
+root pair, stacks of pairs, hold-buffer cells as clock delay) were built and
+timed first (*Speed grade 01*). Those that met the port-skew check left
+between -20 and +5 ps of setup after hold repair.
+
+The fix puts the hold delay in wire. The five flops stand in a placement
+region of their own on the spine, 105 to 113 um east of their pins
+(``TOP_NRZ_CELLS``, ``TOP_NRZ_SPINE_X``), and hang on the spine's tree at the
+mean arrival like their neighbours of the write path. The wire from the
+input buffer at the pin gives the fast corner's hold delay. A wire's delay
+is the same at every corner, so each ps of hold that it buys costs about a
+ps of setup instead of more than two. Regions at 35, 55, 80, 105 and 130 um
+read -0.8, +4.7, +14.7, +35 and +23 ps of setup at the NRZ inputs with hold
+met, the last because the router then buffers the wire. The budget and its
+reference stay as they are.
 
 The mux at equal periods
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -653,9 +673,11 @@ activity detector                  a toggle at half the ``ch_clk`` rate sampled 
                                    by ``sys_clk``; at 930 ps it misses one         steps
                                    change in about 85 samples, and only 16
                                    samples without a change read absent
-event toggles                      each event flips a toggle in ``eng_clk``;       grade bench, event steps
-                                   two of one kind within one ``sys_clk`` cycle
-                                   would cancel, but each comes at most once a
+event toggles                      each event flips a toggle in ``eng_clk``;       grade bench, event steps, and an
+                                   two of one kind within one ``sys_clk`` cycle    overflow burst at equal periods
+                                   would cancel. ``OVERFLOW`` could come in
+                                   consecutive cycles, so it now pulses at most
+                                   every second cycle; the others come once a
                                    capture or pass
 busy and reset-state levels        levels held for many cycles                     grade bench
 register bridge                    four-phase handshake, each phase waits for the  grade bench, every access step
@@ -686,18 +708,21 @@ clock at its fastest, so they stay at 941 ps.
 Scan capture
 ~~~~~~~~~~~~
 
-In the capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0) every
-tree carries ``scan_clk``, so paths between the ``sys_clk``, ``ch_clk`` and
-``eng_clk`` registers become paths of one clock whose branches differ by tens
-of ps. Sign-off times this as a fourth mode, ``scan_capture``, with
-``scan_clk`` at 10 ns and the tester's 40% budgets on every port, setup at SS
-and hold at SS and FF. The release 2.0 layout already met it (+13.5 ps hold
-at SS, +5.9 ps at FF, run speed-grade-01-base), because the flow's shift
-mode leaves ``scan_en`` free and so repairs hold on these paths too. The only
-paths left out are those into and out of the glitch-free mux's own
-registers, which run on the port clocks rather than ``scan_clk`` and keep
-their bound of 941 ps. The patterns cannot launch or capture through them,
-and the pattern constraints in *Adare-WPC integration notes* say so.
+In the capture cycle of a scan test every tree carries ``scan_clk``, so paths
+between the ``sys_clk``, ``ch_clk`` and ``eng_clk`` registers become paths of
+one clock whose branches differ by tens of ps. Sign-off times this as a
+fourth mode, ``scan_capture``, with ``test_mode`` 1, ``scan_clk`` at 10 ns
+and the tester's 40% budgets on every port. ``scan_en`` stays free there,
+since it falls after the last shift edge and rises after the capture pulse,
+so the mode also times ``scan_en`` to every scan enable and clock-gate test
+enable, which no other sign-off mode does. Setup is met at SS and hold at SS
+and FF. The release 2.0 layout already met it with ``scan_en`` held at 0
+(+13.5 ps hold at SS, +5.9 ps at FF, run speed-grade-01-base), because the
+flow's shift mode leaves ``scan_en`` free and so repairs hold on these paths
+too. The only paths left out are those into and out of the glitch-free mux's
+own registers, which run on the port clocks rather than ``scan_clk`` and
+keep their bound of 941 ps. The patterns cannot launch or capture through
+them, and the pattern constraints in *Adare-WPC integration notes* say so.
 
 Floorplan
 ---------

@@ -1,5 +1,5 @@
-Speed grade 01: ch_clk at 941 and 930 ps
-=========================================
+Grade benches 01: ch_clk at 941 and 930 ps
+===========================================
 
 The faster speed grade lets ``ch_clk`` run at any period from 941 ps
 (1.0625 GHz), equal to the period of ``sys_clk``, where release 2.0 was
@@ -10,7 +10,7 @@ the project's switch and latency checks and the top testbench at 941 ps and
 ``ch_clk`` being slower than ``sys_clk``. Neither the RTL nor the layout
 changed.
 
-The runs are speed-grade-01-switch, -latency, -bench, -netlist and
+The runs are grade-benches-01-switch, -latency, -bench, -netlist and
 -crossings, made on release 2.0's build of commit b77ee88 from branch
 grade at commit 628d429. Later commits change the benches in a comment
 alone. The netlists, parasitics and SDF of the final
@@ -171,7 +171,7 @@ slower clock.
 
 On the final netlists the workload passed at 941 and at 930 ps, with the
 bench's seed from the test's name as the SRAM clock check runs it
-(speed-grade-01-netlist). It simulated 61.0 and 60.9 us and checked 64,535
+(grade-benches-01-netlist). It simulated 61.0 and 60.9 us and checked 64,535
 and 65,225 write-symbol cycles, and every ``ch_clk`` cycle had the requested
 period.
 

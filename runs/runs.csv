@@ -111,8 +111,20 @@ correlation-02-signoff,2026-12-27,5594fce,adare_wpc,sign-off slack and clock gro
 correlation-02-flow,2026-12-27,5594fce,adare_wpc,final timing of release 2.0's top by hand at SS and FF and in TT sessions,28.4,0.0,8.0,,,
 correlation-02-openroad,2026-12-27,5594fce,adare_wpc,OpenROAD on sign-off's inputs of release 2.0's top at SS and TT and FF,28.4,,5.9,,,
 correlation-02-941,2026-12-27,5594fce,adare_wpc,capture-mode final timing at SS with ch_clk and eng_clk at 941 ps in a scratch SDC (OpenROAD -49.5 ps),-41.8,-194.3,13.6,,,
-speed-grade-01-switch,2026-12-27,628d429,adare_wpc flat,switch simulation of the final layouts at 941 and 930 ps,,,,,,
-speed-grade-01-latency,2026-12-27,628d429,adare_wpc,NRZ latency of the RTL and the final netlist at 941 and 930 ps,,,,,,
-speed-grade-01-bench,2026-12-27,628d429,adare_wpc,top bench of the RTL at 1176 and 941 and 930 ps,,,,,,
-speed-grade-01-netlist,2026-12-27,628d429,adare_wpc,top bench workload on the final netlists at 941 and 930 ps,,,,,,
-speed-grade-01-crossings,2026-12-27,628d429,adare_wpc,directed crossing checks of the RTL at 1176 and 941 and 930 ps,,,,,,
+grade-benches-01-switch,2026-12-27,628d429,adare_wpc flat,switch simulation of the final layouts at 941 and 930 ps,,,,,,
+grade-benches-01-latency,2026-12-27,628d429,adare_wpc,NRZ latency of the RTL and the final netlist at 941 and 930 ps,,,,,,
+grade-benches-01-bench,2026-12-27,628d429,adare_wpc,top bench of the RTL at 1176 and 941 and 930 ps,,,,,,
+grade-benches-01-netlist,2026-12-27,628d429,adare_wpc,top bench workload on the final netlists at 941 and 930 ps,,,,,,
+grade-benches-01-crossings,2026-12-27,628d429,adare_wpc,directed crossing checks of the RTL at 1176 and 941 and 930 ps,,,,,,
+speed-grade-01-base,2026-12-27,0d47564,adare_wpc,sign-off timing of release 2.0's routed top against the 941 ps constraints,-49.5,-232.7,5.9,,,
+speed-grade-01-branch-e,2026-12-27,c94ba96,adare_wpc,sign-off timing; NRZ flops on an own branch (trunk at 140 um steps and an HB2 delay cell and one pair),-2.2,-5.0,6.2,,,
+speed-grade-01-branch-f,2026-12-27,c94ba96,adare_wpc,sign-off timing; own branch with an HB1 delay cell and one pair,-3.4,-7.8,5.2,,,
+speed-grade-01-branch-g,2026-12-27,c94ba96,adare_wpc,sign-off timing; own branch of one pair; port skew 58.4 ps over the 47.05 ps limit,11.8,0.0,6.2,,,
+speed-grade-01-branch-x1,2026-12-27,2fb7d05,adare_wpc,sign-off timing; own branch at 70 um steps with an HB3 delay cell and one pair,-0.2,-0.2,-16.1,,,
+speed-grade-01-branch-x2,2026-12-27,2fb7d05,adare_wpc,sign-off timing; own branch at 140 um steps with an HB2 delay cell and one pair,-6.6,-18.3,-2.1,,,
+speed-grade-01-branch-x3,2026-12-27,2fb7d05,adare_wpc,sign-off timing; own branch at 70 um steps with an HB2 delay cell and one pair,-20.5,-85.7,-4.6,,,
+speed-grade-01-spine-35,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 35 to 43 um,-0.8,-1.6,4.8,,,
+speed-grade-01-spine-55,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 55 to 63 um,4.7,0.0,5.2,,,
+speed-grade-01-spine-80,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 80 to 88 um,14.7,0.0,5.3,,,
+speed-grade-01-spine-105,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 105 to 113 um (the read-modify-write binds),18.7,0.0,2.4,,,
+speed-grade-01-spine-130,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 130 to 138 um,14.0,0.0,5.9,,,
