@@ -33,8 +33,8 @@
   "reset": {"port": "sys_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ch_rst_n", "active": "low"}],
   "bench": {
-    "top": "adare_wpc_tb",
-    "files": ["tb/adare_model.sv", "tb/adare_wpc_tb.sv"],
+    "top": "adare_workload_tb",
+    "files": ["tb/adare_model.sv", "tb/adare_wpc_tb.sv", "tb/adare_workload_tb.sv"],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",

@@ -7,7 +7,9 @@ the first fixes introduced. Rows F1 to F4 are failures that the layout and
 testbench runs found. Row C1 is a change of function made for release 1.3.
 Rows P1 to P5 are release 2.0's power cuts and the layout changes that came
 with the new base, with the checks that cover them, and rows V1 to V10 the
-findings of the review of release 2.0's plan. Each row gives the failing case, its severity, the fix
+findings of the review of release 2.0's plan. Rows G1 to G9 are the findings
+of the review of release 3.0's speed grade (*Adare-WPC plan*, Speed grade),
+made by a reviewer who had only the requirements and the plan. Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
 A test counts as passed only once a sign-off log or a run record shows it.
@@ -453,3 +455,73 @@ The statuses rest on these runs of the current RTL and testbench:
      - Updated.
      - none
      - fixed in the plan
+   * - G1
+     - ``OVERFLOW`` pulsed in every overflowing cycle. With ``eng_clk`` on a
+       ``ch_clk`` as fast as ``sys_clk``, two pulses one cycle apart flip the
+       event toggle twice between two ``sys_clk`` samples and the event is
+       lost (6 of 600 pairs at 930 ps).
+     - major
+     - The capture's event pulses at most every second cycle, so flips are
+       two ``eng_clk`` cycles apart and always seen.
+     - ``make check-grade-crossings`` at 1176, 941 and 930 ps, and
+       ``check-grade-overflow-bad`` with the old pulse (*Grade benches 01*)
+     - fixed in RTL, checks passed
+   * - G2
+     - The ``ch_clk`` side of the mux now has the 20 ps duty allowance of
+       a 470.5 ps half period, and no duty cycle of the source is stated.
+     - minor
+     - *Adare-WPC integration notes* state the sources' duty cycle that the
+       allowance assumes (50%, as the switch simulation drives them).
+     - ``make check-grade-switch`` at 941 ps, SS, TT and FF
+     - documented, check passed
+   * - G3
+     - Runs with ``ch_clk`` at 930 ps lie outside the timed 941 ps.
+     - minor
+     - Gate-level runs use 941 ps alone; 930 ps stays in the RTL benches,
+       which model the ratio and no delay.
+     - ``make grade-checks``
+     - fixed in the checks
+   * - G4
+     - No sign-off mode timed ``scan_en`` itself, held at 1 in shift and 0
+       in scan capture.
+     - minor
+     - ``scan_capture`` leaves ``scan_en`` free, which also times its paths
+       to every scan enable and clock-gate test enable.
+     - sign-off's ``scan_capture`` mode
+     - fixed in the constraints
+   * - G5
+     - The checks at 941 ps were outside ``make signoff``.
+     - minor
+     - ``grade-checks`` is one of the own checks that ``make signoff`` runs.
+     - ``make signoff``
+     - fixed in the flow
+   * - G6
+     - At equal periods a bench sees one phase between the clocks.
+     - minor
+     - The grade switch bench stretches one ``ch_clk`` low phase before each
+       switch, and the directed checks sweep the phase, so select edges fall
+       in every one of 12 phase bins.
+     - ``make check-grade-switch``, ``check-grade-crossings``
+     - checks passed
+   * - G7
+     - The ``sys_rst_n`` minimum length left out a switch to ``ch_clk``
+       already under way, and summed steps that run in parallel.
+     - minor
+     - The plan counts the longest chain (19 cycles, 13 of margin).
+     - the top bench's reset steps at 941 and 930 ps (``check-grade-bench``)
+     - fixed in the plan
+   * - G8
+     - The NRZ window's aim assumed no hold repair, which the window cannot
+       spare.
+     - major
+     - The flops stand on the spine and the wire from their pins gives the
+       hold delay (*Adare-WPC plan*, NRZ input window).
+     - sign-off timing (*Speed grade 01*)
+     - fixed in layout
+   * - G9
+     - Power is taken from the locked bench, whose ``ch_clk`` runs at
+       1176 ps, so ``ch_clk``-domain power at 941 ps is undercounted.
+     - minor
+     - Listed as an estimate in *Adare-WPC integration notes*.
+     - none
+     - open, listed

@@ -9,13 +9,15 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. Release 2.0
-(release-2.0) lays both levels out anew from the RTL of release 1.3's
-function, with the SRAM clocks gated by access and the lane's accumulator
-cut for power (Power, below), spares for the register block and revision
-ties (ECO, below). Sign-off and the project's own scripts passed on both
-levels. The constraints, outlines and pins are those of releases 1.0 to
-1.3.
+Every measured figure below names the run that gave it. Release 3.0
+(release-3.0) is a faster speed grade of release 2.0: ``ch_clk`` and the
+capture mode's ``eng_clk`` are timed at 941 ps (Speed grade, below), and the
+scan capture cycle is timed as a mode of its own. The function, outline,
+pins and port budgets are those of release 2.0, apart from the ``OVERFLOW``
+event's spacing (Speed grade). Release 2.0 (release-2.0) laid both levels
+out anew with the SRAM clocks gated by access, the lane's accumulator cut for
+power (Power, below), spares for the register block and revision ties (ECO,
+below). Figures not renewed for release 3.0 name release 2.0's runs.
 
 Views
 -----
@@ -173,12 +175,49 @@ release-1.3).
 The lane's 160 signal pins are on M3 along the edge that faces the spine,
 with ``eng_clk`` at its middle. Its supply pins are its M5 straps.
 
+Speed grade
+-----------
+
+The block serves every zone whose ``ch_clk`` runs at 1.0625 GHz (941 ps)
+or slower, with the same layout, views and constraints. Every ``ch_clk``
+path and every capture-mode ``eng_clk`` path is timed at 941 ps, and
+``sys_clk`` stays at 941 ps. The port budgets are unchanged.
+
+=====================  ===========  ================  ==========================
+Interface              Budget       Reference         Slack at SS, release 3.0
+=====================  ===========  ================  ==========================
+``nrz_data``,          650 ps in    ``ch_clk`` mean   NRZ_SLACK
+``nrz_gate``                        arrival
+``adc_*``              470 ps in    ``ch_clk`` mean   ADC_SLACK
+``wr_*``               590 ps out   ``ch_clk`` mean   WR_SLACK
+``reg_*``              520 ps both  ``sys_clk`` mean  REG_SLACK
+=====================  ===========  ================  ==========================
+
+The formatter's five input flops stand on the spine, 105 to 113 um east of
+their pins, so that their pin wires carry the hold delay that the fast
+corner needs (*Adare-WPC plan*, NRZ input window). The NRZ inputs to the
+write symbols still take four ``ch_clk`` cycles on the final netlist at
+941 ps (grade-benches-01-latency).
+
+Each ``OVERFLOW`` event now pulses at most every second ``eng_clk`` cycle.
+With ``eng_clk`` on a ``ch_clk`` as fast as ``sys_clk``, pulses in
+consecutive cycles could cancel in the event's toggle. ``IRQ_STATUS`` is set
+as before.
+
+Power is signed off on the compute workload of the locked testbench, which
+runs ``ch_clk`` at 1176 ps. At 941 ps the ``ch_clk`` domain switches 25% more
+often. On release 2.0's figures (write path 0.63 mW, ``ch_clk`` tree
+0.41 mW) that adds about 0.26 mW to the top, an estimate that no run has
+measured. Power in capture mode at 941 ps was not run.
+
 Clocks
 ------
 
 ``sys_clk`` and ``ch_clk`` are asynchronous to each other. Their jitter is
 covered by the setup uncertainty, and the hold uncertainty of every clock is
-10 ps.
+10 ps. Both sources are taken at a 50% duty cycle: at 941 ps the mux's
+``ch_clk`` side then has 20 ps of its 470.5 ps half period to lose before the
+450 ps limit at the lanes, as the ``sys_clk`` side always had.
 
 ============  ==============================  ==========  ===========  ============================================
 Clock         Source                          Period      Setup        Requirement

@@ -69,6 +69,9 @@ sdc = ["constraints/adare_wpc_shift.sdc"]
 name = "scan_capture"
 sdc = ["constraints/adare_wpc_scan_capture.sdc"]
 
+[power]
+workload = "test=workload +ch_period_ps=941"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
