@@ -10,24 +10,24 @@ adare_lane,period_ns,0.941
 adare_lane,power_mw,6.84415
 adare_lane,setup_slack_ns,0.032686
 adare_lane,synth_cells,9985
-adare_lane,timed_endpoints,10379
+adare_lane,timed_endpoints,15621
 adare_lane,wire_length_um,49204.5
 adare_wpc,bench_pass_cycles,71
 adare_wpc,bench_pass_interval,64
 adare_wpc,bench_pass_interval_port,64
-adare_wpc,cell_area_um2,1738.29
+adare_wpc,cell_area_um2,1761.63
 adare_wpc,core_area_um2,33655.3
 adare_wpc,die_area_um2,35273.3
-adare_wpc,excepted_endpoints,801
+adare_wpc,excepted_endpoints,1018
 adare_wpc,exceptions,33
-adare_wpc,hold_slack_ns,0.005903
+adare_wpc,hold_slack_ns,0.002395
 adare_wpc,max_delays_ns,5.882
 adare_wpc,period_ns,0.941
-adare_wpc,power_mw,84.6018
-adare_wpc,setup_slack_ns,0.028367
-adare_wpc,synth_cells,8648
-adare_wpc,timed_endpoints,19449
-adare_wpc,wire_length_um,206229
+adare_wpc,power_mw,84.9451
+adare_wpc,setup_slack_ns,0.018704
+adare_wpc,synth_cells,8655
+adare_wpc,timed_endpoints,28074
+adare_wpc,wire_length_um,214022
 adare_wpc_eco-eng_switched,bench_pass_cycles,71
 adare_wpc_eco-eng_switched,bench_pass_interval,64
 adare_wpc_eco-eng_switched,bench_pass_interval_port,64
