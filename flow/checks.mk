@@ -211,7 +211,7 @@ FLAT_DIR = $(CHECK_OUT)/flat
 # The mux's own flops are clocked from the port buffers, ahead of the root
 # test muxes, and belong to no tree. Insertion counts from the glitch-free
 # mux's input in the functional modes, from the port for sys_clk and
-# ch_clk, and from each test mux's scan_clk input in shift mode.
+# ch_clk, and from each test mux's scan_clk input in the scan modes.
 CLOCK_GATE_CELLS := ICG*
 CLOCK_OFF_TREE := u_clock_ctrl.u_eng_mux.*
 CLOCK_REFERENCES := ENG_REFERENCE_compute=u_clock_ctrl.u_eng_mux.u_gate_sys.u_icg/CLK \
@@ -220,7 +220,10 @@ CLOCK_REFERENCES := ENG_REFERENCE_compute=u_clock_ctrl.u_eng_mux.u_gate_sys.u_ic
   SYS_REFERENCE_compute=sys_clk SYS_REFERENCE_capture=sys_clk \
   SYS_REFERENCE_shift=u_clock_ctrl.u_sys_test_mux.u_test/A \
   CH_REFERENCE_compute=ch_clk CH_REFERENCE_capture=ch_clk \
-  CH_REFERENCE_shift=u_clock_ctrl.u_ch_test_mux.u_test/A
+  CH_REFERENCE_shift=u_clock_ctrl.u_ch_test_mux.u_test/A \
+  ENG_REFERENCE_scan_capture=u_clock_ctrl.u_eng_mux.u_test_stage/A \
+  SYS_REFERENCE_scan_capture=u_clock_ctrl.u_sys_test_mux.u_test/A \
+  CH_REFERENCE_scan_capture=u_clock_ctrl.u_ch_test_mux.u_test/A
 # The capture's input flops are held to its banks and accumulator macros.
 CAPTURE_INPUTS := u_capture.in_*
 CAPTURE_ACCUMULATORS := u_capture.g_bank* u_capture.u_acc_ram*
@@ -265,7 +268,7 @@ $(FLAT_DIR)/constraints_$(1)_$(2).sdc: $(TOP_CHECK_DB) $(TOP_VIEW).spef $(FLAT_L
 	  || { rm -f $$@; grep -E "rror" $(FLAT_DIR)/constraints_$(1)_$(2).log | tail -5; echo "FAIL flat constraints $(1) $(2)"; exit 1; }
 
 $(FLAT_DIR)/$(1)_$(2).txt: $(LEVEL_VIEWS) $(FLAT_DIR)/constraints_$(1)_$(2).sdc scripts/flat_load.tcl \
-    scripts/flat_timing.tcl $(if $(filter shift,$(1)),$(FLAT_DIR)/compute_$(2).txt)
+    scripts/flat_timing.tcl $(if $(filter shift scan_capture,$(1)),$(FLAT_DIR)/compute_$(2).txt)
 	@echo "checks: flat timing, $(1) at $(2)"
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat-env,$(2)) $(clock-env) MODE=$(1) CORNER=$(2) SDC=$(FLAT_DIR)/constraints_$(1)_$(2).sdc RESULT=$$@ \

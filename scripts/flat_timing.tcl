@@ -50,14 +50,14 @@ foreach {kind delay} {setup max hold min} {
 # clock sinks by tree
 # A sink is a register or macro clock pin. Clock gates are no sinks. In the
 # functional modes each tree carries its own clock, and the sinks are found
-# by the clock that reaches them. In shift mode every tree carries scan_clk,
-# so the sinks of each tree are taken from the compute mode's list. Spare
+# by the clock that reaches them. In the scan modes every tree carries
+# scan_clk, so the sinks of each tree are taken from the compute mode's list. Spare
 # flops, known by the name of their cell, are kept apart, since the limits
 # hold the design's own registers.
 set sinks [dict create]
 set spare_sinks [dict create]
 set trees [dict create eng_clk eng sys_clk sys ch_clk ch]
-if {$::env(MODE) eq "shift"} {
+if {$::env(MODE) in {shift scan_capture}} {
   set file [open $::env(SINK_LIST)]
   set listed [dict create]
   foreach line [split [read $file] "\n"] {
@@ -75,7 +75,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set tree ""
-  if {$::env(MODE) eq "shift"} {
+  if {$::env(MODE) in {shift scan_capture}} {
     if {[dict exists $listed $name]} {
       set tree [dict get $listed $name]
     }
