@@ -654,17 +654,22 @@ side used before. The two sides are built alike: an inverter pair at the
 pin, an ICG, a NAND2 (on the ``ch_clk`` side the clear gate) and the shared
 NAND3, so each side's rise and fall mismatch cancels over its pairs of
 inverting stages as on the ``sys_clk`` side, which lost 7.5 to 11.5 ps in
-release 2.0's switch simulation. The switch simulation runs at 941 ps and at 930 ps
-as well as at the locked bench's 1176 ps, at SS, TT and FF.
+release 2.0's switch simulation. The switch simulation runs at 941 ps as
+well as at the locked bench's 1176 ps, at SS, TT and FF, with the sources at
+a 50% duty cycle. A gate-level run at 930 ps would test a half period that
+the layout is not timed for, so it is kept out of the checks.
 
 Units that depend on the clock ratio
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``sys_clk`` and ``ch_clk`` are asynchronous, so ``ch_clk`` may now run
 slightly faster than ``sys_clk``. Each unit below was checked against that
-case. The grade bench reruns the whole self-checking top-level bench with
-``ch_clk`` at 941 and at 930 ps (``make check-grade``), and the switch and
-latency checks have grade runs of their own.
+case on the RTL, where 930 ps stands for a ``ch_clk`` faster than
+``sys_clk`` by any small amount. The grade bench reruns the whole
+self-checking top-level bench with ``ch_clk`` at 1176, 941 and 930 ps, and
+directed checks sweep the phase between the clocks (``make
+grade-checks``, *Grade benches 01*). The switch and latency checks have
+grade runs of their own at 941 ps.
 
 =================================  ==============================================  ======================================
 Unit                               Dependence on the ratio                         Test at 941 and 930 ps
@@ -1429,20 +1434,21 @@ within 75 ps of the input flops and within 100 ps of the lanes' latest
 registers.
 
 The routed top measured as follows over the flat design with the lanes'
-parasitics (release-2.0, own clock check).
+parasitics (release-3.0, own clock check; release 2.0's SS figures in
+brackets). The trees are built as in release 2.0.
 
-=======================================  ==========  =======  =======  =======
-Figure                                   Limit (ps)  SS (ps)  TT (ps)  FF (ps)
-=======================================  ==========  =======  =======  =======
-``eng_clk`` skew over every sink         100         93.4     73.1     67.4
-``eng_clk`` insertion, compute mode      595         390.9    297.7    246.2
-``eng_clk`` insertion, capture mode      595         392.8    299.2    247.4
-``sys_clk`` insertion, skew              350, 80     326.1,   256.1,   219.2,
-                                                     13.3     13.7     15.3
-``ch_clk`` insertion, skew               350, 80     339.3,   256.7,   217.6,
-                                                     27.5     19.9     22.2
-capture-mode skew                        80          50.1     30.6     24.0
-=======================================  ==========  =======  =======  =======
+=======================================  ==========  ===============  =======  =======
+Figure                                   Limit (ps)  SS (ps)          TT (ps)  FF (ps)
+=======================================  ==========  ===============  =======  =======
+``eng_clk`` skew over every sink         100         92.2 (93.4)      78.2     71.6
+``eng_clk`` insertion, compute mode      595         382.0 (390.9)    290.5    240.0
+``eng_clk`` insertion, capture mode      595         385.2 (392.8)    292.8    241.7
+``sys_clk`` insertion, skew              350, 80     318.3, 11.4      249.3,   212.9,
+                                                     (326.1, 13.3)    11.7     13.1
+``ch_clk`` insertion, skew               350, 80     333.1, 30.9      250.1,   204.5,
+                                                     (339.3, 27.5)    24.4     20.7
+capture-mode skew                        80          48.1 (50.1)      37.7     33.3
+=======================================  ==========  ===============  =======  =======
 
 The ``eng_clk`` skew is set by the lanes' latest registers against the
 earliest of the rest of the top, and the ``ch_clk`` insertion by the
