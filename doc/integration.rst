@@ -183,15 +183,18 @@ or slower, with the same layout, views and constraints. Every ``ch_clk``
 path and every capture-mode ``eng_clk`` path is timed at 941 ps, and
 ``sys_clk`` stays at 941 ps. The port budgets are unchanged.
 
-=====================  ===========  ================  ==========================
+=====================  ===========  ================  ==============================
 Interface              Budget       Reference         Slack at SS, release 3.0
-=====================  ===========  ================  ==========================
-``nrz_data``,          650 ps in    ``ch_clk`` mean   NRZ_SLACK
+=====================  ===========  ================  ==============================
+``nrz_data``,          650 ps in    ``ch_clk`` mean   +26.8 ps
 ``nrz_gate``                        arrival
-``adc_*``              470 ps in    ``ch_clk`` mean   ADC_SLACK
-``wr_*``               590 ps out   ``ch_clk`` mean   WR_SLACK
-``reg_*``              520 ps both  ``sys_clk`` mean  REG_SLACK
-=====================  ===========  ================  ==========================
+``adc_*``              470 ps in    ``ch_clk`` mean   +112.5 ps
+``wr_*``               590 ps out   ``ch_clk`` mean   +107.8 ps
+``reg_*``              520 ps both  ``sys_clk`` mean  +77.2 ps in, +164.6 ps out
+=====================  ===========  ================  ==============================
+
+The slacks were read on release 3.0's routed top with sign-off's
+extraction (speed-grade-01-spine-105, the layout of the release).
 
 The formatter's five input flops stand on the spine, 105 to 113 um east of
 their pins, so that their pin wires carry the hold delay that the fast
@@ -267,34 +270,33 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 343.8 (flat-timing-02)
-     - 5.6 (flat-timing-02)
+     - 318.3 (release-3.0)
+     - 11.4 (release-3.0)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 336.8 (flat-timing-02)
-     - 33.9 (flat-timing-02)
+     - 333.1 (release-3.0)
+     - 30.9 (release-3.0)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 397.3 (flat-timing-02)
-     - 75.4 (flat-timing-02)
+     - 382.0 (release-3.0)
+     - 92.2 (release-3.0)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 399.6 (flat-timing-02)
-     - 75.4 (flat-timing-02)
+     - 385.2 (release-3.0)
+     - 92.1 (release-3.0)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
-     - 331.5 to 335.7 against 372.8 to 416.3 (release-1.2, the flow's clock
-       report, whose trees release 1.3 keeps)
-     - 77.4 (flat-timing-02)
-     - 80
-   * - shift
-     - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 285.8, 286.3, 378.3 (flat-timing-02)
      -
+     - 48.1 (release-3.0)
+     - 80
+   * - shift, scan_capture
+     - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
+     - 257.9, 281.9, 363.1 (release-3.0)
+     - 11.4, 30.8, 92.1 (release-3.0)
      -
 
 Glitch-free mux
