@@ -356,6 +356,10 @@ SWITCH_SYNC_STAGES := u_clock_ctrl.u_eng_mux.ch_request_sync$$* u_clock_ctrl.u_e
   u_regs.u_activity_sync.stage$$* u_regs.u_ch_reset_sync.stage$$* u_regs.u_busy_sync.stage* u_regs.u_event_sync.stage* \
   u_regs.u_ch_requester.u_ack_sync.stage$$* u_regs.u_eng_requester.u_ack_sync.stage$$* \
   u_ch_target.u_req_sync.stage$$* u_eng_target.u_req_sync.stage$$*
+# The capture's first samples of its input flops see ch_clk's data change
+# at any phase while eng_clk runs from sys_clk, a crossing that sign-off
+# lists as static in compute mode.
+SWITCH_STATIC_ENDS := u_capture.toggle_previous$$* u_capture.valid_previous$$*
 # A switch stops the old source within 3 of its cycles and starts the new
 # one within 3 of its own, under 7.5 ns with the handshake's sys_clk edges.
 SWITCH_WINDOW_NS := 10
@@ -368,7 +372,7 @@ SWITCH_TIMING_INPUTS = scripts/switch_timing.py $(SWITCH_DIR)/switch_flops.svh $
 switch-timing = $(PYTHON) scripts/switch_timing.py --corner $(1) --report $(2) --log $(3) --sdf $(SWITCH_DIR)/$(1).sdf \
   --columns "$(SIM_TIMING_COLUMNS)" --summary '$(SIM_TIMING_SUMMARY)' \
   --netlist $(TOP_VIEW).v --block-netlist $(LANE_VIEW).v --blocks "$(LANES)" --forced $(SWITCH_DIR)/switch_flops.svh \
-  --sync '$(SWITCH_SYNC_STAGES)' --window-ns $(SWITCH_WINDOW_NS) --power-up-ns $(SWITCH_POWER_UP_NS) \
+  --sync '$(SWITCH_SYNC_STAGES)' --static '$(SWITCH_STATIC_ENDS)' --window-ns $(SWITCH_WINDOW_NS) --power-up-ns $(SWITCH_POWER_UP_NS) \
   --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
   --flat $(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(1).txt)
 switch_flat = $(if $(filter none,$(SWITCH_DELAYS)),,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(1),$(FLAT_DIR)/$(mode)_$(corner).txt)))

@@ -235,6 +235,7 @@ def main():
     parser.add_argument("--scope", default="adare_switch_tb.dut.")
     parser.add_argument("--window-ns", type=float, required=True)
     parser.add_argument("--power-up-ns", type=float, required=True)
+    parser.add_argument("--static", default="")
     parser.add_argument("--scan-enable-ns", type=float, required=True)
     parser.add_argument("--scan-enable-spread-ns", type=float, required=True)
     parser.add_argument("--flat", nargs="+", required=True)
@@ -260,8 +261,11 @@ def main():
     sdf_pins = read_sdf_pins(args.sdf, instances, args.sdf_value)
     netlist, all_names = read_netlists(args.netlist, args.block_netlist, blocks, instances)
 
-    # every synchronizer pattern must name a flop of the netlists
-    for pattern in sync_patterns:
+    static_patterns = args.static.split()
+
+    # every synchronizer and static-crossing pattern must name a flop of the
+    # netlists
+    for pattern in sync_patterns + static_patterns:
         if not any(fnmatch.fnmatchcase(name, pattern) for name in all_names):
             fail(f"synchronizer pattern {pattern} matches no instance")
 
@@ -308,6 +312,12 @@ def main():
         # that pin times the bench's stimulus, not the design's paths.
         elif row.instance in forced and candidates and candidates <= {"D"}:
             verdict = "bench force"
+        # The capture's first samples of its input flops cross from ch_clk
+        # while eng_clk runs from sys_clk, and the capture ignores them until
+        # it is armed on ch_clk, where the two share one clock.
+        elif any(fnmatch.fnmatchcase(row.instance, pattern) for pattern in static_patterns) \
+                and candidates and candidates <= {"D"}:
+            verdict = "static crossing"
         else:
             verdict = "forbidden"
 
