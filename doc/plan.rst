@@ -589,6 +589,8 @@ In compute mode ``ch_clk`` moves from 1176 to 941 ps as well, so the NRZ
 inputs (-49.5 ps), the write path and the bridge's channel side read the
 same figures there. The read-modify-write binds at +28.4 ps in both modes,
 as it did in compute mode in release 2.0. Only the NRZ inputs fall short.
+Release 3.0's layout reads +26.8 ps at the NRZ inputs and +18.7 ps at the
+read-modify-write, which binds (*Speed grade 01*).
 
 NRZ input window
 ~~~~~~~~~~~~~~~~

@@ -128,3 +128,7 @@ speed-grade-01-spine-55,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops 
 speed-grade-01-spine-80,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 80 to 88 um,14.7,0.0,5.3,,,
 speed-grade-01-spine-105,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 105 to 113 um (the read-modify-write binds),18.7,0.0,2.4,,,
 speed-grade-01-spine-130,2026-12-27,2fb7d05,adare_wpc,sign-off timing; NRZ flops on the spine at 130 to 138 um,14.0,0.0,5.9,,,
+release-3.0-lane,2026-12-27,6835570,adare_lane,sign-off,32.7,0.0,6.1,0,0,1695.0
+release-3.0-top,2026-12-27,6835570,adare_wpc,sign-off,18.7,0.0,2.4,0,0,1761.6
+release-3.0-flat,2026-12-27,6835570,adare_wpc flat,flat timing of the final layouts,17.6,,6.0,,,
+release-3.0-revision,2026-12-27,6835570,adare_wpc,revision 3 rehearsal on the release's top,,,,,,

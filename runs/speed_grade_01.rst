@@ -142,6 +142,20 @@ Fixes and what they gained
   bench's ``ch_clk`` period: sign-off's power check passed at 84.9 mW
   (release 2.0 read 84.6 mW with its workload at 1176 ps).
 
+Switch simulation at 941 ps
+---------------------------
+
+The grade switch bench ran on release 3.0's final netlists with ``ch_clk``
+at 941 ps. The shortest ``eng_clk`` phases at the lanes were 461, 463 and
+460 ps at SS, TT and FF. At TT the two clocks drifted through the window of
+``u_capture.toggle_previous`` while ``eng_clk`` ran from ``sys_clk`` before
+the first switch, 38 setup violations on D that the switch timing check
+first judged forbidden. That register and ``valid_previous`` take the
+capture input flops' data across a crossing that sign-off lists as static
+in compute mode, and the capture ignores their values until it is armed on
+``ch_clk``, so they now form a class of their own, allowed on D alone
+(commit a1d481c). The same report fails without the class.
+
 Not run or left open
 --------------------
 
