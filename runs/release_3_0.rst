@@ -17,7 +17,7 @@ changed that check's classifier alone (commit a1d481c). ``make signoff`` ran
 again in the same folder from commit a1d481c: it rebuilt nothing, since no
 input of a layout or sign-off stage had changed, and ran the project's own
 scripts (the grade checks among them), the floorplan and spare check and
-the drop estimate, SECOND_TIME. ``make handoff`` ran in the same folder
+the drop estimate, in 75 min 14 s. ``make handoff`` ran in the same folder
 while the own scripts ran, took 30 s and wrote 36 files (34 in release 2.0, and the two scan capture SDC files).
 
 Both levels were laid out from ``rtl/``. The final DEFs have the SHA-256
@@ -56,7 +56,24 @@ failure:
 
 .. code-block:: text
 
-OWN_LINES
+   PASS scan shift: 20 chains flushed over 883 cycles
+   PASS reset X: ch_clk none, 244 samples, no control output unknown
+   PASS flat timing: 16 items; worst hold_slack_ps 6 (compute_FF), setup_slack_ps 17.6 (compute_SS)
+   PASS clock skew and insertion: 75 items; worst capture_skew_ps 48.1 (capture_SS), ch_insertion_ps 333.1 (compute_SS), ch_skew_ps 30.9 (compute_SS), eng_insertion_ps 385.2 (capture_SS), eng_skew_ps 92.2 (compute_SS), sys_insertion_ps 318.3 (compute_SS), sys_skew_ps 13.1 (compute_FF)
+   PASS switch: 50 switches, shortest eng_clk phase 460.0 ps in the lanes (limit 450 ps)
+   PASS SLVT share 0.00% of 98705 design cells over every copy, 1237 spare cells apart (limit 28%)
+   PASS utilization and channels
+   PASS latency: write symbols from edge n+3 in every one of 398 cycles, four ch_clk cycles after launch
+   PASS sram clocks (capture): 18 pins, 1 of them idle, every clock edge in a cycle with an access and every access with its edge
+   PASS latency: write symbols from edge n+3 in every one of 398 cycles, four ch_clk cycles after launch, ch_clk 941 ps
+   PASS crossings: every check held with ch_clk at 930 ps
+   PASS switch: 50 switches, shortest eng_clk phase 460.0 ps in the lanes (limit 450 ps), ch_clk 941 ps
+   PASS switch timing: 440 violations at TT, every one allowed
+   10 passed, 0 failed
+   ok   utilization 0.515 against 0.52
+   ok   free spares within 30 um of u_regs.*: inv 28, nand2 22, xnor2 6, oai21 6, ao22 6, 9 sys_clk flops
+   0 failed
+   VSS worst_drop_mv 5.59 drop_pct 0.80 at eng_clk_acc_0_b (249.4260, 58.8600), fed over 26 pin shapes on M7
 
 Revision rehearsal
 ------------------
