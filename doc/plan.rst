@@ -1606,3 +1606,243 @@ mux is gone, and the mux and root test mux cells are LVT x2 (commit 7d2784b,
 *Clock structure 01*). The ports, the registers and the behaviour outside
 scan test are unchanged. The second is release 1.3's interrupt
 ``ENG_SWITCHED`` and ``ID`` revision 2 (*Adare-WPC interface*).
+
+Derivative adare_wpc_sq
+-----------------------
+
+Release 4.0 adds a second top level, ``adare_wpc_sq``, for a near-square
+slot with the read channel's analog front end to the south and the
+formatter and the SoC bus to the north. It places the same netlist as
+``adare_wpc`` (top module ``adare_wpc``, ``REGRESSORS`` = 4 in the lanes,
+synthesized from ``designs/adare_wpc_sq.json``) around eight copies of the
+released lane, with the same clocks, modes, port budgets and targets. Only
+the top's floorplan, pin plan, power grid and clock structure differ, and
+the settings that carry them are listed at the end of this section.
+``adare_wpc`` and the lane keep their release 3.0 layouts.
+
+Outline
+~~~~~~~
+
+Four lanes abreast take 214 um, so a slot of at most 1.3:1 and 35,274 um2
+holds the lanes in three rows of three slots. Eight lanes fill eight slots,
+and the ninth slot and a strip along the east edge take the ten macros and
+the top's cells. The rows are 8.64 um apart, release 3.0's spine width and a
+multiple of the lane's 2.16 um grid (a 10.8 um channel would give a die of
+35,638 um2). The strip is as wide as a facing pair of accumulator macros.
+
+=================================  ==========================================  ==============
+Figure                             Arithmetic                                  Value
+=================================  ==========================================  ==============
+top cells, scan twins and SRAMs    1,270.5 + 149.1 + 3,651.6 (release 3.0's    5,071.2 um2
+                                   measured netlist)
+core at 52%                        23,141.4 + 5,071.2 / 0.52                   32,893.8 um2
+lane array                         3 x 53.568 by 3 x 54.000 + 2 x 8.64         160.704 x
+                                                                               179.280 um
+strip                              0.864 + 2 x 8.36 + 8.64 + 2 x 0.144         27.376 um
+                                   (track offset) + 0.864
+core width                         160.704 + 27.376 on a 0.432 um step         188.352 um
+core                               188.352 x 179.280 (aspect 1.051)            33,767.7 um2
+die                                core and margins of 1.728 um (x) and        191.808 x
+                                   2.16 um (y)                                 183.600 um
+die area                           against the goal of 35,274 um2              35,215.9 um2
+utilization, floorplan             5,071.2 / (33,767.7 - 23,141.4)             47.7%
+=================================  ==========================================  ==============
+
+The arrangement sets the width, since the area target alone would leave a
+strip of 22.8 um, too narrow for a facing pair. The floorplan therefore
+starts below 52%, as ``adare_wpc``'s did (48.0%), and placement, the trees
+and the repairs bring it into the window of the floorplan check.
+
+Arrangement
+~~~~~~~~~~~
+
+The ninth slot stands at the east end of a row, beside the strip, so that
+the lanes of each row abut and the only gaps between lanes are the two row
+channels. Every lane's pins face a channel: a lane placed R0 has its pins
+on its south edge and one placed MX on its north edge. Each lane's
+``eng_clk`` pin is at the middle of its pin edge.
+
+Two arrangements were placed and globally routed, with the slot in the
+south row and in the middle row, and the middle row was kept
+(*Derivative floorplan 01*). Coordinates are from the core's south-west
+corner.
+
+======  ==========  ================================  ==============================
+Row     y (um)      Slots, west to east               Pins face
+======  ==========  ================================  ==============================
+north   125.28      ``u_lane0``, 1, 2, R0             upper channel
+middle  62.64       ``u_lane3`` MX, ``u_lane4`` R0,   upper channel, lower channel
+                    the ninth slot
+south   0           ``u_lane5``, 6, 7, MX             lower channel
+======  ==========  ================================  ==============================
+
+The channels lie at y 54.00 to 62.64 (lower) and 116.64 to 125.28 (upper),
+four lanes facing each.
+
+Eight accumulator macros do not fit in one slot (66.9 um abreast, 69.4 um
+in two rows), so they are split:
+
+=======================  ==========================================  ==========================
+Place                    Macros                                      Extent (um)
+=======================  ==========================================  ==========================
+ninth slot               0 MY, 1 R0, 2 MY, 3 R0: two pairs, each     x 108.0 to 158.96,
+                         facing a bank channel of 7.78 um            y 63.94 to 97.54
+strip, south             4 MY, 5 R0 and above them 6 MY, 7 R0:       x 161.57 to 187.04,
+                         one pair two high, facing the strip's       y 18.86 to 86.06
+                         bank channel of 8.64 um
+strip, north             results macros 0 and 1, MY, pins east       x 161.57 to 178.29,
+                                                                     y 92.16 to 179.28
+=======================  ==========================================  ==========================
+
+Each bank channel holds its macros' capture banks. The slot's free band
+above its macros (y 98.6 to 116.6) opens onto the upper channel and takes
+the broadcast's launch and the rest of the accumulator side's logic. The
+macro rows stand where no macro edge cuts an M6 strap with too little of
+it left for a via, as in ``adare_wpc``.
+
+Three placement regions hold the cells that must stand beside their pins:
+
+==================  ==================================  ==========================================
+Region              Extent (um)                         Cells
+==================  ==================================  ==========================================
+south edge          x 161.57 to 188.35, y 0 to 17.4     ADC input and write-symbol output flops,
+                                                        the ``ch_clk`` root test mux and the
+                                                        engine mux, as ``adare_wpc``'s east strip
+register block      x 179.2 to 188.35, y 92.0 to        the register block and bridge, the
+                    179.28, and x 140.0 to 160.70,      register-port flops, the ``sys_clk``
+                    y 116.64 to 125.28                  root test mux and reset synchronizer
+NRZ inputs          x 128.0 to 136.0 in the upper       the five NRZ input flops
+                    channel
+==================  ==================================  ==========================================
+
+The NRZ input flops stand about 110 um of wire from their pins, as in
+``adare_wpc``, so that the wire gives them their hold delay at every
+corner. The write path then runs from the north edge through the slot to
+the south edge, about 350 um of register-to-register hops in the same four
+``ch_clk`` cycles.
+
+Pins
+~~~~
+
+======  ======================================================  ==========================
+Edge    Pins, in order                                          Layer, pitch
+======  ======================================================  ==========================
+south   ``adc_valid``, ``adc_phase[3:0]``,                      M5, 0.432 um, centred on
+        ``adc_sample[23:0]``, ``ch_rst_n``, ``ch_clk``,         the south edge region
+        ``wr_gate``, ``wr_trans[3:0]``, ``wr_code[23:0]``,
+        west to east
+north   ``reg_addr``, ``reg_req``, ``reg_we``, ``reg_wdata``,   M5, 0.432 um, ending 1 um
+        ``reg_ack``, ``reg_err``, ``reg_irq``, ``reg_rdata``,   inside the core's east
+        ``sys_clk``, ``sys_rst_n``, ``nrz_gate``,               edge
+        ``nrz_data[3:0]``, west to east
+west    in the lower channel: the chains of the lanes           M4, 0.288 um, centred on
+        facing it, chains 18 and 19, ``scan_en``; in the        each channel
+        upper channel: the chains of the lanes facing it,
+        chains 16 and 17, ``scan_clk``, ``test_mode``
+======  ======================================================  ==========================
+
+A lane's chains (``scan_in[2i]``, ``scan_in[2i+1]`` and their outputs for
+``u_lane<i>``) stand in the channel that its pins face, so that no scan
+route crosses a lane. The top's own chains keep the floorplan's pins
+(``TOP_SCAN_PINS`` is empty), and are stitched by location as in
+``adare_wpc``.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the same stage script as ``adare_wpc``'s, from
+inverter pairs down to their taps and the tree builder's trees below them.
+
+``eng_clk``
+  The mux stands in the south edge region, beside the ``ch_clk`` root test
+  mux, and its output pair drives the accumulator side's three pairs, as in
+  ``adare_wpc``, and the trunk. The trunk runs without a repeater to a
+  centre pair in the slot's east bank channel (146.6, 89.6), halfway
+  between the channels, and the centre drives one pair in each channel at
+  (80.4, 58.3) and (80.4, 121.0), each of which drives the clock pins of
+  its four lanes. Every lane pin thus sees the same stages, and both
+  branches have about 97 um of wire. The rest of the top hangs two pairs
+  below the centre, one stage later than in ``adare_wpc``, since the lanes
+  stand a stage deeper too.
+
+``ch_clk``
+  The port pair drives the root test mux in the south edge region. The
+  capture input flops hang eight pairs below it, as in ``adare_wpc``, and
+  the rest of ``ch_clk`` on a pair at (183.0, 30.0) and a tap at the mean
+  place of its registers, one pair later than in ``adare_wpc``, whose spine
+  tap stood about 130 um of wire from the root.
+
+``sys_clk``
+  The port pair drives the root test mux in the register block's region by
+  the north pins, and the root pair a tap at the mean place of the tree's
+  registers. The engine mux's ``sys_clk`` gate is one of them and is
+  reached by the tree builder's tree from there.
+
+``scan_clk``
+  It enters on the west edge in the upper channel, and its port pair
+  drives the ``sys_clk`` root test mux by the north pins and the
+  ``ch_clk`` root test mux and the engine mux's combining gate in the south
+  edge region. The three routes are about 100, 230 and 230 um long, and
+  the flow's repair buffers them. Shift and scan capture are timed by
+  sign-off on the derivative as on ``adare_wpc``, and in shift mode every
+  tree's registers see ``scan_clk`` through their own test mux, so the
+  difference of the three arrivals is part of every path between two
+  trees.
+
+The latency budget keeps ``adare_wpc``'s targets, and the segments change
+where the trees do:
+
+=========================================  ========  =================================
+Segment, capture mode, SS (ps)             Plan      Limit or reason
+=========================================  ========  =================================
+``ch_clk`` port pair                       50        beside its pin
+mux cells and output pair                  100       as ``adare_wpc``
+early branch, three pairs                  70        as ``adare_wpc``
+accumulator side's tree, to its sinks      130       over the slot and the strip
+capture input flops, test mux, eight       340       ``ch_clk`` insertion 350
+pairs and tree
+trunk, mux output pair to the lane pins    130       centre and channel pair
+lane tree (the lane's timing view)         110-150   the released lane
+rest of the top, two pairs and tree        250       ``eng_clk`` skew 100 with the lanes
+``sys_clk``, port to registers             290       insertion 350, skew 80
+=========================================  ========  =================================
+
+Each clock limit must keep at least 5 ps of margin at SS by the trees'
+structure, the ``eng_clk`` skew above all, whose trunk to the farthest lane
+is longer than ``adare_wpc``'s (*Derivative floorplan 01*).
+
+Power grid
+~~~~~~~~~~
+
+The grid is ``adare_wpc``'s, built by the same script over the new core: an
+M6 and M7 mesh over everything, joined to the lanes' M5 straps, to the top's
+rails through M5 straps and to the macros' M4 pins through M5 straps over
+each macro. The macro rows are placed, by whole M4 tracks, where every
+strap gets its vias, which the floorplan's log shows. The static drop is
+held to 2% at the top, as for ``adare_wpc``.
+
+Settings that differ
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/adare_wpc_sq.mk`` holds the derivative's settings and is read after
+``adare_wpc``'s; ``make TOP_NAME=adare_wpc_sq`` builds the derivative in
+``build/adare_wpc_sq``. Its floorplan script is
+``flow/adare_wpc_sq/floorplan.tcl``; every other stage runs
+``adare_wpc``'s script.
+
+==================================  =============================  ======================================
+Setting                             ``adare_wpc``                  ``adare_wpc_sq``
+==================================  =============================  ======================================
+design file                         ``design.json``                ``designs/adare_wpc_sq.json``
+floorplan                           two rows about a spine         three rows, slot and strip, as above
+pins                                west, east, south              north, south, west, as above
+``TOP_SCAN_PINS``                   the top chains' x on the       empty: the floorplan's places
+                                    south edge
+``TOP_CLOCK_CELLS``                 all three test muxes and the   the ``ch_clk`` test mux and the engine
+                                    engine mux                     mux; the ``sys_clk`` test mux joins
+                                                                   the register block
+``TOP_CTS_ENG_*``                   unset: trunk along the spine   centre, channel branches and no
+                                                                   column pairs, as above
+``TOP_CTS_REST_PAIRS``              one, beside the centre         two, below the centre
+``TOP_CTS_CH_TAP``, ``_SYS_TAP``    unset: taps on the spine       a pair and the loads' mean place
+==================================  =============================  ======================================
