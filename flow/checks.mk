@@ -366,6 +366,23 @@ SWITCH_WINDOW_NS := 10
 SWITCH_POWER_UP_NS := 1.412
 SWITCH_SCAN_ENABLE_NS := 89.396
 SWITCH_SCAN_ENABLE_SPREAD_NS := 1
+
+# sys_clk windows of the static crossing
+# The static-crossing ends are allowed only while eng_clk runs from sys_clk,
+# which the log's select edges bound. Such a window opens the settling time
+# after the mux's clear or after a select edge to sys_clk, and closes at the
+# next select edge to ch_clk. The clear comes at the 32nd sys_clk rise of
+# the reset, 0.471 + 31 x 0.941 = 29.642 ns, and the sys_clk gate passes its
+# first pulse two rises later. After a select edge to sys_clk the request
+# falls at the next sys_clk rise, the ch_clk gate passes its last pulse at
+# the second ch_clk rise after that and ch_on falls at the third, and the
+# sys_clk gate opens two synchronizer stages and one cycle later. That takes
+# 4 x 0.941 + 3 x 1.176 = 7.3 ns at 1176 ps, and 7.5 ns at 941 ps with the
+# grade bench's low phase stretched by up to a period. 10 ns also covers the
+# trees' insertion, and the grade bench sees no ch_clk gate pulse from 10 ns
+# on.
+SWITCH_MUX_CLEAR_NS := 29.642
+SWITCH_SYS_SETTLE_NS := 10
 SWITCH_TIMING_INPUTS = scripts/switch_timing.py $(SWITCH_DIR)/switch_flops.svh $(TOP_VIEW).v $(LANE_VIEW).v
 
 # switch-timing CORNER,REPORT,LOG
@@ -374,6 +391,7 @@ switch-timing = $(PYTHON) scripts/switch_timing.py --corner $(1) --report $(2) -
   --netlist $(TOP_VIEW).v --block-netlist $(LANE_VIEW).v --blocks "$(LANES)" --forced $(SWITCH_DIR)/switch_flops.svh \
   --sync '$(SWITCH_SYNC_STAGES)' --static '$(SWITCH_STATIC_ENDS)' --window-ns $(SWITCH_WINDOW_NS) --power-up-ns $(SWITCH_POWER_UP_NS) \
   --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
+  --mux-clear-ns $(SWITCH_MUX_CLEAR_NS) --sys-settle-ns $(SWITCH_SYS_SETTLE_NS) \
   --flat $(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(1).txt)
 switch_flat = $(if $(filter none,$(SWITCH_DELAYS)),,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(1),$(FLAT_DIR)/$(mode)_$(corner).txt)))
 

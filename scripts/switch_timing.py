@@ -13,6 +13,8 @@ SDF_KINDS = {"$setup": "SETUP", "$hold": "HOLD", "$recovery": "RECOVERY", "$remo
              "$period": "PERIOD"}
 
 switch_line = re.compile(r"^switch\s+(\d+) at ([\d.]+) ns to (ch_clk|sys_clk)\s*,")
+bench_pass = re.compile(r"^PASS switch: (\d+) switches")
+bench_fail = re.compile(r"FAIL switch:")
 sdf_check = re.compile(r"^\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH|PERIOD)\s+(?:\(COND\s+\S+\s+)?\((?:posedge|negedge)\s+(\w+)")
 sdf_value = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)\s*\)*\s*$")
 netlist_cell = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
@@ -65,6 +67,8 @@ def read_report(path, scope, columns):
 def read_log(path, summary_line):
     switches = []
     summary = None
+    passed = None
+    failed = False
     try:
         handle = open(path)
     except OSError as error:
@@ -79,11 +83,39 @@ def read_log(path, summary_line):
             match = summary_line.match(text)
             if match:
                 summary = (int(match.group(1)), int(match.group(2)))
+            match = bench_pass.match(text)
+            if match:
+                passed = int(match.group(1))
+            failed = failed or bool(bench_fail.search(text))
     if not switches:
         fail(f"{path}: no switch lines")
     if summary is None:
         fail(f"{path}: no timing-check summary")
-    return switches, summary
+    verified = passed == len(switches) and not failed
+    return switches, summary, verified
+
+
+# Spans in which eng_clk runs from sys_clk, from the bench's select edges.
+# Each closes at a select edge to ch_clk, since the sys_clk gate passes no
+# pulse after it. The pulse at that edge reaches the flops a little later,
+# so a violation that it clocks fails and must be looked at.
+def sys_clk_windows(switches, clear_ps, settle_ps):
+    for number, (_, target) in enumerate(switches):
+        expected = "ch_clk" if number % 2 == 0 else "sys_clk"
+        if target != expected:
+            fail(f"switch {number} goes to {target}, not {expected}, so the switches do not alternate from ch_clk")
+    windows = []
+    start = clear_ps + settle_ps
+    for edge, target in switches:
+        if target == "ch_clk":
+            if start < edge:
+                windows.append((start, edge))
+            start = None
+        else:
+            start = edge + settle_ps
+    if start is not None:
+        windows.append((start, math.inf))
+    return windows
 
 
 # data pins whose SDF limit, rounded to the picosecond, lies within 1 ps of the reported limit
@@ -236,13 +268,15 @@ def main():
     parser.add_argument("--window-ns", type=float, required=True)
     parser.add_argument("--power-up-ns", type=float, required=True)
     parser.add_argument("--static", default="")
+    parser.add_argument("--mux-clear-ns", type=float, required=True)
+    parser.add_argument("--sys-settle-ns", type=float, required=True)
     parser.add_argument("--scan-enable-ns", type=float, required=True)
     parser.add_argument("--scan-enable-spread-ns", type=float, required=True)
     parser.add_argument("--flat", nargs="+", required=True)
     args = parser.parse_args()
 
     rows = read_report(args.report, args.scope, args.columns.split())
-    switches, (reported, reported_instances) = read_log(args.log, re.compile(args.summary))
+    switches, (reported, reported_instances), verified = read_log(args.log, re.compile(args.summary))
     instances = {row.instance for row in rows}
     if reported != len(rows) or reported_instances != len(instances):
         fail(f"the log counts {reported} violations on {reported_instances} instances, "
@@ -252,6 +286,14 @@ def main():
     scan_settled = scan_step + args.scan_enable_spread_ns * 1000.0
     if not power_up < scan_step < scan_settled < switches[0][0]:
         fail("power-up, scan-enable step and first switch are out of order")
+    clear = args.mux_clear_ns * 1000.0
+    settle = args.sys_settle_ns * 1000.0
+    if not power_up < clear < clear + settle < switches[0][0]:
+        fail("power-up, the mux's clear with its settling time and first switch are out of order")
+    # The select edges tell the source only where the bench saw every switch
+    # reach its new clock, so a log without the bench's PASS line opens no
+    # window.
+    sys_windows = sys_clk_windows(switches, clear, settle) if verified else []
 
     static_met = read_flat(args.flat)
 
@@ -272,6 +314,7 @@ def main():
     classes = collections.Counter()
     forbidden = collections.Counter()
     examples = {}
+    off_window = []
     for row in rows:
         window = window_of(row, switches, args.window_ns * 1000.0)
         group = group_of(row.instance, sync_patterns)
@@ -313,11 +356,16 @@ def main():
         elif row.instance in forced and candidates and candidates <= {"D"}:
             verdict = "bench force"
         # The capture's first samples of its input flops cross from ch_clk
-        # while eng_clk runs from sys_clk, and the capture ignores them until
-        # it is armed on ch_clk, where the two share one clock.
+        # while eng_clk runs from sys_clk. The capture ignores them then,
+        # since it can only be armed once the mux is on ch_clk.
         elif any(fnmatch.fnmatchcase(row.instance, pattern) for pattern in static_patterns) \
                 and candidates and candidates <= {"D"}:
-            verdict = "static crossing"
+            times = (row.t, row.t_ref, row.t_event)
+            if any(start <= min(times) and max(times) < end for start, end in sys_windows):
+                verdict = "static crossing"
+            else:
+                verdict = "forbidden"
+                off_window.append(row)
         else:
             verdict = "forbidden"
 
@@ -342,9 +390,20 @@ def main():
         counts = ", ".join(f"{verdict} {count}" for (where, verdict), count in sorted(verdicts.items()) if where == window)
         print(f"{window}: {counts or 'none'}")
 
+    if sys_windows:
+        print(f"eng_clk from sys_clk: {len(sys_windows)} windows, the first from {sys_windows[0][0] / 1000:.3f} to "
+              f"{sys_windows[0][1] / 1000:.3f} ns, settling {args.sys_settle_ns:g} ns")
+    if not verified:
+        print(f"FAIL switch timing: the log does not show the bench passing its {len(switches)} switches, "
+              f"so no eng_clk source is known")
+    if off_window:
+        first = off_window[0]
+        print(f"FAIL switch timing: {len(off_window)} violations on static-crossing ends outside the sys_clk windows "
+              f"at {args.corner}, the first {first.instance} {first.check} at {first.t} ps, line {first.line}")
     if forbidden:
         print(f"FAIL switch timing: {sum(forbidden.values())} violations in {len(forbidden)} classes are not allowed "
               f"at {args.corner}")
+    if forbidden or not verified:
         sys.exit(1)
     print(f"PASS switch timing: {len(rows)} violations at {args.corner}, every one allowed")
 
