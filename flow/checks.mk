@@ -385,10 +385,10 @@ SWITCH_MUX_CLEAR_NS := 29.642
 SWITCH_SYS_SETTLE_NS := 10
 SWITCH_TIMING_INPUTS = scripts/switch_timing.py $(SWITCH_DIR)/switch_flops.svh $(TOP_VIEW).v $(LANE_VIEW).v
 
-# switch-timing CORNER,REPORT,LOG
+# switch-timing CORNER,REPORT,LOG[,TOP_NETLIST]
 switch-timing = $(PYTHON) scripts/switch_timing.py --corner $(1) --report $(2) --log $(3) --sdf $(SWITCH_DIR)/$(1).sdf \
   --columns "$(SIM_TIMING_COLUMNS)" --summary '$(SIM_TIMING_SUMMARY)' \
-  --netlist $(TOP_VIEW).v --block-netlist $(LANE_VIEW).v --blocks "$(LANES)" --forced $(SWITCH_DIR)/switch_flops.svh \
+  --netlist $(or $(4),$(TOP_VIEW).v) --block-netlist $(LANE_VIEW).v --blocks "$(LANES)" --forced $(SWITCH_DIR)/switch_flops.svh \
   --sync '$(SWITCH_SYNC_STAGES)' --static '$(SWITCH_STATIC_ENDS)' --window-ns $(SWITCH_WINDOW_NS) --power-up-ns $(SWITCH_POWER_UP_NS) \
   --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
   --mux-clear-ns $(SWITCH_MUX_CLEAR_NS) --sys-settle-ns $(SWITCH_SYS_SETTLE_NS) \
@@ -409,7 +409,8 @@ check-switch: $(call switch_sdf,$(SWITCH_CORNERS)) $(SWITCH_DIR)/switch_flops.sv
 
 # A mux whose ch_clk clock gate is a plain AND gate must show a short phase.
 check-switch-bad: $(call switch_sdf,SS) $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) $(CELL_MODELS) \
-    $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py check-switch-timing-bad
+    $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py check-switch-timing-bad \
+    check-switch-static-bad
 	@$(PYTHON) tests/cases/mux_plain_gate.py $(TOP_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v
 	@$(call expect-failure,$(SWITCH_DIR)/bad.log,$(switch_sim) $(call switch_delays,SS) \
 	  $(LANE_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v tb/adare_switch_tb.sv +seed=1 $(SWITCH_ARGS),FAIL switch: shortest phase)
@@ -422,6 +423,19 @@ check-switch-timing-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,SS) tests/ca
 	  $(SWITCH_DIR)/bad/timing_SS.txt $(SWITCH_DIR)/bad/switch_SS.log '$(SIM_TIMING_SUMMARY)'
 	@$(call expect-failure,$(SWITCH_DIR)/bad/classes_SS.txt,$(call switch-timing,SS,$(SWITCH_DIR)/bad/timing_SS.txt,\
 	  $(SWITCH_DIR)/bad/switch_SS.log),^FAIL switch timing: 1 violations in 1 classes)
+
+# The grade switch run's TT report with one setup violation on
+# u_capture.toggle_previous moved into the first span on ch_clk must fail
+# the static crossing's windows. The copy of the top's netlist has that
+# flop's scan enable tied low, or the class of a deselected D would take it.
+check-switch-static-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,TT) tests/cases/switch_static_crossing.py
+	@mkdir -p $(SWITCH_DIR)/bad
+	@$(PYTHON) tests/cases/switch_static_crossing.py $(GRADE_SWITCH_DIR)/timing_TT_941.txt \
+	  $(GRADE_SWITCH_DIR)/switch_TT_941.log $(TOP_VIEW).v $(SWITCH_DIR)/bad/timing_TT_941.txt \
+	  $(SWITCH_DIR)/bad/static_$(TOP).v
+	@$(call expect-failure,$(SWITCH_DIR)/bad/classes_TT_941.txt,$(call grade-switch-timing,TT,\
+	  $(SWITCH_DIR)/bad/timing_TT_941.txt,$(GRADE_SWITCH_DIR)/switch_TT_941.log,\
+	  $(SWITCH_DIR)/bad/static_$(TOP).v),^FAIL switch timing: 1 violations on static-crossing ends outside)
 
 # SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
@@ -616,6 +630,7 @@ own-checks-bad:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad check-scan-spare-flop check-top-spare-flop \
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
+        check-switch-static-bad check-scan-spare-flop check-top-spare-flop \
         check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth \
         check-sram-clocks-capture-bad

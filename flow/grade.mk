@@ -27,8 +27,8 @@ grade_switch_sim = timeout $(SWITCH_TIME_LIMIT_S) $(CHECK_SIM_RUN) $(SRAM_MODELS
 # grade_switch_delays CORNER,REPORT
 grade_switch_delays = $(CELL_MODELS) $(call sim_sdf,$(GRADE_SWITCH_SCOPE),$(SWITCH_DIR)/$(1).sdf) \
   $(call sim_timing_report,$(2))
-# grade-switch-timing CORNER,REPORT,LOG
-grade-switch-timing = $(call switch-timing,$(1),$(2),$(3)) --scope $(GRADE_SWITCH_SCOPE).
+# grade-switch-timing CORNER,REPORT,LOG[,TOP_NETLIST]
+grade-switch-timing = $(call switch-timing,$(1),$(2),$(3),$(4)) --scope $(GRADE_SWITCH_SCOPE).
 
 GRADE_SWITCH_INPUTS = $(call switch_sdf,$(SWITCH_CORNERS)) $(SWITCH_DIR)/switch_flops.svh \
   $(GRADE_SWITCH_DIR)/switch_gates.svh $(LEVEL_VIEWS) $(CELL_MODELS) $(GRADE_SWITCH_BENCH)
