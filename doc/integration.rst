@@ -1068,8 +1068,12 @@ These were not run, or not judged, on the final layouts:
 * The switch check allows timing-check violations at start-up, at the
   bench's ``scan_en`` step, on D of scan flops whose scan enable is set, on
   D of the two registers that the bench forces, and at the first stages of
-  the synchronizers (*Switch checks 01*). The bench shifts throughout, so
-  functional crossings are not simulated with delays.
+  the synchronizers (*Switch checks 01*). It also allows them on D of
+  ``u_capture.toggle_previous`` and ``valid_previous`` while ``eng_clk``
+  runs from ``sys_clk``, from 10 ns after the mux's clear or a select edge
+  to ``sys_clk`` up to the next select edge to ``ch_clk`` (*Switch checks
+  02*). The bench shifts throughout, so functional crossings are not
+  simulated with delays.
 * The clock figures are the own check's, in the router's timer. On release
   1.3's layout OpenROAD, which sign-off runs, read the latest ``sys_clk``
   sink 6.4 ps later than the own check, because it reads the root test

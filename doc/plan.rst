@@ -1547,8 +1547,10 @@ switch simulation               50 source switches at random phase, gate level w
                                 models classed by time, check and pin, with only
                                 the allowed classes passing (first stages of the
                                 synchronizers above, the bench's start-up and
-                                ``scan_en`` step, and D pins that a set scan
-                                enable or the bench's force deselects)
+                                ``scan_en`` step, D pins that a set scan enable
+                                or the bench's force deselects, and D of the
+                                capture's first samples of its input flops
+                                while ``eng_clk`` runs from ``sys_clk``)
 SLVT share                      against the specification's limit of 28% of cells
 utilization and channel width   60% in the lanes, 52% at the top, channels of at
                                 most 12 um, the outline
