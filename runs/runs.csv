@@ -132,3 +132,4 @@ release-3.0-lane,2026-12-27,6835570,adare_lane,sign-off,32.7,0.0,6.1,0,0,1695.0
 release-3.0-top,2026-12-27,6835570,adare_wpc,sign-off,18.7,0.0,2.4,0,0,1761.6
 release-3.0-flat,2026-12-27,6835570,adare_wpc flat,flat timing of the final layouts,17.6,,6.0,,,
 release-3.0-revision,2026-12-27,6835570,adare_wpc,revision 3 rehearsal on the release's top,,,,,,
+switch-checks-02,2026-12-27,1cc04dd,adare_wpc flat,switch timing classes of release 3.0's switch runs with the static crossing limited to spans on sys_clk,,,,,,
