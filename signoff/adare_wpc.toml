@@ -3,6 +3,7 @@ design = "$design"
 
 [vars]
 design = "design.json"
+workload = "test=workload +ch_period_ps=941"
 
 [files]
 synth = "build/adare_wpc/synth.v"
@@ -61,7 +62,7 @@ name = "scan_capture"
 sdc = ["constraints/adare_wpc_scan_capture.sdc"]
 
 [power]
-workload = "test=workload +ch_period_ps=941"
+workload = "$workload"
 
 [[macro]]
 name = "fakeregfile_128x64"
