@@ -83,3 +83,36 @@ power-breakdown-bad: scripts/power_breakdown.py scripts/netlist.py
 	  $(POWER_BREAKDOWN_BAD_DIR)/short.tsv),^FAIL power breakdown: 100 netlist instances have no row)
 	@$(call expect-failure,$(POWER_BREAKDOWN_BAD_DIR)/cut.log,$(call power-breakdown-bad-run,\
 	  $(POWER_BREAKDOWN_BAD_DIR)/cut.tsv),^FAIL power breakdown: .*cut.tsv:[0-9]+: [0-9] fields where 6)
+
+# power of another workload on the release's top
+# Sign-off's power check alone, on the layout that signoff/$(TOP).toml names,
+# with the workload's run set through the configuration's variable. The
+# lanes count at their own sign-off run, as in every top-level run, even
+# where the workload leaves them idle.
+POWER_CAPTURE_WORKLOAD := test=capture +ch_period_ps=941
+POWER_CAPTURE_DIR = $(BUILD)/power_capture/$(TOP)
+POWER_RUN = $(PYTHON) scripts/power_run.py
+
+.PHONY: power-capture-top power-capture-bad power-breakdown-capture-top
+
+power-capture-top: scripts/power_run.py
+	@echo "top: power of $(POWER_CAPTURE_WORKLOAD)"
+	@mkdir -p $(POWER_CAPTURE_DIR)
+	@$(SIGNOFF_RUN) signoff/$(TOP).toml -D design=$(TOP_DESIGN) -D "workload=$(POWER_CAPTURE_WORKLOAD)" \
+	  --only power --out $(POWER_CAPTURE_DIR) > $(POWER_CAPTURE_DIR).log 2>&1 \
+	  || { tail -3 $(POWER_CAPTURE_DIR).log; exit 1; }
+	@tail -1 $(POWER_CAPTURE_DIR).log
+	@$(POWER_RUN) $(POWER_CAPTURE_DIR)/report.json --workload "$(POWER_CAPTURE_WORKLOAD)" \
+	  --reference $(RELEASE_SIGNOFF_DIR)/report.json | tee $(POWER_CAPTURE_DIR).txt
+
+# The release's own sign-off report ran the compute workload and must be refused.
+POWER_CAPTURE_BAD_LINE := ^FAIL power run: .*: the power run is '.*', not '
+
+power-capture-bad: scripts/power_run.py
+	@$(call expect-failure,$(POWER_CAPTURE_DIR)_bad.log,$(POWER_RUN) $(RELEASE_SIGNOFF_DIR)/report.json \
+	  --workload "$(POWER_CAPTURE_WORKLOAD)" --reference $(RELEASE_SIGNOFF_DIR)/report.json,$(POWER_CAPTURE_BAD_LINE))
+
+power-breakdown-capture-top: scripts/power_breakdown.py scripts/netlist.py
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	@$(POWER_BREAKDOWN) $(subst $(RELEASE_SIGNOFF_DIR)/,$(POWER_CAPTURE_DIR)/,$(POWER_BREAKDOWN_TOP)) \
+	  --output $(POWER_BREAKDOWN_DIR)/$(TOP)_capture.tsv | tee $(POWER_BREAKDOWN_DIR)/$(TOP)_capture.txt
