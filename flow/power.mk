@@ -71,6 +71,8 @@ power-breakdown-lane: scripts/power_breakdown.py scripts/netlist.py
 	  | tee $(POWER_BREAKDOWN_DIR)/$(LANE).txt
 
 # The lane's table without its last 100 rows, and cut inside a row, must fail.
+# The cut drops the part of a field that it leaves, so that it can't end on
+# a shorter number that still reads.
 POWER_BREAKDOWN_BAD_DIR = $(BUILD)/power_breakdown_bad
 power-breakdown-bad-run = $(POWER_BREAKDOWN) $(subst $(LANE_POWER_TABLE),$(1),$(POWER_BREAKDOWN_LANE)) \
   --output $(POWER_BREAKDOWN_BAD_DIR)/table.tsv
@@ -78,7 +80,7 @@ power-breakdown-bad-run = $(POWER_BREAKDOWN) $(subst $(LANE_POWER_TABLE),$(1),$(
 power-breakdown-bad: scripts/power_breakdown.py scripts/netlist.py
 	@mkdir -p $(POWER_BREAKDOWN_BAD_DIR)
 	@head -n -100 $(LANE_POWER_TABLE) > $(POWER_BREAKDOWN_BAD_DIR)/short.tsv
-	@head -c 2000000 $(LANE_POWER_TABLE) > $(POWER_BREAKDOWN_BAD_DIR)/cut.tsv
+	@head -c 2000000 $(LANE_POWER_TABLE) | sed '$$ s/\t[^\t]*$$//' > $(POWER_BREAKDOWN_BAD_DIR)/cut.tsv
 	@$(call expect-failure,$(POWER_BREAKDOWN_BAD_DIR)/short.log,$(call power-breakdown-bad-run,\
 	  $(POWER_BREAKDOWN_BAD_DIR)/short.tsv),^FAIL power breakdown: 100 netlist instances have no row)
 	@$(call expect-failure,$(POWER_BREAKDOWN_BAD_DIR)/cut.log,$(call power-breakdown-bad-run,\
