@@ -132,3 +132,9 @@ release-3.0-lane,2026-12-27,6835570,adare_lane,sign-off,32.7,0.0,6.1,0,0,1695.0
 release-3.0-top,2026-12-27,6835570,adare_wpc,sign-off,18.7,0.0,2.4,0,0,1761.6
 release-3.0-flat,2026-12-27,6835570,adare_wpc flat,flat timing of the final layouts,17.6,,6.0,,,
 release-3.0-revision,2026-12-27,6835570,adare_wpc,revision 3 rehearsal on the release's top,,,,,,
+power-03-capture-top,2026-12-27,1539833,adare_wpc,sign-off power check alone on the capture test at ch_clk 941 ps (85.313 mW),,,,,,
+power-03-breakdown-top,2026-12-27,1539833,adare_wpc,power breakdown of release 3.0's sign-off,,,,,,
+power-03-breakdown-lane,2026-12-27,1539833,adare_lane,power breakdown of release 3.0's sign-off,,,,,,
+power-03-breakdown-capture-top,2026-12-27,1539833,adare_wpc,power breakdown of the capture test's power run,,,,,,
+power-03-trace-top,2026-12-27,1539833,adare_wpc,repair trace of release 3.0's stage databases (2527 cells),,,,,,
+power-03-trace-lane,2026-12-27,1539833,adare_lane,repair trace of release 3.0's stage databases (1225 cells),,,,,,
