@@ -731,8 +731,9 @@ SRAM figures alone, the project's estimate of the drop on the routed top
 (``make ir-routed-top``) reads 0.84% on ``VDD`` and 1.04% on ``VSS``
 (release-2.0). On release 1.0's layout that estimate read 23% higher than
 sign-off on the same powers (*Power 01*), and it is not signed off.
-Capture-mode power was not run, since sign-off's workload is the
-compute-mode one.
+The capture test at 941 ps reads 85.3 mW by the same power check, with
+the lanes at their own workload's power although they are idle in capture
+mode (*Power 03*).
 
 .. list-table::
    :header-rows: 1
