@@ -1,10 +1,19 @@
 TOP := adare_wpc
-TOP_DIR := $(BUILD)/$(TOP)
+
+# layout
+# Both tops place the same netlist. TOP_NAME=adare_wpc_sq builds the
+# derivative in its own folder, from its own design file and the settings
+# of flow/adare_wpc_sq.mk. TOP_TRIAL gives a trial layout a folder of its
+# own beside the lane's.
+TOP_NAME ?= $(TOP)
+TOP_TRIAL ?=
+TOP_DIR := $(BUILD)/$(TOP_NAME)$(TOP_TRIAL)
+TOP_FLOW := flow/$(TOP_NAME)
 
 # synthesis
 # The lane is read for its ports alone and stays a black box until its
 # layout gives Liberty views. The SRAMs come from their Liberty.
-TOP_DESIGN := design.json
+TOP_DESIGN := $(if $(filter $(TOP),$(TOP_NAME)),design.json,designs/$(TOP_NAME).json)
 TOP_RTL := $(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN))
 TOP_SDC_COMPUTE := constraints/adare_wpc_compute.sdc
 TOP_SDC_SOURCES := $(wildcard constraints/adare_wpc_*.sdc)

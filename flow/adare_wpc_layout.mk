@@ -211,19 +211,20 @@ define top-stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@$(TOP_PNR_ENV) $(TOP_SCAN_ENV) $(4) INPUT_DB=$(3) OUTPUT_DB=$(TOP_DIR)/$(1).odb \
 	  $(PNR_RUN) $(2) > $(TOP_DIR)/logs/$(1).log 2>&1
-	@$(CHECK_LOG) $(TOP_DIR)/logs/$(1).log
+	@$(CHECK_LOG) $(TOP_STAGE_LOG_RULES_$(1)) $(TOP_DIR)/logs/$(1).log
 endef
+TOP_STAGE_LOG_RULES_6_cts := tools/tree_log_rules.txt
 
 .PRECIOUS: $(TOP_DIR)/stamps/% $(TOP_DIR)/%.odb
 
-$(TOP_DIR)/stamps/1_floorplan: $(TOP_DIR)/synth.v $(TOP_COMMON) flow/adare_wpc/floorplan.tcl flow/adare_wpc/pdn.tcl FORCE
+$(TOP_DIR)/stamps/1_floorplan: $(TOP_DIR)/synth.v $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl flow/adare_wpc/pdn.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_FLOORPLAN_ENV)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/1_floorplan
 	@echo "top: 1_floorplan"
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@$(TOP_PNR_ENV) $(TOP_FLOORPLAN_ENV) OUTPUT_DB=$@ \
-	  $(PNR_RUN) flow/adare_wpc/floorplan.tcl > $(TOP_DIR)/logs/1_floorplan.log 2>&1
+	  $(PNR_RUN) $(TOP_FLOW)/floorplan.tcl > $(TOP_DIR)/logs/1_floorplan.log 2>&1
 	@$(CHECK_LOG) $(TOP_DIR)/logs/1_floorplan.log
 
 $(TOP_DIR)/stamps/2_scan: $(TOP_DIR)/1_floorplan.odb $(TOP_COMMON) flow/adare_wpc/scan.tcl FORCE
@@ -469,19 +470,19 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
 # The lane's sign-off comes first. A whole run of the top takes up to 30 GB, so it runs with four jobs.
 # With TOP_SIGNOFF_FLAGS=--record the run writes its figures to
 # runs/signoff.csv, which later runs are held to.
-TOP_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+TOP_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP_NAME)
 TOP_SIGNOFF_JOBS := 4
 TOP_SIGNOFF_FLAGS ?=
 
-$(TOP_DIR)/stamps/signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v signoff/$(TOP).toml \
-    signoff/$(TOP).limits.toml $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
+$(TOP_DIR)/stamps/signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/synth.v signoff/$(TOP_NAME).toml \
+    signoff/$(TOP_NAME).limits.toml $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_SOURCES) $(LANE_VIEWS) $(TOP_LANE_GDS) \
     $(wildcard signoff/pending) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) $(wildcard tb/adare_wpc*.sv) -- $(TOP_SIGNOFF_FLAGS)
 
 $(TOP_DIR)/signoff.txt: $(TOP_DIR)/stamps/signoff
 	@echo "top: sign-off"
 	@rm -f $@
-	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP).toml -D design=$(TOP_DESIGN) --out $(TOP_SIGNOFF_DIR) $(TOP_SIGNOFF_FLAGS) \
+	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP_NAME).toml -D design=$(TOP_DESIGN) --out $(TOP_SIGNOFF_DIR) $(TOP_SIGNOFF_FLAGS) \
 	  > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	  || { tail -3 $(TOP_DIR)/logs/signoff.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/signoff.log | tee $@
@@ -500,7 +501,8 @@ TOP_CORNER_LIBS_fast := $(TOP_FAST_LIBS)
 TOP_CLOCK_POINTS := sys_clk_port_b/Y ch_clk_port_b/Y u_clock_ctrl.u_eng_mux.u_gate_*.u_icg/CLK \
   u_clock_ctrl.u_eng_mux.u_gate_*.u_icg/GCLK u_clock_ctrl.u_eng_mux.u_combine/Y eng_clk_mux_b/Y eng_clk_acc_*_b/Y \
   eng_clk_trunk_*_b/Y eng_clk_centre_b/Y eng_clk_lanes_*_b/Y eng_clk_rest_b/Y \
-  u_clock_ctrl.u_*_test_mux.u_out/Y sys_clk_root_b/Y ch_clk_root_b/Y
+  u_clock_ctrl.u_*_test_mux.u_out/Y sys_clk_root_b/Y ch_clk_root_b/Y eng_clk_lower_*_b/Y eng_clk_upper_*_b/Y \
+  eng_clk_rest_*_b/Y ch_clk_spine*_b/Y
 
 # clock-report MODE,CORNER
 define clock-report
@@ -511,7 +513,7 @@ $(TOP_DIR)/reports/clocks_$(1)_$(2).txt: $(TOP_CLOCK_DB) $(TOP_CLOCK_SPEF) flow/
 	  MODE=$(1) CORNER=$(2) LANE_LIB=$(LANE_VIEW_DIR)/$(LANE)_$(2).lib CTS_ACC_SINKS="$(TOP_CTS_ACC_SINKS)" \
 	  CLOCK_POINTS="$(TOP_CLOCK_POINTS)" $(TOP_CLOCK_RC) OFF_TREE="$$(CLOCK_OFF_TREE)" $$(CLOCK_REFERENCES) \
 	  CAPTURE_INPUTS="$$(CAPTURE_INPUTS)" CAPTURE_ACCUMULATORS="$$(CAPTURE_ACCUMULATORS)" \
-	  CLOCK_REPORT=$$@ $(PNR_RUN) flow/adare_wpc/clock_report.tcl > $(TOP_DIR)/logs/clocks_$(1)_$(2).log 2>&1
+	  CLOCK_REPORT=$$@ $(CLOCK_SINK_DUMP) $(PNR_RUN) flow/adare_wpc/clock_report.tcl > $(TOP_DIR)/logs/clocks_$(1)_$(2).log 2>&1
 	@$$(CHECK_LOG) $(TOP_DIR)/logs/clocks_$(1)_$(2).log
 endef
 $(foreach mode,compute capture shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call clock-report,$(mode),$(corner)))))
@@ -551,13 +553,13 @@ $(TOP_DIR)/reports/ir.txt: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/ir.tcl
 ir-top: $(TOP_DIR)/reports/ir.txt
 
 # layout pictures
-doc/images/adare_wpc_placed.png: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/image.tcl
+doc/images/$(TOP_NAME)_placed.png: $(TOP_DIR)/5_detail_place.odb flow/adare_wpc/image.tcl
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/5_detail_place.def \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1600 \
 	  $(OPENROAD_RUN) flow/adare_wpc/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
 
-doc/images/adare_wpc.png: $(TOP_DIR)/final.odb flow/adare_wpc/image.tcl
+doc/images/$(TOP_NAME).png: $(TOP_DIR)/final.odb flow/adare_wpc/image.tcl
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" IMAGE=$@ IMAGE_WIDTH=1000 SHOW_ROUTES=1 \
@@ -650,10 +652,15 @@ gds-top: $(TOP_DIR)/final.gds
 signoff-top: $(TOP_DIR)/signoff.txt
 report-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_$(mode).txt)
 	@for mode in $(TOP_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_$$mode.txt; done
-image-top: doc/images/adare_wpc_placed.png
-image-route-top: doc/images/adare_wpc.png
+image-top: doc/images/$(TOP_NAME)_placed.png
+image-route-top: doc/images/$(TOP_NAME).png
 
-check-top check-top-spares-bad doc/images/adare_wpc_placed.png doc/images/adare_wpc.png: private THREADS = $(TOP_THREADS)
+check-top check-top-spares-bad doc/images/$(TOP_NAME)_placed.png doc/images/$(TOP_NAME).png: private THREADS = $(TOP_THREADS)
+
+# the derivative's own settings
+ifneq ($(TOP_NAME),$(TOP))
+include flow/$(TOP_NAME).mk
+endif
 
 # the Makefile's own first target stays the default goal
 .DEFAULT_GOAL :=

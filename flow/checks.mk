@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(if $(filter-out $(TOP),$(TOP_NAME)),/$(TOP_NAME))
 CHECK_THREADS := 3
 CHECK_OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_FIGURES = $(PYTHON) scripts/check_figures.py

@@ -47,7 +47,7 @@ LANE_POWER_TABLE = $(LANE_SIGNOFF_DIR)/power/instances.tsv
 
 POWER_BREAKDOWN_TOP = --top $(TOP) --netlist $(RELEASE_TOP_DIR)/final.v --power $(TOP_POWER_TABLE) \
   --activity $(RELEASE_SIGNOFF_DIR)/activity/activity.tcl --report $(RELEASE_SIGNOFF_DIR)/report.json \
-  --limits signoff/$(TOP).limits.toml --block $(LANE)=$(LANE_SIGNOFF_REPORT) \
+  --limits signoff/$(TOP_NAME).limits.toml --block $(LANE)=$(LANE_SIGNOFF_REPORT) \
   --liberty $(LIBS_TT) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_typical.lib \
   --clock eng_clk=u_clock_ctrl.u_eng_mux.u_combine/Y --clock sys_clk=sys_clk --clock ch_clk=ch_clk \
   --clock scan_clk=scan_clk \
@@ -62,8 +62,8 @@ POWER_BREAKDOWN_LANE = --top $(LANE) --netlist $(LANE_DIR)/final.v --power $(LAN
 
 power-breakdown-top: scripts/power_breakdown.py scripts/netlist.py
 	@mkdir -p $(POWER_BREAKDOWN_DIR)
-	@$(POWER_BREAKDOWN) $(POWER_BREAKDOWN_TOP) --output $(POWER_BREAKDOWN_DIR)/$(TOP).tsv \
-	  | tee $(POWER_BREAKDOWN_DIR)/$(TOP).txt
+	@$(POWER_BREAKDOWN) $(POWER_BREAKDOWN_TOP) --output $(POWER_BREAKDOWN_DIR)/$(TOP_NAME).tsv \
+	  | tee $(POWER_BREAKDOWN_DIR)/$(TOP_NAME).txt
 
 power-breakdown-lane: scripts/power_breakdown.py scripts/netlist.py
 	@mkdir -p $(POWER_BREAKDOWN_DIR)
@@ -87,12 +87,12 @@ power-breakdown-bad: scripts/power_breakdown.py scripts/netlist.py
 	  $(POWER_BREAKDOWN_BAD_DIR)/cut.tsv),^FAIL power breakdown: .*cut.tsv:[0-9]+: [0-9] fields where 6)
 
 # power of another workload on the release's top
-# Sign-off's power check alone, on the layout that signoff/$(TOP).toml names,
+# Sign-off's power check alone, on the layout that signoff/$(TOP_NAME).toml names,
 # with the workload's run set through the configuration's variable. The
 # lanes count at their own sign-off run, as in every top-level run, even
 # where the workload leaves them idle.
 POWER_CAPTURE_WORKLOAD := test=capture +ch_period_ps=941
-POWER_CAPTURE_DIR = $(BUILD)/power_capture/$(TOP)
+POWER_CAPTURE_DIR = $(BUILD)/power_capture/$(TOP_NAME)
 POWER_RUN = $(PYTHON) scripts/power_run.py
 
 .PHONY: power-capture-top power-capture-bad power-breakdown-capture-top
@@ -100,7 +100,7 @@ POWER_RUN = $(PYTHON) scripts/power_run.py
 power-capture-top: scripts/power_run.py
 	@echo "top: power of $(POWER_CAPTURE_WORKLOAD)"
 	@mkdir -p $(POWER_CAPTURE_DIR)
-	@$(SIGNOFF_RUN) signoff/$(TOP).toml -D design=$(TOP_DESIGN) -D "workload=$(POWER_CAPTURE_WORKLOAD)" \
+	@$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml -D design=$(TOP_DESIGN) -D "workload=$(POWER_CAPTURE_WORKLOAD)" \
 	  --only power --out $(POWER_CAPTURE_DIR) > $(POWER_CAPTURE_DIR).log 2>&1 \
 	  || { tail -3 $(POWER_CAPTURE_DIR).log; exit 1; }
 	@tail -1 $(POWER_CAPTURE_DIR).log
@@ -117,4 +117,4 @@ power-capture-bad: scripts/power_run.py
 power-breakdown-capture-top: scripts/power_breakdown.py scripts/netlist.py
 	@mkdir -p $(POWER_BREAKDOWN_DIR)
 	@$(POWER_BREAKDOWN) $(subst $(RELEASE_SIGNOFF_DIR)/,$(POWER_CAPTURE_DIR)/,$(POWER_BREAKDOWN_TOP)) \
-	  --output $(POWER_BREAKDOWN_DIR)/$(TOP)_capture.tsv | tee $(POWER_BREAKDOWN_DIR)/$(TOP)_capture.txt
+	  --output $(POWER_BREAKDOWN_DIR)/$(TOP_NAME)_capture.tsv | tee $(POWER_BREAKDOWN_DIR)/$(TOP_NAME)_capture.txt

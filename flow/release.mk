@@ -13,4 +13,4 @@ RELEASE_SYNTH = $(if $(RELEASE_KEEPS_FUNCTION),$(TOP_DIR)/synth.v,$(RELEASE_TOP_
 
 # spares that the release's patch takes, which the spare checks allow
 RELEASE_PATCH = $(if $(RELEASE_ECO),$(RELEASE_TOP_DIR)/patch.tsv)
-RELEASE_SIGNOFF_DIR = $(if $(RELEASE_ECO),$(BUILD)/eco/$(RELEASE_ECO)/signoff,$(BUILD)/signoff/$(TOP))
+RELEASE_SIGNOFF_DIR = $(if $(RELEASE_ECO),$(BUILD)/eco/$(RELEASE_ECO)/signoff,$(BUILD)/signoff/$(TOP_NAME))

@@ -124,6 +124,20 @@ foreach pattern $::env(CLOCK_POINTS) {
   }
 }
 
+# every sink with its place, for a look at a tree's spread
+if {[info exists ::env(SINK_DUMP)]} {
+  set dump [open $::env(SINK_DUMP) w]
+  foreach group [lsort [dict keys $groups]] {
+    foreach item [lsort -real -index 0 [dict get $groups $group]] {
+      lassign $item arrival name
+      set inst [[ord::get_db_block] findInst [lindex $name 0]]
+      lassign [$inst getLocation] x y
+      puts $dump [format "%-34s %7.1f %8.2f %8.2f %s" "\"$group\"" $arrival [um $x] [um $y] $name]
+    }
+  }
+  close $dump
+}
+
 set extremes [dict create]
 foreach group [lsort [dict keys $groups]] {
   set items [lsort -real -index 0 [dict get $groups $group]]

@@ -49,16 +49,69 @@ set column_xs [lsort -real [dict keys $columns]]
 set axis_y [spine_axis $lanes]
 set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2}]
 
+# With lanes in three rows the trunk runs to a centre between the two
+# channels, and from it a branch of pairs along each channel, whose last
+# pair drives the clock pins of the lanes facing that channel, column by
+# column through a pair of its own where CTS_COLUMN_PAIRS is set. Points
+# are given from the core's corner.
+set channel_trunks [expr {[info exists ::env(CTS_ENG_CENTRE)] && $::env(CTS_ENG_CENTRE) ne ""}]
+if {$channel_trunks} {
+  set core [$block getCoreArea]
+  set core_x0 [um [$core xMin]]
+  set core_y0 [um [$core yMin]]
+  proc core_point {point} {
+    global core_x0 core_y0
+    lassign [split $point ,] x y
+    return [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]]
+  }
+  # a tap at a given point, or at the mean place of its loads
+  proc tap_point {point loads} {
+    if {$point ne "mean"} {
+      return [core_point $point]
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] lx ly
+      set x [expr {$x + [um $lx]}]
+      set y [expr {$y + [um $ly]}]
+    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  }
+  set channel_lanes [dict create]
+  foreach lane $lanes {
+    lassign [pin_location_of $lane eng_clk] x y
+    set found ""
+    foreach {name points} $::env(CTS_ENG_CHANNELS) {
+      lassign [core_point [lindex [split $points] end]] cx cy
+      if {abs($y - $cy) < $::env(CTS_CHANNEL_REACH)} {
+        set found $name
+      }
+    }
+    if {$found eq ""} {
+      error "no channel branch reaches the eng_clk pin of [$lane getName] at $x $y"
+    }
+    dict lappend channel_lanes $found [list [format %.3f $x] $lane]
+  }
+}
+
 # port buffers
 # The glitch-free mux and the root test muxes take sys_clk and ch_clk from
 # an inverter pair beside each pin, and the test muxes scan_clk alike,
 # which the port buffers of the placement leave out since it is held
 # constant outside scan test.
+set die [$block getDieArea]
 foreach port {sys_clk ch_clk scan_clk} {
   set net [[$block findBTerm $port] getNet]
   lassign [pin_location $port] x y
   set loads [net_loads $net]
-  move_loads $loads [add_pair ${port}_port $net [expr {$x - 2.0}] $y]
+  if {$channel_trunks} {
+    set x [expr {min(max($x, 2.0), [um [$die xMax]] - 2.0)}]
+    set y [expr {min(max($y, 2.0), [um [$die yMax]] - 2.0)}]
+    move_loads $loads [add_pair ${port}_port $net $x $y]
+  } else {
+    move_loads $loads [add_pair ${port}_port $net [expr {$x - 2.0}] $y]
+  }
 }
 
 # sys_clk
@@ -71,8 +124,13 @@ lassign [inst_location u_clock_ctrl.u_sys_test_mux.u_out] x y
 set loads [net_loads $root]
 set trunk [add_pair sys_clk_root $root $x [expr {$y + 0.54}]]
 set sinks_x [mean_x $loads]
-set trunk [add_trunk sys_clk_trunk $trunk $x $sinks_x $axis_y $::env(CTS_TRUNK_STEP)]
-set sys_tap [add_pair sys_clk_tap $trunk $sinks_x $axis_y]
+if {$channel_trunks} {
+  lassign [tap_point $::env(CTS_SYS_TAP) $loads] tap_x tap_y
+  set sys_tap [add_pair sys_clk_tap $trunk $tap_x $tap_y]
+} else {
+  set trunk [add_trunk sys_clk_trunk $trunk $x $sinks_x $axis_y $::env(CTS_TRUNK_STEP)]
+  set sys_tap [add_pair sys_clk_tap $trunk $sinks_x $axis_y]
+}
 move_loads $loads $sys_tap
 lappend tap_nets $sys_tap
 
@@ -106,7 +164,17 @@ for {set stage 1} {$stage < $::env(CTS_CH_PAIRS)} {incr stage} {
 }
 move_loads $early_loads $ch_tap
 lappend tap_nets $ch_tap
-set spine_tap [add_pair ch_clk_spine $ch_out [mean_x $spine_loads] $axis_y]
+if {$channel_trunks} {
+  set spine_tap $ch_out
+  set stage 0
+  foreach point $::env(CTS_CH_TAP) {
+    lassign [tap_point $point $spine_loads] tap_x tap_y
+    set spine_tap [add_pair ch_clk_spine[expr {$stage ? "_$stage" : ""}] $spine_tap $tap_x $tap_y]
+    incr stage
+  }
+} else {
+  set spine_tap [add_pair ch_clk_spine $ch_out [mean_x $spine_loads] $axis_y]
+}
 move_loads $spine_loads $spine_tap
 lappend tap_nets $spine_tap
 puts "cts: [llength $early_loads] ch_clk sinks beside the mux, [llength $spine_loads] on the spine"
@@ -133,15 +201,54 @@ if {$::env(CTS_ACC_BUFFER) ne ""} {
     [expr {$mux_y - 1.08}] $::env(CTS_ACC_BUFFER)]
   lappend ::hand_cells eng_clk_acc_delay_buffer
 }
-set trunk [add_trunk eng_clk_trunk $eng_out $mux_x $centre_x $axis_y $::env(CTS_TRUNK_STEP)]
-set centre [add_pair eng_clk_centre $trunk $centre_x $axis_y]
-foreach x $column_xs {
-  set index [lsearch -exact $column_xs $x]
-  set lane_net [add_pair eng_clk_lanes_$index $centre $x $axis_y]
-  foreach lane [dict get $columns $x] {
-    set pin [$lane findITerm eng_clk]
-    $pin disconnect
-    $pin connect $lane_net
+if {$channel_trunks} {
+  set trunk $eng_out
+  set stage 1
+  foreach point $::env(CTS_ENG_TRUNK) {
+    set trunk [add_pair eng_clk_trunk_$stage $trunk {*}[core_point $point]]
+    incr stage
+  }
+  lassign [core_point $::env(CTS_ENG_CENTRE)] centre_x centre_y
+  set centre [add_pair eng_clk_centre $trunk $centre_x $centre_y]
+  set index 0
+  foreach {name points} $::env(CTS_ENG_CHANNELS) {
+    set branch $centre
+    set stage 1
+    foreach point [split $points] {
+      lassign [core_point $point] x y
+      set branch [add_pair eng_clk_${name}_$stage $branch $x $y]
+      incr stage
+    }
+    set by_column [dict create]
+    foreach entry [dict get $channel_lanes $name] {
+      dict lappend by_column {*}$entry
+    }
+    foreach x [lsort -real [dict keys $by_column]] {
+      if {$::env(CTS_COLUMN_PAIRS)} {
+        set lane_net [add_pair eng_clk_lanes_$index $branch $x $y]
+      } else {
+        set lane_net $branch
+      }
+      foreach lane [dict get $by_column $x] {
+        set pin [$lane findITerm eng_clk]
+        $pin disconnect
+        $pin connect $lane_net
+      }
+      incr index
+    }
+  }
+  set axis_y $centre_y
+} else {
+  set trunk [add_trunk eng_clk_trunk $eng_out $mux_x $centre_x $axis_y $::env(CTS_TRUNK_STEP)]
+  set centre [add_pair eng_clk_centre $trunk $centre_x $axis_y]
+  foreach x $column_xs {
+    set index [lsearch -exact $column_xs $x]
+    set lane_net [add_pair eng_clk_lanes_$index $centre $x $axis_y]
+    foreach lane [dict get $columns $x] {
+      set pin [$lane findITerm eng_clk]
+      $pin disconnect
+      $pin connect $lane_net
+    }
   }
 }
 
@@ -166,7 +273,15 @@ foreach iterm $eng_loads {
 move_loads $acc_loads $acc_tap
 lappend tap_nets $acc_tap
 if {[llength $rest_loads] > 0} {
-  set rest_tap [add_pair eng_clk_rest $trunk [expr {$centre_x + 2.4}] [expr {$axis_y - 1.08}]]
+  # with the channel branches the lanes sit a stage deeper, and so does the
+  # rest of the top
+  set rest_root [expr {$channel_trunks ? $centre : $trunk}]
+  set rest_tap [add_pair eng_clk_rest $rest_root [expr {$centre_x + 2.4}] [expr {$axis_y - 1.08}]]
+  if {$channel_trunks} {
+    for {set stage 1} {$stage < $::env(CTS_REST_PAIRS)} {incr stage} {
+      set rest_tap [add_pair eng_clk_rest_$stage $rest_tap [expr {$centre_x + 2.4}] [expr {$axis_y - 1.08 - 0.54 * $stage}]]
+    }
+  }
   move_loads $rest_loads $rest_tap
   lappend tap_nets $rest_tap
 }

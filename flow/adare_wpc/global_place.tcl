@@ -11,7 +11,7 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PL
 # scan chains by clock tree and location
 # A clock with two chains is cut in two at the median x. Each chain's pins
 # sit on the south edge at the places that SCAN_PINS gives, which the
-# hand-off fixes.
+# hand-off fixes, or where the floorplan put them if it gives none.
 set roots [root_table $::env(SCAN_ROOTS)]
 set twins [twin_table $::env(SCAN_TWINS)]
 set members [dict create]
@@ -45,6 +45,9 @@ foreach clock [dict keys $chains_of] {
       $::env(SYNC_FIRST_STAGE)]
     lassign [stitch_chain $order $chain $::env(SCAN_OUT_BUFFER)] head tail
     foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      if {$::env(SCAN_PINS) eq ""} {
+        break
+      }
       if {![dict exists $::env(SCAN_PINS) $pin]} {
         error "SCAN_PINS gives no place for $pin"
       }
