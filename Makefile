@@ -460,6 +460,14 @@ release-base: gds-lane views-lane gds-top
 ifneq ($(RELEASE_ECO),)
 signoff: signoff-lane release-base
 	@$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff-eco-top own-checks check-top ir-routed-top
+	@$(MAKE) --no-print-directory signoff-derivatives
 else
-signoff: signoff-lane signoff-top own-checks check-top ir-routed-top
+signoff: signoff-lane signoff-top own-checks check-top ir-routed-top signoff-derivatives
 endif
+
+# each derivative top, the same netlist in another outline, after adare_wpc
+# and in a make of its own, since its settings replace adare_wpc's
+.PHONY: signoff-derivatives
+signoff-derivatives: signoff-lane
+	@$(foreach name,$(TOP_DERIVATIVES),\
+	  $(MAKE) --no-print-directory TOP_NAME=$(name) signoff-top own-checks check-top ir-routed-top &&) true

@@ -9,6 +9,7 @@ TOP_NAME ?= $(TOP)
 TOP_TRIAL ?=
 TOP_DIR := $(BUILD)/$(TOP_NAME)$(TOP_TRIAL)
 TOP_FLOW := flow/$(TOP_NAME)
+TOP_DERIVATIVES := $(if $(filter $(TOP),$(TOP_NAME)),adare_wpc_sq)
 
 # synthesis
 # The lane is read for its ports alone and stays a black box until its

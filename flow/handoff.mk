@@ -6,8 +6,8 @@ HANDOFF_CORNERS := slow typical fast
 # With several corners loaded the fast view would get the slow clock-to-output,
 # so each corner has a session of its own, as the lane's views do.
 TOP_VIEW_DIR := $(TOP_DIR)/views
-TOP_VIEW_LEF := $(TOP_VIEW_DIR)/$(TOP).lef
-TOP_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib)
+TOP_VIEW_LEF := $(TOP_VIEW_DIR)/$(TOP_NAME).lef
+TOP_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/$(TOP_NAME)_$(corner).lib)
 TOP_VIEW_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/stamps/$(corner))
 TOP_VIEW_LIBS_slow := $(LIBS_SS) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_slow.lib
 TOP_VIEW_LIBS_typical := $(LIBS_TT) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_typical.lib
@@ -21,19 +21,19 @@ TOP_VIEW_LIBS_fast := $(LIBS_FF) $(MACRO_LIBS) $(LANE_VIEW_DIR)/$(LANE)_fast.lib
 top-view-env = LIBS="$(TOP_VIEW_LIBS_$(1))" INPUT_DB=$(TOP_DIR)/final.odb SDC=$(TOP_SDC_COMPUTE) \
   SIGNOFF_MODE=compute SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$(1) \
   LAYOUT_HOOKS=$(PNR_HOOKS) \
-  VIEW_LIB=$(TOP_VIEW_DIR)/$(TOP)_$(1).lib $(if $(filter slow,$(1)),VIEW_LEF=$(TOP_VIEW_LEF))
+  VIEW_LIB=$(TOP_VIEW_DIR)/$(TOP_NAME)_$(1).lib $(if $(filter slow,$(1)),VIEW_LEF=$(TOP_VIEW_LEF))
 
 $(TOP_VIEW_STAMPS): $(TOP_VIEW_DIR)/stamps/%: $(TOP_DIR)/final.odb $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) \
     $(LANE_VIEW_DIR)/$(LANE)_%.lib flow/adare_wpc/views.tcl $(PNR_HOOKS) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.def $(filter-out FORCE,$^) -- $(call top-view-env,$*)
 
-$(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_VIEW_DIR)/stamps/%
+$(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/$(TOP_NAME)_%.lib: $(TOP_VIEW_DIR)/stamps/%
 	@echo "top: $* view"
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@$(call top-view-env,$*) $(PNR_RUN) flow/adare_wpc/views.tcl > $(TOP_VIEW_DIR)/logs/$*.log 2>&1
 	@$(CHECK_LOG) $(TOP_VIEW_DIR)/logs/$*.log
 
-$(TOP_VIEW_LEF): $(TOP_VIEW_DIR)/$(TOP)_slow.lib
+$(TOP_VIEW_LEF): $(TOP_VIEW_DIR)/$(TOP_NAME)_slow.lib
 
 views-top: $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
 
@@ -43,31 +43,31 @@ views-top: $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
 # own. The netlists of the three sessions must be the same.
 PARASITICS_DIR := $(BUILD)/parasitics
 
-# parasitics-rule LEVEL,LEFS,LIBS,CORNER
+# parasitics-rule LEVEL,LEFS,LIBS,CORNER,FOLDER
 define parasitics-rule
-$(PARASITICS_DIR)/stamps/$(1)_$(4): $(BUILD)/$(1)/final.odb $(filter $(BUILD)/%,$(2) $(3)) scripts/layout_views.tcl FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/final.def $$(filter-out FORCE,$$^) -- $(2) $(3) $(RC_RULES)
+$(PARASITICS_DIR)/stamps/$(1)_$(4): $(5)/final.odb $(filter $(BUILD)/%,$(2) $(3)) scripts/layout_views.tcl FORCE
+	@$$(STAMP) $$@ $(5)/final.def $$(filter-out FORCE,$$^) -- $(2) $(3) $(RC_RULES)
 
 $(PARASITICS_DIR)/$(1)_$(4).spef $(PARASITICS_DIR)/$(1)_$(4).v &: $(PARASITICS_DIR)/stamps/$(1)_$(4)
 	@echo "$(1): parasitics at the $(4) corner"
 	@mkdir -p $(PARASITICS_DIR)/logs
-	@LEFS="$(2)" LIBS="$(3)" DEF=$(BUILD)/$(1)/final.def RC_SETTINGS=$(RC_SETTINGS) EXTRACTION_RULES=$(RC_RULES) \
+	@LEFS="$(2)" LIBS="$(3)" DEF=$(5)/final.def RC_SETTINGS=$(RC_SETTINGS) EXTRACTION_RULES=$(RC_RULES) \
 	  SPEF=$(PARASITICS_DIR)/$(1)_$(4).spef NETLIST=$(PARASITICS_DIR)/$(1)_$(4).v \
 	  $$(PNR_RUN) scripts/layout_views.tcl > $(PARASITICS_DIR)/logs/$(1)_$(4).log 2>&1
 	@$$(CHECK_LOG) $(PARASITICS_DIR)/logs/$(1)_$(4).log
 endef
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call parasitics-rule,$(LANE),$(LANE_CHECK_LEFS),$(LANE_LIBS_$(corner)),$(corner))))
+  $(eval $(call parasitics-rule,$(LANE),$(LANE_CHECK_LEFS),$(LANE_LIBS_$(corner)),$(corner),$(LANE_DIR))))
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call parasitics-rule,$(TOP),$(TOP_CHECK_LEFS),$(TOP_VIEW_LIBS_$(corner)),$(corner))))
+  $(eval $(call parasitics-rule,$(TOP_NAME),$(TOP_CHECK_LEFS),$(TOP_VIEW_LIBS_$(corner)),$(corner),$(TOP_DIR))))
 
 # the release's top
 # An ECO release hands off the ECO's layout, whose stage writes views and
 # parasitics with the same names into its own folder; the lane is the
 # base's. Without an ECO the top is the base's.
 ifneq ($(RELEASE_ECO),)
-HANDOFF_TOP_LEF = $(RELEASE_TOP_DIR)/views/$(TOP).lef
-HANDOFF_TOP_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_TOP_DIR)/views/$(TOP)_$(corner).lib)
+HANDOFF_TOP_LEF = $(RELEASE_TOP_DIR)/views/$(TOP_NAME).lef
+HANDOFF_TOP_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_TOP_DIR)/views/$(TOP_NAME)_$(corner).lib)
 HANDOFF_TOP_PARASITICS = $(RELEASE_TOP_DIR)/parasitics
 else
 HANDOFF_TOP_LEF = $(TOP_VIEW_LEF)
@@ -75,7 +75,7 @@ HANDOFF_TOP_LIBS = $(TOP_VIEW_LIBS)
 HANDOFF_TOP_PARASITICS = $(PARASITICS_DIR)
 endif
 HANDOFF_PARASITICS_$(LANE) = $(PARASITICS_DIR)
-HANDOFF_PARASITICS_$(TOP) = $(HANDOFF_TOP_PARASITICS)
+HANDOFF_PARASITICS_$(TOP_NAME) = $(HANDOFF_TOP_PARASITICS)
 
 # The manifest of an ECO release names its base and the GDS layers that
 # differ from the base's, as the comparison of the two GDS gives them.
@@ -93,26 +93,37 @@ $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log) &: $(LEVEL
 # netlists, which follow their DEF by date. The folder is written anew on
 # every run, so that no file of an earlier build stays in it.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_COPIES := \
+HANDOFF_LANE_COPIES := \
   $(LANE_DIR)/final.odb:$(LANE)/$(LANE).odb \
   $(LANE_DIR)/final.gds:$(LANE)/$(LANE).gds \
-  $(RELEASE_TOP_DIR)/final.odb:$(TOP)/$(TOP).odb \
-  $(RELEASE_TOP_DIR)/final.gds:$(TOP)/$(TOP).gds \
   $(LANE_ROUTED_LEF):$(LANE)/$(LANE).lef \
   $(foreach lib,$(LANE_ROUTED_VIEW_LIBS),$(lib):$(LANE)/$(notdir $(lib))) \
-  $(HANDOFF_TOP_LEF):$(TOP)/$(TOP).lef \
-  $(foreach lib,$(HANDOFF_TOP_LIBS),$(lib):$(TOP)/$(notdir $(lib))) \
-  $(foreach level,$(LANE) $(TOP),$(HANDOFF_PARASITICS_$(level))/$(level)_slow.v:$(level)/$(level).v) \
-  $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(HANDOFF_PARASITICS_$(level))/$(level)_$(corner).spef:$(level)/$(level)_$(corner).spef)) \
+  $(PARASITICS_DIR)/$(LANE)_slow.v:$(LANE)/$(LANE).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PARASITICS_DIR)/$(LANE)_$(corner).spef:$(LANE)/$(LANE)_$(corner).spef) \
   $(foreach name,$(LANE_SIGNOFF_MODES) common,constraints/$(LANE)_$(name).sdc:$(LANE)/$(LANE)_$(name).sdc) \
-  $(foreach name,$(TOP_SIGNOFF_MODES) common,constraints/$(TOP)_$(name).sdc:$(TOP)/$(TOP)_$(name).sdc) \
-  $(foreach level,$(LANE) $(TOP),$(CHECK_OUT)/scan/$(level)_order.txt:$(level)/$(level)_scan_chains.txt) \
-  $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log:$(TOP)/switch_$(corner).log)
+  $(CHECK_OUT)/scan/$(LANE)_order.txt:$(LANE)/$(LANE)_scan_chains.txt
+HANDOFF_TOP_COPIES := \
+  $(RELEASE_TOP_DIR)/final.odb:$(TOP_NAME)/$(TOP_NAME).odb \
+  $(RELEASE_TOP_DIR)/final.gds:$(TOP_NAME)/$(TOP_NAME).gds \
+  $(HANDOFF_TOP_LEF):$(TOP_NAME)/$(TOP_NAME).lef \
+  $(foreach lib,$(HANDOFF_TOP_LIBS),$(lib):$(TOP_NAME)/$(notdir $(lib))) \
+  $(HANDOFF_TOP_PARASITICS)/$(TOP_NAME)_slow.v:$(TOP_NAME)/$(TOP_NAME).v \
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_TOP_PARASITICS)/$(TOP_NAME)_$(corner).spef:$(TOP_NAME)/$(TOP_NAME)_$(corner).spef) \
+  $(foreach name,$(TOP_SIGNOFF_MODES) common,constraints/$(TOP)_$(name).sdc:$(TOP_NAME)/$(TOP_NAME)_$(name).sdc) \
+  $(CHECK_OUT)/scan/$(TOP)_order.txt:$(TOP_NAME)/$(TOP_NAME)_scan_chains.txt \
+  $(foreach corner,$(SWITCH_CORNERS),$(CHECK_OUT)/switch_$(corner).log:$(TOP_NAME)/switch_$(corner).log)
+HANDOFF_COPIES := $(HANDOFF_LANE_COPIES) $(HANDOFF_TOP_COPIES)
+
+# Both tops are handed off together. The derivative's files are built and
+# copied by a make of its own, and their names follow adare_wpc's.
+handoff-top-names = $(patsubst $(TOP_NAME)/switch%,$(1)/switch%,$(patsubst $(TOP_NAME)/$(TOP_NAME)%,$(1)/$(1)%,\
+  $(foreach copy,$(HANDOFF_TOP_COPIES),$(call handoff-name,$(copy)))))
 
 handoff-source = $(firstword $(subst :, ,$(1)))
 handoff-name = $(lastword $(subst :, ,$(1)))
-HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call handoff-name,$(copy))) README.txt
+HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call handoff-name,$(copy))) \
+  $(foreach name,$(TOP_DERIVATIVES),$(call handoff-top-names,$(name))) README.txt
 
 define handoff-readme
 Adare-WPC hand-off
@@ -120,9 +131,15 @@ Adare-WPC hand-off
 
 adare_wpc is the top of the design, in ASAP7. It holds ten SRAM macros
 (fakeregfile_128x64 and fakeram_256x64) and eight placed copies of one
-hardened partition, adare_lane. Each level has a folder of its own, and
-MANIFEST.txt gives the size and SHA-256 of every file and the commit that
-they were built from.
+hardened partition, adare_lane. adare_wpc_sq is the same top in a
+near-square outline, with the analog interface on its south edge, around
+the same lane. Each level has a folder of its own, and MANIFEST.txt gives
+the size and SHA-256 of every file and the commit that they were built
+from.
+
+An SoC takes one of the two tops. Both are the module adare_wpc in their
+netlists, abstracts, timing views and GDS, so that either drops into the
+same instance; only the folder and file names tell them apart.
 
 Files
 -----
@@ -131,7 +148,8 @@ Each folder holds these files, NAME being the level's name.
 
   File                        Content
   --------------------------  -------------------------------------------
-  NAME.odb                    routed database
+  NAME.odb                    routed database (adare_wpc_sq: its own
+                              layout of the module adare_wpc)
   NAME.gds                    layout
   NAME.lef                    abstract
   NAME_slow.lib               timing view at SS
@@ -225,9 +243,9 @@ of sign-off. Sign-off sets SIGNOFF_MODE, which holds scan_en constant by case
 analysis in every mode.
 endef
 
-.PHONY: handoff handoff-folder handoff-bad handoff-layers-bad views-top
+.PHONY: handoff handoff-folder handoff-top-files handoff-bad handoff-layers-bad views-top
 
-HANDOFF_NETLISTS := $(foreach level,$(LANE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
+HANDOFF_NETLISTS := $(foreach level,$(LANE) $(TOP_NAME),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_PARASITICS_$(level))/$(level)_$(corner).v))
 
 # An ECO release builds and checks its base first, and the rest in a make of
@@ -249,7 +267,7 @@ endif
 handoff-folder: private export HANDOFF_README = $(handoff-readme)
 handoff-folder: $(foreach copy,$(HANDOFF_COPIES),$(call handoff-source,$(copy))) $(HANDOFF_NETLISTS) \
     scripts/manifest.py $(HANDOFF_RELEASE_INPUTS)
-	@for stem in $(foreach level,$(LANE) $(TOP),$(HANDOFF_PARASITICS_$(level))/$(level)); do \
+	@for stem in $(foreach level,$(LANE) $(TOP_NAME),$(HANDOFF_PARASITICS_$(level))/$(level)); do \
 	  for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do \
 	  cmp -s $${stem}_slow.v $${stem}_$$corner.v \
 	  || { echo "FAIL hand-off: the netlist $${stem}_$$corner.v differs from the slow one"; exit 1; }; \
@@ -257,10 +275,22 @@ handoff-folder: $(foreach copy,$(HANDOFF_COPIES),$(call handoff-source,$(copy)))
 	@$(if $(RELEASE_ECO),layers=$$($(PYTHON) scripts/gds_layers.py $(RELEASE_GDS_XOR)) || exit 1;) \
 	  echo "hand-off: $(HANDOFF_DIR)"; \
 	  rm -rf $(HANDOFF_DIR); \
-	  mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP); \
+	  mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP_NAME); \
 	  $(foreach copy,$(HANDOFF_COPIES),cp $(call handoff-source,$(copy)) $(HANDOFF_DIR)/$(call handoff-name,$(copy));) \
-	  printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_DIR)/README.txt; \
-	  $(PYTHON) scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES) $(HANDOFF_NOTES)
+	  printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_DIR)/README.txt
+	@$(foreach name,$(TOP_DERIVATIVES),$(MAKE) --no-print-directory TOP_NAME=$(name) handoff-top-files &&) true
+	@$(PYTHON) scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES) $(HANDOFF_NOTES)
+
+# one top's files into its folder of the hand-off, which must stand
+handoff-top-files: $(foreach copy,$(HANDOFF_TOP_COPIES),$(call handoff-source,$(copy))) $(HANDOFF_NETLISTS)
+	@test -d $(HANDOFF_DIR) || { echo "FAIL hand-off: no folder $(HANDOFF_DIR) to add $(TOP_NAME) to"; exit 1; }
+	@for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do \
+	  cmp -s $(HANDOFF_TOP_PARASITICS)/$(TOP_NAME)_slow.v $(HANDOFF_TOP_PARASITICS)/$(TOP_NAME)_$$corner.v \
+	  || { echo "FAIL hand-off: the netlist of $(TOP_NAME) at $$corner differs from the slow one"; exit 1; }; \
+	done
+	@echo "hand-off: $(HANDOFF_DIR)/$(TOP_NAME)"
+	@rm -rf $(HANDOFF_DIR)/$(TOP_NAME) && mkdir -p $(HANDOFF_DIR)/$(TOP_NAME)
+	@$(foreach copy,$(HANDOFF_TOP_COPIES),cp $(call handoff-source,$(copy)) $(HANDOFF_DIR)/$(call handoff-name,$(copy)) &&) true
 
 # A GDS comparison without its summary line, and one that names no layer,
 # must stop the hand-off of an ECO release.
@@ -281,7 +311,8 @@ HANDOFF_BAD_MISSING := $(LANE)/$(LANE).lef
 
 handoff-bad: scripts/manifest.py
 	@rm -rf $(HANDOFF_BAD_DIR)
-	@mkdir -p $(HANDOFF_BAD_DIR)/handoff/$(LANE) $(HANDOFF_BAD_DIR)/handoff/$(TOP)
+	@mkdir -p $(HANDOFF_BAD_DIR)/handoff/$(LANE) $(HANDOFF_BAD_DIR)/handoff/$(TOP_NAME) \
+	  $(foreach name,$(TOP_DERIVATIVES),$(HANDOFF_BAD_DIR)/handoff/$(name))
 	@for name in $(filter-out $(HANDOFF_BAD_MISSING),$(HANDOFF_FILES)); do \
 	  echo "stand-in" > $(HANDOFF_BAD_DIR)/handoff/$$name; done
 	@$(call expect-failure,$(HANDOFF_BAD_DIR)/manifest.log,$(PYTHON) scripts/manifest.py \
