@@ -444,6 +444,21 @@ $(TOP_DIR)/reports/summary_final_%.txt: $(TOP_DIR)/stamps/report_final_%
 report-route-top: $(foreach mode,$(TOP_SIGNOFF_MODES),$(TOP_DIR)/reports/summary_final_$(mode).txt)
 	@for mode in $(TOP_SIGNOFF_MODES); do echo "$$mode:"; sed 's/^/  /' $(TOP_DIR)/reports/summary_final_$$mode.txt; done
 
+# worst slack by class of path in each mode, setup at SS and hold at FF
+# path-classes MODE,CORNER
+define path-classes
+$(TOP_DIR)/reports/classes_$(1)_$(2).txt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef scripts/path_classes.tcl \
+    constraints/adare_wpc_$(1).sdc $(TOP_SDC_SOURCES)
+	@mkdir -p $(TOP_DIR)/logs
+	@$$(TOP_PNR_ENV) $$(TOP_SCENE_ENV) LIBS="$$(TOP_CORNER_LIBS_$(2))" MODE=$(1) CORNER=$(2) INPUT_DB=$(TOP_DIR)/final.odb \
+	  SPEF=$(TOP_DIR)/final.spef REPORT=$$@ $(PNR_RUN) scripts/path_classes.tcl > $(TOP_DIR)/logs/classes_$(1)_$(2).log 2>&1
+	@$$(CHECK_LOG) $(TOP_DIR)/logs/classes_$(1)_$(2).log
+endef
+$(foreach mode,$(TOP_SIGNOFF_MODES),$(foreach corner,slow fast,$(eval $(call path-classes,$(mode),$(corner)))))
+
+path-classes-top: $(foreach mode,$(TOP_SIGNOFF_MODES),$(foreach corner,slow fast,$(TOP_DIR)/reports/classes_$(mode)_$(corner).txt))
+	@for file in $^; do cat $$file; done
+
 # GDS
 # The lane comes from its own GDS. The SRAMs are black boxes, with no
 # layout of their own.
@@ -638,7 +653,7 @@ check-top-spares-bad: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) tests/cases/
 	@$(call expect-lines,$(TOP_BAD_DIR)/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine" \
 	  "free spares within 30 um of u_regs.* fall short")
 
-.PHONY: floorplan-top scan-top global-place-top place-top report-top image-top image-release check-top check-top-spares-bad \
+.PHONY: path-classes-top floorplan-top scan-top global-place-top place-top report-top image-top image-release check-top check-top-spares-bad \
         ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
