@@ -1693,10 +1693,13 @@ strip, south             4 MY, 5 R0 and above them 6 MY, 7 R0:       x 161.57 to
                          one pair two high, facing the strip's       y 18.86 to 86.06
                          bank channel of 8.64 um
 strip, north             results macros 0 and 1, MY, pins east       x 161.57 to 178.29,
-                                                                     y 92.16 to 179.28
+                                                                     y 88.32 to 174.48
 =======================  ==========================================  ==========================
 
-Each bank channel holds its macros' capture banks. The slot's free band
+The results macros stand 4.8 um below the core's north edge, so that a
+band of rows lies under the north pins for the register port's flops and
+their hold cells (*Derivative floorplan 01*). Each bank channel holds its
+macros' capture banks. The slot's free band
 above its macros (y 98.6 to 116.6) opens onto the upper channel and takes
 the broadcast's launch and the rest of the accumulator side's logic. The
 macro rows stand where no macro edge cuts an M6 strap with too little of
@@ -1710,9 +1713,11 @@ Region              Extent (um)                         Cells
 south edge          x 161.57 to 188.35, y 0 to 17.4     ADC input and write-symbol output flops,
                                                         the ``ch_clk`` root test mux and the
                                                         engine mux, as ``adare_wpc``'s east strip
-register block      x 179.2 to 188.35, y 92.0 to        the register block and bridge, the
-                    179.28, and x 140.0 to 160.70,      register-port flops, the ``sys_clk``
-                    y 116.64 to 125.28                  root test mux and reset synchronizer
+register block      x 179.2 to 188.35, y 88.0 to        the register block and bridge, the
+                    179.28, the band above the          register-port flops, the ``sys_clk``
+                    results macros (y 175.56 up),       root test mux and reset synchronizer
+                    and x 140.0 to 160.70,
+                    y 116.64 to 125.28
 NRZ inputs          x 128.0 to 136.0 in the upper       the five NRZ input flops
                     channel
 ==================  ==================================  ==========================================
