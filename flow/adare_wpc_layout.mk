@@ -595,13 +595,21 @@ TOP_ROUTING_TOP := M7
 TOP_WEST_PINS := reg_* nrz_*
 TOP_EAST_PINS := adc_* wr_* sys_clk ch_clk sys_rst_n ch_rst_n
 TOP_SOUTH_PINS := scan_* test_mode
+TOP_NORTH_PINS :=
+# The lanes stand in two rows about the spine, with the accumulator macros
+# in the columns set (scripts/check_floorplan_spine.tcl). The core's aspect
+# is held within 2% of TOP_ASPECT unless an upper limit is set.
+TOP_CHECK_FLOORPLAN := spine
+TOP_CHECK_ASPECT_LIMIT :=
 
 TOP_CHECK_ENV = DEF=$(RELEASE_TOP_DIR)/final.def SPARES_USED=$(RELEASE_PATCH) LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
   $(TOP_MACRO_NAMES) TOP_LAYER=$(TOP_ROUTING_TOP) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
-  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ASPECT=$(TOP_ASPECT) UTILIZATION=$(TOP_UTILIZATION) \
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) FLOORPLAN=$(TOP_CHECK_FLOORPLAN) ASPECT=$(TOP_ASPECT) \
+  ASPECT_LIMIT=$(TOP_CHECK_ASPECT_LIMIT) UTILIZATION=$(TOP_UTILIZATION) \
   CHANNEL_LIMIT=$(TOP_CHANNEL_LIMIT) MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) \
   ACC_COLUMNS="$(TOP_ACC_COLUMNS)" HALO_X=$(TOP_HALO_X) HALO_Y=$(TOP_HALO_Y) \
   WEST_PINS="$(TOP_WEST_PINS)" EAST_PINS="$(TOP_EAST_PINS)" SOUTH_PINS="$(TOP_SOUTH_PINS)" \
+  NORTH_PINS="$(TOP_NORTH_PINS)" \
   SCAN_ROOTS="$(TOP_SCAN_ROOTS)" SCAN_TWINS="$(SCAN_TWINS)" SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
   SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SYNC_FIRST_STAGE="$(TOP_SYNC_FIRST_STAGE)" \
   SPARE_PATTERN="$(TOP_SPARE_PATTERN)" TIE_LOW=$(TIE_LOW) SPARE_CLOCKS="$(TOP_SCAN_ROOTS)" \
@@ -610,7 +618,10 @@ TOP_CHECK_ENV = DEF=$(RELEASE_TOP_DIR)/final.def SPARES_USED=$(RELEASE_PATCH) LE
   SPARE_FOCUS_GATES="$(TOP_SPARE_FOCUS_GATES)" SPARE_FOCUS_FLOPS=$(TOP_SPARE_FOCUS_NEEDED) \
   SPARE_FOCUS_CLOCK=$(TOP_SPARE_FOCUS_CLOCK)
 
-check-top: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) scripts/check_floorplan_top.tcl scripts/check_spares.tcl
+TOP_CHECK_SCRIPTS = scripts/check_floorplan_top.tcl scripts/check_floorplan_$(TOP_CHECK_FLOORPLAN).tcl \
+  scripts/check_spares.tcl
+
+check-top: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) $(TOP_CHECK_SCRIPTS)
 	@mkdir -p $(RELEASE_TOP_DIR)/logs
 	@$(TOP_CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan_top.tcl > $(RELEASE_TOP_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E "^(ok|FAIL|  )|failed" $(RELEASE_TOP_DIR)/logs/check_floorplan.log; exit 1; }
@@ -638,7 +649,16 @@ check-top-spares-bad: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PATCH) tests/cases/
 	@$(call expect-lines,$(TOP_BAD_DIR)/check_spares_bad.log,$(SPARE_MISUSE_LINES) "spare reach .*spine" \
 	  "free spares within 30 um of u_regs.* fall short")
 
+# the same check on the floorplan, whose cells are not placed yet: outline,
+# lanes, blocks, pins and layers
+check-floorplan-top: $(TOP_DIR)/1_floorplan.odb $(TOP_CHECK_SCRIPTS)
+	@$(TOP_CHECK_ENV) DEF=$(TOP_DIR)/1_floorplan.def FLOORPLAN_ONLY=1 $(OPENROAD_RUN) scripts/check_floorplan_top.tcl \
+	  > $(TOP_DIR)/logs/check_floorplan_1.log 2>&1 \
+	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan_1.log; exit 1; }
+	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan_1.log
+
 .PHONY: floorplan-top scan-top global-place-top place-top report-top image-top image-release check-top check-top-spares-bad \
+        check-floorplan-top \
         ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
@@ -655,7 +675,8 @@ report-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_$(mode).txt)
 image-top: doc/images/$(TOP_NAME)_placed.png
 image-route-top: doc/images/$(TOP_NAME).png
 
-check-top check-top-spares-bad doc/images/$(TOP_NAME)_placed.png doc/images/$(TOP_NAME).png: private THREADS = $(TOP_THREADS)
+check-top check-top-spares-bad check-floorplan-top doc/images/$(TOP_NAME)_placed.png \
+  doc/images/$(TOP_NAME).png: private THREADS = $(TOP_THREADS)
 
 # the derivative's own settings
 ifneq ($(TOP_NAME),$(TOP))

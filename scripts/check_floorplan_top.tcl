@@ -1,5 +1,10 @@
 # usage: DEF=.. LEFS=.. and the top's settings in the environment (see the
 # check-top rule), openroad -exit scripts/check_floorplan_top.tcl
+#
+# FLOORPLAN names the arrangement's own items (check_floorplan_<name>.tcl).
+# FLOORPLAN_ONLY=1 checks a floorplan, whose standard cells are not placed
+# yet: its outline, blocks, pins and layers, and none of the utilization,
+# keep-out, scan and spare items.
 
 set failures 0
 proc fail {text} {
@@ -53,6 +58,7 @@ proc is_free_spare {inst} {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set floorplan_only [expr {[info exists ::env(FLOORPLAN_ONLY)] && $::env(FLOORPLAN_ONLY) eq "1"}]
 
 # routing layers
 set top_layer $::env(TOP_LAYER)
@@ -106,7 +112,15 @@ if {[llength $lanes] != 8 || [llength $acc_rams] != 8 || [llength $res_rams] != 
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
 set aspect [expr {$core_w / $core_h}]
-if {abs($aspect - $::env(ASPECT)) > 0.02 * $::env(ASPECT)} {
+if {[info exists ::env(ASPECT_LIMIT)] && $::env(ASPECT_LIMIT) ne ""} {
+  # a limit on the long side over the short one, whichever it is
+  set ratio [expr {max($core_w, $core_h) / min($core_w, $core_h)}]
+  if {$ratio > $::env(ASPECT_LIMIT)} {
+    fail [format "core %.3f x %.3f um is %.3f:1, over %g:1" $core_w $core_h $ratio $::env(ASPECT_LIMIT)]
+  } else {
+    pass [format "core %.3f x %.3f um, %.3f:1 against at most %g:1" $core_w $core_h $ratio $::env(ASPECT_LIMIT)]
+  }
+} elseif {abs($aspect - $::env(ASPECT)) > 0.02 * $::env(ASPECT)} {
   fail [format "core aspect %.3f is not within 2%% of %.2f" $aspect $::env(ASPECT)]
 } else {
   pass [format "core %.3f x %.3f um, aspect %.3f" $core_w $core_h $aspect]
@@ -140,167 +154,57 @@ set utilization [expr {($cell_area + $sram_area) / $free_area}]
 set target $::env(UTILIZATION)
 puts [format "     cells %.1f um2 with %.1f um2 of spares, SRAMs %.1f um2, core less lanes %.1f um2" \
   $cell_area $spare_area $sram_area $free_area]
-if {$utilization < $target - 0.02 || $utilization > $target + 0.05} {
-  fail [format "utilization %.3f is not within -0.02 and +0.05 of %.2f" $utilization $target]
+if {$floorplan_only} {
+  puts [format "     utilization %.3f before placement and scan, not judged" $utilization]
 } else {
-  pass [format "utilization %.3f against %.2f" $utilization $target]
-}
-puts [format "     utilization without spares %.3f, spares %.3f" \
-  [expr {($cell_area - $spare_area + $sram_area) / $free_area}] [expr {$spare_area / $free_area}]]
-if {$unplaced > 0} {
-  fail "$unplaced instances are not placed"
-} else {
-  pass "every instance placed"
-}
-
-# lanes: two rows facing the spine, channels within the limit
-set limit $::env(CHANNEL_LIMIT)
-set rows [dict create]
-foreach lane $lanes {
-  set box [$lane getBBox]
-  dict lappend rows [$box yMin] $lane
-}
-if {[dict size $rows] != 2} {
-  fail "lanes stand in [dict size $rows] rows, not 2"
-} else {
-  lassign [lsort -integer [dict keys $rows]] south_y north_y
-  set wrong {}
-  foreach {y orient} [list $south_y MX $north_y R0] {
-    foreach lane [dict get $rows $y] {
-      if {[$lane getOrient] ne $orient} {
-        lappend wrong "[$lane getName] [$lane getOrient]"
-      }
-    }
-  }
-  if {[llength $wrong] > 0} {
-    fail "lanes not facing the spine: $wrong"
+  if {$utilization < $target - 0.02 || $utilization > $target + 0.05} {
+    fail [format "utilization %.3f is not within -0.02 and +0.05 of %.2f" $utilization $target]
   } else {
-    pass "north row R0, south row MX"
+    pass [format "utilization %.3f against %.2f" $utilization $target]
   }
-  set spine [um [expr {[[[lindex [dict get $rows $north_y] 0] getBBox] yMin] - [[[lindex [dict get $rows $south_y] 0] getBBox] yMax]}]]
-  if {$spine > $limit || $spine <= 0} {
-    fail [format "spine %.3f um is not within 0 and %.1f um" $spine $limit]
+  puts [format "     utilization without spares %.3f, spares %.3f" \
+    [expr {($cell_area - $spare_area + $sram_area) / $free_area}] [expr {$spare_area / $free_area}]]
+  if {$unplaced > 0} {
+    fail "$unplaced instances are not placed"
   } else {
-    pass [format "spine %.3f um" $spine]
-  }
-  set widest 0.0
-  foreach y [dict keys $rows] {
-    set boxes [lsort -integer -index 0 [lmap lane [dict get $rows $y] {list [[$lane getBBox] xMin] [[$lane getBBox] xMax]}]]
-    for {set i 1} {$i < [llength $boxes]} {incr i} {
-      set gap [um [expr {[lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 1]}]]
-      set widest [expr {max($widest, $gap)}]
-      if {$gap < 0} {
-        fail "lanes overlap in the row at [um $y] um"
-      }
-    }
-  }
-  if {$widest > $limit} {
-    fail [format "a gap between lanes is %.3f um, over %.1f um" $widest $limit]
-  } else {
-    pass [format "gaps between lanes at most %.3f um" $widest]
+    pass "every instance placed"
   }
 }
 
-# SRAMs: the accumulator columns as set, each macro's pins facing a bank
-# channel, results macros facing east
-# A macro's pin edge (west for R0, east for MY) must look on free core of
-# at least the channel width, as far as the next block or the core's edge.
-set expected [dict create]
-set column_index 0
-foreach column $::env(ACC_COLUMNS) {
-  lassign [split $column :] orient slots
-  foreach slot [split $slots ,] {
-    if {$slot ne "-"} {
-      dict set expected $slot [list $column_index $orient]
-    }
-  }
-  incr column_index
-}
-set wrong {}
-set narrow {}
-set column_x [dict create]
-set all_blocks [concat $lanes $acc_rams $res_rams]
-set min_channel [ord::microns_to_dbu $::env(MIN_BANK_CHANNEL)]
-foreach ram $acc_rams {
-  if {![regexp {u_acc_ram(\d+)} [$ram getName] -> index] || ![dict exists $expected $index]} {
-    lappend wrong "[$ram getName] is in no column"
-    continue
-  }
-  lassign [dict get $expected $index] column orient
-  dict lappend column_x $column [[$ram getBBox] xMin]
-  if {[$ram getOrient] ne $orient} {
-    lappend wrong "[$ram getName] [$ram getOrient], not $orient"
-  }
-  set box [$ram getBBox]
-  if {[$ram getOrient] eq "MY"} {
-    set free [expr {[$core xMax] - [$box xMax]}]
-  } else {
-    set free [expr {[$box xMin] - [$core xMin]}]
-  }
-  foreach other $all_blocks {
-    set other_box [$other getBBox]
-    if {$other eq $ram || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
-      continue
-    }
-    if {[$ram getOrient] eq "MY" && [$other_box xMin] >= [$box xMax]} {
-      set free [expr {min($free, [$other_box xMin] - [$box xMax])}]
-    } elseif {[$ram getOrient] ne "MY" && [$other_box xMax] <= [$box xMin]} {
-      set free [expr {min($free, [$box xMin] - [$other_box xMax])}]
-    }
-  }
-  if {$free < $min_channel} {
-    lappend narrow [format "%s %.3f um" [$ram getName] [um $free]]
-  }
-}
-dict for {column xs} $column_x {
-  if {[llength [lsort -unique $xs]] != 1} {
-    lappend wrong "column $column is not straight"
-  }
-}
-foreach ram $res_rams {
-  if {[$ram getOrient] ne "MY"} {
-    lappend wrong "[$ram getName] [$ram getOrient]"
-  }
-}
-if {[llength $wrong] > 0} {
-  fail "macros off their column or facing away: $wrong"
-} else {
-  pass "accumulator columns $::env(ACC_COLUMNS), results macros MY"
-}
-if {[llength $narrow] > 0} {
-  fail "accumulator pins facing less than $::env(MIN_BANK_CHANNEL) um: $narrow"
-} else {
-  pass "every accumulator macro's pins face a channel of $::env(MIN_BANK_CHANNEL) um or more"
-}
+# lanes and SRAMs as the arrangement sets them
+source scripts/check_floorplan_$::env(FLOORPLAN).tcl
 
 # keep-outs: no cell within the halo of a block
-set halo_x [ord::microns_to_dbu $::env(HALO_X)]
-set halo_y [ord::microns_to_dbu $::env(HALO_Y)]
-set blocks [concat $lanes $acc_rams $res_rams]
-set intruders {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach macro $blocks {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo_x + 1 && [$box xMin] < [$keep xMax] + $halo_x - 1 &&
-        [$box yMax] > [$keep yMin] - $halo_y + 1 && [$box yMin] < [$keep yMax] + $halo_y - 1} {
-      lappend intruders [$inst getName]
-      break
+if {!$floorplan_only} {
+  set halo_x [ord::microns_to_dbu $::env(HALO_X)]
+  set halo_y [ord::microns_to_dbu $::env(HALO_Y)]
+  set blocks [concat $lanes $acc_rams $res_rams]
+  set intruders {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $blocks {
+      set keep [$macro getBBox]
+      if {[$box xMax] > [$keep xMin] - $halo_x + 1 && [$box xMin] < [$keep xMax] + $halo_x - 1 &&
+          [$box yMax] > [$keep yMin] - $halo_y + 1 && [$box yMin] < [$keep yMax] + $halo_y - 1} {
+        lappend intruders [$inst getName]
+        break
+      }
     }
   }
-}
-if {[llength $intruders] > 0} {
-  fail "[llength $intruders] cells inside a block's keep-out, such as [lrange $intruders 0 2]"
-} else {
-  pass "no cell inside a block's keep-out"
+  if {[llength $intruders] > 0} {
+    fail "[llength $intruders] cells inside a block's keep-out, such as [lrange $intruders 0 2]"
+  } else {
+    pass "no cell inside a block's keep-out"
+  }
 }
 
 # pins by interface
-set sides [dict create west $::env(WEST_PINS) east $::env(EAST_PINS) south $::env(SOUTH_PINS)]
+set sides [dict create west $::env(WEST_PINS) east $::env(EAST_PINS) south $::env(SOUTH_PINS) \
+  north $::env(NORTH_PINS)]
 set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -342,6 +246,11 @@ if {[llength $misplaced] > 0} {
   fail "[llength $misplaced] pins off their edge, such as [lrange $misplaced 0 2]"
 } else {
   pass "all $counted signal pins on their interface's edge"
+}
+
+if {$floorplan_only} {
+  puts "$failures failed"
+  exit [expr {$failures > 0}]
 }
 
 # the top's scan chains
