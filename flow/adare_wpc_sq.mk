@@ -89,3 +89,14 @@ endif
 TOP_CTS_ENV += CTS_ENG_TRUNK="$(TOP_CTS_ENG_TRUNK)" CTS_ENG_CENTRE=$(TOP_CTS_ENG_CENTRE) \
   CTS_ENG_CHANNELS="$(TOP_CTS_ENG_CHANNELS)" CTS_CHANNEL_REACH=$(TOP_SPINE) CTS_COLUMN_PAIRS=$(TOP_CTS_COLUMN_PAIRS) CTS_REST_PAIRS=$(TOP_CTS_REST_PAIRS) \
   CTS_SYS_TAP="$(TOP_CTS_SYS_TAP)" CTS_CH_TAP="$(TOP_CTS_CH_TAP)"
+
+# floorplan check
+# The lanes stand in rows, each lane's pins on a channel between two rows,
+# and the pins on the north, south and west edges. The outline may be at
+# most 1.3:1, either side the long one.
+TOP_CHECK_FLOORPLAN := rows
+TOP_CHECK_ASPECT_LIMIT := 1.3
+TOP_SOUTH_PINS := adc_* wr_* ch_clk ch_rst_n
+TOP_NORTH_PINS := reg_* nrz_* sys_clk sys_rst_n
+TOP_WEST_PINS := scan_* test_mode
+TOP_EAST_PINS :=
