@@ -657,8 +657,33 @@ check-floorplan-top: $(TOP_DIR)/1_floorplan.odb $(TOP_CHECK_SCRIPTS)
 	  || { grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan_1.log; exit 1; }
 	@grep -E "^(ok|FAIL|  )|failed" $(TOP_DIR)/logs/check_floorplan_1.log
 
+# Each case of TOP_FLOORPLAN_CASES is a copy of the floorplan with the faults
+# of TOP_FLOORPLAN_FAULTS_<case> (tests/cases/floorplan_faults.py), which
+# must fail with a FAIL line for each phrase of TOP_FLOORPLAN_LINES_<case>
+# and with exactly TOP_FLOORPLAN_FAILED_<case> failed items.
+# floorplan-case CASE
+floorplan-case = $(PYTHON) tests/cases/floorplan_faults.py $(TOP_DIR)/1_floorplan.def $(TOP_BAD_DIR)/floorplan_$(1).def \
+    $(TOP_FLOORPLAN_FAULTS_$(1)) > $(TOP_BAD_DIR)/floorplan_$(1).txt; \
+  $(TOP_CHECK_ENV) DEF=$(TOP_BAD_DIR)/floorplan_$(1).def FLOORPLAN_ONLY=1 $(OPENROAD_RUN) scripts/check_floorplan_top.tcl \
+    > $(TOP_BAD_DIR)/check_floorplan_$(1).log 2>&1 && { echo "the check passed the floorplan case $(1)"; exit 1; } || true; \
+  $(call expect-lines,$(TOP_BAD_DIR)/check_floorplan_$(1).log,$(TOP_FLOORPLAN_LINES_$(1))); \
+  grep -qx "$(TOP_FLOORPLAN_FAILED_$(1)) failed" $(TOP_BAD_DIR)/check_floorplan_$(1).log \
+    || { echo "FAIL: not $(TOP_FLOORPLAN_FAILED_$(1)) failed items in $(TOP_BAD_DIR)/check_floorplan_$(1).log"; exit 1; }
+
+check-floorplan-top-bad: $(TOP_DIR)/1_floorplan.odb $(TOP_CHECK_SCRIPTS) tests/cases/floorplan_faults.py
+	@test -n "$(TOP_FLOORPLAN_CASES)" || { echo "FAIL: no bad floorplans are set for $(TOP_NAME)"; exit 1; }
+	@mkdir -p $(TOP_BAD_DIR)
+	@$(foreach case,$(TOP_FLOORPLAN_CASES),$(call floorplan-case,$(case));)
+
+# the derivative's floorplan, in a make of its own with its settings
+check-floorplan-sq:
+	@$(MAKE) --no-print-directory TOP_NAME=adare_wpc_sq floorplan-top check-floorplan-top
+
+check-floorplan-sq-bad:
+	@$(MAKE) --no-print-directory TOP_NAME=adare_wpc_sq floorplan-top check-floorplan-top-bad
+
 .PHONY: floorplan-top scan-top global-place-top place-top report-top image-top image-release check-top check-top-spares-bad \
-        check-floorplan-top \
+        check-floorplan-top check-floorplan-top-bad check-floorplan-sq check-floorplan-sq-bad \
         ir-top cts-top clock-report-top global-route-top route-top report-route-top gds-top signoff-top image-route-top
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
@@ -675,7 +700,7 @@ report-top: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/summary_$(mode).txt)
 image-top: doc/images/$(TOP_NAME)_placed.png
 image-route-top: doc/images/$(TOP_NAME).png
 
-check-top check-top-spares-bad check-floorplan-top doc/images/$(TOP_NAME)_placed.png \
+check-top check-top-spares-bad check-floorplan-top check-floorplan-top-bad doc/images/$(TOP_NAME)_placed.png \
   doc/images/$(TOP_NAME).png: private THREADS = $(TOP_THREADS)
 
 # the derivative's own settings

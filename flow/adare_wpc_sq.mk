@@ -100,3 +100,23 @@ TOP_SOUTH_PINS := adc_* wr_* ch_clk ch_rst_n
 TOP_NORTH_PINS := reg_* nrz_* sys_clk sys_rst_n
 TOP_WEST_PINS := scan_* test_mode
 TOP_EAST_PINS :=
+
+# bad floorplans
+# The first copy turns u_lane5 of the south row to face the core's edge and
+# puts sys_clk on the south edge. The second moves u_lane7 13 um east onto
+# the strip's macros and u_lane3 down onto the south row, u_acc_ram0 0.5 um
+# west into u_lane4's halo, turns u_acc_ram5's pins onto the core's edge
+# and u_lane1 by 90 degrees, and removes the rows from 146 um up, which
+# leaves a core of over 1.3:1.
+TOP_FLOORPLAN_CASES := facing spacing
+TOP_FLOORPLAN_FAULTS_facing := turn:u_lane5:R0 pin:sys_clk:south
+TOP_FLOORPLAN_LINES_facing := "u_lane5 R0 faces the core's south edge" "sys_clk \(south, not north\)"
+TOP_FLOORPLAN_FAILED_facing := 2
+TOP_FLOORPLAN_FAULTS_spacing := move:u_lane7:13:0 move:u_lane3:0:-8.64 move:u_capture.u_acc_ram0.u_macro:-0.5:0 \
+  turn:u_capture.u_acc_ram5.u_macro:MY turn:u_lane1:R90 cut:146
+TOP_FLOORPLAN_LINES_spacing := "over 1.3:1" "turned other than R0, MX, MY or R180: u_lane1 R90" \
+  "do not abut: .*u_lane6 and u_lane7 13.000 um" "no channel between them: 0.000 um between the rows at 2.16 and 56.16" \
+  "gap between lanes is 13.000 um" "u_acc_ram6.u_macro stands in the channel in front of u_lane7" "blocks outside the core" \
+  "blocks overlap: .*u_lane7 and u_capture.u_acc_ram4" "halo .*u_capture.u_acc_ram0.u_macro 0.364 um apart" \
+  "u_capture.u_acc_ram5.u_macro east pins 1.314 um"
+TOP_FLOORPLAN_FAILED_spacing := 10
