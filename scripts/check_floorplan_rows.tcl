@@ -39,17 +39,22 @@ set gaps {}
 set channels {}
 set closed {}
 for {set row 1} {$row < [llength $row_spans]} {incr row} {
-  set channel [um [expr {[lindex $row_spans $row 0] - [lindex $row_spans [expr {$row - 1}] 1]}]]
+  lassign [lindex $row_spans [expr {$row - 1}]] below_y0 below_y1
+  set channel [um [expr {[lindex $row_spans $row 0] - $below_y1}]]
+  set between "the rows at [um $below_y0] and [um [lindex $row_spans $row 0]] um"
   lappend channels $channel
-  lappend gaps [list $channel "the rows at [um [lindex $row_ys [expr {$row - 1}]]] and [um [lindex $row_ys $row]] um"]
+  lappend gaps [list $channel $between]
   if {$channel <= 0} {
-    lappend closed [format "%.3f um between the rows at %s and %s um" $channel \
-      [um [lindex $row_ys [expr {$row - 1}]]] [um [lindex $row_ys $row]]]
+    lappend closed [format "%.3f um between %s" $channel $between]
   }
 }
 set apart {}
 foreach y $row_ys {
-  set members [lsort -integer -index 1 [lmap lane [dict get $rows $y] {list [$lane getName] [[$lane getBBox] xMin] [[$lane getBBox] xMax]}]]
+  set members {}
+  foreach lane [dict get $rows $y] {
+    lappend members [list [$lane getName] [[$lane getBBox] xMin] [[$lane getBBox] xMax]]
+  }
+  set members [lsort -integer -index 1 $members]
   for {set i 1} {$i < [llength $members]} {incr i} {
     lassign [lindex $members [expr {$i - 1}]] west_name - west_x1
     lassign [lindex $members $i] east_name east_x0
