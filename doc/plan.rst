@@ -1556,6 +1556,16 @@ utilization and channel width   60% in the lanes, 52% at the top, channels of at
                                 most 12 um, the outline
 NRZ latency                     four ``ch_clk`` cycles from ``nrz_data`` to the
                                 write-symbol pins, in the final netlist
+derivative floorplan            the floorplan of ``adare_wpc_sq``, with a core of
+                                at most 1.3:1, lanes R0, MX, MY or R180 in rows
+                                whose lanes abut, every lane's pins on a channel
+                                between two rows, gaps between lanes of at most
+                                12 um, blocks inside the core and either
+                                abutting or a halo apart, SRAM pins before at
+                                least 4 um of free core, pins by edge and layers
+                                within M7, and on the routed layout also the
+                                utilization, keep-outs, chains and spares of
+                                the floorplan and scan check below
 ==============================  ==================================================
 
 A further script in CI holds the placed design and the flow's settings to the
@@ -1583,8 +1593,9 @@ empty.
 
 CI runs the command's lock, design, bench, coverage and mutant checks on both
 levels, the lane's flow through detailed placement, an equivalence proof of
-that netlist against the RTL, the command's early checks on every level, and
-the floorplan and scan check. The flow fails on an unconstrained endpoint, a
+that netlist against the RTL, the command's early checks on every level, the
+floorplan and scan check, and the derivative's floorplan check, for which it
+routes the lane. The flow fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 
 RTL freeze
