@@ -3,14 +3,15 @@ import re
 import sys
 
 # Reads the utilization and lane-channel lines of the lane's and the top's
-# floorplan checks, which measure them by the plan's definitions, and fails
+# floorplan checks, which measure them by the plan's definitions (one spine
+# in adare_wpc, a channel between each two rows in adare_wpc_sq), and fails
 # on a miss, a missing line or a check that did not run to its end. The
 # utilization is judged with the spares, as the cells stand, and is shown
 # without them too.
 ITEMS = {
     "lane": [("lane utilization", r"utilization ([\d.]+)")],
     "top": [("top utilization", r"utilization ([\d.]+)"),
-            ("spine between the lane rows", r"spine (-?[\d.]+) um"),
+            ("channels between the lane rows", r"(?:spine|channels of) ((?:-?[\d.]+(?: and )?)+) um"),
             ("widest gap between lanes", r"gaps? between lanes (?:is|at most) (-?[\d.]+) um")],
 }
 WITHOUT_SPARES = re.compile(r"^\s+utilization without spares ([\d.]+), spares ([\d.]+)$")
