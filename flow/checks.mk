@@ -356,10 +356,12 @@ SWITCH_SYNC_STAGES := u_clock_ctrl.u_eng_mux.ch_request_sync$$* u_clock_ctrl.u_e
   u_regs.u_activity_sync.stage$$* u_regs.u_ch_reset_sync.stage$$* u_regs.u_busy_sync.stage* u_regs.u_event_sync.stage* \
   u_regs.u_ch_requester.u_ack_sync.stage$$* u_regs.u_eng_requester.u_ack_sync.stage$$* \
   u_ch_target.u_req_sync.stage$$* u_eng_target.u_req_sync.stage$$*
-# The capture's first samples of its input flops see ch_clk's data change
-# at any phase while eng_clk runs from sys_clk, a crossing that sign-off
-# lists as static in compute mode.
-SWITCH_STATIC_ENDS := u_capture.toggle_previous$$* u_capture.valid_previous$$*
+# The capture's first samples of its input flops (the toggle and valid
+# flags, and the sample and phase stage) see ch_clk's data change at any
+# phase while eng_clk runs from sys_clk, a crossing that sign-off lists as
+# static in compute mode. The derivative's layout showed the stage too.
+SWITCH_STATIC_ENDS := u_capture.toggle_previous$$* u_capture.valid_previous$$* u_capture.stage_sample$$* \
+  u_capture.stage_phase$$*
 # A switch stops the old source within 3 of its cycles and starts the new
 # one within 3 of its own, under 7.5 ns with the handshake's sys_clk edges.
 SWITCH_WINDOW_NS := 10
