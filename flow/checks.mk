@@ -383,6 +383,22 @@ SWITCH_SCAN_ENABLE_SPREAD_NS := 1
 # on.
 SWITCH_MUX_CLEAR_NS := 29.642
 SWITCH_SYS_SETTLE_NS := 10
+
+# flops held by the mux's clear
+# The clear reaches ch_request_sync, ch_enable, ch_on and both gate flops
+# within 0.5 ps of each other and forces them low, so the Q of one flop can
+# change the D of the next while that flop is held and takes nothing. The
+# ends are the three flops whose D comes from another of them, and a D
+# violation on them is allowed only from 0.08 to 0.4 ns after the clear's
+# sys_clk edge. By the SDF the clear reaches their RESETN pins 89 ps
+# (adare_wpc at FF) to 191 ps (adare_wpc_sq at SS) after that edge, and
+# their D pins 102 to 218 ps after it, and a setup check's clock edge may
+# come 28 ps after D. The SDF gives RESETN to QN as zero, where the library
+# gives up to 95 ps at SS for slews up to 80 ps, and the window also holds
+# that delay with 60 ps to spare.
+SWITCH_CLEARED_ENDS := u_clock_ctrl.u_eng_mux.ch_enable$$* u_clock_ctrl.u_eng_mux.ch_on$$* \
+  u_clock_ctrl.u_eng_mux.gate_open$$*
+SWITCH_CLEAR_WINDOW_NS := 0.08 0.4
 SWITCH_TIMING_INPUTS = scripts/switch_timing.py $(SWITCH_DIR)/switch_flops.svh $(TOP_VIEW).v $(LANE_VIEW).v
 
 # switch-timing CORNER,REPORT,LOG[,TOP_NETLIST]
@@ -392,6 +408,7 @@ switch-timing = $(PYTHON) scripts/switch_timing.py --corner $(1) --report $(2) -
   --sync '$(SWITCH_SYNC_STAGES)' --static '$(SWITCH_STATIC_ENDS)' --window-ns $(SWITCH_WINDOW_NS) --power-up-ns $(SWITCH_POWER_UP_NS) \
   --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
   --mux-clear-ns $(SWITCH_MUX_CLEAR_NS) --sys-settle-ns $(SWITCH_SYS_SETTLE_NS) \
+  --cleared '$(SWITCH_CLEARED_ENDS)' --clear-window-ns $(SWITCH_CLEAR_WINDOW_NS) \
   --flat $(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(1).txt)
 switch_flat = $(if $(filter none,$(SWITCH_DELAYS)),,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(1),$(FLAT_DIR)/$(mode)_$(corner).txt)))
 

@@ -188,7 +188,7 @@ def read_netlists(top_path, block_path, blocks, instances):
             fail(f"{instance} is not in the netlists")
         netlist[instance] = found[key] + (scan_nets[key[0]],)
     names = {name for _, name in found}
-    return netlist, names
+    return netlist, names, found
 
 
 def read_forced(path):
@@ -228,6 +228,23 @@ def read_flat(paths):
             print(f"flat timing {path.rsplit('/', 1)[-1]}: {name} {slack:g}")
             met = met and slack >= 0
     return met
+
+
+# The ends must be flops on one clear net, the one that the mux's clear
+# drives, or the reason of their class does not hold.
+def check_cleared(patterns, found):
+    nets = set()
+    for pattern in patterns:
+        flops = [pins for (level, name), (cell, pins) in found.items()
+                 if level == "top" and "CLK" in pins and fnmatch.fnmatchcase(name, pattern)]
+        if not flops:
+            fail(f"cleared-end pattern {pattern} matches no flop")
+        for pins in flops:
+            if "RESETN" not in pins:
+                fail(f"a flop of cleared-end pattern {pattern} has no RESETN pin")
+            nets.add(pins["RESETN"])
+    if len(nets) > 1:
+        fail(f"the cleared ends' RESETN pins are on {len(nets)} nets, not on one clear net")
 
 
 def window_of(row, switches, window_ps):
@@ -270,6 +287,8 @@ def main():
     parser.add_argument("--static", default="")
     parser.add_argument("--mux-clear-ns", type=float, required=True)
     parser.add_argument("--sys-settle-ns", type=float, required=True)
+    parser.add_argument("--cleared", default="")
+    parser.add_argument("--clear-window-ns", type=float, nargs=2, metavar=("OPEN", "CLOSE"), required=True)
     parser.add_argument("--scan-enable-ns", type=float, required=True)
     parser.add_argument("--scan-enable-spread-ns", type=float, required=True)
     parser.add_argument("--flat", nargs="+", required=True)
@@ -294,6 +313,9 @@ def main():
     # reach its new clock, so a log without the bench's PASS line opens no
     # window.
     sys_windows = sys_clk_windows(switches, clear, settle) if verified else []
+    clear_window = (clear + args.clear_window_ns[0] * 1000.0, clear + args.clear_window_ns[1] * 1000.0)
+    if not power_up < clear_window[0] < clear_window[1] < switches[0][0]:
+        fail("the mux's clear window does not lie between power-up and the first switch")
 
     static_met = read_flat(args.flat)
 
@@ -301,9 +323,11 @@ def main():
     forced = read_forced(args.forced)
     blocks = set(args.blocks.split())
     sdf_pins = read_sdf_pins(args.sdf, instances, args.sdf_value)
-    netlist, all_names = read_netlists(args.netlist, args.block_netlist, blocks, instances)
+    netlist, all_names, found = read_netlists(args.netlist, args.block_netlist, blocks, instances)
 
     static_patterns = args.static.split()
+    cleared_patterns = args.cleared.split()
+    check_cleared(cleared_patterns, found)
 
     # every synchronizer and static-crossing pattern must name a flop of the
     # netlists
@@ -315,6 +339,7 @@ def main():
     forbidden = collections.Counter()
     examples = {}
     off_window = []
+    off_clear = []
     for row in rows:
         window = window_of(row, switches, args.window_ns * 1000.0)
         group = group_of(row.instance, sync_patterns)
@@ -366,6 +391,16 @@ def main():
             else:
                 verdict = "forbidden"
                 off_window.append(row)
+        # The mux's clear forces these flops and the ones that drive their D
+        # at once, so D may change at a clock edge while the flop is held.
+        elif any(fnmatch.fnmatchcase(row.instance, pattern) for pattern in cleared_patterns) \
+                and row.check in ("$setup", "$hold", "$setuphold") and candidates and candidates <= {"D"}:
+            times = (row.t, row.t_ref, row.t_event)
+            if window == "start-up" and clear_window[0] <= min(times) and max(times) < clear_window[1]:
+                verdict = "under clear"
+            else:
+                verdict = "forbidden"
+                off_clear.append(row)
         else:
             verdict = "forbidden"
 
@@ -393,12 +428,18 @@ def main():
     if sys_windows:
         print(f"eng_clk from sys_clk: {len(sys_windows)} windows, the first from {sys_windows[0][0] / 1000:.3f} to "
               f"{sys_windows[0][1] / 1000:.3f} ns, settling {args.sys_settle_ns:g} ns")
+    print(f"mux's clear: {len(cleared_patterns)} cleared ends, D allowed from {clear_window[0] / 1000:.3f} to "
+          f"{clear_window[1] / 1000:.3f} ns")
     if not verified:
         print(f"FAIL switch timing: the log does not show the bench passing its {len(switches)} switches, "
               f"so no eng_clk source is known")
     if off_window:
         first = off_window[0]
         print(f"FAIL switch timing: {len(off_window)} violations on static-crossing ends outside the sys_clk windows "
+              f"at {args.corner}, the first {first.instance} {first.check} at {first.t} ps, line {first.line}")
+    if off_clear:
+        first = off_clear[0]
+        print(f"FAIL switch timing: {len(off_clear)} violations on cleared ends outside the mux's clear window "
               f"at {args.corner}, the first {first.instance} {first.check} at {first.t} ps, line {first.line}")
     if forbidden:
         print(f"FAIL switch timing: {sum(forbidden.values())} violations in {len(forbidden)} classes are not allowed "
