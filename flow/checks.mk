@@ -427,7 +427,7 @@ check-switch: $(call switch_sdf,$(SWITCH_CORNERS)) $(SWITCH_DIR)/switch_flops.sv
 # A mux whose ch_clk clock gate is a plain AND gate must show a short phase.
 check-switch-bad: $(call switch_sdf,SS) $(SWITCH_DIR)/switch_flops.svh $(LEVEL_VIEWS) $(CELL_MODELS) \
     $(CELL_MODELS_ZERO) tb/adare_switch_tb.sv tests/cases/mux_plain_gate.py check-switch-timing-bad \
-    check-switch-static-bad
+    check-switch-static-bad check-switch-clear-bad
 	@$(PYTHON) tests/cases/mux_plain_gate.py $(TOP_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v
 	@$(call expect-failure,$(SWITCH_DIR)/bad.log,$(switch_sim) $(call switch_delays,SS) \
 	  $(LANE_VIEW).v $(SWITCH_DIR)/bad_$(TOP).v tb/adare_switch_tb.sv +seed=1 $(SWITCH_ARGS),FAIL switch: shortest phase)
@@ -453,6 +453,17 @@ check-switch-static-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,TT) tests/ca
 	@$(call expect-failure,$(SWITCH_DIR)/bad/classes_TT_941.txt,$(call grade-switch-timing,TT,\
 	  $(SWITCH_DIR)/bad/timing_TT_941.txt,$(GRADE_SWITCH_DIR)/switch_TT_941.log,\
 	  $(SWITCH_DIR)/bad/static_$(TOP).v),^FAIL switch timing: 1 violations on static-crossing ends outside)
+
+# The SS report of check-switch with a hold violation on D of the mux's
+# ch_enable 20 ns after the mux's clear must fail the clear's window.
+check-switch-clear-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,SS) $(call switch_sdf,SS) \
+    tests/cases/switch_clear_window.py
+	@mkdir -p $(SWITCH_DIR)/bad
+	@$(PYTHON) tests/cases/switch_clear_window.py $(SWITCH_DIR)/timing_SS.txt $(CHECK_OUT)/switch_SS.log \
+	  $(SWITCH_DIR)/SS.sdf $(TOP_VIEW).v $(SWITCH_MUX_CLEAR_NS) $(SWITCH_DIR)/bad/clear_timing_SS.txt \
+	  $(SWITCH_DIR)/bad/clear_switch_SS.log '$(SIM_TIMING_SUMMARY)'
+	@$(call expect-failure,$(SWITCH_DIR)/bad/clear_classes_SS.txt,$(call switch-timing,SS,\
+	  $(SWITCH_DIR)/bad/clear_timing_SS.txt,$(SWITCH_DIR)/bad/clear_switch_SS.log),^FAIL switch timing: 1 violations on cleared ends outside)
 
 # SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
@@ -648,6 +659,6 @@ own-checks-bad:
 	test $$failed -eq 0
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
-        check-switch-static-bad check-scan-spare-flop check-top-spare-flop \
+        check-switch-static-bad check-switch-clear-bad check-scan-spare-flop check-top-spare-flop \
         check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth \
         check-sram-clocks-capture-bad
