@@ -139,3 +139,4 @@ power-03-breakdown-lane,2026-12-27,1539833,adare_lane,power breakdown of release
 power-03-breakdown-capture-top,2026-12-27,1539833,adare_wpc,power breakdown of the capture test's power run,,,,,,
 power-03-trace-top,2026-12-27,1539833,adare_wpc,repair trace of release 3.0's stage databases (2527 cells),,,,,,
 power-03-trace-lane,2026-12-27,1539833,adare_lane,repair trace of release 3.0's stage databases (1225 cells),,,,,,
+switch-checks-03,2026-12-27,c4cdbd5,adare_wpc_sq and adare_wpc flat,switch timing classes with violations on D of the mux's cleared flops allowed from 0.08 to 0.4 ns after its clear,,,,,,
