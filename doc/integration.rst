@@ -1073,8 +1073,10 @@ These were not run, or not judged, on the final layouts:
   ``u_capture.toggle_previous`` and ``valid_previous`` while ``eng_clk``
   runs from ``sys_clk``, from 10 ns after the mux's clear or a select edge
   to ``sys_clk`` up to the next select edge to ``ch_clk`` (*Switch checks
-  02*). The bench shifts throughout, so functional crossings are not
-  simulated with delays.
+  02*), and on D of the mux's ``ch_enable``, ``ch_on`` and ``gate_open``
+  from 0.08 to 0.4 ns after the mux's clear, which holds them then
+  (*Switch checks 03*). The bench shifts throughout, so functional
+  crossings are not simulated with delays.
 * The clock figures are the own check's, in the router's timer. On release
   1.3's layout OpenROAD, which sign-off runs, read the latest ``sys_clk``
   sink 6.4 ps later than the own check, because it reads the root test

@@ -1548,9 +1548,11 @@ switch simulation               50 source switches at random phase, gate level w
                                 the allowed classes passing (first stages of the
                                 synchronizers above, the bench's start-up and
                                 ``scan_en`` step, D pins that a set scan enable
-                                or the bench's force deselects, and D of the
+                                or the bench's force deselects, D of the
                                 capture's first samples of its input flops
-                                while ``eng_clk`` runs from ``sys_clk``)
+                                while ``eng_clk`` runs from ``sys_clk``, and D
+                                of the mux's ``ch_clk`` side just after its
+                                clear reaches them)
 SLVT share                      against the specification's limit of 28% of cells
 utilization and channel width   60% in the lanes, 52% at the top, channels of at
                                 most 12 um, the outline
