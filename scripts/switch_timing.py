@@ -230,8 +230,8 @@ def read_flat(paths):
     return met
 
 
-# The ends must be flops on one clear net, the one that the mux's clear
-# drives, or the reason of their class does not hold.
+# The ends must be flops whose RESETN pins share one net, or the reason of
+# their class does not hold. Which net drives it is left to the review.
 def check_cleared(patterns, found):
     nets = set()
     for pattern in patterns:
