@@ -231,7 +231,7 @@ def read_flat(paths):
 
 
 # The ends must be flops whose RESETN pins share one net, or the reason of
-# their class does not hold. Which net drives it is left to the review.
+# their class does not hold. That net is not traced back to the mux's clear.
 def check_cleared(patterns, found):
     nets = set()
     for pattern in patterns:
