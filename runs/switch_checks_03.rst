@@ -177,6 +177,10 @@ Not checked
   arcs that the timer leaves out, as its log states, so the simulation
   clears ``QN`` at once. The window allows for the library's delay, but the
   class was seen only with the zero.
+- The check holds the ends to one shared ``RESETN`` net but does not trace
+  that net to ``clear_delay[31]``. The SDF shows it as that flop's ``QN`` on
+  ``adare_wpc_sq`` and as a buffer of it (``rebuffer5405``) on
+  ``adare_wpc``.
 - The simulator handles the negative recovery limit (-19.7 ps at SS) with
   delayed copies of the pins, and how far it moved ``RESETN`` inside these
   flops was not read. Moved by the whole 19.7 ps, the clear would act
