@@ -360,8 +360,8 @@ SWITCH_SYNC_STAGES := u_clock_ctrl.u_eng_mux.ch_request_sync$$* u_clock_ctrl.u_e
 # flags, and the sample and phase stage) see ch_clk's data change at any
 # phase while eng_clk runs from sys_clk, a crossing that sign-off lists as
 # static in compute mode. The derivative's layout showed the stage too.
-SWITCH_STATIC_ENDS := u_capture.toggle_previous$$* u_capture.valid_previous$$* u_capture.stage_sample$$* \
-  u_capture.stage_phase$$*
+SWITCH_STATIC_ENDS := u_capture.toggle_previous$$* u_capture.valid_previous$$* u_capture.stage_sample* \
+  u_capture.stage_phase*
 # A switch stops the old source within 3 of its cycles and starts the new
 # one within 3 of its own, under 7.5 ns with the handshake's sys_clk edges.
 SWITCH_WINDOW_NS := 10
