@@ -108,7 +108,27 @@ foreach port {sys_clk ch_clk scan_clk} {
   if {$channel_trunks} {
     set x [expr {min(max($x, 2.0), [um [$die xMax]] - 2.0)}]
     set y [expr {min(max($y, 2.0), [um [$die yMax]] - 2.0)}]
-    move_loads $loads [add_pair ${port}_port $net $x $y]
+    set port_net [add_pair ${port}_port $net $x $y]
+    move_loads $loads $port_net
+    # Loads far from the pin, such as the glitch-free mux's side of a clock
+    # whose pin is on the other edge, take a relay pair beside them, which
+    # keeps their clock's slew within limits.
+    foreach relay $::env(CTS_PORT_RELAYS) {
+      lassign [split $relay :] relay_port point
+      if {$relay_port ne $port} {
+        continue
+      }
+      lassign [core_point $point] relay_x relay_y
+      set far {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] lx ly
+        if {abs([um $lx] - $relay_x) + abs([um $ly] - $relay_y) < abs([um $lx] - $x) + abs([um $ly] - $y)} {
+          lappend far $iterm
+        }
+      }
+      move_loads $far [add_pair ${port}_relay $port_net $relay_x $relay_y]
+      puts "cts: [llength $far] $port loads on a relay pair at $relay_x $relay_y"
+    }
   } else {
     move_loads $loads [add_pair ${port}_port $net [expr {$x - 2.0}] $y]
   }

@@ -160,6 +160,20 @@ proc near_clocks {x y leaves reach least} {
   return [lmap item [lsort -real -index 2 $found] {lrange $item 0 1}]
 }
 
+# the box of the placement region that holds a point, or ""
+proc region_box_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      set bounds [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+      lassign $bounds x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return $bounds
+      }
+    }
+  }
+  return ""
+}
+
 # Cells of a group start side by side in short rows about its centre, and
 # detailed placement legalizes them.
 proc add_spare {name master_name x y} {
@@ -167,8 +181,20 @@ proc add_spare {name master_name x y} {
   set line [expr {$::spare_slot / 4}]
   incr ::spare_slot
   set core [[ord::get_db_block] getCoreArea]
+  set centre [list $x $y]
   set x [expr {min(max($x + ($offset - 1.5) * 0.8, [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]] - 1.0)}]
   set y [expr {min(max($y + ($line - 1.5) * 0.27, [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]] - 0.3)}]
+  # A group whose centre lies in a placement region keeps every cell in it.
+  # Cells left just outside a region's edge, in a block's halo, were
+  # legalized up to 90 um away on the derivative.
+  if {[info exists ::env(SPARE_GROUP_REGION)] && $::env(SPARE_GROUP_REGION)} {
+    set box [region_box_at {*}$centre]
+    if {$box ne ""} {
+      lassign $box x0 y0 x1 y1
+      set x [expr {min(max($x, $x0), $x1 - 1.0)}]
+      set y [expr {min(max($y, $y0), $y1 - 0.3)}]
+    }
+  }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
