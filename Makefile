@@ -452,23 +452,29 @@ include flow/eco.mk
 # the release's base: both levels to GDS, with the lane's views
 release-base: gds-lane views-lane gds-top
 
-# whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command on the lane and on the release's top, the project's own scripts
-# on the release's layouts, and the routed top's drop with the SRAMs at the
+# whole sign-off from a clean checkout: all three levels to GDS, the
+# sign-off command on the lane and on both tops, the project's own scripts
+# on both tops' layouts, and each routed top's drop with the SRAMs at the
 # plan's power. An ECO release signs off the ECO's top, and the rest runs in
 # a make of its own once the base stands, since the ECO's rules read the
 # base as it stands.
 ifneq ($(RELEASE_ECO),)
 signoff: signoff-lane release-base
 	@$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff-eco-top own-checks check-top ir-routed-top
-	@$(MAKE) --no-print-directory signoff-derivatives
+	@$(MAKE) --no-print-directory -j1 signoff-derivatives
 else
-signoff: signoff-lane signoff-top own-checks check-top ir-routed-top signoff-derivatives
+signoff: signoff-lane release-base
+	@$(MAKE) --no-print-directory -j2 signoff-release-top signoff-derivatives
 endif
 
-# each derivative top, the same netlist in another outline, after adare_wpc
-# and in a make of its own, since its settings replace adare_wpc's
-.PHONY: signoff-derivatives
-signoff-derivatives: signoff-lane
+# adare_wpc and each derivative top, the same netlist in another outline,
+# side by side once the lane and adare_wpc's layout stand; each in a make of
+# its own that runs its steps one after another, the derivative's with its
+# own settings
+.PHONY: signoff-release-top signoff-derivatives
+signoff-release-top:
+	@$(MAKE) --no-print-directory -j1 signoff-top own-checks check-top ir-routed-top
+
+signoff-derivatives:
 	@$(foreach name,$(TOP_DERIVATIVES),\
-	  $(MAKE) --no-print-directory TOP_NAME=$(name) signoff-top own-checks check-top ir-routed-top &&) true
+	  $(MAKE) --no-print-directory -j1 TOP_NAME=$(name) signoff-top own-checks check-top ir-routed-top &&) true

@@ -9,7 +9,10 @@ Rows P1 to P5 are release 2.0's power cuts and the layout changes that came
 with the new base, with the checks that cover them, and rows V1 to V10 the
 findings of the review of release 2.0's plan. Rows G1 to G9 are the findings
 of the review of release 3.0's speed grade (*Adare-WPC plan*, Speed grade),
-made by a reviewer who had only the requirements and the plan. Each row gives the failing case, its severity, the fix
+made by a reviewer who had only the requirements and the plan. Rows D1 to
+D5 are the findings of the review of the derivative's section of the plan
+(*Adare-WPC plan*, Derivative adare_wpc_sq), and rows D6 to D9 the risks that
+the derivative's trial and first layouts showed. Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
 A test counts as passed only once a sign-off log or a run record shows it.
@@ -525,3 +528,88 @@ The statuses rest on these runs of the current RTL and testbench:
      - Listed as an estimate in *Adare-WPC integration notes*.
      - none
      - open, listed
+   * - D1
+     - Eight accumulator macros in one lane slot take 66.9 um abreast or
+       69.4 um in two rows, and 2,247 of the slot's 2,893 um2 before the
+       banks and the mux.
+     - serious
+     - The ninth slot stands at the east end of a row beside a strip: four
+       macros in the slot as two facing pairs, four in the strip as one
+       facing pair two high, the results macros and the register block up
+       the strip toward the register port.
+     - the derivative's floorplan check on its floorplan (``make
+       check-floorplan-sq``, in CI, with ``check-floorplan-sq-bad``) and the
+       two trial arrangements (*Derivative floorplan 01*)
+     - fixed in the floorplan, check passed
+   * - D2
+     - A slot in the middle of a row leaves two lanes 53.6 um apart, far
+       over the 12 um channel limit.
+     - minor
+     - The slot is at the end of its row, so the lanes of each row abut and
+       only the two row channels lie between lanes.
+     - the floorplan check's channel items and ``check-utilization``
+     - fixed in the floorplan, check passed
+   * - D3
+     - Channels of 9 um are off the lanes' 2.16 um grid, and 10.8 um
+       channels with the strip give a die of 35,638 um2, over the goal.
+     - minor
+     - 8.64 um channels, as ``adare_wpc``'s spine; the die is
+       191.808 x 183.600 um (35,215.9 um2).
+     - sign-off's die-area goal and the floorplan check's channel items
+     - fixed in the floorplan, checks passed
+   * - D4
+     - ``scan_clk`` enters on the west edge and must reach test muxes at the
+       north and south edges and the engine mux in the macro region.
+     - minor
+     - Its routes are planned with the trees (*Adare-WPC plan*, Derivative
+       adare_wpc_sq, Clock trees), and shift and scan capture are timed on
+       the derivative.
+     - sign-off's shift and scan capture modes on the derivative, and the
+       scan shift simulation on its final netlists (``check-scan``)
+     - fixed in layout, checks passed
+   * - D5
+     - The south-row trunk to the north-west lane is about 50 um longer
+       than the middle row's, where release 3.0's ``eng_clk`` skew was
+       already 92.2 of 100 ps.
+     - minor
+     - Both rows were placed and globally routed, and the middle row kept,
+       with 12 ps of margin in the tree stage's estimate against 3.4 ps.
+     - *Derivative floorplan 01*; the own clock check on the derivative at
+       SS, TT and FF (``check-clock-trees``)
+     - fixed in the floorplan, check passed
+   * - D6
+     - The broadcast's last hop to the two western lanes of the upper
+       channel is 157 to 166 um, over the plan's 150 um for a hop.
+     - minor
+     - Kept: setup meets the period on every broadcast path, and the lane
+       inputs read well over 100 ps of slack at SS.
+     - the path classes at SS (``make path-classes-top``, *Derivative 01*)
+     - open, listed
+   * - D7
+     - Spare groups at the edge of a placement region lost cells to the
+       legalizer, up to 90 um from their group, and the spare reach failed.
+     - minor
+     - A group whose centre lies in a region keeps its cells inside it
+       (``SPARE_GROUP_REGION``).
+     - the floorplan and spare check on the routed derivative (``make
+       TOP_NAME=adare_wpc_sq check-top``)
+     - fixed in the flow, check passed
+   * - D8
+     - The glitch-free mux's ``sys_clk`` side stands at the south edge, 170
+       um from the ``sys_clk`` pin, and sign-off read a 135.8 ps clock slew
+       at TT on its 35 pins.
+     - major
+     - A relay pair beside the mux takes those loads from the pin's pair
+       (``CTS_PORT_RELAYS``).
+     - sign-off's clock checks on the derivative
+     - fixed in the flow
+   * - D9
+     - The derivative's layout put clock edges where release 3.0's did not:
+       the mux's cleared flops and the capture's sample stage showed
+       timing-check violations in the switch simulation.
+     - minor
+     - Two bounded classes of the switch check, each with a case that must
+       fail (*Switch checks 03*, and the stage registers joined the static
+       crossing).
+     - ``make check-switch`` at SS, TT and FF on the derivative
+     - fixed in the check, classes passed on the reports
