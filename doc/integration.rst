@@ -1085,3 +1085,65 @@ These were not run, or not judged, on the final layouts:
 * Crosstalk, electromigration and dynamic drop were not analysed.
 * The four-state reset simulation ran on the synthesized netlists, not on the
   final ones.
+
+Derivative adare_wpc_sq
+-----------------------
+
+Release 4.0 adds ``adare_wpc_sq``, the same block in a near-square outline
+for a slot with the read channel's analog front end to its south and the
+formatter and the SoC bus to its north. Its function, registers, clocks,
+modes, resets, port budgets, constraints and firmware sequences are those
+of ``adare_wpc`` as described above, and it places the same lane eight
+times. An SoC takes one of the two tops for a slot:
+
+================================  ====================  ========================
+Slot                              Top                   Die (um)
+================================  ====================  ========================
+long and low, analog interface    ``adare_wpc``         275.616 x 127.980
+east, register port west
+near-square, analog interface     ``adare_wpc_sq``      191.808 x 183.600
+south, register port north
+================================  ====================  ========================
+
+Both are the module ``adare_wpc`` in their netlists, abstracts, timing views
+and GDS, so either drops into the same instance, and only one can be placed
+in a design. The hand-off folder ``adare_wpc_sq/`` holds the derivative's
+files under its own name (``adare_wpc_sq.gds``, ``adare_wpc_sq.lef``,
+``adare_wpc_sq_slow.lib`` and so on), with the same kinds of file as
+``adare_wpc/``. Its constraint files are ``adare_wpc``'s, renamed.
+
+The die is 191.808 x 183.600 um (35,215.9 um2), and the block routes on M1
+to M7 with its supply pins on its M7 straps, as ``adare_wpc`` does. Side pins
+are on M4 and north and south pins on M5. Coordinates are from the die's
+south-west corner, as placed in the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order of position
+     - Position (um)
+   * - South
+     - M5
+     - ``adc_valid``, ``adc_phase[3..0]``, ``adc_sample[23..0]``,
+       ``ch_rst_n``, ``ch_clk``, ``wr_gate``, ``wr_trans[0..3]``,
+       ``wr_code[0..23]``, from west to east at 0.432 um
+     - x 163.596 to 189.084 (``ch_clk`` at 176.556)
+   * - North
+     - M5
+     - ``reg_addr[0..11]``, ``reg_req``, ``reg_we``, ``reg_wdata[0..31]``,
+       ``reg_ack``, ``reg_err``, ``reg_irq``, ``reg_rdata[0..31]``,
+       ``sys_clk``, ``sys_rst_n``, ``nrz_gate``, ``nrz_data[0..3]``, from
+       west to east at 0.432 um
+     - x 151.500 to 189.084 (``sys_clk`` at 186.492)
+   * - West
+     - M4
+     - lower channel: ``scan_in`` and ``scan_out`` of chains 8 to 15 (lanes
+       4 to 7), 18 and 19, then ``scan_en``; upper channel: chains 0 to 7
+       (lanes 0 to 3), 16 and 17, then ``scan_clk`` and ``test_mode``;
+       each chain's input below its output, 0.288 um apart
+     - y 57.612 to 63.372 and 120.108 to 126.156
+
+The lanes' signal pins face the channels between the three rows of lanes,
+and the top crosses the lanes on M6 and M7 only, as in ``adare_wpc``.

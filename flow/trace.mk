@@ -12,7 +12,7 @@ TRACE_STAGES := 2_scan 3_global_place 4_repair 5_detail_place 6_cts 7_global_rou
 TRACE_LEVELS := top lane
 
 # level settings: name, stage folder, session settings, clock branches
-TRACE_top_NAME := $(TOP)
+TRACE_top_NAME := $(TOP_NAME)
 TRACE_lane_NAME := $(LANE)
 TRACE_top_DB_DIR ?= $(TOP_DIR)
 TRACE_lane_DB_DIR ?= $(LANE_DIR)
@@ -21,7 +21,10 @@ TRACE_lane_DB_DIR ?= $(LANE_DIR)
 TRACE_top_DB_final ?= $(RELEASE_TOP_DIR)/final.odb
 TRACE_top_ENV = $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV) \
   CLOCK_BRANCHES="eng_clk_acc_* eng_clk_rest_? eng_clk_lanes_* \
-  sys_clk_tap_? ch_clk_root_? eng_clk_mux_? *_clk_port_?"
+  sys_clk_tap_? ch_clk_root_? eng_clk_mux_? *_clk_port_? $(TRACE_top_BRANCHES)"
+# the derivative's branches of its own
+TRACE_top_BRANCHES = $(if $(filter-out $(TOP),$(TOP_NAME)),eng_clk_lower_? eng_clk_upper_? eng_clk_rest_?_? \
+  eng_clk_centre_? sys_clk_relay_? ch_clk_spine*)
 TRACE_lane_ENV = $(LANE_PNR_ENV) $(LANE_CORNER_ENV) $(LANE_ROUTE_ENV) CLOCK_BRANCHES="clkbuf_2_*"
 
 # Each stage is timed as it opened its own session, on its input database.
