@@ -60,3 +60,19 @@ adare_wpc_eco-rehearsal,setup_slack_ns,0.088443
 adare_wpc_eco-rehearsal,synth_cells,8578
 adare_wpc_eco-rehearsal,timed_endpoints,19377
 adare_wpc_eco-rehearsal,wire_length_um,207406
+adare_wpc_sq,bench_pass_cycles,71
+adare_wpc_sq,bench_pass_interval,64
+adare_wpc_sq,bench_pass_interval_port,64
+adare_wpc_sq,cell_area_um2,1750.02
+adare_wpc_sq,core_area_um2,33767.7
+adare_wpc_sq,die_area_um2,35215.9
+adare_wpc_sq,excepted_endpoints,1018
+adare_wpc_sq,exceptions,33
+adare_wpc_sq,hold_slack_ns,0.004138
+adare_wpc_sq,max_delays_ns,5.882
+adare_wpc_sq,period_ns,0.941
+adare_wpc_sq,power_mw,84.8981
+adare_wpc_sq,setup_slack_ns,0.025801
+adare_wpc_sq,synth_cells,8655
+adare_wpc_sq,timed_endpoints,28074
+adare_wpc_sq,wire_length_um,192570
