@@ -10,6 +10,9 @@ TOP_TRIAL ?=
 TOP_DIR := $(BUILD)/$(TOP_NAME)$(TOP_TRIAL)
 TOP_FLOW := flow/$(TOP_NAME)
 TOP_DERIVATIVES := $(if $(filter $(TOP),$(TOP_NAME)),adare_wpc_sq)
+# A derivative's ECOs are built in a folder of their own, since an ECO's
+# patched RTL, base timing and sign-off belong to one layout.
+ECO_ROOT := $(BUILD)/eco$(if $(filter $(TOP),$(TOP_NAME)),,/$(TOP_NAME))
 
 # synthesis
 # The lane is read for its ports alone and stays a black box until its

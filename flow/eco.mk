@@ -10,9 +10,9 @@
 ECO ?= $(RELEASE_ECO)
 ECO_SOURCE := eco/$(ECO)
 ECO_BASE ?= $(abspath $(BUILD))
-ECO_DIR := $(BUILD)/eco/$(ECO)
-ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
-ECO_BASE_TOP_DIR := $(ECO_BASE)/$(TOP)
+ECO_DIR := $(ECO_ROOT)/$(ECO)
+ECO_TOP_DIR := $(ECO_DIR)/$(TOP_NAME)
+ECO_BASE_TOP_DIR := $(ECO_BASE)/$(TOP_NAME)
 ECO_BASE_LANE_DIR := $(ECO_BASE)/$(LANE)
 ECO_LANE_VIEW_DIR := $(ECO_BASE_LANE_DIR)/views
 ECO_EDITS := $(wildcard $(ECO_SOURCE)/netlist.toml)
@@ -51,23 +51,23 @@ ECO_SRC_DIR := $(ECO_DIR)/src
 # eco-rtl-synthesis NAME
 define eco-rtl-synthesis
 ECO_DESIGN_$(1) := $$(shell $$(PYTHON) scripts/eco_design.py eco/$(1)/rtl.toml)
-ECO_SYNTH_ENV_$(1) = $$(TOP_SYNTH_ENV) SYNTH_NETLIST=$$(BUILD)/eco/$(1)/$$(TOP)/changed.v \
-  SYNTH_REPORTS=$$(BUILD)/eco/$(1)/$$(TOP)/reports/synth SYNTH_STAGES=$$(BUILD)/eco/$(1)/$$(TOP)/synth_stages \
+ECO_SYNTH_ENV_$(1) = $$(TOP_SYNTH_ENV) SYNTH_NETLIST=$$(ECO_ROOT)/$(1)/$$(TOP_NAME)/changed.v \
+  SYNTH_REPORTS=$$(ECO_ROOT)/$(1)/$$(TOP_NAME)/reports/synth SYNTH_STAGES=$$(ECO_ROOT)/$(1)/$$(TOP_NAME)/synth_stages \
   SYNTH_SOURCES="$$(shell $$(PYTHON) scripts/design_files.py $$(ECO_DESIGN_$(1)))"
 
-$$(BUILD)/eco/$(1)/$$(TOP)/stamps/synth $$(BUILD)/eco/$(1)/$$(TOP)/changed.v: private THREADS = $$(TOP_THREADS)
+$$(ECO_ROOT)/$(1)/$$(TOP_NAME)/stamps/synth $$(ECO_ROOT)/$(1)/$$(TOP_NAME)/changed.v: private THREADS = $$(TOP_THREADS)
 
-$$(BUILD)/eco/$(1)/$$(TOP)/stamps/synth: eco/$(1)/rtl.toml scripts/eco_design.py $$(ECO_DESIGN_$(1)) \
+$$(ECO_ROOT)/$(1)/$$(TOP_NAME)/stamps/synth: eco/$(1)/rtl.toml scripts/eco_design.py $$(ECO_DESIGN_$(1)) \
     $$(shell $$(PYTHON) scripts/design_files.py $$(ECO_DESIGN_$(1))) $$(TOP_SDC_COMPUTE) $$(TOP_SDC_SOURCES) \
     $$(SYNTH_SCRIPT) FORCE
 	@test -n "$$(ECO_DESIGN_$(1))" || { echo "FAIL eco $(1): eco/$(1)/rtl.toml names no design description"; exit 1; }
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(ECO_SYNTH_ENV_$(1))
 
-$$(BUILD)/eco/$(1)/$$(TOP)/changed.v: $$(BUILD)/eco/$(1)/$$(TOP)/stamps/synth
+$$(ECO_ROOT)/$(1)/$$(TOP_NAME)/changed.v: $$(ECO_ROOT)/$(1)/$$(TOP_NAME)/stamps/synth
 	@echo "eco $(1): synthesis of $$(ECO_DESIGN_$(1))"
-	@mkdir -p $$(BUILD)/eco/$(1)/$$(TOP)/logs
-	@$$(ECO_SYNTH_ENV_$(1)) $$(SYNTH_RUN) > $$(BUILD)/eco/$(1)/$$(TOP)/logs/synth.log 2>&1
-	@$$(CHECK_LOG) $$(BUILD)/eco/$(1)/$$(TOP)/logs/synth.log
+	@mkdir -p $$(ECO_ROOT)/$(1)/$$(TOP_NAME)/logs
+	@$$(ECO_SYNTH_ENV_$(1)) $$(SYNTH_RUN) > $$(ECO_ROOT)/$(1)/$$(TOP_NAME)/logs/synth.log 2>&1
+	@$$(CHECK_LOG) $$(ECO_ROOT)/$(1)/$$(TOP_NAME)/logs/synth.log
 endef
 $(foreach name,$(patsubst eco/%/rtl.toml,%,$(wildcard eco/*/rtl.toml)),$(eval $(call eco-rtl-synthesis,$(name))))
 
@@ -270,33 +270,33 @@ $(eval $(call eco-endpoint-rule,eco,$(ECO_TOP_DIR)/final.odb,$(ECO_TOP_DIR)/repo
 # the final netlist at each corner, as the base's own
 ECO_VIEW_DIR := $(ECO_TOP_DIR)/views
 ECO_PARASITICS_DIR := $(ECO_TOP_DIR)/parasitics
-ECO_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
-ECO_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PARASITICS_DIR)/$(TOP)_$(corner).spef)
+ECO_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEW_DIR)/$(TOP_NAME)_$(corner).lib)
+ECO_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PARASITICS_DIR)/$(TOP_NAME)_$(corner).spef)
 
-$(ECO_VIEW_LIBS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_TOP_DIR)/final.odb flow/adare_wpc/views.tcl $(PNR_HOOKS) $(TOP_SDC_SOURCES)
+$(ECO_VIEW_LIBS): $(ECO_VIEW_DIR)/$(TOP_NAME)_%.lib: $(ECO_TOP_DIR)/final.odb flow/adare_wpc/views.tcl $(PNR_HOOKS) $(TOP_SDC_SOURCES)
 	@echo "eco $(ECO): $* view"
 	@mkdir -p $(ECO_VIEW_DIR) $(ECO_TOP_DIR)/logs
 	@LIBS="$(ECO_LIBS_$*)" INPUT_DB=$(ECO_TOP_DIR)/final.odb SDC=$(TOP_SDC_COMPUTE) SIGNOFF_MODE=compute \
 	  SKIP_PORT_DRIVERS=1 RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) CORNER=$* VIEW_LIB=$@ LAYOUT_HOOKS=$(PNR_HOOKS) \
-	  $(if $(filter slow,$*),VIEW_LEF=$(ECO_VIEW_DIR)/$(TOP).lef) \
+	  $(if $(filter slow,$*),VIEW_LEF=$(ECO_VIEW_DIR)/$(TOP_NAME).lef) \
 	  $(PNR_RUN) flow/adare_wpc/views.tcl > $(ECO_TOP_DIR)/logs/view_$*.log 2>&1 \
 	  || { rm -f $@; tail -5 $(ECO_TOP_DIR)/logs/view_$*.log; exit 1; }
 	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/view_$*.log
 
-$(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_slow.lib
+$(ECO_VIEW_DIR)/$(TOP_NAME).lef: $(ECO_VIEW_DIR)/$(TOP_NAME)_slow.lib
 
 # The netlist of each corner comes with its SPEF, so the hand-off can ask
 # for either.
-$(ECO_PARASITICS_DIR)/$(TOP)_%.spef $(ECO_PARASITICS_DIR)/$(TOP)_%.v: $(ECO_TOP_DIR)/final.odb scripts/layout_views.tcl
+$(ECO_PARASITICS_DIR)/$(TOP_NAME)_%.spef $(ECO_PARASITICS_DIR)/$(TOP_NAME)_%.v: $(ECO_TOP_DIR)/final.odb scripts/layout_views.tcl
 	@echo "eco $(ECO): parasitics at the $* corner"
 	@mkdir -p $(ECO_PARASITICS_DIR) $(ECO_TOP_DIR)/logs
 	@LEFS="$(TECH_LEF) $(ECO_LEFS)" LIBS="$(ECO_LIBS_$*)" DEF=$(ECO_TOP_DIR)/final.def RC_SETTINGS=$(RC_SETTINGS) \
-	  EXTRACTION_RULES=$(RC_RULES) SPEF=$(ECO_PARASITICS_DIR)/$(TOP)_$*.spef NETLIST=$(ECO_PARASITICS_DIR)/$(TOP)_$*.v \
+	  EXTRACTION_RULES=$(RC_RULES) SPEF=$(ECO_PARASITICS_DIR)/$(TOP_NAME)_$*.spef NETLIST=$(ECO_PARASITICS_DIR)/$(TOP_NAME)_$*.v \
 	  $(PNR_RUN) scripts/layout_views.tcl > $(ECO_TOP_DIR)/logs/parasitics_$*.log 2>&1 \
-	  || { rm -f $(ECO_PARASITICS_DIR)/$(TOP)_$*.spef; tail -5 $(ECO_TOP_DIR)/logs/parasitics_$*.log; exit 1; }
+	  || { rm -f $(ECO_PARASITICS_DIR)/$(TOP_NAME)_$*.spef; tail -5 $(ECO_TOP_DIR)/logs/parasitics_$*.log; exit 1; }
 	@$(CHECK_LOG) $(ECO_TOP_DIR)/logs/parasitics_$*.log
 
-eco-views-top: $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_LIBS) $(ECO_SPEFS)
+eco-views-top: $(ECO_VIEW_DIR)/$(TOP_NAME).lef $(ECO_VIEW_LIBS) $(ECO_SPEFS)
 
 # report
 ECO_REPORT := $(ECO_TOP_DIR)/eco_report.txt
@@ -306,7 +306,7 @@ ECO_TIMING_ARGS = $(foreach mode,$(TOP_MODES),--timing \
 $(ECO_REPORT): $(ECO_TOP_DIR)/final.odb $(ECO_BASE_TOP_DIR)/final.def scripts/eco_report.py \
     $(foreach mode,$(TOP_MODES),$(ECO_DIR)/base_reports/summary_final_$(mode).txt $(ECO_TOP_DIR)/reports/summary_final_$(mode).txt) \
     $(ECO_DIR)/base_reports/endpoints.txt $(ECO_TOP_DIR)/reports/endpoints.txt
-	@$(PYTHON) scripts/eco_report.py --top $(TOP) --title "ECO $(ECO) of $(TOP)" \
+	@$(PYTHON) scripts/eco_report.py --top $(TOP) --title "ECO $(ECO) of $(TOP_NAME)" \
 	  --base-def $(ECO_BASE_TOP_DIR)/final.def --eco-def $(ECO_TOP_DIR)/final.def \
 	  --eco-netlist $(ECO_TOP_DIR)/final.v --tech-lef $(TECH_LEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	  --touched $(ECO_TOP_DIR)/reports/eco_touched_nets.txt $(ECO_TIMING_ARGS) \
@@ -337,7 +337,7 @@ eco-top: $(ECO_REPORT) $(ECO_TOP_DIR)/final.gds $(ECO_XOR) eco-views-top
 # The wiring check must refuse the ECO's DEF with one wire of an untouched
 # net taken off, and the XOR the ECO's GDS with one box more, outside the
 # die, on a metal that the report leaves unchanged.
-ECO_XOR_BAD_DIR := $(BUILD)/eco/bad/xor
+ECO_XOR_BAD_DIR := $(ECO_ROOT)/bad/xor
 
 eco-xor-bad: $(ECO_TOP_DIR)/final.gds $(ECO_REPORT) scripts/gds_xor.py tests/cases/gds_extra_shape.py \
     scripts/eco_wires.py tests/cases/eco_moved_wire.py
@@ -361,11 +361,11 @@ ECO_SIGNOFF_DIR ?= $(ECO_DIR)/signoff
 ECO_SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_VARS = -D eco=$(ECO) -D base=$(ECO_BASE) -D synth=$(ECO_SIGNOFF_SYNTH) -D design=$(ECO_SIGNOFF_DESIGN)
 
-$(ECO_TOP_DIR)/signoff.txt: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.odb signoff/$(TOP)_eco.toml \
-    signoff/$(TOP).limits.toml | eco-name
+$(ECO_TOP_DIR)/signoff.txt: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.odb signoff/$(TOP_NAME)_eco.toml \
+    signoff/$(TOP_NAME).limits.toml | eco-name
 	@echo "eco $(ECO): sign-off"
 	@rm -f $@
-	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_DIR) $(ECO_SIGNOFF_FLAGS) \
+	@signoff run -j $(TOP_SIGNOFF_JOBS) signoff/$(TOP_NAME)_eco.toml $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_DIR) $(ECO_SIGNOFF_FLAGS) \
 	  > $(ECO_TOP_DIR)/logs/signoff.log 2>&1 || { tail -3 $(ECO_TOP_DIR)/logs/signoff.log; exit 1; }
 	@tail -1 $(ECO_TOP_DIR)/logs/signoff.log | tee $@
 
@@ -374,7 +374,7 @@ signoff-eco-top: $(ECO_TOP_DIR)/signoff.txt
 # The patch builder must refuse a change that needs a function no spare
 # has (an OR3 in front of a register), and its simulation must refuse a
 # patch whose endpoint skips a gate of the ECO's own patch.
-ECO_BAD_DIR := $(BUILD)/eco/bad
+ECO_BAD_DIR := $(ECO_ROOT)/bad
 
 eco-bad: $(ECO_PATCH) tests/cases/eco_no_spare.toml tests/cases/eco_wrong_patch.py
 	@mkdir -p $(ECO_BAD_DIR)
@@ -392,7 +392,7 @@ eco-bad: $(ECO_PATCH) tests/cases/eco_no_spare.toml tests/cases/eco_wrong_patch.
 # a revision tie of the old value, and the builder must stop where the base
 # has no revision tie of the new value left, here in a copy of its netlist
 # with every revision tie turned low.
-ECO_TIE_BAD_DIR := $(BUILD)/eco/bad/tie
+ECO_TIE_BAD_DIR := $(ECO_ROOT)/bad/tie
 
 .PHONY: eco-tie-bad
 
@@ -418,4 +418,4 @@ REHEARSAL_ECO := revision3
 rehearse-revision:
 	@$(MAKE) --no-print-directory ECO=$(REHEARSAL_ECO) eco-top eco-tie-bad
 	@$(MAKE) --no-print-directory ECO=$(REHEARSAL_ECO) ECO_SIGNOFF_FLAGS="--only frozen,equiv,drc,slack" \
-	  ECO_SIGNOFF_DIR=$(BUILD)/eco/$(REHEARSAL_ECO)/signoff_rehearsal signoff-eco-top
+	  ECO_SIGNOFF_DIR=$(ECO_ROOT)/$(REHEARSAL_ECO)/signoff_rehearsal signoff-eco-top

@@ -4,7 +4,7 @@
 # that ECO's layout, and the base's when RELEASE_ECO is empty.
 RELEASE_ECO :=
 RELEASE_ECO_SOURCE = eco/$(RELEASE_ECO)
-RELEASE_TOP_DIR = $(if $(RELEASE_ECO),$(BUILD)/eco/$(RELEASE_ECO)/$(TOP),$(TOP_DIR))
+RELEASE_TOP_DIR = $(if $(RELEASE_ECO),$(ECO_ROOT)/$(RELEASE_ECO)/$(TOP_NAME),$(TOP_DIR))
 
 # The release's synthesized top: the base's for netlist edits, which keep
 # the function, and the ECO's own synthesis for a change of the RTL.
@@ -13,4 +13,4 @@ RELEASE_SYNTH = $(if $(RELEASE_KEEPS_FUNCTION),$(TOP_DIR)/synth.v,$(RELEASE_TOP_
 
 # spares that the release's patch takes, which the spare checks allow
 RELEASE_PATCH = $(if $(RELEASE_ECO),$(RELEASE_TOP_DIR)/patch.tsv)
-RELEASE_SIGNOFF_DIR = $(if $(RELEASE_ECO),$(BUILD)/eco/$(RELEASE_ECO)/signoff,$(BUILD)/signoff/$(TOP_NAME))
+RELEASE_SIGNOFF_DIR = $(if $(RELEASE_ECO),$(ECO_ROOT)/$(RELEASE_ECO)/signoff,$(BUILD)/signoff/$(TOP_NAME))
