@@ -1,7 +1,8 @@
 ECOs
 ====
 
-A late change to Adare-WPC is made as a metal-only ECO on the routed top.
+A late change to Adare-WPC is made as a metal-only ECO on a routed top,
+``adare_wpc`` or its derivative ``adare_wpc_sq``, which share one netlist.
 The frozen design's RTL, constraints and scripts stay as they
 are, so that make still rebuilds its database, and the ECO is a script on
 that database.
@@ -42,8 +43,9 @@ Spare cells
 -----------
 
 Spares stand in groups, each named by its region and index (``g0`` to
-``g8`` in a lane, ``westN``, ``spineN``, ``eastN``, ``northN`` and
-``southN`` at the top). An instance is named ``spare_GROUP_KIND_N``.
+``g8`` in a lane, ``westN``, ``spineN``, ``eastN``, ``northN``, ``southN``
+and ``focusN`` in ``adare_wpc``, and ``spineN``, ``eastN`` and ``focusN``
+in ``adare_wpc_sq``). An instance is named ``spare_GROUP_KIND_N``.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +86,16 @@ off in ``build/eco/NAME/signoff``. The base is the routed top in ``build/``
 unless ``ECO_BASE`` names another folder laid out as ``build/``, as in
 ``ECO_BASE=/var/cache/adare/base12``. Make reads the base as it stands and
 never rebuilds it from these targets.
+
+With ``TOP_NAME=adare_wpc_sq`` the same targets take the derivative's
+routed top (``build/adare_wpc_sq``) as the base. Everything that such an
+ECO writes goes under ``build/eco/adare_wpc_sq``, the layout in
+``build/eco/adare_wpc_sq/NAME/adare_wpc_sq`` and the patched RTL, the
+base's timing and the sign-off folders beside it, because these belong to
+one layout and both tops can then be taken through the same ECO in one
+build. The views and parasitics are named after the layout, as the
+derivative's own are. ``make TOP_NAME=adare_wpc_sq rehearse-revision``
+rehearses the revision on the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +335,8 @@ Sign-off
 --------
 
 ``signoff/adare_wpc_eco.toml`` has the limits and settings of
-``signoff/adare_wpc.toml``, with the ECO's name, the base folder, the
+``signoff/adare_wpc.toml``, and ``signoff/adare_wpc_sq_eco.toml`` those of
+``signoff/adare_wpc_sq.toml``, each with the ECO's name, the base folder, the
 reference netlist and the design description as variables that make sets.
 Its ``[frozen]`` table starts from the base's ``final.def`` and keeps the
 base layers, pins and outline, so that any moved or added cell fails it.
