@@ -274,3 +274,104 @@ this layout. ``eco-bad`` stopped at its second case, which redirects a
 spare of the patch and finds none here. The final release base will be
 rebuilt from the same scripts, and ``make eco-top ECO=revision3`` reruns
 the rehearsal on whatever base ``build/`` holds.
+
+On the derivative adare_wpc_sq
+------------------------------
+
+The same ECO was rehearsed on the routed derivative ``adare_wpc_sq`` (final
+DEF SHA-256 ``be7e49b2d287c79d...``), in a working build that also held
+release 3.0's routed lane and top (``20f5b765c52efa56...`` and
+``cbe002231ca3933d...``). The ECO rules now name the layout by
+``TOP_NAME`` and write the derivative's ECOs under
+``build/eco/adare_wpc_sq``. At commit b6f5445 the derivative was taken
+through the rehearsal first, and then ``adare_wpc`` in the same build::
+
+   make TOP_NAME=adare_wpc_sq TOP_THREADS=3 TOP_SIGNOFF_JOBS=3 rehearse-revision
+   make TOP_NAME=adare_wpc_sq TOP_THREADS=3 ECO=revision3 eco-xor-bad
+   make TOP_THREADS=3 TOP_SIGNOFF_JOBS=3 rehearse-revision
+
+Both tops have the same synthesized netlist, and the patched RTL gave the
+same ``changed.v`` for both. The builder chose the same move on the
+derivative, bit 0's loads onto bit 1's tie-high 4.8 um away, with B3 taken
+off repair's copy of the tie (``_15664__4312``). No spare was used, and
+the derivative's 160 spares stay free::
+
+   PASS eco patch: 0 targets, 0 cells on spares (0 flops), 2 pins moved between ties, 0 targets and 1 endpoints of the tie moves proved, 4503 endpoints agree in simulation
+
+The first try on M2 to M3 stopped before the route, because the router
+found no access to ``_15673_/B1``, the kept pin nearest the new pins
+(``DRT-0073``). The second round took bit 1's tie as the anchor and routed
+clean on M2 to M3. On ``adare_wpc`` the first round left 3 new markers and
+the second routed clean on M2 to M3 as well.
+
+=============  ================================================  =============================
+Net            Change on adare_wpc_sq                            Layers
+=============  ================================================  =============================
+``_09201_``    bit 0's tie, loses ``_15664_/B2``, 23 wires       V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+``net4312``    repair's copy, loses ``_15664_/B3``, 11 wires     V1 M2 V2 M3
+``_09210_``    bit 1's tie, gains both pins, 33 wires            V1 M2 V2 M3
+=============  ================================================  =============================
+
+.. code-block:: text
+
+   PASS eco wires: 3 touched nets keep their kept wires and join their pins, the other 13021 nets keep all theirs
+   PASS gds xor: 40 layers compared, 10 differ, as the report gives: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+   PASS  frozen       3 of 3 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 62 s
+   PASS  slack        90 of 90 items passed, 253 s
+   PASS  drc          3 of 3 items passed, 1113 s
+   SIGNOFF PARTIAL adare_wpc_sq_eco-revision3 (not signed off): 4 passed; ...
+
+V4 to M6 differ only where wires were taken out, since the derivative's
+base routed bit 0's tie net up to M6. The new branches stay on M3 and
+below. ``u_regs.reg_rdata[0]/D`` keeps its slack in every scene (setup
++607.1 ps at SS, hold +51.0 ps at FF), and the flow's worst slacks move by
+0.1 ps at most. ``eco-tie-bad`` refused both of its inputs, and
+``eco-xor-bad`` refused the DEF with a wire taken off ``_00001_`` and the
+GDS with one more box on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - adare_wpc
+     - adare_wpc_sq
+   * - spares used
+     - 0 of 184
+     - 0 of 160
+   * - endpoints proved equal by the builder
+     - 857
+     - 854
+   * - new branches
+     - M2 to M3, round 2
+     - M2 to M3, round 2
+   * - layers changed
+     - V1 to M4
+     - V1 to M6
+   * - sign-off setup, hold slack (ps)
+     - +18.7, +2.4
+     - +25.2, +0.4
+   * - DRC windows run
+     - 73 of 364
+     - 76 of 380
+   * - wall time of ``rehearse-revision``
+     - 22 min 52 s
+     - 24 min 10 s
+
+The rerun on ``adare_wpc`` passed as in release 3.0, with the same three
+nets on V1 to M4::
+
+   PASS gds xor: 40 layers compared, 6 differ, as the report gives: V1 M2 V2 M3 V3 M4
+   SIGNOFF PARTIAL adare_wpc_eco-revision3 (not signed off): 4 passed; ...
+
+Not checked
+~~~~~~~~~~~
+
+As on ``adare_wpc``, the bench was not run, because it expects revision 2,
+and only ``frozen``, ``equiv``, ``drc`` and ``slack`` were signed off. The
+rest of sign-off, the project's own checks and ``eco-bad`` did not run on
+either ECO, and no row was recorded in ``runs/signoff.csv``. The
+derivative's own sign-off of its base was not run in this build, so its
+slack before the ECO was measured by the flow's extraction alone. The DRC deck ran
+on a fifth of the die's windows. The derivative's views and parasitics
+were written but nothing reads them yet.

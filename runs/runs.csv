@@ -139,3 +139,5 @@ power-03-breakdown-lane,2026-12-27,1539833,adare_lane,power breakdown of release
 power-03-breakdown-capture-top,2026-12-27,1539833,adare_wpc,power breakdown of the capture test's power run,,,,,,
 power-03-trace-top,2026-12-27,1539833,adare_wpc,repair trace of release 3.0's stage databases (2527 cells),,,,,,
 power-03-trace-lane,2026-12-27,1539833,adare_lane,repair trace of release 3.0's stage databases (1225 cells),,,,,,
+eco-revision-01-sq,2026-12-27,b6f5445,adare_wpc_sq,revision 3 rehearsal with frozen equiv drc and slack sign-off,25.2,0.0,0.4,,0,
+eco-revision-01-rerun,2026-12-27,b6f5445,adare_wpc,revision 3 rehearsal with frozen equiv drc and slack sign-off in the same build as eco-revision-01-sq,18.7,0.0,2.4,,0,
