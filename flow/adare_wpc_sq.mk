@@ -60,6 +60,11 @@ TOP_FLOORPLAN_ENV = NETLIST=$(TOP_DIR)/synth.v SITE=$(SITE) TRACKS=$(TRACKS) \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) STRAP_PITCH=$(TOP_STRAP_PITCH) MESH_PITCH=$(TOP_MESH_PITCH) \
   M6_STRAP="$(TOP_M6_STRAP)" STRAP_OVERLAP=$(TOP_STRAP_OVERLAP)
 
+# static drop of the routed top
+# The strip's accumulator pair stands two high without a gap, and a few
+# percent of a macro supply pin's metal at the shared edge meets no via.
+TOP_IR_ROUTED_LOG_RULES := tools/ir_block_pin_rules.txt
+
 # clock controls
 # The ch_clk test mux and the engine mux stand with the ADC and
 # write-symbol flops beside the south pins, the sys_clk test mux with the

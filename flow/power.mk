@@ -13,6 +13,7 @@ LANE_SIGNOFF_REPORT := $(BUILD)/signoff/$(LANE)/report.json
 TOP_IR_ROUTED_SUPPLY_V := 0.7
 TOP_IR_ROUTED_SRAM_W := fakeregfile_128x64:0.002 fakeram_256x64:0.0015
 TOP_IR_ROUTED_ADDED_W :=
+TOP_IR_ROUTED_LOG_RULES ?=
 
 .PHONY: ir-routed-top
 
@@ -29,7 +30,7 @@ ir-routed-top: $(TOP_IR_ROUTED_DB) $(TOP_POWER_TABLE) $(LANE_SIGNOFF_REPORT) flo
 	  ADDED_POWER_W="$(TOP_IR_ROUTED_ADDED_W)" \
 	  $(PNR_RUN) flow/adare_wpc/ir_routed.tcl > $(TOP_IR_ROUTED_DIR)/ir.log 2>&1 \
 	  || { tail -3 $(TOP_IR_ROUTED_DIR)/ir.log; exit 1; }
-	@$(CHECK_LOG) $(TOP_IR_ROUTED_DIR)/ir.log
+	@$(CHECK_LOG) $(TOP_IR_ROUTED_LOG_RULES) $(TOP_IR_ROUTED_DIR)/ir.log
 	@cat $(TOP_IR_ROUTED_DIR)/ir.txt
 
 # power by instance class and cause
