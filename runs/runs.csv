@@ -142,3 +142,11 @@ power-03-trace-lane,2026-12-27,1539833,adare_lane,repair trace of release 3.0's 
 switch-checks-03,2026-12-27,c4cdbd5,adare_wpc_sq and adare_wpc flat,switch timing classes with violations on D of the mux's cleared flops allowed from 0.08 to 0.4 ns after its clear,,,,,,
 eco-revision-01-sq,2026-12-27,b6f5445,adare_wpc_sq,revision 3 rehearsal with frozen equiv drc and slack sign-off,25.2,0.0,0.4,,0,
 eco-revision-01-rerun,2026-12-27,b6f5445,adare_wpc,revision 3 rehearsal with frozen equiv drc and slack sign-off in the same build as eco-revision-01-sq,18.7,0.0,2.4,,0,
+derivative-floorplan-01-south,2026-12-27,ebc1f3f,adare_wpc_sq,global route of the trial with the ninth slot in the south row,-0.5,,2.2,4,,
+derivative-floorplan-01-middle,2026-12-27,ebc1f3f,adare_wpc_sq,global route of the trial with the ninth slot in the middle row (kept),7.7,,2.7,0,,
+derivative-01-signoff,2026-12-27,df6240e,adare_wpc_sq,sign-off with --record of the routed trial build,25.8,,4.1,,0,
+derivative-01-classes,2026-12-27,df6240e,adare_wpc_sq,worst slack by path class in every mode (setup SS; hold FF),16.5,,7.2,,,
+derivative-01-own-checks,2026-12-27,df6240e,adare_wpc_sq,own checks on the routed derivative: flat timing and clock trees (eng_clk skew 93.4 ps at SS),16.5,,6.0,,,
+derivative-01-power,2026-12-27,df6240e,adare_wpc_sq,power breakdown of sign-off (84.898 mW) and of the capture test at 941 ps (85.300 mW),,,,,,
+derivative-01-trace,2026-12-27,df6240e,adare_wpc_sq,repair trace of the stage databases (2591 cells),,,,,,
+derivative-01-drop,2026-12-27,df6240e,adare_wpc_sq,drop estimate of the routed top (0.90% VDD and 0.96% VSS),,,,,,
