@@ -163,7 +163,9 @@ spare check on the trial build), against 51.5% and 51.2% for ``adare_wpc``.
 Power by class at TT, from sign-off's power runs and ``make
 power-breakdown-top`` and ``power-breakdown-capture-top``, each adding up to
 sign-off's figure; the capture test is the locked testbench's
-``test=capture`` with ``ch_clk`` at 941 ps (``make power-capture-top``):
+``test=capture`` with ``ch_clk`` at 941 ps (``make power-capture-top``). The
+derivative's tables are kept as ``runs/derivative_01_power_top.tsv``,
+``runs/derivative_01_capture_top.tsv`` and ``runs/derivative_01_trace_top.txt``:
 
 =====================================  ========  ========  ============  ============
 mW                                     Compute,  Compute,  Capture,      Capture,
