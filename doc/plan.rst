@@ -1831,6 +1831,17 @@ Each clock limit must keep at least 5 ps of margin at SS by the trees'
 structure, the ``eng_clk`` skew above all, whose trunk to the farthest lane
 is longer than ``adare_wpc``'s (*Derivative floorplan 01*).
 
+As built, the derivative's trees read at SS, on the flat layout (*Derivative
+01*): ``eng_clk`` skew 93.4 ps and insertion 379.6 ps, capture skew 57.4 ps,
+``ch_clk`` skew 51.6 ps and insertion 325.9 ps, ``sys_clk`` skew 13.3 ps and
+insertion 316.2 ps. Two additions came from the first routed derivative.
+The glitch-free mux's ``sys_clk`` side stands in the south edge region,
+170 um from the ``sys_clk`` pin whose pair drives it, and hangs on a relay
+pair beside the mux (``TOP_CTS_PORT_RELAYS``), which keeps its clock slew
+under sign-off's 60 ps. The spare groups whose centre lies in a placement
+region keep every cell inside it (``SPARE_GROUP_REGION``), since a cell left
+in a block's halo at a region's edge was legalized up to 90 um away.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1865,4 +1876,7 @@ pins                                west, east, south              north, south,
                                                                    column pairs, as above
 ``TOP_CTS_REST_PAIRS``              one, beside the centre         two, below the centre
 ``TOP_CTS_CH_TAP``, ``_SYS_TAP``    unset: taps on the spine       a pair and the loads' mean place
+``TOP_CTS_PORT_RELAYS``             unset                          ``sys_clk`` relay pair at (175, 15)
+``SPARE_GROUP_REGION``              unset                          1, groups keep to their region
+``TOP_IR_ROUTED_LOG_RULES``         unset                          the strip pair's block-pin rule
 ==================================  =============================  ======================================
