@@ -9,7 +9,10 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. Release 3.0
+Every measured figure below names the run that gave it. Release 4.0
+(release-4.0) adds a second top level, ``adare_wpc_sq``, the same block in a
+near-square outline (Derivative adare_wpc_sq, at the end); ``adare_wpc`` and
+the lane are release 3.0's layouts. Release 3.0
 (release-3.0) is a faster speed grade of release 2.0: ``ch_clk`` and the
 capture mode's ``eng_clk`` are timed at 941 ps (Speed grade, below), and the
 scan capture cycle is timed as a mode of its own. The function, outline,
@@ -1147,3 +1150,30 @@ south-west corner, as placed in the final DEF.
 
 The lanes' signal pins face the channels between the three rows of lanes,
 and the top crosses the lanes on M6 and M7 only, as in ``adare_wpc``.
+
+The port budgets and their references are ``adare_wpc``'s. On the
+derivative's final layout the interfaces read, in ps at SS (setup) and FF
+(hold), by the flow's path classes on the parasitics that sign-off extracts
+(*Derivative 01*; sign-off reads the register-port outputs at +25.8 ps):
+
+=====================  ===========  =============  ==============
+Interface              Budget       Setup at SS    Hold at FF
+=====================  ===========  =============  ==============
+``nrz_data``,          650 ps in    +40.4          +10.2
+``nrz_gate``
+``adc_*``              470 ps in    +175.7         +8.5
+``wr_*``               590 ps out   +19.5          +69.0
+``reg_*`` inputs       520 ps in    +129.6         +7.2
+``reg_*`` outputs      520 ps out   +16.5          +120.3
+=====================  ===========  =============  ==============
+
+The NRZ input flops stand in the upper channel, about 110 um of wire from
+their pins, which gives their hold delay as on ``adare_wpc``'s spine; the
+write path then runs through the slot to the south edge in the same four
+``ch_clk`` cycles (four in every one of 398 cycles at 1176 and 941 ps, on
+the final netlist). The clock figures at SS are ``eng_clk`` skew 93.4 ps and
+insertion 379.6 ps, capture skew 57.4 ps, ``ch_clk`` 51.6 and 325.9 ps and
+``sys_clk`` 13.3 and 316.2 ps (release-4.0). The derivative's own checks,
+sign-off and hand-off files are those listed for ``adare_wpc`` above and in
+*Checks on the final layouts*, taken on its own layout; ``make handoff``
+writes them to ``adare_wpc_sq/``.
