@@ -19,6 +19,10 @@ A test counts as passed only once a sign-off log or a run record shows it.
 
 The statuses rest on these runs of the current RTL and testbench:
 
+* Release 4.0's ``make signoff`` from a clean checkout passed the sign-off
+  command on the lane and both tops and every own script on both tops
+  (release-4.0).
+
 * The sign-off command's bench check passed every item, the top testbench's
   ten runs among them, and its gate simulation passed every item, the runs
   on the synthesized and on the routed netlist, each from four starts
@@ -602,7 +606,7 @@ The statuses rest on these runs of the current RTL and testbench:
      - A relay pair beside the mux takes those loads from the pin's pair
        (``CTS_PORT_RELAYS``).
      - sign-off's clock checks on the derivative
-     - fixed in the flow
+     - fixed in the flow, sign-off passed (release-4.0)
    * - D9
      - The derivative's layout put clock edges where release 3.0's did not:
        the mux's cleared flops and the capture's sample stage showed
@@ -611,5 +615,6 @@ The statuses rest on these runs of the current RTL and testbench:
      - Two bounded classes of the switch check, each with a case that must
        fail (*Switch checks 03*, and the stage registers joined the static
        crossing).
-     - ``make check-switch`` at SS, TT and FF on the derivative
-     - fixed in the check, classes passed on the reports
+     - ``make check-switch`` at SS, TT and FF on the derivative, and
+       ``check-switch-clear-bad``
+     - fixed in the check, check passed
