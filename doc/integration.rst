@@ -1170,7 +1170,7 @@ Interface              Budget       Setup at SS    Hold at FF
 The NRZ input flops stand in the upper channel, about 110 um of wire from
 their pins, which gives their hold delay as on ``adare_wpc``'s spine; the
 write path then runs through the slot to the south edge in the same four
-``ch_clk`` cycles (four in every one of 398 cycles at 1176 and 941 ps, on
+``ch_clk`` cycles (four in every one of 398 cycles at 1176, 941 and 930 ps, on
 the final netlist). The clock figures at SS are ``eng_clk`` skew 93.4 ps and
 insertion 379.6 ps, capture skew 57.4 ps, ``ch_clk`` 51.6 and 325.9 ps and
 ``sys_clk`` 13.3 and 316.2 ps (release-4.0). The derivative's own checks,
