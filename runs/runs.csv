@@ -150,3 +150,8 @@ derivative-01-own-checks,2026-12-27,df6240e,adare_wpc_sq,own checks on the route
 derivative-01-power,2026-12-27,df6240e,adare_wpc_sq,power breakdown of sign-off (84.898 mW) and of the capture test at 941 ps (85.300 mW),,,,,,
 derivative-01-trace,2026-12-27,df6240e,adare_wpc_sq,repair trace of the stage databases (2591 cells),,,,,,
 derivative-01-drop,2026-12-27,df6240e,adare_wpc_sq,drop estimate of the routed top (0.90% VDD and 0.96% VSS),,,,,,
+release-4.0-lane,2026-12-27,9240139,adare_lane,make signoff from a clean checkout: sign-off and --release,32.7,,6.1,,0,
+release-4.0-top,2026-12-27,9240139,adare_wpc,make signoff from a clean checkout: sign-off and --release (release 3.0's layout rebuilt),18.7,,2.4,,0,
+release-4.0-sq,2026-12-27,9240139,adare_wpc_sq,make signoff from a clean checkout: sign-off and --release,25.8,,4.1,,0,
+release-4.0-own,2026-12-27,9240139,adare_wpc and adare_wpc_sq,own scripts on both tops (10 of 10 each) with the floorplan and spare check and the drop estimate,16.5,,6.0,,,
+release-4.0-handoff,2026-12-27,9240139,all levels,make handoff (55 files),,,,,,
