@@ -1838,7 +1838,11 @@ insertion 316.2 ps. Two additions came from the first routed derivative.
 The glitch-free mux's ``sys_clk`` side stands in the south edge region,
 170 um from the ``sys_clk`` pin whose pair drives it, and hangs on a relay
 pair beside the mux (``TOP_CTS_PORT_RELAYS``), which keeps its clock slew
-under sign-off's 60 ps. The spare groups whose centre lies in a placement
+under sign-off's 60 ps. Unlike the plan above, the ``sys_clk`` test mux
+stands at the south end of the register block's region and the port pair in
+the upper channel, where legalization moved it out of that region, so the
+relay pair drives the test mux too and ``sys_clk`` runs south and back
+(316.2 ps of insertion, within the 350 ps limit). The spare groups whose centre lies in a placement
 region keep every cell inside it (``SPARE_GROUP_REGION``), since a cell left
 in a block's halo at a region's edge was legalized up to 90 um away.
 
