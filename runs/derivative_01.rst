@@ -76,6 +76,13 @@ scan inputs                    +186.6          +143.6          +8.3            +
 all                            +17.6           +16.5           +7.7            +7.2
 =============================  ==============  ==============  ==============  ==============
 
+On ``reg_rdata[21]`` the flow's timer reads +18.9 ps and sign-off +28.1 ps
+on the release build. Both take ``u_regs.irq_status[7]`` as the budget's
+reference register, but the flow takes its clock with the 5% early derate
+and credits 53.7 ps of common path, so that it stands at 293.7 ps after
+the edge, where sign-off takes it at 305.6 ps; that is 11.9 ps of the
+difference, and the launch 2.6 ps more in sign-off the rest.
+
 In shift the derivative's setup reads +314.7 ps at sign-off (the mux's
 clear chain, bounded at 941 ps as in ``adare_wpc``) and its scan paths keep
 several ns. The read-modify-write of the accumulator macros, which binds
@@ -102,7 +109,12 @@ SS                                                                           350
 =============================  =====================  =====================  =====
 
 The ``eng_clk`` skew keeps 6.6 ps of its limit at SS, the capture skew
-17.6 ps of its 75 ps aim. The lanes are reached through a centre in the
+17.6 ps of its 75 ps aim. ``sys_clk`` insertion rose from 278.8 ps on the
+first routed derivative to 316.2 ps with the relay pair: the pin's pair
+stands in the upper channel, 65 um from the pin, where legalization moved
+it out of the register block's region, and the test mux at that region's
+south end was nearer the relay point than the pin, so it too hangs on the
+relay by the south edge. The lanes are reached through a centre in the
 slot's bank channel and one pair in each channel, which gives the farthest
 lane 259 um of trunk against 219 um in ``adare_wpc`` (*Derivative floorplan
 01*). The mux phases over 50 switches read 465, 461 and 456 ps at SS, TT and
