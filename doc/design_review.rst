@@ -11,7 +11,7 @@ findings of the review of release 2.0's plan. Rows G1 to G9 are the findings
 of the review of release 3.0's speed grade (*Adare-WPC plan*, Speed grade),
 made by a reviewer who had only the requirements and the plan. Rows D1 to
 D5 are the findings of the review of the derivative's section of the plan
-(*Adare-WPC plan*, Derivative adare_wpc_sq), and rows D6 to D9 the risks that
+(*Adare-WPC plan*, Derivative adare_wpc_sq), and rows D6 to D10 the risks that
 the derivative's trial and first layouts showed. Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
@@ -618,3 +618,13 @@ The statuses rest on these runs of the current RTL and testbench:
      - ``make check-switch`` at SS, TT and FF on the derivative, and
        ``check-switch-clear-bad``
      - fixed in the check, check passed
+   * - D10
+     - The derivative's ``sys_clk`` pair and test mux stand where
+       legalization and the register block's region put them, 65 and 92 um
+       from the pin, and the test mux hangs on the relay pair by the south
+       edge, so ``sys_clk`` runs south and back.
+     - minor
+     - Kept for this release: insertion reads 316.2 ps at SS, within the
+       350 ps limit with 33.8 ps to spare, and sign-off passes.
+     - the own clock check on the derivative (``check-clock-trees``)
+     - open, listed
