@@ -9,7 +9,7 @@ Rows P1 to P5 are release 2.0's power cuts and the layout changes that came
 with the new base, with the checks that cover them, and rows V1 to V10 the
 findings of the review of release 2.0's plan. Rows G1 to G9 are the findings
 of the review of release 3.0's speed grade (*Adare-WPC plan*, Speed grade),
-made by a reviewer who had only the requirements and the plan. Rows D1 to
+made from the requirements and the plan alone. Rows D1 to
 D5 are the findings of the review of the derivative's section of the plan
 (*Adare-WPC plan*, Derivative adare_wpc_sq), and rows D6 to D10 the risks that
 the derivative's trial and first layouts showed. Each row gives the failing case, its severity, the fix

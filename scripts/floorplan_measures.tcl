@@ -1,4 +1,4 @@
-# usage: INPUT_DB=.. LANE_MACRO=.. REPORT=.. laypnr -exit scripts/floorplan_measures.tcl
+# usage: INPUT_DB=.. LANE_MACRO=.. REPORT=.. with the layout tool, as $(PNR_RUN) runs it
 # Lengths that decide between two arrangements of the top, in um, as
 # Manhattan distances between cell origins and pin centres.
 

@@ -1,5 +1,5 @@
 # usage: MODE=.. CORNER=slow|fast LIBS=.. INPUT_DB=.. SPEF=.. SDC_PATTERN=.. LAYOUT_HOOKS=..
-#   REPORT=.. laypnr -exit scripts/path_classes.tcl
+#   REPORT=.. with the layout tool, as make path-classes-top runs it
 # Worst slack of each class of paths in one mode at one corner, setup at the
 # slow corner and hold at the fast one, timed as the routed report times
 # them: one corner a session, constraints as sign-off reads them, and the
