@@ -55,6 +55,8 @@ module adare_regs
   logic [3:0] idle_count;
   logic ch_active;
   logic ch_lost;
+  logic idle_lost;
+  logic reset_ending;
   logic ch_rst_sync_n;
   logic ch_in_reset;
 
@@ -113,18 +115,18 @@ module adare_regs
   end
 
   // synchronizers
+  // The channel's state is watched through sys_rst_n, which lasts at least 32
+  // sys_clk cycles, so the first access after it sees the real state.
   adare_sync u_activity_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(ch_activity),
     .q(activity_sync)
   );
 
-  adare_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_ch_reset_sync (
+  adare_sync u_ch_reset_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(ch_rst_n),
     .q(ch_rst_sync_n)
   );
@@ -150,29 +152,31 @@ module adare_regs
   assign ch_in_reset = !ch_rst_sync_n;
 
   // ch_clk activity detector
-  // Starts as present, so that a request waiting at the end of a reset is not
-  // refused before the first activity can arrive.
+  // It takes no reset and runs through sys_rst_n: from any start it shows the
+  // channel's state within 19 cycles, so a request waiting at the end of a
+  // reset is refused only if the channel is in fact absent.
+  // A channel found absent at the end of sys_rst_n counts as lost then,
+  // since the reset has cleared the interrupt that the loss set.
   assign activity = activity_sync ^ activity_last;
-  assign ch_lost = ch_active && !ch_in_reset && !activity && idle_count == 4'd15;
+  assign idle_lost = ch_active && !activity && idle_count == 4'd15;
+  assign ch_lost = !ch_in_reset && (idle_lost || (reset_ending && !ch_active));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      activity_last <= 1'b0;
+    reset_ending <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    activity_last <= activity_sync;
+    if (ch_in_reset) begin
+      idle_count <= 4'd15;
+      ch_active <= 1'b0;
+    end else if (activity) begin
       idle_count <= '0;
       ch_active <= 1'b1;
+    end else if (idle_count != 4'd15) begin
+      idle_count <= idle_count + 4'd1;
     end else begin
-      activity_last <= activity_sync;
-      if (ch_in_reset) begin
-        idle_count <= 4'd15;
-        ch_active <= 1'b0;
-      end else if (activity) begin
-        idle_count <= '0;
-        ch_active <= 1'b1;
-      end else if (idle_count != 4'd15) begin
-        idle_count <= idle_count + 4'd1;
-      end else begin
-        ch_active <= 1'b0;
-      end
+      ch_active <= 1'b0;
     end
   end
 
