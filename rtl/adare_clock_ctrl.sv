@@ -26,6 +26,8 @@ module adare_clock_ctrl (
 );
 
   logic ch_on;
+  logic leaving;
+  logic eng_on_ch_sync;
   logic eng_ch_rst_n;
 
   // root test muxes
@@ -55,6 +57,7 @@ module adare_clock_ctrl (
     .clk_out(eng_clk),
     .ch_on(ch_on),
     .on_ch(mux_on_ch),
+    .leaving(leaving),
     .uses_ch(mux_uses_ch),
     .settled(mux_settled)
   );
@@ -88,12 +91,17 @@ module adare_clock_ctrl (
   end
 
   // engine-side status
+  // It falls as soon as the mux starts to leave ch_clk, which it does only
+  // under sys_rst_n, when the engine is in reset too, or by the force bit,
+  // which is accepted only while ch_clk is absent and the engine has no edges.
   adare_sync u_eng_on_ch_sync (
     .clk(eng_clk),
     .rst_n(eng_rst_sync_n),
     .d(ch_on),
-    .q(eng_on_ch)
+    .q(eng_on_ch_sync)
   );
+
+  assign eng_on_ch = eng_on_ch_sync && !leaving;
 
   adare_sync #(
     .RESET_VALUE(1'b1)

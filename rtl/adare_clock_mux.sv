@@ -9,14 +9,18 @@ module adare_clock_mux (
   output logic clk_out,
   output logic ch_on,
   output logic on_ch,
+  output logic leaving,
   output logic uses_ch,
   output logic settled
 );
 
   localparam int CLEAR_DELAY = 32;
+  localparam int ENABLE_CLEAR = 24;
 
   logic clear_request;
   logic [CLEAR_DELAY-1:0] clear_delay;
+  logic enable_clear;
+  logic enable_clear_n;
   logic ch_clear;
   logic ch_select;
   logic ch_request;
@@ -37,14 +41,22 @@ module adare_clock_mux (
   logic test_stage_n;
 
   // clear of the ch_clk side, by sys_rst_n or the force bit
-  // The clear waits 32 sys_clk cycles, so that a ch_clk that still runs is
-  // first stopped by the handshake and the clear gate never cuts a pulse (a
-  // channel in reset counts as absent, and the memories keep their contents
-  // through sys_rst_n). Once started the delay runs out even if the request
-  // falls again. The delay fills with ones rather than counting and takes no
-  // reset, so it reaches a known state from any start within the shortest
-  // sys_rst_n.
+  // A ch_clk that still runs is stopped by the handshake, since the request
+  // falls at once. For one that has stopped, or that comes back during the
+  // wait, the clear works in two steps. After 24 sys_clk cycles the side's
+  // enable stages are cleared: the gate's latch takes the cleared enable only
+  // while ch_clk is low, so a high phase under way ends on its own edge and no
+  // later rising edge passes. After 32 cycles the clear gate closes, the last
+  // stage is cleared and the sys_clk side may start; by then the only high
+  // phase left on the ch_clk side is one that has lasted 8 sys_clk cycles,
+  // longer than any running ch_clk's, so the clear gate ends only a clock
+  // stopped high. A channel in reset counts as absent, and the memories keep
+  // their contents through sys_rst_n. Once started the delay runs out even if
+  // the request falls again. The delay fills with ones rather than counting
+  // and takes no reset, so it reaches a known state from any start within the
+  // shortest sys_rst_n.
   assign clear_request = force_sys || !sys_rst_n;
+  assign enable_clear = clear_delay[ENABLE_CLEAR-1];
   assign ch_clear = clear_delay[CLEAR_DELAY-1];
 
   always_ff @(posedge sys_clk) begin
@@ -53,6 +65,13 @@ module adare_clock_mux (
     end else if (clear_request || clear_delay[0]) begin
       clear_delay <= {clear_delay[CLEAR_DELAY-2:0], 1'b1};
     end
+  end
+
+  // The engine is told at once that it is leaving ch_clk, so that a capture
+  // armed on ch_clk ends on the first engine edge after the request, which a
+  // ch_clk that comes back before the enable clear gives it.
+  always_ff @(posedge sys_clk) begin
+    leaving <= clear_request || clear_delay[0];
   end
 
   assign ch_select = select && !clear_request && !clear_delay[0];
@@ -86,16 +105,26 @@ module adare_clock_mux (
   // Rising-edge stages: the gate's latch holds the enable through the high
   // phase, so a change after the rising edge cuts no pulse, and the last
   // stage has a whole cycle to settle before the latch takes it.
+  assign enable_clear_n = !enable_clear;
   assign ch_clear_n = !ch_clear;
 
-  always_ff @(posedge ch_clk or negedge ch_clear_n) begin
-    if (!ch_clear_n) begin
+  always_ff @(posedge ch_clk or negedge enable_clear_n) begin
+    if (!enable_clear_n) begin
       ch_request_sync <= 1'b0;
       ch_enable <= 1'b0;
-      ch_on <= 1'b0;
     end else begin
       ch_request_sync <= ch_request;
       ch_enable <= ch_request_sync;
+    end
+  end
+
+  // The last stage tells the sys_clk side that the gate is shut. A ch_clk
+  // stopped high holds the gate's latch open on an enable of 1, so this
+  // stage waits for the clear gate.
+  always_ff @(posedge ch_clk or negedge ch_clear_n) begin
+    if (!ch_clear_n) begin
+      ch_on <= 1'b0;
+    end else begin
       ch_on <= ch_enable;
     end
   end
