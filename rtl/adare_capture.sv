@@ -210,9 +210,10 @@ module adare_capture
   logic [1:0] drain_count;
   logic [2:0] end_kind;
 
-  // a cycle counts only if the input stage has toggled since the last edge; after a forced switch
-  // to sys_clk with ch_clk stopped, the stale input flops then add nothing before eng_on_ch falls
-  assign in_fresh = in_toggle ^ toggle_previous;
+  // A cycle counts only if the input stage has toggled since the last edge and eng_on_ch is
+  // high. eng_on_ch falls as soon as a forced switch is requested, before eng_clk can leave
+  // ch_clk, so an engine edge from sys_clk never uses what the input flops hold.
+  assign in_fresh = eng_on_ch & (in_toggle ^ toggle_previous);
   assign accepting = armed & ~stopping;
   assign window_start = accepting & in_fresh & in_valid & ~valid_previous;
   assign window_take = window_start | (accepting & in_fresh & window_active & in_valid);
