@@ -93,12 +93,12 @@ reason = "both resets are asserted asynchronously and released through a two-flo
 scheme = "other"
 from = ["u_clock_ctrl.u_eng_mux.clear_delay[31]"]
 to = ["u_clock_ctrl.u_eng_mux.ch_on"]
-reason = "the last stage of the mux's ch_clk side is cleared with the two ahead of it, so its input is 0 when the clear is released and the release changes nothing; both its readers are synchronizers of their own"
+reason = "the last stage of the mux's ch_clk side is cleared 8 cycles after the two ahead of it, which stay cleared until the clear is released with it, so its input is 0 then and the release changes nothing; both its readers are synchronizers of their own"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_ctrl.u_eng_mux.clear_delay[31]"]
-reason = "the mux's ch_clk side is cleared asynchronously, after a delay in the sys_clk domain, by the core reset or the force bit; its stages hold zeros until the next request, and the clear gate opens only after two falling-edge stages"
+from = ["u_clock_ctrl.u_eng_mux.clear_delay[23]", "u_clock_ctrl.u_eng_mux.clear_delay[31]"]
+reason = "the mux's ch_clk side is cleared asynchronously, after delays in the sys_clk domain, by the core reset or the force bit, its enable stages after 24 cycles and its last stage and clear gate after 32; its stages hold zeros until the next request, and the clear gate opens only after two falling-edge stages"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -125,7 +125,13 @@ reason = "held by the bridge while its request or acknowledge crosses, and taken
 scheme = "static"
 modes = ["compute"]
 from = ["u_capture.in_valid", "u_capture.in_toggle", "u_capture.in_reset", "u_capture.in_sample", "u_capture.in_phase"]
-reason = "with the engine on sys_clk a capture can't be armed, since arming waits for the synchronized status that the mux is on ch_clk, so nothing that the capture input flops reach is used"
+reason = "with the engine on sys_clk nothing that the capture input flops reach is used: every use goes through in_fresh, which eng_on_ch gates; a capture is armed only while eng_on_ch is high, the select can move the engine to sys_clk only while no capture is armed, and a forced switch lowers eng_on_ch in the cycle after its request, cycles before its handshake or its clear can move eng_clk to sys_clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_clock_ctrl.u_eng_mux.leaving"]
+reason = "the mux's flag that a forced switch has been requested, which lowers eng_on_ch; it rises while the engine is in reset (sys_rst_n) or has no ch_clk edges (FORCE_SYS is accepted only while ch_clk is absent), unless ch_clk came back within the activity detector's latency before the write, and it falls only after the clear, with eng_clk on sys_clk"
 
 [[crossing]]
 scheme = "other"
