@@ -181,10 +181,11 @@ with ``eng_clk`` at its middle. Its supply pins are its M5 straps.
 Speed grade
 -----------
 
-The block serves every zone whose ``ch_clk`` runs at 1.0625 GHz (941 ps)
-or slower, with the same layout, views and constraints. Every ``ch_clk``
-path and every capture-mode ``eng_clk`` path is timed at 941 ps, and
-``sys_clk`` stays at 941 ps. The port budgets are unchanged.
+The block serves every zone whose ``ch_clk`` period is from 941 ps to
+9.41 ns (10 ``sys_clk`` cycles), with the same layout, views and
+constraints. Every ``ch_clk`` path and every capture-mode ``eng_clk`` path
+is timed at 941 ps, and ``sys_clk`` stays at 941 ps. The port budgets are
+unchanged.
 
 =====================  ===========  ================  ==============================
 Interface              Budget       Reference         Slack at SS, release 3.0
@@ -250,10 +251,9 @@ shift         1, 1                        ``scan_clk``                   ``scan_
 scan_capture  1, free                     ``scan_clk``                   as in shift
 ============  ==========================  =============================  ===================================================
 
-Every ``ch_clk`` path is timed at 941 ps, so the block serves every zone
-whose word clock runs at up to 1.0625 GHz, the engine's own rate, and any
-slower zone with the same layout and views (*Adare-WPC plan*, Speed grade).
-The port budgets do not depend on the zone.
+Every ``ch_clk`` path is timed at 941 ps, the engine's own rate, and the
+zones that the block serves with the same layout and views are those of
+Speed grade. The port budgets do not depend on the zone.
 
 The block's clock arrival at the port registers is in its timing views. The
 insertion of the ``sys_clk`` and ``ch_clk`` trees is limited to 350 ps, and

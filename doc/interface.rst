@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - channel word clock, 1176 ps at the outer zone
+     - channel word clock, 941 ps to 9.41 ns (1176 ps at the outer zone)
    * - ``scan_clk``
      - in
      - 1
@@ -154,22 +154,27 @@ An access is a four-phase handshake on ``sys_clk``. The requester raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all
 four until it sees ``reg_ack`` high. Adare-WPC raises ``reg_ack`` once the
 access is complete, with ``reg_err`` and, for a read, ``reg_rdata``, and
-holds all three until ``reg_req`` is low. It then lowers ``reg_ack``. The
-requester may raise ``reg_req`` again in any cycle after it has seen
-``reg_ack`` low. ``reg_rdata`` is 0 on a write, on an error and whenever
-``reg_ack`` is low. ``reg_err`` is 0 whenever ``reg_ack`` is low.
+holds all three until ``reg_req`` is low. It then lowers ``reg_ack``
+within 2 ``sys_clk`` cycles. The requester may raise ``reg_req`` again in
+any cycle after it has seen ``reg_ack`` low. ``reg_rdata`` is 0 on a
+write, on an error and whenever ``reg_ack`` is low. ``reg_err`` is 0
+whenever ``reg_ack`` is low.
 
 An access with ``reg_err`` set has no effect, except where this manual
 says otherwise. Accesses are taken one at a time, in order.
 
-A local register access is acknowledged within 4 ``sys_clk`` cycles of
-the request. An access to the channel or engine registers crosses into
-that clock domain and back, and normally completes within 16 cycles of
-the slower clock. An access that must wait for the engine (results and
-accumulator reads during a pass) takes at most 8 ``eng_clk`` cycles
-longer. Refusals for an absent clock or a channel in reset are answered
-within 24 ``sys_clk`` cycles, including an access that was already
-waiting when the condition arose.
+Latencies are counted from the first ``sys_clk`` edge at which ``reg_req``
+is high to the first edge at which ``reg_ack`` is high. A local register
+access is acknowledged within 4 ``sys_clk`` cycles of the request. An
+access to the channel or engine registers crosses into that clock domain
+and back, and normally completes within 16 cycles of the slower clock. An
+access made within 40 cycles of the slower clock after ``ch_clk`` returns,
+or after a forced switch ends, can take up to 16 cycles of the slower
+clock longer, while a request refused earlier completes in that domain. An
+access that must wait for the engine (results and accumulator reads during
+a pass) takes at most 8 ``eng_clk`` cycles longer. Refusals for an absent
+clock or a channel in reset are answered within 24 ``sys_clk`` cycles,
+including an access that was already waiting when the condition arose.
 
 Register map
 ------------
@@ -324,18 +329,21 @@ sets ``ENG_SEL`` to 1 is also refused while ``FORCE_SYS`` is 1 or while
 only while ``ch_clk`` is absent and is otherwise refused. When accepted it
 also sets ``ENG_SEL`` to 0, whatever the engine is doing, and a capture
 that was armed ends with ``CAPTURE_ABORT`` once ``eng_clk`` runs from
-``sys_clk``. Writing ``FORCE_SYS`` to 0 is always accepted. A refused write
-changes neither field. The forced switch waits 32 ``sys_clk`` cycles, so
-that a ``ch_clk`` that still runs is first stopped by the normal handshake,
-and ``eng_clk`` runs from ``sys_clk`` within 40 ``sys_clk`` cycles of the
-write. Engine accesses made meanwhile wait for it. The same wait follows the
-assertion of ``sys_rst_n``.
+``sys_clk``. While ``FORCE_SYS`` is 1, a write of 0x0 is always accepted,
+and a write of 0x1 is refused and leaves ``FORCE_SYS`` at 1. A refused
+write changes neither field. The forced switch waits 32 ``sys_clk``
+cycles, so that a ``ch_clk`` that still runs is first stopped by the
+normal handshake, and ``eng_clk`` runs from ``sys_clk`` within 40
+``sys_clk`` cycles of the write. Engine accesses made meanwhile wait for
+it. The same wait follows the assertion of ``sys_rst_n``.
 
-After a change of ``ENG_SEL`` the mux stops the old source within 3
-cycles of that source and starts the new one within 3 cycles of the new
-source after that, so ``eng_clk`` pauses for a few cycles and never has a
-short phase. ``STATUS.ENG_ON_CH`` follows once the switch is complete.
-Engine accesses made during a switch wait for it.
+After a change of ``ENG_SEL`` the mux stops the old source within 3 cycles
+of that source and starts the new one within 3 cycles of the new source
+after that, so ``eng_clk`` pauses for a few cycles and never has a short
+phase. ``STATUS.ENG_ON_CH`` follows once the switch is complete, within 10
+``sys_clk`` cycles plus 6 ``ch_clk`` cycles of the acknowledge of the
+``CLOCK_CTRL`` write, and ``ENG_SWITCHED`` is set at most one ``sys_clk``
+cycle later. Engine accesses made during a switch wait for it.
 
 ``STATUS``
 
@@ -361,10 +369,14 @@ Engine accesses made during a switch wait for it.
      - ``RUN_BUSY``
      - a run of passes is in progress
 
+``CAPTURE_BUSY`` and ``RUN_BUSY`` follow the engine within 3 ``eng_clk``
+cycles plus 5 ``sys_clk`` cycles.
+
 ``ch_clk`` counts as absent when no ``ch_clk`` activity has reached the
 ``sys_clk`` domain for 16 consecutive ``sys_clk`` cycles, and as present
-again at the first activity seen. The detector is cleared by a channel
-reset, so a channel in reset also counts as absent.
+again at the first activity seen. The loss is reported at most 21
+``sys_clk`` cycles after the last rising ``ch_clk`` edge. The detector is
+cleared by a channel reset, so a channel in reset also counts as absent.
 
 ``IRQ_STATUS`` and ``IRQ_ENABLE``
 
@@ -399,9 +411,11 @@ reset, so a channel in reset also counts as absent.
      - ``ENG_SWITCHED``
      - ``STATUS.ENG_ON_CH`` changed, in either direction
 
-Each status bit is sticky and is cleared by writing 1 to it. An event in
-the same cycle as a clear of its bit leaves the bit set. ``reg_irq`` is
-the OR of the status bits whose enable bit is 1, and is registered.
+Each status bit is sticky and is cleared by writing 1 to it. Bits 0 to 5
+are set within 8 ``eng_clk`` cycles plus 6 ``sys_clk`` cycles of their
+event. An event in the same cycle as a clear of its bit leaves the bit
+set. ``reg_irq`` is the OR of the status bits whose enable bit is 1, and
+is registered.
 
 ``ENG_SWITCHED`` is set by every switch of the mux that changes
 ``STATUS.ENG_ON_CH``, to ``ch_clk`` or back to ``sys_clk``, and by the
@@ -458,8 +472,9 @@ A write with more than one of these bits set is refused. ``ARM`` is
 refused while a capture is armed, while clearing, while a run is in
 progress or while ``eng_clk`` is not on ``ch_clk``. ``CLEAR`` is refused
 while a capture is armed or a run is in progress, and takes 130
-``eng_clk`` cycles. ``ABORT`` with no capture armed is accepted and does
-nothing.
+``eng_clk`` cycles. A ``CLEAR`` written while clearing is accepted and
+starts the 130 cycles again. ``ABORT`` with no capture armed is accepted
+and does nothing.
 
 ``CAP_START``, bits 7:0, is the pattern position of sample 0 in the first
 valid cycle of each window (0 to 254; a write above 254 is refused).
@@ -529,7 +544,7 @@ changes nothing and is accepted.
      - ``eng_clk`` cycles from the start of the last completed pass to its last sum reaching the hold registers
    * - 23:16
      - ``PASS_INTERVAL``
-     - ``eng_clk`` cycles between the starts of the last two passes of a run
+     - ``eng_clk`` cycles between the starts of the last two passes of a run, 0 until the second pass of a run starts
 
 Lane configuration
 ~~~~~~~~~~~~~~~~~~
@@ -593,6 +608,8 @@ cycle n is ``d[4n + i]``. With ``WR_CTRL.SOURCE`` = 1 the bits are
 ``q``, ``q`` + 1, ``q`` + 2 and ``q`` + 3 (modulo 255), where ``q`` is 0
 after a channel reset, advances by 4 modulo 255 in every cycle, and is 0
 in the first cycle in which ``nrz_gate`` is sampled high after being low.
+An ``nrz_gate`` that is high when ``ch_rst_n`` ends counts as rising in
+the first cycle after it.
 
 The pattern is the 255-bit maximal-length sequence with b[0] to b[7] equal
 to 1 and b[k + 8] = b[k] XOR b[k + 2] XOR b[k + 3] XOR b[k + 4]. It begins
@@ -608,7 +625,8 @@ Inputs sampled at edge n appear on ``wr_trans``, ``wr_code`` and
 ``wr_gate`` from edge n + 3, which is four cycles after the formatter
 launched them. In a cycle whose gate is 0, ``wr_trans`` and ``wr_code``
 are 0. While ``ch_rst_n`` is low, ``wr_gate`` and ``wr_trans`` are 0 at
-once, with or without ``ch_clk``. A ``WR_CTRL`` or ``PRECOMP`` write takes
+once, with or without ``ch_clk``, and ``wr_code`` from the first
+``ch_clk`` edge after it falls. A ``WR_CTRL`` or ``PRECOMP`` write takes
 effect for bits sampled at least two cycles after the write completes in
 the channel domain.
 
@@ -621,21 +639,23 @@ their pattern positions and sampling phase. It runs only while
 
 A window begins in the first cycle in which ``adc_valid`` is sampled high
 after being low, and ends in the first cycle in which it is sampled low.
-In the first cycle of a window, sample s (0 to 3) is at position
-``CAP_START + s`` modulo 255, and the position advances by 4 modulo 255 in
-each cycle. Each sample is added to ``ACC[adc_phase][position]`` of its
-own cycle. A window accumulates exactly ``CAP_PERIODS`` x 255 samples, so
-every position receives ``CAP_PERIODS`` samples, and the samples after
-those are ignored. A window that ends before its samples are taken ends
-the capture with ``SHORT_WINDOW``. The samples that it has already added
-stay.
+An ``adc_valid`` that is high when ``ch_rst_n`` ends counts as rising in
+the first cycle after it. In the first cycle of a window, sample s (0 to
+3) is at position ``CAP_START + s`` modulo 255, and the position advances
+by 4 modulo 255 in each cycle. Each sample is added to
+``ACC[adc_phase][position]`` of its own cycle. A window accumulates
+exactly ``CAP_PERIODS`` x 255 samples, so every position receives
+``CAP_PERIODS`` samples, and the samples after those are ignored. A window
+that ends before its samples are taken ends the capture with
+``SHORT_WINDOW``. The samples that it has already added stay.
 
 A capture is armed by ``CAP_CTRL.ARM``. A window that had already begun
-when the capture was armed is ignored. After ``CAP_WINDOWS`` windows the
-capture is complete, ``CAPTURE_DONE`` is raised and ``ARMED`` falls. A
-capture also ends, with ``CAPTURE_ABORT``, on ``CAP_CTRL.ABORT``, on a
-channel reset, and on a forced switch to ``sys_clk``. Additions in
-progress are completed or dropped whole, word by word.
+when the capture was armed is ignored. Once the last sample of the last
+window has been added, the capture is complete, ``CAPTURE_DONE`` is raised
+and ``ARMED`` falls, whether or not ``adc_valid`` has fallen. A capture
+also ends, with ``CAPTURE_ABORT``, on ``CAP_CTRL.ABORT``, on a channel
+reset, and on a forced switch to ``sys_clk``. Additions in progress are
+completed or dropped whole, word by word.
 
 Any addition whose signed result does not fit 16 bits wraps and sets
 ``OVERFLOW``. With at most 1,024 periods of 6-bit samples in one capture
@@ -691,14 +711,14 @@ Where requests meet
 Resets and clocks
 -----------------
 
-``sys_rst_n`` resets the ``sys_clk`` and ``eng_clk`` domains, the
-register port and the ``eng_clk`` mux, which selects ``sys_clk`` even if
-``ch_clk`` has stopped. A capture or run in progress is lost without an
-event. The memories keep their contents. ``sys_rst_n`` must stay low for
-at least 32 ``sys_clk`` cycles. While it is low, and until ``reg_ack`` can
-be given, no request is taken, and ``reg_ack``, ``reg_err`` and
-``reg_irq`` are 0. A request that is high when the reset ends is taken in
-the first cycle after it.
+``sys_rst_n`` resets the ``sys_clk`` and ``eng_clk`` domains, the register
+port and the ``eng_clk`` mux, which selects ``sys_clk`` even if ``ch_clk``
+has stopped. A capture or run in progress is lost without an event. The
+memories keep their contents. ``sys_rst_n`` must stay low for at least 32
+``sys_clk`` cycles. From the first ``sys_clk`` edge after it falls, and
+until ``reg_ack`` can be given, no request is taken, and ``reg_ack``,
+``reg_err`` and ``reg_irq`` are 0. A request that is high when the reset
+ends is taken in the first cycle after it.
 
 ``ch_rst_n`` resets the write path, the capture input stage and the
 channel side of the register bridge, and leaves the mux alone. It must
@@ -707,8 +727,10 @@ stay low for at least 16 ``ch_clk`` cycles while ``ch_clk`` runs, and
 not ``ch_clk`` runs. While the channel is in reset, samples are ignored,
 an armed capture ends with ``CAPTURE_ABORT``, and a channel register
 access is refused with ``reg_err``. ``STATUS.CH_IN_RESET`` is 1 from at
-most 4 ``sys_clk`` cycles after ``ch_rst_n`` falls until at most 8 after
-it rises.
+most 4 ``sys_clk`` cycles after ``ch_rst_n`` falls until at most 3
+``ch_clk`` cycles plus 4 ``sys_clk`` cycles after it rises. Channel accesses
+are accepted again once ``STATUS`` shows ``CH_IN_RESET`` 0 and
+``CH_CLK_ACTIVE`` 1.
 
 When ``ch_clk`` is absent, every channel register access is refused with
 ``reg_err``. While ``eng_clk`` is on ``ch_clk`` and ``ch_clk`` is absent,

@@ -294,8 +294,9 @@ scan_clk tester                                             10 ns    30 / 10 ps
 ======== ================================================== ======== ================
 
 ``ch_clk`` runs at up to 1.0625 GHz, the engine's own rate, and every ``ch_clk``
-path is timed at that rate (see *Speed grade*). A zone with a slower word clock
-is served by the same layout.
+path is timed at that rate (see *Speed grade*). A zone with a slower word clock,
+down to a period of 10 ``sys_clk`` cycles (9.41 ns), is served by the same
+layout.
 
 ============  ==========================  ============  ======================================
 Mode          ``test_mode``, ``scan_en``  ``eng_clk``   Case analysis
@@ -513,16 +514,17 @@ Capture to compute.
   and a switch mid-pass would stall the lanes.
 
 ``ch_clk`` stops in capture mode.
-  ``eng_clk`` stops with it, high or low. The detector reports the loss within
-  16 ``sys_clk`` cycles, and from then on channel and engine accesses are
-  refused. Firmware writes ``FORCE_SYS`` = 1, which is accepted only while
-  ``ch_clk`` is absent and also sets ``ENG_SEL`` to 0 whatever the engine is
-  doing. 32 ``sys_clk`` cycles later the ``ch_clk`` side is cleared, the clear
-  gate closes, ``eng_clk`` falls if it was high, and the ``sys_clk`` side
-  starts within 3 ``sys_clk`` cycles of seeing the ``ch_clk`` side off. Engine
-  accesses made after the write wait for the switch. An armed capture ends
-  with ``CAPTURE_ABORT`` once ``eng_clk`` runs. Firmware then writes
-  ``FORCE_SYS`` = 0. ``sys_rst_n`` has the same effect on the mux.
+  ``eng_clk`` stops with it, high or low. The loss is reported at most 21
+  ``sys_clk`` cycles after the last rising ``ch_clk`` edge, and from then on
+  channel and engine accesses are refused. Firmware writes ``FORCE_SYS`` = 1,
+  which is accepted only while ``ch_clk`` is absent and also sets ``ENG_SEL``
+  to 0 whatever the engine is doing. 32 ``sys_clk`` cycles later the ``ch_clk``
+  side is cleared, the clear gate closes, ``eng_clk`` falls if it was high, and
+  the ``sys_clk`` side starts within 3 ``sys_clk`` cycles of seeing the
+  ``ch_clk`` side off. Engine accesses made after the write wait for the
+  switch. An armed capture ends with ``CAPTURE_ABORT`` once ``eng_clk`` runs.
+  Firmware then writes ``FORCE_SYS`` = 0. ``sys_rst_n`` has the same effect on
+  the mux.
 
 ``ch_clk`` stops in compute mode.
   ``eng_clk`` is unaffected. Channel accesses are refused and ``CH_CLK_LOST``
@@ -550,13 +552,14 @@ Speed grade
 -----------
 
 Release 3.0 times ``ch_clk`` and the capture mode's ``eng_clk`` at 941 ps
-(1.0625 GHz), the engine's own period, in capture and compute at the top
-and in every functional mode of the lane. One layout then serves every zone
-whose word clock runs at up to that rate. The port budgets (470, 590, 650 and
-520 ps, minimum 0, from the mean arrival), the uncertainties and every other
-target are those of release 2.0. The testbench stays that of release 2.0 and
-runs ``ch_clk`` at 1176 ps, a slower zone; benches of their own repeat the
-checks that depend on the period at 941 ps and at 930 ps (below).
+(1.0625 GHz), the engine's own period, in capture and compute at the top and in
+every functional mode of the lane. One layout then serves every zone whose word
+clock period is from 941 ps to 9.41 ns (*Units that depend on the clock
+ratio*). The port budgets (470, 590, 650 and 520 ps, minimum 0, from the mean
+arrival), the uncertainties and every other target are those of release 2.0.
+The testbench stays that of release 2.0 and runs ``ch_clk`` at 1176 ps, a
+slower zone; benches of their own repeat the checks that depend on the period
+at 941 ps and at 930 ps (below).
 
 Budget at 941 ps
 ~~~~~~~~~~~~~~~~
