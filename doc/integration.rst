@@ -336,15 +336,33 @@ force the mux to ``sys_clk``:
 
 1. The ``ch_clk`` selection is withdrawn at once. A ``ch_clk`` that still runs
    is stopped by the handshake above.
-2. 32 ``sys_clk`` cycles later the ``ch_clk`` side is cleared asynchronously,
-   and the clear gate after its clock gate closes, so ``eng_clk`` falls if
-   ``ch_clk`` stopped high.
-3. The ``sys_clk`` side starts ``sys_clk`` within 3 cycles. ``eng_clk`` runs
+2. 24 ``sys_clk`` cycles later the ``ch_clk`` side's synchronizer and enable
+   are cleared asynchronously. Its clock gate takes the cleared enable only
+   while ``ch_clk`` is low, so a high phase under way ends on its own falling
+   edge and no later rising edge passes. A ``ch_clk`` that returned before
+   then has been stopped by the handshake within two of its rising edges.
+3. 32 ``sys_clk`` cycles after the write or the assertion, the clear gate
+   after the clock gate closes, so ``eng_clk`` falls if ``ch_clk`` stopped
+   high, and the side's last stage (``ch_on``) is cleared. A high phase that
+   the gate meets then has lasted 8 ``sys_clk`` cycles (7.5 ns), longer than
+   that of any supported ``ch_clk``.
+4. The ``sys_clk`` side starts ``sys_clk`` within 3 cycles. ``eng_clk`` runs
    from ``sys_clk`` within 40 ``sys_clk`` cycles of the write or of the
-   assertion.
-4. After the clear ends, the clear gate opens only after two falling
+   assertion, and may do so sooner when a returning ``ch_clk`` has been
+   stopped by the handshake.
+5. After the clear ends, the clear gate opens only after two falling
    ``ch_clk`` edges, so a ``ch_clk`` still stopped high cannot reach
    ``eng_clk``.
+
+One ``sys_clk`` cycle after a ``FORCE_SYS`` write the capture sees the engine
+leaving ``ch_clk``, and a capture armed on ``ch_clk`` ends on the next
+``eng_clk`` edge. That edge is the first pulse of a ``ch_clk`` that returns
+before the 24th cycle, and otherwise the first ``sys_clk`` edge of
+``eng_clk``. If ``ch_clk`` returns after the 24th cycle and before ``eng_clk``
+has moved to ``sys_clk``, that ``sys_clk`` edge takes the capture's input
+flops from the running ``ch_clk`` asynchronously. The capture still ends
+there, but that cycle's samples, ``CAP_STATUS.WINDOWS`` and the kind of its
+end event are not defined (*Adare-WPC interface*, Capture).
 
 In scan test ``test_mode`` holds both NAND2 stages high, so ``eng_clk``
 follows ``scan_clk`` alone, whatever the mux's own registers do. A change of
@@ -831,10 +849,10 @@ Recover from a stopped ``ch_clk``
   On ``CH_CLK_LOST``, read ``STATUS``. If ``ENG_ON_CH`` is 1, write
   ``CLOCK_CTRL`` = 0x2, poll ``STATUS`` until ``ENG_ON_CH`` is 0 or wait for
   ``ENG_SWITCHED`` (within 40 ``sys_clk`` cycles of the write), and write
-  ``CLOCK_CTRL`` = 0x0. Engine accesses made meanwhile wait for the switch.
-  An armed capture ends with ``CAPTURE_ABORT``. A ``sys_rst_n`` has the same
-  effect on the clock. When
-  ``CH_CLK_ACTIVE`` is 1 again, write ``WR_CTRL`` and ``PRECOMP`` again,
+  ``CLOCK_CTRL`` = 0x0. Engine accesses made meanwhile wait for the switch. An
+  armed capture ends, with ``CAPTURE_ABORT`` except in the case that
+  Glitch-free mux describes. A ``sys_rst_n`` has the same effect on the clock.
+  When ``CH_CLK_ACTIVE`` is 1 again, write ``WR_CTRL`` and ``PRECOMP`` again,
   because a channel write that was refused while the clock was absent may have
   taken effect on its return.
 

@@ -327,15 +327,23 @@ progress (``STATUS.CAPTURE_BUSY`` or ``STATUS.RUN_BUSY``). A write that
 sets ``ENG_SEL`` to 1 is also refused while ``FORCE_SYS`` is 1 or while
 ``ch_clk`` is absent. A write that sets ``FORCE_SYS`` to 1 is accepted
 only while ``ch_clk`` is absent and is otherwise refused. When accepted it
-also sets ``ENG_SEL`` to 0, whatever the engine is doing, and a capture
-that was armed ends with ``CAPTURE_ABORT`` once ``eng_clk`` runs from
-``sys_clk``. While ``FORCE_SYS`` is 1, a write of 0x0 is always accepted,
-and a write of 0x1 is refused and leaves ``FORCE_SYS`` at 1. A refused
-write changes neither field. The forced switch waits 32 ``sys_clk``
-cycles, so that a ``ch_clk`` that still runs is first stopped by the
-normal handshake, and ``eng_clk`` runs from ``sys_clk`` within 40
-``sys_clk`` cycles of the write. Engine accesses made meanwhile wait for
-it. The same wait follows the assertion of ``sys_rst_n``.
+also sets ``ENG_SEL`` to 0, whatever the engine is doing, and ends a
+capture that was armed (Capture). While ``FORCE_SYS`` is 1, a write of 0x0
+is always accepted, and a write of 0x1 is refused and leaves ``FORCE_SYS``
+at 1. A refused write changes neither field.
+
+The forced switch withdraws the ``ch_clk`` selection at once, so a
+``ch_clk`` that still runs is stopped by the normal handshake. 24
+``sys_clk`` cycles after the write the enable of the mux's ``ch_clk`` side
+is cleared. A ``ch_clk`` high phase that ``eng_clk`` is passing then ends
+on its own falling edge, and no later rising edge of ``ch_clk`` reaches
+``eng_clk``. 32 cycles after the write the mux ends a ``ch_clk`` stopped
+high and may start ``sys_clk``, and ``eng_clk`` runs from ``sys_clk``
+within 40 ``sys_clk`` cycles of the write. A ``ch_clk`` that returns
+before the 24th cycle is stopped by the handshake within two of its rising
+edges, and ``eng_clk`` may then move to ``sys_clk`` earlier. Engine
+accesses made meanwhile wait for the switch. The same sequence follows the
+assertion of ``sys_rst_n``.
 
 After a change of ``ENG_SEL`` the mux stops the old source within 3 cycles
 of that source and starts the new one within 3 cycles of the new source
@@ -406,7 +414,7 @@ cleared by a channel reset, so a channel in reset also counts as absent.
      - the last pass of a run is in the results memory
    * - 6
      - ``CH_CLK_LOST``
-     - ``ch_clk`` became absent
+     - ``ch_clk`` became absent, or was absent with the channel out of reset when ``sys_rst_n`` ended (set in the first cycle after the reset)
    * - 7
      - ``ENG_SWITCHED``
      - ``STATUS.ENG_ON_CH`` changed, in either direction
@@ -656,6 +664,18 @@ and ``ARMED`` falls, whether or not ``adc_valid`` has fallen. A capture
 also ends, with ``CAPTURE_ABORT``, on ``CAP_CTRL.ABORT``, on a channel
 reset, and on a forced switch to ``sys_clk``. Additions in progress are
 completed or dropped whole, word by word.
+
+One ``sys_clk`` cycle after the acknowledge of a ``FORCE_SYS`` write, the
+capture sees the engine leaving ``ch_clk`` and ends an armed capture on its
+next ``eng_clk`` edge. That edge is the first pulse of a ``ch_clk`` that
+returns before the 24th cycle of the forced switch (Local registers), and
+otherwise the first ``sys_clk`` edge of ``eng_clk``. If ``ch_clk`` returns
+after the 24th cycle and before ``eng_clk`` has moved to ``sys_clk``, that
+``sys_clk`` edge samples the capture's input flops while the running
+``ch_clk`` changes them. The capture still ends there, but the samples of
+that cycle, ``CAP_STATUS.WINDOWS`` and the event that ends it
+(``CAPTURE_DONE``, ``SHORT_WINDOW`` or ``CAPTURE_ABORT``) are then
+undefined.
 
 Any addition whose signed result does not fit 16 bits wraps and sets
 ``OVERFLOW``. With at most 1,024 periods of 6-bit samples in one capture

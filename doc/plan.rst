@@ -335,19 +335,29 @@ cross-coupled enables:
   while its clock is low, so neither output phase is ever shortened, and a
   switch stops the old source within 3 of its cycles and starts the new one
   within 3 of its cycles after that.
-* The ``ch_clk`` side (its enable and synchronizer flops) is cleared
-  asynchronously, and only by a clear that ``sys_rst_n`` or ``FORCE_SYS``
-  requests. A clear gate after ``u_gate_ch`` closes with the clear, because a
-  clock stopped high holds the ICG's latch shut on an enable of 1.
-* A clear request first withdraws the ``ch_clk`` selection, and the side is
-  cleared only 32 ``sys_clk`` cycles later, at the end of a chain of flops
-  that fills with ones. A ``ch_clk`` that is in fact still running has by then
-  been stopped by the handshake, so the clear never cuts a pulse. Once
-  started, the delay runs to its end even if the request falls again. The
-  chain has no reset and reaches a known state within the shortest
-  ``sys_rst_n``.
+* The ``ch_clk`` side (its synchronizer, enable and ``ch_on`` flops) is
+  cleared asynchronously, and only by a clear that ``sys_rst_n`` or
+  ``FORCE_SYS`` requests. A clear gate after ``u_gate_ch`` closes with the
+  clear of ``ch_on``, because a clock stopped high holds the ICG's latch shut
+  on an enable of 1.
+* A clear request withdraws the ``ch_clk`` selection at once, so a ``ch_clk``
+  that still runs is stopped by the handshake. The clear itself comes from a
+  chain of 32 flops that fills with ones, in two steps. At the 24th
+  (``ENABLE_CLEAR``) the synchronizer and enable flops are cleared. The ICG's
+  latch takes the cleared enable only while ``ch_clk`` is low, so a high phase
+  under way ends on its own falling edge and no later rising edge passes. At
+  the 32nd (``CLEAR_DELAY``) the clear gate closes and ``ch_on``, which the
+  ``sys_clk`` side watches through ``u_on_sync``, is cleared, so the
+  ``sys_clk`` side may start. A high phase that is still passing then has
+  lasted 8 ``sys_clk`` cycles (7.5 ns), longer than that of any supported
+  ``ch_clk``, so the clear gate ends only a clock stopped high. Once started,
+  the delay runs to its end even if the request falls again. The chain has no
+  reset and reaches a known state within the shortest ``sys_rst_n``.
+* A ``ch_clk`` that returns before the 24th cycle is stopped by the handshake
+  within two of its rising edges, and ``eng_clk`` may then move to ``sys_clk``
+  before the 32nd. One that returns later passes nothing.
 * After the clear is released, the clear gate stays closed until two flops on
-  falling ``ch_clk`` edges, cleared together with the side, show that the
+  falling ``ch_clk`` edges, cleared together with ``ch_on``, show that the
   latch has been transparent with the cleared enable. A ``ch_clk`` still
   stopped high therefore cannot reach ``eng_clk`` when the clear ends.
 * The two gated clocks are combined by two inverting stages (a NAND2 on each
@@ -365,7 +375,17 @@ their timing against the ICGs must not depend on the trees. They do not see
 ``scan_clk`` and are left off the chains, the one exception to full scan. In
 test mode the combining gate passes ``scan_clk`` alone. The capture's enable is
 qualified in the ``eng_clk`` domain by a synchronized copy of
-``STATUS.ENG_ON_CH``.
+``STATUS.ENG_ON_CH``, which is forced low by ``leaving``, a ``sys_clk`` flop of
+the mux that rises in the cycle after a clear is requested.
+
+An armed capture therefore ends on the first ``eng_clk`` edge after ``leaving``
+rises on a ``FORCE_SYS`` write, which is the first pulse of a ``ch_clk`` that
+returns before the 24th cycle, or else the first ``sys_clk`` edge. If
+``ch_clk`` returns after the 24th cycle but before ``eng_clk`` has moved to
+``sys_clk``, that ``sys_clk`` edge takes the capture's input flops from the
+running ``ch_clk`` asynchronously. The capture still ends there, but that
+cycle's samples, ``CAP_STATUS.WINDOWS`` and the kind of its end event
+(``CAPTURE_DONE``, ``SHORT_WINDOW`` or ``CAPTURE_ABORT``) are not defined.
 
 Because the clear waits, a ``sys_rst_n`` asserted while ``eng_clk`` runs from a
 running ``ch_clk`` moves ``eng_clk`` to ``sys_clk`` by the handshake, with no
@@ -380,19 +400,30 @@ Activity detector
 A flop toggled by every rising ``ch_clk`` edge is sampled into ``sys_clk`` by a
 two-flop synchronizer. A change marks ``ch_clk`` present at once. Sixteen
 ``sys_clk`` cycles without a change mark it absent and raise ``CH_CLK_LOST``.
-A channel reset, seen through its own synchronizer, holds the detector at
-absent without raising the event. After ``sys_rst_n`` the detector starts as
-present, so that a request waiting at the end of the reset is not refused
-before the first activity can arrive. A ``ch_clk`` with a period above 16
-``sys_clk`` cycles (15 ns) is therefore taken as stopped.
+A ``ch_clk`` with a period above 16 ``sys_clk`` cycles (15 ns) is therefore
+taken as stopped. A channel reset, seen through its own synchronizer, holds the
+detector at absent without raising the event.
+
+The detector and that synchronizer take no reset and run through ``sys_rst_n``.
+From any start they show the channel's state within 19 cycles, which the 32 of
+the shortest ``sys_rst_n`` cover, so the first access after the reset sees it.
+A request held across the end of the reset is refused only if the channel is in
+fact absent or in reset. A channel that is absent, and not in reset, when
+``sys_rst_n`` ends raises ``CH_CLK_LOST`` in the first cycle after it, because
+the reset has cleared the bit.
 
 Synchronizers
 ~~~~~~~~~~~~~
 
-Every signal that crosses between clocks enters its new domain through one
-of these two-flop synchronizers or through held data that one of them
-qualifies. Only their first stages may sample a changing input, and the
-switch simulation allows timing-check violations there alone.
+Every signal that crosses between clocks, other than the asynchronous resets
+and clears and the mux's ``leaving`` flag, enters its new domain through one of
+these two-flop synchronizers or through held data that one of them qualifies.
+Only their first stages may sample a changing input, and the switch simulation
+allows timing-check violations there alone. ``leaving`` reaches the capture
+without a synchronizer. It rises only under ``sys_rst_n``, with the engine in
+reset, or after a ``FORCE_SYS`` write, which is accepted only while ``ch_clk``
+is absent, and it falls only after the clear, when ``eng_clk`` does not run
+from ``ch_clk``.
 
 ================================================  ===========  ==========================================
 First stage                                       Into         Carries
@@ -518,13 +549,14 @@ Capture to compute.
   ``sys_clk`` cycles after the last rising ``ch_clk`` edge, and from then on
   channel and engine accesses are refused. Firmware writes ``FORCE_SYS`` = 1,
   which is accepted only while ``ch_clk`` is absent and also sets ``ENG_SEL``
-  to 0 whatever the engine is doing. 32 ``sys_clk`` cycles later the ``ch_clk``
-  side is cleared, the clear gate closes, ``eng_clk`` falls if it was high, and
-  the ``sys_clk`` side starts within 3 ``sys_clk`` cycles of seeing the
-  ``ch_clk`` side off. Engine accesses made after the write wait for the
-  switch. An armed capture ends with ``CAPTURE_ABORT`` once ``eng_clk`` runs.
-  Firmware then writes ``FORCE_SYS`` = 0. ``sys_rst_n`` has the same effect on
-  the mux.
+  to 0 whatever the engine is doing. An armed capture ends on the first
+  ``eng_clk`` edge after the mux's ``leaving`` rises, with ``CAPTURE_ABORT``
+  except in the case that *Glitch-free mux* describes. 24 ``sys_clk`` cycles
+  after the write the ``ch_clk`` side's enable is cleared. At 32 the clear gate
+  closes, ``eng_clk`` falls if it was high, and the ``sys_clk`` side starts
+  within 3 ``sys_clk`` cycles of seeing the ``ch_clk`` side off. Engine
+  accesses made after the write wait for the switch. Firmware then writes
+  ``FORCE_SYS`` = 0. ``sys_rst_n`` has the same effect on the mux.
 
 ``ch_clk`` stops in compute mode.
   ``eng_clk`` is unaffected. Channel accesses are refused and ``CH_CLK_LOST``
@@ -693,9 +725,13 @@ busy and reset-state levels        levels held for many cycles                  
 register bridge                    four-phase handshake, each phase waits for the  grade bench, every access step
                                    other side's synchronized answer
 glitch-free mux                    each side waits for the other's synchronized    switch simulation, 50 switches
-                                   state; the 32-cycle clear delay exceeds the
-                                   ``ch_clk`` side's stop (3 cycles) at any
-                                   period below 10 ``sys_clk`` cycles
+                                   state. A forced clear cuts no pulse of a
+                                   ``ch_clk`` whose high phase is shorter than
+                                   8 ``sys_clk`` cycles, from the enable clear
+                                   to the clear gate, and the detector takes a
+                                   period above 16 cycles as stopped. The
+                                   supported periods, up to 10 cycles with high
+                                   phases up to 5, are inside both bounds.
 capture inputs to the accumulator  ``ch_clk`` and capture-mode ``eng_clk`` share   sign-off timing, capture skew
 side                               the source, timed as one clock
 reset minimum lengths              the bridge's terms count cycles of both         grade bench, reset steps
