@@ -354,15 +354,11 @@ force the mux to ``sys_clk``:
    ``ch_clk`` edges, so a ``ch_clk`` still stopped high cannot reach
    ``eng_clk``.
 
-One ``sys_clk`` cycle after a ``FORCE_SYS`` write the capture sees the engine
-leaving ``ch_clk``, and a capture armed on ``ch_clk`` ends on the next
-``eng_clk`` edge. That edge is the first pulse of a ``ch_clk`` that returns
-before the 24th cycle, and otherwise the first ``sys_clk`` edge of
-``eng_clk``. If ``ch_clk`` returns after the 24th cycle and before ``eng_clk``
-has moved to ``sys_clk``, that ``sys_clk`` edge takes the capture's input
-flops from the running ``ch_clk`` asynchronously. The capture still ends
-there, but that cycle's samples, ``CAP_STATUS.WINDOWS`` and the kind of its
-end event are not defined (*Adare-WPC interface*, Capture).
+One ``sys_clk`` cycle after a ``FORCE_SYS`` write the capture takes no more
+samples, and a capture armed on ``ch_clk`` ends with ``CAPTURE_ABORT`` on the
+next ``eng_clk`` edge. That edge is the first pulse of a ``ch_clk`` that
+returns before the 24th cycle, and otherwise the first ``sys_clk`` edge of
+``eng_clk`` (*Adare-WPC interface*, Capture).
 
 In scan test ``test_mode`` holds both NAND2 stages high, so ``eng_clk``
 follows ``scan_clk`` alone, whatever the mux's own registers do. A change of
@@ -570,15 +566,17 @@ must hold for each.
        in the clear of the mux's ``ch_clk`` side, or in the capture input
        flops' paths to the accumulators, which no capture uses while
        ``eng_clk`` runs from ``sys_clk`` (``ARM`` is refused, testbench run
-       ``+test=regs``). Each is listed for sign-off's crossing check, which
-       fails on any other.
+       ``+test=regs``, and ``eng_on_ch`` gates every use). Each is listed for
+       sign-off's crossing check, which fails on any other.
      - Nothing. ``adc_*`` may toggle in compute mode.
    * - top, capture
      - maximum delay of 941 ps between ``sys_clk`` and ``ch_clk`` or
        ``eng_clk`` both ways, clock latency ignored, and no hold check
        between them
      - As in compute mode, without the capture input flops, which share
-       ``ch_clk`` with ``eng_clk`` here.
+       ``ch_clk`` with ``eng_clk`` here, and with the mux's ``leaving``, which
+       rises while the engine is in reset or has no ``ch_clk`` edges
+       (Glitch-free mux).
      - Nothing.
    * - top, shift
      - case analysis 1 on ``test_mode``, and 1 on ``scan_en`` in sign-off
@@ -850,8 +848,8 @@ Recover from a stopped ``ch_clk``
   ``CLOCK_CTRL`` = 0x2, poll ``STATUS`` until ``ENG_ON_CH`` is 0 or wait for
   ``ENG_SWITCHED`` (within 40 ``sys_clk`` cycles of the write), and write
   ``CLOCK_CTRL`` = 0x0. Engine accesses made meanwhile wait for the switch. An
-  armed capture ends, with ``CAPTURE_ABORT`` except in the case that
-  Glitch-free mux describes. A ``sys_rst_n`` has the same effect on the clock.
+  armed capture ends with ``CAPTURE_ABORT``. A ``sys_rst_n`` has the same
+  effect on the clock.
   When ``CH_CLK_ACTIVE`` is 1 again, write ``WR_CTRL`` and ``PRECOMP`` again,
   because a channel write that was refused while the clock was absent may have
   taken effect on its return.

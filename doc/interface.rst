@@ -665,17 +665,11 @@ also ends, with ``CAPTURE_ABORT``, on ``CAP_CTRL.ABORT``, on a channel
 reset, and on a forced switch to ``sys_clk``. Additions in progress are
 completed or dropped whole, word by word.
 
-One ``sys_clk`` cycle after the acknowledge of a ``FORCE_SYS`` write, the
-capture sees the engine leaving ``ch_clk`` and ends an armed capture on its
-next ``eng_clk`` edge. That edge is the first pulse of a ``ch_clk`` that
-returns before the 24th cycle of the forced switch (Local registers), and
-otherwise the first ``sys_clk`` edge of ``eng_clk``. If ``ch_clk`` returns
-after the 24th cycle and before ``eng_clk`` has moved to ``sys_clk``, that
-``sys_clk`` edge samples the capture's input flops while the running
-``ch_clk`` changes them. The capture still ends there, but the samples of
-that cycle, ``CAP_STATUS.WINDOWS`` and the event that ends it
-(``CAPTURE_DONE``, ``SHORT_WINDOW`` or ``CAPTURE_ABORT``) are then
-undefined.
+One ``sys_clk`` cycle after the acknowledge of a ``FORCE_SYS`` write the
+capture takes no more samples, and an armed capture ends with
+``CAPTURE_ABORT`` on the next ``eng_clk`` edge. That edge is the first pulse
+of a ``ch_clk`` that returns before the 24th cycle of the forced switch
+(Local registers), and otherwise the first ``sys_clk`` edge of ``eng_clk``.
 
 Any addition whose signed result does not fit 16 bits wraps and sets
 ``OVERFLOW``. With at most 1,024 periods of 6-bit samples in one capture

@@ -378,14 +378,12 @@ qualified in the ``eng_clk`` domain by a synchronized copy of
 ``STATUS.ENG_ON_CH``, which is forced low by ``leaving``, a ``sys_clk`` flop of
 the mux that rises in the cycle after a clear is requested.
 
-An armed capture therefore ends on the first ``eng_clk`` edge after ``leaving``
-rises on a ``FORCE_SYS`` write, which is the first pulse of a ``ch_clk`` that
-returns before the 24th cycle, or else the first ``sys_clk`` edge. If
-``ch_clk`` returns after the 24th cycle but before ``eng_clk`` has moved to
-``sys_clk``, that ``sys_clk`` edge takes the capture's input flops from the
-running ``ch_clk`` asynchronously. The capture still ends there, but that
-cycle's samples, ``CAP_STATUS.WINDOWS`` and the kind of its end event
-(``CAPTURE_DONE``, ``SHORT_WINDOW`` or ``CAPTURE_ABORT``) are not defined.
+The same copy gates every use of the capture's input flops, so from the cycle
+after ``leaving`` rises no ``eng_clk`` edge takes anything from them, whichever
+clock gives it. An armed capture therefore ends with ``CAPTURE_ABORT`` on the
+first ``eng_clk`` edge after ``leaving`` rises on a ``FORCE_SYS`` write, which
+is the first pulse of a ``ch_clk`` that returns before the 24th cycle, or else
+the first ``sys_clk`` edge.
 
 Because the clear waits, a ``sys_rst_n`` asserted while ``eng_clk`` runs from a
 running ``ch_clk`` moves ``eng_clk`` to ``sys_clk`` by the handshake, with no
@@ -423,7 +421,9 @@ allows timing-check violations there alone. ``leaving`` reaches the capture
 without a synchronizer. It rises only under ``sys_rst_n``, with the engine in
 reset, or after a ``FORCE_SYS`` write, which is accepted only while ``ch_clk``
 is absent, and it falls only after the clear, when ``eng_clk`` does not run
-from ``ch_clk``.
+from ``ch_clk``. Only a ``ch_clk`` that comes back within the detector's
+latency (3 ``sys_clk`` cycles) before such a write can give the capture an
+``eng_clk`` edge close to the rise, and that one edge can then see it change.
 
 ================================================  ===========  ==========================================
 First stage                                       Into         Carries
@@ -550,8 +550,8 @@ Capture to compute.
   channel and engine accesses are refused. Firmware writes ``FORCE_SYS`` = 1,
   which is accepted only while ``ch_clk`` is absent and also sets ``ENG_SEL``
   to 0 whatever the engine is doing. An armed capture ends on the first
-  ``eng_clk`` edge after the mux's ``leaving`` rises, with ``CAPTURE_ABORT``
-  except in the case that *Glitch-free mux* describes. 24 ``sys_clk`` cycles
+  ``eng_clk`` edge after the mux's ``leaving`` rises, with ``CAPTURE_ABORT``.
+  24 ``sys_clk`` cycles
   after the write the ``ch_clk`` side's enable is cleared. At 32 the clear gate
   closes, ``eng_clk`` falls if it was high, and the ``sys_clk`` side starts
   within 3 ``sys_clk`` cycles of seeing the ``ch_clk`` side off. Engine
