@@ -10,6 +10,11 @@ synth = "build/adare_wpc_sq/synth.v"
 def = "build/adare_wpc_sq/final.def"
 gds = "build/adare_wpc_sq/final.gds"
 
+[[extra_bench]]
+top = "adare_status_reset_tb"
+files = ["tb/adare_status_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[timing.clock]]
 name = "scan_clk"
 modes = ["scan_capture"]
