@@ -196,6 +196,43 @@ check-reset-x-bad: $(CELL_MODELS_ZERO) $(TOP_RTL) tb/adare_reset_x_tb.sv tests/c
 	@$(call expect-failure,$(RESET_DIR)/bad.log,$(reset_sim) $$(cat $(RESET_DIR)/bad/files.txt) \
 	  tb/adare_reset_x_tb.sv +ch_clock=running,^FAIL .*unknown)
 
+# channel status across sys_rst_n
+# The sign-off's extra bench of the top, built as sign-off builds it and
+# judged as sign-off judges a bench run.
+STATUS_RESET_DIR = $(CHECK_DIR)/status_reset
+STATUS_RESET_BENCH := tb/adare_status_reset_tb.sv
+STATUS_RESET_SEEDS := 1 2
+STATUS_RESET_TIME_LIMIT_S := 120
+STATUS_RESET_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(TOP_DESIGN)"))["clocks"][0]["period_ns"])')
+
+# status-reset-build FOLDER,FILES
+status-reset-build = { mkdir -p $(1); $(BENCH_BUILD_RUN) $(call bench_build_dir,$(1)/build) \
+  $(call sim_top,adare_status_reset_tb) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(2) $(STATUS_RESET_BENCH) \
+  > $(1)/build.log 2>&1 || { tail -5 $(1)/build.log; echo "FAIL status reset: no build, see $(1)/build.log"; false; }; }
+
+# status-reset-run FOLDER,SEED
+status-reset-run = $(PYTHON) scripts/bench_verdict.py --time-limit-s $(STATUS_RESET_TIME_LIMIT_S) \
+  $(foreach prefix,$(SIM_ERROR_PREFIXES),--error-prefix '$(prefix)') -- \
+  $(call bench_program,$(1)/build,adare_status_reset_tb) +seed=$(2) +period_ns=$(STATUS_RESET_PERIOD_NS)
+
+check-status-reset: $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) $(STATUS_RESET_BENCH) scripts/bench_verdict.py
+	@$(call status-reset-build,$(STATUS_RESET_DIR)/rtl,$(TOP_RTL))
+	@status=0; \
+	$(foreach seed,$(STATUS_RESET_SEEDS),$(call checked-run,$(STATUS_RESET_DIR)/rtl/seed_$(seed).log,\
+	  $(call status-reset-run,$(STATUS_RESET_DIR)/rtl,$(seed))) || status=1;) \
+	exit $$status
+
+# A register block whose channel reset synchronizer and activity detector
+# are reset by sys_rst_n to "not in reset, present" must read STATUS 0x02
+# with the channel held in reset.
+STATUS_RESET_BAD_LINE := ^FAIL status reset: .* channel in reset: STATUS read held across sys_rst_n gave 00000002
+
+check-status-reset-bad: $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) $(STATUS_RESET_BENCH) scripts/bench_verdict.py \
+    tests/cases/regs_status_reset.py
+	@$(PYTHON) tests/cases/regs_status_reset.py $(STATUS_RESET_DIR)/bad/rtl $(TOP_RTL)
+	@$(call status-reset-build,$(STATUS_RESET_DIR)/bad,$$(cat $(STATUS_RESET_DIR)/bad/rtl/files.txt))
+	@$(call expect-failure,$(STATUS_RESET_DIR)/bad/seed_1.log,$(call status-reset-run,$(STATUS_RESET_DIR)/bad,1),$(STATUS_RESET_BAD_LINE))
+
 # flat timing, clock skew and insertion
 # One session for each mode and corner links both levels' netlists with
 # read_spef -path for every lane copy, and writes its figures.
@@ -663,4 +700,4 @@ own-checks-bad:
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
         check-switch-static-bad check-switch-clear-bad check-scan-spare-flop check-top-spare-flop \
         check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth \
-        check-sram-clocks-capture-bad
+        check-sram-clocks-capture-bad check-status-reset check-status-reset-bad
