@@ -414,7 +414,7 @@ cleared by a channel reset, so a channel in reset also counts as absent.
      - the last pass of a run is in the results memory
    * - 6
      - ``CH_CLK_LOST``
-     - ``ch_clk`` became absent, or was absent with the channel out of reset when ``sys_rst_n`` ended (set in the first cycle after the reset)
+     - ``ch_clk`` became absent, or was absent with the channel out of reset when ``sys_rst_n`` ended (set in the first cycle after the reset). A channel that leaves ``ch_rst_n`` with ``ch_clk`` absent sets nothing, since a channel in reset counts as absent.
    * - 7
      - ``ENG_SWITCHED``
      - ``STATUS.ENG_ON_CH`` changed, in either direction

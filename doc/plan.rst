@@ -340,12 +340,20 @@ cross-coupled enables:
   ``FORCE_SYS`` requests. A clear gate after ``u_gate_ch`` closes with the
   clear of ``ch_on``, because a clock stopped high holds the ICG's latch shut
   on an enable of 1.
-* A clear request withdraws the ``ch_clk`` selection at once, so a ``ch_clk``
-  that still runs is stopped by the handshake. The clear itself comes from a
+* A clear request withdraws the ``ch_clk`` selection at once and keeps it
+  withdrawn until the clear has run out, so a ``ch_clk`` that still runs is
+  stopped by the handshake. A request already made to the ``ch_clk`` side is
+  held until that side has answered or the clear reaches its 32nd cycle, so
+  the ``sys_clk`` side cannot start while the ``ch_clk`` side may still
+  open. The clear itself comes from a
   chain of 32 flops that fills with ones, in two steps. At the 24th
   (``ENABLE_CLEAR``) the synchronizer and enable flops are cleared. The ICG's
   latch takes the cleared enable only while ``ch_clk`` is low, so a high phase
-  under way ends on its own falling edge and no later rising edge passes. At
+  under way ends on its own falling edge and no later rising edge passes.
+  Only a rising edge that meets the latch within its setup and hold window
+  of the cleared enable can come out short. That needs a ``ch_clk`` whose
+  first or second returning rising edge lands within some tens of
+  picoseconds of the clear, and it is not simulated. At
   the 32nd (``CLEAR_DELAY``) the clear gate closes and ``ch_on``, which the
   ``sys_clk`` side watches through ``u_on_sync``, is cleared, so the
   ``sys_clk`` side may start. A high phase that is still passing then has
@@ -422,8 +430,9 @@ without a synchronizer. It rises only under ``sys_rst_n``, with the engine in
 reset, or after a ``FORCE_SYS`` write, which is accepted only while ``ch_clk``
 is absent, and it falls only after the clear, when ``eng_clk`` does not run
 from ``ch_clk``. Only a ``ch_clk`` that comes back within the detector's
-latency (3 ``sys_clk`` cycles) before such a write can give the capture an
-``eng_clk`` edge close to the rise, and that one edge can then see it change.
+latency (3 ``sys_clk`` cycles) before such a write, or in the cycle after it,
+can give the capture an ``eng_clk`` edge close to the rise. That one edge can
+then see it change, and the capture may end without its event.
 
 ================================================  ===========  ==========================================
 First stage                                       Into         Carries
@@ -458,12 +467,15 @@ Reset          Clears                                              Leaves alone
 ``sys_rst_n``  register port, local registers, sticky status, the  memory contents, write
                bridge's ``sys_clk`` and ``eng_clk`` sides, every   path, capture input
                ``eng_clk`` flop (capture control, banks,           flops, the bridge's
-               broadcast, results, lanes), the mux's ``ch_clk``    ``ch_clk`` side
-               side, so ``eng_clk`` returns to ``sys_clk``
+               broadcast, results, lanes), the mux's ``ch_clk``    ``ch_clk`` side, the
+               side, so ``eng_clk`` returns to ``sys_clk``         activity detector and
+                                                                   its channel reset
+                                                                   synchronizer
 ``ch_rst_n``   write path, capture input flops, the bridge's       the mux, every
-               ``ch_clk`` side, activity detector. ``wr_gate``     ``eng_clk`` and
-               and ``wr_trans`` are forced low at once, and an     ``sys_clk`` flop, memory
-               armed capture ends with ``CAPTURE_ABORT``.          contents
+               ``ch_clk`` side. It holds the activity detector     ``eng_clk`` and
+               at absent. ``wr_gate`` and ``wr_trans`` are forced  ``sys_clk`` flop, memory
+               low at once, and an armed capture ends with         contents
+               ``CAPTURE_ABORT``.
 =============  ==================================================  ========================
 
 No port takes a transfer while the logic behind it is in reset. The register
@@ -500,7 +512,12 @@ the ``sys_clk`` side sees that (3): 10 cycles with a ``ch_clk`` cycle of one
 settle within the mux's chain. Counted one after another, as release 2.0
 did, the steps take 29 cycles at 1.0625 GHz and 33 at 850 MHz, but the
 bridge does not wait for the mux, so the longest chain of 19 cycles is what
-the reset must cover. The specification's 32 cycles leave 13 cycles of
+the reset must cover. At slower ``ch_clk`` periods the bridge's part grows
+(73 cycles at 9.41 ns), and the reset need not cover it: after a reset the
+bridge's ``sys_clk`` side starts no request before it has seen the
+acknowledge low, so an access left in flight on the ``ch_clk`` side ends
+before the next one starts, and the first access after the reset waits for
+it. The specification's 32 cycles leave 13 cycles of
 margin on it. With ``ch_clk``
 stopped, the switch waits for the clear, 32 cycles after the assertion, and
 can come after a reset of the minimum length has ended. The clear still runs
