@@ -424,19 +424,22 @@ SWITCH_MUX_CLEAR_NS := 29.642
 SWITCH_SYS_SETTLE_NS := 10
 
 # flops held by the mux's clear
-# The clear reaches ch_request_sync, ch_enable, ch_on and both gate flops
-# within 0.5 ps of each other and forces them low, so the Q of one flop can
-# change the D of the next while that flop is held and takes nothing. The
-# ends are the three flops whose D comes from another of them, and a D
-# violation on them is allowed only from 0.08 to 0.4 ns after the clear's
-# sys_clk edge. By the SDF the clear reaches their RESETN pins 89 ps
-# (adare_wpc at FF) to 191 ps (adare_wpc_sq at SS) after that edge, and
-# their D pins 102 to 218 ps after it, and a setup check's clock edge may
-# come 28 ps after D. The SDF gives RESETN to QN as zero, where the library
-# gives up to 95 ps at SS for slews up to 80 ps, and the window also holds
-# that delay with 60 ps to spare.
-SWITCH_CLEARED_ENDS := u_clock_ctrl.u_eng_mux.ch_enable$$* u_clock_ctrl.u_eng_mux.ch_on$$* \
-  u_clock_ctrl.u_eng_mux.gate_open$$*
+# The clear reaches its flops within 0.5 ps of each other and forces them
+# low, so the Q of one flop can change the D of the next while that flop is
+# held and takes nothing. It comes in two steps: at the 24th sys_clk rise of
+# the reset, 0.471 + 23 x 0.941 = 22.114 ns, on ch_request_sync and
+# ch_enable, and at the 32nd on ch_on and both gate flops. The ends are the
+# flops whose D comes from another flop of the same step, ch_enable and
+# gate_open, and a D violation on them is allowed only from 0.08 to 0.4 ns
+# after their step's sys_clk edge. By the SDF the clear reaches their
+# RESETN pins 89 ps (adare_wpc at FF) to 191 ps (adare_wpc_sq at SS) after
+# that edge, and their D pins 102 to 218 ps after it, and a setup check's
+# clock edge may come 28 ps after D. The SDF gives RESETN to QN as zero,
+# where the library gives up to 95 ps at SS for slews up to 80 ps, and the
+# window also holds that delay with 60 ps to spare.
+SWITCH_ENABLE_CLEAR_NS := 22.114
+SWITCH_CLEARED := --cleared $(SWITCH_ENABLE_CLEAR_NS) 'u_clock_ctrl.u_eng_mux.ch_enable$$*' \
+  --cleared $(SWITCH_MUX_CLEAR_NS) 'u_clock_ctrl.u_eng_mux.gate_open$$*'
 SWITCH_CLEAR_WINDOW_NS := 0.08 0.4
 SWITCH_TIMING_INPUTS = scripts/switch_timing.py $(SWITCH_DIR)/switch_flops.svh $(TOP_VIEW).v $(LANE_VIEW).v
 
@@ -447,7 +450,7 @@ switch-timing = $(PYTHON) scripts/switch_timing.py --corner $(1) --report $(2) -
   --sync '$(SWITCH_SYNC_STAGES)' --static '$(SWITCH_STATIC_ENDS)' --window-ns $(SWITCH_WINDOW_NS) --power-up-ns $(SWITCH_POWER_UP_NS) \
   --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
   --mux-clear-ns $(SWITCH_MUX_CLEAR_NS) --sys-settle-ns $(SWITCH_SYS_SETTLE_NS) \
-  --cleared '$(SWITCH_CLEARED_ENDS)' --clear-window-ns $(SWITCH_CLEAR_WINDOW_NS) \
+  $(SWITCH_CLEARED) --clear-window-ns $(SWITCH_CLEAR_WINDOW_NS) \
   --flat $(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(1).txt)
 switch_flat = $(if $(filter none,$(SWITCH_DELAYS)),,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(1),$(FLAT_DIR)/$(mode)_$(corner).txt)))
 
@@ -494,12 +497,12 @@ check-switch-static-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,TT) tests/ca
 	  $(SWITCH_DIR)/bad/static_$(TOP).v),^FAIL switch timing: 1 violations on static-crossing ends outside)
 
 # The SS report of check-switch with a hold violation on D of the mux's
-# ch_enable 20 ns after the mux's clear must fail the clear's window.
+# ch_enable 20 ns after its clear must fail the clear's window.
 check-switch-clear-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,SS) $(call switch_sdf,SS) \
     tests/cases/switch_clear_window.py
 	@mkdir -p $(SWITCH_DIR)/bad
 	@$(PYTHON) tests/cases/switch_clear_window.py $(SWITCH_DIR)/timing_SS.txt $(CHECK_OUT)/switch_SS.log \
-	  $(SWITCH_DIR)/SS.sdf $(TOP_VIEW).v $(SWITCH_MUX_CLEAR_NS) $(SWITCH_DIR)/bad/clear_timing_SS.txt \
+	  $(SWITCH_DIR)/SS.sdf $(TOP_VIEW).v $(SWITCH_ENABLE_CLEAR_NS) $(SWITCH_DIR)/bad/clear_timing_SS.txt \
 	  $(SWITCH_DIR)/bad/clear_switch_SS.log '$(SIM_TIMING_SUMMARY)'
 	@$(call expect-failure,$(SWITCH_DIR)/bad/clear_classes_SS.txt,$(call switch-timing,SS,\
 	  $(SWITCH_DIR)/bad/clear_timing_SS.txt,$(SWITCH_DIR)/bad/clear_switch_SS.log),^FAIL switch timing: 1 violations on cleared ends outside)

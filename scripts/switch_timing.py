@@ -230,8 +230,9 @@ def read_flat(paths):
     return met
 
 
-# The ends must be flops whose RESETN pins share one net, or the reason of
-# their class does not hold. That net is not traced back to the mux's clear.
+# The ends of one clear must be flops whose RESETN pins share one net, or
+# the reason of their class does not hold. That net is not traced back to
+# the mux's clear.
 def check_cleared(patterns, found):
     nets = set()
     for pattern in patterns:
@@ -287,7 +288,7 @@ def main():
     parser.add_argument("--static", default="")
     parser.add_argument("--mux-clear-ns", type=float, required=True)
     parser.add_argument("--sys-settle-ns", type=float, required=True)
-    parser.add_argument("--cleared", default="")
+    parser.add_argument("--cleared", nargs=2, action="append", default=[], metavar=("CLEAR_NS", "PATTERNS"))
     parser.add_argument("--clear-window-ns", type=float, nargs=2, metavar=("OPEN", "CLOSE"), required=True)
     parser.add_argument("--scan-enable-ns", type=float, required=True)
     parser.add_argument("--scan-enable-spread-ns", type=float, required=True)
@@ -313,9 +314,14 @@ def main():
     # reach its new clock, so a log without the bench's PASS line opens no
     # window.
     sys_windows = sys_clk_windows(switches, clear, settle) if verified else []
-    clear_window = (clear + args.clear_window_ns[0] * 1000.0, clear + args.clear_window_ns[1] * 1000.0)
-    if not power_up < clear_window[0] < clear_window[1] < switches[0][0]:
-        fail("the mux's clear window does not lie between power-up and the first switch")
+    # each clear of the mux's ch_clk side, with its ends and its window
+    clears = []
+    for clear_ns, patterns in args.cleared:
+        start = float(clear_ns) * 1000.0
+        window = (start + args.clear_window_ns[0] * 1000.0, start + args.clear_window_ns[1] * 1000.0)
+        if not power_up < window[0] < window[1] < switches[0][0]:
+            fail(f"the clear window at {clear_ns} ns does not lie between power-up and the first switch")
+        clears.append((window, patterns.split()))
 
     static_met = read_flat(args.flat)
 
@@ -326,8 +332,9 @@ def main():
     netlist, all_names, found = read_netlists(args.netlist, args.block_netlist, blocks, instances)
 
     static_patterns = args.static.split()
-    cleared_patterns = args.cleared.split()
-    check_cleared(cleared_patterns, found)
+    for _, patterns in clears:
+        check_cleared(patterns, found)
+    cleared_patterns = [pattern for _, patterns in clears for pattern in patterns]
 
     # every synchronizer and static-crossing pattern must name a flop of the
     # netlists
@@ -396,7 +403,9 @@ def main():
         elif any(fnmatch.fnmatchcase(row.instance, pattern) for pattern in cleared_patterns) \
                 and row.check in ("$setup", "$hold", "$setuphold") and candidates and candidates <= {"D"}:
             times = (row.t, row.t_ref, row.t_event)
-            if window == "start-up" and clear_window[0] <= min(times) and max(times) < clear_window[1]:
+            if window == "start-up" and any(
+                    any(fnmatch.fnmatchcase(row.instance, pattern) for pattern in patterns)
+                    and start <= min(times) and max(times) < end for (start, end), patterns in clears):
                 verdict = "under clear"
             else:
                 verdict = "forbidden"
@@ -428,8 +437,8 @@ def main():
     if sys_windows:
         print(f"eng_clk from sys_clk: {len(sys_windows)} windows, the first from {sys_windows[0][0] / 1000:.3f} to "
               f"{sys_windows[0][1] / 1000:.3f} ns, settling {args.sys_settle_ns:g} ns")
-    print(f"mux's clear: {len(cleared_patterns)} cleared ends, D allowed from {clear_window[0] / 1000:.3f} to "
-          f"{clear_window[1] / 1000:.3f} ns")
+    for (start, end), patterns in clears:
+        print(f"mux's clear: {len(patterns)} cleared ends, D allowed from {start / 1000:.3f} to {end / 1000:.3f} ns")
     if not verified:
         print(f"FAIL switch timing: the log does not show the bench passing its {len(switches)} switches, "
               f"so no eng_clk source is known")
