@@ -1082,9 +1082,10 @@ These were not run, or not judged, on the final layouts:
   stock blocks also break, and 37,031 at the top in 15 such rules
   (release-2.0). Sign-off does not judge these. At the top the deck ran on
   73 of the die's 364 windows.
-* Sign-off's crossing check accepted three listed crossings on their written
-  reasons without verifying them, and did not search shift mode
-  (release-2.0).
+* Sign-off's crossing check accepted four listed crossings on their written
+  reasons without verifying them (the mux's last stage and ``leaving``, the
+  capture input flops and the scan-mode registers), and did not search
+  shift mode (release-4.1).
 * The switch check allows timing-check violations at start-up, at the
   bench's ``scan_en`` step, on D of scan flops whose scan enable is set, on
   D of the two registers that the bench forces, and at the first stages of
@@ -1092,10 +1093,11 @@ These were not run, or not judged, on the final layouts:
   ``u_capture.toggle_previous`` and ``valid_previous`` while ``eng_clk``
   runs from ``sys_clk``, from 10 ns after the mux's clear or a select edge
   to ``sys_clk`` up to the next select edge to ``ch_clk`` (*Switch checks
-  02*), and on D of the mux's ``ch_enable``, ``ch_on`` and ``gate_open``
-  from 0.08 to 0.4 ns after the mux's clear, which holds them then
-  (*Switch checks 03*). The bench shifts throughout, so functional
-  crossings are not simulated with delays.
+  02*), and on D of the mux's ``ch_enable`` and ``gate_open`` from 0.08 to
+  0.4 ns after the step of the mux's clear that holds each of them, the
+  24th and the 32nd ``sys_clk`` rise of the reset (*Switch checks 03*,
+  *Switch checks 04*). The bench shifts throughout, so functional crossings
+  are not simulated with delays.
 * The clock figures are the own check's, in the router's timer. On release
   1.3's layout OpenROAD, which sign-off runs, read the latest ``sys_clk``
   sink 6.4 ps later than the own check, because it reads the root test
