@@ -15,6 +15,11 @@ top = "adare_status_reset_tb"
 files = ["tb/adare_status_reset_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+[[extra_bench]]
+top = "adare_forced_switch_tb"
+files = ["tb/adare_forced_switch_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[timing.clock]]
 name = "scan_clk"
 modes = ["scan_capture"]
