@@ -419,9 +419,10 @@ bench: bench-lane bench-top
 # Every step runs whatever the steps before it gave, and the last line
 # counts them. The derivative's floorplan needs the lane's routed views, so
 # its steps route the lane.
-CI_STEPS := bench-lane bench-top check-status-reset-bad place-lane report-lane equiv-lane early-lane \
-            check-lane check-lane-bad-case check-lane-spares-bad synth-top early-top check-sram-clocks-rtl \
-            check-sram-clocks-bad check-sram-clocks-capture-bad check-floorplan-sq check-floorplan-sq-bad
+CI_STEPS := bench-lane bench-top check-status-reset-bad check-forced-switch-bad place-lane report-lane \
+            equiv-lane early-lane check-lane check-lane-bad-case check-lane-spares-bad synth-top early-top \
+            check-sram-clocks-rtl check-sram-clocks-bad check-sram-clocks-capture-bad check-floorplan-sq \
+            check-floorplan-sq-bad
 
 ci:
 	@passed=0; failed=0; \

@@ -233,6 +233,41 @@ check-status-reset-bad: $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) $(STATUS_R
 	@$(call status-reset-build,$(STATUS_RESET_DIR)/bad,$$(cat $(STATUS_RESET_DIR)/bad/rtl/files.txt))
 	@$(call expect-failure,$(STATUS_RESET_DIR)/bad/seed_1.log,$(call status-reset-run,$(STATUS_RESET_DIR)/bad,1),$(STATUS_RESET_BAD_LINE))
 
+# forced switch and resets seen from the ports
+# Another extra bench of the top, built and judged as the status bench is.
+FORCED_SWITCH_DIR = $(CHECK_DIR)/forced_switch
+FORCED_SWITCH_BENCH := tb/adare_forced_switch_tb.sv
+FORCED_SWITCH_SEEDS := 1 2
+FORCED_SWITCH_TIME_LIMIT_S := 120
+FORCED_SWITCH_PERIOD_NS = $(STATUS_RESET_PERIOD_NS)
+
+# forced-switch-build FOLDER,FILES
+forced-switch-build = { mkdir -p $(1); $(BENCH_BUILD_RUN) $(call bench_build_dir,$(1)/build) \
+  $(call sim_top,adare_forced_switch_tb) $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(2) $(FORCED_SWITCH_BENCH) \
+  > $(1)/build.log 2>&1 || { tail -5 $(1)/build.log; echo "FAIL forced switch: no build, see $(1)/build.log"; false; }; }
+
+# forced-switch-run FOLDER,SEED
+forced-switch-run = $(PYTHON) scripts/bench_verdict.py --time-limit-s $(FORCED_SWITCH_TIME_LIMIT_S) \
+  $(foreach prefix,$(SIM_ERROR_PREFIXES),--error-prefix '$(prefix)') -- \
+  $(call bench_program,$(1)/build,adare_forced_switch_tb) +seed=$(2) +period_ns=$(FORCED_SWITCH_PERIOD_NS)
+
+check-forced-switch: $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) $(FORCED_SWITCH_BENCH) scripts/bench_verdict.py
+	@$(call forced-switch-build,$(FORCED_SWITCH_DIR)/rtl,$(TOP_RTL))
+	@status=0; \
+	$(foreach seed,$(FORCED_SWITCH_SEEDS),$(call checked-run,$(FORCED_SWITCH_DIR)/rtl/seed_$(seed).log,\
+	  $(call forced-switch-run,$(FORCED_SWITCH_DIR)/rtl,$(seed))) || status=1;) \
+	exit $$status
+
+# A capture whose input flops are used whatever eng_on_ch says takes the
+# sample that the input flops hold when ch_clk stops, after FORCE_SYS.
+FORCED_SWITCH_BAD_LINE := ^FAIL forced switch: .* case a: ACC\[
+
+check-forced-switch-bad: $(CELL_MODELS_ZERO) $(SRAM_MODELS) $(TOP_RTL) $(FORCED_SWITCH_BENCH) scripts/bench_verdict.py \
+    tests/cases/capture_ungated.py
+	@$(PYTHON) tests/cases/capture_ungated.py $(FORCED_SWITCH_DIR)/bad/rtl $(TOP_RTL)
+	@$(call forced-switch-build,$(FORCED_SWITCH_DIR)/bad,$$(cat $(FORCED_SWITCH_DIR)/bad/rtl/files.txt))
+	@$(call expect-failure,$(FORCED_SWITCH_DIR)/bad/seed_1.log,$(call forced-switch-run,$(FORCED_SWITCH_DIR)/bad,1),$(FORCED_SWITCH_BAD_LINE))
+
 # flat timing, clock skew and insertion
 # One session for each mode and corner links both levels' netlists with
 # read_spef -path for every lane copy, and writes its figures.
@@ -703,4 +738,5 @@ own-checks-bad:
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
         check-switch-static-bad check-switch-clear-bad check-scan-spare-flop check-top-spare-flop \
         check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth \
-        check-sram-clocks-capture-bad check-status-reset check-status-reset-bad
+        check-sram-clocks-capture-bad check-status-reset check-status-reset-bad \
+        check-forced-switch check-forced-switch-bad
