@@ -42,7 +42,10 @@ module adare_bridge_target (
       end else if (bus_ack) begin
         bus_req <= 1'b0;
       end
-      if (bus_req && bus_ack) begin
+      // An access whose request fell while it ran, because the requester's
+      // side was reset, ends without an acknowledge, so that its late answer
+      // cannot complete the next request.
+      if (bus_req && bus_ack && req_sync) begin
         ack <= 1'b1;
       end else if (!req_sync) begin
         ack <= 1'b0;
