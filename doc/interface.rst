@@ -727,8 +727,9 @@ Resets and clocks
 
 ``sys_rst_n`` resets the ``sys_clk`` and ``eng_clk`` domains, the register
 port and the ``eng_clk`` mux, which selects ``sys_clk`` even if ``ch_clk``
-has stopped. A capture or run in progress is lost without an event. The
-memories keep their contents. ``sys_rst_n`` must stay low for at least 32
+has stopped. A capture or run in progress is lost without an event, and a
+channel register access under way may still take effect in the channel
+domain, without an acknowledge. The memories keep their contents. ``sys_rst_n`` must stay low for at least 32
 ``sys_clk`` cycles. From the first ``sys_clk`` edge after it falls, and
 until ``reg_ack`` can be given, no request is taken, and ``reg_ack``,
 ``reg_err`` and ``reg_irq`` are 0. A request that is high when the reset

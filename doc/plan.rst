@@ -513,11 +513,12 @@ settle within the mux's chain. Counted one after another, as release 2.0
 did, the steps take 29 cycles at 1.0625 GHz and 33 at 850 MHz, but the
 bridge does not wait for the mux, so the longest chain of 19 cycles is what
 the reset must cover. At slower ``ch_clk`` periods the bridge's part grows
-(73 cycles at 9.41 ns), and the reset need not cover it: after a reset the
+(73 cycles at 9.41 ns), and the reset need not cover it. After a reset the
 bridge's ``sys_clk`` side starts no request before it has seen the
-acknowledge low, so an access left in flight on the ``ch_clk`` side ends
-before the next one starts, and the first access after the reset waits for
-it. The specification's 32 cycles leave 13 cycles of
+acknowledge low, and the ``ch_clk`` side acknowledges an access only while
+its request is still up. An access left in flight on the ``ch_clk`` side
+therefore completes without an acknowledge, and its late answer cannot
+complete the first access after the reset. The specification's 32 cycles leave 13 cycles of
 margin on it. With ``ch_clk``
 stopped, the switch waits for the clear, 32 cycles after the assertion, and
 can come after a reset of the minimum length has ended. The clear still runs
