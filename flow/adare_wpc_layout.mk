@@ -217,7 +217,8 @@ TOP_STAGE_LOG_RULES_6_cts := tools/tree_log_rules.txt
 
 .PRECIOUS: $(TOP_DIR)/stamps/% $(TOP_DIR)/%.odb
 
-$(TOP_DIR)/stamps/1_floorplan: $(TOP_DIR)/synth.v $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl flow/adare_wpc/pdn.tcl FORCE
+$(TOP_DIR)/stamps/1_floorplan: $(TOP_DIR)/synth.v $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl flow/adare_wpc/pdn.tcl \
+    flow/common/regions.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_FLOORPLAN_ENV)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/1_floorplan
@@ -299,11 +300,18 @@ TOP_SCENE_ENV = FAST_LIBS="$(TOP_FAST_LIBS)" MODES="$(TOP_MODES)" SDC_PATTERN=co
 # capture skew read 78.1 ps in release 1.3 and 102.7 ps in the first build
 # of release 2.0 with the same pair counts.
 # Below the taps the tree builder's trees reach the registers, 32 at most on
-# a leaf.
+# a leaf. With the synthesis clock gates in their registers' regions and the
+# tree's buffers kept in them, the accumulator side's earliest registers
+# stood 103.5 ps before the latest lane register with three pairs, and the
+# capture input flops 45.1 ps before the accumulators. A BUFx4f after the
+# pairs delays that side by 33 ps: eng_clk skew 69.6 ps and capture skew
+# 78.3 ps at SS. A BUFx12f changed the tree below the tap and put the
+# accumulators 120 ps after the input flops, and a fourth pair in place of
+# the buffer left an NRZ input 15 ps short of hold at global route.
 TOP_CTS_PAIR := CKINVDCx8_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L
 TOP_CTS_TRUNK_STEP := 140
 TOP_CTS_ACC_PAIRS := 3
-TOP_CTS_ACC_BUFFER :=
+TOP_CTS_ACC_BUFFER := BUFx4f_ASAP7_75t_L
 TOP_CTS_CH_PAIRS := 8
 TOP_CTS_CH_EARLY_SINKS := u_capture.in_*
 TOP_CTS_REGION_PAIRS := sys_clk_root ch_clk_root*
@@ -314,12 +322,15 @@ TOP_CTS_CLUSTER_SIZE := 32
 TOP_CTS_MAX_SKEW := 20
 TOP_CTS_WIRE_LAYER := M5
 TOP_CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
-# Each SRAM port's clock gate and its buffer hang two levels above the leaf
-# of its nearest registers. The results macros sit at the west corners, away from their
-# registers, and an accumulator macro one level up saw its clock about 40 ps
-# after the bank registers that write it, which took 520 hold cells on its
-# write pins (Area recovery 01).
-TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 2
+# Each SRAM port's clock gate and its buffer hang some levels above the leaf
+# of its nearest registers, an inverter pair counting as one level. An
+# accumulator macro one level up saw its clock about 40 ps after the bank
+# registers that write it, which took 520 hold cells on its write pins (Area
+# recovery 01). The results macros sit at the west corners, 60 um and more
+# from the leaves of their registers, and the tree below eng_clk_rest can be
+# five buffers deep there: two levels up, results macro 1 saw its clock
+# 12 ps after the latest lane register and took eng_clk skew to 103.8 ps.
+TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 3
 
 # repair after the tree
 # Setup and hold are repaired to small margins at each stage, and each

@@ -90,8 +90,17 @@ TOP_CTS_CH_PAIRS := 10
 TOP_CTS_CH_TAP := 150.0,10.0 mean
 else
 TOP_CTS_ENG_CENTRE := 146.6,89.6
+TOP_CTS_ACC_PAIRS := 3
 TOP_CTS_CH_TAP := 183.0,30.0 mean
 endif
+# The results macros stand in the east strip beside the register block,
+# about 10 um from the leaves of their registers, which hang right below a
+# pair of the rest of the top's tree. One level up is that pair's output;
+# two levels up, the pair above it, put results macro 1 121 ps before the
+# latest lane register.
+TOP_CTS_MACRO_LEVELS := fakeregfile_128x64 2 fakeram_256x64 1
+# The accumulator side's three pairs put it level with the rest here.
+TOP_CTS_ACC_BUFFER :=
 TOP_SPARE_ENV += SPARE_GROUP_REGION=1
 TOP_CTS_ENV += CTS_ENG_TRUNK="$(TOP_CTS_ENG_TRUNK)" CTS_ENG_CENTRE=$(TOP_CTS_ENG_CENTRE) \
   CTS_ENG_CHANNELS="$(TOP_CTS_ENG_CHANNELS)" CTS_CHANNEL_REACH=$(TOP_SPINE) CTS_COLUMN_PAIRS=$(TOP_CTS_COLUMN_PAIRS) CTS_REST_PAIRS=$(TOP_CTS_REST_PAIRS) \

@@ -111,11 +111,25 @@ proc add_buffer {name input x y master} {
   return $output
 }
 
-# The net at the input of a leaf net's driver.
+# The net one level up the tree from a clock net. An inverter pair counts
+# as one level, so that the net returned has the clock's own polarity.
 proc leaf_parent {net} {
+  set driver [net_driver $net]
+  set input [[$driver findITerm A] getNet]
+  if {![regexp {^(CKINV|INV)} [[$driver getMaster] getName]]} {
+    return $input
+  }
+  set first [net_driver $input]
+  if {![regexp {^(CKINV|INV)} [[$first getMaster] getName]]} {
+    error "inverter [$driver getName] on [$net getName] is not the second of a pair"
+  }
+  return [[$first findITerm A] getNet]
+}
+
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
+      return [$iterm getInst]
     }
   }
   error "net [$net getName] has no driver"

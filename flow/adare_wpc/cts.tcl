@@ -328,6 +328,18 @@ foreach nets [list $gated $tap_nets] report {gated taps} {
   report_cts -out_file $::env(REPORT_DIR)/cts_$report.txt
 }
 
+# tree buffers inside a placement region
+# Legalization moves a cell out of a region's box unless it belongs to the
+# region's group, and had taken the root buffer of the capture input flops'
+# tree 64 um from them and back. A buffer that the tree builder put in a box
+# joins that region.
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    join_region $inst [um $x] [um $y]
+  }
+}
+
 # SRAM clock gates back on their registers' tree
 # Each gate stands beside its macro's clock pin, which takes 25 fF, too
 # much for the gate, so a buffer of its own drives the pin. The gate hangs

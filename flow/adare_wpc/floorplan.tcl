@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/scan.tcl
+source flow/common/regions.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -279,7 +280,7 @@ proc make_region {name cells x0 y0 x1 y1} {
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
   set group [odb::dbGroup_create $region $name]
-  foreach inst $cells {
+  foreach inst [concat $cells [region_gates $cells]] {
     $group addInst $inst
   }
 }

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/scan.tcl
+source flow/common/regions.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -305,7 +306,7 @@ proc make_region {name cells boxes} {
       [ord::microns_to_dbu [expr {$core_x0 + $x1}]] [ord::microns_to_dbu [expr {$core_y0 + $y1}]]
   }
   set group [odb::dbGroup_create $region $name]
-  foreach inst $cells {
+  foreach inst [concat $cells [region_gates $cells]] {
     $group addInst $inst
   }
   return [llength $cells]
