@@ -15,19 +15,19 @@ adare_lane,wire_length_um,49204.5
 adare_wpc,bench_pass_cycles,71
 adare_wpc,bench_pass_interval,64
 adare_wpc,bench_pass_interval_port,64
-adare_wpc,cell_area_um2,1761.63
+adare_wpc,cell_area_um2,1799.39
 adare_wpc,core_area_um2,33655.3
 adare_wpc,die_area_um2,35273.3
-adare_wpc,excepted_endpoints,1018
+adare_wpc,excepted_endpoints,1640
 adare_wpc,exceptions,33
-adare_wpc,hold_slack_ns,0.002395
+adare_wpc,hold_slack_ns,0.005343
 adare_wpc,max_delays_ns,5.882
 adare_wpc,period_ns,0.941
-adare_wpc,power_mw,84.9451
-adare_wpc,setup_slack_ns,0.018704
-adare_wpc,synth_cells,8655
-adare_wpc,timed_endpoints,28074
-adare_wpc,wire_length_um,214022
+adare_wpc,power_mw,85.1381
+adare_wpc,setup_slack_ns,0.010133
+adare_wpc,synth_cells,8686
+adare_wpc,timed_endpoints,28067
+adare_wpc,wire_length_um,219283
 adare_wpc_eco-eng_switched,bench_pass_cycles,71
 adare_wpc_eco-eng_switched,bench_pass_interval,64
 adare_wpc_eco-eng_switched,bench_pass_interval_port,64
@@ -63,16 +63,16 @@ adare_wpc_eco-rehearsal,wire_length_um,207406
 adare_wpc_sq,bench_pass_cycles,71
 adare_wpc_sq,bench_pass_interval,64
 adare_wpc_sq,bench_pass_interval_port,64
-adare_wpc_sq,cell_area_um2,1750.02
+adare_wpc_sq,cell_area_um2,1724
 adare_wpc_sq,core_area_um2,33767.7
 adare_wpc_sq,die_area_um2,35215.9
-adare_wpc_sq,excepted_endpoints,1018
+adare_wpc_sq,excepted_endpoints,1640
 adare_wpc_sq,exceptions,33
-adare_wpc_sq,hold_slack_ns,0.004138
+adare_wpc_sq,hold_slack_ns,0.000937
 adare_wpc_sq,max_delays_ns,5.882
 adare_wpc_sq,period_ns,0.941
-adare_wpc_sq,power_mw,84.8981
-adare_wpc_sq,setup_slack_ns,0.025801
-adare_wpc_sq,synth_cells,8655
-adare_wpc_sq,timed_endpoints,28074
-adare_wpc_sq,wire_length_um,192570
+adare_wpc_sq,power_mw,84.8156
+adare_wpc_sq,setup_slack_ns,0.01206
+adare_wpc_sq,synth_cells,8686
+adare_wpc_sq,timed_endpoints,28067
+adare_wpc_sq,wire_length_um,193771
