@@ -467,6 +467,107 @@ check-switch-clear-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,SS) $(call sw
 	@$(call expect-failure,$(SWITCH_DIR)/bad/clear_classes_SS.txt,$(call switch-timing,SS,\
 	  $(SWITCH_DIR)/bad/clear_timing_SS.txt,$(SWITCH_DIR)/bad/clear_switch_SS.log),^FAIL switch timing: 1 violations on cleared ends outside)
 
+# ch_clk coming back during a forced switch to sys_clk
+# Each trial brings the engine onto ch_clk, stops ch_clk high or low until
+# it counts as absent, and then moves the engine to sys_clk by FORCE_SYS or
+# by sys_rst_n, held for 32 to 60 cycles, while ch_clk comes back at a
+# random moment: anywhere in the 40 sys_clk cycles after the request in one
+# trial of three, and within 1.5 cycles of the mux's enable clear (24
+# cycles) or of its clear gate (32 cycles) in the others. ch_clk runs at
+# 941 or 1176 ps, and at a slower period up to 9.41 ns in every fifth
+# trial. The bench fails on any phase under 450 ps or unknown edge at a
+# lane clock pin or leaf flop, on a trial that does not reach ch_clk or does
+# not end with lane 0 on sys_clk, both judged by lane 0's period and the
+# mux's two gated clocks, and on fewer than eight lane pins watched. It
+# runs at each corner's delays on the final netlists.
+SWITCH_RETURN_DIR = $(CHECK_OUT)/switch_return
+SWITCH_RETURN_BENCH := tb/adare_switch_return_tb.sv
+SWITCH_RETURN_TRIALS := 12
+SWITCH_RETURN_TIME_LIMIT_S := 1800
+SWITCH_RETURN_ARGS :=
+
+switch_return_sim = timeout $(SWITCH_RETURN_TIME_LIMIT_S) $(CHECK_SIM_RUN) $(SRAM_MODELS) \
+  $(call sim_top,adare_switch_return_tb) $(call sim_seed,1)
+switch_return_delays = $(if $(filter none,$(SWITCH_DELAYS)),$(CELL_MODELS_ZERO) $(SIM_NO_DELAYS),$(CELL_MODELS) \
+  $(call sim_sdf,adare_switch_return_tb.dut,$(SWITCH_DIR)/$(1).sdf) \
+  $(call sim_timing_report,$(SWITCH_RETURN_DIR)/timing_$(1).txt))
+
+# the mux's gated clocks in a top netlist
+$(SWITCH_RETURN_DIR)/switch_gates.svh: $(TOP_VIEW).v scripts/mux_gate_nets.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/mux_gate_nets.py $< dut $@
+
+check-switch-return: $(call switch_sdf,$(SWITCH_CORNERS)) $(SWITCH_DIR)/switch_flops.svh \
+    $(SWITCH_RETURN_DIR)/switch_gates.svh $(LEVEL_VIEWS) $(CELL_MODELS) $(CELL_MODELS_ZERO) $(SWITCH_RETURN_BENCH)
+	@status=0; \
+	$(foreach corner,$(SWITCH_CORNERS),$(call checked-run,$(SWITCH_RETURN_DIR)/return_$(corner).log,$(switch_return_sim) \
+	  $(call sim_incdir,$(SWITCH_DIR)) $(call sim_incdir,$(SWITCH_RETURN_DIR)) $(call switch_return_delays,$(corner)) \
+	  $(LANE_VIEW).v $(TOP_VIEW).v $(SWITCH_RETURN_BENCH) +seed=1 +trials=$(SWITCH_RETURN_TRIALS) $(SWITCH_RETURN_ARGS)) \
+	  || status=1;) \
+	exit $$status
+
+# synthesized tops without delays, the current mux's and the mux's before
+# the two-step clear, in which the enable stages are cleared with the last
+# stage at 32 cycles
+# Every return of these runs has its first rising edge from 30.5 to 32
+# cycles after the request, where the single clear cuts a phase at 941 and
+# at 1176 ps. Over the whole wait such a cut comes in about one trial of
+# ten, too few to fail the bad run every time.
+SWITCH_RETURN_ZERO_ARGS := +trials=16 +return_from_ps=28701 +return_to_ps=30112
+SWITCH_RETURN_SYNTH_DIR = $(SWITCH_RETURN_DIR)/synth
+SWITCH_RETURN_BAD_DIR = $(SWITCH_RETURN_DIR)/single_clear
+SWITCH_RETURN_GATE_OFF_DIR = $(SWITCH_RETURN_DIR)/gate_off
+
+# switch-return-flops NETLIST,OUTPUT
+switch-return-flops = mkdir -p $(dir $(2)); \
+  select=$$(grep -oE '\\u_regs\.eng_sel\S*' $(1) | sort -u); force=$$(grep -oE '\\u_regs\.force_sys\S*' $(1) | sort -u); \
+  test $$(echo "$$select" | wc -w) -eq 1 -a $$(echo "$$force" | wc -w) -eq 1 \
+  || { echo "FAIL: no single select and force register in $(1)"; exit 1; }; \
+  printf '`define SELECT_FLOP dut.%s \n`define FORCE_FLOP dut.%s \n' "$$select" "$$force" > $(2)
+
+$(SWITCH_RETURN_SYNTH_DIR)/switch_flops.svh: $(RELEASE_SYNTH)
+	@$(call switch-return-flops,$<,$@)
+
+$(SWITCH_RETURN_SYNTH_DIR)/switch_gates.svh: $(RELEASE_SYNTH) scripts/mux_gate_nets.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/mux_gate_nets.py $< dut $@
+
+$(SWITCH_RETURN_BAD_DIR)/switch_flops.svh: $(SWITCH_RETURN_BAD_DIR)/$(TOP).v
+	@$(call switch-return-flops,$<,$@)
+
+$(SWITCH_RETURN_BAD_DIR)/switch_gates.svh: $(SWITCH_RETURN_BAD_DIR)/$(TOP).v scripts/mux_gate_nets.py
+	@$(PYTHON) scripts/mux_gate_nets.py $< dut $@
+
+$(SWITCH_RETURN_BAD_DIR)/$(TOP).v: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_COMPUTE) $(TOP_SDC_SOURCES) $(SYNTH_SCRIPT) \
+    tests/cases/mux_single_clear.py
+	@$(PYTHON) tests/cases/mux_single_clear.py $(SWITCH_RETURN_BAD_DIR)/rtl $(TOP_RTL)
+	@echo "checks: top synthesis with the single clear"
+	@$(TOP_SYNTH_ENV) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SWITCH_RETURN_BAD_DIR)/reports \
+	  SYNTH_STAGES=$(SWITCH_RETURN_BAD_DIR)/synth_stages SYNTH_SOURCES="$$(cat $(SWITCH_RETURN_BAD_DIR)/rtl/files.txt)" \
+	  $(SYNTH_RUN) > $(SWITCH_RETURN_BAD_DIR)/synth.log 2>&1
+	@$(CHECK_LOG) $(SWITCH_RETURN_BAD_DIR)/synth.log
+
+# switch-return-zero FOLDER,TOP_NETLIST
+switch-return-zero = $(switch_return_sim) $(call sim_incdir,$(1)) $(CELL_MODELS_ZERO) $(SIM_NO_DELAYS) \
+  $(LANE_DIR)/synth.v $(2) $(SWITCH_RETURN_BENCH) +seed=1 $(SWITCH_RETURN_ZERO_ARGS) $(SWITCH_RETURN_ARGS)
+
+# The same trials must pass on the current mux, so that the failure belongs
+# to the single clear. A mux whose ch_clk gate never opens must fail every
+# trial's switch to ch_clk, although at 941 ps the lane's period reads the
+# same from either source.
+check-switch-return-bad: $(RELEASE_SYNTH) $(LANE_DIR)/synth.v $(SWITCH_RETURN_SYNTH_DIR)/switch_flops.svh \
+    $(SWITCH_RETURN_SYNTH_DIR)/switch_gates.svh $(SWITCH_RETURN_BAD_DIR)/$(TOP).v $(SWITCH_RETURN_BAD_DIR)/switch_flops.svh \
+    $(SWITCH_RETURN_BAD_DIR)/switch_gates.svh $(CELL_MODELS_ZERO) $(SWITCH_RETURN_BENCH) tests/cases/mux_ch_gate_off.py
+	@$(call checked-run,$(SWITCH_RETURN_SYNTH_DIR)/return.log,$(call switch-return-zero,$(SWITCH_RETURN_SYNTH_DIR),\
+	  $(RELEASE_SYNTH)))
+	@$(call expect-failure,$(SWITCH_RETURN_BAD_DIR)/return.log,$(call switch-return-zero,$(SWITCH_RETURN_BAD_DIR),\
+	  $(SWITCH_RETURN_BAD_DIR)/$(TOP).v),^FAIL switch return: shortest phase)
+	@mkdir -p $(SWITCH_RETURN_GATE_OFF_DIR)
+	@$(PYTHON) tests/cases/mux_ch_gate_off.py $(RELEASE_SYNTH) $(SWITCH_RETURN_GATE_OFF_DIR)/$(TOP).v
+	@$(call expect-failure,$(SWITCH_RETURN_GATE_OFF_DIR)/return.log,$(switch_return_sim) \
+	  $(call sim_incdir,$(SWITCH_RETURN_SYNTH_DIR)) $(CELL_MODELS_ZERO) $(SIM_NO_DELAYS) $(LANE_DIR)/synth.v \
+	  $(SWITCH_RETURN_GATE_OFF_DIR)/$(TOP).v $(SWITCH_RETURN_BENCH) +seed=1 +trials=2,^FAIL switch return: 2 of 2 trials did not reach ch_clk)
+
 # SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
 
@@ -661,6 +762,7 @@ own-checks-bad:
 	test $$failed -eq 0
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
-        check-switch-static-bad check-switch-clear-bad check-scan-spare-flop check-top-spare-flop \
+        check-switch-static-bad check-switch-clear-bad check-switch-return check-switch-return-bad \
+        check-scan-spare-flop check-top-spare-flop \
         check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth \
         check-sram-clocks-capture-bad
