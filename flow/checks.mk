@@ -486,6 +486,41 @@ SWITCH_RETURN_TRIALS := 12
 SWITCH_RETURN_TIME_LIMIT_S := 1800
 SWITCH_RETURN_ARGS :=
 
+# timing checks of the return runs
+# Each violation is classed as the switch runs' are, with the windows of
+# this bench: the static-crossing ends may see ch_clk's data from the
+# settling time after a trial's clear gate to the next select edge, and the
+# mux's ch_clk-side flops may see a check meet the clear at each of its
+# edges (start-up, enable clear, clear gate and end of the clear), within
+# the window that the start-up clear has. The returning ch_clk meets those
+# edges at any phase. The flops that the clear holds pass nothing on while
+# it lasts, and at its end each takes a 0 but gate_armed, whose release
+# gate_open synchronizes. A violation on the ch_clk clock gate is never
+# allowed, since a returning edge that meets the enable clear there can cut
+# a pulse in silicon that the cell models pass whole.
+SWITCH_RETURN_CLEARED_ENDS := u_clock_ctrl.u_eng_mux.ch_enable$$* u_clock_ctrl.u_eng_mux.ch_on$$* \
+  u_clock_ctrl.u_eng_mux.gate_armed$$* u_clock_ctrl.u_eng_mux.gate_open$$*
+SWITCH_RETURN_SYS_PERIOD_NS := 0.941
+SWITCH_RETURN_ENABLE_CLEAR_EDGE := 24
+SWITCH_RETURN_GATE_CLEAR_EDGE := 32
+SWITCH_RETURN_TIMING_INPUTS = scripts/switch_return_timing.py scripts/switch_timing.py $(TOP_VIEW).v $(LANE_VIEW).v
+
+# switch-return-timing CORNER,REPORT,LOG
+switch-return-timing = $(PYTHON) scripts/switch_return_timing.py --corner $(1) --report $(2) --log $(3) \
+  --sdf $(SWITCH_DIR)/$(1).sdf --columns "$(SIM_TIMING_COLUMNS)" --summary '$(SIM_TIMING_SUMMARY)' \
+  --netlist $(TOP_VIEW).v --block-netlist $(LANE_VIEW).v --blocks "$(LANES)" --sync '$(SWITCH_SYNC_STAGES)' \
+  --static '$(SWITCH_STATIC_ENDS)' --cleared '$(SWITCH_RETURN_CLEARED_ENDS)' --power-up-ns $(SWITCH_POWER_UP_NS) \
+  --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
+  --mux-clear-ns $(SWITCH_MUX_CLEAR_NS) --clear-window-ns $(SWITCH_CLEAR_WINDOW_NS) \
+  --sys-period-ns $(SWITCH_RETURN_SYS_PERIOD_NS) --enable-clear-edge $(SWITCH_RETURN_ENABLE_CLEAR_EDGE) \
+  --gate-clear-edge $(SWITCH_RETURN_GATE_CLEAR_EDGE) --sys-settle-ns $(SWITCH_SYS_SETTLE_NS) \
+  --flat $(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(1).txt)
+
+switch_return_classes = $(if $(filter none,$(SWITCH_DELAYS)),\
+  { echo "FAIL switch return timing: no timing checks without delays"; false; }, \
+  $(call checked-run,$(SWITCH_RETURN_DIR)/classes_$(1).txt,$(call switch-return-timing,$(1),\
+  $(SWITCH_RETURN_DIR)/timing_$(1).txt,$(SWITCH_RETURN_DIR)/return_$(1).log)))
+
 switch_return_sim = timeout $(SWITCH_RETURN_TIME_LIMIT_S) $(CHECK_SIM_RUN) $(SRAM_MODELS) \
   $(call sim_top,adare_switch_return_tb) $(call sim_seed,1)
 switch_return_delays = $(if $(filter none,$(SWITCH_DELAYS)),$(CELL_MODELS_ZERO) $(SIM_NO_DELAYS),$(CELL_MODELS) \
@@ -498,12 +533,14 @@ $(SWITCH_RETURN_DIR)/switch_gates.svh: $(TOP_VIEW).v scripts/mux_gate_nets.py
 	@$(PYTHON) scripts/mux_gate_nets.py $< dut $@
 
 check-switch-return: $(call switch_sdf,$(SWITCH_CORNERS)) $(SWITCH_DIR)/switch_flops.svh \
-    $(SWITCH_RETURN_DIR)/switch_gates.svh $(LEVEL_VIEWS) $(CELL_MODELS) $(CELL_MODELS_ZERO) $(SWITCH_RETURN_BENCH)
+    $(SWITCH_RETURN_DIR)/switch_gates.svh $(LEVEL_VIEWS) $(CELL_MODELS) $(CELL_MODELS_ZERO) $(SWITCH_RETURN_BENCH) \
+    $(SWITCH_RETURN_TIMING_INPUTS) $(call switch_flat,$(SWITCH_CORNERS))
 	@status=0; \
 	$(foreach corner,$(SWITCH_CORNERS),$(call checked-run,$(SWITCH_RETURN_DIR)/return_$(corner).log,$(switch_return_sim) \
 	  $(call sim_incdir,$(SWITCH_DIR)) $(call sim_incdir,$(SWITCH_RETURN_DIR)) $(call switch_return_delays,$(corner)) \
 	  $(LANE_VIEW).v $(TOP_VIEW).v $(SWITCH_RETURN_BENCH) +seed=1 +trials=$(SWITCH_RETURN_TRIALS) $(SWITCH_RETURN_ARGS)) \
-	  || status=1;) \
+	  || status=1; \
+	  $(call switch_return_classes,$(corner)) || status=1;) \
 	exit $$status
 
 # synthesized tops without delays, the current mux's and the mux's before
@@ -557,7 +594,8 @@ switch-return-zero = $(switch_return_sim) $(call sim_incdir,$(1)) $(CELL_MODELS_
 # same from either source.
 check-switch-return-bad: $(RELEASE_SYNTH) $(LANE_DIR)/synth.v $(SWITCH_RETURN_SYNTH_DIR)/switch_flops.svh \
     $(SWITCH_RETURN_SYNTH_DIR)/switch_gates.svh $(SWITCH_RETURN_BAD_DIR)/$(TOP).v $(SWITCH_RETURN_BAD_DIR)/switch_flops.svh \
-    $(SWITCH_RETURN_BAD_DIR)/switch_gates.svh $(CELL_MODELS_ZERO) $(SWITCH_RETURN_BENCH) tests/cases/mux_ch_gate_off.py
+    $(SWITCH_RETURN_BAD_DIR)/switch_gates.svh $(CELL_MODELS_ZERO) $(SWITCH_RETURN_BENCH) tests/cases/mux_ch_gate_off.py \
+    check-switch-return-timing-bad
 	@$(call checked-run,$(SWITCH_RETURN_SYNTH_DIR)/return.log,$(call switch-return-zero,$(SWITCH_RETURN_SYNTH_DIR),\
 	  $(RELEASE_SYNTH)))
 	@$(call expect-failure,$(SWITCH_RETURN_BAD_DIR)/return.log,$(call switch-return-zero,$(SWITCH_RETURN_BAD_DIR),\
@@ -567,6 +605,18 @@ check-switch-return-bad: $(RELEASE_SYNTH) $(LANE_DIR)/synth.v $(SWITCH_RETURN_SY
 	@$(call expect-failure,$(SWITCH_RETURN_GATE_OFF_DIR)/return.log,$(switch_return_sim) \
 	  $(call sim_incdir,$(SWITCH_RETURN_SYNTH_DIR)) $(CELL_MODELS_ZERO) $(SIM_NO_DELAYS) $(LANE_DIR)/synth.v \
 	  $(SWITCH_RETURN_GATE_OFF_DIR)/$(TOP).v $(SWITCH_RETURN_BENCH) +seed=1 +trials=2,^FAIL switch return: 2 of 2 trials did not reach ch_clk)
+
+# The SS report of check-switch-return with a setup violation on the ch_clk
+# clock gate's enable just after the first trial's enable clear must fail
+# the classes.
+check-switch-return-timing-bad: $(SWITCH_RETURN_TIMING_INPUTS) $(call switch_flat,SS) $(call switch_sdf,SS) \
+    tests/cases/switch_return_gate_enable.py
+	@mkdir -p $(SWITCH_RETURN_DIR)/bad
+	@$(PYTHON) tests/cases/switch_return_gate_enable.py $(SWITCH_RETURN_DIR)/timing_SS.txt \
+	  $(SWITCH_RETURN_DIR)/return_SS.log $(TOP_VIEW).v $(SWITCH_RETURN_SYS_PERIOD_NS) \
+	  $(SWITCH_RETURN_DIR)/bad/timing_SS.txt $(SWITCH_RETURN_DIR)/bad/return_SS.log '$(SIM_TIMING_SUMMARY)'
+	@$(call expect-failure,$(SWITCH_RETURN_DIR)/bad/classes_SS.txt,$(call switch-return-timing,SS,\
+	  $(SWITCH_RETURN_DIR)/bad/timing_SS.txt,$(SWITCH_RETURN_DIR)/bad/return_SS.log),^FAIL switch return timing: 1 violations in 1 classes)
 
 # SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
@@ -763,6 +813,6 @@ own-checks-bad:
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-switch-timing-bad \
         check-switch-static-bad check-switch-clear-bad check-switch-return check-switch-return-bad \
-        check-scan-spare-flop check-top-spare-flop \
+        check-switch-return-timing-bad check-scan-spare-flop check-top-spare-flop \
         check-slvt-spares-bad check-utilization-spares-bad check-sram-clocks-rtl check-sram-clocks-synth \
         check-sram-clocks-capture-bad
