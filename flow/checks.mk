@@ -472,10 +472,10 @@ check-switch-clear-bad: $(SWITCH_TIMING_INPUTS) $(call switch_flat,SS) $(call sw
 # it counts as absent, and then moves the engine to sys_clk by FORCE_SYS or
 # by sys_rst_n, held for 32 to 60 cycles, while ch_clk comes back at a
 # random moment: anywhere in the 40 sys_clk cycles after the request in one
-# trial of three, and within 1.5 cycles of the mux's enable clear (24
-# cycles) or of its clear gate (32 cycles) in the others. ch_clk runs at
-# 941 or 1176 ps, and at a slower period up to 9.41 ns in every fifth
-# trial. The bench fails on any phase under 450 ps or unknown edge at a
+# trial of three, and within 1.5 cycles before or after the mux's enable
+# clear (24 cycles) or its clear gate (32 cycles) in the others. ch_clk
+# runs at 941 or 1176 ps, and at a slower period up to 9.41 ns in every
+# fifth trial. The bench fails on any phase under 450 ps or unknown edge at a
 # lane clock pin or leaf flop, on a trial that does not reach ch_clk or does
 # not end with lane 0 on sys_clk, both judged by lane 0's period and the
 # mux's two gated clocks, and on fewer than eight lane pins watched. It

@@ -260,7 +260,8 @@ module adare_switch_return_tb;
 
   // The first rising edge of the returning ch_clk lands anywhere in the
   // first 40 cycles after the request in one trial of three, and within
-  // 1.5 cycles of the enable clear or of the clear gate in the others.
+  // 1.5 cycles of the enable clear or of the clear gate in the others,
+  // before and after the edge in turn.
   // +return_from_ps and +return_to_ps narrow every trial to one span, to map
   // where a mux cuts a phase.
   int unsigned return_from_ps = 0;
@@ -279,12 +280,12 @@ module adare_switch_return_tb;
         high_ps = RETURN_SPAN * SYS_PERIOD_PS;
       end
       1: begin
-        low_ps = ENABLE_CLEAR_EDGE * SYS_PERIOD_PS - NEAR_SPAN_PS;
-        high_ps = ENABLE_CLEAR_EDGE * SYS_PERIOD_PS + NEAR_SPAN_PS;
+        low_ps = ENABLE_CLEAR_EDGE * SYS_PERIOD_PS - ((trial / 3) % 2 == 0 ? NEAR_SPAN_PS : 0);
+        high_ps = low_ps + NEAR_SPAN_PS;
       end
       default: begin
-        low_ps = GATE_CLEAR_EDGE * SYS_PERIOD_PS - NEAR_SPAN_PS;
-        high_ps = GATE_CLEAR_EDGE * SYS_PERIOD_PS + NEAR_SPAN_PS;
+        low_ps = GATE_CLEAR_EDGE * SYS_PERIOD_PS - ((trial / 3) % 2 == 0 ? NEAR_SPAN_PS : 0);
+        high_ps = low_ps + NEAR_SPAN_PS;
       end
     endcase
     low_ps = low_ps < earliest_ps ? earliest_ps : low_ps;
