@@ -575,6 +575,9 @@ SWITCH_RETURN_ARGS :=
 # a pulse in silicon that the cell models pass whole.
 SWITCH_RETURN_CLEARED_ENDS := u_clock_ctrl.u_eng_mux.ch_enable$$* u_clock_ctrl.u_eng_mux.ch_on$$* \
   u_clock_ctrl.u_eng_mux.gate_armed$$* u_clock_ctrl.u_eng_mux.gate_open$$*
+# The bench releases sys_rst_n at any phase of sys_clk, which the reset
+# synchronizers' flops take on their asynchronous clears within two cycles.
+SWITCH_RETURN_RESET_SYNCS := u_clock_ctrl.u_sys_reset_sync.* u_clock_ctrl.u_eng_reset_sync.*
 SWITCH_RETURN_SYS_PERIOD_NS := 0.941
 SWITCH_RETURN_ENABLE_CLEAR_EDGE := 24
 SWITCH_RETURN_GATE_CLEAR_EDGE := 32
@@ -584,7 +587,8 @@ SWITCH_RETURN_TIMING_INPUTS = scripts/switch_return_timing.py scripts/switch_tim
 switch-return-timing = $(PYTHON) scripts/switch_return_timing.py --corner $(1) --report $(2) --log $(3) \
   --sdf $(SWITCH_DIR)/$(1).sdf --columns "$(SIM_TIMING_COLUMNS)" --summary '$(SIM_TIMING_SUMMARY)' \
   --netlist $(TOP_VIEW).v --block-netlist $(LANE_VIEW).v --blocks "$(LANES)" --sync '$(SWITCH_SYNC_STAGES)' \
-  --static '$(SWITCH_STATIC_ENDS)' --cleared '$(SWITCH_RETURN_CLEARED_ENDS)' --power-up-ns $(SWITCH_POWER_UP_NS) \
+  --static '$(SWITCH_STATIC_ENDS)' --cleared '$(SWITCH_RETURN_CLEARED_ENDS)' \
+  --reset-sync '$(SWITCH_RETURN_RESET_SYNCS)' --power-up-ns $(SWITCH_POWER_UP_NS) \
   --scan-enable-ns $(SWITCH_SCAN_ENABLE_NS) --scan-enable-spread-ns $(SWITCH_SCAN_ENABLE_SPREAD_NS) \
   --mux-clear-ns $(SWITCH_MUX_CLEAR_NS) --clear-window-ns $(SWITCH_CLEAR_WINDOW_NS) \
   --sys-period-ns $(SWITCH_RETURN_SYS_PERIOD_NS) --enable-clear-edge $(SWITCH_RETURN_ENABLE_CLEAR_EDGE) \
@@ -683,15 +687,21 @@ check-switch-return-bad: $(RELEASE_SYNTH) $(LANE_DIR)/synth.v $(SWITCH_RETURN_SY
 
 # The SS report of check-switch-return with a setup violation on the ch_clk
 # clock gate's enable just after the first trial's enable clear must fail
-# the classes.
+# the classes, and so must one with a violation on the reset synchronizer
+# 20 ns after the first trial's release of sys_rst_n.
 check-switch-return-timing-bad: $(SWITCH_RETURN_TIMING_INPUTS) $(call switch_flat,SS) $(call switch_sdf,SS) \
-    tests/cases/switch_return_gate_enable.py
+    tests/cases/switch_return_gate_enable.py tests/cases/switch_return_reset_release.py
 	@mkdir -p $(SWITCH_RETURN_DIR)/bad
 	@$(PYTHON) tests/cases/switch_return_gate_enable.py $(SWITCH_RETURN_DIR)/timing_SS.txt \
 	  $(SWITCH_RETURN_DIR)/return_SS.log $(TOP_VIEW).v $(SWITCH_RETURN_SYS_PERIOD_NS) \
 	  $(SWITCH_RETURN_DIR)/bad/timing_SS.txt $(SWITCH_RETURN_DIR)/bad/return_SS.log '$(SIM_TIMING_SUMMARY)'
 	@$(call expect-failure,$(SWITCH_RETURN_DIR)/bad/classes_SS.txt,$(call switch-return-timing,SS,\
 	  $(SWITCH_RETURN_DIR)/bad/timing_SS.txt,$(SWITCH_RETURN_DIR)/bad/return_SS.log),^FAIL switch return timing: 1 violations in 1 classes)
+	@$(PYTHON) tests/cases/switch_return_reset_release.py $(SWITCH_RETURN_DIR)/timing_SS.txt \
+	  $(SWITCH_RETURN_DIR)/return_SS.log $(TOP_VIEW).v $(SWITCH_RETURN_SYS_PERIOD_NS) \
+	  $(SWITCH_RETURN_DIR)/bad/release_timing_SS.txt $(SWITCH_RETURN_DIR)/bad/release_return_SS.log '$(SIM_TIMING_SUMMARY)'
+	@$(call expect-failure,$(SWITCH_RETURN_DIR)/bad/release_classes_SS.txt,$(call switch-return-timing,SS,\
+	  $(SWITCH_RETURN_DIR)/bad/release_timing_SS.txt,$(SWITCH_RETURN_DIR)/bad/release_return_SS.log),^FAIL switch return timing: 1 violations in 1 classes)
 
 # SLVT share over both levels, every lane copy counted
 SLVT_LIMIT_PCT := 28
@@ -863,7 +873,7 @@ check-sram-clocks-capture-bad: $(SRAM_CLOCK_INPUTS) $(TOP_RTL) tests/cases/sram_
 	  || { echo "FAIL: the compute workload did not pass the copy, see $(SRAM_CLOCK_CAPTURE_BAD_DIR)/check.log"; false; }
 
 # all checks, and every bad input refused
-OWN_CHECKS := check-scan check-reset-x check-flat-timing check-clock-trees check-switch check-slvt \
+OWN_CHECKS := check-scan check-reset-x check-flat-timing check-clock-trees check-switch check-switch-return check-slvt \
               check-utilization check-latency check-sram-clocks grade-checks
 
 own-checks:

@@ -81,6 +81,14 @@ def clear_windows(trials, clear_ps, enable_clear_ps, gate_clear_ps, opening_ps, 
     return [(edge + opening_ps, edge + closing_ps) for edge in edges]
 
 
+# The release of each sys_rst_n that a trial drives: the bench lets it go
+# the given number of cycles after its request edge, between two sys_clk
+# edges, and the reset synchronizers take it at any phase.
+def release_windows(trials, period_ps):
+    return [(trial.request + trial.hold * period_ps, trial.request + (trial.hold + 2) * period_ps)
+            for trial in trials if trial.kind == "sys_rst_n"]
+
+
 def window_of(row, trials, settle_ps):
     if row.t < trials[0].select:
         return "start-up"
@@ -105,6 +113,7 @@ def main():
     parser.add_argument("--sync", required=True)
     parser.add_argument("--static", default="")
     parser.add_argument("--cleared", required=True)
+    parser.add_argument("--reset-sync", required=True)
     parser.add_argument("--columns", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--scope", default="adare_switch_return_tb.dut.")
@@ -146,18 +155,21 @@ def main():
     cleared_windows = clear_windows(trials, clear, enable_clear, gate_clear, args.clear_window_ns[0] * 1000.0,
                                     args.clear_window_ns[1] * 1000.0)
 
+    releases = release_windows(trials, period)
+
     static_met = switch_timing.read_flat(args.flat)
 
     sync_patterns = args.sync.split()
     static_patterns = args.static.split()
     cleared_patterns = args.cleared.split()
+    reset_patterns = args.reset_sync.split()
     blocks = set(args.blocks.split())
     sdf_pins = switch_timing.read_sdf_pins(args.sdf, instances, args.sdf_value)
     netlist, all_names, found = switch_timing.read_netlists(args.netlist, args.block_netlist, blocks, instances)
 
     # every pattern must name an instance of the netlists, and every flop of
     # a cleared end must have an asynchronous clear
-    for pattern in sync_patterns + static_patterns + cleared_patterns:
+    for pattern in sync_patterns + static_patterns + cleared_patterns + reset_patterns:
         if not any(fnmatch.fnmatchcase(name, pattern) for name in all_names):
             fail(f"pattern {pattern} matches no instance")
     for pattern in cleared_patterns:
@@ -214,6 +226,12 @@ def main():
                 and row.check in switch_timing.DATA_CHECKS \
                 and any(start <= min(times) and max(times) < end for start, end in cleared_windows):
             verdict = "under clear"
+        # Both flops of a reset synchronizer take the release of sys_rst_n
+        # on their asynchronous clears, and the second's D is still 0 then,
+        # so a check that meets the release changes neither's output.
+        elif any(fnmatch.fnmatchcase(row.instance, pattern) for pattern in reset_patterns) \
+                and any(start <= min(times) and max(times) < end for start, end in releases):
+            verdict = "reset release"
         else:
             verdict = "forbidden"
 
@@ -239,6 +257,7 @@ def main():
         print(f"{window}: {counts or 'none'}")
     print(f"mux's clear: {len(cleared_patterns)} cleared ends, {len(cleared_windows)} clear edges, checks allowed from "
           f"{args.clear_window_ns[0]:g} to {args.clear_window_ns[1]:g} ns after each")
+    print(f"sys_rst_n releases: {len(releases)}, reset synchronizer checks allowed within 2 cycles of each")
 
     if not verified:
         print(f"FAIL switch return timing: the log does not show the bench passing its {len(trials)} trials, "
