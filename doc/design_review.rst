@@ -12,7 +12,12 @@ of the review of release 3.0's speed grade (*Adare-WPC plan*, Speed grade),
 made from the requirements and the plan alone. Rows D1 to
 D5 are the findings of the review of the derivative's section of the plan
 (*Adare-WPC plan*, Derivative adare_wpc_sq), and rows D6 to D10 the risks that
-the derivative's trial and first layouts showed. Each row gives the failing case, its severity, the fix
+the derivative's trial and first layouts showed. Rows E1 to E4 are faults
+of release 4.0's RTL that netlist simulations and release 4.1's benches
+found, rows M1 to M7 the findings of the review of release 4.1's two-step
+clear and activity detector, made from the requirements and the plan
+alone, and rows L1 to L3 the risks that release 4.1's first layouts showed.
+Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
 A test counts as passed only once a sign-off log or a run record shows it.
@@ -628,3 +633,139 @@ The statuses rest on these runs of the current RTL and testbench:
        350 ps limit with 33.8 ps to spare, and sign-off passes.
      - the own clock check on the derivative (``check-clock-trees``)
      - open, listed
+   * - E1
+     - A ``ch_clk`` that stopped with the ``ch_clk`` side's enable at 1 and
+       came back near the end of the 32-cycle wait of a forced switch
+       (``FORCE_SYS`` or ``sys_rst_n``) passed its first two pulses, and the
+       clear gate cut the one whose high phase it met, down to 0 ps at the
+       lanes (a netlist synthesized from release 4.0's RTL, both clocks at
+       941 ps).
+     - serious
+     - The clear works in two steps: the enable stages are cleared at the
+       24th cycle through the ICG's latch, the clear gate closes at the 32nd
+       (*Adare-WPC plan*, Glitch-free mux).
+     - ``make check-switch-return`` at SS, TT and FF, and
+       ``check-switch-return-bad`` on a mux that clears at the 32nd cycle
+       alone
+     - fixed in RTL, tests passed on both tops
+   * - E2
+     - In the same case a capture armed on ``ch_clk`` stayed armed for the
+       two ``eng_clk`` edges that ``eng_on_ch`` needed to fall, and those
+       could come from ``sys_clk`` while the returning ``ch_clk`` ran the
+       capture's input flops, so the compute-mode static crossing's reason
+       was false.
+     - major
+     - ``leaving`` lowers ``eng_on_ch`` in the cycle after the request, and
+       ``eng_on_ch`` gates every use of the input flops.
+     - ``make check-forced-switch`` case (a), returns before, between and
+       after the two steps; ``check-forced-switch-bad`` on a capture without
+       the gate; sign-off's crossing check
+     - fixed in RTL, tests passed
+   * - E3
+     - With ``ch_rst_n`` low, a ``STATUS`` read held across the end of
+       ``sys_rst_n`` read 0x02, because the channel reset's synchronizer and
+       the activity detector showed their reset values.
+     - minor
+     - Both run through ``sys_rst_n``, and a channel absent at the end of
+       the reset sets ``CH_CLK_LOST`` then (*Adare-WPC plan*, Activity
+       detector).
+     - ``make check-status-reset`` and its bad case, and the same bench in
+       sign-off's coverage and mutants
+     - fixed in RTL, tests passed
+   * - E4
+     - At a ``ch_clk`` of 8.5 to 9.41 ns a ``sys_rst_n`` of 32 cycles could
+       end before the channel side answered an access in flight, and the
+       first access after the reset took that late acknowledge and its data
+       (168 of 171 such loops over 60 seeds).
+     - serious
+     - The channel side acknowledges an access only while its request is
+       still up (*Adare-WPC plan*, Minimum lengths).
+     - ``make check-forced-switch`` case (c), seeds 1 to 40
+     - fixed in RTL, test passed
+   * - M1
+     - The plan said that a clear withdraws the ``ch_clk`` selection at once
+       and also that a request is held until the ``ch_clk`` side has
+       answered. Read the first way, a switch to ``ch_clk`` stalled by a
+       stopped clock would let the ``sys_clk`` side start while the
+       ``ch_clk`` side could still open.
+     - serious
+     - None in the RTL, which holds the request until the side answers or
+       the clear reaches its 32nd cycle. The plan now states both rules.
+     - not tested: no bench stalls a switch half-way before a forced one
+     - fixed in specification, open, listed
+   * - M2
+     - The enable clear at the 24th cycle can meet a returning ``ch_clk``
+       rising edge within the ICG latch's setup and hold window, which can
+       give a short pulse while the clear gate is still open.
+     - serious
+     - None: a window of some tens of picoseconds around the clear, for a
+       clock whose first or second returning edge lands there. The plan
+       names it.
+     - not simulated
+     - open, listed
+   * - M3
+     - The plan counted the bridge's handshake in the 32-cycle minimum of
+       ``sys_rst_n``, which it exceeds above a ``ch_clk`` of about 3.9 ns
+       (73 cycles at 9.41 ns).
+     - serious
+     - The bridge starts no request before it has seen the acknowledge low,
+       and with E4 ignores a late one, so the reset need not cover it.
+     - ``make check-forced-switch`` case (c)
+     - fixed in RTL and specification, test passed
+   * - M4
+     - ``ENG_SEL`` = 1 is accepted while the clear is still running after
+       ``FORCE_SYS`` has been written back to 0.
+     - minor
+     - None in the RTL: the selection stays withdrawn until the clear has
+       run out. The plan states it.
+     - ``make check-forced-switch`` case (b)
+     - fixed in specification, test passed
+   * - M5
+     - ``leaving`` can meet an ``eng_clk`` edge from a ``ch_clk`` that came
+       back within the detector's latency before the ``FORCE_SYS`` write or
+       in the cycle after it, and that one edge can then end the capture
+       without its event.
+     - minor
+     - None. The plan states the window.
+     - not simulated
+     - open, listed
+   * - M6
+     - Whether ``CH_CLK_LOST`` is set after both resets depends on which is
+       released first.
+     - minor
+     - The ``CH_CLK_LOST`` row gives both outcomes.
+     - ``make check-forced-switch`` case (d)
+     - fixed in specification, test passed
+   * - M7
+     - The resets table said that ``ch_rst_n`` clears the activity detector,
+       which takes no reset.
+     - editorial
+     - The table says that it holds the detector at absent.
+     - none
+     - fixed in specification
+   * - L1
+     - An SRAM clock gate hangs a number of levels above its registers'
+       nearest leaf, and on the derivative's first layout of release 4.1
+       the count stopped on the net inside an inverter pair, so results
+       macro 1 was clocked on the inverted ``eng_clk``.
+     - serious
+     - A pair counts as one level (*Clock gates 01*).
+     - sign-off's equivalence and RTL checks on both tops
+     - fixed in the flow, sign-off passed (release-4.1)
+   * - L2
+     - A synthesis clock gate, named after no unit, joined no placement
+       region, and legalization put the gate of the idle count 45 um from
+       its registers in the register block's band (``sys_clk`` insertion
+       354.2 ps, limit 350).
+     - major
+     - A gate whose registers all belong to a region joins that region.
+     - the own clock check (``check-clock-trees``)
+     - fixed in the flow, check passed (release-4.1)
+   * - L3
+     - The tree builder's buffers in a region's box were legalized out of
+       it, and the root buffer of the derivative's capture input flops stood
+       64 um from them (``ch_clk`` skew 92.5 ps, limit 80).
+     - major
+     - A tree buffer in a region's box joins the region.
+     - the own clock check
+     - fixed in the flow, check passed (release-4.1)
