@@ -12,8 +12,8 @@ out=$2
 budget=${PROOF_BUDGET_S:-1800}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
-# mutant table: the capture unit's line 472 and the synchronizer's line 15,
-# each with its replacement or kept as it is
+# mutant table: the reset of access_pending in the capture unit and the
+# synchronizer's line 15, each with its replacement or kept as it is
 ports=0
 capture_old="access_pending <= 1'b0;"
 capture_new=$capture_old
@@ -117,8 +117,13 @@ pins = """  assign in_valid = ch_valid;
 
 endmodule"""
 
+# The flag's reset is the only line of its text at the reset arm's depth, so
+# it is found by that and not by a line number that RTL edits move.
 text = open(f"{rtl}/adare_capture.sv").read()
-for name, body in (("golden", text), ("mutant", change(text, 472, capture_old, capture_new, "adare_capture.sv"))):
+hits = [number + 1 for number, line in enumerate(text.split("\n")) if line == "      " + capture_old]
+if len(hits) != 1:
+    sys.exit(f"adare_capture.sv: the reset of access_pending is found {len(hits)} times, not once")
+for name, body in (("golden", text), ("mutant", change(text, hits[0], capture_old, capture_new, "adare_capture.sv"))):
     body = once(r"^module adare_capture\b", f"module adare_capture_{name}", body)
     body = once(r"^  output logic ev_overflow\n\);", ports, body)
     body = once(r"\n  always_ff @\(posedge ch_clk\) begin\n.*?\n  end\n", "\n", body, 3, re.S)
