@@ -9,10 +9,13 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. Release 4.0
-(release-4.0) adds a second top level, ``adare_wpc_sq``, the same block in a
-near-square outline (Derivative adare_wpc_sq, at the end); ``adare_wpc`` and
-the lane are release 3.0's layouts. Release 3.0
+Every measured figure below names the run that gave it. Release 4.1
+(release-4.1) mends the glitch-free mux's forced clear, the register
+block's view of the channel after ``sys_rst_n`` and the bridge's
+acknowledge of an access cut off by a reset, and lays both tops out anew
+around release 3.0's lane. Release 4.0 (release-4.0) added a second top
+level, ``adare_wpc_sq``, the same block in a near-square outline (Derivative
+adare_wpc_sq, at the end). Release 3.0
 (release-3.0) is a faster speed grade of release 2.0: ``ch_clk`` and the
 capture mode's ``eng_clk`` are timed at 941 ps (Speed grade, below), and the
 scan capture cycle is timed as a mode of its own. The function, outline,
@@ -273,33 +276,33 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 318.3 (release-3.0)
-     - 11.4 (release-3.0)
+     - 318.8 (release-4.1)
+     - 8.9 (release-4.1)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 333.1 (release-3.0)
-     - 30.9 (release-3.0)
+     - 339.9 (release-4.1)
+     - 40.6 (release-4.1)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 382.0 (release-3.0)
-     - 92.2 (release-3.0)
+     - 384.8 (release-4.1)
+     - 69.6 (release-4.1)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 385.2 (release-3.0)
-     - 92.1 (release-3.0)
+     - 385.9 (release-4.1)
+     - 69.6 (release-4.1)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
      -
-     - 48.1 (release-3.0)
+     - 78.3 (release-4.1)
      - 80
    * - shift, scan_capture
      - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 257.9, 281.9, 363.1 (release-3.0)
-     - 11.4, 30.8, 92.1 (release-3.0)
+     - 257.9, 288.0, 364.5 (release-4.1)
+     - 8.9, 40.6, 69.6 (release-4.1)
      -
 
 Glitch-free mux
@@ -1012,9 +1015,10 @@ revision 01* rehearsed revision 3 on the new base with two pins moved.
 Checks on the final layouts
 ---------------------------
 
-The final layouts of release 2.0 were judged as follows. Both levels pass
-the sign-off command, and all nine of the project's own scripts pass on
-these layouts.
+The final layouts of release 4.1 were judged as follows. Every level passes
+the sign-off command, and every one of the project's own scripts passes on
+these layouts. The figures are ``adare_wpc``'s; the derivative's are in
+Derivative adare_wpc_sq.
 
 .. list-table::
    :header-rows: 1
@@ -1025,59 +1029,63 @@ these layouts.
    * - sign-off command, lane
      - SIGNOFF PASS, setup +32.7 ps at SS, hold +6.1 ps at FF, DRC 0,
        power 6.84 mW
-     - release-2.0
+     - release-4.1
    * - sign-off command, top
-     - SIGNOFF PASS, setup +28.4 ps at SS (compute), hold +5.9 ps at FF,
-       DRC 0, power 84.6 mW
-     - release-2.0
+     - SIGNOFF PASS, setup +10.1 ps at SS (an NRZ input), hold +5.3 ps at
+       FF (a register-port input), DRC 0, power 85.1 mW
+     - release-4.1
    * - equivalence of both levels with the RTL, ``scan_en`` at 0
      - passed by proof in sign-off
-     - release-2.0
+     - release-4.1
    * - scan shift of the final netlists, all 20 chains
      - pass
-     - release-2.0
+     - release-4.1
    * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
        running, stopped high, stopped low and not started
      - pass
-     - release-2.0
+     - release-4.1
    * - flat timing of both levels, every mode at SS and FF
-     - pass, setup +28.4 ps (compute, SS, on ``u_acc_ram2``'s read to
-       write), hold +6.0 ps (compute, FF)
-     - release-2.0
+     - pass, setup +17.6 ps (compute, SS), hold +6.0 ps (compute, FF)
+     - release-4.1
    * - clock skew and insertion on the flat design
-     - pass, capture-mode skew 50.1 ps at SS, ``eng_clk`` skew 93.4 ps,
-       ``ch_clk`` insertion 339.3 ps, ``sys_clk`` insertion 326.1 ps
-     - release-2.0
+     - pass, capture-mode skew 78.3 ps at SS, ``eng_clk`` skew 69.6 ps,
+       ``ch_clk`` insertion 339.9 ps, ``sys_clk`` insertion 318.8 ps
+     - release-4.1
    * - mux switches with each corner's delays
-     - pass, shortest phase 463, 463 and 459 ps at SS, TT and FF, and
-       5,652, 222 and 144 timing-check violations, each in an allowed class
-     - release-2.0
+     - pass, shortest phase 465, 465 and 459 ps at SS, TT and FF, and
+       2,102, 346 and 130 timing-check violations, each in an allowed class
+     - release-4.1
+   * - forced switches and resets with ``ch_clk`` coming back during the
+       clear, with each corner's delays
+     - pass, shortest phase 463, 465 and 459 ps at SS, TT and FF, and
+       2,169, 356 and 39 timing-check violations, each in an allowed class
+     - *Switch checks 04*
    * - SLVT share
-     - 0.00% of 98,462 design cells, 1,238 spare cells apart, limit 28%
-     - release-2.0
+     - 0.00% of 99,042 design cells, 1,260 spare cells apart, limit 28%
+     - release-4.1
    * - utilization, routed, and channels between lanes
-     - pass, lane 0.636 with spares and 0.630 without, top 0.513 and
-       0.510, spine 8.64 um, lanes abutting within a row
-     - release-2.0
+     - pass, top 0.518 with spares and 0.516 without, spine 8.64 um, lanes
+       abutting within a row
+     - release-4.1
    * - NRZ to write-symbol latency, RTL and final netlist
      - pass, four cycles in all 398 cycles
-     - release-2.0
+     - release-4.1
    * - SRAM clock edges against accesses, RTL and final netlists
      - pass, no edge without an access and no access without an edge on
        any of the 18 pins, in the compute workload and in the capture test
        (*SRAM clocks 02*)
-     - release-2.0
+     - release-4.1
 
 These were not run, or not judged, on the final layouts:
 
 * Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
-  (release-2.0).
+  (release-4.1).
 * No test patterns were generated for the chains, so their fault coverage is
   not known.
 * The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
   macros' interiors.
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
-  the cells' pins and extracted no devices (release-2.0).
+  the cells' pins and extracted no devices (release-4.1).
 * The kit's DRC deck reported 10,079 markers in the lane in ten rules that
   stock blocks also break, and 37,031 at the top in 15 such rules
   (release-2.0). Sign-off does not judge these. At the top the deck ran on
@@ -1169,10 +1177,12 @@ south-west corner, as placed in the final DEF.
 The lanes' signal pins face the channels between the three rows of lanes,
 and the top crosses the lanes on M6 and M7 only, as in ``adare_wpc``.
 
-The port budgets and their references are ``adare_wpc``'s. On the
-derivative's final layout the interfaces read, in ps at SS (setup) and FF
-(hold), by the flow's path classes on the parasitics that sign-off extracts
-(*Derivative 01*; sign-off reads the register-port outputs at +25.8 ps):
+The port budgets and their references are ``adare_wpc``'s. On release
+4.0's layout of the derivative the interfaces read, in ps at SS (setup) and
+FF (hold), by the flow's path classes on the parasitics that sign-off
+extracts (*Derivative 01*). The classes were not run on release 4.1's
+layout, where sign-off reads the NRZ inputs at +12.1 ps of setup and an
+ADC input at +0.9 ps of hold (release-4.1):
 
 =====================  ===========  =============  ==============
 Interface              Budget       Setup at SS    Hold at FF
@@ -1189,9 +1199,9 @@ The NRZ input flops stand in the upper channel, about 110 um of wire from
 their pins, which gives their hold delay as on ``adare_wpc``'s spine; the
 write path then runs through the slot to the south edge in the same four
 ``ch_clk`` cycles (four in every one of 398 cycles at 1176, 941 and 930 ps, on
-the final netlist). The clock figures at SS are ``eng_clk`` skew 93.4 ps and
-insertion 379.6 ps, capture skew 57.4 ps, ``ch_clk`` 51.6 and 325.9 ps and
-``sys_clk`` 13.3 and 316.2 ps (release-4.0). The derivative's own checks,
+the final netlist). The clock figures at SS are ``eng_clk`` skew 94.5 ps and
+insertion 376.1 ps, capture skew 53.6 ps, ``ch_clk`` 48.3 and 325.6 ps and
+``sys_clk`` 14.6 and 321.0 ps (release-4.1). The derivative's own checks,
 sign-off and hand-off files are those listed for ``adare_wpc`` above and in
 *Checks on the final layouts*, taken on its own layout; ``make handoff``
 writes them to ``adare_wpc_sq/``.

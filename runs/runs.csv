@@ -155,3 +155,10 @@ release-4.0-top,2026-12-27,9240139,adare_wpc,make signoff from a clean checkout:
 release-4.0-sq,2026-12-27,9240139,adare_wpc_sq,make signoff from a clean checkout: sign-off and --release,25.8,,4.1,,0,
 release-4.0-own,2026-12-27,9240139,adare_wpc and adare_wpc_sq,own scripts on both tops (10 of 10 each) with the floorplan and spare check and the drop estimate,16.5,,6.0,,,
 release-4.0-handoff,2026-12-27,9240139,all levels,make handoff (55 files),,,,,,
+clock-gates-01-wpc,2026-12-27,2104161,adare_wpc,own clock check on layout builds 1 to 9 of the mux change (Clock gates 01); build 7 kept,,,,,,
+clock-gates-01-sq,2026-12-27,2104161,adare_wpc_sq,own clock check on layout builds 1 to 6 of the mux change (Clock gates 01); build 6 kept,,,,,,
+trial-4.1-top,2026-12-27,2104161,adare_wpc,make signoff-top --record on the working build (the release build's DEF),10.1,,5.3,,0,
+trial-4.1-sq,2026-12-27,2104161,adare_wpc_sq,make signoff-top --record on the working build (the release build's DEF),12.1,,0.9,,0,
+switch-checks-04,2026-12-28,ae5bb47,adare_wpc and adare_wpc_sq,check-switch-return at SS TT FF on the working builds and its bad cases (Switch checks 04),,,,,,
+rtl-benches-4.1,2026-12-27,f88bde8,adare_wpc,signoff lock design bench coverage mutants with the status and forced-switch benches,,,,,,
+top-mutants-04,2026-12-28,832f579,adare_wpc,the default draw's three survivors (Top mutants 04),,,,,,
