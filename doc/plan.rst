@@ -743,8 +743,8 @@ busy and reset-state levels        levels held for many cycles                  
 register bridge                    four-phase handshake, each phase waits for the  grade bench, every access step
                                    other side's synchronized answer
 glitch-free mux                    each side waits for the other's synchronized    switch simulation, 50 switches
-                                   state. A forced clear cuts no pulse of a
-                                   ``ch_clk`` whose high phase is shorter than
+                                   state. A forced clear cuts no pulse of a        and forced switches with ``ch_clk``
+                                   ``ch_clk`` whose high phase is shorter than     coming back during the clear
                                    8 ``sys_clk`` cycles, from the enable clear
                                    to the clear gate, and the detector takes a
                                    period above 16 cycles as stopped. The
@@ -752,8 +752,8 @@ glitch-free mux                    each side waits for the other's synchronized 
                                    phases up to 5, are inside both bounds.
 capture inputs to the accumulator  ``ch_clk`` and capture-mode ``eng_clk`` share   sign-off timing, capture skew
 side                               the source, timed as one clock
-reset minimum lengths              the bridge's terms count cycles of both         grade bench, reset steps
-                                   clocks (see *Minimum lengths*)
+reset minimum lengths              the bridge's terms count cycles of both         grade bench, reset steps, forced
+                                   clocks (see *Minimum lengths*)                  switch bench at 8 to 9.4 ns
 NRZ to write-symbol latency        four ``ch_clk`` edges, independent of           grade latency check on the RTL and
                                    ``sys_clk``                                     the final netlist
 =================================  ==============================================  ======================================
