@@ -162,3 +162,8 @@ trial-4.1-sq,2026-12-27,2104161,adare_wpc_sq,make signoff-top --record on the wo
 switch-checks-04,2026-12-28,ae5bb47,adare_wpc and adare_wpc_sq,check-switch-return at SS TT FF on the working builds and its bad cases (Switch checks 04),,,,,,
 rtl-benches-4.1,2026-12-27,f88bde8,adare_wpc,signoff lock design bench coverage mutants with the status and forced-switch benches,,,,,,
 top-mutants-04,2026-12-28,832f579,adare_wpc,the default draw's three survivors (Top mutants 04),,,,,,
+release-4.1-lane,2026-12-28,1e3e1c9,adare_lane,make signoff from a clean checkout: sign-off and --release,32.7,,6.1,,0,
+release-4.1-top,2026-12-28,1e3e1c9,adare_wpc,make signoff from a clean checkout: sign-off and --release,10.1,,5.3,,0,
+release-4.1-sq,2026-12-28,1e3e1c9,adare_wpc_sq,make signoff from a clean checkout: sign-off and --release,12.1,,0.9,,0,
+release-4.1-own,2026-12-28,1e3e1c9,adare_wpc and adare_wpc_sq,own scripts on both tops (10 of 10 each) with the floorplan and spare check and the drop estimate,16.1,,6.0,,,
+release-4.1-handoff,2026-12-28,1e3e1c9,all levels,make handoff (55 files),,,,,,
