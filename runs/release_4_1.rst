@@ -11,6 +11,7 @@ locked limits and with ``build/`` an empty folder, on 2026-12-27 from
    signoff run -j 4 signoff/adare_wpc.toml -D design=design.json --release --out build/release/adare_wpc
    signoff run -j 4 signoff/adare_wpc_sq.toml -D design=designs/adare_wpc_sq.json --release \
      --out build/release/adare_wpc_sq
+
 ``make signoff`` ran once, without a stop, in 142 min, and its exit status
 was 0. It built the lane and signed it off, built ``adare_wpc``'s layout,
 and then ran ``adare_wpc``'s sign-off, own scripts, floorplan and spare
