@@ -881,7 +881,10 @@ Repair
 Each stage of the flow repairs timing on its own parasitics and keeps a
 small margin. The tree stage mends only what fails on placement estimates.
 Global routing keeps 5 ps of setup and 2 ps of hold in hand at the top, and
-10 and 8 ps in the lane, which gets no later repair. The top's repair on the
+10 and 8 ps in the lane, which gets no later repair. At the top it repairs
+slew and capacitance after hold and then hold once more, since the hold
+cells that it puts on the SRAMs' data pins break the slew limit, and their
+resizing on the extracted routes cost hold again there. The top's repair on the
 extracted routes keeps 5 ps of setup and 8 ps of hold. It runs on the
 router's own extraction, and its hold is then judged and repaired again on
 the routes extracted as sign-off extracts them, because the router's
@@ -1066,6 +1069,23 @@ M5, which also carry the lane's supply pins. The top routes up to M7. Its grid
 is an M6 and M7 mesh over the whole core, joined to the lanes' M5 straps, to
 the top's own rails through M5 straps, and to the SRAMs' M4 supply pins
 through M5 straps over each macro.
+
+Two rules keep the top's grid within the kit's rules where the flow's DRC
+deck does not look. Every M5 supply strap is 0.12 um wide: a row piece
+between a macro's halo and the core's edge that is narrower than a strap
+pair with its spacing on both sides (0.456 um) is removed at the floorplan,
+since the grid generator would fit it with straps as narrow as their V5
+cuts, ending flush with the cuts (V5 enclosure), and the floorplan stops if
+any strap is narrower. Each stack from an M2 rail to an M5 strap leaves an
+M3 pad 90 nm wide and 34 nm tall, whose short edges need 25 nm to other M3
+shapes by the tip-to-side rule where the router keeps 18 nm; each pad
+stands inside a ring of routing obstructions 18 nm from it, so that signal
+wires keep at least 43 nm. The rings are drawn at the start of global
+routing, after the clock trees, since they concern the router alone: drawn
+with the grid, they moved the placement, and the tree builder gave the
+capture input flops and the accumulator side each one more level. The
+project's own measurement of the M1 to M3 tip rules over the whole die
+(``make check-short-gaps``) covers the result.
 
 The static drop, at most 3% on each rail, is shared out as 2% at the top
 (12.6 mV at 0.63 V) and 1% inside a lane (6.3 mV), because the two drops add.

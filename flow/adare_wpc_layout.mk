@@ -392,7 +392,8 @@ TOP_ROUTE_ENV = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYE
   ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
   FILL_CELLS="$(TOP_FILL_CELLS)" PHYSICAL_CELLS="$(TOP_PHYSICAL_CELLS)" RC_RULES=$(RC_RULES)
 
-$(TOP_DIR)/stamps/7_global_route: $(TOP_DIR)/6_cts.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/global_route.tcl FORCE
+$(TOP_DIR)/stamps/7_global_route: $(TOP_DIR)/6_cts.odb $(TOP_ROUTED_COMMON) flow/adare_wpc/global_route.tcl \
+    flow/common/power_grid.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PNR_ENV) $(TOP_SCENE_ENV) $(TOP_ROUTE_ENV)
 
 $(TOP_DIR)/7_global_route.odb: $(TOP_DIR)/stamps/7_global_route

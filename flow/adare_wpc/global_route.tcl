@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source flow/adare_wpc/open_scenes.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/power_grid.tcl
 
 # layers
 # Long top nets cross the lanes on M6 and M7.
@@ -9,6 +10,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# room around the short M3 pads of the supply via stacks
+# The rings are for the router alone, so they come after the clock trees:
+# the placement and the tree builder don't see them.
+puts "power grid: [keep_out_m3_pads {VDD VSS}] M3 pads of the supply via stacks inside rings of routing obstructions"
 
 # route
 # A route with overflow stops the stage.
@@ -19,8 +25,13 @@ report_worst_slack -min
 write_summary $::env(REPORT_DIR)/summary_global_route_before_repair.txt
 
 # repair on the global routes, at both corners in both modes
+# Hold cells that drive the SRAMs' data pins break the slew limit, so the
+# limits are repaired after hold, and hold once more after that: left to
+# the routed stage, the resizing of those cells cost hold again there.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
+repair_design
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -36,6 +36,5 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
-# no strap narrowed to fit a channel, and room around the short M3 pads
+# no strap narrowed to fit a channel
 check_strap_widths {VDD VSS} M5 $m5_width
-puts "power grid: [keep_out_m3_pads {VDD VSS}] M3 pads of the supply via stacks inside rings of routing obstructions"
