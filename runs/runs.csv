@@ -167,3 +167,11 @@ release-4.1-top,2026-12-28,1e3e1c9,adare_wpc,make signoff from a clean checkout:
 release-4.1-sq,2026-12-28,1e3e1c9,adare_wpc_sq,make signoff from a clean checkout: sign-off and --release,12.1,,0.9,,0,
 release-4.1-own,2026-12-28,1e3e1c9,adare_wpc and adare_wpc_sq,own scripts on both tops (10 of 10 each) with the floorplan and spare check and the drop estimate,16.1,,6.0,,,
 release-4.1-handoff,2026-12-28,1e3e1c9,all levels,make handoff (55 files),,,,,,
+kit-rules-01-repro,2026-12-28,1e3e1c9,adare_wpc_sq,signoff --only drc --seed 8 on release 4.1's GDS: V5.M5.EN.1 at (189.85 89.46) (Kit rules 01),,,,,1,
+kit-rules-01-gaps-4.1,2026-12-28,1e3e1c9,adare_wpc and adare_wpc_sq,short-gap script on release 4.1's GDS: M3.S.2 619 and 456 gaps of 21.0 nm (Kit rules 01),,,,,,
+release-4.2-lane,2026-12-28,bc47f9e,adare_lane,make signoff from a clean checkout: sign-off and --release,32.7,,6.1,,0,
+release-4.2-top,2026-12-28,bc47f9e,adare_wpc,make signoff from a clean checkout: sign-off and --release,9.2,,5.7,,0,
+release-4.2-sq,2026-12-28,bc47f9e,adare_wpc_sq,make signoff from a clean checkout: sign-off and --release,14.1,,3.6,,0,
+release-4.2-own,2026-12-28,bc47f9e,adare_wpc and adare_wpc_sq,own scripts on both tops (12 of 12 each) with the floorplan and spare check and the drop estimate,11.9,,5.3,,,
+release-4.2-handoff,2026-12-28,bc47f9e,all levels,make handoff (55 files),,,,,,
+kit-rules-01-seeds,2026-12-28,bc47f9e,adare_wpc and adare_wpc_sq,signoff --only drc with seeds 8 1 2 3 on release 4.2's GDS: each passed (Kit rules 01),,,,,0,
