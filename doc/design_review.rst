@@ -17,6 +17,9 @@ of release 4.0's RTL that netlist simulations and release 4.1's benches
 found, rows M1 to M7 the findings of the review of release 4.1's two-step
 clear and activity detector, made from the requirements and the plan
 alone, and rows L1 to L3 the risks that release 4.1's first layouts showed.
+Rows K1 and K2 are breaks of the kit's rules in release 4.1's GDS that
+sign-off's DRC did not show, reported against the derivative's layout, and
+row K3 what sign-off's DRC leaves unread.
 Each row gives the failing case, its severity, the fix
 now in *Adare-WPC plan*, *Adare-WPC interface* or the flow, and the testbench
 run or flow run that covers it. The status says how far the fix has reached.
@@ -24,6 +27,10 @@ A test counts as passed only once a sign-off log or a run record shows it.
 
 The statuses rest on these runs of the current RTL and testbench:
 
+* Release 4.2's ``make signoff`` from a clean checkout passed the sign-off
+  command on the lane and both tops and every own script on both tops,
+  the gap script among them (release-4.2), and sign-off's DRC passed on
+  both tops with the further draws of windows listed in *Kit rules 01*.
 * Release 4.0's ``make signoff`` from a clean checkout passed the sign-off
   command on the lane and both tops and every own script on both tops
   (release-4.0).
@@ -769,3 +776,44 @@ The statuses rest on these runs of the current RTL and testbench:
      - A tree buffer in a region's box joins the region.
      - the own clock check
      - fixed in the flow, check passed (release-4.1)
+   * - K1
+     - In release 4.1's ``adare_wpc_sq``, a row piece 0.432 um wide between
+       the strip's east accumulator macros and the core's edge took two M5
+       supply straps 24 nm wide from the grid generator's channel repair,
+       each ending flush with its V5 cut: V5.M5.EN.1 at (189.852, 89.457) um,
+       seen by sign-off's DRC only in windows drawn with ``--seed 8``.
+     - serious
+     - Row pieces narrower than an M5 strap pair with its spacing (0.456 um)
+       are removed at the floorplan, and the floorplan stops on any M5
+       supply strap under 0.12 um (*Adare-WPC plan*, Power grid; *Kit rules
+       01*).
+     - ``make check-power-grid-bad`` and ``make check-power-grid-sq-bad``
+       (the second in CI); sign-off's DRC with ``--seed 8`` and the other
+       seeds listed in *Kit rules 01*
+     - fixed in the flow, sign-off passed (release-4.2, *Kit rules 01*)
+   * - K2
+     - Signal wires ran 21 nm from the 34 nm sides of the M3 pads of the
+       supply via stacks, under the 25 nm that the tip-to-side rule asks of
+       an edge of 36 nm or less: 619 gaps in ``adare_wpc`` and 456 in
+       ``adare_wpc_sq``. The router takes only edges under 25 nm as line
+       ends, and the kit deck's rule drops every gap that touches a long
+       edge.
+     - serious
+     - Each pad stands inside a ring of M3 routing obstructions 18 nm from
+       it, drawn at the start of global routing (*Adare-WPC plan*, Power
+       grid).
+     - ``make check-short-gaps`` (own script on both tops) and its bad case
+     - fixed in the flow, check passed (release-4.2)
+   * - K3
+     - Sign-off's DRC reads a die of over 36 windows of 10 um on a fifth of
+       them (73 of 364 on ``adare_wpc``, 76 of 380 on the derivative), so a
+       fault in the others goes unseen, and its deck drops every M1 to M3
+       gap at a short edge that touches a long edge.
+     - major
+     - The M1 to M3 tip rules are measured over the whole die by an own
+       script; for the other rules, sign-off's DRC was run with further
+       draws of windows on each top of release 4.2 (*Kit rules 01*). No
+       check reads every rule over the whole die.
+     - ``make check-short-gaps``; sign-off's DRC with the seeds listed in
+       *Kit rules 01*
+     - open: a ``tool:`` row on sign-off's DRC in the pending list

@@ -9,10 +9,16 @@ in *Adare-WPC interface*, and its structure in *Adare-WPC plan*. The die is
 275.616 x 127.980 um (top-route-02), fixed at RTL freeze (*Adare-WPC plan*,
 RTL freeze), and the block routes on M1 to M7.
 
-Every measured figure below names the run that gave it. Release 4.1
-(release-4.1) mends the glitch-free mux's forced clear, the register
+Every measured figure below names the run that gave it. Release 4.2
+(release-4.2) mends two kinds of break of the kit's rules in release 4.1's
+GDS: a V5 enclosure fault where the power grid drew M5 straps into a row
+piece too narrow for them, and signal wires too close to the short sides
+of the supply via stacks' M3 pads (*Adare-WPC plan*, Power grid; *Kit
+rules 01*). ``adare_wpc``'s placement and clock trees are release 4.1's,
+and the derivative is placed anew. Release 4.1
+(release-4.1) mended the glitch-free mux's forced clear, the register
 block's view of the channel after ``sys_rst_n`` and the bridge's
-acknowledge of an access cut off by a reset, and lays both tops out anew
+acknowledge of an access cut off by a reset, and laid both tops out anew
 around release 3.0's lane. Release 4.0 (release-4.0) added a second top
 level, ``adare_wpc_sq``, the same block in a near-square outline (Derivative
 adare_wpc_sq, at the end). Release 3.0
@@ -276,33 +282,33 @@ from their port, and shift mode from each tree's ``scan_clk`` input.
      - Limit (ps)
    * - compute, capture
      - ``sys_clk``
-     - 318.8 (release-4.1)
-     - 8.9 (release-4.1)
+     - 313.8 (release-4.2)
+     - 8.9 (release-4.2)
      - 350, 80
    * - compute, capture
      - ``ch_clk``
-     - 339.9 (release-4.1)
-     - 40.6 (release-4.1)
+     - 339.7 (release-4.2)
+     - 40.4 (release-4.2)
      - 350, 80
    * - compute
      - ``eng_clk``, top and lanes
-     - 384.8 (release-4.1)
-     - 69.6 (release-4.1)
+     - 393.0 (release-4.2)
+     - 78.7 (release-4.2)
      - 595, 100
    * - capture
      - ``eng_clk``, top and lanes
-     - 385.9 (release-4.1)
-     - 69.6 (release-4.1)
+     - 393.7 (release-4.2)
+     - 78.7 (release-4.2)
      - 595, 100
    * - capture
      - ADC input flops against the accumulator side
      -
-     - 78.3 (release-4.1)
+     - 76.8 (release-4.2)
      - 80
    * - shift, scan_capture
      - ``sys_clk``, ``ch_clk``, ``eng_clk`` trees on ``scan_clk``
-     - 257.9, 288.0, 364.5 (release-4.1)
-     - 8.9, 40.6, 69.6 (release-4.1)
+     - 252.7, 288.1, 372.2 (release-4.2)
+     - 8.9, 40.3, 78.7 (release-4.2)
      -
 
 Glitch-free mux
@@ -1015,7 +1021,7 @@ revision 01* rehearsed revision 3 on the new base with two pins moved.
 Checks on the final layouts
 ---------------------------
 
-The final layouts of release 4.1 were judged as follows. Every level passes
+The final layouts of release 4.2 were judged as follows. Every level passes
 the sign-off command, and every one of the project's own scripts passes on
 these layouts. The figures are ``adare_wpc``'s; the derivative's are in
 Derivative adare_wpc_sq.
@@ -1029,71 +1035,81 @@ Derivative adare_wpc_sq.
    * - sign-off command, lane
      - SIGNOFF PASS, setup +32.7 ps at SS, hold +6.1 ps at FF, DRC 0,
        power 6.84 mW
-     - release-4.1
+     - release-4.2
    * - sign-off command, top
-     - SIGNOFF PASS, setup +10.1 ps at SS (an NRZ input), hold +5.3 ps at
-       FF (a register-port input), DRC 0, power 85.1 mW
-     - release-4.1
+     - SIGNOFF PASS, setup +9.2 ps at SS (an NRZ input), hold +5.7 ps at
+       FF (a register-port input), DRC 0 in 73 of the die's 364 windows,
+       power 85.1 mW
+     - release-4.2
+   * - sign-off's DRC on other draws of windows (seeds 8, 1, 2, 3)
+     - pass on each
+     - *Kit rules 01*
+   * - gaps at short edges on M1 to M3, over the whole die of each level
+     - pass, no gap under any of the twelve rules
+     - release-4.2
    * - equivalence of both levels with the RTL, ``scan_en`` at 0
      - passed by proof in sign-off
-     - release-4.1
+     - release-4.2
    * - scan shift of the final netlists, all 20 chains
      - pass
-     - release-4.1
+     - release-4.2
    * - four-state reset simulation, RTL and synthesized netlists, ``ch_clk``
        running, stopped high, stopped low and not started
      - pass
-     - release-4.1
+     - release-4.2
    * - flat timing of both levels, every mode at SS and FF
-     - pass, setup +17.6 ps (compute, SS), hold +6.0 ps (compute, FF)
-     - release-4.1
+     - pass, setup +14.9 ps (compute, SS), hold +6.0 ps (compute, FF)
+     - release-4.2
    * - clock skew and insertion on the flat design
-     - pass, capture-mode skew 78.3 ps at SS, ``eng_clk`` skew 69.6 ps,
-       ``ch_clk`` insertion 339.9 ps, ``sys_clk`` insertion 318.8 ps
-     - release-4.1
+     - pass, capture-mode skew 76.8 ps at SS, ``eng_clk`` skew 78.7 ps,
+       ``ch_clk`` insertion 339.7 ps, ``sys_clk`` insertion 313.8 ps
+     - release-4.2
    * - mux switches with each corner's delays
-     - pass, shortest phase 465, 465 and 459 ps at SS, TT and FF, and
-       2,102, 346 and 130 timing-check violations, each in an allowed class
-     - release-4.1
+     - pass, shortest phase 464, 459 and 457 ps at SS, TT and FF, and
+       2,186, 1,207 and 121 timing-check violations, each in an allowed class
+     - release-4.2
    * - forced switches and resets with ``ch_clk`` coming back during the
        clear, with each corner's delays
-     - pass, shortest phase 463, 465 and 459 ps at SS, TT and FF, and
-       2,169, 356 and 39 timing-check violations, each in an allowed class
-     - *Switch checks 04*
+     - pass, shortest phase 461, 459 and 457 ps at SS, TT and FF, and
+       2,261, 1,203 and 38 timing-check violations, each in an allowed class
+     - release-4.2
    * - SLVT share
-     - 0.00% of 99,042 design cells, 1,260 spare cells apart, limit 28%
-     - release-4.1
+     - 0.00% of 99,127 design cells, 1,260 spare cells apart, limit 28%
+     - release-4.2
    * - utilization, routed, and channels between lanes
-     - pass, top 0.518 with spares and 0.516 without, spine 8.64 um, lanes
+     - pass, top 0.519 with spares and 0.516 without, spine 8.64 um, lanes
        abutting within a row
-     - release-4.1
+     - release-4.2
    * - NRZ to write-symbol latency, RTL and final netlist
      - pass, four cycles in all 398 cycles
-     - release-4.1
+     - release-4.2
    * - SRAM clock edges against accesses, RTL and final netlists
      - pass, no edge without an access and no access without an edge on
        any of the 18 pins, in the compute workload and in the capture test
        (*SRAM clocks 02*)
-     - release-4.1
+     - release-4.2
 
 These were not run, or not judged, on the final layouts:
 
 * Sign-off's antenna check does not apply, since ASAP7 has no antenna rules
-  (release-4.1).
+  (release-4.2).
 * No test patterns were generated for the chains, so their fault coverage is
   not known.
 * The SRAM cells of the GDS are empty, so DRC and LVS did not cover the
   macros' interiors.
 * ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
-  the cells' pins and extracted no devices (release-4.1).
+  the cells' pins and extracted no devices (release-4.2).
 * The kit's DRC deck reported 10,079 markers in the lane in ten rules that
   stock blocks also break, and 37,031 at the top in 15 such rules
   (release-2.0). Sign-off does not judge these. At the top the deck ran on
-  73 of the die's 364 windows.
+  73 of the die's 364 windows in each draw (release-4.2, *Kit rules 01*),
+  and it drops every M1 to M3 gap at a short edge that touches an edge of
+  36 nm or longer, for which the own gap script stands in. No check reads
+  every rule over the whole die.
 * Sign-off's crossing check accepted four listed crossings on their written
   reasons without verifying them (the mux's last stage and ``leaving``, the
   capture input flops and the scan-mode registers), and did not search
-  shift mode (release-4.1).
+  shift mode (release-4.2).
 * The switch check allows timing-check violations at start-up, at the
   bench's ``scan_en`` step, on D of scan flops whose scan enable is set, on
   D of the two registers that the bench forces, and at the first stages of
@@ -1180,9 +1196,9 @@ and the top crosses the lanes on M6 and M7 only, as in ``adare_wpc``.
 The port budgets and their references are ``adare_wpc``'s. On release
 4.0's layout of the derivative the interfaces read, in ps at SS (setup) and
 FF (hold), by the flow's path classes on the parasitics that sign-off
-extracts (*Derivative 01*). The classes were not run on release 4.1's
-layout, where sign-off reads the NRZ inputs at +12.1 ps of setup and an
-ADC input at +0.9 ps of hold (release-4.1):
+extracts (*Derivative 01*). The classes were not run on release 4.1's or
+4.2's layouts; on release 4.2's, sign-off reads the NRZ inputs at +14.1 ps
+of setup and an ADC input at +3.6 ps of hold (release-4.2):
 
 =====================  ===========  =============  ==============
 Interface              Budget       Setup at SS    Hold at FF
@@ -1199,9 +1215,9 @@ The NRZ input flops stand in the upper channel, about 110 um of wire from
 their pins, which gives their hold delay as on ``adare_wpc``'s spine; the
 write path then runs through the slot to the south edge in the same four
 ``ch_clk`` cycles (four in every one of 398 cycles at 1176, 941 and 930 ps, on
-the final netlist). The clock figures at SS are ``eng_clk`` skew 94.5 ps and
-insertion 376.1 ps, capture skew 53.6 ps, ``ch_clk`` 48.3 and 325.6 ps and
-``sys_clk`` 14.6 and 321.0 ps (release-4.1). The derivative's own checks,
+the final netlist). The clock figures at SS are ``eng_clk`` skew 95.8 ps and
+insertion 379.4 ps, capture skew 62.6 ps, ``ch_clk`` 40.1 and 326.1 ps and
+``sys_clk`` 12.5 and 340.1 ps (release-4.2). The derivative's own checks,
 sign-off and hand-off files are those listed for ``adare_wpc`` above and in
 *Checks on the final layouts*, taken on its own layout; ``make handoff``
 writes them to ``adare_wpc_sq/``.
